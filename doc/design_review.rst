@@ -1,0 +1,151 @@
+=======================
+Design review findings
+=======================
+
+The plan was reviewed before any design work by reviewers who had no part in
+it, each working concrete cases through it. A second reading of the plan added
+four more cases. Each row gives the failing case, its severity, the change that
+answers it, and the test or run that covers it. Test names are the testbench's
+runs (``+test=NAME``) as listed in *Kythnos-CSEQ testbench*; a run named here
+that does not exist yet, or fails, is listed under open items in the README.
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - RD B5 then PRE B5 at tRTP. The read waits three cycles for its return
+       slot and the row queue has no such stage, so PRE reaches the slot first
+       and the read meets a closed bank.
+     - Serious
+     - Stamps order the two queues per bank, and tRTP is a bank timer.
+     - ``random`` and ``contention`` (core-die model checks per-bank order and
+       tRTP on every slot)
+   * - 2
+     - Refresh stops in power-down: the ticks and the refresh debt sit behind
+       the root gate, so an idle channel loses about 410 ticks per PC in
+       100 us.
+     - Serious
+     - The timebase and ``chan_pd_ctrl`` are never gated; the partition opens
+       its gate for each window.
+     - ``powerdown`` (refreshes in every window of a long power-down)
+   * - 3
+     - A per-bank refresh blocks an in-order queue for tRP + tRFC, and eight
+       entries fill in 16 cycles, so error-free traffic drops words.
+     - Serious
+     - A published per-bank schedule that the host keeps idle; targeted
+       refreshes wait for the bank's window.
+     - ``workload`` and ``random`` (no drops with refresh running)
+   * - 4
+     - The stated load equals the bus capacity, so a lost return slot is never
+       recovered and a random half-read mix has an unbounded backlog.
+     - Serious
+     - No capacity can be added. The scheduler is work-conserving and fair,
+       and the specification states the envelope and why the workload settles.
+     - ``workload`` (rate), ``random`` (inside the envelope, drop count 0)
+   * - 5
+     - With spacing "tCCD times the writes between", back-to-back reads got
+       spacing 0, and R, W, R gave the second read the write's cycle.
+     - Serious
+     - ``space`` is tCCD for every column command from the previous read up to
+       this one.
+     - ``contention``, model check of the grant pipeline
+   * - 6
+     - Absolute issue cycles drift: after 13 cycles in power-down a
+       partition's reads issue 13 cycles late, into another PC's return slot.
+     - Serious
+     - Grants carry a delay relative to the grant register; one core reset
+       synchronizer for both levels.
+     - ``powerdown`` (reads right after exit), ``resets``
+   * - 7
+     - ``cfg_rst_n`` alone reloads RL and the timers under traffic.
+     - Serious
+     - Registers and their copies sit in core_clk and change only by AXI
+       writes; ``cfg_rst_n`` resets the AXI slave alone.
+     - ``resets`` (cfg reset mid-traffic, core-die model sees no change)
+   * - 8
+     - The tracker reads SRAM words that the sweep has not cleared, so an
+       activate soon after reset reads X or a stale count.
+     - Serious
+     - An index at or past the sweep pointer reads as 0.
+     - ``refresh`` (activates from the first cycle after reset), four-state
+       check
+   * - 9
+     - Words during core reset vanish without ``phy_alert``; event pulses are
+       lost across clocks.
+     - Serious
+     - The partition refuses and counts words while its core side is in reset;
+       events cross as Gray counts.
+     - ``resets``, ``errors`` (counters exact)
+   * - 10
+     - Alternating 55 um bumps put each rail's bumps 78 um apart, so the top's
+       2% share of the drop reads 2.4 to 5.1%.
+     - Serious
+     - Each rail on a 40 um grid, the two offset by 20 um, fed across each
+       pad; drop run at floorplan.
+     - Top floorplan IR estimate, sign-off ``ir`` at the top
+   * - 11
+     - Hold delay for cfg_clk to core_clk bits (about 106 ps each at FF) and
+       672 SRAM inputs spend the top's 10% hold-buffer budget before its ports.
+     - Moderate
+     - Only the AXI slave is in cfg_clk; SRAM clock pins on the register
+       tree; HB cells allowed.
+     - Hold-buffer area figure at the top
+
+The review also proposed letting a write pass a read that waits for its return
+slot. It was not taken: the return selects name only the PC, and a write that
+passed an older read to the same bank would change the data read.
+
+Second reading
+==============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 12
+     - The host can't find the refresh windows. They are counted in core_clk,
+       and at 50 ppm the host's count is off by a whole window after 4.4 ms,
+       so it reads a bank that the sequencer has just precharged.
+     - Serious
+     - ``phy{i}_ref_mark`` marks every tREFI in ch_clk, and the host's idle
+       window is widened by the crossing and queue delay.
+     - ``refresh`` (ch_clk slower than core_clk, host follows the mark)
+   * - 13
+     - An ACT lost to a parity error deadlocks its PC: the RD behind it waits
+       for an open row, and the resent ACT is younger than the RD and may not
+       pass it.
+     - Serious
+     - A dropped word sets a loss flag carried in queue order; banks become
+       lost, column commands to them are discarded and counted until PRE and
+       ACT recover them.
+     - ``errors`` (parity on an ACT, then recovery)
+   * - 14
+     - Clearing the activation table every tREFI caps any row at about 86
+       counts, so a threshold of 1,000 is never reached.
+     - Serious
+     - The table is cleared every TRK_CLEAR tREFI (8,192 by default), and the
+       threshold bound covers activates split across a clear.
+     - ``refresh`` (counts accumulate across tREFI boundaries)
+   * - 15
+     - Refresh wake-ups either keep the partition clocked 82% of the time in
+       power-down, or freeze the refreshed bank's timers so an ACT after exit
+       waits another window.
+     - Serious
+     - The gate closes after REF; ``chan_pd_ctrl`` keeps an ungated copy of
+       tRFC per PC and reloads the bank's ACT timer at each wake-up.
+     - ``powerdown`` (exit right after a refresh, ACT at tRFC), idle power
+       figure
