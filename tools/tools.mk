@@ -1,0 +1,25 @@
+# Synthesis, layout and equivalence commands for the Makefile
+
+SYNTHESIZE = gatesyn tools/synth.tcl
+LAYOUT = laypnr -exit
+
+# Equivalence of a layout with the RTL, scan held off
+# $(1) folder, $(2) top, $(3) RTL file list, $(4) layout database,
+# $(5) synthesis folder, $(6) clocks, $(7) black boxes
+comma := ,
+empty :=
+space := $(empty) $(empty)
+define equivalence
+	rm -rf $(1) && mkdir -p $(1)/in
+	gatesyn ref --top $(2) -f $(3) $(foreach lib,$(LIBS_SS) $(MACRO_LIBS_SS),--lib $(lib)) \
+	    $(foreach box,$(7),--blackbox $(box)) --remove-port scan_out \
+	    --findings $(1)/in/findings.txt -o $(1)/in/ref.v > $(1)/reference.log 2>&1
+	LIBS="$(LIBS_SS) $(MACRO_LIBS_SS)" DATABASE=$(4) NETLIST_OUT=$(1)/in/net.v \
+	    $(LAYOUT) tools/equivalence_netlist.tcl > $(1)/netlist.log 2>&1
+	cp -r $(5)/stages $(1)/in/stages
+	sed -e 's|@TOP@|$(2)|g' -e 's|@THREADS@|$(THREADS)|g' \
+	    -e 's|@LIBS@|$(subst $(space),$(comma)$(space),$(strip $(LIBS_SS) $(MACRO_LIBS_SS)))|' \
+	    -e 's|@CLOCKS@|$(subst $(space),$(comma)$(space),$(strip $(6)))|' tools/eqcheck.yaml.in > $(1)/job.yaml
+	cd $$(realpath $(1)) && eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
+	    grep -h "Verdict" run.log; exit $$status
+endef
