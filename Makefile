@@ -1,0 +1,178 @@
+# Kythnos-CSEQ build: synthesis, partition layout, abstracts and checks
+
+SHELL := /bin/bash
+THREADS ?= 8
+BUILD := build
+SYNTH_DIR := $(BUILD)/synth
+CHAN_DIR := $(BUILD)/cseq_chan
+
+# Kit
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+VT ?= RVT LVT
+corner_libs = $(foreach vt,$(VT),$(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+LIBS_SS := $(call corner_libs,SS)
+LIBS_FF := $(call corner_libs,FF)
+LIBS_TT := $(call corner_libs,TT)
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS := $(foreach vt,$(VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_1x_220121a.lef)
+SRAM_LEF := $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+SRAM_LIB := $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+
+# DFFHQx4 and DFFLQx4 have no scan twin. The kit bars the thinnest drives
+# against congestion. Scan flops and clock gates are placed by the flow or
+# instantiated in the RTL, never chosen by synthesis or repair.
+DONT_USE ?= DFFHQx4_* DFFLQx4_* *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*
+
+include tools/tools.mk
+
+# Content stamp: rewritten only when the files or settings behind it change,
+# so that a stage reruns on new content and never on a new date alone
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(STAMP_SETTINGS)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# RTL file lists
+ordered_rtl = $(filter %_pkg.sv,$(1)) $(filter-out %_pkg.sv,$(1))
+CHAN_RTL = $(call ordered_rtl,$(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/chan/*.sv)) rtl/cseq_chan.sv)
+TOP_RTL = $(call ordered_rtl,$(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/chan/*.sv)) \
+    $(sort $(wildcard rtl/top/*.sv)) rtl/cseq_chan.sv rtl/cseq_top.sv)
+
+$(SYNTH_DIR)/%.f: FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' $(if $(filter cseq_chan,$*),$(CHAN_RTL),$(TOP_RTL)) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# Synthesis
+CHAN_NETLIST := $(SYNTH_DIR)/cseq_chan/cseq_chan.v
+TOP_NETLIST := $(SYNTH_DIR)/cseq_top/cseq_top.v
+CHAN_PARAMETERS ?=
+TOP_BLACKBOXES = cseq_chan $(if $(shell grep -ls '^ *module *fakeram7_256x32' $(TOP_RTL)),fakeram7_256x32)
+
+$(SYNTH_DIR)/cseq_chan.stamp: STAMP_SETTINGS = $(LIBS_SS) $(DONT_USE) $(CHAN_PARAMETERS)
+$(SYNTH_DIR)/cseq_chan.stamp: $(SYNTH_DIR)/cseq_chan.f $(CHAN_RTL) constraints/cseq_chan.func.sdc tools/synth.tcl FORCE
+	$(stamp)
+
+$(CHAN_NETLIST): $(SYNTH_DIR)/cseq_chan.stamp
+	@mkdir -p $(@D)
+	@echo "synthesis cseq_chan"
+	@SYNTH_TOP=cseq_chan SYNTH_OUT=$(@D) SYNTH_FILE_LIST=$(SYNTH_DIR)/cseq_chan.f SYNTH_SDC=constraints/cseq_chan.func.sdc \
+	SYNTH_BLACKBOXES= SYNTH_PARAMETERS="$(CHAN_PARAMETERS)" LIBS_SS="$(LIBS_SS)" MACRO_LIBS_SS= \
+	TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" DONT_USE="$(DONT_USE)" THREADS=$(THREADS) \
+	    $(SYNTHESIZE) > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
+	@grep -h "^cells\|^registers\|^area\|^worst slack" $(@D)/synth.log
+
+$(SYNTH_DIR)/cseq_top.stamp: STAMP_SETTINGS = $(LIBS_SS) $(SRAM_LIB) $(DONT_USE) $(TOP_BLACKBOXES)
+$(SYNTH_DIR)/cseq_top.stamp: $(SYNTH_DIR)/cseq_top.f $(TOP_RTL) constraints/cseq_top.func.sdc tools/synth.tcl FORCE
+	$(stamp)
+
+$(TOP_NETLIST): $(SYNTH_DIR)/cseq_top.stamp
+	@mkdir -p $(@D)
+	@echo "synthesis cseq_top"
+	@SYNTH_TOP=cseq_top SYNTH_OUT=$(@D) SYNTH_FILE_LIST=$(SYNTH_DIR)/cseq_top.f SYNTH_SDC=constraints/cseq_top.func.sdc \
+	SYNTH_BLACKBOXES="$(TOP_BLACKBOXES)" SYNTH_PARAMETERS= LIBS_SS="$(LIBS_SS)" MACRO_LIBS_SS="$(SRAM_LIB)" \
+	TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS) $(SRAM_LEF)" DONT_USE="$(DONT_USE)" THREADS=$(THREADS) \
+	    $(SYNTHESIZE) > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
+	@grep -h "^cells\|^registers\|^area\|^worst slack" $(@D)/synth.log
+
+.PHONY: synth-chan synth-top
+synth-chan: $(CHAN_NETLIST)
+synth-top: $(TOP_NETLIST)
+
+# Partition layout
+CHAN_TOP ?= cseq_chan
+CHAN_SDC_FUNC := constraints/cseq_chan.func.sdc
+CHAN_SDC_SHIFT := constraints/cseq_chan.shift.sdc
+CHAN_FLOW := flow/common/setup.tcl flow/chan/settings.tcl
+CHAN_ENV = FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" \
+    LIBS="$(LIBS_SS)" MACRO_LIBS= DONT_USE="$(DONT_USE)" THREADS=$(THREADS) DESIGN=$(CHAN_TOP) \
+    NETLIST=$(CHAN_NETLIST) SDC_FUNC=$(CHAN_SDC_FUNC) SDC_SHIFT=$(CHAN_SDC_SHIFT) RESULTS=$(CHAN_DIR)
+
+# $(1) stage, $(2) script, $(3) inputs
+define chan_stage
+$(CHAN_DIR)/$(1).stamp: $(3) $(2) $(CHAN_FLOW) FORCE
+	$$(stamp)
+$(CHAN_DIR)/$(1).odb: $(CHAN_DIR)/$(1).stamp
+	@echo "layout $(1)"
+	@$$(CHAN_ENV) $$(LAYOUT) $(2) > $(CHAN_DIR)/$(1).log 2>&1 || { tail -30 $(CHAN_DIR)/$(1).log; exit 1; }
+endef
+$(eval $(call chan_stage,1_floorplan,flow/chan/floorplan.tcl,$(CHAN_NETLIST) $(CHAN_SDC_FUNC)))
+$(eval $(call chan_stage,2_power_grid,flow/chan/power_grid.tcl,$(CHAN_DIR)/1_floorplan.odb))
+$(eval $(call chan_stage,3_scan_swap,flow/common/scan_swap.tcl,$(CHAN_DIR)/2_power_grid.odb))
+$(eval $(call chan_stage,4_global_place,flow/chan/global_place.tcl,$(CHAN_DIR)/3_scan_swap.odb $(CHAN_SDC_FUNC)))
+$(eval $(call chan_stage,5_scan_stitch,flow/chan/scan_stitch.tcl,$(CHAN_DIR)/4_global_place.odb))
+$(eval $(call chan_stage,6_detail_place,flow/chan/detail_place.tcl,$(CHAN_DIR)/5_scan_stitch.odb $(CHAN_SDC_FUNC)))
+
+CHAN_PLACED := $(CHAN_DIR)/6_detail_place.odb
+CHAN_DEF := $(CHAN_DIR)/6_detail_place.def
+$(CHAN_DEF): $(CHAN_PLACED)
+
+.PHONY: chan-floorplan chan-place
+chan-floorplan: $(CHAN_DIR)/2_power_grid.odb
+chan-place: $(CHAN_PLACED)
+
+# Placed timing, both modes, at SS
+$(CHAN_DIR)/reports/timing.rpt: $(CHAN_PLACED) $(CHAN_SDC_FUNC) $(CHAN_SDC_SHIFT) flow/chan/report_timing.tcl
+	@mkdir -p $(@D)
+	$(CHAN_ENV) $(LAYOUT) flow/chan/report_timing.tcl > $(CHAN_DIR)/reports/timing.log 2>&1 || { tail -30 $(CHAN_DIR)/reports/timing.log; exit 1; }
+	@grep -h "^mode" $@
+
+# Abstract for the top: LEF and one Liberty view per corner, each in its own session
+CHAN_ABSTRACT := $(CHAN_DIR)/abstract
+CHAN_LEF := $(CHAN_ABSTRACT)/cseq_chan.lef
+CHAN_LIB_SS := $(CHAN_ABSTRACT)/cseq_chan_SS.lib
+CHAN_LIB_FF := $(CHAN_ABSTRACT)/cseq_chan_FF.lib
+
+$(CHAN_ABSTRACT)/cseq_chan_%.lib: $(CHAN_PLACED) $(CHAN_SDC_FUNC) flow/chan/abstract.tcl
+	@mkdir -p $(@D)
+	$(CHAN_ENV) LIBS="$(LIBS_$*)" CORNER=$* ABSTRACT=$(CHAN_ABSTRACT) \
+	    $(LAYOUT) flow/chan/abstract.tcl > $(CHAN_ABSTRACT)/$*.log 2>&1 || { tail -30 $(CHAN_ABSTRACT)/$*.log; exit 1; }
+$(CHAN_LEF): $(CHAN_LIB_SS)
+
+.PHONY: chan-abstract
+chan-abstract: $(CHAN_LEF) $(CHAN_LIB_SS) $(CHAN_LIB_FF)
+
+# CI pieces for the partition
+$(CHAN_DIR)/reports/flow_checks.pass: $(CHAN_PLACED) flow/chan/flow_checks.tcl scripts/check_flow_reports.sh
+	@mkdir -p $(@D)
+	rm -f $@
+	$(CHAN_ENV) $(LAYOUT) flow/chan/flow_checks.tcl > $(CHAN_DIR)/reports/flow_checks.log 2>&1 || { tail -30 $(CHAN_DIR)/reports/flow_checks.log; exit 1; }
+	scripts/check_flow_reports.sh $(CHAN_DIR)/reports
+	touch $@
+
+$(CHAN_DIR)/equivalence/pass: $(CHAN_PLACED) $(CHAN_NETLIST) tools/eqcheck.yaml.in tools/equivalence_netlist.tcl
+	rm -f $@
+	$(call equivalence,$(CHAN_DIR)/equivalence,cseq_chan,$(SYNTH_DIR)/cseq_chan.f,$(CHAN_PLACED),$(SYNTH_DIR)/cseq_chan,ch_clk core_clk scan_clk,)
+	touch $@
+
+CHAN_CHECK_DEF ?= $(CHAN_DEF)
+.PHONY: chan-flow-checks chan-equivalence chan-early chan-layout-check chan-ci
+chan-flow-checks: $(CHAN_DIR)/reports/flow_checks.pass
+chan-equivalence: $(CHAN_DIR)/equivalence/pass
+chan-early: $(CHAN_DEF)
+	signoff run signoff/cseq_chan.toml --early $(CHAN_DEF)
+chan-layout-check: $(CHAN_DEF)
+	PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" FLOW_DIR=flow \
+	    openroad -exit -no_init scripts/check_chan_layout.tcl $(CHAN_CHECK_DEF)
+chan-ci: chan-flow-checks chan-equivalence chan-early chan-layout-check
+
+# Picture of the placed partition
+doc/images/cseq_chan_placed.png: $(CHAN_DEF) scripts/picture.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" DEF=$(CHAN_DEF) IMAGE=$@ \
+	    openroad -exit -no_init scripts/picture.tcl
+
+.PHONY: clean-chan
+clean-chan:
+	rm -rf $(CHAN_DIR) $(SYNTH_DIR)/cseq_chan $(SYNTH_DIR)/cseq_chan.*
+
+-include flow/top/top.mk

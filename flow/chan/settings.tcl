@@ -1,0 +1,20 @@
+# Partition floorplan and scan settings
+
+# Floorplan
+set utilization 0.60
+set aspect 2.0
+set core_margin 0.54
+set site asap7sc7p5t
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set place_density 0.70
+
+# Routing and pins
+set min_layer M2
+set max_layer M6
+set pin_layer M5
+set supply_pin_layer M6
+
+# Scan
+set chain_count 8
+set lockup_cell DLLx1_ASAP7_75t_R
