@@ -45,7 +45,7 @@ FORCE:
 ordered_rtl = $(filter %_pkg.sv,$(1)) $(filter-out %_pkg.sv,$(1))
 CHAN_RTL = $(call ordered_rtl,$(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/chan/*.sv)) rtl/cseq_chan.sv)
 TOP_RTL = $(call ordered_rtl,$(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/chan/*.sv)) \
-    $(sort $(wildcard rtl/top/*.sv)) rtl/cseq_chan.sv rtl/cseq_top.sv)
+    $(sort $(wildcard rtl/top/*.sv)) $(sort $(wildcard rtl/macro/*.sv)) rtl/cseq_chan.sv rtl/cseq_top.sv)
 
 $(SYNTH_DIR)/%.f: FORCE
 	@mkdir -p $(@D)
@@ -121,10 +121,13 @@ chan-floorplan: $(CHAN_DIR)/2_power_grid.odb
 chan-place: $(CHAN_PLACED)
 
 # Placed timing, both modes, at SS
-$(CHAN_DIR)/reports/timing.rpt: $(CHAN_PLACED) $(CHAN_SDC_FUNC) $(CHAN_SDC_SHIFT) flow/chan/report_timing.tcl
+$(CHAN_DIR)/reports/timing_%.rpt: $(CHAN_PLACED) $(CHAN_SDC_FUNC) $(CHAN_SDC_SHIFT) flow/chan/report_timing.tcl
 	@mkdir -p $(@D)
-	$(CHAN_ENV) $(LAYOUT) flow/chan/report_timing.tcl > $(CHAN_DIR)/reports/timing.log 2>&1 || { tail -30 $(CHAN_DIR)/reports/timing.log; exit 1; }
-	@grep -h "^mode" $@
+	@$(CHAN_ENV) MODE=$* $(LAYOUT) flow/chan/report_timing.tcl > $(@D)/timing_$*.log 2>&1 || { tail -30 $(@D)/timing_$*.log; exit 1; }
+	@tail -1 $@
+
+.PHONY: chan-timing
+chan-timing: $(CHAN_DIR)/reports/timing_func.rpt $(CHAN_DIR)/reports/timing_shift.rpt
 
 # Abstract for the top: LEF and one Liberty view per corner, each in its own session
 CHAN_ABSTRACT := $(CHAN_DIR)/abstract
@@ -145,7 +148,11 @@ chan-abstract: $(CHAN_LEF) $(CHAN_LIB_SS) $(CHAN_LIB_FF)
 $(CHAN_DIR)/reports/flow_checks.pass: $(CHAN_PLACED) flow/chan/flow_checks.tcl scripts/check_flow_reports.sh
 	@mkdir -p $(@D)
 	rm -f $@
-	$(CHAN_ENV) $(LAYOUT) flow/chan/flow_checks.tcl > $(CHAN_DIR)/reports/flow_checks.log 2>&1 || { tail -30 $(CHAN_DIR)/reports/flow_checks.log; exit 1; }
+	rm -f $(@D)/*.rpt
+	@for mode in func shift; do \
+	    $(CHAN_ENV) MODE=$$mode $(LAYOUT) flow/chan/flow_checks.tcl > $(@D)/flow_checks_$$mode.log 2>&1 \
+	        || { tail -30 $(@D)/flow_checks_$$mode.log; exit 1; }; \
+	done
 	scripts/check_flow_reports.sh $(CHAN_DIR)/reports
 	touch $@
 
@@ -161,8 +168,8 @@ chan-equivalence: $(CHAN_DIR)/equivalence/pass
 chan-early: $(CHAN_DEF)
 	signoff run signoff/cseq_chan.toml --early $(CHAN_DEF)
 chan-layout-check: $(CHAN_DEF)
-	PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" FLOW_DIR=flow \
-	    openroad -exit -no_init scripts/check_chan_layout.tcl $(CHAN_CHECK_DEF)
+	CHECK_DEF=$(CHAN_CHECK_DEF) TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" FLOW_DIR=flow \
+	    openroad -exit -no_init scripts/check_chan_layout.tcl
 chan-ci: chan-flow-checks chan-equivalence chan-early chan-layout-check
 
 # Picture of the placed partition
