@@ -1,0 +1,292 @@
+// Return-slot scheduler of one TSV return bus, shared by the four PCs of two channels.
+// Every cycle each PC with a waiting read searches the reservation wheel for the first free
+// return cycle that meets both its earliest issue time and its spacing after its previous
+// return, and a round robin picks one of the PCs that found an entry. Search, pick, mark and
+// record all happen in one cycle, so the next request already sees the new reservation.
+// We index the wheel by issue delay: entry k is the return cycle of a grant given now with
+// d = k, so the search result is the delay itself and the return select taps the wheel RL + 2
+// entries below entry 0.
+
+module top_rsv_sched (
+  input  logic            clk,
+  input  logic            clk_root,
+  input  logic            rst,
+  input  logic [4:0]      rl,
+  input  logic [3:0]      req_vld,
+  input  logic [3:0][4:0] req_early,
+  input  logic [3:0][4:0] req_space,
+  output logic [3:0]      gnt_vld,
+  output logic [3:0][4:0] gnt_delay,
+  output logic            ret_vld,
+  output logic [1:0]      ret_sel,
+  output logic            idle,
+  output logic            wake
+);
+
+  // Entry k of the wheel sits at index k + TAIL. Entries 1 to 31 can be booked, entries
+  // -22 to 0 carry booked returns down to the return-select tap at k = -2 - RL. Entry 31 is
+  // always free, because a booking made there has moved to entry 30 by the next cycle, so it
+  // is not stored.
+  localparam int TAIL = 22;
+  localparam int DEPTH = TAIL + 31;
+
+  // Request port registers, never gated so that a request is not lost while the bus clock
+  // is still stopped
+  logic [3:0]      in_vld;
+  logic [3:0][4:0] in_early;
+  logic [3:0][4:0] in_space;
+
+  always_ff @(posedge clk_root) begin
+    if (rst) begin
+      in_vld <= '0;
+    end else begin
+      in_vld <= req_vld;
+    end
+    in_early <= req_early;
+    in_space <= req_space;
+  end
+
+  assign wake = |in_vld;
+
+  // Wheel and per-PC state
+  logic [DEPTH-1:0]      wheel_vld;
+  logic [DEPTH-1:0][1:0] wheel_owner;
+  logic [31:1]           in_window;
+  logic [1:0]            last;
+  logic [3:0][63:0]      prev_mask;
+  logic [3:0][2:0]       queue_count;
+  logic [3:0][3:0][4:0]  queue_early;
+  logic [3:0][3:0][4:0]  queue_space;
+
+  // Parallel prefix OR, so the search stays at five levels
+  function automatic logic [31:0] prefix_or(input logic [31:0] value);
+    logic [31:0] level;
+    level = value;
+    for (int step = 0; step < 5; step++) begin
+      for (int bit_index = 0; bit_index < 32; bit_index++) begin
+        if (((bit_index >> step) & 1) == 1) begin
+          level[bit_index] = level[bit_index] | level[((bit_index >> step) << step) - 1];
+        end
+      end
+    end
+    return level;
+  endfunction
+
+  function automatic logic [4:0] encode(input logic [31:0] one_hot);
+    logic [4:0] index;
+    index = '0;
+    for (int position = 0; position < 32; position++) begin
+      if (one_hot[position]) begin
+        index = index | 5'(position);
+      end
+    end
+    return index;
+  endfunction
+
+  function automatic logic [4:0] count_down(input logic [4:0] value);
+    return (value == 5'd0) ? 5'd0 : value - 5'd1;
+  endfunction
+
+  // Search of each PC
+  logic [DEPTH:0]    booked;
+  logic [3:0]        has_queued;
+  logic [3:0]        has_req;
+  logic [3:0][4:0]   head_early;
+  logic [3:0][4:0]   head_space;
+  logic [3:0][31:0]  candidate;
+  logic [3:0][31:0]  reach;
+  logic [3:0][31:0]  first;
+  logic [3:0]        found;
+  logic [3:0][4:0]   found_delay;
+
+  assign booked = {1'b0, wheel_vld};
+
+  always_comb begin
+    for (int pc = 0; pc < 4; pc++) begin
+      logic [63:0] spaced;
+      has_queued[pc] = queue_count[pc] != 3'd0;
+      has_req[pc] = has_queued[pc] | in_vld[pc];
+      head_early[pc] = has_queued[pc] ? queue_early[pc][0] : in_early[pc];
+      head_space[pc] = has_queued[pc] ? queue_space[pc][0] : in_space[pc];
+      spaced = prev_mask[pc] << head_space[pc];
+      candidate[pc][0] = 1'b0;
+      for (int k = 1; k < 32; k++) begin
+        candidate[pc][k] = has_req[pc]
+                         & ~booked[k + TAIL]
+                         & in_window[k]
+                         & ({1'b0, head_early[pc]} <= 6'(k + 3))
+                         & spaced[k + 32];
+      end
+      reach[pc] = prefix_or(candidate[pc]);
+      first[pc] = candidate[pc] & ~{reach[pc][30:0], 1'b0};
+      found[pc] = reach[pc][31];
+      found_delay[pc] = encode(first[pc]);
+    end
+  end
+
+  // Round robin from the PC after the last one granted. The ranks come from a register, so
+  // only the found bits are late.
+  logic [3:0][1:0] rank;
+  logic [3:0]      pick;
+  logic [1:0]      pick_index;
+  logic [31:0]     mark;
+  logic [4:0]      delay;
+
+  always_comb begin
+    for (int pc = 0; pc < 4; pc++) begin
+      rank[pc] = 2'(pc) - last - 2'd1;
+    end
+    for (int pc = 0; pc < 4; pc++) begin
+      logic ahead;
+      ahead = 1'b0;
+      for (int other = 0; other < 4; other++) begin
+        if (other != pc && rank[other] < rank[pc]) begin
+          ahead = ahead | found[other];
+        end
+      end
+      pick[pc] = found[pc] & ~ahead;
+    end
+    pick_index = '0;
+    mark = '0;
+    delay = '0;
+    for (int pc = 0; pc < 4; pc++) begin
+      if (pick[pc]) begin
+        pick_index = pick_index | 2'(pc);
+        mark = mark | first[pc];
+        delay = delay | found_delay[pc];
+      end
+    end
+  end
+
+  // Wheel advance and booking
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      wheel_vld <= '0;
+    end else begin
+      for (int index = 0; index < DEPTH; index++) begin
+        if (index >= TAIL && mark[index + 1 - TAIL]) begin
+          wheel_vld[index] <= 1'b1;
+        end else begin
+          wheel_vld[index] <= booked[index + 1];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < DEPTH - 1; index++) begin
+      if (index >= TAIL && mark[index + 1 - TAIL]) begin
+        wheel_owner[index] <= pick_index;
+      end else begin
+        wheel_owner[index] <= wheel_owner[index + 1];
+      end
+    end
+    wheel_owner[DEPTH-1] <= pick_index;
+  end
+
+  // Entries past T + 32 are outside the wheel; RL is static, so the window is registered
+  always_ff @(posedge clk) begin
+    for (int k = 1; k < 32; k++) begin
+      in_window[k] <= (6'(k) + {1'b0, rl}) <= 6'd29;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      last <= 2'd3;
+    end else if (|pick) begin
+      last <= pick_index;
+    end
+  end
+
+  // Previous return of each PC as a thermometer: bit i is set when wheel entry i - 32 is at
+  // or after that return, so a shift by the next request's spacing gives its allowed entries.
+  // It counts down with the wheel and saturates at all ones, once the return is 32 cycles old.
+  always_ff @(posedge clk) begin
+    for (int pc = 0; pc < 4; pc++) begin
+      if (rst) begin
+        prev_mask[pc] <= '1;
+      end else if (pick[pc]) begin
+        prev_mask[pc] <= {1'b1, reach[pc], 31'd0};
+      end else begin
+        prev_mask[pc] <= {1'b1, prev_mask[pc][63:1]};
+      end
+    end
+  end
+
+  // Request queue of each PC; waiting requests count their early offset down
+  logic [3:0]      pop;
+  logic [3:0]      push;
+  logic [3:0][2:0] kept;
+
+  always_comb begin
+    for (int pc = 0; pc < 4; pc++) begin
+      pop[pc] = pick[pc] & has_queued[pc];
+      push[pc] = in_vld[pc] & ~(pick[pc] & ~has_queued[pc]);
+      kept[pc] = queue_count[pc] - 3'(pop[pc]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int pc = 0; pc < 4; pc++) begin
+      for (int entry = 0; entry < 4; entry++) begin
+        if (push[pc] && kept[pc] == 3'(entry)) begin
+          queue_early[pc][entry] <= count_down(in_early[pc]);
+          queue_space[pc][entry] <= in_space[pc];
+        end else if (pop[pc] && entry < 3) begin
+          queue_early[pc][entry] <= count_down(queue_early[pc][entry + 1]);
+          queue_space[pc][entry] <= queue_space[pc][entry + 1];
+        end else begin
+          queue_early[pc][entry] <= count_down(queue_early[pc][entry]);
+        end
+      end
+      if (rst) begin
+        queue_count[pc] <= '0;
+      end else begin
+        queue_count[pc] <= kept[pc] + 3'(push[pc]);
+      end
+    end
+  end
+
+  // Grant registers at the partition ports
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      gnt_vld <= '0;
+      gnt_delay <= '0;
+    end else begin
+      gnt_vld <= pick;
+      for (int pc = 0; pc < 4; pc++) begin
+        if (pick[pc]) begin
+          gnt_delay[pc] <= delay;
+        end
+      end
+    end
+  end
+
+  // Return select for the cycle about to start
+  always_comb begin
+    ret_vld = 1'b0;
+    ret_sel = '0;
+    for (int index = 0; index <= 20; index++) begin
+      if ({1'b0, rl} == 6'(20 - index) && wheel_vld[index]) begin
+        ret_vld = 1'b1;
+        ret_sel = wheel_owner[index];
+      end
+    end
+  end
+
+  // Idle once nothing waits, nothing is booked and every spacing has run out
+  always_comb begin
+    idle = ~wake & ~|wheel_vld & ~|gnt_vld;
+    for (int pc = 0; pc < 4; pc++) begin
+      idle = idle & ~has_queued[pc] & prev_mask[pc][0];
+    end
+  end
+
+  // At most one grant a cycle, never on a booked entry, never beyond four waiting reads
+  assert property (@(posedge clk) disable iff (rst) (pick & (pick - 4'd1)) == 4'd0);
+  assert property (@(posedge clk) disable iff (rst) (mark[30:1] & wheel_vld[DEPTH-1:TAIL+1]) == 30'd0);
+  assert property (@(posedge clk) disable iff (rst) ~|pick | (delay != 5'd0));
+  assert property (@(posedge clk) disable iff (rst) (push & {kept[3][2], kept[2][2], kept[1][2], kept[0][2]}) == 4'd0);
+
+endmodule
