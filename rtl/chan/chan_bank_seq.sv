@@ -1,0 +1,554 @@
+// Bank sequencer of one pseudo-channel.
+// It keeps the open row state and wait counters of 16 banks, takes row
+// commands from the head of the row queue and dispatches column commands from
+// the head of the column queue into the column pipeline. Stamps order the two
+// queues per bank, and a word that follows a drop is a barrier for both.
+// Refreshes, power-down entry and exit and the slot register sit here too.
+
+module chan_bank_seq #(
+  parameter int QUEUE_DEPTH = 8
+) (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        queue_reset,
+
+  // configuration ports
+  input  logic [5:0]  cfg_trcd,
+  input  logic [5:0]  cfg_trp,
+  input  logic [5:0]  cfg_tras,
+  input  logic [5:0]  cfg_trtp,
+  input  logic [5:0]  cfg_twr,
+  input  logic [6:0]  cfg_trc,
+  input  logic [6:0]  cfg_tfaw,
+  input  logic [3:0]  cfg_trrd,
+  input  logic [3:0]  cfg_txp,
+  input  logic [2:0]  cfg_tccd,
+  input  logic [7:0]  cfg_trfc,
+  output logic [2:0]  tccd,
+
+  // row queue
+  input  logic                                       row_head_eligible,
+  input  logic [$clog2(QUEUE_DEPTH)-1:0]             row_head_index,
+  input  logic [QUEUE_DEPTH-1:0]                     row_visible,
+  input  logic                                       row_arriving,
+  input  logic [QUEUE_DEPTH-1:0][28:0]               row_entries,
+  output logic                                       row_pop,
+
+  // column queue
+  input  logic                                       col_head_eligible,
+  input  logic [$clog2(QUEUE_DEPTH)-1:0]             col_head_index,
+  input  logic [QUEUE_DEPTH-1:0]                     col_visible,
+  input  logic                                       col_arriving,
+  input  logic [QUEUE_DEPTH-1:0][34:0]               col_entries,
+  output logic                                       col_pop,
+
+  // column pipeline
+  output logic        disp_vld,
+  output logic        disp_wr,
+  output logic [3:0]  disp_bank,
+  output logic [6:0]  disp_col,
+  output logic [15:0] disp_mask,
+  output logic [5:0]  disp_rcd_wait,
+  input  logic        can_read,
+  input  logic        can_write,
+  input  logic        pipe_empty,
+  input  logic [15:0] busy_banks,
+  output logic [15:0] col_ready,
+  input  logic        col_issue,
+  input  logic        col_issue_wr,
+  input  logic [3:0]  col_issue_bank,
+  input  logic [6:0]  col_issue_col,
+  input  logic [15:0] col_issue_mask,
+  input  logic        col_issue_parity,
+
+  // refresh and power-down control
+  input  logic [15:0] ref_pend,
+  input  logic        resume,
+  input  logic [7:0]  rfc_left,
+  input  logic [3:0]  rfc_bank,
+  input  logic        trr_vld,
+  input  logic [3:0]  trr_bank,
+  input  logic [15:0] trr_row,
+  output logic        ref_done,
+  output logic [3:0]  ref_done_bank,
+  output logic        seq_pd,
+  output logic [1:0]  perr,
+  output logic        active,
+
+  // partition outputs
+  output logic [47:0] slot,
+  output logic        act_vld,
+  output logic [3:0]  act_bank,
+  output logic [15:0] act_row,
+  output logic [15:0] trr_pend
+);
+
+  localparam int DEPTH       = QUEUE_DEPTH;
+  localparam int INDEX_WIDTH = $clog2(QUEUE_DEPTH);
+  localparam int BANKS       = 16;
+
+  localparam logic [1:0] ROW_ACT = 2'd0;
+  localparam logic [1:0] ROW_PRE = 2'd1;
+  localparam logic [1:0] ROW_PDE = 2'd2;
+  localparam logic [1:0] ROW_PDX = 2'd3;
+
+  localparam logic [2:0] SLOT_ACT = 3'd0;
+  localparam logic [2:0] SLOT_PRE = 3'd1;
+  localparam logic [2:0] SLOT_RD  = 3'd2;
+  localparam logic [2:0] SLOT_WR  = 3'd3;
+  localparam logic [2:0] SLOT_REF = 3'd4;
+  localparam logic [2:0] SLOT_RFM = 3'd5;
+  localparam logic [2:0] SLOT_PDE = 3'd6;
+  localparam logic [2:0] SLOT_PDX = 3'd7;
+
+  function automatic logic [7:0] less_one(input logic [7:0] value);
+    less_one = (value == 8'd0) ? 8'd0 : value - 8'd1;
+  endfunction
+
+  function automatic logic [7:0] larger(input logic [7:0] a, input logic [7:0] b);
+    larger = (a > b) ? a : b;
+  endfunction
+
+  // configuration input registers
+  logic [5:0] trcd;
+  logic [5:0] trp;
+  logic [5:0] tras;
+  logic [5:0] trtp;
+  logic [5:0] twr;
+  logic [6:0] trc;
+  logic [6:0] tfaw;
+  logic [3:0] trrd;
+  logic [3:0] txp;
+  logic [7:0] trfc;
+
+  always_ff @(posedge clk) begin
+    trcd <= cfg_trcd;
+    trp  <= cfg_trp;
+    tras <= cfg_tras;
+    trtp <= cfg_trtp;
+    twr  <= cfg_twr;
+    trc  <= cfg_trc;
+    tfaw <= cfg_tfaw;
+    trrd <= cfg_trrd;
+    txp  <= cfg_txp;
+    tccd <= cfg_tccd;
+    trfc <= cfg_trfc;
+  end
+
+  // bank state
+  logic [BANKS-1:0]      bank_open;
+  logic [BANKS-1:0]      bank_lost;
+  logic [BANKS-1:0][7:0] act_wait;
+  logic [BANKS-1:0][5:0] col_wait;
+  logic [BANKS-1:0][5:0] pre_wait;
+  logic [BANKS-1:0]      target_vld;
+  logic [BANKS-1:0][15:0] target_row;
+
+  // PC-wide timers
+  logic [3:0]      rrd_wait;
+  logic [3:0][6:0] faw_wait;
+  logic [1:0]      faw_next;
+  logic [3:0]      xp_wait;
+  logic            timers_idle;
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      col_ready[b] = (col_wait[b] == 6'd0);
+    end
+  end
+
+  // queue order: row entry j against column entry i
+  logic [DEPTH-1:0] col_blocked;
+  logic [DEPTH-1:0] row_blocked;
+  logic [BANKS-1:0] col_queue_banks;
+
+  logic [DEPTH-1:0] col_blocked_next;
+  logic [DEPTH-1:0] row_blocked_next;
+  logic [BANKS-1:0] col_queue_banks_next;
+
+  always_comb begin
+    logic [5:0] age;
+    logic       row_older;
+    logic       conflict;
+    logic       row_wild;
+    logic       col_wild;
+
+    col_blocked_next     = '0;
+    row_blocked_next     = '0;
+    col_queue_banks_next = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      col_wild = col_entries[i][0];
+      if (col_visible[i]) begin
+        col_queue_banks_next[col_entries[i][33:30]] = 1'b1;
+      end
+      for (int j = 0; j < DEPTH; j++) begin
+        row_wild  = row_entries[j][0] | row_entries[j][28];
+        age       = col_entries[i][6:1] - row_entries[j][6:1];
+        row_older = (age < 6'd32);
+        conflict  = (col_entries[i][33:30] == row_entries[j][26:23]) | row_wild | col_wild;
+        if (row_visible[j] && conflict && row_older) begin
+          col_blocked_next[i] = 1'b1;
+        end
+        if (col_visible[i] && conflict && !row_older) begin
+          row_blocked_next[j] = 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      col_blocked     <= '0;
+      row_blocked     <= '0;
+      col_queue_banks <= '0;
+    end else begin
+      col_blocked     <= col_blocked_next;
+      row_blocked     <= row_blocked_next;
+      col_queue_banks <= col_queue_banks_next;
+    end
+  end
+
+  // refresh engine
+  logic                   ref_active;
+  logic [3:0]             ref_bank;
+  logic [INDEX_WIDTH:0]   ref_ahead;
+  logic [3:0]             ref_select;
+  logic                   ref_start;
+  logic [INDEX_WIDTH:0]   row_count;
+
+  always_comb begin
+    ref_select = '0;
+    for (int b = BANKS - 1; b >= 0; b--) begin
+      if (ref_pend[b]) begin
+        ref_select = 4'(b);
+      end
+    end
+    row_count = '0;
+    for (int j = 0; j < DEPTH; j++) begin
+      row_count = row_count + (INDEX_WIDTH+1)'(row_visible[j]);
+    end
+  end
+
+  assign ref_start = ~ref_active & ~ref_done & (ref_pend != 16'd0);
+
+  logic ref_clear;
+  logic ref_pre_go;
+  logic ref_cmd_go;
+
+  assign ref_clear  = ref_active & (ref_ahead == '0) & ~col_queue_banks[ref_bank] &
+                      ~busy_banks[ref_bank] & (xp_wait == 4'd0);
+  assign ref_pre_go = ref_clear & bank_open[ref_bank] & (pre_wait[ref_bank] == 6'd0);
+  assign ref_cmd_go = ref_clear & ~bank_open[ref_bank] & (act_wait[ref_bank] == 8'd0);
+
+  // row queue head
+  logic [1:0]  row_op;
+  logic [3:0]  row_bank;
+  logic [15:0] row_addr;
+  logic        row_loss;
+  logic        row_ready;
+  logic        row_is_act;
+  logic        row_is_pre;
+  logic        row_is_pde;
+  logic        row_is_pdx;
+  logic        refresh_holds_row;
+
+  assign row_op     = row_entries[row_head_index][28:27];
+  assign row_bank   = row_entries[row_head_index][26:23];
+  assign row_addr   = row_entries[row_head_index][22:7];
+  assign row_loss   = row_entries[row_head_index][0];
+  assign row_is_act = (row_op == ROW_ACT);
+  assign row_is_pre = (row_op == ROW_PRE);
+  assign row_is_pde = (row_op == ROW_PDE);
+  assign row_is_pdx = (row_op == ROW_PDX);
+  assign row_ready  = row_head_eligible & ~row_blocked[row_head_index] & ~col_arriving;
+
+  assign refresh_holds_row = ref_active & (ref_bank == row_bank) & (ref_ahead == '0);
+
+  logic row_discard;
+  logic row_act_go;
+  logic row_pre_go;
+  logic pdx_go;
+  logic pd_close;
+  logic pd_pre_go;
+  logic pde_go;
+  logic [3:0] open_first;
+
+  always_comb begin
+    open_first = '0;
+    for (int b = BANKS - 1; b >= 0; b--) begin
+      if (bank_open[b]) begin
+        open_first = 4'(b);
+      end
+    end
+  end
+
+  assign row_discard = row_ready & (seq_pd ? ~row_is_pdx : (row_is_pdx | (row_is_act & bank_open[row_bank])));
+  assign row_act_go  = row_ready & ~seq_pd & row_is_act & ~bank_open[row_bank] & (act_wait[row_bank] == 8'd0) &
+                       (rrd_wait == 4'd0) & (faw_wait[faw_next] == 7'd0) & (xp_wait == 4'd0) &
+                       ~busy_banks[row_bank] & ~refresh_holds_row;
+  assign row_pre_go  = row_ready & ~seq_pd & row_is_pre & (pre_wait[row_bank] == 6'd0) & (xp_wait == 4'd0) &
+                       ~busy_banks[row_bank] & ~refresh_holds_row;
+  assign pdx_go      = row_ready & seq_pd & row_is_pdx;
+  assign pd_close    = row_ready & ~seq_pd & row_is_pde & pipe_empty & ~ref_active & ~ref_done &
+                       (ref_pend == 16'd0);
+  assign pd_pre_go   = pd_close & (bank_open != 16'd0) & (pre_wait[open_first] == 6'd0) & (xp_wait == 4'd0);
+  assign pde_go      = pd_close & (bank_open == 16'd0) & timers_idle;
+
+  // column queue head
+  logic        col_wr;
+  logic [3:0]  col_bank;
+  logic        col_loss;
+  logic        col_ready_head;
+  logic        col_discard;
+
+  assign col_wr         = col_entries[col_head_index][34];
+  assign col_bank       = col_entries[col_head_index][33:30];
+  assign col_loss       = col_entries[col_head_index][0];
+  assign col_ready_head = col_head_eligible & ~col_blocked[col_head_index] & ~row_arriving;
+  assign col_discard    = col_ready_head & (seq_pd | col_loss | bank_lost[col_bank] | ~bank_open[col_bank]);
+
+  assign disp_wr       = col_wr;
+  assign disp_bank     = col_bank;
+  assign disp_col      = col_entries[col_head_index][29:23];
+  assign disp_mask     = col_entries[col_head_index][22:7];
+  assign disp_rcd_wait = col_wait[col_bank];
+  assign disp_vld      = col_ready_head & ~col_discard & (xp_wait == 4'd0) &
+                         (col_wr ? can_write : (can_read & ~col_wait[col_bank][5]));
+  assign col_pop       = col_discard | disp_vld;
+
+  // slot arbitration: column, refresh, power-down, row queue
+  logic        issue_any;
+  logic [2:0]  issue_cmd;
+  logic [3:0]  issue_bank;
+  logic [15:0] issue_row;
+  logic        row_issue;
+  logic        take_ref;
+  logic        take_pd;
+
+  assign take_ref  = ~col_issue & (ref_pre_go | ref_cmd_go);
+  assign take_pd   = ~col_issue & ~take_ref & (pd_pre_go | pde_go | pdx_go);
+  assign row_issue = ~col_issue & ~take_ref & ~take_pd & (row_act_go | row_pre_go);
+  assign issue_any = col_issue | take_ref | take_pd | row_issue;
+  assign row_pop   = row_discard | (take_pd & (pde_go | pdx_go) & ~pd_pre_go) | row_issue;
+
+  always_comb begin
+    issue_cmd  = SLOT_PRE;
+    issue_bank = '0;
+    issue_row  = '0;
+    if (col_issue) begin
+      issue_cmd  = col_issue_wr ? SLOT_WR : SLOT_RD;
+      issue_bank = col_issue_bank;
+    end else if (take_ref) begin
+      issue_bank = ref_bank;
+      if (ref_cmd_go) begin
+        issue_cmd = target_vld[ref_bank] ? SLOT_RFM : SLOT_REF;
+        issue_row = target_vld[ref_bank] ? target_row[ref_bank] : 16'd0;
+      end
+    end else if (take_pd) begin
+      if (pd_pre_go) begin
+        issue_bank = open_first;
+      end else begin
+        issue_cmd = pde_go ? SLOT_PDE : SLOT_PDX;
+      end
+    end else begin
+      issue_bank = row_bank;
+      if (row_act_go) begin
+        issue_cmd = SLOT_ACT;
+        issue_row = row_addr;
+      end
+    end
+  end
+
+  logic issue_act;
+  logic issue_pre;
+  logic issue_ref;
+  logic issue_rd;
+  logic issue_wr;
+  logic issue_pde;
+  logic issue_pdx;
+
+  assign issue_act = issue_any & (issue_cmd == SLOT_ACT);
+  assign issue_pre = issue_any & (issue_cmd == SLOT_PRE);
+  assign issue_ref = issue_any & ((issue_cmd == SLOT_REF) | (issue_cmd == SLOT_RFM));
+  assign issue_rd  = issue_any & (issue_cmd == SLOT_RD);
+  assign issue_wr  = issue_any & (issue_cmd == SLOT_WR);
+  assign issue_pde = issue_any & (issue_cmd == SLOT_PDE);
+  assign issue_pdx = issue_any & (issue_cmd == SLOT_PDX);
+
+  // slot word
+  logic [47:1] slot_next;
+  logic        slot_parity;
+
+  always_comb begin
+    slot_next = '0;
+    if (issue_any) begin
+      slot_next[47]    = 1'b1;
+      slot_next[46:44] = issue_cmd;
+      if (!issue_pde && !issue_pdx) begin
+        slot_next[43:40] = issue_bank;
+      end
+      slot_next[39:24] = issue_row;
+      if (col_issue) begin
+        slot_next[23:17] = col_issue_col;
+        slot_next[16:1]  = col_issue_wr ? col_issue_mask : 16'd0;
+      end
+    end
+    slot_parity = col_issue ? col_issue_parity : ^slot_next[47:1];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      slot     <= '0;
+      act_vld  <= 1'b0;
+      act_bank <= '0;
+      act_row  <= '0;
+    end else begin
+      slot     <= {slot_next[47:1], slot_parity};
+      act_vld  <= issue_act;
+      act_bank <= issue_act ? issue_bank : 4'd0;
+      act_row  <= issue_act ? issue_row : 16'd0;
+    end
+  end
+
+  // bank state and timers
+  logic [BANKS-1:0] lost_set;
+
+  assign lost_set = {BANKS{queue_reset | (row_pop & row_loss) | (col_discard & col_loss)}};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bank_open <= '0;
+      bank_lost <= '0;
+      act_wait  <= '0;
+      col_wait  <= '0;
+      pre_wait  <= '0;
+    end else begin
+      bank_lost <= bank_lost | lost_set;
+      for (int b = 0; b < BANKS; b++) begin
+        act_wait[b] <= less_one(act_wait[b]);
+        col_wait[b] <= 6'(less_one(8'(col_wait[b])));
+        pre_wait[b] <= 6'(less_one(8'(pre_wait[b])));
+        if (issue_bank == 4'(b)) begin
+          if (issue_act) begin
+            bank_open[b] <= 1'b1;
+            bank_lost[b] <= 1'b0;
+            act_wait[b]  <= less_one(8'(trc));
+            col_wait[b]  <= 6'(less_one(8'(trcd)));
+            pre_wait[b]  <= 6'(less_one(8'(tras)));
+          end
+          if (issue_pre) begin
+            bank_open[b] <= 1'b0;
+            act_wait[b]  <= larger(less_one(act_wait[b]), less_one(8'(trp)));
+          end
+          if (issue_ref) begin
+            act_wait[b] <= larger(less_one(act_wait[b]), less_one(trfc));
+          end
+          if (issue_rd) begin
+            pre_wait[b] <= 6'(larger(less_one(8'(pre_wait[b])), less_one(8'(trtp))));
+          end
+          if (issue_wr) begin
+            pre_wait[b] <= 6'(larger(less_one(8'(pre_wait[b])), less_one(8'(twr))));
+          end
+        end
+        // The tRFC count ran on in the power-down controller while our clock
+        // was stopped, so we take its value back at the first edge.
+        if (resume && rfc_bank == 4'(b)) begin
+          act_wait[b] <= less_one(rfc_left);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rrd_wait    <= '0;
+      faw_wait    <= '0;
+      faw_next    <= '0;
+      xp_wait     <= '0;
+      timers_idle <= 1'b1;
+    end else begin
+      rrd_wait <= issue_act ? 4'(less_one(8'(trrd))) : 4'(less_one(8'(rrd_wait)));
+      for (int k = 0; k < 4; k++) begin
+        faw_wait[k] <= 7'(less_one(8'(faw_wait[k])));
+      end
+      if (issue_act) begin
+        faw_wait[faw_next] <= 7'(less_one(8'(tfaw)));
+        faw_next           <= faw_next + 2'd1;
+      end
+      xp_wait     <= issue_pdx ? 4'(less_one(8'(txp))) : 4'(less_one(8'(xp_wait)));
+      timers_idle <= ~issue_any & (act_wait == '0) & (col_wait == '0) & (pre_wait == '0) &
+                     (rrd_wait == 4'd0) & (faw_wait == '0) & (xp_wait == 4'd0);
+    end
+  end
+
+  // refresh state
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ref_active    <= 1'b0;
+      ref_bank      <= '0;
+      ref_ahead     <= '0;
+      ref_done      <= 1'b0;
+      ref_done_bank <= '0;
+    end else begin
+      ref_done      <= issue_ref;
+      ref_done_bank <= issue_ref ? ref_bank : 4'd0;
+      if (ref_start) begin
+        ref_active <= 1'b1;
+        ref_bank   <= ref_select;
+        ref_ahead  <= row_count - (INDEX_WIDTH+1)'(row_pop);
+      end else begin
+        if (issue_ref) begin
+          ref_active <= 1'b0;
+        end
+        if (queue_reset) begin
+          ref_ahead <= '0;
+        end else if (row_pop && ref_ahead != '0) begin
+          ref_ahead <= ref_ahead - 1'b1;
+        end
+      end
+    end
+  end
+
+  // targeted refresh rows, one per bank
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      target_vld <= '0;
+    end else begin
+      for (int b = 0; b < BANKS; b++) begin
+        if (issue_ref && ref_bank == 4'(b)) begin
+          target_vld[b] <= 1'b0;
+        end else if (trr_vld && trr_bank == 4'(b)) begin
+          target_vld[b] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < BANKS; b++) begin
+      if (trr_vld && trr_bank == 4'(b) && !target_vld[b]) begin
+        target_row[b] <= trr_row;
+      end
+    end
+  end
+
+  assign trr_pend = target_vld;
+
+  // power-down state and protocol errors
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      seq_pd <= 1'b0;
+      perr   <= '0;
+    end else begin
+      if (issue_pde) begin
+        seq_pd <= 1'b1;
+      end else if (issue_pdx) begin
+        seq_pd <= 1'b0;
+      end
+      perr <= 2'(row_discard) + 2'(col_discard);
+    end
+  end
+
+  assign active = slot[47] | (perr != 2'd0) | ref_done;
+
+endmodule

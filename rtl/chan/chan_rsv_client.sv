@@ -1,0 +1,256 @@
+// Column pipeline of one pseudo-channel.
+// Dispatched column commands wait here in host order, at most 8, and only the
+// oldest can issue. Each read sends a request with its earliest issue offset
+// and its spacing after the previous read, and issues exactly at the cycle
+// that its grant names. A write issues as soon as its bank's tRCD and tCCD
+// allow. The request's offset covers the writes between two reads, so a
+// granted read always finds the older writes gone when its cycle comes.
+
+module chan_rsv_client (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic [2:0]  tccd,
+
+  // dispatch from the sequencer
+  input  logic        disp_vld,
+  input  logic        disp_wr,
+  input  logic [3:0]  disp_bank,
+  input  logic [6:0]  disp_col,
+  input  logic [15:0] disp_mask,
+  input  logic [5:0]  disp_rcd_wait,
+  output logic        can_read,
+  output logic        can_write,
+  output logic        pipe_empty,
+  output logic [15:0] busy_banks,
+
+  // issue to the slot
+  input  logic [15:0] col_ready,
+  output logic        issue,
+  output logic        issue_wr,
+  output logic [3:0]  issue_bank,
+  output logic [6:0]  issue_col,
+  output logic [15:0] issue_mask,
+  output logic        issue_parity,
+
+  // reservation ports
+  output logic        rsv_req_vld,
+  output logic [4:0]  rsv_req_early,
+  output logic [4:0]  rsv_req_space,
+  input  logic        rsv_gnt_vld,
+  input  logic [4:0]  rsv_gnt_delay
+);
+
+  localparam int ENTRIES       = 8;
+  localparam int MAX_UNGRANTED = 4;
+
+  // grant input register
+  logic       grant_vld;
+  logic [4:0] grant_delay;
+
+  always_ff @(posedge clk) begin
+    grant_vld   <= rsv_gnt_vld;
+    grant_delay <= rsv_gnt_delay;
+  end
+
+  logic grant_now;
+
+  assign grant_now = grant_vld & ~rst;
+
+  // pipeline entries
+  logic [ENTRIES-1:0]       entry_vld;
+  logic [ENTRIES-1:0]       entry_wr;
+  logic [ENTRIES-1:0][3:0]  entry_bank;
+  logic [ENTRIES-1:0][6:0]  entry_col;
+  logic [ENTRIES-1:0][15:0] entry_mask;
+  logic [ENTRIES-1:0]       entry_parity;
+  logic [2:0]               head;
+  logic [2:0]               tail;
+  logic [3:0]               count;
+  logic [2:0]               ungranted;
+
+  // granted reads, due cycles in issue order
+  logic [ENTRIES-1:0][5:0]  due;
+  logic [2:0]               due_head;
+  logic [2:0]               due_tail;
+  logic [3:0]               due_count;
+  logic [5:0]               now;
+
+  // spacing state
+  logic [2:0]               ccd_wait;
+  logic [6:0]               chain;
+  logic [4:0]               spacing;
+
+  // head issue
+  logic head_vld;
+  logic head_wr;
+  logic [3:0] head_bank;
+  logic grant_bypass;
+  logic read_due;
+  logic write_go;
+
+  assign head_vld     = (count != 4'd0);
+  assign head_wr      = entry_wr[head];
+  assign head_bank    = entry_bank[head];
+  assign grant_bypass = grant_now & (grant_delay == 5'd1);
+  assign read_due     = ((due_count != 4'd0) & (due[due_head] == now)) | grant_bypass;
+  assign write_go     = head_vld & head_wr & col_ready[head_bank] & (ccd_wait == 3'd0);
+
+  assign issue        = write_go | read_due;
+  assign issue_wr     = head_wr;
+  assign issue_bank   = head_bank;
+  assign issue_col    = entry_col[head];
+  assign issue_mask   = entry_mask[head];
+  assign issue_parity = entry_parity[head];
+
+  // capacity
+  assign pipe_empty = ~head_vld;
+  assign can_write  = (count != 4'(ENTRIES));
+  assign can_read   = (count != 4'(ENTRIES)) & (ungranted != 3'(MAX_UNGRANTED)) & ~chain[6] & ~chain[5];
+
+  // request offsets
+  logic [6:0] early_full;
+  logic [6:0] chain_after_write;
+  logic [5:0] spacing_sum;
+
+  assign early_full        = (chain > {1'b0, disp_rcd_wait}) ? chain : {1'b0, disp_rcd_wait};
+  assign chain_after_write = (early_full > 7'(124)) ? 7'd127 : early_full + 7'(tccd) - 7'd1;
+  assign spacing_sum       = {1'b0, spacing} + 6'(tccd);
+
+  logic disp_read;
+
+  assign disp_read = disp_vld & ~disp_wr;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rsv_req_vld   <= 1'b0;
+      rsv_req_early <= '0;
+      rsv_req_space <= '0;
+      chain         <= '0;
+      spacing       <= 5'(tccd);
+    end else begin
+      rsv_req_vld   <= disp_read;
+      rsv_req_early <= early_full[4:0];
+      rsv_req_space <= spacing;
+      if (disp_read) begin
+        chain   <= '0;
+        spacing <= 5'(tccd);
+      end else if (disp_vld) begin
+        chain   <= chain_after_write;
+        spacing <= spacing_sum[5] ? 5'd31 : spacing_sum[4:0];
+      end else if (chain != 7'd0) begin
+        chain <= chain - 7'd1;
+      end
+    end
+  end
+
+  // entry storage
+  always_ff @(posedge clk) begin
+    if (disp_vld) begin
+      entry_wr[tail]     <= disp_wr;
+      entry_bank[tail]   <= disp_bank;
+      entry_col[tail]    <= disp_col;
+      entry_mask[tail]   <= disp_mask;
+      entry_parity[tail] <= ^{1'b1, 1'b1, disp_wr, disp_bank, disp_col, disp_mask};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      entry_vld <= '0;
+      head      <= '0;
+      tail      <= '0;
+      count     <= '0;
+      ungranted <= '0;
+      ccd_wait  <= '0;
+      now       <= '0;
+    end else begin
+      now <= now + 6'd1;
+      if (disp_vld) begin
+        tail <= tail + 3'd1;
+      end
+      if (issue) begin
+        head <= head + 3'd1;
+      end
+      for (int i = 0; i < ENTRIES; i++) begin
+        if (disp_vld && tail == 3'(i)) begin
+          entry_vld[i] <= 1'b1;
+        end else if (issue && head == 3'(i)) begin
+          entry_vld[i] <= 1'b0;
+        end
+      end
+      count     <= count + 4'(disp_vld) - 4'(issue);
+      ungranted <= ungranted + 3'(disp_read) - 3'(grant_now);
+      if (issue) begin
+        ccd_wait <= tccd - 3'd1;
+      end else if (ccd_wait != 3'd0) begin
+        ccd_wait <= ccd_wait - 3'd1;
+      end
+    end
+  end
+
+  // due cycles of granted reads
+  logic push_due;
+  logic pop_due;
+
+  assign push_due = grant_now & ~grant_bypass;
+  assign pop_due  = read_due & ~grant_bypass;
+
+  always_ff @(posedge clk) begin
+    if (push_due) begin
+      due[due_tail] <= now + 6'(grant_delay) - 6'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      due_head  <= '0;
+      due_tail  <= '0;
+      due_count <= '0;
+    end else begin
+      if (push_due) begin
+        due_tail <= due_tail + 3'd1;
+      end
+      if (pop_due) begin
+        due_head <= due_head + 3'd1;
+      end
+      due_count <= due_count + 4'(push_due) - 4'(pop_due);
+    end
+  end
+
+  // banks with a command in the pipeline
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      busy_banks <= '0;
+    end else begin
+      busy_banks <= '0;
+      for (int i = 0; i < ENTRIES; i++) begin
+        if (entry_vld[i]) begin
+          busy_banks[entry_bank[i]] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // A granted read is at the head with its bank and tCCD ready
+  property read_at_head;
+    @(posedge clk) disable iff (rst)
+      read_due |-> (head_vld && !head_wr && col_ready[head_bank] && ccd_wait == 3'd0);
+  endproperty
+
+  assert property (read_at_head);
+
+  property grant_has_request;
+    @(posedge clk) disable iff (rst)
+      grant_vld |-> (ungranted != 3'd0 && grant_delay != 5'd0);
+  endproperty
+
+  assert property (grant_has_request);
+
+  property one_read_due;
+    @(posedge clk) disable iff (rst)
+      grant_bypass |-> !((due_count != 4'd0) && (due[due_head] == now));
+  endproperty
+
+  assert property (one_read_due);
+
+endmodule
