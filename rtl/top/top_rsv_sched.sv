@@ -53,7 +53,7 @@ module top_rsv_sched (
   logic [DEPTH-1:0][1:0] wheel_owner;
   logic [31:1]           in_window;
   logic [1:0]            last;
-  logic [3:0][63:0]      prev_mask;
+  logic [3:0][6:0]       prev_return;
   logic [3:0][2:0]       queue_count;
   logic [3:0][3:0][4:0]  queue_early;
   logic [3:0][3:0][4:0]  queue_space;
@@ -103,19 +103,19 @@ module top_rsv_sched (
 
   always_comb begin
     for (int pc = 0; pc < 4; pc++) begin
-      logic [63:0] spaced;
+      logic [6:0] spaced;
       has_queued[pc] = queue_count[pc] != 3'd0;
       has_req[pc] = has_queued[pc] | in_vld[pc];
       head_early[pc] = has_queued[pc] ? queue_early[pc][0] : in_early[pc];
       head_space[pc] = has_queued[pc] ? queue_space[pc][0] : in_space[pc];
-      spaced = prev_mask[pc] << head_space[pc];
+      spaced = prev_return[pc] + {2'd0, head_space[pc]};
       candidate[pc][0] = 1'b0;
       for (int k = 1; k < 32; k++) begin
         candidate[pc][k] = has_req[pc]
                          & ~booked[k + TAIL]
                          & in_window[k]
                          & ({1'b0, head_early[pc]} <= 6'(k + 3))
-                         & spaced[k + 32];
+                         & ($signed(spaced) <= $signed(7'(k)));
       end
       reach[pc] = prefix_or(candidate[pc]);
       first[pc] = candidate[pc] & ~{reach[pc][30:0], 1'b0};
@@ -199,17 +199,16 @@ module top_rsv_sched (
     end
   end
 
-  // Previous return of each PC as a thermometer: bit i is set when wheel entry i - 32 is at
-  // or after that return, so a shift by the next request's spacing gives its allowed entries.
-  // It counts down with the wheel and saturates at all ones, once the return is 32 cycles old.
+  // Previous return of each PC as a wheel index, counting down with the wheel. It stops at
+  // -32, where no spacing can reach entry 1 any more.
   always_ff @(posedge clk) begin
     for (int pc = 0; pc < 4; pc++) begin
       if (rst) begin
-        prev_mask[pc] <= '1;
+        prev_return[pc] <= -7'sd32;
       end else if (pick[pc]) begin
-        prev_mask[pc] <= {1'b1, reach[pc], 31'd0};
-      end else begin
-        prev_mask[pc] <= {1'b1, prev_mask[pc][63:1]};
+        prev_return[pc] <= {2'd0, found_delay[pc]} - 7'd1;
+      end else if (prev_return[pc] != -7'sd32) begin
+        prev_return[pc] <= prev_return[pc] - 7'd1;
       end
     end
   end
@@ -279,7 +278,7 @@ module top_rsv_sched (
   always_comb begin
     idle = ~wake & ~|wheel_vld & ~|gnt_vld;
     for (int pc = 0; pc < 4; pc++) begin
-      idle = idle & ~has_queued[pc] & prev_mask[pc][0];
+      idle = idle & ~has_queued[pc] & (prev_return[pc] == -7'sd32);
     end
   end
 
