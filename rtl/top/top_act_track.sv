@@ -40,16 +40,7 @@ module top_act_track (
 
   assign wake = act_in_vld | clear;
 
-  // Hash of bank and row: word address and half
-  logic [7:0] act_addr;
-  logic       act_half;
-
-  assign act_addr = act_in_row[15:8] ^ act_in_row[7:0] ^ {act_in_bank, act_in_bank} ^ hash_seed;
-  assign act_half = act_in_row[0] ^ act_in_bank[0];
-
   // Input FIFO
-  logic [3:0][7:0]  fifo_addr;
-  logic [3:0]       fifo_half;
   logic [3:0][3:0]  fifo_bank;
   logic [3:0][15:0] fifo_row;
   logic [1:0]       fifo_head;
@@ -73,8 +64,6 @@ module top_act_track (
 
   always_ff @(posedge clk) begin
     if (fifo_push) begin
-      fifo_addr[fifo_tail] <= act_addr;
-      fifo_half[fifo_tail] <= act_half;
       fifo_bank[fifo_tail] <= act_in_bank;
       fifo_row[fifo_tail] <= act_in_row;
     end
@@ -92,6 +81,15 @@ module top_act_track (
     end
   end
 
+  // Hash of the head's bank and row: word address and half
+  logic [3:0]  head_bank;
+  logic [15:0] head_row;
+  logic [7:0]  head_addr;
+
+  assign head_bank = fifo_bank[fifo_head];
+  assign head_row = fifo_row[fifo_head];
+  assign head_addr = head_row[15:8] ^ head_row[7:0] ^ {head_bank, head_bank} ^ hash_seed;
+
   // Word in flight between its read and its write
   logic [7:0]  flight_addr;
   logic        flight_half;
@@ -106,11 +104,11 @@ module top_act_track (
       write_cycle <= read_cycle;
     end
     if (read_cycle) begin
-      flight_addr <= fifo_addr[fifo_head];
-      flight_half <= fifo_half[fifo_head];
-      flight_bank <= fifo_bank[fifo_head];
-      flight_row <= fifo_row[fifo_head];
-      flight_stale <= sweeping & (fifo_addr[fifo_head] >= sweep_pointer);
+      flight_addr <= head_addr;
+      flight_half <= head_row[0] ^ head_bank[0];
+      flight_bank <= head_bank;
+      flight_row <= head_row;
+      flight_stale <= sweeping & (head_addr >= sweep_pointer);
     end
   end
 
@@ -175,7 +173,7 @@ module top_act_track (
     if (write_cycle) begin
       sram_addr = flight_addr;
     end else if (read_cycle) begin
-      sram_addr = fifo_addr[fifo_head];
+      sram_addr = head_addr;
     end else begin
       sram_addr = sweep_pointer;
     end
