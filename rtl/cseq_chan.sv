@@ -72,7 +72,6 @@ module cseq_chan #(
   output logic [7:0]  scan_out
 );
 
-  localparam int INDEX_WIDTH = $clog2(QUEUE_DEPTH);
   localparam int ROW_WIDTH   = 29;
   localparam int COL_WIDTH   = 35;
 
@@ -130,10 +129,12 @@ module cseq_chan #(
   logic [15:0]      col_entry_mask;
   logic [1:0]       row_full;
   logic [1:0]       col_full;
+  logic [1:0]       row_stage;
   logic [1:0]       row_write;
   logic             row_force_pdx;
   logic [1:0][5:0]  row_stamp;
   logic [1:0]       row_loss;
+  logic [1:0]       col_stage;
   logic [1:0]       col_write;
   logic [5:0]       col_stamp;
   logic             col_loss;
@@ -165,10 +166,12 @@ module cseq_chan #(
     .col_illegal     (col_illegal),
     .row_full        (row_full),
     .col_full        (col_full),
+    .row_stage       (row_stage),
     .row_write       (row_write),
     .row_force_pdx   (row_force_pdx),
     .row_stamp       (row_stamp),
     .row_loss        (row_loss),
+    .col_stage       (col_stage),
     .col_write       (col_write),
     .col_stamp       (col_stamp),
     .col_loss        (col_loss),
@@ -208,16 +211,18 @@ module cseq_chan #(
     .entry_mask (col_entry_mask)
   );
 
-  // queues
+  // queues; the sequencer needs the pointer codes of the row queues only
   logic [1:0]                                  row_pop;
   logic [1:0]                                  row_head_eligible;
-  logic [1:0][INDEX_WIDTH-1:0]                 row_head_index;
+  logic [1:0][QUEUE_DEPTH-1:0]                 row_head_select;
   logic [1:0][QUEUE_DEPTH-1:0]                 row_visible;
   logic [1:0]                                  row_arriving;
+  logic [1:0][$clog2(QUEUE_DEPTH):0]           row_read_code;
+  logic [1:0][$clog2(QUEUE_DEPTH):0]           row_visible_code;
   logic [1:0][QUEUE_DEPTH-1:0][ROW_WIDTH-1:0]  row_entries;
   logic [1:0]                                  col_pop;
   logic [1:0]                                  col_head_eligible;
-  logic [1:0][INDEX_WIDTH-1:0]                 col_head_index;
+  logic [1:0][QUEUE_DEPTH-1:0]                 col_head_select;
   logic [1:0][QUEUE_DEPTH-1:0]                 col_visible;
   logic [1:0]                                  col_arriving;
   logic [1:0][QUEUE_DEPTH-1:0][COL_WIDTH-1:0]  col_entries;
@@ -225,6 +230,7 @@ module cseq_chan #(
   chan_cmd_queue #(.DEPTH(QUEUE_DEPTH), .WIDTH(ROW_WIDTH)) u_row_queue0 (
     .wr_clk        (ch_clk_gated),
     .wr_rst        (queue_write_rst),
+    .wr_stage      (row_stage[0]),
     .wr_en         (row_write[0]),
     .wr_data       ({row_entry_op, row_entry_bank, row_entry_row, row_stamp[0], row_loss[0]}),
     .full          (row_full[0]),
@@ -233,15 +239,18 @@ module cseq_chan #(
     .rd_hold       (queue_hold),
     .rd_pop        (row_pop[0]),
     .head_eligible (row_head_eligible[0]),
-    .head_index    (row_head_index[0]),
+    .head_select   (row_head_select[0]),
     .visible       (row_visible[0]),
     .arriving      (row_arriving[0]),
+    .read_code     (row_read_code[0]),
+    .visible_code  (row_visible_code[0]),
     .entries       (row_entries[0])
   );
 
   chan_cmd_queue #(.DEPTH(QUEUE_DEPTH), .WIDTH(ROW_WIDTH)) u_row_queue1 (
     .wr_clk        (ch_clk_gated),
     .wr_rst        (queue_write_rst),
+    .wr_stage      (row_stage[1]),
     .wr_en         (row_write[1]),
     .wr_data       ({row_entry_op, row_entry_bank, row_entry_row, row_stamp[1], row_loss[1]}),
     .full          (row_full[1]),
@@ -250,15 +259,19 @@ module cseq_chan #(
     .rd_hold       (queue_hold),
     .rd_pop        (row_pop[1]),
     .head_eligible (row_head_eligible[1]),
-    .head_index    (row_head_index[1]),
+    .head_select   (row_head_select[1]),
     .visible       (row_visible[1]),
     .arriving      (row_arriving[1]),
+    .read_code     (row_read_code[1]),
+    .visible_code  (row_visible_code[1]),
     .entries       (row_entries[1])
   );
 
+  /* verilator lint_off PINCONNECTEMPTY */
   chan_cmd_queue #(.DEPTH(QUEUE_DEPTH), .WIDTH(COL_WIDTH)) u_col_queue0 (
     .wr_clk        (ch_clk_gated),
     .wr_rst        (queue_write_rst),
+    .wr_stage      (col_stage[0]),
     .wr_en         (col_write[0]),
     .wr_data       ({col_entry_wr, col_entry_bank, col_entry_col, col_entry_mask, col_stamp, col_loss}),
     .full          (col_full[0]),
@@ -267,15 +280,20 @@ module cseq_chan #(
     .rd_hold       (queue_hold),
     .rd_pop        (col_pop[0]),
     .head_eligible (col_head_eligible[0]),
-    .head_index    (col_head_index[0]),
+    .head_select   (col_head_select[0]),
     .visible       (col_visible[0]),
     .arriving      (col_arriving[0]),
+    .read_code     (),
+    .visible_code  (),
     .entries       (col_entries[0])
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
+  /* verilator lint_off PINCONNECTEMPTY */
   chan_cmd_queue #(.DEPTH(QUEUE_DEPTH), .WIDTH(COL_WIDTH)) u_col_queue1 (
     .wr_clk        (ch_clk_gated),
     .wr_rst        (queue_write_rst),
+    .wr_stage      (col_stage[1]),
     .wr_en         (col_write[1]),
     .wr_data       ({col_entry_wr, col_entry_bank, col_entry_col, col_entry_mask, col_stamp, col_loss}),
     .full          (col_full[1]),
@@ -284,11 +302,14 @@ module cseq_chan #(
     .rd_hold       (queue_hold),
     .rd_pop        (col_pop[1]),
     .head_eligible (col_head_eligible[1]),
-    .head_index    (col_head_index[1]),
+    .head_select   (col_head_select[1]),
     .visible       (col_visible[1]),
     .arriving      (col_arriving[1]),
+    .read_code     (),
+    .visible_code  (),
     .entries       (col_entries[1])
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // back ends
   logic [1:0][2:0]   tccd;
@@ -395,13 +416,15 @@ module cseq_chan #(
     .cfg_trfc          (cfg_trfc),
     .tccd              (tccd[0]),
     .row_head_eligible (row_head_eligible[0]),
-    .row_head_index    (row_head_index[0]),
+    .row_head_select   (row_head_select[0]),
     .row_visible       (row_visible[0]),
     .row_arriving      (row_arriving[0]),
+    .row_read_code     (row_read_code[0]),
+    .row_visible_code  (row_visible_code[0]),
     .row_entries       (row_entries[0]),
     .row_pop           (row_pop[0]),
     .col_head_eligible (col_head_eligible[0]),
-    .col_head_index    (col_head_index[0]),
+    .col_head_select   (col_head_select[0]),
     .col_visible       (col_visible[0]),
     .col_arriving      (col_arriving[0]),
     .col_entries       (col_entries[0]),
@@ -459,13 +482,15 @@ module cseq_chan #(
     .cfg_trfc          (cfg_trfc),
     .tccd              (tccd[1]),
     .row_head_eligible (row_head_eligible[1]),
-    .row_head_index    (row_head_index[1]),
+    .row_head_select   (row_head_select[1]),
     .row_visible       (row_visible[1]),
     .row_arriving      (row_arriving[1]),
+    .row_read_code     (row_read_code[1]),
+    .row_visible_code  (row_visible_code[1]),
     .row_entries       (row_entries[1]),
     .row_pop           (row_pop[1]),
     .col_head_eligible (col_head_eligible[1]),
-    .col_head_index    (col_head_index[1]),
+    .col_head_select   (col_head_select[1]),
     .col_visible       (col_visible[1]),
     .col_arriving      (col_arriving[1]),
     .col_entries       (col_entries[1]),

@@ -28,15 +28,17 @@ module chan_bank_seq #(
 
   // row queue
   input  logic                                       row_head_eligible,
-  input  logic [$clog2(QUEUE_DEPTH)-1:0]             row_head_index,
+  input  logic [QUEUE_DEPTH-1:0]                     row_head_select,
   input  logic [QUEUE_DEPTH-1:0]                     row_visible,
   input  logic                                       row_arriving,
+  input  logic [$clog2(QUEUE_DEPTH):0]               row_read_code,
+  input  logic [$clog2(QUEUE_DEPTH):0]               row_visible_code,
   input  logic [QUEUE_DEPTH-1:0][28:0]               row_entries,
   output logic                                       row_pop,
 
   // column queue
   input  logic                                       col_head_eligible,
-  input  logic [$clog2(QUEUE_DEPTH)-1:0]             col_head_index,
+  input  logic [QUEUE_DEPTH-1:0]                     col_head_select,
   input  logic [QUEUE_DEPTH-1:0]                     col_visible,
   input  logic                                       col_arriving,
   input  logic [QUEUE_DEPTH-1:0][34:0]               col_entries,
@@ -85,6 +87,8 @@ module chan_bank_seq #(
 
   localparam int DEPTH       = QUEUE_DEPTH;
   localparam int INDEX_WIDTH = $clog2(QUEUE_DEPTH);
+  localparam int ROW_WIDTH   = 29;
+  localparam int COL_WIDTH   = 35;
   localparam int BANKS       = 16;
 
   localparam logic [1:0] ROW_ACT = 2'd0;
@@ -103,10 +107,6 @@ module chan_bank_seq #(
 
   function automatic logic [7:0] less_one(input logic [7:0] value);
     less_one = (value == 8'd0) ? 8'd0 : value - 8'd1;
-  endfunction
-
-  function automatic logic [7:0] larger(input logic [7:0] a, input logic [7:0] b);
-    larger = (a > b) ? a : b;
   endfunction
 
   // configuration input registers
@@ -138,9 +138,14 @@ module chan_bank_seq #(
   // bank state
   logic [BANKS-1:0]      bank_open;
   logic [BANKS-1:0]      bank_lost;
-  logic [BANKS-1:0][7:0] act_wait;
+  logic [BANKS-1:0][7:0] cycle_wait;
+  logic [BANKS-1:0][5:0] rp_wait;
   logic [BANKS-1:0][5:0] col_wait;
-  logic [BANKS-1:0][5:0] pre_wait;
+  logic [BANKS-1:0][5:0] ras_wait;
+  logic [BANKS-1:0][5:0] rtp_wait;
+  logic [BANKS-1:0][5:0] wr_wait;
+  logic [BANKS-1:0]      act_ready;
+  logic [BANKS-1:0]      pre_ready;
   logic [BANKS-1:0]      target_vld;
   logic [BANKS-1:0][15:0] target_row;
 
@@ -151,11 +156,6 @@ module chan_bank_seq #(
   logic [3:0]      xp_wait;
   logic            timers_idle;
 
-  always_comb begin
-    for (int b = 0; b < BANKS; b++) begin
-      col_ready[b] = (col_wait[b] == 6'd0);
-    end
-  end
 
   // queue order: row entry j against column entry i
   logic [DEPTH-1:0] col_blocked;
@@ -211,10 +211,11 @@ module chan_bank_seq #(
   // refresh engine
   logic                   ref_active;
   logic [3:0]             ref_bank;
-  logic [INDEX_WIDTH:0]   ref_ahead;
+  logic [INDEX_WIDTH:0]   ref_limit;
+  logic                   ref_reached;
+  logic                   ref_behind;
   logic [3:0]             ref_select;
   logic                   ref_start;
-  logic [INDEX_WIDTH:0]   row_count;
 
   always_comb begin
     ref_select = '0;
@@ -223,22 +224,22 @@ module chan_bank_seq #(
         ref_select = 4'(b);
       end
     end
-    row_count = '0;
-    for (int j = 0; j < DEPTH; j++) begin
-      row_count = row_count + (INDEX_WIDTH+1)'(row_visible[j]);
-    end
   end
 
   assign ref_start = ~ref_active & ~ref_done & (ref_pend != 16'd0);
+
+  // Row words that were visible when the refresh started go ahead of it: the
+  // refresh waits until the read pointer reaches the write pointer it saw.
+  assign ref_behind = ref_reached | (row_read_code == ref_limit);
 
   logic ref_clear;
   logic ref_pre_go;
   logic ref_cmd_go;
 
-  assign ref_clear  = ref_active & (ref_ahead == '0) & ~col_queue_banks[ref_bank] &
+  assign ref_clear  = ref_active & ref_behind & ~col_queue_banks[ref_bank] &
                       ~busy_banks[ref_bank] & (xp_wait == 4'd0);
-  assign ref_pre_go = ref_clear & bank_open[ref_bank] & (pre_wait[ref_bank] == 6'd0);
-  assign ref_cmd_go = ref_clear & ~bank_open[ref_bank] & (act_wait[ref_bank] == 8'd0);
+  assign ref_pre_go = ref_clear & bank_open[ref_bank] & pre_ready[ref_bank];
+  assign ref_cmd_go = ref_clear & ~bank_open[ref_bank] & act_ready[ref_bank];
 
   // row queue head
   logic [1:0]  row_op;
@@ -252,17 +253,29 @@ module chan_bank_seq #(
   logic        row_is_pdx;
   logic        refresh_holds_row;
 
-  assign row_op     = row_entries[row_head_index][28:27];
-  assign row_bank   = row_entries[row_head_index][26:23];
-  assign row_addr   = row_entries[row_head_index][22:7];
-  assign row_loss   = row_entries[row_head_index][0];
+  logic [ROW_WIDTH-1:0] row_head;
+  logic                 row_head_blocked;
+
+  always_comb begin
+    row_head         = '0;
+    row_head_blocked = 1'b0;
+    for (int j = 0; j < DEPTH; j++) begin
+      row_head         = row_head | (row_entries[j] & {ROW_WIDTH{row_head_select[j]}});
+      row_head_blocked = row_head_blocked | (row_blocked[j] & row_head_select[j]);
+    end
+  end
+
+  assign row_op     = row_head[28:27];
+  assign row_bank   = row_head[26:23];
+  assign row_addr   = row_head[22:7];
+  assign row_loss   = row_head[0];
   assign row_is_act = (row_op == ROW_ACT);
   assign row_is_pre = (row_op == ROW_PRE);
   assign row_is_pde = (row_op == ROW_PDE);
   assign row_is_pdx = (row_op == ROW_PDX);
-  assign row_ready  = row_head_eligible & ~row_blocked[row_head_index] & ~col_arriving;
+  assign row_ready  = row_head_eligible & ~row_head_blocked & ~col_arriving;
 
-  assign refresh_holds_row = ref_active & (ref_bank == row_bank) & (ref_ahead == '0);
+  assign refresh_holds_row = ref_active & (ref_bank == row_bank) & ref_behind;
 
   logic row_discard;
   logic row_act_go;
@@ -283,15 +296,15 @@ module chan_bank_seq #(
   end
 
   assign row_discard = row_ready & (seq_pd ? ~row_is_pdx : (row_is_pdx | (row_is_act & bank_open[row_bank])));
-  assign row_act_go  = row_ready & ~seq_pd & row_is_act & ~bank_open[row_bank] & (act_wait[row_bank] == 8'd0) &
+  assign row_act_go  = row_ready & ~seq_pd & row_is_act & ~bank_open[row_bank] & act_ready[row_bank] &
                        (rrd_wait == 4'd0) & (faw_wait[faw_next] == 7'd0) & (xp_wait == 4'd0) &
                        ~busy_banks[row_bank] & ~refresh_holds_row;
-  assign row_pre_go  = row_ready & ~seq_pd & row_is_pre & (pre_wait[row_bank] == 6'd0) & (xp_wait == 4'd0) &
+  assign row_pre_go  = row_ready & ~seq_pd & row_is_pre & pre_ready[row_bank] & (xp_wait == 4'd0) &
                        ~busy_banks[row_bank] & ~refresh_holds_row;
   assign pdx_go      = row_ready & seq_pd & row_is_pdx;
   assign pd_close    = row_ready & ~seq_pd & row_is_pde & pipe_empty & ~ref_active & ~ref_done &
                        (ref_pend == 16'd0);
-  assign pd_pre_go   = pd_close & (bank_open != 16'd0) & (pre_wait[open_first] == 6'd0) & (xp_wait == 4'd0);
+  assign pd_pre_go   = pd_close & (bank_open != 16'd0) & pre_ready[open_first] & (xp_wait == 4'd0);
   assign pde_go      = pd_close & (bank_open == 16'd0) & timers_idle;
 
   // column queue head
@@ -301,99 +314,134 @@ module chan_bank_seq #(
   logic        col_ready_head;
   logic        col_discard;
 
-  assign col_wr         = col_entries[col_head_index][34];
-  assign col_bank       = col_entries[col_head_index][33:30];
-  assign col_loss       = col_entries[col_head_index][0];
-  assign col_ready_head = col_head_eligible & ~col_blocked[col_head_index] & ~row_arriving;
+  logic [COL_WIDTH-1:0] col_head;
+  logic                 col_head_blocked;
+
+  always_comb begin
+    col_head         = '0;
+    col_head_blocked = 1'b0;
+    for (int i = 0; i < DEPTH; i++) begin
+      col_head         = col_head | (col_entries[i] & {COL_WIDTH{col_head_select[i]}});
+      col_head_blocked = col_head_blocked | (col_blocked[i] & col_head_select[i]);
+    end
+  end
+
+  assign col_wr         = col_head[34];
+  assign col_bank       = col_head[33:30];
+  assign col_loss       = col_head[0];
+  assign col_ready_head = col_head_eligible & ~col_head_blocked & ~row_arriving;
   assign col_discard    = col_ready_head & (seq_pd | col_loss | bank_lost[col_bank] | ~bank_open[col_bank]);
 
   assign disp_wr       = col_wr;
   assign disp_bank     = col_bank;
-  assign disp_col      = col_entries[col_head_index][29:23];
-  assign disp_mask     = col_entries[col_head_index][22:7];
+  assign disp_col      = col_head[29:23];
+  assign disp_mask     = col_head[22:7];
   assign disp_rcd_wait = col_wait[col_bank];
   assign disp_vld      = col_ready_head & ~col_discard & (xp_wait == 4'd0) &
                          (col_wr ? can_write : (can_read & ~col_wait[col_bank][5]));
   assign col_pop       = col_discard | disp_vld;
 
-  // slot arbitration: column, refresh, power-down, row queue
+  // slot arbitration: column, refresh, power-down, row queue. The others are
+  // ranked first so that the late column decision only picks at the end.
+  logic        other_go;
+  logic [2:0]  other_cmd;
+  logic [3:0]  other_bank;
+  logic [15:0] other_row;
+  logic        other_pops_row;
+
+  always_comb begin
+    other_go       = 1'b1;
+    other_cmd      = SLOT_PRE;
+    other_bank     = row_bank;
+    other_row      = '0;
+    other_pops_row = 1'b0;
+    if (ref_pre_go || ref_cmd_go) begin
+      other_bank = ref_bank;
+      if (ref_cmd_go) begin
+        other_cmd = target_vld[ref_bank] ? SLOT_RFM : SLOT_REF;
+        other_row = target_vld[ref_bank] ? target_row[ref_bank] : 16'd0;
+      end
+    end else if (pd_pre_go) begin
+      other_bank = open_first;
+    end else if (pde_go || pdx_go) begin
+      other_cmd      = pde_go ? SLOT_PDE : SLOT_PDX;
+      other_bank     = '0;
+      other_pops_row = 1'b1;
+    end else if (row_act_go) begin
+      other_cmd      = SLOT_ACT;
+      other_row      = row_addr;
+      other_pops_row = 1'b1;
+    end else begin
+      other_go       = row_pre_go;
+      other_pops_row = row_pre_go;
+    end
+  end
+
   logic        issue_any;
   logic [2:0]  issue_cmd;
   logic [3:0]  issue_bank;
   logic [15:0] issue_row;
-  logic        row_issue;
-  logic        take_ref;
-  logic        take_pd;
+  logic        other_act;
+  logic        other_pre;
+  logic        other_ref;
 
-  assign take_ref  = ~col_issue & (ref_pre_go | ref_cmd_go);
-  assign take_pd   = ~col_issue & ~take_ref & (pd_pre_go | pde_go | pdx_go);
-  assign row_issue = ~col_issue & ~take_ref & ~take_pd & (row_act_go | row_pre_go);
-  assign issue_any = col_issue | take_ref | take_pd | row_issue;
-  assign row_pop   = row_discard | (take_pd & (pde_go | pdx_go) & ~pd_pre_go) | row_issue;
+  assign issue_any  = col_issue | other_go;
+  assign issue_cmd  = col_issue ? (col_issue_wr ? SLOT_WR : SLOT_RD) : other_cmd;
+  assign issue_bank = col_issue ? col_issue_bank : other_bank;
+  assign issue_row  = col_issue ? 16'd0 : other_row;
+  assign row_pop    = row_discard | (~col_issue & other_pops_row);
 
-  always_comb begin
-    issue_cmd  = SLOT_PRE;
-    issue_bank = '0;
-    issue_row  = '0;
-    if (col_issue) begin
-      issue_cmd  = col_issue_wr ? SLOT_WR : SLOT_RD;
-      issue_bank = col_issue_bank;
-    end else if (take_ref) begin
-      issue_bank = ref_bank;
-      if (ref_cmd_go) begin
-        issue_cmd = target_vld[ref_bank] ? SLOT_RFM : SLOT_REF;
-        issue_row = target_vld[ref_bank] ? target_row[ref_bank] : 16'd0;
-      end
-    end else if (take_pd) begin
-      if (pd_pre_go) begin
-        issue_bank = open_first;
-      end else begin
-        issue_cmd = pde_go ? SLOT_PDE : SLOT_PDX;
-      end
-    end else begin
-      issue_bank = row_bank;
-      if (row_act_go) begin
-        issue_cmd = SLOT_ACT;
-        issue_row = row_addr;
-      end
-    end
-  end
+  assign other_act = other_go & (other_cmd == SLOT_ACT);
+  assign other_pre = other_go & (other_cmd == SLOT_PRE);
+  assign other_ref = other_go & ((other_cmd == SLOT_REF) | (other_cmd == SLOT_RFM));
 
   logic issue_act;
-  logic issue_pre;
   logic issue_ref;
-  logic issue_rd;
-  logic issue_wr;
   logic issue_pde;
   logic issue_pdx;
 
-  assign issue_act = issue_any & (issue_cmd == SLOT_ACT);
-  assign issue_pre = issue_any & (issue_cmd == SLOT_PRE);
-  assign issue_ref = issue_any & ((issue_cmd == SLOT_REF) | (issue_cmd == SLOT_RFM));
-  assign issue_rd  = issue_any & (issue_cmd == SLOT_RD);
-  assign issue_wr  = issue_any & (issue_cmd == SLOT_WR);
-  assign issue_pde = issue_any & (issue_cmd == SLOT_PDE);
-  assign issue_pdx = issue_any & (issue_cmd == SLOT_PDX);
+  assign issue_act = ~col_issue & other_act;
+  assign issue_ref = ~col_issue & other_ref;
+  assign issue_pde = ~col_issue & other_go & (other_cmd == SLOT_PDE);
+  assign issue_pdx = ~col_issue & other_go & (other_cmd == SLOT_PDX);
+
+  // bank loads of this cycle
+  logic [BANKS-1:0] act_load;
+  logic [BANKS-1:0] pre_load;
+  logic [BANKS-1:0] ref_load;
+  logic [BANKS-1:0] rd_load;
+  logic [BANKS-1:0] wr_load;
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      act_load[b] = ~col_issue & other_act & (other_bank == 4'(b));
+      pre_load[b] = ~col_issue & other_pre & (other_bank == 4'(b));
+      ref_load[b] = ~col_issue & other_ref & (other_bank == 4'(b));
+      rd_load[b]  = col_issue & ~col_issue_wr & (col_issue_bank == 4'(b));
+      wr_load[b]  = col_issue & col_issue_wr & (col_issue_bank == 4'(b));
+    end
+  end
 
   // slot word
   logic [47:1] slot_next;
+  logic        other_parity;
   logic        slot_parity;
+
+  assign other_parity = ^{1'b1, other_cmd, other_bank, other_row};
 
   always_comb begin
     slot_next = '0;
     if (issue_any) begin
       slot_next[47]    = 1'b1;
       slot_next[46:44] = issue_cmd;
-      if (!issue_pde && !issue_pdx) begin
-        slot_next[43:40] = issue_bank;
-      end
+      slot_next[43:40] = issue_bank;
       slot_next[39:24] = issue_row;
       if (col_issue) begin
         slot_next[23:17] = col_issue_col;
         slot_next[16:1]  = col_issue_wr ? col_issue_mask : 16'd0;
       end
     end
-    slot_parity = col_issue ? col_issue_parity : ^slot_next[47:1];
+    slot_parity = col_issue ? col_issue_parity : (other_go & other_parity);
   end
 
   always_ff @(posedge clk) begin
@@ -415,45 +463,72 @@ module chan_bank_seq #(
 
   assign lost_set = {BANKS{queue_reset | (row_pop & row_loss) | (col_discard & col_loss)}};
 
+  // Each constraint has its own counter, and a later command of a kind always
+  // ends its wait later, so plain loads keep the longest wait.
   always_ff @(posedge clk) begin
     if (rst) begin
-      bank_open <= '0;
-      bank_lost <= '0;
-      act_wait  <= '0;
-      col_wait  <= '0;
-      pre_wait  <= '0;
+      bank_open  <= '0;
+      bank_lost  <= '0;
+      cycle_wait <= '0;
+      rp_wait    <= '0;
+      col_wait   <= '0;
+      ras_wait   <= '0;
+      rtp_wait   <= '0;
+      wr_wait    <= '0;
     end else begin
       bank_lost <= bank_lost | lost_set;
       for (int b = 0; b < BANKS; b++) begin
-        act_wait[b] <= less_one(act_wait[b]);
-        col_wait[b] <= 6'(less_one(8'(col_wait[b])));
-        pre_wait[b] <= 6'(less_one(8'(pre_wait[b])));
-        if (issue_bank == 4'(b)) begin
-          if (issue_act) begin
-            bank_open[b] <= 1'b1;
-            bank_lost[b] <= 1'b0;
-            act_wait[b]  <= less_one(8'(trc));
-            col_wait[b]  <= 6'(less_one(8'(trcd)));
-            pre_wait[b]  <= 6'(less_one(8'(tras)));
-          end
-          if (issue_pre) begin
-            bank_open[b] <= 1'b0;
-            act_wait[b]  <= larger(less_one(act_wait[b]), less_one(8'(trp)));
-          end
-          if (issue_ref) begin
-            act_wait[b] <= larger(less_one(act_wait[b]), less_one(trfc));
-          end
-          if (issue_rd) begin
-            pre_wait[b] <= 6'(larger(less_one(8'(pre_wait[b])), less_one(8'(trtp))));
-          end
-          if (issue_wr) begin
-            pre_wait[b] <= 6'(larger(less_one(8'(pre_wait[b])), less_one(8'(twr))));
-          end
+        cycle_wait[b] <= less_one(cycle_wait[b]);
+        rp_wait[b]    <= 6'(less_one(8'(rp_wait[b])));
+        col_wait[b]   <= 6'(less_one(8'(col_wait[b])));
+        ras_wait[b]   <= 6'(less_one(8'(ras_wait[b])));
+        rtp_wait[b]   <= 6'(less_one(8'(rtp_wait[b])));
+        wr_wait[b]    <= 6'(less_one(8'(wr_wait[b])));
+        if (act_load[b]) begin
+          bank_open[b]  <= 1'b1;
+          bank_lost[b]  <= 1'b0;
+          cycle_wait[b] <= less_one(8'(trc));
+          col_wait[b]   <= 6'(less_one(8'(trcd)));
+          ras_wait[b]   <= 6'(less_one(8'(tras)));
+        end
+        if (pre_load[b]) begin
+          bank_open[b] <= 1'b0;
+          rp_wait[b]   <= 6'(less_one(8'(trp)));
+        end
+        if (ref_load[b]) begin
+          cycle_wait[b] <= less_one(trfc);
+        end
+        if (rd_load[b]) begin
+          rtp_wait[b] <= 6'(less_one(8'(trtp)));
+        end
+        if (wr_load[b]) begin
+          wr_wait[b] <= 6'(less_one(8'(twr)));
         end
         // The tRFC count ran on in the power-down controller while our clock
         // was stopped, so we take its value back at the first edge.
         if (resume && rfc_bank == 4'(b)) begin
-          act_wait[b] <= less_one(rfc_left);
+          cycle_wait[b] <= less_one(rfc_left);
+        end
+      end
+    end
+  end
+
+  // Ready flags of every bank, registered from the counters' next values so
+  // that the issue logic starts from a flop and not from a compare
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      act_ready <= '1;
+      col_ready <= '1;
+      pre_ready <= '1;
+    end else begin
+      for (int b = 0; b < BANKS; b++) begin
+        act_ready[b] <= ~(act_load[b] | ref_load[b] | pre_load[b]) &
+                       (cycle_wait[b] <= 8'd1) & (rp_wait[b] <= 6'd1);
+        col_ready[b] <= ~act_load[b] & (col_wait[b] <= 6'd1);
+        pre_ready[b] <= ~(act_load[b] | rd_load[b] | wr_load[b]) &
+                       (ras_wait[b] <= 6'd1) & (rtp_wait[b] <= 6'd1) & (wr_wait[b] <= 6'd1);
+        if (resume && rfc_bank == 4'(b)) begin
+          act_ready[b] <= (rfc_left <= 8'd1) & (rp_wait[b] <= 6'd1);
         end
       end
     end
@@ -476,7 +551,8 @@ module chan_bank_seq #(
         faw_next           <= faw_next + 2'd1;
       end
       xp_wait     <= issue_pdx ? 4'(less_one(8'(txp))) : 4'(less_one(8'(xp_wait)));
-      timers_idle <= ~issue_any & (act_wait == '0) & (col_wait == '0) & (pre_wait == '0) &
+      timers_idle <= ~issue_any & (cycle_wait == '0) & (rp_wait == '0) & (col_wait == '0) &
+                     (ras_wait == '0) & (rtp_wait == '0) & (wr_wait == '0) &
                      (rrd_wait == 4'd0) & (faw_wait == '0) & (xp_wait == 4'd0);
     end
   end
@@ -486,24 +562,24 @@ module chan_bank_seq #(
     if (rst) begin
       ref_active    <= 1'b0;
       ref_bank      <= '0;
-      ref_ahead     <= '0;
+      ref_limit     <= '0;
+      ref_reached   <= 1'b0;
       ref_done      <= 1'b0;
       ref_done_bank <= '0;
     end else begin
       ref_done      <= issue_ref;
       ref_done_bank <= issue_ref ? ref_bank : 4'd0;
       if (ref_start) begin
-        ref_active <= 1'b1;
-        ref_bank   <= ref_select;
-        ref_ahead  <= row_count - (INDEX_WIDTH+1)'(row_pop);
+        ref_active  <= 1'b1;
+        ref_bank    <= ref_select;
+        ref_limit   <= row_visible_code;
+        ref_reached <= 1'b0;
       end else begin
         if (issue_ref) begin
           ref_active <= 1'b0;
         end
-        if (queue_reset) begin
-          ref_ahead <= '0;
-        end else if (row_pop && ref_ahead != '0) begin
-          ref_ahead <= ref_ahead - 1'b1;
+        if (queue_reset || ref_behind) begin
+          ref_reached <= 1'b1;
         end
       end
     end

@@ -13,6 +13,7 @@ module chan_cmd_queue #(
   // write side (ch_clk, gated)
   input  logic                         wr_clk,
   input  logic                         wr_rst,
+  input  logic                         wr_stage,
   input  logic                         wr_en,
   input  logic [WIDTH-1:0]             wr_data,
   output logic                         full,
@@ -23,9 +24,11 @@ module chan_cmd_queue #(
   input  logic                         rd_hold,
   input  logic                         rd_pop,
   output logic                         head_eligible,
-  output logic [$clog2(DEPTH)-1:0]     head_index,
+  output logic [DEPTH-1:0]             head_select,
   output logic [DEPTH-1:0]             visible,
   output logic                         arriving,
+  output logic [$clog2(2*DEPTH)-1:0]   read_code,
+  output logic [$clog2(2*DEPTH)-1:0]   visible_code,
   output logic [DEPTH-1:0][WIDTH-1:0]  entries
 );
 
@@ -119,8 +122,11 @@ module chan_cmd_queue #(
     end
   end
 
+  // The slot at the write pointer is not visible yet, so it takes every
+  // candidate word while there is room, and wr_en, which comes late in the
+  // cycle, only moves the pointer.
   always_ff @(posedge wr_clk) begin
-    if (wr_en) begin
+    if (wr_stage && !full) begin
       storage[ptr_index(write_ptr)] <= wr_data;
     end
   end
@@ -136,6 +142,15 @@ module chan_cmd_queue #(
   logic [PTR_WIDTH-1:0] read_ptr_next;
 
   assign read_ptr_next = ptr_next(read_ptr);
+
+  // one-hot copy of the read index, so the head is an AND-OR of the entries
+  always_ff @(posedge rd_clk) begin
+    if (rd_rst) begin
+      head_select <= DEPTH'(1);
+    end else if (rd_pop) begin
+      head_select <= {head_select[DEPTH-2:0], head_select[DEPTH-1]};
+    end
+  end
 
   always_ff @(posedge rd_clk) begin
     if (rd_rst) begin
@@ -172,9 +187,10 @@ module chan_cmd_queue #(
     end
   end
 
-  assign head_index    = read_index;
   assign head_eligible = ~rd_hold & (write_gray_seen != read_gray);
   assign arriving      = (write_gray_visible != write_gray_seen);
+  assign read_code     = read_gray;
+  assign visible_code  = write_gray_visible;
   assign entries       = storage;
 
 endmodule

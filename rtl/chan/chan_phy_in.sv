@@ -35,10 +35,12 @@ module chan_phy_in (
   // queue writes
   input  logic [1:0]      row_full,
   input  logic [1:0]      col_full,
+  output logic [1:0]      row_stage,
   output logic [1:0]      row_write,
   output logic            row_force_pdx,
   output logic [1:0][5:0] row_stamp,
   output logic [1:0]      row_loss,
+  output logic [1:0]      col_stage,
   output logic [1:0]      col_write,
   output logic [5:0]      col_stamp,
   output logic            col_loss,
@@ -194,9 +196,11 @@ module chan_phy_in (
 
   // queue writes
   assign row_force_pdx = pdx_pending;
+  assign row_stage     = pdx_pending ? 2'b11 : ({2{port_live & ~row_nop}} & row_target);
   assign row_write     = pdx_pending ? 2'b11 : (row_takes & {2{~pdx_taken}});
   assign row_stamp     = pdx_pending ? pdx_stamp : stamp;
   assign row_loss      = pdx_pending ? pdx_loss : loss;
+  assign col_stage     = {2{port_live & ~col_nop}} & col_target;
   assign col_write     = col_takes;
   assign col_stamp     = col_pc ? stamp[1] : stamp[0];
   assign col_loss      = col_pc ? loss_after_row[1] : loss_after_row[0];

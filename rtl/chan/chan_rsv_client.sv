@@ -54,7 +54,7 @@ module chan_rsv_client (
 
   logic grant_now;
 
-  assign grant_now = grant_vld & ~rst;
+  assign grant_now = grant_vld;
 
   // pipeline entries
   logic [ENTRIES-1:0]       entry_vld;
@@ -63,13 +63,14 @@ module chan_rsv_client (
   logic [ENTRIES-1:0][6:0]  entry_col;
   logic [ENTRIES-1:0][15:0] entry_mask;
   logic [ENTRIES-1:0]       entry_parity;
-  logic [2:0]               head;
+  logic [ENTRIES-1:0]       head;
   logic [2:0]               tail;
   logic [3:0]               count;
   logic [2:0]               ungranted;
 
   // granted reads, due cycles in issue order
   logic [ENTRIES-1:0][5:0]  due;
+  logic [ENTRIES-1:0]       due_next_cycle;
   logic [2:0]               due_head;
   logic [2:0]               due_tail;
   logic [3:0]               due_count;
@@ -79,46 +80,83 @@ module chan_rsv_client (
   logic [2:0]               ccd_wait;
   logic [6:0]               chain;
   logic [4:0]               spacing;
+  logic                     write_pending;
+  logic [5:0]               write_rcd;
+  logic [6:0]               write_chain;
 
   // head issue
-  logic head_vld;
-  logic head_wr;
-  logic [3:0] head_bank;
-  logic grant_bypass;
-  logic read_due;
-  logic write_go;
+  logic        head_vld;
+  logic        head_wr;
+  logic        head_ready;
+  logic [3:0]  head_bank;
+  logic [6:0]  head_col;
+  logic [15:0] head_mask;
+  logic        head_parity;
+  logic        grant_bypass;
+  logic        read_due;
+  logic        write_go;
+
+  always_comb begin
+    head_wr     = 1'b0;
+    head_ready  = 1'b0;
+    head_bank   = '0;
+    head_col    = '0;
+    head_mask   = '0;
+    head_parity = 1'b0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      head_wr     = head_wr | (head[i] & entry_wr[i]);
+      head_ready  = head_ready | (head[i] & entry_wr[i] & col_ready[entry_bank[i]]);
+      head_bank   = head_bank | (entry_bank[i] & {4{head[i]}});
+      head_col    = head_col | (entry_col[i] & {7{head[i]}});
+      head_mask   = head_mask | (entry_mask[i] & {16{head[i]}});
+      head_parity = head_parity | (head[i] & entry_parity[i]);
+    end
+  end
 
   assign head_vld     = (count != 4'd0);
-  assign head_wr      = entry_wr[head];
-  assign head_bank    = entry_bank[head];
   assign grant_bypass = grant_now & (grant_delay == 5'd1);
-  assign read_due     = ((due_count != 4'd0) & (due[due_head] == now)) | grant_bypass;
-  assign write_go     = head_vld & head_wr & col_ready[head_bank] & (ccd_wait == 3'd0);
+  assign read_due     = ((due_count != 4'd0) & due_next_cycle[due_head]) | grant_bypass;
+  assign write_go     = head_vld & head_ready & (ccd_wait == 3'd0);
 
   assign issue        = write_go | read_due;
   assign issue_wr     = head_wr;
   assign issue_bank   = head_bank;
-  assign issue_col    = entry_col[head];
-  assign issue_mask   = entry_mask[head];
-  assign issue_parity = entry_parity[head];
+  assign issue_col    = head_col;
+  assign issue_mask   = head_mask;
+  assign issue_parity = head_parity;
 
   // capacity
   assign pipe_empty = ~head_vld;
-  assign can_write  = (count != 4'(ENTRIES));
-  assign can_read   = (count != 4'(ENTRIES)) & (ungranted != 3'(MAX_UNGRANTED)) & ~chain[6] & ~chain[5];
+  assign can_write  = (count != 4'(ENTRIES)) & ~write_pending;
+  assign can_read   = (count != 4'(ENTRIES)) & ~write_pending & (ungranted != 3'(MAX_UNGRANTED)) & ~chain[6] & ~chain[5];
 
   // request offsets
-  logic [6:0] early_full;
-  logic [6:0] chain_after_write;
+  logic [4:0] early;
+  logic [7:0] chain_plus;
+  logic [7:0] rcd_plus;
+  logic [7:0] chain_after_write;
   logic [5:0] spacing_sum;
+  logic       disp_read;
+  logic       disp_write;
 
-  assign early_full        = (chain > {1'b0, disp_rcd_wait}) ? chain : {1'b0, disp_rcd_wait};
-  assign chain_after_write = (early_full > 7'(124)) ? 7'd127 : early_full + 7'(tccd) - 7'd1;
-  assign spacing_sum       = {1'b0, spacing} + 6'(tccd);
+  assign disp_read   = disp_vld & ~disp_wr;
+  assign disp_write  = disp_vld & disp_wr;
+  assign early       = (chain[4:0] > disp_rcd_wait[4:0]) ? chain[4:0] : disp_rcd_wait[4:0];
+  assign spacing_sum = {1'b0, spacing} + 6'(tccd);
 
-  logic disp_read;
+  // A write moves the bound for the next column command to its own ready
+  // cycle plus tCCD. We apply it a cycle later, one cycle older, and hold
+  // dispatch for that cycle to keep the sum off the dispatch path.
+  assign chain_plus        = {1'b0, write_chain} + 8'(tccd) - 8'd2;
+  assign rcd_plus          = {2'b00, write_rcd} + 8'(tccd) - 8'd2;
+  assign chain_after_write = (write_chain > {1'b0, write_rcd}) ? chain_plus : rcd_plus;
 
-  assign disp_read = disp_vld & ~disp_wr;
+  always_ff @(posedge clk) begin
+    if (disp_write) begin
+      write_rcd   <= disp_rcd_wait;
+      write_chain <= chain;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -127,18 +165,22 @@ module chan_rsv_client (
       rsv_req_space <= '0;
       chain         <= '0;
       spacing       <= 5'(tccd);
+      write_pending <= 1'b0;
     end else begin
       rsv_req_vld   <= disp_read;
-      rsv_req_early <= early_full[4:0];
-      rsv_req_space <= spacing;
+      rsv_req_early <= disp_read ? early : 5'd0;
+      rsv_req_space <= disp_read ? spacing : 5'd0;
+      write_pending <= disp_write;
       if (disp_read) begin
         chain   <= '0;
         spacing <= 5'(tccd);
-      end else if (disp_vld) begin
-        chain   <= chain_after_write;
-        spacing <= spacing_sum[5] ? 5'd31 : spacing_sum[4:0];
+      end else if (write_pending) begin
+        chain <= chain_after_write[7] ? 7'd127 : chain_after_write[6:0];
       end else if (chain != 7'd0) begin
         chain <= chain - 7'd1;
+      end
+      if (disp_write) begin
+        spacing <= spacing_sum[5] ? 5'd31 : spacing_sum[4:0];
       end
     end
   end
@@ -157,7 +199,7 @@ module chan_rsv_client (
   always_ff @(posedge clk) begin
     if (rst) begin
       entry_vld <= '0;
-      head      <= '0;
+      head      <= ENTRIES'(1);
       tail      <= '0;
       count     <= '0;
       ungranted <= '0;
@@ -169,12 +211,12 @@ module chan_rsv_client (
         tail <= tail + 3'd1;
       end
       if (issue) begin
-        head <= head + 3'd1;
+        head <= {head[ENTRIES-2:0], head[ENTRIES-1]};
       end
       for (int i = 0; i < ENTRIES; i++) begin
         if (disp_vld && tail == 3'(i)) begin
           entry_vld[i] <= 1'b1;
-        end else if (issue && head == 3'(i)) begin
+        end else if (issue && head[i]) begin
           entry_vld[i] <= 1'b0;
         end
       end
@@ -198,6 +240,17 @@ module chan_rsv_client (
   always_ff @(posedge clk) begin
     if (push_due) begin
       due[due_tail] <= now + 6'(grant_delay) - 6'd1;
+    end
+  end
+
+  // which granted read is due in the next cycle, decided a cycle ahead
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (push_due && due_tail == 3'(i)) begin
+        due_next_cycle[i] <= (grant_delay == 5'd2);
+      end else begin
+        due_next_cycle[i] <= (due[i] == now + 6'd1);
+      end
     end
   end
 
@@ -248,7 +301,7 @@ module chan_rsv_client (
 
   property one_read_due;
     @(posedge clk) disable iff (rst)
-      grant_bypass |-> !((due_count != 4'd0) && (due[due_head] == now));
+      grant_bypass |-> !((due_count != 4'd0) && due_next_cycle[due_head]);
   endproperty
 
   assert property (one_read_due);
