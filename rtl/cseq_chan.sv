@@ -90,6 +90,7 @@ module cseq_chan #(
   logic       core_rst;
   logic       queue_rst;
   logic       queue_hold;
+  logic       channel_reset;
   logic       queue_write_rst;
 
   chan_clk_rst u_clk_rst (
@@ -402,7 +403,7 @@ module cseq_chan #(
   chan_bank_seq #(.QUEUE_DEPTH(QUEUE_DEPTH)) u_seq0 (
     .clk               (core_clk_gated[0]),
     .rst               (core_rst),
-    .queue_reset       (queue_rst | queue_hold),
+    .channel_reset     (channel_reset),
     .cfg_trcd          (cfg_trcd),
     .cfg_trp           (cfg_trp),
     .cfg_tras          (cfg_tras),
@@ -468,7 +469,7 @@ module cseq_chan #(
   chan_bank_seq #(.QUEUE_DEPTH(QUEUE_DEPTH)) u_seq1 (
     .clk               (core_clk_gated[1]),
     .rst               (core_rst),
-    .queue_reset       (queue_rst | queue_hold),
+    .channel_reset     (channel_reset),
     .cfg_trcd          (cfg_trcd),
     .cfg_trp           (cfg_trp),
     .cfg_tras          (cfg_tras),
@@ -539,6 +540,7 @@ module cseq_chan #(
     .core_rst       (core_rst),
     .queue_rst      (queue_rst),
     .queue_hold     (queue_hold),
+    .channel_reset  (channel_reset),
     .ref_tick       (ref_tick),
     .cfg_trfc       (cfg_trfc),
     .cfg_ref_win    (cfg_ref_win),

@@ -10,7 +10,7 @@ module chan_bank_seq #(
 ) (
   input  logic        clk,
   input  logic        rst,
-  input  logic        queue_reset,
+  input  logic        channel_reset,
 
   // configuration ports
   input  logic [5:0]  cfg_trcd,
@@ -461,7 +461,7 @@ module chan_bank_seq #(
   // bank state and timers
   logic [BANKS-1:0] lost_set;
 
-  assign lost_set = {BANKS{queue_reset | (row_pop & row_loss) | (col_discard & col_loss)}};
+  assign lost_set = {BANKS{channel_reset | (row_pop & row_loss) | (col_discard & col_loss)}};
 
   // Each constraint has its own counter, and a later command of a kind always
   // ends its wait later, so plain loads keep the longest wait.
@@ -578,7 +578,7 @@ module chan_bank_seq #(
         if (issue_ref) begin
           ref_active <= 1'b0;
         end
-        if (queue_reset || ref_behind) begin
+        if (channel_reset || ref_behind) begin
           ref_reached <= 1'b1;
         end
       end

@@ -15,6 +15,7 @@ module chan_pd_ctrl (
   output logic        core_rst,
   output logic        queue_rst,
   output logic        queue_hold,
+  output logic        channel_reset,
 
   // refresh schedule and configuration ports
   input  logic [1:0]  ref_tick,
@@ -96,6 +97,21 @@ module chan_pd_ctrl (
 
   assign queue_rst  = core_rst | ch_rst_core;
   assign queue_hold = (hold_count != 3'd0);
+
+  // a channel reset, and its hold, for the sequencers to mark banks lost
+  logic channel_hold;
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      channel_hold <= 1'b0;
+    end else if (ch_rst_core) begin
+      channel_hold <= 1'b1;
+    end else if (hold_count == 3'd0) begin
+      channel_hold <= 1'b0;
+    end
+  end
+
+  assign channel_reset = ch_rst_core | channel_hold;
 
   // refresh windows
   logic [1:0][3:0]  window_bank;

@@ -81,6 +81,8 @@ module chan_phy_in (
 
   // core side state, seen in ch_clk
   logic core_rst_seen;
+  logic core_rst_late;
+  logic core_refuse;
   logic pd_seen;
   logic pd_seen_late;
   logic mark_seen;
@@ -108,9 +110,14 @@ module chan_phy_in (
   );
 
   always_ff @(posedge clk) begin
-    pd_seen_late <= pd_seen;
-    mark_last    <= mark_seen;
+    core_rst_late <= core_rst_seen;
+    pd_seen_late  <= pd_seen;
+    mark_last     <= mark_seen;
   end
+
+  // Refusal lasts one edge past the synchronizer, so that the first word
+  // taken after a core reset is the one captured at the third edge.
+  assign core_refuse = core_rst_seen | core_rst_late;
 
   assign queue_write_rst = rst | core_rst_seen;
 
@@ -131,7 +138,7 @@ module chan_phy_in (
   logic [1:0] row_lost;
 
   assign row_target       = (row_is_pde | row_is_pdx) ? 2'b11 : {row_pc, ~row_pc};
-  assign row_refused      = core_rst_seen & ~row_nop;
+  assign row_refused      = core_refuse & ~row_nop;
   assign row_parity_error = ~row_refused & (^{row_word, row_par});
   assign row_in_pd        = pd_mode & ~row_nop & ~row_is_pdx;
   assign row_dropped      = port_live & ~row_parity_error &
@@ -150,7 +157,7 @@ module chan_phy_in (
   logic [1:0] col_lost;
 
   assign col_target       = {col_pc, ~col_pc};
-  assign col_refused      = core_rst_seen & ~col_nop;
+  assign col_refused      = core_refuse & ~col_nop;
   assign col_parity_error = ~col_refused & (^{col_word, col_par});
   assign col_dropped      = port_live & ~col_parity_error &
                             (col_refused | (pd_mode & ~col_nop) | col_illegal | ((col_target & col_full) != 2'b00));
