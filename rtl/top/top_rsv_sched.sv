@@ -283,9 +283,9 @@ module top_rsv_sched (
   end
 
   // At most one grant a cycle, never on a booked entry, never beyond four waiting reads
-  assert property (@(posedge clk) disable iff (rst) (pick & (pick - 4'd1)) == 4'd0);
-  assert property (@(posedge clk) disable iff (rst) (mark[30:1] & wheel_vld[DEPTH-1:TAIL+1]) == 30'd0);
-  assert property (@(posedge clk) disable iff (rst) ~|pick | (delay != 5'd0));
-  assert property (@(posedge clk) disable iff (rst) (push & {kept[3][2], kept[2][2], kept[1][2], kept[0][2]}) == 4'd0);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) (pick & (pick - 4'd1)) == 4'd0);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) (mark[30:1] & wheel_vld[DEPTH-1:TAIL+1]) == 30'd0);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) ~|pick | (delay != 5'd0));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) (push & {kept[3][2], kept[2][2], kept[1][2], kept[0][2]}) == 4'd0);
 
 endmodule
