@@ -23,12 +23,12 @@ module top_rsv_sched (
   output logic            wake
 );
 
-  // Entry k of the wheel sits at index k + TAIL. Entries 1 to 31 can be booked, entries
-  // -22 to 0 carry booked returns down to the return-select tap at k = -2 - RL. Entry 31 is
-  // always free, because a booking made there has moved to entry 30 by the next cycle, so it
-  // is not stored.
+  // Entry k of the wheel sits at index k + TAIL. The wheel ends at T + 32, so entries 1 to
+  // 29 - RL can be booked, and entries -22 to 0 carry booked returns down to the return-select
+  // tap at k = -2 - RL. Entry 29 is always free, because a booking made there has moved to
+  // entry 28 by the next cycle, so it is not stored.
   localparam int TAIL = 22;
-  localparam int DEPTH = TAIL + 31;
+  localparam int DEPTH = TAIL + 29;
 
   // Request port registers, never gated so that a request is not lost while the bus clock
   // is still stopped
@@ -51,7 +51,7 @@ module top_rsv_sched (
   // Wheel and per-PC state
   logic [DEPTH-1:0]      wheel_vld;
   logic [DEPTH-1:0][1:0] wheel_owner;
-  logic [31:1]           in_window;
+  logic [29:1]           in_window;
   logic [1:0]            last;
   logic [3:0][6:0]       prev_return;
   logic [3:0][2:0]       queue_count;
@@ -109,8 +109,8 @@ module top_rsv_sched (
       head_early[pc] = has_queued[pc] ? queue_early[pc][0] : in_early[pc];
       head_space[pc] = has_queued[pc] ? queue_space[pc][0] : in_space[pc];
       spaced = prev_return[pc] + {2'd0, head_space[pc]};
-      candidate[pc][0] = 1'b0;
-      for (int k = 1; k < 32; k++) begin
+      candidate[pc] = '0;
+      for (int k = 1; k < 30; k++) begin
         candidate[pc][k] = has_req[pc]
                          & ~booked[k + TAIL]
                          & in_window[k]
@@ -186,7 +186,7 @@ module top_rsv_sched (
 
   // Entries past T + 32 are outside the wheel; RL is static, so the window is registered
   always_ff @(posedge clk) begin
-    for (int k = 1; k < 32; k++) begin
+    for (int k = 1; k < 30; k++) begin
       in_window[k] <= (6'(k) + {1'b0, rl}) <= 6'd29;
     end
   end
@@ -284,7 +284,7 @@ module top_rsv_sched (
 
   // At most one grant a cycle, never on a booked entry, never beyond four waiting reads
   assert property (@(posedge clk) disable iff (rst !== 1'b0) (pick & (pick - 4'd1)) == 4'd0);
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) (mark[30:1] & wheel_vld[DEPTH-1:TAIL+1]) == 30'd0);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) (mark[28:1] & wheel_vld[DEPTH-1:TAIL+1]) == 28'd0);
   assert property (@(posedge clk) disable iff (rst !== 1'b0) ~|pick | (delay != 5'd0));
   assert property (@(posedge clk) disable iff (rst !== 1'b0) (push & {kept[3][2], kept[2][2], kept[1][2], kept[0][2]}) == 4'd0);
 
