@@ -351,7 +351,7 @@ module cseq_top (
   logic [15:0][15:0] trr_pend;
   logic [8:0][7:0]   scan_chain;
 
-  // Channel partitions; scan chain k runs through every partition in turn
+  // Channel partitions, with scan chain k passing through each in turn
   assign scan_chain[0] = scan_in;
   assign scan_out = scan_chain[8];
 

@@ -1,4 +1,4 @@
-// Behavioral model of the kit SRAM macro, for simulation only; synthesis keeps the macro
+// Behavioral model of the kit SRAM macro, for simulation only (synthesis keeps the macro)
 
 module fakeram7_256x32 (
   output reg [31:0] rd_out,

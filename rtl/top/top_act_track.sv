@@ -161,7 +161,7 @@ module top_act_track (
 
   assign write_word = flight_half ? {next_count, kept_half} : {kept_half, next_count};
 
-  // SRAM port; the macro is enabled only in cycles that use it
+  // SRAM port, enabled only in cycles that use it
   logic       sram_ce;
   logic       sram_we;
   logic [7:0] sram_addr;

@@ -1,7 +1,7 @@
 // Register file in core_clk: configuration, status and the per-channel event counters.
 // A transfer from the AXI slave is taken when its request is seen and acknowledged one cycle
 // later, with the read data and response already registered. The partitions send each event
-// count modulo 16; we add its change every cycle to a 16-bit saturating counter.
+// count modulo 16, and we add its change every cycle to a 16-bit saturating counter.
 
 module top_cfg_regs (
   input  logic            clk,

@@ -61,7 +61,7 @@ module top_clk_rst (
     .clk_out   (cfg_clk)
   );
 
-  // Forwarded copy for the management controller; the constraints name u_cfg_fwd/Y
+  // Forwarded copy for the management controller, named in the constraints as u_cfg_fwd/Y
   BUFx4_ASAP7_75t_R u_cfg_fwd (
     .A (cfg_clk_divided),
     .Y (cfg_clk_out)

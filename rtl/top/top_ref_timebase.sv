@@ -47,7 +47,7 @@ module top_ref_timebase (
     end
   end
 
-  // Bank of the next PC 0 window; bank 0 starts a refresh interval (tREFI)
+  // Bank of the next PC 0 window. Bank 0 starts a refresh interval (tREFI).
   logic [3:0]  bank;
   logic [15:0] intervals;
 

@@ -184,7 +184,7 @@ module top_rsv_sched (
     wheel_owner[DEPTH-1] <= pick_index;
   end
 
-  // Entries past T + 32 are outside the wheel; RL is static, so the window is registered
+  // Entries past T + 32 are outside the wheel. RL is static, so the window is registered.
   always_ff @(posedge clk) begin
     for (int k = 1; k < 30; k++) begin
       in_window[k] <= (6'(k) + {1'b0, rl}) <= 6'd29;
@@ -213,7 +213,7 @@ module top_rsv_sched (
     end
   end
 
-  // Request queue of each PC; waiting requests count their early offset down
+  // Request queue of each PC, where waiting requests count their early offset down
   logic [3:0]      pop;
   logic [3:0]      push;
   logic [3:0][2:0] kept;
