@@ -1,0 +1,248 @@
+# Scan chains of the top, stitched by location after the first global placement
+#
+# Chain k runs scan_in[k], the top's flops of chain k, u_chan0 to u_chan7 through their own chain k, and
+# scan_out[k]. A negative-level latch sits wherever the chain leaves one clock tree for another.
+
+set block [ord::get_db_block]
+set chain_count 8
+set lockup_master [[ord::get_db] findMaster $::env(LOCKUP_CELL)]
+set lockups 0
+set net_count 0
+
+# Root of the clock tree that drives a pin: buffers, inverters and clock gates are followed back to the
+# net that a port, a clock mux or the divider drives.
+proc clock_root {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return [$net getName]
+    }
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    set inputs {}
+    foreach pin [$inst getITerms] {
+      if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+        lappend inputs $pin
+      }
+    }
+    if {[string match ICG* [$master getName]]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[llength $inputs] == 1 && ![$master isSequential] && ![$master isBlock]} {
+      set net [[lindex $inputs 0] getNet]
+    } else {
+      return [$net getName]
+    }
+  }
+  error "clock of [[$iterm getInst] getName] loops"
+}
+
+proc output_pin {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  error "[$inst getName] has no output"
+}
+
+proc net_of {iterm} {
+  global block net_count
+  if {[$iterm getNet] eq "NULL"} {
+    set net [odb::dbNet_create $block "scan_net_$net_count"]
+    incr net_count
+    $iterm connect $net
+  }
+  return [$iterm getNet]
+}
+
+proc center_of {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Takes a pin off the net that the netlist gave it, and drops that net once nothing is left on it
+proc release_pin {pin} {
+  set net [$pin getNet]
+  if {$net eq "NULL"} {
+    return
+  }
+  $pin disconnect
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] == 0} {
+    odb::dbNet_destroy $net
+  }
+}
+
+# Lockup latch between a driving net and the next element, clocked by the given clock net
+proc add_lockup {chain from_net clock_net location} {
+  global block lockup_master lockups net_count
+  set latch [odb::dbInst_create $block $lockup_master "scan_lockup_${chain}_$lockups"]
+  incr lockups
+  [$latch findITerm D] connect $from_net
+  [$latch findITerm CLK] connect $clock_net
+  set out [odb::dbNet_create $block "scan_net_$net_count"]
+  incr net_count
+  [$latch findITerm Q] connect $out
+  $latch setLocation [lindex $location 0] [lindex $location 1]
+  $latch setPlacementStatus PLACED
+  return [list $out $latch]
+}
+
+# Scan flops of the top and their trees
+set flops {}
+foreach inst [$block getInsts] {
+  if {[$inst findITerm SI] eq "NULL" || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  set root [clock_root [$inst findITerm CLK]]
+  set location [center_of [$inst findITerm CLK]]
+  dict lappend flops $root [list $inst {*}$location]
+}
+
+# A first synchronizer stage is a flop whose data comes straight from a flop of another tree.
+# Such a flop may never end a segment, because its output would then feed a latch or a port.
+proc first_stage {inst tree_of} {
+  set net [[$inst findITerm D] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
+      set source [[$iterm getInst] getName]
+      if {[dict exists $tree_of $source] && [dict get $tree_of $source] ne [dict get $tree_of [$inst getName]]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+set tree_of {}
+dict for {root members} $flops {
+  foreach member $members {
+    dict set tree_of [[lindex $member 0] getName] $root
+  }
+}
+
+# Serpentine order over bands of the die, then equal slices per chain, tree by tree
+set band [expr {int($::env(SCAN_BAND) * [$block getDbUnitsPerMicron])}]
+proc serpentine {a b} {
+  global band
+  set row_a [expr {[lindex $a 2] / $band}]
+  set row_b [expr {[lindex $b 2] / $band}]
+  if {$row_a != $row_b} {
+    return [expr {$row_a - $row_b}]
+  }
+  if {$row_a % 2 == 0} {
+    return [expr {[lindex $a 1] - [lindex $b 1]}]
+  }
+  return [expr {[lindex $b 1] - [lindex $a 1]}]
+}
+set segments {}
+foreach root [lsort [dict keys $flops]] {
+  set members [lsort -command serpentine [dict get $flops $root]]
+  set total [llength $members]
+  for {set k 0} {$k < $chain_count} {incr k} {
+    set first [expr {$k * $total / $chain_count}]
+    set last [expr {($k + 1) * $total / $chain_count - 1}]
+    set slice [lmap member [lrange $members $first $last] {lindex $member 0}]
+    if {[llength $slice] > 1 && [first_stage [lindex $slice end] $tree_of]} {
+      for {set i [expr {[llength $slice] - 2}]} {$i >= 0} {incr i -1} {
+        if {![first_stage [lindex $slice $i] $tree_of]} {
+          set swap [lindex $slice $i]
+          lset slice $i [lindex $slice end]
+          lset slice end $swap
+          break
+        }
+      }
+    }
+    dict lappend segments $k $slice
+  }
+}
+
+# Partitions in channel order
+set partitions {}
+foreach inst [$block getInsts] {
+  if {[regexp {u_chan(\d+)$} [$inst getName] -> index] && [[$inst getMaster] isBlock]} {
+    dict set partitions $index $inst
+  }
+}
+
+set report [open $::env(RESULTS)/scan_chains.txt w]
+for {set k 0} {$k < $chain_count} {incr k} {
+  set scan_in [$block findBTerm "scan_in\[$k\]"]
+  set scan_out [$block findBTerm "scan_out\[$k\]"]
+  if {[$scan_in getNet] eq "NULL"} {
+    $scan_in connect [odb::dbNet_create $block "scan_in_$k"]
+  }
+  set from_net [$scan_in getNet]
+  set from_location [list 0 0]
+  set from_clock ""
+  set length 0
+  puts $report "chain $k"
+  puts $report "  port scan_in\[$k\]"
+
+  # Top flops, one segment per tree
+  foreach slice [dict get $segments $k] {
+    foreach inst $slice {
+      set clock_net [[$inst findITerm CLK] getNet]
+      if {$from_clock ne "" && $from_clock ne [dict get $tree_of [$inst getName]]} {
+        lassign [add_lockup $k $from_net $previous_clock [center_of [$inst findITerm CLK]]] from_net latch
+        puts $report "  lockup [$latch getName] [$previous_clock getName]"
+      }
+      set si [$inst findITerm SI]
+      $si connect $from_net
+      set from_net [net_of [output_pin $inst]]
+      set from_clock [dict get $tree_of [$inst getName]]
+      set previous_clock $clock_net
+      incr length
+      puts $report "  flop [$inst getName] $from_clock"
+    }
+  }
+
+  # Through the partitions
+  for {set i 0} {$i < $chain_count} {incr i} {
+    set partition [dict get $partitions $i]
+    set entry [$partition findITerm "scan_in\[$k\]"]
+    if {$from_clock ne ""} {
+      lassign [add_lockup $k $from_net $previous_clock [center_of $entry]] from_net latch
+      puts $report "  lockup [$latch getName] [$previous_clock getName]"
+    }
+    release_pin $entry
+    $entry connect $from_net
+    set exit [$partition findITerm "scan_out\[$k\]"]
+    release_pin $exit
+    set from_net [net_of $exit]
+    set from_clock "[$partition getName]"
+    set previous_clock [[$partition findITerm $::env(LOCKUP_CLOCK_PIN)] getNet]
+    puts $report "  partition [$partition getName]"
+  }
+
+  release_pin $scan_out
+  $scan_out connect $from_net
+  puts $report "  port scan_out\[$k\]"
+  puts "scan: chain $k holds $length top flops"
+}
+close $report
+
+# Tie cells left without loads by the rewiring
+set removed 0
+foreach inst [$block getInsts] {
+  if {![string match TIE* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set out [output_pin $inst]
+  if {[$out getNet] eq "NULL" || [llength [[$out getNet] getITerms]] + [llength [[$out getNet] getBTerms]] <= 1} {
+    set net [$out getNet]
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} {
+      odb::dbNet_destroy $net
+    }
+    incr removed
+  }
+}
+puts "scan: $lockups lockup latches, $removed idle tie cells removed"

@@ -1,0 +1,125 @@
+# Top layout: floorplan, drop estimate, placement, picture and checks
+
+TOP_DIR := $(BUILD)/cseq_top
+TOP_REPORTS := $(TOP_DIR)/reports
+TOP_THREADS ?= 4
+TOP_SDC_FUNC := constraints/cseq_top.func.sdc
+TOP_SDC_SHIFT := constraints/cseq_top.shift.sdc
+TOP_LIMITS := signoff/cseq_top.limits.toml
+TOP_SIGNOFF := signoff/cseq_top.toml
+
+# Floorplan, in um: channels between and beside the partitions, the gap under the SRAMs and the strip
+# above them, the rows kept free around macros, and the bump field that the M8 and M9 mesh follows
+TOP_FLOORPLAN = CHAN_MASTER=cseq_chan SRAM_MASTER=fakeram7_256x32 \
+    END_CHANNEL=6 CHANNEL=10 SRAM_GAP=4 NORTH_STRIP=10 CORE_MARGIN=0 \
+    PLACE_SITE=asap7sc7p5t TAP_CELL=TAPCELL_ASAP7_75t_R TAP_DISTANCE=25 \
+    MACRO_HALO_X=0.5 MACRO_HALO_Y=1.08 SRAM_GRID_HALO="0.5 0.54" \
+    PIN_LAYER_VERTICAL=M5 PIN_LAYER_HORIZONTAL=M4 PIN_SIZE="0.024 0.4" \
+    M5_PITCH=4.32 M6_PITCH=4.32 M7_PITCH=8.64 MESH_WIDTH=1.6 BUMP_PITCH=40 BUMP_ORIGIN=10
+
+# Scan: flops kept off the chains (reset synchronizers, the clock divider), the lockup latch,
+# the partition pin whose net clocks a latch at a partition boundary, and the band height of the chain order
+TOP_SCAN = SCAN_EXCLUDE="*u_rst_sync* *rst_sync*stage* *u_div*" LOCKUP_CELL=DLLx1_ASAP7_75t_R \
+    LOCKUP_CLOCK_PIN=core_clk SCAN_BAND=10
+
+# Placement
+TOP_PLACE = MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 PLACE_DENSITY=0.60
+
+# Drop estimate at floorplan: typical corner, each SRAM at the specification's 2.5 mW, each partition at
+# its own estimate
+TOP_IR = SUPPLY_VOLTS=0.7 SRAM_MW=2.5 CHAN_MW=10 IR_ACTIVITY=0.2
+
+TOP_ENV = PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" LIBS="$(LIBS_SS)" \
+    SRAM_LEF=$(SRAM_LEF) SRAM_LIB=$(SRAM_LIB) CHAN_LEF=$(CHAN_LEF) CHAN_LIB=$(CHAN_LIB_SS) \
+    NETLIST=$(TOP_NETLIST) SDC=$(TOP_SDC_FUNC) RESULTS=$(TOP_DIR) REPORTS=$(TOP_REPORTS) \
+    THREADS=$(TOP_THREADS) DONT_USE_CELLS="$(DONT_USE)" \
+    $(TOP_FLOORPLAN) $(TOP_SCAN) $(TOP_PLACE)
+
+TOP_FLOW := flow/top/read_design.tcl flow/top/top.mk
+
+# Floorplan with pins, grid and scan flops
+$(TOP_DIR)/2_floorplan.stamp: STAMP_SETTINGS = $(TOP_FLOORPLAN) $(TOP_SCAN) $(LIBS_SS) $(DONT_USE)
+$(TOP_DIR)/2_floorplan.stamp: $(TOP_NETLIST) $(CHAN_LEF) $(CHAN_LIB_SS) $(TOP_SDC_FUNC) $(TOP_FLOW) \
+    flow/top/floorplan.tcl flow/top/pins.tcl flow/top/pdn.tcl flow/top/scan_swap.tcl FORCE
+	$(stamp)
+$(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/2_floorplan.stamp
+	@mkdir -p $(TOP_REPORTS)
+	@echo "layout cseq_top floorplan"
+	@$(TOP_ENV) $(LAYOUT) flow/top/floorplan.tcl > $(TOP_DIR)/2_floorplan.log 2>&1 \
+	    || { tail -30 $(TOP_DIR)/2_floorplan.log; exit 1; }
+	@grep -h "^floorplan:\|^scan:" $(TOP_DIR)/2_floorplan.log
+$(TOP_DIR)/2_floorplan.def: $(TOP_DIR)/2_floorplan.odb
+
+# Static drop at floorplan, fed at the bumps
+$(TOP_REPORTS)/ir_floorplan.rpt: $(TOP_DIR)/2_floorplan.def flow/top/ir.tcl scripts/top/bump_map.py
+	@mkdir -p $(TOP_DIR)/bumps
+	python3 scripts/top/bump_map.py $(TOP_DIR)/2_floorplan.def --vsrc $(TOP_DIR)/bumps \
+	    --csv $(TOP_DIR)/bumps/bumps.csv --volts 0.7
+	@$(TOP_ENV) LIBS="$(LIBS_TT)" IR_VSRC=$(TOP_DIR)/bumps $(TOP_IR) \
+	    $(LAYOUT) flow/top/ir.tcl > $(TOP_DIR)/ir.log 2>&1 || { tail -30 $(TOP_DIR)/ir.log; exit 1; }
+	@cat $@
+
+# Placement with scan stitching
+$(TOP_DIR)/3_place.stamp: STAMP_SETTINGS = $(TOP_PLACE) $(TOP_SCAN) $(LIBS_SS) $(DONT_USE)
+$(TOP_DIR)/3_place.stamp: $(TOP_DIR)/2_floorplan.odb $(TOP_SDC_FUNC) $(TOP_FLOW) \
+    flow/top/place.tcl flow/top/scan_stitch.tcl FORCE
+	$(stamp)
+$(TOP_DIR)/3_5_place_dp.odb: $(TOP_DIR)/3_place.stamp
+	@echo "layout cseq_top placement"
+	@$(TOP_ENV) $(LAYOUT) flow/top/place.tcl > $(TOP_DIR)/3_place.log 2>&1 \
+	    || { tail -30 $(TOP_DIR)/3_place.log; exit 1; }
+	@grep -h "^scan:\|^place:" $(TOP_DIR)/3_place.log
+$(TOP_DIR)/3_5_place_dp.def: $(TOP_DIR)/3_5_place_dp.odb
+
+TOP_PLACED_DEF := $(TOP_DIR)/3_5_place_dp.def
+
+.PHONY: top-floorplan top-ir top-place
+top-floorplan: $(TOP_DIR)/2_floorplan.odb
+top-ir: $(TOP_REPORTS)/ir_floorplan.rpt
+top-place: $(TOP_DIR)/3_5_place_dp.odb
+
+# Sign-off configuration with the bump feed points of the present outline
+.PHONY: top-signoff-config
+top-signoff-config: $(TOP_DIR)/2_floorplan.def scripts/top/signoff_config.py scripts/top/bump_map.py
+	python3 scripts/top/signoff_config.py $(TOP_DIR)/2_floorplan.def -o $(TOP_SIGNOFF)
+
+# Early sign-off on the placed layout
+.PHONY: top-early
+top-early: $(TOP_PLACED_DEF)
+	signoff run $(TOP_SIGNOFF) --early $(TOP_PLACED_DEF)
+
+# Floorplan, grid and scan targets of the placed layout. The second run spoils a copy of the layout and
+# must fail, so that the check is seen to catch a fault.
+TOP_CHECK_ENV = TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" SRAM_LEF=$(SRAM_LEF) CHAN_LEF=$(CHAN_LEF) \
+    LIMITS=$(TOP_LIMITS) SIGNOFF_CONFIG=$(TOP_SIGNOFF) TOP_LAYER=$(patsubst MAX_ROUTING_LAYER=%,%,$(filter MAX_ROUTING_LAYER=%,$(TOP_PLACE))) \
+    MAX_CHANNEL=12 KEEP_OUT=0.5 MAX_UTILIZATION=0.60 MAX_SCAN_EN_FANOUT=50
+TOP_CHECK_DEF ?= $(TOP_PLACED_DEF)
+.PHONY: top-layout-check
+top-layout-check: $(TOP_CHECK_DEF)
+	@mkdir -p $(TOP_REPORTS)
+	$(TOP_CHECK_ENV) CHECK_DEF=$(TOP_CHECK_DEF) openroad -exit -no_init scripts/top/check_placed.tcl \
+	    > $(TOP_REPORTS)/layout_check.log 2>&1; status=$$?; grep -h "^pass\|^FAIL\|passed" $(TOP_REPORTS)/layout_check.log; exit $$status
+	python3 scripts/top/spoil_def.py $(TOP_CHECK_DEF) $(TOP_DIR)/spoiled.def
+	@if $(TOP_CHECK_ENV) CHECK_DEF=$(TOP_DIR)/spoiled.def openroad -exit -no_init scripts/top/check_placed.tcl \
+	    > $(TOP_REPORTS)/layout_check_spoiled.log 2>&1; then \
+	    echo "FAIL the layout check passed a spoiled layout"; exit 1; fi
+	@grep -q "^FAIL channels" $(TOP_REPORTS)/layout_check_spoiled.log && grep -q "^FAIL SRAM sides" $(TOP_REPORTS)/layout_check_spoiled.log \
+	    || { echo "FAIL the layout check missed a planted fault"; exit 1; }
+	@echo "pass the layout check fails the spoiled layout on its channel and SRAM faults"
+
+# Picture of the placed top
+doc/images/cseq_top_placed.png: $(TOP_PLACED_DEF) flow/top/image.tcl
+	@mkdir -p $(@D)
+	@echo "source flow/top/image.tcl" > $(TOP_DIR)/image_driver.tcl
+	@echo "exit" >> $(TOP_DIR)/image_driver.tcl
+	TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" SRAM_LEF=$(SRAM_LEF) CHAN_LEF=$(CHAN_LEF) \
+	    IMAGE_DEF=$(TOP_PLACED_DEF) IMAGE_PNG=$@ IMAGE_WIDTH=2400 QT_QPA_PLATFORM=offscreen \
+	    openroad -no_splash -gui $(TOP_DIR)/image_driver.tcl > $(TOP_DIR)/image.log 2>&1
+	@test -s $@
+
+.PHONY: top-image top-ci clean-top
+top-image: doc/images/cseq_top_placed.png
+top-ci: top-place top-early top-layout-check
+
+clean-top:
+	rm -rf $(TOP_DIR)/*.odb $(TOP_DIR)/*.def $(TOP_DIR)/*.stamp $(TOP_DIR)/*.log $(TOP_REPORTS) $(TOP_DIR)/bumps
