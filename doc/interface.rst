@@ -340,7 +340,7 @@ rejected in the same cycle give one alert cycle and count once each.
 During ``ch_rst_n`` and for two ch_clk edges after its release, words are
 ignored and ``phy_alert`` and ``phy_ref_mark`` are 0.
 
-``phy_ref_mark`` is 1 for exactly one ch_clk cycle per tREFI, 2 to 4 ch_clk
+``phy_ref_mark`` is 1 for exactly one ch_clk cycle per tREFI, 4 to 7 ch_clk
 cycles after the start of the window of bank 0 of PC 0 in core time. It
 continues in power-down and stops while the core side is in reset.
 

@@ -212,7 +212,7 @@ Data flow and latency
 A word is taken into the port register of ``chan_phy_in`` at a ch_clk edge.
 In the next cycle it is checked, decoded, stamped and written into its queue,
 together with the queue's Gray write pointer. Every PC counts the ch_clk cycles
-in which it receives at least one accepted word. That count, modulo 64, is the
+in which it receives at least one accepted word. That count, modulo 512, is the
 word's *stamp*. When a row word and a column word of one PC arrive in the same
 cycle they share a stamp and the row word is the older one. Stamps order the
 two queues of a PC against each other.
@@ -222,6 +222,15 @@ two flops. A head entry becomes *eligible* one core_clk cycle after it first
 becomes visible. Both pointers of a PC change on the same ch_clk edge and pass
 through equal synchronizers, so one cycle later every older word of the other
 queue is visible too.
+
+Stamps are compared modulo 512: a word is older than another when the second
+stamp minus the first, modulo 512, is below 256. This is exact while no word
+waits more than 255 stamp cycles, which every legal timer value and a host that
+keeps refresh windows idle guarantee (the longest hold is tRFC, at most 255).
+The sequencer compares every visible row entry with every visible column entry
+of its PC and registers the result, so a column dispatch waits one cycle while
+new row words arrive, and the reverse. Loss-flagged entries, PDE and PDX match
+every bank in this check.
 
 The uncontended path of a read is:
 
@@ -320,8 +329,10 @@ marks every bank of both PCs lost.
 Bank timers
 ===========
 
-Each PC keeps, for every bank, its open row state and three wait counters, and
-PC-wide counters for tRRD, tFAW, tCCD and tXP. Every timer counts core_clk
+Each PC keeps, for every bank, its open row state and one down counter per
+constraint that ends at that bank (tRC or tRFC, tRP, tRCD, tRAS, tRTP, tWR),
+each with a registered ready flag, and PC-wide counters for tRRD, tFAW, tCCD
+and tXP. Every timer counts core_clk
 cycles from the slot register cycle of the command that starts it. A command
 may issue in cycle *t* only if every constraint below holds at *t*.
 
@@ -531,8 +542,9 @@ queue and synchronizer delay and the crossing uncertainty. REF_WIN must be at
 least tRTP + tWR + tRP + tRFC + 8.
 
 The host sees the schedule on ``phy_ref_mark``: a one-cycle ch_clk pulse at the
-start of every tREFI (bank 0 of PC 0), 2 to 4 ch_clk cycles after the window
-start in core time. The host resynchronizes its window count on every mark, so
+start of every tREFI (bank 0 of PC 0), 4 to 7 ch_clk cycles after the window
+start in core time (the ``ref_tick`` port register, a toggle, a two-flop
+synchronizer and the output register). The host resynchronizes its window count on every mark, so
 a clock difference between ch_clk and core_clk never accumulates over more than
 one tREFI.
 
@@ -577,17 +589,22 @@ refresh intervals (tREFI). A sweep writes zeros through the SRAM in cycles that
 no activate uses. A count at an index at or past the sweep pointer reads as 0,
 so unknown or stale SRAM contents never reach a count. An activate to such an
 index writes its count (1) back, and the sweep passes that word later and
-clears it, so at most one activate per index is lost per sweep. The sweep
-takes 256 cycles when no activates come.
+clears it, so every activate to an index that the sweep has not reached yet is
+lost. The sweep takes 256 cycles when no activates come. Activates take two
+SRAM cycles each and come at most four per tFAW (12 cycles at the least), so
+the sweep gets at least a third of the cycles and ends within 768 cycles. A
+row can take at most 768 / tRC activates in that time (18 at the smallest
+legal tRC), which is the count that one clear can lose for one row.
 
 Clearing every tREFI would defeat the tracker: a bank gets one REF per tREFI,
 which refreshes a few of its rows, and one row can take at most tREFI / tRC
 (about 86) activates between such clears, far below any useful threshold. The
 clear period is therefore the time in which every row is refreshed at least
 once, 8,192 tREFI (32 ms) by default. A row activated *N* times in any
-interval is seen with a count of at least (*N* − 1) / 2 in one of the two
-clear periods that the interval spans, so a threshold of *H* guarantees a
-targeted refresh before 2\ *H* + 1 activates.
+interval is seen with a count of at least (*N* − 1) / 2 − *L* in one of the two
+clear periods that the interval spans, where *L* = 768 / tRC is the loss at a
+clear, so a threshold of *H* guarantees a targeted refresh before
+2 (*H* + *L*) + 1 activates.
 
 .. list-table::
    :header-rows: 1
@@ -811,6 +828,111 @@ of the sequencers' protocol errors. The partition sends the five 4-bit counts
 on ``evt_*``. ``top_cfg_regs`` adds each count's difference to a 16-bit
 saturating counter per channel, readable over AXI and cleared by writing the
 register.
+
+Unit details
+============
+
+This section fixes the cycle-level choices inside the units that the rules
+above leave open.
+
+Partition front end
+-------------------
+
+The decoders are combinational between the port register and the queue write,
+so ``u_ch_gate`` gates the queue write sides. A row entry holds op, bank, row,
+stamp and loss flag, a column entry the write flag, bank, col, mask, stamp and
+loss flag. The queues' Gray pointers count modulo 2 × ``QUEUE_DEPTH``, with a
+cyclic code cut from the middle of the reflected code, so any depth from 6 to
+12 works. A queue is full as seen with the synchronized read pointer after the
+write of that cycle.
+
+The read sides of the queues stay empty for 4 cycles after either reset, so
+that a write pointer from before the reset has left the synchronizers.
+Refusal after a core reset lasts one ch_clk edge past the synchronizer, so the
+first word accepted is captured at the third ch_clk edge after the core reset
+ends as seen in ch_clk.
+
+Sequencer and column pipeline
+-----------------------------
+
+A read is not dispatched while its ``early`` would exceed 31. ``early`` is the
+larger of the bank's tRCD count and a bound that each write since the last read
+raises to its ready cycle plus tCCD for each command after it. After a write is
+dispatched, dispatch pauses one cycle while that bound is updated. Request
+fields are 0 when no request is valid.
+
+A refresh waits until the row words that were visible at its window start
+have issued, whatever their bank, and until no command to its bank is pending
+in the column queue or pipeline. Later row words to the refreshed bank wait for
+it. A second target for a bank that has one pending is dropped and the first
+is kept (the tracker does not send one while the bank shows pending).
+
+Power-down control
+------------------
+
+``chan_pd_ctrl`` has three states. It moves from RUN to SLEEP when both PCs
+have issued PDE and no exit request is pending, from SLEEP to WAKE on the exit
+request, and from WAKE to RUN when both PCs have issued PDX. The exit request
+is a ch_clk level, set by an accepted PDX and cleared by an accepted PDE. A
+PDX accepted in power-down is written into the queues one cycle later, and the
+word right after it is still judged as in power-down. The root gates also open
+for a pending refresh, a targeted refresh request, either reset, and while a
+sequencer's slot, protocol-error or refresh-done register is nonzero. The
+tRFC copy is loaded one cycle after each refresh and handed back to the
+sequencer at the first edge after its gate reopens.
+
+The lateness check loads a counter per PC with REF_WIN at each tick, and counts
+one protocol error if that bank's refresh is still pending when it runs out.
+
+Scheduler
+---------
+
+The wheel is held as a shift register indexed by issue delay: entry *k* is the
+return cycle *T* + 3 + RL + *k*, so the search gives *d* directly. It shifts
+one entry a cycle and keeps 22 entries below *k* = 1 for reservations already
+made, and the return select reads entry −2 − RL, which ``top_slot_out``
+registers so that ``vld`` and ``sel`` reach the pins in cycle *R*. A PC's search
+covers max(1, ``early`` − 3) ≤ *k* ≤ 29 − RL and *k* ≥ prev + ``space``, where
+prev is the previous grant's delay counted down each cycle and stopped at −32.
+
+A request that is not granted in the cycle it reaches the top's input
+register is pushed into the PC's queue with ``early`` − 1, and every waiting
+entry counts down to 0. The head is queue entry 0, or the input register when
+the queue is empty. The round-robin rank is (*q* − last − 1) mod 4, the lowest
+rank among PCs that found an entry wins, and last starts at 3 after reset.
+
+Tracker
+-------
+
+A tracker reads the SRAM in a cycle with no write pending and a FIFO entry
+waiting, and records whether the word is stale (sweep running and address at
+or past the pointer). In the next cycle it writes back the selected half plus
+one, or 1 when stale, and the other half as read or 0 when stale. The request
+leaves from its output register one cycle later. The sweep writes zeros in
+cycles with neither a read nor a write. A target that has been sent counts as
+pending in the tracker until the partition's ``trr_pend`` shows it, or for 15
+cycles. ``TRK_EN`` = 0 stops new activates from entering; those in flight
+complete.
+
+Timebase
+--------
+
+A window starts in the cycle its tick sits in the partition's ``ref_tick``
+port register, which has no reset, so the tick of bank 0 of PC 0 in the first
+cycle after core reset reaches every partition.
+
+Register file
+-------------
+
+AW and W are taken together. AR is taken only when no write is ready, so a
+write in the same cycle goes first. The transfer to the register file is done
+in the cycle after the request is seen, and the acknowledge follows with data
+and response registered. Unaligned addresses are checked first, then unmapped
+ones. Unmapped reads return 0. A write to an EVT register sets both counters to
+that cycle's increment. A transfer caught by a core reset (cfg_clk stops while
+the request is held) is carried out again after the reset, and the master
+still sees one response.
+
 
 Floorplan
 =========
