@@ -72,8 +72,8 @@ module cseq_chan #(
   output logic [7:0]  scan_out
 );
 
-  localparam int ROW_WIDTH   = 29;
-  localparam int COL_WIDTH   = 35;
+  localparam int ROW_WIDTH   = 32;
+  localparam int COL_WIDTH   = 38;
 
   // The chains are stitched into the netlist, so scan_in has no RTL load
   assign scan_out = '0;
@@ -133,11 +133,11 @@ module cseq_chan #(
   logic [1:0]       row_stage;
   logic [1:0]       row_write;
   logic             row_force_pdx;
-  logic [1:0][5:0]  row_stamp;
+  logic [1:0][8:0]  row_stamp;
   logic [1:0]       row_loss;
   logic [1:0]       col_stage;
   logic [1:0]       col_write;
-  logic [5:0]       col_stamp;
+  logic [8:0]       col_stamp;
   logic             col_loss;
   logic             pdx_request;
   logic [3:0]       count_row_par;

@@ -33,7 +33,7 @@ module chan_bank_seq #(
   input  logic                                       row_arriving,
   input  logic [$clog2(QUEUE_DEPTH):0]               row_read_code,
   input  logic [$clog2(QUEUE_DEPTH):0]               row_visible_code,
-  input  logic [QUEUE_DEPTH-1:0][28:0]               row_entries,
+  input  logic [QUEUE_DEPTH-1:0][31:0]               row_entries,
   output logic                                       row_pop,
 
   // column queue
@@ -41,7 +41,7 @@ module chan_bank_seq #(
   input  logic [QUEUE_DEPTH-1:0]                     col_head_select,
   input  logic [QUEUE_DEPTH-1:0]                     col_visible,
   input  logic                                       col_arriving,
-  input  logic [QUEUE_DEPTH-1:0][34:0]               col_entries,
+  input  logic [QUEUE_DEPTH-1:0][37:0]               col_entries,
   output logic                                       col_pop,
 
   // column pipeline
@@ -87,8 +87,8 @@ module chan_bank_seq #(
 
   localparam int DEPTH       = QUEUE_DEPTH;
   localparam int INDEX_WIDTH = $clog2(QUEUE_DEPTH);
-  localparam int ROW_WIDTH   = 29;
-  localparam int COL_WIDTH   = 35;
+  localparam int ROW_WIDTH   = 32;
+  localparam int COL_WIDTH   = 38;
   localparam int BANKS       = 16;
 
   localparam logic [1:0] ROW_ACT = 2'd0;
@@ -167,7 +167,7 @@ module chan_bank_seq #(
   logic [BANKS-1:0] col_queue_banks_next;
 
   always_comb begin
-    logic [5:0] age;
+    logic [8:0] age;
     logic       row_older;
     logic       conflict;
     logic       row_wild;
@@ -179,13 +179,13 @@ module chan_bank_seq #(
     for (int i = 0; i < DEPTH; i++) begin
       col_wild = col_entries[i][0];
       if (col_visible[i]) begin
-        col_queue_banks_next[col_entries[i][33:30]] = 1'b1;
+        col_queue_banks_next[col_entries[i][36:33]] = 1'b1;
       end
       for (int j = 0; j < DEPTH; j++) begin
-        row_wild  = row_entries[j][0] | row_entries[j][28];
-        age       = col_entries[i][6:1] - row_entries[j][6:1];
-        row_older = (age < 6'd32);
-        conflict  = (col_entries[i][33:30] == row_entries[j][26:23]) | row_wild | col_wild;
+        row_wild  = row_entries[j][0] | row_entries[j][31];
+        age       = col_entries[i][9:1] - row_entries[j][9:1];
+        row_older = (age < 9'd256);
+        conflict  = (col_entries[i][36:33] == row_entries[j][29:26]) | row_wild | col_wild;
         if (row_visible[j] && conflict && row_older) begin
           col_blocked_next[i] = 1'b1;
         end
@@ -265,9 +265,9 @@ module chan_bank_seq #(
     end
   end
 
-  assign row_op     = row_head[28:27];
-  assign row_bank   = row_head[26:23];
-  assign row_addr   = row_head[22:7];
+  assign row_op     = row_head[31:30];
+  assign row_bank   = row_head[29:26];
+  assign row_addr   = row_head[25:10];
   assign row_loss   = row_head[0];
   assign row_is_act = (row_op == ROW_ACT);
   assign row_is_pre = (row_op == ROW_PRE);
@@ -326,16 +326,16 @@ module chan_bank_seq #(
     end
   end
 
-  assign col_wr         = col_head[34];
-  assign col_bank       = col_head[33:30];
+  assign col_wr         = col_head[37];
+  assign col_bank       = col_head[36:33];
   assign col_loss       = col_head[0];
   assign col_ready_head = col_head_eligible & ~col_head_blocked & ~row_arriving;
   assign col_discard    = col_ready_head & (seq_pd | col_loss | bank_lost[col_bank] | ~bank_open[col_bank]);
 
   assign disp_wr       = col_wr;
   assign disp_bank     = col_bank;
-  assign disp_col      = col_head[29:23];
-  assign disp_mask     = col_head[22:7];
+  assign disp_col      = col_head[32:26];
+  assign disp_mask     = col_head[25:10];
   assign disp_rcd_wait = col_wait[col_bank];
   assign disp_vld      = col_ready_head & ~col_discard & (xp_wait == 4'd0) &
                          (col_wr ? can_write : (can_read & ~col_wait[col_bank][5]));

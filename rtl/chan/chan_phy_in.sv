@@ -38,11 +38,11 @@ module chan_phy_in (
   output logic [1:0]      row_stage,
   output logic [1:0]      row_write,
   output logic            row_force_pdx,
-  output logic [1:0][5:0] row_stamp,
+  output logic [1:0][8:0] row_stamp,
   output logic [1:0]      row_loss,
   output logic [1:0]      col_stage,
   output logic [1:0]      col_write,
-  output logic [5:0]      col_stamp,
+  output logic [8:0]      col_stamp,
   output logic            col_loss,
   output logic            queue_write_rst,
   output logic            gate_enable,
@@ -166,9 +166,9 @@ module chan_phy_in (
   assign col_lost         = (col_refused | col_parity_error) ? 2'b11 : col_target;
 
   // stamps and loss flags
-  logic [1:0][5:0] stamp;
+  logic [1:0][8:0] stamp;
   logic [1:0]      loss;
-  logic [1:0][5:0] pdx_stamp;
+  logic [1:0][8:0] pdx_stamp;
   logic [1:0]      pdx_loss;
   logic [1:0]      row_takes;
   logic [1:0]      col_takes;
@@ -187,7 +187,7 @@ module chan_phy_in (
     end else begin
       for (int p = 0; p < 2; p++) begin
         if (row_takes[p] || col_takes[p]) begin
-          stamp[p] <= stamp[p] + 6'd1;
+          stamp[p] <= stamp[p] + 9'd1;
         end
       end
       loss <= (loss_after_row & ~col_takes) | ({2{col_rejected}} & col_lost);
