@@ -99,7 +99,7 @@ foreach inst [$block getInsts] {
   if {[$inst getMaster] ne $sram_master} {
     continue
   }
-  if {![regexp {u_track(\d+)[./]u_sram[./]u_macro$} [$inst getName] -> tracker]} {
+  if {![regexp {u_track(\d+)[\\./]+u_sram[\\./]+u_macro$} [$inst getName] -> tracker]} {
     error "SRAM [$inst getName] belongs to no tracker"
   }
   set x [dict get $chan_x [expr {$tracker / 2}]]

@@ -31,6 +31,12 @@ write_db $::env(RESULTS)/3_4_place_resized.odb
 write_def $::env(RESULTS)/3_4_place_resized.def
 
 detailed_placement
+
+# Setup repair with ideal clocks. The long hops of the configuration copies and the scan
+# links need their buffers sized for timing, which the slew repair above does not do.
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
 check_placement -verbose
 write_db $::env(RESULTS)/3_5_place_dp.odb
 write_def $::env(RESULTS)/3_5_place_dp.def
@@ -43,4 +49,5 @@ report_worst_slack -max > $report
 report_tns >> $report
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
-puts "place: worst slack [format %.1f [sta::worst_slack_cmd max]] ps, total negative slack [format %.1f [sta::total_negative_slack_cmd max]] ps"
+puts "place: worst slack [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps,\
+  total negative slack [format %.1f [expr {[sta::total_negative_slack_cmd max] * 1e12}]] ps"

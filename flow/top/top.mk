@@ -19,7 +19,7 @@ TOP_FLOORPLAN = CHAN_MASTER=cseq_chan SRAM_MASTER=fakeram7_256x32 \
 
 # Scan: flops kept off the chains (reset synchronizers, the clock divider), the lockup latch,
 # the partition pin whose net clocks a latch at a partition boundary, and the band height of the chain order
-TOP_SCAN = SCAN_EXCLUDE="*u_rst_sync* *rst_sync*stage* *u_div*" LOCKUP_CELL=DLLx1_ASAP7_75t_R \
+TOP_SCAN = SCAN_EXCLUDE="*u_core_rst* *u_cfg_rst* *u_cfg_div*" LOCKUP_CELL=DLLx1_ASAP7_75t_R \
     LOCKUP_CLOCK_PIN=core_clk SCAN_BAND=10
 
 # Placement
@@ -27,7 +27,7 @@ TOP_PLACE = MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 PLACE_DENSITY=0.60
 
 # Drop estimate at floorplan: typical corner, each SRAM at the specification's 2.5 mW, each partition at
 # its own estimate
-TOP_IR = SUPPLY_VOLTS=0.7 SRAM_MW=2.5 CHAN_MW=10 IR_ACTIVITY=0.2
+TOP_IR = SUPPLY_VOLTS=0.7 SRAM_MW=2.5 CHAN_MW=12 IR_ACTIVITY=0.2
 
 TOP_ENV = PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" LIBS="$(LIBS_SS)" \
     SRAM_LEF=$(SRAM_LEF) SRAM_LIB=$(SRAM_LIB) CHAN_LEF=$(CHAN_LEF) CHAN_LIB=$(CHAN_LIB_SS) \
