@@ -29,6 +29,48 @@ proc um {value} {
   return [expr {$value / $::dbu}]
 }
 
+# Loads of a net, looking through buffers and inverters
+proc load_of {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[regexp {^(BUF|HB|INV)} [$master getName]]} {
+        lappend loads {*}[load_of [[lindex [lmap out [$inst getITerms] { expr {[$out isOutputSignal] ? $out : [continue]} }] 0] getNet]]
+      } else {
+        lappend loads $iterm
+      }
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      lappend loads $bterm
+    }
+  }
+  return $loads
+}
+
+# Pins on a net and on the nets behind the buffers and inverters on it, either way
+proc linked_pins {net depth} {
+  set pins [$net getITerms]
+  if {$depth == 0} {
+    return $pins
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach other [$inst getITerms] {
+      if {$other ne $iterm && [$other getSigType] ni {POWER GROUND} && [$other getNet] ne "NULL" && [$other getNet] ne $net} {
+        lappend pins {*}[linked_pins [$other getNet] [expr {$depth - 1}]]
+      }
+    }
+  }
+  return $pins
+}
+
 # Partitions: one row on the south edge, channel order west to east, PHY pins south
 set chan {}
 set srams {}
@@ -36,7 +78,7 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[regexp {^u_chan(\d+)$} $name -> index]} {
     dict set chan $index $inst
-  } elseif {[regexp {u_track(\d+)[./]u_sram[./]u_macro$} $name -> tracker]} {
+  } elseif {[regexp {u_track(\d+)[\\./]+u_sram[\\./]+u_macro$} $name -> tracker]} {
     dict set srams $tracker $inst
   }
 }
@@ -136,9 +178,9 @@ foreach bterm [$block getBTerms] {
     if {!$south || $x < $low || $x > $high} {
       lappend problems "$name not under u_chan$index"
     } else {
-      # Straight below the partition pin on its net
+      # Straight below the partition pin that it reaches, through any buffers between them
       set straight 0
-      foreach iterm [[$bterm getNet] getITerms] {
+      foreach iterm [linked_pins [$bterm getNet] 4] {
         if {[[$iterm getInst] getName] eq "u_chan$index"} {
           set target [$iterm getBBox]
           set straight [expr {abs([$target xMin] + [$target xMax] - 2 * $x) <= 2}]
@@ -319,26 +361,6 @@ proc clock_root {iterm} {
     }
   }
   return none
-}
-proc load_of {net} {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      set inst [$iterm getInst]
-      set master [$inst getMaster]
-      if {[regexp {^(BUF|HB|INV)} [$master getName]]} {
-        lappend loads {*}[load_of [[lindex [lmap out [$inst getITerms] { expr {[$out isOutputSignal] ? $out : [continue]} }] 0] getNet]]
-      } else {
-        lappend loads $iterm
-      }
-    }
-  }
-  foreach bterm [$net getBTerms] {
-    if {[$bterm getIoType] eq "OUTPUT"} {
-      lappend loads $bterm
-    }
-  }
-  return $loads
 }
 set scan_flops {}
 foreach inst [$block getInsts] {
