@@ -128,6 +128,25 @@ source $flow_dir/pins.tcl
 source $flow_dir/pdn.tcl
 source $flow_dir/scan_swap.tcl
 
+# Slot output registers
+# Left alone, the placer puts them halfway between the partitions' slot pins and the north pins.
+# A guide region holds them in the strip above the SRAMs, beside the pins that they drive. It comes
+# after the scan swap, which rebuilds every flop.
+set strip_low [expr {round(($sram_y + $sram_h) * $dbu)}]
+set region [odb::dbRegion_create $block slot_out]
+odb::dbBox_create $region [expr {round($core_margin * $dbu)}] $strip_low \
+  [expr {round(($die_w - $core_margin) * $dbu)}] [expr {round(($die_h - $core_margin) * $dbu)}]
+$region setRegionType INCLUSIVE
+set group [odb::dbGroup_create $region slot_out]
+set guided 0
+foreach inst [$block getInsts] {
+  if {[regexp $::env(SLOT_OUT_PATTERN) [$inst getName]]} {
+    $group addInst $inst
+    incr guided
+  }
+}
+puts "floorplan: $guided slot output cells guided to the north strip"
+
 # Floorplan figures for the report and the check
 set stdcell_area 0.0
 set macro_area 0.0

@@ -22,6 +22,9 @@ TOP_FLOORPLAN = CHAN_MASTER=cseq_chan SRAM_MASTER=fakeram7_256x32 \
 TOP_SCAN = SCAN_EXCLUDE="*u_core_rst* *u_cfg_rst* *u_cfg_div*" LOCKUP_CELL=DLLx1_ASAP7_75t_R \
     LOCKUP_CLOCK_PIN=core_clk SCAN_BAND=10
 
+# Placement guide for the slot output registers
+TOP_GUIDES = SLOT_OUT_PATTERN=^u_slot_out
+
 # Placement
 TOP_PLACE = MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 PLACE_DENSITY=0.60
 
@@ -33,12 +36,12 @@ TOP_ENV = PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LE
     SRAM_LEF=$(SRAM_LEF) SRAM_LIB=$(SRAM_LIB) CHAN_LEF=$(CHAN_LEF) CHAN_LIB=$(CHAN_LIB_SS) \
     NETLIST=$(TOP_NETLIST) SDC=$(TOP_SDC_FUNC) RESULTS=$(TOP_DIR) REPORTS=$(TOP_REPORTS) \
     THREADS=$(TOP_THREADS) DONT_USE_CELLS="$(DONT_USE)" \
-    $(TOP_FLOORPLAN) $(TOP_SCAN) $(TOP_PLACE)
+    $(TOP_FLOORPLAN) $(TOP_SCAN) $(TOP_GUIDES) $(TOP_PLACE)
 
 TOP_FLOW := flow/top/read_design.tcl flow/top/top.mk
 
 # Floorplan with pins, grid and scan flops
-$(TOP_DIR)/2_floorplan.stamp: STAMP_SETTINGS = $(TOP_FLOORPLAN) $(TOP_SCAN) $(LIBS_SS) $(DONT_USE)
+$(TOP_DIR)/2_floorplan.stamp: STAMP_SETTINGS = $(TOP_FLOORPLAN) $(TOP_SCAN) $(TOP_GUIDES) $(LIBS_SS) $(DONT_USE)
 $(TOP_DIR)/2_floorplan.stamp: $(TOP_NETLIST) $(CHAN_LEF) $(CHAN_LIB_SS) $(TOP_SDC_FUNC) $(TOP_FLOW) \
     flow/top/floorplan.tcl flow/top/pins.tcl flow/top/pdn.tcl flow/top/scan_swap.tcl FORCE
 	$(stamp)
