@@ -88,7 +88,7 @@ top-signoff-config: $(TOP_DIR)/2_floorplan.def scripts/top/signoff_config.py scr
 
 # Early sign-off on the placed layout
 .PHONY: top-early
-top-early: $(TOP_PLACED_DEF)
+top-early: $(TOP_PLACED_DEF) $(CHAN_LEF) $(CHAN_LIB_SS) $(CHAN_LIB_FF) $(CHAN_ABSTRACT)/cseq_chan_TT.lib
 	signoff run $(TOP_SIGNOFF) --early $(TOP_PLACED_DEF)
 
 # Floorplan, grid and scan targets of the placed layout. The second run spoils a copy of the layout and

@@ -30,7 +30,7 @@ sdc = ["constraints/cseq_top.shift.sdc"]
 [[macro]]
 name = "cseq_chan"
 lef = "build/cseq_chan/abstract/cseq_chan.lef"
-lib = {{ slow = "build/cseq_chan/abstract/cseq_chan_SS.lib", fast = "build/cseq_chan/abstract/cseq_chan_FF.lib" }}
+lib = {{ slow = "build/cseq_chan/abstract/cseq_chan_SS.lib", typical = "build/cseq_chan/abstract/cseq_chan_TT.lib", fast = "build/cseq_chan/abstract/cseq_chan_FF.lib" }}
 
 # Kit SRAM with the project's own behavioral model
 [[macro]]
