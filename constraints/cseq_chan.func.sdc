@@ -62,5 +62,6 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ch_clk]
 # Reset
 # ch_rst_n is asserted asynchronously and released through the two-flop
 # reset synchronizer in chan_clk_rst, so only its wire delay is bounded.
+set_input_delay {*}$phy_arrival 0 [get_ports ch_rst_n]
 set_max_delay 1111 -ignore_clock_latency -from [get_ports ch_rst_n]
 set_false_path -hold -from [get_ports ch_rst_n]

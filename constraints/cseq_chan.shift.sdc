@@ -59,5 +59,6 @@ set_output_delay {*}$scan_arrival -min 0 $core_outputs
 # Reset
 # ch_rst_n reaches only the asynchronous pins of the reset synchronizer,
 # whose output test_mode holds released, so only its wire delay is bounded.
+set_input_delay {*}$scan_arrival 0 [get_ports ch_rst_n]
 set_max_delay 1111 -ignore_clock_latency -from [get_ports ch_rst_n]
 set_false_path -hold -from [get_ports ch_rst_n]
