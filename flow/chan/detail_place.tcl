@@ -7,8 +7,9 @@ set_dont_use $::env(DONT_USE)
 set_routing_layers -signal $min_layer-$max_layer -clock $min_layer-$max_layer
 
 # Repair
-# scan_en reaches every scan flop; the fanout limit gives it a buffer tree.
-set_max_fanout 16 [current_design]
+# scan_en reaches every scan flop. A fanout limit on its port alone gives it a
+# buffer tree and leaves the data nets, which placement has already sized, as they are.
+set_max_fanout 16 [get_ports scan_en]
 estimate_parasitics -placement
 repair_design
 

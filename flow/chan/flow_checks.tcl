@@ -34,34 +34,35 @@ close $file
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 check_setup -verbose > $reports/check_setup_$mode.rpt
-if {$mode ne "func"} return
 
-# Macros
-set block [ord::get_db_block]
-set die [$block getDieArea]
-set file [open $reports/macros.rpt w]
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    if {![$inst isPlaced] || [$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
-        puts $file "illegal [$inst getName]"
-    }
-}
-close $file
-set file [open $reports/placement.rpt w]
-if {[catch { check_placement -verbose } message]} { puts $file $message }
-close $file
-
-# Supplies
-set file [open $reports/supplies.rpt w]
-foreach inst [$block getInsts] {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
-            puts $file "unconnected [$inst getName]/[[$iterm getMTerm] getName]"
+# Macros, placement and supplies, once
+if {$mode eq "func"} {
+    set block [ord::get_db_block]
+    set die [$block getDieArea]
+    set file [open $reports/macros.rpt w]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        if {![$inst isPlaced] || [$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+            puts $file "illegal [$inst getName]"
         }
     }
+    close $file
+    set file [open $reports/placement.rpt w]
+    if {[catch { check_placement -verbose } message]} { puts $file $message }
+    close $file
+
+    # Supplies
+    set file [open $reports/supplies.rpt w]
+    foreach inst [$block getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+                puts $file "unconnected [$inst getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+    }
+    foreach net {VDD VSS} {
+        if {[catch { check_power_grid -net $net } message]} { puts $file "grid $net: $message" }
+    }
+    close $file
 }
-foreach net {VDD VSS} {
-    if {[catch { check_power_grid -net $net } message]} { puts $file "grid $net: $message" }
-}
-close $file
