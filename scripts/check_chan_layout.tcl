@@ -120,10 +120,21 @@ proc domain_of {inst} {
 }
 proc next_loads {net} {
     set loads {}
-    foreach iterm [$net getITerms] {
-        set pin [[$iterm getMTerm] getName]
-        set master [[[$iterm getInst] getMaster] getName]
-        if {($pin eq "SI" && [string match SDFH* $master]) || ($pin eq "D" && [string match DLL* $master])} { lappend loads $iterm }
+    set nets [list $net]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set pin [[$iterm getMTerm] getName]
+            set master [[[$iterm getInst] getMaster] getName]
+            if {($pin eq "SI" && [string match SDFH* $master]) || ($pin eq "D" && [string match DLL* $master])} {
+                lappend loads $iterm
+            } elseif {[regexp {^(BUF|INV)} $master]} {
+                # Repair buffers on a long scan hop are part of the chain
+                set next [[[$iterm getInst] findITerm Y] getNet]
+                if {$next ne "NULL"} { lappend nets $next }
+            }
+        }
     }
     return $loads
 }
@@ -165,11 +176,13 @@ for {set k 0} {$k < $chain_count} {incr k} {
     # The chain must reach its scan output, directly or through one buffer
     set out [$block findBTerm "scan_out\[$k\]"]
     set reached 0
-    if {$net ne "NULL" && $out ne "NULL"} {
+    set nets [expr {$net eq "NULL" ? {} : [list $net]}]
+    while {[llength $nets] && $out ne "NULL"} {
+        set nets [lassign $nets net]
         if {[$out getNet] eq $net} { set reached 1 }
         foreach iterm [$net getITerms] {
             set cell [$iterm getInst]
-            if {[string match BUF* [[$cell getMaster] getName]] && [[$cell findITerm Y] getNet] eq [$out getNet]} { set reached 1 }
+            if {[$iterm isInputSignal] && [string match BUF* [[$cell getMaster] getName]]} { lappend nets [[$cell findITerm Y] getNet] }
         }
     }
     if {!$reached} { lappend chain_faults "chain $k does not reach scan_out\[$k\]" }
