@@ -13,6 +13,44 @@ sdc = ["constraints/cseq_chan.func.sdc"]
 name = "shift"
 sdc = ["constraints/cseq_chan.shift.sdc"]
 
+# Clock ports, driven by the last buffer of the top's trunk
+[[timing.port]]
+name = ["ch_clk", "core_clk", "scan_clk"]
+driver = "BUFx4_ASAP7_75t_R"
+
+# North edge in core_clk, registered on both sides, with half the period on each side
+[[timing.port]]
+name = ["core_rst_sync", "slot*", "rsv_*", "act*", "trr*", "ref_tick*", "cfg_*", "pd_state", "evt_*", "scan_in*", "scan_out*"]
+input_ns = [0.0, 0.555]
+output_ns = [0.0, 0.555]
+modes = ["func"]
+
+# Shift: the chain ports get two fifths of the shift period each way
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+modes = ["shift"]
+
+# Shift: the functional ports keep their functional budgets against scan_clk
+[[timing.port]]
+name = "phy_*"
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+modes = ["shift"]
+
+[[timing.port]]
+name = ["core_rst_sync", "slot*", "rsv_*", "act*", "trr*", "ref_tick*", "cfg_*", "pd_state", "evt_*"]
+input_ns = [0.0, 0.555]
+output_ns = [0.0, 0.555]
+modes = ["shift"]
+
+# Every data port: a BUFx2 of the neighbor drives it, and it sees 5 fF of wire and pin
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
