@@ -116,7 +116,7 @@ doc/images/cseq_top_placed.png: $(TOP_PLACED_DEF) flow/top/image.tcl
 	@echo "source flow/top/image.tcl" > $(TOP_DIR)/image_driver.tcl
 	@echo "exit" >> $(TOP_DIR)/image_driver.tcl
 	TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" SRAM_LEF=$(SRAM_LEF) CHAN_LEF=$(CHAN_LEF) \
-	    IMAGE_DEF=$(TOP_PLACED_DEF) IMAGE_PNG=$@ IMAGE_WIDTH=2400 QT_QPA_PLATFORM=offscreen \
+	    IMAGE_DEF=$(TOP_PLACED_DEF) IMAGE_PNG=$@ IMAGE_WIDTH=1600 QT_QPA_PLATFORM=offscreen \
 	    openroad -no_splash -gui $(TOP_DIR)/image_driver.tcl > $(TOP_DIR)/image.log 2>&1
 	@test -s $@
 
