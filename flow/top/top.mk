@@ -41,7 +41,7 @@ TOP_ENV = PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LE
 TOP_FLOW := flow/top/read_design.tcl flow/top/top.mk
 
 # Floorplan with pins, grid and scan flops
-$(TOP_DIR)/2_floorplan.stamp: STAMP_SETTINGS = $(TOP_FLOORPLAN) $(TOP_SCAN) $(TOP_GUIDES) $(LIBS_SS) $(DONT_USE)
+$(TOP_DIR)/2_floorplan.stamp: private STAMP_SETTINGS = $(TOP_FLOORPLAN) $(TOP_SCAN) $(TOP_GUIDES) $(LIBS_SS) $(DONT_USE)
 $(TOP_DIR)/2_floorplan.stamp: $(TOP_NETLIST) $(CHAN_LEF) $(CHAN_LIB_SS) $(TOP_SDC_FUNC) $(TOP_FLOW) \
     flow/top/floorplan.tcl flow/top/pins.tcl flow/top/pdn.tcl flow/top/scan_swap.tcl FORCE
 	$(stamp)
@@ -63,7 +63,7 @@ $(TOP_REPORTS)/ir_floorplan.rpt: $(TOP_DIR)/2_floorplan.def flow/top/ir.tcl scri
 	@cat $@
 
 # Placement with scan stitching
-$(TOP_DIR)/3_place.stamp: STAMP_SETTINGS = $(TOP_PLACE) $(TOP_SCAN) $(LIBS_SS) $(DONT_USE)
+$(TOP_DIR)/3_place.stamp: private STAMP_SETTINGS = $(TOP_PLACE) $(TOP_SCAN) $(LIBS_SS) $(DONT_USE)
 $(TOP_DIR)/3_place.stamp: $(TOP_DIR)/2_floorplan.odb $(TOP_SDC_FUNC) $(TOP_FLOW) \
     flow/top/place.tcl flow/top/scan_stitch.tcl FORCE
 	$(stamp)
