@@ -1,0 +1,327 @@
+===============================
+Kythnos-CSEQ implementation
+===============================
+
+The channel partition ``cseq_chan`` is synthesized once, laid out once and
+placed eight times in the top. Its flow is a short row of layout stages, each a
+plain OpenROAD Tcl script in ``flow/chan/`` that reads the database of the stage
+before, adds one thing and saves a database and a DEF. The commands of the
+installed tools, and which tool runs each step, are in ``tools/`` (see its
+README). This document explains the stages, where their sizes and margins come
+from, and what the top's flow can take from them.
+
+Synthesis
+=========
+
+Both levels are synthesized from the RTL at the SS corner (0.63 V, 100 C) with
+the LVT and RVT libraries mixed freely. SLVT is not used. The partition met its
+clock at placement without it, so the SLVT share is 0% of the 32% allowed. The
+Makefile writes the file lists (``build/synth/cseq_chan.f`` and
+``cseq_top.f``) from ``rtl/common``, ``rtl/chan``, ``rtl/top`` and
+``rtl/macro``, with packages first. The top is built with ``cseq_chan`` and
+``fakeram7_256x32`` as black boxes, and the SRAM's Liberty is read after the
+cells'.
+
+Registers keep their names, their polarity and their place, including constant
+and equal ones. The sign-off checks pair every register of the netlist with one
+of the RTL, and a merged register would break that pairing. Synthesis may not
+use ``DFFHQx4`` or ``DFFLQx4`` (no scan twin), the kit's thinnest drives
+(``*x1p*``, ``*xp*``, barred by the kit against congestion), scan flops or clock
+gates. The clock gates of the RTL are instantiated kit cells and stay.
+
+.. list-table:: Synthesis results at SS
+   :header-rows: 1
+
+   * - Level
+     - Cells
+     - Registers
+     - Area (um2)
+     - LVT cells
+   * - ``cseq_chan``
+     - 23,228
+     - 4,898
+     - 3,297
+     - 628 (2.7%)
+   * - ``cseq_top`` (partitions as black boxes, 16 SRAMs)
+     - 35,022
+     - 8,457
+     - 10,437
+     -
+
+The partition is under its planned 27,000 cells, so ``QUEUE_DEPTH`` stays 8.
+The top's own count is about twice its plan of 18,000 and inside the 54,000
+that the size check allows.
+
+Partition floorplan
+===================
+
+The core is sized from the synthesized netlist as it will be after the scan
+swap, so that the scan netlist and the taps fill exactly 60% of it. The
+settings are in ``flow/chan/settings.tcl``.
+
+.. list-table:: Core size of the current netlist
+   :header-rows: 1
+
+   * - Step
+     - Value
+   * - Synthesized cell area
+     - 3,297.3 um2
+   * - Scan swap, 4,894 flops at 0.0729 um2 each (SDFHx1 over DFFHQNx1)
+     - +356.8 um2, 3,654.1 um2 in all
+   * - Taps per row (two end taps, one every 25 um), 0.108 um wide
+     - 4, so 0.8% of each row
+   * - Core area at 60% less the tap share
+     - 3,654.1 / 0.592 = 6,171 um2
+   * - Width at a height of twice the width, on 0.054 um sites
+     - 55.566 um
+   * - Height on 0.27 um rows
+     - 111.240 um (406 rows)
+   * - Die, with 0.54 um between core and die edge
+     - 56.646 x 112.320 um
+
+Taps are ``TAPCELL_ASAP7_75t_R`` at both ends of each row and every 25 um,
+inside the kit's 30 um limit. The 0.54 um margin keeps every cell off the die
+edge where the pins stand.
+
+Pins
+----
+
+The pins are found by query and spread evenly along their edge on M5, which
+runs across the edge. The south edge carries the 78 PHY pins in data-flow
+order, west to east: ``phy_row``, ``phy_row_par``, ``ch_rst_n``, ``ch_clk``,
+``phy_alert``, ``phy_ref_mark``, ``phy_col_par``, ``phy_col`` (0.70 um apart).
+Every other port, 365 in all, is on the north edge (0.150 um apart, about three
+M5 tracks). A port belongs to PC 0 or PC 1 by the digit after its family name
+(``slot0``, ``act1_row``, ``rsv_gnt0_delay``) or by its bit of ``ref_tick``. PC 0
+stands in the west half (``slot``, ``act``, ``trr``, ``rsv_req``, ``rsv_gnt``,
+``ref_tick[0]``), the shared core_clk ports in the middle (``cfg_*``, ``evt_*``,
+``pd_state``, ``core_rst_sync``, ``core_clk``, the scan ports) and PC 1 in the
+east half in mirror order. A port that fits no group stops the floorplan with
+an error, so a new port can't be placed by accident.
+
+Power grid
+----------
+
+M1 and M2 rails follow the rows. M5 straps (0.12 um, 5.4 um pitch) join them,
+and M6 straps (0.288 um, 5.4 um pitch) carry the supply pins, on which the
+top's M7 straps land. Signals route from M2 to M6.
+
+Scan
+====
+
+Right after the floorplan every ``DFFHQNx1/2/3`` is rebuilt as the
+``SDFHx1/2/3`` of its Vt under the same name, with ``SE`` on ``scan_en``. The
+two flops of each reset synchronizer have an asynchronous reset, have no scan
+twin, and stay off the chains. ASAP7's scan flop has only ``QN``, so each chain
+inverts at every flop.
+
+After the first global placement the flops are stitched into eight chains by
+location. Each flop is sorted onto its clock tree, named by the first cell
+before its clock pin that is no buffer (a root mux or a root gate). The
+partition has five trees:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Domain
+     - Scan flops
+   * - ``u_clk_rst/u_core_mux`` (ungated core_clk)
+     - core_clk
+     - 287
+   * - ``u_clk_rst/u_core_gate0``
+     - core_clk
+     - 1,629
+   * - ``u_clk_rst/u_ch_mux`` (ungated ch_clk)
+     - ch_clk
+     - 161
+   * - ``u_clk_rst/u_ch_gate``
+     - ch_clk
+     - 1,188
+   * - ``u_clk_rst/u_core_gate1``
+     - core_clk
+     - 1,629
+
+Each tree's flops are put in a snake order through stripes of eight rows, and
+chain *k* takes the *k*-th eighth of every tree, in the order of the table. So
+each chain covers one band of the core, changes tree four times and starts and
+ends in core_clk, like the north-edge ports it sits between. A negative-level
+``DLLx1`` on the clock of the flop before it sits at every change of tree (32
+latches). No chain may end on a synchronizer's first stage, which we recognize
+as a flop whose data cone holds exactly one flop of the other domain. Should
+the last flop be one, an earlier flop of the same tree takes its place. The
+port buffer that synthesis left on each ``scan_out`` takes the last flop in
+place of its tie cell.
+
+``scan_en`` drives every scan flop. Placement buffers it as a tree (six levels,
+at most 47 loads a net), and a fanout limit of 16 on the port alone makes sure
+of that before legalization, without touching the data nets.
+
+Placement
+=========
+
+Global placement is timing driven with a target density of 0.70, at SS with
+ideal clocks. The scan flops, the clock gates, the derates and the uncertainty
+are all in. Detailed placement then legalizes the lockup latches and the
+buffers.
+
+.. list-table:: Placed partition at SS, ideal clocks
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Utilization (cells and taps over the core)
+     - 61.5%
+   * - Setup WNS / TNS, functional mode
+     - +138.6 ps / 0 ps
+   * - Setup WNS / TNS, shift mode
+     - +1,096.7 ps / 0 ps
+   * - Hold WNS before the clock tree (repaired later)
+     - -5.7 ps
+   * - Worst path
+     - ``u_seq1/ref_bank[2]`` to ``u_seq1/slot[0]``, 23 cells, in ``chan_bank_seq``
+
+The target at this stage is a WNS no worse than -56 ps (5% of the period).
+An earlier build limited the fanout of every net before legalization, which
+buffered the data nets that placement had already sized and gave -54.6 ps.
+Limiting only ``scan_en`` brought it to +65.6 ps on the same netlist.
+
+Abstract
+========
+
+The top reads the partition as a LEF and one Liberty view per corner. Both are
+written from the placed database for now, so their clock latencies are those of
+ideal clocks and will change once the partition has its tree. Each view comes
+from a session that loads one corner alone, with the functional constraints
+less their ``set_driving_cell`` lines, because a driver of the slow library
+would be counted into every arc of the view.
+
+Make targets and variables
+==========================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result
+   * - ``synth-chan``, ``synth-top``
+     - ``build/synth/<top>/<top>.v``, with ``cells.rpt``, ``area.rpt`` and
+       the synthesis stages
+   * - ``chan-floorplan``
+     - stages 1 and 2 (floorplan, power grid)
+   * - ``chan-place``
+     - stages 3 to 6 (scan swap, global placement, scan stitch, detailed
+       placement)
+   * - ``chan-timing``
+     - ``build/cseq_chan/reports/timing_func.rpt`` and ``timing_shift.rpt``
+   * - ``chan-abstract``
+     - ``build/cseq_chan/abstract/cseq_chan.lef``, ``cseq_chan_SS.lib``,
+       ``cseq_chan_FF.lib``
+   * - ``chan-ci``
+     - the four CI pieces below
+   * - ``doc/images/cseq_chan_placed.png``
+     - the picture of the placed partition
+
+The top's make include (``flow/top/top.mk``) may use these variables, which the
+Makefile sets before it includes it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variable
+     - Meaning
+   * - ``PLATFORM_DIR``, ``TECH_LEF``, ``CELL_LEFS``
+     - kit folder, technology LEF, cell LEFs of the Vts in ``VT``
+   * - ``LIBS_SS``, ``LIBS_FF``, ``LIBS_TT``
+     - cell Liberty files of each corner
+   * - ``SRAM_LEF``, ``SRAM_LIB``
+     - ``fakeram7_256x32`` views
+   * - ``DONT_USE``, ``THREADS``
+     - cells barred from synthesis and repair, threads of a run
+   * - ``CHAN_NETLIST``, ``TOP_NETLIST``
+     - synthesized netlists
+   * - ``CHAN_PLACED``, ``CHAN_DEF``
+     - placed partition, database and DEF
+   * - ``CHAN_LEF``, ``CHAN_LIB_SS``, ``CHAN_LIB_FF``
+     - partition abstract
+   * - ``stamp``
+     - recipe that writes a content stamp of its prerequisites
+
+A stage depends on a stamp file that holds the SHA-256 of its inputs (the
+previous database, its scripts, the constraints) and its settings. The stamp
+is rewritten only when that content changes, so a stage reruns on new content
+and never on a new date alone. For example, a comment edited in the RTL gives
+the same netlist and floorplan database, and the power grid and scan swap are
+then not rerun.
+
+Checks in CI
+============
+
+``make chan-ci`` runs four pieces, each failing on failure. From a clean build
+directory the flow and the first three take 42 s at 8 threads, and the early
+sign-off run 2.6 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What fails it
+   * - ``chan-flow-checks``
+     - A constraint pattern that matches nothing, an input or output without a
+       delay or an unconstrained endpoint (``check_setup``, both modes), a macro
+       outside the die or unplaced, an illegal placement, a supply pin without
+       a net or a grid that fails ``check_power_grid``. Each goes to its own
+       report, and ``scripts/check_flow_reports.sh`` fails on a missing report
+       as on a report that lists anything.
+   * - ``chan-equivalence``
+     - The placed netlist, with ``scan_en`` held at 0 and the scan outputs
+       removed, is not proved equal to the RTL.
+   * - ``chan-early``
+     - ``signoff run signoff/cseq_chan.toml --early`` on the placed DEF is not
+       PARTIAL.
+   * - ``chan-layout-check``
+     - ``scripts/check_chan_layout.tcl`` finds the placed DEF off its targets:
+       utilization 60% within 3 points, a height of twice the width, a cell in
+       the keep-out between core and die edge, a pin on the wrong edge or half
+       or off M5, a supply wire above M6 or a supply pin off M6, fewer or more
+       than eight chains, a scan flop off the chains, unbalanced chains, a mean
+       step between chained flops over 10 um, a change of clock tree without a
+       lockup on the clock it leaves (or a lockup without one), or a chain that
+       ends on a synchronizer's first stage.
+
+Each was seen to fail. The flow checks failed on ``ch_rst_n``, which had no
+input delay in either mode, before the constraints gave it one. The layout check
+fails on the global placement's DEF, which has no chains yet:
+
+.. code-block:: console
+
+   $ make chan-layout-check CHAN_CHECK_DEF=build/cseq_chan/4_global_place.def
+   FAIL scan flops on the chains: 0 of 4894, chains of 0 0 0 0 0 0 0 0
+   FAIL chains ordered by location: mean step 1000000000.00 um, at most 10
+   FAIL chain structure: 8 faults {chain 0 does not reach scan_out[0]} ...
+
+The equivalence job, run once without ``scan_en`` held at 0, ended
+NOT-EQUIVALENT (exit 1), as it should. The early sign-off run failed on the
+port budgets until the partition's configuration gave every port its budget,
+driver and load.
+
+Port drivers and loads
+======================
+
+Every data input is driven by a ``BUFx2_ASAP7_75t_R``, the clock ports by a
+``BUFx4_ASAP7_75t_R``, and every output sees 5 fF, at both levels. The partition
+ports face a register or a repeater of the top within a few tens of microns, and
+5 fF covers that wire on M4 to M6 (about 0.18 fF/um) and one buffer input.
+
+What is not done yet
+====================
+
+* The flow stops at detailed placement. Clock tree, routing and the routed
+  checks are still to come, and the abstract is from the placed database.
+* Crossing entries for sign-off (``[[crossing]]``) are not written yet. The
+  early run does not judge crossings.
+* The top is timed in shift mode against views of the partition written in
+  functional mode, whose ``phy_*`` checks refer to ``ch_clk`` and are then
+  unconstrained. A shift-mode view of the partition is needed for that.
+* ``cfg_clk_out`` has no output delay in the top's functional constraints, so
+  ``check_setup`` lists it as unconstrained.
