@@ -1,0 +1,5 @@
+run,date,commit,level,stage,setting,wns_ps,tns_ps,hold_ps,overflow,drc,cells,cell_area_um2,notes
+qd6,2026-12-20,5a007ef,cseq_chan,detail_place,QUEUE_DEPTH=6,78.3,0,,,,21818,,synthesis 20721 cells; die 54.1 x 107.2 um
+qd8,2026-12-20,5a007ef,cseq_chan,detail_place,QUEUE_DEPTH=8,138.6,0,-5.7,,,24512,,synthesis 23228 cells; die 56.6 x 112.3 um; chosen depth
+qd10,2026-12-20,5a007ef,cseq_chan,detail_place,QUEUE_DEPTH=10,38.2,0,,,,27870,,synthesis 26394 cells; die 59.6 x 118.3 um
+qd12,2026-12-20,5a007ef,cseq_chan,detail_place,QUEUE_DEPTH=12,57.6,0,,,,30080,,synthesis 28287 cells; die 62.0 x 123.1 um
