@@ -110,13 +110,14 @@ top-layout-check: $(TOP_CHECK_DEF)
 	    || { echo "FAIL the layout check missed a planted fault"; exit 1; }
 	@echo "pass the layout check fails the spoiled layout on its channel and SRAM faults"
 
-# Picture of the placed top
+# Picture of the placed top. Below about 0.25 um a pixel the viewer leaves standard cells out,
+# so the picture is drawn 2400 pixels wide.
 doc/images/cseq_top_placed.png: $(TOP_PLACED_DEF) flow/top/image.tcl
 	@mkdir -p $(@D)
 	@echo "source flow/top/image.tcl" > $(TOP_DIR)/image_driver.tcl
 	@echo "exit" >> $(TOP_DIR)/image_driver.tcl
 	TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" SRAM_LEF=$(SRAM_LEF) CHAN_LEF=$(CHAN_LEF) \
-	    IMAGE_DEF=$(TOP_PLACED_DEF) IMAGE_PNG=$@ IMAGE_WIDTH=1600 QT_QPA_PLATFORM=offscreen \
+	    IMAGE_DEF=$(TOP_PLACED_DEF) IMAGE_PNG=$@ IMAGE_WIDTH=2400 QT_QPA_PLATFORM=offscreen \
 	    openroad -no_splash -gui $(TOP_DIR)/image_driver.tcl > $(TOP_DIR)/image.log 2>&1
 	@test -s $@
 
