@@ -2,6 +2,15 @@
 
 SYNTHESIZE = gatesyn tools/synth.tcl
 LAYOUT = laypnr -exit
+SIMULATE = poppy sim -nospecify --seed 1
+
+# Installed tools, checked before a CI run
+TOOLS_NEEDED = gatesyn laypnr poppy eqcheck
+.PHONY: tools-check
+tools-check:
+	@for tool in $(TOOLS_NEEDED) signoff openroad verilator; do \
+	    command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
 
 # Equivalence of a layout with the RTL, scan held off
 # $(1) folder, $(2) top, $(3) RTL file list, $(4) layout database,
