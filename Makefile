@@ -183,3 +183,23 @@ clean-chan:
 	rm -rf $(CHAN_DIR) $(SYNTH_DIR)/cseq_chan $(SYNTH_DIR)/cseq_chan.*
 
 -include flow/top/top.mk
+-include model/model.mk
+
+# Checks of every landing: sign-off's lock, design and bench at both levels,
+# the partition through placement with its own checks, equivalence and early
+# sign-off, and the top's early sign-off on its synthesized netlist
+SIGNOFF_OUT := $(BUILD)/signoff
+.PHONY: ci ci-bench ci-chan ci-top
+ci: tools-check
+	$(MAKE) ci-bench
+	$(MAKE) ci-chan
+	$(MAKE) ci-top
+
+ci-bench:
+	signoff run signoff/cseq_top.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_top_bench
+	signoff run signoff/cseq_chan.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_chan_bench
+
+ci-chan: chan-ci
+
+ci-top: $(TOP_NETLIST)
+	signoff run signoff/cseq_top.toml --early $(TOP_NETLIST) --out $(SIGNOFF_OUT)/ci_top_early
