@@ -221,7 +221,7 @@ North edge, core_clk (PC index 0 or 1 in the name):
      - Earliest issue offset of the read
    * - ``rsv_req0_space``, ``rsv_req1_space``
      - out
-     - 5
+     - 6
      - Spacing after the PC's previous read
    * - ``rsv_gnt0_vld``, ``rsv_gnt1_vld``
      - in

@@ -444,7 +444,9 @@ to the top's scheduler of its bus:
   the number of column commands from *W* up to this read.
 * ``space``: tCCD times the number of column commands from the PC's previous
   read (not counted) up to this read (counted), so tCCD for back-to-back reads
-  and 2 tCCD for R, W, R. It saturates at 31.
+  and 2 tCCD for R, W, R. It is 6 bits wide, so the longest legal run of
+  writes between two reads fits (eight commands at tCCD 7 is 56). A read is
+  not dispatched while its ``space`` would exceed 63.
 
 Requests of one PC are granted in order. A request that the scheduler cannot
 grant at once waits in its per-PC queue of 4 in the scheduler, where its
@@ -468,7 +470,7 @@ the first free wheel entry *R* at or after
     *R*\ :sub:`prev` + ``space``)
 
 where *R*\ :sub:`prev` is the return cycle of the PC's previous grant (ignored
-once it is more than 32 cycles past). The wheel covers cycles *T* + 1 to *T* +
+once it is more than 64 cycles past). The wheel covers cycles *T* + 1 to *T* +
 32. If a free entry exists within the wheel, the entry is marked with the PC,
 *R*\ :sub:`prev` is updated, and the grant carries *d* = *R* − *T* − 3 − RL
 (1 to 31). If none exists, that PC gets no grant this cycle and the round robin
@@ -893,7 +895,8 @@ one entry a cycle and keeps 22 entries below *k* = 1 for reservations already
 made, and the return select reads entry −2 − RL, which ``top_slot_out``
 registers so that ``vld`` and ``sel`` reach the pins in cycle *R*. A PC's search
 covers max(1, ``early`` − 3) ≤ *k* ≤ 29 − RL and *k* ≥ prev + ``space``, where
-prev is the previous grant's delay counted down each cycle and stopped at −32.
+prev is the previous grant's delay counted down each cycle and stopped at −64,
+so that no ``space`` up to 63 can still bind once prev has stopped.
 
 A request that is not granted in the cycle it reaches the top's input
 register is pushed into the PC's queue with ``early`` − 1, and every waiting
