@@ -37,6 +37,60 @@ lib = {{ slow = "build/cseq_chan/abstract/cseq_chan_SS.lib", typical = "build/cs
 name = "fakeram7_256x32"
 model = ["rtl/macro/fakeram7_256x32.sv"]
 
+# Port budgets that the locked limits leave to the project: the scan ports in both modes, and the
+# functional ports in shift, where they keep their functional budgets against scan_clk
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 0.555]
+output_ns = [0.0, 0.555]
+modes = ["func"]
+
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+modes = ["shift"]
+
+[[timing.port]]
+name = "phy*"
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+modes = ["shift"]
+
+[[timing.port]]
+name = "tsv_*"
+output_ns = [0.0, 0.45]
+modes = ["shift"]
+
+[[timing.port]]
+name = "axi_*"
+input_ns = [0.0, 1.2]
+output_ns = [0.0, 1.2]
+modes = ["shift"]
+
+[[timing.port]]
+name = "cfg_clk_out"
+output_ns = [0.0, 1.2]
+modes = ["shift"]
+
+# Drivers and loads of the constraints: clocks from a BUFx4, every other input from a BUFx2, 5 fF on outputs
+[[timing.port]]
+name = "core_clk"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "ch_clk*"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_clk"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
 [[inserted]]
 hold = {{ scan_en = 0 }}
 ports = ["scan_in*", "scan_out*"]
