@@ -128,28 +128,33 @@ dict for {root members} $flops {
   }
 }
 
-# Serpentine order over bands of the die, then equal slices per chain, tree by tree
-set band [expr {int($::env(SCAN_BAND) * [$block getDbUnitsPerMicron])}]
-proc serpentine {a b} {
-  global band
-  set row_a [expr {[lindex $a 2] / $band}]
-  set row_b [expr {[lindex $b 2] / $band}]
-  if {$row_a != $row_b} {
-    return [expr {$row_a - $row_b}]
-  }
-  if {$row_a % 2 == 0} {
-    return [expr {[lindex $a 1] - [lindex $b 1]}]
-  }
-  return [expr {[lindex $b 1] - [lindex $a 1]}]
-}
+# Chain order
+# Each tree's flops are cut by height into eight stripes of equal count, one per chain. A stripe runs
+# out to the east on every other flop and back on the rest, so that each chain starts and ends at the
+# west edge, where scan_in and u_chan0 are. The smallest tree goes first and the largest, which reaches
+# the west edge, last.
+set trees [lsort -command {apply {{a b} {
+  expr {[llength [dict get $::flops $a]] - [llength [dict get $::flops $b]]}
+}}} [dict keys $flops]]
 set segments {}
-foreach root [lsort [dict keys $flops]] {
-  set members [lsort -command serpentine [dict get $flops $root]]
+foreach root $trees {
+  set members [lsort -integer -index 2 [dict get $flops $root]]
   set total [llength $members]
   for {set k 0} {$k < $chain_count} {incr k} {
     set first [expr {$k * $total / $chain_count}]
     set last [expr {($k + 1) * $total / $chain_count - 1}]
-    set slice [lmap member [lrange $members $first $last] {lindex $member 0}]
+    set out {}
+    set back {}
+    set i 0
+    foreach member [lsort -integer -index 1 [lrange $members $first $last]] {
+      if {$i % 2 == 0} {
+        lappend out [lindex $member 0]
+      } else {
+        set back [linsert $back 0 [lindex $member 0]]
+      }
+      incr i
+    }
+    set slice [concat $out $back]
     if {[llength $slice] > 1 && [first_stage [lindex $slice end] $tree_of]} {
       for {set i [expr {[llength $slice] - 2}]} {$i >= 0} {incr i -1} {
         if {![first_stage [lindex $slice $i] $tree_of]} {

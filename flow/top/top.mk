@@ -17,10 +17,10 @@ TOP_FLOORPLAN = CHAN_MASTER=cseq_chan SRAM_MASTER=fakeram7_256x32 \
     PIN_LAYER_VERTICAL=M5 PIN_LAYER_HORIZONTAL=M4 PIN_SIZE="0.024 0.4" \
     M5_PITCH=4.32 M6_PITCH=4.32 M7_PITCH=8.64 MESH_WIDTH=1.6 BUMP_PITCH=40 BUMP_ORIGIN=10
 
-# Scan: flops kept off the chains (reset synchronizers, the clock divider), the lockup latch,
-# the partition pin whose net clocks a latch at a partition boundary, and the band height of the chain order
+# Scan: flops kept off the chains (reset synchronizers, the clock divider), the lockup latch, and
+# the partition pin whose net clocks a latch at a partition boundary
 TOP_SCAN = SCAN_EXCLUDE="*u_core_rst* *u_cfg_rst* *u_cfg_div*" LOCKUP_CELL=DLLx1_ASAP7_75t_R \
-    LOCKUP_CLOCK_PIN=core_clk SCAN_BAND=10
+    LOCKUP_CLOCK_PIN=core_clk
 
 # Placement guide for the slot output registers
 TOP_GUIDES = SLOT_OUT_PATTERN=^u_slot_out
