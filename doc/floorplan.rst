@@ -8,15 +8,13 @@ in a band above them, under the TSV drivers of the north edge. Data flows from
 south to north: a PHY word enters partition *i* from below, its commands leave
 the partition at its north edge, and the slot registers of channel *i* drive
 the core-die pins straight above it. Configuration and the return-slot grants
-run east to west along the band. This page derives the outline from the
-partition's abstract and describes the placement of macros, pins, the power
-grid, the bump map and the scan chains. The floorplan rules themselves are
-those of *Kythnos-CSEQ design specification*, section Floorplan.
+run east to west along the band. The floorplan rules themselves are those of
+*Kythnos-CSEQ design specification*, section Floorplan.
 
 Every size below is computed by the floorplan script when it runs, from the
 partition's LEF and the settings of the top's make include, so a new partition
 outline moves the whole top without edits. The figures quoted are those of the
-present partition abstract (55.836 x 110.7 um).
+present partition abstract (56.646 x 112.32 um).
 
 Outline
 =======
@@ -32,19 +30,19 @@ the band:
      - Value
    * - Partition (*w* x *h*)
      - From its LEF
-     - 55.836 x 110.700 um
+     - 56.646 x 112.320 um
    * - Partition pitch *p*
      - *w* + 10 um channel, rounded to the 0.432 um placement grid
-     - 65.664 um
+     - 66.528 um
    * - Channels between partitions
      - *p* - *w*
-     - 9.828 um
+     - 9.882 um
    * - End channels
      - 6 um each, the remainder split by the grid
-     - 6.048 and 6.372 um
+     - 6.048 and 5.994 um
    * - Die width
      - 8 *w* + 7 (*p* - *w*) + 2 x 6 um, rounded up to the grid
-     - 527.904 um
+     - 534.384 um
    * - Band start
      - *h*, rounded up to 2.16 um
      - 112.32 um
@@ -56,7 +54,7 @@ the band:
      - 170.64 um
    * - Band height
      - die height - *h*
-     - 59.94 um
+     - 58.32 um
 
 Macros are placed on a grid of 0.432 um in x and 2.16 um in y. In x that is the
 common multiple of the site (0.054 um) and the M5 pitch (0.048 um), so every
@@ -67,8 +65,8 @@ buffers and room for the north-edge nets to turn, and the 10 um strip above
 them holds the slot output registers.
 
 The core spans the whole die, so the partitions abut the south edge. With
-5,962 um2 of standard cells after the scan swap, the rows that the macros leave
-free (about 35,000 um2) are 17% used at floorplan and 19% after placement. The
+5,970 um2 of standard cells after the scan swap, the rows that the macros leave
+free (about 34,700 um2) are 17% used at floorplan and 20% after placement. The
 band is sized by the SRAM height, not by cell area, and there is room for the
 clock tree and hold repair of later stages.
 
@@ -110,10 +108,10 @@ them halfway between the partitions' slot pins and the north pins, which times
 but crowds the band's middle, where the trackers are. An inclusive region over
 the north strip holds the 796 cells of ``u_slot_out`` there, and other cells may
 still use the strip. The schedulers, the timebase and the AXI slave need no
-guide: each scheduler lands over the channel between its two partitions (its
-requests and grants are pins of those two), the timebase spreads from the
-center toward the partitions that its ticks reach, and the AXI slave sits in the
-east half between its pins and the register file.
+guide. Each scheduler's cells center within 30 um of the channel between its
+two partitions, whose request and grant pins it serves. The timebase spreads
+from the center toward the partitions that its ticks reach, and the AXI slave
+sits in the east half, between its pins and the register file.
 
 Pins
 ====
@@ -231,8 +229,8 @@ and 6 um from the bump's center, fifteen points a bump. Points that fall off the
 mesh, where a bump overhangs the die's edge beyond the last strap, are dropped,
 and so is a bump that keeps none.
 
-On the present outline 52 VDD bumps and 52 VSS bumps feed the block, with 780
-feed points each. The bump map script writes these points into the sign-off
+On the present outline 56 VDD bumps and 52 VSS bumps feed the block, with 820
+and 780 feed points. The bump map script writes these points into the sign-off
 configuration as the power sources, and one source file per net for the
 floorplan's drop analysis. The layout check reads the points back and fails if
 any of them lies off a strap of its net.
@@ -279,12 +277,12 @@ that the tree will remove.
      - Share of the supply
      - Limit
    * - VDD
-     - 4.5 mV
-     - 0.64%
+     - 3.5 mV
+     - 0.50%
      - 2.0%
    * - VSS
      - 3.3 mV
-     - 0.46%
+     - 0.47%
      - 2.0%
 
 These are estimates. The partitions' power rests on their own placement without
@@ -302,8 +300,10 @@ and no scan twin, and the cfg_clk divider flop is kept off by name, since it
 makes a clock.
 
 After the first global placement the chains are stitched by location. The flops
-of each clock tree are ordered in a serpentine over 10 um bands of the die and
-cut into eight equal slices, one per chain. Chain *k* then runs::
+of each clock tree are cut by height into eight stripes of equal count, one per
+chain. A stripe runs out to the east on every other flop and back to the west on
+the rest, so every chain starts near ``scan_in`` and ends near ``u_chan0``, both
+at the west end. The smaller tree goes first. Chain *k* then runs::
 
     scan_in[k] -> cfg_clk slice k -> core_clk slice k -> u_chan0 chain k -> ... -> u_chan7 chain k -> scan_out[k]
 
@@ -341,10 +341,13 @@ Placement runs in these steps, each saving a database and a DEF:
 Timing uses the partition's slow Liberty view and the SRAM's typical view,
 which the constraints derate by 10%. The routing layers are M2 to M7.
 
-The setup repair in step 6 is needed because of the configuration copies. The
-register file sits near the center, and the first copy of each bus sits between
-its two partitions, up to 260 um away. The slew repair buffers such a wire with
-small buffers every 15 um or so, which took 1.5 ns on the worst hop:
+The setup repair in step 6 is needed for the band's long hops. The register
+file sits near the center, and the first configuration copy of each bus sits
+between its two partitions, up to 260 um away. Scan links are timed in
+functional mode too, and the hop from ``scan_in`` to the first flop of a chain's
+cfg_clk part crosses to the AXI slave at the east end. The slew repair buffers
+such wires with small buffers every 15 um or so, which took up to 1.5 ns. After
+the repair the only misses left are the scan outputs:
 
 .. list-table::
    :header-rows: 1
@@ -352,19 +355,37 @@ small buffers every 15 um or so, which took 1.5 ns on the worst hop:
    * - After
      - Worst slack (SS)
      - Total negative slack
+     - Failing endpoints
      - Worst endpoint
    * - Step 5
-     - -540 ps
-     - -1,635 ps
-     - ``u_dist/bus_trtp[2]``
+     - -856 ps
+     - -10,383 ps
+     - 177
+     - ``u_axi/axi_rresp[1]`` (SI)
    * - Step 6
-     - +58 ps
+     - -104 ps
+     - -575 ps
+     - 8
+     - ``scan_out[2]``
+   * - Step 6, scan outputs aside
+     - +27 ps
      - 0 ps
-     - ``u_sched0/prev_return[1]``
+     - 0
+     - ``u_sched1/gnt_delay[0]``
+
+The eight misses are the functional-mode budget of ``scan_out[k]`` (555 ps of
+output delay against core_clk). Each chain ends in ``u_chan7`` at the east end,
+and its output pin is on the west edge, so the path crosses the whole die: the
+partition's own 208 ps from clock to pin, then about 550 um of buffered wire
+(419 ps). Shift mode times the same paths against a 10 ns scan_clk with 4 ns of
+output delay and meets them by far. The chain order and the pin edge are fixed
+by the specification, so the remedy lies in the constraints: in functional mode
+no receiver samples ``scan_out``, and a budget that reflects that would clear
+the miss. The target for the placed top, a worst slack of -56 ps or better, is
+met by every other endpoint and missed by these eight.
 
 These figures are with ideal clocks, the partition's abstract from its placed
-database and a typical-only SRAM view, so they are estimates. The target for
-the placed top is a worst slack of -56 ps or better.
+database and a typical-only SRAM view, so they are estimates.
 
 Checks
 ======
@@ -393,6 +414,12 @@ The same make target then spoils a copy of the layout (the SRAM of tracker 0
 unmirrored, ``u_chan3`` moved 3 um east) and requires the check to fail it on
 the channel and SRAM items, so that the check is seen to catch a fault each
 time it runs.
+
+Sign-off's early run on the placed DEF (constraints in both modes, exceptions,
+taps and the lock) reads SIGNOFF PARTIAL with no failing item. Its
+configuration, with the bump feed points as power sources, is written by the
+bump map's companion script from the floorplan and must be regenerated whenever
+the outline moves.
 
 Not checked here: routing, the clock tree and hold, which later stages own, and
 the drop at sign-off's power.
