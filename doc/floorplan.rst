@@ -321,10 +321,11 @@ nine latches per chain and 72 in all, with about 1,056 top flops per chain.
 
 A chain may not end its top part on a synchronizer's first stage, whose output
 would then feed a latch. A flop whose data comes straight from a flop of
-another tree counts as one, and the stitch moves it off the end. The top has
-no synchronizer of its own (its cfg_clk to core_clk transfers are timed both
-ways), but the rule still keeps such flops off the ends. scan_en reaches the scan enable pins through a buffer
-tree that the slew repair builds.
+another tree counts as one, and the stitch moves it off the end. Apart from
+its reset synchronizers, which stay off the chains, the top has no synchronizer
+(its cfg_clk to core_clk transfers are timed both ways), but the rule still
+keeps such flops off the ends. scan_en reaches the scan enable pins through a
+buffer tree that the slew repair builds.
 
 Placement
 =========
