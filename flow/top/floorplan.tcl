@@ -51,8 +51,8 @@ set channel $::env(CHANNEL)
 set sram_gap $::env(SRAM_GAP)
 set north_strip $::env(NORTH_STRIP)
 set chan_count 8
-set die_w [snap_up [expr {$chan_count * $chan_w + ($chan_count - 1) * [snap [expr {$chan_w + $channel}] $grid_x] \
-  - ($chan_count - 1) * $chan_w + 2 * $end_channel}] $grid_x]
+set pitch [snap [expr {$chan_w + $channel}] $grid_x]
+set die_w [snap_up [expr {$chan_w + ($chan_count - 1) * $pitch + 2 * $end_channel}] $grid_x]
 set band_y [snap_up $chan_h $grid_y]
 set sram_y [snap_up [expr {$band_y + $sram_gap}] $grid_y]
 set die_h [snap_up [expr {$sram_y + $sram_h + $north_strip}] $grid_y]
@@ -67,8 +67,7 @@ initialize_floorplan -site $::env(PLACE_SITE) \
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
 # Partitions in channel order, west to east, PHY pins south
-set pitch [snap [expr {$chan_w + $channel}] $grid_x]
-set first_x [snap [expr {($die_w - $chan_count * $chan_w - ($chan_count - 1) * ($pitch - $chan_w)) / 2.0}] $grid_x]
+set first_x [snap [expr {($die_w - $chan_w - ($chan_count - 1) * $pitch) / 2.0}] $grid_x]
 set chan_x {}
 foreach inst [$block getInsts] {
   if {[$inst getMaster] ne $chan_master} {
