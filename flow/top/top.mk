@@ -4,7 +4,6 @@ TOP_DIR := $(BUILD)/cseq_top
 TOP_REPORTS := $(TOP_DIR)/reports
 TOP_THREADS ?= 4
 TOP_SDC_FUNC := constraints/cseq_top.func.sdc
-TOP_SDC_SHIFT := constraints/cseq_top.shift.sdc
 TOP_LIMITS := signoff/cseq_top.limits.toml
 TOP_SIGNOFF := signoff/cseq_top.toml
 
