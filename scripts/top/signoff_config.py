@@ -40,9 +40,13 @@ model = ["rtl/macro/fakeram7_256x32.sv"]
 # Port budgets that the locked limits leave to the project: the scan ports in both modes, and the
 # functional ports in shift, where they keep their functional budgets against scan_clk
 [[timing.port]]
-name = "scan_*"
+name = "scan_in*"
 input_ns = [0.0, 0.555]
-output_ns = [0.0, 0.555]
+modes = ["func"]
+
+[[timing.port]]
+name = "scan_out*"
+output_ns = [0.0, 0.0]
 modes = ["func"]
 
 [[timing.port]]
