@@ -3,3 +3,5 @@ qd6,2026-12-20,5a007ef,cseq_chan,detail_place,QUEUE_DEPTH=6,78.3,0,,,,21818,,syn
 qd8,2026-12-20,5a007ef,cseq_chan,detail_place,QUEUE_DEPTH=8,138.6,0,-5.7,,,24512,,synthesis 23228 cells; die 56.6 x 112.3 um; chosen depth
 qd10,2026-12-20,5a007ef,cseq_chan,detail_place,QUEUE_DEPTH=10,38.2,0,,,,27870,,synthesis 26394 cells; die 59.6 x 118.3 um
 qd12,2026-12-20,5a007ef,cseq_chan,detail_place,QUEUE_DEPTH=12,57.6,0,,,,30080,,synthesis 28287 cells; die 62.0 x 123.1 um
+top_place1,2026-12-20,1543df1,cseq_top,detail_place,scan_out func budget 555 ps,-104.1,-574.9,,,,,,8 failing endpoints all scan_out; +27 ps elsewhere
+top_place2,2026-12-20,548607d,cseq_top,detail_place,scan_out func budget 0 ps,86.1,0,,,,,,every endpoint meets
