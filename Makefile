@@ -134,6 +134,7 @@ CHAN_ABSTRACT := $(CHAN_DIR)/abstract
 CHAN_LEF := $(CHAN_ABSTRACT)/cseq_chan.lef
 CHAN_LIB_SS := $(CHAN_ABSTRACT)/cseq_chan_SS.lib
 CHAN_LIB_FF := $(CHAN_ABSTRACT)/cseq_chan_FF.lib
+CHAN_LIB_TT := $(CHAN_ABSTRACT)/cseq_chan_TT.lib
 
 $(CHAN_ABSTRACT)/cseq_chan_%.lib: $(CHAN_PLACED) $(CHAN_SDC_FUNC) flow/chan/abstract.tcl
 	@mkdir -p $(@D)
@@ -142,7 +143,7 @@ $(CHAN_ABSTRACT)/cseq_chan_%.lib: $(CHAN_PLACED) $(CHAN_SDC_FUNC) flow/chan/abst
 $(CHAN_LEF): $(CHAN_LIB_SS)
 
 .PHONY: chan-abstract
-chan-abstract: $(CHAN_LEF) $(CHAN_LIB_SS) $(CHAN_LIB_FF)
+chan-abstract: $(CHAN_LEF) $(CHAN_LIB_SS) $(CHAN_LIB_FF) $(CHAN_LIB_TT)
 
 # CI pieces for the partition
 $(CHAN_DIR)/reports/flow_checks.pass: $(CHAN_PLACED) flow/chan/flow_checks.tcl scripts/check_flow_reports.sh
