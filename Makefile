@@ -202,5 +202,5 @@ ci-bench:
 
 ci-chan: chan-ci
 
-ci-top: $(TOP_NETLIST)
+ci-top: $(TOP_NETLIST) chan-abstract
 	signoff run signoff/cseq_top.toml --early $(TOP_NETLIST) --out $(SIGNOFF_OUT)/ci_top_early
