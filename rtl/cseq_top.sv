@@ -339,7 +339,7 @@ module cseq_top (
   logic [15:0][47:0] slot;
   logic [15:0]       rsv_req_vld;
   logic [15:0][4:0]  rsv_req_early;
-  logic [15:0][4:0]  rsv_req_space;
+  logic [15:0][5:0]  rsv_req_space;
   logic [15:0]       rsv_gnt_vld;
   logic [15:0][4:0]  rsv_gnt_delay;
   logic [15:0]       act_vld;

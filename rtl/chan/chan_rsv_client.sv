@@ -35,7 +35,7 @@ module chan_rsv_client (
   // reservation ports
   output logic        rsv_req_vld,
   output logic [4:0]  rsv_req_early,
-  output logic [4:0]  rsv_req_space,
+  output logic [5:0]  rsv_req_space,
   input  logic        rsv_gnt_vld,
   input  logic [4:0]  rsv_gnt_delay
 );
@@ -79,7 +79,8 @@ module chan_rsv_client (
   // spacing state
   logic [2:0]               ccd_wait;
   logic [6:0]               chain;
-  logic [4:0]               spacing;
+  logic [5:0]               spacing;
+  logic                     spacing_over;
   logic                     write_pending;
   logic [5:0]               write_rcd;
   logic [6:0]               write_chain;
@@ -125,24 +126,32 @@ module chan_rsv_client (
   assign issue_mask   = head_mask;
   assign issue_parity = head_parity;
 
+  // A read whose spacing would pass 63 waits until every older command has
+  // issued and tCCD has run out. Its previous read then lies more than 63
+  // cycles back and can no longer bind, so the request carries 63.
+  logic drained;
+
+  assign drained = ~head_vld & (ccd_wait == 3'd0);
+
   // capacity
   assign pipe_empty = ~head_vld;
   assign can_write  = (count != 4'(ENTRIES)) & ~write_pending;
-  assign can_read   = (count != 4'(ENTRIES)) & ~write_pending & (ungranted != 3'(MAX_UNGRANTED)) & ~chain[6] & ~chain[5];
+  assign can_read   = (count != 4'(ENTRIES)) & ~write_pending & (ungranted != 3'(MAX_UNGRANTED)) & ~chain[6] & ~chain[5]
+                    & (~spacing_over | drained);
 
   // request offsets
   logic [4:0] early;
   logic [7:0] chain_plus;
   logic [7:0] rcd_plus;
   logic [7:0] chain_after_write;
-  logic [5:0] spacing_sum;
+  logic [6:0] spacing_sum;
   logic       disp_read;
   logic       disp_write;
 
   assign disp_read   = disp_vld & ~disp_wr;
   assign disp_write  = disp_vld & disp_wr;
   assign early       = (chain[4:0] > disp_rcd_wait[4:0]) ? chain[4:0] : disp_rcd_wait[4:0];
-  assign spacing_sum = {1'b0, spacing} + 6'(tccd);
+  assign spacing_sum = {1'b0, spacing} + 7'(tccd);
 
   // A write moves the bound for the next column command to its own ready
   // cycle plus tCCD. We apply it a cycle later, one cycle older, and hold
@@ -164,23 +173,26 @@ module chan_rsv_client (
       rsv_req_early <= '0;
       rsv_req_space <= '0;
       chain         <= '0;
-      spacing       <= 5'(tccd);
+      spacing       <= 6'(tccd);
+      spacing_over  <= 1'b0;
       write_pending <= 1'b0;
     end else begin
       rsv_req_vld   <= disp_read;
       rsv_req_early <= disp_read ? early : 5'd0;
-      rsv_req_space <= disp_read ? spacing : 5'd0;
+      rsv_req_space <= disp_read ? spacing : 6'd0;
       write_pending <= disp_write;
       if (disp_read) begin
-        chain   <= '0;
-        spacing <= 5'(tccd);
+        chain        <= '0;
+        spacing      <= 6'(tccd);
+        spacing_over <= 1'b0;
       end else if (write_pending) begin
         chain <= chain_after_write[7] ? 7'd127 : chain_after_write[6:0];
       end else if (chain != 7'd0) begin
         chain <= chain - 7'd1;
       end
       if (disp_write) begin
-        spacing <= spacing_sum[5] ? 5'd31 : spacing_sum[4:0];
+        spacing      <= spacing_sum[6] ? 6'd63 : spacing_sum[5:0];
+        spacing_over <= spacing_over | spacing_sum[6];
       end
     end
   end

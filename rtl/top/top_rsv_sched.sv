@@ -14,7 +14,7 @@ module top_rsv_sched (
   input  logic [4:0]      rl,
   input  logic [3:0]      req_vld,
   input  logic [3:0][4:0] req_early,
-  input  logic [3:0][4:0] req_space,
+  input  logic [3:0][5:0] req_space,
   output logic [3:0]      gnt_vld,
   output logic [3:0][4:0] gnt_delay,
   output logic            ret_vld,
@@ -31,10 +31,14 @@ module top_rsv_sched (
   localparam int DEPTH = TAIL + 29;
 
   // Request port registers, never gated so that a request is not lost while the bus clock
-  // is still stopped
+  // is still stopped. in_spaced is the previous return plus the new request's spacing,
+  // added here so that the search only compares. While the bus clock is stopped the previous
+  // returns sit at their stop value, so the sum taken on the ungated clock is still right.
   logic [3:0]      in_vld;
   logic [3:0][4:0] in_early;
-  logic [3:0][4:0] in_space;
+  logic [3:0][5:0] in_space;
+  logic [3:0][7:0] in_spaced;
+  logic [3:0][7:0] in_spaced_next;
 
   always_ff @(posedge clk_root) begin
     if (rst) begin
@@ -44,6 +48,7 @@ module top_rsv_sched (
     end
     in_early <= req_early;
     in_space <= req_space;
+    in_spaced <= in_spaced_next;
   end
 
   assign wake = |in_vld;
@@ -54,9 +59,11 @@ module top_rsv_sched (
   logic [29:1]           in_window;
   logic [1:0]            last;
   logic [3:0][6:0]       prev_return;
+  logic [3:0][7:0]       head_spaced;
+  logic [3:0][7:0]       head_spaced_next;
   logic [3:0][2:0]       queue_count;
   logic [3:0][3:0][4:0]  queue_early;
-  logic [3:0][3:0][4:0]  queue_space;
+  logic [3:0][3:0][5:0]  queue_space;
 
   // Parallel prefix OR, so the search stays at five levels
   function automatic logic [31:0] prefix_or(input logic [31:0] value);
@@ -92,7 +99,6 @@ module top_rsv_sched (
   logic [3:0]        has_queued;
   logic [3:0]        has_req;
   logic [3:0][4:0]   head_early;
-  logic [3:0][4:0]   head_space;
   logic [3:0][31:0]  candidate;
   logic [3:0][31:0]  reach;
   logic [3:0][31:0]  first;
@@ -103,19 +109,18 @@ module top_rsv_sched (
 
   always_comb begin
     for (int pc = 0; pc < 4; pc++) begin
-      logic [6:0] spaced;
+      logic [7:0] spaced;
       has_queued[pc] = queue_count[pc] != 3'd0;
       has_req[pc] = has_queued[pc] | in_vld[pc];
       head_early[pc] = has_queued[pc] ? queue_early[pc][0] : in_early[pc];
-      head_space[pc] = has_queued[pc] ? queue_space[pc][0] : in_space[pc];
-      spaced = prev_return[pc] + {2'd0, head_space[pc]};
+      spaced = has_queued[pc] ? head_spaced[pc] : in_spaced[pc];
       candidate[pc] = '0;
       for (int k = 1; k < 30; k++) begin
         candidate[pc][k] = has_req[pc]
                          & ~booked[k + TAIL]
                          & in_window[k]
                          & ({1'b0, head_early[pc]} <= 6'(k + 3))
-                         & ($signed(spaced) <= $signed(7'(k)));
+                         & ($signed(spaced) <= $signed(8'(k)));
       end
       reach[pc] = prefix_or(candidate[pc]);
       first[pc] = candidate[pc] & ~{reach[pc][30:0], 1'b0};
@@ -200,17 +205,53 @@ module top_rsv_sched (
   end
 
   // Previous return of each PC as a wheel index, counting down with the wheel. It stops at
-  // -32, where no spacing can reach entry 1 any more.
+  // -64, where no spacing up to 63 can reach entry 1 any more.
+  logic [3:0][6:0] prev_count;
+
+  always_comb begin
+    for (int pc = 0; pc < 4; pc++) begin
+      prev_count[pc] = (prev_return[pc] == -7'sd64) ? prev_return[pc] : prev_return[pc] - 7'd1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int pc = 0; pc < 4; pc++) begin
       if (rst) begin
-        prev_return[pc] <= -7'sd32;
+        prev_return[pc] <= -7'sd64;
       end else if (pick[pc]) begin
         prev_return[pc] <= {2'd0, found_delay[pc]} - 7'd1;
-      end else if (prev_return[pc] != -7'sd32) begin
-        prev_return[pc] <= prev_return[pc] - 7'd1;
+      end else begin
+        prev_return[pc] <= prev_count[pc];
       end
     end
+  end
+
+  // Next cycle's previous return plus spacing, for the queue head and the input register.
+  // The spacings are known a cycle ahead, so only the found delay of a granted PC arrives
+  // late, and it meets a spacing that already has the 1 taken off. This keeps the adder
+  // out of the next cycle's search.
+  always_comb begin
+    for (int pc = 0; pc < 4; pc++) begin
+      logic [5:0] held_space;
+      logic [5:0] next_space;
+      logic [6:0] next_less_one;
+      logic [6:0] port_less_one;
+      held_space = (queue_count[pc] == 3'd0) ? in_space[pc] : queue_space[pc][0];
+      next_space = (queue_count[pc] == 3'd1) ? in_space[pc] : queue_space[pc][1];
+      next_less_one = {1'b0, next_space} - 7'd1;
+      port_less_one = {1'b0, req_space[pc]} - 7'd1;
+      if (pick[pc]) begin
+        head_spaced_next[pc] = {3'd0, found_delay[pc]} + {next_less_one[6], next_less_one};
+        in_spaced_next[pc] = {3'd0, found_delay[pc]} + {port_less_one[6], port_less_one};
+      end else begin
+        head_spaced_next[pc] = {prev_count[pc][6], prev_count[pc]} + {2'd0, held_space};
+        in_spaced_next[pc] = {prev_count[pc][6], prev_count[pc]} + {2'd0, req_space[pc]};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    head_spaced <= head_spaced_next;
   end
 
   // Request queue of each PC, where waiting requests count their early offset down
@@ -278,7 +319,7 @@ module top_rsv_sched (
   always_comb begin
     idle = ~wake & ~|wheel_vld & ~|gnt_vld;
     for (int pc = 0; pc < 4; pc++) begin
-      idle = idle & ~has_queued[pc] & (prev_return[pc] == -7'sd32);
+      idle = idle & ~has_queued[pc] & (prev_return[pc] == -7'sd64);
     end
   end
 
