@@ -220,13 +220,22 @@ saturated ``space`` held the second read back. At full size this needs five
 column commands at tCCD 7 or eight at tCCD 4. Case:
 ``rsv_space_saturates.txt``.
 
-Proposed wording for the *Request* section: "``space``: tCCD times the number
-of column commands from the PC's previous read (not counted) up to this read
-(counted), so tCCD for back-to-back reads and 2 tCCD for R, W, R. It is six
-bits wide and counts at most 8 commands, so it never exceeds 56. When a read
-issues, the client raises the bound for its next column command to that cycle
-plus tCCD for each command still waiting behind it." The interface's
-``rsv_req*_space`` widens to 6 bits to match.
+The specification now carries ``space`` in 6 bits (``rsv_req*_space``) and
+does not dispatch a read while its ``space`` would exceed 63, so the field is
+exact whenever it is sent. The RTL does not raise the bound when a read
+issues, as the models do (*Decisions made for the models*). With an exact ``space`` the existing bound needs no change: it covers
+each write's own tRCD and the writes after it, and R\ :sub:`prev` + ``space``
+covers the chain that starts at the previous read, so together they give the
+cycle of the last write plus tCCD.
+
+A run longer than 63 cycles (ten column commands at tCCD 7) can only happen
+after the previous read has issued, because the pipeline holds 8. The RTL holds
+such a read until its pipeline is empty and tCCD has passed since the last
+column command, and then sends 63. By then the previous read lies more than 63
+cycles back, so R\ :sub:`prev` has stopped and cannot bind, and nothing older
+is left to wait for. The message model still uses the raised bound with
+``space`` counted up to its pipeline depth. It never saturates there, but the
+hold itself is not part of ``make model``.
 
 R_prev stops too early
 ----------------------
@@ -235,10 +244,11 @@ With ``space`` widened, R_prev must not stop before the largest ``space``.
 *Unit details* stops prev at a delay of −32, so a ``space`` of 56 would ask
 for a delay of at least 24, above the largest bookable delay 29 − RL for RL
 above 5, and the PC would never be granted again. The model with R_prev
-stopped short of its largest ``space`` fails the bounded wait. Proposed
-wording for the *Scheduler* subsection: "prev is the previous grant's delay
-counted down each cycle and stopped at −64". Case: ``rsv_prev_stop.txt``
-(seven writes between two reads at tCCD 7).
+stopped short of its largest ``space`` fails the bounded wait. The scheduler
+now stops prev at −64, where no ``space`` up to 63 can reach entry 1. To keep
+the wider sum out of the grant loop, the RTL adds prev and ``space`` in the
+cycle before the search, for the queue head and for the input register. Case:
+``rsv_prev_stop.txt`` (seven writes between two reads at tCCD 7).
 
 Collisions
 ----------
