@@ -445,8 +445,11 @@ to the top's scheduler of its bus:
 * ``space``: tCCD times the number of column commands from the PC's previous
   read (not counted) up to this read (counted), so tCCD for back-to-back reads
   and 2 tCCD for R, W, R. It is 6 bits wide, so the longest legal run of
-  writes between two reads fits (eight commands at tCCD 7 is 56). A read is
-  not dispatched while its ``space`` would exceed 63.
+  writes between two reads fits (eight commands at tCCD 7 is 56). When
+  ``space`` would exceed 63 (ten or more commands since the previous read at
+  tCCD 7), the read waits until every older column command has issued and tCCD
+  has passed, and is then sent with 63. The previous read is then more than 63
+  cycles back, so its spacing can no longer bind.
 
 Requests of one PC are granted in order. A request that the scheduler cannot
 grant at once waits in its per-PC queue of 4 in the scheduler, where its
