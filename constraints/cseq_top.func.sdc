@@ -59,13 +59,14 @@ set_output_delay {*}$core_arrival -max 450 $tsv_outputs
 set_output_delay {*}$core_arrival -min 0 $tsv_outputs
 
 # Scan ports, west edge, held in this mode. The tester reads scan_out only in
-# shift, so in this mode the port has no receiver and takes no outside budget;
-# the chain's last flop sits in u_chan7 at the far end, about 600 ps away.
+# shift, so in this mode the port has no receiver and keeps a token 100 ps of
+# outside budget. The chain's last flop sits in u_chan7 at the far end, about
+# 630 ps away, so a core_clk port's 555 ps would not fit.
 set scan_inputs [get_ports scan_in*]
 set scan_outputs [get_ports scan_out*]
 set_input_delay {*}$core_arrival -max 555 $scan_inputs
 set_input_delay {*}$core_arrival -min 0 $scan_inputs
-set_output_delay {*}$core_arrival -max 0 $scan_outputs
+set_output_delay {*}$core_arrival -max 100 $scan_outputs
 set_output_delay {*}$core_arrival -min 0 $scan_outputs
 
 # AXI4-Lite, east edge

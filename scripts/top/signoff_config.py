@@ -46,7 +46,7 @@ modes = ["func"]
 
 [[timing.port]]
 name = "scan_out*"
-output_ns = [0.0, 0.0]
+output_ns = [0.0, 0.1]
 modes = ["func"]
 
 [[timing.port]]
