@@ -204,3 +204,7 @@ ci-chan: chan-ci
 
 ci-top: $(TOP_NETLIST) chan-abstract
 	signoff run signoff/cseq_top.toml --early $(TOP_NETLIST) --out $(SIGNOFF_OUT)/ci_top_early
+
+# README picture, a reduced copy of the placed top's
+doc/images/cseq_top_placed_small.png: doc/images/cseq_top_placed.png
+	convert $< -resize 800x $@
