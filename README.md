@@ -1,0 +1,78 @@
+# Kythnos-CSEQ
+
+Kythnos-CSEQ is the command decoder and pseudo-channel timing sequencer for
+eight channels of an HBM4 base die, in ASAP7 at 900 MHz. It takes the PHY's row
+and column command words for each channel, checks and decodes them, queues them
+per pseudo-channel, and replays them to the core dies on sixteen 48-bit command
+slots, spaced by the core-die timers that the base die owns. Every read reserves
+its cycle on one of four shared TSV return buses before it issues. The block is
+one top level, `cseq_top`, holding eight copies of a hardened channel partition,
+`cseq_chan`, and sixteen SRAMs of the activation tracker.
+
+![Placed top level: eight partitions on the south edge, the SRAM band above](doc/images/cseq_top_placed_small.png)
+
+The design is **not signed off**. Both levels are synthesized and placed at
+full size. Clock trees, routing, GDS and the sign-off runs are the next stage.
+
+## Targets and results
+
+| Target | Limit | Partition | Top | Run, commit |
+|---|---|---|---|---|
+| Placed setup WNS at SS, ideal clocks (stage target) | ≥ −56 ps | +21.0 ps | +65.5 ps | chan_place3 (14930b2), top_place3 (1472250) |
+| Setup and hold at SS and FF, routed | ≥ 0 | not run | not run | |
+| Sustained column rate (`bench_col_per_kcycle`) | ≥ 7,996 | see the testbench | | |
+| Uncontended latency (`bench_col_latency_max`) | ≤ 11 cycles | see the testbench | | |
+| Cells (planned / sign-off size bar) | 27,000 / 18,000 plan; 54,000 bar | 22,908 synthesized, 24,173 placed | 36,135 synthesized (own logic, SRAMs as macros) | chan_place3, top_place3 |
+| Partition utilization | 60% | 61.5% after placement | | chan_place3 |
+| Channels between partitions | ≤ 12 um | | 9.88 um, 6.05 and 5.99 um at the ends | top_place3 |
+| SLVT share | ≤ 32% | 0% | 0% | chan_place3, top_place3 |
+| Static IR drop per rail | 1.0% / 2.0% | not run | 0.50% VDD, 0.47% VSS (floorplan estimate) | top floorplan at 1543df1 |
+| Skew per domain, core_clk across levels | 80 ps, 100 ps | not run | not run | |
+| Insertion ch_clk / cfg_clk / core_clk | 350 / 420 / 595 ps | not run | not run | |
+| Hold-buffer area | < 8% / < 10% | not run | not run | |
+| Idle power ratio | ≤ 15% | not run | not run | |
+
+Figures at placement use ideal clocks and the SRAM's typical-only timing view,
+so they are estimates. The run names are rows of `runs/runs.csv`.
+
+## Building and testing
+
+The test command of every landing is `make ci` (run by `.ci/run`). It checks
+the installed tools, runs the sign-off command's lock, design and bench checks
+at both levels, takes the partition from RTL through placement with its flow
+checks, equivalence against the RTL, early sign-off and layout target check,
+and runs early sign-off on the top's synthesized netlist. `make model` runs the
+reservation protocol's model checks and `make xcheck` the four-state check;
+both run outside CI.
+
+The project needs the installed sign-off command `signoff` (its
+configuration is in `signoff/`), OpenROAD, Verilator, and the synthesis, layout,
+simulation and equivalence tools named in `tools/README.rst`, with the ASAP7
+platform under `$FLOW_HOME`. Only a SIGNOFF PASS from `signoff` counts as
+signed off.
+
+| Target | What it builds |
+|---|---|
+| `make synth-chan`, `make synth-top` | Netlists of both levels |
+| `make chan-place`, `make chan-abstract` | The placed partition and its LEF and timing views |
+| `make top-place` | The placed top |
+| `make chan-ci`, `make top-ci` | Each level's own checks |
+
+## Documents
+
+The design is specified in `doc/spec.rst` (*Kythnos-CSEQ design
+specification*) and its ports and registers in `doc/interface.rst`. The flow is
+described in `doc/implementation.rst` and the top floorplan in
+`doc/floorplan.rst`. The testbench and its plan are in `doc/testbench.rst`, the
+protocol models in `doc/model.rst`, and the design review's findings in
+`doc/design_review.rst`. `runs/` holds the run table and a record of each run
+that decided something.
+
+## Open items
+
+- Clock trees, routing, GDS, the hand-off views and a whole sign-off run at
+  each level.
+- The top's own logic is about 36,000 cells against a plan of 18,000, inside
+  the sign-off size bar of 54,000. The trackers (16 × 830 cells) and the
+  schedulers (4 × 3,100) take most of it.
+- Crossing entries for the sign-off configurations are not written yet.
