@@ -1,0 +1,1279 @@
+// Kythnos-CSEQ top-level testbench
+`timescale 1ns/1ps
+
+module cseq_tb;
+  import cseq_tb_pkg::*;
+  import cseq_ref_model::*;
+
+  localparam string CASE_LIST = "tests/cases/contention.list";
+  localparam string CASE_DIR = "tests/cases/";
+
+  real   period;
+  string test_name;
+
+  // Clocks and resets
+  logic       core_clk = 0;
+  logic [7:0] ch_clk = '0;
+  logic       core_rst_n = 0;
+  logic       cfg_rst_n = 0;
+  logic [7:0] ch_rst_n = '0;
+
+  // PHY side
+  logic [39:0] phy_row [8];
+  logic [7:0]  phy_row_par;
+  logic [31:0] phy_col [8];
+  logic [7:0]  phy_col_par;
+  logic [7:0]  phy_alert;
+  logic [7:0]  phy_ref_mark;
+
+  // Core-die side
+  logic [47:0] tsv_slot [16];
+  logic [1:0]  tsv_ret_sel [4];
+  logic [3:0]  tsv_ret_vld;
+
+  // AXI4-Lite
+  logic        cfg_clk_out;
+  logic [11:0] axi_awaddr;
+  logic        axi_awvalid;
+  logic        axi_awready;
+  logic [31:0] axi_wdata;
+  logic [3:0]  axi_wstrb;
+  logic        axi_wvalid;
+  logic        axi_wready;
+  logic [1:0]  axi_bresp;
+  logic        axi_bvalid;
+  logic        axi_bready;
+  logic [11:0] axi_araddr;
+  logic        axi_arvalid;
+  logic        axi_arready;
+  logic [31:0] axi_rdata;
+  logic [1:0]  axi_rresp;
+  logic        axi_rvalid;
+  logic        axi_rready;
+
+  // Scan stays off in every run
+  logic       scan_clk = 0;
+  logic       scan_en = 0;
+  logic       test_mode = 0;
+  logic [7:0] scan_in = '0;
+  logic [7:0] scan_out;
+
+  cseq_top dut (
+    .core_clk(core_clk), .core_rst_n(core_rst_n), .cfg_rst_n(cfg_rst_n), .cfg_clk_out(cfg_clk_out),
+    .ch_clk0(ch_clk[0]), .ch_rst_n0(ch_rst_n[0]),
+    .phy0_row(phy_row[0]), .phy0_row_par(phy_row_par[0]), .phy0_col(phy_col[0]), .phy0_col_par(phy_col_par[0]),
+    .phy0_alert(phy_alert[0]), .phy0_ref_mark(phy_ref_mark[0]),
+    .ch_clk1(ch_clk[1]), .ch_rst_n1(ch_rst_n[1]),
+    .phy1_row(phy_row[1]), .phy1_row_par(phy_row_par[1]), .phy1_col(phy_col[1]), .phy1_col_par(phy_col_par[1]),
+    .phy1_alert(phy_alert[1]), .phy1_ref_mark(phy_ref_mark[1]),
+    .ch_clk2(ch_clk[2]), .ch_rst_n2(ch_rst_n[2]),
+    .phy2_row(phy_row[2]), .phy2_row_par(phy_row_par[2]), .phy2_col(phy_col[2]), .phy2_col_par(phy_col_par[2]),
+    .phy2_alert(phy_alert[2]), .phy2_ref_mark(phy_ref_mark[2]),
+    .ch_clk3(ch_clk[3]), .ch_rst_n3(ch_rst_n[3]),
+    .phy3_row(phy_row[3]), .phy3_row_par(phy_row_par[3]), .phy3_col(phy_col[3]), .phy3_col_par(phy_col_par[3]),
+    .phy3_alert(phy_alert[3]), .phy3_ref_mark(phy_ref_mark[3]),
+    .ch_clk4(ch_clk[4]), .ch_rst_n4(ch_rst_n[4]),
+    .phy4_row(phy_row[4]), .phy4_row_par(phy_row_par[4]), .phy4_col(phy_col[4]), .phy4_col_par(phy_col_par[4]),
+    .phy4_alert(phy_alert[4]), .phy4_ref_mark(phy_ref_mark[4]),
+    .ch_clk5(ch_clk[5]), .ch_rst_n5(ch_rst_n[5]),
+    .phy5_row(phy_row[5]), .phy5_row_par(phy_row_par[5]), .phy5_col(phy_col[5]), .phy5_col_par(phy_col_par[5]),
+    .phy5_alert(phy_alert[5]), .phy5_ref_mark(phy_ref_mark[5]),
+    .ch_clk6(ch_clk[6]), .ch_rst_n6(ch_rst_n[6]),
+    .phy6_row(phy_row[6]), .phy6_row_par(phy_row_par[6]), .phy6_col(phy_col[6]), .phy6_col_par(phy_col_par[6]),
+    .phy6_alert(phy_alert[6]), .phy6_ref_mark(phy_ref_mark[6]),
+    .ch_clk7(ch_clk[7]), .ch_rst_n7(ch_rst_n[7]),
+    .phy7_row(phy_row[7]), .phy7_row_par(phy_row_par[7]), .phy7_col(phy_col[7]), .phy7_col_par(phy_col_par[7]),
+    .phy7_alert(phy_alert[7]), .phy7_ref_mark(phy_ref_mark[7]),
+    .tsv_slot0(tsv_slot[0]),
+    .tsv_slot1(tsv_slot[1]),
+    .tsv_slot2(tsv_slot[2]),
+    .tsv_slot3(tsv_slot[3]),
+    .tsv_slot4(tsv_slot[4]),
+    .tsv_slot5(tsv_slot[5]),
+    .tsv_slot6(tsv_slot[6]),
+    .tsv_slot7(tsv_slot[7]),
+    .tsv_slot8(tsv_slot[8]),
+    .tsv_slot9(tsv_slot[9]),
+    .tsv_slot10(tsv_slot[10]),
+    .tsv_slot11(tsv_slot[11]),
+    .tsv_slot12(tsv_slot[12]),
+    .tsv_slot13(tsv_slot[13]),
+    .tsv_slot14(tsv_slot[14]),
+    .tsv_slot15(tsv_slot[15]),
+    .tsv_ret0_sel(tsv_ret_sel[0]), .tsv_ret0_vld(tsv_ret_vld[0]),
+    .tsv_ret1_sel(tsv_ret_sel[1]), .tsv_ret1_vld(tsv_ret_vld[1]),
+    .tsv_ret2_sel(tsv_ret_sel[2]), .tsv_ret2_vld(tsv_ret_vld[2]),
+    .tsv_ret3_sel(tsv_ret_sel[3]), .tsv_ret3_vld(tsv_ret_vld[3]),
+    .axi_awaddr(axi_awaddr), .axi_awvalid(axi_awvalid), .axi_awready(axi_awready),
+    .axi_wdata(axi_wdata), .axi_wstrb(axi_wstrb), .axi_wvalid(axi_wvalid), .axi_wready(axi_wready),
+    .axi_bresp(axi_bresp), .axi_bvalid(axi_bvalid), .axi_bready(axi_bready),
+    .axi_araddr(axi_araddr), .axi_arvalid(axi_arvalid), .axi_arready(axi_arready),
+    .axi_rdata(axi_rdata), .axi_rresp(axi_rresp), .axi_rvalid(axi_rvalid), .axi_rready(axi_rready),
+    .scan_clk(scan_clk), .scan_en(scan_en), .test_mode(test_mode), .scan_in(scan_in), .scan_out(scan_out)
+  );
+
+  // Models
+  for (genvar i = 0; i < 8; i++) begin : g_host
+    tb_host u_host (
+      .CH(i),
+      .ch_clk(ch_clk[i]),
+      .phy_row(phy_row[i]),
+      .phy_row_par(phy_row_par[i]),
+      .phy_col(phy_col[i]),
+      .phy_col_par(phy_col_par[i]),
+      .phy_alert(phy_alert[i]),
+      .phy_ref_mark(phy_ref_mark[i])
+    );
+  end
+
+  for (genvar p = 0; p < 16; p++) begin : g_core_die
+    tb_core_die u_core_die (
+      .PC(p),
+      .core_clk(core_clk),
+      .slot(tsv_slot[p])
+    );
+  end
+
+  for (genvar b = 0; b < 4; b++) begin : g_return
+    tb_return_bus u_return (
+      .BUS(b),
+      .core_clk(core_clk),
+      .sel(tsv_ret_sel[b]),
+      .vld(tsv_ret_vld[b])
+    );
+  end
+
+  tb_axi_master u_axi (
+    .cfg_clk(cfg_clk_out), .cfg_rst_n(cfg_rst_n),
+    .axi_awaddr(axi_awaddr), .axi_awvalid(axi_awvalid), .axi_awready(axi_awready),
+    .axi_wdata(axi_wdata), .axi_wstrb(axi_wstrb), .axi_wvalid(axi_wvalid), .axi_wready(axi_wready),
+    .axi_bresp(axi_bresp), .axi_bvalid(axi_bvalid), .axi_bready(axi_bready),
+    .axi_araddr(axi_araddr), .axi_arvalid(axi_arvalid), .axi_arready(axi_arready),
+    .axi_rdata(axi_rdata), .axi_rresp(axi_rresp), .axi_rvalid(axi_rvalid), .axi_rready(axi_rready)
+  );
+
+  // Clock generation
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period))
+      period = 1.111;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", rng_seed))
+      rng_seed = 1;
+    if (!$value$plusargs("trace_pc=%d", trace_pc))
+      trace_pc = -1;
+    core_period_ns = period;
+    for (int i = 0; i < 8; i++)
+      ch_period_ns[i] = test_name == "refresh" ? period * 1.005 : period;
+    forever #(period / 2.0) core_clk = ~core_clk;
+  end
+
+  for (genvar i = 0; i < 8; i++) begin : g_ch_clock
+    initial begin
+      #(0.05 + period * real'(i + 1) / 9.0);
+      forever #(ch_period_ns[i] / 2.0) ch_clk[i] = ~ch_clk[i];
+    end
+  end
+
+  // Core cycle count and read credit of each bus
+  always @(posedge core_clk) begin
+    core_cyc <= core_cyc + 1;
+    for (int b = 0; b < 4; b++)
+      if (bus_credit[b] < 1)
+        bus_credit[b] <= bus_credit[b] + 1;
+  end
+
+  // cfg_clk edges, to see it stop in core reset
+  int cfg_edges;
+  always @(posedge cfg_clk_out)
+    cfg_edges++;
+
+  // Loop bounds kept as variables, so the simulator keeps the loops rolled
+  int num_channels = 8;
+  int num_pcs = 16;
+
+  // Helpers
+
+  task automatic wait_core(int cycles);
+    repeat (cycles) @(negedge core_clk);
+  endtask
+
+  function automatic void all_modes(int mode);
+    for (int i = 0; i < num_channels; i++)
+      host_mode[i] = mode;
+  endfunction
+
+  function automatic void push_word(int channel, logic [39:0] row, logic [31:0] col);
+    script_q[channel].push_back(make_word(row, col));
+  endfunction
+
+  function automatic void push_nops(int channel, int count);
+    for (int i = 0; i < count; i++)
+      script_q[channel].push_back('0);
+  endfunction
+
+  task automatic wait_scripts();
+    int busy_count;
+    do begin
+      @(negedge core_clk);
+      busy_count = 0;
+      for (int i = 0; i < num_channels; i++)
+        busy_count += script_q[i].size();
+    end while (busy_count > 0);
+    wait_core(4);
+  endtask
+
+  longint release_cyc;
+  realtime release_done_ns;
+
+  // Core reset released: the synchronizer, its register and the top's copy
+  // take three edges, and the first window starts in the cycle after
+  task automatic release_core();
+    #(period * 0.3);
+    core_rst_n = 1;
+    @(posedge core_clk);
+    @(negedge core_clk);
+    release_cyc = core_cyc;
+    core_reset_end(release_cyc);
+    ref_anchor = release_cyc + 3;
+    ref_anchor_valid = 1;
+    ref_grace_until = 0;
+    @(negedge core_clk);
+    @(negedge core_clk);
+    release_done_ns = $realtime - period / 2.0;
+    @(negedge core_clk);
+    check_en = 1;
+    core_in_reset = 0;
+    for (int i = 0; i < num_channels; i++) begin
+      host_mark_hc[i] = host_hc[i] + 3;
+      mark_valid[i] = 1;
+    end
+  endtask
+
+  task automatic do_reset();
+    check_en = 0;
+    core_in_reset = 1;
+    for (int i = 0; i < num_channels; i++) begin
+      port_state[i] = PORT_UNSURE;
+      host_quiet[i] = 1;
+      mark_valid[i] = 0;
+      host_forget[i] = 1;
+      script_q[i].delete();
+    end
+    ref_anchor_valid = 0;
+    core_reset_begin();
+    core_rst_n = 0;
+    cfg_rst_n = 0;
+    ch_rst_n = '0;
+    wait_core(8);
+    #(period * 0.3);
+    ch_rst_n = '1;
+    cfg_rst_n = 1;
+    release_core();
+    wait_core(8);
+    for (int i = 0; i < num_channels; i++) begin
+      port_state[i] = PORT_OPEN;
+      host_quiet[i] = 0;
+    end
+  endtask
+
+  task automatic first_access(int channel, real earliest, logic [39:0] row, logic [31:0] col);
+    access_word[channel] = make_word(row, col);
+    access_ns[channel] = earliest;
+    access_pending[channel] = 1;
+  endtask
+
+  task automatic wait_accesses();
+    int pending;
+    do begin
+      @(negedge core_clk);
+      pending = 0;
+      for (int i = 0; i < num_channels; i++)
+        pending += access_pending[i];
+    end while (pending > 0);
+  endtask
+
+  // Every accepted command must have issued by now
+  task automatic drain(int cycles);
+    wait_core(cycles);
+    for (int p = 0; p < num_pcs; p++) begin
+      foreach (expect_q[p][i]) begin
+        if (int'(expect_q[p][i].status) == ST_PENDING) begin
+          fail($sformatf("PC%0d: %s op %0d bank %0d (command %0d) never reached the slot", p,
+                         expect_q[p][i].is_col ? "column" : "row", expect_q[p][i].op, expect_q[p][i].bank,
+                         expect_q[p][i].seq));
+          break;
+        end
+      end
+      expect_q[p].delete();
+    end
+  endtask
+
+  task automatic check_all_counters();
+    for (int i = 0; i < num_channels; i++)
+      u_axi.check_counters(i);
+  endtask
+
+  function automatic longint columns_issued();
+    longint total;
+    total = 0;
+    for (int p = 0; p < num_pcs; p++)
+      total += col_issued[p];
+    return total;
+  endfunction
+
+  task automatic wait_pd(int channel, bit state, int limit);
+    int waited;
+    waited = 0;
+    while ((pc_in_pd[2*channel] != state || pc_in_pd[2*channel+1] != state) && waited < limit) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    if (waited >= limit)
+      fail($sformatf("ch%0d: both PCs did not %s power-down within %0d cycles", channel, state ? "enter" : "leave",
+                     limit));
+  endtask
+
+  // Runs
+
+  task automatic run_workload();
+    longint start_count, end_count;
+    realtime start_ns;
+    do_reset();
+    all_modes(HOST_WORKLOAD);
+    wait_core(1500);
+    start_count = columns_issued();
+    start_ns = $realtime;
+    wait_core(8192);
+    end_count = columns_issued();
+    $display("FIGURE load_start_ns %0d", longint'(start_ns));
+    $display("FIGURE load_end_ns %0d", longint'($realtime));
+    $display("FIGURE col_per_kcycle %0d", (end_count - start_count) * 1000 / 8192);
+    all_modes(HOST_IDLE);
+    drain(400);
+    check_all_counters();
+    if (run_drops != 0)
+      fail($sformatf("workload: %0d words dropped", run_drops));
+  endtask
+
+  task automatic run_latency();
+    do_reset();
+    all_modes(HOST_SCRIPT);
+    for (int i = 0; i < num_channels; i++) begin
+      push_word(i, row_word(ROW_ACT, 0, 10, 100 + i), '0);
+      push_word(i, row_word(ROW_ACT, 1, 11, 200 + i), '0);
+    end
+    wait_scripts();
+    wait_core(40);
+    latency_track = 1;
+
+    // Channel i sends 4i cycles into each round, so no two reads of a bus meet
+    for (int round = 0; round < 8; round++) begin
+      for (int i = 0; i < num_channels; i++) begin
+        push_nops(i, 4 * i);
+        push_word(i, '0, round % 4 < 2 ? col_word(COL_RD, round % 2, 10 + round % 2, round, 0)
+                                       : col_word(COL_WR, round % 2, 10 + round % 2, round, 16'h00ff));
+      end
+      wait_scripts();
+      wait_core(40);
+    end
+    latency_track = 0;
+    drain(100);
+    if (latency_count != 64)
+      fail($sformatf("latency: %0d column commands measured, expected 64", latency_count));
+    $display("latency: longest %0.2f cycles over %0d column commands", latency_max, latency_count);
+    $display("FIGURE col_latency_max %0d", int'($ceil(latency_max - 1e-6)));
+    check_all_counters();
+  endtask
+
+  task automatic run_random();
+    longint start_count;
+    do_reset();
+    all_modes(HOST_RANDOM);
+    start_count = columns_issued();
+    wait_core(6000);
+    all_modes(HOST_IDLE);
+    drain(400);
+    $display("random: %0d column commands, %0d words dropped", columns_issued() - start_count, run_drops);
+    if (run_drops != 0)
+      fail($sformatf("random: %0d words dropped inside the traffic envelope", run_drops));
+    check_all_counters();
+  endtask
+
+  // Directed case files
+
+  typedef struct {
+    int cycle;
+    int channel;
+    bit is_col;
+    logic [39:0] row;
+    logic [31:0] col;
+  } case_word_t;
+
+  function automatic int token_count(string line);
+    int count;
+    bit inside_token;
+    count = 0;
+    inside_token = 0;
+    for (int i = 0; i < line.len(); i++) begin
+      if (line[i] == " " || line[i] == "\t" || line[i] == "\n" || line[i] == "\r") begin
+        inside_token = 0;
+      end else if (!inside_token) begin
+        inside_token = 1;
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  task automatic run_case(string path);
+    int fd, line_no, count, cycle, channel, pc, bank, argument, value, field, last_cycle;
+    int slot_id, want_rd, want_wr;
+    string line, keyword, name, kind, op;
+    case_word_t words[$];
+    int set_field_id[$], set_value[$], expect_slot[$], expect_rd[$], expect_wr[$];
+    int rd_start[16], wr_start[16];
+    int drops_start;
+    bit bad;
+    case_word_t w;
+
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      fail($sformatf("contention: case file %s is missing", path));
+      return;
+    end
+    line_no = 0;
+    last_cycle = 0;
+    bad = 0;
+    while (!$feof(fd)) begin
+      line = "";
+      if ($fgets(line, fd) == 0)
+        break;
+      line_no++;
+      for (int i = 0; i < line.len(); i++)
+        if (line[i] == "#") begin
+          line = line.substr(0, i - 1);
+          break;
+        end
+      keyword = "";
+      count = $sscanf(line, "%s", keyword);
+      if (count <= 0 || keyword == "")
+        continue;
+      if (keyword == "set") begin
+        count = $sscanf(line, "%s %s %d", keyword, name, value);
+        field = field_by_name(name);
+        if (count != 3 || token_count(line) != 3 || field < 0) begin
+          fail($sformatf("contention: %s line %0d: cannot read '%s'", path, line_no, line));
+          bad = 1;
+          continue;
+        end
+        set_field_id.push_back(field);
+        set_value.push_back(value);
+      end else if (keyword == "expect") begin
+        count = $sscanf(line, "%s %d %d %d", keyword, slot_id, want_rd, want_wr);
+        if (count != 4 || token_count(line) != 4 || slot_id < 0 || slot_id > 15) begin
+          fail($sformatf("contention: %s line %0d: cannot read '%s'", path, line_no, line));
+          bad = 1;
+          continue;
+        end
+        expect_slot.push_back(slot_id);
+        expect_rd.push_back(want_rd);
+        expect_wr.push_back(want_wr);
+      end else begin
+        count = $sscanf(line, "%d %d %s %s %d %d %d", cycle, channel, kind, op, pc, bank, argument);
+        if (count != 7 || token_count(line) != 7 || cycle < 0 || channel < 0 || channel > 7 || pc < 0 || pc > 1 || bank < 0 || bank > 15 ||
+            argument < 0 || !((kind == "row" && (op == "ACT" || op == "PRE") && argument < 65536 &&
+                               (op == "ACT" || argument == 0)) ||
+                              (kind == "col" && (op == "RD" || op == "WR") && argument < 128))) begin
+          fail($sformatf("contention: %s line %0d: cannot read '%s'", path, line_no, line));
+          bad = 1;
+          continue;
+        end
+        w.cycle = cycle;
+        w.channel = channel;
+        w.is_col = kind == "col";
+        w.row = '0;
+        w.col = '0;
+        if (w.is_col)
+          w.col = col_word(op == "RD" ? COL_RD : COL_WR, pc, bank, argument, op == "WR" ? 16'hffff : 0);
+        else
+          w.row = row_word(op == "ACT" ? ROW_ACT : ROW_PRE, pc, bank, argument);
+        foreach (words[i])
+          if (words[i].cycle == cycle && words[i].channel == channel && words[i].is_col == w.is_col) begin
+            fail($sformatf("contention: %s line %0d: two %s words for channel %0d in cycle %0d", path, line_no,
+                           kind, channel, cycle));
+            bad = 1;
+          end
+        words.push_back(w);
+        if (cycle > last_cycle)
+          last_cycle = cycle;
+      end
+    end
+    $fclose(fd);
+    if (bad)
+      return;
+
+    do_reset();
+    foreach (set_field_id[i])
+      u_axi.set_field(set_field_id[i], set_value[i]);
+    wait_core(8);
+    for (int p = 0; p < num_pcs; p++) begin
+      rd_start[p] = rd_issued[p];
+      wr_start[p] = wr_issued[p];
+    end
+    drops_start = run_drops;
+
+    // Load every channel at one edge, so cycle 0 is one edge for all
+    @(negedge core_clk);
+    for (int i = 0; i < num_channels; i++) begin
+      for (int c = 0; c <= last_cycle; c++) begin
+        logic [39:0] row;
+        logic [31:0] col;
+        row = '0;
+        col = '0;
+        foreach (words[j])
+          if (words[j].channel == i && words[j].cycle == c) begin
+            if (words[j].is_col)
+              col = words[j].col;
+            else
+              row = words[j].row;
+          end
+        push_word(i, row, col);
+      end
+      host_mode[i] = HOST_SCRIPT;
+    end
+    wait_scripts();
+    drain(300);
+    foreach (expect_slot[i]) begin
+      slot_id = expect_slot[i];
+      if (rd_issued[slot_id] - rd_start[slot_id] != expect_rd[i] || wr_issued[slot_id] - wr_start[slot_id] != expect_wr[i])
+        fail($sformatf("contention: %s: slot %0d carried %0d reads and %0d writes, expected %0d and %0d", path,
+                       slot_id, rd_issued[slot_id] - rd_start[slot_id], wr_issued[slot_id] - wr_start[slot_id],
+                       expect_rd[i], expect_wr[i]));
+    end
+    if (run_drops != drops_start)
+      fail($sformatf("contention: %s: %0d words dropped", path, run_drops - drops_start));
+    check_all_counters();
+    $display("contention: case %s done, %0d words", path, words.size());
+  endtask
+
+  task automatic run_contention();
+    int fd, cases;
+    string name, line;
+    int rd_start[16];
+
+    // Every PC of every bus reads back to back at once
+    do_reset();
+    all_modes(HOST_SCRIPT);
+    for (int i = 0; i < num_channels; i++) begin
+      push_word(i, row_word(ROW_ACT, 0, 8, 11 + i), '0);
+      push_word(i, row_word(ROW_ACT, 1, 9, 21 + i), '0);
+    end
+    wait_scripts();
+    wait_core(30);
+    for (int p = 0; p < num_pcs; p++)
+      rd_start[p] = rd_issued[p];
+    @(negedge core_clk);
+    for (int i = 0; i < num_channels; i++)
+      for (int c = 0; c < 16; c++)
+        push_word(i, '0, col_word(COL_RD, c % 2, 8 + c % 2, c, 0));
+    wait_scripts();
+    drain(200);
+    for (int p = 0; p < num_pcs; p++)
+      if (rd_issued[p] - rd_start[p] != 8)
+        fail($sformatf("contention: PC%0d issued %0d of its 8 reads", p, rd_issued[p] - rd_start[p]));
+
+    // Reads and writes interleaved, so the spacing covers writes in between
+    @(negedge core_clk);
+    for (int i = 0; i < num_channels; i++)
+      for (int c = 0; c < 24; c++)
+        push_word(i, '0, (c / 2 + i) % 3 == 1 ? col_word(COL_WR, c % 2, 8 + c % 2, c, 16'h0f0f)
+                                             : col_word(COL_RD, c % 2, 8 + c % 2, c, 0));
+    wait_scripts();
+    drain(200);
+    check_all_counters();
+
+    // Case files named in the list, none skipped
+    fd = $fopen(CASE_LIST, "r");
+    if (fd == 0) begin
+      fail($sformatf("contention: case list %s is missing", CASE_LIST));
+      return;
+    end
+    cases = 0;
+    while (!$feof(fd)) begin
+      line = "";
+      if ($fgets(line, fd) == 0)
+        break;
+      name = "";
+      if ($sscanf(line, "%s", name) != 1 || name == "" || name[0] == "#")
+        continue;
+      run_case({CASE_DIR, name});
+      cases++;
+    end
+    $fclose(fd);
+    $display("contention: %0d case files run", cases);
+  endtask
+
+  // Errors
+
+  task automatic bad_parity(int channel, bit row, bit col);
+    host_word_t h;
+    h = '0;
+    h.row_flip = row;
+    h.col_flip = col;
+    script_q[channel].push_back(h);
+  endtask
+
+  task automatic run_errors();
+    host_word_t h;
+    int depth;
+    do_reset();
+    all_modes(HOST_SCRIPT);
+
+    // Parity bursts, then single errors at both cfg_clk phases
+    repeat (4) bad_parity(1, 1, 0);
+    repeat (3) bad_parity(1, 0, 1);
+    repeat (2) bad_parity(1, 1, 1);
+    for (int gap = 1; gap <= 6; gap++) begin
+      push_nops(1, gap);
+      bad_parity(1, gap % 2, 1 - gap % 2);
+    end
+    h = make_word(row_word(ROW_ACT, 0, 12, 3), '0);
+    h.row_flip = 1;
+    script_q[1].push_back(h);
+    wait_scripts();
+    wait_core(30);
+    u_axi.check_counters(1);
+
+    // Illegal words
+    push_word(1, row_word(5, 0, 0, 0), '0);
+    push_word(1, {4'd15, 36'b0}, '0);
+    push_word(1, row_word(ROW_PRE, 0, 12, 5), '0);
+    push_word(1, row_word(ROW_PDE, 1, 0, 0), '0);
+    push_word(1, row_word(ROW_PDX, 0, 3, 0), '0);
+    push_word(1, row_word(ROW_NOP, 0, 0, 9), '0);
+    push_word(1, row_word(ROW_ACT, 1, 12, 4) | 40'h1, '0);
+    push_word(1, '0, col_word(3, 0, 12, 1, 0));
+    push_word(1, '0, col_word(COL_RD, 1, 12, 1, 1));
+    push_word(1, '0, col_word(COL_NOP, 0, 0, 7, 0));
+    push_word(1, row_word(9, 0, 0, 0), col_word(9, 1, 2, 0, 0));
+    wait_scripts();
+    wait_core(30);
+    u_axi.check_counters(1);
+
+    // Loss and recovery: both PCs carry a loss flag from the drops above
+    push_word(1, row_word(ROW_ACT, 0, 12, 7), '0);
+    push_word(1, row_word(ROW_ACT, 1, 12, 9), '0);
+    push_nops(1, 20);
+    push_word(1, '0, col_word(COL_RD, 0, 12, 1, 0));
+    push_nops(1, 1);
+    push_word(1, '0, col_word(COL_RD, 0, 13, 1, 0));
+    push_nops(1, 4);
+    h = make_word(row_word(ROW_ACT, 0, 13, 3), '0);
+    h.row_flip = 1;
+    script_q[1].push_back(h);
+    push_word(1, '0, col_word(COL_RD, 0, 12, 2, 0));
+    push_nops(1, 1);
+    push_word(1, '0, col_word(COL_RD, 1, 12, 2, 0));
+    push_nops(1, 4);
+    push_word(1, row_word(ROW_PRE, 0, 12, 0), '0);
+    push_word(1, row_word(ROW_ACT, 0, 12, 8), '0);
+    push_nops(1, 4);
+    push_word(1, row_word(ROW_ACT, 0, 13, 3), '0);
+    push_word(1, row_word(ROW_PRE, 1, 12, 0), '0);
+    push_word(1, row_word(ROW_ACT, 1, 12, 10), '0);
+    push_nops(1, 30);
+    push_word(1, '0, col_word(COL_RD, 0, 12, 3, 0));
+    push_nops(1, 1);
+    push_word(1, '0, col_word(COL_RD, 0, 13, 3, 0));
+    push_nops(1, 1);
+    push_word(1, '0, col_word(COL_WR, 1, 12, 3, 16'h8001));
+    wait_scripts();
+    drain(100);
+    u_axi.check_counters(1);
+
+    // Queue overflow: a long tRAS and tRC hold the row queue head
+    u_axi.set_field(F_TRAS, 63);
+    u_axi.set_field(F_TRC, 127);
+    push_word(2, row_word(ROW_ACT, 1, 10, 5), '0);
+    push_nops(2, 30);
+    push_word(2, row_word(ROW_PRE, 1, 10, 0), '0);
+    push_word(2, row_word(ROW_ACT, 1, 10, 6), col_word(COL_RD, 1, 10, 3, 0));
+    overflow_accepts = 0;
+    overflow_drop_seen = 0;
+    for (int i = 0; i < 16; i++) begin
+      h = make_word(row_word(ROW_PRE, 1, 11, 0), '0);
+      h.row_full_unsure = 1;
+      script_q[2].push_back(h);
+    end
+    wait_scripts();
+    depth = 2 + overflow_accepts;
+    $display("errors: the row queue took %0d words before it overflowed", depth);
+    if (!overflow_drop_seen || depth < 6 || depth > 12)
+      fail($sformatf("errors: row queue overflowed after %0d words, the queue holds 6 to 12", depth));
+    learned_row_depth = depth;
+    drain(220);
+    u_axi.check_counters(2);
+
+    // The column queue head waits behind the ACT to its bank
+    push_word(2, row_word(ROW_PRE, 1, 10, 0), '0);
+    push_word(2, row_word(ROW_ACT, 1, 10, 7), col_word(COL_RD, 1, 10, 4, 0));
+    overflow_accepts = 0;
+    overflow_drop_seen = 0;
+    for (int i = 0; i < 16; i++) begin
+      h = make_word('0, col_word(COL_WR, 1, 10, i, 16'h1234));
+      h.col_full_unsure = 1;
+      script_q[2].push_back(h);
+    end
+    wait_scripts();
+    depth = 1 + overflow_accepts;
+    $display("errors: the column queue took %0d words before it overflowed", depth);
+    if (!overflow_drop_seen || depth < 6 || depth > 12)
+      fail($sformatf("errors: column queue overflowed after %0d words, the queue holds 6 to 12", depth));
+    learned_col_depth = depth;
+    if (learned_row_depth != learned_col_depth)
+      fail($sformatf("errors: row queue holds %0d words and column queue %0d", learned_row_depth, learned_col_depth));
+    drain(220);
+
+    // Recovery after the overflow
+    push_word(2, row_word(ROW_PRE, 1, 10, 0), '0);
+    push_word(2, row_word(ROW_ACT, 1, 10, 8), '0);
+    push_nops(2, 20);
+    push_word(2, '0, col_word(COL_RD, 1, 10, 5, 0));
+    wait_scripts();
+    u_axi.set_field(F_TRAS, 30);
+    u_axi.set_field(F_TRC, 43);
+    drain(200);
+    check_all_counters();
+  endtask
+
+  // Power-down
+
+  task automatic run_powerdown();
+    int refreshes, ref_bank;
+    longint ref_cycle, act_wait;
+    do_reset();
+    all_modes(HOST_RANDOM);
+    wait_core(800);
+
+    // Channel 3 enters with its queues still full of random traffic
+    host_mode[3] = HOST_SCRIPT;
+    push_word(3, row_word(ROW_PDE, 0, 0, 0), '0);
+    // Channel 5 sends PDX while it is still entering
+    host_mode[5] = HOST_SCRIPT;
+    push_word(5, row_word(ROW_PDE, 0, 0, 0), '0);
+    push_nops(5, 1);
+    push_word(5, row_word(ROW_PDX, 0, 0, 0), '0);
+    wait_pd(3, 1, 800);
+    wait_core(16);
+    port_state[3] = PORT_POWERDOWN;
+    status_pd = 8'h08;
+    u_axi.check(ADDR_STATUS);
+
+    // Words in power-down are dropped and counted
+    push_word(3, '0, col_word(COL_RD, 0, 3, 1, 0));
+    push_nops(3, 2);
+    push_word(3, row_word(ROW_ACT, 1, 4, 1), '0);
+    push_nops(3, 2);
+    push_word(3, row_word(ROW_PDE, 0, 0, 0), col_word(COL_WR, 1, 2, 2, 1));
+    wait_scripts();
+    wait_core(20);
+    u_axi.check_counters(3);
+
+    // A long stretch across many windows
+    refreshes = ref_count[6] + ref_count[7];
+    wait_core(1600);
+    refreshes = ref_count[6] + ref_count[7] - refreshes;
+    $display("powerdown: %0d refreshes on channel 3 in 1600 cycles of power-down", refreshes);
+    if (refreshes < 2 * (1600 / 219) - 1)
+      fail($sformatf("powerdown: only %0d refreshes in power-down", refreshes));
+    host_mode[5] = HOST_RANDOM;
+    host_forget[5] = 1;
+
+    // Exit right after a refresh, then ACT to that bank at tRFC
+    ref_cycle = last_ref_cyc[6];
+    while (last_ref_cyc[6] == ref_cycle)
+      @(negedge core_clk);
+    ref_cycle = last_ref_cyc[6];
+    ref_bank = last_ref_bank[6];
+    push_word(3, row_word(ROW_PDX, 0, 0, 0), '0);
+    wait_core(2);
+    port_state[3] = PORT_UNSURE;
+    wait_pd(3, 0, 200);
+    wait_core(16);
+    port_state[3] = PORT_OPEN;
+    status_pd = 8'h00;
+
+    // The bank is inside its idle window here, which the host breaks on purpose
+    idle_rule_check = 0;
+    push_word(3, row_word(ROW_ACT, 0, ref_bank, 77), '0);
+    wait_scripts();
+    idle_rule_check = 1;
+    push_nops(3, 150);
+    push_word(3, '0, col_word(COL_RD, 0, ref_bank, 5, 0));
+    push_nops(3, 1);
+    push_word(3, '0, col_word(COL_RD, 0, ref_bank, 6, 0));
+    push_nops(3, 1);
+    push_word(3, '0, col_word(COL_WR, 0, ref_bank, 7, 16'h00f0));
+    push_nops(3, 1);
+    push_word(3, '0, col_word(COL_RD, 0, ref_bank, 8, 0));
+    push_nops(3, 20);
+    push_word(3, row_word(ROW_PRE, 0, ref_bank, 0), '0);
+    wait_scripts();
+    act_wait = last_act_cyc[6] - ref_cycle;
+    $display("powerdown: ACT %0d cycles after the refresh of bank %0d, tRFC is %0d", act_wait, ref_bank,
+             cfg_cur[F_TRFC]);
+    if (act_wait > cfg_cur[F_TRFC] + 3)
+      fail($sformatf("powerdown: ACT after exit waited %0d cycles from its bank's refresh, tRFC is %0d", act_wait,
+                     cfg_cur[F_TRFC]));
+    host_forget[3] = 1;
+    host_mode[3] = HOST_RANDOM;
+    wait_core(600);
+    all_modes(HOST_IDLE);
+    drain(400);
+    check_all_counters();
+    u_axi.check(ADDR_STATUS);
+  endtask
+
+  // Resets
+
+  int accesses_done;
+
+  task automatic run_resets();
+    int resp, ready_edge;
+    logic [31:0] data;
+    realtime earliest;
+    do_reset();
+
+    // Register values that differ from reset, set while nothing is in flight
+    u_axi.set_field(F_TRCD, 16);
+    u_axi.set_field(F_TRP, 15);
+    u_axi.set_field(F_TWR, 18);
+    u_axi.set_field(F_TRTP, 6);
+    u_axi.set_field(F_RL, 14);
+    all_modes(HOST_RANDOM);
+    wait_core(700);
+
+    // Channel 4's ch_clk reset alone, mid-traffic
+    $display("resets: ch_rst_n4 at cycle %0d", core_cyc);
+    host_quiet[4] = 1;
+    wait_core(3);
+    ch_rst_n[4] = 0;
+    port_state[4] = PORT_IGNORE;
+    channel_reset(4);
+    host_quiet[4] = 0;
+    wait_core(12);
+    #(period * 0.4);
+    ch_rst_n[4] = 1;
+    host_mode[4] = HOST_SCRIPT;
+    host_quiet[4] = 1;
+    first_access(4, $realtime + 2.0 * ch_period_ns[4] + 0.001, row_word(ROW_PRE, 1, 0, 0), '0);
+    wait_accesses();
+    host_quiet[4] = 0;
+    // Banks in their windows are closed by their refresh instead
+    for (int pc = 0; pc < 2; pc++)
+      for (int k = 0; k < 16; k++)
+        if (!busy(4, pc, k, host_hc[4], host_hc[4] + 40) && !(pc == 1 && k == 0))
+          push_word(4, row_word(ROW_PRE, pc, k, 0), '0);
+    wait_scripts();
+    host_forget[4] = 1;
+    host_mode[4] = HOST_RANDOM;
+    wait_core(400);
+    check_all_counters();
+
+    // Core reset alone, mid-traffic
+    $display("resets: core_rst_n at cycle %0d", core_cyc);
+    for (int i = 0; i < num_channels; i++)
+      host_quiet[i] = 1;
+    wait_core(2);
+    #(period * 0.2);
+    core_rst_n = 0;
+    core_reset_begin();
+    check_en = 0;
+    core_in_reset = 1;
+    for (int i = 0; i < num_channels; i++) begin
+      port_state[i] = PORT_UNSURE;
+      mark_valid[i] = 0;
+    end
+    ref_anchor_valid = 0;
+    wait_core(8);
+    idle_rule_check = 0;
+    for (int i = 0; i < num_channels; i++) begin
+      port_state[i] = PORT_REFUSE;
+      host_mode[i] = HOST_SCRIPT;
+      // 16 of each, so a count carried modulo 16 cannot tell whether they reach the top
+      for (int c = 0; c < 16; c++)
+        push_word(i, row_word(ROW_ACT, c % 2, 5, c), col_word(COL_RD, c % 2, 5, c, 0));
+      host_quiet[i] = 0;
+    end
+    wait_scripts();
+    idle_rule_check = 1;
+    wait_core(4);
+    cfg_edges = 0;
+    wait_core(8);
+    if (cfg_edges != 0)
+      fail($sformatf("resets: cfg_clk_out toggled %0d times in core reset", cfg_edges));
+    for (int i = 0; i < num_channels; i++)
+      port_state[i] = PORT_UNSURE;
+    accesses_done = 0;
+    fork
+      begin
+        u_axi.check(ADDR_TIMING2);
+        accesses_done++;
+      end
+    join_none
+    release_core();
+
+    // The first word accepted 5 ch_clk cycles after the release completes
+    $display("resets: core reset released at cycle %0d", release_cyc);
+    for (int i = 0; i < num_channels; i++)
+      host_mode[i] = HOST_SCRIPT;
+    cfg_edges = 0;
+    fork
+      begin
+        wait_core(10);
+        if (cfg_edges == 0)
+          fail("resets: cfg_clk_out did not start again after core reset");
+      end
+    join_none
+    earliest = release_done_ns + 5.0 * period;
+    for (int i = 0; i < num_channels; i++) begin
+      host_quiet[i] = 1;
+      script_q[i].delete();
+    end
+    for (int i = 0; i < num_channels; i++)
+      first_access(i, earliest, row_word(ROW_ACT, 1, 8, 33), '0);
+    wait_accesses();
+    while (accesses_done < 1)
+      @(negedge core_clk);
+    for (int i = 0; i < num_channels; i++)
+      host_quiet[i] = 0;
+    for (int i = 0; i < num_channels; i++) begin
+      push_nops(i, 20);
+      push_word(i, '0, col_word(COL_RD, 1, 8, 9, 0));
+      push_nops(i, 8);
+      push_word(i, row_word(ROW_PRE, 1, 8, 0), '0);
+    end
+    wait_scripts();
+    for (int i = 0; i < num_channels; i++) begin
+      host_forget[i] = 1;
+      host_mode[i] = HOST_RANDOM;
+    end
+    wait_core(200);
+    check_all_counters();
+
+    // Configuration reset alone, in the middle of a read
+    $display("resets: cfg_rst_n at cycle %0d", core_cyc);
+    u_axi.set_field(F_TRCD, 16);
+    u_axi.set_field(F_TRP, 15);
+    u_axi.set_field(F_TWR, 18);
+    wait_core(100);
+    fork
+      u_axi.read(ADDR_TIMING0, data, resp);
+      begin
+        do @(negedge cfg_clk_out); while (axi_arready !== 1'b1);
+        @(posedge cfg_clk_out);
+        #(period * 0.2);
+        cfg_rst_n = 0;
+      end
+    join
+    if (resp != -2)
+      fail("resets: the read interrupted by cfg_rst_n finished anyway");
+    repeat (5) @(negedge cfg_clk_out);
+    fork
+      u_axi.reset_write(ADDR_TIMING0, reg_value(ADDR_TIMING0, 8'h00) & 32'hffff_ffc0 | 32'd17, ready_edge);
+      begin
+        #(period * 0.5);
+        cfg_rst_n = 1;
+      end
+    join
+    if (ready_edge != 3)
+      fail($sformatf("resets: AXI ready rose at cfg_clk edge %0d after cfg_rst_n, expected the third", ready_edge));
+    for (logic [11:0] a = 12'h004; a <= 12'h024; a += 4)
+      if (reg_kind(a) == 1)
+        u_axi.check(a);
+    wait_core(300);
+    all_modes(HOST_IDLE);
+    drain(400);
+    check_all_counters();
+  endtask
+
+  // Register access
+
+  task automatic run_axi();
+    int resp;
+    logic [31:0] data;
+    logic [11:0] unmapped [8] = '{12'h00c, 12'h01c, 12'h028, 12'h02c, 12'h034, 12'h0fc, 12'h10c, 12'h180};
+    logic [11:0] unaligned [4] = '{12'h001, 12'h012, 12'h103, 12'h02b};
+    do_reset();
+
+    // Reset values
+    for (logic [11:0] a = 12'h000; a <= 12'h034; a += 4)
+      u_axi.check(a);
+    for (int i = 0; i < num_channels; i++)
+      u_axi.check_counters(i);
+
+    // Every RW register, with the unlisted bits set
+    u_axi.write(ADDR_CTRL, 32'hffff_fffe);
+    u_axi.check(ADDR_CTRL);
+    u_axi.write(ADDR_CTRL, 32'h0000_0001);
+    u_axi.write(ADDR_HASH, 32'hffff_ff5a);
+    u_axi.check(ADDR_HASH);
+    u_axi.write(ADDR_TIMING0, 32'h80_c0_c0_c0 | {1'b0, 7'd50, 2'b0, 6'd33, 2'b0, 6'd14, 2'b0, 6'd15});
+    u_axi.check(ADDR_TIMING0);
+    u_axi.write(ADDR_TIMING1, 32'hc0_f8_80_f0 | {2'b0, 6'd7, 5'b0, 3'd3, 1'b0, 7'd20, 4'b0, 4'd5});
+    u_axi.check(ADDR_TIMING1);
+    u_axi.write(ADDR_TIMING2, 32'he0_f0_00_c0 | {3'b0, 5'd12, 4'b0, 4'd9, 8'd90, 2'b0, 6'd16});
+    u_axi.check(ADDR_TIMING2);
+    u_axi.write(ADDR_REFRESH, 32'hf000_f000 | {4'b0, 12'd170, 4'b0, 12'd219});
+    u_axi.check(ADDR_REFRESH);
+    u_axi.write(ADDR_TRACKER, {16'd4000, 16'd900});
+    u_axi.check(ADDR_TRACKER);
+
+    // Byte strobes
+    u_axi.write(ADDR_TIMING0, 32'h2b_10_0e_0d, 4'b0010);
+    u_axi.check(ADDR_TIMING0);
+    u_axi.write(ADDR_TIMING0, 32'h30_1f_0e_0d, 4'b1101);
+    u_axi.check(ADDR_TIMING0);
+    u_axi.write(ADDR_TRACKER, 32'h0001_03e8, 4'b0011);
+    u_axi.check(ADDR_TRACKER);
+    u_axi.write(ADDR_TRACKER, 32'h2000_0000, 4'b1000);
+    u_axi.check(ADDR_TRACKER);
+    u_axi.write(ADDR_HASH, 32'h0000_0033, 4'b0000);
+    u_axi.check(ADDR_HASH);
+
+    // Read-only, unmapped and unaligned
+    u_axi.write(ADDR_ID, 32'h0);
+    u_axi.write(ADDR_STATUS, 32'hff);
+    u_axi.check(ADDR_ID);
+    u_axi.check(ADDR_STATUS);
+    foreach (unmapped[i]) begin
+      u_axi.write(unmapped[i], 32'h1);
+      u_axi.check(unmapped[i]);
+    end
+    foreach (unaligned[i]) begin
+      u_axi.write(unaligned[i], 32'h1);
+      u_axi.check(unaligned[i]);
+    end
+    for (logic [11:0] a = 12'h004; a <= 12'h024; a += 4)
+      if (reg_kind(a) == 1)
+        u_axi.check(a);
+
+    // Write and read in the same cycle
+    u_axi.write_and_read(ADDR_HASH, 32'h0000_00a5);
+    u_axi.write_and_read(ADDR_REFRESH, {4'b0, 12'd180, 4'b0, 12'd219});
+
+    // Back to reset values, then traffic
+    u_axi.write(ADDR_TIMING0, {1'b0, 7'd43, 2'b0, 6'd30, 2'b0, 6'd13, 2'b0, 6'd13});
+    u_axi.write(ADDR_TIMING1, {2'b0, 6'd5, 5'b0, 3'd2, 1'b0, 7'd16, 4'b0, 4'd4});
+    u_axi.write(ADDR_TIMING2, {3'b0, 5'd12, 4'b0, 4'd8, 8'd100, 2'b0, 6'd15});
+    u_axi.write(ADDR_TRACKER, {16'd8192, 16'd1000});
+    u_axi.write(ADDR_HASH, 32'h0);
+
+    // Event counters clear on any write
+    all_modes(HOST_RANDOM);
+    host_mode[6] = HOST_SCRIPT;
+    repeat (5) bad_parity(6, 1, 1);
+    wait_scripts();
+    wait_core(20);
+    u_axi.check_counters(6);
+    u_axi.write(ADDR_EVT_BASE + 12'h60, 32'h0, 4'b0000);
+    u_axi.write(ADDR_EVT_BASE + 12'h64, 32'h0);
+    u_axi.check_counters(6);
+    host_mode[6] = HOST_RANDOM;
+    host_forget[6] = 1;
+
+    // Timers written under traffic
+    wait_core(300);
+    $display("axi: timers written under traffic from cycle %0d", core_cyc);
+    u_axi.set_field(F_TRCD, 18);
+    u_axi.set_field(F_TRP, 16);
+    u_axi.set_field(F_TRRD, 6);
+    u_axi.set_field(F_TFAW, 24);
+    u_axi.set_field(F_TWR, 20);
+    u_axi.set_field(F_TRTP, 8);
+    u_axi.set_field(F_TRAS, 34);
+    u_axi.set_field(F_TRC, 52);
+    wait_core(300);
+    $display("axi: tCCD 3 at cycle %0d", core_cyc);
+    u_axi.set_field(F_TCCD, 3);
+    wait_core(60);
+    u_axi.set_field(F_TCCD, 2);
+    u_axi.set_field(F_TRCD, 12);
+    u_axi.set_field(F_TRP, 12);
+    u_axi.set_field(F_TRAS, 28);
+    u_axi.set_field(F_TRC, 40);
+    wait_core(300);
+    all_modes(HOST_IDLE);
+    drain(400);
+    check_all_counters();
+    u_axi.check(ADDR_STATUS);
+
+    // A new refresh interval moves the schedule, so it comes last
+    u_axi.write(ADDR_REFRESH, {4'b0, 12'd170, 4'b0, 12'd230});
+    u_axi.check(ADDR_REFRESH);
+    wait_core(50);
+  endtask
+
+  // Refresh and the activation tracker
+
+  // A row of bank whose count sits at SRAM address, low or high half
+  function automatic int row_for(int bank, int address, int half, int seed);
+    logic [7:0] low;
+    logic [3:0] b;
+    b = 4'(bank);
+    low = 8'(address) ^ {b, b} ^ 8'(seed);
+    // index[0] is row[0] ^ bank[0]; row[8] balances row[0] in the address
+    if ((low[0] ^ b[0]) != 1'(half))
+      return int'({8'h01, low ^ 8'h01});
+    return int'({8'h00, low});
+  endfunction
+
+  task automatic activate_twice(int channel, int pc, int bank, int row, int times);
+    for (int i = 0; i < times; i++) begin
+      push_word(channel, row_word(ROW_ACT, pc, bank, row), '0);
+      push_nops(channel, 40);
+      push_word(channel, row_word(ROW_PRE, pc, bank, 0), '0);
+      push_nops(channel, 20);
+    end
+  endtask
+
+  task automatic run_refresh();
+    int early_row, single_row, second_row, ref_before, rfm_before;
+    longint stamp;
+    do_reset();
+    all_modes(HOST_SCRIPT);
+    u_axi.set_field(F_THRESHOLD, 2);
+    u_axi.set_field(F_SEED, 8'hf0);
+
+    // Two activates before the sweep reaches their word: both are lost
+    early_row = row_for(12, 8'hf8, 0, 8'hf0);
+    activate_twice(6, 0, 12, early_row, 2);
+    wait_scripts();
+    if (trk_index(12, early_row, 8'hf0) >> 1 != 8'hf8)
+      fail("refresh: bench picked the wrong row for the sweep check");
+
+    // After the sweep, one activate leaves the count at 1
+    while (core_cyc < release_cyc + 700)
+      @(negedge core_clk);
+    activate_twice(6, 0, 12, early_row, 1);
+
+    // A target for bank 13, then a second one while it is pending
+    single_row = row_for(13, 8'h40, 0, 8'hf0);
+    second_row = single_row ^ 32'h0101;
+    activate_twice(6, 0, 13, single_row, 2);
+    activate_twice(6, 0, 13, second_row, 2);
+    wait_scripts();
+    if (!trk_pend[12][13] || trk_pend_row[12][13] != single_row)
+      fail("refresh: bench expected a pending target for bank 13");
+
+    // Other channels add traffic from here, with ch_clk slower than core_clk
+    for (int i = 0; i < num_channels; i++)
+      if (i != 6) begin
+        host_forget[i] = 1;
+        host_mode[i] = HOST_RANDOM;
+      end
+
+    // Bank 12's window must bring a plain REF, bank 13's the RFM of the first target
+    rfm_before = rfm_count[12];
+    while (core_cyc < release_cyc + 13 * 219 + 200)
+      @(negedge core_clk);
+    if (rfm_count[12] != rfm_before + 1)
+      fail($sformatf("refresh: %0d RFM on PC12 in the first tREFI, expected 1", rfm_count[12] - rfm_before));
+
+    // The second target's count waits at threshold - 1, across the tREFI boundary
+    while (core_cyc < release_cyc + 16 * 219 + 100)
+      @(negedge core_clk);
+    activate_twice(6, 0, 13, second_row, 1);
+    activate_twice(6, 0, 12, early_row, 1);
+    wait_scripts();
+    rfm_before = rfm_count[12];
+    while (core_cyc < release_cyc + 16 * 219 + 13 * 219 + 200)
+      @(negedge core_clk);
+    if (rfm_count[12] != rfm_before + 2)
+      fail($sformatf("refresh: %0d RFM on PC12 in the second tREFI, expected 2", rfm_count[12] - rfm_before));
+    ref_before = 0;
+    for (int p = 0; p < num_pcs; p++)
+      ref_before += ref_count[p];
+    $display("refresh: %0d refreshes, %0d of them RFM on PC12", ref_before, rfm_count[12]);
+    all_modes(HOST_IDLE);
+    drain(400);
+    check_all_counters();
+  endtask
+
+  // Idle: every channel in power-down
+
+  task automatic run_idle();
+    do_reset();
+    all_modes(HOST_SCRIPT);
+    for (int i = 0; i < num_channels; i++)
+      push_word(i, row_word(ROW_PDE, 0, 0, 0), '0);
+    wait_scripts();
+    for (int i = 0; i < num_channels; i++)
+      wait_pd(i, 1, 400);
+    wait_core(16);
+    for (int i = 0; i < num_channels; i++)
+      port_state[i] = PORT_POWERDOWN;
+    status_pd = 8'hff;
+    u_axi.check(ADDR_STATUS);
+    wait_core(20);
+    $display("FIGURE idle_start_ns %0d", longint'($realtime));
+    wait_core(4000);
+    $display("FIGURE idle_end_ns %0d", longint'($realtime));
+    for (int i = 0; i < num_channels; i++)
+      push_word(i, row_word(ROW_PDX, 0, 0, 0), '0);
+    wait_scripts();
+    for (int i = 0; i < num_channels; i++)
+      port_state[i] = PORT_UNSURE;
+    for (int i = 0; i < num_channels; i++)
+      wait_pd(i, 0, 200);
+    wait_core(16);
+    for (int i = 0; i < num_channels; i++)
+      port_state[i] = PORT_OPEN;
+    status_pd = 8'h00;
+    drain(100);
+    u_axi.check(ADDR_STATUS);
+    check_all_counters();
+  endtask
+
+  // Verdict
+
+  task automatic finish_run();
+    if (fail_count == 0) begin
+      $display("%s: %0d slot commands checked, %0d failures", test_name, columns_issued(), fail_count);
+      $display("BENCH PASS");
+    end else begin
+      $display("%s: %0d checks failed", test_name, fail_count);
+      $display("BENCH FAIL: %s", fail_first);
+    end
+    $finish;
+  endtask
+
+  initial begin
+    #200000;
+    fail($sformatf("watchdog: %s still running after 200 us", test_name));
+    finish_run();
+  end
+
+  initial begin
+    model_init();
+    idle_rule_check = 1;
+    status_pd = '0;
+    #0.1;
+    case (test_name)
+      "workload": run_workload();
+      "latency": run_latency();
+      "random": run_random();
+      "contention": run_contention();
+      "errors": run_errors();
+      "powerdown": run_powerdown();
+      "resets": run_resets();
+      "axi": run_axi();
+      "refresh": run_refresh();
+      "idle": run_idle();
+      default: fail($sformatf("no test named %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
