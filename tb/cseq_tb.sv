@@ -11,12 +11,12 @@ module cseq_tb;
   real   period;
   string test_name;
 
-  // Clocks and resets
+  // Clocks and resets. The resets start high, so that asserting them is an edge.
   logic       core_clk = 0;
   logic [7:0] ch_clk = '0;
-  logic       core_rst_n = 0;
-  logic       cfg_rst_n = 0;
-  logic [7:0] ch_rst_n = '0;
+  logic       core_rst_n = 1;
+  logic       cfg_rst_n = 1;
+  logic [7:0] ch_rst_n = '1;
 
   // PHY side
   logic [39:0] phy_row [8];

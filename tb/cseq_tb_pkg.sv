@@ -210,7 +210,7 @@ package cseq_tb_pkg;
     if (fail_count == 0)
       fail_first = msg;
     fail_count++;
-    if (fail_count <= 20)
+    if (fail_count <= 60)
       $display("[%0t] CHECK FAILED: %s", $realtime, msg);
   endfunction
 

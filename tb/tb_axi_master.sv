@@ -42,7 +42,10 @@ module tb_axi_master (
 
   // Ready without valid, or an unexpected response
   always @(negedge cfg_clk) begin
-    if (check_en) begin
+    if (check_en && cfg_rst_n === 1'b1) begin
+      if ($isunknown({axi_awready, axi_wready, axi_bvalid, axi_arready, axi_rvalid}))
+        fail($sformatf("AXI: handshake outputs unknown (awready %b wready %b bvalid %b arready %b rvalid %b)",
+                       axi_awready, axi_wready, axi_bvalid, axi_arready, axi_rvalid));
       if (axi_bvalid === 1'b1 && !pending_write)
         fail("AXI: write response without a write");
       if (axi_rvalid === 1'b1 && !pending_read)

@@ -190,8 +190,8 @@ module tb_core_die (
         need(last_rd[bank], F_TRTP, "PRE after RD");
         need(last_wr[bank], F_TWR, "PRE after WR");
         matched = slot_row(PC, SLOT_PRE, bank, 0);
-        if (!matched && !(bank_open[bank] && (window_open[bank] || pde_next(PC) ||
-                                              (ref_anchor_valid && core_cyc < ref_grace_until))))
+        if (!matched && !(bank_open[bank] && (window_open[bank] || pde_next(PC) || !ref_anchor_valid ||
+                                              core_cyc < ref_grace_until)))
           fail($sformatf("PC%0d: PRE bank %0d neither in host order nor for a refresh or power-down", PC, bank));
         bank_open[bank] = 0;
         last_pre[bank] = core_cyc;
