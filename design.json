@@ -152,7 +152,8 @@
       "+test=axi",
       "+test=refresh",
       "+test=idle"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "tb/cseq_ref_model.sv",
