@@ -817,9 +817,12 @@ by accepted AXI writes. ``top_cfg_dist`` carries copies to every partition
 through two pipeline registers, and the partition registers them at its port.
 A new timer value applies to every constraint that starts 6 or more cycles
 after the write reaches the register file, and never to one that started
-before the write response. RL and TRK_CLEAR are changed only while no reads
-are in flight and the tracker sweep is idle, and the host sets the core dies'
-read latency to the same RL.
+before the write response. RL, tCCD and TRK_CLEAR are changed only while no
+column commands are in flight and the tracker sweep is idle, and the host sets
+the core dies' read latency to the same RL. A read keeps the spacing and return
+cycle that it was granted with, so a new RL or tCCD under traffic could break
+the order of the return bus or the tCCD after a write (the partition's
+assertion ``read_at_head`` fires on such a change).
 
 Event counters
 ==============
