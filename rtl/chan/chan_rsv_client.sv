@@ -160,9 +160,11 @@ module chan_rsv_client (
   assign rcd_plus          = {2'b00, write_rcd} + 8'(tccd) - 8'd2;
   assign chain_after_write = (write_chain > {1'b0, write_rcd}) ? chain_plus : rcd_plus;
 
+  // A write enters the pipeline at the end of its dispatch cycle, so it can
+  // issue one cycle later at the earliest even when nothing else holds it.
   always_ff @(posedge clk) begin
     if (disp_write) begin
-      write_rcd   <= disp_rcd_wait;
+      write_rcd   <= (disp_rcd_wait == 6'd0) ? 6'd1 : disp_rcd_wait;
       write_chain <= chain;
     end
   end
