@@ -158,7 +158,8 @@
   "spec": "doc/spec.rst",
   "model": "tb/cseq_ref_model.sv",
   "macros": [
-    "fakeram7_256x32"
+    "fakeram7_256x32",
+    "cseq_chan"
   ],
   "platform": "asap7",
   "flow": {

@@ -1095,10 +1095,21 @@ module cseq_tb;
     u_axi.set_field(F_TRAS, 34);
     u_axi.set_field(F_TRC, 52);
     wait_core(300);
+
+    // tCCD is changed only with no column command in flight, because reads
+    // already granted keep the spacing they were granted with
+    all_modes(HOST_IDLE);
+    drain(400);
     $display("axi: tCCD 3 at cycle %0d", core_cyc);
     u_axi.set_field(F_TCCD, 3);
+    all_modes(HOST_RANDOM);
+    // At tCCD 3 a PC drains one column word in three cycles, slower than the
+    // random hosts send, so the stretch is kept short of a full queue
     wait_core(60);
+    all_modes(HOST_IDLE);
+    drain(400);
     u_axi.set_field(F_TCCD, 2);
+    all_modes(HOST_RANDOM);
     u_axi.set_field(F_TRCD, 12);
     u_axi.set_field(F_TRP, 12);
     u_axi.set_field(F_TRAS, 28);
