@@ -377,16 +377,15 @@ All runs together take about 11 seconds in Verilator.
 Known misses
 ============
 
-The ``axi`` run fails on the design's own assertion ``read_at_head`` in
-``chan_rsv_client`` (``dut.u_chan1.u_rsv0``, 2,368 ns, about cycle 2,130),
-one cycle after the write response of TIMING1 that raises tCCD from 2 to 3
-under random traffic (response at cycle 2,129). Verilator stops the run there.
-Poppy reports the same assertion seven times and exits 1, while every slot
-word still meets the bench's checks, including tCCD with either value inside
-the transition window. The specification lets a new timer value apply to a
-constraint that starts within the window, so the slot behavior is legal and
-the assertion, which requires tCCD to have run out whenever a granted read is
-due, is stricter than the specification. Either the assertion must allow the
-transition window, or the partition must hold a new tCCD (and tRCD) until no
-granted read that was placed with the old value is outstanding. The run stays
-in the bench as it is.
+None at present. The ``axi`` run used to fail on the design's own assertion
+``read_at_head`` in ``chan_rsv_client`` after tCCD was raised from 2 to 3
+under random traffic. Two causes were found. The partition's bound for the next
+column command after a write was one cycle short whenever the write could issue
+at once, which only shows once writes are dispatched faster than tCCD lets them
+issue (tCCD 3 and more); with it fixed, a granted read can no longer land closer
+than tCCD to a write. And a new tCCD under traffic cannot be honored by reads
+that were granted with the old spacing, so the specification now lets tCCD
+change only with no column command in flight, like RL. The run drains the
+traffic around its tCCD changes, and keeps the tCCD 3 stretch to 60 cycles,
+because at tCCD 3 a PC drains column words more slowly than the random hosts
+send them.
