@@ -81,7 +81,9 @@
   },
   "spec": "doc/spec.rst",
   "model": "tb/cseq_ref_model.sv",
-  "macros": [],
+  "macros": [
+    "fakeram7_256x32"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "Makefile",

@@ -61,3 +61,9 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "negative-level lockup latches where a scan chain leaves one clock tree for another"
+
+# The SRAM sits in the top's trackers, which the partition's bench simulates
+# around it, so the bench needs the SRAM's model
+[[macro]]
+name = "fakeram7_256x32"
+model = ["rtl/macro/fakeram7_256x32.sv"]
