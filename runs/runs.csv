@@ -7,3 +7,5 @@ top_place1,2026-12-20,1543df1,cseq_top,detail_place,scan_out func budget 555 ps,
 top_place2,2026-12-20,548607d,cseq_top,detail_place,scan_out func budget 0 ps,86.1,0,,,,,,every endpoint meets
 chan_place3,2026-12-20,14930b2,cseq_chan,detail_place,QUEUE_DEPTH=8; 6-bit read spacing,21.0,0,-5.6,,,24173,3300.9,synthesis 22908 cells; shift WNS 1103.5 ps; equivalence passed; early sign-off PARTIAL with no failure
 top_place3,2026-12-20,1472250,cseq_top,detail_place,scan_out func budget 100 ps,65.5,0,,,,,10621.0,synthesis 36135 cells incl. 16 SRAMs as macros; early sign-off on the synthesized netlist PARTIAL with no failure
+chan_place4,2026-12-20,d1902cb,cseq_chan,detail_place,write bound fix in the column pipeline,25.9,0,-5.5,,,24189,,synthesis 22818 cells; shift WNS 1097.2 ps; equivalence passed; early sign-off PARTIAL with no failure
+top_place4,2026-12-20,d1902cb,cseq_top,detail_place,partition views of chan_place4,74.7,0,,,,,,early sign-off not rerun for this run

@@ -18,14 +18,14 @@ full size. Clock trees, routing, GDS and the sign-off runs are the next stage.
 
 | Target | Limit | Partition | Top | Run, commit |
 |---|---|---|---|---|
-| Placed setup WNS at SS, ideal clocks (stage target) | ≥ −56 ps | +21.0 ps | +65.5 ps | chan_place3 (14930b2), top_place3 (1472250) |
+| Placed setup WNS at SS, ideal clocks (stage target) | ≥ −56 ps | +25.9 ps | +74.7 ps | chan_place4, top_place4 (d1902cb) |
 | Setup and hold at SS and FF, routed | ≥ 0 | not run | not run | |
-| Sustained column rate (`bench_col_per_kcycle`) | ≥ 7,996 | see the testbench | | |
-| Uncontended latency (`bench_col_latency_max`) | ≤ 11 cycles | see the testbench | | |
-| Cells (planned / sign-off size bar) | 27,000 / 18,000 plan; 54,000 bar | 22,908 synthesized, 24,173 placed | 36,135 synthesized (own logic, SRAMs as macros) | chan_place3, top_place3 |
-| Partition utilization | 60% | 61.5% after placement | | chan_place3 |
-| Channels between partitions | ≤ 12 um | | 9.88 um, 6.05 and 5.99 um at the ends | top_place3 |
-| SLVT share | ≤ 32% | 0% | 0% | chan_place3, top_place3 |
+| Sustained column rate (`bench_col_per_kcycle`) | ≥ 7,996 | 8,000 (tested in the top's bench) | 8,000 | sign-off bench at d1902cb, workload run |
+| Uncontended latency (`bench_col_latency_max`) | ≤ 11 cycles | 10 | 10 | sign-off bench at d1902cb, latency run |
+| Cells: plan, and the sign-off size bar on the synthesized netlist | partition 27,000 and 81,000; top 18,000 and 54,000 | 22,818 synthesized, 24,189 placed | 36,135 synthesized (own logic) | chan_place4, top_place3 |
+| Partition utilization | 60% | 61.5% after placement | | chan_place4 |
+| Channels between partitions | ≤ 12 um | | 9.88 um, 6.05 and 5.99 um at the ends | top_place4 |
+| SLVT share | ≤ 32% | 0% | 0% | chan_place4, top_place3 |
 | Static IR drop per rail | 1.0% / 2.0% | not run | 0.50% VDD, 0.47% VSS (floorplan estimate) | top floorplan at 1543df1 |
 | Skew per domain, core_clk across levels | 80 ps, 100 ps | not run | not run | |
 | Insertion ch_clk / cfg_clk / core_clk | 350 / 420 / 595 ps | not run | not run | |
