@@ -744,6 +744,21 @@ module cseq_tb;
     u_axi.set_field(F_TRAS, 30);
     u_axi.set_field(F_TRC, 43);
     drain(200);
+
+    // A NOP with one field bit set is illegal on every channel, each of
+    // which has its own decoders
+    for (int i = 0; i < num_channels; i++) begin
+      for (int bit_index = 0; bit_index < 36; bit_index++) begin
+        push_word(i, 40'h1 << bit_index, '0);
+        push_nops(i, 1);
+      end
+      for (int bit_index = 0; bit_index < 28; bit_index++) begin
+        push_word(i, '0, 32'h1 << bit_index);
+        push_nops(i, 1);
+      end
+    end
+    wait_scripts();
+    drain(60);
     check_all_counters();
   endtask
 
@@ -854,32 +869,36 @@ module cseq_tb;
     all_modes(HOST_RANDOM);
     wait_core(700);
 
-    // Channel 4's ch_clk reset alone, mid-traffic
-    $display("resets: ch_rst_n4 at cycle %0d", core_cyc);
-    host_quiet[4] = 1;
-    wait_core(3);
-    ch_rst_n[4] = 0;
-    port_state[4] = PORT_IGNORE;
-    channel_reset(4);
-    host_quiet[4] = 0;
-    wait_core(12);
-    #(period * 0.4);
-    ch_rst_n[4] = 1;
-    host_mode[4] = HOST_SCRIPT;
-    host_quiet[4] = 1;
-    first_access(4, $realtime + 2.0 * ch_period_ns[4] + 0.001, row_word(ROW_PRE, 1, 0, 0), '0);
-    wait_accesses();
-    host_quiet[4] = 0;
-    // Banks in their windows are closed by their refresh instead
-    for (int pc = 0; pc < 2; pc++)
-      for (int k = 0; k < 16; k++)
-        if (!busy(4, pc, k, host_hc[4], host_hc[4] + 40) && !(pc == 1 && k == 0))
-          push_word(4, row_word(ROW_PRE, pc, k, 0), '0);
-    wait_scripts();
-    host_forget[4] = 1;
-    host_mode[4] = HOST_RANDOM;
-    wait_core(400);
-    check_all_counters();
+    // Each channel's ch_clk reset alone, mid-traffic, one channel after another
+    for (int ch = 0; ch < num_channels; ch++) begin
+      $display("resets: ch_rst_n%0d at cycle %0d", ch, core_cyc);
+      host_quiet[ch] = 1;
+      wait_core(3);
+      ch_rst_n[ch] = 0;
+      port_state[ch] = PORT_IGNORE;
+      channel_reset(ch);
+      host_quiet[ch] = 0;
+      wait_core(12);
+      #(period * 0.4);
+      ch_rst_n[ch] = 1;
+      host_mode[ch] = HOST_SCRIPT;
+      host_quiet[ch] = 1;
+      first_access(ch, $realtime + 2.0 * ch_period_ns[ch] + 0.001, row_word(ROW_PRE, 1, 0, 0), '0);
+      wait_accesses();
+      host_quiet[ch] = 0;
+      // Banks in their windows are closed by their refresh instead
+      for (int pc = 0; pc < 2; pc++)
+        for (int k = 0; k < 16; k++)
+          if (!busy(ch, pc, k, host_hc[ch], host_hc[ch] + 200) && !(pc == 1 && k == 0)) begin
+            push_word(ch, row_word(ROW_PRE, pc, k, 0), '0);
+            push_nops(ch, 4);
+          end
+      wait_scripts();
+      host_forget[ch] = 1;
+      host_mode[ch] = HOST_RANDOM;
+      wait_core(ch == 0 ? 400 : 150);
+      check_all_counters();
+    end
 
     // Core reset alone, mid-traffic
     $display("resets: core_rst_n at cycle %0d", core_cyc);
@@ -1174,13 +1193,15 @@ module cseq_tb;
     second_row = single_row ^ 32'h0101;
     activate_twice(6, 0, 13, single_row, 2);
     activate_twice(6, 0, 13, second_row, 2);
+    // Channel 0 takes one target alone, which its bank's window must use once
+    activate_twice(0, 0, 13, single_row, 2);
     wait_scripts();
     if (!trk_pend[12][13] || trk_pend_row[12][13] != single_row)
       fail("refresh: bench expected a pending target for bank 13");
 
     // Other channels add traffic from here, with ch_clk slower than core_clk
     for (int i = 0; i < num_channels; i++)
-      if (i != 6) begin
+      if (i != 6 && i != 0) begin
         host_forget[i] = 1;
         host_mode[i] = HOST_RANDOM;
       end
@@ -1203,6 +1224,8 @@ module cseq_tb;
       @(negedge core_clk);
     if (rfm_count[12] != rfm_before + 2)
       fail($sformatf("refresh: %0d RFM on PC12 in the second tREFI, expected 2", rfm_count[12] - rfm_before));
+    if (rfm_count[0] != 1)
+      fail($sformatf("refresh: %0d RFM on PC0 in two tREFI, expected 1 for its one target", rfm_count[0]));
     ref_before = 0;
     for (int p = 0; p < num_pcs; p++)
       ref_before += ref_count[p];
@@ -1244,6 +1267,16 @@ module cseq_tb;
     status_pd = 8'h00;
     drain(100);
     u_axi.check(ADDR_STATUS);
+
+    // Traffic on every bus after the exit, so that a bus whose clock gate
+    // stayed closed loses its grants
+    for (int i = 0; i < num_channels; i++) begin
+      host_forget[i] = 1;
+      host_mode[i] = HOST_RANDOM;
+    end
+    wait_core(600);
+    all_modes(HOST_IDLE);
+    drain(400);
     check_all_counters();
   endtask
 
