@@ -1170,6 +1170,9 @@ module cseq_tb;
 
   task automatic run_refresh();
     int early_row, single_row, second_row, ref_before, rfm_before;
+    int queued_bank[8], other_bank[8];
+    longint queued_lo[8];
+    logic [7:0] queued_sent;
     longint stamp;
     do_reset();
     all_modes(HOST_SCRIPT);
@@ -1232,6 +1235,57 @@ module cseq_tb;
     $display("refresh: %0d refreshes, %0d of them RFM on PC12", ref_before, rfm_count[12]);
     all_modes(HOST_IDLE);
     drain(400);
+
+    // A read that still waits in its column queue when its bank's window
+    // starts goes ahead of the refresh. Writes at tCCD 7 to another bank fill
+    // the column pipeline and the queue, so the read, sent just before the
+    // host's idle span, is still queued at the window start.
+    u_axi.set_field(F_TCCD, 7);
+    for (int pc = 0; pc < 2; pc++) begin
+      for (int c = 0; c < num_channels; c++) begin
+        host_mode[c] = HOST_SCRIPT;
+        refresh_spans(c);
+        queued_bank[c] = -1;
+        for (int k = 0; k < 16; k++)
+          for (int n = 0; n < 3; n++)
+            if (queued_bank[c] < 0 && span_lo[c][pc * 16 + k][n] > host_hc[c] + 300 &&
+                span_lo[c][pc * 16 + k][n] < host_hc[c] + 3000) begin
+              queued_bank[c] = k;
+              queued_lo[c] = span_lo[c][pc * 16 + k][n];
+            end
+        other_bank[c] = -1;
+        for (int k = 0; k < 16; k++)
+          if (other_bank[c] < 0 && queued_bank[c] >= 0 && k != queued_bank[c] &&
+              !busy(c, pc, k, host_hc[c], queued_lo[c] + 600))
+            other_bank[c] = k;
+        if (queued_bank[c] < 0 || other_bank[c] < 0)
+          fail($sformatf("refresh: bench found no bank pair for the queued read on channel %0d", c));
+        push_word(c, row_word(ROW_PRE, pc, queued_bank[c], 0), '0);
+        push_nops(c, 20);
+        push_word(c, row_word(ROW_PRE, pc, other_bank[c], 0), '0);
+        push_nops(c, 20);
+        push_word(c, row_word(ROW_ACT, pc, queued_bank[c], 21), '0);
+        push_nops(c, 10);
+        push_word(c, row_word(ROW_ACT, pc, other_bank[c], 22), '0);
+      end
+      wait_scripts();
+      queued_sent = '0;
+      while (queued_sent != 8'hff) begin
+        @(negedge core_clk);
+        for (int c = 0; c < num_channels; c++)
+          if (!queued_sent[c] && host_hc[c] >= queued_lo[c] - 48) begin
+            for (int i = 0; i < 16; i++) begin
+              push_word(c, '0, col_word(COL_WR, pc, other_bank[c], i, 16'hffff));
+              push_nops(c, 1);
+            end
+            push_word(c, '0, col_word(COL_RD, pc, queued_bank[c], 9, 0));
+            queued_sent[c] = 1;
+          end
+      end
+      wait_scripts();
+      drain(700);
+    end
+    u_axi.set_field(F_TCCD, 2);
     check_all_counters();
   endtask
 
