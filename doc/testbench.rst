@@ -117,7 +117,8 @@ Runs
      - Parity bursts on row, column and both words, single errors at
        alternating cycles; eleven kinds of illegal word; loss and recovery
        with PRE and ACT after an alert; row and column queue overflow behind a
-       long tRAS and tRC
+       long tRAS and tRC; on every channel, NOP words with each single field
+       bit set
      - Counters after each phase; the overflow accepts a contiguous run of
        words, 6 to 12, equal for both queues
    * - ``powerdown``
@@ -127,8 +128,8 @@ Runs
      - STATUS over AXI; refreshes in every window while down; the ACT to the
        just-refreshed bank issues within tRFC + 3 of its refresh
    * - ``resets``
-     - Random traffic throughout. ``ch_rst_n4`` alone, with the first word at the
-       third edge; ``core_rst_n`` alone, with 16 refused row and column words
+     - Random traffic throughout. Each ``ch_rst_n{i}`` alone in turn, with the
+       first word at the third edge; ``core_rst_n`` alone, with 16 refused row and column words
        per channel and the first word 5 ch_clk cycles after the release
        completes; ``cfg_rst_n`` alone during a read, with a write waiting at the
        release
@@ -144,11 +145,17 @@ Runs
      - Threshold 2 and HASH_SEED 0xF0 from reset; ACTs on channel 6 before and
        after the sweep, a second target while one is pending, counts across a
        tREFI boundary; random traffic on the other channels with ch_clk 0.5%
-       slower, following the marks
-     - Windows from the first cycle after reset; RFM counts per tREFI
+       slower, following the marks; a lone target on channel 0; then, at tCCD
+       7 on every channel and each PC in turn, a read sent just before its
+       bank's idle span behind 16 writes to another bank, so that it still
+       waits in the column queue when the window starts
+     - Windows from the first cycle after reset; RFM counts per tREFI; the
+       queued read issues before the refresh closes its bank
    * - ``idle``
-     - All channels in power-down for 4,000 cycles
-     - ``FIGURE idle_start_ns`` and ``idle_end_ns`` around the window
+     - All channels in power-down for 4,000 cycles, then random traffic on
+       every bus
+     - ``FIGURE idle_start_ns`` and ``idle_end_ns`` around the window; no
+       grant lost behind a bus clock gate after the exit
 
 Every run ends with ``BENCH PASS`` only when no check failed, else with
 ``BENCH FAIL`` and the first failure. A watchdog ends a run after 200 us of
@@ -317,8 +324,6 @@ the bench outside the repository, and each run failed:
 Results
 =======
 
-Measured on the RTL of the current checkout, in Verilator:
-
 Measured on the RTL of the current checkout. Times are wall-clock seconds per
 run, Verilator from its built binary (the build itself takes about 4 minutes)
 and Poppy including its own compile.
@@ -362,7 +367,7 @@ and Poppy including its own compile.
    * - axi
      - 0.5
      - 3.5
-     - fails, see below
+     - pass (it failed before the fix in *Known misses*)
    * - refresh
      - 2.0
      - 4.7
@@ -372,7 +377,10 @@ and Poppy including its own compile.
      - 1.0
      - pass
 
-All runs together take about 11 seconds in Verilator.
+All runs together took about 11 seconds in Verilator before the checks added
+against surviving mutants (each ch_clk reset in turn, the NOP field bits, the
+queued reads at tCCD 7 and the traffic after the idle window), which add a few
+seconds; sign-off's bench check measures the total on every run.
 
 Known misses
 ============
