@@ -197,7 +197,7 @@ ci: tools-check
 	$(MAKE) ci-top
 
 ci-bench:
-	signoff run signoff/cseq_top.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_top_bench
+	signoff run signoff/cseq_top.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci_top_bench
 	signoff run signoff/cseq_chan.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_chan_bench
 
 ci-chan: chan-ci
