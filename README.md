@@ -70,9 +70,21 @@ that decided something.
 
 ## Open items
 
-- Clock trees, routing, GDS, the hand-off views and a whole sign-off run at
-  each level.
+- Clock trees, routing, GDS, the hand-off views (LEF, Liberty, netlist, SPEF,
+  SDC for both modes, pin order) and a whole sign-off run at each level. The
+  figures that need them are marked "not run" in the table, among them the
+  top's hold-buffer area and its sign-off IR drop, which cover findings 10 and
+  11 of the design review.
+- Mutants: 23 of 30 caught at the top against a bar of 26, listed in
+  `signoff/pending` with the reason for each survivor (`runs/bench_mutants.rst`).
+  The partition's own mutant draw has not been run.
+- Coverage joins CI at RTL freeze, which has not been declared.
+- The sign-off configurations have no crossing entries yet, so the crossing
+  check has not been run.
 - The top's own logic is about 36,000 cells against a plan of 18,000, inside
   the sign-off size bar of 54,000. The trackers (16 × 830 cells) and the
   schedulers (4 × 3,100) take most of it.
-- Crossing entries for the sign-off configurations are not written yet.
+- The testbench does not check a counter clear in the same cycle as an
+  increment, counter saturation, the TRK_CLEAR period or the exact cycle at
+  which refusal starts after `core_rst_n` falls (*Kythnos-CSEQ testbench*,
+  What is not checked).
