@@ -28,7 +28,7 @@ define equivalence
 	cp -r $(5)/stages $(1)/in/stages
 	sed -e 's|@TOP@|$(2)|g' -e 's|@THREADS@|$(THREADS)|g' \
 	    -e 's|@LIBS@|$(subst $(space),$(comma)$(space),$(strip $(LIBS_SS) $(MACRO_LIBS_SS)))|' \
-	    -e 's|@CLOCKS@|$(subst $(space),$(comma)$(space),$(strip $(6)))|' tools/eqcheck.yaml.in > $(1)/job.yaml
+	    -e 's|@CLOCKS@|$(subst $(space),$(comma)$(space),$(strip $(6)))|' tools/equivalence_job.yaml.in > $(1)/job.yaml
 	cd $$(realpath $(1)) && eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
 	    grep -h "Verdict" run.log; exit $$status
 endef
