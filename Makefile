@@ -157,7 +157,7 @@ $(CHAN_DIR)/reports/flow_checks.pass: $(CHAN_PLACED) flow/chan/flow_checks.tcl s
 	scripts/check_flow_reports.sh $(CHAN_DIR)/reports
 	touch $@
 
-$(CHAN_DIR)/equivalence/pass: $(CHAN_PLACED) $(CHAN_NETLIST) tools/eqcheck.yaml.in tools/equivalence_netlist.tcl
+$(CHAN_DIR)/equivalence/pass: $(CHAN_PLACED) $(CHAN_NETLIST) tools/equivalence_job.yaml.in tools/equivalence_netlist.tcl
 	rm -f $@
 	$(call equivalence,$(CHAN_DIR)/equivalence,cseq_chan,$(SYNTH_DIR)/cseq_chan.f,$(CHAN_PLACED),$(SYNTH_DIR)/cseq_chan,ch_clk core_clk scan_clk,)
 	touch $@
