@@ -326,14 +326,14 @@ Results
 
 Measured on the RTL of the current checkout. Times are wall-clock seconds per
 run, Verilator from its built binary (the build itself takes about 4 minutes)
-and Poppy including its own compile.
+and the four-state simulator of tools/ including its own compile.
 
 .. list-table::
    :header-rows: 1
 
    * - Run
      - Verilator
-     - Poppy
+     - Four-state simulator
      - Result
    * - workload
      - 3.2

@@ -192,7 +192,7 @@ module cseq_tb;
   int num_channels = 8;
   int num_pcs = 16;
 
-  // Helpers
+  // Shared tasks
 
   task automatic wait_core(int cycles);
     repeat (cycles) @(negedge core_clk);

@@ -214,7 +214,7 @@ package cseq_tb_pkg;
       $display("[%0t] CHECK FAILED: %s", $realtime, msg);
   endfunction
 
-  // Word helpers
+  // Word builders
   function automatic logic parity_of(logic [47:0] value);
     return ^value;
   endfunction
