@@ -963,7 +963,43 @@ over the partitions and carries an M8 and M9 mesh. VDD and VSS bumps each stand
 on a 40 um grid, the two grids offset by 20 um.
 
 The outlines come from trial synthesis and are given, with the cell areas
-they come from, in the section on sizes below once measured.
+they come from, in the section on sizes below.
+
+Sizes
+=====
+
+The outlines follow from the synthesized netlists at the SS corner with
+``QUEUE_DEPTH`` 8 (runs ``chan_place4`` and ``top_place4`` of the run table).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Partition
+     - Top
+   * - Synthesized cells
+     - 22,818
+     - 36,135 of its own, 16 SRAMs, 8 partitions
+   * - Cell area after the scan swap
+     - 3,654 um2 (3,297 synthesized and 357 for the scan flops)
+     - 10,621 um2 synthesized, SRAMs included
+   * - Core
+     - 55.566 x 111.240 um, so that cells and taps fill 60%
+     - the partition row and the band above it
+   * - Die
+     - 56.646 x 112.320 um
+     - 534.384 x 170.640 um
+   * - Channels
+     -
+     - 9.882 um between partitions, 6.048 and 5.994 um at the ends
+   * - Placed cells, taps aside
+     - 24,189 (61.5% utilization)
+     -
+
+The partition is about 10% narrower than the plan's first estimate of 62 x
+124 um, so the top is 534 um wide instead of 578. Its band is 58.3 um high:
+a 4 um gap above the partitions, the 42 um SRAMs and a 10 um strip for the slot
+registers under the north pins, on the 2.16 um grid of the macro rows.
 
 Budgets
 =======
