@@ -1057,7 +1057,12 @@ port see the same clock, and the budget is split evenly:
      - 555 / 0 ps
 
 The top's north pins have 450 ps of output delay to the TSV drivers, and AXI
-1.2 ns each way against ``cfg_clk_out`` at its pin.
+1.2 ns each way against ``cfg_clk_out`` at its pin. At both levels every data
+input is driven by a ``BUFx2_ASAP7_75t_R``, every clock input by a
+``BUFx4_ASAP7_75t_R``, and every output drives 5 fF. In shift mode the scan
+ports take 4,000 ps each way of the 10 ns scan_clk period, and the functional
+ports keep their functional budgets against scan_clk. In functional mode
+``scan_out`` takes 100 ps, because nothing reads it outside shift.
 
 Hold budget by source
 ---------------------
