@@ -50,14 +50,18 @@ Mutants
      - 21 of 21 items
      - 23 of 30, 76.7%
      - 15 of 20
+   * - CI rehearsal on a clean clone (bench with the queued-read check)
+     - 21 of 21 items
+     - 24 of 30, 80%
+     - 15 of 20
 
 The second run caught the illegal-NOP decoder survivor on ``u_chan4`` and the
 reset-synchronizer survivor on ``u_chan6``. A check for a read that still waits
-in its column queue when its bank's refresh window starts was added after it
-(``u_chan3.u_seq1`` ``ref_clear``); a copy of the RTL with that mutation
-applied fails the new check in the simulator.
+in its column queue when its bank's refresh window starts was added after it,
+and the third run caught the ``u_chan3.u_seq1`` ``ref_clear`` survivor with
+it.
 
-The other survivors were read one by one. Two act only in test mode, which the
+The six survivors of the third run were read one by one. Two act only in test mode, which the
 bench never enters because sign-off holds the scan inputs at 0. One keeps a
 bus clock gate open longer than needed. One needs the tracker's four-entry
 FIFO to be full, which activates spaced by the legal tRRD and tFAW never

@@ -75,7 +75,7 @@ that decided something.
   figures that need them are marked "not run" in the table, among them the
   top's hold-buffer area and its sign-off IR drop, which cover findings 10 and
   11 of the design review.
-- Mutants: 23 of 30 caught at the top against a bar of 26, listed in
+- Mutants: 24 of 30 caught at the top against a bar of 26, listed in
   `signoff/pending` with the reason for each survivor (`runs/bench_mutants.rst`).
   The partition's own mutant draw has not been run.
 - Coverage joins CI at RTL freeze, which has not been declared.
