@@ -39,7 +39,7 @@ so they are estimates. The run names are rows of `runs/runs.csv`.
 
 The test command of every landing is `make ci` (run by `.ci/run`). It checks
 the installed tools, runs the sign-off command's lock, design and bench checks
-at both levels, takes the partition from RTL through placement with its flow
+at both levels and its mutant check at the top, takes the partition from RTL through placement with its flow
 checks, equivalence against the RTL, early sign-off and layout target check,
 and runs early sign-off on the top's synthesized netlist. `make model` runs the
 reservation protocol's model checks and `make xcheck` the four-state check;
@@ -60,12 +60,12 @@ signed off.
 
 ## Documents
 
-The design is specified in `doc/spec.rst` (*Kythnos-CSEQ design
-specification*) and its ports and registers in `doc/interface.rst`. The flow is
-described in `doc/implementation.rst` and the top floorplan in
-`doc/floorplan.rst`. The testbench and its plan are in `doc/testbench.rst`, the
-protocol models in `doc/model.rst`, and the design review's findings in
-`doc/design_review.rst`. `runs/` holds the run table and a record of each run
+The documents are in `doc/`. The design is specified in *Kythnos-CSEQ design
+specification* and its ports and registers in *Kythnos-CSEQ interface*. The
+flow is described in *Kythnos-CSEQ implementation* and the top floorplan in
+*Kythnos-CSEQ top floorplan*. *Kythnos-CSEQ testbench* gives the test plan,
+*Kythnos-CSEQ protocol models* the model checks, and *Design review findings*
+keeps the review table. `runs/` holds the run table and a record of each run
 that decided something.
 
 ## Open items
@@ -76,7 +76,8 @@ that decided something.
   top's hold-buffer area and its sign-off IR drop, which cover findings 10 and
   11 of the design review.
 - Mutants: 24 of 30 caught at the top against a bar of 26, listed in
-  `signoff/pending` with the reason for each survivor (`runs/bench_mutants.rst`).
+  `signoff/pending` with the reason for each survivor (run record *Testbench
+  and mutants at the top*).
   The partition's own mutant draw has not been run.
 - Coverage joins CI at RTL freeze, which has not been declared.
 - The sign-off configurations have no crossing entries yet, so the crossing
