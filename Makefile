@@ -94,8 +94,9 @@ CHAN_SDC_FUNC := constraints/cseq_chan.func.sdc
 CHAN_SDC_SHIFT := constraints/cseq_chan.shift.sdc
 CHAN_FLOW := flow/common/setup.tcl flow/chan/settings.tcl
 CHAN_ENV = FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" \
-    LIBS="$(LIBS_SS)" MACRO_LIBS= DONT_USE="$(DONT_USE)" THREADS=$(THREADS) DESIGN=$(CHAN_TOP) \
-    NETLIST=$(CHAN_NETLIST) SDC_FUNC=$(CHAN_SDC_FUNC) SDC_SHIFT=$(CHAN_SDC_SHIFT) RESULTS=$(CHAN_DIR)
+    LIBS="$(LIBS_SS)" LIBS_FAST="$(LIBS_FF)" MACRO_LIBS= DONT_USE="$(DONT_USE)" THREADS=$(THREADS) DESIGN=$(CHAN_TOP) \
+    NETLIST=$(CHAN_NETLIST) SDC_FUNC=$(CHAN_SDC_FUNC) SDC_SHIFT=$(CHAN_SDC_SHIFT) RESULTS=$(CHAN_DIR) \
+    FINAL_STAGE=$(CHAN_FINAL_STAGE)
 
 # $(1) stage, $(2) script, $(3) inputs
 define chan_stage
@@ -111,6 +112,15 @@ $(eval $(call chan_stage,3_scan_swap,flow/common/scan_swap.tcl,$(CHAN_DIR)/2_pow
 $(eval $(call chan_stage,4_global_place,flow/chan/global_place.tcl,$(CHAN_DIR)/3_scan_swap.odb $(CHAN_SDC_FUNC)))
 $(eval $(call chan_stage,5_scan_stitch,flow/chan/scan_stitch.tcl,$(CHAN_DIR)/4_global_place.odb))
 $(eval $(call chan_stage,6_detail_place,flow/chan/detail_place.tcl,$(CHAN_DIR)/5_scan_stitch.odb $(CHAN_SDC_FUNC)))
+$(eval $(call chan_stage,7_cts,flow/chan/cts.tcl,$(CHAN_DIR)/6_detail_place.odb $(CHAN_SDC_FUNC) flow/chan/back_end.tcl))
+$(eval $(call chan_stage,8_route,flow/chan/route.tcl,$(CHAN_DIR)/7_cts.odb $(CHAN_SDC_FUNC) flow/chan/back_end.tcl))
+$(eval $(call chan_stage,9_post_route,flow/chan/post_route.tcl,$(CHAN_DIR)/8_route.odb $(CHAN_SDC_FUNC) flow/chan/back_end.tcl))
+
+# The last stage of the partition's layout, whose database every view is written from
+CHAN_FINAL_STAGE := 9_post_route
+CHAN_FINAL := $(CHAN_DIR)/$(CHAN_FINAL_STAGE).odb
+CHAN_FINAL_DEF := $(CHAN_DIR)/$(CHAN_FINAL_STAGE).def
+$(CHAN_FINAL_DEF): $(CHAN_FINAL)
 
 CHAN_PLACED := $(CHAN_DIR)/6_detail_place.odb
 CHAN_DEF := $(CHAN_DIR)/6_detail_place.def
@@ -136,14 +146,39 @@ CHAN_LIB_SS := $(CHAN_ABSTRACT)/cseq_chan_SS.lib
 CHAN_LIB_FF := $(CHAN_ABSTRACT)/cseq_chan_FF.lib
 CHAN_LIB_TT := $(CHAN_ABSTRACT)/cseq_chan_TT.lib
 
-$(CHAN_ABSTRACT)/cseq_chan_%.lib: $(CHAN_PLACED) $(CHAN_SDC_FUNC) flow/chan/abstract.tcl
+$(CHAN_ABSTRACT)/cseq_chan_%.lib: $(CHAN_FINAL) $(CHAN_SDC_FUNC) flow/chan/abstract.tcl
 	@mkdir -p $(@D)
-	$(CHAN_ENV) LIBS="$(LIBS_$*)" CORNER=$* ABSTRACT=$(CHAN_ABSTRACT) \
+	@$(CHAN_ENV) LIBS="$(LIBS_$*)" CORNER=$* ABSTRACT=$(CHAN_ABSTRACT) \
 	    $(LAYOUT) flow/chan/abstract.tcl > $(CHAN_ABSTRACT)/$*.log 2>&1 || { tail -30 $(CHAN_ABSTRACT)/$*.log; exit 1; }
 $(CHAN_LEF): $(CHAN_LIB_SS)
 
 .PHONY: chan-abstract
 chan-abstract: $(CHAN_LEF) $(CHAN_LIB_SS) $(CHAN_LIB_FF) $(CHAN_LIB_TT)
+
+# Routed timing and parasitics, one corner and mode a session, and the clock arrival that the top's tree is built to
+CHAN_REPORTS := $(foreach corner,SS FF,$(foreach mode,func shift,$(CHAN_DIR)/reports/final_$(mode)_$(corner).rpt))
+$(CHAN_DIR)/reports/final_%.rpt: $(CHAN_FINAL) $(CHAN_SDC_FUNC) $(CHAN_SDC_SHIFT) flow/chan/final_report.tcl
+	@mkdir -p $(@D)
+	@corner=$(lastword $(subst _, ,$*)); mode=$(firstword $(subst _, ,$*)); \
+	$(CHAN_ENV) LIBS="$(LIBS_$(lastword $(subst _, ,$*)))" CORNER=$$corner MODE=$$mode \
+	    $(LAYOUT) flow/chan/final_report.tcl > $(@D)/final_$*.log 2>&1 || { tail -30 $(@D)/final_$*.log; exit 1; }
+	@grep -h "^final:" $(@D)/final_$*.log
+
+.PHONY: chan-report
+chan-report: $(CHAN_REPORTS)
+
+PYTHON_EXE ?= python3
+
+# GDS: the routed DEF with the kit's cell layouts
+KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+CELL_GDS := $(foreach vt,$(VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_220121a.gds)
+CHAN_GDS := $(CHAN_DIR)/cseq_chan.gds
+$(CHAN_GDS): $(CHAN_FINAL_DEF) scripts/gds_merge.py
+	@$(PYTHON_EXE) scripts/gds_merge.py --def $(CHAN_FINAL_DEF) --tech $(KLAYOUT_TECH) --top cseq_chan \
+	    $(foreach lef,$(TECH_LEF) $(CELL_LEFS),--lef $(lef)) $(foreach gds,$(CELL_GDS),--gds $(gds)) --out $@
+
+.PHONY: chan-gds
+chan-gds: $(CHAN_GDS)
 
 # CI pieces for the partition
 $(CHAN_DIR)/reports/flow_checks.pass: $(CHAN_PLACED) flow/chan/flow_checks.tcl scripts/check_flow_reports.sh
@@ -185,6 +220,7 @@ clean-chan:
 
 -include flow/top/top.mk
 -include model/model.mk
+-include scripts/scan/scan.mk
 
 # Checks of every landing: sign-off's lock, design and bench at both levels,
 # the partition through placement with its own checks, equivalence and early

@@ -3,7 +3,8 @@ design = "designs/cseq_chan.json"
 
 [files]
 synth = "build/synth/cseq_chan/cseq_chan.v"
-def = "build/cseq_chan/6_detail_place.def"
+def = "build/cseq_chan/9_post_route.def"
+gds = "build/cseq_chan/cseq_chan.gds"
 
 [[mode]]
 name = "func"

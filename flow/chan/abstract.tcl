@@ -1,6 +1,7 @@
 source $::env(FLOW_DIR)/chan/settings.tcl
 source $::env(FLOW_DIR)/common/setup.tcl
-read_db $::env(RESULTS)/6_detail_place.odb
+read_db $::env(RESULTS)/$::env(FINAL_STAGE).odb
+set ::clock_tree_built 1
 
 # Constraints without the port drivers, which would count the slow library's
 # buffer into every arc of the view
@@ -13,8 +14,9 @@ foreach line [split [read $source] \n] {
 close $source
 close $sdc
 read_sdc $abstract/view_$::env(CORNER).sdc
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $abstract/$::env(CORNER).spef
+read_spef $abstract/$::env(CORNER).spef
 
 write_timing_model -library_name cseq_chan_$::env(CORNER) $abstract/cseq_chan_$::env(CORNER).lib
 if {$::env(CORNER) eq "SS"} { write_abstract_lef -bloat_occupied_layers $abstract/cseq_chan.lef }

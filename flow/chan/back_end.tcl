@@ -1,0 +1,13 @@
+# Partition back-end settings: clock trees and repair
+
+# Clock trees
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set clock_root_buffer BUFx12_ASAP7_75t_R
+set clock_max_skew 60
+set ch_clk_insertion 350
+set ch_clk_delay_buffer BUFx4_ASAP7_75t_R
+set ch_clk_step 20
+
+# Repair margins, ps
+set setup_margin 15
+set hold_margin 12

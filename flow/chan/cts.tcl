@@ -1,0 +1,61 @@
+source $::env(FLOW_DIR)/chan/settings.tcl
+source $::env(FLOW_DIR)/chan/back_end.tcl
+
+# Both corners: hold is repaired at SS and FF
+define_corners SS FF
+foreach lib $::env(LIBS) { read_liberty -corner SS $lib }
+foreach lib $::env(LIBS_FAST) { read_liberty -corner FF $lib }
+set_thread_count $::env(THREADS)
+read_db $::env(RESULTS)/6_detail_place.odb
+read_sdc $::env(SDC_FUNC)
+source /opt/signoff/sdc.tcl
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE)
+set_routing_layers -signal $min_layer-$max_layer -clock $min_layer-$max_layer
+
+# Clock trees
+# The platform prices clock wires at 51 ohm/um; the tree is routed on M5 and
+# M6, which have about 19.
+set_wire_rc -clock -layer M5
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ch_clk insertion
+# The PHY's neighbours expect ch_clk at the registers 350 ps after the pin,
+# and the tree alone comes out about 100 ps early. Buffers between the port
+# and the root mux make up the difference, so the whole tree moves together.
+set ::clock_tree_built 1
+set port_net [get_nets -of_objects [get_ports ch_clk]]
+set added 0
+while {[mean_clock_arrival ch_clk SS] < $ch_clk_insertion - $ch_clk_step / 2 && $added < 12} {
+    set port_net [get_nets -of_objects [get_ports ch_clk]]
+    insert_buffer -buffer_cell $ch_clk_delay_buffer -net $port_net \
+        -buffer_name ch_clk_insertion_$added -net_name ch_clk_insertion_$added
+    incr added
+    detailed_placement
+    estimate_parasitics -placement
+}
+puts "cts: ch_clk insertion buffers $added, mean arrival [format %.1f [mean_clock_arrival ch_clk SS]] ps"
+puts "cts: core_clk mean arrival [format %.1f [mean_clock_arrival core_clk SS]] ps"
+
+# Constraints again, with port budgets against the built tree
+read_sdc $::env(SDC_FUNC)
+estimate_parasitics -placement
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+
+# Setup, then hold at both corners
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_design_area
+write_db $::env(RESULTS)/7_cts.odb
+write_def $::env(RESULTS)/7_cts.def
