@@ -4,6 +4,9 @@ SYNTHESIZE = gatesyn tools/synth.tcl
 LAYOUT = laypnr -exit
 SIMULATE = poppy sim -nospecify --seed 1
 
+# Simulator options that cap its threads, as $(call simulator_threads,N)
+simulator_threads = --threads $(1) --build-threads $(1)
+
 # Installed tools, checked before a CI run
 TOOLS_NEEDED = gatesyn laypnr poppy eqcheck
 .PHONY: tools-check
