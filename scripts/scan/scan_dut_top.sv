@@ -1,0 +1,28 @@
+// Top level in shift mode, functional clocks held low
+
+module scan_dut (
+  input  logic       scan_clk,
+  input  logic       scan_en,
+  input  logic       test_mode,
+  input  logic [7:0] scan_in,
+  output logic [7:0] scan_out
+);
+
+  cseq_top u_top (
+    .core_clk  (1'b0),
+    .ch_clk0   (1'b0),
+    .ch_clk1   (1'b0),
+    .ch_clk2   (1'b0),
+    .ch_clk3   (1'b0),
+    .ch_clk4   (1'b0),
+    .ch_clk5   (1'b0),
+    .ch_clk6   (1'b0),
+    .ch_clk7   (1'b0),
+    .scan_clk  (scan_clk),
+    .scan_en   (scan_en),
+    .test_mode (test_mode),
+    .scan_in   (scan_in),
+    .scan_out  (scan_out)
+  );
+
+endmodule
