@@ -157,6 +157,90 @@ place of its tie cell.
 at most 47 loads a net), and a fanout limit of 16 on the port alone makes sure
 of that before legalization, without touching the data nets.
 
+Shift check
+-----------
+
+Every chain is checked on each level's final netlist by a shift simulation.
+``make scan-sim-chan`` runs it on the partition and ``make scan-sim-top`` on
+the top, whose eight partition copies all take the partition's netlist and
+whose SRAMs take the project's behavioral model. The netlists are the sign-off
+runs' ``final.v`` by default and can be set with ``SCAN_CHAN_NETLIST``,
+``SCAN_TOP_NETLIST`` and ``SCAN_TOP_PARTITION``. ``make scan-sim-placed`` runs
+both levels on the placed layouts. The kit's cell models are read where they
+are installed. They exist for RVT cells only, so each LVT cell of the netlist
+gets a small model that instantiates its RVT twin.
+
+The check starts with a trace (``scripts/scan/scan_chains.py``) that follows
+every chain back from ``scan_out[k]`` to its ``scan_in`` port. Buffers pass, an
+inverter or a flop's ``QN`` inverts, a lockup latch adds no cycle and a
+partition copy adds its own chain. The trace fails on a chain that starts at
+another port, loops, or meets a tied net, an undriven net or any other cell. It
+also fails on a scan flop that is on no chain or on two, and at the top on a
+chain that does not pass ``u_chan0`` to ``u_chan7`` in that order, each on its
+chain *k*.
+
+The testbench then holds ``test_mode`` and ``scan_en`` at 1 and the functional
+clocks low, and shifts all eight chains at once with ``scan_clk`` at 100 MHz.
+With P the longest traced chain plus 64 cycles, each input gets P cycles of 0s,
+P cycles of 1s and 2P cycles of a pseudo-random sequence (one LFSR per
+chain). ``scan_out`` is strobed 1 ns before every rising edge. Because the
+flops start unknown, the flush of 0s must leave every output at a known level,
+which gives the chain's polarity. The cycle at which the first 1 arrives gives
+its length, and from then on every cycle must show the input of exactly that
+many cycles before, in that polarity. Both must equal the trace. A flop whose
+``SE`` or clock does not follow shift mode passes the trace, but leaves an
+unknown or a wrong bit in the simulation.
+
+The report, ``scan_shift.rpt`` in ``build/scan/cseq_chan`` or
+``build/scan/cseq_top``, lists the trace and the simulated length and polarity
+of each chain. Its last line starts with
+``pass:`` or ``FAIL:``, and a failure names the chains at fault. Each target
+then ties low the ``SI`` pin of the middle flop of chain 3 (``SCAN_SPOIL_CHAIN``)
+in a copy of the netlist, and fails unless the check fails on chain 3 and
+passes the other seven.
+
+.. list-table:: Shift check on the placed netlists
+   :header-rows: 1
+
+   * - Chain
+     - Partition
+     - Top
+   * - 0
+     - 611, inverting
+     - 5,986, non-inverting
+   * - 1
+     - 613, inverting
+     - 6,003, inverting
+   * - 2
+     - 612, non-inverting
+     - 5,994, non-inverting
+   * - 3
+     - 613, inverting
+     - 6,003, inverting
+   * - 4
+     - 612, non-inverting
+     - 5,994, non-inverting
+   * - 5
+     - 613, inverting
+     - 6,003, inverting
+   * - 6
+     - 612, non-inverting
+     - 5,994, non-inverting
+   * - 7
+     - 614, non-inverting
+     - 6,011, inverting
+
+Lengths are in flops and scan_clk cycles. The partition's 4,900 scan flops and
+32 lockup latches are all on its chains. A top chain holds about 1,100 of the
+top's 8,788 scan flops, then chain *k* of every partition, with 41 lockup
+latches in all (32 inside the partitions, 9 at the top). The partition takes
+5 s and the top 25 s (2,712 and 24,300 cycles, at most 3 threads), and the run
+on the cut netlist as long again.
+
+The simulation has no delays. It proves the connections, the polarity and the
+number of cycles of every chain, but not the hold margin of the links between
+clock trees, which is left to the shift-mode timing of sign-off.
+
 Placement
 =========
 
@@ -221,6 +305,11 @@ Make targets and variables
      - the four CI pieces below
    * - ``doc/images/cseq_chan_placed.png``
      - the picture of the placed partition
+   * - ``scan-sim-chan``, ``scan-sim-top``
+     - ``build/scan/cseq_chan/scan_shift.rpt`` and ``cseq_top/scan_shift.rpt``,
+       the shift check of each level's final netlist
+   * - ``scan-sim-placed``
+     - the shift check of both levels on the placed layouts
 
 The top's make include (``flow/top/top.mk``) may use these variables, which the
 Makefile sets before it includes it:
