@@ -164,8 +164,13 @@ $(CHAN_DIR)/reports/final_%.rpt: $(CHAN_FINAL) $(CHAN_SDC_FUNC) $(CHAN_SDC_SHIFT
 	    $(LAYOUT) flow/chan/final_report.tcl > $(@D)/final_$*.log 2>&1 || { tail -30 $(@D)/final_$*.log; exit 1; }
 	@grep -h "^final:" $(@D)/final_$*.log
 
+# Mean core_clk and ch_clk arrival at the partition's registers, SS then FF, which the top's trunk is built to
+CHAN_CLOCK_LATENCY := $(CHAN_DIR)/reports/clock_latency.txt
+$(CHAN_CLOCK_LATENCY): $(CHAN_DIR)/reports/final_func_SS.rpt $(CHAN_DIR)/reports/final_func_FF.rpt
+	@for corner in SS FF; do sed "s/^/$$corner /" $(@D)/clock_latency_$$corner.txt; done > $@
+
 .PHONY: chan-report
-chan-report: $(CHAN_REPORTS)
+chan-report: $(CHAN_REPORTS) $(CHAN_CLOCK_LATENCY)
 
 PYTHON_EXE ?= python3
 
@@ -179,6 +184,26 @@ $(CHAN_GDS): $(CHAN_FINAL_DEF) scripts/gds_merge.py
 
 .PHONY: chan-gds
 chan-gds: $(CHAN_GDS)
+
+# Pin order of the routed partition
+$(CHAN_DIR)/views/cseq_chan.pins.csv: $(CHAN_FINAL_DEF) scripts/pin_order.tcl
+	@mkdir -p $(@D)
+	@TECH_LEF=$(TECH_LEF) LEFS="$(CELL_LEFS)" DEF=$(CHAN_FINAL_DEF) PIN_ORDER=$@ \
+	    openroad -exit -no_init scripts/pin_order.tcl > $(@D)/pin_order.log 2>&1 || { tail -20 $(@D)/pin_order.log; exit 1; }
+
+# Hand-off views of the partition: GDS, abstract, Liberty per corner, netlists, SPEF per corner,
+# constraints of both modes as committed and as resolved on the routed layout, and the pin order
+HANDOFF := $(BUILD)/handoff
+CHAN_HANDOFF_FILES := $(CHAN_GDS) $(CHAN_LEF) $(CHAN_LIB_SS) $(CHAN_LIB_TT) $(CHAN_LIB_FF) \
+    $(CHAN_DIR)/views/cseq_chan.pins.csv $(CHAN_SDC_FUNC) $(CHAN_SDC_SHIFT)
+.PHONY: chan-handoff
+chan-handoff: $(CHAN_HANDOFF_FILES) $(CHAN_REPORTS)
+	@rm -rf $(HANDOFF)/cseq_chan && mkdir -p $(HANDOFF)/cseq_chan
+	cp $(CHAN_HANDOFF_FILES) $(HANDOFF)/cseq_chan/
+	cp $(CHAN_DIR)/views/cseq_chan.v $(CHAN_DIR)/views/cseq_chan.pg.v $(CHAN_DIR)/views/cseq_chan_SS.spef \
+	    $(CHAN_DIR)/views/cseq_chan_FF.spef $(HANDOFF)/cseq_chan/
+	for mode in func shift; do cp $(CHAN_DIR)/views/cseq_chan.$$mode.sdc $(HANDOFF)/cseq_chan/cseq_chan.$$mode.resolved.sdc; done
+	@ls $(HANDOFF)/cseq_chan
 
 # CI pieces for the partition
 $(CHAN_DIR)/reports/flow_checks.pass: $(CHAN_PLACED) flow/chan/flow_checks.tcl scripts/check_flow_reports.sh
@@ -208,7 +233,12 @@ chan-layout-check: $(CHAN_DEF)
 	    openroad -exit -no_init scripts/check_chan_layout.tcl
 chan-ci: chan-flow-checks chan-equivalence chan-early chan-layout-check
 
-# Picture of the placed partition
+# Pictures of the partition, placed and routed
+doc/images/cseq_chan_routed.png: $(CHAN_FINAL_DEF) scripts/picture.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" DEF=$(CHAN_FINAL_DEF) IMAGE=$@ \
+	    openroad -exit -no_init scripts/picture.tcl
+
 doc/images/cseq_chan_placed.png: $(CHAN_DEF) scripts/picture.tcl
 	@mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" DEF=$(CHAN_DEF) IMAGE=$@ \

@@ -1,4 +1,4 @@
-# Picture of a placed layout (DEF in DEF, PNG in IMAGE)
+# Picture of a layout (DEF in DEF, PNG in IMAGE)
 read_lef $::env(TECH_LEF)
 foreach lef $::env(CELL_LEFS) { read_lef $lef }
 read_def $::env(DEF)

@@ -68,3 +68,28 @@ reason = "negative-level lockup latches where a scan chain leaves one clock tree
 [[macro]]
 name = "fakeram7_256x32"
 model = ["rtl/macro/fakeram7_256x32.sv"]
+
+# Clock domain crossings between ch_clk and core_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_col_queue0.read_gray", "u_col_queue0.write_gray", "u_col_queue1.read_gray", "u_col_queue1.write_gray",
+        "u_row_queue0.read_gray", "u_row_queue0.write_gray", "u_row_queue1.read_gray", "u_row_queue1.write_gray",
+        "u_phy_in.count_col_drop", "u_phy_in.count_col_par", "u_phy_in.count_row_drop", "u_phy_in.count_row_par",
+        "u_pd.pd_state", "u_pd.ref_mark", "u_phy_in.pdx_request"]
+reason = "Gray-coded queue pointers and event counts, and the power-down state, refresh mark and power-down exit request, which are levels; each bit enters a two-flop synchronizer of the other clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_col_queue0.storage", "u_col_queue1.storage", "u_row_queue0.storage", "u_row_queue1.storage"]
+reason = "queue entries are written in ch_clk at least one cycle before the write pointer moves past them, and read in core_clk only below the synchronized write pointer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ch_rst_n"]
+to = ["u_clk_rst.u_ch_rst.stage1", "u_clk_rst.u_ch_rst.stage2", "u_clk_rst.u_ch_rst_core.stage1", "u_clk_rst.u_ch_rst_core.stage2"]
+reason = "ch_rst_n is asserted asynchronously and released through a reset synchronizer in each clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_pd.core_rst"]
+reason = "the core reset is seen in ch_clk through a reset synchronizer, so that the PHY port refuses words while the core side is in reset"
