@@ -93,3 +93,14 @@ reason = "ch_rst_n is asserted asynchronously and released through a reset synch
 scheme = "reset"
 from = ["u_pd.core_rst"]
 reason = "the core reset is seen in ch_clk through a reset synchronizer, so that the PHY port refuses words while the core side is in reset"
+
+# Branches that no legal input reaches
+[[coverage.exclude]]
+module = "chan_pd_ctrl"
+text = ["(trfc < 8'd2) ? 8'd0"]
+reason = "tRFC is at least 8 in its legal range, so the tRFC copy of a refresh never takes the guard for values below 2"
+
+[[coverage.exclude]]
+module = "chan_rsv_client"
+text = ["chain_after_write[7] ? 7'd127"]
+reason = "the bound after a write is at most tRCD (63) plus tCCD (7) for each of the 8 pipeline entries, below 128, so the clamp never acts"

@@ -105,6 +105,22 @@ reason = "the top's scan flops are swapped in after the floorplan and its chains
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "negative-level lockup latches where a scan chain leaves one clock tree for another and at every partition boundary"
+
+# Branches that no legal input reaches
+[[coverage.exclude]]
+module = "chan_pd_ctrl"
+text = ["(trfc < 8'd2) ? 8'd0"]
+reason = "tRFC is at least 8 in its legal range, so the tRFC copy of a refresh never takes the guard for values below 2"
+
+[[coverage.exclude]]
+module = "chan_rsv_client"
+text = ["chain_after_write[7] ? 7'd127"]
+reason = "the bound after a write is at most tRCD (63) plus tCCD (7) for each of the 8 pipeline entries, below 128, so the clamp never acts"
+
+[[coverage.exclude]]
+module = "top_act_track"
+text = ["(count == 16'hffff) ? count"]
+reason = "the threshold less one is at most 65535, so a count of 65535 has always reached it and is sent or held, never incremented"
 """
 
 POWER = """
