@@ -251,6 +251,7 @@ clean-chan:
 -include flow/top/top.mk
 -include model/model.mk
 -include scripts/scan/scan.mk
+-include scripts/figures/timing.mk
 
 # Checks of every landing: sign-off's lock, design and bench at both levels,
 # the partition through placement with its own checks, equivalence and early
