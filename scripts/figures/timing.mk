@@ -19,8 +19,8 @@ TIMING_PARTITIONS := $(foreach index,0 1 2 3 4 5 6 7,u_chan$(index))
 TIMING_ENV = THREADS=$(TIMING_THREADS) SRAM_LIB=$(SRAM_LIB) SRAM_MASTER=fakeram7_256x32 SRAM_CLOCK_PIN=clk \
     PARTITION=cseq_chan PARTITION_PREFIX=u_chan PARTITIONS="$(TIMING_PARTITIONS)"
 
-# Limits in ps: skew per domain within a level, core_clk across levels, the insertion targets, and
-# the tolerance on a mean insertion, which is the skew limit
+# Limits in ps: skew per domain within a level, core_clk across levels, the insertion targets and the
+# corner at which they hold, and the tolerance on a mean insertion, which is the skew limit
 TIMING_SKEW := 80
 TIMING_LIMITS = skew $(TIMING_SKEW) across 100 tolerance $(TIMING_SKEW) ch_clk 350 cfg_clk 420 core_clk 595 insertion_corners SS \
     partitions {$(TIMING_PARTITIONS)}

@@ -40,6 +40,31 @@ foreach partition $partitions {
   }
 }
 
+# Paths that start and end inside one copy
+set clock_pins {}
+set data_pins {}
+foreach pin [all_registers -clock_pins] {
+  if {[regexp "^($::env(PARTITION_PREFIX)\\d+)/" [get_full_name $pin] -> partition]} {
+    dict lappend clock_pins $partition $pin
+  }
+}
+foreach pin [all_registers -data_pins] {
+  if {[regexp "^($::env(PARTITION_PREFIX)\\d+)/" [get_full_name $pin] -> partition]} {
+    dict lappend data_pins $partition $pin
+  }
+}
+foreach partition $partitions {
+  foreach side {max min} name {setup hold} {
+    set path [lindex [find_timing_paths -from [dict get $clock_pins $partition] -to [dict get $data_pins $partition] \
+      -path_delay $side -sort_by_slack -group_path_count 1] 0]
+    if {$path eq ""} {
+      error "no constrained $name path inside $partition"
+    }
+    puts $figures [format "inside_%s %s %.1f %s %s" $name $partition [get_property $path slack] \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  }
+}
+
 # Path reports
 set boundary [get_pins -of_objects [get_cells $partitions]]
 set report $::env(OUT).rpt

@@ -32,7 +32,7 @@ foreach argument [lrange $argv 2 end] {
       setup_worst_path - hold_worst_path {
         dict set figures $key [lrange $line 1 end]
       }
-      boundary_setup - boundary_hold {
+      boundary_setup - boundary_hold - inside_setup - inside_hold {
         lassign $line - copy slack start end
         dict set copies $copy $key [list $slack $start $end]
       }
@@ -70,11 +70,11 @@ foreach argument [lrange $argv 2 end] {
   }
   dict for {copy sides} $copies {
     set row [format "%-6s %-6s %-8s" $mode $corner $copy]
-    foreach name {boundary_setup boundary_hold} {
+    foreach name {boundary_setup boundary_hold inside_setup inside_hold} {
       if {[dict exists $sides $name]} {
         lassign [dict get $sides $name] slack start end
         append row [format " %8.1f" $slack]
-        if {$slack < 0} {
+        if {$slack < 0 && [string match boundary_* $name]} {
           lappend boundary [format "%-6s %-6s %-5s %8.1f  %s -> %s" $mode $corner [string range $name 9 end] $slack $start $end]
         }
       } else {
@@ -94,8 +94,9 @@ lappend lines ""
 lappend lines "Worst paths"
 lappend lines {*}$worst
 lappend lines ""
-lappend lines "Worst slack through each partition's ports"
-lappend lines [format "%-6s %-6s %-8s %8s %8s" mode corner copy setup hold]
+lappend lines "Worst slack of each partition copy, through its ports and inside it"
+lappend lines [format "%-6s %-6s %-8s %8s %8s %8s %8s" mode corner copy "port" "port" inside inside]
+lappend lines [format "%-6s %-6s %-8s %8s %8s %8s %8s" "" "" "" setup hold setup hold]
 if {[info exists table_boundary]} {
   lappend lines {*}$table_boundary
 }
