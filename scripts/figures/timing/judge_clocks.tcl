@@ -2,6 +2,12 @@
 # Usage: tclsh judge_clocks.tcl REPORT LIMITS LEVEL:MODE:CORNER=SINKS...
 
 lassign $argv report limits
+
+# Until the end is reached, the report says that judging stopped.
+set file [open $report w]
+puts $file "CLOCKS FAIL: judging stopped early"
+close $file
+
 set limits [dict merge {skew 80 across 100 tolerance 80 partitions {} insertion_corners SS} $limits]
 set misses {}
 set lines {}

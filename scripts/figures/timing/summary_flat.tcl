@@ -2,6 +2,12 @@
 # Usage: tclsh summary_flat.tcl REPORT PARTITIONS MODE:CORNER=FIGURES...
 
 lassign $argv report partitions
+
+# Until the end is reached, the report says that judging stopped.
+set file [open $report w]
+puts $file "FLAT TIMING FAIL: judging stopped early"
+close $file
+
 set misses {}
 set lines {}
 set table {}
