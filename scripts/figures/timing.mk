@@ -76,7 +76,8 @@ $(TIMING_DIR)/spoiled/cseq_chan_SS.spef: $(TIMING_CHAN_NETLIST) $(TIMING_CHAN_SP
 	tclsh $(TIMING_SCRIPTS)/spoil_spef.tcl $(TIMING_CHAN_NETLIST) $(TIMING_CHAN_SPEF_SS) $@.new $(TIMING_SPOIL_FACTOR)
 	@mv $@.new $@
 
-# Sessions run one at a time, so that the threads stay within TIMING_THREADS.
+# Sessions run one at a time, so that the threads stay within TIMING_THREADS, and the inputs are
+# looked for first.
 TIMING_FLAT = $(foreach mode,func shift,$(foreach corner,SS FF,$(TIMING_DIR)/flat/$(mode)_$(corner).figures))
 TIMING_CHAN = $(foreach mode,func shift,$(foreach corner,SS FF,$(TIMING_DIR)/clocks/chan_$(mode)_$(corner).sinks))
 .NOTPARALLEL: figures-flat-timing figures-clocks
@@ -84,7 +85,7 @@ TIMING_CHAN = $(foreach mode,func shift,$(foreach corner,SS FF,$(TIMING_DIR)/clo
 # Flat timing, then the same on the spoiled SPEF, which must fail with a slack at least 10 ps below
 # the real one
 .PHONY: figures-flat-timing
-figures-flat-timing: $(TIMING_FLAT) $(TIMING_DIR)/spoiled/func_SS.figures $(TIMING_SCRIPTS)/summary_flat.tcl
+figures-flat-timing: $(TIMING_INPUTS) $(TIMING_FLAT) $(TIMING_DIR)/spoiled/func_SS.figures $(TIMING_SCRIPTS)/summary_flat.tcl
 	@tclsh $(TIMING_SCRIPTS)/summary_flat.tcl $(TIMING_DIR)/flat_timing.rpt "$(TIMING_PARTITIONS)" \
 	    $(foreach mode,func shift,$(foreach corner,SS FF,$(mode):$(corner)=$(TIMING_DIR)/flat/$(mode)_$(corner).figures)); \
 	status=$$?; \
@@ -104,7 +105,7 @@ figures-flat-timing: $(TIMING_FLAT) $(TIMING_DIR)/spoiled/func_SS.figures $(TIMI
 TIMING_SKEW_COLUMN = awk 'substr($$0, 1, 44) ~ /^(ch_clk|core_clk \(inside share\)) *$$/ { split(substr($$0, 45), field, " "); \
     if (field[5] > skew) skew = field[5] } END { print skew + 0 }'
 .PHONY: figures-clocks
-figures-clocks: $(TIMING_CHAN) $(subst .figures,.sinks,$(TIMING_FLAT)) $(TIMING_DIR)/spoiled/chan_func_SS.sinks \
+figures-clocks: $(TIMING_INPUTS) $(TIMING_CHAN) $(subst .figures,.sinks,$(TIMING_FLAT)) $(TIMING_DIR)/spoiled/chan_func_SS.sinks \
     $(TIMING_SCRIPTS)/judge_clocks.tcl
 	@tclsh $(TIMING_SCRIPTS)/judge_clocks.tcl $(TIMING_DIR)/clocks.rpt "$(TIMING_LIMITS)" \
 	    $(foreach mode,func shift,$(foreach corner,SS FF,chan:$(mode):$(corner)=$(TIMING_DIR)/clocks/chan_$(mode)_$(corner).sinks \
