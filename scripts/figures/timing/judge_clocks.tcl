@@ -1,5 +1,4 @@
 # Clock insertion and skew per domain at both levels, judged against the specification's targets
-# Usage: tclsh judge_clocks.tcl REPORT LIMITS LEVEL:MODE:CORNER=SINKS...
 
 lassign $argv report limits
 

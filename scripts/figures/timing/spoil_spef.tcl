@@ -1,5 +1,4 @@
 # Copy of a SPEF in which the clock net with the most flop clock pins has its capacitance scaled up
-# Usage: tclsh spoil_spef.tcl NETLIST SPEF SPOILED FACTOR
 
 lassign $argv netlist_path spef_path spoiled_path factor
 

@@ -1,5 +1,4 @@
 # Flat timing over every mode and corner, judged for negative slack
-# Usage: tclsh summary_flat.tcl REPORT PARTITIONS MODE:CORNER=FIGURES...
 
 lassign $argv report partitions
 
