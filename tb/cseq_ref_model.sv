@@ -108,6 +108,9 @@ package cseq_ref_model;
     row_nop = row == '0;
     col_nop = col == '0;
 
+    // Registers power up at random, so nothing is judged before the first reset
+    if (state == PORT_START)
+      return;
     if (state == PORT_IGNORE) begin
       if (alert)
         fail($sformatf("ch%0d: phy_alert during or right after ch_rst_n", channel));
@@ -470,7 +473,7 @@ package cseq_ref_model;
       col_issued[p] = 0;
     end
     for (int i = 0; i < 8; i++) begin
-      port_state[i] = PORT_UNSURE;
+      port_state[i] = PORT_START;
       host_mode[i] = HOST_IDLE;
     end
     learned_row_depth = 0;

@@ -76,6 +76,7 @@ package cseq_tb_pkg;
   localparam int PORT_REFUSE = 2;
   localparam int PORT_POWERDOWN = 3;
   localparam int PORT_UNSURE = 4;
+  localparam int PORT_START = 5;
 
   // Host generator modes
   localparam int HOST_IDLE = 0;

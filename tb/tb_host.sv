@@ -40,7 +40,7 @@ module tb_host (
     phy_col_par = 1'b0;
     current = '0;
     previous = '0;
-    previous_state = PORT_UNSURE;
+    previous_state = PORT_START;
     hc = 0;
     mark_last = 0;
     seed = 1 + CH * 7919;
@@ -193,7 +193,8 @@ module tb_host (
     model_word(CH, previous_state, previous.row, (^previous.row) ^ previous.row_flip,
                previous.col, (^previous.col) ^ previous.col_flip, previous.row_full_unsure,
                previous.col_full_unsure, phy_alert === 1'b1, previous_capture_ps);
-    if ($isunknown(phy_alert) && previous_state != PORT_UNSURE && previous_state != PORT_IGNORE)
+    if ($isunknown(phy_alert) && previous_state != PORT_UNSURE && previous_state != PORT_IGNORE
+        && previous_state != PORT_START)
       fail($sformatf("ch%0d: phy_alert is unknown", CH));
     previous = current;
     previous_state = port_state[CH];

@@ -298,23 +298,33 @@ module chan_rsv_client (
     end
   end
 
+  // Checks start with the first reset. Registers power up at random, and the
+  // registered reset itself comes up low for a cycle or two.
+  bit checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst === 1'b1) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // A granted read is at the head with its bank and tCCD ready
   property read_at_head;
-    @(posedge clk) disable iff (rst)
+    @(posedge clk) disable iff (rst || !checks_on)
       read_due |-> (head_vld && !head_wr && col_ready[head_bank] && ccd_wait == 3'd0);
   endproperty
 
   assert property (read_at_head);
 
   property grant_has_request;
-    @(posedge clk) disable iff (rst)
+    @(posedge clk) disable iff (rst || !checks_on)
       grant_vld |-> (ungranted != 3'd0 && grant_delay != 5'd0);
   endproperty
 
   assert property (grant_has_request);
 
   property one_read_due;
-    @(posedge clk) disable iff (rst)
+    @(posedge clk) disable iff (rst || !checks_on)
       grant_bypass |-> !((due_count != 4'd0) && due_next_cycle[due_head]);
   endproperty
 

@@ -323,10 +323,20 @@ module top_rsv_sched (
     end
   end
 
+  // Checks start with the first reset. Registers power up at random, and the
+  // registered reset itself comes up low for a cycle or two.
+  bit checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst === 1'b1) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // At most one grant a cycle, never on a booked entry, never beyond four waiting reads
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) (pick & (pick - 4'd1)) == 4'd0);
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) (mark[28:1] & wheel_vld[DEPTH-1:TAIL+1]) == 28'd0);
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) ~|pick | (delay != 5'd0));
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) (push & {kept[3][2], kept[2][2], kept[1][2], kept[0][2]}) == 4'd0);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on) (pick & (pick - 4'd1)) == 4'd0);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on) (mark[28:1] & wheel_vld[DEPTH-1:TAIL+1]) == 28'd0);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on) ~|pick | (delay != 5'd0));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on) (push & {kept[3][2], kept[2][2], kept[1][2], kept[0][2]}) == 4'd0);
 
 endmodule
