@@ -7,6 +7,11 @@ SIMULATE = poppy sim -nospecify --seed 1
 # Simulator options that cap its threads, as $(call simulator_threads,N)
 simulator_threads = --threads $(1) --build-threads $(1)
 
+# Simulator options of a netlist run for activity, as $(call simulator_netlist,FOLDER): every flop
+# starts from a random value, because a netlist's data registers have no reset, and the build is
+# kept in FOLDER for the next run
+simulator_netlist = -initreg random:1 --cache $(abspath $(1))
+
 # Installed tools, checked before a CI run
 TOOLS_NEEDED = gatesyn laypnr poppy eqcheck
 .PHONY: tools-check
