@@ -5,6 +5,7 @@ set mode $::env(MODE)
 set corner $::env(CORNER)
 set figures [open $::env(OUT).figures w]
 puts $figures "session $mode $corner"
+puts $figures "inputs $::env(NETLISTS) $::env(SPEF) $::env(PARTITION_SPEF)"
 puts $figures "unannotated_drivers [llength $unannotated] [lrange $unannotated 0 9]"
 
 # Whole design

@@ -13,6 +13,7 @@ set lines {}
 set pin_latency {}
 set found {}
 set context arguments
+set inputs {}
 
 proc say {text} {
   lappend ::lines $text
@@ -89,6 +90,9 @@ proc read_sinks {path} {
         if {[lindex $fields 1] != 0} {
           miss "[lindex $fields 1] loaded nets without parasitics in $path"
         }
+      }
+      inputs {
+        lappend ::inputs [lindex $fields 1]
       }
       skipped {}
       unclocked {
@@ -238,6 +242,11 @@ foreach corner {SS FF} {
   }
 }
 
+say "Inputs:"
+foreach input [lsort -unique $inputs] {
+  say "  $input"
+}
+say ""
 if {[llength $misses]} {
   say "Misses:"
   foreach text $misses {

@@ -1,6 +1,11 @@
 # Clock arrival at every register and SRAM clock pin
 
 set sinks [open $::env(SINKS) w]
+set files [concat $::env(NETLISTS) $::env(SPEF)]
+if {[info exists ::env(PARTITION_SPEF)]} {
+  lappend files $::env(PARTITION_SPEF)
+}
+puts $sinks "inputs\t$files"
 puts $sinks "unannotated\t[llength $unannotated]"
 
 # The divider's flop drives a generated clock, so it belongs to the tree and is no sink.

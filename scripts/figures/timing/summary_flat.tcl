@@ -12,6 +12,7 @@ set lines {}
 set table {}
 set worst {}
 set boundary {}
+set inputs {}
 
 foreach argument [lrange $argv 2 end] {
   if {![regexp {^(\w+):(\w+)=(.+)$} $argument -> mode corner path]} {
@@ -28,6 +29,9 @@ foreach argument [lrange $argv 2 end] {
     set line [split $line " "]
     set key [lindex $line 0]
     switch -- $key {
+      inputs {
+        lappend inputs [join [lrange $line 1 end]]
+      }
       session - complete {
         dict set figures $key [lrange $line 1 end]
       }
@@ -92,6 +96,10 @@ foreach argument [lrange $argv 2 end] {
 }
 
 lappend lines "Flat timing of the top with every partition copy inside it, in ps"
+lappend lines ""
+foreach input [lsort -unique $inputs] {
+  lappend lines "Inputs: $input"
+}
 lappend lines ""
 lappend lines [format "%-6s %-6s %10s %11s %9s %10s %12s" mode corner "setup WNS" "setup TNS" "hold WNS" "hold TNS" "unannotated"]
 lappend lines {*}$table
