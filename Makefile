@@ -252,6 +252,7 @@ clean-chan:
 -include model/model.mk
 -include scripts/scan/scan.mk
 -include scripts/figures/timing.mk
+-include scripts/figures/area_power.mk
 
 # Checks of every landing: sign-off's lock, design and bench at both levels,
 # the partition through placement with its own checks, equivalence and early

@@ -10,3 +10,4 @@ top_place3,2026-12-20,1472250,cseq_top,detail_place,scan_out func budget 100 ps,
 chan_place4,2026-12-20,d1902cb,cseq_chan,detail_place,write bound fix in the column pipeline,25.9,0,-5.5,,,24189,,synthesis 22818 cells; shift WNS 1097.2 ps; equivalence passed; early sign-off PARTIAL with no failure
 top_place4,2026-12-20,d1902cb,cseq_top,detail_place,partition views of chan_place4,74.7,0,,,,,,early sign-off not rerun for this run
 chan_cts_trial,2026-12-20,d1902cb,cseq_chan,cts (trial),stock tree builder; BUFx4/8/12; clock wires on M5,14.2,0,5.9,,,,3886,trial only; ch_clk latency 237-260 ps skew 23 ps; core_clk 266-288 ps skew 22 ps; 488 hold buffers (+1.0% area)
+chan_route1,2026-12-20,d8ba4ec,cseq_chan,route+signoff,first back end; ch_clk padded to 350 ps,59.7,0,3.7,0,0,25307,3893.4,sign-off FAIL: gatesim (bench judged before reset) crossings (no entries) electrical (ch_rst_n unbuffered) mutants 23/30 record; utilization 63.6%

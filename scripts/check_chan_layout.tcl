@@ -28,9 +28,13 @@ foreach inst [$block getInsts] {
         incr outside
     }
 }
+# A placed layout has yet to gain the back end's buffers, which the floorplan
+# leaves room for; a routed one is held to the target itself.
 set used [expr {$cell_area / ($core_width * $core_height)}]
-judge [expr {abs($used - $utilization) <= 0.03}] \
-    "utilization [format %.3f $used] against [format %.2f $utilization] +- 0.03 ([format %.1f $cell_area] um2 in [format %.1f $core_width] x [format %.1f $core_height] um)"
+set routed [expr {[llength [lsearch -all -inline -not [lmap net [$block getNets] { $net getWire }] NULL]] > 0}]
+set expected [expr {$routed ? $utilization : $utilization / (1 + $back_end_growth)}]
+judge [expr {abs($used - $expected) <= 0.03}] \
+    "utilization [format %.3f $used] against [format %.3f $expected] +- 0.03 ([format %.1f $cell_area] um2 in [format %.1f $core_width] x [format %.1f $core_height] um)"
 judge [expr {abs($core_height / $core_width - $aspect) <= 0.02 * $aspect}] \
     "core height over width [format %.3f [expr {$core_height / $core_width}]] against $aspect"
 judge [expr {$outside == 0}] "cells outside the core, in the keep-out to the die edge: $outside"

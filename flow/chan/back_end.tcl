@@ -11,3 +11,6 @@ set ch_clk_step 20
 # Repair margins, ps
 set setup_margin 15
 set hold_margin 12
+
+# Port buffers
+set port_buffer BUFx2_ASAP7_75t_R

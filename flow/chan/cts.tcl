@@ -13,6 +13,25 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE)
 set_routing_layers -signal $min_layer-$max_layer -clock $min_layer-$max_layer
 
+# Port buffers
+# Every input that still meets logic directly gets a buffer at the port, so
+# that the top's driver sees one pin (ch_rst_n reaches four reset
+# synchronizer flops straight from synthesis).
+foreach port [get_ports -filter "direction == input"] {
+    set net [get_nets -of_objects $port]
+    if {[get_name $port] in {ch_clk core_clk scan_clk}} continue
+    set bare 0
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+        if {![string match BUF* [get_property [get_cells -of_objects $pin] ref_name]]} { set bare 1 }
+    }
+    if {$bare} {
+        set name [regsub -all {[^A-Za-z0-9]} [get_name $port] _]
+        insert_buffer -buffer_cell $port_buffer -net $net -buffer_name port_buffer_$name -net_name port_$name
+        puts "cts: buffer at input [get_name $port]"
+    }
+}
+detailed_placement
+
 # Clock trees
 # The platform prices clock wires at 51 ohm/um; the tree is routed on M5 and
 # M6, which have about 19.

@@ -7,8 +7,9 @@ link_design $::env(DESIGN)
 read_sdc $::env(SDC_FUNC)
 
 # Core size
-# The core holds the netlist as it will be after the scan swap, plus the taps,
-# at the target utilization. Taps stand at both row ends and every tap_distance.
+# The core holds the netlist as it will be after the scan swap and the back
+# end's buffers, plus the taps, at the target utilization. Taps stand at both
+# row ends and every tap_distance.
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
@@ -22,7 +23,7 @@ foreach inst [$block getInsts] {
         set swap_growth [expr {$swap_growth + ([$scan getWidth] - [$master getWidth]) * [$master getHeight]}]
     }
 }
-set cell_area [expr {double($cell_area + $swap_growth) / $dbu / $dbu}]
+set cell_area [expr {double($cell_area + $swap_growth) * (1 + $back_end_growth) / $dbu / $dbu}]
 foreach lib [$db getLibs] {
     set site_master [$lib findSite $site]
     if {$site_master ne "NULL"} break

@@ -2,6 +2,9 @@
 
 # Floorplan
 set utilization 0.60
+# Clock trees, port, repair and hold buffers grew the placed scan netlist by
+# 6% in the first routed run, so the core is sized for that much more.
+set back_end_growth 0.06
 set aspect 2.0
 set core_margin 0.54
 set site asap7sc7p5t

@@ -323,15 +323,23 @@ module top_rsv_sched (
     end
   end
 
-  // Checks start with the first reset. Registers power up at random, and the
-  // registered reset itself comes up low for a cycle or two.
-  bit checks_on = 1'b0;
+  // Checks start after the first reset of four cycles or more. Registers
+  // power up at random, the registered reset among them, so a reset of one or
+  // two cycles can be a power-up value. The simulator randomizes a
+  // declaration's value too, so an initial block clears the count.
+  int reset_cycles;
+
+  initial begin
+    reset_cycles = 0;
+  end
 
   always @(posedge clk) begin
-    if (rst === 1'b1) begin
-      checks_on <= 1'b1;
+    if (reset_cycles < 4) begin
+      reset_cycles <= (rst === 1'b1) ? reset_cycles + 1 : 0;
     end
   end
+
+  wire checks_on = reset_cycles >= 4;
 
   // At most one grant a cycle, never on a booked entry, never beyond four waiting reads
   assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on) (pick & (pick - 4'd1)) == 4'd0);
