@@ -270,7 +270,9 @@ ci-bench:
 
 ci-chan: chan-ci
 
-ci-top: $(TOP_NETLIST) chan-abstract
+# CI stops the partition at placement, so the top's early check reads abstracts of the placed partition
+ci-top: $(TOP_NETLIST)
+	$(MAKE) chan-abstract CHAN_FINAL_STAGE=6_detail_place
 	signoff run signoff/cseq_top.toml --early $(TOP_NETLIST) --out $(SIGNOFF_OUT)/ci_top_early
 
 # README picture, a reduced copy of the placed top's

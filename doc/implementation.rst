@@ -270,15 +270,92 @@ An earlier build limited the fanout of every net before legalization, which
 buffered the data nets that placement had already sized and gave -54.6 ps.
 Limiting only ``scan_en`` brought it to +65.6 ps on the same netlist.
 
-Abstract
-========
+Clock trees
+===========
 
-The top reads the partition as a LEF and one Liberty view per corner. Both are
-written from the placed database for now, so their clock latencies are those of
-ideal clocks and will change once the partition has its tree. Each view comes
-from a session that loads one corner alone, with the functional constraints
-less their ``set_driving_cell`` lines, because a driver of the slow library
-would be counted into every arc of the view.
+The tree builder works on the placed database with BUFx4, BUFx8 and BUFx12,
+a BUFx12 at each root and a skew limit of 60 ps, which includes its own
+reserve for routing. Clock wires are estimated on M5, because the platform's
+default of 51 ohm/um is nearly three times what M5 and M6 have, and routed on
+M4 to M6. The settings are in ``flow/chan/back_end.tcl``.
+
+Before the tree, every input that still meets logic directly gets a BUFx2 at
+its port, so that the top's driver sees one pin. ``ch_rst_n`` needed it most:
+synthesis leaves it on the four flops of its two reset synchronizers.
+
+ch_clk must reach the registers 350 ps after its pin, to match the PHY, and
+the tree alone arrives about 100 ps early. We add BUFx4 cells between the port
+and the root mux, one at a time, until the mean arrival at the registers (the
+mean of early and late, as sign-off measures it) is within 10 ps of the target.
+Four were needed. Padding at the root moves the whole tree together, so it
+costs no skew. core_clk needs no padding, since the top's trunk is built to
+whatever the partition measures. The constraints are then read again with the
+tree in place, so that the port budgets count from the mean arrival, and setup
+and hold are repaired at SS and FF with margins of 15 ps and 12 ps.
+
+Routing
+=======
+
+Global routing uses M2 to M6 with the kit's capacity adjustment of 0.25. Setup
+and hold are repaired again on the global routes, the fillers and decaps
+(both Vt flavours) are placed, and the detailed router routes to M6. The
+kit has no antenna rules, so the antenna check after each route finds nothing
+by construction.
+
+A last stage repairs hold on extracted parasitics. The estimates of the route
+stage missed the spread between the gated branches of core_clk by up to
+40 ps, so the stage extracts, removes the fillers, repairs hold with the same
+12 ps margin, routes the new buffers incrementally and places the fillers
+again. In the second run it added 316 buffers (0.6% of the area) and left no
+router violations.
+
+.. list-table:: Routed partition, run ``chan_route2`` (extracted, one corner and mode a session)
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - FF
+   * - Setup WNS, functional mode
+     - +80.2 ps
+     - +379.8 ps
+   * - Hold WNS, functional mode
+     - +39.8 ps
+     - +14.4 ps
+   * - Setup WNS, shift mode
+     - +800.9 ps
+     - +949.9 ps
+   * - Hold WNS, shift mode
+     - +39.2 ps
+     - +14.4 ps
+   * - Mean ch_clk arrival at the registers
+     - 357.8 ps
+     - 188.7 ps
+   * - Mean core_clk arrival at the registers
+     - 252.6 ps
+     - 133.2 ps
+
+Shift mode has to be timed in a session of its own. The constraints of two
+modes read into one session add up, and the functional case analysis then
+left no scan path timed.
+
+Views and GDS
+=============
+
+Every view comes from the last stage's database. The top reads the partition
+as a LEF and one Liberty view per corner, each written in a session that loads
+one corner alone and the extracted parasitics, from the functional constraints
+less their ``set_driving_cell`` lines. A driver of the slow library would be
+counted into every arc, and a second corner in the session would give the fast
+view the slow clock-to-output, which hides hold misses at the top.
+
+The GDS is the routed DEF streamed with the kit's cell layouts by
+``scripts/gds_merge.py`` in KLayout, which fails on any master without a
+layout. ``make chan-handoff`` collects the integrator's set in
+``build/handoff/cseq_chan``: GDS, LEF, Liberty at SS, TT and FF, the netlist
+with and without supply pins, SPEF at SS and FF, the committed constraints of
+both modes and copies with every reference pin and delay resolved, and the pin
+order (``cseq_chan.pins.csv``: edge, position along it, pin, direction, layer
+and centre).
 
 Make targets and variables
 ==========================
@@ -298,13 +375,23 @@ Make targets and variables
        placement)
    * - ``chan-timing``
      - ``build/cseq_chan/reports/timing_func.rpt`` and ``timing_shift.rpt``
+   * - ``build/cseq_chan/7_cts.odb``, ``8_route.odb``, ``9_post_route.odb``
+     - the back-end stages (clock trees, routing, hold on extracted wires)
+   * - ``chan-report``
+     - ``build/cseq_chan/reports/final_<mode>_<corner>.rpt`` and
+       ``clock_latency.txt``, with the SPEF, netlists and resolved
+       constraints in ``build/cseq_chan/views``
    * - ``chan-abstract``
      - ``build/cseq_chan/abstract/cseq_chan.lef``, ``cseq_chan_SS.lib``,
-       ``cseq_chan_FF.lib``
+       ``cseq_chan_TT.lib``, ``cseq_chan_FF.lib``
+   * - ``chan-gds``
+     - ``build/cseq_chan/cseq_chan.gds``
+   * - ``chan-handoff``
+     - ``build/handoff/cseq_chan``, the integrator's set
    * - ``chan-ci``
      - the four CI pieces below
-   * - ``doc/images/cseq_chan_placed.png``
-     - the picture of the placed partition
+   * - ``doc/images/cseq_chan_placed.png``, ``cseq_chan_routed.png``
+     - the pictures of the placed and the routed partition
    * - ``scan-sim-chan``, ``scan-sim-top``
      - ``build/scan/cseq_chan/scan_shift.rpt`` and ``cseq_top/scan_shift.rpt``,
        the shift check of each level's final netlist

@@ -55,3 +55,44 @@ What failed, and what follows:
 Utilization ends 3.6 points over the 60% target, because the clock trees,
 port, repair and hold buffers add 6% to the placed scan netlist. The
 floorplan now sizes the core for that growth.
+
+Second run
+==========
+
+Run ``chan_route2`` (commit ``9165964``) took in the fixes above: the
+crossing entries, a buffer at every input that met logic directly, and a core
+sized for the back end's growth (58.266 x 115.560 um). Crossings and
+electrical now pass, and utilization came out at 60.6%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Route 1
+     - Route 2
+   * - Setup slack (SS)
+     - +59.7 ps
+     - +89.2 ps
+   * - Hold slack (worst)
+     - +3.7 ps
+     - +14.0 ps
+   * - Utilization
+     - 63.6%
+     - 60.6%
+   * - Clock skew
+     - 44 ps
+     - 48 ps
+   * - ch_clk arrival (SS)
+     - 352.9 ps
+     - 356.3 ps
+   * - Static drop
+     - 0.24%
+     - 0.19%
+   * - Sign-off checks passed
+     - 22
+     - 24
+
+Three checks still fail. ``gatesim`` passes 18 of 20: the random run fails
+on both netlists from some random starts, and also in RTL with random initial
+values, so the cause sits in the RTL or the bench and not in the netlist.
+``mutants`` is at 23 of 30 and ``record`` has no row yet.

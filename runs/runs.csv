@@ -11,3 +11,4 @@ chan_place4,2026-12-20,d1902cb,cseq_chan,detail_place,write bound fix in the col
 top_place4,2026-12-20,d1902cb,cseq_top,detail_place,partition views of chan_place4,74.7,0,,,,,,early sign-off not rerun for this run
 chan_cts_trial,2026-12-20,d1902cb,cseq_chan,cts (trial),stock tree builder; BUFx4/8/12; clock wires on M5,14.2,0,5.9,,,,3886,trial only; ch_clk latency 237-260 ps skew 23 ps; core_clk 266-288 ps skew 22 ps; 488 hold buffers (+1.0% area)
 chan_route1,2026-12-20,d8ba4ec,cseq_chan,route+signoff,first back end; ch_clk padded to 350 ps,59.7,0,3.7,0,0,25307,3893.4,sign-off FAIL: gatesim (bench judged before reset) crossings (no entries) electrical (ch_rst_n unbuffered) mutants 23/30 record; utilization 63.6%
+chan_route2,2026-12-20,9165964,cseq_chan,route+signoff,port buffers; core sized for 6% back-end growth; assertions after reset,89.2,0,14.0,0,0,25591,3931.5,sign-off FAIL: gatesim 18/20 (random run from random starts) mutants 23/30 record; crossings and electrical pass; utilization 60.6%; skew 48 ps; ch_clk 356 ps
