@@ -278,3 +278,46 @@ ci-top: $(TOP_NETLIST)
 # README picture, a reduced copy of the placed top's
 doc/images/cseq_top_placed_small.png: doc/images/cseq_top_placed.png
 	convert $< -resize 800x $@
+
+# Hand-off views of the routed top, each corner and mode in a session of its own
+TOP_VIEWS := $(TOP_DIR)/views
+TOP_VIEW_SESSIONS := $(foreach corner,SS TT FF,$(foreach mode,func shift,$(TOP_VIEWS)/$(corner)_$(mode).done))
+$(TOP_VIEWS)/%.done: $(TOP_DIR)/6_final.odb $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT) flow/top/views.tcl
+	@mkdir -p $(@D)
+	@corner=$(firstword $(subst _, ,$*)); mode=$(lastword $(subst _, ,$*)); \
+	$(TOP_ENV) LIBS="$(LIBS_$(firstword $(subst _, ,$*)))" CHAN_LIB=$(CHAN_ABSTRACT)/cseq_chan_$(firstword $(subst _, ,$*)).lib \
+	    SDC=constraints/cseq_top.$$mode.sdc FINAL_DB=$(TOP_DIR)/6_final.odb VIEWS=$(TOP_VIEWS) CORNER=$$corner MODE=$$mode \
+	    $(LAYOUT) flow/top/views.tcl > $(TOP_VIEWS)/$*.log 2>&1 || { tail -30 $(TOP_VIEWS)/$*.log; exit 1; }
+	@touch $@
+
+$(TOP_VIEWS)/cseq_top.pins.csv: $(TOP_FINAL_DEF) scripts/pin_order.tcl
+	@mkdir -p $(@D)
+	@TECH_LEF=$(TECH_LEF) LEFS="$(CELL_LEFS) $(SRAM_LEF) $(CHAN_LEF)" DEF=$(TOP_FINAL_DEF) PIN_ORDER=$@ \
+	    openroad -exit -no_init scripts/pin_order.tcl > $(@D)/pin_order.log 2>&1 || { tail -20 $(@D)/pin_order.log; exit 1; }
+
+.PHONY: top-handoff
+top-handoff: $(TOP_GDS) $(TOP_VIEW_SESSIONS) $(TOP_VIEWS)/cseq_top.pins.csv chan-handoff
+	@rm -rf $(HANDOFF)/cseq_top && mkdir -p $(HANDOFF)/cseq_top
+	cp $(TOP_GDS) $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT) $(HANDOFF)/cseq_top/
+	cd $(TOP_VIEWS) && cp cseq_top.lef cseq_top_SS.lib cseq_top_TT.lib cseq_top_FF.lib cseq_top.v cseq_top.pg.v \
+	    cseq_top_SS.spef cseq_top_FF.spef cseq_top.func.resolved.sdc cseq_top.shift.resolved.sdc cseq_top.pins.csv \
+	    $(abspath $(HANDOFF))/cseq_top/
+	@ls $(HANDOFF)/cseq_top
+
+# Whole sign-off: both levels rebuilt to GDS with their hand-off views, the sign-off command at each level,
+# then the project's own checks on the final netlists. Every step runs, and the target fails at the end if
+# any step failed or a level is not signed off.
+OWN_CHECKS := scan-sim-chan scan-sim-top figures-flat-timing figures-clocks figures-area-power
+.PHONY: signoff
+signoff:
+	@failed=""; \
+	$(MAKE) chan-handoff doc/images/cseq_chan_routed.png || failed="$$failed partition-build"; \
+	signoff run signoff/cseq_chan.toml --out $(SIGNOFF_OUT)/cseq_chan || failed="$$failed cseq_chan"; \
+	$(MAKE) top-handoff || failed="$$failed top-build"; \
+	signoff run $(TOP_SIGNOFF) --out $(SIGNOFF_OUT)/cseq_top || failed="$$failed cseq_top"; \
+	for check in $(OWN_CHECKS); do $(MAKE) $$check || failed="$$failed $$check"; done; \
+	for level in cseq_chan cseq_top; do \
+	    grep -q '"verdict": *"PASS"' $(SIGNOFF_OUT)/$$level/report.json 2>/dev/null || failed="$$failed $$level-not-signed-off"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: both levels signed off and every own check passed"
