@@ -117,9 +117,9 @@ figures-utilization:
 	    REPORT=$(UTILIZATION_DIR)/cseq_top.rpt,channels.tcl)
 
 # Idle power ratio. The bench's workload and idle runs are simulated on the final netlists of both
-# levels, each over a window in steady state: four refresh intervals of one bank (4 x REF_INT)
-# under load, and one whole tREFI (16 x REF_INT) in power-down, so that every bank's wake-up
-# counts once. The window starts where the RTL run of the same bench prints it.
+# levels, each over a window in steady state: four refresh windows of every PC (4 x REF_INT) under
+# load, and one whole tREFI (16 x REF_INT) in power-down, so that every bank's wake-up counts
+# once. The window starts where the RTL run of the same bench prints it.
 
 POWER_DIR = $(FIGURES_DIR)/power
 POWER_CORNERS ?= TT

@@ -38,7 +38,7 @@ if {$cell_count == 0} {
 }
 
 if {$level eq "partition"} {
-  set sources {ports "scan links between trees" internal}
+  set sources {ports "scan links" internal}
 } else {
   set sources {"partition ports" "SRAM inputs" "cfg_clk to core_clk boundary" "scan links between trees" rest}
 }

@@ -132,8 +132,10 @@ proc hold_source {hold} {
     set start_inst [$start getInst]
   }
 
-  # Scan links that change clock tree: through a lockup latch, across a partition's scan
-  # ports, or from a register of one tree to the scan input of another
+  # Every scan link of the partition. At the top only those that change clock tree: through a
+  # lockup latch, across a partition's scan ports, or from a register of one tree to the scan
+  # input of another.
+  set scan [expr {$level eq "partition" ? "scan links" : "scan links between trees"}]
   foreach end $ends {
     if {[is_bterm $end]} {
       continue
@@ -141,15 +143,15 @@ proc hold_source {hold} {
     set inst [$end getInst]
     set pin [[$end getMTerm] getName]
     if {[is_lockup $inst] || ([is_partition $inst] && [string match scan_in* $pin])} {
-      return "scan links between trees"
+      return $scan
     }
-    if {$pin eq "SI" && $start_inst ne "" && ([is_lockup $start_inst] || [is_partition $start_inst]
-        || [clock_tree $start_inst] ne [clock_tree $inst])} {
-      return "scan links between trees"
+    if {$pin eq "SI" && ($level eq "partition" || ($start_inst ne "" && ([is_lockup $start_inst]
+        || [is_partition $start_inst] || [clock_tree $start_inst] ne [clock_tree $inst])))} {
+      return $scan
     }
   }
   if {$start_inst ne "" && [is_lockup $start_inst]} {
-    return "scan links between trees"
+    return $scan
   }
 
   if {$level eq "partition"} {

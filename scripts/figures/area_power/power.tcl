@@ -119,6 +119,12 @@ foreach partition $partitions {
 }
 set block_cells [expr {[dict get $sums top_cells] + $partition_sum}]
 say "$counted cells counted"
+with_output_to_variable highest { report_power -highest_power_instances 12 }
+foreach line [split $highest \n] {
+  if {[string trim $line] ne ""} {
+    say "highest: $line"
+  }
+}
 say "figure chan_mw [mw [dict get $sums u_chan0]]"
 say "figure top_cells_mw [mw [dict get $sums top_cells]]"
 say "figure block_cells_mw [mw $block_cells]"
