@@ -56,15 +56,24 @@ set tsv_outputs [get_ports tsv_*]
 set_output_delay {*}$scan_arrival -max 450 $tsv_outputs
 set_output_delay {*}$scan_arrival -min 0 $tsv_outputs
 set axi_inputs [get_ports -filter "direction == input" axi_*]
-set axi_outputs [get_ports -filter "direction == output" {axi_* cfg_clk_out}]
+set axi_outputs [get_ports -filter "direction == output" axi_*]
 set_input_delay {*}$scan_arrival -max 1200 $axi_inputs
 set_input_delay {*}$scan_arrival -min 0 $axi_inputs
 set_output_delay {*}$scan_arrival -max 1200 $axi_outputs
 set_output_delay {*}$scan_arrival -min 0 $axi_outputs
+# In shift the divider runs from scan_clk, which reaches it on an early branch of the tree, so
+# cfg_clk_out can move before the registers' mean arrival. Nothing samples it in this mode, so its
+# hold side gets 200 ps of slack from the outside.
+set_output_delay {*}$scan_arrival -max 1200 [get_ports cfg_clk_out]
+set_output_delay {*}$scan_arrival -min 200 [get_ports cfg_clk_out]
 
 # Resets
 # Every reset reaches only the asynchronous pins of its synchronizer, whose
 # output test_mode holds released, so only their wire delays are bounded.
-set_input_delay {*}$scan_arrival 0 [get_ports {core_rst_n cfg_rst_n ch_rst_n*}]
+# Their delay counts from the clock's edge at the port, not from the
+# registers' mean arrival: scan_clk reaches the registers about 1 ns after
+# the port through its tree and the root muxes, which would leave the
+# 1111 ps bound almost nothing for the wire.
+set_input_delay -clock scan_clk 0 [get_ports {core_rst_n cfg_rst_n ch_rst_n*}]
 set_max_delay 1111 -ignore_clock_latency -from [get_ports {core_rst_n cfg_rst_n ch_rst_n*}]
 set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n ch_rst_n*}]
