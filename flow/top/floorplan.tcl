@@ -123,6 +123,25 @@ tapcell -distance $::env(TAP_DISTANCE) \
   -halo_width_x $::env(MACRO_HALO_X) \
   -halo_width_y $::env(MACRO_HALO_Y)
 
+# Channels beside the partitions
+# Below the band a channel can only be left upward, since the partitions block M1 to M6 on both sides.
+# Logic that the placer or the legalizer puts there crowds the channel's mouth, which the global router
+# could not clear, so the channels get placement blockages. Nothing of the top belongs there. Each
+# blockage stops short of the tap cells at the ends of the channel's rows, which are fixed.
+set site_w [expr {[[[lindex [$block getRows] 0] getSite] getWidth] / double($dbu)}]
+set tap_w [expr {[[[ord::get_db] findMaster $::env(TAP_CELL)] getWidth] / double($dbu) + $site_w}]
+set edges [list 0.0]
+foreach index [lsort -integer [dict keys $chan_x]] {
+  lappend edges [dict get $chan_x $index] [expr {[dict get $chan_x $index] + $chan_w}]
+}
+lappend edges $die_w
+foreach {left right} $edges {
+  set left [expr {$left + $tap_w + ($left > 0 ? $::env(MACRO_HALO_X) : 0)}]
+  set right [expr {$right - $tap_w - ($right < $die_w ? $::env(MACRO_HALO_X) : 0)}]
+  odb::dbBlockage_create $block [expr {round($left * $dbu)}] 0 [expr {round($right * $dbu)}] \
+    [expr {round($band_y * $dbu)}]
+}
+
 source $flow_dir/pins.tcl
 source $flow_dir/pdn.tcl
 source $flow_dir/scan_swap.tcl
@@ -145,6 +164,32 @@ foreach inst [$block getInsts] {
   }
 }
 puts "floorplan: $guided slot output cells guided to the north strip"
+
+# AXI slave
+# Its registers are the only ones on cfg_clk. Left alone, the placer spreads them from the east edge to the
+# register file in the middle, and a tree over 450 um cannot meet the 420 ps insertion of cfg_clk. A guide
+# region holds them in the strip between the last SRAM and the east edge, beside the AXI pins and
+# cfg_clk_out. The placer keeps other cells out of a region, so it is kept that narrow: the band west of the
+# SRAM belongs to the trackers.
+set sram_east 0
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] eq $sram_master} {
+    set sram_east [expr {max($sram_east, [[$inst getBBox] xMax])}]
+  }
+}
+set region [odb::dbRegion_create $block axi_slave]
+odb::dbBox_create $region $sram_east [expr {round($band_y * $dbu)}] \
+  [expr {round(($die_w - $core_margin) * $dbu)}] [expr {round(($sram_y + $sram_h) * $dbu)}]
+$region setRegionType INCLUSIVE
+set group [odb::dbGroup_create $region axi_slave]
+set guided 0
+foreach inst [$block getInsts] {
+  if {[regexp $::env(AXI_PATTERN) [$inst getName]]} {
+    $group addInst $inst
+    incr guided
+  }
+}
+puts "floorplan: $guided AXI slave cells guided to the east end"
 
 # Floorplan figures for the report and the check
 set stdcell_area 0.0

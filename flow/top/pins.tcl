@@ -25,6 +25,12 @@ proc spread_pins {ports layer edge low high} {
   set step [expr {($high - $low) / double($count)}]
   set die [[ord::get_db_block] getDieArea]
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  # The kit's size is that of a pin on M5 across the north or south edge. On the east and west edges the pin
+  # lies on M4, which runs along x, so the size is turned; upright, its wire would break M4's right-way rules.
+  set size $::env(PIN_SIZE)
+  if {$edge eq "east" || $edge eq "west"} {
+    set size [lreverse $size]
+  }
   set i 0
   foreach port $ports {
     set along [track_of $layer [expr {$low + ($i + 0.5) * $step}]]
@@ -34,7 +40,7 @@ proc spread_pins {ports layer edge low high} {
       east { set location [list [expr {[$die xMax] / double($dbu)}] $along] }
       west { set location [list 0 $along] }
     }
-    place_pin -pin_name $port -layer $layer -location $location -pin_size $::env(PIN_SIZE) -force_to_die_boundary
+    place_pin -pin_name $port -layer $layer -location $location -pin_size $size -force_to_die_boundary
     incr i
   }
 }

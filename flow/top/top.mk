@@ -21,8 +21,8 @@ TOP_FLOORPLAN = CHAN_MASTER=cseq_chan SRAM_MASTER=fakeram7_256x32 \
 TOP_SCAN = SCAN_EXCLUDE="*u_core_rst* *u_cfg_rst* *u_cfg_div*" LOCKUP_CELL=DLLx1_ASAP7_75t_R \
     LOCKUP_CLOCK_PIN=core_clk
 
-# Placement guide for the slot output registers
-TOP_GUIDES = SLOT_OUT_PATTERN=^u_slot_out
+# Placement guides for the slot output registers and the AXI slave
+TOP_GUIDES = SLOT_OUT_PATTERN=^u_slot_out AXI_PATTERN=^u_axi
 
 # Placement
 TOP_PLACE = MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 PLACE_DENSITY=0.60
@@ -126,3 +126,99 @@ top-ci: top-place top-early top-layout-check
 
 clean-top:
 	rm -rf $(TOP_DIR)/*.odb $(TOP_DIR)/*.def $(TOP_DIR)/*.stamp $(TOP_DIR)/*.log $(TOP_REPORTS) $(TOP_DIR)/bumps
+
+# Back end: clock trees, routing, finishing and GDS
+
+TOP_SDC_SHIFT := constraints/cseq_top.shift.sdc
+
+# Clock trees on LVT buffers, clock wires estimated on M5, SRAM clock pins hung back on the trees.
+# The HB delay cells are freed for hold repair only.
+TOP_CTS = CTS_BUFFERS="BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L" CTS_ROOT_BUFFER=BUFx12_ASAP7_75t_L \
+    CTS_MAX_SKEW=40 CLOCK_WIRE_LAYER=M5 SRAM_CLOCK_PIN=clk \
+    FORWARD_PORT=cfg_clk_out FORWARD_CLOCK=cfg_clk FORWARD_BUFFER=BUFx4_ASAP7_75t_L \
+    DIVIDER_CELLS="u_clk_rst/u_cfg_div/u_flop DFFHQNx1_ASAP7_75t_L u_clk_rst/u_cfg_div/u_buf BUFx4_ASAP7_75t_L" \
+    CHANNEL_CLOCKS="ch_clk*" \
+    HOLD_CELLS="HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R" \
+    SETUP_MARGIN=10 HOLD_MARGIN=5
+
+TOP_BACK_ENV = $(TOP_ENV) LIBS_FF="$(LIBS_FF)" CHAN_LIB_FF=$(CHAN_LIB_FF) SDC_SHIFT=$(TOP_SDC_SHIFT) $(TOP_CTS)
+TOP_BACK_FLOW := $(TOP_FLOW) flow/top/read_views.tcl flow/top/constraints.tcl flow/top/summary.tcl
+
+# Clock trees, setup and hold repair
+$(TOP_DIR)/4_cts.stamp: private STAMP_SETTINGS = $(TOP_CTS) $(TOP_PLACE) $(LIBS_SS) $(LIBS_FF) $(DONT_USE)
+$(TOP_DIR)/4_cts.stamp: $(TOP_DIR)/3_5_place_dp.odb $(CHAN_LIB_FF) $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT) $(TOP_BACK_FLOW) \
+    flow/top/cts.tcl FORCE
+	$(stamp)
+$(TOP_DIR)/4_cts.odb: $(TOP_DIR)/4_cts.stamp
+	@echo "layout cseq_top clock trees"
+	@$(TOP_BACK_ENV) $(LAYOUT) flow/top/cts.tcl > $(TOP_DIR)/4_cts.log 2>&1 \
+	    || { tail -30 $(TOP_DIR)/4_cts.log; exit 1; }
+	@grep -h "^cts:" $(TOP_DIR)/4_cts.log | grep -v " um from "
+$(TOP_DIR)/4_cts.def: $(TOP_DIR)/4_cts.odb
+
+.PHONY: top-cts
+top-cts: $(TOP_DIR)/4_cts.odb
+
+# Routing: signals on M2 to M7, clock nets from M4 up, the kit's usual capacity adjustment
+TOP_ROUTE = CLOCK_LAYERS=M4-M7 ROUTING_ADJUSTMENT=0.25 ROUTE_ITERATIONS=64
+
+$(TOP_DIR)/5_route.stamp: private STAMP_SETTINGS = $(TOP_ROUTE) $(TOP_CTS) $(TOP_PLACE)
+$(TOP_DIR)/5_route.stamp: $(TOP_DIR)/4_cts.odb $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT) $(TOP_BACK_FLOW) flow/top/route.tcl FORCE
+	$(stamp)
+$(TOP_DIR)/5_route.odb: $(TOP_DIR)/5_route.stamp
+	@echo "layout cseq_top routing"
+	@$(TOP_BACK_ENV) $(TOP_ROUTE) $(LAYOUT) flow/top/route.tcl > $(TOP_DIR)/5_route.log 2>&1 \
+	    || { tail -30 $(TOP_DIR)/5_route.log; exit 1; }
+	@grep -h "^route:\|^global_route\|^detail_route\|^routed_repair" $(TOP_DIR)/5_route.log
+$(TOP_DIR)/5_route.def: $(TOP_DIR)/5_route.odb
+
+# Fillers, final checks, parasitics and netlist
+TOP_FINISH = FILL_CELLS="$(foreach vt,$(VT),FILLER_ASAP7_75t_$(patsubst %VT,%,$(vt)) FILLERxp5_ASAP7_75t_$(patsubst %VT,%,$(vt)))"
+
+$(TOP_DIR)/6_final.stamp: private STAMP_SETTINGS = $(TOP_FINISH) $(TOP_ROUTE) $(TOP_CTS) $(TOP_PLACE)
+$(TOP_DIR)/6_final.stamp: $(TOP_DIR)/5_route.odb $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT) $(TOP_BACK_FLOW) flow/top/finish.tcl FORCE
+	$(stamp)
+$(TOP_DIR)/6_final.odb: $(TOP_DIR)/6_final.stamp
+	@echo "layout cseq_top finishing"
+	@$(TOP_BACK_ENV) $(TOP_ROUTE) $(TOP_FINISH) $(LAYOUT) flow/top/finish.tcl > $(TOP_DIR)/6_final.log 2>&1 \
+	    || { tail -30 $(TOP_DIR)/6_final.log; exit 1; }
+	@grep -h "^finish:\|^final" $(TOP_DIR)/6_final.log
+$(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.spef: $(TOP_DIR)/6_final.odb
+
+TOP_FINAL_DEF := $(TOP_DIR)/6_final.def
+
+# GDS: the routed top with the kit's cells and the routed partition. The kit has no layout of the SRAM, which
+# keeps its LEF outline and pins.
+TOP_GDS := $(TOP_DIR)/cseq_top.gds
+$(TOP_GDS): $(TOP_FINAL_DEF) $(CHAN_GDS) scripts/gds_merge.py
+	@$(PYTHON_EXE) scripts/gds_merge.py --def $(TOP_FINAL_DEF) --tech $(KLAYOUT_TECH) --top cseq_top \
+	    $(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) $(CHAN_LEF),--lef $(lef)) \
+	    $(foreach gds,$(CELL_GDS) $(CHAN_GDS),--gds $(gds)) --allow-empty fakeram7_256x32 --out $@
+
+.PHONY: top-route top-finish top-gds
+top-route: $(TOP_DIR)/5_route.odb
+top-finish: $(TOP_DIR)/6_final.odb
+top-gds: $(TOP_GDS)
+
+# Insertion, skew, SRAM lead and forwarded clock of the trees. The second run takes the placed layout,
+# which has no tree, and must fail.
+TOP_CLOCK_CHECK_ENV = TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" SRAM_LEF=$(SRAM_LEF) CHAN_LEF=$(CHAN_LEF) \
+    LIBS="$(LIBS_SS)" SRAM_LIB=$(SRAM_LIB) CHAN_LIB=$(CHAN_LIB_SS) SDC=$(TOP_SDC_FUNC) PLATFORM_DIR=$(PLATFORM_DIR) \
+    CHAN_MASTER=cseq_chan SRAM_MASTER=fakeram7_256x32 CHAN_CLOCK_LATENCY=$(CHAN_CLOCK_LATENCY) \
+    INSERTION_TARGETS="core_clk 595 cfg_clk 420" INSERTION_TOLERANCE=30 MAX_SKEW=80 MAX_LEVEL_SKEW=100 \
+    MAX_SRAM_LEAD=60 FORWARD_PORT=cfg_clk_out FORWARD_CLOCK=cfg_clk CLOCK_SOURCES=u_clk_rst/u_cfg_div/u_flop/* \
+    CLOCK_WIRE_LAYER=M5
+TOP_CLOCK_CHECK_DEF ?= $(TOP_FINAL_DEF)
+TOP_CLOCK_CHECK_SPEF ?= $(TOP_DIR)/6_final.spef
+.PHONY: top-clock-check
+top-clock-check: $(TOP_CLOCK_CHECK_DEF) $(CHAN_CLOCK_LATENCY) scripts/top/check_clocks.tcl
+	@mkdir -p $(TOP_REPORTS)
+	$(TOP_CLOCK_CHECK_ENV) CHECK_DEF=$(TOP_CLOCK_CHECK_DEF) CHECK_SPEF=$(TOP_CLOCK_CHECK_SPEF) \
+	    openroad -exit -no_init scripts/top/check_clocks.tcl > $(TOP_REPORTS)/clock_check.log 2>&1; status=$$?; \
+	    grep -h "^pass\|^FAIL\|passed" $(TOP_REPORTS)/clock_check.log; exit $$status
+	@if $(TOP_CLOCK_CHECK_ENV) CHECK_DEF=$(TOP_PLACED_DEF) CHECK_SPEF= \
+	    openroad -exit -no_init scripts/top/check_clocks.tcl > $(TOP_REPORTS)/clock_check_spoiled.log 2>&1; then \
+	    echo "FAIL the clock check passed the placed layout, which has no tree"; exit 1; fi
+	@grep -q "^FAIL core_clk insertion" $(TOP_REPORTS)/clock_check_spoiled.log \
+	    || { echo "FAIL the clock check missed the placed layout's missing tree"; exit 1; }
+	@echo "pass the clock check fails the placed layout on its core_clk insertion"

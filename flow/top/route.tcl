@@ -1,0 +1,48 @@
+# Top routing: global route, repair on its parasitics, detailed route on M2 to M7, extraction and routed repair
+
+set flow_dir [file dirname [info script]]
+source $flow_dir/read_views.tcl
+read_db $::env(RESULTS)/4_cts.odb
+set ::clock_tree_built 1
+source $flow_dir/constraints.tcl
+source $flow_dir/summary.tcl
+set_routing_layers -clock $::env(CLOCK_LAYERS)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
+
+# Global route, then repair on its parasitics and route again where cells moved
+global_route -congestion_report_file $::env(REPORTS)/5_1_congestion.rpt
+estimate_parasitics -global_routing
+stage_summary global_route
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+check_placement -verbose
+global_route -congestion_report_file $::env(REPORTS)/5_1_congestion.rpt
+estimate_parasitics -global_routing
+stage_summary global_route_repaired
+write_db $::env(RESULTS)/5_1_global_route.odb
+write_def $::env(RESULTS)/5_1_global_route.def
+
+# The kit's technology file has no antenna rules, so this only confirms that none is broken.
+puts "route: [check_antennas] antenna violations after global route"
+
+# Detailed route
+detailed_route -output_drc $::env(REPORTS)/5_2_route_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS)
+write_db $::env(RESULTS)/5_2_detail_route.odb
+write_def $::env(RESULTS)/5_2_detail_route.def
+
+# Repair on extracted parasitics, routing again where it changed anything
+set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_parasitics -ext_model_file $rules
+stage_summary detail_route
+repair_routed_timing -setup_margin 0 -hold_margin 0 -extract_args [list -ext_model_file $rules]
+extract_parasitics -ext_model_file $rules
+stage_summary routed_repair
+detailed_route -check_only -output_drc $::env(REPORTS)/5_3_route_drc.rpt
+set stream [open $::env(REPORTS)/5_3_route_drc.rpt]
+set markers [regexp -all -line {^violation type} [read $stream]]
+close $stream
+puts "route: $markers routing violations, [check_antennas] antenna violations"
+write_db $::env(RESULTS)/5_route.odb
+write_def $::env(RESULTS)/5_route.def
+write_verilog $::env(RESULTS)/5_route.v
