@@ -151,7 +151,8 @@
       "+test=resets",
       "+test=axi",
       "+test=refresh",
-      "+test=idle"
+      "+test=idle",
+      "+test=order"
     ],
     "timescale": "1ns/1ps"
   },

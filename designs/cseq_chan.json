@@ -76,7 +76,8 @@
       "+test=resets",
       "+test=axi",
       "+test=refresh",
-      "+test=idle"
+      "+test=idle",
+      "+test=order"
     ]
   },
   "spec": "doc/spec.rst",

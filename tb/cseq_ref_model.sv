@@ -59,6 +59,8 @@ package cseq_ref_model;
     e.capture_ps = 64'(capture_ps);
     e.status = 2'(ST_PENDING);
     seq_next[p]++;
+    if (is_col)
+      col_words[p]++;
 
     // A word that carries the loss flag marks every bank lost first
     if (loss_flag[p]) begin
@@ -435,6 +437,7 @@ package cseq_ref_model;
     for (int pc = 0; pc < 2; pc++) begin
       mark_optional(2*channel+pc);
       loss_flag[2*channel+pc] = 0;
+      col_words[2*channel+pc] = 0;
       for (int k = 0; k < 16; k++) begin
         model_lost[2*channel+pc][k] = 1;
         model_open[2*channel+pc][k] = 0;
@@ -453,6 +456,7 @@ package cseq_ref_model;
     for (int p = 0; p < 16; p++) begin
       expect_q[p].delete();
       model_in_pd[p] = 0;
+      col_words[p] = 0;
       for (int k = 0; k < 16; k++) begin
         model_open[p][k] = 0;
         model_lost[p][k] = 0;

@@ -51,7 +51,9 @@ module cseq_tb;
   logic        axi_rvalid;
   logic        axi_rready;
 
-  // Scan stays off in every run
+  // Scan inputs stay at 0, and test_mode too but at the end of the errors run.
+  // scan_clk runs at the tester's 10 ns in every run, because with test_mode
+  // at 0 no root mux may let it through.
   logic       scan_clk = 0;
   logic       scan_en = 0;
   logic       test_mode = 0;
@@ -166,6 +168,11 @@ module cseq_tb;
     for (int i = 0; i < 8; i++)
       ch_period_ns[i] = test_name == "refresh" ? period * 1.005 : period;
     forever #(period / 2.0) core_clk = ~core_clk;
+  end
+
+  initial begin
+    #3.3;
+    forever #5.0 scan_clk = ~scan_clk;
   end
 
   for (genvar i = 0; i < 8; i++) begin : g_ch_clock
@@ -760,6 +767,57 @@ module cseq_tb;
     wait_scripts();
     drain(60);
     check_all_counters();
+    test_mode_phase();
+  endtask
+
+  // Test mode: every root mux passes scan_clk, so each channel's PHY side
+  // moves only at scan_clk's rising edges, although its ch_clk keeps running.
+  // Nothing else is judged here, and the run ends with it.
+  realtime scan_rise_ns;
+  bit      scan_watch;
+  int      alert_moves[8];
+
+  always @(posedge scan_clk)
+    scan_rise_ns = $realtime;
+
+  for (genvar i = 0; i < 8; i++) begin : g_scan_watch
+    always @(phy_alert[i]) begin
+      if (scan_watch) begin
+        alert_moves[i]++;
+        if ($realtime != scan_rise_ns)
+          fail($sformatf("ch%0d: phy_alert moved %0.3f ns after scan_clk rose in test mode", i,
+                         $realtime - scan_rise_ns));
+      end
+    end
+  end
+
+  task automatic test_mode_phase();
+    check_en = 0;
+    for (int i = 0; i < num_channels; i++) begin
+      port_state[i] = PORT_START;
+      host_mode[i] = HOST_SCRIPT;
+      script_q[i].delete();
+      alert_moves[i] = 0;
+    end
+    @(negedge scan_clk);
+    test_mode = 1;
+    repeat (4) @(posedge scan_clk);
+    @(negedge scan_clk);
+    scan_watch = 1;
+    // Bad parity for about three scan_clk periods, then NOPs, twice
+    for (int round = 0; round < 2; round++)
+      for (int i = 0; i < num_channels; i++) begin
+        repeat (27) bad_parity(i, 1, 0);
+        push_nops(i, 27);
+      end
+    wait_scripts();
+    repeat (3) @(posedge scan_clk);
+    @(negedge scan_clk);
+    scan_watch = 0;
+    test_mode = 0;
+    for (int i = 0; i < num_channels; i++)
+      if (alert_moves[i] < 4)
+        fail($sformatf("ch%0d: phy_alert moved %0d times in test mode, expected 4", i, alert_moves[i]));
   endtask
 
   // Power-down
@@ -1334,6 +1392,263 @@ module cseq_tb;
     check_all_counters();
   endtask
 
+  // Order and row timers at their limits, on every channel at once
+
+  // Words placed by host cycle from now, then handed to the hosts as scripts
+  host_word_t plan_q[8][$];
+
+  function automatic void plan(int channel, int cycle, host_word_t word);
+    host_word_t slot_word;
+    while (plan_q[channel].size() <= cycle)
+      plan_q[channel].push_back('0);
+    slot_word = plan_q[channel][cycle];
+    if (word.row != '0 || word.row_flip)
+      if (slot_word.row != '0 || slot_word.row_flip)
+        fail($sformatf("order: bench planned two row words for channel %0d in cycle %0d", channel, cycle));
+    if (word.col != '0 && slot_word.col != '0)
+      fail($sformatf("order: bench planned two column words for channel %0d in cycle %0d", channel, cycle));
+    slot_word.row = slot_word.row | word.row;
+    slot_word.row_flip = slot_word.row_flip | word.row_flip;
+    slot_word.col = slot_word.col | word.col;
+    plan_q[channel][cycle] = slot_word;
+  endfunction
+
+  task automatic run_plans();
+    for (int i = 0; i < num_channels; i++) begin
+      foreach (plan_q[i][n])
+        script_q[i].push_back(plan_q[i][n]);
+      plan_q[i].delete();
+    end
+    wait_scripts();
+  endtask
+
+  // Banks of a PC that stay clear of their refresh windows from now on for a while
+  int free_list[$];
+
+  function automatic void find_free(int channel, int pc, int cycles);
+    free_list.delete();
+    refresh_spans(channel);
+    for (int k = 0; k < 16; k++)
+      if (!busy(channel, pc, k, host_hc[channel], host_hc[channel] + cycles))
+        free_list.push_back(k);
+  endfunction
+
+  // A column command sent with the ACT of its bank waits for the ACT. The
+  // pairs pass through every slot of the column queue twice, and two spare
+  // row words in every eight pairs move the stamps by 2 between the passes,
+  // so that each slot meets stamps with either value of their low bits.
+  task automatic order_pairs();
+    int banks[$];
+    int bank, at;
+    for (int c = 0; c < num_channels; c++) begin
+      for (int pc = 0; pc < 2; pc++) begin
+        find_free(c, pc, 320);
+        banks = free_list;
+        if (banks.size() < 9) begin
+          fail($sformatf("order: only %0d banks of channel %0d PC%0d clear of refresh", banks.size(), c, pc));
+          continue;
+        end
+        for (int j = 0; j < 16; j++) begin
+          bank = banks[j % 8];
+          at = (j < 8 ? 0 : 100) + 5 * (j % 8) + 2 * pc;
+          plan(c, at, make_word(row_word(ROW_ACT, pc, bank, 1000 * c + 16 * j + bank),
+                                j % 2 == 0 ? col_word(COL_RD, pc, bank, j, 0)
+                                           : col_word(COL_WR, pc, bank, j, 16'h0ff0 + j)));
+          if (j % 8 == 3 || j % 8 == 6)
+            plan(c, at + 1, make_word(row_word(ROW_PRE, pc, banks[8], 0), '0));
+          plan(c, at + 40, make_word(row_word(ROW_PRE, pc, bank, 0), '0));
+        end
+      end
+    end
+    run_plans();
+    drain(150);
+  endtask
+
+  // tRC above tRAS + tRP, so that ACT, PRE, ACT, PRE sent at once to a bank
+  // wait for tRAS, tRC and tRAS again in the row queue. Banks are taken four
+  // at a time per PC as they come clear of their windows.
+  task automatic order_row_timers();
+    int banks[$];
+    bit done[8][2][16];
+    int left, rounds;
+    u_axi.set_field(F_TRC, 90);
+    wait_core(12);
+    for (int c = 0; c < num_channels; c++)
+      for (int pc = 0; pc < 2; pc++)
+        for (int k = 0; k < 16; k++)
+          done[c][pc][k] = 0;
+    rounds = 0;
+    do begin
+      for (int c = 0; c < num_channels; c++) begin
+        for (int pc = 0; pc < 2; pc++) begin
+          int group[$];
+          find_free(c, pc, 240);
+          banks = free_list;
+          foreach (banks[i])
+            if (!done[c][pc][banks[i]] && group.size() < 4)
+              group.push_back(banks[i]);
+          foreach (group[i]) begin
+            done[c][pc][group[i]] = 1;
+            plan(c, 5 * i + 2 * pc, make_word(row_word(ROW_ACT, pc, group[i], 40 + i), '0));
+            plan(c, 20 + 5 * i + 2 * pc, make_word(row_word(ROW_PRE, pc, group[i], 0), '0));
+            plan(c, 70 + 5 * i + 2 * pc, make_word(row_word(ROW_ACT, pc, group[i], 50 + i), '0));
+            plan(c, 100 + 5 * i + 2 * pc, make_word(row_word(ROW_PRE, pc, group[i], 0), '0));
+          end
+        end
+      end
+      run_plans();
+      wait_core(30);
+      left = 0;
+      for (int c = 0; c < num_channels; c++)
+        for (int pc = 0; pc < 2; pc++)
+          for (int k = 0; k < 16; k++)
+            left += !done[c][pc][k];
+      rounds++;
+    end while (left > 0 && rounds < 12);
+    if (left > 0)
+      fail($sformatf("order: %0d banks never came clear of refresh for the row timers", left));
+    drain(40);
+    order_after_window(0);
+    order_after_window(1);
+    drain(40);
+    u_axi.set_field(F_TRC, 43);
+  endtask
+
+  // The bank that a PC refreshed last is used as soon as its window is over,
+  // with tRC binding, because its tRC shares a counter with the refresh
+  task automatic order_after_window(int pc);
+    int chosen[8];
+    longint ends[8];
+    bit waiting;
+    for (int c = 0; c < num_channels; c++) begin
+      refresh_spans(c);
+      chosen[c] = -1;
+      for (int k = 0; k < 16; k++)
+        for (int n = 0; n < 3; n++)
+          if (span_hi[c][pc * 16 + k][n] >= host_hc[c] + 4 &&
+              (chosen[c] < 0 || span_hi[c][pc * 16 + k][n] < ends[c])) begin
+            chosen[c] = k;
+            ends[c] = span_hi[c][pc * 16 + k][n];
+          end
+    end
+    do begin
+      @(negedge core_clk);
+      waiting = 0;
+      for (int c = 0; c < num_channels; c++)
+        waiting |= host_hc[c] <= ends[c];
+    end while (waiting);
+    for (int c = 0; c < num_channels; c++) begin
+      plan(c, 0, make_word(row_word(ROW_ACT, pc, chosen[c], 81), '0));
+      plan(c, 20, make_word(row_word(ROW_PRE, pc, chosen[c], 0), '0));
+      plan(c, 50, make_word(row_word(ROW_ACT, pc, chosen[c], 82), '0));
+      plan(c, 100, make_word(row_word(ROW_PRE, pc, chosen[c], 0), '0));
+    end
+    run_plans();
+    wait_core(40);
+  endtask
+
+  // A PRE sent right behind a read to its bank waits for the read, also while
+  // the read sits in a column queue that has wrapped. A read whose spacing
+  // passes 63 holds the queue head until the writes ahead of it have issued
+  // at tCCD 7, and five writes and the read to the precharged bank fill the
+  // queue to seven words behind it. That read goes to each slot in turn.
+  task automatic order_queued_read();
+    int banks[$];
+    int writes, burst, wait_until;
+    u_axi.set_field(F_TCCD, 7);
+    wait_core(12);
+    for (int slot = 0; slot < 8; slot++) begin
+      for (int c = 0; c < num_channels; c++) begin
+        for (int pc = 0; pc < 2; pc++) begin
+          find_free(c, pc, 300);
+          banks = free_list;
+          if (banks.size() < 2) begin
+            fail($sformatf("order: no two banks of channel %0d PC%0d clear of refresh", c, pc));
+            continue;
+          end
+          // The holding read goes two slots after the tested one, behind 9 to 16 writes
+          writes = 9 + (((slot + 2 - col_words[2 * c + pc] - 9) % 8) + 8) % 8;
+          plan(c, 1 - pc, make_word(row_word(ROW_ACT, pc, banks[0], 61), '0));
+          plan(c, 7 - pc, make_word(row_word(ROW_ACT, pc, banks[1], 62), '0));
+          for (int i = 0; i < writes; i++)
+            plan(c, 24 + 2 * i + pc, make_word('0, col_word(COL_WR, pc, banks[0], i, 16'h8000 >> i)));
+          plan(c, 24 + 2 * writes + pc, make_word('0, col_word(COL_RD, pc, banks[0], 20, 0)));
+          // The burst starts once the writes ahead of the holding read have left
+          // the queue, and ends well before that read is released
+          wait_until = 36 + 7 * (writes - 9);
+          burst = 30 + 2 * writes > wait_until ? 30 + 2 * writes : wait_until;
+          burst += burst % 2;
+          for (int i = 0; i < 5; i++)
+            plan(c, burst + 2 * i + pc, make_word('0, col_word(COL_WR, pc, banks[0], 21 + i, 16'h0001 << i)));
+          plan(c, burst + 10 + pc, make_word('0, col_word(COL_RD, pc, banks[1], 9, 0)));
+          plan(c, burst + 13 - pc, make_word(row_word(ROW_PRE, pc, banks[1], 0), '0));
+          plan(c, burst + 41 - pc, make_word(row_word(ROW_PRE, pc, banks[0], 0), '0));
+        end
+      end
+      run_plans();
+      drain(110);
+    end
+    u_axi.set_field(F_TCCD, 2);
+  endtask
+
+  // After a parity error every bank of both PCs is lost: column commands to
+  // open banks are discarded and counted until each bank is opened again
+  task automatic order_loss();
+    int banks[2][$];
+    int at, count;
+    host_word_t h;
+    for (int c = 0; c < num_channels; c++) begin
+      for (int pc = 0; pc < 2; pc++) begin
+        find_free(c, pc, 330);
+        banks[pc] = free_list;
+      end
+      count = banks[0].size() > banks[1].size() ? banks[0].size() : banks[1].size();
+      for (int n = 0; n < count; n++)
+        for (int pc = 0; pc < 2; pc++)
+          if (n < banks[pc].size())
+            plan(c, 5 * n + 2 * pc, make_word(row_word(ROW_ACT, pc, banks[pc][n], 70 + n), '0));
+      at = 5 * count + 20;
+      h = '0;
+      h.row_flip = 1;
+      plan(c, at, h);
+      // The flagged word is an ACT to an open bank, discarded, so that every
+      // column command after it meets a bank that only the loss has closed
+      for (int pc = 0; pc < 2; pc++)
+        plan(c, at + 1 + pc, make_word(row_word(ROW_ACT, pc, banks[pc][0], 99), '0));
+      at += 4;
+      for (int n = 0; n < count; n++)
+        for (int pc = 0; pc < 2; pc++)
+          if (n < banks[pc].size())
+            plan(c, at + 2 * n + pc, make_word('0, n % 2 == 0 ? col_word(COL_RD, pc, banks[pc][n], n, 0)
+                                                              : col_word(COL_WR, pc, banks[pc][n], n, 16'h00ff)));
+      at += 2 * count + 10;
+      for (int n = 0; n < count; n++)
+        for (int pc = 0; pc < 2; pc++)
+          if (n < banks[pc].size())
+            plan(c, at + 2 * n + pc, make_word(row_word(ROW_PRE, pc, banks[pc][n], 0), '0));
+      at += 2 * count + 20;
+      for (int pc = 0; pc < 2; pc++) begin
+        plan(c, at + 2 * pc, make_word(row_word(ROW_ACT, pc, banks[pc][1], 77), '0));
+        plan(c, at + 30 + pc, make_word('0, col_word(COL_RD, pc, banks[pc][1], 5, 0)));
+        plan(c, at + 50 + 2 * pc, make_word(row_word(ROW_PRE, pc, banks[pc][1], 0), '0));
+      end
+    end
+    run_plans();
+    drain(120);
+  endtask
+
+  task automatic run_order();
+    do_reset();
+    all_modes(HOST_SCRIPT);
+    wait_core(40);
+    order_loss();
+    order_pairs();
+    order_row_timers();
+    order_queued_read();
+    order_loss();
+    check_all_counters();
+  endtask
+
   // Verdict
 
   task automatic finish_run();
@@ -1369,6 +1684,7 @@ module cseq_tb;
       "axi": run_axi();
       "refresh": run_refresh();
       "idle": run_idle();
+      "order": run_order();
       default: fail($sformatf("no test named %s", test_name));
     endcase
     finish_run();

@@ -139,6 +139,7 @@ package cseq_tb_pkg;
   bit     model_lost[16][16];
   bit     model_in_pd[16];
   entry_t expect_q[16][$];
+  int     col_words[16];
 
   // Queue depth learned from the first overflow (0 until then)
   int     learned_row_depth;

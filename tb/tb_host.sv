@@ -201,7 +201,7 @@ module tb_host (
     previous_capture_ps = longint'((($realtime - ch_period_ns[CH] / 2.0) * 1000.0) + 0.5);
 
     // Refresh mark
-    if (phy_ref_mark === 1'b1) begin
+    if (phy_ref_mark === 1'b1 && port_state[CH] != PORT_START) begin
       if (mark_last)
         fail($sformatf("ch%0d: phy_ref_mark longer than one cycle", CH));
       if (port_state[CH] == PORT_IGNORE)
@@ -242,7 +242,7 @@ module tb_host (
     end
     if (current.row != '0 || current.col != '0)
       host_sent[CH]++;
-    if (trace_pc / 2 == CH && (current.row != '0 || current.col != '0))
+    if (trace_pc >= 0 && trace_pc / 2 == CH && (current.row != '0 || current.col != '0))
       $display("[%0t] ch%0d host cycle %0d row %010h col %08h", $realtime, CH, hc, current.row, current.col);
     phy_row <= current.row;
     phy_row_par <= ^current.row ^ current.row_flip;
