@@ -250,6 +250,7 @@ clean-chan:
 
 -include flow/top/top.mk
 -include model/model.mk
+-include tb/bench.mk
 -include scripts/scan/scan.mk
 -include scripts/figures/timing.mk
 -include scripts/figures/area_power.mk

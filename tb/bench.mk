@@ -1,0 +1,19 @@
+# Test-mode check of the bench: the errors run must pass on the RTL and fail
+# on a copy whose root muxes let the functional clock through in test mode
+
+BENCH_CHECK_DIR ?= $(BUILD)/bench_check
+BENCH_THREADS ?= 4
+BENCH_SIMULATE = $(SIMULATE) $(call simulator_threads,$(BENCH_THREADS))
+
+.PHONY: bench-test-mode-check
+bench-test-mode-check:
+	rm -rf $(BENCH_CHECK_DIR) && mkdir -p $(BENCH_CHECK_DIR)
+	sed 's/\.A (test_mode)/.A (1'"'"'b0)/' rtl/common/cseq_clk_mux.sv > $(BENCH_CHECK_DIR)/cseq_clk_mux.sv
+	! cmp -s rtl/common/cseq_clk_mux.sv $(BENCH_CHECK_DIR)/cseq_clk_mux.sv
+	printf '%s\n' $(sort $(wildcard rtl/sim/*.sv)) $(TOP_RTL) > $(BENCH_CHECK_DIR)/rtl.f
+	sed 's|^rtl/common/cseq_clk_mux.sv$$|$(BENCH_CHECK_DIR)/cseq_clk_mux.sv|' $(BENCH_CHECK_DIR)/rtl.f > $(BENCH_CHECK_DIR)/spoiled.f
+	$(BENCH_SIMULATE) -f $(BENCH_CHECK_DIR)/rtl.f -f tb/bench.f --top cseq_tb +test=errors > $(BENCH_CHECK_DIR)/rtl.log 2>&1 || true
+	grep -q '^BENCH PASS' $(BENCH_CHECK_DIR)/rtl.log
+	$(BENCH_SIMULATE) -f $(BENCH_CHECK_DIR)/spoiled.f -f tb/bench.f --top cseq_tb +test=errors > $(BENCH_CHECK_DIR)/spoiled.log 2>&1 || true
+	grep -q '^BENCH FAIL: ch[0-7]: phy_alert moved' $(BENCH_CHECK_DIR)/spoiled.log
+	@echo "bench-test-mode-check: passes on the RTL, fails on the spoiled root mux"
