@@ -255,9 +255,10 @@ clean-chan:
 -include scripts/figures/timing.mk
 -include scripts/figures/area_power.mk
 
-# Checks of every landing: sign-off's lock, design and bench at both levels,
-# the partition through placement with its own checks, equivalence and early
-# sign-off, and the top's early sign-off on its synthesized netlist
+# Checks of every landing: sign-off's lock, design and bench at both levels
+# with coverage and mutants at the top, the partition through placement with
+# its own checks, equivalence and early sign-off, and the top's early sign-off
+# on its synthesized netlist
 SIGNOFF_OUT := $(BUILD)/signoff
 .PHONY: ci ci-bench ci-chan ci-top
 ci: tools-check
@@ -266,7 +267,7 @@ ci: tools-check
 	$(MAKE) ci-top
 
 ci-bench:
-	signoff run signoff/cseq_top.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci_top_bench
+	signoff run signoff/cseq_top.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_top_bench
 	signoff run signoff/cseq_chan.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_chan_bench
 
 ci-chan: chan-ci
