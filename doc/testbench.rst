@@ -40,8 +40,11 @@ Structure
      - The case files of the contention run, one name a line
 
 Every ch_clk runs at core_clk's period with its own phase, ``(i + 1) / 9`` of a
-period after core_clk. The refresh run makes every ch_clk 0.5% slower. Scan
-inputs are held at 0 in every run. All models sample the design half a cycle
+period after core_clk. The refresh run makes every ch_clk 0.5% slower.
+``scan_clk`` runs at its 10 ns period in every run, so that a root mux that lets
+it through in functional mode shows at once. ``test_mode``, ``scan_en`` and
+``scan_in`` are held at 0, except in the test-mode phase that ends the
+``errors`` run. All models sample the design half a cycle
 after the launching edge and drive it on the falling edge, so the bench does
 not race the design's clock gates and muxes.
 
@@ -118,9 +121,11 @@ Runs
        alternating cycles; eleven kinds of illegal word; loss and recovery
        with PRE and ACT after an alert; row and column queue overflow behind a
        long tRAS and tRC; on every channel, NOP words with each single field
-       bit set
+       bit set; then test mode (``test_mode`` 1, ``scan_en`` 0) with every
+       ch_clk still running and two bursts of bad parity on every channel
      - Counters after each phase; the overflow accepts a contiguous run of
-       words, 6 to 12, equal for both queues
+       words, 6 to 12, equal for both queues; in test mode ``phy{i}_alert``
+       moves only at ``scan_clk``'s rising edges, four times per channel
    * - ``powerdown``
      - Channel 3 enters with its queues full of random traffic, channel 5 sends
        PDX while still entering, the others carry random traffic; words sent in
@@ -156,6 +161,17 @@ Runs
        every bus
      - ``FIGURE idle_start_ns`` and ``idle_end_ns`` around the window; no
        grant lost behind a bus clock gate after the exit
+   * - ``order``
+     - On every channel and both PCs at once: after a parity error, column
+       commands to every open bank; ACT and a column command to its bank in
+       one word, 16 pairs with spare row words that shift the stamps; with
+       tRC 90, ACT, PRE, ACT, PRE sent at once to every bank, and to the bank
+       refreshed last as soon as its window ends; at tCCD 7, a PRE right
+       behind a read that waits in a wrapped column queue, the read in each of
+       the eight slots in turn
+     - Every column command after the loss discarded and counted until its
+       bank is opened again; the core-die model's order, tRAS, tRC and tRP
+       checks with every row command waiting in the queue
 
 Every run ends with ``BENCH PASS`` only when no check failed, else with
 ``BENCH FAIL`` and the first failure. A watchdog ends a run after 200 us of
@@ -236,6 +252,12 @@ below.
    the PC's ACTs plus 48). Between the two the count is unknown, and a run
    fails if such a count could reach the threshold. A target raised less than
    20 cycles before a window may give REF or RFM.
+#. The specification names only the modes func and shift. The ``errors`` run
+   ends with ``test_mode`` at 1 and ``scan_en`` at 0, where every root mux
+   passes ``scan_clk`` (the clock mux wrapper's function) and every flop of a
+   netlist takes its functional input, so that the RTL and the netlists behave
+   alike there. Shift itself is left to the scan shift check, because the RTL
+   has no chains.
 
 What is not checked
 ===================
@@ -321,6 +343,16 @@ the bench outside the repository, and each run failed:
      - axi
      - WR after 2 cycles, tCCD needs 3
 
+The test-mode check is seen to fail on a spoiled design instead.
+``make bench-test-mode-check`` runs the ``errors`` run in the four-state
+simulator on the RTL, where it must pass, and on a copy whose root muxes pass
+the functional clock in test mode as well, where it must fail::
+
+    BENCH FAIL: ch4: phy_alert moved 6.715 ns after scan_clk rose in test mode
+
+The ``order`` run adds no check of its own. It feeds the core-die model and the
+reference model, whose checks above already failed once.
+
 Results
 =======
 
@@ -352,9 +384,10 @@ and the four-state simulator of tools/ including its own compile.
      - 1.6
      - pass, one case file
    * - errors
-     - 0.4
-     - 1.5
-     - pass, both queues hold 8 words
+     - 0.5
+     - 0.6
+     - pass, both queues hold 8 words; ``phy_alert`` moved 4 times per
+       channel in test mode, each at a ``scan_clk`` edge
    * - powerdown
      - 0.9
      - 2.9
@@ -376,11 +409,17 @@ and the four-state simulator of tools/ including its own compile.
      - 0.8
      - 1.0
      - pass
+   * - order
+     - 1.6
+     - 1.4
+     - pass
 
 All runs together took about 11 seconds in Verilator before the checks added
 against surviving mutants (each ch_clk reset in turn, the NOP field bits, the
 queued reads at tCCD 7 and the traffic after the idle window), which add a few
-seconds; sign-off's bench check measures the total on every run.
+seconds; sign-off's bench check measures the total on every run. With the
+``order`` run and the test-mode phase the eleven runs take 15.5 seconds in
+that check (``rtl_simulation_s``), against its limit of 40.
 
 Known misses
 ============

@@ -1,10 +1,11 @@
-================================
-Testbench and mutants at the top
-================================
+=======================
+Testbench and mutants
+=======================
 
 The sign-off command's bench and mutant checks were run on ``cseq_top``,
-whose bench also tests the eight partitions where they stand. The mutant draw
-covers the RTL of both levels.
+whose bench also tests the eight partitions where they stand, and the mutant
+check also on ``cseq_chan``. The top's draw covers the RTL of both levels, the
+partition's draw its own RTL.
 
 First bench run
 ===============
@@ -31,8 +32,8 @@ specification now forbids, like RL. After both fixes::
     PASS  bench        21 of 21 items passed, 167 s
     figures: bench_col_per_kcycle=8000 bench_col_latency_max=10
 
-Mutants
-=======
+Mutants at the top
+==================
 
 .. list-table::
    :header-rows: 1
@@ -54,6 +55,14 @@ Mutants
      - 21 of 21 items
      - 24 of 30, 80%
      - 15 of 20
+   * - ``cov_top_mut1`` (the ``order`` run, ``scan_clk`` running)
+     - 22 of 22 items
+     - 25 of 30, 83.3%
+     - 16 of 20
+   * - ``cov_top_mut2`` (the wrapped-queue read and the test-mode phase)
+     - 22 of 22 items
+     - 26 of 30, 86.7%
+     - 18 of 20
 
 The second run caught the illegal-NOP decoder survivor on ``u_chan4`` and the
 reset-synchronizer survivor on ``u_chan6``. A check for a read that still waits
@@ -61,15 +70,132 @@ in its column queue when its bank's refresh window starts was added after it,
 and the third run caught the ``u_chan3.u_seq1`` ``ref_clear`` survivor with
 it.
 
-The six survivors of the third run were read one by one. Two act only in test mode, which the
-bench never enters because sign-off holds the scan inputs at 0. One keeps a
-bus clock gate open longer than needed. One needs the tracker's four-entry
-FIFO to be full, which activates spaced by the legal tRRD and tFAW never
-cause. One reloads the tRFC copy of ``chan_pd_ctrl`` into a timer that already
-holds the same count. One holds a targeted-refresh request valid after the
-sequencer has taken it, which the sequencer ignores; a copy of the RTL with
-that mutation passes the refresh run in the simulator. The score stands as an
-open item of the sign-off configuration with these reasons.
+The six survivors of the third run were read again. The ``resume`` survivor
+of ``u_chan3`` (``clocked`` inverted, so that the tRFC copy is loaded into the
+last refreshed bank's counter in every cycle) does show: it also overwrites
+that bank's tRC, so an ACT, PRE and ACT to the bank right after its window, with
+tRC above tRAS + tRP, breaks tRC. The ``order`` run sends exactly that, on every
+channel and both PCs, and ``cov_top_mut1`` caught it::
+
+    BENCH FAIL: PC6: ACT after 50 cycles,  tRC needs 90
+
+The root mux survivor of ``u_chan3`` (the inverter's ``test_mode`` stuck at 0)
+lets ``ch_clk`` through in test mode as well as ``scan_clk``. The ``errors``
+run now ends in test mode (``test_mode`` 1, ``scan_en`` 0, which the netlist
+treats as the RTL does) with every ch_clk still running, and each
+``phy{i}_alert`` must move only at ``scan_clk``'s rising edges::
+
+    BENCH FAIL: ch3: phy_alert moved 7.704 ns after scan_clk rose in test mode
+
+The four survivors of ``cov_top_mut2`` change no output under legal inputs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no test sees it
+   * - ``u_sched3.wake`` inverted
+     - The flag opens the bus clock for a request that arrives while both
+       channels of the bus are in power-down. A read reaches the scheduler's
+       input register at least 6 cycles after its channel's PDX (tXP, the
+       ACT, the order check and two registers; both PCs take the PDX from one
+       word), and the bus clock runs again from ``pd_state`` 4 cycles after
+       the PDX, so the flag never decides.
+   * - ``u_track14``, ``fifo_pop`` stuck at 0 in the FIFO's push
+     - It differs only when the four-entry FIFO is full. Activates come at
+       most one per tRRD (at least 2 cycles) and each takes two SRAM cycles, so
+       at most one waits.
+   * - ``u_chan4.u_clk_rst.shift_enable`` with ``scan_en`` stuck at 1
+     - Every clock gate of the partition is forced open whenever
+       ``test_mode`` is 1. An open gate changes no output, and in functional
+       mode ``test_mode`` is 0.
+   * - ``u_chan0.u_pd.trr_vld_next`` with ``~gate_enable`` inverted
+     - It feeds only the root gate enable. A held target opens the gate in the
+       cycle it arrives, so the term that the mutant removes never acts, and
+       the one it adds keeps the gate open for one more cycle.
+
+With 26 of 30 the top meets its bar, and its row in the pending list is gone.
+
+Two survivors of the control draw (18 of 20, bar 14) are not answered yet. In
+the first, one bank of ``u_chan0.u_seq0`` does not load tRFC at its refresh. The
+host keeps a bank idle to the end of its window, which is longer than tRFC, so
+only an ACT that breaks the idle window on purpose sees it, as the
+``powerdown`` run does once on channel 3. A run that does so on every bank of
+channel 0 would take a whole tREFI. The second changes a constant of the tXP
+counter of ``u_chan3.u_seq0``; the workload and powerdown runs pass with it,
+and it was not read further.
 
 Each mutant run takes about 18 minutes at 10 threads, most of it the
-simulations of the caught mutants and the equivalence proofs of the others.
+simulations of the caught mutants and the equivalence proofs of the others. At
+4 threads on a busy machine the top's run took 26 minutes.
+
+Mutants at the partition
+========================
+
+The partition's own draw (``signoff run signoff/cseq_chan.toml --only
+mutants``) takes its 30 and 20 mutants from the partition's RTL alone, and
+only the bench instance ``dut.u_chan0`` carries them, so a mutant is caught
+only by what channel 0 sees. Most of the bench's directed error and power-down
+traffic ran on other channels, and the first draw fell short of the bar.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Bench
+     - All (bar 85%)
+     - Control (bar 70%)
+   * - ``cov_chan_mut1`` (16c3bcb)
+     - ten runs
+     - 23 of 30, 76.7%
+     - 18 of 20
+   * - ``cov_chan_mut2``
+     - ``order`` run, ``scan_clk`` running
+     - 27 of 30, 90%
+     - 19 of 20
+   * - ``cov_chan_mut3``
+     - plus the wrapped-queue read and the test-mode phase
+     - 28 of 30, 93.3%
+     - 19 of 20
+
+The seven survivors of the first draw and what became of them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Effect
+     - Now
+   * - ``u_clk_rst.u_ch_mux``, ``test_mode`` inverted at the AO22's test input
+     - The channel's root takes ``scan_clk`` in functional mode too
+     - Caught, since ``scan_clk`` runs in every run
+   * - ``u_seq1``, bit 1 of column entry 1's stamp stuck at 0 in the order
+       compare
+     - A column command written with the ACT of its bank passes it and finds
+       the bank closed
+     - Caught by the ACT and column pairs of the ``order`` run
+   * - ``u_seq0``, bit 4 of bank 15's tRC and tRFC counter stuck at 0
+     - tRC ends 16 cycles early
+     - Caught by ACT, PRE, ACT with tRC 90
+   * - ``u_seq0``, bank 8 never marked lost
+     - A column command after a parity error reaches an open bank 8
+     - Caught by the loss phase of the ``order`` run
+   * - ``u_col_queue0``, slot 4 hidden from the order check while the queue
+       has wrapped
+     - A PRE passes an older read to its bank that waits in slot 4
+     - Caught by the PRE behind a read in each slot of a wrapped queue
+   * - ``u_rsv1``, ``ccd_wait`` reset to 2 instead of 0
+     - tCCD is held for two cycles after core reset
+     - Survives: the queues' read sides stay empty for 4 cycles after a
+       reset, so no column command can issue while the count runs down
+   * - ``u_clk_rst.shift_enable`` with ``scan_en`` inverted
+     - Every clock gate of the partition is forced open when ``test_mode`` is
+       1 and ``scan_en`` 0, and left to its enable in shift
+     - Survives: an open gate changes no output of the RTL, which has no
+       chains to show a gate left closed in shift, and in functional mode
+       ``test_mode`` is 0
+
+Of the control draw (19 of 20, bar 14), the tRAS counter survivor of
+``u_seq1`` is caught by the same row timers. The tRRD counter of ``u_seq1``
+with a constant of its count-down inverted survives; every run passes with
+it, and it was not read further.

@@ -12,3 +12,10 @@ top_place4,2026-12-20,d1902cb,cseq_top,detail_place,partition views of chan_plac
 chan_cts_trial,2026-12-20,d1902cb,cseq_chan,cts (trial),stock tree builder; BUFx4/8/12; clock wires on M5,14.2,0,5.9,,,,3886,trial only; ch_clk latency 237-260 ps skew 23 ps; core_clk 266-288 ps skew 22 ps; 488 hold buffers (+1.0% area)
 chan_route1,2026-12-20,d8ba4ec,cseq_chan,route+signoff,first back end; ch_clk padded to 350 ps,59.7,0,3.7,0,0,25307,3893.4,sign-off FAIL: gatesim (bench judged before reset) crossings (no entries) electrical (ch_rst_n unbuffered) mutants 23/30 record; utilization 63.6%
 chan_route2,2026-12-20,9165964,cseq_chan,route+signoff,port buffers; core sized for 6% back-end growth; assertions after reset,89.2,0,14.0,0,0,25591,3931.5,sign-off FAIL: gatesim 18/20 (random run from random starts) mutants 23/30 record; crossings and electrical pass; utilization 60.6%; skew 48 ps; ch_clk 356 ps
+cov_top1,2026-12-20,16c3bcb,cseq_top,coverage,bench of ten runs,,,,,,,,lines 99.82% branches 99.12%; 4 branches unreached of which 3 excluded later as unreachable
+cov_chan1,2026-12-20,16c3bcb,cseq_chan,coverage,bench of ten runs,,,,,,,,lines 100% branches 99.26%; 2 branches unreached and excluded later as unreachable
+cov_chan_mut1,2026-12-20,16c3bcb,cseq_chan,mutants,bench of ten runs,,,,,,,,23 of 30 caught (bar 26); control 18 of 20; seven survivors
+cov_top_mut1,2026-12-20,16c3bcb,cseq_top,mutants,order run and scan_clk running,,,,,,,,25 of 30 caught (bar 26); control 16 of 20; resume survivor of u_chan3 caught; 26 min at 4 threads
+cov_chan_mut2,2026-12-20,16c3bcb,cseq_chan,mutants,order run and scan_clk running,,,,,,,,27 of 30 caught; control 19 of 20
+cov_top_mut2,2026-12-20,64a37a9,cseq_top,bench+coverage+mutants,wrapped-queue read and test-mode phase,,,,,,,,26 of 30 caught (bar met); control 18 of 20; lines 99.83% branches 99.78% with 3 exclusions; bench 15.5 s; 23 min at 4 threads
+cov_chan_mut3,2026-12-20,64a37a9,cseq_chan,bench+coverage+mutants,wrapped-queue read and test-mode phase,,,,,,,,28 of 30 caught; control 19 of 20; lines and branches 100% with 2 exclusions; 10 min at 4 threads

@@ -39,11 +39,12 @@ so they are estimates. The run names are rows of `runs/runs.csv`.
 
 The test command of every landing is `make ci` (run by `.ci/run`). It checks
 the installed tools, runs the sign-off command's lock, design and bench checks
-at both levels and its mutant check at the top, takes the partition from RTL through placement with its flow
+at both levels and its coverage and mutant checks at the top, takes the partition from RTL through placement with its flow
 checks, equivalence against the RTL, early sign-off and layout target check,
 and runs early sign-off on the top's synthesized netlist. `make model` runs the
-reservation protocol's model checks and `make xcheck` the four-state check;
-both run outside CI.
+reservation protocol's model checks, `make xcheck` the four-state check and
+`make bench-test-mode-check` the bench's test-mode check on a spoiled root
+mux; they run outside CI.
 
 The project needs the installed sign-off command `signoff` (its
 configuration is in `signoff/`), OpenROAD, Verilator, and the synthesis, layout,
@@ -75,11 +76,10 @@ that decided something.
   figures that need them are marked "not run" in the table, among them the
   top's hold-buffer area and its sign-off IR drop, which cover findings 10 and
   11 of the design review.
-- Mutants: 24 of 30 caught at the top against a bar of 26, listed in
-  `signoff/pending` with the reason for each survivor (run record *Testbench
-  and mutants at the top*).
-  The partition's own mutant draw has not been run.
-- Coverage joins CI at RTL freeze, which has not been declared.
+- Two survivors of the top's control mutant draw are not answered yet. The
+  mutant check passes at both levels (26 of 30 at the top, 28 of 30 at the
+  partition, bar 26) and coverage at 99.8% of lines and branches or more (run
+  records *Testbench and mutants* and *Coverage at both levels*).
 - The sign-off configurations have no crossing entries yet, so the crossing
   check has not been run.
 - The top's own logic is about 36,000 cells against a plan of 18,000, inside
