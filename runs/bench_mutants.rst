@@ -133,10 +133,12 @@ Mutants at the partition
 ========================
 
 The partition's own draw (``signoff run signoff/cseq_chan.toml --only
-mutants``) takes its 30 and 20 mutants from the partition's RTL alone, and
-only the bench instance ``dut.u_chan0`` carries them, so a mutant is caught
-only by what channel 0 sees. Most of the bench's directed error and power-down
-traffic ran on other channels, and the first draw fell short of the bar.
+mutants``) takes its 30 and 20 mutants from the partition's RTL alone. The
+first draw fell short of the bar. The bench had no column command right behind
+the ACT of its bank, no row command that waits for tRC, no column command to
+every open bank after a loss and no read waiting in a wrapped column queue
+while a PRE to its bank arrives. The ``order`` run now sends all of these on
+every channel.
 
 .. list-table::
    :header-rows: 1

@@ -7,8 +7,7 @@ bench of commit 16c3bcb (``signoff run signoff/cseq_top.toml --only coverage``
 and the same on ``signoff/cseq_chan.toml``, whose bench instance is
 ``dut.u_chan0``). Both passed at once, well above the bar of 90%. A module's
 instances count as one, so the top's figure covers the partition's RTL as
-exercised on all eight channels, and the partition's figure only what channel 0
-sees.
+exercised on all eight channels.
 
 .. list-table::
    :header-rows: 1
