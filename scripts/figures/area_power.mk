@@ -158,7 +158,8 @@ $(POWER_DIR)/netlist.f: $(POWER_DIR)/cells/models.f $(FIGURES_TOP_NETLIST) $(FIG
 $(POWER_DIR)/rtl_%.log: $(POWER_DIR)/rtl.f $(TOP_RTL) $(POWER_BENCH)
 	@echo "simulation $* on the RTL"
 	@$(SIMULATE) $(call simulator_threads,$(FIGURES_THREADS)) -f $< --top cseq_tb +test=$* > $@.new 2>&1 \
-	    && tail -1 $@.new | grep -q "^BENCH PASS" || { tail -5 $@.new; echo "FAIL the RTL run of $* (see $@.new)"; exit 1; }
+	    && grep -q "^BENCH PASS" $@.new && ! grep -q "^BENCH FAIL" $@.new \
+	    || { tail -5 $@.new; echo "FAIL the RTL run of $* (see $@.new)"; exit 1; }
 	@mv $@.new $@
 
 # The bench on the netlists, stopped at the window's end, and its activity over the window. Its

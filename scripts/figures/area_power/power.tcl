@@ -91,6 +91,7 @@ foreach partition $partitions {
   dict set sums $partition 0.0
 }
 set counted 0
+set cell_powers {}
 foreach cell [get_cells -hierarchical *] {
   if {![$cell is_leaf]} {
     continue
@@ -105,6 +106,7 @@ foreach cell [get_cells -hierarchical *] {
     set key top_cells
   }
   dict set sums $key [expr {[dict get $sums $key] + $power}]
+  lappend cell_powers [list $power $name [get_property $cell ref_name]]
   incr counted
 }
 
@@ -119,11 +121,9 @@ foreach partition $partitions {
 }
 set block_cells [expr {[dict get $sums top_cells] + $partition_sum}]
 say "$counted cells counted"
-with_output_to_variable highest { report_power -highest_power_instances 12 }
-foreach line [split $highest \n] {
-  if {[string trim $line] ne ""} {
-    say "highest: $line"
-  }
+foreach entry [lrange [lsort -real -decreasing -index 0 $cell_powers] 0 11] {
+  lassign $entry power name master
+  say "busiest cell [mw $power] mW $name ($master)"
 }
 say "figure chan_mw [mw [dict get $sums u_chan0]]"
 say "figure top_cells_mw [mw [dict get $sums top_cells]]"
