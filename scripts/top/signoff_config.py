@@ -17,6 +17,7 @@ design = "design.json"
 [files]
 synth = "build/synth/cseq_top/cseq_top.v"
 def = "{layout}"
+gds = "{gds}"
 
 [[mode]]
 name = "func"
@@ -30,6 +31,7 @@ sdc = ["constraints/cseq_top.shift.sdc"]
 [[macro]]
 name = "cseq_chan"
 lef = "build/cseq_chan/abstract/cseq_chan.lef"
+gds = "build/cseq_chan/cseq_chan.gds"
 lib = {{ slow = "build/cseq_chan/abstract/cseq_chan_SS.lib", typical = "build/cseq_chan/abstract/cseq_chan_TT.lib", fast = "build/cseq_chan/abstract/cseq_chan_FF.lib" }}
 
 # Kit SRAM with the project's own behavioral model
@@ -72,9 +74,10 @@ input_ns = [0.0, 1.2]
 output_ns = [0.0, 1.2]
 modes = ["shift"]
 
+# In shift cfg_clk_out carries the divided scan_clk, which nothing samples
 [[timing.port]]
 name = "cfg_clk_out"
-output_ns = [0.0, 1.2]
+output_ns = [0.2, 1.2]
 modes = ["shift"]
 
 # Drivers and loads of the constraints: clocks from a BUFx4, every other input from a BUFx2, 5 fF on outputs
@@ -133,13 +136,14 @@ POWER = """
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file", help="DEF of the top's floorplan or placement, for the die and the M9 straps")
-    parser.add_argument("--layout", default="build/cseq_top/3_5_place_dp.def", help="layout that sign-off judges")
+    parser.add_argument("--layout", default="build/cseq_top/6_final.def", help="layout that sign-off judges")
+    parser.add_argument("--gds", default="build/cseq_top/cseq_top.gds", help="GDS that sign-off judges")
     parser.add_argument("-o", "--output", default="signoff/cseq_top.toml")
     args = parser.parse_args()
 
     width, height = bump_map.die_of(args.def_file)
     table = bump_map.sources(width, height, bump_map.straps_of(args.def_file))
-    lines = [HEAD.format(layout=args.layout)]
+    lines = [HEAD.format(layout=args.layout, gds=args.gds)]
     lines.append(POWER.format(pitch=bump_map.PITCH, half=bump_map.PITCH / 2, pad=bump_map.PAD))
     for net in ("VDD", "VSS"):
         lines.append(f"{net} = [\n")
