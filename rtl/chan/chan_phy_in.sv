@@ -142,7 +142,7 @@ module chan_phy_in (
   assign row_parity_error = ~row_refused & (^{row_word, row_par});
   assign row_in_pd        = pd_mode & ~row_nop & ~row_is_pdx;
   assign row_dropped      = port_live & ~row_parity_error &
-                            (row_refused | row_in_pd | row_illegal | ((row_target & row_full) != 2'b00));
+                            (row_refused | row_in_pd | row_illegal | (~row_nop & ((row_target & row_full) != 2'b00)));
   assign row_rejected     = row_dropped | (port_live & row_parity_error);
   assign row_accepted     = port_live & ~row_nop & ~row_rejected;
   assign row_lost         = (row_refused | row_parity_error) ? 2'b11 : row_target;
@@ -160,7 +160,7 @@ module chan_phy_in (
   assign col_refused      = core_refuse & ~col_nop;
   assign col_parity_error = ~col_refused & (^{col_word, col_par});
   assign col_dropped      = port_live & ~col_parity_error &
-                            (col_refused | (pd_mode & ~col_nop) | col_illegal | ((col_target & col_full) != 2'b00));
+                            (col_refused | (pd_mode & ~col_nop) | col_illegal | (~col_nop & ((col_target & col_full) != 2'b00)));
   assign col_rejected     = col_dropped | (port_live & col_parity_error);
   assign col_accepted     = port_live & ~col_nop & ~col_rejected;
   assign col_lost         = (col_refused | col_parity_error) ? 2'b11 : col_target;
