@@ -19,3 +19,10 @@ cov_top_mut1,2026-12-20,16c3bcb,cseq_top,mutants,order run and scan_clk running,
 cov_chan_mut2,2026-12-20,16c3bcb,cseq_chan,mutants,order run and scan_clk running,,,,,,,,27 of 30 caught; control 19 of 20
 cov_top_mut2,2026-12-20,64a37a9,cseq_top,bench+coverage+mutants,wrapped-queue read and test-mode phase,,,,,,,,26 of 30 caught (bar met); control 18 of 20; lines 99.83% branches 99.78% with 3 exclusions; bench 15.5 s; 23 min at 4 threads
 cov_chan_mut3,2026-12-20,64a37a9,cseq_chan,bench+coverage+mutants,wrapped-queue read and test-mode phase,,,,,,,,28 of 30 caught; control 19 of 20; lines and branches 100% with 2 exclusions; 10 min at 4 threads
+top_cts_trial,2026-12-20,c736062,cseq_top,cts (trial),tree builder on RVT BUFx4/8/12; skew limit 40 ps,,,,,,,,trial on the placed top of top_place4; core_clk 700-777 ps over 14 levels; with LVT buffers 597-659 ps; see runs/top_cts.rst
+top_cts1,2026-12-20,c736062,cseq_top,cts,LVT tree; SRAM clocks hung on their trackers' trees,-136.8,-265.9,-202.3,,,52642,7284.8,stage scripts not yet committed (first version of 2b0061c); cfg_clk 657 ps with the AXI registers spread over 480 um; shift-mode reset recovery -137 ps and cfg_clk_out shift hold -202 ps
+top_route1,2026-12-20,f527033,cseq_top,global_route,AXI region 60 um; no channel blockages,,,,3989 congested gcells,,,,stopped in global routing; 1843 cells in the 6 um east channel; stage scripts not yet committed
+top_route2,2026-12-20,f527033,cseq_top,global_route,soft blockages in the channels,,,,336 nets over 251 tracks,,,,east channel; legalization put AXI logic there
+top_route3,2026-12-20,f527033,cseq_top,global_route,hard blockages; AXI region 60 um,-57.7,-191.5,6.9,1621 nets over 1485 tracks,,52906,7323.9,WNS and hold at the clock tree stage; trackers of channel 7 pushed into the SRAM gap of channels 6 and 7; ch_clk buffers in the band (PHY hold -474 ps)
+top_route4,2026-12-20,f527033,cseq_top,detail_route,AXI region 6.3 um; ch_clk buffers removed,50.0,0,,0,264,54405,7390.7,264 router markers on M4 side pins; shift hold read against the bare clock (scene order)
+top_route5,2026-12-20,2b0061c,cseq_top,finish,side pins along M4; scenes before constraints,105.3,0,-4.9,0,0,54405,7390.7,hold -4.9 ps at FF by our timer and +11.5 ps by sign-off; PHY feed-through hold -255.8 ps; 5059 hold buffers (4.6%); sign-off timing fails only the PHY feed-throughs (parasitics and port buffers and hold); core_clk 408.5 ps and cfg_clk 449.1 ps at SS
