@@ -14,7 +14,7 @@ run east to west along the band. The floorplan rules themselves are those of
 Every size below is computed by the floorplan script when it runs, from the
 partition's LEF and the settings of the top's make include, so a new partition
 outline moves the whole top without edits. The figures quoted are those of the
-present partition abstract (56.646 x 112.32 um).
+present partition abstract, written from its routed layout (58.266 x 115.56 um).
 
 Outline
 =======
@@ -30,31 +30,31 @@ the band:
      - Value
    * - Partition (*w* x *h*)
      - From its LEF
-     - 56.646 x 112.320 um
+     - 58.266 x 115.560 um
    * - Partition pitch *p*
      - *w* + 10 um channel, rounded to the 0.432 um placement grid
-     - 66.528 um
+     - 68.256 um
    * - Channels between partitions
      - *p* - *w*
-     - 9.882 um
+     - 9.990 um
    * - End channels
      - 6 um each, the remainder split by the grid
-     - 6.048 and 5.994 um
+     - 6.048 and 6.102 um
    * - Die width
      - 8 *w* + 7 (*p* - *w*) + 2 x 6 um, rounded up to the grid
-     - 534.384 um
+     - 548.208 um
    * - Band start
      - *h*, rounded up to 2.16 um
-     - 112.32 um
+     - 116.64 um
    * - SRAM row
      - band start + 4 um gap, rounded up to 2.16 um
-     - 116.64 um
+     - 120.96 um
    * - Die height
      - SRAM row + 42 um SRAM + 10 um north strip, rounded up to 2.16 um
-     - 170.64 um
+     - 174.96 um
    * - Band height
      - die height - *h*
-     - 58.32 um
+     - 59.40 um
 
 Macros are placed on a grid of 0.432 um in x and 2.16 um in y. In x that is the
 common multiple of the site (0.054 um) and the M5 pitch (0.048 um), so every
@@ -103,15 +103,33 @@ The SRAMs are found by their hierarchy (``u_track<n>/u_sram/u_macro``), and the
 tracker number picks the partition and the side. Both SRAMs of a channel face
 their trackers, so the 75 signal pins of each macro meet short wires.
 
-The placer needs help only with the slot output registers. Left alone it puts
-them halfway between the partitions' slot pins and the north pins, which times
-but crowds the band's middle, where the trackers are. An inclusive region over
-the north strip holds the 796 cells of ``u_slot_out`` there, and other cells may
-still use the strip. The schedulers, the timebase and the AXI slave need no
-guide. Each scheduler's cells center within 30 um of the channel between its
-two partitions, whose request and grant pins it serves. The timebase spreads
-from the center toward the partitions that its ticks reach, and the AXI slave
-sits in the east half, between its pins and the register file.
+The placer needs help with the slot output registers and the AXI slave. Left
+alone it puts the slot registers halfway between the partitions' slot pins and
+the north pins, which times but crowds the band's middle, where the trackers
+are. An inclusive region over the north strip holds the 796 cells of
+``u_slot_out`` there. The AXI slave's 156 registers are the only ones on
+cfg_clk, and the placer spread them from the east edge to the register file in
+the middle, about 480 um. The cfg_clk tree over that span reached them at
+657 ps against the 420 ps target (run record *Top clock trees: first trials*).
+A second region holds them in the strip between the last SRAM and the east
+edge (6.3 x 46 um), beside their pins and ``cfg_clk_out``. Its logic is not
+named after the slave and places freely. The placer keeps other cells out of
+both regions, so the AXI region is no wider than that strip: a 60 um region
+over the last partition pushed the trackers of channel 7 into the gap between
+the SRAMs of channels 6 and 7, which the router could not clear.
+
+The schedulers and the timebase need no guide. Each scheduler's cells center
+within 30 um of the channel between its two partitions, whose request and
+grant pins it serves, and the timebase spreads from the center toward the
+partitions that its ticks reach.
+
+Below the band the channels between and beside the partitions carry no logic.
+A channel there can only be left upward, because the partitions block M1 to M6
+on both sides, and the logic that the placer and the repairs put there (1,843
+cells in the 6 um east channel in the first routed trial) overflowed its mouth
+in global routing. Each channel has a placement blockage from the south edge to
+the band, short of the tap cells at the ends of its rows. The PHY wires cross
+the south edge straight into the partitions and need no cell there.
 
 Pins
 ====
@@ -153,6 +171,11 @@ there are any, to the partition pin, and copying that pin's x and width. The
 PHY connection is then a straight M5 stub. The 96 slot pins over a partition
 stand about 0.56 um apart, nearly twelve M5 tracks. A port that matches no edge
 stops the floorplan, so a new port cannot slip through unplaced.
+
+Every pin is 0.024 um wide and 0.4 um deep, on a track of its layer. On the
+east and west edges that shape lies along x, because M4 runs along x. Drawn
+upright, as in the first routed trial, each of the 127 side pins that the
+router reached broke M4's right-way and rectangle rules.
 
 Power grid
 ==========

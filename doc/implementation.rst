@@ -357,6 +357,166 @@ both modes and copies with every reference pin and delay resolved, and the pin
 order (``cseq_chan.pins.csv``: edge, position along it, pin, direction, layer
 and centre).
 
+Top back end
+============
+
+The top continues from its placed database (*Kythnos-CSEQ top floorplan*,
+section Placement) through three more stages in ``flow/top/``, each saving a
+database and a DEF: clock trees (``cts.tcl``), routing (``route.tcl``) and
+finishing (``finish.tcl``). A make rule then merges the final DEF into a GDS.
+From the clock trees on, every stage loads the SS and FF views of the cells,
+the partition and the SRAM, and both sets of constraints, as four scenes
+(``func_ss``, ``func_ff``, ``shift_ss`` and ``shift_ff``). Each repair then sees
+every check that sign-off makes. The scenes are defined before the constraints
+are read, because the port budgets look up their registers' arrival in them
+while they are read. The settings are in ``flow/top/top.mk``.
+
+Clock trees
+-----------
+
+The stage takes the SRAM clock pins off their nets first. Left on, the tree
+builder puts them on a tree of their own and clocks them well before the
+registers around them. It then builds the trees of the functional clocks:
+
+* Buffers are LVT ``BUFx4``, ``BUFx8`` and ``BUFx12``, with a skew limit of
+  40 ps. In RVT the core_clk tree was 14 levels and 700 to 777 ps deep (run
+  record *Top clock trees: first trials*).
+* Clock wires are estimated on M5, since the kit prices them at M2's
+  resistance.
+* Each partition's ``core_clk`` pin is a sink with the pin-to-register latency
+  of its timing view, so its trunk ends that much earlier than the top's own
+  registers.
+* Each ``ch_clk`` port meets its partition's pin straight across the south
+  edge. The builder's buffer on that wire can only stand in the band, 112 um
+  away, so the stage takes it out again.
+* ``scan_clk`` gets its own tree in shift mode, on its own net, from the west
+  edge to both root muxes and every partition.
+* The divider flop and its buffer, RVT kit cells of the RTL, are swapped for
+  their LVT twins to take time off cfg_clk's source.
+
+Each SRAM clock pin then joins the net that feeds the leaf buffer nearest to it
+among those behind its own clock gate, so the SRAM sees the edge one buffer
+ahead of its tracker's registers. That gives the 50 ps hold of every SRAM
+input some room, and the SRAM's read path some time.
+
+``cfg_clk_out`` leaves the divider through one buffer and would reach its pin
+about 200 ps before cfg_clk reaches the AXI registers. Because the AXI budgets
+count from that pin, every AXI input would need that much hold delay. The stage
+adds LVT buffers ahead of the port until its arrival is within half a buffer of
+the registers' mean at SS.
+
+The constraints are then read again with propagated clocks, so the port
+budgets count from the trees. Setup is repaired with a 10 ps margin and hold
+with 5 ps, both over all four scenes, with the HB delay cells freed for hold
+alone. The rule against the kit's thinnest drives (``*xp*``) would bar them,
+and they give the most delay for their area.
+
+Routing and finishing
+---------------------
+
+Signals route on M2 to M7 and clock nets on M4 to M7, with the kit's capacity
+adjustment of 0.25 on every layer. Global routing is followed by setup and
+hold repair on its parasitics, legalization and a second global route, then
+detailed routing. The routed layout is extracted and repaired again on the
+extracted wires, routing where a repair changed anything. The kit's technology
+LEF has no antenna rules, so the antenna checks after global and detailed
+routing can only confirm that none is broken. Finishing fills the rows with the
+kit's fillers of both Vts, connects their supplies, checks the routing, the
+antennas and the wiring, and writes the SPEF and the netlist.
+
+The GDS holds the kit's cell layouts and the partition's routed GDS. The kit
+ships no layout of ``fakeram7_256x32``, so the SRAMs keep their LEF outline
+and pins in the top's GDS.
+
+Results
+-------
+
+.. list-table:: Routed top, our own timer (setup at SS, hold at SS and FF)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Setup WNS, both modes
+     - +105.3 ps (sign-off +337.8 ps)
+   * - Hold WNS, the top's own endpoints
+     - -4.9 ps (sign-off +11.5 ps at FF)
+   * - Hold WNS, PHY feed-throughs
+     - -255.8 ps at SS (sign-off the same)
+   * - Router markers, antenna violations, wiring faults
+     - 0, 0, 0
+   * - Cells, cell area (without taps and fillers)
+     - 54,405 cells, 7,390.7 um2
+   * - Hold buffers
+     - 5,059 cells, 337.6 um2, 4.6% of the standard-cell area (limit 10%)
+   * - core_clk insertion at the top's registers (target 595 ps)
+     - 408.5 ps, skew 96.7 ps
+   * - cfg_clk insertion (target 420 ps)
+     - 449.1 ps, skew 23.9 ps
+   * - Partition registers against the top's (limit 100 ps)
+     - +87.3 ps
+   * - ``cfg_clk_out`` against the AXI registers
+     - +4.7 ps
+
+The clock figures come from ``make top-clock-check``, on the final DEF and SPEF
+at SS, with the partition's SS pin-to-register latency of 252.6 ps from its
+routed reports. They rest on the partition's abstract and the SRAM's typical
+view, so they are estimates.
+
+Clock check
+-----------
+
+``scripts/top/check_clocks.tcl`` holds the trees to the targets that sign-off
+does not measure: the insertion of core_clk and cfg_clk at the top's own
+registers within 30 ps of 595 and 420 ps, at most 80 ps of skew in each, the
+partitions' registers (pin arrival plus their own latency) within 100 ps of
+the top's mean, every SRAM clock pin ahead of its tracker's registers by at
+most 60 ps, and ``cfg_clk_out`` within 30 ps of the AXI registers. The divider
+flop is a source of cfg_clk and is left out of core_clk. The same make target
+then runs the check on the placed layout, which has no tree, and requires it to
+fail on the insertion of core_clk:
+
+.. code-block:: console
+
+   $ make top-clock-check TOP_CLOCK_CHECK_DEF=build/cseq_top/3_5_place_dp.def TOP_CLOCK_CHECK_SPEF=
+   FAIL core_clk insertion 17832.5 ps over 8698 registers, target 595 within 30 ps
+
+Open at the top
+---------------
+
+* The PHY feed-throughs. Each PHY port touches its partition pin on the south
+  edge, so the 624 nets have no wire and no parasitics, the 616 data and reset
+  ports have no buffer, and their hold is checked against the partition's
+  registers 355 ps behind its ch_clk pin while the budget counts from ch_clk at
+  the port. Sign-off fails all three. The top has no room for a cell on those
+  nets, so the floorplan or the budget must change first.
+* core_clk's insertion is 187 ps short of its target, its skew 17 ps over, and
+  the partitions' registers arrive 87 ps after the top's against the 20 ps
+  planned. The tree builder balances them at its own estimate of the wires,
+  which reads core_clk about 25 ps later than the extracted layout.
+* Some SRAMs are clocked up to 11 ps after their trackers' registers, where the
+  plan wants them a little ahead.
+
+.. list-table:: Make targets of the top's back end
+   :header-rows: 1
+
+   * - Target
+     - Result
+   * - ``top-cts``
+     - ``build/cseq_top/4_cts.odb`` and ``.def``, with
+       ``reports/4_cts_timing.rpt``
+   * - ``top-route``
+     - ``5_1_global_route``, ``5_2_detail_route`` and ``5_route`` (odb, def),
+       with the congestion and router reports
+   * - ``top-finish``
+     - ``6_final.odb``, ``.def``, ``.v`` and ``.spef``, with
+       ``reports/6_final_timing.rpt``
+   * - ``top-gds``
+     - ``build/cseq_top/cseq_top.gds``
+   * - ``top-clock-check``
+     - the clock check and its run on the placed layout
+   * - ``top-signoff-config``
+     - ``signoff/cseq_top.toml``, judging the final DEF and GDS
+
 Make targets and variables
 ==========================
 
