@@ -268,6 +268,9 @@ module cseq_tb;
       script_q[i].delete();
     end
     ref_anchor_valid = 0;
+    // Read credit starts empty, whatever the variables held at power-up
+    for (int b = 0; b < 4; b++)
+      bus_credit[b] = 0;
     core_reset_begin();
     core_rst_n = 0;
     cfg_rst_n = 0;
