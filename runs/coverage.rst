@@ -72,5 +72,8 @@ reached is now checked. The counts of the first rows include no exclusions,
 those of the last rows leave the excluded points out.
 
 Coverage now runs in CI at the top, in the same sign-off call as the mutants,
-so most of its time overlaps theirs. The partition's coverage is not in CI. Its
+so most of its time overlaps theirs. At 4 threads on a busy machine the top's
+call (lock, design, bench, coverage, mutants) took 25 min 12 s, of which the
+mutant check alone ran 1,508 s with the bench (378 s) and coverage (400 s)
+beside it, and the partition's call (lock, design, bench) took 2 min 59 s. The partition's coverage is not in CI. Its
 modules count once at the top, so the top's figure already judges them.
