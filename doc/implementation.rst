@@ -286,7 +286,8 @@ synthesis leaves it on the four flops of its two reset synchronizers.
 ch_clk must reach the registers 350 ps after its pin, to match the PHY, and
 the tree alone arrives about 100 ps early. We add BUFx4 cells between the port
 and the root mux, one at a time, until the mean arrival at the registers (the
-mean of early and late, as sign-off measures it) is within 10 ps of the target.
+mean of early and late, as sign-off measures it) reaches the target on the
+clock tree stage's estimates.
 Four were needed. Padding at the root moves the whole tree together, so it
 costs no skew. core_clk needs no padding, since the top's trunk is built to
 whatever the partition measures. The constraints are then read again with the
@@ -492,7 +493,10 @@ Open at the top
 * core_clk's insertion is 187 ps short of its target, its skew 17 ps over, and
   the partitions' registers arrive 87 ps after the top's against the 20 ps
   planned. The tree builder balances them at its own estimate of the wires,
-  which reads core_clk about 25 ps later than the extracted layout.
+  which reads core_clk about 25 ps later than the extracted layout. Delay at
+  the root met every clock target but broke setup on the functional
+  ``scan_in`` paths and hold behind the lockup latches that leave cfg_clk (run
+  record *Top routing and finishing*, section Root delay for core_clk).
 * Some SRAMs are clocked up to 11 ps after their trackers' registers, where the
   plan wants them a little ahead.
 

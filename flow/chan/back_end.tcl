@@ -6,7 +6,6 @@ set clock_root_buffer BUFx12_ASAP7_75t_R
 set clock_max_skew 60
 set ch_clk_insertion 350
 set ch_clk_delay_buffer BUFx4_ASAP7_75t_R
-set ch_clk_step 20
 
 # Repair margins, ps
 set setup_margin 15

@@ -26,7 +26,8 @@ foreach port [get_ports -filter "direction == input"] {
     }
     if {$bare} {
         set name [regsub -all {[^A-Za-z0-9]} [get_name $port] _]
-        insert_buffer -buffer_cell $port_buffer -net $net -buffer_name port_buffer_$name -net_name port_$name
+        # Repair would take an unneeded buffer out again
+        set_dont_touch [insert_buffer -buffer_cell $port_buffer -net $net -buffer_name port_buffer_$name -net_name port_$name]
         puts "cts: buffer at input [get_name $port]"
     }
 }
@@ -47,7 +48,7 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 set port_net [get_nets -of_objects [get_ports ch_clk]]
 set added 0
-while {[mean_clock_arrival ch_clk SS] < $ch_clk_insertion - $ch_clk_step / 2 && $added < 12} {
+while {[mean_clock_arrival ch_clk SS] < $ch_clk_insertion && $added < 12} {
     set port_net [get_nets -of_objects [get_ports ch_clk]]
     insert_buffer -buffer_cell $ch_clk_delay_buffer -net $port_net \
         -buffer_name ch_clk_insertion_$added -net_name ch_clk_insertion_$added
