@@ -106,7 +106,9 @@ foreach cell [get_cells -hierarchical *] {
     set key top_cells
   }
   dict set sums $key [expr {[dict get $sums $key] + $power}]
-  lappend cell_powers [list $power $name [get_property $cell ref_name]]
+  if {$key ne "sram"} {
+    lappend cell_powers [list $power $name [get_property $cell ref_name]]
+  }
   incr counted
 }
 
@@ -123,7 +125,7 @@ set block_cells [expr {[dict get $sums top_cells] + $partition_sum}]
 say "$counted cells counted"
 foreach entry [lrange [lsort -real -decreasing -index 0 $cell_powers] 0 11] {
   lassign $entry power name master
-  say "busiest cell [mw $power] mW $name ($master)"
+  say "busiest standard cell [mw $power] mW $name ($master)"
 }
 say "figure chan_mw [mw [dict get $sums u_chan0]]"
 say "figure top_cells_mw [mw [dict get $sums top_cells]]"
