@@ -17,3 +17,22 @@ bench-test-mode-check:
 	$(BENCH_SIMULATE) -f $(BENCH_CHECK_DIR)/spoiled.f -f tb/bench.f --top cseq_tb +test=errors > $(BENCH_CHECK_DIR)/spoiled.log 2>&1 || true
 	grep -q '^BENCH FAIL: ch[0-7]: phy_alert moved' $(BENCH_CHECK_DIR)/spoiled.log
 	@echo "bench-test-mode-check: passes on the RTL, fails on the spoiled root mux"
+
+# NOP check of the bench: the errors run must fail on a copy whose full-queue
+# drops also take NOP words
+
+BENCH_NOP_DIR ?= $(BUILD)/bench_nop_check
+
+.PHONY: bench-nop-check
+bench-nop-check:
+	rm -rf $(BENCH_NOP_DIR) && mkdir -p $(BENCH_NOP_DIR)
+	sed -e 's/(~row_nop & \(((row_target & row_full) != 2.b00)\))/\1/' \
+	    -e 's/(~col_nop & \(((col_target & col_full) != 2.b00)\))/\1/' \
+	    rtl/chan/chan_phy_in.sv > $(BENCH_NOP_DIR)/chan_phy_in.sv
+	test $$(diff rtl/chan/chan_phy_in.sv $(BENCH_NOP_DIR)/chan_phy_in.sv | grep -c '^>') -eq 2
+	printf '%s\n' $(sort $(wildcard rtl/sim/*.sv)) $(TOP_RTL) \
+	  | sed 's|^rtl/chan/chan_phy_in.sv$$|$(BENCH_NOP_DIR)/chan_phy_in.sv|' > $(BENCH_NOP_DIR)/spoiled.f
+	grep -qx '$(BENCH_NOP_DIR)/chan_phy_in.sv' $(BENCH_NOP_DIR)/spoiled.f
+	$(BENCH_SIMULATE) -f $(BENCH_NOP_DIR)/spoiled.f -f tb/bench.f --top cseq_tb +test=errors > $(BENCH_NOP_DIR)/spoiled.log 2>&1 || true
+	grep -q '^BENCH FAIL: ch[0-7]: phy_alert 1, expected 0 (row 0000000000 par 0 reason 0, col 00000000 par 0' $(BENCH_NOP_DIR)/spoiled.log
+	@echo "bench-nop-check: fails on the copy that drops NOP words at a full queue"

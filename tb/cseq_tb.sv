@@ -634,6 +634,113 @@ module cseq_tb;
     script_q[channel].push_back(h);
   endtask
 
+  // NOP words on a full queue of PC 0, on every channel. A NOP decodes to
+  // PC 0 but takes no queue room, so it must pass a full row or column queue
+  // of PC 0 with no alert, no count and no loss. Each phase ends with one real
+  // word into the full queue, whose drop shows that the queue was still full.
+  task automatic full_queue_nops();
+    int banks[8][$];
+    int depth, fill_end;
+    int counts_before[8][5];
+    host_word_t probe;
+    // A depth out of range has already failed the overflow checks
+    depth = learned_row_depth;
+    if (depth < 6 || depth > 12 || learned_col_depth != depth)
+      return;
+    u_axi.set_field(F_TRAS, 63);
+    u_axi.set_field(F_TRC, 127);
+    wait_core(12);
+
+    // Row queue: a PRE waits out tRAS at the head, behind it PREs to a closed
+    // bank. The real word goes in at most 53 cycles after the ACT that the PRE
+    // waits for, well inside tRAS.
+    for (int c = 0; c < num_channels; c++) begin
+      counts_before[c] = evt_exp[c];
+      find_free(c, 0, 320);
+      banks[c] = free_list;
+      if (banks[c].size() < 3) begin
+        fail($sformatf("errors: only %0d banks of channel %0d PC0 clear of refresh", banks[c].size(), c));
+        continue;
+      end
+      plan(c, 0, make_word(row_word(ROW_ACT, 0, banks[c][0], 200 + c), '0));
+      plan(c, 5, make_word(row_word(ROW_ACT, 0, banks[c][1], 210 + c), '0));
+      plan(c, 24, make_word(row_word(ROW_PRE, 0, banks[c][1], 0), '0));
+      for (int i = 0; i < depth - 1; i++)
+        plan(c, 25 + i, make_word(row_word(ROW_PRE, 0, banks[c][2], 0), '0));
+      fill_end = 24 + depth;
+      for (int i = 0; i < 4; i++)
+        plan(c, fill_end + 6 + 3 * i, make_word('0, i % 2 == 0 ? col_word(COL_WR, 0, banks[c][0], 40 + i, 16'h0f00 >> i)
+                                                               : col_word(COL_RD, 0, banks[c][0], 40 + i, 0)));
+      probe = make_word(row_word(ROW_PRE, 0, banks[c][2], 0), '0);
+      probe.row_full_unsure = 1;
+      plan(c, fill_end + 22, probe);
+      plan(c, fill_end + 60, make_word(row_word(ROW_PRE, 0, banks[c][0], 0), '0));
+    end
+    run_plans();
+    drain(220);
+    for (int c = 0; c < num_channels; c++) begin
+      if (evt_exp[c][EVT_ROW_DROP] != counts_before[c][EVT_ROW_DROP] + 1)
+        fail($sformatf("errors: ch%0d: %0d words dropped at PC0's full row queue, expected only the last",
+                       c, evt_exp[c][EVT_ROW_DROP] - counts_before[c][EVT_ROW_DROP]));
+      for (int e = 0; e < 5; e++)
+        if (e != EVT_ROW_DROP && evt_exp[c][e] != counts_before[c][e])
+          fail($sformatf("errors: ch%0d: event %0d counted at PC0's full row queue", c, e));
+    end
+    check_all_counters();
+
+    // Column queue: a read waits for the ACT of its bank, which waits out tRC
+    for (int c = 0; c < num_channels; c++) begin
+      counts_before[c] = evt_exp[c];
+      find_free(c, 0, 320);
+      banks[c] = free_list;
+      if (banks[c].size() < 2) begin
+        fail($sformatf("errors: only %0d banks of channel %0d PC0 clear of refresh", banks[c].size(), c));
+        continue;
+      end
+      plan(c, 0, make_word(row_word(ROW_ACT, 0, banks[c][0], 220 + c), '0));
+      plan(c, 24, make_word(row_word(ROW_PRE, 0, banks[c][0], 0), '0));
+      plan(c, 25, make_word(row_word(ROW_ACT, 0, banks[c][0], 230 + c), col_word(COL_RD, 0, banks[c][0], 50, 0)));
+      for (int i = 0; i < depth - 1; i++)
+        plan(c, 26 + i, make_word('0, col_word(COL_WR, 0, banks[c][0], 51 + i, 16'h0001 << i)));
+      fill_end = 25 + depth;
+      plan(c, fill_end + 6, make_word(row_word(ROW_ACT, 0, banks[c][1], 240 + c), '0));
+      plan(c, fill_end + 12, make_word(row_word(ROW_PRE, 0, banks[c][1], 0), '0));
+      probe = make_word('0, col_word(COL_WR, 0, banks[c][0], 70, 16'hffff));
+      probe.col_full_unsure = 1;
+      plan(c, fill_end + 22, probe);
+      plan(c, fill_end + 30, make_word(row_word(ROW_PRE, 0, banks[c][0], 0), '0));
+    end
+    run_plans();
+    drain(260);
+    for (int c = 0; c < num_channels; c++) begin
+      if (evt_exp[c][EVT_COL_DROP] != counts_before[c][EVT_COL_DROP] + 1)
+        fail($sformatf("errors: ch%0d: %0d words dropped at PC0's full column queue, expected only the last",
+                       c, evt_exp[c][EVT_COL_DROP] - counts_before[c][EVT_COL_DROP]));
+      for (int e = 0; e < 5; e++)
+        if (e != EVT_COL_DROP && evt_exp[c][e] != counts_before[c][e])
+          fail($sformatf("errors: ch%0d: event %0d counted at PC0's full column queue", c, e));
+    end
+    check_all_counters();
+
+    // PC 0 takes commands again in host order
+    u_axi.set_field(F_TRAS, 30);
+    u_axi.set_field(F_TRC, 43);
+    wait_core(12);
+    for (int c = 0; c < num_channels; c++) begin
+      find_free(c, 0, 150);
+      if (free_list.size() < 1) begin
+        fail($sformatf("errors: no bank of channel %0d PC0 clear of refresh", c));
+        continue;
+      end
+      plan(c, 0, make_word(row_word(ROW_ACT, 0, free_list[0], 250 + c), '0));
+      plan(c, 24, make_word('0, col_word(COL_RD, 0, free_list[0], 80, 0)));
+      plan(c, 26, make_word('0, col_word(COL_WR, 0, free_list[0], 81, 16'h8421)));
+      plan(c, 60, make_word(row_word(ROW_PRE, 0, free_list[0], 0), '0));
+    end
+    run_plans();
+    drain(80);
+  endtask
+
   task automatic run_errors();
     host_word_t h;
     int depth;
@@ -754,6 +861,7 @@ module cseq_tb;
     u_axi.set_field(F_TRAS, 30);
     u_axi.set_field(F_TRC, 43);
     drain(200);
+    full_queue_nops();
 
     // A NOP with one field bit set is illegal on every channel, each of
     // which has its own decoders
@@ -1413,6 +1521,8 @@ module cseq_tb;
     slot_word.row = slot_word.row | word.row;
     slot_word.row_flip = slot_word.row_flip | word.row_flip;
     slot_word.col = slot_word.col | word.col;
+    slot_word.row_full_unsure = slot_word.row_full_unsure | word.row_full_unsure;
+    slot_word.col_full_unsure = slot_word.col_full_unsure | word.col_full_unsure;
     plan_q[channel][cycle] = slot_word;
   endfunction
 
