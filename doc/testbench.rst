@@ -120,12 +120,17 @@ Runs
      - Parity bursts on row, column and both words, single errors at
        alternating cycles; eleven kinds of illegal word; loss and recovery
        with PRE and ACT after an alert; row and column queue overflow behind a
-       long tRAS and tRC; on every channel, NOP words with each single field
-       bit set; then test mode (``test_mode`` 1, ``scan_en`` 0) with every
-       ch_clk still running and two bursts of bad parity on every channel
+       long tRAS and tRC; on every channel, NOP words in front of a full row
+       queue and then a full column queue of PC 0, some beside a command of
+       the other kind; NOP words with each single field bit set; then test
+       mode (``test_mode`` 1, ``scan_en`` 0) with every ch_clk still running
+       and two bursts of bad parity on every channel
      - Counters after each phase; the overflow accepts a contiguous run of
-       words, 6 to 12, equal for both queues; in test mode ``phy{i}_alert``
-       moves only at ``scan_clk``'s rising edges, four times per channel
+       words, 6 to 12, equal for both queues; no alert, count or loss for a
+       NOP at PC 0's full queue, and one drop for the real word sent after
+       the NOPs, which shows the queue was still full; in test mode
+       ``phy{i}_alert`` moves only at ``scan_clk``'s rising edges, four times
+       per channel
    * - ``powerdown``
      - Channel 3 enters with its queues full of random traffic, channel 5 sends
        PDX while still entering, the others carry random traffic; words sent in
@@ -350,6 +355,20 @@ the functional clock in test mode as well, where it must fail::
 
     BENCH FAIL: ch4: phy_alert moved 6.715 ns after scan_clk rose in test mode
 
+The NOP words at PC 0's full queues are judged by the reference model, which
+never expects an alert for a NOP. ``make bench-nop-check`` runs the ``errors``
+run in the four-state simulator on a copy of ``chan_phy_in`` whose full-queue
+drop conditions lack their NOP term, so that a NOP at a full queue of PC 0 is
+dropped, and requires the failure. In Verilator the same copy failed every
+channel (1,240 checks in all)::
+
+    BENCH FAIL: ch0: phy_alert 1, expected 0 (row 0000000000 par 0 reason 0, col 00000000 par 0 reason 0)
+
+In the four-state simulator a copy with only the row term removed failed at
+the row queue, and one with only the column term removed failed at the column
+queue, each with an alert for an all-zero word, so each queue's NOP words are
+checked on their own.
+
 The ``order`` run adds no check of its own. It feeds the core-die model and the
 reference model, whose checks above already failed once.
 
@@ -384,7 +403,7 @@ and the four-state simulator of tools/ including its own compile.
      - 1.6
      - pass, one case file
    * - errors
-     - 0.5
+     - 0.6
      - 0.6
      - pass, both queues hold 8 words; ``phy_alert`` moved 4 times per
        channel in test mode, each at a ``scan_clk`` edge
@@ -419,7 +438,8 @@ against surviving mutants (each ch_clk reset in turn, the NOP field bits, the
 queued reads at tCCD 7 and the traffic after the idle window), which add a few
 seconds; sign-off's bench check measures the total on every run. With the
 ``order`` run and the test-mode phase the eleven runs take 15.5 seconds in
-that check (``rtl_simulation_s``), against its limit of 40.
+that check (``rtl_simulation_s``), against its limit of 40, and 15.8 seconds
+with the NOP words at PC 0's full queues.
 
 Known misses
 ============

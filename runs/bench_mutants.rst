@@ -201,3 +201,61 @@ Of the control draw (19 of 20, bar 14), the tRAS counter survivor of
 ``u_seq1`` is caught by the same row timers. The tRRD counter of ``u_seq1``
 with a constant of its count-down inverted survives; every run passes with
 it, and it was not read further.
+
+NOP words at a full queue of PC 0
+=================================
+
+Random-start runs of the netlists found a fault that the bench had missed. A
+NOP word decodes to PC 0, and the full-queue term of both drop conditions in
+``chan_phy_in`` did not exclude it. While PC 0's row or column queue was full,
+a NOP raised ``phy_alert``, was counted as a drop and set PC 0's loss flag,
+after which PC 0 discarded its next commands. Commit 861d5c2 added the NOP
+term. The bench had filled only PC 1's queues in its overflow checks, so no
+NOP ever met a full queue of PC 0.
+
+The ``errors`` run now fills PC 0's queues on every channel, with tRAS 63 and
+tRC 127 and the queue depth learned from PC 1's overflow. The row queue holds
+a PRE that waits out tRAS behind PREs to a closed bank. About twenty all-zero
+words follow, and four with a NOP row and a read or write to an open bank of
+PC 0. The column queue holds a read that waits for its bank's ACT, itself
+held by tRC, behind writes to the same bank, followed by all-zero words and
+two with a NOP column and an ACT or PRE of PC 0. Each phase ends with one
+real word into the full queue, which must be the only drop of the phase on
+its channel, and this shows the queue was still full. Last, an ACT, a read, a
+write and a PRE to a fresh bank of PC 0 must issue in host order. The event
+counters of every channel are read after each phase.
+
+The run was built in Verilator on a copy of the RTL with commit 861d5c2
+reverted::
+
+    [1465789] CHECK FAILED: ch0: phy_alert 1, expected 0 (row 0000000000 par 0 reason 0, col 00000000 par 0 reason 0)
+    errors: 1240 checks failed
+    BENCH FAIL: ch0: phy_alert 1, expected 0 (row 0000000000 par 0 reason 0, col 00000000 par 0 reason 0)
+
+``make bench-nop-check`` repeats this in the four-state simulator and
+requires the failure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL with 861d5c2 reverted
+     - RTL
+   * - ``errors``, Verilator
+     - fail, 1,240 checks, every channel
+     - pass, 0.6 s (0.5 s before)
+   * - ``errors``, without the row term only (four-state simulator)
+     - fail, 424 checks
+     - pass
+   * - ``errors``, without the column term only (four-state simulator)
+     - fail, 832 checks
+     - pass
+   * - Top bench check (``--only bench``)
+     - not run
+     - 22 of 22 items, ``rtl_simulation_s`` 15.8 (15.5 before)
+   * - Partition bench check (``--only bench``)
+     - not run
+     - 15 of 15 items, ``rtl_simulation_s`` 16.2
+
+The netlist runs, coverage and the mutant draw were not repeated with the
+new phase. Both queues of PC 0 full at once is not sent.
