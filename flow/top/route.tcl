@@ -35,7 +35,9 @@ write_def $::env(RESULTS)/5_2_detail_route.def
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 extract_parasitics -ext_model_file $rules
 stage_summary detail_route
-repair_routed_timing -setup_margin 0 -hold_margin 0 -extract_args [list -ext_model_file $rules]
+# Exact extraction in the repair rounds, since the quick one left hold misses of up to 13 ps that the final
+# extraction found
+repair_routed_timing -setup_margin 0 -hold_margin $::env(ROUTED_HOLD_MARGIN) -extract_args [list -ext_model_file $rules -exact]
 extract_parasitics -ext_model_file $rules
 stage_summary routed_repair
 detailed_route -check_only -output_drc $::env(REPORTS)/5_3_route_drc.rpt
