@@ -26,3 +26,5 @@ top_route2,2026-12-20,f527033,cseq_top,global_route,soft blockages in the channe
 top_route3,2026-12-20,f527033,cseq_top,global_route,hard blockages; AXI region 60 um,-57.7,-191.5,6.9,1621 nets over 1485 tracks,,52906,7323.9,WNS and hold at the clock tree stage; trackers of channel 7 pushed into the SRAM gap of channels 6 and 7; ch_clk buffers in the band (PHY hold -474 ps)
 top_route4,2026-12-20,f527033,cseq_top,detail_route,AXI region 6.3 um; ch_clk buffers removed,50.0,0,,0,264,54405,7390.7,264 router markers on M4 side pins; shift hold read against the bare clock (scene order)
 top_route5,2026-12-20,2b0061c,cseq_top,finish,side pins along M4; scenes before constraints,105.3,0,-4.9,0,0,54405,7390.7,hold -4.9 ps at FF by our timer and +11.5 ps by sign-off; PHY feed-through hold -255.8 ps; 5059 hold buffers (4.6%); sign-off timing fails only the PHY feed-throughs (parasitics and port buffers and hold); core_clk 408.5 ps and cfg_clk 449.1 ps at SS
+top_route6,2026-12-20,96d5107,cseq_top,finish,nine BUFx4 at the core_clk root; divider fed ahead of them,-113.2,-749.7,-86.1,0,0,52605,7324.7,trial not kept; every clock target met (core_clk 624.5 ps skew 79.9; cfg_clk 407.7; across levels +79.0); setup on functional scan_in paths into the AXI slave and hold behind the cfg_clk lockup latches failed; 184 pins over slew or load limits
+chan_route4,2026-12-21,0ac2be3,cseq_chan,route+signoff,NOP fix; port buffers kept; ch_clk padded to the estimate's 350 ps,100.0,0,12.2,0,0,26386,3939.6,SIGNOFF PASS (26 checks); utilization 60.4%; ch_clk 364 ps; core_clk 252 ps; skew 44 ps; drop 0.22%
