@@ -124,6 +124,25 @@ reason = "the bound after a write is at most tRCD (63) plus tCCD (7) for each of
 module = "top_act_track"
 text = ["(count == 16'hffff) ? count"]
 reason = "the threshold less one is at most 65535, so a count of 65535 has always reached it and is sent or held, never incremented"
+
+# Resets, asserted asynchronously and released through two-flop reset synchronizers
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_clk_rst.u_core_rst.stage1", "u_clk_rst.u_core_rst.stage2"]
+reason = "core_rst_n is released once, in top_clk_rst, and reaches the partitions as a registered synchronous reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["cfg_rst_n"]
+to = ["u_clk_rst.u_cfg_rst.stage1", "u_clk_rst.u_cfg_rst.stage2"]
+reason = "cfg_rst_n is released through its own reset synchronizer and resets only the AXI slave"
+
+[[crossing]]
+scheme = "other"
+from = ["ch_rst_n*"]
+to = ["u_chan*.ch_rst_n"]
+reason = "each ch_rst_n goes straight to its partition, which releases it through a reset synchronizer in each of its clocks; the partition's own sign-off checks those chains"
 """
 
 POWER = """
