@@ -14,9 +14,16 @@ foreach line [split [read $source] \n] {
 close $source
 close $sdc
 read_sdc $abstract/view_$::env(CORNER).sdc
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $abstract/$::env(CORNER).spef
-read_spef $abstract/$::env(CORNER).spef
+# Extracted wires once routed; CI writes views of the placed partition on estimates
+set routed [expr {[llength [lsearch -all -inline -not [lmap net [[ord::get_db_block] getNets] { $net getWire }] NULL]] > 0}]
+if {$routed} {
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $abstract/$::env(CORNER).spef
+    read_spef $abstract/$::env(CORNER).spef
+} else {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    estimate_parasitics -placement
+}
 
 write_timing_model -library_name cseq_chan_$::env(CORNER) $abstract/cseq_chan_$::env(CORNER).lib
 if {$::env(CORNER) eq "SS"} { write_abstract_lef -bloat_occupied_layers $abstract/cseq_chan.lef }
