@@ -35,9 +35,21 @@ write_def $::env(RESULTS)/5_2_detail_route.def
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 extract_parasitics -ext_model_file $rules
 stage_summary detail_route
+# scan_en is a constant in both modes, so the repairs leave its buffer tree alone, while sign-off still holds
+# its slew to the kit's limit. Its case analysis is lifted for the repair on the routed layout, and the
+# constraints are read again afterwards.
+foreach mode {func shift} {
+  set_mode $mode
+  unset_case_analysis [get_ports $::env(SCAN_ENABLE_PORT)]
+}
+set_mode func
+
 # Exact extraction in the repair rounds, since the quick one left hold misses of up to 13 ps that the final
 # extraction found
 repair_routed_timing -setup_margin 0 -hold_margin $::env(ROUTED_HOLD_MARGIN) -extract_args [list -ext_model_file $rules -exact]
+read_sdc -mode func $::env(SDC)
+read_sdc -mode shift $::env(SDC_SHIFT)
+set_mode func
 extract_parasitics -ext_model_file $rules
 stage_summary routed_repair
 detailed_route -check_only -output_drc $::env(REPORTS)/5_3_route_drc.rpt

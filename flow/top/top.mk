@@ -160,7 +160,7 @@ $(TOP_DIR)/4_cts.def: $(TOP_DIR)/4_cts.odb
 top-cts: $(TOP_DIR)/4_cts.odb
 
 # Routing: signals on M2 to M7, clock nets from M4 up, the kit's usual capacity adjustment
-TOP_ROUTE = CLOCK_LAYERS=M4-M7 ROUTING_ADJUSTMENT=0.25 ROUTE_ITERATIONS=64 ROUTED_HOLD_MARGIN=5
+TOP_ROUTE = CLOCK_LAYERS=M4-M7 ROUTING_ADJUSTMENT=0.25 ROUTE_ITERATIONS=64 ROUTED_HOLD_MARGIN=5 SCAN_ENABLE_PORT=scan_en
 
 $(TOP_DIR)/5_route.stamp: private STAMP_SETTINGS = $(TOP_ROUTE) $(TOP_CTS) $(TOP_PLACE)
 $(TOP_DIR)/5_route.stamp: $(TOP_DIR)/4_cts.odb $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT) $(TOP_BACK_FLOW) flow/top/route.tcl FORCE
