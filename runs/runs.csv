@@ -28,3 +28,5 @@ top_route4,2026-12-20,f527033,cseq_top,detail_route,AXI region 6.3 um; ch_clk bu
 top_route5,2026-12-20,2b0061c,cseq_top,finish,side pins along M4; scenes before constraints,105.3,0,-4.9,0,0,54405,7390.7,hold -4.9 ps at FF by our timer and +11.5 ps by sign-off; PHY feed-through hold -255.8 ps; 5059 hold buffers (4.6%); sign-off timing fails only the PHY feed-throughs (parasitics and port buffers and hold); core_clk 408.5 ps and cfg_clk 449.1 ps at SS
 top_route6,2026-12-20,96d5107,cseq_top,finish,nine BUFx4 at the core_clk root; divider fed ahead of them,-113.2,-749.7,-86.1,0,0,52605,7324.7,trial not kept; every clock target met (core_clk 624.5 ps skew 79.9; cfg_clk 407.7; across levels +79.0); setup on functional scan_in paths into the AXI slave and hold behind the cfg_clk lockup latches failed; 184 pins over slew or load limits
 chan_route4,2026-12-21,0ac2be3,cseq_chan,route+signoff,NOP fix; port buffers kept; ch_clk padded to the estimate's 350 ps,100.0,0,12.2,0,0,26386,3939.6,SIGNOFF PASS (26 checks); utilization 60.4%; ch_clk 364 ps; core_clk 252 ps; skew 44 ps; drop 0.22%
+top_route7,2026-12-21,17cc0fc,cseq_top,finish,exact extraction and 5 ps hold margin in the routed repair,113.7,0,-13.2,0,0,52410,7285.1,partition abstract 58.428 x 115.83 um; sign-off setup +54.6 ps and own hold +12.5 ps at FF; PHY feed-through hold -255.6 ps; 29 scan_en pins over the slew limit; 3631 hold buffers (3.2%); core_clk 399.9 ps; cfg_clk 420.5 ps; across levels +77.3 ps
+top_route8,2026-12-21,6fd0ecb,cseq_top,finish,scan_en case analysis lifted for the routed repair,113.7,0,-13.2,0,0,52460,7288.8,sign-off setup +54.6 ps and own hold +12.5 ps at FF; PHY feed-through hold -255.6 ps; 2 test_mode pins over the slew limit; our hold -13.2 ps is the divided clock's latency mixing corners; clock figures as top_route7

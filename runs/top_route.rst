@@ -3,7 +3,7 @@ Top routing and finishing
 ===============================
 
 The top was taken from placement to a routed, filled layout and a GDS five
-times before global routing came out clean. Every run below starts from the
+times before global routing came out clean, and three more times after. Every run below starts from the
 same synthesized netlist, with the partition's routed abstract (58.266 x
 115.56 um from the third run on), at four threads.
 
@@ -120,8 +120,9 @@ Sign-off timing on the routed layout
 ====================================
 
 ``signoff run signoff/cseq_top.toml --only timing`` on the final DEF of
-``top_route5`` passed setup in both modes at every corner and hold in shift, and
-failed three items, all on the PHY feed-throughs:
+``top_route5`` passed setup in both modes at every corner (+59.1 ps at func
+SS), hold in shift, and its clock, constraint and exception checks, and failed
+three items, all on the PHY feed-throughs:
 
 .. code-block:: text
 
@@ -157,13 +158,153 @@ Clock targets
    pass cfg_clk_out at 453.8 ps, cfg_clk registers at 449.1 ps, within 30 ps
 
 The tree builder balances the partitions' pins, with the latency of their view,
-against the top's registers, but at its own estimate of the wires, which put
-core_clk near 600 ps in the first trials and 435 ps in the last one. Routed
-and extracted, the top's registers come out at 408 ps and the partitions' 87
-ps later, inside the 100 ps limit across levels but far from the 20 ps that the
-specification plans. One try added buffers at the root, behind the core mux,
-until the estimate read 595 ps, and took the divider back ahead of them. The
-estimate then jumped to 708 ps and cfg_clk to 602 ps, and setup failed by 98 ps
-at the clock tree stage, so that try was dropped. The insertion of core_clk,
-the skew of the gated branches and the SRAMs that trail their trackers by up to
-11 ps are open.
+against the top's registers, but at its own estimate of the wires, which read
+core_clk about 25 ps later than the extracted layout here. Routed and
+extracted, the top's registers come out at 408 ps and the partitions' 87 ps
+later, inside the 100 ps limit across levels but far from the 20 ps that the
+specification plans.
+
+Root delay for core_clk
+-----------------------
+
+Run ``top_route6`` tried to reach the insertion target with delay at the root.
+After the tree, LVT ``BUFx4`` cells went between the core mux and the tree until
+the placement estimate read 620 ps (nine of them), and the divider got a
+``BUFx24`` of its own beside the mux, fed ahead of them, so that cfg_clk kept
+its short insertion. A first version that hung the divider's clock pin itself
+on the mux's output put a 245 um wire on the root net, and every register moved
+100 ps later. The clock check passed every item on the routed layout:
+
+.. code-block:: text
+
+   pass core_clk insertion 624.5 ps over 8698 registers, target 595 within 30 ps
+   pass core_clk skew 79.9 ps (591.0 to 670.9 ps), at most 80 ps
+   pass cfg_clk insertion 407.7 ps over 166 registers, target 420 within 30 ps
+   pass core_clk across levels: partition registers +79.0 ps from the top's mean (pin-to-register latency 254.1 ps), at most 100 ps
+   pass SRAM clock pins 0.0 to 24.5 ps ahead of their trackers' registers, at most 60 ps
+   pass cfg_clk_out at 407.8 ps, cfg_clk registers at 407.7 ps, within 30 ps
+
+Timing did not follow. With core_clk 216 ps behind cfg_clk, setup missed by
+113.7 ps after the tree on the functional paths from ``scan_in`` into the AXI
+slave, whose 555 ps budget counts from core_clk's mean arrival, and repair on
+the extracted wires ended at -113.2 ps with 184 pins over their slew or load
+limits. Hold missed by up to 76.8 ps on scan links behind the lockup latches
+that leave the cfg_clk tree, and ``cfg_clk_out`` missed its shift-mode hold by
+58.2 ps. The flow therefore stays with the trees of ``top_route5``. Taking the
+root delay needs those scan links and the ``scan_in`` budget settled first, and
+an ECO round for the last hold misses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - core_clk (ps)
+     - cfg_clk (ps)
+     - Across levels (ps)
+     - Setup WNS, routed (ps)
+     - Hold, own endpoints (ps)
+     - Hold buffers
+   * - ``top_route5``
+     - 408.5
+     - 449.1
+     - +87.3
+     - +50.0
+     - +11.5
+     - 4.6%
+   * - ``top_route6``
+     - 624.5
+     - 407.7
+     - +79.0
+     - -113.2
+     - -86.1
+     - 3.5%
+
+The setup and hold figures are our own timer's after repair on the extracted
+wires, and the clock figures ``make top-clock-check``'s, both at SS.
+
+Final layout
+============
+
+The partition was routed again while these runs went on, and its abstract grew
+to 58.428 x 115.83 um, so the top moved to 548.64 x 174.96 um. Two more changes
+followed, both in the repair on the routed layout:
+
+* ``top_route7``: the repair rounds extract exactly and keep 5 ps of hold
+  margin, because their quick extraction had left hold misses of up to 13 ps
+  that the final extraction found. Sign-off's slack and electrical checks on
+  this layout then failed, besides the PHY feed-throughs, on 29 pins of the
+  scan_en buffer tree at SS in both modes:
+
+  .. code-block:: text
+
+     fail slew/func/SS: 29 pins over; worst rebuffer787/A 0.4354 ns (at most 0.32)
+
+  scan_en is a constant in both modes, so the repairs never looked at its
+  slew. Lifting its case analysis in the clock tree stage's slew repair found
+  nothing to do on placement estimates; the routed wires are what break the
+  limit.
+* ``top_route8``: the case analysis of scan_en is lifted for the repair on the
+  routed layout and the constraints are read again after it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``top_route5``
+     - ``top_route7``
+     - ``top_route8``
+   * - Setup WNS, sign-off, func at SS (ps)
+     - +59.1
+     - +54.6
+     - +54.6
+   * - Hold WNS of the top's own endpoints, sign-off (ps)
+     - +11.5 (FF)
+     - +12.5 (FF)
+     - +12.5 (FF)
+   * - Hold WNS of the PHY feed-throughs, sign-off (ps)
+     - -255.8
+     - -255.6
+     - -255.6
+   * - Pins over their slew limit, sign-off
+     - 0
+     - 29
+     - 2
+   * - Hold buffers
+     - 5,059 cells, 337.6 um2, 4.6%
+     - 3,631 cells, 232.9 um2, 3.2%
+     - 3,631 cells, 232.9 um2, 3.2%
+   * - Cells, cell area (um2)
+     - 54,405, 7,390.7
+     - 52,410, 7,285.1
+     - 52,460, 7,288.8
+   * - core_clk insertion, skew (ps)
+     - 408.5, 96.7
+     - 399.9, 74.2
+     - 399.9, 74.2
+   * - cfg_clk insertion (ps)
+     - 449.1
+     - 420.5
+     - 420.5
+   * - Partition registers against the top's (ps)
+     - +87.3
+     - +77.3
+     - +77.3
+   * - SRAM clock pins ahead of their trackers (ps)
+     - -11.2 to +20.3
+     - 0.0 to +25.2
+     - 0.0 to +25.2
+
+The two pins left over their slew limit in ``top_route8`` (0.343 ns against
+0.32 ns at SS) are on the buffer chain of test_mode to the partitions, which is
+a constant in both modes as well and needs the same treatment as scan_en.
+
+Router markers, antenna violations and wiring faults are 0 in all three. Our
+own timer still reads hold at -13.2 ps on ``u_axi/axi_rdata[*]``, where
+core_clk data enters cfg_clk: with both corners in one session the divided
+clock takes the slow corner's latency up to its divider at FF too. Sign-off
+times one corner at a time and finds those paths met.
+
+Not run on the final layout: the whole sign-off (routing, DRC, LVS, drop and
+power among its checks), equivalence of the routed netlist, and the
+exceptions, clock and constraint checks of sign-off's timing group, which took
+an hour on ``top_route5`` and passed there.
