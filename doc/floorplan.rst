@@ -14,7 +14,7 @@ run east to west along the band. The floorplan rules themselves are those of
 Every size below is computed by the floorplan script when it runs, from the
 partition's LEF and the settings of the top's make include, so a new partition
 outline moves the whole top without edits. The figures quoted are those of the
-present partition abstract, written from its routed layout (58.266 x 115.56 um).
+present partition abstract, written from its routed layout (58.428 x 115.83 um).
 
 Outline
 =======
@@ -30,19 +30,19 @@ the band:
      - Value
    * - Partition (*w* x *h*)
      - From its LEF
-     - 58.266 x 115.560 um
+     - 58.428 x 115.830 um
    * - Partition pitch *p*
      - *w* + 10 um channel, rounded to the 0.432 um placement grid
      - 68.256 um
    * - Channels between partitions
      - *p* - *w*
-     - 9.990 um
+     - 9.828 um
    * - End channels
      - 6 um each, the remainder split by the grid
-     - 6.048 and 6.102 um
+     - 6.048 and 6.372 um
    * - Die width
      - 8 *w* + 7 (*p* - *w*) + 2 x 6 um, rounded up to the grid
-     - 548.208 um
+     - 548.640 um
    * - Band start
      - *h*, rounded up to 2.16 um
      - 116.64 um
@@ -54,7 +54,7 @@ the band:
      - 174.96 um
    * - Band height
      - die height - *h*
-     - 59.40 um
+     - 59.13 um
 
 Macros are placed on a grid of 0.432 um in x and 2.16 um in y. In x that is the
 common multiple of the site (0.054 um) and the M5 pitch (0.048 um), so every
@@ -112,7 +112,7 @@ cfg_clk, and the placer spread them from the east edge to the register file in
 the middle, about 480 um. The cfg_clk tree over that span reached them at
 657 ps against the 420 ps target (run record *Top clock trees: first trials*).
 A second region holds them in the strip between the last SRAM and the east
-edge (6.3 x 46 um), beside their pins and ``cfg_clk_out``. Its logic is not
+edge (about 7 x 46 um), beside their pins and ``cfg_clk_out``. Its logic is not
 named after the slave and places freely. The placer keeps other cells out of
 both regions, so the AXI region is no wider than that strip: a 60 um region
 over the last partition pushed the trackers of channel 7 into the gap between

@@ -419,7 +419,11 @@ Signals route on M2 to M7 and clock nets on M4 to M7, with the kit's capacity
 adjustment of 0.25 on every layer. Global routing is followed by setup and
 hold repair on its parasitics, legalization and a second global route, then
 detailed routing. The routed layout is extracted and repaired again on the
-extracted wires, routing where a repair changed anything. The kit's technology
+extracted wires, routing where a repair changed anything. These rounds extract
+exactly and keep 5 ps of hold margin, because a quicker extraction left hold
+misses that the final one found. scan_en's case analysis is lifted for them:
+it is a constant in both modes, so no repair would look at the slew of its
+buffer tree, while sign-off holds it to the kit's limit. The kit's technology
 LEF has no antenna rules, so the antenna checks after global and detailed
 routing can only confirm that none is broken. Finishing fills the rows with the
 kit's fillers of both Vts, connects their supplies, checks the routing, the
@@ -432,36 +436,64 @@ and pins in the top's GDS.
 Results
 -------
 
-.. list-table:: Routed top, our own timer (setup at SS, hold at SS and FF)
+.. list-table:: Routed top (run ``top_route8``), setup at SS, hold at SS and FF
    :header-rows: 1
 
    * - Figure
-     - Value
+     - Our timer
+     - Sign-off
    * - Setup WNS, both modes
-     - +105.3 ps (sign-off +337.8 ps)
+     - +113.7 ps
+     - +54.6 ps (func at SS)
    * - Hold WNS, the top's own endpoints
-     - -4.9 ps (sign-off +11.5 ps at FF)
+     - -13.2 ps
+     - +12.5 ps (FF)
    * - Hold WNS, PHY feed-throughs
-     - -255.8 ps at SS (sign-off the same)
+     - -255.6 ps
+     - -255.6 ps at SS
    * - Router markers, antenna violations, wiring faults
      - 0, 0, 0
+     -
    * - Cells, cell area (without taps and fillers)
-     - 54,405 cells, 7,390.7 um2
+     - 52,460 cells, 7,288.8 um2
+     -
    * - Hold buffers
-     - 5,059 cells, 337.6 um2, 4.6% of the standard-cell area (limit 10%)
-   * - core_clk insertion at the top's registers (target 595 ps)
-     - 408.5 ps, skew 96.7 ps
-   * - cfg_clk insertion (target 420 ps)
-     - 449.1 ps, skew 23.9 ps
-   * - Partition registers against the top's (limit 100 ps)
-     - +87.3 ps
-   * - ``cfg_clk_out`` against the AXI registers
-     - +4.7 ps
+     - 3,631 cells, 232.9 um2, 3.2% of the standard-cell area (limit 10%)
+     -
 
-The clock figures come from ``make top-clock-check``, on the final DEF and SPEF
-at SS, with the partition's SS pin-to-register latency of 252.6 ps from its
-routed reports. They rest on the partition's abstract and the SRAM's typical
-view, so they are estimates.
+Our timer's hold misses are at ``u_axi/axi_rdata[*]``, where core_clk data
+enters cfg_clk. With both corners in one session the divided clock takes the
+slow corner's latency up to its divider at FF too, so those paths look worse
+than they are. Sign-off times one corner at a time and finds them met.
+
+.. list-table:: Clock trees of ``top_route8`` at SS, from ``make top-clock-check``
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Measured
+   * - core_clk insertion at the top's registers
+     - 595 ps
+     - 399.9 ps
+   * - core_clk skew
+     - at most 80 ps
+     - 74.2 ps
+   * - cfg_clk insertion
+     - 420 ps
+     - 420.5 ps
+   * - Partition registers against the top's
+     - within 100 ps (20 ps planned)
+     - +77.3 ps
+   * - SRAM clock pins ahead of their trackers' registers
+     - a little ahead
+     - 0.0 to 25.2 ps
+   * - ``cfg_clk_out`` against the AXI registers
+     - within 30 ps
+     - -4.4 ps
+
+The clock check reads the final DEF and SPEF with the partition's SS
+pin-to-register latency from its routed reports (254.1 ps). The figures rest on
+the partition's abstract and the SRAM's typical view, so they are estimates.
 
 Clock check
 -----------
@@ -487,18 +519,20 @@ Open at the top
 * The PHY feed-throughs. Each PHY port touches its partition pin on the south
   edge, so the 624 nets have no wire and no parasitics, the 616 data and reset
   ports have no buffer, and their hold is checked against the partition's
-  registers 355 ps behind its ch_clk pin while the budget counts from ch_clk at
-  the port. Sign-off fails all three. The top has no room for a cell on those
-  nets, so the floorplan or the budget must change first.
-* core_clk's insertion is 187 ps short of its target, its skew 17 ps over, and
-  the partitions' registers arrive 87 ps after the top's against the 20 ps
+  registers about 365 ps behind its ch_clk pin while the budget counts from
+  ch_clk at the port. Sign-off fails all three. The top has no room for a cell
+  on those nets, so the floorplan or the budget must change first.
+* Two pins of test_mode's buffer chain to the partitions are over the kit's
+  slew limit at SS (0.343 ns against 0.32 ns). test_mode is a constant in both
+  modes, like scan_en, and its case analysis must be lifted for the routed
+  repair too.
+* core_clk's insertion is about 195 ps short of its target, and the
+  partitions' registers arrive about 77 ps after the top's against the 20 ps
   planned. The tree builder balances them at its own estimate of the wires,
   which reads core_clk about 25 ps later than the extracted layout. Delay at
   the root met every clock target but broke setup on the functional
   ``scan_in`` paths and hold behind the lockup latches that leave cfg_clk (run
   record *Top routing and finishing*, section Root delay for core_clk).
-* Some SRAMs are clocked up to 11 ps after their trackers' registers, where the
-  plan wants them a little ahead.
 
 .. list-table:: Make targets of the top's back end
    :header-rows: 1
