@@ -1,5 +1,4 @@
-# Top clock trees: SRAM clock pins off, trees for the functional clocks and scan_clk, SRAMs hung back on
-# the register trees, then setup and hold repair in both modes at both corners
+# Top clock trees and their repair
 
 set flow_dir [file dirname [info script]]
 source $flow_dir/read_views.tcl
@@ -23,8 +22,8 @@ foreach inst [$block getInsts] {
 puts "cts: [llength $sram_clocks] SRAM clock pins taken off"
 
 # Divided clock source
-# The divider flop and its buffer are RVT kit cells of the RTL. Their LVT twins take about 40 ps off the
-# insertion of cfg_clk, which needs it to come near its 420 ps target.
+# The divider flop and its buffer are RVT kit cells of the RTL. Their faster LVT twins take time off the
+# source of cfg_clk, whose 420 ps target is tight behind the divider.
 foreach {name master} $::env(DIVIDER_CELLS) {
   [sta::sta_to_db_inst [get_cells $name]] swapMaster [[ord::get_db] findMaster $master]
 }

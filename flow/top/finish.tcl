@@ -1,4 +1,4 @@
-# Top finishing: filler cells, supplies, final checks, parasitics and the hand-off netlist
+# Top finishing and its final checks
 
 set flow_dir [file dirname [info script]]
 source $flow_dir/read_views.tcl

@@ -1,4 +1,4 @@
-# Top routing: global route, repair on its parasitics, detailed route on M2 to M7, extraction and routed repair
+# Top routing on M2 to M7
 
 set flow_dir [file dirname [info script]]
 source $flow_dir/read_views.tcl

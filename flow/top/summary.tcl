@@ -1,4 +1,4 @@
-# One-line summary of a stage: setup, hold at the top's own endpoints and at the PHY feed-throughs, cell area
+# One-line summary of a stage
 
 # The PHY pins of a partition are wired straight to the top's ports, with no cell of the top in between,
 # so their hold is judged against the partition's view and reported apart.
