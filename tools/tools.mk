@@ -40,3 +40,8 @@ define equivalence
 	cd $$(realpath $(1)) && eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
 	    grep -h "Verdict" run.log; exit $$status
 endef
+
+# Layout hooks that use the layout tool's own commands: the repair of a routed layout and the count of its
+# router markers and wiring faults
+ROUTED_REPAIR_HOOK := tools/routed_repair.tcl
+ROUTER_CHECK_HOOK := tools/router_check.tcl
