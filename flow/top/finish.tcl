@@ -17,11 +17,9 @@ write_def $::env(RESULTS)/6_final.def
 write_verilog $::env(RESULTS)/6_final.v
 
 # Checks and parasitics of the final layout
-detailed_route -check_only -output_drc $::env(REPORTS)/6_final_drc.rpt
-set stream [open $::env(REPORTS)/6_final_drc.rpt]
-set markers [regexp -all -line {^violation type} [read $stream]]
-close $stream
-puts "finish: $markers routing violations, [check_antennas] antenna violations, [check_wiring] wiring faults"
+set ::env(ROUTER_CHECK_REPORT) $::env(REPORTS)/6_final_drc.rpt
+source $::env(ROUTER_CHECK_HOOK)
+puts "finish: $router_markers routing violations, [check_antennas] antenna violations, $wiring_faults wiring faults"
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(RESULTS)/6_final.spef
 stage_summary final

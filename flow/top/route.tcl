@@ -44,19 +44,15 @@ foreach mode {func shift} {
 }
 set_mode func
 
-# Exact extraction in the repair rounds, since the quick one left hold misses of up to 13 ps that the final
-# extraction found
-repair_routed_timing -setup_margin 0 -hold_margin $::env(ROUTED_HOLD_MARGIN) -extract_args [list -ext_model_file $rules -exact]
+source $::env(ROUTED_REPAIR_HOOK)
 read_sdc -mode func $::env(SDC)
 read_sdc -mode shift $::env(SDC_SHIFT)
 set_mode func
 extract_parasitics -ext_model_file $rules
 stage_summary routed_repair
-detailed_route -check_only -output_drc $::env(REPORTS)/5_3_route_drc.rpt
-set stream [open $::env(REPORTS)/5_3_route_drc.rpt]
-set markers [regexp -all -line {^violation type} [read $stream]]
-close $stream
-puts "route: $markers routing violations, [check_antennas] antenna violations"
+set ::env(ROUTER_CHECK_REPORT) $::env(REPORTS)/5_3_route_drc.rpt
+source $::env(ROUTER_CHECK_HOOK)
+puts "route: $router_markers routing violations, [check_antennas] antenna violations"
 write_db $::env(RESULTS)/5_route.odb
 write_def $::env(RESULTS)/5_route.def
 write_verilog $::env(RESULTS)/5_route.v
