@@ -968,8 +968,13 @@ they come from, in the section on sizes below.
 Sizes
 =====
 
-The outlines follow from the synthesized netlists at the SS corner with
-``QUEUE_DEPTH`` 8 (runs ``chan_place4`` and ``top_place4`` of the run table).
+The partition's outline follows from its synthesized netlist at the SS corner
+with ``QUEUE_DEPTH`` 8, and the top's from its own netlist and the partition's
+outline. The back end adds clock trees and port, repair and hold buffers to the
+partition, 6% of the placed scan netlist in the first routed run, so the core
+is sized for that growth and the routed cells and taps fill 60% of it (runs
+``chan_route2`` and ``chan_route4`` of the run table, and ``top_route8`` for
+the top).
 
 .. list-table::
    :header-rows: 1
@@ -978,28 +983,32 @@ The outlines follow from the synthesized netlists at the SS corner with
      - Partition
      - Top
    * - Synthesized cells
-     - 22,818
-     - 36,135 of its own, 16 SRAMs, 8 partitions
+     - 23,628
+     - 36,080 of its own, 16 SRAMs, 8 partitions
    * - Cell area after the scan swap
-     - 3,654 um2 (3,297 synthesized and 357 for the scan flops)
-     - 10,621 um2 synthesized, SRAMs included
+     - 3,670 um2 (3,313 synthesized and 357 for the scan flops)
+     - 10,615 um2 synthesized, SRAMs included
+   * - Cell area the core is sized for
+     - 3,890 um2 (the scan netlist and 6% for the back end)
+     -
    * - Core
-     - 55.566 x 111.240 um, so that cells and taps fill 60%
+     - 57.348 x 114.750 um, so that cells and taps fill 60%
      - the partition row and the band above it
    * - Die
-     - 56.646 x 112.320 um
-     - 534.384 x 170.640 um
+     - 58.428 x 115.830 um
+     - 548.640 x 174.960 um
    * - Channels
      -
-     - 9.882 um between partitions, 6.048 and 5.994 um at the ends
-   * - Placed cells, taps aside
-     - 24,189 (61.5% utilization)
-     -
+     - 9.828 um between partitions, 6.048 and 6.372 um at the ends
+   * - Routed cells and cell area, taps and fillers aside
+     - 26,386 cells, 3,939.6 um2 (60.4% with the taps)
+     - 52,460 cells, 7,288.8 um2 of its own
 
-The partition is about 10% narrower than the plan's first estimate of 62 x
-124 um, so the top is 534 um wide instead of 578. Its band is 58.3 um high:
-a 4 um gap above the partitions, the 42 um SRAMs and a 10 um strip for the slot
-registers under the north pins, on the 2.16 um grid of the macro rows.
+The partition is about 6% narrower than the plan's first estimate of 62 x
+124 um, so the top is 549 um wide instead of 578. Its band is 58.3 um
+high: a 4 um gap above the partitions, the 42 um SRAMs and a 10 um strip for
+the slot registers under the north pins, on the 2.16 um grid of the macro
+rows.
 
 Budgets
 =======
