@@ -99,10 +99,10 @@ driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
 [[inserted]]
-hold = {{ scan_en = 0 }}
+hold = {{ scan_en = 0, "u_chan*/scan_in*" = 0 }}
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the top's scan flops are swapped in after the floorplan and its chains stitched through the partitions after global placement; scan_out is tied low in the RTL"
+reason = "the top's scan flops are swapped in after the floorplan and its chains stitched through the partitions after global placement, so each partition's scan_in is driven by the chain; scan_out is tied low in the RTL"
 
 [[allow]]
 what = "latch"
