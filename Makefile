@@ -323,3 +323,16 @@ signoff:
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: both levels signed off and every own check passed"
+
+# Pictures of the routed top, full size and reduced for the README
+doc/images/cseq_top_routed.png: $(TOP_FINAL_DEF) flow/top/image.tcl
+	@mkdir -p $(@D)
+	@echo "source flow/top/image.tcl" > $(TOP_DIR)/image_routed_driver.tcl
+	@echo "exit" >> $(TOP_DIR)/image_routed_driver.tcl
+	TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" SRAM_LEF=$(SRAM_LEF) CHAN_LEF=$(CHAN_LEF) \
+	    IMAGE_DEF=$(TOP_FINAL_DEF) IMAGE_PNG=$@ IMAGE_WIDTH=2400 QT_QPA_PLATFORM=offscreen \
+	    openroad -no_splash -gui $(TOP_DIR)/image_routed_driver.tcl > $(TOP_DIR)/image_routed.log 2>&1
+	@test -s $@
+
+doc/images/cseq_top_routed_small.png: doc/images/cseq_top_routed.png
+	convert $< -resize 800x $@

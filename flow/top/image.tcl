@@ -1,4 +1,4 @@
-# Picture of the placed top, drawn from its DEF
+# Picture of the top, drawn from its DEF
 
 read_lef $::env(TECH_LEF)
 foreach lef $::env(CELL_LEFS) {
