@@ -690,12 +690,14 @@ ports face a register or a repeater of the top within a few tens of microns, and
 What is not done yet
 ====================
 
-* The flow stops at detailed placement. Clock tree, routing and the routed
-  checks are still to come, and the abstract is from the placed database.
-* Crossing entries for sign-off (``[[crossing]]``) are not written yet. The
-  early run does not judge crossings.
 * The top is timed in shift mode against views of the partition written in
-  functional mode, whose ``phy_*`` checks refer to ``ch_clk`` and are then
-  unconstrained. A shift-mode view of the partition is needed for that.
-* ``cfg_clk_out`` has no output delay in the top's functional constraints, so
-  ``check_setup`` lists it as unconstrained.
+  functional mode, so sign-off at the top does not see the paths between the
+  partitions and the top in shift. Flat timing does, and finds hold misses on
+  the D pins of scan flops that take SI while shifting (see the pending list).
+* At the top, the PHY ports touch the partitions' pins. Sign-off there reads
+  the partitions as abstracts and counts the PHY budget from the port, so it
+  finds no wire, no buffer and a hold miss on every PHY input. Flat timing
+  counts the budget from the partitions' registers and meets hold.
+* core_clk reaches the top's registers at about 400 ps, short of its 595 ps
+  target; padding the root broke setup on the functional scan_in paths.
+* Two pins on test_mode's buffer chain at the top are over the slew limit.
