@@ -30,3 +30,4 @@ top_route6,2026-12-20,96d5107,cseq_top,finish,nine BUFx4 at the core_clk root; d
 chan_route4,2026-12-21,0ac2be3,cseq_chan,route+signoff,NOP fix; port buffers kept; ch_clk padded to the estimate's 350 ps,100.0,0,12.2,0,0,26386,3939.6,SIGNOFF PASS (26 checks); utilization 60.4%; ch_clk 364 ps; core_clk 252 ps; skew 44 ps; drop 0.22%
 top_route7,2026-12-21,17cc0fc,cseq_top,finish,exact extraction and 5 ps hold margin in the routed repair,113.7,0,-13.2,0,0,52410,7285.1,partition abstract 58.428 x 115.83 um; sign-off setup +54.6 ps and own hold +12.5 ps at FF; PHY feed-through hold -255.6 ps; 29 scan_en pins over the slew limit; 3631 hold buffers (3.2%); core_clk 399.9 ps; cfg_clk 420.5 ps; across levels +77.3 ps
 top_route8,2026-12-21,6fd0ecb,cseq_top,finish,scan_en case analysis lifted for the routed repair,113.7,0,-13.2,0,0,52460,7288.8,sign-off setup +54.6 ps and own hold +12.5 ps at FF; PHY feed-through hold -255.6 ps; 2 test_mode pins over the slew limit; our hold -13.2 ps is the divided clock's latency mixing corners; clock figures as top_route7
+top_signoff1,2026-12-21,cb4ad36,cseq_top,signoff,layout of top_route8; partition of chan_route4,54.6,0,-255.6,0,0,52460,7288.8,SIGNOFF FAIL: 24 pass; equiv and rtl fixed by holding the partitions' scan_in (7be0b17); parasitics port_buffers and PHY hold pending as tool faults; 2 slew pins; drop 0.75%
