@@ -54,7 +54,7 @@ What each failure is, and what followed:
 * ``equiv`` and ``rtl`` compared each partition's ``scan_in``, which only the
   stitched chains drive, with the tied input of the RTL. Holding those pins
   at 0, as scan_en is, made both pass (commit ``7be0b17``; ``--only equiv``
-  6 of 6 and ``--only rtl`` 7 of 7 after the run).
+  6 of 6, and ``--only rtl`` found nothing failing, after the run).
 * ``parasitics``, ``port_buffers`` and the functional hold misses all sit on
   the PHY ports, which touch their partitions' pins. The net has no wire, the
   partition's port buffer sits inside its abstract, and the top has no ch_clk
