@@ -62,5 +62,12 @@ Two faults stood between the second run and this one.
      - 100%, 100%
 
 The bench gained the NOP phase after this run. The RTL and the layout are
-unchanged by it, and the bench-only checks were not run again on the whole
-partition.
+unchanged by it, and the checks that run the bench were repeated on the final
+bench (commit ``a08d765``):
+
+.. code-block:: text
+
+   PASS  bench        15 of 15 items passed
+   PASS  coverage     5 of 5 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  gatesim      22 of 22 items passed

@@ -119,8 +119,9 @@ Each miss stands in `signoff/pending` with its figure.
   meets it at 11.0%.
 - Flat timing in shift mode misses hold on the D pins of scan flops across the
   partition boundary (−364.5 ps at SS), paths that shifting does not capture.
-- The partition's sign-off ran before the bench gained the NOP phase of the
-  errors run; its bench checks were not run again.
+- The partition's whole sign-off ran before the bench gained the NOP phase of
+  the errors run; its bench, coverage, mutant and gate-level checks were run
+  again on the final bench and pass (run record *Partition sign-off*).
 - Two survivors of the top's control mutant draw are not answered (run record
   *Testbench and mutants*). The top's own logic is about 36,000 cells against a
   plan of 18,000, inside the sign-off size bar of 54,000.
