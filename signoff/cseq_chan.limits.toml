@@ -43,3 +43,15 @@ name = "phy_*"
 input_ns = [0.0, 0.4]
 output_ns = [0.0, 0.4]
 modes = ["func"]
+
+# Outline at RTL freeze: 58.428 x 115.830 um, the die in which the routed cells and taps fill 60% of the core
+[[goal]]
+figure = "die_area_um2"
+max = 6770
+
+# Twice as tall as wide
+[[goal]]
+figure = "aspect_ratio"
+value = "die_height_um / die_width_um"
+min = 1.95
+max = 2.05

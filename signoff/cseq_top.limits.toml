@@ -77,3 +77,8 @@ min = 7996
 [[goal]]
 figure = "bench_col_latency_max"
 max = 11
+
+# Outline at RTL freeze: 548.640 x 174.960 um, the row of eight partitions with its channels and the band above
+[[goal]]
+figure = "die_area_um2"
+max = 96000
