@@ -1,0 +1,1039 @@
+===============================
+Kythnos-CSEQ integration notes
+===============================
+
+Kythnos-CSEQ is the command decoder and pseudo-channel timing sequencer for
+eight channels of an HBM4 base die. The hard block we hand over is the top
+level ``cseq_top``. It holds eight copies of the hardened channel partition
+``cseq_chan`` (``u_chan0`` to ``u_chan7``, one per channel) and the 16 SRAMs of
+the activation tracker. The base die carries four copies of ``cseq_top`` for
+its 32 channels. Each copy meets the PHYs of its eight channels on its south
+edge, the TSV drivers of its 16 core-die command slots and four return buses
+on its north edge, the management controller on its east edge and the tester
+on its west edge.
+
+These notes cover what is needed to place, connect, time and power the block.
+What happens at the pins and the register map are given in *Kythnos-CSEQ
+interface*, and the design itself in *Kythnos-CSEQ design specification*. The
+partition passes its whole sign-off and the top does not yet, so the block as
+a whole is not signed off. The last section lists what is open and which check
+stands in for each item meanwhile.
+
+Every measured figure names the run that made it, by the names of the
+project's run tables. Figures of the top come from its latest routed run and
+will move when the top is routed again, so they sit in tables with a run
+column. The figures were read from the reports of the named runs. Nothing was
+rerun for these notes, and the views have not yet been read into a separate
+integration flow.
+
+Hand-off views
+==============
+
+``make chan-handoff`` writes the partition's set to ``build/handoff/cseq_chan``
+and ``make top-handoff`` writes the top's set to ``build/handoff/cseq_top``. The
+top's target builds the partition's set first, so one call gives both. Every
+view is written from the level's last routed layout, the timing views and
+parasitics one corner and one mode per session. In the table, ``<level>`` is
+``cseq_chan`` or ``cseq_top``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Files
+     - Corner and mode
+     - Contents
+   * - Layout
+     - ``<level>.gds``
+     -
+     - Routed layout with the kit's cell layouts. The top's file also holds the
+       partition's GDS. The kit ships no layout of ``fakeram7_256x32``, so the
+       16 SRAMs appear in the top's GDS as their LEF outline and pins only.
+   * - Abstract
+     - ``<level>.lef``
+     -
+     - Outline, signal and supply pins, and an obstruction over the whole area
+       of every layer the level uses (M1 to M6 for the partition, M1 to M9 for
+       the top)
+   * - Timing views
+     - ``<level>_SS.lib``, ``<level>_TT.lib``, ``<level>_FF.lib``
+     - SS (0.63 V, 100 C), TT (0.70 V, 25 C), FF (0.77 V, 0 C), functional
+       mode
+     - Timing models, each written with that corner's extracted parasitics and
+       the functional constraints without their port drivers
+   * - Netlists
+     - ``<level>.v``, ``<level>.pg.v``
+     - written in the SS functional session
+     - Without and with supply pins. The top's netlist instantiates
+       ``cseq_chan`` and ``fakeram7_256x32`` as cells.
+   * - Parasitics
+     - ``<level>_SS.spef``, ``<level>_FF.spef``
+     - SS and FF, functional mode
+     - The level's own wires. The top's file stops at the partition pins.
+   * - Constraints as committed
+     - ``<level>.func.sdc``, ``<level>.shift.sdc``
+     - both modes
+     - Copies of the files in ``constraints/``
+   * - Constraints as resolved
+     - ``<level>.func.resolved.sdc``, ``<level>.shift.resolved.sdc``
+     - SS, both modes
+     - The same constraints read on the routed layout and written out, each
+       port delay with the register pin it counts from
+   * - Pin order
+     - ``<level>.pins.csv``
+     -
+     - One row per pin: edge, order along the edge, pin, direction, layer and
+       centre (``x_um``, ``y_um``). South and north run west to east, west and
+       east run south to north.
+
+The set in ``build/handoff`` comes from these runs. Its GDS files match the
+inputs that the two sign-off runs recorded.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Layout of run
+     - Judged in run
+     - Verdict
+   * - ``cseq_chan``
+     - ``chan_route4``
+     - ``chan_route4``
+     - SIGNOFF PASS
+   * - ``cseq_top``
+     - ``top_route8``
+     - ``top_signoff1``
+     - SIGNOFF FAIL (see open items)
+
+Some properties of the views matter once they leave this project:
+
+* The committed constraints source procedures of the sign-off command to find
+  the register that each port delay counts from. They find it only on a layout
+  with clock trees, read with the Tcl variable ``clock_tree_built`` set to 1,
+  which also propagates the clocks. A tool without that command should read the
+  resolved copies, in which every reference pin and delay is written out. The
+  partition's resolved copies keep the port drivers of the committed files. The
+  top's copies leave them out and keep the loads.
+* Extraction uses the kit's one set of rules at every corner, so the SS and FF
+  parasitics of a level hold the same extraction and differ in a few dozen
+  values only. For flat timing, each partition copy takes the partition's file
+  under its instance name, as our flat timing check does.
+* The top's timing views relate every AXI pin to core_clk, because cfg_clk is
+  made inside the block, and they carry no arc to ``cfg_clk_out``. The AXI
+  interface has to be timed from the netlist, the parasitics and the resolved
+  constraints (section Clocks).
+* The top's abstract carries its supply pins only where the grid reaches the
+  outline (M1, M2, M6 and M8 at the edges). The M9 mesh under the bumps lies
+  inside the M9 obstruction, so the bump connection has to be taken from the
+  GDS. The top's obstructions also reach 0.023 um past the south and north
+  edges.
+
+Outline, pins and layers
+========================
+
+Both outlines are locked. The partition is twice as tall as wide, and the
+top's width is set by the row of eight partitions and their channels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``cseq_chan``
+     - ``cseq_top``
+   * - Die
+     - 58.428 x 115.830 um
+     - 548.640 x 174.960 um
+   * - Core
+     - 57.348 x 114.750 um, 0.54 um inside the die edge
+     - the whole die
+   * - Signal routing
+     - M2 to M6, clock nets M4 to M6
+     - M2 to M7, clock nets M4 to M7
+   * - Power grid
+     - M1 and M2 rails, M5 and M6 straps
+     - M1 and M2 rails, M5 and M6 straps in the band, M7 straps over
+       everything, M8 and M9 mesh
+   * - Supply pins
+     - M6 straps, 0.288 um wide at a 5.4 um pitch per net
+     - the M9 mesh (in the abstract only at the edges, see above)
+   * - Signal pins
+     - M5, 78 on the south edge and 367 on the north edge
+     - M5 on the south (624) and north (782) edges, M4 on the east (108) and
+       west (19) edges
+
+The partitions stand unturned in one row on the top's south edge, in channel
+order from west to east. Partition *i* has its lower left corner at
+x = 6.048 + 68.256 *i* um, y = 0. The channels between partitions are 9.828 um
+wide, and the end channels 6.048 um (west) and 6.372 um (east). The band above
+the partitions, from y = 116.64 um up, holds the SRAMs and the top's logic.
+
+Pins of the top by edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layer and shape
+     - Order
+   * - South
+     - ``phy{i}_row``, ``phy{i}_row_par``, ``phy{i}_col``, ``phy{i}_col_par``,
+       ``phy{i}_alert``, ``phy{i}_ref_mark``, ``ch_clk{i}``, ``ch_rst_n{i}``
+       (78 per channel)
+     - M5, the partition pin's shape (0.024 x 0.084 um)
+     - Each pin at the x of the partition pin it touches. Per partition, west
+       to east and 0.70 um apart: ``phy_row[0]`` to ``[39]``,
+       ``phy_row_par``, ``ch_rst_n``, ``ch_clk``, ``phy_alert``,
+       ``phy_ref_mark``, ``phy_col_par``, ``phy_col[0]`` to ``[31]``
+   * - North
+     - ``tsv_slot{p}`` (768)
+     - M5, 0.024 x 0.4 um
+     - The 96 bits of PCs 2\ *i* and 2\ *i* + 1 spread over partition *i*
+   * - North
+     - ``tsv_ret{b}_sel``, ``tsv_ret{b}_vld`` (12)
+     - M5, 0.024 x 0.4 um
+     - Over the channel between partitions 2\ *b* and 2\ *b* + 1
+   * - North
+     - ``core_clk``, ``core_rst_n``
+     - M5, 0.024 x 0.4 um
+     - Die centre, x = 273.804 and 274.812 um
+   * - East
+     - AXI4-Lite, ``cfg_clk_out``, ``cfg_rst_n`` (108)
+     - M4, 0.4 x 0.024 um
+     - Sorted by name from south to north, y = 117.1 to 173.7 um
+   * - West
+     - ``scan_clk``, ``scan_en``, ``scan_in[0]`` to ``[7]``, ``scan_out[0]`` to
+       ``[7]``, ``test_mode`` (19)
+     - M4, 0.4 x 0.024 um
+     - In that order from south to north, y = 118.3 to 172.5 um
+
+The exact position of every pin is in the pin order file. Inside the
+partition, the north edge carries the PC 0 ports in its west half, the shared
+ports (``cfg_*``, ``evt_*``, ``pd_state``, ``core_rst_sync``, ``core_clk`` and
+the scan ports) in the middle, and the PC 1 ports in its east half in mirror
+order.
+
+Neighbours
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Neighbour
+     - Edge
+     - Pins
+     - What the block expects
+   * - PHY of channel *i*
+     - South, under ``u_chan{i}``
+     - ``phy{i}_*``, ``ch_clk{i}``, ``ch_rst_n{i}``
+     - The PHY abuts the south edge and its pins meet ours at the same x. The
+       top has no wire and no cell on these nets, so the partition's port
+       buffer is the first cell the PHY drives. The PHY's registers are taken
+       to see ch_clk 350 ps after our ``ch_clk{i}`` pin.
+   * - TSV drivers
+     - North
+     - ``tsv_slot{p}``, ``tsv_ret{b}_sel``, ``tsv_ret{b}_vld``
+     - Registers taken to see core_clk 595 ps after our ``core_clk`` pin,
+       which use 450 ps of the cycle for themselves
+   * - Base-die PLL
+     - North, centre
+     - ``core_clk``, ``core_rst_n``
+     - 900 MHz, also the TSV slot clock
+   * - Management controller
+     - East
+     - AXI4-Lite, ``cfg_rst_n``, ``cfg_clk_out``
+     - An AXI4-Lite master clocked by ``cfg_clk_out`` as it leaves our pin,
+       taking 1.2 ns of the cycle each way
+   * - Tester
+     - West
+     - scan ports, ``test_mode``
+     - Shift at 100 MHz (section Scan)
+
+All timing assumes that every data input is driven by a ``BUFx2_ASAP7_75t_R``,
+every clock input by a ``BUFx4_ASAP7_75t_R``, and that every output, including
+``cfg_clk_out``, drives 5 fF. A neighbour that drives more weakly, or loads a
+pin more than that, is outside what was timed.
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Pin
+     - Period
+     - Insertion target
+     - Reaches
+   * - ``ch_clk0`` to ``ch_clk7``
+     - South, one per channel
+     - 1111 ps
+     - 350 ps
+     - The front end and queue write side of one partition
+   * - ``core_clk``
+     - North, centre
+     - 1111 ps
+     - 595 ps
+     - The top's logic, the SRAMs and the back end of every partition
+   * - ``cfg_clk``
+     - Divided by two from core_clk inside the top
+     - 2222 ps
+     - 420 ps from the ``core_clk`` pin
+     - The AXI slave, and ``cfg_clk_out`` on the east edge
+   * - ``scan_clk``
+     - West
+     - 10 ns
+     - none
+     - Every flop in shift mode, through the root muxes
+
+Each ch_clk is asynchronous to core_clk and to the other channels. The PHY must
+keep ``ch_clk{i}`` running while channel *i* is in power-down, because the port
+logic watches for the exit word there and keeps ``phy{i}_ref_mark`` going. The
+sustained command rate holds only while ch_clk is no faster than core_clk.
+cfg_clk and core_clk are timed against each other both ways, with no
+exception.
+
+What the port budgets assume
+----------------------------
+
+A port budget counts from the mean arrival of its clock at the level's own
+registers, not from the clock pin. Our trees are built so that this arrival
+equals the insertion that the neighbour's registers are taken to have, counted
+from the clock pin at our edge: 350 ps for ch_clk, 595 ps for core_clk, and
+420 ps for cfg_clk from the ``core_clk`` pin. The budgets then hold as stated
+when the neighbour's registers see the same edge at the same moment as ours.
+
+Where the two differ at a corner by *d*, with the neighbour's registers *d*
+later than ours, every path through the port moves by *d*. On our outputs the
+neighbour gains *d* of setup slack and loses *d* of hold slack. On our inputs
+we lose *d* of setup slack and gain *d* of hold slack. For example, sign-off
+measures the partition's ch_clk at 364.1 ps at SS (``chan_route4``). A PHY
+built to 350 ps has *d* = −14.1 ps, so the PHY inputs keep 81.6 − 14.1 =
+67.5 ps of hold slack at SS, and the PHY gains 14.1 ps of hold on
+``phy_alert`` and ``phy_ref_mark``. The port slacks for such sums are in
+section Port budgets and constraints. The insertion targets are set at SS, so
+at FF the neighbour's FF insertion has to be set against ours.
+
+Insertion and skew
+------------------
+
+Arrival is the mean over the domain's registers of the midpoint of early and
+late arrival, from the clock's pin (from the ``core_clk`` pin for cfg_clk).
+Skew is the largest register latency less the smallest. The skew limits
+(80 ps per domain within a level, 100 ps for core_clk across the levels) hold
+at both corners. The insertion targets hold at SS, and the FF arrivals are
+given for the neighbours' sums.
+
+.. list-table:: Partition clocks, ``make figures-clocks`` on the layout of ``chan_route4`` (ps)
+   :header-rows: 1
+
+   * - Clock
+     - Target
+     - Arrival SS
+     - Arrival FF
+     - Skew SS
+     - Skew FF
+   * - ch_clk
+     - 350
+     - 363.5
+     - 191.3
+     - 4.6
+     - 4.7
+   * - core_clk, inside the partition
+     - 245 of the 595
+     - 252.2
+     - 133.9
+     - 9.3
+     - 6.4
+   * - scan_clk, shift mode
+     - none
+     - 251.7
+     - 135.9
+     - 14.5
+     - 7.6
+
+.. list-table:: Top clocks (ps)
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - SS
+     - FF
+     - Run and check
+   * - core_clk at the top's registers
+     - 595
+     - 399.8
+     - 239.7
+     - ``top_signoff1``, ``make figures-clocks``
+   * - core_clk skew at the top's registers
+     - at most 80
+     - 73.0
+     - 41.6
+     - ``top_signoff1``, ``make figures-clocks``
+   * - core_clk at the registers of both levels
+     - 595
+     - 434.3
+     - 252.1
+     - ``top_signoff1``, ``make figures-clocks``
+   * - core_clk skew across the levels
+     - at most 100
+     - 96.1
+     - 49.8
+     - ``top_signoff1``, ``make figures-clocks``
+   * - core_clk trunk, ``core_clk`` pin to the partition pins
+     - 350 planned
+     - 181.6 to 206.2
+     - 112.2 to 133.9
+     - ``top_signoff1``, ``make figures-clocks``
+   * - cfg_clk at the AXI registers
+     - 420
+     - 421.0
+     - 250.4
+     - ``top_signoff1``, ``make figures-clocks``
+   * - cfg_clk skew
+     - at most 80
+     - 5.4
+     - 4.4
+     - ``top_signoff1``, ``make figures-clocks``
+   * - ``cfg_clk_out`` at its pin
+     - the AXI registers' arrival
+     - 417.4
+     - 245.6
+     - ``top_signoff1``, sign-off timing
+   * - ch_clk{i} at the partition registers
+     - 350
+     - 363.5
+     - 191.3
+     - ``top_signoff1``, ``make figures-clocks``
+   * - ch_clk{i} skew
+     - at most 80
+     - 4.6
+     - 4.7
+     - ``top_signoff1``, ``make figures-clocks``
+
+A ``ch_clk{i}`` pin of the top touches the partition's ``ch_clk`` pin, so the
+top adds nothing to ch_clk and its insertion is the partition's.
+
+The forwarded cfg_clk and AXI
+-----------------------------
+
+cfg_clk is divided from core_clk by a flop in ``top_clk_rst`` and taken from the
+buffer after it (``u_clk_rst/u_cfg_div/u_buf``). The same buffer drives
+``cfg_clk_out`` through a short chain of buffers, which the clock tree stage
+adds until the edge reaches the east pin together with the mean arrival at the
+AXI registers (table above). The AXI budgets count from ``cfg_clk_out`` at that
+pin:
+
+* Inputs from the controller may arrive up to 1.2 ns after the edge at our pin
+  and may change from that edge on (minimum delay 0).
+* Outputs to the controller are valid 1.2 ns before the next edge at our pin,
+  2222 ps later, and may change from the edge on (minimum delay 0).
+
+The controller's clock delay after our pin and its own hold time therefore
+come out of its 1.2 ns share. ``cfg_clk_out`` stops while the core side is in
+reset, because the divider is held then. In shift mode it carries scan_clk
+divided by two, and nothing may sample it. Each copy of the block forwards its
+own ``cfg_clk_out``, so a controller that serves several copies gets one clock
+from each.
+
+Port budgets and constraints
+============================
+
+"Registers" in the tables below means the mean arrival of the clock at that
+level's registers. The resolved constraints name it for each port delay as a
+reference pin, the register whose latency is nearest the mean. A minimum delay
+of 0 ps makes the neighbour responsible for its own hold time.
+
+.. list-table:: Top budgets (ps)
+   :header-rows: 1
+
+   * - Ports
+     - Mode
+     - Clock, counted from
+     - Input max / min
+     - Output max / min
+   * - ``phy{i}_row*`` and ``phy{i}_col*`` in, ``phy{i}_alert`` and
+       ``phy{i}_ref_mark`` out
+     - func
+     - ch_clk{i}, the partition's registers (the top reads the pin instead,
+       see open items)
+     - 400 / 0
+     - 400 / 0
+   * - ``tsv_slot*``, ``tsv_ret*``
+     - func
+     - core_clk, the top's registers
+     -
+     - 450 / 0
+   * - ``axi_*``
+     - func
+     - ``cfg_clk_out`` at its pin
+     - 1200 / 0
+     - 1200 / 0
+   * - ``scan_in`` and ``scan_out``
+     - func
+     - core_clk, the top's registers
+     - 555 / 0
+     - 100 / 0
+   * - ``core_rst_n``, ``cfg_rst_n``
+     - func
+     - core_clk, the top's registers
+     - 0, then at most 1111 from the pin, no hold check
+     -
+   * - ``ch_rst_n{i}``
+     - func
+     - ch_clk{i} at its pin
+     - 0, then at most 1111 from the pin, no hold check
+     -
+   * - ``scan_in`` and ``scan_out``
+     - shift
+     - scan_clk, the top's registers
+     - 4000 / 0
+     - 4000 / 0
+   * - ``phy*``, ``tsv_*``, ``axi_*``
+     - shift
+     - scan_clk, the top's registers
+     - functional values
+     - functional values
+   * - ``cfg_clk_out``
+     - shift
+     - scan_clk, the top's registers
+     -
+     - 1200 / 200
+   * - ``core_rst_n``, ``cfg_rst_n``, ``ch_rst_n{i}``
+     - shift
+     - scan_clk at its pin
+     - 0, then at most 1111 from the pin, no hold check
+     -
+
+.. list-table:: Partition budgets (ps)
+   :header-rows: 1
+
+   * - Ports
+     - Mode
+     - Clock, counted from
+     - Input max / min
+     - Output max / min
+   * - ``phy_row*`` and ``phy_col*`` in, ``phy_alert`` and ``phy_ref_mark``
+       out
+     - func
+     - ch_clk, the partition's registers
+     - 400 / 0
+     - 400 / 0
+   * - North-edge data ports, ``scan_in`` and ``scan_out`` included
+     - func
+     - core_clk, the partition's registers
+     - 555 / 0
+     - 555 / 0
+   * - ``ch_rst_n``
+     - func
+     - ch_clk, the partition's registers
+     - 0, then at most 1111 from the pin, no hold check
+     -
+   * - ``scan_in`` and ``scan_out``
+     - shift
+     - scan_clk, the partition's registers
+     - 4000 / 0
+     - 4000 / 0
+   * - ``phy_*``, north-edge data ports
+     - shift
+     - scan_clk, the partition's registers
+     - functional values
+     - functional values
+   * - ``ch_rst_n``
+     - shift
+     - scan_clk, the partition's registers
+     - 0, then at most 1111 from the pin, no hold check
+     -
+
+The north-edge budgets of the partition are shared out inside the top and
+concern the integrator only through flat timing. The 100 ps on the top's
+``scan_out`` in functional mode is a token figure, since the tester reads the
+chains only in shift. ``cfg_clk_out`` gets 200 ps of hold slack from outside in
+shift, since nothing samples it there.
+
+The worst slack at each interface, in functional mode unless noted, shows how
+much of a neighbour's insertion difference the block can absorb. The PHY rows
+come from the partition's sign-off, since the top's sign-off reads the PHY
+ports through the partition's abstract.
+
+.. list-table:: Worst port slack at sign-off (ps)
+   :header-rows: 1
+
+   * - Ports
+     - Setup SS
+     - Hold SS
+     - Hold FF
+     - Run
+   * - PHY inputs
+     - +409.5
+     - +81.6
+     - +28.8
+     - ``chan_route4``
+   * - PHY outputs
+     - +520.0
+     - +118.7
+     - +53.1
+     - ``chan_route4``
+   * - TSV outputs
+     - +371.3
+     - +126.8
+     - +60.7
+     - ``top_signoff1``
+   * - AXI inputs
+     - +546.8
+     - +175.9
+     - +76.8
+     - ``top_signoff1``
+   * - AXI outputs
+     - +675.5
+     - +141.5
+     - +67.2
+     - ``top_signoff1``
+   * - ``scan_in``, shift
+     - +5,534.9
+     - +88.9
+     - +81.5
+     - ``top_signoff1``
+   * - ``scan_out``, shift
+     - +5,243.6
+     - +508.2
+     - +296.9
+     - ``top_signoff1``
+
+Constraints as delivered
+------------------------
+
+Both levels have one constraint file per mode. Beyond the budgets above they
+set:
+
+* Clocks. In ``func``, ch_clk and core_clk at 1111 ps, and at the top cfg_clk as
+  a clock generated on ``u_clk_rst/u_cfg_div/u_buf/Y`` (core_clk divided by
+  two) and ``cfg_clk_out`` as a clock generated on its port from cfg_clk. In
+  ``shift``, scan_clk alone at 10 ns.
+* Uncertainty of 33 ps for setup and 8 ps for hold on every clock.
+* Case analysis. In ``func``, ``test_mode``, ``scan_en`` and ``scan_clk`` are 0.
+  In ``shift``, ``test_mode`` and ``scan_en`` are 1, and core_clk and every
+  ch_clk are 0, because the PLL and the PHYs hold them low during shift.
+* Derates of 0.95 early and 1.05 late on cells and nets, and at the top 0.90
+  and 1.10 on the SRAM's cell delays.
+* The port drivers and loads named in section Neighbours.
+* Exceptions. In the partition, paths between ch_clk and core_clk have a
+  maximum delay of 1111 ps without clock latency and no hold check, because
+  each ends in a synchronizer or is queue data qualified by a synchronized
+  pointer. At both levels, each reset port has a maximum delay of 1111 ps to
+  its synchronizer and no hold check. There is no other exception.
+
+Resets
+======
+
+The block has three kinds of reset, each active low, asserted asynchronously
+and released through a two-flop synchronizer in the clock it resets. The
+specification asks for no order among them, but two rules follow from the
+clocking. A release completes only while its clock runs. cfg_clk is held while
+the core side is in reset, so ``cfg_clk_out`` starts, and a release of
+``cfg_rst_n`` can complete, only after ``core_rst_n`` has been released.
+``core_rst_n`` is synchronized once in the top and reaches every partition as a
+registered reset, so the top and all eight partitions leave core reset on the
+same edge.
+
+What a reset of one domain alone does at the ports (*Kythnos-CSEQ design
+specification*, section Resets):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clears
+     - At the ports meanwhile
+     - Ports accept again
+   * - ``ch_rst_n{i}``
+     - The ch_clk logic of channel *i*
+     - Words on ``phy{i}_*`` are ignored and not counted, and
+       ``phy{i}_alert`` and ``phy{i}_ref_mark`` stay 0. Channel *i*'s queues
+       are emptied and its banks marked lost, but reads already granted and
+       commands already in the column pipeline still reach ``tsv_slot``.
+       Other channels go on as before.
+     - From the third ``ch_clk{i}`` rising edge after the release
+   * - ``core_rst_n``
+     - Every core_clk register of both levels, and the cfg_clk divider
+     - Every queue is emptied. Each channel refuses every word but NOP,
+       raises ``phy{i}_alert`` and counts a drop. ``cfg_clk_out`` stops and
+       AXI takes nothing.
+     - PHY words from the third ch_clk edge after the partition sees the
+       release, at most 5 ch_clk cycles after the release completes in the top.
+       AXI from the first cfg_clk edge.
+   * - ``cfg_rst_n``
+     - The AXI slave alone
+     - A transfer in progress is dropped without a response. A register write
+       that has reached the register file completes, and no register, timer or
+       RL changes.
+     - AXI ready from the third cfg_clk rising edge after the release
+
+In test mode the reset synchronizers hold their outputs released, so none of
+the three resets acts while ``test_mode`` is 1.
+
+Scan
+====
+
+The scan ports stand on the west edge: ``scan_clk``, ``scan_en``,
+``test_mode``, ``scan_in[7:0]`` and ``scan_out[7:0]``. To shift, the tester
+holds ``test_mode`` and ``scan_en`` at 1 for the whole shift and runs
+``scan_clk`` at 100 MHz, while the PLL and the PHYs hold core_clk and every
+ch_clk low. Every root mux then passes scan_clk, and every clock gate is open
+through its test enable. In functional mode ``test_mode``, ``scan_en`` and
+``scan_clk`` stay at 0.
+
+Chain *k* runs from ``scan_in[k]`` through the top's cfg_clk flops and core_clk
+flops, then through chain *k* of ``u_chan0`` to ``u_chan7`` in turn, to
+``scan_out[k]``. A negative-level lockup latch (``DLLx1``) sits wherever a
+chain leaves one clock tree for another. That makes 4 latches in each
+partition chain and 9 in the top's part (one at the change of tree and one at
+each partition boundary), 41 per chain. The latches add no cycle. The flops of
+the reset synchronizers are on no chain. The longest chain takes 6,011
+scan_clk cycles, 60.1 us per load.
+
+.. list-table:: Chains, ``make scan-sim-chan`` on ``chan_route4`` and ``make scan-sim-top`` on ``top_signoff1``
+   :header-rows: 1
+
+   * - Chain
+     - Partition length
+     - Partition polarity
+     - Top length
+     - Top polarity
+     - Top's own flops
+   * - 0
+     - 611
+     - inverting
+     - 5,986
+     - non-inverting
+     - 1,098
+   * - 1
+     - 613
+     - inverting
+     - 6,003
+     - inverting
+     - 1,099
+   * - 2
+     - 612
+     - non-inverting
+     - 5,994
+     - non-inverting
+     - 1,098
+   * - 3
+     - 613
+     - inverting
+     - 6,003
+     - inverting
+     - 1,099
+   * - 4
+     - 612
+     - non-inverting
+     - 5,994
+     - non-inverting
+     - 1,098
+   * - 5
+     - 613
+     - inverting
+     - 6,003
+     - inverting
+     - 1,099
+   * - 6
+     - 612
+     - non-inverting
+     - 5,994
+     - non-inverting
+     - 1,098
+   * - 7
+     - 614
+     - non-inverting
+     - 6,011
+     - inverting
+     - 1,099
+
+Lengths are in flops, which is also the number of scan_clk cycles. A top
+chain holds its own flops and then eight partition chains, so chain 0 is
+1,098 + 8 x 611 = 5,986 flops. The top's own split comes from the chain list
+that the top's scan stitch writes. Both shift checks passed on these netlists,
+each with the simulated length and polarity equal to the traced ones.
+
+The scan ports take 4 ns each way of the 10 ns period, counted from the mean
+scan_clk arrival at the top's registers. scan_clk reaches the eight partition
+copies at very different times. Its tree starts at the west edge, and the
+arrival grows from ``u_chan0`` to ``u_chan7``.
+
+.. list-table:: scan_clk between the levels, shift mode (ps)
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - FF
+     - Run and check
+   * - Arrival at the top's registers, mean
+     - 797.3
+     - 460.4
+     - ``top_signoff1``, ``make figures-clocks``
+   * - Arrival at the partition copies, mean of ``u_chan0`` to ``u_chan7``
+     - 402.1 to 977.1
+     - 227.9 to 537.3
+     - ``top_signoff1``, ``make figures-clocks``
+   * - Offset between the levels at the chain crossings
+     - not yet measured
+     - not yet measured
+     - to come from the flat timing check, run not yet named
+
+Capture is not a timed mode of this block. The constraints time shift
+(``scan_en`` 1) and the functional mode, and nothing times the functional D
+paths under scan_clk with ``scan_en`` at 0. The flat timing check does time
+those D paths in shift mode, and its hold misses across the partition
+boundaries (open items) lie on exactly the paths that a capture cycle would
+use.
+
+Power
+=====
+
+Bumps and grid
+--------------
+
+VDD and VSS bumps each stand on a 40 um grid, the two grids offset by 20 um in
+both directions. Each bump is modelled by its 16 um pad, fed at 15 points on
+the three M9 straps of its net that the pad covers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Bump centres, from the block's origin
+     - Bumps on the outline
+     - Feed points
+   * - VDD
+     - (10 + 40 *m*, 10 + 40 *n*) um
+     - 56
+     - 820
+   * - VSS
+     - (30 + 40 *m*, 30 + 40 *n*) um
+     - 52
+     - 780
+
+The drop figures below hold for bumps at these positions on every copy. The
+outline is 548.64 um wide, which is no multiple of 40 um, so copies placed
+edge to edge cannot all keep these positions. A copy whose bumps land
+elsewhere on its mesh needs its drop analysis run again with the die's bumps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Layer
+     - Shape
+     - Width
+     - Pitch per net pair
+   * - Both
+     - M1, M2
+     - Rails on the rows
+     - 0.018 um
+     - 0.54 um
+   * - Partition
+     - M5
+     - Vertical straps
+     - 0.12 um
+     - 5.4 um
+   * - Partition
+     - M6
+     - Horizontal straps, the supply pins
+     - 0.288 um
+     - 5.4 um
+   * - Top, in the band
+     - M5
+     - Vertical straps
+     - 0.12 um
+     - 4.32 um
+   * - Top, in the band
+     - M6
+     - Horizontal straps
+     - 0.288 um
+     - 4.32 um
+   * - Top
+     - M7
+     - Vertical straps over everything, landing on the partitions' M6 pins
+     - 0.544 um
+     - 8.64 um
+   * - Top
+     - M8
+     - Horizontal mesh
+     - 1.6 um
+     - 8 um
+   * - Top
+     - M9
+     - Vertical mesh under the bumps
+     - 1.6 um
+     - 8 um
+
+The M8 and M9 mesh has VDD and VSS 4 um apart, so a strap of each net runs
+through the middle of every bump of that net.
+
+Static drop
+-----------
+
+The specification allows 3% static drop per rail and shares it as 1.0% inside
+the partition and 2.0% at the top, because the two drops add. It counts
+2.5 mW per SRAM in the top's analysis. Both analyses run at 0.70 V on the
+power of the bench's sustained workload. In the top's analysis each partition
+draws its workload power from its own sign-off, and each SRAM draws 5.05 mW,
+which is its modelled workload power of 2.55 mW with the 2.5 mW added. The
+SRAMs' share of the top's drop is therefore on the safe side.
+
+.. list-table:: Worst static drop at sign-off
+   :header-rows: 1
+
+   * - Level
+     - Rail
+     - Drop
+     - Share of 0.70 V
+     - Limit
+     - Run
+   * - Partition
+     - VDD
+     - 1.53 mV
+     - 0.22%
+     - 1.0%
+     - ``chan_route4``
+   * - Partition
+     - VSS
+     - 1.47 mV
+     - 0.21%
+     - 1.0%
+     - ``chan_route4``
+   * - Top
+     - VDD
+     - 3.86 mV
+     - 0.55%
+     - 2.0%
+     - ``top_signoff1``
+   * - Top
+     - VSS
+     - 5.26 mV
+     - 0.75%
+     - 2.0%
+     - ``top_signoff1``
+
+Idle and full-load power
+------------------------
+
+Full load is the bench's sustained workload (one column command per
+pseudo-channel every two core_clk cycles), and idle is every channel in
+power-down with its refresh wake-ups. Both are at TT from netlist simulation
+activity on the routed netlists and parasitics.
+
+.. list-table:: ``make figures-idle-power`` on ``top_signoff1`` with the partitions of ``chan_route4`` (mW, TT)
+   :header-rows: 1
+
+   * - Part
+     - Idle
+     - Full load
+     - Idle share
+   * - One partition, standard cells
+     - 0.991
+     - 9.048
+     - 10.95%
+   * - Top's own standard cells
+     - 6.470
+     - 19.164
+     - 33.76%
+   * - Whole block, standard cells
+     - 14.397
+     - 91.483
+     - 15.74%
+   * - 16 SRAMs (typical-only model)
+     - 3.212
+     - 40.762
+     - 7.88%
+   * - Whole block, sum of the two rows above
+     - 17.609
+     - 132.244
+     - 13.32%
+
+The limit of 15% applies to standard-cell power at each level. Sign-off's own
+power check reports 169.3 mW for the top on the same workload
+(``top_signoff1``). It adds the partitions at their own sign-off figure
+(8.76 mW each, ``chan_route4``) and 2.5 mW per SRAM on top of the SRAMs'
+modelled power, so it does not compare with the table.
+
+Estimates and open items
+========================
+
+Two models stand behind most figures of the top, and the figures that rest on
+them are estimates:
+
+* The SRAM has a typical-only timing view. Both modes and both corners use it,
+  with a derate of 0.90 early and 1.10 late on its cell delays, twice the
+  cells' derate. Its power comes from the same model. The kit ships no
+  layout of it, so the top's GDS has none either.
+* The top's sign-off reads the partitions as their abstract and timing views.
+  Flat timing (``make figures-flat-timing``) and the clock figures (``make
+  figures-clocks``) read the partitions' netlist and parasitics instead, and
+  stand in where the abstract cannot see a path.
+
+The misses that sign-off or our own checks report for the current layouts
+stand in the project's pending list:
+
+.. list-table:: Misses (ps unless noted)
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Run
+     - What stands in
+   * - PHY ports at the top. The PHY pins touch the partition pins, so the nets
+       have no wire, meet no buffer at the top and are timed from the ch_clk
+       pin, since the top has no ch_clk register.
+     - 624 nets without parasitics, 616 ports without a buffer, hold −255.6 at
+       SS and −149.1 at FF on 592 PHY inputs
+     - ``top_signoff1``
+     - Flat timing, which counts the budget from the partitions' registers
+       (functional hold +40.7 at SS and +12.5 at FF, ``top_signoff1``). The
+       partition's own port buffer check (``chan_route4``). The top's layout
+       check and the router's check for opens.
+   * - Slew on ``test_mode``'s buffer chain to the partitions
+     - 2 pins at 0.343 ns against 0.32 ns at SS
+     - ``top_signoff1``
+     - None. ``test_mode`` is a constant in both modes, and no repair round
+       has been run on it.
+   * - core_clk insertion
+     - See the top clock table (target 595 at SS)
+     - ``top_signoff1``
+     - Sign-off times the TSV budget from the measured arrival, so our side is
+       checked. Any difference from 595 ps moves the TSV drivers' hold slack
+       (section What the port budgets assume), which no check covers.
+   * - Idle power
+     - See the power table (limit 15%). The partition meets it.
+     - ``top_signoff1``
+     - None
+   * - Flat timing in shift mode
+     - Hold −364.5 at SS and −230.1 at FF on the D pins of scan flops across
+       the partition boundaries, and 75 to 76 PHY nets without parasitics
+     - ``top_signoff1``
+     - ``scan_en`` at 1 keeps those D pins from capturing during shift. The
+       shift simulations prove every chain's connection, length and polarity,
+       without delays.
+
+Other open points:
+
+* The top's shift-mode sign-off reads partition views written in functional
+  mode, so it does not see the shift paths between the top and the
+  partitions. Flat timing stands in, and the scan_clk offset between the
+  levels (section Scan) is still to be measured.
+* The top's abstract has no supply pin on M9 and its obstructions overhang the
+  outline slightly, and the timing views carry no arc to ``cfg_clk_out``
+  (section Hand-off views). The GDS, the netlist and the resolved constraints
+  stand in.
+* No ECO round has been run on the routed top.
+* The bench checks neither a counter clear in the same cycle as an increment,
+  counter saturation, the TRK_CLEAR period, nor the exact cycle at which
+  refusal starts after ``core_rst_n`` falls (*Kythnos-CSEQ testbench*, section
+  What is not checked). Two survivors of the top's control mutants are not
+  answered (run record *Testbench and mutants*).
+* The partition's whole sign-off ran before the bench gained its NOP phase.
+  Its bench, coverage, mutant and gate-level checks were run again on the
+  final bench and pass (run record *Partition sign-off: run chan_route4*).
+* The top's own logic is about 36,000 cells against a plan of 18,000, inside
+  the sign-off size limit of 54,000.
