@@ -91,7 +91,9 @@ SIGNOFF PASS from `signoff` counts as signed off.
 The documents are in `doc/`. The design is specified in *Kythnos-CSEQ design
 specification* and its ports and registers in *Kythnos-CSEQ interface*. The
 flow is described in *Kythnos-CSEQ implementation* and the top floorplan in
-*Kythnos-CSEQ top floorplan*. *Kythnos-CSEQ testbench* gives the test plan,
+*Kythnos-CSEQ top floorplan*. *Kythnos-CSEQ integration notes* tell the
+base-die integrator how to place, connect, time and power the block.
+*Kythnos-CSEQ testbench* gives the test plan,
 *Kythnos-CSEQ protocol models* the model checks, and *Design review findings*
 keeps the review table. `runs/` holds the run table and a record of each run
 that decided something.
