@@ -254,6 +254,7 @@ clean-chan:
 -include scripts/scan/scan.mk
 -include scripts/figures/timing.mk
 -include scripts/figures/area_power.mk
+-include scripts/figures/cells.mk
 
 # Checks of every landing: sign-off's lock, design and bench at both levels
 # with coverage and mutants at the top, the partition through placement with
