@@ -31,3 +31,4 @@ chan_route4,2026-12-21,0ac2be3,cseq_chan,route+signoff,NOP fix; port buffers kep
 top_route7,2026-12-21,17cc0fc,cseq_top,finish,exact extraction and 5 ps hold margin in the routed repair,113.7,0,-13.2,0,0,52410,7285.1,partition abstract 58.428 x 115.83 um; sign-off setup +54.6 ps and own hold +12.5 ps at FF; PHY feed-through hold -255.6 ps; 29 scan_en pins over the slew limit; 3631 hold buffers (3.2%); core_clk 399.9 ps; cfg_clk 420.5 ps; across levels +77.3 ps
 top_route8,2026-12-21,6fd0ecb,cseq_top,finish,scan_en case analysis lifted for the routed repair,113.7,0,-13.2,0,0,52460,7288.8,sign-off setup +54.6 ps and own hold +12.5 ps at FF; PHY feed-through hold -255.6 ps; 2 test_mode pins over the slew limit; our hold -13.2 ps is the divided clock's latency mixing corners; clock figures as top_route7
 top_signoff1,2026-12-21,cb4ad36,cseq_top,signoff,layout of top_route8; partition of chan_route4,54.6,0,-255.6,0,0,52460,7288.8,SIGNOFF FAIL: 24 pass; equiv and rtl fixed by holding the partitions' scan_in (7be0b17); parasitics port_buffers and PHY hold pending as tool faults; 2 slew pins; drop 0.75%
+cells1,2026-12-21,f5ee378,cseq_top,cell count,routed layouts of chan_route4 and top_route8 read only,,,,,,52460,7288.8,partition 26386 placed of which 23567 from synthesis; top 35938 from synthesis and 16522 from the back end (11026 repair 3631 hold 1112 scan); whole block 263548 placed (112.6% of the estimate of 234000) and 224474 without the back end's cells (95.9%); see runs/cells.rst
