@@ -38,19 +38,23 @@ gates. The clock gates of the RTL are instantiated kit cells and stay.
      - Area (um2)
      - LVT cells
    * - ``cseq_chan``
-     - 23,228
-     - 4,898
-     - 3,297
-     - 628 (2.7%)
+     - 23,628
+     - 4,904
+     - 3,313
+     - 605 (2.6%)
    * - ``cseq_top`` (partitions as black boxes, 16 SRAMs)
-     - 35,022
-     - 8,457
-     - 10,437
-     -
+     - 36,080 (36,056 without the macros)
+     - 8,793
+     - 10,615
+     - 3,239 (9.0%)
 
-The partition is under its planned 27,000 cells, so ``QUEUE_DEPTH`` stays 8.
-The top's own count is about twice its plan of 18,000 and inside the 54,000
-that the size check allows.
+These are the netlists of the routed runs ``chan_route4`` and ``top_route8``.
+The partition is under the requirements' estimate of 27,000 cells, and routed
+it places 26,386 (run ``cells1``), so ``QUEUE_DEPTH`` stays 8. The top's own
+36,056 cells are twice its estimate of 18,000 and inside the 54,000 that the
+size check allows. Routed, it places 52,460, of which 16,522 come from the back
+end. The specification derives the planned counts from these figures
+(*Kythnos-CSEQ design specification*, section *Sizes*).
 
 Partition floorplan
 ===================

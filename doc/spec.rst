@@ -29,15 +29,22 @@ Levels and units
    * - Level
      - Module
      - Instances
-     - Own cells (plan)
+     - Own cells, estimate of the requirements
+     - Own cells, plan
    * - Channel partition
      - ``cseq_chan``
      - ``u_chan0`` to ``u_chan7``
      - 27,000
+     - 26,400 placed, 23,600 of them from synthesis
    * - Top
      - ``cseq_top``
      - one
      - 18,000, plus 16 SRAMs
+     - 52,500 placed, 35,900 of them from synthesis, plus 16 SRAMs
+
+The plan is the count of the routed levels (run ``cells1``), which the section
+on sizes below breaks down. The whole block places about 263,500 cells against
+the requirements' estimate of about 234,000.
 
 The partition holds, in data-flow order:
 
@@ -984,7 +991,7 @@ the top).
      - Top
    * - Synthesized cells
      - 23,628
-     - 36,080 of its own, 16 SRAMs, 8 partitions
+     - 36,056 of its own, plus 16 SRAMs and 8 partitions
    * - Cell area after the scan swap
      - 3,670 um2 (3,313 synthesized and 357 for the scan flops)
      - 10,615 um2 synthesized, SRAMs included
@@ -1009,6 +1016,67 @@ The partition is about 6% narrower than the plan's first estimate of 62 x
 high: a 4 um gap above the partitions, the 42 um SRAMs and a 10 um strip for
 the slot registers under the north pins, on the 2.16 um grid of the macro
 rows.
+
+Cell counts
+-----------
+
+A level's cell count is what is placed in its routed layout, without taps, end
+cells, fillers and macros. Every cell is either logic from synthesis, kept
+under its netlist name through resizing and the scan swap, or one that the back
+end added (run ``cells1``).
+
+.. list-table:: Placed cells by kind, run ``cells1``
+   :header-rows: 1
+
+   * - Kind
+     - Partition
+     - Top
+   * - Logic from synthesis
+     - 23,567
+     - 35,938
+   * - Port buffers
+     - 217
+     - 0
+   * - Repair buffers and remapped gates
+     - 1,061
+     - 11,355
+   * - Clock-tree cells
+     - 288
+     - 422
+   * - Hold buffers
+     - 1,019
+     - 3,631
+   * - Lockup latches and scan_en buffers
+     - 232
+     - 1,112
+   * - Tie cells
+     - 2
+     - 2
+   * - Placed cells
+     - 26,386
+     - 52,460
+
+The whole block places 8 x 26,386 + 52,460 = 263,548 cells, 12.6% over the
+requirements' estimate of about 234,000. Without the back end's cells it is
+224,474, or 95.9% of it.
+
+The partition is 614 cells under its estimate of 27,000, and its back end adds
+2,819 cells (11% of those placed). The top's estimate of 18,000 was short for
+two reasons:
+
+* Its logic is twice the estimate. The four schedulers take 13,192 cells,
+  because every PC of a bus searches 29 wheel entries in the same cycle,
+  against both its earliest issue time and its spacing, to keep the grant a
+  one-cycle loop. That alone is 232 comparators per bus. The 16 trackers take
+  12,807 cells (about 800 each) and the register file 5,256, most of it the 40
+  event counters. These three units make 87% of the top's logic.
+* The back end adds 16,522 cells, 31% of those placed. Of these, 11,355 are
+  repair buffers and remapped gates, most of them placed by the timing-driven
+  global placement on the paths that cross the top (configuration copies,
+  event counts, tracker ports and slot words), and 3,631 are hold buffers.
+
+The run record *Placed cells by kind and by unit* gives every unit of both
+levels.
 
 Budgets
 =======
