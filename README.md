@@ -32,7 +32,7 @@ report, a review or a failing test, named in its commit message.
 | Flat timing across the hierarchy, SS and FF | ≥ 0 | | func: setup +54.0 / +252.7 ps, hold +40.7 / +12.5 ps; shift: hold −364.5 / −230.1 ps on scan flops' D pins, and 76 abutted PHY nets without parasitics (pending) | `make figures-flat-timing` |
 | Sustained column rate (`bench_col_per_kcycle`) | ≥ 7,996 | 8,000 | 8,000 | sign-off bench, workload run |
 | Uncontended latency (`bench_col_latency_max`) | ≤ 11 cycles | 10 | 10 | sign-off bench, latency run |
-| Cells: plan and the sign-off size bar | partition 27,000 / 81,000; top 18,000 / 54,000 | 23,628 synthesized, 26,386 placed | 36,080 synthesized, 52,460 placed (own logic) | chan_route4, top_route8 |
+| Placed cells, whole block | about 234,000 (estimate); sign-off size bar 81,000 / 54,000 synthesized | 26,386 placed, 23,567 from synthesis | 52,460 placed, 35,938 from synthesis; whole block 263,548 placed (112.6%), 224,474 without the back end's cells (95.9%) | cells1 (f5ee378), `make figures-cells` |
 | Partition utilization | 60% | 60.4% (cells and taps over the core) | | chan_route4 |
 | Channels between partitions | ≤ 12 um | | 9.828 um, 6.048 and 6.372 um at the ends | top_route8 |
 | SLVT share | ≤ 32% | 0% | 0% | `make figures-vt` |
