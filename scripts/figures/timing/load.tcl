@@ -29,6 +29,11 @@ if {[info exists ::env(PARTITION_SPEF)]} {
     read_spef -path $partition $::env(PARTITION_SPEF)
   }
 }
+# The abutted nets have no top wire. The bridge file gives each one whole, the partition's own wire
+# joined to the top port at zero length, in place of the part that the partition's file left unjoined.
+if {[info exists ::env(BRIDGE_SPEF)]} {
+  read_spef $::env(BRIDGE_SPEF)
+}
 
 # Constraints
 set ::clock_tree_built 1
@@ -81,4 +86,44 @@ foreach line [split [string trim $annotation] \n] {
 }
 if {$expected != 0} {
   error "report_parasitic_annotation listed a different number of drivers than it counted"
+}
+
+# Abutted nets
+# The annotation report counts the partly annotated nets of the partition copy read last only, so every
+# abutted net of the layout must be given whole by the bridge file, found there by name.
+set abutted {}
+set bridged {}
+if {[info exists ::env(ABUT_TABLE)]} {
+  set file [open $::env(ABUT_TABLE)]
+  foreach line [split [read $file] \n] {
+    set fields [split $line \t]
+    if {[lindex $fields 0] eq "pin"} {
+      dict set abutted [lindex $fields 3] [lrange $fields 1 2]
+    }
+  }
+  close $file
+  if {![dict size $abutted]} {
+    error "no abutted net in $::env(ABUT_TABLE)"
+  }
+  set file [open $::env(BRIDGE_SPEF)]
+  foreach line [split [read $file] \n] {
+    if {[regexp {^\*D_NET (\S+) } $line -> name]} {
+      dict set bridged [string map {\\ {}} $name] 1
+    }
+  }
+  close $file
+  dict for {partition_pin row} $abutted {
+    lassign $row net port
+    if {[dict exists $bridged $net] || $net in $unannotated} {
+      continue
+    }
+    if {$port eq "-"} {
+      lappend unannotated $partition_pin
+      continue
+    }
+    set pin [sta::get_port_pin [get_ports $port]]
+    if {[sta::pin_sim_logic_value $pin] ni {0 1}} {
+      lappend unannotated $net
+    }
+  }
 }
