@@ -206,6 +206,21 @@ figures-flat-timing: $(TIMING_INPUTS) $(TIMING_FLAT) $(TIMING_SPOILED) $(TIMING_
 	echo "report $(TIMING_DIR)/flat_timing.rpt"; \
 	exit $$status
 
+# The top's own worst hold in a sign-off output folder, apart from the PHY inputs, which the 'tool:'
+# rows of the pending list cover. It must fail on a copy of the folder's table with one row cut short.
+TOP_OWN_HOLD_SIGNOFF ?= $(BUILD)/signoff/cseq_top
+.PHONY: top-own-hold
+top-own-hold: $(TIMING_SCRIPTS)/own_hold.py
+	@mkdir -p $(TIMING_DIR)/spoiled/own_hold/timing/func/SS
+	@cp $(TOP_OWN_HOLD_SIGNOFF)/timing/func/SS/hold.rpt $(TIMING_DIR)/spoiled/own_hold/timing/func/SS/
+	@awk -F'\t' '!cut && $$1 == "slack" && $$2 == "min" { NF = 5; cut = 1 } { print }' OFS='\t' \
+	    $(TOP_OWN_HOLD_SIGNOFF)/timing/func/SS/sta.tsv > $(TIMING_DIR)/spoiled/own_hold/timing/func/SS/sta.tsv
+	@if $(PYTHON_EXE) $(TIMING_SCRIPTS)/own_hold.py --signoff $(TIMING_DIR)/spoiled/own_hold --modes func --corners SS \
+	    --out $(TIMING_DIR)/spoiled/own_hold.rpt; then echo "FAIL own hold read a table with a row cut short"; exit 1; fi
+	@echo "pass own hold fails the table with a row cut short"
+	@$(PYTHON_EXE) $(TIMING_SCRIPTS)/own_hold.py --signoff $(TOP_OWN_HOLD_SIGNOFF) --out $(TIMING_DIR)/own_hold.rpt; \
+	status=$$?; cat $(TIMING_DIR)/own_hold.rpt; exit $$status
+
 # Clock figures, then the partition alone on the spoiled SPEF, whose skew must fail and exceed the
 # real one
 TIMING_SKEW_COLUMN = awk 'substr($$0, 1, 44) ~ /^(ch_clk|core_clk \(inside share\)) *$$/ { split(substr($$0, 45), field, " "); \
