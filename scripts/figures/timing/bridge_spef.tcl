@@ -32,7 +32,6 @@ proc read_table {path} {
 set def_rows [read_table $def_table]
 set gds_rows [read_table $gds_table]
 set bridged {}
-set partition_pins {}
 dict for {pin row} $def_rows {
   lassign $row net port result
   if {$result ni {overlap abut} || ![dict exists $gds_rows $pin]} {
@@ -46,7 +45,7 @@ dict for {pin row} $def_rows {
   dict lappend bridged $partition_pin [list $copy $net $port]
 }
 
-# SPEF names escape brackets only where the bus delimiter differs, so names are compared unescaped.
+# SPEF escapes some characters of a name with a backslash, so names are compared without it.
 proc plain {name} {
   return [string map {\\ {}} $name]
 }
@@ -85,10 +84,10 @@ while {[gets $input line] >= 0} {
       if {$line eq "*END"} {
         # A section belongs to the port that its *P line names
         foreach item $lines {
-          if {[regexp {^\*P (\S+) ([IOB])} $item -> port_token direction]} {
+          if {[regexp {^\*P (\S+) [IOB]} $item -> port_token]} {
             set port_name [plain [expr {[dict exists $names $port_token] ? [dict get $names $port_token] : $port_token}]]
             if {[dict exists $bridged $port_name]} {
-              dict set sections $port_name [list {*}$current $direction $lines]
+              dict set sections $port_name [list {*}$current $lines]
             }
           }
         }
@@ -114,7 +113,7 @@ dict for {partition_pin copies} $bridged {
     lappend missing $partition_pin
     continue
   }
-  lassign [dict get $sections $partition_pin] net_token total direction lines
+  lassign [dict get $sections $partition_pin] net_token total lines
 
   # Nodes of this net: its port, the instance pins of *CONN and its own internal nodes
   set own {}
