@@ -134,6 +134,10 @@ module cseq_top (
   logic        core_clk_root;
   logic        cfg_clk;
   logic [3:0]  bus_clk;
+  logic        regs_clk;
+  logic        copy_clk;
+  logic        regs_enable;
+  logic        copy_enable;
   logic        core_rst;
   logic [7:0]  core_rst_sync;
   logic        cfg_rst;
@@ -156,10 +160,14 @@ module cseq_top (
     .sched_wake    (sched_wake),
     .track_idle    (track_idle),
     .track_wake    (track_wake),
+    .regs_enable   (regs_enable),
+    .copy_enable   (copy_enable),
     .core_clk_root (core_clk_root),
     .cfg_clk       (cfg_clk),
     .cfg_clk_out   (cfg_clk_out),
     .bus_clk       (bus_clk),
+    .regs_clk      (regs_clk),
+    .copy_clk      (copy_clk),
     .core_rst      (core_rst),
     .core_rst_sync (core_rst_sync),
     .cfg_rst       (cfg_rst)
@@ -231,7 +239,10 @@ module cseq_top (
 
   top_cfg_regs u_regs (
     .clk           (core_clk_root),
+    .regs_clk      (regs_clk),
     .rst           (core_rst),
+    .regs_enable   (regs_enable),
+    .copy_enable   (copy_enable),
     .req           (cfg_req),
     .req_write     (cfg_req_write),
     .req_addr      (cfg_req_addr),
@@ -286,7 +297,7 @@ module cseq_top (
   logic [7:0][11:0] cfg_ref_win;
 
   top_cfg_dist u_dist (
-    .clk              (core_clk_root),
+    .clk              (copy_clk),
     .trk_en           (trk_en),
     .hash_seed        (hash_seed),
     .t_rcd            (t_rcd),

@@ -2,10 +2,17 @@
 // A transfer from the AXI slave is taken when its request is seen and acknowledged one cycle
 // later, with the read data and response already registered. The partitions send each event
 // count modulo 16, and we add its change every cycle to a 16-bit saturating counter.
+// The configuration registers and the counters run on a gated clock that is enabled only in
+// reset, in the cycle of a write, and while an event count moves, so they keep their values
+// exactly as on the free clock. The copies of the configuration get a second gate, enabled for
+// the two edges that carry a change of the registers down their two stages.
 
 module top_cfg_regs (
   input  logic            clk,
+  input  logic            regs_clk,
   input  logic            rst,
+  output logic            regs_enable,
+  output logic            copy_enable,
 
   input  logic            req,
   input  logic            req_write,
@@ -142,7 +149,7 @@ module top_cfg_regs (
   assign written = merge(read_value, wdata_core, strb_core);
 
   // Configuration registers
-  always_ff @(posedge clk) begin
+  always_ff @(posedge regs_clk) begin
     if (rst) begin
       trk_en <= 1'b1;
       hash_seed <= 8'd0;
@@ -214,12 +221,15 @@ module top_cfg_regs (
       event_in[chan][3] <= evt_col_drop[chan];
       event_in[chan][4] <= evt_perr[chan];
     end
+  end
+
+  always_ff @(posedge regs_clk) begin
     event_last <= event_in;
   end
 
   // Counters: EVT0 holds counts 0 and 1, EVT1 counts 2 and 3, EVT2 count 4. A write clears
   // both counts of its register and keeps that cycle's step.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge regs_clk) begin
     for (int chan = 0; chan < 8; chan++) begin
       for (int kind = 0; kind < 5; kind++) begin
         logic        cleared;
@@ -242,6 +252,22 @@ module top_cfg_regs (
       end
     end
   end
+
+  // Clock enables
+  // The register gate opens in every cycle whose edge could change a register: reset, a write,
+  // a port count that differs from the last one taken, or a step not yet added. With all of
+  // them low every register of the gated clock would load its own value.
+  logic       event_moving;
+  logic [1:0] copy_pending;
+
+  assign event_moving = (event_in != event_last) | (event_step != '0);
+  assign regs_enable = rst | write_en | event_moving;
+
+  always_ff @(posedge clk) begin
+    copy_pending <= {copy_pending[0], rst | write_en};
+  end
+
+  assign copy_enable = |copy_pending;
 
   // Read data and response, ready when ack rises
   always_comb begin

@@ -1,4 +1,4 @@
-// Clock roots, cfg_clk divider, return-bus clock gates and reset synchronizers of the top
+// Clock roots, cfg_clk divider, the top's clock gates and reset synchronizers
 
 module top_clk_rst (
   input  logic        core_clk,
@@ -12,10 +12,14 @@ module top_clk_rst (
   input  logic [3:0]  sched_wake,
   input  logic [15:0] track_idle,
   input  logic [15:0] track_wake,
+  input  logic        regs_enable,
+  input  logic        copy_enable,
   output logic        core_clk_root,
   output logic        cfg_clk,
   output logic        cfg_clk_out,
   output logic [3:0]  bus_clk,
+  output logic        regs_clk,
+  output logic        copy_clk,
   output logic        core_rst,
   output logic [7:0]  core_rst_sync,
   output logic        cfg_rst
@@ -122,6 +126,21 @@ module top_clk_rst (
     .enable      (bus_enable[3]),
     .test_enable (scan_en),
     .clk_out     (bus_clk[3])
+  );
+
+  // Register file and configuration copies
+  cseq_clk_gate u_gate_regs (
+    .clk_in      (core_clk_root),
+    .enable      (regs_enable),
+    .test_enable (scan_en),
+    .clk_out     (regs_clk)
+  );
+
+  cseq_clk_gate u_gate_copy (
+    .clk_in      (core_clk_root),
+    .enable      (copy_enable),
+    .test_enable (scan_en),
+    .clk_out     (copy_clk)
   );
 
 endmodule
