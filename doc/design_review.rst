@@ -149,3 +149,49 @@ Second reading
        tRFC per PC and reloads the bank's ACT timer at each wake-up.
      - ``powerdown`` (exit right after a refresh, ACT at tRFC), idle power
        figure
+
+Review of the register-file gates
+=================================
+
+The first layout left about 2,400 of the top's registers on the free core_clk
+in power-down (the register file with its event counters, and the
+configuration copies), and the top's own cells drew 33.8% of their full load
+there. The register file and the copies were then put behind two clock gates
+of ``top_clk_rst``. A reviewer who had no part in the change got the
+specification and the change, and worked these cases through the RTL cycle by
+cycle: refresh in power-down, wake-up after a write made while every channel
+was down, each reset alone in power-down (a one-cycle ``core_rst`` pulse, a
+long one and the first reset from unknown state, ``cfg_rst_n`` alone, one
+``ch_rst_n`` alone with its counts jumping), event counts that move every
+cycle or once, a clear in the cycle of a step, saturation, and scan. The
+reviewer also ran the old and the new RTL side by side, cycle by cycle, under
+every run of the testbench and under random stimulus at module level, with no
+difference in any port or register. No fault was found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 16
+     - With every channel down, the register file and the copies of the
+       configuration are clocked every cycle though nothing changes them, and
+       the top's own cells draw 33.8% of their full load against 15%.
+     - Moderate
+     - The configuration registers and the event counters run on a clock
+       gated by reset, a write, a port count that differs from the last one
+       taken, or a step not yet added; the copies on a clock gated for the two
+       edges after a write or a reset. Each register keeps the value it had on
+       the free clock.
+     - Every run of the testbench, unchanged; the idle power figure
+   * - 17
+     - The register gate's enable is a 160-bit compare into a gate that sits
+       early in the tree, so its setup at SS is shorter than a full cycle.
+     - Minor
+     - None needed in the RTL: the gate's setup is a timing check of sign-off
+       at SS.
+     - Sign-off timing of the top (clock-gating setup)

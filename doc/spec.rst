@@ -670,7 +670,11 @@ reset values.
 
 The top gates its schedulers and trackers per bus (channel pair) while both
 channels are in power-down and the units are idle, and gates its slot output
-registers by their data.
+registers by their data. Its register file and the configuration copies run on
+two more gated branches of core_clk, so in power-down only the refresh
+timebase, the port registers of the event counts and the power-down state, the
+AXI transfer registers and the reset and divider logic stay clocked at the
+top (see *Register file*).
 
 Clocks
 ======
@@ -819,9 +823,12 @@ What each reset alone does:
 Configuration
 =============
 
-The register file sits in core_clk, is reset by core reset, and is changed only
-by accepted AXI writes. ``top_cfg_dist`` carries copies to every partition
-through two pipeline registers, and the partition registers them at its port.
+The register file sits on a gated branch of core_clk, is reset by core reset,
+and is changed only by accepted AXI writes. ``top_cfg_dist`` carries copies to
+every partition through two pipeline registers, and the partition registers
+them at its port. The copies' clock runs for the two edges after each write or
+reset cycle, which are exactly the edges that carry a change down the two
+stages, so the copy depth and the rule below are unchanged.
 A new timer value applies to every constraint that starts 6 or more cycles
 after the write reaches the register file, and never to one that started
 before the write response. RL, tCCD and TRK_CLEAR are changed only while no
@@ -948,6 +955,13 @@ ones. Unmapped reads return 0. A write to an EVT register sets both counters to
 that cycle's increment. A transfer caught by a core reset (cfg_clk stops while
 the request is held) is carried out again after the reset, and the master
 still sees one response.
+
+The configuration registers and the event counters take a clock that is
+enabled in reset, in the cycle of a write, while a port count differs from
+the last one taken, and while a step is not yet added. With all of these low,
+every one of those registers would load its own value, so the gate changes no
+register's value in any cycle. The port registers of the counts, of
+``pd_state`` and of the transfer stay on the free clock.
 
 
 Floorplan
