@@ -885,7 +885,9 @@ fields are 0 when no request is valid.
 
 A refresh waits until the row words that were visible at its window start
 have issued, whatever their bank, and until no command to its bank is pending
-in the column queue or pipeline. Later row words to the refreshed bank wait for
+in the column queue or pipeline. A PDE at the head of the row queue is the
+exception: it waits for every pending refresh (*Kythnos-CSEQ interface*,
+section Conflicts), so the refresh does not wait for it. Later row words to the refreshed bank wait for
 it. A second target for a bank that has one pending is dropped and the first
 is kept (the tracker does not send one while the bank shows pending).
 

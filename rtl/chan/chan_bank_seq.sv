@@ -228,10 +228,6 @@ module chan_bank_seq #(
 
   assign ref_start = ~ref_active & ~ref_done & (ref_pend != 16'd0);
 
-  // Row words that were visible when the refresh started go ahead of it: the
-  // refresh waits until the read pointer reaches the write pointer it saw.
-  assign ref_behind = ref_reached | (row_read_code == ref_limit);
-
   logic ref_clear;
   logic ref_pre_go;
   logic ref_cmd_go;
@@ -274,6 +270,12 @@ module chan_bank_seq #(
   assign row_is_pde = (row_op == ROW_PDE);
   assign row_is_pdx = (row_op == ROW_PDX);
   assign row_ready  = row_head_eligible & ~row_head_blocked & ~col_arriving;
+
+  // Row words that were visible when the refresh started go ahead of it: the
+  // refresh waits until the read pointer reaches the write pointer it saw.
+  // A PDE at the head is the exception. It waits for every pending refresh,
+  // so a refresh that waited for it in turn would never issue.
+  assign ref_behind = ref_reached | (row_read_code == ref_limit) | (row_head_eligible & row_is_pde);
 
   assign refresh_holds_row = ref_active & (ref_bank == row_bank) & ref_behind;
 
