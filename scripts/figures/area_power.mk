@@ -229,3 +229,64 @@ figures-idle-power:
 
 .PHONY: figures-area-power
 figures-area-power: figures-hold-area figures-vt figures-utilization figures-idle-power
+
+# The top's own cells by group, idle against full load. The sessions read the activity dumps and
+# reports of figures-idle-power and never remake them, so that the groups add up to that check's
+# totals. A missing input, or a report of that check older than the layout or the dumps, stops
+# the target.
+
+BREAKDOWN_DIR = $(FIGURES_DIR)/breakdown
+BREAKDOWN_INPUTS = $(FIGURES_TOP_NETLIST) $(FIGURES_CHAN_NETLIST) \
+    $(filter-out NONE,$(foreach corner,$(POWER_CORNERS),$(FIGURES_TOP_SPEF_$(corner)) $(FIGURES_CHAN_SPEF_$(corner))))
+
+define breakdown_session
+$(BREAKDOWN_DIR)/$(1)_$(2).rpt: FORCE
+	@echo "groups $(1) $(2)"
+	@$$(call figures_session,$(BREAKDOWN_DIR)/groups_$(1)_$(2).log,$(POWER_ENV) LIBS="$$(call figures_libs,$(2))" \
+	    TOP_NETLIST=$(FIGURES_TOP_NETLIST) CHAN_NETLIST=$(FIGURES_CHAN_NETLIST) \
+	    TOP_SPEF=$(FIGURES_TOP_SPEF_$(2)) CHAN_SPEF=$(FIGURES_CHAN_SPEF_$(2)) VCD=$(POWER_DIR)/$(1).vcd RUN=$(1) CORNER=$(2) \
+	    REPORT=$$@.new,group_power.tcl) && mv $$@.new $$@
+endef
+$(foreach corner,TT SS,$(foreach run,idle workload,$(eval $(call breakdown_session,$(run),$(corner)))))
+
+BREAKDOWN_REPORTS = $(foreach corner,$(POWER_CORNERS),$(BREAKDOWN_DIR)/idle_$(corner).rpt $(BREAKDOWN_DIR)/workload_$(corner).rpt)
+breakdown_table = IDLE_GROUPS=$(1)/idle_$(3).rpt LOAD_GROUPS=$(1)/workload_$(3).rpt \
+    IDLE_REPORT=$(2)/idle_$(3).rpt LOAD_REPORT=$(2)/workload_$(3).rpt
+
+# The two sessions run side by side on one thread each. The spoiled inputs: a session without its
+# activity dump, the check's idle total raised by 1 mW, and a group taken out of the idle groups.
+.PHONY: figures-idle-breakdown
+figures-idle-breakdown:
+	$(call figures_need,$(BREAKDOWN_INPUTS) $(foreach run,idle workload,$(POWER_DIR)/$(run).vcd) \
+	    $(foreach corner,$(POWER_CORNERS),$(POWER_DIR)/idle_$(corner).rpt $(POWER_DIR)/workload_$(corner).rpt))
+	@mkdir -p $(BREAKDOWN_DIR)/spoiled
+	@$(call figures_spoiled,$(BREAKDOWN_DIR)/spoiled/no_dump.log,$(POWER_ENV) LIBS="$(call figures_libs,TT)" \
+	    TOP_NETLIST=$(FIGURES_TOP_NETLIST) CHAN_NETLIST=$(FIGURES_CHAN_NETLIST) TOP_SPEF=NONE CHAN_SPEF=NONE \
+	    VCD=$(BREAKDOWN_DIR)/spoiled/none.vcd RUN=idle CORNER=TT REPORT=$(BREAKDOWN_DIR)/spoiled/no_dump.rpt,group_power.tcl,input missing)
+	@$(MAKE) --no-print-directory -j2 $(BREAKDOWN_REPORTS)
+	@for corner in $(POWER_CORNERS); do \
+	    spoiled=$(BREAKDOWN_DIR)/spoiled; mkdir -p $$spoiled/check; \
+	    awk '/^figure top_cells_mw / { $$3 = sprintf("%.4f", $$3 + 1.0) } { print }' \
+	        $(POWER_DIR)/idle_$$corner.rpt > $$spoiled/check/idle_$$corner.rpt; \
+	    cp $(POWER_DIR)/workload_$$corner.rpt $$spoiled/check/workload_$$corner.rpt; \
+	    if $(call breakdown_table,$(BREAKDOWN_DIR),$$spoiled/check,$$corner) REPORT=$$spoiled/raised_$$corner.rpt \
+	        tclsh $(FIGURES_SCRIPTS)/idle_breakdown.tcl > /dev/null; then \
+	        echo "FAIL idle_breakdown.tcl passed an idle total 1 mW above its groups"; exit 1; fi; \
+	    grep -q "^FAIL idle: groups add up" $$spoiled/raised_$$corner.rpt \
+	        || { echo "FAIL idle_breakdown.tcl failed the raised total for another reason"; exit 1; }; \
+	    echo "pass idle_breakdown.tcl fails the check's idle total raised by 1 mW at $$corner"; \
+	    grep -v "^group timebase " $(BREAKDOWN_DIR)/idle_$$corner.rpt > $$spoiled/idle_$$corner.rpt; \
+	    cp $(BREAKDOWN_DIR)/workload_$$corner.rpt $$spoiled/workload_$$corner.rpt; \
+	    if $(call breakdown_table,$$spoiled,$(POWER_DIR),$$corner) REPORT=$$spoiled/dropped_$$corner.rpt \
+	        tclsh $(FIGURES_SCRIPTS)/idle_breakdown.tcl > /dev/null; then \
+	        echo "FAIL idle_breakdown.tcl passed idle groups without the timebase"; exit 1; fi; \
+	    grep -q "^FAIL no group timebase" $$spoiled/dropped_$$corner.rpt \
+	        || { echo "FAIL idle_breakdown.tcl failed the missing group for another reason"; exit 1; }; \
+	    echo "pass idle_breakdown.tcl fails idle groups without the timebase at $$corner"; \
+	done
+	@status=0; for corner in $(POWER_CORNERS); do \
+	    echo "top's own cells by group at $$corner"; \
+	    $(call breakdown_table,$(BREAKDOWN_DIR),$(POWER_DIR),$$corner) INPUTS="$(BREAKDOWN_INPUTS) \
+	        $(POWER_DIR)/idle.vcd $(POWER_DIR)/workload.vcd" REPORT=$(BREAKDOWN_DIR)/groups_$$corner.rpt \
+	        tclsh $(FIGURES_SCRIPTS)/idle_breakdown.tcl || status=1; \
+	done; exit $$status
