@@ -58,16 +58,21 @@ set tsv_outputs [get_ports tsv_*]
 set_output_delay {*}$core_arrival -max 450 $tsv_outputs
 set_output_delay {*}$core_arrival -min 0 $tsv_outputs
 
-# Scan ports, west edge, held in this mode. The tester reads scan_out only in
-# shift, so in this mode the port has no receiver and keeps a token 100 ps of
-# outside budget. The chain's last flop sits in u_chan7 at the far end, about
-# 630 ps away, so a core_clk port's 555 ps would not fit.
+# Scan ports, west edge
+# In this mode scan_en is 0, so no register takes SI and the tester reads no
+# scan_out. The ports keep a core_clk budget and their hold checks, and their
+# setup checks are false: the equivalence check holds scan_en at 0 and proves
+# the netlist equal to the RTL, which has no scan path, so no register's next
+# state depends on scan_in, and scan_out only shows the chain's last register.
 set scan_inputs [get_ports scan_in*]
 set scan_outputs [get_ports scan_out*]
 set_input_delay {*}$core_arrival -max 555 $scan_inputs
 set_input_delay {*}$core_arrival -min 0 $scan_inputs
 set_output_delay {*}$core_arrival -max 100 $scan_outputs
 set_output_delay {*}$core_arrival -min 0 $scan_outputs
+# Setup from scan_in and to scan_out is false while scan_en is 0 (see above).
+set_false_path -setup -from $scan_inputs
+set_false_path -setup -to $scan_outputs
 
 # AXI4-Lite, east edge
 set axi_inputs [get_ports -filter "direction == input" axi_*]

@@ -324,23 +324,33 @@ makes a clock.
 
 After the first global placement the chains are stitched by location. The flops
 of each clock tree are cut by height into eight stripes of equal count, one per
-chain. A stripe runs out to the east on every other flop and back to the west on
-the rest, so every chain starts near ``scan_in`` and ends near ``u_chan0``, both
-at the west end. The smaller tree goes first. Chain *k* then runs::
+chain, and each stripe runs from west to east. The core_clk tree, the larger,
+goes first, from the west edge where ``scan_in`` is. cfg_clk's tree, which holds
+only the AXI slave at the east end, goes last, beside ``u_chan7``. The chain
+then turns back west through the partitions and ends at ``scan_out`` beside
+where it began. Chain *k* runs::
 
-    scan_in[k] -> cfg_clk slice k -> core_clk slice k -> u_chan0 chain k -> ... -> u_chan7 chain k -> scan_out[k]
+    scan_in[k] -> core_clk slice k -> cfg_clk slice k -> u_chan7 chain k -> ... -> u_chan0 chain k -> scan_out[k]
 
 A tree is named by the net at its root, found by walking back from a flop's
 clock pin through buffers, inverters and clock gates to the net that a clock mux
-drives. The top has two trees, behind the core_clk root mux (the return-bus
-clock gates included) and behind the cfg_clk mux. A negative-level latch
-(``DLLx1``) sits wherever a chain changes tree, clocked by the tree that it
-leaves, and at every partition boundary (into ``u_chan0`` and between
-partitions), since each partition has trees of its own. A latch at a partition
-boundary is clocked by the net at the partition's core_clk pin. The partition
-ends every chain on a core_clk flop, which its root gates clock later than that
-pin, so the latch closes before the launching flop's data can change. That makes
-nine latches per chain and 72 in all, with about 1,056 top flops per chain.
+drives. The top has two trees, behind the core_clk root mux (the clock gates
+included) and behind the cfg_clk mux. A negative-level latch (``DLLx1``) sits
+wherever a chain changes tree and at every partition boundary, since each
+partition has trees of its own. A latch is clocked by the tree that the chain
+leaves, and a latch behind a partition by the net at that partition's core_clk
+pin. The partition ends every chain on a core_clk flop, which its root gates
+clock later than that pin, so the latch closes before the launching flop's data
+can change.
+
+The latch from cfg_clk's tree into ``u_chan7`` is the exception. cfg_clk's
+falling edge is a core_clk rising edge, so in functional mode a latch on cfg_clk
+would open just as the partition's registers capture, and give no half cycle.
+That latch takes core_clk's early edge instead, the one that clocks the
+divider, ahead of the root delay (*Kythnos-CSEQ implementation*, section Clock
+trees of the top). It closes before any cfg_clk register launches and opens
+half a core_clk cycle later. That makes nine latches per chain and 72 in all,
+with about 1,100 top flops per chain.
 
 A chain may not end its top part on a synchronizer's first stage, whose output
 would then feed a latch. A flop whose data comes straight from a flop of
@@ -397,16 +407,15 @@ the repair the only misses left are the scan outputs:
      - 0
      - ``u_sched1/gnt_delay[0]``
 
-The eight misses are the functional-mode budget of ``scan_out[k]`` (555 ps of
-output delay against core_clk). Each chain ends in ``u_chan7`` at the east end,
-and its output pin is on the west edge, so the path crosses the whole die: the
-partition's own 208 ps from clock to pin, then about 550 um of buffered wire
-(419 ps). Shift mode times the same paths against a 10 ns scan_clk with 4 ns of
-output delay and meets them by far. The chain order and the pin edge are fixed
-by the specification, so the remedy lies in the constraints: in functional mode
-no receiver samples ``scan_out``, and a budget that reflects that would clear
-the miss. The target for the placed top, a worst slack of -56 ps or better, is
-met by every other endpoint and missed by these eight.
+The eight misses were the functional-mode budget of ``scan_out[k]`` (555 ps of
+output delay against core_clk) in the first chain order, in which each chain
+ended in ``u_chan7`` at the east end, while its output pin is on the west edge.
+The path crossed the whole die: the partition's own 208 ps from clock to pin,
+then about 550 um of buffered wire (419 ps). Shift mode times the same paths
+against a 10 ns scan_clk with 4 ns of output delay and meets them by far. The
+chains now end in ``u_chan0`` beside ``scan_out``, and in functional mode, where
+no register takes SI and nothing samples ``scan_out``, the constraints make
+setup from ``scan_in`` and to ``scan_out`` false and keep their hold checks.
 
 These figures are with ideal clocks, the partition's abstract from its placed
 database and a typical-only SRAM view, so they are estimates.
@@ -428,8 +437,8 @@ The layout check holds the placed DEF to the floorplan:
   of the free core at most 0.6;
 * both supply nets joined to every SRAM;
 * every bump feed point of the sign-off configuration on an M9 strap of its net;
-* eight chains from ``scan_in`` through the top's flops and ``u_chan0`` to
-  ``u_chan7`` to ``scan_out``, with a lockup latch at every tree change and
+* eight chains from ``scan_in`` through the top's flops and ``u_chan7`` down
+  to ``u_chan0`` to ``scan_out``, with a lockup latch at every tree change and
   partition boundary, every top scan flop on exactly one chain, and no top part
   ending on a synchronizer's first stage;
 * scan_en driving at most 50 pins itself.

@@ -1,7 +1,8 @@
 # Scan chains of the top, stitched by location after the first global placement
 #
-# Chain k runs scan_in[k], the top's flops of chain k, u_chan0 to u_chan7 through their own chain k, and
-# scan_out[k]. A negative-level latch sits wherever the chain leaves one clock tree for another.
+# Chain k runs from scan_in[k] on the west edge through the top's flops of chain k from west to east, then
+# back through chain k of u_chan7 down to u_chan0, and ends at scan_out[k] beside where it began. A
+# negative-level latch sits wherever the chain leaves one clock tree for another.
 
 set block [ord::get_db_block]
 set chain_count 8
@@ -79,9 +80,9 @@ proc release_pin {pin} {
 }
 
 # Lockup latch between a driving net and the next element, clocked by the given clock net
-proc add_lockup {chain from_net clock_net location} {
+proc add_lockup {chain from_net clock_net location {kind ""}} {
   global block lockup_master lockups net_count
-  set latch [odb::dbInst_create $block $lockup_master "scan_lockup_${chain}_$lockups"]
+  set latch [odb::dbInst_create $block $lockup_master "scan_lockup_${kind}${chain}_$lockups"]
   incr lockups
   [$latch findITerm D] connect $from_net
   [$latch findITerm CLK] connect $clock_net
@@ -129,12 +130,11 @@ dict for {root members} $flops {
 }
 
 # Chain order
-# Each tree's flops are cut by height into eight stripes of equal count, one per chain. A stripe runs
-# out to the east on every other flop and back on the rest, so that each chain starts and ends at the
-# west edge, where scan_in and u_chan0 are. The smallest tree goes first and the largest, which reaches
-# the west edge, last.
+# Each tree's flops are cut by height into eight stripes of equal count, one per chain, and a stripe runs
+# from west to east. The largest tree, core_clk, goes first from the west edge where scan_in is, and the
+# AXI slave's cfg_clk tree at the east end last, next to u_chan7 where the chain turns back.
 set trees [lsort -command {apply {{a b} {
-  expr {[llength [dict get $::flops $a]] - [llength [dict get $::flops $b]]}
+  expr {[llength [dict get $::flops $b]] - [llength [dict get $::flops $a]]}
 }}} [dict keys $flops]]
 set segments {}
 foreach root $trees {
@@ -143,18 +143,10 @@ foreach root $trees {
   for {set k 0} {$k < $chain_count} {incr k} {
     set first [expr {$k * $total / $chain_count}]
     set last [expr {($k + 1) * $total / $chain_count - 1}]
-    set out {}
-    set back {}
-    set i 0
+    set slice {}
     foreach member [lsort -integer -index 1 [lrange $members $first $last]] {
-      if {$i % 2 == 0} {
-        lappend out [lindex $member 0]
-      } else {
-        set back [linsert $back 0 [lindex $member 0]]
-      }
-      incr i
+      lappend slice [lindex $member 0]
     }
-    set slice [concat $out $back]
     if {[llength $slice] > 1 && [first_stage [lindex $slice end] $tree_of]} {
       for {set i [expr {[llength $slice] - 2}]} {$i >= 0} {incr i -1} {
         if {![first_stage [lindex $slice $i] $tree_of]} {
@@ -167,6 +159,19 @@ foreach root $trees {
     }
     dict lappend segments $k $slice
   }
+}
+
+# The cfg_clk tree, named by the cell that drives its root
+set cfg_tree ""
+foreach root $trees {
+  foreach iterm [[$block findNet $root] getITerms] {
+    if {[$iterm isOutputSignal] && [string match $::env(CFG_CLOCK_SOURCE) [string map {\\ {}} [[$iterm getInst] getName]]]} {
+      set cfg_tree $root
+    }
+  }
+}
+if {$cfg_tree eq ""} {
+  error "no scan flop on a tree driven by $::env(CFG_CLOCK_SOURCE)"
 }
 
 # Partitions in channel order
@@ -209,13 +214,23 @@ for {set k 0} {$k < $chain_count} {incr k} {
     }
   }
 
-  # Through the partitions
-  for {set i 0} {$i < $chain_count} {incr i} {
+  # Through the partitions, east to west
+  # A latch clocked by the cfg_clk tree would open on cfg_clk's falling edge, which is a core_clk rising
+  # edge, so the link into u_chan7 would get no half cycle in functional mode. That latch takes core_clk
+  # instead, and the clock tree stage gives it the early edge that the divider takes, ahead of every
+  # cfg_clk and core_clk register. Every other latch takes the clock of the tree that the chain leaves.
+  for {set i [expr {$chain_count - 1}]} {$i >= 0} {incr i -1} {
     set partition [dict get $partitions $i]
     set entry [$partition findITerm "scan_in\[$k\]"]
     if {$from_clock ne ""} {
-      lassign [add_lockup $k $from_net $previous_clock [center_of $entry]] from_net latch
-      puts $report "  lockup [$latch getName] [$previous_clock getName]"
+      set latch_clock $previous_clock
+      set kind ""
+      if {$from_clock eq $cfg_tree} {
+        set latch_clock [[$partition findITerm $::env(LOCKUP_CLOCK_PIN)] getNet]
+        set kind cfg_
+      }
+      lassign [add_lockup $k $from_net $latch_clock [center_of $entry] $kind] from_net latch
+      puts $report "  lockup [$latch getName] [$latch_clock getName]"
     }
     release_pin $entry
     $entry connect $from_net

@@ -312,7 +312,7 @@ def trace(module, library, inner):
     # polarity, lockup latches add no cycle, and a hard macro adds its own traced chain.
     chains = []
     owner = {}
-    macros = sorted(name for cell, name, _ in module.instances if cell in inner)
+    macros = sorted((name for cell, name, _ in module.instances if cell in inner), reverse=True)
     for k in range(CHAINS):
         chain = {"index": k, "flops": 0, "lockups": 0, "inversions": 0, "members": [], "fault": None}
         net = nets.find(f"scan_out[{k}]")
@@ -369,7 +369,8 @@ def trace(module, library, inner):
                 chain["fault"] = f"{reader} is not connected"
         chain["members"].reverse()
 
-        # Every copy of a hard macro in name order, each on its chain k
+        # Every copy of a hard macro in reverse name order (u_chan7 first, from the east end back to the
+        # west edge), each on its chain k
         passed = [member for member in chain["members"] if ":" in member]
         if chain["fault"] is None and passed != [f"{name}:{k}" for name in macros]:
             chain["fault"] = f"passes {' '.join(passed) or 'no macro'} instead of chain {k} of {' '.join(macros)}"

@@ -342,7 +342,7 @@ close $config
 judge [expr {$points > 0 && ![llength $missing]}] \
   "bump feed points on their net's straps: $points read, [llength $missing] off [lrange $missing 0 3]"
 
-# Scan chains: scan_in[k], top flops, u_chan0 to u_chan7, scan_out[k]
+# Scan chains: scan_in[k], top flops, u_chan7 down to u_chan0, scan_out[k]
 proc clock_root {iterm} {
   set net [$iterm getNet]
   for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
@@ -373,7 +373,7 @@ set lockups 0
 for {set k 0} {$k < 8} {incr k} {
   set net [[$block findBTerm "scan_in\[$k\]"] getNet]
   set tree ""
-  set partition -1
+  set partition 8
   set steps 0
   set ended 0
   while {$steps < 100000} {
@@ -398,9 +398,9 @@ for {set k 0} {$k < 8} {incr k} {
     }
     lassign [lindex $next 0] pin inst
     if {$pin eq "port"} {
-      set ended [expr {$partition == 7}]
+      set ended [expr {$partition == 0}]
       if {!$ended} {
-        lappend problems "chain $k reaches scan_out before u_chan7"
+        lappend problems "chain $k reaches scan_out before u_chan0"
       }
       break
     }
@@ -415,7 +415,7 @@ for {set k 0} {$k < 8} {incr k} {
       if {$tree ne "" && $root ne $tree && !$last_was_lockup} {
         lappend problems "chain $k changes tree at [$inst getName] without a lockup latch"
       }
-      if {$partition >= 0} {
+      if {$partition < 8} {
         lappend problems "chain $k meets top flop [$inst getName] after a partition"
       }
       dict incr scan_flops [$inst getName]
@@ -426,13 +426,13 @@ for {set k 0} {$k < 8} {incr k} {
       continue
     }
     regexp {u_chan(\d+)$} [$inst getName] -> index
-    if {$index != $partition + 1} {
+    if {$index != $partition - 1} {
       lappend problems "chain $k enters u_chan$index after u_chan$partition"
     }
     if {!$last_was_lockup} {
       lappend problems "chain $k enters u_chan$index without a lockup latch"
     }
-    if {$partition < 0 && [info exists last_flop]} {
+    if {$partition == 8 && [info exists last_flop]} {
       # The last top flop must not be a synchronizer's first stage
       set data [[$last_flop findITerm D] getNet]
       if {$data ne "NULL" && [$data getFirstOutput] ne "NULL"} {
@@ -456,7 +456,7 @@ for {set k 0} {$k < 8} {incr k} {
 }
 set orphans [dict size [dict filter $scan_flops value 0]]
 set twice [dict size [dict filter $scan_flops script {name count} { expr {$count > 1} }]]
-judge [expr {![llength $problems]}] "eight chains through the top and u_chan0 to u_chan7 with $lockups lockup latches: [lrange $problems 0 3]"
+judge [expr {![llength $problems]}] "eight chains through the top and u_chan7 down to u_chan0 with $lockups lockup latches: [lrange $problems 0 3]"
 judge [expr {$orphans == 0 && $twice == 0 && [dict size $scan_flops] > 0}] \
   "top scan flops on exactly one chain: [dict size $scan_flops] flops, $orphans on none, $twice on several"
 
