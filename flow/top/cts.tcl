@@ -21,6 +21,40 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $sram_clocks] SRAM clock pins taken off"
 
+# Clock gates at the root
+# Each gate of the top sits beside the root mux, so that the tree it serves is built entirely below it and
+# stops with it. Left to the placer, a gate sits among its registers and the trunk out to it runs on in
+# power-down. The gates are fixed while the trees are built, since the tree builder would move them back
+# among their registers. The divider stays by the AXI slave at the east end: from the root, cfg_clk's tree
+# would need a 250 um trunk, and its registers came out at 876 ps against 420.
+set mux_box [[sta::sta_to_db_inst [get_cells $::env(ROOT_MUX)]] getBBox]
+set root_x [expr {([$mux_box xMin] + [$mux_box xMax]) / 2}]
+set root_y [expr {([$mux_box yMin] + [$mux_box yMax]) / 2}]
+set root_cells {}
+foreach cell [get_cells $::env(ROOT_CELLS)] {
+  set inst [sta::sta_to_db_inst $cell]
+  $inst setLocation $root_x $root_y
+  $inst setPlacementStatus PLACED
+  lappend root_cells $inst
+}
+detailed_placement
+foreach inst $root_cells {
+  $inst setPlacementStatus FIRM
+}
+puts "cts: [llength $root_cells] clock gates moved beside the root mux"
+
+# Early core_clk edge
+# The divider and the lockup latches that leave cfg_clk's tree take core_clk ahead of the root delay below,
+# from a buffer of their own, so they stay off the tree. Each such latch closes before any cfg_clk register
+# launches and opens half a cycle later, well before the partition's registers capture.
+set early_pins {}
+foreach pin [concat [get_pins $::env(DIVIDER_CLOCK_PIN)] [get_pins -quiet $::env(EARLY_LATCH_CLOCK_PINS)]] {
+  set iterm [sta::sta_to_db_pin $pin]
+  lappend early_pins $iterm
+  $iterm disconnect
+}
+puts "cts: [llength $early_pins] clock pins kept for the early edge"
+
 # Divided clock source
 # The divider flop and its buffer are RVT kit cells of the RTL. Their faster LVT twins take time off the
 # source of cfg_clk, whose 420 ps target is tight behind the divider.
@@ -136,10 +170,7 @@ set_mode func
 estimate_parasitics -placement
 report_clock_latency -scenes func_ss > $::env(REPORTS)/4_cts_latency.rpt
 
-# Forwarded cfg_clk
-# The management controller times AXI against cfg_clk_out at its pin, so that pin should see the edge when
-# the AXI registers do. Its way from the divider is shorter than the tree's, and buffers ahead of the port
-# make up the difference at SS, to within half a buffer.
+# Mean of the early and late arrival of a clock's rising edge at a pin
 proc early_late_mean {object scene} {
   with_output_to_variable text [list report_arrival -scene $scene -digits 3 $object]
   if {![regexp {\^\) r ([0-9.]+):([0-9.]+)} $text -> early late]} {
@@ -147,6 +178,121 @@ proc early_late_mean {object scene} {
   }
   return [expr {($early + $late) / 2.0}]
 }
+
+# Root delay
+# The trees reach the registers of both levels about 200 ps short of the 595 ps insertion that the
+# neighbours assume, and cfg_clk's registers short of 420 ps. LVT buffers behind each clock's root make up
+# the difference, at SS and to within half a buffer; the derivation is in the implementation document.
+# The mean is taken over at most 200 registers of the clock, partitions and SRAMs aside, since timing each
+# of core_clk's 8,800 clock pins in every round takes minutes.
+proc sampled_arrival {clock scene} {
+  set pins {}
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    if {![[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
+      lappend pins $pin
+    }
+  }
+  set stride [expr {max(1, [llength $pins] / 200)}]
+  set total 0.0
+  set count 0
+  for {set i 0} {$i < [llength $pins]} {incr i $stride} {
+    set total [expr {$total + [early_late_mean [lindex $pins $i] $scene]}]
+    incr count
+  }
+  return [expr {$total / $count}]
+}
+
+proc delay_root {root_pin clock target} {
+  global root_x root_y dbu
+  set name [get_full_name [get_nets -of_objects $root_pin]]
+  set arrival [sampled_arrival $clock func_ss]
+  set added 0
+  set step 0.0
+  while {$arrival + $step / 2.0 < $target} {
+    if {$added == 40} {
+      error "$clock reaches its registers at $arrival ps against $target ps after $added buffers"
+    }
+    insert_buffer -buffer_cell $::env(ROOT_DELAY_BUFFER) -net [get_nets $name] \
+      -location [list [expr {$root_x / double($dbu)}] [expr {$root_y / double($dbu)}]] \
+      -buffer_name root_delay -net_name root_delay
+    estimate_parasitics -placement
+    set step [expr {[sampled_arrival $clock func_ss] - $arrival}]
+    set arrival [expr {$arrival + $step}]
+    incr added
+  }
+  puts "cts: root delay of $added buffers, $clock registers at [format %.1f $arrival] ps against $target ps"
+}
+
+set root_pin [get_pins $::env(ROOT_MUX)/$::env(ROOT_MUX_OUTPUT)]
+delay_root $root_pin $::env(CORE_CLOCK) $::env(CORE_INSERTION)
+
+set early_net [odb::dbNet_create $block core_clk_early]
+set early_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(EARLY_BUFFER)] core_clk_early_buffer]
+[$early_buffer findITerm A] connect [sta::sta_to_db_net [get_nets -of_objects $root_pin]]
+[$early_buffer findITerm Y] connect $early_net
+$early_buffer setLocation $root_x $root_y
+$early_buffer setPlacementStatus PLACED
+foreach iterm $early_pins {
+  $iterm connect $early_net
+}
+foreach inst $root_cells {
+  $inst setPlacementStatus PLACED
+}
+detailed_placement
+
+# The divider and those latches stand at the east end, about 300 um from the root, so the early edge gets a
+# buffered tree of its own, of the strongest buffers, since its delay comes straight off cfg_clk's 420 ps.
+# Unbuffered, that wire alone took 198 ps, and with the tree's usual buffers 177 ps.
+clock_tree_synthesis -buf_list $::env(EARLY_TREE_BUFFERS) -root_buf [lindex $::env(EARLY_TREE_BUFFERS) end] \
+  -clk_nets [list [$early_net getName]]
+estimate_parasitics -placement
+delay_root [get_pins $::env(CFG_ROOT)] $::env(FORWARD_CLOCK) $::env(CFG_INSERTION)
+
+# scan_clk across levels
+# In shift, the top's registers take scan_clk through the core mux, the root delay and the core_clk tree,
+# while each partition takes it at its own scan_clk pin. The tree above gives the partitions' pins no
+# latency, so their registers came out up to 419 ps ahead of the top's, and the lockup latch behind each
+# partition, clocked from the top's tree, missed hold. Buffers at each partition's scan_clk pin bring its
+# registers to the top's mean, counting the partition's own pin-to-register latency of core_clk, since both
+# clocks enter the partition's tree at its root mux.
+set_mode shift
+set chan_latency ""
+set stream [open $::env(CHAN_CLOCK_LATENCY)]
+foreach line [split [read $stream] "\n"] {
+  if {[lindex $line 0] eq "SS" && [lindex $line 1] eq $::env(CORE_CLOCK)} {
+    set chan_latency [lindex $line 2]
+  }
+}
+close $stream
+if {$chan_latency eq ""} {
+  error "no SS $::env(CORE_CLOCK) latency in $::env(CHAN_CLOCK_LATENCY)"
+}
+set target [sampled_arrival $::env(SCAN_CLOCK) shift_ss]
+foreach pin [get_pins $::env(CHAN_SCAN_CLOCK_PINS)] {
+  set name [get_full_name $pin]
+  set arrival [expr {[early_late_mean $pin shift_ss] + $chan_latency}]
+  set added 0
+  set step 0.0
+  while {$arrival + $step / 2.0 < $target} {
+    if {$added == 40} {
+      error "$name reaches its registers at $arrival ps against $target ps after $added buffers"
+    }
+    insert_buffer -buffer_cell $::env(SCAN_DELAY_BUFFER) -load_pins [get_pins $name] \
+      -buffer_name scan_delay -net_name scan_delay
+    estimate_parasitics -placement
+    set step [expr {[early_late_mean [get_pins $name] shift_ss] + $chan_latency - $arrival}]
+    set arrival [expr {$arrival + $step}]
+    incr added
+  }
+  puts "cts: $name with $added buffers, registers at [format %.1f $arrival] ps against the top's [format %.1f $target] ps"
+}
+set_mode func
+detailed_placement
+
+# Forwarded cfg_clk
+# The management controller times AXI against cfg_clk_out at its pin, so that pin should see the edge when
+# the AXI registers do. Its way from the divider is shorter than the tree's, and buffers ahead of the port
+# make up the difference at SS, to within half a buffer.
 set forward_port [get_ports $::env(FORWARD_PORT)]
 set target [mean_clock_arrival $::env(FORWARD_CLOCK) func_ss]
 set arrival [early_late_mean $forward_port func_ss]

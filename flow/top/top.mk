@@ -16,10 +16,10 @@ TOP_FLOORPLAN = CHAN_MASTER=cseq_chan SRAM_MASTER=fakeram7_256x32 \
     PIN_LAYER_VERTICAL=M5 PIN_LAYER_HORIZONTAL=M4 PIN_SIZE="0.024 0.4" \
     M5_PITCH=4.32 M6_PITCH=4.32 M7_PITCH=8.64 MESH_WIDTH=1.6 BUMP_PITCH=40 BUMP_ORIGIN=10
 
-# Scan: flops kept off the chains (reset synchronizers, the clock divider), the lockup latch, and
-# the partition pin whose net clocks a latch at a partition boundary
+# Scan: flops kept off the chains (reset synchronizers, the clock divider), the lockup latch, the
+# partition pin whose net clocks a latch at a partition boundary, and the cell that drives cfg_clk's tree
 TOP_SCAN = SCAN_EXCLUDE="*u_core_rst* *u_cfg_rst* *u_cfg_div*" LOCKUP_CELL=DLLx1_ASAP7_75t_R \
-    LOCKUP_CLOCK_PIN=core_clk
+    LOCKUP_CLOCK_PIN=core_clk CFG_CLOCK_SOURCE=u_clk_rst/u_cfg_mux/*
 
 # Placement guides for the slot output registers and the AXI slave
 TOP_GUIDES = SLOT_OUT_PATTERN=^u_slot_out AXI_PATTERN=^u_axi
@@ -131,24 +131,35 @@ clean-top:
 
 TOP_SDC_SHIFT := constraints/cseq_top.shift.sdc
 
-# Clock trees on LVT buffers, clock wires estimated on M5, SRAM clock pins hung back on the trees.
-# The HB delay cells are freed for hold repair only.
+# Clock trees on LVT buffers, clock wires estimated on M5, SRAM clock pins hung back on the trees, the
+# gates at the root, the root delay to the insertion target, and the early edge for the divider and the
+# latches that leave cfg_clk's tree. The HB delay cells are freed for hold repair only.
 TOP_CTS = CTS_BUFFERS="BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L" CTS_ROOT_BUFFER=BUFx12_ASAP7_75t_L \
     CTS_MAX_SKEW=40 CLOCK_WIRE_LAYER=M5 SRAM_CLOCK_PIN=clk \
     FORWARD_PORT=cfg_clk_out FORWARD_CLOCK=cfg_clk FORWARD_BUFFER=BUFx4_ASAP7_75t_L \
     DIVIDER_CELLS="u_clk_rst/u_cfg_div/u_flop DFFHQNx1_ASAP7_75t_L u_clk_rst/u_cfg_div/u_buf BUFx4_ASAP7_75t_L" \
     CHANNEL_CLOCKS="ch_clk*" \
+    ROOT_MUX=u_clk_rst/u_core_mux/u_ao ROOT_MUX_OUTPUT=Y \
+    ROOT_CELLS="u_clk_rst/u_gate_*/u_icg" \
+    CORE_CLOCK=core_clk CORE_INSERTION=595 CFG_ROOT=u_clk_rst/u_cfg_div/u_buf/Y CFG_INSERTION=420 \
+    ROOT_DELAY_BUFFER=BUFx4_ASAP7_75t_L \
+    EARLY_BUFFER=BUFx24_ASAP7_75t_L EARLY_TREE_BUFFERS="BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L" \
+    DIVIDER_CLOCK_PIN=u_clk_rst/u_cfg_div/u_flop/CLK \
+    EARLY_LATCH_CLOCK_PINS="scan_lockup_cfg_*/CLK" \
+    SCAN_CLOCK=scan_clk CHAN_SCAN_CLOCK_PINS="u_chan*/scan_clk" SCAN_DELAY_BUFFER=BUFx4_ASAP7_75t_L \
     HOLD_CELLS="HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R" \
     SETUP_MARGIN=10 HOLD_MARGIN=5
 
 TOP_BACK_ENV = $(TOP_ENV) LIBS_FF="$(LIBS_FF)" CHAN_LIB_FF=$(CHAN_LIB_FF) SDC_SHIFT=$(TOP_SDC_SHIFT) $(TOP_CTS) \
+    CHAN_CLOCK_LATENCY=$(CHAN_CLOCK_LATENCY) \
     ROUTED_REPAIR_HOOK=$(ROUTED_REPAIR_HOOK) ROUTER_CHECK_HOOK=$(ROUTER_CHECK_HOOK)
 TOP_BACK_FLOW := $(TOP_FLOW) flow/top/read_views.tcl flow/top/constraints.tcl flow/top/summary.tcl \
     $(ROUTED_REPAIR_HOOK) $(ROUTER_CHECK_HOOK)
 
 # Clock trees, setup and hold repair
 $(TOP_DIR)/4_cts.stamp: private STAMP_SETTINGS = $(TOP_CTS) $(TOP_PLACE) $(LIBS_SS) $(LIBS_FF) $(DONT_USE)
-$(TOP_DIR)/4_cts.stamp: $(TOP_DIR)/3_5_place_dp.odb $(CHAN_LIB_FF) $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT) $(TOP_BACK_FLOW) \
+$(TOP_DIR)/4_cts.stamp: $(TOP_DIR)/3_5_place_dp.odb $(CHAN_LIB_FF) $(CHAN_CLOCK_LATENCY) $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT) \
+    $(TOP_BACK_FLOW) \
     flow/top/cts.tcl FORCE
 	$(stamp)
 $(TOP_DIR)/4_cts.odb: $(TOP_DIR)/4_cts.stamp
@@ -187,7 +198,29 @@ $(TOP_DIR)/6_final.odb: $(TOP_DIR)/6_final.stamp
 	@grep -h "^finish:\|^final" $(TOP_DIR)/6_final.log
 $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.spef: $(TOP_DIR)/6_final.odb
 
-TOP_FINAL_DEF := $(TOP_DIR)/6_final.def
+# ECO on the routed database: slew, load, fanout, setup and hold misses that routing left, with the scan
+# constants' case analysis lifted, since sign-off holds their pins to the kit's limits too. Slew and load are
+# repaired with a margin in percent of the limits.
+TOP_ECO = ECO_CONSTANT_PORTS="scan_en test_mode" ECO_SLEW_MARGIN=20
+
+$(TOP_DIR)/7_eco.stamp: private STAMP_SETTINGS = $(TOP_ECO) $(TOP_FINISH) $(TOP_ROUTE) $(TOP_CTS) $(TOP_PLACE)
+$(TOP_DIR)/7_eco.stamp: $(TOP_DIR)/6_final.odb $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT) $(TOP_BACK_FLOW) flow/top/eco.tcl FORCE
+	$(stamp)
+$(TOP_DIR)/7_eco.odb: $(TOP_DIR)/7_eco.stamp
+	@echo "layout cseq_top ECO"
+	@$(TOP_BACK_ENV) $(TOP_ROUTE) $(TOP_FINISH) $(TOP_ECO) $(LAYOUT) flow/top/eco.tcl > $(TOP_DIR)/7_eco.log 2>&1 \
+	    || { tail -30 $(TOP_DIR)/7_eco.log; exit 1; }
+	@grep -h "^eco" $(TOP_DIR)/7_eco.log
+$(TOP_DIR)/7_eco.def $(TOP_DIR)/7_eco.spef $(TOP_DIR)/7_eco.v: $(TOP_DIR)/7_eco.odb
+
+.PHONY: top-eco
+top-eco: $(TOP_DIR)/7_eco.odb
+
+# The last stage of the top's layout, whose database every view is written from
+TOP_FINAL_STAGE := 7_eco
+TOP_FINAL := $(TOP_DIR)/$(TOP_FINAL_STAGE).odb
+TOP_FINAL_DEF := $(TOP_DIR)/$(TOP_FINAL_STAGE).def
+TOP_FINAL_SPEF := $(TOP_DIR)/$(TOP_FINAL_STAGE).spef
 
 # GDS: the routed top with the kit's cells and the routed partition. The kit has no layout of the SRAM, which
 # keeps its LEF outline and pins.
@@ -211,7 +244,7 @@ TOP_CLOCK_CHECK_ENV = TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" SRAM_LEF=$(S
     MAX_SRAM_LEAD=60 FORWARD_PORT=cfg_clk_out FORWARD_CLOCK=cfg_clk CLOCK_SOURCES=u_clk_rst/u_cfg_div/u_flop/* \
     CLOCK_WIRE_LAYER=M5
 TOP_CLOCK_CHECK_DEF ?= $(TOP_FINAL_DEF)
-TOP_CLOCK_CHECK_SPEF ?= $(TOP_DIR)/6_final.spef
+TOP_CLOCK_CHECK_SPEF ?= $(TOP_FINAL_SPEF)
 .PHONY: top-clock-check
 top-clock-check: $(TOP_CLOCK_CHECK_DEF) $(CHAN_CLOCK_LATENCY) scripts/top/check_clocks.tcl
 	@mkdir -p $(TOP_REPORTS)
