@@ -115,9 +115,10 @@ $(eval $(call chan_stage,6_detail_place,flow/chan/detail_place.tcl,$(CHAN_DIR)/5
 $(eval $(call chan_stage,7_cts,flow/chan/cts.tcl,$(CHAN_DIR)/6_detail_place.odb $(CHAN_SDC_FUNC) flow/chan/back_end.tcl))
 $(eval $(call chan_stage,8_route,flow/chan/route.tcl,$(CHAN_DIR)/7_cts.odb $(CHAN_SDC_FUNC) flow/chan/back_end.tcl))
 $(eval $(call chan_stage,9_post_route,flow/chan/post_route.tcl,$(CHAN_DIR)/8_route.odb $(CHAN_SDC_FUNC) flow/chan/back_end.tcl))
+$(eval $(call chan_stage,10_eco,flow/chan/eco.tcl,$(CHAN_DIR)/9_post_route.odb $(CHAN_SDC_FUNC) flow/chan/back_end.tcl flow/common/eco_misses.tcl))
 
 # The last stage of the partition's layout, whose database every view is written from
-CHAN_FINAL_STAGE := 9_post_route
+CHAN_FINAL_STAGE := 10_eco
 CHAN_FINAL := $(CHAN_DIR)/$(CHAN_FINAL_STAGE).odb
 CHAN_FINAL_DEF := $(CHAN_DIR)/$(CHAN_FINAL_STAGE).def
 $(CHAN_FINAL_DEF): $(CHAN_FINAL)
@@ -285,11 +286,11 @@ doc/images/cseq_top_placed_small.png: doc/images/cseq_top_placed.png
 # Hand-off views of the routed top, each corner and mode in a session of its own
 TOP_VIEWS := $(TOP_DIR)/views
 TOP_VIEW_SESSIONS := $(foreach corner,SS TT FF,$(foreach mode,func shift,$(TOP_VIEWS)/$(corner)_$(mode).done))
-$(TOP_VIEWS)/%.done: $(TOP_DIR)/6_final.odb $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT) flow/top/views.tcl
+$(TOP_VIEWS)/%.done: $(TOP_FINAL) $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT) flow/top/views.tcl
 	@mkdir -p $(@D)
 	@corner=$(firstword $(subst _, ,$*)); mode=$(lastword $(subst _, ,$*)); \
 	$(TOP_ENV) LIBS="$(LIBS_$(firstword $(subst _, ,$*)))" CHAN_LIB=$(CHAN_ABSTRACT)/cseq_chan_$(firstword $(subst _, ,$*)).lib \
-	    SDC=constraints/cseq_top.$$mode.sdc FINAL_DB=$(TOP_DIR)/6_final.odb VIEWS=$(TOP_VIEWS) CORNER=$$corner MODE=$$mode \
+	    SDC=constraints/cseq_top.$$mode.sdc FINAL_DB=$(TOP_FINAL) VIEWS=$(TOP_VIEWS) CORNER=$$corner MODE=$$mode \
 	    $(LAYOUT) flow/top/views.tcl > $(TOP_VIEWS)/$*.log 2>&1 || { tail -30 $(TOP_VIEWS)/$*.log; exit 1; }
 	@touch $@
 
@@ -299,6 +300,10 @@ $(TOP_VIEWS)/cseq_top.pins.csv: $(TOP_FINAL_DEF) scripts/pin_order.tcl
 	    openroad -exit -no_init scripts/pin_order.tcl > $(@D)/pin_order.log 2>&1 || { tail -20 $(@D)/pin_order.log; exit 1; }
 
 .PHONY: top-handoff
+# The whole hand-off set of both levels, in $(HANDOFF)/cseq_chan and $(HANDOFF)/cseq_top
+.PHONY: handoff
+handoff: chan-handoff top-handoff
+
 top-handoff: $(TOP_GDS) $(TOP_VIEW_SESSIONS) $(TOP_VIEWS)/cseq_top.pins.csv chan-handoff
 	@rm -rf $(HANDOFF)/cseq_top && mkdir -p $(HANDOFF)/cseq_top
 	cp $(TOP_GDS) $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT) $(HANDOFF)/cseq_top/
@@ -314,9 +319,8 @@ OWN_CHECKS := scan-sim-chan scan-sim-top figures-flat-timing figures-clocks figu
 .PHONY: signoff
 signoff:
 	@failed=""; \
-	$(MAKE) chan-handoff doc/images/cseq_chan_routed.png || failed="$$failed partition-build"; \
+	$(MAKE) handoff doc/images/cseq_chan_routed.png || failed="$$failed build"; \
 	signoff run signoff/cseq_chan.toml --out $(SIGNOFF_OUT)/cseq_chan || failed="$$failed cseq_chan"; \
-	$(MAKE) top-handoff || failed="$$failed top-build"; \
 	signoff run $(TOP_SIGNOFF) --out $(SIGNOFF_OUT)/cseq_top || failed="$$failed cseq_top"; \
 	for check in $(OWN_CHECKS); do $(MAKE) $$check || failed="$$failed $$check"; done; \
 	for level in cseq_chan cseq_top; do \

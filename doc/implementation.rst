@@ -343,6 +343,26 @@ Shift mode has to be timed in a session of its own. The constraints of two
 modes read into one session add up, and the functional case analysis then
 left no scan path timed.
 
+ECO on the routed database
+--------------------------
+
+The partition's last stage (``flow/chan/eco.tcl``, ``10_eco``) is the ECO
+stage that both levels share in form. It reads the routed database, removes
+the fillers, extracts, and counts the misses by kind: pins over their slew,
+load or fanout limits, and endpoints that miss setup or hold at either corner.
+``test_mode`` and ``scan_en`` are constants in every mode, so repairs would
+pass over their nets, while sign-off holds every pin on them to the kit's
+limits; their case analysis is lifted for the count and the repair. Slew and
+load are then repaired with a 20% margin, because sign-off extracts on its own
+and read two pins of the top 7% over the limit where our extraction read them
+under it. Setup and hold are repaired only where they miss, since on a layout
+that meets setup the repair would size every cell again for area. The changed
+nets are routed again incrementally, the misses are counted a second time on
+a fresh extraction, and the stage fails if any kind grew. It then places the
+fillers again and writes the database, the DEF and the SPEF. On the partition
+of ``chan_route5`` it found no miss and changed nothing, so its DEF equals that
+of the stage before.
+
 Views and GDS
 =============
 
@@ -366,22 +386,28 @@ Top back end
 ============
 
 The top continues from its placed database (*Kythnos-CSEQ top floorplan*,
-section Placement) through three more stages in ``flow/top/``, each saving a
-database and a DEF: clock trees (``cts.tcl``), routing (``route.tcl``) and
-finishing (``finish.tcl``). A make rule then merges the final DEF into a GDS.
-From the clock trees on, every stage loads the SS and FF views of the cells,
-the partition and the SRAM, and both sets of constraints, as four scenes
-(``func_ss``, ``func_ff``, ``shift_ss`` and ``shift_ff``). Each repair then sees
-every check that sign-off makes. The scenes are defined before the constraints
-are read, because the port budgets look up their registers' arrival in them
-while they are read. The settings are in ``flow/top/top.mk``.
+section Placement) through four more stages in ``flow/top/``, each saving a
+database and a DEF: clock trees (``cts.tcl``), routing (``route.tcl``),
+finishing (``finish.tcl``) and an ECO on the routed database (``eco.tcl``). A
+make rule then merges the ECO's DEF into a GDS. From the clock trees on, every
+stage loads the SS and FF views of the cells, the partition and the SRAM, and
+both sets of constraints, as four scenes (``func_ss``, ``func_ff``,
+``shift_ss`` and ``shift_ff``). Each repair then sees every check that sign-off
+makes. The scenes are defined before the constraints are read, because the
+port budgets look up their registers' arrival in them while they are read. The
+settings are in ``flow/top/top.mk``.
 
 Clock trees
 -----------
 
 The stage takes the SRAM clock pins off their nets first. Left on, the tree
 builder puts them on a tree of their own and clocks them well before the
-registers around them. It then builds the trees of the functional clocks:
+registers around them. It then moves every clock gate of the top (the four bus
+gates, the register-file gate and the copy gate) beside the core_clk root mux
+and fixes them there while the trees are built, so that the tree each gate
+serves is built entirely below it and stops with it in power-down. Left to the
+placer and the tree builder, a gate sits among its registers, and the trunk out
+to it keeps running. It then builds the trees of the functional clocks:
 
 * Buffers are LVT ``BUFx4``, ``BUFx8`` and ``BUFx12``, with a skew limit of
   40 ps. In RVT the core_clk tree was 14 levels and 700 to 777 ps deep (run
@@ -403,6 +429,34 @@ Each SRAM clock pin then joins the net that feeds the leaf buffer nearest to it
 among those behind its own clock gate, so the SRAM sees the edge one buffer
 ahead of its tracker's registers. That gives the 50 ps hold of every SRAM
 input some room, and the SRAM's read path some time.
+
+The trees alone bring core_clk to the top's registers at about 400 ps
+(``top_route8``: 399.8 ps at SS), 195 ps short of the 595 ps that the TSV
+drivers and the partitions' ports assume. The partition's own pin-to-register
+latency is 254 ps (``chan_route4``, SS), and the tree brings each partition pin
+to within its skew of the top's registers less that latency. A delay at the
+root, between the core_clk mux and the tree, therefore moves the registers of
+both levels together. It takes 595 - 400 = 195 ps, which is seven or eight LVT
+``BUFx4`` at about 26 ps each at SS. The stage adds them one at a time until the
+mean arrival over a sample of 200 core_clk registers is within half a buffer of
+595 ps.
+
+The divider and the lockup latches that leave cfg_clk's tree take core_clk
+ahead of that delay, from a ``BUFx24`` of their own beside the mux and a small
+tree to the east end, where they stand. cfg_clk therefore keeps its own 420 ps
+target, and the 175 ps between the two targets is the specification's offset
+between cfg_clk and core_clk. The cfg_clk registers are brought to 420 ps the
+same way if the tree leaves them short.
+
+In shift, the top's registers take scan_clk through the core mux, the root
+delay and the core_clk tree, and each partition takes it at its own scan_clk
+pin. The partitions' views give those pins no latency, so without help their
+registers arrived up to 419 ps ahead of the top's (flat timing of
+``top_signoff1``), and the lockup latch behind each partition, clocked from the
+top's tree, closed after the partition's data had moved. The stage therefore
+adds LVT ``BUFx4`` at each partition's scan_clk pin until the pin's arrival plus
+the partition's core_clk pin-to-register latency (both clocks enter its tree at
+its root mux) reaches the top's mean in shift.
 
 ``cfg_clk_out`` leaves the divider through one buffer and would reach its pin
 about 200 ps before cfg_clk reaches the AXI registers. Because the AXI budgets
@@ -436,6 +490,15 @@ antennas and the wiring, and writes the SPEF and the netlist.
 The GDS holds the kit's cell layouts and the partition's routed GDS. The kit
 ships no layout of ``fakeram7_256x32``, so the SRAMs keep their LEF outline
 and pins in the top's GDS.
+
+ECO
+---
+
+The top's ECO stage (``eco.tcl``, ``7_eco``) does what the partition's does,
+on the finished layout, and counts the PHY feed-throughs' hold apart (see Open
+at the top). It also checks the routing, antennas and wiring again after the
+incremental route and fails on any fault. Its DEF, SPEF and netlist are the
+top's final ones: the GDS, the views and sign-off read them.
 
 Results
 -------

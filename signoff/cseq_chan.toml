@@ -3,7 +3,7 @@ design = "designs/cseq_chan.json"
 
 [files]
 synth = "build/synth/cseq_chan/cseq_chan.v"
-def = "build/cseq_chan/9_post_route.def"
+def = "build/cseq_chan/10_eco.def"
 gds = "build/cseq_chan/cseq_chan.gds"
 
 [[mode]]

@@ -11,5 +11,10 @@ set ch_clk_delay_buffer BUFx4_ASAP7_75t_R
 set setup_margin 15
 set hold_margin 12
 
+# ECO on the routed layout: the scan constants whose nets are repaired too, and the slew and load margin in
+# percent of the limits
+set eco_constant_ports {scan_en test_mode}
+set eco_slew_margin 20
+
 # Port buffers
 set port_buffer BUFx2_ASAP7_75t_R

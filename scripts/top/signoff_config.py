@@ -155,7 +155,7 @@ POWER = """
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file", help="DEF of the top's floorplan or placement, for the die and the M9 straps")
-    parser.add_argument("--layout", default="build/cseq_top/6_final.def", help="layout that sign-off judges")
+    parser.add_argument("--layout", default="build/cseq_top/7_eco.def", help="layout that sign-off judges")
     parser.add_argument("--gds", default="build/cseq_top/cseq_top.gds", help="GDS that sign-off judges")
     parser.add_argument("-o", "--output", default="signoff/cseq_top.toml")
     args = parser.parse_args()

@@ -1,0 +1,97 @@
+# ECO on the routed top: what routing and its repair left, mended on the routed database
+
+set flow_dir [file dirname [info script]]
+source $flow_dir/read_views.tcl
+read_db $::env(RESULTS)/6_final.odb
+set ::clock_tree_built 1
+source $flow_dir/constraints.tcl
+source $flow_dir/summary.tcl
+set_routing_layers -clock $::env(CLOCK_LAYERS)
+set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+
+# The PHY feed-throughs' hold is counted apart, because it is judged against the partition's view with no
+# cell of the top on the wire.
+source $flow_dir/../common/eco_misses.tcl
+set phy_inputs u_chan*/phy_*
+
+# test_mode and scan_en are constants in both modes, so repair leaves their buffer trees alone, while
+# sign-off still holds every pin on them to the kit's slew limit. Their case analysis is lifted for the
+# count and the repair, and the constraints are read again at the end.
+proc lift_scan_constants {} {
+  foreach mode {func shift} {
+    set_mode $mode
+    unset_case_analysis [get_ports $::env(ECO_CONSTANT_PORTS)]
+  }
+  set_mode func
+}
+
+remove_fillers
+extract_parasitics -ext_model_file $rules
+lift_scan_constants
+set before [eco_misses $phy_inputs]
+puts "eco: before: $before"
+stage_summary eco_before
+
+# Repair on the global routes of the routed layout, then route the changed nets again. Sign-off extracts on
+# its own and read two test_mode pins 7% over the slew limit where our extraction read them under it, so slew
+# and load are repaired with a margin. Setup and hold are repaired only where they miss: on a layout that
+# meets setup, the repair would size every cell again for area.
+set slew_margin $::env(ECO_SLEW_MARGIN)
+global_route -start_incremental
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+if {[dict get $before setup] > 0} {
+  repair_timing -setup -setup_margin 0
+}
+if {[dict get $before hold] > 0} {
+  repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN)
+}
+detailed_placement
+check_placement -verbose
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS)/7_eco_route_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS)
+extract_parasitics -ext_model_file $rules
+set after [eco_misses $phy_inputs]
+puts "eco: after: $after"
+
+# The stage fails on any kind that grew. What it could not mend is left in the report and the log.
+set grown [eco_grown $before $after]
+if {[llength $grown]} {
+  error "eco: new misses: [join $grown {, }]"
+}
+dict for {kind count} $after {
+  if {$kind ne "hold_apart" && $count > 0} {
+    puts "eco: left: $count $kind misses"
+  }
+}
+
+read_sdc -mode func $::env(SDC)
+read_sdc -mode shift $::env(SDC_SHIFT)
+set_mode func
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+set ::env(ROUTER_CHECK_REPORT) $::env(REPORTS)/7_eco_drc.rpt
+source $::env(ROUTER_CHECK_HOOK)
+puts "eco: $router_markers routing violations, [check_antennas] antenna violations, $wiring_faults wiring faults"
+if {$router_markers > 0 || $wiring_faults > 0} {
+  error "eco: the routed layout has $router_markers routing violations and $wiring_faults wiring faults"
+}
+
+write_db $::env(RESULTS)/7_eco.odb
+write_def $::env(RESULTS)/7_eco.def
+write_verilog $::env(RESULTS)/7_eco.v
+extract_parasitics -ext_model_file $rules
+write_spef $::env(RESULTS)/7_eco.spef
+stage_summary eco
+
+set report $::env(REPORTS)/7_eco_timing.rpt
+report_worst_slack -max > $report
+report_worst_slack -min >> $report
+report_tns >> $report
+foreach scene {func_ss func_ff shift_ss shift_ff} {
+  report_checks -scenes $scene -path_delay min -group_path_count 5 -format end >> $report
+  report_checks -scenes $scene -path_delay max -group_path_count 5 -format end >> $report
+}
+lift_scan_constants
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
