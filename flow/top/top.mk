@@ -242,6 +242,7 @@ TOP_CLOCK_CHECK_ENV = TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" SRAM_LEF=$(S
     CHAN_MASTER=cseq_chan SRAM_MASTER=fakeram7_256x32 CHAN_CLOCK_LATENCY=$(CHAN_CLOCK_LATENCY) \
     INSERTION_TARGETS="core_clk 595 cfg_clk 420" INSERTION_TOLERANCE=30 MAX_SKEW=80 MAX_LEVEL_SKEW=100 \
     MAX_SRAM_LEAD=60 FORWARD_PORT=cfg_clk_out FORWARD_CLOCK=cfg_clk CLOCK_SOURCES=u_clk_rst/u_cfg_div/u_flop/* \
+    EARLY_PINS=scan_lockup_cfg_*/CLK \
     CLOCK_WIRE_LAYER=M5
 TOP_CLOCK_CHECK_DEF ?= $(TOP_FINAL_DEF)
 TOP_CLOCK_CHECK_SPEF ?= $(TOP_FINAL_SPEF)
@@ -250,7 +251,7 @@ top-clock-check: $(TOP_CLOCK_CHECK_DEF) $(CHAN_CLOCK_LATENCY) scripts/top/check_
 	@mkdir -p $(TOP_REPORTS)
 	$(TOP_CLOCK_CHECK_ENV) CHECK_DEF=$(TOP_CLOCK_CHECK_DEF) CHECK_SPEF=$(TOP_CLOCK_CHECK_SPEF) \
 	    openroad -exit -no_init scripts/top/check_clocks.tcl > $(TOP_REPORTS)/clock_check.log 2>&1; status=$$?; \
-	    grep -h "^pass\|^FAIL\|passed" $(TOP_REPORTS)/clock_check.log; exit $$status
+	    grep -h "^pass\|^FAIL\|^note\|passed" $(TOP_REPORTS)/clock_check.log; exit $$status
 	@if $(TOP_CLOCK_CHECK_ENV) CHECK_DEF=$(TOP_PLACED_DEF) CHECK_SPEF= \
 	    openroad -exit -no_init scripts/top/check_clocks.tcl > $(TOP_REPORTS)/clock_check_spoiled.log 2>&1; then \
 	    echo "FAIL the clock check passed the placed layout, which has no tree"; exit 1; fi

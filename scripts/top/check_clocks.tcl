@@ -42,13 +42,14 @@ proc arrival {object} {
 }
 
 # Latency, spread and mean of a clock's own registers, as the constraints' helper counts them
-# The divider flop is a source of cfg_clk rather than a sink of core_clk, and is left out.
+# The divider flop is a source of cfg_clk rather than a sink of core_clk, and is left out. So are the lockup
+# latches that take core_clk's early edge ahead of the tree on purpose; they are reported apart.
 proc registers_of {clock} {
   lassign [::clock_arrival::measure $clock] name pins means
   set times {}
   dict for {pin corners} $pins {
     set name [get_full_name $pin]
-    if {![string match $::env(CLOCK_SOURCES) $name]} {
+    if {![string match $::env(CLOCK_SOURCES) $name] && ![string match $::env(EARLY_PINS) $name]} {
       dict set times $name [expr {[lindex [dict values $corners] 0] * 1e12}]
     }
   }
@@ -72,6 +73,14 @@ foreach {clock target} $::env(INSERTION_TARGETS) {
   judge [expr {$count > 0 && $high - $low <= $max_skew}] \
     [format "%s skew %.1f ps (%.1f to %.1f ps), at most %d ps" $clock [expr {$high - $low}] $low $high $max_skew]
 }
+
+# Lockup latches on the early edge, ahead of every register of both clocks that they sit between
+set early {}
+foreach pin [get_pins $::env(EARLY_PINS)] {
+  lappend early [arrival $pin]
+}
+puts [format "note: %d lockup latches on core_clk's early edge at %.1f to %.1f ps, apart from core_clk's skew" \
+  [llength $early] [tcl::mathfunc::min 0 {*}$early] [tcl::mathfunc::max 0 {*}$early]]
 
 # Across levels: a partition's registers see its core_clk pin plus its own pin-to-register latency, the
 # mean that its routed reports measured at SS
