@@ -372,7 +372,7 @@ proc family {key} {
 }
 set data_cells {}
 dict for {cell ignored} $clock_cells {
-  if {[dict exists $bus_gates $cell]} {
+  if {[dict get $kind $cell] eq "gate"} {
     continue
   }
   set keys [cone_of $cell]
@@ -390,6 +390,36 @@ dict for {cell ignored} $clock_cells {
   } else {
     dict set group $cell shared_trunk
   }
+}
+
+# Other gates go with the registers they clock, lockup latches aside, and the tree behind every
+# gate with its gate
+proc mark_behind {gate key} {
+  set pending [output_nets $gate]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach {type pin} [loads $net] {
+      set cell [expr {$type eq "cell" ? [$pin instance] : ""}]
+      if {$cell ne "" && [dict exists $::clock_cells $cell] && [dict get $::kind $cell] ne "gate"} {
+        dict set ::group $cell $key
+        lappend pending {*}[output_nets $cell]
+      }
+    }
+  }
+}
+dict for {cell ignored} $clock_cells {
+  if {[dict get $kind $cell] ne "gate"} {
+    continue
+  }
+  if {[dict exists $bus_gates $cell]} {
+    mark_behind $cell bus[dict get $bus_gates $cell]
+    continue
+  }
+  set keys [lsearch -all -inline -not -exact [cone_of $cell] other]
+  if {[llength $keys] == 1} {
+    dict set group $cell [lindex $keys 0]
+  }
+  mark_behind $cell [dict get $group $cell]
 }
 
 judge [expr {[dict size $partition_sinks] == 8}] \
@@ -602,6 +632,9 @@ dict for {cell key} $group {
   }
   set counts [sinks_of $cell]
   set signature [join [lsort -unique [lmap name [dict keys $counts] {family $name}]] +]
+  if {$signature eq ""} {
+    set signature none
+  }
   dict incr signature_cells $signature
   accumulate signature_power $signature [dict get $cell_power $cell]
   set all [tcl::mathop::+ {*}[dict values $counts]]

@@ -153,6 +153,19 @@ set shares [regexp -all -inline -line {^trunk_share (\w+) ([\d.]+)$} $idle_text]
 if {![llength $signatures] || ![llength $shares]} {
   give_up "no shared trunk lines in $::env(IDLE_GROUPS)"
 }
+if {[llength $signatures] / 4 != [llength [regexp -all -inline -line {^shared_by .*$} $idle_text]]
+    || [llength $shares] / 3 != [llength [regexp -all -inline -line {^trunk_share .*$} $idle_text]]} {
+  give_up "unparsed shared trunk lines in $::env(IDLE_GROUPS)"
+}
+set trunk_cells 0
+set trunk_mw 0.0
+foreach {line signature cells power} $signatures {
+  incr trunk_cells $cells
+  set trunk_mw [expr {$trunk_mw + $power}]
+}
+judge [expr {$trunk_cells == [dict get $idle shared_trunk cells]
+    && abs($trunk_mw - [dict get $idle shared_trunk total]) <= 0.0001}] \
+  "the shared trunk's parts add up to its cells and power ($trunk_cells cells, [format %.4f $trunk_mw] mW)"
 say "shared trunk in idle by the groups its cells reach"
 say [format "%-70s %6s %8s" groups cells mW]
 foreach entry [lsort -real -decreasing -index 3 [lmap {line signature cells power} $signatures {list $line $signature $cells $power}]] {
