@@ -538,7 +538,12 @@ consecutive banks of one PC, so the refresh interval tREFI is 16 × REF_INT.
 Bank *k* of PC 0 has its window start at cycle *k* × REF_INT of every tREFI,
 bank *k* of PC 1 at *k* × REF_INT + floor(REF_INT / 2). The first window (bank
 0 of PC 0) starts in the first cycle after core reset. ``REF_WIN`` is the
-window length.
+window length. A new ``REF_INT`` takes effect at the next window start of PC 0,
+so every bank interval holds one window of each PC, and the windows count on
+from there with the new interval. For example, REF_INT written from 219 to 64
+while bank 5's interval is under way gives bank 5 of PC 1 its window 109 cycles
+into that interval, and bank 6 of PC 0 its window at the interval's end, 219
+cycles after bank 5's; from then on the windows are 64 cycles apart.
 
 The timebase sends ``ref_tick[1:0]`` to every partition, one cycle per window
 start of each PC, and ``chan_pd_ctrl`` counts the bank. At a window start the

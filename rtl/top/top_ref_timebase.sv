@@ -14,21 +14,26 @@ module top_ref_timebase (
   output logic            track_clear
 );
 
-  // Position in the bank interval two cycles ahead of the partitions
+  // Position in the bank interval two cycles ahead of the partitions. A new REF_INT is taken at
+  // the start of a bank interval, so that every interval holds exactly one tick of each PC. Taken
+  // at once, it could skip or repeat PC 1's tick and leave PC 1 a bank off PC 0 until reset.
   logic [11:0] position;
   logic [11:0] position_next;
+  logic [11:0] interval;
   logic        tick_pc0;
   logic        tick_pc1;
 
   assign position_next = position + 12'd1;
   assign tick_pc0 = ~rst & (position == 12'd0);
-  assign tick_pc1 = ~rst & (position == {1'b0, ref_int[11:1]});
+  assign tick_pc1 = ~rst & (position == {1'b0, interval[11:1]});
 
   always_ff @(posedge clk) begin
     if (rst) begin
       position <= 12'd2;
-    end else if (position_next >= ref_int) begin
+      interval <= ref_int;
+    end else if (position_next >= interval) begin
       position <= '0;
+      interval <= ref_int;
     end else begin
       position <= position_next;
     end
