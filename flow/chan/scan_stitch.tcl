@@ -109,23 +109,9 @@ foreach tree [lsort [dict keys $tree_flops]] {
 }
 set order [concat [lrange $core_trees 0 end-1] $ch_trees [lrange $core_trees end end]]
 
-# Chains
-# Chain k takes the k-th share of every tree, so each chain covers one band
-# of the core and changes tree once per tree.
-set chains [lrepeat $chain_count {}]
-foreach tree $order {
-    set flops [lsort -index 0 -integer [lsort -index 1 -integer [dict get $tree_flops $tree]]]
-    set count [llength $flops]
-    for {set k 0} {$k < $chain_count} {incr k} {
-        set first [expr {$k * $count / $chain_count}]
-        set last [expr {($k + 1) * $count / $chain_count - 1}]
-        set part [lmap flop [lrange $flops $first $last] { list $tree [lindex $flop 2] }]
-        lset chains $k [concat [lindex $chains $k] $part]
-    }
-}
-
-# No chain ends on a synchronizer's first stage: a flop whose data cone holds
-# exactly one flop of the other domain. Queue entry data read in core_clk
+# No chain part ends on a synchronizer's first stage, since a lockup latch or a
+# port would then take its output. A first stage is a flop whose data cone
+# holds exactly one flop of the other domain. Queue entry data read in core_clk
 # meets several entries and is no synchronizer.
 proc first_stage {inst tree domain_of} {
     set domain [dict get $domain_of $tree]
@@ -138,6 +124,29 @@ proc first_stage {inst tree domain_of} {
     }
     return [expr {$foreign == 1}]
 }
+
+# Chains
+# Chain k takes the k-th share of every tree, so each chain covers one band
+# of the core and changes tree once per tree. A part that would end on a first
+# stage ends on the last flop before it that is none.
+set chains [lrepeat $chain_count {}]
+foreach tree $order {
+    set flops [lsort -index 0 -integer [lsort -index 1 -integer [dict get $tree_flops $tree]]]
+    set count [llength $flops]
+    for {set k 0} {$k < $chain_count} {incr k} {
+        set first [expr {$k * $count / $chain_count}]
+        set last [expr {($k + 1) * $count / $chain_count - 1}]
+        set part [lmap flop [lrange $flops $first $last] { list $tree [lindex $flop 2] }]
+        for {set i [expr {[llength $part] - 1}]} {$i >= 0} {incr i -1} {
+            if {![first_stage [lindex $part $i 1] $tree $domain_of]} break
+        }
+        if {$i >= 0 && $i < [llength $part] - 1} {
+            set part [concat [lreplace $part $i $i] [list [lindex $part $i]]]
+        }
+        lset chains $k [concat [lindex $chains $k] $part]
+    }
+}
+
 for {set k 0} {$k < $chain_count} {incr k} {
     set chain [lindex $chains $k]
     for {set i [expr {[llength $chain] - 1}]} {$i >= 0} {incr i -1} {
