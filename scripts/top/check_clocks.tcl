@@ -72,6 +72,8 @@ foreach {clock target} $::env(INSERTION_TARGETS) {
     [format "%s insertion %.1f ps over %d registers, target %d within %d ps" $clock $mean $count $target $tolerance]
   judge [expr {$count > 0 && $high - $low <= $max_skew}] \
     [format "%s skew %.1f ps (%.1f to %.1f ps), at most %d ps" $clock [expr {$high - $low}] $low $high $max_skew]
+  set ranked [lsort -real -stride 2 -index 1 [registers_of $clock]]
+  puts "note: $clock earliest [lrange $ranked 0 5], latest [lrange $ranked end-5 end]"
 }
 
 # Lockup latches on the early edge, ahead of every register of both clocks that they sit between
@@ -79,8 +81,10 @@ set early {}
 foreach pin [get_pins $::env(EARLY_PINS)] {
   lappend early [arrival $pin]
 }
-puts [format "note: %d lockup latches on core_clk's early edge at %.1f to %.1f ps, apart from core_clk's skew" \
-  [llength $early] [tcl::mathfunc::min 0 {*}$early] [tcl::mathfunc::max 0 {*}$early]]
+if {[llength $early]} {
+  puts [format "note: %d lockup latches on core_clk's early edge at %.1f to %.1f ps, apart from core_clk's skew" \
+    [llength $early] [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$early]]
+}
 
 # Across levels: a partition's registers see its core_clk pin plus its own pin-to-register latency, the
 # mean that its routed reports measured at SS
