@@ -172,7 +172,9 @@ PHY connection is then a straight M5 stub. The 96 slot pins over a partition
 stand about 0.56 um apart, nearly twelve M5 tracks. A port that matches no edge
 stops the floorplan, so a new port cannot slip through unplaced.
 
-Every pin is 0.024 um wide and 0.4 um deep, on a track of its layer. On the
+Every pin is 0.024 um wide and 0.4 um deep, on a track of its layer, but for
+the PHY pins on the south edge, which copy their partition pin's shape (0.084 um
+deep). On the
 east and west edges that shape lies along x, because M4 runs along x. Drawn
 upright, as in the first routed trial, each of the 127 side pins that the
 router reached broke M4's right-way and rectangle rules.

@@ -94,7 +94,7 @@ The pins are found by query and spread evenly along their edge on M5, which
 runs across the edge. The south edge carries the 78 PHY pins in data-flow
 order, west to east: ``phy_row``, ``phy_row_par``, ``ch_rst_n``, ``ch_clk``,
 ``phy_alert``, ``phy_ref_mark``, ``phy_col_par``, ``phy_col`` (0.70 um apart).
-Every other port, 365 in all, is on the north edge (0.150 um apart, about three
+Every other port, 367 in all, is on the north edge (0.150 um apart, about three
 M5 tracks). A port belongs to PC 0 or PC 1 by the digit after its family name
 (``slot0``, ``act1_row``, ``rsv_gnt0_delay``) or by its bit of ``ref_tick``. PC 0
 stands in the west half (``slot``, ``act``, ``trr``, ``rsv_req``, ``rsv_gnt``,

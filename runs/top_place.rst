@@ -15,9 +15,12 @@ constraints gave the port the 555 ps output delay of a core_clk data port.
 Nothing outside reads ``scan_out`` in functional mode: the tester samples it
 only in shift, where the same path has 10 ns.
 
-The functional constraints now take no outside budget at ``scan_out``
-(output delay 0), and the sign-off configuration states the same. Run
-``top_place2`` (commit 548607d) placed the same netlist again.
+The functional constraints then took no outside budget at ``scan_out``
+(output delay 0), and the sign-off configuration stated the same. Run
+``top_place2`` (commit 548607d) placed the same netlist again. From
+``top_place3`` on, the port kept a token 100 ps of output delay, and the chains
+now end beside the port, with functional setup to it false (*Kythnos-CSEQ top
+floorplan*, section Scan).
 
 .. list-table::
    :header-rows: 1
