@@ -1781,26 +1781,108 @@ module cseq_tb;
     finish_run();
   end
 
+  // Each run is a process of its own, so that the simulator's code for one
+  // run stays small enough to compile quickly
+  bit run_started;
+
   initial begin
     model_init();
     idle_rule_check = 1;
     status_pd = '0;
     #0.1;
-    case (test_name)
-      "workload": run_workload();
-      "latency": run_latency();
-      "random": run_random();
-      "contention": run_contention();
-      "errors": run_errors();
-      "powerdown": run_powerdown();
-      "resets": run_resets();
-      "axi": run_axi();
-      "refresh": run_refresh();
-      "idle": run_idle();
-      "order": run_order();
-      default: fail($sformatf("no test named %s", test_name));
-    endcase
-    finish_run();
+    run_started = 1;
+    if (!(test_name inside {"workload", "latency", "random", "contention", "errors", "powerdown", "resets", "axi", "refresh", "idle", "order"})) begin
+      fail($sformatf("no test named %s", test_name));
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "workload") begin
+      run_workload();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "latency") begin
+      run_latency();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "random") begin
+      run_random();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "contention") begin
+      run_contention();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "errors") begin
+      run_errors();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "powerdown") begin
+      run_powerdown();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "resets") begin
+      run_resets();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "axi") begin
+      run_axi();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "refresh") begin
+      run_refresh();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "idle") begin
+      run_idle();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "order") begin
+      run_order();
+      finish_run();
+    end
   end
 
 endmodule
