@@ -300,12 +300,36 @@ package cseq_ref_model;
     model_open[p][bank] = 0;
   endfunction
 
+  // The old interval runs on to the first window start of PC 0 after the
+  // write, and the banks count on from there with the new one, so the next
+  // mark comes at bank 0 of that count. The write reaches the timebase a few
+  // cycles after its response, so a start within 8 cycles of it may go
+  // either way.
+  function automatic longint moved_tREFI_start(longint seen_from);
+    longint start, windows;
+    windows = (seen_from - refint_anchor) / refint_old + 1;
+    start = refint_anchor + windows * refint_old;
+    return start + ((16 - windows % 16) % 16) * cfg_cur[F_REF_INT];
+  endfunction
+
+  function automatic void check_moved_mark(int channel, longint cyc);
+    longint early, late;
+    early = moved_tREFI_start(refint_when);
+    late = moved_tREFI_start(refint_when + 8);
+    if (!(cyc - early inside {[1:8]}) && !(cyc - late inside {[1:8]}))
+      fail($sformatf("ch%0d: first phy_ref_mark after the new REF_INT at cycle %0d, expected 1 to 8 cycles after %0d or %0d",
+                     channel, cyc, early, late));
+  endfunction
+
   // A tREFI mark seen by a host: the first one after a schedule change anchors
   // the windows, every later one must agree with them
   function automatic void mark_event(int channel, longint cyc);
     longint interval, offset;
     mark_count[channel]++;
     if (!ref_anchor_valid) begin
+      if (refint_moved)
+        check_moved_mark(channel, cyc);
+      refint_moved = 0;
       ref_anchor = cyc - 4;
       ref_anchor_valid = 1;
       ref_grace_until = cyc + cfg_cur[F_REF_WIN] + 24;
@@ -316,7 +340,7 @@ package cseq_ref_model;
     if (offset < 0)
       offset += interval;
     if (offset < 1 || offset > 8)
-      fail($sformatf("ch%0d: phy_ref_mark %0d cycles after the start of the tREFI, expected 2 to 4 ch_clk cycles",
+      fail($sformatf("ch%0d: phy_ref_mark %0d cycles after the start of the tREFI, expected 1 to 8 core cycles",
                      channel, offset));
   endfunction
 
@@ -412,7 +436,8 @@ package cseq_ref_model;
     return 1;
   endfunction
 
-  function automatic void tracker_reset(longint cyc);
+  // A sweep of every table from a cycle on; targets already sent stay pending
+  function automatic void tracker_clear(longint cyc);
     trk_reset_cyc = cyc;
     for (int p = 0; p < 16; p++) begin
       trk_acts[p] = 0;
@@ -420,8 +445,40 @@ package cseq_ref_model;
         trk_count[p][i] = 0;
         trk_unsure[p][i] = 0;
       end
+    end
+  endfunction
+
+  function automatic void tracker_reset(longint cyc);
+    tracker_clear(cyc);
+    for (int p = 0; p < 16; p++)
       for (int k = 0; k < 16; k++)
         trk_pend[p][k] = 0;
+    clear_intervals = 0;
+    clear_boundary = 0;
+    clear_from_reset = 1;
+  endfunction
+
+  // The tables are cleared after core reset and at every tREFI start at which
+  // TRK_CLEAR intervals have passed since the last clear. The first anchor
+  // after reset is the reset's own tREFI; one found from a mark after a new
+  // REF_INT is itself a tREFI start.
+  function automatic void tracker_interval(longint cyc);
+    if (!ref_anchor_valid) begin
+      clear_boundary = 0;
+      return;
+    end
+    if (clear_boundary == 0 || clear_anchor != ref_anchor) begin
+      clear_anchor = ref_anchor;
+      clear_boundary = clear_from_reset ? ref_anchor + 16 * cfg_cur[F_REF_INT] : ref_anchor;
+      clear_from_reset = 0;
+    end
+    if (cyc >= clear_boundary) begin
+      clear_intervals++;
+      if (clear_intervals >= cfg_cur[F_CLEAR]) begin
+        tracker_clear(clear_boundary);
+        clear_intervals = 0;
+      end
+      clear_boundary += 16 * cfg_cur[F_REF_INT];
     end
   endfunction
 

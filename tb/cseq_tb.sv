@@ -182,6 +182,11 @@ module cseq_tb;
     end
   end
 
+  // Tracker clears at tREFI starts
+  always @(negedge core_clk)
+    if (check_en)
+      tracker_interval(core_cyc);
+
   // Core cycle count and read credit of each bus
   always @(posedge core_clk) begin
     core_cyc <= core_cyc + 1;
@@ -194,6 +199,38 @@ module cseq_tb;
   int cfg_edges;
   always @(posedge cfg_clk_out)
     cfg_edges++;
+
+  // Rising edges of every clock, so that a directed test can place a word on
+  // an exact edge
+  realtime core_rise_ns;
+  realtime ch_rise_ns[8];
+
+  always @(posedge core_clk)
+    core_rise_ns = $realtime;
+
+  for (genvar i = 0; i < 8; i++) begin : g_ch_rise
+    always @(posedge ch_clk[i])
+      ch_rise_ns[i] = $realtime;
+  end
+
+  // The n-th rising edge of a clock strictly after a time
+  function automatic realtime edge_after(realtime last_rise, real clock_period, realtime t, int n);
+    realtime edge_ns;
+    edge_ns = last_rise;
+    while (edge_ns - clock_period > t + 0.001)
+      edge_ns -= clock_period;
+    while (edge_ns <= t + 0.001)
+      edge_ns += clock_period;
+    return edge_ns + real'(n - 1) * clock_period;
+  endfunction
+
+  function automatic realtime core_edge_after(realtime t, int n);
+    return edge_after(core_rise_ns, period, t, n);
+  endfunction
+
+  function automatic realtime ch_edge_after(int channel, realtime t, int n);
+    return edge_after(ch_rise_ns[channel], ch_period_ns[channel], t, n);
+  endfunction
 
   // Loop bounds kept as variables, so the simulator keeps the loops rolled
   int num_channels = 8;
@@ -244,6 +281,7 @@ module cseq_tb;
     core_reset_end(release_cyc);
     ref_anchor = release_cyc + 3;
     ref_anchor_valid = 1;
+    refint_moved = 0;
     ref_grace_until = 0;
     @(negedge core_clk);
     @(negedge core_clk);
@@ -287,8 +325,17 @@ module cseq_tb;
     end
   endtask
 
-  task automatic first_access(int channel, real earliest, logic [39:0] row, logic [31:0] col);
-    access_word[channel] = make_word(row, col);
+  task automatic schedule_state(int channel, realtime edge_ns, int state);
+    state_next[channel] = state;
+    state_at_ns[channel] = edge_ns - 0.05;
+  endtask
+
+  // Words on consecutive edges from the first ch_clk edge at or after a time
+  task automatic timed_words(int channel, real earliest, host_word_t words[$]);
+    // The host drives a word at the falling edge before its capture edge
+    if (earliest + 0.05 - ch_period_ns[channel] / 2.0 < $realtime)
+      fail($sformatf("bench: ch%0d word asked for an edge that has passed", channel));
+    access_q[channel] = words;
     access_ns[channel] = earliest;
     access_pending[channel] = 1;
   endtask
@@ -933,10 +980,47 @@ module cseq_tb;
 
   // Power-down
 
+  // PDE right behind an ACT to PC 1 bank 2, so that the PDE still waits at the
+  // head of the row queue (closing the bank, then tRP and tRC) when bank 1's
+  // window of PC 1 starts at cycle 328. The refresh must go first and every
+  // channel must then enter power-down.
+  task automatic pde_at_window();
+    all_modes(HOST_SCRIPT);
+    while (core_cyc < release_cyc + 285)
+      @(negedge core_clk);
+    for (int c = 0; c < num_channels; c++) begin
+      push_word(c, row_word(ROW_ACT, 1, 2, 77), '0);
+      push_nops(c, 11);
+      push_word(c, row_word(ROW_PDE, 0, 0, 0), '0);
+    end
+    wait_scripts();
+    for (int c = 0; c < num_channels; c++)
+      wait_pd(c, 1, 600);
+    wait_core(16);
+    for (int c = 0; c < num_channels; c++)
+      port_state[c] = PORT_POWERDOWN;
+    status_pd = 8'hff;
+    u_axi.check(ADDR_STATUS);
+    $display("powerdown: every channel entered power-down with a window starting behind its PDE");
+
+    for (int c = 0; c < num_channels; c++)
+      push_word(c, row_word(ROW_PDX, 0, 0, 0), '0);
+    wait_scripts();
+    for (int c = 0; c < num_channels; c++)
+      port_state[c] = PORT_UNSURE;
+    for (int c = 0; c < num_channels; c++)
+      wait_pd(c, 0, 200);
+    wait_core(16);
+    for (int c = 0; c < num_channels; c++)
+      port_state[c] = PORT_OPEN;
+    status_pd = 8'h00;
+  endtask
+
   task automatic run_powerdown();
     int refreshes, ref_bank;
     longint ref_cycle, act_wait;
     do_reset();
+    pde_at_window();
     all_modes(HOST_RANDOM);
     wait_core(800);
 
@@ -1017,16 +1101,112 @@ module cseq_tb;
     drain(400);
     check_all_counters();
     u_axi.check(ADDR_STATUS);
+    exit_at_txp(15);
+    exit_at_txp(6);
+    u_axi.set_field(F_TXP, 8);
+    check_all_counters();
+  endtask
+
+  // Every channel leaves power-down with an ACT right behind its PDX, which
+  // must be the first command of its PC and issue exactly tXP after the PDX.
+  // The word right after a PDX is still judged as in power-down, so the ACT
+  // is the second. The exit is placed 60 cycles after a window start of that
+  // PC, so that no refresh takes the slot.
+  task automatic exit_at_txp(int txp);
+    int pc, bank, at, found;
+    longint start, exit_hc;
+    u_axi.set_field(F_TXP, txp);
+    wait_core(12);
+    all_modes(HOST_SCRIPT);
+    for (int c = 0; c < num_channels; c++)
+      push_word(c, row_word(ROW_PDE, 0, 0, 0), '0);
+    wait_scripts();
+    for (int c = 0; c < num_channels; c++)
+      wait_pd(c, 1, 400);
+    wait_core(16);
+    for (int c = 0; c < num_channels; c++)
+      port_state[c] = PORT_POWERDOWN;
+    status_pd = 8'hff;
+    for (int c = 0; c < num_channels; c++) begin
+      pc = c % 2;
+      refresh_spans(c);
+      exit_hc = 0;
+      for (int k = 0; k < 16; k++)
+        for (int n = 0; n < 3; n++) begin
+          start = span_lo[c][pc * 16 + k][n] + 32;
+          if (start >= host_hc[c] + 30 && (exit_hc == 0 || start + 60 < exit_hc))
+            exit_hc = start + 60;
+        end
+      found = 0;
+      for (int k = 0; k < 16 && !found; k++)
+        if (!busy(c, pc, k, host_hc[c], exit_hc + 80)) begin
+          bank = k;
+          found = 1;
+        end
+      if (exit_hc == 0 || !found) begin
+        fail($sformatf("powerdown: bench found no exit time for channel %0d at tXP %0d", c, txp));
+        continue;
+      end
+      at = int'(exit_hc - host_hc[c] - 1);
+      plan(c, at, make_word(row_word(ROW_PDX, 0, 0, 0), '0));
+      plan(c, at + 2, with_state(make_word(row_word(ROW_ACT, pc, bank, 300 + c), '0), PORT_OPEN));
+      plan(c, at + 60, make_word(row_word(ROW_PRE, pc, bank, 0), '0));
+    end
+    run_plans();
+    for (int c = 0; c < num_channels; c++)
+      wait_pd(c, 0, 200);
+    status_pd = 8'h00;
+    u_axi.check(ADDR_STATUS);
+    for (int c = 0; c < num_channels; c++) begin
+      pc = 2 * c + c % 2;
+      if (pdx_next_cmd[pc] != SLOT_ACT || pdx_next_gap[pc] != txp)
+        fail($sformatf("powerdown: PC%0d: first command after PDX was %0d after %0d cycles, expected the ACT at tXP %0d",
+                       pc, pdx_next_cmd[pc], pdx_next_gap[pc], txp));
+    end
+    $display("powerdown: every channel's ACT issued exactly tXP %0d after its PDX", txp);
+    drain(100);
   endtask
 
   // Resets
 
   int accesses_done;
+  int core_ready_edge;
+
+  // The word at the second ch_clk edge after the partitions' core reset ends
+  // is still refused, and the one at the third edge is the first accepted
+  task automatic core_reset_access(int channel, realtime port_release_ns, logic [39:0] first_row);
+    host_word_t words[$];
+    words.push_back(with_state(make_word(row_word(ROW_PRE, 0, 5, 0), col_word(COL_WR, 0, 5, 1, 1)), PORT_REFUSE));
+    words.push_back(with_state(make_word(first_row, '0), PORT_OPEN));
+    timed_words(channel, ch_edge_after(channel, port_release_ns, 2) - 0.05, words);
+  endtask
+
+  // Refused words while the core side is in reset may or may not reach the
+  // top's counters, so the drop counters are cleared once those have settled
+  task automatic clear_drop_counters();
+    for (int i = 0; i < num_channels; i++)
+      u_axi.write(ADDR_EVT_BASE + 12'(i * 16 + 4), 32'h0);
+  endtask
+
+  // The last word that a ch_clk reset ignores, at the second edge after the
+  // release, carries bad parity on both words, so that it would raise an
+  // alert if it were judged. The next edge takes the first word.
+  task automatic ch_reset_access(int channel, realtime release_ns, logic [39:0] first_row);
+    host_word_t words[$];
+    host_word_t ignored;
+    // NOPs with bad parity name no bank, so the idle windows do not matter
+    ignored = '0;
+    ignored.row_flip = 1;
+    ignored.col_flip = 1;
+    words.push_back(ignored);
+    words.push_back(with_state(make_word(first_row, '0), PORT_OPEN));
+    timed_words(channel, ch_edge_after(channel, release_ns, 2) - 0.05, words);
+  endtask
 
   task automatic run_resets();
     int resp, ready_edge;
     logic [31:0] data;
-    realtime earliest;
+    realtime port_edge_ns;
     do_reset();
 
     // Register values that differ from reset, set while nothing is in flight
@@ -1052,7 +1232,7 @@ module cseq_tb;
       ch_rst_n[ch] = 1;
       host_mode[ch] = HOST_SCRIPT;
       host_quiet[ch] = 1;
-      first_access(ch, $realtime + 2.0 * ch_period_ns[ch] + 0.001, row_word(ROW_PRE, 1, 0, 0), '0);
+      ch_reset_access(ch, $realtime, row_word(ROW_PRE, 1, 0, 0));
       wait_accesses();
       host_quiet[ch] = 0;
       // Banks in their windows are closed by their refresh instead
@@ -1069,7 +1249,10 @@ module cseq_tb;
       check_all_counters();
     end
 
-    // Core reset alone, mid-traffic
+    // Core reset alone, mid-traffic. The reset reaches the partitions' port
+    // registers at the second core_clk edge, and their synchronizers pass it
+    // to ch_clk at the second ch_clk edge after that, where refusal starts.
+    // Every channel sends a command in every cycle across that edge.
     $display("resets: core_rst_n at cycle %0d", core_cyc);
     for (int i = 0; i < num_channels; i++)
       host_quiet[i] = 1;
@@ -1079,43 +1262,48 @@ module cseq_tb;
     core_reset_begin();
     check_en = 0;
     core_in_reset = 1;
-    for (int i = 0; i < num_channels; i++) begin
-      port_state[i] = PORT_UNSURE;
-      mark_valid[i] = 0;
-    end
     ref_anchor_valid = 0;
-    wait_core(8);
     idle_rule_check = 0;
+    port_edge_ns = core_edge_after($realtime, 2);
     for (int i = 0; i < num_channels; i++) begin
-      port_state[i] = PORT_REFUSE;
+      mark_valid[i] = 0;
       host_mode[i] = HOST_SCRIPT;
-      // 16 of each, so a count carried modulo 16 cannot tell whether they reach the top
-      for (int c = 0; c < 16; c++)
+      script_q[i].delete();
+      port_state[i] = PORT_OPEN;
+      schedule_state(i, ch_edge_after(i, port_edge_ns, 2), PORT_REFUSE);
+      for (int c = 0; c < 20; c++)
         push_word(i, row_word(ROW_ACT, c % 2, 5, c), col_word(COL_RD, c % 2, 5, c, 0));
       host_quiet[i] = 0;
     end
     wait_scripts();
+    for (int i = 0; i < num_channels; i++)
+      if (port_state[i] != PORT_REFUSE)
+        fail($sformatf("resets: bench never reached the refusal edge of channel %0d", i));
     idle_rule_check = 1;
     wait_core(4);
     cfg_edges = 0;
     wait_core(8);
     if (cfg_edges != 0)
       fail($sformatf("resets: cfg_clk_out toggled %0d times in core reset", cfg_edges));
-    for (int i = 0; i < num_channels; i++)
-      port_state[i] = PORT_UNSURE;
+    // A write waits through the reset. Its valid is captured at cfg_clk's
+    // first edge, so ready rises at the second.
     accesses_done = 0;
     fork
       begin
+        u_axi.reset_write(ADDR_HASH, 32'h0000_0000, core_ready_edge);
+        if (core_ready_edge != 2)
+          fail($sformatf("resets: AXI ready rose at cfg_clk edge %0d after core reset, expected the second",
+                         core_ready_edge));
         u_axi.check(ADDR_TIMING2);
         accesses_done++;
       end
     join_none
     release_core();
 
-    // The first word accepted 5 ch_clk cycles after the release completes
+    // The partitions' port registers leave reset one edge after the release
+    // completes. The second ch_clk edge after that still refuses a word, and
+    // the third takes the first one.
     $display("resets: core reset released at cycle %0d", release_cyc);
-    for (int i = 0; i < num_channels; i++)
-      host_mode[i] = HOST_SCRIPT;
     cfg_edges = 0;
     fork
       begin
@@ -1124,13 +1312,9 @@ module cseq_tb;
           fail("resets: cfg_clk_out did not start again after core reset");
       end
     join_none
-    earliest = release_done_ns + 5.0 * period;
-    for (int i = 0; i < num_channels; i++) begin
-      host_quiet[i] = 1;
-      script_q[i].delete();
-    end
+    port_edge_ns = release_done_ns + period;
     for (int i = 0; i < num_channels; i++)
-      first_access(i, earliest, row_word(ROW_ACT, 1, 8, 33), '0);
+      core_reset_access(i, port_edge_ns, row_word(ROW_ACT, 1, 8, 33));
     wait_accesses();
     while (accesses_done < 1)
       @(negedge core_clk);
@@ -1143,6 +1327,7 @@ module cseq_tb;
       push_word(i, row_word(ROW_PRE, 1, 8, 0), '0);
     end
     wait_scripts();
+    clear_drop_counters();
     for (int i = 0; i < num_channels; i++) begin
       host_forget[i] = 1;
       host_mode[i] = HOST_RANDOM;
@@ -1187,6 +1372,103 @@ module cseq_tb;
   endtask
 
   // Register access
+
+  // AXI ready, seen at cfg_clk's falling edge
+  realtime axi_ready_ns;
+
+  always @(negedge cfg_clk_out)
+    if ((axi_awready === 1'b1 && axi_wready === 1'b1) || axi_arready === 1'b1)
+      axi_ready_ns = $realtime;
+
+  localparam int SPLIT_LENGTH = 16;
+
+  // One event a cycle for one register of a channel: parity errors on both
+  // words, illegal words, or reads of closed banks on both PCs
+  task automatic event_stream(int channel, int register_index, int banks[2]);
+    for (int i = 0; i < SPLIT_LENGTH; i++)
+      case (register_index)
+        0: bad_parity(channel, 1, 1);
+        1: push_word(channel, row_word(5, 0, 0, 0), col_word(3, 0, 0, 0, 0));
+        default: push_word(channel, '0, col_word(COL_RD, i % 2, banks[i % 2], i, 0));
+      endcase
+  endtask
+
+  // A stream starts at a fixed phase of cfg_clk, and the access is presented a
+  // fixed number of cycles later, so that a clear and a read meet the stream
+  // at the same point. Returns the time from the stream to AXI ready.
+  task automatic split_access(int channel, int register_index, int banks[2], bit by_read,
+                              output logic [31:0] data, output realtime distance_ns);
+    logic [11:0] addr;
+    realtime start_ns;
+    int resp;
+    addr = ADDR_EVT_BASE + 12'(channel * 16 + register_index * 4);
+    @(posedge cfg_clk_out);
+    @(negedge core_clk);
+    start_ns = $realtime;
+    event_stream(channel, register_index, banks);
+    wait_core(register_index == 2 ? 14 : 9);
+    data = '0;
+    if (by_read) begin
+      u_axi.read(addr, data, resp);
+      if (resp != RESP_OKAY)
+        fail($sformatf("axi: read of %03h during a stream answered %0d", addr, resp));
+    end else begin
+      u_axi.write(addr, 32'h0);
+    end
+    distance_ns = axi_ready_ns - start_ns;
+    wait_scripts();
+    wait_core(40);
+  endtask
+
+  // A clear keeps the increment of its own cycle, and a read returns the count
+  // as it stands before that cycle's increment. A clear and a read placed alike
+  // in a stream of one event a cycle therefore split it: what the clear leaves
+  // and what the read adds come to the stream's length, with no event lost or
+  // counted twice. Every register of every channel is split so.
+  task automatic counter_clear_split();
+    int banks[2];
+    int kinds, first_kind;
+    int kept[2];
+    logic [31:0] data, left;
+    realtime clear_distance, read_distance;
+    int resp;
+    all_modes(HOST_SCRIPT);
+    for (int c = 0; c < num_channels; c++) begin
+      for (int pc = 0; pc < 2; pc++) begin
+        find_free(c, pc, 600);
+        banks[pc] = free_list.size() > 0 ? free_list[0] : -1;
+      end
+      if (banks[0] < 0 || banks[1] < 0) begin
+        fail($sformatf("axi: no bank of channel %0d clear of refresh for the counter streams", c));
+        continue;
+      end
+      for (int r = 0; r < 3; r++) begin
+        kinds = r == 2 ? 1 : 2;
+        first_kind = 2 * r;
+        split_access(c, r, banks, 0, data, clear_distance);
+        u_axi.read(ADDR_EVT_BASE + 12'(c * 16 + r * 4), left, resp);
+        for (int h = 0; h < kinds; h++) begin
+          kept[h] = int'(left[16 * h +: 16]);
+          if (kept[h] <= 0 || kept[h] >= SPLIT_LENGTH)
+            fail($sformatf("axi: ch%0d EVT%0d: clear kept %0d of %0d events, so it missed the stream", c, r,
+                           kept[h], SPLIT_LENGTH));
+          evt_exp[c][first_kind + h] = kept[h];
+        end
+        split_access(c, r, banks, 1, data, read_distance);
+        // Times are whole picoseconds; the subtraction leaves rounding dust
+        if (read_distance - clear_distance > 0.0005 || clear_distance - read_distance > 0.0005)
+          fail($sformatf("axi: ch%0d EVT%0d: read ready %0.3f ns after its stream, clear %0.3f ns", c, r,
+                         read_distance, clear_distance));
+        for (int h = 0; h < kinds; h++)
+          if (int'(data[16 * h +: 16]) != SPLIT_LENGTH)
+            fail($sformatf("axi: ch%0d EVT%0d count %0d: clear left %0d and the read then gave %0d, expected %0d",
+                           c, r, h, kept[h], data[16 * h +: 16], SPLIT_LENGTH));
+        if (c == 0)
+          $display("axi: ch0 EVT%0d: clear kept %0d of %0d events", r, kept[0], SPLIT_LENGTH);
+      end
+      u_axi.check_counters(c);
+    end
+  endtask
 
   task automatic run_axi();
     int resp;
@@ -1257,6 +1539,8 @@ module cseq_tb;
     u_axi.write(ADDR_TIMING2, {3'b0, 5'd12, 4'b0, 4'd8, 8'd100, 2'b0, 6'd15});
     u_axi.write(ADDR_TRACKER, {16'd8192, 16'd1000});
     u_axi.write(ADDR_HASH, 32'h0);
+
+    counter_clear_split();
 
     // Event counters clear on any write
     all_modes(HOST_RANDOM);
@@ -1456,6 +1740,8 @@ module cseq_tb;
     end
     u_axi.set_field(F_TCCD, 2);
     check_all_counters();
+    short_interval();
+    check_all_counters();
   endtask
 
   // Idle: every channel in power-down
@@ -1501,6 +1787,234 @@ module cseq_tb;
     all_modes(HOST_IDLE);
     drain(400);
     check_all_counters();
+    resets_in_powerdown();
+  endtask
+
+  // Each reset alone with every channel in power-down, and an access in the
+  // first cycle after it ends. Power-down is core-side state, so cfg_rst_n and
+  // ch_rst_n leave every channel down, and core_rst_n brings every one up.
+  task automatic resets_in_powerdown();
+    int ready_edge;
+    realtime port_edge_ns;
+    host_word_t words[$];
+    host_word_t ignored;
+    all_modes(HOST_SCRIPT);
+    for (int i = 0; i < num_channels; i++)
+      push_word(i, row_word(ROW_PDE, 0, 0, 0), '0);
+    wait_scripts();
+    for (int i = 0; i < num_channels; i++)
+      wait_pd(i, 1, 400);
+    wait_core(16);
+    for (int i = 0; i < num_channels; i++)
+      port_state[i] = PORT_POWERDOWN;
+    status_pd = 8'hff;
+
+    // Configuration reset, with a write waiting at the release
+    $display("idle: cfg_rst_n in power-down at cycle %0d", core_cyc);
+    @(posedge cfg_clk_out);
+    #(period * 0.2);
+    cfg_rst_n = 0;
+    repeat (5) @(negedge cfg_clk_out);
+    fork
+      u_axi.reset_write(ADDR_HASH, 32'h0000_0000, ready_edge);
+      begin
+        #(period * 0.5);
+        cfg_rst_n = 1;
+      end
+    join
+    if (ready_edge != 3)
+      fail($sformatf("idle: AXI ready rose at cfg_clk edge %0d after cfg_rst_n, expected the third", ready_edge));
+    u_axi.check(ADDR_STATUS);
+
+    // Each ch_clk reset in turn. The first word taken is an ACT, which the
+    // channel drops because it is still in power-down.
+    for (int ch = 0; ch < num_channels; ch++) begin
+      ch_rst_n[ch] = 0;
+      port_state[ch] = PORT_IGNORE;
+      channel_reset(ch);
+      wait_core(12);
+      #(period * 0.4);
+      ch_rst_n[ch] = 1;
+      ignored = make_word(row_word(ROW_PDX, 0, 0, 0), '0);
+      ignored.row_flip = 1;
+      words.delete();
+      words.push_back(ignored);
+      words.push_back(with_state(make_word(row_word(ROW_ACT, ch % 2, 4, 12), '0), PORT_POWERDOWN));
+      timed_words(ch, ch_edge_after(ch, $realtime, 2) - 0.05, words);
+      wait_accesses();
+      wait_core(20);
+      if (!pc_in_pd[2 * ch] || !pc_in_pd[2 * ch + 1])
+        fail($sformatf("idle: channel %0d left power-down after ch_rst_n", ch));
+    end
+    u_axi.check(ADDR_STATUS);
+    check_all_counters();
+
+    // Core reset: every channel comes up, and its first word is an ordinary command
+    $display("idle: core_rst_n in power-down at cycle %0d", core_cyc);
+    #(period * 0.2);
+    core_rst_n = 0;
+    core_reset_begin();
+    check_en = 0;
+    core_in_reset = 1;
+    ref_anchor_valid = 0;
+    for (int i = 0; i < num_channels; i++) begin
+      mark_valid[i] = 0;
+      port_state[i] = PORT_UNSURE;
+    end
+    wait_core(12);
+    release_core();
+    status_pd = 8'h00;
+    port_edge_ns = release_done_ns + period;
+    for (int i = 0; i < num_channels; i++)
+      core_reset_access(i, port_edge_ns, row_word(ROW_ACT, 1, 8, 40 + i));
+    wait_accesses();
+    for (int i = 0; i < num_channels; i++) begin
+      push_nops(i, 20);
+      push_word(i, '0, col_word(COL_RD, 1, 8, 10, 0));
+      push_nops(i, 8);
+      push_word(i, row_word(ROW_PRE, 1, 8, 0), '0);
+    end
+    wait_scripts();
+    u_axi.check(ADDR_STATUS);
+    clear_drop_counters();
+    for (int i = 0; i < num_channels; i++) begin
+      host_forget[i] = 1;
+      host_mode[i] = HOST_RANDOM;
+    end
+    wait_core(300);
+    all_modes(HOST_IDLE);
+    drain(400);
+    check_all_counters();
+  endtask
+
+  // Shortest refresh interval, at the end of the refresh run: every bank's
+  // window broken on purpose, and the tracker's clear period at short values
+
+  // The first window of a bank that starts at least a margin from now, in
+  // host cycles
+  function automatic longint next_window_start(int channel, int pc, int bank, int margin);
+    longint start, found;
+    found = 0;
+    refresh_spans(channel);
+    for (int n = 0; n < 3; n++) begin
+      start = span_lo[channel][pc * 16 + bank][n] + 32;
+      if (start >= host_hc[channel] + margin && (found == 0 || start < found))
+        found = start;
+    end
+    return found;
+  endfunction
+
+  // Every bank of every PC gets an ACT 8 cycles into its own window, which
+  // waits behind the bank's refresh and then for tRFC, and a PRE 62 cycles
+  // later. The row queue is in host order, so the next bank's ACT
+  // is not held.
+  task automatic window_breaks();
+    longint start;
+    int at;
+    idle_rule_check = 0;
+    for (int p = 0; p < num_pcs; p++)
+      for (int k = 0; k < 16; k++)
+        act_ref_gap[p][k] = -1;
+    for (int c = 0; c < num_channels; c++)
+      for (int pc = 0; pc < 2; pc++)
+        for (int k = 0; k < 16; k++) begin
+          start = next_window_start(c, pc, k, 40);
+          if (start == 0) begin
+            fail($sformatf("refresh: bench found no window of channel %0d PC%0d bank %0d", c, pc, k));
+            continue;
+          end
+          at = int'(start - host_hc[c]) + 7;
+          plan(c, at, make_word(row_word(ROW_ACT, pc, k, row_for(k, 8'h80 + k, 0, 0)), '0));
+          plan(c, at + 62, make_word(row_word(ROW_PRE, pc, k, 0), '0));
+        end
+    run_plans();
+    wait_core(60);
+    idle_rule_check = 1;
+    for (int p = 0; p < num_pcs; p++)
+      for (int k = 0; k < 16; k++)
+        if (act_ref_gap[p][k] != cfg_cur[F_TRFC])
+          fail($sformatf("refresh: PC%0d: ACT to bank %0d issued %0d cycles after its refresh, tRFC is %0d", p, k,
+                         act_ref_gap[p][k], cfg_cur[F_TRFC]));
+    $display("refresh: every bank's ACT issued exactly tRFC %0d after its refresh", cfg_cur[F_TRFC]);
+  endtask
+
+  // Two ACTs to one row in every tREFI, with a threshold of 3, reach it only
+  // when the tREFI start between them left the table alone; the bank's window
+  // later in the same tREFI then brings RFM. TRK_CLEAR is 1 for two tREFI
+  // and 2 for the next two, written once the sweep of a clear is over, so
+  // only the third of the four tREFI brings RFM on every PC.
+  localparam int PROBE_BANK = 10;
+
+  task automatic tracker_clear_period();
+    longint start;
+    int at, row;
+    int rfm_before[16];
+    row = row_for(PROBE_BANK, 3, 0, 0);
+    // The new period must be in force at the next tREFI start, not race it
+    start = next_window_start(0, 0, 0, 0);
+    if (start - host_hc[0] < 100)
+      wait_core(int'(start - host_hc[0]) + 20);
+    u_axi.set_field(F_THRESHOLD, 3);
+    u_axi.set_field(F_CLEAR, 1);
+    for (int p = 0; p < num_pcs; p++)
+      rfm_before[p] = rfm_count[p];
+    for (int t = 0; t < 4; t++) begin
+      for (int c = 0; c < num_channels; c++) begin
+        start = next_window_start(c, 0, 0, 20);
+        for (int pc = 0; pc < 2; pc++) begin
+          at = int'(start - host_hc[c]) + 99 - 2 * pc;
+          plan(c, at, make_word(row_word(ROW_ACT, pc, PROBE_BANK, row), '0));
+          plan(c, at + 40, make_word(row_word(ROW_PRE, pc, PROBE_BANK, 0), '0));
+          plan(c, at + 64, make_word(row_word(ROW_ACT, pc, PROBE_BANK, row), '0));
+          plan(c, at + 104, make_word(row_word(ROW_PRE, pc, PROBE_BANK, 0), '0));
+        end
+      end
+      run_plans();
+      wait_core(150);
+      if (t == 1)
+        u_axi.set_field(F_CLEAR, 2);
+      if (t == 2)
+        for (int p = 0; p < num_pcs; p++)
+          if (rfm_count[p] != rfm_before[p])
+            fail($sformatf("refresh: PC%0d: RFM after the tREFI starts that TRK_CLEAR 1 clears at", p));
+    end
+    wait_core(16 * 64);
+    for (int p = 0; p < num_pcs; p++)
+      if (rfm_count[p] != rfm_before[p] + 1)
+        fail($sformatf("refresh: PC%0d: %0d RFM in four tREFI, expected one in the third", p,
+                       rfm_count[p] - rfm_before[p]));
+    u_axi.set_field(F_CLEAR, 8192);
+    u_axi.set_field(F_THRESHOLD, 1000);
+  endtask
+
+  task automatic short_interval();
+    bit waiting;
+    int waited;
+    all_modes(HOST_SCRIPT);
+    u_axi.set_field(F_THRESHOLD, 1000);
+    u_axi.set_field(F_SEED, 0);
+
+    // REF_INT at its minimum of 64, so tREFI is 1024 cycles. The window of
+    // 48 must hold tRTP, tWR, tRP, tRFC and 8, so those are cut to fit.
+    u_axi.set_field(F_TRTP, 4);
+    u_axi.set_field(F_TWR, 6);
+    u_axi.set_field(F_TRP, 6);
+    u_axi.set_field(F_TRFC, 24);
+    u_axi.write(ADDR_REFRESH, {4'b0, 12'd48, 4'b0, 12'd64});
+    waited = 0;
+    do begin
+      @(negedge core_clk);
+      waited++;
+      waiting = 0;
+      for (int c = 0; c < num_channels; c++)
+        waiting |= !mark_valid[c];
+    end while (waiting && waited < 2000);
+    if (waiting)
+      fail("refresh: no refresh mark after the new REF_INT");
+    wait_core(8);
+    window_breaks();
+    tracker_clear_period();
+    drain(100);
   endtask
 
   // Order and row timers at their limits, on every channel at once
@@ -1523,6 +2037,10 @@ module cseq_tb;
     slot_word.col = slot_word.col | word.col;
     slot_word.row_full_unsure = slot_word.row_full_unsure | word.row_full_unsure;
     slot_word.col_full_unsure = slot_word.col_full_unsure | word.col_full_unsure;
+    if (word.state_valid) begin
+      slot_word.state_valid = 1;
+      slot_word.state = word.state;
+    end
     plan_q[channel][cycle] = slot_word;
   endfunction
 

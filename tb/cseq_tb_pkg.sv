@@ -106,6 +106,7 @@ package cseq_tb_pkg;
     logic [63:0] capture_ps;
   } entry_t;
 
+  // A word may carry the port state that applies from its own capture on
   typedef struct packed {
     logic [39:0] row;
     logic        row_flip;
@@ -113,6 +114,8 @@ package cseq_tb_pkg;
     logic        col_flip;
     logic        row_full_unsure;
     logic        col_full_unsure;
+    logic        state_valid;
+    logic [2:0]  state;
   } host_word_t;
 
   // Run state
@@ -155,6 +158,12 @@ package cseq_tb_pkg;
   bit     ref_anchor_valid;
   longint ref_anchor;
   longint ref_grace_until;
+
+  // Schedule before the last REF_INT change, to place the first mark after it
+  bit     refint_moved;
+  longint refint_anchor;
+  longint refint_when;
+  int     refint_old;
   int     ref_count[16];
 
   // Activation tracker model
@@ -166,6 +175,10 @@ package cseq_tb_pkg;
   longint trk_reset_cyc;
   int     trk_acts[16];
   int     rfm_count[16];
+  longint clear_anchor;
+  longint clear_boundary;
+  int     clear_intervals;
+  bit     clear_from_reset;
 
   // Figures
   longint col_issued[16];
@@ -195,12 +208,20 @@ package cseq_tb_pkg;
   int         rd_issued[16];
   int         wr_issued[16];
   bit         overflow_drop_seen;
+  bit         pdx_follow[16];
+  longint     pdx_next_gap[16];
+  int         pdx_next_cmd[16];
+  int         act_ref_gap[16][16];
 
-  // A word presented at the first ch_clk edge at or after a time, judged as
-  // accepted from that edge on
+  // Words presented on consecutive ch_clk edges from the first edge at or
+  // after a time, each applying its own port state
   bit         access_pending[8];
   real        access_ns[8];
-  host_word_t access_word[8];
+  host_word_t access_q[8][$];
+
+  // A port state that applies from the first word captured at or after a time
+  real        state_at_ns[8];
+  int         state_next[8];
   int         mark_count[8];
   bit         idle_rule_check;
   real        core_period_ns;
@@ -247,6 +268,12 @@ package cseq_tb_pkg;
     h = '0;
     h.row = row;
     h.col = col;
+    return h;
+  endfunction
+
+  function automatic host_word_t with_state(host_word_t h, int state);
+    h.state_valid = 1;
+    h.state = 3'(state);
     return h;
   endfunction
 
@@ -403,6 +430,10 @@ package cseq_tb_pkg;
       updated = int'((new_value >> lsb) & ((32'd1 << width) - 1));
       // A new interval moves every window: wait for the next mark to find them
       if (f == F_REF_INT && updated != cfg_cur[f]) begin
+        refint_moved = ref_anchor_valid;
+        refint_anchor = ref_anchor;
+        refint_when = when;
+        refint_old = cfg_cur[f];
         ref_anchor_valid = 0;
         for (int i = 0; i < 8; i++)
           mark_valid[i] = 0;

@@ -48,6 +48,7 @@ module tb_core_die (
     last_act_any = NEVER;
     last_col = NEVER;
     last_pdx = NEVER;
+    pdx_follow[PC] = 0;
     in_pd = 0;
     pc_in_pd[PC] = 0;
     anchor_set = 0;
@@ -89,8 +90,11 @@ module tb_core_die (
   function automatic void place_windows();
     longint ref_int;
     ref_int = cfg_cur[F_REF_INT];
+    // A window that started before a mark gave the schedule is not judged
     for (int k = 0; k < 16; k++) begin
       next_window[k] = ref_anchor + k * ref_int + (PC % 2) * (ref_int / 2);
+      if (next_window[k] < core_cyc - 2)
+        next_window[k] += 16 * ref_int;
       window_open[k] = 0;
     end
     anchor_used = ref_anchor;
@@ -160,6 +164,11 @@ module tb_core_die (
 
     if (w[0] != ^w[47:1])
       fail($sformatf("PC%0d: slot word %012h has bad parity", PC, w));
+    if (pdx_follow[PC]) begin
+      pdx_follow[PC] = 0;
+      pdx_next_gap[PC] = core_cyc - last_pdx;
+      pdx_next_cmd[PC] = cmd;
+    end
     if (last_pdx != NEVER)
       need(last_pdx, F_TXP, "command after PDX");
     if (in_pd && !(cmd inside {SLOT_REF, SLOT_RFM, SLOT_PDX}))
@@ -175,6 +184,8 @@ module tb_core_die (
         if (!slot_row(PC, SLOT_ACT, bank, row))
           fail($sformatf("PC%0d: ACT bank %0d row %0d not in host order", PC, bank, row));
         tracker_act(PC, bank, row, core_cyc);
+        if (last_ref[bank] != NEVER)
+          act_ref_gap[PC][bank] = int'(core_cyc - last_ref[bank]);
         bank_open[bank] = 1;
         last_act[bank] = core_cyc;
         last_act_any = core_cyc;
@@ -256,6 +267,7 @@ module tb_core_die (
         in_pd = 0;
         pc_in_pd[PC] = 0;
         last_pdx = core_cyc;
+        pdx_follow[PC] = 1;
       end
     endcase
   endfunction

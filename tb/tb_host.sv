@@ -230,10 +230,16 @@ module tb_host (
       endcase
     end
     if (access_pending[CH] && $realtime + ch_period_ns[CH] / 2.0 >= access_ns[CH]) begin
-      current = access_word[CH];
-      access_pending[CH] = 0;
-      port_state[CH] = PORT_OPEN;
+      current = access_q[CH].pop_front();
+      access_ns[CH] = 0;
+      access_pending[CH] = access_q[CH].size() > 0;
     end
+    if (state_at_ns[CH] > 0 && $realtime + ch_period_ns[CH] / 2.0 >= state_at_ns[CH]) begin
+      port_state[CH] = state_next[CH];
+      state_at_ns[CH] = 0;
+    end
+    if (current.state_valid)
+      port_state[CH] = int'(current.state);
     if (idle_rule_check) begin
       if (uses_bank(current, pc, bank) && busy(pc, bank, hc, hc))
         fail($sformatf("ch%0d: bench sent a column word to PC%0d bank %0d inside its refresh idle window", CH, pc, bank));
