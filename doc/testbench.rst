@@ -132,25 +132,45 @@ Runs
        ``phy{i}_alert`` moves only at ``scan_clk``'s rising edges, four times
        per channel
    * - ``powerdown``
-     - Channel 3 enters with its queues full of random traffic, channel 5 sends
-       PDX while still entering, the others carry random traffic; words sent in
-       power-down; 1,600 cycles down; exit right after a refresh
-     - STATUS over AXI; refreshes in every window while down; the ACT to the
-       just-refreshed bank issues within tRFC + 3 of its refresh
+     - First, on every channel, PDE right behind an ACT to PC 1 bank 2, so
+       that the PDE still waits at the head of the row queue when bank 1's
+       window of PC 1 starts. Then channel 3 enters with its queues full of
+       random traffic, channel 5 sends PDX while still entering, the others
+       carry random traffic; words sent in power-down; 1,600 cycles down; exit
+       right after a refresh. Last, every channel leaves power-down with an
+       ACT right behind its PDX, at tXP 15 and again at tXP 6
+     - STATUS over AXI; the refresh goes ahead of the waiting PDE and every
+       channel then enters power-down; refreshes in every window while down;
+       the ACT to the just-refreshed bank issues within tRFC + 3 of its
+       refresh; the ACT after each PDX is its PC's first command and issues
+       exactly tXP after the PDX
    * - ``resets``
-     - Random traffic throughout. Each ``ch_rst_n{i}`` alone in turn, with the
-       first word at the third edge; ``core_rst_n`` alone, with 16 refused row and column words
-       per channel and the first word 5 ch_clk cycles after the release
-       completes; ``cfg_rst_n`` alone during a read, with a write waiting at the
-       release
-     - Ignored words give no alert and no count; ``cfg_clk_out`` stops in core
-       reset; the abandoned read gets no response; AXI ready rises at the third
-       cfg_clk edge; register values and timers survive ``cfg_rst_n``
+     - Random traffic throughout. Each ``ch_rst_n{i}`` alone in turn, with a
+       NOP word of bad parity at the second edge after the release and the
+       first command at the third. ``core_rst_n`` alone, with a command on
+       every channel in every ch_clk cycle across the edge where refusal
+       starts, an AXI write waiting through the reset, and after the release a
+       command at the last refused edge and the next one at the first
+       accepted edge. ``cfg_rst_n`` alone during a read, with a write waiting
+       at the release
+     - Ignored words give no alert and no count; refusal starts and ends at
+       exactly the edges of reading 4; ``cfg_clk_out`` stops in core reset;
+       AXI ready rises at the second cfg_clk edge after core reset and at the
+       third after ``cfg_rst_n``; the abandoned read gets no response;
+       register values and timers survive ``cfg_rst_n``
    * - ``axi``
      - Every register: reset values, RW with unlisted bits set, byte strobes,
        RO, unmapped and unaligned addresses, write and read in one cycle,
-       counter clear, timers written under random traffic
-     - Responses and read data against the register model
+       counter clear, timers written under random traffic. On every channel
+       and event register, a stream of one event a cycle (parity errors on
+       both words, illegal words, or reads of closed banks on both PCs) met
+       once by a clear and once by a read, presented at the same point of the
+       stream
+     - Responses and read data against the register model; the count that
+       the clear keeps (its own cycle's event included) and the count that
+       the read returns (without its cycle's event) add up to the 16 events
+       of the stream, and AXI ready comes at the same distance from the
+       stream for both
    * - ``refresh``
      - Threshold 2 and HASH_SEED 0xF0 from reset; ACTs on channel 6 before and
        after the sweep, a second target while one is pending, counts across a
@@ -158,14 +178,27 @@ Runs
        slower, following the marks; a lone target on channel 0; then, at tCCD
        7 on every channel and each PC in turn, a read sent just before its
        bank's idle span behind 16 writes to another bank, so that it still
-       waits in the column queue when the window starts
+       waits in the column queue when the window starts. Last, REF_INT 64
+       (tREFI 1,024 cycles, REF_WIN 48, tRFC 24): an ACT 8 cycles into the
+       window of every bank of every PC, and then threshold 3 with two ACTs
+       to one row of bank 10 in every tREFI, TRK_CLEAR 1 for two tREFI and 2
+       for the next two
      - Windows from the first cycle after reset; RFM counts per tREFI; the
-       queued read issues before the refresh closes its bank
+       queued read issues before the refresh closes its bank; the first mark
+       after the new REF_INT where reading 11 puts it; every ACT inside a
+       window issues exactly tRFC after its bank's refresh; RFM on every PC
+       in the third of the four tREFI and in no other
    * - ``idle``
      - All channels in power-down for 4,000 cycles, then random traffic on
-       every bus
+       every bus. Then every channel in power-down again and each reset alone:
+       ``cfg_rst_n`` with a write waiting, each ``ch_rst_n{i}`` with an ACT
+       at the third edge after its release, and ``core_rst_n`` with the first
+       command at the first accepted edge
      - ``FIGURE idle_start_ns`` and ``idle_end_ns`` around the window; no
-       grant lost behind a bus clock gate after the exit
+       grant lost behind a bus clock gate after the exit. ``cfg_rst_n`` and
+       ``ch_rst_n{i}`` leave every channel in power-down, and the ACT is
+       dropped and counted; core reset brings every channel up, and its
+       first command issues
    * - ``order``
      - On every channel and both PCs at once: after a parity error, column
        commands to every open bank; ACT and a column command to its bank in
@@ -209,19 +242,28 @@ below.
    Windows start 4 cycles early and may end 12 cycles late at the pin, to cover
    the tick, the partition's port register and the slot registers.
 #. ``phy{i}_ref_mark`` may come 1 to 8 core cycles after the window start of
-   bank 0 of PC 0. The stated 2 to 4 ch_clk cycles plus sampling and phase fit
-   inside this.
-#. The core reset release completes at the third core_clk edge after
-   ``core_rst_n`` rises, and the first PHY word is presented at the first
-   ch_clk edge 5 ch_clk cycles after that. Between the release and that edge
-   the hosts send NOPs, and for 8 cycles after ``core_rst_n`` falls too, since
-   the refusal starts through a synchronizer.
+   bank 0 of PC 0. The stated 4 to 7 ch_clk cycles fit inside this. The range
+   is wider than they need because a mark that follows a new REF_INT anchors
+   the schedule itself (reading 11).
+#. Core reset reaches the partitions' port registers at the second core_clk
+   edge after ``core_rst_n`` falls (the synchronizer asserts at once, then
+   ``core_rst_sync`` and the port register each take an edge). The
+   partition's synchronizer passes it to ch_clk in two edges, so the word
+   captured at the second ch_clk edge after that port register edge is the
+   first one refused. At the release the port register leaves reset one
+   core_clk edge after the release completes (the third edge after
+   ``core_rst_n`` rises). The word at the second ch_clk edge after that is
+   still refused, one edge past the synchronizer, and the word at the third
+   is the first one accepted. This is the earliest reading of the
+   specification and lies inside its 5 ch_clk cycles after the release.
+   Each boundary is checked from both sides: every channel sends a command
+   in every cycle across the first, and a command at the last refused edge
+   and at the first accepted edge of the second.
 #. Words refused during core reset are checked by ``phy_alert``. The top's
    counters restart at 0 with core reset, and the specification does not say
-   whether refused words reach them. The bench refuses 16 row and 16 column
-   words per channel, so that a count carried modulo 16 gives the same top
-   value either way. Whether refused words reach the top's counters is not
-   checked.
+   whether refused words reach them, so the bench clears the drop counters
+   once the refused words have settled. Whether refused words reach the
+   top's counters is not checked.
 #. PDE may issue only when every bank is closed and every constraint that an
    ACT to any bank and a column command would meet holds. "Every timer has run
    out" is read as this, which also allows a tFAW counter that only holds the
@@ -237,10 +279,19 @@ below.
    an unaligned unmapped address gives SLVERR. Read data of an error response
    is not checked.
 #. AXI ready after ``cfg_rst_n`` rises is launched exactly at the third
-   cfg_clk edge when valid is already waiting.
-#. After a change of REF_INT the schedule is unknown until the next mark. The
-   hosts send no traffic and refreshes are not checked until then, and for
-   REF_WIN + 24 cycles after it any refresh is accepted.
+   cfg_clk edge when valid is already waiting. After core reset, "AXI from
+   the first cfg_clk edge" is read as the first edge capturing a waiting
+   valid in the slave's input register, so ready rises at the second edge,
+   one cycle after valid as in any transfer.
+#. After a change of REF_INT the old interval runs on to the next window
+   start of PC 0, and the banks count on from there with the new one
+   (*Kythnos-CSEQ design specification*, Refresh). The write reaches the
+   timebase a few cycles after its response, so a window start up to 8
+   cycles after the response may still see the old value. The bench places
+   the first mark after the write for both cases, requires it 1 to 8 cycles
+   after one of them, and anchors the schedule on it. Until that mark the
+   hosts send no traffic and refreshes are not checked, and for REF_WIN + 24
+   cycles after it any refresh is accepted.
 #. The host keeps every bank idle from 32 cycles before its window start to 8
    cycles after its end, wider than the 24 cycles and window that the
    specification asks for. A row command that waits for a bank timer holds the
@@ -249,8 +300,11 @@ below.
    column command to a bank that the same cycle precharges.
 #. The powerdown run breaks the idle window once, on purpose: the ACT that
    shows the bank is ready exactly tRFC after a refresh in power-down must come
-   inside the window. The specification's own order (a host row command waits
-   only while the refresh is pending) makes this well defined.
+   inside the window. The refresh run does the same on every bank of every PC
+   at REF_INT 64 with an ACT 8 cycles into each window, which must issue
+   exactly tRFC after the bank's refresh.
+   The specification's own order (a host row command waits only while the
+   refresh is pending) makes this well defined.
 #. The tracker model treats an ACT as lost if the sweep cannot yet have reached
    its word (fewer cycles since reset than the word's address less 24), and as
    counted if the sweep has surely passed (more than the address plus twice
@@ -267,13 +321,18 @@ below.
 What is not checked
 ===================
 
-* A counter clear in the same cycle as an increment, and counter saturation at
-  65,535 (a run would need 65,535 events).
+* Counter saturation at 65,535. A counter takes at most one event per ch_clk
+  cycle, so reaching it needs at least 65,535 cycles (72.8 us) of errors on one
+  channel. The counters cannot be preloaded, and any write clears them. That
+  is more than three times the 22 us of the longest run, and the sign-off
+  bench check repeats every run for each netlist start and each mutant.
 * Whether refused words during core reset reach the top's counters (reading 5).
-* The tracker's clear every TRK_CLEAR tREFI (8,192 tREFI at reset, far beyond
-  any run).
-* The exact cycle at which a word is refused after ``core_rst_n`` falls, and
-  words in the transitions of power-down (readings 4 and 7).
+* TRK_CLEAR at its reset value of 8,192 tREFI. Only the short values 1 and 2
+  are run.
+* The windows between a REF_INT write and the first mark after it, and the
+  exact window start at which the new value takes effect within the 8 cycles
+  after the write response (reading 11).
+* Words in the transitions of power-down (reading 7).
 
 Each check seen to fail
 =======================
@@ -348,6 +407,73 @@ the bench outside the repository, and each run failed:
      - axi
      - WR after 2 cycles, tCCD needs 3
 
+The later checks were each run once in the four-state simulator on a spoiled
+copy of the bench or of one RTL file, made in the build folder, and each run
+failed. The RTL copies of ``chan_bank_seq`` and ``top_ref_timebase`` are the
+files as they stood before the two fixes under *Faults found*.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spoiled copy
+     - Run
+     - Failure seen
+   * - Bench: ACT inside a window expected tRFC + 1 after the refresh
+     - refresh
+     - ACT to bank 0 issued 24 cycles after its refresh (256 checks)
+   * - RTL: bank 5 of every sequencer does not load tRFC at its refresh
+     - refresh
+     - PC0: ACT after 9 cycles, tRFC needs 24 (every PC). The bench before
+       these checks passed ``refresh``, ``powerdown``, ``random`` and
+       ``workload`` on this copy
+   * - Bench: first command after PDX expected at tXP + 1
+     - powerdown
+     - first command after PDX was 0 (ACT) after 15 cycles (16 checks)
+   * - RTL: ``chan_bank_seq`` before the refresh went ahead of a PDE
+     - powerdown
+     - PC1: no refresh of bank 1 in its window (every odd PC)
+   * - RTL: ``top_ref_timebase`` taking a new REF_INT at once
+     - refresh
+     - PC1: no refresh of bank 0 in its window (every odd PC)
+   * - Bench: the first mark after a new REF_INT one window early, or with
+       the old interval to the mark
+     - refresh
+     - first phy_ref_mark after the new REF_INT at cycle 12482, expected 1 to
+       8 cycles after 12324 (or 14029)
+   * - RTL: a counter clear loses the event of its own cycle
+     - axi
+     - ch0 EVT0 count 0: clear left 7 and the read then gave 15, expected 16
+   * - Bench: the tracker cleared every TRK_CLEAR + 1 tREFI
+     - refresh
+     - PC0: REF of bank 10, but target row 424 has been pending since cycle
+       15656 (every even PC)
+   * - Bench: refusal from one ch_clk edge earlier, then one edge later
+     - resets
+     - ch0: phy_alert 0, expected 1, then ch0: phy_alert 1, expected 0
+       (every channel)
+   * - Bench: after core reset, the last refused word expected accepted, then
+       the words one edge later
+     - resets
+     - ch0: phy_alert 1, expected 0 (60 checks), then ch0: phy_alert 0,
+       expected 1 (32 checks)
+   * - Bench: after ``ch_rst_n``, the last ignored word expected judged, then
+       the words one edge later
+     - resets
+     - ch0: phy_alert 0, expected 1 (row 0000000000 par 1 reason 2), then
+       ch0: phy_alert during or right after ch_rst_n
+   * - Bench: AXI ready expected at the first cfg_clk edge after core reset
+     - resets
+     - AXI ready rose at cfg_clk edge 2 after core reset
+   * - Bench: the ACT after ``ch_rst_n`` in power-down expected accepted
+     - idle
+     - ch0: phy_alert 1, expected 0 (every channel)
+
+A word asked for at a ch_clk edge that has already passed fails the run
+instead of going out late, so a directed word cannot slip to a later edge
+unseen. Asking for the first edge after the release of core reset, which
+has passed when the release is done, gave ``bench: ch0 word asked for an edge
+that has passed``.
+
 The test-mode check is seen to fail on a spoiled design instead.
 ``make bench-test-mode-check`` runs the ``errors`` run in the four-state
 simulator on the RTL, where it must pass, and on a copy whose root muxes pass
@@ -376,8 +502,12 @@ Results
 =======
 
 Measured on the RTL of the current checkout. Times are wall-clock seconds per
-run, Verilator from its built binary (the build itself takes about 4 minutes)
-and the four-state simulator of tools/ including its own compile.
+run on the loaded build machine, Verilator from a binary built with sign-off's
+options and the four-state simulator of tools/ including its own compile, four
+runs at a time. The Verilator build takes 3.5 to 5 minutes at 4 jobs. In
+sign-off's own build (run ``bench_top3``) the translation took 41 s and the
+compile 173 s. Each run is a process of its own, which keeps every function
+of the generated code small enough to compile quickly.
 
 .. list-table::
    :header-rows: 1
@@ -387,59 +517,92 @@ and the four-state simulator of tools/ including its own compile.
      - Four-state simulator
      - Result
    * - workload
-     - 3.2
-     - 4.0
+     - 2.7
+     - 3.8
      - pass, ``col_per_kcycle`` 8000
    * - latency
-     - 0.3
-     - 0.9
-     - pass, ``col_latency_max`` 10 (longest 9.85 cycles)
+     - 0.2
+     - 0.6
+     - pass, ``col_latency_max`` 10 (longest 9.80 cycles)
    * - random
-     - 1.9
-     - 4.3
+     - 1.2
+     - 2.9
      - pass, 35,437 column commands, 0 words dropped
    * - contention
-     - 0.3
+     - 0.7
      - 1.6
-     - pass, one case file
+     - pass, five case files
    * - errors
-     - 0.6
-     - 0.6
+     - 0.8
+     - 1.2
      - pass, both queues hold 8 words; ``phy_alert`` moved 4 times per
        channel in test mode, each at a ``scan_clk`` edge
    * - powerdown
-     - 0.9
-     - 2.9
-     - pass, 15 refreshes in 1,600 cycles down, ACT exactly tRFC after its
-       refresh
+     - 1.5
+     - 2.5
+     - pass, every channel in power-down after the refresh behind its
+       PDE; 15 refreshes in 1,600 cycles down; ACT exactly tRFC after its
+       refresh; every channel's ACT exactly tXP after PDX at tXP 15 and 6
    * - resets
-     - 0.9
-     - 3.4
+     - 2.0
+     - 3.5
      - pass
    * - axi
-     - 0.5
-     - 3.5
-     - pass (it failed before the fix in *Known misses*)
+     - 2.1
+     - 2.1
+     - pass; on channel 0 the clears kept 8, 8 and 6 of 16 events
    * - refresh
-     - 2.0
-     - 4.7
-     - pass, 3 RFM on PC 12 as predicted
+     - 4.5
+     - 5.8
+     - pass, 3 RFM on PC 12 as predicted; 256 ACTs exactly tRFC 24 after
+       their refresh; RFM in the third short tREFI only
    * - idle
-     - 0.8
-     - 1.0
+     - 1.3
+     - 1.8
      - pass
    * - order
-     - 1.6
-     - 1.4
+     - 1.1
+     - 2.0
      - pass
 
-All runs together took about 11 seconds in Verilator before the checks added
-against surviving mutants (each ch_clk reset in turn, the NOP field bits, the
-queued reads at tCCD 7 and the traffic after the idle window), which add a few
-seconds; sign-off's bench check measures the total on every run. With the
-``order`` run and the test-mode phase the eleven runs take 15.5 seconds in
-that check (``rtl_simulation_s``), against its limit of 40, and 15.8 seconds
-with the NOP words at PC 0's full queues.
+The Verilator runs take 18 seconds together, and simulate 1 to 22 us each
+(``refresh`` the longest). Sign-off's bench check (``bench_top3``) passed 22 of
+22 items with ``rtl_simulation_s`` 17.1 against its limit of 40 (15.8 before
+these checks), in 240 s with its own build.
+
+Faults found
+============
+
+Two design faults were found by the runs added against the mutant survivors
+and fixed in the RTL. Both runs now pass.
+
+A refresh window that started while a PDE waited at the head of the row queue
+hung the PC. Channel 0 sent an ACT to PC 1 bank 2 and a PDE right behind it.
+The PDE closed bank 2 and waited for tRP and tRC, and PC 1's window of bank 1
+started in that wait. The refresh waited for the PDE, which was visible when
+the refresh started, and the PDE waited for every pending refresh. No later
+window was served and the channel never entered power-down::
+
+    CHECK FAILED: PC1: no refresh of bank 1 in its window
+
+The interface's conflict table already puts the refresh first. Commit 859fb01
+lets a refresh go ahead of a PDE at the head of the row queue, and the
+specification says so beside its visibility rule. The first phase of the
+``powerdown`` run sends this case on every channel.
+
+A REF_INT written in the middle of a bank interval left PC 1 a bank off PC 0
+until core reset. The partitions count the bank of each PC on their own, one
+step per tick, and a new REF_INT taken at once skipped or repeated PC 1's tick
+of that interval (219 to 64 at position 70, or 219 to 230 at positions 102 to
+107). PC 1 then refreshed banks inside the host's published windows on every
+channel::
+
+    CHECK FAILED: PC1: no refresh of bank 0 in its window
+
+Commit dc86410 takes a new REF_INT at the start of a bank interval, and the
+specification now says when a new REF_INT takes effect. The ``refresh`` run
+writes REF_INT 64, which failed the same way on the old timebase, and checks
+the first mark after the write (reading 11).
 
 Known misses
 ============
