@@ -468,6 +468,11 @@ files as they stood before the two fixes under *Faults found*.
      - idle
      - ch0: phy_alert 1, expected 0 (every channel)
 
+``make bench-rfc-check`` repeats the tRFC load copy in the four-state
+simulator and requires the ``refresh`` run to fail on it, with the first
+failure ``PC4: ACT after 9 cycles, tRFC needs 24``. With the bench from before
+these checks the target itself fails, because the run passes on that copy.
+
 A word asked for at a ch_clk edge that has already passed fails the run
 instead of going out late, so a directed word cannot slip to a later edge
 unseen. Asking for the first edge after the release of core reset, which

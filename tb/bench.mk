@@ -36,3 +36,21 @@ bench-nop-check:
 	$(BENCH_SIMULATE) -f $(BENCH_NOP_DIR)/spoiled.f -f tb/bench.f --top cseq_tb +test=errors > $(BENCH_NOP_DIR)/spoiled.log 2>&1 || true
 	grep -q '^BENCH FAIL: ch[0-7]: phy_alert 1, expected 0 (row 0000000000 par 0 reason 0, col 00000000 par 0' $(BENCH_NOP_DIR)/spoiled.log
 	@echo "bench-nop-check: fails on the copy that drops NOP words at a full queue"
+
+# tRFC load check of the bench: the refresh run must fail on a copy whose
+# bank 5 leaves its tRC and tRFC count alone at a refresh
+
+BENCH_RFC_DIR ?= $(BUILD)/bench_rfc_check
+
+.PHONY: bench-rfc-check
+bench-rfc-check:
+	rm -rf $(BENCH_RFC_DIR) && mkdir -p $(BENCH_RFC_DIR)
+	sed 's/^        if (ref_load\[b\]) begin$$/        if (ref_load[b] \&\& b != 5) begin/' \
+	    rtl/chan/chan_bank_seq.sv > $(BENCH_RFC_DIR)/chan_bank_seq.sv
+	test $$(diff rtl/chan/chan_bank_seq.sv $(BENCH_RFC_DIR)/chan_bank_seq.sv | grep -c '^>') -eq 1
+	printf '%s\n' $(sort $(wildcard rtl/sim/*.sv)) $(TOP_RTL) \
+	  | sed 's|^rtl/chan/chan_bank_seq.sv$$|$(BENCH_RFC_DIR)/chan_bank_seq.sv|' > $(BENCH_RFC_DIR)/spoiled.f
+	grep -qx '$(BENCH_RFC_DIR)/chan_bank_seq.sv' $(BENCH_RFC_DIR)/spoiled.f
+	$(BENCH_SIMULATE) -f $(BENCH_RFC_DIR)/spoiled.f -f tb/bench.f --top cseq_tb +test=refresh > $(BENCH_RFC_DIR)/spoiled.log 2>&1 || true
+	grep -q '^BENCH FAIL: PC[0-9]*: ACT after [0-9]* cycles, tRFC needs' $(BENCH_RFC_DIR)/spoiled.log
+	@echo "bench-rfc-check: fails on the copy whose bank 5 skips the tRFC load"
