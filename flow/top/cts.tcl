@@ -289,6 +289,97 @@ foreach pin [get_pins $::env(CHAN_SCAN_CLOCK_PINS)] {
 set_mode func
 detailed_placement
 
+# Leaf balance
+# The trees below the gates at the root came out about 130 ps later than the registers on the free clock
+# (clock check of the first layout with root gates: 523.6 to 652.5 ps). Each leaf buffer whose registers
+# arrive more than LEAF_SPREAD ps ahead of the latest leaf gets delay buffers at its input until it is
+# within that spread.
+set leaf_pins {}
+foreach pin [all_registers -rise_clock $::env(CORE_CLOCK) -edge_triggered -clock_pins] {
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  if {[[$inst getMaster] isBlock] || [string match $::env(EARLY_LATCH_CLOCK_PINS) [get_full_name $pin]]} {
+    continue
+  }
+  set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+  if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    dict lappend leaf_pins [[$driver getInst] getName] $pin
+  }
+}
+proc leaf_arrival {pins} {
+  set total 0.0
+  set count 0
+  foreach pin [lrange $pins 0 3] {
+    set total [expr {$total + [early_late_mean $pin func_ss]}]
+    incr count
+  }
+  return [expr {$total / $count}]
+}
+set leaf_times {}
+dict for {leaf pins} $leaf_pins {
+  dict set leaf_times $leaf [leaf_arrival $pins]
+}
+set latest [tcl::mathfunc::max {*}[dict values $leaf_times]]
+set floor [expr {$latest - $::env(LEAF_SPREAD)}]
+set padded 0
+set pads 0
+dict for {leaf arrival} $leaf_times {
+  if {$arrival >= $floor} {
+    continue
+  }
+  set input [get_pins [string map {\\ {}} $leaf]/A]
+  set step 0.0
+  set added 0
+  while {$arrival + $step / 2.0 < $floor && $added < 12} {
+    insert_buffer -buffer_cell $::env(ROOT_DELAY_BUFFER) -load_pins $input -buffer_name leaf_delay -net_name leaf_delay
+    estimate_parasitics -placement
+    set now [leaf_arrival [dict get $leaf_pins $leaf]]
+    set step [expr {$now - $arrival}]
+    set arrival $now
+    incr added
+  }
+  incr padded
+  incr pads $added
+}
+puts "cts: $pads buffers ahead of $padded of [dict size $leaf_times] leaves, latest leaf at [format %.1f $latest] ps,\
+  core_clk registers at [format %.1f [sampled_arrival $::env(CORE_CLOCK) func_ss]] ps"
+
+# SRAM lead
+# An SRAM hung on the net above its nearest leaf can still come late where that net's driver stands far
+# off. Such an SRAM moves one level further up the tree, until it is at least SRAM_LEAD ps ahead of its
+# tracker's registers or stands on the net of the tree's root.
+foreach entry $sram_clocks {
+  set pin [lindex $entry 0]
+  set inst_name [[$pin getInst] getName]
+  set tracker [lindex [split [string map {\\ {}} $inst_name] /] 0]
+  set own {}
+  dict for {leaf pins} $leaf_pins {
+    foreach register $pins {
+      if {[string match "$tracker/*" [get_full_name $register]]} {
+        lappend own $register
+      }
+    }
+  }
+  set own_mean [leaf_arrival [lrange $own 0 3]]
+  for {set level 0} {$level < 3} {incr level} {
+    set pin_name "[string map {\\ {}} $inst_name]/[[$pin getMTerm] getName]"
+    set lead [expr {$own_mean - [early_late_mean [get_pins $pin_name] func_ss]}]
+    if {$lead >= $::env(SRAM_LEAD)} {
+      break
+    }
+    set driver [[$pin getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set up [input_net [$driver getInst]]
+    $pin disconnect
+    $pin connect $up
+    estimate_parasitics -placement
+  }
+  puts "cts: $inst_name [format %.1f $lead] ps ahead of its tracker's registers"
+}
+detailed_placement
+estimate_parasitics -placement
+
 # Forwarded cfg_clk
 # The management controller times AXI against cfg_clk_out at its pin, so that pin should see the edge when
 # the AXI registers do. Its way from the divider is shorter than the tree's, and buffers ahead of the port
