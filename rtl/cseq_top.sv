@@ -134,6 +134,7 @@ module cseq_top (
   logic        core_clk_root;
   logic        cfg_clk;
   logic [3:0]  bus_clk;
+  logic [3:0]  port_clk;
   logic        regs_clk;
   logic        copy_clk;
   logic        regs_enable;
@@ -147,6 +148,8 @@ module cseq_top (
   logic [3:0]  sched_wake;
   logic [15:0] track_idle;
   logic [15:0] track_wake;
+  logic [15:0] rsv_req_vld;
+  logic [15:0] act_vld;
 
   top_clk_rst u_clk_rst (
     .core_clk      (core_clk),
@@ -162,10 +165,13 @@ module cseq_top (
     .track_wake    (track_wake),
     .regs_enable   (regs_enable),
     .copy_enable   (copy_enable),
+    .act_vld       (act_vld),
+    .rsv_req_vld   (rsv_req_vld),
     .core_clk_root (core_clk_root),
     .cfg_clk       (cfg_clk),
     .cfg_clk_out   (cfg_clk_out),
     .bus_clk       (bus_clk),
+    .port_clk      (port_clk),
     .regs_clk      (regs_clk),
     .copy_clk      (copy_clk),
     .core_rst      (core_rst),
@@ -348,12 +354,10 @@ module cseq_top (
 
   // Partition signals by PC (PC p is pc p mod 2 of channel p / 2)
   logic [15:0][47:0] slot;
-  logic [15:0]       rsv_req_vld;
   logic [15:0][4:0]  rsv_req_early;
   logic [15:0][5:0]  rsv_req_space;
   logic [15:0]       rsv_gnt_vld;
   logic [15:0][4:0]  rsv_gnt_delay;
-  logic [15:0]       act_vld;
   logic [15:0][3:0]  act_bank;
   logic [15:0][15:0] act_row;
   logic [15:0]       trr_vld;
@@ -876,7 +880,7 @@ module cseq_top (
 
   top_rsv_sched u_sched0 (
     .clk       (bus_clk[0]),
-    .clk_root  (core_clk_root),
+    .clk_root  (port_clk[0]),
     .rst       (core_rst),
     .rl        (bus_rl[0]),
     .req_vld   (rsv_req_vld[3:0]),
@@ -892,7 +896,7 @@ module cseq_top (
 
   top_rsv_sched u_sched1 (
     .clk       (bus_clk[1]),
-    .clk_root  (core_clk_root),
+    .clk_root  (port_clk[1]),
     .rst       (core_rst),
     .rl        (bus_rl[1]),
     .req_vld   (rsv_req_vld[7:4]),
@@ -908,7 +912,7 @@ module cseq_top (
 
   top_rsv_sched u_sched2 (
     .clk       (bus_clk[2]),
-    .clk_root  (core_clk_root),
+    .clk_root  (port_clk[2]),
     .rst       (core_rst),
     .rl        (bus_rl[2]),
     .req_vld   (rsv_req_vld[11:8]),
@@ -924,7 +928,7 @@ module cseq_top (
 
   top_rsv_sched u_sched3 (
     .clk       (bus_clk[3]),
-    .clk_root  (core_clk_root),
+    .clk_root  (port_clk[3]),
     .rst       (core_rst),
     .rl        (bus_rl[3]),
     .req_vld   (rsv_req_vld[15:12]),
@@ -941,7 +945,7 @@ module cseq_top (
   // Activation trackers, one per PC
   top_act_track u_track0 (
     .clk          (bus_clk[0]),
-    .clk_root     (core_clk_root),
+    .clk_root     (port_clk[0]),
     .rst          (core_rst),
     .trk_en       (bus_trk_en[0]),
     .hash_seed    (bus_hash_seed[0]),
@@ -960,7 +964,7 @@ module cseq_top (
 
   top_act_track u_track1 (
     .clk          (bus_clk[0]),
-    .clk_root     (core_clk_root),
+    .clk_root     (port_clk[0]),
     .rst          (core_rst),
     .trk_en       (bus_trk_en[0]),
     .hash_seed    (bus_hash_seed[0]),
@@ -979,7 +983,7 @@ module cseq_top (
 
   top_act_track u_track2 (
     .clk          (bus_clk[0]),
-    .clk_root     (core_clk_root),
+    .clk_root     (port_clk[0]),
     .rst          (core_rst),
     .trk_en       (bus_trk_en[0]),
     .hash_seed    (bus_hash_seed[0]),
@@ -998,7 +1002,7 @@ module cseq_top (
 
   top_act_track u_track3 (
     .clk          (bus_clk[0]),
-    .clk_root     (core_clk_root),
+    .clk_root     (port_clk[0]),
     .rst          (core_rst),
     .trk_en       (bus_trk_en[0]),
     .hash_seed    (bus_hash_seed[0]),
@@ -1017,7 +1021,7 @@ module cseq_top (
 
   top_act_track u_track4 (
     .clk          (bus_clk[1]),
-    .clk_root     (core_clk_root),
+    .clk_root     (port_clk[1]),
     .rst          (core_rst),
     .trk_en       (bus_trk_en[1]),
     .hash_seed    (bus_hash_seed[1]),
@@ -1036,7 +1040,7 @@ module cseq_top (
 
   top_act_track u_track5 (
     .clk          (bus_clk[1]),
-    .clk_root     (core_clk_root),
+    .clk_root     (port_clk[1]),
     .rst          (core_rst),
     .trk_en       (bus_trk_en[1]),
     .hash_seed    (bus_hash_seed[1]),
@@ -1055,7 +1059,7 @@ module cseq_top (
 
   top_act_track u_track6 (
     .clk          (bus_clk[1]),
-    .clk_root     (core_clk_root),
+    .clk_root     (port_clk[1]),
     .rst          (core_rst),
     .trk_en       (bus_trk_en[1]),
     .hash_seed    (bus_hash_seed[1]),
@@ -1074,7 +1078,7 @@ module cseq_top (
 
   top_act_track u_track7 (
     .clk          (bus_clk[1]),
-    .clk_root     (core_clk_root),
+    .clk_root     (port_clk[1]),
     .rst          (core_rst),
     .trk_en       (bus_trk_en[1]),
     .hash_seed    (bus_hash_seed[1]),
@@ -1093,7 +1097,7 @@ module cseq_top (
 
   top_act_track u_track8 (
     .clk          (bus_clk[2]),
-    .clk_root     (core_clk_root),
+    .clk_root     (port_clk[2]),
     .rst          (core_rst),
     .trk_en       (bus_trk_en[2]),
     .hash_seed    (bus_hash_seed[2]),
@@ -1112,7 +1116,7 @@ module cseq_top (
 
   top_act_track u_track9 (
     .clk          (bus_clk[2]),
-    .clk_root     (core_clk_root),
+    .clk_root     (port_clk[2]),
     .rst          (core_rst),
     .trk_en       (bus_trk_en[2]),
     .hash_seed    (bus_hash_seed[2]),
@@ -1131,7 +1135,7 @@ module cseq_top (
 
   top_act_track u_track10 (
     .clk          (bus_clk[2]),
-    .clk_root     (core_clk_root),
+    .clk_root     (port_clk[2]),
     .rst          (core_rst),
     .trk_en       (bus_trk_en[2]),
     .hash_seed    (bus_hash_seed[2]),
@@ -1150,7 +1154,7 @@ module cseq_top (
 
   top_act_track u_track11 (
     .clk          (bus_clk[2]),
-    .clk_root     (core_clk_root),
+    .clk_root     (port_clk[2]),
     .rst          (core_rst),
     .trk_en       (bus_trk_en[2]),
     .hash_seed    (bus_hash_seed[2]),
@@ -1169,7 +1173,7 @@ module cseq_top (
 
   top_act_track u_track12 (
     .clk          (bus_clk[3]),
-    .clk_root     (core_clk_root),
+    .clk_root     (port_clk[3]),
     .rst          (core_rst),
     .trk_en       (bus_trk_en[3]),
     .hash_seed    (bus_hash_seed[3]),
@@ -1188,7 +1192,7 @@ module cseq_top (
 
   top_act_track u_track13 (
     .clk          (bus_clk[3]),
-    .clk_root     (core_clk_root),
+    .clk_root     (port_clk[3]),
     .rst          (core_rst),
     .trk_en       (bus_trk_en[3]),
     .hash_seed    (bus_hash_seed[3]),
@@ -1207,7 +1211,7 @@ module cseq_top (
 
   top_act_track u_track14 (
     .clk          (bus_clk[3]),
-    .clk_root     (core_clk_root),
+    .clk_root     (port_clk[3]),
     .rst          (core_rst),
     .trk_en       (bus_trk_en[3]),
     .hash_seed    (bus_hash_seed[3]),
@@ -1226,7 +1230,7 @@ module cseq_top (
 
   top_act_track u_track15 (
     .clk          (bus_clk[3]),
-    .clk_root     (core_clk_root),
+    .clk_root     (port_clk[3]),
     .rst          (core_rst),
     .trk_en       (bus_trk_en[3]),
     .hash_seed    (bus_hash_seed[3]),

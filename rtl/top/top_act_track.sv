@@ -23,7 +23,8 @@ module top_act_track (
   output logic        wake
 );
 
-  // Activate port registers, never gated so that no activate is lost while the clock is off
+  // Activate port registers, on the bus's port clock, which runs whenever an activate is at the
+  // port or in these registers, so that no activate is lost while the tracker's clock is off
   logic        act_in_vld;
   logic [3:0]  act_in_bank;
   logic [15:0] act_in_row;

@@ -14,10 +14,13 @@ module top_clk_rst (
   input  logic [15:0] track_wake,
   input  logic        regs_enable,
   input  logic        copy_enable,
+  input  logic [15:0] act_vld,
+  input  logic [15:0] rsv_req_vld,
   output logic        core_clk_root,
   output logic        cfg_clk,
   output logic        cfg_clk_out,
   output logic [3:0]  bus_clk,
+  output logic [3:0]  port_clk,
   output logic        regs_clk,
   output logic        copy_clk,
   output logic        core_rst,
@@ -126,6 +129,47 @@ module top_clk_rst (
     .enable      (bus_enable[3]),
     .test_enable (scan_en),
     .clk_out     (bus_clk[3])
+  );
+
+  // Port registers of each bus. They stop only while both channels of the pair are in power-down
+  // and no activate or request is at a port or in a port register. Nothing then reads them before
+  // the next valid one, which opens the gate in its own cycle; only the scheduler's in_spaced may
+  // hold a stale sum until then.
+  logic [3:0] port_enable;
+
+  always_comb begin
+    for (int bus = 0; bus < 4; bus++) begin
+      port_enable[bus] = core_rst | ~(pd_state[2*bus] & pd_state[2*bus+1]) | sched_wake[bus]
+                       | (|track_wake[4*bus +: 4]) | (|act_vld[4*bus +: 4]) | (|rsv_req_vld[4*bus +: 4]);
+    end
+  end
+
+  cseq_clk_gate u_gate_port0 (
+    .clk_in      (core_clk_root),
+    .enable      (port_enable[0]),
+    .test_enable (scan_en),
+    .clk_out     (port_clk[0])
+  );
+
+  cseq_clk_gate u_gate_port1 (
+    .clk_in      (core_clk_root),
+    .enable      (port_enable[1]),
+    .test_enable (scan_en),
+    .clk_out     (port_clk[1])
+  );
+
+  cseq_clk_gate u_gate_port2 (
+    .clk_in      (core_clk_root),
+    .enable      (port_enable[2]),
+    .test_enable (scan_en),
+    .clk_out     (port_clk[2])
+  );
+
+  cseq_clk_gate u_gate_port3 (
+    .clk_in      (core_clk_root),
+    .enable      (port_enable[3]),
+    .test_enable (scan_en),
+    .clk_out     (port_clk[3])
   );
 
   // Register file and configuration copies

@@ -30,10 +30,11 @@ module top_rsv_sched (
   localparam int TAIL = 22;
   localparam int DEPTH = TAIL + 29;
 
-  // Request port registers, never gated so that a request is not lost while the bus clock
-  // is still stopped. in_spaced is the previous return plus the new request's spacing,
-  // added here so that the search only compares. While the bus clock is stopped the previous
-  // returns sit at their stop value, so the sum taken on the ungated clock is still right.
+  // Request port registers, on the bus's port clock, which runs whenever a request is at the
+  // port or in these registers, so that a request is not lost while the bus clock is still
+  // stopped. in_spaced is the previous return plus the new request's spacing, added here so
+  // that the search only compares. While the bus clock is stopped the previous returns sit at
+  // their stop value, so the sum taken on the port clock is still right.
   logic [3:0]      in_vld;
   logic [3:0][4:0] in_early;
   logic [3:0][5:0] in_space;
