@@ -195,3 +195,32 @@ difference in any port or register. No fault was found.
      - None needed in the RTL: the gate's setup is a timing check of sign-off
        at SS.
      - Sign-off timing of the top (clock-gating setup)
+   * - 18
+     - With both channels of a pair in power-down, the scheduler's and the
+       trackers' 660 port registers stay on the free core_clk, so that no
+       request or activate is lost, and with the trunk that reaches them they
+       keep the top's own cells far above 15%.
+     - Moderate
+     - Each bus's port registers run on a gate that stops only while both
+       channels are down and no activate or request is at a port or in a
+       port register. A second review ran the old and new RTL side by side
+       under every bench run, pair exits one cycle apart, resets in
+       power-down and random starts, with no difference at any port or read
+       register (the scheduler's ``in_spaced`` may hold an unread stale sum).
+     - Every run of the testbench, unchanged; the idle power figure
+   * - 19
+     - The partitions' ``act*_vld`` and ``rsv_req*_vld`` now also end at the
+       port gates' enables, clocked ahead of the tree, so the even 555 ps
+       split of the partition's budget does not hold for them.
+     - Moderate
+     - The specification names the path; the top's sign-off times it whole
+       as clock-gating setup at SS.
+     - Sign-off timing of the top (clock-gating setup)
+   * - 20
+     - No bench run opens a port gate by a raw valid: a copy of the RTL
+       without the ``act_vld`` term in the enable passes the bench, while
+       side-by-side simulation shows lost activates.
+     - Minor
+     - Open: a run with one PC leaving power-down a cycle before the other,
+       and a check that every ACT at a partition port reaches its tracker.
+     - Listed as a weakness of the testbench

@@ -403,7 +403,8 @@ Clock trees
 The stage takes the SRAM clock pins off their nets first. Left on, the tree
 builder puts them on a tree of their own and clocks them well before the
 registers around them. It then moves every clock gate of the top (the four bus
-gates, the register-file gate and the copy gate) beside the core_clk root mux
+gates, the four port gates, the register-file gate and the copy gate) beside
+the core_clk root mux
 and fixes them there while the trees are built, so that the tree each gate
 serves is built entirely below it and stops with it in power-down. Left to the
 placer and the tree builder, a gate sits among its registers, and the trunk out

@@ -676,10 +676,14 @@ reset values.
 The top gates its schedulers and trackers per bus (channel pair) while both
 channels are in power-down and the units are idle, and gates its slot output
 registers by their data. Its register file and the configuration copies run on
-two more gated branches of core_clk, so in power-down only the refresh
-timebase, the port registers of the event counts and the power-down state, the
-AXI transfer registers and the reset and divider logic stay clocked at the
-top (see *Register file*).
+two more gated branches of core_clk (see *Register file*). The port registers
+of each bus's scheduler and trackers run on a fifth gate of the pair, which
+stops only while both channels are in power-down and no activate or request is
+at a port or in a port register; an activate or request that arrives opens it
+in its own cycle, and nothing reads those registers before the next valid one.
+In power-down only the refresh timebase, the port registers of the event
+counts and the power-down state, the AXI transfer registers and the reset and
+divider logic stay clocked at the top.
 
 Clocks
 ======
@@ -1153,6 +1157,13 @@ port see the same clock, and the budget is split evenly:
      - core_clk
      - 555 / 0 ps
      - 555 / 0 ps
+
+The valid bits of the activate and request ports (``act*_vld``,
+``rsv_req*_vld``) also reach the enables of the top's port gates, which sit
+beside the root ahead of the tree and so see core_clk about 400 ps before the
+registers. Those paths are shorter than the 555 ps split assumes, and no
+budget of the partition covers them: the top's sign-off times them whole,
+from the partition's view to the gate, as clock-gating setup at SS.
 
 The top's north pins have 450 ps of output delay to the TSV drivers, and AXI
 1.2 ns each way against ``cfg_clk_out`` at its pin. At both levels every data
