@@ -1160,7 +1160,7 @@ port see the same clock, and the budget is split evenly:
 
 The valid bits of the activate and request ports (``act*_vld``,
 ``rsv_req*_vld``) also reach the enables of the top's port gates, which sit
-beside the root ahead of the tree and so see core_clk about 400 ps before the
+beside the root ahead of the tree and so see core_clk about 300 ps before the
 registers. Those paths are shorter than the 555 ps split assumes, and no
 budget of the partition covers them: the top's sign-off times them whole,
 from the partition's view to the gate, as clock-gating setup at SS.
