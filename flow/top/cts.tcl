@@ -297,7 +297,9 @@ detailed_placement
 set leaf_pins {}
 foreach pin [all_registers -rise_clock $::env(CORE_CLOCK) -edge_triggered -clock_pins] {
   set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-  if {[[$inst getMaster] isBlock] || [string match $::env(EARLY_LATCH_CLOCK_PINS) [get_full_name $pin]]} {
+  set name [get_full_name $pin]
+  if {[[$inst getMaster] isBlock] || [string match $::env(EARLY_LATCH_CLOCK_PINS) $name]
+      || [string match $::env(DIVIDER_CLOCK_PIN) $name]} {
     continue
   }
   set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
@@ -360,12 +362,11 @@ foreach entry $sram_clocks {
     }
   }
   set own_mean [leaf_arrival [lrange $own 0 3]]
-  for {set level 0} {$level < 3} {incr level} {
-    set pin_name "[string map {\\ {}} $inst_name]/[[$pin getMTerm] getName]"
-    set lead [expr {$own_mean - [early_late_mean [get_pins $pin_name] func_ss]}]
-    if {$lead >= $::env(SRAM_LEAD)} {
-      break
-    }
+  set pin_name "[string map {\\ {}} $inst_name]/[[$pin getMTerm] getName]"
+  set best_net [$pin getNet]
+  set best_lead [expr {$own_mean - [early_late_mean [get_pins $pin_name] func_ss]}]
+  set lead $best_lead
+  for {set level 0} {$level < 3 && $lead < $::env(SRAM_LEAD)} {incr level} {
     set driver [[$pin getNet] getFirstOutput]
     if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
       break
@@ -374,8 +375,19 @@ foreach entry $sram_clocks {
     $pin disconnect
     $pin connect $up
     estimate_parasitics -placement
+    set lead [expr {$own_mean - [early_late_mean [get_pins $pin_name] func_ss]}]
+    if {$lead > $best_lead} {
+      set best_net $up
+      set best_lead $lead
+    }
   }
-  puts "cts: $inst_name [format %.1f $lead] ps ahead of its tracker's registers"
+  # A net further up can stand so far off that its wire makes the SRAM later still; keep the best level.
+  if {[$pin getNet] ne $best_net} {
+    $pin disconnect
+    $pin connect $best_net
+    estimate_parasitics -placement
+  }
+  puts "cts: $inst_name [format %.1f $best_lead] ps ahead of its tracker's registers"
 }
 detailed_placement
 estimate_parasitics -placement
