@@ -116,18 +116,118 @@ The four survivors of ``cov_top_mut2`` change no output under legal inputs:
 
 With 26 of 30 the top meets its bar, and its row in the pending list is gone.
 
-Two survivors of the control draw (18 of 20, bar 14) are not answered yet. In
-the first, one bank of ``u_chan0.u_seq0`` does not load tRFC at its refresh. The
-host keeps a bank idle to the end of its window, which is longer than tRFC, so
-only an ACT that breaks the idle window on purpose sees it, as the
-``powerdown`` run does once on channel 3. A run that does so on every bank of
-channel 0 would take a whole tREFI. The second changes a constant of the tXP
-counter of ``u_chan3.u_seq0``; the workload and powerdown runs pass with it,
-and it was not read further.
+Two survivors of the control draw (18 of 20, bar 14) were left unanswered by
+that run. They are answered under *The two control survivors* below.
 
 Each mutant run takes about 18 minutes at 10 threads, most of it the
 simulations of the caught mutants and the equivalence proofs of the others. At
 4 threads on a busy machine the top's run took 26 minutes.
+
+The two control survivors
+=========================
+
+Both survivors of the control draw of ``cov_top_mut2`` were read against the
+specification.
+
+Mutant 96 (``chan_bank_seq.sv:419``, ``other_bank == b`` stuck at 0 in
+``ref_load`` of one bank of ``u_chan0.u_seq0``) leaves that bank's tRC and
+tRFC count alone at its refresh. The host keeps a bank idle to the end of its
+window, which is longer than tRFC, so only an ACT that breaks the window on
+purpose can see it. The ``refresh`` run now ends at REF_INT 64, where tREFI
+is 1,024 cycles and REF_WIN 48 (tRFC 24, tWR 6, tRP 6 and tRTP 4 cut to fit).
+It sends an ACT 8 cycles into the window of every bank of every PC, and each
+ACT must issue exactly tRFC after its bank's refresh. At this interval every
+bank is covered in one tREFI of 1,024 cycles instead of 3,504. On a copy of
+``chan_bank_seq`` in which bank 5 of every sequencer skips the load, the bench
+before this phase passed ``refresh``, ``powerdown``, ``random`` and
+``workload``, and the new ``refresh`` run fails on every PC::
+
+    CHECK FAILED: PC0: ACT after 9 cycles, tRFC needs 24
+
+``make bench-rfc-check`` keeps that failure repeatable.
+
+Mutant 97 (``chan_bank_seq.sv:109``, bit 1 of a constant inverted in
+``less_one``, in the logic of ``u_chan3.u_seq0.xp_wait``) changes the mux
+input that is taken when the value is 0, so ``less_one(0)`` gives 2. In the
+count's own decrement this would stop every command of the PC for two cycles
+in three once the count reached 0, which every run sees, so the mutant is the
+load of tXP at PDX and acts only when tXP is 0. The specification allows tXP
+from 2 to 15, so no test from the specification reaches it. The
+``powerdown`` run now checks that the first command after PDX issues exactly
+tXP after it, at tXP 15 and 6 on every channel, so a change of the load at a
+legal value fails::
+
+    powerdown: every channel's ACT issued exactly tXP 15 after its PDX
+    powerdown: every channel's ACT issued exactly tXP 6 after its PDX
+
+Faults found by the new runs
+============================
+
+The runs written for these survivors found two design faults, both fixed in
+the RTL.
+
+A refresh window that started while a PDE waited at the head of the row queue
+hung the PC. In the directed run, channel 0 sent an ACT to PC 1 bank 2 and a
+PDE 12 words later. The PDE closed bank 2 (PRE at cycle 332) and waited for
+tRP and tRC, and PC 1's window of bank 1 started in the same cycle. The
+refresh waited for the PDE, which was visible at its start, and the PDE
+waited for every pending refresh::
+
+    CHECK FAILED: PC1: no refresh of bank 1 in its window
+
+Commit 859fb01 lets a refresh go ahead of a PDE at the head of the row queue,
+as the interface's conflict table already required. The case is now the first
+phase of the ``powerdown`` run on every channel. It fails on every odd PC with
+the sequencer from before the fix and passes on the fixed one.
+
+A REF_INT written in the middle of a bank interval shifted PC 1's windows by
+one bank until core reset, because the timebase took the new value at once
+and skipped or repeated PC 1's tick of that interval. Written from 219 to 64
+at position 70 of an interval, PC 1 refreshed bank 15 at cycle 37 of the next
+tREFI, where bank 0's window starts at 32::
+
+    refint: PC1 REF bank 15 at tREFI cycle 37
+    CHECK FAILED: PC1: no refresh of bank 0 in its window
+
+Commit dc86410 takes a new REF_INT at the start of a bank interval, and the
+specification says so. The ``refresh`` run writes REF_INT 64 before its
+window breaks. It fails on every odd PC with the old timebase, and the bench
+now places the first mark after the write as the specification gives it.
+
+Bench after the new checks
+==========================
+
+Run ``bench_top3`` (commit 1898c3c, ``signoff run signoff/cseq_top.toml
+--only lock,design,bench``)::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 18 s
+    PASS  bench        22 of 22 items passed, 240 s
+    figures: bench_load_start_ns=1691 bench_load_end_ns=10801 bench_col_per_kcycle=8000 bench_col_latency_max=10 bench_idle_start_ns=185 bench_idle_end_ns=4633
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before (``cov_top_mut2`` bench, NOP phase)
+     - After (``bench_top3``)
+   * - Bench items
+     - 22 of 22
+     - 22 of 22
+   * - ``rtl_simulation_s`` (limit 40)
+     - 15.8
+     - 17.1
+   * - Longest run
+     - not recorded
+     - ``refresh``, 4.5 s, 22 us simulated
+   * - Bench build
+     - not recorded
+     - 41 s to translate, 173 s to compile at 4 jobs
+
+The generated code of the bench had grown to one function of 369,000 lines,
+because every run was inlined into one initial block, and a build of it at
+-O1 was stopped after 39 minutes. Each run is now a process of its own. The
+largest function is 118,000 lines, and the build takes 3.5 to 5 minutes.
 
 Mutants at the partition
 ========================
