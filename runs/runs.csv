@@ -34,3 +34,4 @@ top_signoff1,2026-12-21,cb4ad36,cseq_top,signoff,layout of top_route8; partition
 cells1,2026-12-21,f5ee378,cseq_top,cell count,routed layouts of chan_route4 and top_route8 read only,,,,,,52460,7288.8,partition 26386 placed of which 23567 from synthesis; top 35938 from synthesis and 16522 from the back end (11026 repair 3631 hold 1112 scan); whole block 263548 placed (112.6% of the estimate of 234000) and 224474 without the back end's cells (95.9%); see runs/cells.rst
 flat_timing1,2026-12-21,8379805,cseq_top,flat timing,sign-off netlists and SPEF of chan_route4 and top_signoff1; abutted PHY nets bridged at zero top length; shift judged by library role,54.0,0,-319.2,,,,,FAIL: shift hold on the top lockup latches behind u_chan0 to u_chan4 (30 at SS -319.2 ps; 35 at FF -205.7 ps); func hold +40.7 / +12.5 ps; 624 abutted nets touch in DEF and GDS and none lacks parasitics; 1061 shift hold ends set apart at SS (D pins; clock-gate enables; functional outputs) worst -364.5 ps; scan_clk offset to the top -418.9 to +193.5 ps at SS; see runs/flat_timing.rst
 top_idle_groups1,2026-12-21,aab8afb,cseq_top,idle power by group,sign-off netlists and SPEF of top_signoff1 with the idle-power check's dumps at TT,,,,,,52460,7288.8,top's own cells 6.4695 mW idle against 19.1641 mW (33.8%) split into groups that add up to the check's totals; shared core_clk trunk 1.61 mW (24.9%); register file 1.87 and copies 1.20 mW (2366 registers on the free clock); bus units' port registers 0.76 mW (660); four gated bus regions 0.26 mW in all; trunk to the partitions 0.057 and to the bus gates 0.016 mW; see runs/idle_power.rst
+bench_top3,2026-12-21,1898c3c,cseq_top,bench,window breaks at REF_INT 64; exit at tXP; PDE at a window; reset edges; counter split; resets in power-down,,,,,,,,22 of 22 items; rtl_simulation_s 17.1 (15.8 before); col_per_kcycle 8000; col_latency_max 10; 240 s with the build (translate 41 s; compile 173 s at 4 jobs)
