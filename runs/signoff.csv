@@ -1,23 +1,24 @@
 name,figure,value
+cseq_chan,aspect_ratio,1.98244
 cseq_chan,bench_col_latency_max,10
 cseq_chan,bench_col_per_kcycle,8000
 cseq_chan,bench_idle_end_ns,4633
 cseq_chan,bench_idle_start_ns,185
 cseq_chan,bench_load_end_ns,10801
 cseq_chan,bench_load_start_ns,1691
-cseq_chan,cell_area_um2,3939.62
+cseq_chan,cell_area_um2,3936.31
 cseq_chan,core_area_um2,6580.68
 cseq_chan,die_area_um2,6767.72
-cseq_chan,excepted_endpoints,3908
+cseq_chan,excepted_endpoints,4000
 cseq_chan,exceptions,14
-cseq_chan,hold_slack_ns,0.01221
+cseq_chan,hold_slack_ns,0.009105
 cseq_chan,max_delays_ns,1.111
 cseq_chan,period_ns,1.111
-cseq_chan,power_mw,8.75961
-cseq_chan,setup_slack_ns,0.099997
-cseq_chan,synth_cells,23628
+cseq_chan,power_mw,8.72069
+cseq_chan,setup_slack_ns,0.128693
+cseq_chan,synth_cells,23336
 cseq_chan,timed_endpoints,20131
-cseq_chan,wire_length_um,127798
+cseq_chan,wire_length_um,128771
 cseq_top,bench_col_latency_max,10
 cseq_top,bench_col_per_kcycle,8000
 cseq_top,bench_idle_end_ns,4633
