@@ -2015,6 +2015,34 @@ module cseq_tb;
     window_breaks();
     tracker_clear_period();
     drain(100);
+    long_interval();
+  endtask
+
+  // REF_INT above 512, so that the interval's position counter uses its
+  // upper bits. It is written in bank 15's interval of PC 0, so the new
+  // interval starts at the next tREFI start and the mark follows at once.
+  // Two new intervals are then judged by the windows.
+  task automatic long_interval();
+    longint target;
+    bit waiting;
+    int waited;
+    target = ref_anchor + 15 * cfg_cur[F_REF_INT] + 8;
+    while (target < core_cyc + 4)
+      target += 16 * cfg_cur[F_REF_INT];
+    while (core_cyc < target)
+      @(negedge core_clk);
+    u_axi.set_field(F_REF_INT, 600);
+    waited = 0;
+    do begin
+      @(negedge core_clk);
+      waited++;
+      waiting = 0;
+      for (int c = 0; c < num_channels; c++)
+        waiting |= !mark_valid[c];
+    end while (waiting && waited < 200);
+    if (waiting)
+      fail("refresh: no refresh mark within 200 cycles of REF_INT 600");
+    wait_core(2 * 600 + 40);
   endtask
 
   // Order and row timers at their limits, on every channel at once
