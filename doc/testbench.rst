@@ -182,12 +182,15 @@ Runs
        (tREFI 1,024 cycles, REF_WIN 48, tRFC 24): an ACT 8 cycles into the
        window of every bank of every PC, and then threshold 3 with two ACTs
        to one row of bank 10 in every tREFI, TRK_CLEAR 1 for two tREFI and 2
-       for the next two
+       for the next two. Then REF_INT 600, written in bank 15's interval of
+       PC 0, and two intervals of 600 cycles
      - Windows from the first cycle after reset; RFM counts per tREFI; the
        queued read issues before the refresh closes its bank; the first mark
        after the new REF_INT where reading 11 puts it; every ACT inside a
        window issues exactly tRFC after its bank's refresh; RFM on every PC
-       in the third of the four tREFI and in no other
+       in the third of the four tREFI and in no other; at REF_INT 600 the
+       mark at once and every window in place, past position 511 of the
+       interval
    * - ``idle``
      - All channels in power-down for 4,000 cycles, then random traffic on
        every bus. Then every channel in power-down again and each reset alone:
@@ -324,7 +327,7 @@ What is not checked
 * Counter saturation at 65,535. A counter takes at most one event per ch_clk
   cycle, so reaching it needs at least 65,535 cycles (72.8 us) of errors on one
   channel. The counters cannot be preloaded, and any write clears them. That
-  is more than three times the 22 us of the longest run, and the sign-off
+  is three times the 24 us of the longest run, and the sign-off
   bench check repeats every run for each netlist start and each mutant.
 * Whether refused words during core reset reach the top's counters (reading 5).
 * TRK_CLEAR at its reset value of 8,192 tREFI. Only the short values 1 and 2
@@ -443,6 +446,10 @@ files as they stood before the two fixes under *Faults found*.
    * - RTL: a counter clear loses the event of its own cycle
      - axi
      - ch0 EVT0 count 0: clear left 7 and the read then gave 15, expected 16
+   * - RTL: the timebase's PC 0 tick ignores bit 9 of the position
+     - refresh
+     - PC0: REF of bank 1 outside its refresh window (every even PC), at
+       REF_INT 600
    * - Bench: the tracker cleared every TRK_CLEAR + 1 tREFI
      - refresh
      - PC0: REF of bank 10, but target row 424 has been pending since cycle
@@ -557,8 +564,8 @@ of the generated code small enough to compile quickly.
      - 2.1
      - pass; on channel 0 the clears kept 8, 8 and 6 of 16 events
    * - refresh
-     - 4.5
-     - 5.8
+     - 5.0
+     - 7.5
      - pass, 3 RFM on PC 12 as predicted; 256 ACTs exactly tRFC 24 after
        their refresh; RFM in the third short tREFI only
    * - idle
@@ -570,10 +577,11 @@ of the generated code small enough to compile quickly.
      - 2.0
      - pass
 
-The Verilator runs take 18 seconds together, and simulate 1 to 22 us each
-(``refresh`` the longest). Sign-off's bench check (``bench_top3``) passed 22 of
-22 items with ``rtl_simulation_s`` 17.1 against its limit of 40 (15.8 before
-these checks), in 240 s with its own build.
+The Verilator runs take about 19 seconds together, and simulate 1 to 24 us
+each (``refresh`` the longest). Sign-off's bench check passed 22 of 22 items
+with ``rtl_simulation_s`` 17.1 in ``bench_top3`` and 21.6 in ``bench_top4``
+(the REF_INT 600 phase added, on a busier machine), against its limit of 40
+and 15.8 before these checks. Each check took about 240 s with its own build.
 
 Faults found
 ============
