@@ -38,6 +38,45 @@ stage_summary eco_before
 # meets setup, the repair would size every cell again for area.
 set slew_margin $::env(ECO_SLEW_MARGIN)
 global_route -start_incremental
+
+# Port buffers
+# Sign-off wants a buffer, an inverter or a register at every port that switches. The top's data ports got theirs from
+# hold repair, which left axi_bready and axi_rready on a logic gate once cfg_clk moved, so every data port
+# that meets logic directly gets a buffer here. Ports that meet only a partition pin (the PHY feed-throughs
+# and the channel resets) are left as they are, since the partition buffers them inside.
+proc buffer_cell {iterm} {
+  set master [[$iterm getInst] getMaster]
+  return [expr {[regexp {^(BUF|HB|INV)} [$master getName]] || [$master isSequential]}]
+}
+set port_buffers {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    if {[$bterm getIoType] eq "INPUT" && [$iterm isInputSignal] && ![buffer_cell $iterm]} {
+      set bare 1
+    }
+    if {[$bterm getIoType] eq "OUTPUT" && [$iterm isOutputSignal] && ![buffer_cell $iterm]} {
+      set bare 1
+    }
+  }
+  if {$bare} {
+    set name [$bterm getName]
+    insert_buffer -buffer_cell $::env(PORT_BUFFER) -net [get_nets -of_objects [get_ports $name]] \
+      -buffer_name port_buffer -net_name port_buffer
+    lappend port_buffers $name
+  }
+}
+foreach name $port_buffers {
+  set_dont_touch [get_nets -of_objects [get_ports $name]]
+}
+puts "eco: [llength $port_buffers] port buffers: $port_buffers"
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 if {[dict get $before setup] > 0} {
   repair_timing -setup -setup_margin 0

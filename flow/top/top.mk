@@ -202,7 +202,7 @@ $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.spef: $(TOP_DIR)/6_final.odb
 # ECO on the routed database: slew, load, fanout, setup and hold misses that routing left, with the scan
 # constants' case analysis lifted, since sign-off holds their pins to the kit's limits too. Slew and load are
 # repaired with a margin in percent of the limits.
-TOP_ECO = ECO_CONSTANT_PORTS="scan_en test_mode" ECO_SLEW_MARGIN=20
+TOP_ECO = ECO_CONSTANT_PORTS="scan_en test_mode" ECO_SLEW_MARGIN=20 PORT_BUFFER=BUFx2_ASAP7_75t_R
 
 $(TOP_DIR)/7_eco.stamp: private STAMP_SETTINGS = $(TOP_ECO) $(TOP_FINISH) $(TOP_ROUTE) $(TOP_CTS) $(TOP_PLACE)
 $(TOP_DIR)/7_eco.stamp: $(TOP_DIR)/6_final.odb $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT) $(TOP_BACK_FLOW) flow/top/eco.tcl FORCE
