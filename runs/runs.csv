@@ -35,3 +35,6 @@ cells1,2026-12-21,f5ee378,cseq_top,cell count,routed layouts of chan_route4 and 
 flat_timing1,2026-12-21,8379805,cseq_top,flat timing,sign-off netlists and SPEF of chan_route4 and top_signoff1; abutted PHY nets bridged at zero top length; shift judged by library role,54.0,0,-319.2,,,,,FAIL: shift hold on the top lockup latches behind u_chan0 to u_chan4 (30 at SS -319.2 ps; 35 at FF -205.7 ps); func hold +40.7 / +12.5 ps; 624 abutted nets touch in DEF and GDS and none lacks parasitics; 1061 shift hold ends set apart at SS (D pins; clock-gate enables; functional outputs) worst -364.5 ps; scan_clk offset to the top -418.9 to +193.5 ps at SS; see runs/flat_timing.rst
 top_idle_groups1,2026-12-21,aab8afb,cseq_top,idle power by group,sign-off netlists and SPEF of top_signoff1 with the idle-power check's dumps at TT,,,,,,52460,7288.8,top's own cells 6.4695 mW idle against 19.1641 mW (33.8%) split into groups that add up to the check's totals; shared core_clk trunk 1.61 mW (24.9%); register file 1.87 and copies 1.20 mW (2366 registers on the free clock); bus units' port registers 0.76 mW (660); four gated bus regions 0.26 mW in all; trunk to the partitions 0.057 and to the bus gates 0.016 mW; see runs/idle_power.rst
 bench_top3,2026-12-21,1898c3c,cseq_top,bench,window breaks at REF_INT 64; exit at tXP; PDE at a window; reset edges; counter split; resets in power-down,,,,,,,,22 of 22 items; rtl_simulation_s 17.1 (15.8 before); col_per_kcycle 8000; col_latency_max 10; 240 s with the build (translate 41 s; compile 173 s at 4 jobs)
+chan_route5,2026-12-21,e0d7af2,cseq_chan,route+signoff,refresh goes ahead of a PDE at the row queue head; ECO stage 10_eco,128.6,0,9.2,0,0,26111,3936.3,SIGNOFF FAIL: crossings (chain 1's core_clk part ended on the read-pointer synchronizer's first stage; it fed a lockup latch) and record; the ECO found no miss and left the DEF unchanged
+top_route9,2026-12-21,abdc052,cseq_top,eco,chains west to east then u_chan7 to u_chan0; gates at the root; root delay of 8 LVT BUFx4; early edge for the divider and the cfg_clk latches; scan_clk pads; register-file gates,1.8,0,-12.1,0,0,58066,7613.3,clock check: core_clk 602.0 ps but skew 128.9 ps (free-clock event registers 523.6 ps against gated slot trees 652.5 ps); cfg_clk 446.1 ps; across levels +66.7 ps; one SRAM 13.2 ps behind its tracker; hold buffers 7.24%; not signed off
+chan_route6,2026-12-21,91c3dca,cseq_chan,route+signoff,every chain part kept off a synchronizer's first stage,128.7,0,9.1,0,0,26111,3936.3,SIGNOFF PASS (27 checks); utilization 60.4%; die 6767.7 um2; aspect ratio 1.982; drop 0.20%; mutants 28 of 30; control 19 of 20
