@@ -179,7 +179,7 @@ PYTHON_EXE ?= python3
 KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 CELL_GDS := $(foreach vt,$(VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_220121a.gds)
 CHAN_GDS := $(CHAN_DIR)/cseq_chan.gds
-$(CHAN_GDS): $(CHAN_FINAL_DEF) scripts/gds_merge.py
+$(CHAN_GDS): $(CHAN_FINAL) $(CHAN_FINAL_DEF) scripts/gds_merge.py
 	@$(PYTHON_EXE) scripts/gds_merge.py --def $(CHAN_FINAL_DEF) --tech $(KLAYOUT_TECH) --top cseq_chan \
 	    $(foreach lef,$(TECH_LEF) $(CELL_LEFS),--lef $(lef)) $(foreach gds,$(CELL_GDS),--gds $(gds)) --out $@
 

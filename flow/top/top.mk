@@ -226,7 +226,7 @@ TOP_FINAL_SPEF := $(TOP_DIR)/$(TOP_FINAL_STAGE).spef
 # GDS: the routed top with the kit's cells and the routed partition. The kit has no layout of the SRAM, which
 # keeps its LEF outline and pins.
 TOP_GDS := $(TOP_DIR)/cseq_top.gds
-$(TOP_GDS): $(TOP_FINAL_DEF) $(CHAN_GDS) scripts/gds_merge.py
+$(TOP_GDS): $(TOP_FINAL) $(TOP_FINAL_DEF) $(CHAN_GDS) scripts/gds_merge.py
 	@$(PYTHON_EXE) scripts/gds_merge.py --def $(TOP_FINAL_DEF) --tech $(KLAYOUT_TECH) --top cseq_top \
 	    $(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) $(CHAN_LEF),--lef $(lef)) \
 	    $(foreach gds,$(CELL_GDS) $(CHAN_GDS),--gds $(gds)) --allow-empty fakeram7_256x32 --out $@
