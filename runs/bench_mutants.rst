@@ -229,6 +229,72 @@ because every run was inlined into one initial block, and a build of it at
 -O1 was stopped after 39 minutes. Each run is now a process of its own. The
 largest function is 118,000 lines, and the build takes 3.5 to 5 minutes.
 
+Mutants after the new checks
+============================
+
+The top's mutant check was run twice with the new bench (``signoff run
+signoff/cseq_top.toml --only mutants -j 4``). The RTL had changed since
+``cov_top_mut2`` (gated register file and copies, the two fixes above), so
+the draw moved. ``mut_top3`` ran the bench of ``bench_top3`` on the RTL before
+the bus port gates, ``mut_top4`` the bench with the REF_INT 600 phase on the
+RTL with them (commit 0b00a0a)::
+
+    mut_top3  FAIL  mutants  1 of 2 items passed, 1474 s
+              fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent, 1 set aside)
+              note: survivor 10 (all): rtl/top/top_ref_timebase.sv:27: u_timebase.position[9] stuck at 0 in 'position == 12'd0', in the logic of u_timebase.tick_pc0
+    mut_top4  PASS  mutants  2 of 2 items passed, 1462 s
+              10,all,caught,test=refresh,"rtl/top/top_ref_timebase.sv:27: u_timebase.position[9] stuck at 0 ..."
+              97,control,caught,test=refresh,"rtl/chan/chan_bank_seq.sv:421: 'other_bank == 4'(b)' stuck at 0, in the logic of u_chan0.u_seq0.ref_load"
+
+The tRFC-load survivor is caught by the window breaks of the ``refresh`` run in
+both runs. ``mut_top3`` fell one short of the bar on a new survivor in the
+timebase. Its bit 9 of the position only matters once REF_INT exceeds 511,
+and no run had used more than 230. The ``refresh`` run now ends with REF_INT
+600 (legal range 64 to 4095), which ``mut_top4`` shows catching it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Bench
+     - All (bar 85%)
+     - Control (bar 70%)
+   * - ``cov_top_mut2`` (64a37a9)
+     - 22 of 22 items
+     - 26 of 30, 86.7%
+     - 18 of 20
+   * - ``mut_top3`` (1898c3c)
+     - ``bench_top3``
+     - 25 of 30, 83.3%
+     - 19 of 20
+   * - ``mut_top4`` (f7ccc3e, RTL of 0b00a0a)
+     - ``bench_top4``
+     - 26 of 30, 86.7%
+     - 18 of 20
+
+The four survivors of the whole draw in ``mut_top4`` are the four of
+``cov_top_mut2`` that change no output under legal inputs (``u_sched3.wake``,
+``u_track14`` FIFO push, ``u_chan4`` shift enable and ``u_chan0``
+``trr_vld_next``), read above. The control draw's two survivors:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no test sees it
+   * - 93, ``u_clk_rst.port_enable`` stuck at 1
+     - The bus port registers' gate stays open, as the registers' clock was
+       before 0b00a0a. An open gate changes no output.
+   * - 98, bit 1 of the zero result of ``less_one`` in ``u_chan3.u_seq0``'s
+       ``xp_wait``
+     - The tXP survivor above. It acts only at tXP 0, outside the legal 2 to
+       15.
+
+``mut_top3`` had two other survivors on clock-gate enables from the gated
+register file (``track_idle`` of ``u_track`` and ``pd_state[6]`` in
+``bus_on``), which moved out of the draw with 0b00a0a and were not read
+further. The partition's check was run after these, below.
+
 Mutants at the partition
 ========================
 
