@@ -39,3 +39,4 @@ chan_route5,2026-12-21,e0d7af2,cseq_chan,route+signoff,refresh goes ahead of a P
 top_route9,2026-12-21,abdc052,cseq_top,eco,chains west to east then u_chan7 to u_chan0; gates at the root; root delay of 8 LVT BUFx4; early edge for the divider and the cfg_clk latches; scan_clk pads; register-file gates,1.8,0,-12.1,0,0,58066,7613.3,clock check: core_clk 602.0 ps but skew 128.9 ps (free-clock event registers 523.6 ps against gated slot trees 652.5 ps); cfg_clk 446.1 ps; across levels +66.7 ps; one SRAM 13.2 ps behind its tracker; hold buffers 7.24%; not signed off
 chan_route6,2026-12-21,91c3dca,cseq_chan,route+signoff,every chain part kept off a synchronizer's first stage,128.7,0,9.1,0,0,26111,3936.3,SIGNOFF PASS (27 checks); utilization 60.4%; die 6767.7 um2; aspect ratio 1.982; drop 0.20%; mutants 28 of 30; control 19 of 20
 bench_top4,2026-12-21,f7ccc3e,cseq_top,bench,REF_INT 600 phase added to the refresh run,,,,,,,,22 of 22 items; rtl_simulation_s 21.6 on a busier machine; 246 s with the build (translate 44 s; compile 168 s at 4 jobs)
+mut_top3,2026-12-21,1898c3c,cseq_top,mutants,bench of bench_top3,,,,,,,,25 of 30 caught (bar 26); control 19 of 20; tRFC-load survivor caught; new survivor on the timebase position bit 9; 24.6 min at 4 threads
