@@ -40,3 +40,4 @@ top_route9,2026-12-21,abdc052,cseq_top,eco,chains west to east then u_chan7 to u
 chan_route6,2026-12-21,91c3dca,cseq_chan,route+signoff,every chain part kept off a synchronizer's first stage,128.7,0,9.1,0,0,26111,3936.3,SIGNOFF PASS (27 checks); utilization 60.4%; die 6767.7 um2; aspect ratio 1.982; drop 0.20%; mutants 28 of 30; control 19 of 20
 bench_top4,2026-12-21,f7ccc3e,cseq_top,bench,REF_INT 600 phase added to the refresh run,,,,,,,,22 of 22 items; rtl_simulation_s 21.6 on a busier machine; 246 s with the build (translate 44 s; compile 168 s at 4 jobs)
 mut_top3,2026-12-21,1898c3c,cseq_top,mutants,bench of bench_top3,,,,,,,,25 of 30 caught (bar 26); control 19 of 20; tRFC-load survivor caught; new survivor on the timebase position bit 9; 24.6 min at 4 threads
+mut_top4,2026-12-21,f7ccc3e,cseq_top,mutants,bench of bench_top4 on the RTL with the bus port gates (0b00a0a),,,,,,,,26 of 30 caught (bar met); control 18 of 20; timebase and tRFC-load mutants caught by the refresh run; 24.5 min at 4 threads
