@@ -325,6 +325,10 @@ every channel.
      - plus the wrapped-queue read and the test-mode phase
      - 28 of 30, 93.3%
      - 19 of 20
+   * - ``mut_chan4`` (efb93cb)
+     - the checks of ``bench_top4``
+     - 28 of 30, 93.3%
+     - 19 of 20
 
 The seven survivors of the first draw and what became of them:
 
@@ -367,6 +371,18 @@ Of the control draw (19 of 20, bar 14), the tRAS counter survivor of
 ``u_seq1`` is caught by the same row timers. The tRRD counter of ``u_seq1``
 with a constant of its count-down inverted survives; every run passes with
 it, and it was not read further.
+
+With the new checks the partition's bench check (``bench_chan3``, ``signoff run
+signoff/cseq_chan.toml --only lock,design,bench``) passed 15 of 15 items with
+``rtl_simulation_s`` 21.1, and ``mut_chan4`` took 493 s at 4 threads. Its
+three survivors are the ones above: ``ccd_wait`` of ``u_rsv1`` reset to 2,
+the shift enable with ``scan_en`` inverted, and the tRRD count-down constant
+of ``u_seq1``::
+
+    PASS  mutants      2 of 2 items passed, 493 s
+            note: survivor 0 (all): rtl/chan/chan_rsv_client.sv:214: bit 1 of a constant inverted in 'if (rst) begin', in the logic of u_rsv1.ccd_wait
+            note: survivor 11 (all): rtl/chan/chan_clk_rst.sv:22: u_clk_rst.scan_en inverted in 'test_mode & scan_en', in the logic of u_clk_rst.shift_enable
+            note: survivor 93 (control): rtl/chan/chan_bank_seq.sv:109: bit 3 of a constant inverted in '(value == 8'd0) ? 8'd0 : value - 8'd1', in the logic of u_seq1.rrd_wait
 
 NOP words at a full queue of PC 0
 =================================
