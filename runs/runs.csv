@@ -41,3 +41,4 @@ chan_route6,2026-12-21,91c3dca,cseq_chan,route+signoff,every chain part kept off
 bench_top4,2026-12-21,f7ccc3e,cseq_top,bench,REF_INT 600 phase added to the refresh run,,,,,,,,22 of 22 items; rtl_simulation_s 21.6 on a busier machine; 246 s with the build (translate 44 s; compile 168 s at 4 jobs)
 mut_top3,2026-12-21,1898c3c,cseq_top,mutants,bench of bench_top3,,,,,,,,25 of 30 caught (bar 26); control 19 of 20; tRFC-load survivor caught; new survivor on the timebase position bit 9; 24.6 min at 4 threads
 mut_top4,2026-12-21,f7ccc3e,cseq_top,mutants,bench of bench_top4 on the RTL with the bus port gates (0b00a0a),,,,,,,,26 of 30 caught (bar met); control 18 of 20; timebase and tRFC-load mutants caught by the refresh run; 24.5 min at 4 threads
+bench_chan3,2026-12-21,efb93cb,cseq_chan,bench,bench of bench_top4,,,,,,,,15 of 15 items; rtl_simulation_s 21.1; 252 s with the build
