@@ -42,3 +42,4 @@ bench_top4,2026-12-21,f7ccc3e,cseq_top,bench,REF_INT 600 phase added to the refr
 mut_top3,2026-12-21,1898c3c,cseq_top,mutants,bench of bench_top3,,,,,,,,25 of 30 caught (bar 26); control 19 of 20; tRFC-load survivor caught; new survivor on the timebase position bit 9; 24.6 min at 4 threads
 mut_top4,2026-12-21,f7ccc3e,cseq_top,mutants,bench of bench_top4 on the RTL with the bus port gates (0b00a0a),,,,,,,,26 of 30 caught (bar met); control 18 of 20; timebase and tRFC-load mutants caught by the refresh run; 24.5 min at 4 threads
 bench_chan3,2026-12-21,efb93cb,cseq_chan,bench,bench of bench_top4,,,,,,,,15 of 15 items; rtl_simulation_s 21.1; 252 s with the build
+mut_chan4,2026-12-21,efb93cb,cseq_chan,mutants,bench of bench_top4,,,,,,,,28 of 30 caught; control 19 of 20; survivors unchanged from cov_chan_mut3; 8.2 min at 4 threads
