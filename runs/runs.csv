@@ -43,3 +43,7 @@ mut_top3,2026-12-21,1898c3c,cseq_top,mutants,bench of bench_top3,,,,,,,,25 of 30
 mut_top4,2026-12-21,f7ccc3e,cseq_top,mutants,bench of bench_top4 on the RTL with the bus port gates (0b00a0a),,,,,,,,26 of 30 caught (bar met); control 18 of 20; timebase and tRFC-load mutants caught by the refresh run; 24.5 min at 4 threads
 bench_chan3,2026-12-21,efb93cb,cseq_chan,bench,bench of bench_top4,,,,,,,,15 of 15 items; rtl_simulation_s 21.1; 252 s with the build
 mut_chan4,2026-12-21,efb93cb,cseq_chan,mutants,bench of bench_top4,,,,,,,,28 of 30 caught; control 19 of 20; survivors unchanged from cov_chan_mut3; 8.2 min at 4 threads
+top_route10,2026-12-21,c70e4c5,cseq_top,eco,port gates and REF_INT fix; leaf balance after the root delay; SRAM level walk; two AXI port buffers in the ECO stage,14.8,0,-40.0,0,0,56884,7645.0,our timer after the ECO (the -40.0 ps is cfg_clk_out in shift with the corners mixed; sign-off reads +40.5 ps); clock check: core_clk 602.7 ps; skew 135.1 ps with the boundary lockup latches and 106 ps without; cfg_clk 441.2 ps; across levels +41.1 ps; hold buffers 5.72%
+top_signoff2,2026-12-21,bebbbe0,cseq_top,signoff,layout of top_route10; partition of chan_route6,11.1,0,-262.2,0,0,56884,7645.0,SIGNOFF FAIL: 25 pass; open only on the three tool rows (parasitics; port_buffers; PHY hold -262.2 ps SS and -146.3 ps FF); mutants 25 of 30 on the bench before its REF_INT 600 phase (the final bench's mut_top4 catches 26 of 30); own hold +41.9 / +13.4 ps func and +40.5 / +13.4 ps shift; drop 0.77%; die 95990 um2
+flat_timing2,2026-12-21,bebbbe0,cseq_top,flat timing,sign-off netlists and SPEF of chan_route6 and top_signoff2,3.6,0,6.2,,,,,make figures-flat-timing passes: func setup +3.6 ps SS; hold +18.9 SS and +6.2 FF; shift hold +41.9 SS and +13.4 FF judged; 624 abutted nets bridged
+clocks2,2026-12-21,bebbbe0,cseq_top,clock figures,sign-off netlists and SPEF of chan_route6 and top_signoff2,,,,,,,,make figures-clocks fails: top core_clk mean 603.3 ps with 106.0 ps of skew (limit 80); partitions' registers 610 to 627 ps; across levels 106.0 ps (limit 100); cfg_clk 443.3 ps; ch_clk 355.1 ps; three SRAM clock pins over 80 ps ahead of their trackers' registers
