@@ -504,37 +504,37 @@ top's final ones: the GDS, the views and sign-off read them.
 Results
 -------
 
-.. list-table:: Routed top (run ``top_route8``), setup at SS, hold at SS and FF
+.. list-table:: Routed top (run ``top_route10``, judged in ``top_signoff2``), setup at SS, hold at SS and FF
    :header-rows: 1
 
    * - Figure
      - Our timer
      - Sign-off
    * - Setup WNS, both modes
-     - +113.7 ps
-     - +54.6 ps (func at SS)
+     - +14.8 ps
+     - +11.1 ps
    * - Hold WNS, the top's own endpoints
-     - -13.2 ps
-     - +12.5 ps (FF)
+     - -40.0 ps (``cfg_clk_out`` in shift)
+     - +41.9 / +13.4 ps func, +40.5 / +13.4 ps shift (SS / FF)
    * - Hold WNS, PHY feed-throughs
-     - -255.6 ps
-     - -255.6 ps at SS
+     - -262.3 ps
+     - -262.2 ps at SS, -146.3 ps at FF
    * - Router markers, antenna violations, wiring faults
      - 0, 0, 0
-     -
+     - DRC and LVS pass
    * - Cells, cell area (without taps and fillers)
-     - 52,460 cells, 7,288.8 um2
+     - 56,884 cells, 7,645.0 um2
      -
    * - Hold buffers
-     - 3,631 cells, 232.9 um2, 3.2% of the standard-cell area (limit 10%)
+     - 6,281 cells, 436.4 um2, 5.72% of the standard-cell area (limit 10%)
      -
 
-Our timer's hold misses are at ``u_axi/axi_rdata[*]``, where core_clk data
-enters cfg_clk. With both corners in one session the divided clock takes the
-slow corner's latency up to its divider at FF too, so those paths look worse
-than they are. Sign-off times one corner at a time and finds them met.
+Our timer's worst hold is ``cfg_clk_out`` in shift, whose path runs through the
+divided clock. With both corners in one session the divided clock takes the
+slow corner's latency up to its divider at FF too, so the path looks worse
+than it is. Sign-off times one corner at a time and finds it met by 40.5 ps.
 
-.. list-table:: Clock trees of ``top_route8`` at SS, from ``make top-clock-check``
+.. list-table:: Clock trees of ``top_route10`` at SS, from ``make top-clock-check``
    :header-rows: 1
 
    * - Figure
@@ -542,26 +542,29 @@ than they are. Sign-off times one corner at a time and finds them met.
      - Measured
    * - core_clk insertion at the top's registers
      - 595 ps
-     - 399.9 ps
+     - 602.7 ps
    * - core_clk skew
      - at most 80 ps
-     - 74.2 ps
+     - 135.1 ps (106 ps without the lockup latches at the partition
+       boundaries)
    * - cfg_clk insertion
      - 420 ps
-     - 420.5 ps
+     - 441.2 ps
    * - Partition registers against the top's
      - within 100 ps (20 ps planned)
-     - +77.3 ps
+     - +41.1 ps
    * - SRAM clock pins ahead of their trackers' registers
      - a little ahead
-     - 0.0 to 25.2 ps
+     - -22.4 to 132.1 ps
    * - ``cfg_clk_out`` against the AXI registers
      - within 30 ps
-     - -4.4 ps
+     - -9.6 ps
 
-The clock check reads the final DEF and SPEF with the partition's SS
-pin-to-register latency from its routed reports (254.1 ps). The figures rest on
+The clock check reads the ECO's DEF and SPEF with the partition's SS
+pin-to-register latency from its routed reports (252.3 ps). The figures rest on
 the partition's abstract and the SRAM's typical view, so they are estimates.
+The run record *Top closure: chains, gates at the root, root delay* gives the
+runs that led here.
 
 Clock check
 -----------
@@ -587,20 +590,19 @@ Open at the top
 * The PHY feed-throughs. Each PHY port touches its partition pin on the south
   edge, so the 624 nets have no wire and no parasitics, the 616 data and reset
   ports have no buffer, and their hold is checked against the partition's
-  registers about 365 ps behind its ch_clk pin while the budget counts from
-  ch_clk at the port. Sign-off fails all three. The top has no room for a cell
-  on those nets, so the floorplan or the budget must change first.
-* Two pins of test_mode's buffer chain to the partitions are over the kit's
-  slew limit at SS (0.343 ns against 0.32 ns). test_mode is a constant in both
-  modes, like scan_en, and its case analysis must be lifted for the routed
-  repair too.
-* core_clk's insertion is about 195 ps short of its target, and the
-  partitions' registers arrive about 77 ps after the top's against the 20 ps
-  planned. The tree builder balances them at its own estimate of the wires,
-  which reads core_clk about 25 ps later than the extracted layout. Delay at
-  the root met every clock target but broke setup on the functional
-  ``scan_in`` paths and hold behind the lockup latches that leave cfg_clk (run
-  record *Top routing and finishing*, section Root delay for core_clk).
+  registers about 355 ps behind its ch_clk pin while the budget counts from
+  ch_clk at the port. Sign-off fails all three as "tool:" rows. Flat timing
+  bridges those nets at zero length and meets them.
+* core_clk skew. With every gate at the root the gated trees hang off long
+  trunks, and the tree builder brought them in about 130 ps after the
+  registers on the free clock. The leaf balance after the root delay closes
+  most of that on placement estimates, but the extracted layout still spreads
+  the top's registers over 106 ps, against 80. The next step is the same
+  balance on extracted parasitics in the ECO stage, with the lockup latches
+  at the partition boundaries left out of the balanced sinks.
+* SRAM clock pins. The level walk keeps the best of the levels it tries, but
+  three pins ended more than 80 ps ahead of their trackers' registers on the
+  extracted layout.
 
 .. list-table:: Make targets of the top's back end
    :header-rows: 1
@@ -616,12 +618,15 @@ Open at the top
    * - ``top-finish``
      - ``6_final.odb``, ``.def``, ``.v`` and ``.spef``, with
        ``reports/6_final_timing.rpt``
+   * - ``top-eco``
+     - ``7_eco.odb``, ``.def``, ``.v`` and ``.spef``, the top's final
+       database, with ``reports/7_eco_timing.rpt``
    * - ``top-gds``
      - ``build/cseq_top/cseq_top.gds``
    * - ``top-clock-check``
      - the clock check and its run on the placed layout
    * - ``top-signoff-config``
-     - ``signoff/cseq_top.toml``, judging the final DEF and GDS
+     - ``signoff/cseq_top.toml``, judging the ECO's DEF and the GDS
 
 Make targets and variables
 ==========================
