@@ -47,3 +47,4 @@ top_route10,2026-12-21,c70e4c5,cseq_top,eco,port gates and REF_INT fix; leaf bal
 top_signoff2,2026-12-21,bebbbe0,cseq_top,signoff,layout of top_route10; partition of chan_route6,11.1,0,-262.2,0,0,56884,7645.0,SIGNOFF FAIL: 25 pass; open only on the three tool rows (parasitics; port_buffers; PHY hold -262.2 ps SS and -146.3 ps FF); mutants 25 of 30 on the bench before its REF_INT 600 phase (the final bench's mut_top4 catches 26 of 30); own hold +41.9 / +13.4 ps func and +40.5 / +13.4 ps shift; drop 0.77%; die 95990 um2
 flat_timing2,2026-12-21,bebbbe0,cseq_top,flat timing,sign-off netlists and SPEF of chan_route6 and top_signoff2,3.6,0,6.2,,,,,make figures-flat-timing passes: func setup +3.6 ps SS; hold +18.9 SS and +6.2 FF; shift hold +41.9 SS and +13.4 FF judged; 624 abutted nets bridged
 clocks2,2026-12-21,bebbbe0,cseq_top,clock figures,sign-off netlists and SPEF of chan_route6 and top_signoff2,,,,,,,,make figures-clocks fails: top core_clk mean 603.3 ps with 106.0 ps of skew (limit 80); partitions' registers 610 to 627 ps; across levels 106.0 ps (limit 100); cfg_clk 443.3 ps; ch_clk 355.1 ps; three SRAM clock pins over 80 ps ahead of their trackers' registers
+top_bench_final,2026-12-21,d07193e,cseq_top,bench+coverage+gatesim,final bench on the RTL and netlists of top_signoff2,,,,,,,,bench 22 of 22; coverage and gate-level runs pass; lines 99.83% branches 99.78%; the final bench's mutant run is mut_top4 (26 of 30)
