@@ -29,10 +29,9 @@ integration flow.
 Hand-off views
 ==============
 
-``make chan-handoff`` writes the partition's set to ``build/handoff/cseq_chan``
-and ``make top-handoff`` writes the top's set to ``build/handoff/cseq_top``. The
-top's target builds the partition's set first, so one call gives both. Every
-view is written from the level's last routed layout, the timing views and
+``make handoff`` writes both sets, the partition's to
+``build/handoff/cseq_chan`` and the top's to ``build/handoff/cseq_top``, and
+``make signoff`` calls it after the sign-off runs. Every view is written from the level's last routed layout, the timing views and
 parasitics one corner and one mode per session. In the table, ``<level>`` is
 ``cseq_chan`` or ``cseq_top``.
 
@@ -86,8 +85,8 @@ parasitics one corner and one mode per session. In the table, ``<level>`` is
        centre (``x_um``, ``y_um``). South and north run west to east, west and
        east run south to north.
 
-The set in ``build/handoff`` comes from these runs. Its GDS files match the
-inputs that the two sign-off runs recorded.
+The set in ``build/handoff`` comes from these runs. Its two GDS files have the
+checksums that the two sign-off runs recorded for their inputs.
 
 .. list-table::
    :header-rows: 1
@@ -97,13 +96,13 @@ inputs that the two sign-off runs recorded.
      - Judged in run
      - Verdict
    * - ``cseq_chan``
-     - ``chan_route4``
-     - ``chan_route4``
-     - SIGNOFF PASS
+     - ``chan_route6``
+     - ``chan_route6``
+     - SIGNOFF PASS, 27 checks
    * - ``cseq_top``
-     - ``top_route8``
-     - ``top_signoff1``
-     - SIGNOFF FAIL (see open items)
+     - ``top_route10``
+     - ``top_signoff2``
+     - SIGNOFF FAIL, 25 checks pass (see open items)
 
 Some properties of the views matter once they leave this project:
 
