@@ -292,6 +292,17 @@ sustained command rate holds only while ch_clk is no faster than core_clk.
 cfg_clk and core_clk are timed against each other both ways, with no
 exception.
 
+Inside the top, every clock gate (the four bus gates, the four port gates, the
+register-file gate and the copy gate) stands beside the core_clk root mux, so
+each gated tree is built entirely below its gate and stops with it. After the
+mux, a chain of LVT buffers delays core_clk for the whole block, the partitions
+included, to bring its registers to the 595 ps that the TSV drivers and the
+partition ports assume. The divider and the lockup latches that leave
+cfg_clk's tree take an early core_clk edge ahead of that delay, which is why
+cfg_clk arrives about 160 ps before core_clk. In shift, each partition's
+``scan_clk`` pin has delay buffers so that its registers see scan_clk together
+with the top's.
+
 What the port budgets assume
 ----------------------------
 
@@ -306,10 +317,10 @@ Where the two differ at a corner by *d*, with the neighbour's registers *d*
 later than ours, every path through the port moves by *d*. On our outputs the
 neighbour gains *d* of setup slack and loses *d* of hold slack. On our inputs
 we lose *d* of setup slack and gain *d* of hold slack. For example, sign-off
-measures the partition's ch_clk at 364.1 ps at SS (``chan_route4``). A PHY
-built to 350 ps has *d* = −14.1 ps, so the PHY inputs keep 81.6 − 14.1 =
-67.5 ps of hold slack at SS, and the PHY gains 14.1 ps of hold on
-``phy_alert`` and ``phy_ref_mark``. The port slacks for such sums are in
+measures the partition's ch_clk at 355.4 ps at SS (``chan_route6``, the mean
+over its 76 port registers). A PHY built to 350 ps has *d* = −5.4 ps, so the
+PHY inputs keep 70.4 − 5.4 = 65.0 ps of hold slack at SS, and the PHY gains
+5.4 ps of hold on ``phy_alert`` and ``phy_ref_mark``. The port slacks for such sums are in
 section Port budgets and constraints. The insertion targets are set at SS, so
 at FF the neighbour's FF insertion has to be set against ours.
 
@@ -319,11 +330,12 @@ Insertion and skew
 Arrival is the mean over the domain's registers of the midpoint of early and
 late arrival, from the clock's pin (from the ``core_clk`` pin for cfg_clk).
 Skew is the largest register latency less the smallest. The skew limits
-(80 ps per domain within a level, 100 ps for core_clk across the levels) hold
-at both corners. The insertion targets hold at SS, and the FF arrivals are
-given for the neighbours' sums.
+(80 ps per domain within a level, 100 ps for core_clk across the levels) apply
+at both corners, and the top misses them for core_clk at SS (open items). The
+insertion targets apply at SS, and the FF arrivals are given for the
+neighbours' sums.
 
-.. list-table:: Partition clocks, ``make figures-clocks`` on the layout of ``chan_route4`` (ps)
+.. list-table:: Partition clocks, ``make figures-clocks`` on the layout of ``chan_route6`` (ps)
    :header-rows: 1
 
    * - Clock
@@ -334,81 +346,86 @@ given for the neighbours' sums.
      - Skew FF
    * - ch_clk
      - 350
-     - 363.5
-     - 191.3
-     - 4.6
-     - 4.7
+     - 355.1
+     - 186.8
+     - 16.4
+     - 14.6
    * - core_clk, inside the partition
      - 245 of the 595
-     - 252.2
-     - 133.9
-     - 9.3
-     - 6.4
+     - 250.9
+     - 133.1
+     - 6.5
+     - 5.4
    * - scan_clk, shift mode
      - none
-     - 251.7
-     - 135.9
-     - 14.5
-     - 7.6
+     - 259.9
+     - 136.3
+     - 24.3
+     - 15.4
 
-.. list-table:: Top clocks (ps)
+.. list-table:: Top clocks, ``make figures-clocks`` on ``top_signoff2`` with the partitions of ``chan_route6`` (ps)
    :header-rows: 1
 
    * - Figure
      - Target
      - SS
      - FF
-     - Run and check
    * - core_clk at the top's registers
      - 595
-     - 399.8
-     - 239.7
-     - ``top_signoff1``, ``make figures-clocks``
+     - 603.3
+     - 358.9
    * - core_clk skew at the top's registers
      - at most 80
-     - 73.0
-     - 41.6
-     - ``top_signoff1``, ``make figures-clocks``
+     - 106.0 (miss)
+     - 75.6
    * - core_clk at the registers of both levels
      - 595
-     - 434.3
-     - 252.1
-     - ``top_signoff1``, ``make figures-clocks``
+     - 613.2
+     - 355.3
+   * - Top's mean less the partitions' mean
+     - within 20 planned
+     - −12.9
+     - +4.7
    * - core_clk skew across the levels
      - at most 100
-     - 96.1
-     - 49.8
-     - ``top_signoff1``, ``make figures-clocks``
+     - 106.0 (miss)
+     - 75.6
    * - core_clk trunk, ``core_clk`` pin to the partition pins
      - 350 planned
-     - 181.6 to 206.2
-     - 112.2 to 133.9
-     - ``top_signoff1``, ``make figures-clocks``
+     - 356.2 to 375.6
+     - 215.5 to 228.3
+   * - core_clk at the SRAM clock pins
+     - a little ahead of the tracker's registers
+     - 505.4 to 626.3
+     - 312.5 to 378.2
    * - cfg_clk at the AXI registers
      - 420
-     - 421.0
-     - 250.4
-     - ``top_signoff1``, ``make figures-clocks``
+     - 443.3
+     - 271.4
    * - cfg_clk skew
      - at most 80
-     - 5.4
-     - 4.4
-     - ``top_signoff1``, ``make figures-clocks``
-   * - ``cfg_clk_out`` at its pin
-     - the AXI registers' arrival
-     - 417.4
-     - 245.6
-     - ``top_signoff1``, sign-off timing
+     - 3.8
+     - 4.2
    * - ch_clk{i} at the partition registers
      - 350
-     - 363.5
-     - 191.3
-     - ``top_signoff1``, ``make figures-clocks``
+     - 355.1
+     - 186.8
    * - ch_clk{i} skew
      - at most 80
-     - 4.6
-     - 4.7
-     - ``top_signoff1``, ``make figures-clocks``
+     - 16.4
+     - 14.6
+
+At SS, three SRAM clock pins stand more than 80 ps ahead of their trackers'
+registers (``u_track7``, ``u_track11`` and ``u_track12``, 88.7 to 135.1 ps),
+and one (``u_track5``) is 21.3 ps behind them. Sign-off's timing of
+``top_signoff2`` puts ``cfg_clk_out`` at its pin at 434.6 ps at SS and
+263.7 ps at FF, 8.7 and 7.7 ps ahead of the AXI registers.
+
+The flow's own clock check on the same layout (``make top-clock-check`` on
+``top_route10``) reads the partitions through their abstract and measures
+core_clk at 602.7 ps over the top's registers at SS. It counts the lockup
+latches at the partition boundaries in core_clk's skew and reports 135.1 ps,
+against the 106.0 ps above without them.
 
 A ``ch_clk{i}`` pin of the top touches the partition's ``ch_clk`` pin, so the
 top adds nothing to ch_clk and its insertion is the partition's.
