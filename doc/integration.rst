@@ -488,8 +488,8 @@ of 0 ps makes the neighbour responsible for its own hold time.
    * - ``scan_in`` and ``scan_out``
      - func
      - core_clk, the top's registers
-     - 555 / 0
-     - 100 / 0
+     - 555 / 0, hold only
+     - 100 / 0, hold only
    * - ``core_rst_n``, ``cfg_rst_n``
      - func
      - core_clk, the top's registers
@@ -562,9 +562,11 @@ of 0 ps makes the neighbour responsible for its own hold time.
      -
 
 The north-edge budgets of the partition are shared out inside the top and
-concern the integrator only through flat timing. The 100 ps on the top's
-``scan_out`` in functional mode is a token figure, since the tester reads the
-chains only in shift. ``cfg_clk_out`` gets 200 ps of hold slack from outside in
+concern the integrator only through flat timing. In functional mode the top's
+scan ports keep their hold checks, but setup from ``scan_in`` and to
+``scan_out`` is false. With ``scan_en`` at 0 no register takes its scan input,
+and the equivalence check proves this by holding ``scan_en`` at 0 against the
+RTL, which has no scan path. The tester reads the chains only in shift. ``cfg_clk_out`` gets 200 ps of hold slack from outside in
 shift, since nothing samples it there.
 
 The worst slack at each interface, in functional mode unless noted, shows how
@@ -581,40 +583,47 @@ ports through the partition's abstract.
      - Hold FF
      - Run
    * - PHY inputs
-     - +409.5
-     - +81.6
+     - +419.4
+     - +70.4
      - +28.8
-     - ``chan_route4``
+     - ``chan_route6``
    * - PHY outputs
-     - +520.0
-     - +118.7
-     - +53.1
-     - ``chan_route4``
+     - +530.6
+     - +113.5
+     - +45.9
+     - ``chan_route6``
    * - TSV outputs
-     - +371.3
-     - +126.8
-     - +60.7
-     - ``top_signoff1``
+     - +352.9
+     - +81.0
+     - +29.3
+     - ``top_signoff2``
    * - AXI inputs
-     - +546.8
-     - +175.9
-     - +76.8
-     - ``top_signoff1``
+     - +682.3
+     - +61.5
+     - +16.6
+     - ``top_signoff2``
    * - AXI outputs
-     - +675.5
-     - +141.5
-     - +67.2
-     - ``top_signoff1``
+     - +287.3
+     - +334.1
+     - +160.5
+     - ``top_signoff2``
    * - ``scan_in``, shift
-     - +5,534.9
-     - +88.9
-     - +81.5
-     - ``top_signoff1``
+     - +5,371.9
+     - +120.7
+     - +46.0
+     - ``top_signoff2``
    * - ``scan_out``, shift
-     - +5,243.6
-     - +508.2
-     - +296.9
-     - ``top_signoff1``
+     - +5,592.5
+     - +274.9
+     - +120.3
+     - ``top_signoff2``
+
+The TSV rows count from the top's registers, which sign-off finds at 602.7 ps
+(mean of the 780 core_clk port registers at SS). A TSV driver built to
+595 ps at SS is therefore 7.7 ps ahead of them and has 88.7 ps of hold at SS.
+At FF the +29.3 ps is what a TSV driver's registers may lag ours before hold
+fails. The figures were taken from every slack line of the sign-off timing
+tables (``sta.tsv``) of the named runs, grouped by port.
 
 Constraints as delivered
 ------------------------
@@ -637,7 +646,9 @@ set:
   maximum delay of 1111 ps without clock latency and no hold check, because
   each ends in a synchronizer or is queue data qualified by a synchronized
   pointer. At both levels, each reset port has a maximum delay of 1111 ps to
-  its synchronizer and no hold check. There is no other exception.
+  its synchronizer and no hold check. At the top, in ``func``, setup from
+  ``scan_in`` and to ``scan_out`` is false (see above). There is no other
+  exception.
 
 Resets
 ======
