@@ -710,16 +710,17 @@ ch_clk low. Every root mux then passes scan_clk, and every clock gate is open
 through its test enable. In functional mode ``test_mode``, ``scan_en`` and
 ``scan_clk`` stay at 0.
 
-Chain *k* runs from ``scan_in[k]`` through the top's cfg_clk flops and core_clk
-flops, then through chain *k* of ``u_chan0`` to ``u_chan7`` in turn, to
-``scan_out[k]``. A negative-level lockup latch (``DLLx1``) sits wherever a
-chain leaves one clock tree for another. That makes 4 latches in each
-partition chain and 9 in the top's part (one at the change of tree and one at
-each partition boundary), 41 per chain. The latches add no cycle. The flops of
-the reset synchronizers are on no chain. The longest chain takes 6,011
-scan_clk cycles, 60.1 us per load.
+Chain *k* runs from ``scan_in[k]`` west to east through the top's core_clk
+flops and then its cfg_clk flops, turns back through chain *k* of ``u_chan7``
+down to ``u_chan0``, and ends at ``scan_out[k]``, beside where it began. A
+negative-level lockup latch (``DLLx1``) sits wherever a chain leaves one clock
+tree for another. That makes 4 latches in each partition chain and 9 in the
+top's part (one at the change of tree and one at each partition boundary), 41
+per chain. The latch out of cfg_clk's tree takes core_clk's early edge. The
+latches add no cycle. The flops of the reset synchronizers are on no chain.
+The longest chain takes 6,013 scan_clk cycles, 60.1 us per load.
 
-.. list-table:: Chains, ``make scan-sim-chan`` on ``chan_route4`` and ``make scan-sim-top`` on ``top_signoff1``
+.. list-table:: Chains, ``make scan-sim-chan`` and ``make scan-sim-top`` on the netlists of ``chan_route6`` and ``top_signoff2``
    :header-rows: 1
 
    * - Chain
@@ -731,62 +732,65 @@ scan_clk cycles, 60.1 us per load.
    * - 0
      - 611
      - inverting
-     - 5,986
-     - non-inverting
-     - 1,098
+     - 5,987
+     - inverting
+     - 1,099
    * - 1
      - 613
      - inverting
-     - 6,003
+     - 6,005
      - inverting
-     - 1,099
+     - 1,101
    * - 2
      - 612
      - non-inverting
-     - 5,994
+     - 5,996
      - non-inverting
-     - 1,098
+     - 1,100
    * - 3
      - 613
      - inverting
-     - 6,003
+     - 6,005
      - inverting
-     - 1,099
+     - 1,101
    * - 4
      - 612
      - non-inverting
-     - 5,994
-     - non-inverting
-     - 1,098
+     - 5,995
+     - inverting
+     - 1,099
    * - 5
      - 613
      - inverting
-     - 6,003
+     - 6,005
      - inverting
-     - 1,099
+     - 1,101
    * - 6
      - 612
      - non-inverting
-     - 5,994
+     - 5,996
      - non-inverting
-     - 1,098
+     - 1,100
    * - 7
      - 614
      - non-inverting
-     - 6,011
+     - 6,013
      - inverting
-     - 1,099
+     - 1,101
 
 Lengths are in flops, which is also the number of scan_clk cycles. A top
 chain holds its own flops and then eight partition chains, so chain 0 is
-1,098 + 8 x 611 = 5,986 flops. The top's own split comes from the chain list
-that the top's scan stitch writes. Both shift checks passed on these netlists,
-each with the simulated length and polarity equal to the traced ones.
+1,099 + 8 x 611 = 5,987 flops. The top's own split comes from the chain list
+that the top's scan stitch writes (8,802 flops in all). Both shift checks
+passed on these netlists, each with the simulated length and polarity equal to
+the traced ones. The top's simulation shifted all eight chains in 24,308
+scan_clk cycles.
 
 The scan ports take 4 ns each way of the 10 ns period, counted from the mean
-scan_clk arrival at the top's registers. scan_clk reaches the eight partition
-copies at very different times. Its tree starts at the west edge, and the
-arrival grows from ``u_chan0`` to ``u_chan7``.
+scan_clk arrival at the top's registers. scan_clk's tree starts at the west
+edge, and the delay buffers at each partition's ``scan_clk`` pin bring the
+partition's registers to the top's mean, so the chain crossings between the
+levels see one edge within a few tens of picoseconds.
 
 .. list-table:: scan_clk between the levels, shift mode (ps)
    :header-rows: 1
@@ -796,24 +800,30 @@ arrival grows from ``u_chan0`` to ``u_chan7``.
      - FF
      - Run and check
    * - Arrival at the top's registers, mean
-     - 797.3
-     - 460.4
-     - ``top_signoff1``, ``make figures-clocks``
+     - 970.1
+     - 557.5
+     - ``top_signoff2``, ``make figures-clocks``
    * - Arrival at the partition copies, mean of ``u_chan0`` to ``u_chan7``
-     - 402.1 to 977.1
-     - 227.9 to 537.3
-     - ``top_signoff1``, ``make figures-clocks``
-   * - Offset between the levels at the chain crossings
-     - not yet measured
-     - not yet measured
-     - to come from the flat timing check, run not yet named
+     - 941.6 to 974.3
+     - 519.3 to 550.0
+     - ``top_signoff2``, ``make figures-clocks``
+   * - Offset between the levels at the chain crossings, each copy's late
+       mean at its scan flops less the top's
+     - −29.3 to −0.6
+     - −39.8 to −10.1
+     - ``top_signoff2`` and ``chan_route6``, ``make figures-flat-timing``
+
+Every copy is a little early, most of all ``u_chan5`` and ``u_chan6``. Flat
+timing meets hold on every scan link and lockup latch in shift, with the worst
+at +41.9 ps at SS and +13.4 ps at FF.
 
 Capture is not a timed mode of this block. The constraints time shift
 (``scan_en`` 1) and the functional mode, and nothing times the functional D
-paths under scan_clk with ``scan_en`` at 0. The flat timing check does time
-those D paths in shift mode, and its hold misses across the partition
-boundaries (open items) lie on exactly the paths that a capture cycle would
-use.
+paths under scan_clk with ``scan_en`` at 0. In shift, the flat timing check
+lists the D pins of scan flops apart and does not judge them, because
+``scan_en`` keeps them from capturing. Their worst hold there is −10.6 ps at SS
+and −22.9 ps at FF (105 and 339 pins, the worst on the PHY inputs into the port
+registers), and those are paths that a capture cycle would use.
 
 Power
 =====
