@@ -844,14 +844,17 @@ the three M9 straps of its net that the pad covers.
      - Feed points
    * - VDD
      - (10 + 40 *m*, 10 + 40 *n*) um
-     - 56
-     - 820
+     - 70
+     - 966
    * - VSS
      - (30 + 40 *m*, 30 + 40 *n*) um
      - 52
      - 780
 
-The drop figures below hold for bumps at these positions on every copy. The
+The counts are those of the power sources in the top's sign-off configuration
+of ``top_signoff2``. The VDD row at y = 170 um overhangs the north edge and
+keeps nine feed points a bump. The drop figures below hold for bumps at these
+positions on every copy. The
 outline is 548.64 um wide, which is no multiple of 40 um, so copies placed
 edge to edge cannot all keep these positions. A copy whose bumps land
 elsewhere on its mesh needs its drop analysis run again with the die's bumps.
@@ -930,28 +933,28 @@ SRAMs' share of the top's drop is therefore on the safe side.
      - Run
    * - Partition
      - VDD
-     - 1.53 mV
-     - 0.22%
+     - 1.28 mV
+     - 0.18%
      - 1.0%
-     - ``chan_route4``
+     - ``chan_route6``
    * - Partition
      - VSS
-     - 1.47 mV
-     - 0.21%
+     - 1.38 mV
+     - 0.20%
      - 1.0%
-     - ``chan_route4``
+     - ``chan_route6``
    * - Top
      - VDD
-     - 3.86 mV
-     - 0.55%
+     - 4.76 mV
+     - 0.68%
      - 2.0%
-     - ``top_signoff1``
+     - ``top_signoff2``
    * - Top
      - VSS
-     - 5.26 mV
-     - 0.75%
+     - 5.36 mV
+     - 0.77%
      - 2.0%
-     - ``top_signoff1``
+     - ``top_signoff2``
 
 Idle and full-load power
 ------------------------
@@ -961,7 +964,7 @@ pseudo-channel every two core_clk cycles), and idle is every channel in
 power-down with its refresh wake-ups. Both are at TT from netlist simulation
 activity on the routed netlists and parasitics.
 
-.. list-table:: ``make figures-idle-power`` on ``top_signoff1`` with the partitions of ``chan_route4`` (mW, TT)
+.. list-table:: ``make figures-area-power`` on ``top_signoff2`` with the partitions of ``chan_route6`` (mW, TT)
    :header-rows: 1
 
    * - Part
@@ -969,31 +972,33 @@ activity on the routed netlists and parasitics.
      - Full load
      - Idle share
    * - One partition, standard cells
-     - 0.991
-     - 9.048
-     - 10.95%
+     - 0.978
+     - 9.006
+     - 10.86%
    * - Top's own standard cells
-     - 6.470
-     - 19.164
-     - 33.76%
+     - 2.216
+     - 17.435
+     - 12.71%
    * - Whole block, standard cells
-     - 14.397
-     - 91.483
-     - 15.74%
+     - 10.039
+     - 89.432
+     - 11.22%
    * - 16 SRAMs (typical-only model)
      - 3.212
      - 40.762
      - 7.88%
    * - Whole block, sum of the two rows above
-     - 17.609
-     - 132.244
-     - 13.32%
+     - 13.251
+     - 130.194
+     - 10.18%
 
-The limit of 15% applies to standard-cell power at each level. Sign-off's own
-power check reports 169.3 mW for the top on the same workload
-(``top_signoff1``). It adds the partitions at their own sign-off figure
-(8.76 mW each, ``chan_route4``) and 2.5 mW per SRAM on top of the SRAMs'
-modelled power, so it does not compare with the table.
+The limit of 15% applies to standard-cell power at each level, and both levels
+meet it. In power-down the top's register file, configuration copies and each
+bus's port registers stand on gated clocks, which took the top's own idle
+power from 6.47 mW to 2.22 mW. Sign-off's own power check reports 167.3 mW for
+the top on the same workload (``top_signoff2``). It adds the partitions at
+their own sign-off figure (8.721 mW each, ``chan_route6``) and 2.5 mW per SRAM
+on top of the SRAMs' modelled power, so it does not compare with the table.
 
 Estimates and open items
 ========================
