@@ -994,8 +994,8 @@ activity on the routed netlists and parasitics.
 
 The limit of 15% applies to standard-cell power at each level, and both levels
 meet it. In power-down the top's register file, configuration copies and each
-bus's port registers stand on gated clocks, which took the top's own idle
-power from 6.47 mW to 2.22 mW. Sign-off's own power check reports 167.3 mW for
+bus's port registers stand on gated clocks. Before they did, the top's own
+cells drew 6.47 mW in idle (``top_signoff1``). Sign-off's own power check reports 167.3 mW for
 the top on the same workload (``top_signoff2``). It adds the partitions at
 their own sign-off figure (8.721 mW each, ``chan_route6``) and 2.5 mW per SRAM
 on top of the SRAMs' modelled power, so it does not compare with the table.
@@ -1015,8 +1015,8 @@ them are estimates:
   figures-clocks``) read the partitions' netlist and parasitics instead, and
   stand in where the abstract cannot see a path.
 
-The misses that sign-off or our own checks report for the current layouts
-stand in the project's pending list:
+The misses that sign-off or our own checks report for the final layouts stand
+in the project's pending list:
 
 .. list-table:: Misses (ps unless noted)
    :header-rows: 1
@@ -1027,55 +1027,65 @@ stand in the project's pending list:
      - What stands in
    * - PHY ports at the top. The PHY pins touch the partition pins, so the nets
        have no wire, meet no buffer at the top and are timed from the ch_clk
-       pin, since the top has no ch_clk register.
-     - 624 nets without parasitics, 616 ports without a buffer, hold −255.6 at
-       SS and −149.1 at FF on 592 PHY inputs
-     - ``top_signoff1``
-     - Flat timing, which counts the budget from the partitions' registers
-       (functional hold +40.7 at SS and +12.5 at FF, ``top_signoff1``). The
-       partition's own port buffer check (``chan_route4``). The top's layout
-       check and the router's check for opens.
-   * - Slew on ``test_mode``'s buffer chain to the partitions
-     - 2 pins at 0.343 ns against 0.32 ns at SS
-     - ``top_signoff1``
-     - None. ``test_mode`` is a constant in both modes, and no repair round
-       has been run on it.
-   * - core_clk insertion
-     - See the top clock table (target 595 at SS)
-     - ``top_signoff1``
-     - Sign-off times the TSV budget from the measured arrival, so our side is
-       checked. Any difference from 595 ps moves the TSV drivers' hold slack
-       (section What the port budgets assume), which no check covers.
-   * - Idle power
-     - See the power table (limit 15%). The partition meets it.
-     - ``top_signoff1``
-     - None
-   * - Flat timing in shift mode
-     - Hold −364.5 at SS and −230.1 at FF on the D pins of scan flops across
-       the partition boundaries, and 75 to 76 PHY nets without parasitics
-     - ``top_signoff1``
-     - ``scan_en`` at 1 keeps those D pins from capturing during shift. The
-       shift simulations prove every chain's connection, length and polarity,
-       without delays.
+       pin, since the top has no ch_clk register. Sign-off lists these as its
+       three "tool:" rows.
+     - 624 nets without parasitics, 616 ports without a buffer, hold −262.2 at
+       SS and −146.3 at FF on 592 PHY inputs
+     - ``top_signoff2``
+     - Flat timing, which bridges the 624 nets at zero length and counts the
+       budget from the partitions' registers. It meets hold through every
+       partition port (+70.3 at SS, +28.9 at FF) and at every functional end
+       pin (+18.9 at SS, +6.2 at FF, both on a TSV output), run on
+       ``top_signoff2`` and ``chan_route6``. The partition's own port buffer
+       check (``chan_route6``). The top's layout check and the router's check
+       for opens. The top's own hold apart from the PHY inputs (``make
+       top-own-hold``) is +41.9 at SS and +13.4 at FF in ``func``, and +40.5
+       (``cfg_clk_out``) and +13.4 in ``shift``.
+   * - core_clk skew at the top's registers and across the levels
+     - 106.0 at SS against 80 and 100, from the register file's registers on
+       the free clock (551.7) to the gated scheduler trees (657.8). 75.6 at FF.
+     - ``top_signoff2``, ``make figures-clocks``
+     - Sign-off's port skew check passes (53.8 over the 780 core_clk port
+       registers at SS, limit 55.6) and so does its timing of every
+       core_clk path in both modes.
+   * - SRAM clock pins
+     - Three pins 88.7 to 135.1 ahead of their trackers' registers at SS
+     - ``top_signoff2``, ``make figures-clocks``
+     - Sign-off's timing of the SRAM pins (typical-only view, so an estimate)
+       and flat timing meet setup and hold.
+   * - Mutants at the top
+     - Sign-off's mutant check caught 25 of 30 (83.3% against 85%) on the
+       bench as it stood then
+     - ``top_signoff2``
+     - ``mut_top4`` on the final bench catches 26 of 30 and 18 of 20 control
+       mutants (run record *Testbench and mutants*).
 
 Other open points:
 
 * The top's shift-mode sign-off reads partition views written in functional
   mode, so it does not see the shift paths between the top and the
-  partitions. Flat timing stands in, and the scan_clk offset between the
-  levels (section Scan) is still to be measured.
+  partitions. Flat timing stands in and meets them (section Scan).
 * The top's abstract has no supply pin on M9 and its obstructions overhang the
   outline slightly, and the timing views carry no arc to ``cfg_clk_out``
   (section Hand-off views). The GDS, the netlist and the resolved constraints
   stand in.
-* No ECO round has been run on the routed top.
+* An ECO stage now runs on each routed level and gives its final database
+  (``10_eco`` in the partition, ``7_eco`` at the top). It buffers every data
+  port of the top that meets logic directly.
 * The bench checks neither a counter clear in the same cycle as an increment,
   counter saturation, the TRK_CLEAR period, nor the exact cycle at which
   refusal starts after ``core_rst_n`` falls (*Kythnos-CSEQ testbench*, section
-  What is not checked). Two survivors of the top's control mutants are not
-  answered (run record *Testbench and mutants*).
-* The partition's whole sign-off ran before the bench gained its NOP phase.
-  Its bench, coverage, mutant and gate-level checks were run again on the
-  final bench and pass (run record *Partition sign-off: run chan_route4*).
-* The top's own logic is about 36,000 cells against a plan of 18,000, inside
-  the sign-off size limit of 54,000.
+  What is not checked). The two control survivors of ``mut_top4`` are the
+  tXP-load mutant, which acts only at tXP 0, outside the legal 2 to 15, and an
+  always-open port gate, which changes no output.
+* The partition's sign-off (``chan_route6``) passed its bench and mutant
+  checks. After the bench's last change they were run again and pass
+  (``bench_chan3`` 15 of 15 items, ``mut_chan4`` 28 of 30 and 19 of 20 control
+  mutants).
+* The top's own logic is 36,487 cells against a plan of 18,000, inside the
+  sign-off size limit of 54,000.
+* Two behaviours that a host sees have changed since the previous notes. A
+  PDE at the head of the row queue now waits for every pending refresh
+  (*Kythnos-CSEQ interface*, section Conflicts), and a new ``REF_INT`` takes
+  effect at the next window start of PC 0 (*Kythnos-CSEQ design
+  specification*, section Refresh).
