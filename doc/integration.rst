@@ -995,10 +995,11 @@ activity on the routed netlists and parasitics.
 The limit of 15% applies to standard-cell power at each level, and both levels
 meet it. In power-down the top's register file, configuration copies and each
 bus's port registers stand on gated clocks. Before they did, the top's own
-cells drew 6.47 mW in idle (``top_signoff1``). Sign-off's own power check reports 167.3 mW for
-the top on the same workload (``top_signoff2``). It adds the partitions at
-their own sign-off figure (8.721 mW each, ``chan_route6``) and 2.5 mW per SRAM
-on top of the SRAMs' modelled power, so it does not compare with the table.
+cells drew 6.47 mW in idle (``top_signoff1``). Sign-off's own power check
+reports 167.3 mW for the top on the same workload (``top_signoff2``). It adds
+the partitions at their own sign-off figure (8.721 mW each, ``chan_route6``)
+and 2.5 mW per SRAM on top of the SRAMs' modelled power, so it does not compare
+with the table.
 
 Estimates and open items
 ========================
