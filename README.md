@@ -11,43 +11,53 @@ one top level, `cseq_top`, holding eight copies of a hardened channel partition,
 
 ![Routed top level: eight partitions on the south edge, the SRAM band above](doc/images/cseq_top_routed_small.png)
 
-The partition `cseq_chan` passes the whole sign-off (SIGNOFF PASS, run
-`chan_route4` at commit 0ac2be3). The top `cseq_top` is routed to GDS, and its
-whole sign-off (run `top_signoff1`) fails on the PHY feed-throughs, where the
-command reads the partitions as abstracts, and on two slew pins. The design
-as a whole is **not signed off**: the open items below list what stands
-between it and a pass at both levels.
+The partition `cseq_chan` passes the whole sign-off (SIGNOFF PASS, 27 checks,
+run `chan_route6`, layout of commit 91c3dca). The top `cseq_top` is routed to
+GDS, and its whole sign-off (run `top_signoff2`, layout `top_route10`) leaves
+open only the three rows that the sign-off command cannot judge on an abutted
+hardened partition, which start with "tool:" in `signoff/pending`; its mutant
+check failed in that run on the bench before the bench's last phase, and the
+final bench's mutant run (`mut_top4`) meets the bar. The design as a whole is
+**not signed off**: the top is not signed off while the "tool:" rows stand, and
+the project's own clock check still misses the skew target listed under Open
+items.
 
-The RTL is frozen at commit 861d5c2, the last RTL change, which the
-gate-level runs called for. From there on an RTL change needs a reason from a
-report, a review or a failing test, named in its commit message.
+The RTL was frozen at commit 861d5c2. Since then it changed four times, each
+for a report, a review or a failing test named in its commit: the register
+file and configuration copies on gated clocks (0321413) and the bus port
+registers on gated clocks (0b00a0a), both for the idle-power check and each
+after its own review; a refresh that waited for a PDE while the PDE waited for
+it (859fb01) and a REF_INT written mid-interval that left PC 1 a bank off
+PC 0 (dc86410), both found by the bench.
 
 ## Targets and results
 
-| Target | Limit | Partition | Top | Run, commit |
+| Target | Limit | Partition | Top | Run |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS, 26 checks | FAIL, 24 checks pass; misses pending | chan_route4 (0ac2be3), top_signoff1 (cb4ad36) |
-| Setup at SS, routed, both modes | ≥ 0 | +100.0 ps | +54.6 ps | sign-off slack check |
-| Hold at SS and FF, routed, both modes | ≥ 0 | +12.2 ps | +12.5 ps at the top's own endpoints; −255.6 ps on the PHY feed-throughs (pending, "tool:") | sign-off slack check |
-| Flat timing across the hierarchy, SS and FF | ≥ 0 | | func: setup +54.0 / +252.7 ps, hold +40.7 / +12.5 ps; shift: hold −364.5 / −230.1 ps on scan flops' D pins, and 76 abutted PHY nets without parasitics (pending) | `make figures-flat-timing` |
+| Sign-off verdict | SIGNOFF PASS | PASS, 27 checks | FAIL: 25 pass; open on the three "tool:" rows; mutants 25 of 30 on the earlier bench | chan_route6, top_signoff2 |
+| Mutants, all and control | ≥ 85% and ≥ 70% | 28 of 30, 19 of 20 | 26 of 30, 18 of 20 with the final bench | chan_route6, mut_top4 |
+| Setup at SS, routed, both modes | ≥ 0 | +128.7 ps | +11.1 ps | sign-off slack check |
+| Hold at SS and FF, routed, both modes | ≥ 0 | +9.1 ps | own endpoints: +41.9 / +13.4 ps func, +40.5 / +13.4 ps shift; PHY inputs −262.2 / −146.3 ps ("tool:") | sign-off, `make top-own-hold` |
+| Flat timing across the hierarchy, SS and FF | ≥ 0 | | func: setup +3.6 ps, hold +18.9 / +6.2 ps; shift: hold +41.9 / +13.4 ps; 624 abutted nets bridged | flat_timing2, `make figures-flat-timing` |
 | Sustained column rate (`bench_col_per_kcycle`) | ≥ 7,996 | 8,000 | 8,000 | sign-off bench, workload run |
 | Uncontended latency (`bench_col_latency_max`) | ≤ 11 cycles | 10 | 10 | sign-off bench, latency run |
-| Placed cells, whole block | about 234,000 (estimate); sign-off size bar 81,000 / 54,000 synthesized | 26,386 placed, 23,567 from synthesis | 52,460 placed, 35,938 from synthesis; whole block 263,548 placed (112.6%), 224,474 without the back end's cells (95.9%) | cells1 (f5ee378), `make figures-cells` |
-| Partition utilization | 60% | 60.4% (cells and taps over the core) | | chan_route4 |
-| Channels between partitions | ≤ 12 um | | 9.828 um, 6.048 and 6.372 um at the ends | top_route8 |
+| Outline | ≤ 6,770 um2, height/width 1.95 to 2.05; ≤ 96,000 um2 | 6,767.7 um2, 1.982 | 95,990 um2 | chan_route6, top_signoff2 |
+| Placed cells, whole block | about 234,000 (estimate) | 26,111 | 56,884; whole block 265,772 placed | chan_route6, top_route10 |
+| Partition utilization | 60% | 60.4% | | `make figures-utilization` |
+| Channels between partitions | ≤ 12 um | | 9.828 um | `make figures-utilization` |
 | SLVT share | ≤ 32% | 0% | 0% | `make figures-vt` |
-| Static IR drop per rail | 1.0% / 2.0% | 0.22% | 0.75% | sign-off ir check |
-| Skew per domain | ≤ 80 ps | ch_clk 4.6 ps, core_clk 9.3 ps (SS) | core_clk 73.0 ps, cfg_clk 5.4 ps (SS) | `make figures-clocks` |
-| core_clk skew across levels | ≤ 100 ps | | 96.1 ps (SS), 49.8 ps (FF) | `make figures-clocks` |
-| Insertion ch_clk / cfg_clk / core_clk | 350 / 420 / 595 ps | ch_clk 363.5 ps | cfg_clk 421.0 ps, core_clk 399.8 ps at the top's registers, 434.3 ps over both levels (miss, pending) | `make figures-clocks` |
-| Hold-buffer area | < 8% / < 10% | 2.29% | 4.33% | `make figures-hold-area` |
-| Idle power ratio, all channels in power-down | ≤ 15% | 10.95% (TT) | 33.76% of the top's own cells, 15.74% of the whole block (miss, pending) | `make figures-idle-power` |
-| Scan shift through every chain | all pass | 8 chains, 611 to 614 flops | 8 chains through the top and all eight partitions, 5,986 to 6,011 flops and latches | `make scan-sim-chan`, `scan-sim-top` |
+| Static IR drop per rail | 1.0% / 2.0% | 0.20% | 0.77% | sign-off ir check |
+| Insertion ch_clk / cfg_clk / core_clk | 350 / 420 / 595 ps | ch_clk 355.1 ps | cfg_clk 443.3 ps; core_clk 603.3 ps at the top's registers, 610 to 627 ps at the partitions', 613.2 ps over both levels | clocks2, `make figures-clocks` |
+| Skew per domain | ≤ 80 ps | ch_clk 16.4 ps, core_clk 6.5 ps | core_clk 106.0 ps (miss), cfg_clk 3.8 ps | clocks2 |
+| core_clk skew across levels | ≤ 100 ps | | 106.0 ps (miss); means 12.9 ps apart | clocks2 |
+| Hold-buffer area | < 8% / < 10% | 2.10% | 7.48% (every HB cell counted) | `make figures-hold-area` |
+| Idle power ratio, all channels in power-down | ≤ 15% | 10.86% (TT) | 12.71% of the top's own cells, 11.22% of the whole block (TT) | `make figures-idle-power` |
+| Scan shift through every chain | all pass | 8 chains | 8 chains through the top and all eight partitions | `make scan-sim-chan`, `scan-sim-top` |
 
 Figures of the top rest on the partition's Liberty abstract and on the SRAM's
-typical-only timing view, so they are estimates. The run names are rows of
+typical-only timing view, so they are estimates. Run names are rows of
 `runs/runs.csv`; the own checks ran on the sign-off runs' final netlists and
-parasitics.
+parasitics. The placed-cell figures count no taps or fillers.
 
 ## Building and testing
 
@@ -57,19 +67,22 @@ at both levels and its coverage and mutant checks at the top, takes the
 partition from RTL through placement with its flow checks, equivalence against
 the RTL, early sign-off and layout target check, and runs early sign-off on the
 top's synthesized netlist. `make model` runs the reservation protocol's model
-checks, `make xcheck` the four-state check, and `make bench-test-mode-check`
-and `make bench-nop-check` the bench's checks on spoiled RTL; they run outside
-CI.
+checks, `make xcheck` the four-state check, and `make bench-test-mode-check`,
+`make bench-nop-check` and `make bench-rfc-check` the bench's checks on spoiled
+RTL; they run outside CI.
 
 `make signoff` rebuilds both levels from the checkout to GDS with their
-hand-off views, runs the sign-off command on the partition and then on the top,
-and then the project's own checks on the final netlists: the scan shift
-through every chain (`scan-sim-chan`, `scan-sim-top`), flat timing across the
-hierarchy and the clock targets (`figures-flat-timing`, `figures-clocks`), and
-the hold-buffer area, SLVT share, utilization and channels, and idle power
-ratio (`figures-area-power`). Each own check also runs on a spoiled input and
-must fail there. The target fails unless both levels are signed off and every
-check passes. It runs outside CI and takes about three hours on 8 threads.
+hand-off views (`make handoff`), runs the sign-off command on the partition and
+then on the top, and then the project's own checks on the final netlists: the
+scan shift through every chain (`scan-sim-chan`, `scan-sim-top`), flat timing
+across the hierarchy and the clock targets (`figures-flat-timing`,
+`figures-clocks`), and the hold-buffer area, SLVT share, utilization and
+channels, and idle power ratio (`figures-area-power`). Each own check also
+runs on a spoiled input and must fail there. The target fails unless both
+levels are signed off and every check passes. It runs outside CI and takes
+about three hours on 8 threads. The figures above come from the stage targets
+and sign-off runs named in the table, run one by one on the final layouts, not
+from one `make signoff` on a clean checkout.
 
 The project needs the installed sign-off command `signoff` (its
 configuration is in `signoff/`), OpenROAD, Verilator, KLayout's Python module
@@ -80,10 +93,11 @@ SIGNOFF PASS from `signoff` counts as signed off.
 | Target | What it builds |
 |---|---|
 | `make synth-chan`, `make synth-top` | Netlists of both levels |
-| `make chan-place`, `make chan-gds`, `make chan-abstract` | The placed and the routed partition, its GDS, LEF and timing views |
-| `make top-place`, `make top-gds` | The placed and the routed top and its GDS |
-| `make chan-handoff`, `make top-handoff` | The integrator's set of each level in `build/handoff/`: GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF at SS and FF, the constraints of both modes as committed and as resolved on the layout, and the pin order |
+| `make chan-place`, `make chan-gds`, `make chan-abstract` | The placed and the routed partition (through its ECO stage), its GDS, LEF and timing views |
+| `make top-place`, `make top-eco`, `make top-gds` | The placed top, the routed top after its ECO stage, and its GDS |
+| `make handoff` | The integrator's set of both levels in `build/handoff/cseq_chan` and `build/handoff/cseq_top`: GDS, LEF, Liberty at SS, TT and FF, netlists with and without supplies, SPEF at SS and FF, the constraints of both modes as committed and as resolved on the layout, and the pin order |
 | `make chan-ci`, `make top-ci` | Each level's own checks |
+| `make top-clock-check`, `make top-own-hold` | The top's trees against the clock targets; the top's own worst hold apart from the PHY inputs, from a sign-off run |
 | `make signoff` | Both levels to GDS, the sign-off command at each, the own checks |
 
 ## Documents
@@ -96,38 +110,34 @@ base-die integrator how to place, connect, time and power the block.
 *Kythnos-CSEQ testbench* gives the test plan,
 *Kythnos-CSEQ protocol models* the model checks, and *Design review findings*
 keeps the review table. `runs/` holds the run table and a record of each run
-that decided something.
+that decided something; the closure of the top is in the run record *Top
+closure: chains, gates at the root, root delay*.
 
 ## Open items
 
 Each miss stands in `signoff/pending` with its figure.
 
-- PHY feed-throughs at the top. Each PHY port touches its partition's pin, as
-  the floorplan has the PHY abut the partition. Sign-off reads the partitions
-  as abstracts, so it finds no wire to extract on 624 nets, no buffer at 616
-  ports and a hold miss of −255.6 ps at SS on 592 PHY inputs, because the
-  port budget counts from the port when the top has no ch_clk register. These
-  rows start with "tool:"; flat timing, which counts the budget from the
-  partitions' registers, meets functional hold at +40.7 ps (SS) and +12.5 ps
-  (FF), and the partition's own sign-off passes its port buffers.
-- core_clk insertion at the top is 400 ps against 595 ps (*Kythnos-CSEQ
-  implementation*, Top back end). Padding at the root met it but broke setup
-  on the functional scan_in paths.
-- Two pins of test_mode's buffer chain at the top are 0.343 ns against the
-  0.32 ns slew limit. No ECO round has been run on the routed top.
-- Idle power at the top: with every channel in power-down the top's own cells
-  draw 33.8% of their full load and the whole block 15.7% (limit 15%), mostly
-  in the core_clk buffers ahead of the per-pair clock gates. The partition
-  meets it at 11.0%.
-- Flat timing in shift mode misses hold on the D pins of scan flops across the
-  partition boundary (−364.5 ps at SS), paths that shifting does not capture.
-- The partition's whole sign-off ran before the bench gained the NOP phase of
-  the errors run; its bench, coverage, mutant and gate-level checks were run
-  again on the final bench and pass (run record *Partition sign-off*).
-- Two survivors of the top's control mutant draw are not answered (run record
-  *Testbench and mutants*). The top's own logic is about 36,000 cells against a
-  plan of 18,000, inside the sign-off size bar of 54,000.
-- The testbench does not check a counter clear in the same cycle as an
-  increment, counter saturation, the TRK_CLEAR period or the exact cycle at
-  which refusal starts after `core_rst_n` falls (*Kythnos-CSEQ testbench*,
-  What is not checked).
+- PHY feed-throughs at the top ("tool:" rows). Each PHY port touches its
+  partition's pin, as the floorplan has the PHY abut the partition. Sign-off
+  reads the partitions as abstracts, so it finds no wire to extract on 624
+  nets, no buffer at 616 ports, and a hold miss of −262.2 ps at SS on 592 PHY
+  inputs, because the port budget counts from the port when the top has no
+  ch_clk register. Flat timing, which bridges those nets at zero length and
+  counts the budget from the partitions' registers, meets every path; the
+  partition's own sign-off passes its port buffers. The top is not signed off
+  while these rows stand.
+- core_clk skew. The insertion target is met at both levels, but the top's
+  registers spread over 106.0 ps (limit 80) and all registers of both levels
+  over 106.0 ps (limit 100): the free-clock transfer registers of the register
+  file arrive about 50 ps before the gated scheduler trees, whose gates stand
+  at the root. The leaf balance of the clock-tree stage worked on placement
+  estimates. Three SRAM clock pins stand more than 80 ps ahead of their
+  trackers' registers (the SRAM level walk moved them too far up).
+- The whole sign-off of the top ran on the bench before its REF_INT 600 phase
+  and caught 25 of 30 mutants; the final bench catches 26 of 30 (`mut_top4`),
+  and its bench, coverage and gate-level checks were run again on the final
+  bench (run record *Testbench and mutants*).
+- The testbench cannot see an activate lost at a port gate (review row 20),
+  and the tXP-load mutant acts only at tXP 0, outside the legal range.
+- CI's mutant check at the top now takes most of CI's time; a CI rehearsal on
+  a clean clone passed, on a loaded machine.
