@@ -254,8 +254,8 @@ and 6 um from the bump's center, fifteen points a bump. Points that fall off the
 mesh, where a bump overhangs the die's edge beyond the last strap, are dropped,
 and so is a bump that keeps none.
 
-On the present outline 56 VDD bumps and 52 VSS bumps feed the block, with 820
-and 780 feed points. The bump map script writes these points into the sign-off
+On the present outline (548.640 x 174.960 um) the bump map gives 966 VDD and
+780 VSS feed points. The bump map script writes these points into the sign-off
 configuration as the power sources, and one source file per net for the
 floorplan's drop analysis. The layout check reads the points back and fails if
 any of them lies off a strap of its net.

@@ -527,7 +527,8 @@ Results
      -
    * - Hold buffers
      - 6,281 cells, 436.4 um2, 5.72% of the standard-cell area (limit 10%)
-     -
+     - 7.48% by ``make figures-hold-area``, which counts every HB cell,
+       those of setup and load repair too
 
 Our timer's worst hold is ``cfg_clk_out`` in shift, whose path runs through the
 divided clock. With both corners in one session the divided clock takes the
