@@ -400,3 +400,63 @@ Not run or not checked
   idle saving. The register file and the AXI slave draw the same at full load
   as in idle (1.8822 against 1.8734 mW, 0.1578 against 0.1579 mW), so the
   workload's window holds no AXI write and almost no event.
+
+After the change
+================
+
+The register-file and copy gates (``0321413``), the bus port gates
+(``0b00a0a``) and the gates at the root were laid out in ``top_route10`` and
+judged in ``top_signoff2``. ``make figures-idle-power`` on those netlists
+(run ``idle_power2``) passes at every level, and the same breakdown
+(``make figures-idle-breakdown``, same dumps and parasitics, TT) reads:
+
+.. list-table:: Idle power of the top's own cells by group, before (``top_signoff1``) and after (``top_signoff2``), mW at TT
+   :header-rows: 1
+
+   * - Group
+     - Before
+     - After
+     - Registers clocked in power-down, after
+   * - Register file
+     - 1.8734
+     - 0.4837
+     - 255 of 1,348
+   * - Configuration copies
+     - 1.1958
+     - 0.0080
+     - 0 of 1,020
+   * - Bus units' port registers
+     - 0.7637
+     - 0.0289
+     - 4 of 660
+   * - core_clk trunk shared by groups
+     - 1.6116
+     - 0.8181
+     -
+   * - Divider, cfg_clk and AXI slave
+     - 0.1579
+     - 0.1776
+     - 157 (at half rate)
+   * - Refresh timebase
+     - 0.0668
+     - 0.1178
+     - 61
+   * - Four gated bus regions together
+     - 0.2574
+     - 0.2680
+     -
+   * - Everything else
+     - 0.5429
+     - 0.3318
+     -
+   * - Top's own cells, idle / full load
+     - 6.4695 / 19.1641 (33.8%)
+     - 2.2159 / 17.4350 (12.7%)
+     -
+
+The whole block's standard cells went from 15.74% to 11.22% and the partition
+reads 10.86%. What stays clocked at the top in power-down is the register
+file's port registers of the event counts and the AXI transfer (255), the
+timebase, the AXI slave on cfg_clk, and the trunk that reaches them and the
+partitions' core_clk pins, now 37% of the idle total. The timebase grew by
+the twelve registers of the REF_INT fix (``dc86410``).
