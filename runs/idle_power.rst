@@ -447,7 +447,7 @@ judged in ``top_signoff2``. ``make figures-idle-power`` on those netlists
      -
    * - Everything else
      - 0.5429
-     - 0.3318
+     - 0.3138
      -
    * - Top's own cells, idle / full load
      - 6.4695 / 19.1641 (33.8%)
