@@ -313,21 +313,40 @@ top-handoff: $(TOP_GDS) $(TOP_VIEW_SESSIONS) $(TOP_VIEWS)/cseq_top.pins.csv chan
 	@ls $(HANDOFF)/cseq_top
 
 # Whole sign-off: both levels rebuilt to GDS with their hand-off views, the sign-off command at each level,
-# then the project's own checks on the final netlists. Every step runs, and the target fails at the end if
-# any step failed or a level is not signed off.
-OWN_CHECKS := scan-sim-chan scan-sim-top figures-flat-timing figures-clocks figures-area-power
+# then the project's own checks on the final netlists. The partition's sign-off runs while the top is laid
+# out (one sign-off at a time; the top's layout reads only the partition's abstract). Every step runs, and
+# the target fails at the end if any step failed or a level is not signed off. SIGNOFF_FLAGS=--record
+# writes the run's figures to runs/signoff.csv.
+OWN_CHECKS := scan-sim-chan scan-sim-top figures-flat-timing figures-clocks figures-area-power top-own-hold
+SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff:
-	@failed=""; \
-	$(MAKE) handoff doc/images/cseq_chan_routed.png || failed="$$failed build"; \
-	signoff run signoff/cseq_chan.toml --out $(SIGNOFF_OUT)/cseq_chan || failed="$$failed cseq_chan"; \
-	signoff run $(TOP_SIGNOFF) --out $(SIGNOFF_OUT)/cseq_top || failed="$$failed cseq_top"; \
+	@failed=""; mkdir -p $(SIGNOFF_OUT); \
+	$(MAKE) chan-handoff doc/images/cseq_chan_routed.png || failed="$$failed chan-build"; \
+	( signoff run signoff/cseq_chan.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/cseq_chan > $(SIGNOFF_OUT)/cseq_chan.log 2>&1 ) & \
+	chan_run=$$!; \
+	$(MAKE) handoff || failed="$$failed top-build"; \
+	wait $$chan_run || failed="$$failed cseq_chan"; tail -3 $(SIGNOFF_OUT)/cseq_chan.log; \
+	signoff run $(TOP_SIGNOFF) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/cseq_top || failed="$$failed cseq_top"; \
 	for check in $(OWN_CHECKS); do $(MAKE) $$check || failed="$$failed $$check"; done; \
 	for level in cseq_chan cseq_top; do \
 	    grep -q '"verdict": *"PASS"' $(SIGNOFF_OUT)/$$level/report.json 2>/dev/null || failed="$$failed $$level-not-signed-off"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: both levels signed off and every own check passed"
+
+# Release bars at each level, after make signoff on the same checkout; each level's verdict is printed and
+# the target fails unless both pass
+.PHONY: release
+release:
+	@failed=""; \
+	for level in cseq_chan cseq_top; do \
+	    signoff run signoff/$$level.toml --release --out $(SIGNOFF_OUT)/release_$$level > $(SIGNOFF_OUT)/release_$$level.log 2>&1 \
+	        || failed="$$failed $$level"; \
+	    tail -1 $(SIGNOFF_OUT)/release_$$level.log; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make release: not released:$$failed"; exit 1; fi; \
+	echo "make release: both levels pass the release bars"
 
 # Pictures of the routed top, full size and reduced for the README
 doc/images/cseq_top_routed.png: $(TOP_FINAL_DEF) flow/top/image.tcl
