@@ -72,17 +72,18 @@ checks, `make xcheck` the four-state check, and `make bench-test-mode-check`,
 RTL; they run outside CI.
 
 `make signoff` rebuilds both levels from the checkout to GDS with their
-hand-off views (`make handoff`), runs the sign-off command on the partition and
-then on the top, and then the project's own checks on the final netlists: the
-scan shift through every chain (`scan-sim-chan`, `scan-sim-top`), flat timing
-across the hierarchy and the clock targets (`figures-flat-timing`,
-`figures-clocks`), and the hold-buffer area, SLVT share, utilization and
-channels, and idle power ratio (`figures-area-power`). Each own check also
-runs on a spoiled input and must fail there. The target fails unless both
-levels are signed off and every check passes. It runs outside CI and takes
-about three hours on 8 threads. The figures above come from the stage targets
-and sign-off runs named in the table, run one by one on the final layouts, not
-from one `make signoff` on a clean checkout.
+hand-off views (`make handoff`), runs the sign-off command on the partition
+while the top is laid out, then on the top, and then the project's own checks
+on the final netlists: the scan shift through every chain (`scan-sim-chan`,
+`scan-sim-top`), flat timing across the hierarchy and the clock targets
+(`figures-flat-timing`, `figures-clocks`), the hold-buffer area, SLVT share,
+utilization and channels, and idle power ratio (`figures-area-power`), and the
+top's own worst hold apart from the PHY inputs (`top-own-hold`). Each own check
+also runs on a spoiled input and must fail there. The target fails unless both
+levels are signed off and every check passes. With `SIGNOFF_FLAGS=--record` the
+sign-off runs write their figures to `runs/signoff.csv`. `make release`, run
+after it on the same checkout, applies the sign-off command's release bars to
+each level. Both run outside CI.
 
 The project needs the installed sign-off command `signoff` (its
 configuration is in `signoff/`), OpenROAD, Verilator, KLayout's Python module
@@ -111,7 +112,8 @@ base-die integrator how to place, connect, time and power the block.
 *Kythnos-CSEQ protocol models* the model checks, and *Design review findings*
 keeps the review table. `runs/` holds the run table and a record of each run
 that decided something; the closure of the top is in the run record *Top
-closure: chains, gates at the root, root delay*.
+closure: chains, gates at the root, root delay*. `DEVELOPERS.md` gives the
+team's working rules: build folder, thread counts, records and style.
 
 ## Open items
 

@@ -1,0 +1,68 @@
+# Working on Kythnos-CSEQ
+
+These are the team's working rules for this repository. The design itself is
+described in *Kythnos-CSEQ design specification*, the flow in *Kythnos-CSEQ
+implementation*.
+
+## Build folder and runs
+
+Make writes everything under `build/`. Point it at a folder on the cache disk
+before the first build (`ln -s /var/cache/kythnos/build/NAME build`) and keep
+the link out of git, so that CI and a release run start empty. A stage is
+rebuilt when the content of its inputs changes, not their dates, so a restored
+folder is reused as far as it still matches.
+
+Layout runs repeat exactly only at a fixed thread count. The partition's stages
+run on `THREADS` (8) and the top's on `TOP_THREADS` (4); keep those defaults for
+any figure that goes into a document, and name a different count in the run's
+record. Two makes never share one build folder, and only one whole sign-off
+runs at a time. A partial sign-off (`signoff run ... --only`) gets an `--out`
+folder of its own, since a run empties its folder first.
+
+Judge a layout idea at placement or global route. Start detailed routing only
+with no overflow and timing nearly met, and mend the last misses in the ECO
+stage on the routed database rather than by rerunning the flow.
+
+## Records
+
+Every run that decided something gets a row in `runs/runs.csv` and, when it
+changed the course, a short record in `runs/` with report lines, the cause, the
+fix and a before-and-after table. Failed runs are recorded too. A figure in a
+document names the run that made it.
+
+A miss that stands is written in `signoff/pending` with its figure and cause.
+A row whose reason starts with "tool:" marks a fault of the sign-off command's
+view, not of the design, and names the own check that stands in for it.
+Nothing is waived silently, and a check that can't run counts as failed.
+
+## Code and documents
+
+RTL is SystemVerilog, one module per file and one statement per line. SRAMs,
+clock gates and synchronizers sit behind the wrappers in `rtl/common/`. A
+complex module opens with two to four sentences on its purpose and operation;
+other files carry at most a short first line.
+
+Most comments are short labels naming the step below. A longer comment
+explains only a hazard, a workaround, a timing exception or an unusual value,
+with the action first and the reason after. Every timing exception in
+`constraints/` carries its reason beside it, and a multicycle or false path
+inside one clock has a proof or a testbench assertion that covers it.
+
+Flow scripts are plain sequences of tool commands, with variables set near
+their first use and procedures only for repeated work. Settings are grouped by
+flow stage and constraints by clock and interface. The layout scripts keep to
+OpenROAD's commands. The names of the installed synthesis, layout, simulation
+and equivalence tools, and their own commands, appear only in `tools/`, in
+commits of their own.
+
+Documents are reStructuredText in `doc/`, brief and in plain sentences, with
+tables for ports, registers and results. They cite each other by title and
+section. Generated files are committed together with their generator and say
+which target wrote them.
+
+## Commits
+
+Each commit makes one step and its message says what changed and what that
+gained. An RTL change after the freeze names, in its message, the report,
+review or failing test that calls for it. A check that the project writes is
+seen to fail once on a spoiled input before it is trusted.
