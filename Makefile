@@ -304,10 +304,16 @@ $(TOP_VIEWS)/cseq_top.pins.csv: $(TOP_FINAL_DEF) scripts/pin_order.tcl
 .PHONY: handoff
 handoff: chan-handoff top-handoff
 
-top-handoff: $(TOP_GDS) $(TOP_VIEW_SESSIONS) $(TOP_VIEWS)/cseq_top.pins.csv chan-handoff
+# The abstract covers every occupied layer with obstruction. M9 holds only the supply straps, so they
+# become the supply pins there in place of the obstruction, and the integrator can land its bumps on them.
+$(TOP_VIEWS)/cseq_top.supply.lef: $(TOP_VIEW_SESSIONS) $(TOP_FINAL_DEF) scripts/top/lef_supply_pins.py
+	python3 scripts/top/lef_supply_pins.py --def $(TOP_FINAL_DEF) --lef $(TOP_VIEWS)/cseq_top.lef --layer M9 -o $@
+
+top-handoff: $(TOP_GDS) $(TOP_VIEW_SESSIONS) $(TOP_VIEWS)/cseq_top.pins.csv $(TOP_VIEWS)/cseq_top.supply.lef chan-handoff
 	@rm -rf $(HANDOFF)/cseq_top && mkdir -p $(HANDOFF)/cseq_top
 	cp $(TOP_GDS) $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT) $(HANDOFF)/cseq_top/
-	cd $(TOP_VIEWS) && cp cseq_top.lef cseq_top_SS.lib cseq_top_TT.lib cseq_top_FF.lib cseq_top.v cseq_top.pg.v \
+	cp $(TOP_VIEWS)/cseq_top.supply.lef $(HANDOFF)/cseq_top/cseq_top.lef
+	cd $(TOP_VIEWS) && cp cseq_top_SS.lib cseq_top_TT.lib cseq_top_FF.lib cseq_top.v cseq_top.pg.v \
 	    cseq_top_SS.spef cseq_top_FF.spef cseq_top.func.resolved.sdc cseq_top.shift.resolved.sdc cseq_top.pins.csv \
 	    $(abspath $(HANDOFF))/cseq_top/
 	@ls $(HANDOFF)/cseq_top
