@@ -12,12 +12,11 @@ edge, the TSV drivers of its 16 core-die command slots and four return buses
 on its north edge, the management controller on its east edge and the tester
 on its west edge.
 
-These notes cover what is needed to place, connect, time and power the block.
 What happens at the pins and the register map are given in *Kythnos-CSEQ
 interface*, and the design itself in *Kythnos-CSEQ design specification*. The
 partition passes its whole sign-off and the top does not yet, so the block as
-a whole is not signed off. The last section lists what is open and which check
-stands in for each item meanwhile.
+a whole is not signed off. Section Estimates and open items says which check
+stands in for each open item meanwhile.
 
 Every measured figure names the run that made it, by the names of the
 project's run tables. Figures of the top come from its latest routed run and
@@ -30,10 +29,12 @@ Hand-off views
 ==============
 
 ``make handoff`` writes both sets, the partition's to
-``build/handoff/cseq_chan`` and the top's to ``build/handoff/cseq_top``, and
-``make signoff`` calls it after the sign-off runs. Every view is written from the level's last routed layout, the timing views and
-parasitics one corner and one mode per session. In the table, ``<level>`` is
-``cseq_chan`` or ``cseq_top``.
+``build/handoff/cseq_chan`` (``make chan-handoff`` alone) and the top's to
+``build/handoff/cseq_top``. ``make signoff`` builds both on its way, each
+before that level's sign-off. Every view is written from the level's last
+routed layout (``10_eco`` in the partition, ``7_eco`` at the top), the timing
+views and parasitics one corner and one mode per session. In the table,
+``<level>`` is ``cseq_chan`` or ``cseq_top``.
 
 .. list-table::
    :header-rows: 1
@@ -44,16 +45,16 @@ parasitics one corner and one mode per session. In the table, ``<level>`` is
      - Contents
    * - Layout
      - ``<level>.gds``
-     -
+     - none, from the routed DEF
      - Routed layout with the kit's cell layouts. The top's file also holds the
        partition's GDS. The kit ships no layout of ``fakeram7_256x32``, so the
        16 SRAMs appear in the top's GDS as their LEF outline and pins only.
    * - Abstract
      - ``<level>.lef``
-     -
+     - written in the SS functional session
      - Outline, signal and supply pins, and an obstruction over the whole area
-       of every layer the level uses (M1 to M6 for the partition, M1 to M9 for
-       the top)
+       of every layer the level uses (M1 to M6 for the partition, M1 to M8 for
+       the top), and at the top the M9 supply straps as pins
    * - Timing views
      - ``<level>_SS.lib``, ``<level>_TT.lib``, ``<level>_FF.lib``
      - SS (0.63 V, 100 C), TT (0.70 V, 25 C), FF (0.77 V, 0 C), functional
@@ -75,12 +76,12 @@ parasitics one corner and one mode per session. In the table, ``<level>`` is
      - Copies of the files in ``constraints/``
    * - Constraints as resolved
      - ``<level>.func.resolved.sdc``, ``<level>.shift.resolved.sdc``
-     - SS, both modes
+     - SS alone, both modes
      - The same constraints read on the routed layout and written out, each
        port delay with the register pin it counts from
    * - Pin order
      - ``<level>.pins.csv``
-     -
+     - none, from the routed DEF
      - One row per pin: edge, order along the edge, pin, direction, layer and
        centre (``x_um``, ``y_um``). South and north run west to east, west and
        east run south to north.
@@ -104,28 +105,99 @@ checksums that the two sign-off runs recorded for their inputs.
      - ``top_signoff2``
      - SIGNOFF FAIL, 25 checks pass (see open items)
 
-Some properties of the views matter once they leave this project:
+Limits of the views
+-------------------
 
+Each of these was checked in the files of ``build/handoff`` and their logs.
+
+* The top's timing views relate every AXI arc to core_clk (setup and hold on
+  the 65 AXI inputs, clock to output on the 41 AXI outputs), because cfg_clk is
+  generated inside the block and has no pin of its own. ``cfg_clk_out`` is an
+  output pin with no timing arc at all. A tool that reads only these views
+  therefore checks AXI against every core_clk edge instead of every second one,
+  and cannot find the controller's clock. The AXI interface has to be timed
+  from the netlist, the parasitics and the resolved constraints, in which
+  cfg_clk and ``cfg_clk_out`` are generated clocks (section The forwarded
+  cfg_clk and AXI).
+* Both abstracts were written with ``write_abstract_lef
+  -bloat_occupied_layers``, so an obstruction covers the whole outline on
+  every layer the level uses, M1 to M6 in the partition and M1 to M8 at the
+  top. The top's obstructions reach 0.023 um past the south and north edges,
+  where its M5 straps end. No die wiring can cross the block.
+* At the top, M9 holds nothing but the supply mesh, so the hand-off abstract
+  carries the 69 VDD and 68 VSS straps on M9 as supply pins (1.6 um wide,
+  VDD at x = 2 + 8k um from y = 1.2 to 170.8 um, VSS at x = 6 + 8k um from
+  y = 5.2 to 174.8 um) in place of an M9 obstruction. ``make handoff`` adds them to the written
+  abstract from the routed DEF (``scripts/top/lef_supply_pins.py``), since the
+  abstract writer gives the supplies only stubs at the west and east edges (the
+  ends of the M1 and M2 rails and of the M6 and M8 straps), which were not fed
+  in our drop analysis and are not a supply connection. The integrator lands
+  the die's VDD and VSS bumps on these pins as in section Bumps and grid.
+  Inside the top, the partition's M6 supply pins lie in the partition's M6
+  obstruction and are reached by the top's M7 straps through V6 arrays.
+* Every Liberty view and every parasitics file was written in a session that
+  loaded the libraries of one corner alone, because a second corner in the
+  session gives the fast view the slow clock-to-output. The netlists and the
+  resolved constraints come from the SS session. The SRAM has a typical view
+  only, so the top's SS and FF views carry its typical timing with the 10%
+  derate. The reference register of each port delay in the resolved
+  constraints was chosen as the one nearest the mean at SS, and at FF it stands
+  up to 4.7 ps away from the mean (table below).
+* The timing views of both levels and the top's resolved constraints were
+  written from the functional constraints without their ``set_driving_cell``
+  lines, so that no library buffer is counted into the arcs. They keep the
+  5 fF loads. The integrator has to set its own drivers, or the
+  ``BUFx2_ASAP7_75t_R`` and ``BUFx4_ASAP7_75t_R`` of section Neighbours,
+  because without a driver the resolved constraints switch every input of the
+  top with an ideal edge. The partition's resolved copies keep the drivers of
+  the committed files.
 * The committed constraints source procedures of the sign-off command to find
   the register that each port delay counts from. They find it only on a layout
   with clock trees, read with the Tcl variable ``clock_tree_built`` set to 1,
   which also propagates the clocks. A tool without that command should read the
-  resolved copies, in which every reference pin and delay is written out. The
-  partition's resolved copies keep the port drivers of the committed files. The
-  top's copies leave them out and keep the loads.
+  resolved copies, in which every reference pin and delay is written out.
 * Extraction uses the kit's one set of rules at every corner, so the SS and FF
   parasitics of a level hold the same extraction and differ in a few dozen
   values only. For flat timing, each partition copy takes the partition's file
   under its instance name, as our flat timing check does.
-* The top's timing views relate every AXI pin to core_clk, because cfg_clk is
-  made inside the block, and they carry no arc to ``cfg_clk_out``. The AXI
-  interface has to be timed from the netlist, the parasitics and the resolved
-  constraints (section Clocks).
-* The top's abstract carries its supply pins only where the grid reaches the
-  outline (M1, M2, M6 and M8 at the edges). The M9 mesh under the bumps lies
-  inside the M9 obstruction, so the bump connection has to be taken from the
-  GDS. The top's obstructions also reach 0.023 um past the south and north
-  edges.
+
+.. list-table:: Reference registers of the resolved constraints, arrival less the mean over the level's registers (ps, ``clocks2``)
+   :header-rows: 1
+
+   * - Level
+     - Clock
+     - Reference register
+     - SS
+     - FF
+   * - ``cseq_chan``
+     - ch_clk
+     - ``u_col_queue0/storage[202]``
+     - −0.4
+     - −1.0
+   * - ``cseq_chan``
+     - core_clk
+     - ``u_rsv1/entry_mask[111]``
+     - +0.3
+     - +1.5
+   * - ``cseq_chan``
+     - scan_clk
+     - ``u_pd/running[11]``
+     - +0.5
+     - −0.6
+   * - ``cseq_top``
+     - core_clk
+     - ``u_track4/fifo_row[19]``
+     - −0.8
+     - −4.7
+   * - ``cseq_top``
+     - scan_clk
+     - ``u_dist/cfg_trtp[33]``
+     - −1.9
+     - −1.6
+
+At the top the PHY ports and ``ch_rst_n{i}`` count from the ``ch_clk{i}`` pin,
+because the top has no ch_clk register, and the AXI ports count from
+``cfg_clk_out`` at its pin.
 
 Outline, pins and layers
 ========================
@@ -150,11 +222,11 @@ top's width is set by the row of eight partitions and their channels.
      - M2 to M7, clock nets M4 to M7
    * - Power grid
      - M1 and M2 rails, M5 and M6 straps
-     - M1 and M2 rails, M5 and M6 straps in the band, M7 straps over
-       everything, M8 and M9 mesh
+     - M1 and M2 rails, M5 and M6 straps in the band and the channels, M7
+       straps over everything, M8 and M9 mesh
    * - Supply pins
      - M6 straps, 0.288 um wide at a 5.4 um pitch per net
-     - the M9 mesh (in the abstract only at the edges, see above)
+     - the M9 straps of the mesh (section Limits of the views)
    * - Signal pins
      - M5, 78 on the south edge and 367 on the north edge
      - M5 on the south (624) and north (782) edges, M4 on the east (108) and
@@ -181,8 +253,8 @@ Pins of the top by edge:
        (78 per channel)
      - M5, the partition pin's shape (0.024 x 0.084 um)
      - Each pin at the x of the partition pin it touches. Per partition, west
-       to east and 0.70 um apart: ``phy_row[0]`` to ``[39]``,
-       ``phy_row_par``, ``ch_rst_n``, ``ch_clk``, ``phy_alert``,
+       to east and 0.72 um apart (0.768 um at six places): ``phy_row[0]`` to
+       ``[39]``, ``phy_row_par``, ``ch_rst_n``, ``ch_clk``, ``phy_alert``,
        ``phy_ref_mark``, ``phy_col_par``, ``phy_col[0]`` to ``[31]``
    * - North
      - ``tsv_slot{p}`` (768)
@@ -320,9 +392,10 @@ we lose *d* of setup slack and gain *d* of hold slack. For example, sign-off
 measures the partition's ch_clk at 355.4 ps at SS (``chan_route6``, the mean
 over its 76 port registers). A PHY built to 350 ps has *d* = −5.4 ps, so the
 PHY inputs keep 70.4 − 5.4 = 65.0 ps of hold slack at SS, and the PHY gains
-5.4 ps of hold on ``phy_alert`` and ``phy_ref_mark``. The port slacks for such sums are in
-section Port budgets and constraints. The insertion targets are set at SS, so
-at FF the neighbour's FF insertion has to be set against ours.
+5.4 ps of hold on ``phy_alert`` and ``phy_ref_mark``. The port slacks for such
+sums are in section Port budgets and constraints. The insertion targets are set
+at SS, so at FF the neighbour's FF insertion has to be set against ours (table
+below).
 
 Insertion and skew
 ------------------
@@ -335,7 +408,7 @@ at both corners, and the top misses them for core_clk at SS (open items). The
 insertion targets apply at SS, and the FF arrivals are given for the
 neighbours' sums.
 
-.. list-table:: Partition clocks, ``make figures-clocks`` on the layout of ``chan_route6`` (ps)
+.. list-table:: Partition clocks, ``clocks2`` (``make figures-clocks`` on the layout of ``chan_route6``, ps)
    :header-rows: 1
 
    * - Clock
@@ -363,7 +436,7 @@ neighbours' sums.
      - 24.3
      - 15.4
 
-.. list-table:: Top clocks, ``make figures-clocks`` on ``top_signoff2`` with the partitions of ``chan_route6`` (ps)
+.. list-table:: Top clocks, ``clocks2`` (``make figures-clocks`` on ``top_signoff2`` with the partitions of ``chan_route6``, ps)
    :header-rows: 1
 
    * - Figure
@@ -457,8 +530,9 @@ Port budgets and constraints
 
 "Registers" in the tables below means the mean arrival of the clock at that
 level's registers. The resolved constraints name it for each port delay as a
-reference pin, the register whose latency is nearest the mean. A minimum delay
-of 0 ps makes the neighbour responsible for its own hold time.
+reference pin, the register whose latency is nearest the mean at SS (section
+Limits of the views). A minimum delay of 0 ps makes the neighbour responsible
+for its own hold time.
 
 .. list-table:: Top budgets (ps)
    :header-rows: 1
@@ -566,8 +640,9 @@ concern the integrator only through flat timing. In functional mode the top's
 scan ports keep their hold checks, but setup from ``scan_in`` and to
 ``scan_out`` is false. With ``scan_en`` at 0 no register takes its scan input,
 and the equivalence check proves this by holding ``scan_en`` at 0 against the
-RTL, which has no scan path. The tester reads the chains only in shift. ``cfg_clk_out`` gets 200 ps of hold slack from outside in
-shift, since nothing samples it there.
+RTL, which has no scan path. The tester reads the chains only in shift.
+``cfg_clk_out`` gets 200 ps of hold slack from outside in shift, since nothing
+samples it there.
 
 The worst slack at each interface, in functional mode unless noted, shows how
 much of a neighbour's insertion difference the block can absorb. The PHY rows
@@ -619,8 +694,9 @@ ports through the partition's abstract.
      - ``top_signoff2``
 
 The TSV rows count from the top's registers, which sign-off finds at 602.7 ps
-(mean of the 780 core_clk port registers at SS). A TSV driver built to
-595 ps at SS is therefore 7.7 ps ahead of them and has 88.7 ps of hold at SS.
+at SS over the 780 core_clk port registers (603.3 ps over all of them in
+``clocks2``). A TSV driver built to 595 ps at SS is therefore about 7.7 ps ahead
+of them and has about 88.7 ps of hold at SS.
 At FF the +29.3 ps is what a TSV driver's registers may lag ours before hold
 fails. The figures were taken from every slack line of the sign-off timing
 tables (``sta.tsv``) of the named runs, grouped by port.
@@ -663,6 +739,12 @@ the core side is in reset, so ``cfg_clk_out`` starts, and a release of
 registered reset, so the top and all eight partitions leave core reset on the
 same edge.
 
+At power-up we start core_clk and every ch_clk, release ``core_rst_n``, and
+then release ``cfg_rst_n`` and the ``ch_rst_n{i}``. Any other order ends in the
+same state once every clock runs, but until a partition sees the core release
+it refuses every PHY word other than NOP, raises ``phy{i}_alert`` and counts a
+drop. The PHY should therefore send only NOPs until then.
+
 What a reset of one domain alone does at the ports (*Kythnos-CSEQ design
 specification*, section Resets):
 
@@ -684,8 +766,9 @@ specification*, section Resets):
    * - ``core_rst_n``
      - Every core_clk register of both levels, and the cfg_clk divider
      - Every queue is emptied. Each channel refuses every word but NOP,
-       raises ``phy{i}_alert`` and counts a drop. ``cfg_clk_out`` stops and
-       AXI takes nothing.
+       raises ``phy{i}_alert`` and counts a drop, and ``phy{i}_ref_mark``
+       stops. No command leaves on ``tsv_slot{p}`` and every
+       ``tsv_ret{b}_vld`` is 0. ``cfg_clk_out`` stops and AXI takes nothing.
      - PHY words from the third ch_clk edge after the partition sees the
        release, at most 5 ch_clk cycles after the release completes in the top.
        AXI from the first cfg_clk edge.
@@ -802,20 +885,20 @@ levels see one edge within a few tens of picoseconds.
    * - Arrival at the top's registers, mean
      - 970.1
      - 557.5
-     - ``top_signoff2``, ``make figures-clocks``
+     - ``clocks2``
    * - Arrival at the partition copies, mean of ``u_chan0`` to ``u_chan7``
      - 941.6 to 974.3
      - 519.3 to 550.0
-     - ``top_signoff2``, ``make figures-clocks``
+     - ``clocks2``
    * - Offset between the levels at the chain crossings, each copy's late
        mean at its scan flops less the top's
      - −29.3 to −0.6
      - −39.8 to −10.1
-     - ``top_signoff2`` and ``chan_route6``, ``make figures-flat-timing``
+     - ``flat_timing2``
 
 Every copy is a little early, most of all ``u_chan5`` and ``u_chan6``. Flat
-timing meets hold on every scan link and lockup latch in shift, with the worst
-at +41.9 ps at SS and +13.4 ps at FF.
+timing (``flat_timing2``) meets hold on every scan link and lockup latch in
+shift, with the worst at +41.9 ps at SS and +13.4 ps at FF.
 
 Capture is not a timed mode of this block. The constraints time shift
 (``scan_en`` 1) and the functional mode, and nothing times the functional D
@@ -823,7 +906,14 @@ paths under scan_clk with ``scan_en`` at 0. In shift, the flat timing check
 lists the D pins of scan flops apart and does not judge them, because
 ``scan_en`` keeps them from capturing. Their worst hold there is −10.6 ps at SS
 and −22.9 ps at FF (105 and 339 pins, the worst on the PHY inputs into the port
-registers), and those are paths that a capture cycle would use.
+registers, ``flat_timing2``), and those are paths that a capture cycle would
+use.
+
+The functional outputs toggle while the chains shift. The shift constraints
+give them their functional budgets against scan_clk, but the PLL and the PHYs
+hold their clocks low in shift and ``cfg_clk_out`` carries divided scan_clk, so
+no neighbour is timed against them then. The PHYs, the TSV drivers and the
+controller must ignore the block's outputs while ``test_mode`` is 1.
 
 Power
 =====
@@ -853,10 +943,15 @@ the three M9 straps of its net that the pad covers.
 
 The counts are those of the power sources in the top's sign-off configuration
 of ``top_signoff2``. The VDD row at y = 170 um overhangs the north edge and
-keeps nine feed points a bump. The drop figures below hold for bumps at these
-positions on every copy. The
-outline is 548.64 um wide, which is no multiple of 40 um, so copies placed
-edge to edge cannot all keep these positions. A copy whose bumps land
+keeps nine feed points a bump. The M9 straps run from y = 1.2 to 170.8 um
+(VDD, centred at x = 2 + 8 *k* um) and from 5.2 to 174.8 um (VSS, at
+x = 6 + 8 *k* um). The M8 straps
+stand at the same offsets in y.
+
+The drop figures below hold for bumps at these positions on every copy. The
+outline is 548.64 by 174.96 um, no multiple of 40 um either way, so copies
+placed edge to edge cannot all keep them. Copies placed at a pitch of a
+multiple of 40 um (560 by 200 um, for example) do. A copy whose bumps land
 elsewhere on its mesh needs its drop analysis run again with the die's bumps.
 
 .. list-table::
@@ -882,12 +977,12 @@ elsewhere on its mesh needs its drop analysis run again with the die's bumps.
      - Horizontal straps, the supply pins
      - 0.288 um
      - 5.4 um
-   * - Top, in the band
+   * - Top, band and channels
      - M5
      - Vertical straps
      - 0.12 um
      - 4.32 um
-   * - Top, in the band
+   * - Top, band and channels
      - M6
      - Horizontal straps
      - 0.288 um
@@ -964,7 +1059,7 @@ pseudo-channel every two core_clk cycles), and idle is every channel in
 power-down with its refresh wake-ups. Both are at TT from netlist simulation
 activity on the routed netlists and parasitics.
 
-.. list-table:: ``make figures-area-power`` on ``top_signoff2`` with the partitions of ``chan_route6`` (mW, TT)
+.. list-table:: ``idle_power2`` (``make figures-idle-power`` on ``top_signoff2`` with the partitions of ``chan_route6``, mW, TT)
    :header-rows: 1
 
    * - Part
@@ -995,11 +1090,11 @@ activity on the routed netlists and parasitics.
 The limit of 15% applies to standard-cell power at each level, and both levels
 meet it. In power-down the top's register file, configuration copies and each
 bus's port registers stand on gated clocks. Before they did, the top's own
-cells drew 6.47 mW in idle (``top_signoff1``). Sign-off's own power check
-reports 167.3 mW for the top on the same workload (``top_signoff2``). It adds
-the partitions at their own sign-off figure (8.721 mW each, ``chan_route6``)
-and 2.5 mW per SRAM on top of the SRAMs' modelled power, so it does not compare
-with the table.
+cells drew 6.47 mW in idle (``top_idle_groups1``, on ``top_signoff1``).
+Sign-off's own power check reports 167.35 mW for the top on the same workload
+(``top_signoff2``). It adds the partitions at their own sign-off figure
+(8.721 mW each, ``chan_route6``) and 2.5 mW per SRAM on top of the SRAMs'
+modelled power, so it does not compare with the table.
 
 Estimates and open items
 ========================
@@ -1009,15 +1104,17 @@ them are estimates:
 
 * The SRAM has a typical-only timing view. Both modes and both corners use it,
   with a derate of 0.90 early and 1.10 late on its cell delays, twice the
-  cells' derate. Its power comes from the same model. The kit ships no
-  layout of it, so the top's GDS has none either.
+  cells' derate. Its power comes from the same model, so the SRAM rows of the
+  power table, the top's static drop and sign-off's power figure are estimates
+  too. The kit ships no layout of it, so the top's GDS has none either.
 * The top's sign-off reads the partitions as their abstract and timing views.
-  Flat timing (``make figures-flat-timing``) and the clock figures (``make
-  figures-clocks``) read the partitions' netlist and parasitics instead, and
-  stand in where the abstract cannot see a path.
+  Flat timing (``make figures-flat-timing``, ``flat_timing2``) and the clock
+  figures (``make figures-clocks``, ``clocks2``) read the partitions' netlist
+  and parasitics instead, and stand in where the abstract cannot see a path.
 
-The misses that sign-off or our own checks report for the final layouts stand
-in the project's pending list:
+The misses that sign-off or our own checks report for the final layouts are
+below. The first three stand in the project's pending list, as the three
+"tool:" rows of the top and ``clock_skew``.
 
 .. list-table:: Misses (ps unless noted)
    :header-rows: 1
@@ -1036,24 +1133,26 @@ in the project's pending list:
      - Flat timing, which bridges the 624 nets at zero length and counts the
        budget from the partitions' registers. It meets hold through every
        partition port (+70.3 at SS, +28.9 at FF) and at every functional end
-       pin (+18.9 at SS, +6.2 at FF, both on a TSV output), run on
-       ``top_signoff2`` and ``chan_route6``. The partition's own port buffer
-       check (``chan_route6``). The top's layout check and the router's check
-       for opens. The top's own hold apart from the PHY inputs (``make
-       top-own-hold``) is +41.9 at SS and +13.4 at FF in ``func``, and +40.5
-       (``cfg_clk_out``) and +13.4 in ``shift``.
+       pin (+18.9 at SS, +6.2 at FF, both on a TSV output) in
+       ``flat_timing2``. The partition's own port buffer check
+       (``chan_route6``). The top's layout check and the router's check for
+       opens. The top's own hold apart from the PHY inputs (``make
+       top-own-hold`` on ``top_signoff2``) is +41.9 at SS and +13.4 at FF in
+       ``func``, and +40.5 (``cfg_clk_out``) and +13.4 in ``shift``.
    * - core_clk skew at the top's registers and across the levels
      - 106.0 at SS against 80 and 100, from the register file's registers on
        the free clock (551.7) to the gated scheduler trees (657.8). 75.6 at FF.
-     - ``top_signoff2``, ``make figures-clocks``
+     - ``clocks2``
      - Sign-off's port skew check passes (53.8 over the 780 core_clk port
-       registers at SS, limit 55.6) and so does its timing of every
-       core_clk path in both modes.
+       registers at SS, limit 55.6, ``top_signoff2``) and so does its timing
+       of every core_clk path in both modes. Flat timing meets setup and hold
+       on every core_clk path across the levels (``flat_timing2``).
    * - SRAM clock pins
      - Three pins 88.7 to 135.1 ahead of their trackers' registers at SS
-     - ``top_signoff2``, ``make figures-clocks``
-     - Sign-off's timing of the SRAM pins (typical-only view, so an estimate)
-       and flat timing meet setup and hold.
+     - ``clocks2``
+     - Sign-off's timing of the SRAM pins (``top_signoff2``) and flat timing
+       (``flat_timing2``) meet setup and hold, both on the typical-only view,
+       so an estimate.
    * - Mutants at the top
      - Sign-off's mutant check caught 25 of 30 (83.3% against 85%) on the
        bench as it stood then
@@ -1066,10 +1165,16 @@ Other open points:
 * The top's shift-mode sign-off reads partition views written in functional
   mode, so it does not see the shift paths between the top and the
   partitions. Flat timing stands in and meets them (section Scan).
-* The top's abstract has no supply pin on M9 and its obstructions overhang the
-  outline slightly, and the timing views carry no arc to ``cfg_clk_out``
-  (section Hand-off views). The GDS, the netlist and the resolved constraints
-  stand in.
+* The views have the limits listed in section Limits of the views. The top's
+  timing views carry no arc to
+  ``cfg_clk_out``, and each timing view holds one corner and no port drivers.
+  The GDS, the netlist, the parasitics and the resolved constraints stand in.
+* Some of sign-off's layout checks are partial because of the kit. Its DRC ran
+  on 36 of the partition's 72 windows (``chan_route6``) and 198 of the top's
+  990 (``top_signoff2``). Its LVS traces metal and vias to the cells' pins,
+  because ASAP7 has no LVS deck, and takes the SRAMs as their LEF pins. The kit
+  has no antenna rules, so no antenna check ran. The integrator's own DRC, LVS
+  and antenna runs on the die are the full checks.
 * An ECO stage now runs on each routed level and gives its final database
   (``10_eco`` in the partition, ``7_eco`` at the top). It buffers every data
   port of the top that meets logic directly.

@@ -771,7 +771,8 @@ The modes are ``func`` and ``shift``. In ``shift``, ``test_mode`` and
 through its test enable, and every reset synchronizer holds its output
 released. The top has eight chains (``scan_in[7:0]``, ``scan_out[7:0]``, west
 edge). Chain *k* passes through the top's own flops and then through chain *k*
-of every partition in turn (``u_chan0`` to ``u_chan7``). A negative-level
+of every partition in turn, from ``u_chan7`` back to ``u_chan0``, so that it
+ends beside its west-edge port. A negative-level
 lockup latch (``DLLx1``) sits wherever a chain leaves one clock tree for
 another. The reset synchronizers' flops stay off the chains, and no chain ends
 on a synchronizer's first stage.
