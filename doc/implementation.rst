@@ -2,25 +2,460 @@
 Kythnos-CSEQ implementation
 ===============================
 
-The channel partition ``cseq_chan`` is synthesized once, laid out once and
-placed eight times in the top. Its flow is a short row of layout stages, each a
-plain OpenROAD Tcl script in ``flow/chan/`` that reads the database of the stage
-before, adds one thing and saves a database and a DEF. The commands of the
-installed tools, and which tool runs each step, are in ``tools/`` (see its
-README). This document explains the stages, where their sizes and margins come
-from, and what the top's flow can take from them.
+Kythnos-CSEQ is laid out in two levels. The channel partition ``cseq_chan`` is
+synthesized once, laid out once and placed eight times in a row along the
+south edge of the top, ``cseq_top``. The top adds its own logic, the 16 SRAMs
+of the activation tracker, and the clock, power and scan structure that joins
+the copies. Each level's flow is a row of stages. A stage is a plain OpenROAD
+Tcl script (``flow/chan/``, ``flow/top/``, with shared pieces in
+``flow/common/``) that reads the database of the stage before, changes one
+thing and saves a database and a DEF. The commands of the installed tools, and
+which tool runs each step, are kept in ``tools/`` (*Tools*, section Steps).
+
+The final layouts are run ``chan_route6`` for the partition and
+``top_route10`` for the top, which sign-off judged in ``top_signoff2``. Every
+figure below comes from those runs unless another run is named. Figures of the
+top rest on the partition's Liberty abstract and on the SRAM's typical-only
+timing view, so they are estimates.
+
+Stages
+======
+
+.. list-table:: Partition stages, in order
+   :header-rows: 1
+   :widths: 18 22 34 26
+
+   * - Stage
+     - Reads
+     - Changes
+     - Checked by
+   * - Synthesis (``synth-chan``)
+     - RTL, functional constraints, SS libraries of RVT and LVT, barred cells
+     - Netlist, every register kept by name and polarity
+     - Equivalence of the placed netlist in CI, sign-off's equivalence check
+   * - ``1_floorplan`` (``floorplan.tcl``)
+     - Netlist, functional constraints, ``settings.tcl``
+     - Die and core sized from the cell area, rows and tracks, routing layers
+       M2 to M6, pins on M5 in family order, taps
+     - Stops on a port that has no place in the order or no pin, layout check
+       in CI
+   * - ``2_power_grid``
+     - Stage 1
+     - Supply connections, M1 and M2 rails, M5 and M6 straps, supply pins on M6
+     - ``check_power_grid`` on VDD and VSS, here and in the flow checks
+   * - ``3_scan_swap`` (``flow/common/scan_swap.tcl``)
+     - Stage 2
+     - Every ``DFFHQNx1`` to ``x3`` rebuilt as the ``SDFH`` of its Vt, ``SE`` on
+       ``scan_en``
+     - Equivalence with ``scan_en`` at 0, layout check (every scan flop on a
+       chain)
+   * - ``4_global_place``
+     - Stage 3, functional constraints
+     - Timing-driven global placement at density 0.70, ideal clocks
+     - Worst slack and TNS in its log
+   * - ``5_scan_stitch``
+     - Stage 4
+     - Eight chains by location, 32 lockup latches, ``scan_out`` connected,
+       idle tie cells removed
+     - Layout check (chains, balance, steps, lockups, chain ends), shift check
+       on the placed netlist
+   * - ``6_detail_place``
+     - Stage 5, functional constraints
+     - ``scan_en`` buffer tree, slew and load repair, legalization
+     - ``check_placement``, the four CI pieces, placed timing
+       (``chan-timing``)
+   * - ``7_cts`` (``cts.tcl``)
+     - Stage 6, functional constraints, SS and FF, ``back_end.tcl``
+     - Port buffers, clock trees, ch_clk padded to 350 ps, setup and hold
+       repair at 15 and 12 ps of margin
+     - ``check_placement``, slack at both corners in its log
+   * - ``8_route``
+     - Stage 7
+     - Global route, repair, second global route, fillers and decaps,
+       detailed route to M6
+     - ``check_placement``, antenna checks after both routes, the router's
+       violation report
+   * - ``9_post_route``
+     - Stage 8
+     - Hold repair on extracted wires, incremental route, fillers again
+     - Antenna check, router report, slack on a fresh extraction
+   * - ``10_eco`` (``eco.tcl``, ``flow/common/eco_misses.tcl``)
+     - Stage 9
+     - Slew and load repair with a 20% margin, setup and hold where they
+       miss, incremental route, fillers again
+     - Fails if any kind of miss grew (section ECO on the routed database)
+   * - ``chan-report`` (``final_report.tcl``)
+     - Stage 10, both modes, SS and FF, one of each a session
+     - Nothing. Writes SPEF per corner, netlists, resolved constraints and the
+       clock latency that the top's tree is built to
+     - Timing reports per mode and corner
+   * - ``chan-abstract`` (``abstract.tcl``)
+     - Stage 10, functional constraints less the port drivers
+     - Nothing. Writes the LEF and Liberty at SS, TT and FF
+     - Read by the top's flow and sign-off
+   * - ``chan-gds``
+     - Stage 10 DEF, the kit's cell layouts
+     - Nothing. Writes the GDS
+     - The merge fails on a master without a layout, sign-off's DRC and LVS
+   * - Sign-off
+     - ``signoff/cseq_chan.toml``, which names the stage 10 DEF, the GDS, the
+       synthesized netlist and both modes
+     - Nothing
+     - SIGNOFF PASS, 27 checks (``chan_route6``)
+
+.. list-table:: Top stages, in order
+   :header-rows: 1
+   :widths: 18 22 34 26
+
+   * - Stage
+     - Reads
+     - Changes
+     - Checked by
+   * - Synthesis (``synth-top``)
+     - RTL, functional constraints, SS libraries and the SRAM's Liberty
+     - Netlist with ``cseq_chan`` and the SRAM as black boxes
+     - Early sign-off on the netlist in CI, sign-off's equivalence check
+   * - ``2_floorplan`` (``floorplan.tcl`` with ``pins.tcl``, ``pdn.tcl`` and
+       ``scan_swap.tcl``)
+     - Netlist, the partition's LEF and SS Liberty, SRAM views, functional
+       constraints, the floorplan and scan settings of ``top.mk``
+     - Outline from the partition's LEF, partitions and SRAMs placed, taps,
+       blockages in the channels, pins, grid up to M9, scan swap, guide regions
+       for the slot registers and the AXI slave
+     - Stops on a wrong count of partitions or SRAMs, a port without an edge or
+       a PHY port that reaches no partition pin
+   * - ``top-signoff-config``
+     - Floorplan DEF
+     - Sign-off's configuration, with the bump feed points as power sources
+     - The layout check reads the points back
+   * - ``top-ir`` (``ir.tcl``)
+     - Floorplan, bump map, TT libraries
+     - Nothing kept (a rough placement for the estimate only)
+     - Drop per net in its report, not judged
+   * - ``3_place`` (``place.tcl``, ``scan_stitch.tcl``)
+     - Stage 2, functional constraints
+     - Placement for the chain order, eight chains, timing-driven placement at
+       density 0.60, slew and load repair, legalization, setup repair with
+       ideal clocks
+     - ``check_placement``, the layout check with its spoiled copy, early
+       sign-off (``top-ci``)
+   * - ``4_cts`` (``cts.tcl``)
+     - Stage 3, both modes, SS and FF views of cells, SRAM and partition, the
+       partition's clock latency
+     - Gates at the root, clock trees, root delay, early edge, scan_clk pads,
+       leaf balance, SRAM clock pins, ``cfg_clk_out``, setup and hold repair
+     - ``check_placement``, stage summary
+   * - ``5_route`` (``route.tcl``)
+     - Stage 4
+     - Global route, repair, second global route, detailed route, repair on
+       extracted wires
+     - Router markers and antennas counted in its log
+   * - ``6_final`` (``finish.tcl``)
+     - Stage 5
+     - Fillers, SPEF and netlist
+     - Router markers, antennas, wiring faults and hold-buffer share in its log
+   * - ``7_eco`` (``eco.tcl``, ``flow/common/eco_misses.tcl``)
+     - Stage 6
+     - Port buffers, slew and load repair with a 20% margin, setup and hold
+       where they miss, incremental route, fillers again
+     - Fails if any kind of miss grew, or on a router marker or wiring fault
+   * - ``top-gds``
+     - Stage 7 DEF, the partition's GDS, the kit's cell layouts
+     - Nothing. Writes the GDS
+     - The merge, sign-off's DRC and LVS
+   * - Views (``views.tcl``)
+     - Stage 7, the partition's Liberty of the same corner
+     - Nothing. Writes SPEF, Liberty at SS, TT and FF, LEF, netlists and
+       resolved constraints, one corner and mode a session
+     - Read by ``top-handoff``
+   * - ``top-clock-check``
+     - Stage 7 DEF and SPEF, the partition's clock latency
+     - Nothing
+     - The clock targets, and a required failure on the placed layout
+   * - Sign-off
+     - ``signoff/cseq_top.toml``, which names the stage 7 DEF, the GDS, the
+       synthesized netlist and both modes
+     - Nothing
+     - FAIL in ``top_signoff2``, with 25 checks passed and the three "tool:"
+       rows open
+
+Main sizes and margins
+======================
+
+Partition outline
+-----------------
+
+The specification asks for a partition twice as tall as wide at 60%
+utilization, and its limits hold the die to 6,770 um2 with a height of 1.95 to
+2.05 times the width. The floorplan stage sizes the core from the synthesized
+netlist as it will be after the scan swap and the back end, so the outline
+follows the netlist. For the netlist of ``chan_route6``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Value
+   * - Synthesized cell area, 23,336 cells
+     - 3,313.7 um2
+   * - Scan swap, 4,900 flops at 0.0729 um2 each (``SDFHx1`` over ``DFFHQNx1``)
+     - +357.2 um2, so 3,670.9 um2
+   * - Back end, 6% of the scan netlist (measured in ``chan_route1``)
+     - 3,891.2 um2
+   * - Core at 60% less the taps' share (four 0.108 um taps a row, 0.75%)
+     - 3,891.2 / 0.5925 = 6,567 um2
+   * - Core width at a height of twice the width, up to whole 0.054 um sites
+     - sqrt(6,567 / 2) = 57.30, so 57.348 um (1,062 sites)
+   * - Core height, up to whole 0.27 um rows
+     - 2 x 57.348 = 114.696, so 114.750 um (425 rows)
+   * - Die, with 0.54 um from core to die edge on every side
+     - 58.428 x 115.830 um = 6,767.7 um2, height 1.982 times the width
+
+The routed partition holds 3,936.3 um2 of cells, 7.2% over the scan netlist
+where we allowed 6%, and 37.2 um2 of taps, three a row where the sizing counts
+four. Cells and taps fill 60.38% of the core (``chan_route6``), within the
+3 points that the layout check allows. The die keeps 2.3 um2 under its limit.
+The width was rounded up by 0.042 um, which leaves room for about 5 um2 more
+of scan netlist (0.15%). Past that the core steps up one column of sites and,
+at twice the height, to 426 rows, and the die of 58.482 x 116.100 um
+(6,789.8 um2) breaks the limit. A netlist that grows by more than about 0.15%
+therefore needs the outline and its limit taken up again.
+
+Top outline and channels
+------------------------
+
+The top's floorplan script computes the outline from the partition's LEF and
+the settings of ``top.mk``. Macros snap to 0.432 um in x and 2.16 um in y
+(*Kythnos-CSEQ top floorplan*, section Outline).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Arithmetic
+     - Value
+   * - Partition pitch
+     - 58.428 + 10 um channel = 68.428, to the nearest 0.432 um step (158)
+     - 68.256 um
+   * - Channel between partitions
+     - 68.256 - 58.428
+     - 9.828 um
+   * - Die width
+     - 58.428 + 7 x 68.256 + 2 x 6 = 548.220, up to 1,270 steps
+     - 548.640 um
+   * - End channels
+     - (548.640 - 536.220) / 2 = 6.21, to the grid on the west, the rest east
+     - 6.048 and 6.372 um
+   * - Band start
+     - 115.830 up to 54 steps of 2.16 um
+     - 116.64 um
+   * - SRAM row
+     - 116.64 + 4 um gap, up to 56 steps
+     - 120.96 um
+   * - Die height
+     - 120.96 + 42 um SRAM + 10 um north strip, up to 81 steps
+     - 174.96 um
+   * - Die area
+     - 548.640 x 174.960, limit 96,000 um2
+     - 95,990.1 um2
+
+The eight partitions stand in one row on the south edge, where each meets its
+PHY, and the band above holds everything the top owns. The top keeps 9.9 um2
+under its limit, less than one grid step of width (75.6 um2). One more column
+of sites in the partition would move the pitch to 68.688 um and the die to
+551.664 x 174.960 um (96,519 um2), so the partition outline has no room to
+grow at either level.
+
+The channels carry no cells but the taps at the ends of their rows. The rest is
+blocked for placement, because a channel below the band can only be left upward
+(*Kythnos-CSEQ top floorplan*, section Partitions and the band). We set 10 um
+(``CHANNEL`` in ``top.mk``), which the grid takes to 9.828 um, 2.17 um inside
+the 12 um limit (``idle_power2``, ``make figures-utilization``). A wider
+channel costs 7 x 0.432 = 3.0 um of die width for each grid step, which the
+area limit does not leave.
+
+core_clk root delay
+-------------------
+
+The TSV drivers and the partition ports assume that core_clk reaches the
+registers 595 ps after the ``core_clk`` pin, at both levels at once. Each
+partition's core_clk port has 555 ps each way, half the period, and that split
+holds only when the registers on both sides see the same edge. A difference
+*d* between them moves *d* of slack from one side to the other.
+
+Inside the partition the tree from its ``core_clk`` pin to its registers
+measures 252.3 ps at SS and 133.3 ps at FF (``chan_route6``, from
+``make chan-report``). The top's trunk must therefore bring each partition pin
+to 595 - 252.3 = 342.7 ps, and its own registers to 595 ps. The tree builder
+takes each partition pin as a sink with that latency, so it balances the two
+and leaves only their common delay to set. Built alone, the top's trees reached
+its registers at 399.8 ps (``top_route8``, measured in ``top_signoff1``). We
+put the missing 595 - 399.8 = 195.2 ps in one place, between the core_clk root
+mux and the tree, where it moves the registers of both levels together. At
+about 26 ps per LVT ``BUFx4`` at SS that is 7.5 buffers. The stage adds them
+one at a time until the mean is within half a buffer of 595 ps, and in
+``top_route10`` it took seven (589.8 ps on placement estimates).
+
+.. list-table:: core_clk at both levels, ``make figures-clocks`` (``clocks2``), ps
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - SS
+     - FF
+   * - Partition pin to its registers
+     - 245 planned
+     - 250.9
+     - 133.1
+   * - Trunk, ``core_clk`` pin to the partition pins
+     - 342.7 at SS (350 planned)
+     - 356.2 to 375.6
+     - 215.5 to 228.3
+   * - Top's registers, mean
+     - 595
+     - 603.3
+     - 358.9
+   * - Each partition's registers, mean
+     - 595
+     - 607.1 to 626.5
+     - 348.6 to 361.4
+   * - Top's mean less the partitions' mean
+     - within 20 planned
+     - -12.9
+     - +4.7
+   * - Skew over the registers of both levels
+     - at most 100
+     - 106.0 (miss)
+     - 75.6
+
+The levels meet within 13 ps on average at SS, so the 555 ps split holds. The
+trunks come out 14 to 33 ps longer than the tree builder planned on its own
+wire estimates. The skew is the miss, and it comes from the top's own
+registers, which spread from 551.7 to 657.8 ps (section What is not done yet).
+
+Hold budget at FF
+-----------------
+
+Hold is tightest at FF, where the data paths are fastest. Every hold check
+carries the specification's 8 ps of uncertainty, and the repairs add their own
+margin on top (12 ps in the partition, 5 ps at the top). Three kinds of path
+draw on the budget beside ordinary logic: the partition ports, whose two sides
+each count a minimum delay of 0 from the common clock, the SRAM inputs with
+their 50 ps hold, and the scan links between clock trees. At the top the
+cfg_clk to core_clk boundary adds a fourth, since cfg_clk reaches its
+registers 358.9 - 271.4 = 87.5 ps before core_clk reaches the top's at FF
+(``clocks2``).
+
+The budget is area. Hold buffers must stay under 8% of the partition's
+standard-cell area and 10% of the top's, which on the final layouts is
+0.08 x 3,936.3 = 314.9 um2 and 0.10 x 7,645.0 = 764.5 um2.
+``make figures-hold-area`` counts every cell that hold repair made and every
+HB delay cell, and sorts them by the path they serve:
+
+.. list-table:: Hold buffers by source (``idle_power2``), cells, um2 and share of standard-cell area
+   :header-rows: 1
+
+   * - Source
+     - Partition
+     - Top
+   * - Partition ports
+     - 774, 69.81, 1.77%
+     - 2,016, 133.44, 1.75%
+   * - SRAM inputs
+     -
+     - 29, 2.42, 0.03%
+   * - cfg_clk to core_clk boundary
+     -
+     - 134, 11.18, 0.15%
+   * - Scan links between trees
+     - 173, 12.90, 0.33%
+     - 2,660, 184.70, 2.42%
+   * - Other paths
+     - 1, 0.07, 0.00%
+     - 3,577, 240.12, 3.14%
+   * - Total, limit
+     - 948, 82.79, 2.10%, limit 8%
+     - 8,416, 571.86, 7.48%, limit 10%
+
+Only the AXI slave sits on cfg_clk, so about 80 bits cross to core_clk and take
+134 buffers. The 672 SRAM inputs (42 on each of the 16 macros) cost little
+because each SRAM clock pin hangs a little ahead of its tracker's registers,
+and that lead counts toward the 50 ps plus 8 ps. At FF the pins stand 4.8 to
+74.3 ps ahead, and one (``u_track5``) 17.9 ps behind (``clocks2``). The review
+had expected the boundary and the SRAM inputs to spend most of the top's budget
+before its ports (*Design review findings*, section First review, row 11). The
+scan links are the largest single source at the top. The top's stitch takes
+every gated core_clk tree as part of one tree, so a link from one gated tree
+into another gets no lockup latch and has to absorb their skew (75.6 ps over
+the top's registers at FF) in delay. The links into and out of the partitions
+count here too. The other paths include 2,104 HB cells that setup and load
+repair placed, which the flow's own count at finishing leaves out (5.72%,
+``top_route10``).
+
+That leaves 232 um2 in the partition and 193 um2 at the top. After repair the
+worst hold at FF is +9.1 ps in the partition (shift mode, ``chan_route6``),
++13.4 ps at the top's own endpoints in both modes (``top_signoff2``, ``make
+top-own-hold``) and +6.2 ps in functional mode across the levels
+(``flat_timing2``). The PHY inputs' -146.3 ps at FF in ``top_signoff2`` comes
+from the top's view of the partition rather than from the layout, and flat
+timing meets those paths (section What is not done yet).
+
+Static drop shares
+------------------
+
+The specification allows 3% static drop per rail. A partition's cells see the
+drop of the top's grid down to the partition's M6 supply pins plus the drop of
+the partition's own grid below them, so the two add, and the 3% is shared as
+1.0% in the partition and 2.0% at the top. The top takes the larger share
+because it carries the whole block's current from the bumps across a 549 um
+band (167.35 mW on the workload, ``top_signoff2``), while one partition draws
+8.72 mW over 58 x 116 um (``chan_route6``). The top's analysis adds the
+specification's 2.5 mW to each SRAM's modelled power and counts each partition
+at its own sign-off power (*Kythnos-CSEQ integration notes*, section Static
+drop). At the analysis' 0.70 V the shares are 7 mV and 14 mV.
+
+.. list-table:: Worst static drop at sign-off
+   :header-rows: 1
+
+   * - Level
+     - Worst rail
+     - Drop
+     - Share of 0.70 V
+     - Limit
+     - Run
+   * - Partition
+     - VSS
+     - 1.38 mV
+     - 0.20%
+     - 1.0%
+     - ``chan_route6``
+   * - Top
+     - VSS
+     - 5.36 mV
+     - 0.766%
+     - 2.0%
+     - ``top_signoff2``
+   * - Both, added
+     -
+     - 6.74 mV
+     - 0.97%
+     - 3.0%
+     -
+
+The sum is an upper bound, because the worst points of the two analyses need
+not lie over each other.
 
 Synthesis
 =========
 
-Both levels are synthesized from the RTL at the SS corner (0.63 V, 100 C) with
-the LVT and RVT libraries mixed freely. SLVT is not used. The partition met its
-clock at placement without it, so the SLVT share is 0% of the 32% allowed. The
-Makefile writes the file lists (``build/synth/cseq_chan.f`` and
-``cseq_top.f``) from ``rtl/common``, ``rtl/chan``, ``rtl/top`` and
-``rtl/macro``, with packages first. The top is built with ``cseq_chan`` and
-``fakeram7_256x32`` as black boxes, and the SRAM's Liberty is read after the
-cells'.
+Both levels are synthesized from the RTL at the SS corner (0.63 V, 100 C)
+against the functional constraints, with the LVT and RVT libraries mixed
+freely. SLVT is not used, and the share is 0% of the 32% allowed at both levels
+(``idle_power2``, ``make figures-vt``). The Makefile writes the file lists
+(``build/synth/cseq_chan.f`` and ``cseq_top.f``) from ``rtl/common``,
+``rtl/chan``, ``rtl/top`` and ``rtl/macro``, with packages first. The top is
+built with ``cseq_chan`` and ``fakeram7_256x32`` as black boxes, and the SRAM's
+Liberty is read after the cells'.
 
 Registers keep their names, their polarity and their place, including constant
 and equal ones. The sign-off checks pair every register of the netlist with one
@@ -37,64 +472,44 @@ gates. The clock gates of the RTL are instantiated kit cells and stay.
      - Registers
      - Area (um2)
      - LVT cells
-   * - ``cseq_chan``
-     - 23,628
+     - Worst slack
+   * - ``cseq_chan`` (``chan_route6``)
+     - 23,336
      - 4,904
-     - 3,313
-     - 605 (2.6%)
-   * - ``cseq_top`` (partitions as black boxes, 16 SRAMs)
-     - 36,080 (36,056 without the macros)
-     - 8,793
-     - 10,615
-     - 3,239 (9.0%)
+     - 3,313.7
+     - 786 (3.4%)
+     - -27.6 ps
+   * - ``cseq_top`` (``top_route10``), partitions and SRAMs as black boxes
+     - 36,491 of its own, plus 16 SRAMs and 8 partitions
+     - 8,807
+     - 5,162.6 of its own, 10,666.4 with the SRAMs
+     - 3,084 (8.5%)
+     - -93.9 ps
 
-These are the netlists of the routed runs ``chan_route4`` and ``top_route8``.
-The partition is under the requirements' estimate of 27,000 cells, and routed
-it places 26,386 (run ``cells1``), so ``QUEUE_DEPTH`` stays 8. The top's own
-36,056 cells are twice its estimate of 18,000 and inside the 54,000 that the
-size check allows. Routed, it places 52,460, of which 16,522 come from the back
-end. The specification derives the planned counts from these figures
-(*Kythnos-CSEQ design specification*, section *Sizes*).
+Synthesis times its netlist on its own wire model, and placement's repair
+recovers the slack (the placed partition reads +24.9 ps). Routed, the partition
+places 26,111 cells and the top 56,884 of its own, 265,772 for the whole block
+(``chan_route6``, ``top_route10``). The specification derives the planned
+counts from the synthesized figures (*Kythnos-CSEQ design specification*,
+section Sizes), and the run record *Placed cells by kind and by unit* breaks an
+earlier pair of layouts down by kind (``cells1``).
 
-Partition floorplan
-===================
+Partition layout
+================
 
-The core is sized from the synthesized netlist as it will be after the scan
-swap, so that the scan netlist and the taps fill exactly 60% of it. The
-settings are in ``flow/chan/settings.tcl``.
+Floorplan and pins
+------------------
 
-.. list-table:: Core size of the current netlist
-   :header-rows: 1
-
-   * - Step
-     - Value
-   * - Synthesized cell area
-     - 3,297.3 um2
-   * - Scan swap, 4,894 flops at 0.0729 um2 each (SDFHx1 over DFFHQNx1)
-     - +356.8 um2, 3,654.1 um2 in all
-   * - Taps per row (two end taps, one every 25 um), 0.108 um wide
-     - 4, so 0.8% of each row
-   * - Core area at 60% less the tap share
-     - 3,654.1 / 0.592 = 6,171 um2
-   * - Width at a height of twice the width, on 0.054 um sites
-     - 55.566 um
-   * - Height on 0.27 um rows
-     - 111.240 um (406 rows)
-   * - Die, with 0.54 um between core and die edge
-     - 56.646 x 112.320 um
-
-Taps are ``TAPCELL_ASAP7_75t_R`` at both ends of each row and every 25 um,
-inside the kit's 30 um limit. The 0.54 um margin keeps every cell off the die
-edge where the pins stand.
-
-Pins
-----
+Stage 1 sizes the core as in section Partition outline, with the settings of
+``flow/chan/settings.tcl``. Taps are ``TAPCELL_ASAP7_75t_R`` at both ends of
+each row and every 25 um, inside the kit's 30 um limit. The 0.54 um margin
+keeps every cell off the die edge where the pins stand.
 
 The pins are found by query and spread evenly along their edge on M5, which
 runs across the edge. The south edge carries the 78 PHY pins in data-flow
 order, west to east: ``phy_row``, ``phy_row_par``, ``ch_rst_n``, ``ch_clk``,
-``phy_alert``, ``phy_ref_mark``, ``phy_col_par``, ``phy_col`` (0.70 um apart).
-Every other port, 367 in all, is on the north edge (0.150 um apart, about three
+``phy_alert``, ``phy_ref_mark``, ``phy_col_par``, ``phy_col`` (0.72 um apart).
+Every other port, 367 in all, is on the north edge (0.154 um apart, about three
 M5 tracks). A port belongs to PC 0 or PC 1 by the digit after its family name
 (``slot0``, ``act1_row``, ``rsv_gnt0_delay``) or by its bit of ``ref_tick``. PC 0
 stands in the west half (``slot``, ``act``, ``trr``, ``rsv_req``, ``rsv_gnt``,
@@ -106,309 +521,173 @@ an error, so a new port can't be placed by accident.
 Power grid
 ----------
 
-M1 and M2 rails follow the rows. M5 straps (0.12 um, 5.4 um pitch) join them,
-and M6 straps (0.288 um, 5.4 um pitch) carry the supply pins, on which the
-top's M7 straps land. Signals route from M2 to M6.
+Stage 2 connects the supplies and builds the grid. M1 and M2 rails follow the
+rows. M5 straps (0.12 um, 5.4 um pitch) join them, and M6 straps (0.288 um,
+5.4 um pitch) carry the supply pins, on which the top's M7 straps land. Signals
+route from M2 to M6. The stage ends with ``check_power_grid`` on both nets.
 
-Scan
-====
+Scan swap and stitch
+--------------------
 
-Right after the floorplan every ``DFFHQNx1/2/3`` is rebuilt as the
-``SDFHx1/2/3`` of its Vt under the same name, with ``SE`` on ``scan_en``. The
-two flops of each reset synchronizer have an asynchronous reset, have no scan
-twin, and stay off the chains. ASAP7's scan flop has only ``QN``, so each chain
-inverts at every flop.
+Stage 3 rebuilds every ``DFFHQNx1/2/3`` as the ``SDFHx1/2/3`` of its Vt under
+the same name, with ``SE`` on ``scan_en``. That is 4,900 of the 4,904
+registers. The four flops of the two reset synchronizers have an asynchronous
+reset, have no scan twin, and stay off the chains. ASAP7's scan flop has only
+``QN``, so each chain inverts at every flop.
 
-After the first global placement the flops are stitched into eight chains by
-location. Each flop is sorted onto its clock tree, named by the first cell
-before its clock pin that is no buffer (a root mux or a root gate). The
-partition has five trees:
+Stage 5 stitches the flops into eight chains by location, after global
+placement. Each flop is sorted onto its clock tree, named by the first cell
+before its clock pin that is no buffer or inverter (a root mux or a root gate).
+The partition has five trees, taken in this order:
 
-.. list-table::
+.. list-table:: Clock trees of the partition's scan flops (``chan_route6``)
    :header-rows: 1
 
    * - Tree
      - Domain
      - Scan flops
-   * - ``u_clk_rst/u_core_mux`` (ungated core_clk)
-     - core_clk
-     - 287
    * - ``u_clk_rst/u_core_gate0``
      - core_clk
-     - 1,629
-   * - ``u_clk_rst/u_ch_mux`` (ungated ch_clk)
-     - ch_clk
-     - 161
+     - 1,632
+   * - ``u_clk_rst/u_core_gate1``
+     - core_clk
+     - 1,632
    * - ``u_clk_rst/u_ch_gate``
      - ch_clk
      - 1,188
-   * - ``u_clk_rst/u_core_gate1``
+   * - ``u_clk_rst/u_ch_mux`` (ungated ch_clk)
+     - ch_clk
+     - 161
+   * - ``u_clk_rst/u_core_mux`` (ungated core_clk)
      - core_clk
-     - 1,629
+     - 287
 
 Each tree's flops are put in a snake order through stripes of eight rows, and
 chain *k* takes the *k*-th eighth of every tree, in the order of the table. So
 each chain covers one band of the core, changes tree four times and starts and
 ends in core_clk, like the north-edge ports it sits between. A negative-level
 ``DLLx1`` on the clock of the flop before it sits at every change of tree (32
-latches). No chain may end on a synchronizer's first stage, which we recognize
-as a flop whose data cone holds exactly one flop of the other domain. Should
-the last flop be one, an earlier flop of the same tree takes its place. The
-port buffer that synthesis left on each ``scan_out`` takes the last flop in
-place of its tie cell.
-
-``scan_en`` drives every scan flop. Placement buffers it as a tree (six levels,
-at most 47 loads a net), and a fanout limit of 16 on the port alone makes sure
-of that before legalization, without touching the data nets.
-
-Shift check
------------
-
-Every chain is checked on each level's final netlist by a shift simulation.
-``make scan-sim-chan`` runs it on the partition and ``make scan-sim-top`` on
-the top, whose eight partition copies all take the partition's netlist and
-whose SRAMs take the project's behavioral model. The netlists are the sign-off
-runs' ``final.v`` by default and can be set with ``SCAN_CHAN_NETLIST``,
-``SCAN_TOP_NETLIST`` and ``SCAN_TOP_PARTITION``. ``make scan-sim-placed`` runs
-both levels on the placed layouts. The kit's cell models are read where they
-are installed. They exist for RVT cells only, so each LVT cell of the netlist
-gets a small model that instantiates its RVT twin.
-
-The check starts with a trace (``scripts/scan/scan_chains.py``) that follows
-every chain back from ``scan_out[k]`` to its ``scan_in`` port. Buffers pass, an
-inverter or a flop's ``QN`` inverts, a lockup latch adds no cycle and a
-partition copy adds its own chain. The trace fails on a chain that starts at
-another port, loops, or meets a tied net, an undriven net or any other cell. It
-also fails on a scan flop that is on no chain or on two, and at the top on a
-chain that does not pass ``u_chan0`` to ``u_chan7`` in that order, each on its
-chain *k*.
-
-The testbench then holds ``test_mode`` and ``scan_en`` at 1 and the functional
-clocks low, and shifts all eight chains at once with ``scan_clk`` at 100 MHz.
-With P the longest traced chain plus 64 cycles, each input gets P cycles of 0s,
-P cycles of 1s and 2P cycles of a pseudo-random sequence (one LFSR per
-chain). ``scan_out`` is strobed 1 ns before every rising edge. Because the
-flops start unknown, the flush of 0s must leave every output at a known level,
-which gives the chain's polarity. The cycle at which the first 1 arrives gives
-its length, and from then on every cycle must show the input of exactly that
-many cycles before, in that polarity. Both must equal the trace. A flop whose
-``SE`` or clock does not follow shift mode passes the trace, but leaves an
-unknown or a wrong bit in the simulation.
-
-The report, ``scan_shift.rpt`` in ``build/scan/cseq_chan`` or
-``build/scan/cseq_top``, lists the trace and the simulated length and polarity
-of each chain. Its last line starts with
-``pass:`` or ``FAIL:``, and a failure names the chains at fault. Each target
-then ties low the ``SI`` pin of the middle flop of chain 3 (``SCAN_SPOIL_CHAIN``)
-in a copy of the netlist, and fails unless the check fails on chain 3 and
-passes the other seven.
-
-.. list-table:: Shift check on the placed netlists
-   :header-rows: 1
-
-   * - Chain
-     - Partition
-     - Top
-   * - 0
-     - 611, inverting
-     - 5,986, non-inverting
-   * - 1
-     - 613, inverting
-     - 6,003, inverting
-   * - 2
-     - 612, non-inverting
-     - 5,994, non-inverting
-   * - 3
-     - 613, inverting
-     - 6,003, inverting
-   * - 4
-     - 612, non-inverting
-     - 5,994, non-inverting
-   * - 5
-     - 613, inverting
-     - 6,003, inverting
-   * - 6
-     - 612, non-inverting
-     - 5,994, non-inverting
-   * - 7
-     - 614, non-inverting
-     - 6,011, inverting
-
-Lengths are in flops and scan_clk cycles. The partition's 4,900 scan flops and
-32 lockup latches are all on its chains. A top chain holds about 1,100 of the
-top's 8,788 scan flops, then chain *k* of every partition, with 41 lockup
-latches in all (32 inside the partitions, 9 at the top). The partition takes
-5 s and the top 25 s (2,712 and 24,300 cycles, at most 3 threads), and the run
-on the cut netlist as long again.
-
-The simulation has no delays. It proves the connections, the polarity and the
-number of cycles of every chain, but not the hold margin of the links between
-clock trees, which is left to the shift-mode timing of sign-off.
+latches). No part of a chain may end on a synchronizer's first stage, which we
+recognize as a flop whose data cone holds exactly one flop of the other domain,
+because a latch or a port would then take its output. Should a part end on
+one, an earlier flop of the same tree takes its place. The port buffer that
+synthesis left on each ``scan_out`` takes the last flop in place of its tie
+cell.
 
 Placement
-=========
+---------
 
-Global placement is timing driven with a target density of 0.70, at SS with
-ideal clocks. The scan flops, the clock gates, the derates and the uncertainty
-are all in. Detailed placement then legalizes the lockup latches and the
-buffers.
+Stage 4 places the scan netlist timing-driven at a target density of 0.70, at
+SS with ideal clocks. The scan flops, the clock gates, the derates and the
+uncertainty are all in. Stage 6 sets a fanout limit of 16 on the ``scan_en``
+port alone, repairs slew and load, which builds scan_en's buffer tree, and
+legalizes the lockup latches and buffers. A limit on every net before
+legalization buffered the data nets that placement had already sized and cost
+setup, so it applies to scan_en alone.
 
-.. list-table:: Placed partition at SS, ideal clocks
+.. list-table:: Placed partition (``chan_route6``), SS, ideal clocks
    :header-rows: 1
 
-   * - Figure
-     - Value
-   * - Utilization (cells and taps over the core)
-     - 61.5%
-   * - Setup WNS / TNS, functional mode
-     - +138.6 ps / 0 ps
-   * - Setup WNS / TNS, shift mode
-     - +1,096.7 ps / 0 ps
-   * - Hold WNS before the clock tree (repaired later)
-     - -5.7 ps
-   * - Worst path
-     - ``u_seq1/ref_bank[2]`` to ``u_seq1/slot[0]``, 23 cells, in ``chan_bank_seq``
+   * - After
+     - Setup WNS
+     - TNS
+   * - Global placement (stage 4)
+     - +59.2 ps
+     - 0 ps
+   * - Repair and legalization (stage 6)
+     - +24.9 ps
+     - 0 ps
 
-The target at this stage is a WNS no worse than -56 ps (5% of the period).
-An earlier build limited the fanout of every net before legalization, which
-buffered the data nets that placement had already sized and gave -54.6 ps.
-Limiting only ``scan_en`` brought it to +65.6 ps on the same netlist.
+We take a placed WNS no worse than -56 ps (5% of the period) as good enough
+to go on. Hold is not judged before the clock tree.
 
 Clock trees
-===========
+-----------
 
-The tree builder works on the placed database with BUFx4, BUFx8 and BUFx12,
-a BUFx12 at each root and a skew limit of 60 ps, which includes its own
-reserve for routing. Clock wires are estimated on M5, because the platform's
-default of 51 ohm/um is nearly three times what M5 and M6 have, and routed on
-M4 to M6. The settings are in ``flow/chan/back_end.tcl``.
+Stage 7 works on the placed database with the SS and FF libraries and the
+functional constraints. Before the tree, every input that still meets logic
+directly gets a ``BUFx2`` at its port, fixed against repair, so that the top's
+driver sees one pin (216 ports in ``chan_route6``). ``ch_rst_n`` needed it
+most, because synthesis leaves it on the four flops of its two reset
+synchronizers.
 
-Before the tree, every input that still meets logic directly gets a BUFx2 at
-its port, so that the top's driver sees one pin. ``ch_rst_n`` needed it most:
-synthesis leaves it on the four flops of its two reset synchronizers.
+The tree builder uses ``BUFx4``, ``BUFx8`` and ``BUFx12``, a ``BUFx12`` at each
+root and a skew limit of 60 ps, which includes its own reserve for routing.
+Clock wires are estimated on M5, because the platform's default of 51 ohm/um is
+nearly three times what M5 and M6 have, and routed on M4 to M6. The settings
+are in ``flow/chan/back_end.tcl``.
 
 ch_clk must reach the registers 350 ps after its pin, to match the PHY, and
-the tree alone arrives about 100 ps early. We add BUFx4 cells between the port
-and the root mux, one at a time, until the mean arrival at the registers (the
-mean of early and late, as sign-off measures it) reaches the target on the
-clock tree stage's estimates.
-Four were needed. Padding at the root moves the whole tree together, so it
+the tree alone arrives about 100 ps early. We add ``BUFx4`` cells between the
+port and the root mux, one at a time and at most twelve, until the mean arrival
+at the registers (the mean of early and late, as sign-off measures it) reaches
+the target on the stage's estimates. Four were needed (370.9 ps estimated,
+355.4 ps by sign-off). Padding at the root moves the whole tree together, so it
 costs no skew. core_clk needs no padding, since the top's trunk is built to
 whatever the partition measures. The constraints are then read again with the
 tree in place, so that the port budgets count from the mean arrival, and setup
-and hold are repaired at SS and FF with margins of 15 ps and 12 ps.
+and hold are repaired at SS and FF with margins of 15 ps and 12 ps. The
+partition's stages repair the functional mode only. Shift mode is timed at
+``chan-report`` and by sign-off.
 
-Routing
-=======
-
-Global routing uses M2 to M6 with the kit's capacity adjustment of 0.25. Setup
-and hold are repaired again on the global routes, the fillers and decaps
-(both Vt flavours) are placed, and the detailed router routes to M6. The
-kit has no antenna rules, so the antenna check after each route finds nothing
-by construction.
-
-A last stage repairs hold on extracted parasitics. The estimates of the route
-stage missed the spread between the gated branches of core_clk by up to
-40 ps, so the stage extracts, removes the fillers, repairs hold with the same
-12 ps margin, routes the new buffers incrementally and places the fillers
-again. In the second run it added 316 buffers (0.6% of the area) and left no
-router violations.
-
-.. list-table:: Routed partition, run ``chan_route2`` (extracted, one corner and mode a session)
-   :header-rows: 1
-
-   * - Figure
-     - SS
-     - FF
-   * - Setup WNS, functional mode
-     - +80.2 ps
-     - +379.8 ps
-   * - Hold WNS, functional mode
-     - +39.8 ps
-     - +14.4 ps
-   * - Setup WNS, shift mode
-     - +800.9 ps
-     - +949.9 ps
-   * - Hold WNS, shift mode
-     - +39.2 ps
-     - +14.4 ps
-   * - Mean ch_clk arrival at the registers
-     - 357.8 ps
-     - 188.7 ps
-   * - Mean core_clk arrival at the registers
-     - 252.6 ps
-     - 133.2 ps
-
-Shift mode has to be timed in a session of its own. The constraints of two
-modes read into one session add up, and the functional case analysis then
-left no scan path timed.
-
-ECO on the routed database
+Routing and the hold round
 --------------------------
 
-The partition's last stage (``flow/chan/eco.tcl``, ``10_eco``) is the ECO
-stage that both levels share in form. It reads the routed database, removes
-the fillers, extracts, and counts the misses by kind: pins over their slew,
-load or fanout limits, and endpoints that miss setup or hold at either corner.
-``test_mode`` and ``scan_en`` are constants in every mode, so repairs would
-pass over their nets, while sign-off holds every pin on them to the kit's
-limits; their case analysis is lifted for the count and the repair. Slew and
-load are then repaired with a 20% margin, because sign-off extracts on its own
-and read two pins of the top 7% over the limit where our extraction read them
-under it. Setup and hold are repaired only where they miss, since on a layout
-that meets setup the repair would size every cell again for area. The changed
-nets are routed again incrementally, the misses are counted a second time on
-a fresh extraction, and the stage fails if any kind grew. It then places the
-fillers again and writes the database, the DEF and the SPEF. On the partition
-of ``chan_route5`` it found no miss and changed nothing, so its DEF equals that
-of the stage before.
+Stage 8 routes globally on M2 to M6, clock nets from M4 up, with the kit's
+capacity adjustment of 0.25. Setup and hold are repaired again on the global
+routes (93 hold buffers in ``chan_route6``), the fillers and decaps (both Vt
+flavours) are placed, and the detailed router routes to M6 without violations.
+The kit has no antenna rules, so the antenna check after each route finds
+nothing by construction.
 
-Views and GDS
-=============
+Stage 9 repairs hold on extracted parasitics. The estimates of the route stage
+missed the spread between the gated branches of core_clk by up to 40 ps, so
+the stage extracts, removes the fillers, repairs hold with the same 12 ps
+margin and setup with none, routes the new buffers incrementally and places the
+fillers again. In ``chan_route6`` it added 318 buffers and raised our worst
+hold from +10.6 to +16.3 ps, with no router violations.
 
-Every view comes from the last stage's database. The top reads the partition
-as a LEF and one Liberty view per corner, each written in a session that loads
-one corner alone and the extracted parasitics, from the functional constraints
-less their ``set_driving_cell`` lines. A driver of the slow library would be
-counted into every arc, and a second corner in the session would give the fast
-view the slow clock-to-output, which hides hold misses at the top.
+Top layout
+==========
 
-The GDS is the routed DEF streamed with the kit's cell layouts by
-``scripts/gds_merge.py`` in KLayout, which fails on any master without a
-layout. ``make chan-handoff`` collects the integrator's set in
-``build/handoff/cseq_chan``: GDS, LEF, Liberty at SS, TT and FF, the netlist
-with and without supply pins, SPEF at SS and FF, the committed constraints of
-both modes and copies with every reference pin and delay resolved, and the pin
-order (``cseq_chan.pins.csv``: edge, position along it, pin, direction, layer
-and centre).
+Floorplan and placement
+-----------------------
 
-Top back end
-============
+The top's floorplan and placement are described in *Kythnos-CSEQ top
+floorplan*. Stage 2 places the partitions in channel order, unturned, and the
+SRAMs over their partitions' sides, cuts the rows, blocks the channels, places
+the pins edge by edge, builds the grid from the rails to the M8 and M9 mesh,
+swaps the scan flops and puts guide regions over the slot registers and the AXI
+slave. In ``top_route10`` it swapped 8,802 flops and kept five off the chains
+(four with an asynchronous reset and the divider). Stage 3 places once without
+timing for the chain order, stitches eight chains of 1,099 to 1,101 top flops
+with 72 lockup latches, places again timing-driven at density 0.60, repairs
+slew and load, legalizes and repairs setup with ideal clocks (+80.3 ps in
+``top_route10``).
 
-The top continues from its placed database (*Kythnos-CSEQ top floorplan*,
-section Placement) through four more stages in ``flow/top/``, each saving a
-database and a DEF: clock trees (``cts.tcl``), routing (``route.tcl``),
-finishing (``finish.tcl``) and an ECO on the routed database (``eco.tcl``). A
-make rule then merges the ECO's DEF into a GDS. From the clock trees on, every
-stage loads the SS and FF views of the cells, the partition and the SRAM, and
-both sets of constraints, as four scenes (``func_ss``, ``func_ff``,
-``shift_ss`` and ``shift_ff``). Each repair then sees every check that sign-off
-makes. The scenes are defined before the constraints are read, because the
-port budgets look up their registers' arrival in them while they are read. The
-settings are in ``flow/top/top.mk``.
+From the clock trees on, every stage loads the SS and FF views of the cells,
+the partition and the SRAM, and both sets of constraints, as four scenes
+(``func_ss``, ``func_ff``, ``shift_ss`` and ``shift_ff``). Each repair then
+sees every check that sign-off makes. The scenes are defined before the
+constraints are read, because the port budgets look up their registers' arrival
+in them while they are read. The settings are in ``flow/top/top.mk``, and the
+top's stages run on four threads.
 
-Clock trees
------------
+Clock trees of the top
+----------------------
 
-The stage takes the SRAM clock pins off their nets first. Left on, the tree
+Stage 4 first takes the 16 SRAM clock pins off their nets. Left on, the tree
 builder puts them on a tree of their own and clocks them well before the
 registers around them. It then moves every clock gate of the top (the four bus
 gates, the four port gates, the register-file gate and the copy gate) beside
-the core_clk root mux
-and fixes them there while the trees are built, so that the tree each gate
-serves is built entirely below it and stops with it in power-down. Left to the
-placer and the tree builder, a gate sits among its registers, and the trunk out
-to it keeps running. It then builds the trees of the functional clocks:
+the core_clk root mux and fixes them there while the trees are built, so that
+the tree each gate serves is built entirely below it and stops with it in
+power-down. Left to the placer and the tree builder, a gate sits among its
+registers, and the trunk out to it keeps running. The divider's clock pin and
+the lockup latches that leave cfg_clk's tree are taken off too, for the early
+edge below, and the divider flop and its buffer, RVT kit cells of the RTL, are
+swapped for their LVT twins to take time off cfg_clk's source. The stage then
+builds the trees:
 
 * Buffers are LVT ``BUFx4``, ``BUFx8`` and ``BUFx12``, with a skew limit of
   40 ps. In RVT the core_clk tree was 14 levels and 700 to 777 ps deep (run
@@ -420,89 +699,282 @@ to it keeps running. It then builds the trees of the functional clocks:
   registers.
 * Each ``ch_clk`` port meets its partition's pin straight across the south
   edge. The builder's buffer on that wire can only stand in the band, 112 um
-  away, so the stage takes it out again.
+  away, so the stage takes it out again (eight in ``top_route10``).
 * ``scan_clk`` gets its own tree in shift mode, on its own net, from the west
   edge to both root muxes and every partition.
-* The divider flop and its buffer, RVT kit cells of the RTL, are swapped for
-  their LVT twins to take time off cfg_clk's source.
 
 Each SRAM clock pin then joins the net that feeds the leaf buffer nearest to it
 among those behind its own clock gate, so the SRAM sees the edge one buffer
-ahead of its tracker's registers. That gives the 50 ps hold of every SRAM
-input some room, and the SRAM's read path some time.
+ahead of its tracker's registers (section Hold budget at FF). The constraints
+are read again with propagated clocks, so the port budgets count from the
+trees, and the stage sets the delays in this order:
 
-The trees alone bring core_clk to the top's registers at about 400 ps
-(``top_route8``: 399.8 ps at SS), 195 ps short of the 595 ps that the TSV
-drivers and the partitions' ports assume. The partition's own pin-to-register
-latency is 254 ps (``chan_route4``, SS), and the tree brings each partition pin
-to within its skew of the top's registers less that latency. A delay at the
-root, between the core_clk mux and the tree, therefore moves the registers of
-both levels together. It takes 595 - 400 = 195 ps, which is seven or eight LVT
-``BUFx4`` at about 26 ps each at SS. The stage adds them one at a time until the
-mean arrival over a sample of 200 core_clk registers is within half a buffer of
-595 ps.
+* The root delay, derived in section core_clk root delay. LVT ``BUFx4`` go
+  after the root mux, one at a time, until the mean over a sample of 200
+  core_clk registers is within half a buffer of 595 ps. Timing every one of the
+  8,800 clock pins in each round took minutes.
+* The early edge. The divider and the latches that leave cfg_clk's tree take
+  core_clk ahead of the root delay, from a ``BUFx24`` beside the mux and a tree
+  of ``BUFx12f`` and ``BUFx16f`` to the east end, where they stand. cfg_clk
+  therefore keeps its own 420 ps target, and the 175 ps between the two targets
+  is the specification's offset between cfg_clk and core_clk. The cfg_clk
+  registers would be brought to 420 ps the same way if the tree left them
+  short. In ``top_route10`` they needed nothing (469.0 ps estimated).
+* scan_clk at each partition. In shift, the top's registers take scan_clk
+  through the core mux, the root delay and the core_clk tree, and each
+  partition takes it at its own ``scan_clk`` pin, which the views give no
+  latency. The stage adds LVT ``BUFx4`` at each partition's ``scan_clk`` pin
+  until the pin's arrival plus the partition's core_clk latency (both clocks
+  enter its tree at its root mux) reaches the top's mean in shift. That took 0
+  to 24 buffers a copy in ``top_route10``.
+* The leaf balance. The trees below the gates at the root came out about
+  130 ps later than the registers on the free clock (``top_route9``). Each leaf
+  buffer whose registers arrive more than 50 ps ahead of the latest leaf gets
+  LVT ``BUFx4`` at its input, at most twelve, until it is within 50 ps. The
+  macros, the divider and the early latches are left out. In ``top_route10``
+  this put 158 buffers ahead of 153 of the 409 leaves, and the sampled mean
+  came to 606.7 ps.
+* The SRAM lead. An SRAM hung on the net above its nearest leaf can still come
+  late where that net's driver stands far off. Such a pin moves up the tree, one
+  level at a time and at most three, until it is 10 ps ahead of its tracker's
+  registers or no buffer drives its net, and keeps the best level it tried.
+* The forwarded clock. ``cfg_clk_out`` leaves the divider through one buffer
+  and would reach its pin about 200 ps before cfg_clk reaches the AXI
+  registers. Because the AXI budgets count from that pin, every AXI input would
+  need that much hold delay. The stage adds LVT ``BUFx4`` ahead of the port
+  until its arrival is within half a buffer of the registers' mean at SS, two
+  in ``top_route10``.
 
-The divider and the lockup latches that leave cfg_clk's tree take core_clk
-ahead of that delay, from a ``BUFx24`` of their own beside the mux and a small
-tree to the east end, where they stand. cfg_clk therefore keeps its own 420 ps
-target, and the 175 ps between the two targets is the specification's offset
-between cfg_clk and core_clk. The cfg_clk registers are brought to 420 ps the
-same way if the tree leaves them short.
-
-In shift, the top's registers take scan_clk through the core mux, the root
-delay and the core_clk tree, and each partition takes it at its own scan_clk
-pin. The partitions' views give those pins no latency, so without help their
-registers arrived up to 419 ps ahead of the top's (flat timing of
-``top_signoff1``), and the lockup latch behind each partition, clocked from the
-top's tree, closed after the partition's data had moved. The stage therefore
-adds LVT ``BUFx4`` at each partition's scan_clk pin until the pin's arrival plus
-the partition's core_clk pin-to-register latency (both clocks enter its tree at
-its root mux) reaches the top's mean in shift.
-
-``cfg_clk_out`` leaves the divider through one buffer and would reach its pin
-about 200 ps before cfg_clk reaches the AXI registers. Because the AXI budgets
-count from that pin, every AXI input would need that much hold delay. The stage
-adds LVT buffers ahead of the port until its arrival is within half a buffer of
-the registers' mean at SS.
-
-The constraints are then read again with propagated clocks, so the port
-budgets count from the trees. Setup is repaired with a 10 ps margin and hold
-with 5 ps, both over all four scenes, with the HB delay cells freed for hold
-alone. The rule against the kit's thinnest drives (``*xp*``) would bar them,
-and they give the most delay for their area.
+Setup is then repaired with a 10 ps margin and hold with 5 ps, both over all
+four scenes, with the HB delay cells freed for hold alone. The rule against the
+kit's thinnest drives (``*xp*``) would bar them, and they give the most delay
+for their area. Hold repair added 2,618 cells (207.7 um2, 2.69%) in
+``top_route10``.
 
 Routing and finishing
 ---------------------
 
-Signals route on M2 to M7 and clock nets on M4 to M7, with the kit's capacity
-adjustment of 0.25 on every layer. Global routing is followed by setup and
-hold repair on its parasitics, legalization and a second global route, then
-detailed routing. The routed layout is extracted and repaired again on the
-extracted wires, routing where a repair changed anything. These rounds extract
-exactly and keep 5 ps of hold margin, because a quicker extraction left hold
-misses that the final one found. scan_en's case analysis is lifted for them:
-it is a constant in both modes, so no repair would look at the slew of its
-buffer tree, while sign-off holds it to the kit's limit. The kit's technology
-LEF has no antenna rules, so the antenna checks after global and detailed
-routing can only confirm that none is broken. Finishing fills the rows with the
-kit's fillers of both Vts, connects their supplies, checks the routing, the
-antennas and the wiring, and writes the SPEF and the netlist.
+Stage 5 routes signals on M2 to M7 and clock nets on M4 to M7, with the kit's
+capacity adjustment of 0.25 on every layer. Global routing is followed by setup
+and hold repair on its parasitics, legalization and a second global route, then
+detailed routing (at most 64 iterations). The routed layout is extracted and
+repaired again on the extracted wires by the router's own rounds, routing where
+a repair changed anything. These rounds extract exactly and keep 5 ps of hold
+margin, because a quicker extraction left hold misses that the final one found.
+scan_en's case analysis is lifted for them. It is a constant in both modes, so
+no repair would look at the slew of its buffer tree, while sign-off holds it to
+the kit's limit. The stage counts router markers and antenna violations but
+does not stop on them.
 
-The GDS holds the kit's cell layouts and the partition's routed GDS. The kit
-ships no layout of ``fakeram7_256x32``, so the SRAMs keep their LEF outline
-and pins in the top's GDS.
+Stage 6 fills the rows with the kit's fillers of both Vts (no decaps), connects
+their supplies, counts router markers, antenna violations and wiring faults,
+writes the SPEF and the netlist, and reports the hold buffers against the
+standard-cell area.
 
-ECO
----
+.. list-table:: Stage summaries of ``top_route10`` (our timer, setup at SS, hold at SS and FF)
+   :header-rows: 1
 
-The top's ECO stage (``eco.tcl``, ``7_eco``) does what the partition's does,
-on the finished layout, and counts the PHY feed-throughs' hold apart (see Open
-at the top). It also checks the routing, antennas and wiring again after the
-incremental route and fails on any fault. Its DEF, SPEF and netlist are the
-top's final ones: the GDS, the views and sign-off read them.
+   * - After
+     - Setup WNS
+     - Own hold
+     - PHY feed-through hold
+     - Cells
+     - Cell area (um2)
+   * - Clock trees, placement parasitics
+     - +6.6 ps
+     - -9.3 ps
+     - -262.2 ps
+     - 52,490
+     - 7,286.9
+   * - Global route
+     - -34.6 ps
+     - -25.5 ps
+     - -262.2 ps
+     - 52,490
+     - 7,286.9
+   * - Global route, repaired
+     - +14.1 ps
+     - -31.8 ps
+     - -262.2 ps
+     - 55,775
+     - 7,551.1
+   * - Detailed route, repaired on extracted wires
+     - +32.3 ps
+     - -38.0 ps
+     - -262.2 ps
+     - 56,835
+     - 7,634.0
+   * - Finishing, fresh extraction
+     - +77.0 ps
+     - -16.9 ps
+     - -262.2 ps
+     - 56,835
+     - 7,634.0
+   * - ECO
+     - +14.8 ps
+     - -40.0 ps
+     - -262.3 ps
+     - 56,884
+     - 7,645.0
+
+Our timer's worst own hold is ``cfg_clk_out`` in shift, whose path runs through
+the divided clock. With both corners in one session the divided clock takes
+the slow corner's latency up to its divider at FF too, so the path looks worse
+than it is. Sign-off times one corner at a time and finds it met by 40.5 ps.
+The PHY feed-throughs are taken up in section What is not done yet.
+
+ECO on the routed database
+==========================
+
+The last layout stage of each level is an ECO on the routed database:
+``10_eco`` in the partition (``flow/chan/eco.tcl``) and ``7_eco`` at the top
+(``flow/top/eco.tcl``). Both mend what routing left on the layout as it stands,
+so that a miss found late needs no new run of the flow. Their database is the
+level's final one, from which the GDS, the views and sign-off are made.
+
+Each reads the routed database with the SS and FF libraries. The partition's
+stage reads the functional constraints, the top's both modes as four scenes. It
+removes the fillers, extracts, and counts the misses by kind with
+``eco_misses`` (``flow/common/eco_misses.tcl``): pins over their slew, load or
+fanout limits, and endpoints that miss setup or hold in any scene. At the top,
+hold misses at the partitions' PHY pins are counted apart, because they are
+judged against the partition's view with no cell of the top on the wire.
+``test_mode`` and ``scan_en`` are constants in every mode, so repairs would
+pass over their nets, while sign-off holds every pin on them to the kit's
+limits. Their case analysis is lifted for the count and the repair.
+
+Inside an incremental global route the stage then changes the layout:
+
+* At the top only, every data port that meets logic directly gets a
+  ``BUFx2``, fixed against repair, because sign-off wants a buffer, an inverter
+  or a register at every port. Ports that meet only a partition pin (the PHY
+  feed-throughs and the channel resets) are left, since the partition buffers
+  them inside.
+* Slew and load are repaired with a 20% margin below the limits, because
+  sign-off extracts on its own and read two ``test_mode`` pins of the top 7%
+  over the limit where our extraction read them under it.
+* Setup (no margin) and hold (12 ps in the partition, 5 ps at the top) are
+  repaired only where they miss. On a layout that meets setup, the repair would
+  size every cell again for area.
+
+The changed cells are legalized and checked, the changed nets routed again,
+and the misses counted a second time on a fresh extraction. The stage fails if
+any kind grew, the top's PHY hold included, and leaves what it could not mend
+in its log. The constraints are then read again and the fillers placed again.
+The top's stage also checks the routing and the wiring once more and fails on
+any router marker or wiring fault. The partition's stage writes the router's
+report and an antenna report but does not stop on them, and sign-off's routing
+and DRC checks judge that layout. Both write the database, the DEF and the SPEF,
+and the top's stage its netlist and a timing report with the slew, load and
+fanout violators, the constants lifted.
+
+.. list-table:: The ECO stages on the final layouts
+   :header-rows: 1
+
+   * - Figure
+     - Partition (``chan_route6``)
+     - Top (``top_route10``)
+   * - Misses before: slew, load, fanout, setup, hold
+     - 0, 0, 0, 0, 1
+     - 0, 0, 0, 0, 106
+   * - PHY hold misses, counted apart
+     -
+     - 592 before and after
+   * - Port buffers added
+     -
+     - 2 (``axi_bready``, ``axi_rready``)
+   * - Misses after
+     - 0, 0, 0, 0, 0
+     - 0, 0, 0, 0, 1 (``cfg_clk_out`` in shift)
+   * - Cells after
+     - 26,111, no cell or wire changed
+     - 56,884 (49 more)
+   * - Router markers, antenna violations, wiring faults after
+     - 0, 0, not counted
+     - 0, 0, 0
+
+In the partition the hold repair found nothing to mend at its margin and the
+second count found no miss, so the stage wrote a DEF equal to that of stage 9.
+Note that the stage judges counts, not slack. At the top the hold misses of our
+timer fell from 106 to 1 while our worst own hold went from -17.2 to -40.0 ps
+and our setup WNS from +71.5 to +14.8 ps. Sign-off reads that layout at
++11.1 ps of setup and +41.9 / +13.4 ps of own hold at SS and FF
+(``top_signoff2``).
+
+Views, GDS and hand-off
+=======================
+
+Every view comes from each level's last stage. The top reads the partition as
+a LEF and one Liberty view per corner, each written in a session that loads
+one corner alone and the extracted parasitics, from the functional constraints
+less their ``set_driving_cell`` lines. A driver of the slow library would be
+counted into every arc, and a second corner in the session would give the fast
+view the slow clock-to-output, which hides hold misses at the top. The top's
+own views are written the same way, one corner (SS, TT, FF) and one mode a
+session: the SPEF of each corner, the Liberty of each corner, the LEF and both
+netlists at SS, and the constraints of each mode with every reference pin and
+delay resolved.
+
+The partition's GDS is its final DEF streamed with the kit's cell layouts by
+``scripts/gds_merge.py`` in KLayout, which fails on any master without a
+layout. The top's adds the partition's routed GDS. The kit ships no layout of
+``fakeram7_256x32``, so the SRAMs keep their LEF outline and pins in the top's
+GDS.
+
+``make handoff`` collects the integrator's set of both levels in
+``build/handoff/cseq_chan`` and ``build/handoff/cseq_top``: GDS, LEF, Liberty
+at SS, TT and FF, the netlist with and without supply pins, SPEF at SS and FF,
+the committed constraints of both modes and copies with every reference pin
+and delay resolved, and the pin order (``<level>.pins.csv``: edge, position
+along it, pin, direction, layer and centre).
 
 Results
--------
+=======
+
+.. list-table:: Routed partition (``chan_route6``), one corner and mode a session
+   :header-rows: 1
+
+   * - Figure
+     - Our timer, SS
+     - Sign-off, SS
+     - Our timer, FF
+     - Sign-off, FF
+   * - Setup WNS, functional mode
+     - +112.0 ps
+     - +128.7 ps
+     - +373.9 ps
+     - +381.9 ps
+   * - Hold WNS, functional mode
+     - +45.1 ps
+     - +44.9 ps
+     - +16.1 ps
+     - +16.1 ps
+   * - Setup WNS, shift mode
+     - +772.3 ps
+     - +776.1 ps
+     - +936.4 ps
+     - +938.4 ps
+   * - Hold WNS, shift mode
+     - +36.9 ps
+     - +34.8 ps
+     - +9.4 ps
+     - +9.1 ps
+   * - Mean ch_clk arrival at the registers
+     - 357.2 ps
+     - 355.4 ps
+     - 187.5 ps
+     - 186.8 ps
+   * - Mean core_clk arrival at the registers
+     - 252.3 ps
+     - 251.1 ps
+     - 133.3 ps
+     - 133.2 ps
+
+Sign-off passes the partition with 27 checks. It counts 26,111 cells with
+3,936.3 um2 of cell area, 60.38% utilization, 128,771 um of wire, no router or
+DRC violation, 0.20% static drop and 8.72 mW on the workload at TT. Shift mode has to be
+timed in a session of its own. The constraints of two modes read into one
+session add up, and the functional case analysis then left no scan path timed.
 
 .. list-table:: Routed top (run ``top_route10``, judged in ``top_signoff2``), setup at SS, hold at SS and FF
    :header-rows: 1
@@ -529,11 +1001,9 @@ Results
      - 6,281 cells, 436.4 um2, 5.72% of the standard-cell area (limit 10%)
      - 7.48% by ``make figures-hold-area``, which counts every HB cell,
        those of setup and load repair too
-
-Our timer's worst hold is ``cfg_clk_out`` in shift, whose path runs through the
-divided clock. With both corners in one session the divided clock takes the
-slow corner's latency up to its divider at FF too, so the path looks worse
-than it is. Sign-off times one corner at a time and finds it met by 40.5 ps.
+   * - Static drop
+     -
+     - 0.766% (limit 2.0%)
 
 .. list-table:: Clock trees of ``top_route10`` at SS, from ``make top-clock-check``
    :header-rows: 1
@@ -555,17 +1025,104 @@ than it is. Sign-off times one corner at a time and finds it met by 40.5 ps.
      - within 100 ps (20 ps planned)
      - +41.1 ps
    * - SRAM clock pins ahead of their trackers' registers
-     - a little ahead
+     - 0 to 60 ps
      - -22.4 to 132.1 ps
    * - ``cfg_clk_out`` against the AXI registers
      - within 30 ps
      - -9.6 ps
 
 The clock check reads the ECO's DEF and SPEF with the partition's SS
-pin-to-register latency from its routed reports (252.3 ps). The figures rest on
-the partition's abstract and the SRAM's typical view, so they are estimates.
-The run record *Top closure: chains, gates at the root, root delay* gives the
-runs that led here.
+pin-to-register latency from its routed reports (252.3 ps). It reads the
+partitions as abstracts, so its across-level figure differs from the flat
+measurement of section core_clk root delay (-12.9 ps, ``clocks2``). The run
+record *Top closure: chains, gates at the root, root delay* gives the runs that
+led here.
+
+Checks of the flow
+==================
+
+Shift check
+-----------
+
+Every chain is checked on each level's final netlist by a shift simulation.
+``make scan-sim-chan`` runs it on the partition and ``make scan-sim-top`` on
+the top, whose eight partition copies all take the partition's netlist and
+whose SRAMs take the project's behavioral model. The netlists are the sign-off
+runs' ``final.v`` by default and can be set with ``SCAN_CHAN_NETLIST``,
+``SCAN_TOP_NETLIST`` and ``SCAN_TOP_PARTITION``. ``make scan-sim-placed`` runs
+both levels on the placed layouts. The kit's cell models are read where they
+are installed. They exist for RVT cells only, so each LVT cell of the netlist
+gets a small model that instantiates its RVT twin.
+
+The check starts with a trace (``scripts/scan/scan_chains.py``) that follows
+every chain back from ``scan_out[k]`` to its ``scan_in`` port. Buffers pass, an
+inverter or a flop's ``QN`` inverts, a lockup latch adds no cycle and a
+partition copy adds its own chain. The trace fails on a chain that starts at
+another port, loops, or meets a tied net, an undriven net or any other cell. It
+also fails on a scan flop that is on no chain or on two, and at the top on a
+chain that does not pass ``u_chan7`` down to ``u_chan0`` in that order, each on
+its chain *k*.
+
+The testbench then holds ``test_mode`` and ``scan_en`` at 1 and the functional
+clocks low, and shifts all eight chains at once with ``scan_clk`` at 100 MHz.
+With P the longest traced chain plus 64 cycles, each input gets P cycles of 0s,
+P cycles of 1s and 2P cycles of a pseudo-random sequence (one LFSR per
+chain). ``scan_out`` is strobed 1 ns before every rising edge. Because the
+flops start unknown, the flush of 0s must leave every output at a known level,
+which gives the chain's polarity. The cycle at which the first 1 arrives gives
+its length, and from then on every cycle must show the input of exactly that
+many cycles before, in that polarity. Both must equal the trace. A flop whose
+``SE`` or clock does not follow shift mode passes the trace, but leaves an
+unknown or a wrong bit in the simulation.
+
+The report, ``scan_shift.rpt`` in ``build/scan/cseq_chan`` or
+``build/scan/cseq_top``, lists the trace and the simulated length and polarity
+of each chain. Its last line starts with ``pass:`` or ``FAIL:``, and a failure
+names the chains at fault. Each target then ties low the ``SI`` pin of the
+middle flop of chain 3 (``SCAN_SPOIL_CHAIN``) in a copy of the netlist, and
+fails unless the check fails on chain 3 and passes the other seven.
+
+.. list-table:: Shift check on the sign-off netlists of ``chan_route6`` and ``top_signoff2``
+   :header-rows: 1
+
+   * - Chain
+     - Partition
+     - Top
+   * - 0
+     - 611, inverting
+     - 5,987, inverting
+   * - 1
+     - 613, inverting
+     - 6,005, inverting
+   * - 2
+     - 612, non-inverting
+     - 5,996, non-inverting
+   * - 3
+     - 613, inverting
+     - 6,005, inverting
+   * - 4
+     - 612, non-inverting
+     - 5,995, inverting
+   * - 5
+     - 613, inverting
+     - 6,005, inverting
+   * - 6
+     - 612, non-inverting
+     - 5,996, non-inverting
+   * - 7
+     - 614, non-inverting
+     - 6,013, inverting
+
+Lengths are in flops and scan_clk cycles. The partition's 4,900 scan flops and
+32 lockup latches are all on its chains. A top chain holds 1,099 to 1,101 of
+the top's 8,802 scan flops, then chain *k* of every partition, with nine
+lockup latches a chain at the top (72 in all) besides the 32 inside each
+partition. The runs took 2,712 and 24,308 scan_clk cycles.
+
+The simulation has no delays. It proves the connections, the polarity and the
+number of cycles of every chain, but not the hold margin of the links between
+clock trees, which is left to the shift-mode timing of sign-off and to flat
+timing.
 
 Clock check
 -----------
@@ -574,140 +1131,21 @@ Clock check
 does not measure: the insertion of core_clk and cfg_clk at the top's own
 registers within 30 ps of 595 and 420 ps, at most 80 ps of skew in each, the
 partitions' registers (pin arrival plus their own latency) within 100 ps of
-the top's mean, every SRAM clock pin ahead of its tracker's registers by at
-most 60 ps, and ``cfg_clk_out`` within 30 ps of the AXI registers. The divider
-flop is a source of cfg_clk and is left out of core_clk. The same make target
-then runs the check on the placed layout, which has no tree, and requires it to
-fail on the insertion of core_clk:
-
-.. code-block:: console
-
-   $ make top-clock-check TOP_CLOCK_CHECK_DEF=build/cseq_top/3_5_place_dp.def TOP_CLOCK_CHECK_SPEF=
-   FAIL core_clk insertion 17832.5 ps over 8698 registers, target 595 within 30 ps
-
-Open at the top
----------------
-
-* The PHY feed-throughs. Each PHY port touches its partition pin on the south
-  edge, so the 624 nets have no wire and no parasitics, the 616 data and reset
-  ports have no buffer, and their hold is checked against the partition's
-  registers about 355 ps behind its ch_clk pin while the budget counts from
-  ch_clk at the port. Sign-off fails all three as "tool:" rows. Flat timing
-  bridges those nets at zero length and meets them.
-* core_clk skew. With every gate at the root the gated trees hang off long
-  trunks, and the tree builder brought them in about 130 ps after the
-  registers on the free clock. The leaf balance after the root delay closes
-  most of that on placement estimates, but the extracted layout still spreads
-  the top's registers over 106 ps, against 80. The next step is the same
-  balance on extracted parasitics in the ECO stage, with the lockup latches
-  at the partition boundaries left out of the balanced sinks.
-* SRAM clock pins. The level walk keeps the best of the levels it tries, but
-  three pins ended more than 80 ps ahead of their trackers' registers on the
-  extracted layout.
-
-.. list-table:: Make targets of the top's back end
-   :header-rows: 1
-
-   * - Target
-     - Result
-   * - ``top-cts``
-     - ``build/cseq_top/4_cts.odb`` and ``.def``, with
-       ``reports/4_cts_timing.rpt``
-   * - ``top-route``
-     - ``5_1_global_route``, ``5_2_detail_route`` and ``5_route`` (odb, def),
-       with the congestion and router reports
-   * - ``top-finish``
-     - ``6_final.odb``, ``.def``, ``.v`` and ``.spef``, with
-       ``reports/6_final_timing.rpt``
-   * - ``top-eco``
-     - ``7_eco.odb``, ``.def``, ``.v`` and ``.spef``, the top's final
-       database, with ``reports/7_eco_timing.rpt``
-   * - ``top-gds``
-     - ``build/cseq_top/cseq_top.gds``
-   * - ``top-clock-check``
-     - the clock check and its run on the placed layout
-   * - ``top-signoff-config``
-     - ``signoff/cseq_top.toml``, judging the ECO's DEF and the GDS
-
-Make targets and variables
-==========================
-
-.. list-table::
-   :header-rows: 1
-
-   * - Target
-     - Result
-   * - ``synth-chan``, ``synth-top``
-     - ``build/synth/<top>/<top>.v``, with ``cells.rpt``, ``area.rpt`` and
-       the synthesis stages
-   * - ``chan-floorplan``
-     - stages 1 and 2 (floorplan, power grid)
-   * - ``chan-place``
-     - stages 3 to 6 (scan swap, global placement, scan stitch, detailed
-       placement)
-   * - ``chan-timing``
-     - ``build/cseq_chan/reports/timing_func.rpt`` and ``timing_shift.rpt``
-   * - ``build/cseq_chan/7_cts.odb``, ``8_route.odb``, ``9_post_route.odb``
-     - the back-end stages (clock trees, routing, hold on extracted wires)
-   * - ``chan-report``
-     - ``build/cseq_chan/reports/final_<mode>_<corner>.rpt`` and
-       ``clock_latency.txt``, with the SPEF, netlists and resolved
-       constraints in ``build/cseq_chan/views``
-   * - ``chan-abstract``
-     - ``build/cseq_chan/abstract/cseq_chan.lef``, ``cseq_chan_SS.lib``,
-       ``cseq_chan_TT.lib``, ``cseq_chan_FF.lib``
-   * - ``chan-gds``
-     - ``build/cseq_chan/cseq_chan.gds``
-   * - ``chan-handoff``
-     - ``build/handoff/cseq_chan``, the integrator's set
-   * - ``chan-ci``
-     - the four CI pieces below
-   * - ``doc/images/cseq_chan_placed.png``, ``cseq_chan_routed.png``
-     - the pictures of the placed and the routed partition
-   * - ``scan-sim-chan``, ``scan-sim-top``
-     - ``build/scan/cseq_chan/scan_shift.rpt`` and ``cseq_top/scan_shift.rpt``,
-       the shift check of each level's final netlist
-   * - ``scan-sim-placed``
-     - the shift check of both levels on the placed layouts
-
-The top's make include (``flow/top/top.mk``) may use these variables, which the
-Makefile sets before it includes it:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Variable
-     - Meaning
-   * - ``PLATFORM_DIR``, ``TECH_LEF``, ``CELL_LEFS``
-     - kit folder, technology LEF, cell LEFs of the Vts in ``VT``
-   * - ``LIBS_SS``, ``LIBS_FF``, ``LIBS_TT``
-     - cell Liberty files of each corner
-   * - ``SRAM_LEF``, ``SRAM_LIB``
-     - ``fakeram7_256x32`` views
-   * - ``DONT_USE``, ``THREADS``
-     - cells barred from synthesis and repair, threads of a run
-   * - ``CHAN_NETLIST``, ``TOP_NETLIST``
-     - synthesized netlists
-   * - ``CHAN_PLACED``, ``CHAN_DEF``
-     - placed partition, database and DEF
-   * - ``CHAN_LEF``, ``CHAN_LIB_SS``, ``CHAN_LIB_FF``
-     - partition abstract
-   * - ``stamp``
-     - recipe that writes a content stamp of its prerequisites
-
-A stage depends on a stamp file that holds the SHA-256 of its inputs (the
-previous database, its scripts, the constraints) and its settings. The stamp
-is rewritten only when that content changes, so a stage reruns on new content
-and never on a new date alone. For example, a comment edited in the RTL gives
-the same netlist and floorplan database, and the power grid and scan swap are
-then not rerun.
+the top's mean, every SRAM clock pin 0 to 60 ps ahead of its tracker's
+registers, and ``cfg_clk_out`` within 30 ps of the AXI registers. The divider
+flop is a source of cfg_clk and is left out of core_clk, and the latches on the
+early edge are reported apart. The same make target then runs the check on the
+placed layout, which has no tree, and requires it to fail on the insertion of
+core_clk.
 
 Checks in CI
-============
+------------
 
-``make chan-ci`` runs four pieces, each failing on failure. From a clean build
-directory the flow and the first three take 42 s at 8 threads, and the early
-sign-off run 2.6 minutes.
+``make ci`` checks the installed tools, runs the sign-off command's lock,
+design and bench checks at both levels (with coverage and mutants at the top),
+``make chan-ci``, and early sign-off on the top's synthesized netlist against
+abstracts of the placed partition. ``make chan-ci`` runs four pieces, each
+failing on failure:
 
 .. list-table::
    :header-rows: 1
@@ -725,21 +1163,21 @@ sign-off run 2.6 minutes.
      - The placed netlist, with ``scan_en`` held at 0 and the scan outputs
        removed, is not proved equal to the RTL.
    * - ``chan-early``
-     - ``signoff run signoff/cseq_chan.toml --early`` on the placed DEF is not
-       PARTIAL.
+     - ``signoff run signoff/cseq_chan.toml --early`` on the placed DEF fails.
    * - ``chan-layout-check``
      - ``scripts/check_chan_layout.tcl`` finds the placed DEF off its targets:
-       utilization 60% within 3 points, a height of twice the width, a cell in
-       the keep-out between core and die edge, a pin on the wrong edge or half
-       or off M5, a supply wire above M6 or a supply pin off M6, fewer or more
-       than eight chains, a scan flop off the chains, unbalanced chains, a mean
-       step between chained flops over 10 um, a change of clock tree without a
-       lockup on the clock it leaves (or a lockup without one), or a chain that
-       ends on a synchronizer's first stage.
+       utilization 60% within 3 points, a core height of twice the width within
+       2%, a cell in the keep-out between core and die edge, a pin on the wrong
+       edge or half or off M5, a supply wire above M6 or a supply pin off M6,
+       fewer or more than eight chains, a scan flop off the chains, unbalanced
+       chains, a mean step between chained flops over 10 um, a change of clock
+       tree without a lockup on the clock it leaves (or a lockup without one),
+       or a chain that ends on a synchronizer's first stage.
 
 Each was seen to fail. The flow checks failed on ``ch_rst_n``, which had no
-input delay in either mode, before the constraints gave it one. The layout check
-fails on the global placement's DEF, which has no chains yet:
+input delay in either mode, before the constraints gave it one. The layout
+check fails on the global placement's DEF, which has no chains yet (shown here
+on an earlier netlist of 4,894 scan flops):
 
 .. code-block:: console
 
@@ -753,6 +1191,10 @@ NOT-EQUIVALENT (exit 1), as it should. The early sign-off run failed on the
 port budgets until the partition's configuration gave every port its budget,
 driver and load.
 
+``make top-ci`` (the top's placement, early sign-off on the placed DEF and the
+top's layout check with its spoiled copy) runs outside CI. The layout check is
+described in *Kythnos-CSEQ top floorplan*, section Checks.
+
 Port drivers and loads
 ======================
 
@@ -761,17 +1203,134 @@ Every data input is driven by a ``BUFx2_ASAP7_75t_R``, the clock ports by a
 ports face a register or a repeater of the top within a few tens of microns, and
 5 fF covers that wire on M4 to M6 (about 0.18 fF/um) and one buffer input.
 
+Make targets and variables
+==========================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result
+   * - ``synth-chan``, ``synth-top``
+     - ``build/synth/<top>/<top>.v``, with ``cells.rpt``, ``area.rpt`` and
+       the synthesis stages
+   * - ``chan-floorplan``
+     - partition stages 1 and 2 (floorplan, power grid)
+   * - ``chan-place``
+     - stages 3 to 6 (scan swap, global placement, scan stitch, detailed
+       placement)
+   * - ``chan-timing``
+     - ``build/cseq_chan/reports/timing_func.rpt`` and ``timing_shift.rpt``,
+       placed timing at SS
+   * - ``build/cseq_chan/7_cts.odb`` to ``10_eco.odb``
+     - the back-end stages (clock trees, routing, hold on extracted wires, ECO)
+   * - ``chan-report``
+     - ``build/cseq_chan/reports/final_<mode>_<corner>.rpt`` and
+       ``clock_latency.txt``, with the SPEF, netlists and resolved
+       constraints in ``build/cseq_chan/views``
+   * - ``chan-abstract``
+     - ``build/cseq_chan/abstract/cseq_chan.lef``, ``cseq_chan_SS.lib``,
+       ``cseq_chan_TT.lib``, ``cseq_chan_FF.lib``
+   * - ``chan-gds``, ``chan-handoff``
+     - ``build/cseq_chan/cseq_chan.gds``, the partition's hand-off set
+   * - ``chan-ci``
+     - the four CI pieces of section Checks in CI
+   * - ``top-floorplan``, ``top-ir``, ``top-place``
+     - top stages 2 and 3 (``2_floorplan``, ``3_5_place_dp``) and the drop
+       estimate ``reports/ir_floorplan.rpt``
+   * - ``top-signoff-config``
+     - ``signoff/cseq_top.toml``, with the bump feed points of the present
+       outline
+   * - ``top-layout-check``, ``top-early``, ``top-ci``
+     - the placed top's checks
+   * - ``top-cts``, ``top-route``, ``top-finish``, ``top-eco``
+     - the top's back-end stages ``4_cts``, ``5_route``, ``6_final`` and
+       ``7_eco``, each with its database, DEF and netlist. The last is the
+       top's final database
+   * - ``top-gds``, ``top-handoff``
+     - ``build/cseq_top/cseq_top.gds``, the top's views and hand-off set
+   * - ``handoff``
+     - both levels' hand-off sets
+   * - ``top-clock-check``
+     - the clock check and its run on the placed layout
+   * - ``scan-sim-chan``, ``scan-sim-top``, ``scan-sim-placed``
+     - the shift check of each level's final netlist, or of both placed
+       layouts
+   * - ``figures-clocks``, ``figures-flat-timing``, ``figures-area-power``,
+       ``top-own-hold``
+     - the own checks that section Main sizes and margins quotes
+   * - ``signoff``
+     - both levels to GDS with their hand-off sets, the sign-off command at
+       each level, then the own checks
+   * - ``doc/images/cseq_chan_placed.png``, ``cseq_chan_routed.png``,
+       ``cseq_top_routed.png``
+     - the pictures of the layouts
+
+The top's make include (``flow/top/top.mk``) uses these variables, which the
+Makefile and the tools' make include set before it is read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variable
+     - Meaning
+   * - ``PLATFORM_DIR``, ``TECH_LEF``, ``CELL_LEFS``, ``VT``
+     - kit folder, technology LEF, cell LEFs of the Vts in ``VT``
+   * - ``LIBS_SS``, ``LIBS_FF``, ``LIBS_TT``
+     - cell Liberty files of each corner
+   * - ``SRAM_LEF``, ``SRAM_LIB``
+     - ``fakeram7_256x32`` views
+   * - ``DONT_USE``
+     - cells barred from synthesis and repair
+   * - ``TOP_NETLIST``
+     - the top's synthesized netlist
+   * - ``CHAN_LEF``, ``CHAN_LIB_SS``, ``CHAN_LIB_FF``, ``CHAN_ABSTRACT``
+     - partition abstract
+   * - ``CHAN_CLOCK_LATENCY``
+     - the partition's mean clock arrival at SS and FF, for the top's trees
+       and the clock check
+   * - ``CHAN_GDS``, ``CELL_GDS``, ``KLAYOUT_TECH``, ``PYTHON_EXE``
+     - the GDS merge
+   * - ``LAYOUT``, ``ROUTED_REPAIR_HOOK``, ``ROUTER_CHECK_HOOK``
+     - the layout command and the two hooks of ``tools/``
+   * - ``BUILD``, ``stamp``
+     - build folder, recipe that writes a content stamp of its prerequisites
+
+A stage depends on a stamp file that holds the SHA-256 of its inputs (the
+previous database, its scripts, the constraints) and its settings. The stamp
+is rewritten only when that content changes, so a stage reruns on new content
+and never on a new date alone. For example, a comment edited in the RTL gives
+the same netlist and floorplan database, and the power grid and scan swap are
+then not rerun. The partition's stages run on ``THREADS`` (8) and the top's on
+``TOP_THREADS`` (4).
+
 What is not done yet
 ====================
 
+* The PHY feed-throughs at the top. Each PHY port touches its partition pin on
+  the south edge, so the 624 nets have no wire and no parasitics, the 616 data
+  and reset ports have no buffer, and their hold is checked against the
+  partition's registers about 355 ps behind its ch_clk pin while the budget
+  counts from ch_clk at the port (-262.2 ps at SS, -146.3 ps at FF,
+  ``top_signoff2``). Sign-off fails all three as "tool:" rows. Flat timing
+  bridges those nets at zero length, counts the budget from the partitions'
+  registers and meets hold at +18.9 ps (SS) and +6.2 ps (FF) (``flat_timing2``).
+* core_clk skew. With every gate at the root the gated trees hang off long
+  trunks. The leaf balance works on placement estimates, which read those
+  trunks about 25 ps short of the extracted wires, so the top's registers still
+  spread over 106.0 ps against 80, and the registers of both levels over
+  106.0 ps against 100 (``clocks2``). The next step is the same balance on
+  extracted parasitics in the ECO stage, with the lockup latches at the
+  partition boundaries left out of the balanced sinks.
+* SRAM clock pins. The level walk keeps the best of the levels it tries, but
+  three pins ended more than 80 ps ahead of their trackers' registers on the
+  extracted layout (``u_track7``, ``u_track11`` and ``u_track12``, ``clocks2``).
 * The top is timed in shift mode against views of the partition written in
-  functional mode, so sign-off at the top does not see the paths between the
-  partitions and the top in shift. Flat timing does, and finds hold misses on
-  the D pins of scan flops that take SI while shifting (see the pending list).
-* At the top, the PHY ports touch the partitions' pins. Sign-off there reads
-  the partitions as abstracts and counts the PHY budget from the port, so it
-  finds no wire, no buffer and a hold miss on every PHY input. Flat timing
-  counts the budget from the partitions' registers and meets hold.
-* core_clk reaches the top's registers at about 400 ps, short of its 595 ps
-  target; padding the root broke setup on the functional scan_in paths.
-* Two pins on test_mode's buffer chain at the top are over the slew limit.
+  functional mode, so sign-off at the top does not see the shift paths between
+  the partitions and the top. Flat timing does, and meets their hold at
+  +41.9 ps (SS) and +13.4 ps (FF) (``flat_timing2``).
+* The ECO stages judge the number of misses, not their size, so a repair that
+  makes the worst slack worse while it mends others passes. The partition's
+  ECO stage does not stop on router violations, which only sign-off judges.
+* The partition and top outlines have no room left under their area limits
+  (section Main sizes and margins).
