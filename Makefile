@@ -301,17 +301,26 @@ $(TOP_VIEWS)/cseq_top.pins.csv: $(TOP_FINAL_DEF) scripts/pin_order.tcl
 
 .PHONY: top-handoff
 # The whole hand-off set of both levels, in $(HANDOFF)/cseq_chan and $(HANDOFF)/cseq_top
+# The set's commit and a SHA-256 of every file, so that a copy can be traced to its build
 .PHONY: handoff
 handoff: chan-handoff top-handoff
+	@cd $(HANDOFF) && { echo "# commit $$(git -C $(CURDIR) rev-parse HEAD)$$(git -C $(CURDIR) diff --quiet HEAD || echo ' with local changes')"; \
+	    find cseq_chan cseq_top -type f | sort | xargs sha256sum; } > MANIFEST.sha256
+	@echo "$(HANDOFF)/MANIFEST.sha256: $$(grep -c . $(HANDOFF)/MANIFEST.sha256) lines"
 
 # The abstract covers every occupied layer with obstruction. M9 holds only the supply straps, so they
 # become the supply pins there in place of the obstruction, and the integrator can land its bumps on them.
 $(TOP_VIEWS)/cseq_top.supply.lef: $(TOP_VIEW_SESSIONS) $(TOP_FINAL_DEF) scripts/top/lef_supply_pins.py
 	python3 scripts/top/lef_supply_pins.py --def $(TOP_FINAL_DEF) --lef $(TOP_VIEWS)/cseq_top.lef --layer M9 -o $@
 
-top-handoff: $(TOP_GDS) $(TOP_VIEW_SESSIONS) $(TOP_VIEWS)/cseq_top.pins.csv $(TOP_VIEWS)/cseq_top.supply.lef chan-handoff
+# Bump positions that the drop analysis fed, for the integrator's bump plan
+$(TOP_VIEWS)/cseq_top.bumps.csv: $(TOP_FINAL_DEF) scripts/top/bump_map.py
+	python3 scripts/top/bump_map.py $(TOP_FINAL_DEF) --csv $@
+
+top-handoff: $(TOP_GDS) $(TOP_VIEW_SESSIONS) $(TOP_VIEWS)/cseq_top.pins.csv $(TOP_VIEWS)/cseq_top.supply.lef \
+    $(TOP_VIEWS)/cseq_top.bumps.csv chan-handoff
 	@rm -rf $(HANDOFF)/cseq_top && mkdir -p $(HANDOFF)/cseq_top
-	cp $(TOP_GDS) $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT) $(HANDOFF)/cseq_top/
+	cp $(TOP_GDS) $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT) $(TOP_VIEWS)/cseq_top.bumps.csv $(HANDOFF)/cseq_top/
 	cp $(TOP_VIEWS)/cseq_top.supply.lef $(HANDOFF)/cseq_top/cseq_top.lef
 	cd $(TOP_VIEWS) && cp cseq_top_SS.lib cseq_top_TT.lib cseq_top_FF.lib cseq_top.v cseq_top.pg.v \
 	    cseq_top_SS.spef cseq_top_FF.spef cseq_top.func.resolved.sdc cseq_top.shift.resolved.sdc cseq_top.pins.csv \
@@ -323,7 +332,7 @@ top-handoff: $(TOP_GDS) $(TOP_VIEW_SESSIONS) $(TOP_VIEWS)/cseq_top.pins.csv $(TO
 # out (one sign-off at a time; the top's layout reads only the partition's abstract). Every step runs, and
 # the target fails at the end if any step failed or a level is not signed off. SIGNOFF_FLAGS=--record
 # writes the run's figures to runs/signoff.csv.
-OWN_CHECKS := scan-sim-chan scan-sim-top figures-flat-timing figures-clocks figures-area-power top-own-hold
+OWN_CHECKS := scan-sim-chan scan-sim-top xcheck figures-flat-timing figures-clocks figures-area-power top-own-hold
 SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff:

@@ -75,7 +75,7 @@ RTL; they run outside CI.
 hand-off views (`make handoff`), runs the sign-off command on the partition
 while the top is laid out, then on the top, and then the project's own checks
 on the final netlists: the scan shift through every chain (`scan-sim-chan`,
-`scan-sim-top`), flat timing across the hierarchy and the clock targets
+`scan-sim-top`), the four-state check (`xcheck`), flat timing across the hierarchy and the clock targets
 (`figures-flat-timing`, `figures-clocks`), the hold-buffer area, SLVT share,
 utilization and channels, and idle power ratio (`figures-area-power`), and the
 top's own worst hold apart from the PHY inputs (`top-own-hold`). Each own check
@@ -96,10 +96,13 @@ SIGNOFF PASS from `signoff` counts as signed off.
 | `make synth-chan`, `make synth-top` | Netlists of both levels |
 | `make chan-place`, `make chan-gds`, `make chan-abstract` | The placed and the routed partition (through its ECO stage), its GDS, LEF and timing views |
 | `make top-place`, `make top-eco`, `make top-gds` | The placed top, the routed top after its ECO stage, and its GDS |
-| `make handoff` | The integrator's set of both levels in `build/handoff/cseq_chan` and `build/handoff/cseq_top`: GDS, LEF, Liberty at SS, TT and FF, netlists with and without supplies, SPEF at SS and FF, the constraints of both modes as committed and as resolved on the layout, and the pin order |
+| `make handoff` | The integrator's set of both levels in `build/handoff/cseq_chan` and `build/handoff/cseq_top`: GDS, LEF, Liberty at SS, TT and FF, netlists with and without supplies, SPEF at SS and FF, the constraints of both modes as committed and as resolved on the layout, the pin order, the top's bump list, and `build/handoff/MANIFEST.sha256` with the commit and a checksum of each file |
 | `make chan-ci`, `make top-ci` | Each level's own checks |
 | `make top-clock-check`, `make top-own-hold` | The top's trees against the clock targets; the top's own worst hold apart from the PHY inputs, from a sign-off run |
 | `make signoff` | Both levels to GDS, the sign-off command at each, the own checks |
+| `make release` | The sign-off command's release bars at each level, after `make signoff` |
+| `make model`, `make xcheck` | The reservation protocol's model checks; the four-state simulation after reset |
+| `make figures-flat-timing`, `make figures-clocks`, `make figures-area-power`, `make figures-cells` | Flat timing, clock targets, area and power targets, and placed cells by kind, on the final netlists |
 
 ## Documents
 
@@ -112,8 +115,8 @@ base-die integrator how to place, connect, time and power the block.
 *Kythnos-CSEQ protocol models* the model checks, and *Design review findings*
 keeps the review table. `runs/` holds the run table and a record of each run
 that decided something; the closure of the top is in the run record *Top
-closure: chains, gates at the root, root delay*. `DEVELOPERS.md` gives the
-team's working rules: build folder, thread counts, records and style.
+closure: chains, gates at the root, root delay*. *Working on Kythnos-CSEQ*
+gives the team's working rules: build folder, thread counts, records and style.
 
 ## Open items
 
