@@ -383,7 +383,8 @@ because each SRAM clock pin hangs a little ahead of its tracker's registers,
 and that lead counts toward the 50 ps plus 8 ps. At FF the pins stand 4.8 to
 74.3 ps ahead, and one (``u_track5``) 17.9 ps behind (``clocks2``). The review
 had expected the boundary and the SRAM inputs to spend most of the top's budget
-before its ports (*Design review findings*, section First review, row 11). The
+before its ports (*Design review findings*, section First review, the row on the
+SRAM inputs' hold buffers). The
 scan links are the largest single source at the top. The top's stitch takes
 every gated core_clk tree as part of one tree, so a link from one gated tree
 into another gets no lockup latch and has to absorb their skew (75.6 ps over
@@ -993,7 +994,9 @@ session add up, and the functional case analysis then left no scan path timed.
      - -262.2 ps at SS, -146.3 ps at FF
    * - Router markers, antenna violations, wiring faults
      - 0, 0, 0
-     - DRC and LVS pass
+     - DRC passes on the windows that sign-off ran (it samples the layout);
+       LVS passes as a trace of metal and vias to the cell pins, since the kit
+       has no LVS deck
    * - Cells, cell area (without taps and fillers)
      - 56,884 cells, 7,645.0 um2
      -
@@ -1186,8 +1189,8 @@ on an earlier netlist of 4,894 scan flops):
    FAIL chains ordered by location: mean step 1000000000.00 um, at most 10
    FAIL chain structure: 8 faults {chain 0 does not reach scan_out[0]} ...
 
-The equivalence job, run once without ``scan_en`` held at 0, ended
-NOT-EQUIVALENT (exit 1), as it should. The early sign-off run failed on the
+The equivalence check, run once without ``scan_en`` held at 0, failed, as it
+should. The early sign-off run failed on the
 port budgets until the partition's configuration gave every port its budget,
 driver and load.
 
