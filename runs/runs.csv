@@ -50,3 +50,5 @@ clocks2,2026-12-21,bebbbe0,cseq_top,clock figures,sign-off netlists and SPEF of 
 top_bench_final,2026-12-21,d07193e,cseq_top,bench+coverage+gatesim,final bench on the RTL and netlists of top_signoff2,,,,,,,,bench 22 of 22; coverage and gate-level runs pass; lines 99.83% branches 99.78%; the final bench's mutant run is mut_top4 (26 of 30)
 idle_power2,2026-12-21,bebbbe0,cseq_top,idle power,netlist runs of the bench on the sign-off netlists of chan_route6 and top_signoff2; TT,,,,,,,,make figures-idle-power passes: partition 10.86%; the top's own cells 2.2159 of 17.4350 mW = 12.71%; whole block 11.22% (limit 15%); hold-buffer area 2.10% and 7.48%; SLVT 0%; utilization 60.38%; channels 9.828 um
 top_idle_groups2,2026-12-21,bebbbe0,cseq_top,idle power by group,sign-off netlists and SPEF of top_signoff2 with the idle-power check's dumps at TT,,,,,,56884,7645.0,top's own cells 2.2159 mW idle against 17.4350 mW (12.7%); register file 0.48 mW; copies 0.01 mW; bus port registers 0.03 mW; shared trunk 0.82 mW (37%)
+model2,2026-12-21,6916b1d,protocol,model check,make model,,,,,,,,message model PASS (617230 states in 46 s) and wheel model PASS (438554 states in 96 s); each of the 8 faulty variants shows its error; 3 min 56 s
+xcheck2,2026-12-21,6916b1d,cseq_top,four-state check,make xcheck,,,,,,,,PASS: no control output unknown after reset; 8 ACT 8 RD and 248 REF or RFM seen on the slots
