@@ -450,7 +450,7 @@ if {$level eq "top"} {
   say [format "%-44s %8s %12s" "" cells "of estimate"]
   say [format "%-44s %8d %11.1f%%" "placed cells" $block_placed [expr {100.0 * $block_placed / $block_estimate}]]
   say [format "%-44s %8d %11.1f%%" "logic from synthesis alone" $block_logic [expr {100.0 * $block_logic / $block_estimate}]]
-  say [format "%-44s %8d" "estimate of the requirements" $block_estimate]
+  say [format "%-44s %8d" "first estimate of the specification" $block_estimate]
 }
 
 # Figures
