@@ -28,22 +28,22 @@ Levels and units
    * - Level
      - Module
      - Instances
-     - Own cells, estimate of the requirements
-     - Own cells, plan
+     - Own cells, first estimate
+     - Own cells, placed
    * - Channel partition
      - ``cseq_chan``
      - ``u_chan0`` to ``u_chan7``
      - 27,000
-     - 26,400 placed, 23,600 of them from synthesis
+     - 26,111, 23,303 of them from synthesis
    * - Top
      - ``cseq_top``
      - one
      - 18,000, plus 16 SRAMs
-     - 52,500 placed, 35,900 of them from synthesis, plus 16 SRAMs
+     - 56,884, 35,862 of them from synthesis, plus 16 SRAMs
 
-The plan is the count of the routed levels (run ``cells1``), which the section
-on sizes below breaks down. The whole block places about 263,500 cells against
-the requirements' estimate of about 234,000.
+The placed count is that of the final routed levels (run ``cells2``), which
+the section on sizes below breaks down. The whole block places 265,772 cells
+against the first estimate of about 234,000.
 
 The partition holds, in data-flow order:
 
@@ -1005,8 +1005,8 @@ with ``QUEUE_DEPTH`` 8, and the top's from its own netlist and the partition's
 outline. The back end adds clock trees and port, repair and hold buffers to the
 partition, 6% of the placed scan netlist in the first routed run, so the core
 is sized for that growth and the routed cells and taps fill 60% of it (runs
-``chan_route2`` and ``chan_route4`` of the run table, and ``top_route8`` for
-the top).
+``chan_route2`` and ``chan_route4`` of the run table). The table gives the
+final netlists and layouts (``chan_route6``, ``top_route10``).
 
 .. list-table::
    :header-rows: 1
@@ -1015,8 +1015,8 @@ the top).
      - Partition
      - Top
    * - Synthesized cells
-     - 23,628
-     - 36,056 of its own, plus 16 SRAMs and 8 partitions
+     - 23,336
+     - 36,491 of its own, plus 16 SRAMs and 8 partitions
    * - Cell area after the scan swap
      - 3,670 um2 (3,313 synthesized and 357 for the scan flops)
      - 10,615 um2 synthesized, SRAMs included
@@ -1033,8 +1033,8 @@ the top).
      -
      - 9.828 um between partitions, 6.048 and 6.372 um at the ends
    * - Routed cells and cell area, taps and fillers aside
-     - 26,386 cells, 3,939.6 um2 (60.4% with the taps)
-     - 52,460 cells, 7,288.8 um2 of its own
+     - 26,111 cells, 3,936.3 um2 (60.4% with the taps, ``chan_route6``)
+     - 56,884 cells, 7,645.0 um2 of its own (``top_route10``)
 
 The partition is about 6% narrower than the plan's first estimate of 62 x
 124 um, so the top is 549 um wide instead of 578. Its band is 58.3 um
@@ -1048,57 +1048,59 @@ Cell counts
 A level's cell count is what is placed in its routed layout, without taps, end
 cells, fillers and macros. Every cell is either logic from synthesis, kept
 under its netlist name through resizing and the scan swap, or one that the back
-end added (run ``cells1``).
+end added (run ``cells2``, on the layouts of ``chan_route6`` and
+``top_route10``).
 
-.. list-table:: Placed cells by kind, run ``cells1``
+.. list-table:: Placed cells by kind, run ``cells2``
    :header-rows: 1
 
    * - Kind
      - Partition
      - Top
    * - Logic from synthesis
-     - 23,567
-     - 35,938
+     - 23,303
+     - 35,862
    * - Port buffers
-     - 217
-     - 0
+     - 216
+     - 2
    * - Repair buffers and remapped gates
-     - 1,061
-     - 11,355
+     - 1,141
+     - 12,572
    * - Clock-tree cells
-     - 288
-     - 422
+     - 255
+     - 904
    * - Hold buffers
-     - 1,019
-     - 3,631
+     - 948
+     - 6,312
    * - Lockup latches and scan_en buffers
-     - 232
-     - 1,112
+     - 246
+     - 1,230
    * - Tie cells
      - 2
      - 2
    * - Placed cells
-     - 26,386
-     - 52,460
+     - 26,111
+     - 56,884
 
-The whole block places 8 x 26,386 + 52,460 = 263,548 cells, 12.6% over the
-requirements' estimate of about 234,000. Without the back end's cells it is
-224,474, or 95.9% of it.
+The whole block places 8 x 26,111 + 56,884 = 265,772 cells, 13.6% over the
+first estimate of about 234,000. Without the back end's cells it is 222,286,
+or 95.0% of it.
 
-The partition is 614 cells under its estimate of 27,000, and its back end adds
-2,819 cells (11% of those placed). The top's estimate of 18,000 was short for
+The partition is 889 cells under its estimate of 27,000, and its back end adds
+2,808 cells (11% of those placed). The top's estimate of 18,000 was short for
 two reasons:
 
-* Its logic is twice the estimate. The four schedulers take 13,192 cells,
+* Its logic is twice the estimate. The four schedulers take 13,326 cells,
   because every PC of a bus searches 29 wheel entries in the same cycle,
   against both its earliest issue time and its spacing, to keep the grant a
   one-cycle loop. That alone is 232 comparators per bus. The 16 trackers take
-  12,807 cells (about 800 each) and the register file 5,256, most of it the 40
-  event counters. These three units make 87% of the top's logic.
-* The back end adds 16,522 cells, 31% of those placed. Of these, 11,355 are
+  12,690 cells (about 800 each) and the register file 4,926, most of it the 40
+  event counters. These three units make 86% of the top's logic.
+* The back end adds 21,022 cells, 37% of those placed. Of these, 12,572 are
   repair buffers and remapped gates, most of them placed by the timing-driven
   global placement on the paths that cross the top (configuration copies,
-  event counts, tracker ports and slot words), and 3,631 are hold buffers.
+  event counts, tracker ports and slot words), and 6,312 are hold buffers,
+  most of them on the scan links and the SRAM inputs.
 
 The run record *Placed cells by kind and by unit* gives every unit of both
 levels.

@@ -52,3 +52,4 @@ idle_power2,2026-12-21,bebbbe0,cseq_top,idle power,netlist runs of the bench on 
 top_idle_groups2,2026-12-21,bebbbe0,cseq_top,idle power by group,sign-off netlists and SPEF of top_signoff2 with the idle-power check's dumps at TT,,,,,,56884,7645.0,top's own cells 2.2159 mW idle against 17.4350 mW (12.7%); register file 0.48 mW; copies 0.01 mW; bus port registers 0.03 mW; shared trunk 0.82 mW (37%)
 model2,2026-12-21,6916b1d,protocol,model check,make model,,,,,,,,message model PASS (617230 states in 46 s) and wheel model PASS (438554 states in 96 s); each of the 8 faulty variants shows its error; 3 min 56 s
 xcheck2,2026-12-21,6916b1d,cseq_top,four-state check,make xcheck,,,,,,,,PASS: no control output unknown after reset; 8 ACT 8 RD and 248 REF or RFM seen on the slots
+cells2,2026-12-21,ac829da,both,placed cells by kind,make figures-cells on the routed DEFs of chan_route6 (10_eco) and top_route10 (7_eco),,,,,,56884,7645.0,partition 26111 placed (23303 logic 2808 back end); top 56884 (35862 logic 21022 back end: 12572 repair 6312 hold 904 clock 1230 scan); whole block 265772 placed (113.6% of 234000) and 222286 logic (95.0%); spoiled layout fails on its planted cell
