@@ -544,6 +544,14 @@ while bank 5's interval is under way gives bank 5 of PC 1 its window 109 cycles
 into that interval, and bank 6 of PC 0 its window at the interval's end, 219
 cycles after bank 5's; from then on the windows are 64 cycles apart.
 
+A REF_INT that the register file holds 3 or more cycles before a window start
+of PC 0 takes effect there. A later write waits one more interval. REF_WIN,
+in the same register, takes effect within a few cycles, while the old
+interval is still running. It must therefore fit the running interval as well
+(at most the old REF_INT minus 16), or a PC's lateness check is reloaded
+before it runs out and a late refresh goes uncounted. To raise both, write
+REF_INT first and REF_WIN after the next window start of PC 0.
+
 The timebase sends ``ref_tick[1:0]`` to every partition, one cycle per window
 start of each PC, and ``chan_pd_ctrl`` counts the bank. At a window start the
 sequencer waits until the bank has no pending command in either queue or the
