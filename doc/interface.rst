@@ -2,11 +2,10 @@
 Kythnos-CSEQ interface
 ==========================
 
-This document gives every port and register of both levels, and what happens
-wherever two requests meet on one address or resource. Word formats, timers
-and protocols are in *Kythnos-CSEQ design specification*. Every port of both
-levels is registered. Indices: channel *i* 0 to 7, PC *p* 0 to 15 (PC *p* is
-pc ``p mod 2`` of channel ``p / 2``), return bus *b* 0 to 3.
+Every port of both levels is registered. Word formats, timers and protocols
+are in *Kythnos-CSEQ design specification*. Indices: channel *i* 0 to 7, PC
+*p* 0 to 15 (PC *p* is pc ``p mod 2`` of channel ``p / 2``), return bus *b* 0
+to 3.
 
 Top level ports (``cseq_top``)
 ==============================
@@ -410,8 +409,7 @@ The slave takes one transfer at a time. It raises ``axi_awready`` and
 ``axi_wvalid`` are 1, and ``axi_arready`` for one cycle on ``axi_arvalid``.
 Responses: OKAY (0), SLVERR (2) for an unaligned address or a write to a
 read-only register, DECERR (3) for an unmapped address. A write honors
-``axi_wstrb`` byte by byte. Counters are cleared by any write to their
-register.
+``axi_wstrb`` byte by byte.
 
 .. list-table::
    :header-rows: 1
@@ -458,19 +456,25 @@ register.
      - [7:0] pd_state of each channel
    * - 0x100 + 0x10 *i*
      - EVT0 of channel *i*
-     - RW1C
+     - WC
      - [15:0] row parity errors, [31:16] column parity errors
    * - 0x104 + 0x10 *i*
      - EVT1 of channel *i*
-     - RW1C
+     - WC
      - [15:0] row words dropped, [31:16] column words dropped
    * - 0x108 + 0x10 *i*
      - EVT2 of channel *i*
-     - RW1C
+     - WC
      - [15:0] protocol errors
 
-Unlisted bits read 0 and ignore writes. RW1C here means any write clears both
-counters of the register. Counters saturate at 65535.
+Unlisted bits read 0 and ignore writes. WC means that any write to the
+register with an OKAY response clears its counters, whatever its strobes.
+Counters saturate at 65535.
 
 A refresh that has not issued by the end of its window (REF_WIN after its start)
 is counted as a protocol error of its PC and still issued as soon as it can.
+
+A write to REFRESH changes REF_WIN within a few cycles, but REF_INT only at the
+next window start of PC 0 that comes 3 or more cycles after the write. REF_WIN
+must fit both the old and the new REF_INT, so a host that raises both writes
+REF_INT first and REF_WIN after the next window start of PC 0.
