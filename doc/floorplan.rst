@@ -53,8 +53,8 @@ the band:
      - SRAM row + 42 um SRAM + 10 um north strip, rounded up to 2.16 um
      - 174.96 um
    * - Band height
-     - die height - *h*
-     - 59.13 um
+     - die height - band start
+     - 58.32 um
 
 Macros are placed on a grid of 0.432 um in x and 2.16 um in y. In x that is the
 common multiple of the site (0.054 um) and the M5 pitch (0.048 um), so every
@@ -64,11 +64,13 @@ track too. The 4 um gap under the SRAMs leaves rows for the partitions' port
 buffers and room for the north-edge nets to turn, and the 10 um strip above
 them holds the slot output registers.
 
-The core spans the whole die, so the partitions abut the south edge. With
-5,970 um2 of standard cells after the scan swap, the rows that the macros leave
-free (about 34,700 um2) are 17% used at floorplan and 20% after placement. The
-band is sized by the SRAM height, not by cell area, and there is room for the
-clock tree and hold repair of later stages.
+The core spans the whole die, so the partitions abut the south edge. In run
+``release1`` the top had 6,233 um2 of standard cells after the scan swap, and
+the rows that the macros leave free (about 36,200 um2) were 17.2% used at
+floorplan. After detailed placement the same run held 6,971 um2 of movable
+cells, about 19% of those rows. The band is sized by the SRAM height, not by
+cell area, and there is room for the clock tree and hold repair of later
+stages.
 
 Partitions and the band
 =======================
@@ -126,8 +128,8 @@ partitions that its ticks reach.
 Below the band the channels between and beside the partitions carry no logic.
 A channel there can only be left upward, because the partitions block M1 to M6
 on both sides, and the logic that the placer and the repairs put there (1,843
-cells in the 6 um east channel in the first routed trial) overflowed its mouth
-in global routing. Each channel has a placement blockage from the south edge to
+cells in the 6 um east channel in run ``top_route1``) overflowed its mouth in
+global routing. Each channel has a placement blockage from the south edge to
 the band, short of the tap cells at the ends of its rows. The PHY wires cross
 the south edge straight into the partitions and need no cell there.
 
@@ -173,11 +175,11 @@ stand about 0.56 um apart, nearly twelve M5 tracks. A port that matches no edge
 stops the floorplan, so a new port cannot slip through unplaced.
 
 Every pin is 0.024 um wide and 0.4 um deep, on a track of its layer, but for
-the PHY pins on the south edge, which copy their partition pin's shape (0.084 um
-deep). On the
-east and west edges that shape lies along x, because M4 runs along x. Drawn
-upright, as in the first routed trial, each of the 127 side pins that the
-router reached broke M4's right-way and rectangle rules.
+the PHY pins on the south edge, which copy their partition pin's shape (0.084
+um deep). On the east and west edges that shape lies along x, because M4 runs
+along x. Drawn upright, as in run ``top_route4``, the side pins broke M4's
+right-way, rectangle and minimum-area rules, and the router left 264 markers on
+them.
 
 Power grid
 ==========
@@ -268,11 +270,11 @@ the partition and 2.0% at the top, because the two drops add (*Kythnos-CSEQ
 design specification*, section IR drop). The top's analysis therefore includes
 the partitions' current, which enters its grid at their M6 pins.
 
-A first estimate is run at floorplan, at the typical corner (0.7 V), fed at the
-bumps. The macros take fixed powers. The top's standard cells get a rough
-placement and share their total power evenly, because before the clock tree
-the root mux alone carries the power of every clock pin and shows a hot spot
-that the tree will remove.
+A first estimate is run at floorplan (``make top-ir``), at the typical corner
+(0.7 V), fed at the bumps. The macros take fixed powers. The top's standard
+cells get a rough placement and share their total power evenly, because before
+the clock tree the root mux alone carries the power of every clock pin and
+shows a hot spot that the tree will remove.
 
 .. list-table::
    :header-rows: 1
@@ -294,7 +296,7 @@ that the tree will remove.
      - 166 mW
      -
 
-.. list-table::
+.. list-table:: Worst drop at floorplan, commit f449fac
    :header-rows: 1
 
    * - Net
@@ -310,19 +312,22 @@ that the tree will remove.
      - 0.47%
      - 2.0%
 
-These are estimates. The partitions' power rests on their own placement without
-a clock tree, the SRAM figure is the specification's, and the cells' activity is
-assumed. The drop that counts is sign-off's, on the routed layout at the
-workload's power, fed at the same points.
+These figures were measured at commit f449fac, on the earlier outline of
+534.384 x 170.640 um. They are not a row of the run table, and the estimate
+has not been repeated on the present outline. They are estimates in any case.
+The partitions' power rests on their own placement without a clock tree, the
+SRAM figure is the specification's, and the cells' activity is assumed. The
+drop that counts is sign-off's, on the routed layout at the workload's power,
+fed at the same points (0.77% at the top in run ``top_signoff2``).
 
 Scan
 ====
 
 The top's own flops are swapped for their scan twins after the floorplan
-(DFFHQN to SDFH, DFFLQN to SDFL, same drive), which turns 8,452 flops into scan
-flops. The four flops of the two reset synchronizers have an asynchronous reset
-and no scan twin, and the cfg_clk divider flop is kept off by name, since it
-makes a clock.
+(DFFHQN to SDFH, DFFLQN to SDFL, same drive), which turns 8,802 flops into scan
+flops (run ``release1``). The four flops of the two reset synchronizers have an
+asynchronous reset and no scan twin, and the cfg_clk divider flop is kept off
+by name, since it makes a clock.
 
 After the first global placement the chains are stitched by location. The flops
 of each clock tree are cut by height into eight stripes of equal count, one per
@@ -340,10 +345,16 @@ drives. The top has two trees, behind the core_clk root mux (the clock gates
 included) and behind the cfg_clk mux. A negative-level latch (``DLLx1``) sits
 wherever a chain changes tree and at every partition boundary, since each
 partition has trees of its own. A latch is clocked by the tree that the chain
-leaves, and a latch behind a partition by the net at that partition's core_clk
-pin. The partition ends every chain on a core_clk flop, which its root gates
-clock later than that pin, so the latch closes before the launching flop's data
-can change.
+leaves. The stitch joins a latch behind a partition to the core_clk root net,
+and the clock tree stage then balances it as one of the top's registers, up to
+685 ps at SS against 607 to 627 ps at the partitions' registers. In shift the
+partitions take scan_clk through their own ``scan_clk`` pins. The latch can
+therefore close up to about 80 ps (functional) or 110 ps (shift) after the
+launching partition flop's clock, and hold on these 64 links rests on hold
+repair, which flat timing judges (run ``flat_timing2``). Hanging each latch on
+its partition's core_clk pin net after the tree would give about 250 ps of
+hold margin in both modes and take the latches out of the skew figure. That
+is not done yet.
 
 The latch from cfg_clk's tree into ``u_chan7`` is the exception. cfg_clk's
 falling edge is a core_clk rising edge, so in functional mode a latch on cfg_clk
@@ -382,28 +393,24 @@ file sits near the center, and the first configuration copy of each bus sits
 between its two partitions, up to 260 um away. Scan links are timed in
 functional mode too, and the hop from ``scan_in`` to the first flop of a chain's
 cfg_clk part crosses to the AXI slave at the east end. The slew repair buffers
-such wires with small buffers every 15 um or so, which took up to 1.5 ns. After
-the repair the only misses left are the scan outputs:
+such wires with small buffers every 15 um or so, which took up to 1.5 ns. In
+run ``top_place1`` (commit 1543df1) the only misses left after the repair were
+the scan outputs. The timing before the repair was not recorded.
 
-.. list-table::
+.. list-table:: Placed timing at SS after step 6, run ``top_place1``
    :header-rows: 1
 
-   * - After
-     - Worst slack (SS)
+   * - Endpoints
+     - Worst slack
      - Total negative slack
      - Failing endpoints
      - Worst endpoint
-   * - Step 5
-     - -856 ps
-     - -10,383 ps
-     - 177
-     - ``u_axi/axi_rresp[1]`` (SI)
-   * - Step 6
+   * - All
      - -104 ps
      - -575 ps
      - 8
      - ``scan_out[2]``
-   * - Step 6, scan outputs aside
+   * - Scan outputs aside
      - +27 ps
      - 0 ps
      - 0
@@ -450,11 +457,14 @@ unmirrored, ``u_chan3`` moved 3 um east) and requires the check to fail it on
 the channel and SRAM items, so that the check is seen to catch a fault each
 time it runs.
 
-Sign-off's early run on the placed DEF (constraints in both modes, exceptions,
-taps and the lock) reads SIGNOFF PARTIAL with no failing item. Its
-configuration, with the bump feed points as power sources, is written by the
-bump map's companion script from the floorplan and must be regenerated whenever
-the outline moves.
+Sign-off's early run (``make top-early``: constraints in both modes,
+exceptions, taps and the lock) read SIGNOFF PARTIAL with no failing item on the
+placed DEF at commit 1543df1, which is the placement of run ``top_place1``.
+Run ``top_place3`` records the same result on the synthesized netlist. No
+early run on the present placement has been recorded. The run's configuration,
+with the bump feed points as power sources, is written by the bump map's
+companion script from the floorplan and must be regenerated whenever the
+outline moves.
 
 Not checked here: routing, the clock tree and hold, which later stages own, and
 the drop at sign-off's power.
