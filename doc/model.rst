@@ -94,7 +94,7 @@ Sizes and run times
 The specification's sizes are scaled down so that collisions still happen
 within a wheel of a few entries.
 
-.. list-table::
+.. list-table:: Model sizes, with states and run times from run ``model2``
    :header-rows: 1
 
    * - Parameter
@@ -142,10 +142,12 @@ within a wheel of a few entries.
      - 45 s
      - 103 s
 
-Both finish well inside five minutes. Larger settings were tried first: two
-full clients with a pipeline of four ran past five minutes at more than 15
-million states, and three PCs with two waiting reads each passed 4 million
-states without finishing, so both were cut to the sizes above.
+Both finish well inside five minutes. Larger settings were tried first, by
+hand while the models were written. Two full clients with a pipeline of four
+ran past five minutes at more than 15 million states, and three PCs with two
+waiting reads each passed 4 million states without finishing, so both models
+were cut to the sizes above. These trials are not rows of the run table and
+were not repeated.
 
 What the models leave out
 =========================
@@ -211,22 +213,22 @@ which the model checks as ``EARLY_HOLD`` and which passes. Case:
 Space above 31
 --------------
 
-``space`` saturates at 31, but a read can follow its PC's previous read by up
-to eight column commands, so ``space`` reaches 8 tCCD (56 at tCCD 7). The
-model found the second read of R, W, R placed one cycle short of tCCD behind
-the write (``read closer than tCCD to the previous column command``).
-The first read was granted quickly, the write was ready, and only the
-saturated ``space`` held the second read back. At full size this needs five
+``space`` saturated at 31 as first written, but a read can follow its PC's
+previous read by up to eight column commands, so ``space`` reaches 8 tCCD (56
+at tCCD 7). The model found the second read of R, W, R placed one cycle short
+of tCCD behind the write (``read closer than tCCD to the previous column
+command``). The first read was granted quickly, the write was ready, and only
+the saturated ``space`` held the second read back. At full size this needs five
 column commands at tCCD 7 or eight at tCCD 4. Case:
 ``rsv_space_saturates.txt``.
 
-The specification now carries ``space`` in 6 bits (``rsv_req*_space``) and
-does not dispatch a read while its ``space`` would exceed 63, so the field is
-exact whenever it is sent. The RTL does not raise the bound when a read
-issues, as the models do (*Decisions made for the models*). With an exact ``space`` the existing bound needs no change: it covers
-each write's own tRCD and the writes after it, and R\ :sub:`prev` + ``space``
-covers the chain that starts at the previous read, so together they give the
-cycle of the last write plus tCCD.
+The specification now carries ``space`` in 6 bits (``rsv_req*_space``) and does
+not dispatch a read while its ``space`` would exceed 63, so the field is exact
+whenever it is sent. The RTL does not raise the bound when a read issues, as
+the models do (*Decisions made for the models*). With an exact ``space`` the
+existing bound needs no change: it covers each write's own tRCD and the writes
+after it, and R\ :sub:`prev` + ``space`` covers the chain that starts at the
+previous read, so together they give the cycle of the last write plus tCCD.
 
 A run longer than 63 cycles (ten column commands at tCCD 7) can only happen
 after the previous read has issued, because the pipeline holds 8. The RTL holds
@@ -241,13 +243,13 @@ R_prev stops too early
 ----------------------
 
 With ``space`` widened, R_prev must not stop before the largest ``space``.
-*Unit details* stops prev at a delay of −32, so a ``space`` of 56 would ask
-for a delay of at least 24, above the largest bookable delay 29 − RL for RL
-above 5, and the PC would never be granted again. The model with R_prev
-stopped short of its largest ``space`` fails the bounded wait. The scheduler
-now stops prev at −64, where no ``space`` up to 63 can reach entry 1. To keep
-the wider sum out of the grant loop, the RTL adds prev and ``space`` in the
-cycle before the search, for the queue head and for the input register. Case:
+*Unit details* first stopped prev at a delay of −32, so a ``space`` of 56 would
+ask for a delay of at least 24, above the largest bookable delay 29 − RL for RL
+above 5, and the PC would never be granted again. The model with R_prev stopped
+short of its largest ``space`` fails the bounded wait. The scheduler now stops
+prev at −64, where no ``space`` up to 63 can reach entry 1. To keep the wider
+sum out of the grant loop, the RTL adds prev and ``space`` in the cycle before
+the search, for the queue head and for the input register. Case:
 ``rsv_prev_stop.txt`` (seven writes between two reads at tCCD 7).
 
 Collisions

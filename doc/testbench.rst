@@ -3,7 +3,7 @@ Kythnos-CSEQ testbench
 =========================
 
 The top-level testbench ``cseq_tb`` drives ``cseq_top`` from its pins alone and
-checks every output against a reference model written from *Kythnos-CSEQ
+checks its outputs against a reference model written from *Kythnos-CSEQ
 design specification* and *Kythnos-CSEQ interface*. The hardened partition is
 tested where it stands: its eight copies are the ``u_chan0`` to ``u_chan7`` of
 the design, and ``dut.u_chan0`` gives the partition's power activity.
@@ -20,15 +20,15 @@ Structure
      - Word formats, the register model with its write history, shared state
        of the models
    * - ``tb/cseq_ref_model.sv``
-     - Reference model: the PHY port decision for every word, loss flags, the
-       sequencers' host-order view of every bank, the expected command stream
+     - Reference model: the PHY port decision for each word, loss flags, the
+       sequencers' host-order view of the banks, the expected command stream
        per PC, the refresh schedule and the activation tracker
    * - ``tb/tb_host.sv``
      - Host and PHY model of one channel: workload, random and scripted
        traffic, refresh windows from ``phy{i}_ref_mark``, exact
        ``phy{i}_alert`` check
    * - ``tb/tb_core_die.sv``
-     - Core-die model of one PC (slot format, parity, bank state, every timer,
+     - Core-die model of one PC (slot format, parity, bank state, all timers,
        refresh windows, host order) and the return-bus owner check
    * - ``tb/tb_axi_master.sv``
      - AXI4-Lite master on ``cfg_clk_out`` with protocol checks
@@ -39,9 +39,9 @@ Structure
    * - ``tests/cases/contention.list``
      - The case files of the contention run, one name a line
 
-Every ch_clk runs at core_clk's period with its own phase, ``(i + 1) / 9`` of a
-period after core_clk. The refresh run makes every ch_clk 0.5% slower.
-``scan_clk`` runs at its 10 ns period in every run, so that a root mux that lets
+Each ch_clk runs at core_clk's period with its own phase, ``(i + 1) / 9`` of a
+period after core_clk. The refresh run makes the ch_clks 0.5% slower.
+``scan_clk`` runs at its 10 ns period in all runs, so that a root mux that lets
 it through in functional mode shows at once. ``test_mode``, ``scan_en`` and
 ``scan_in`` are held at 0, except in the test-mode phase that ends the
 ``errors`` run. All models sample the design half a cycle
@@ -51,22 +51,22 @@ not race the design's clock gates and muxes.
 How the checks work
 ===================
 
-The host model hands every word that it drives to the reference model, which
+The host model hands each word that it drives to the reference model, which
 decides the word's fate at the PHY port in the order the interface gives
 (core reset, parity, power-down, illegal word, full queue) and compares the
-result with ``phy{i}_alert`` one cycle after capture, in every cycle. An
+result with ``phy{i}_alert`` one cycle after capture, in each cycle. An
 accepted word goes into the PC's expected stream in host order, stamped with
 its capture time. The reference model applies the sequencer's rules in host
 order (loss flag barrier, lost banks, discarded column commands and ACTs to
-open banks), so it knows which commands reach the slot and counts every
-protocol error.
+open banks), so it knows which commands reach the slot and counts the
+protocol errors.
 
 The core-die model checks each slot word as it leaves the pin:
 
 * the format: unused fields 0, even parity over bits 47 to 1, an idle word all 0;
 * the bank state: no ACT to an open bank, no column command or refresh to a
   closed one, all banks closed at PDE, only refreshes between PDE and PDX;
-* every timer of the specification, counted between pin cycles, with the
+* the specification's timers, counted between pin cycles, with the
   register value in force when the constraint started. A constraint that starts
   from the write response to 8 cycles after it may use either value;
 * host order: each column command is the next one of its PC, and each host row
@@ -74,18 +74,18 @@ The core-die model checks each slot word as it leaves the pin:
   older command of the other queue to its bank is still pending fails. PREs
   outside host order are accepted only for a bank with a refresh window open or
   a PDE next;
-* refresh: every bank of every PC gets exactly one REF or RFM per window, from
-  the window's start to its end plus 12 cycles, and RFM carries the row that the
-  tracker model predicts.
+* refresh: each bank of each PC gets exactly one REF or RFM per window, from
+  the window's start to its end plus 12 cycles, and RFM carries the row that
+  the tracker model predicts.
 
 Each read at pin cycle *S* reserves cycle *S* + RL of its bus for its PC. The
-return-bus check then requires ``vld`` and the PC's ``sel`` in exactly that
-cycle and ``vld`` 0 (with ``sel`` 0) in every cycle that no read owns. A second
+return-bus check then requires ``vld`` and the PC's ``sel`` in that cycle,
+and ``vld`` 0 (with ``sel`` 0) in the cycles that no read owns. A second
 read on a reserved cycle fails at once.
 
 At the end of each phase the bench waits for the traffic to drain, fails on any
-accepted command that never reached its slot, and reads every event counter of
-every channel over AXI, which must equal the model's counts exactly.
+accepted command that never reached its slot, and reads the event counters of
+all channels over AXI, which must equal the model's counts.
 
 Runs
 ====
@@ -97,13 +97,13 @@ Runs
      - Traffic
      - Checks beyond the models' own
    * - ``workload``
-     - Every PC one column command every two cycles, reads and writes
+     - Each PC one column command every two cycles, reads and writes
        alternating, the reads of each bus in four phases; ACTs after each
        refresh window
      - ``FIGURE col_per_kcycle`` over 8,192 cycles from cycle 1,500; no drops.
        ``load_start_ns`` and ``load_end_ns`` mark the window
    * - ``latency``
-     - Isolated reads and writes on every channel and PC, 4 cycles apart
+     - Isolated reads and writes on all channels and PCs, 4 cycles apart
        between the channels of a bus
      - ``FIGURE col_latency_max``: capture edge to launching edge, rounded up,
        64 commands
@@ -112,19 +112,19 @@ Runs
        banks, masks, PREs and ACTs; reads of a bus limited to one a cycle
      - Drop count printed, must be 0
    * - ``contention``
-     - All PCs of every bus read back to back at once, then reads and writes
-       interleaved; then every case file in the list, each after its own core
+     - All PCs of each bus read back to back at once, then reads and writes
+       interleaved; then each case file in the list, after its own core
        reset
      - Each PC's read count; the case's ``expect`` lines; no drops
    * - ``errors``
      - Parity bursts on row, column and both words, single errors at
        alternating cycles; eleven kinds of illegal word; loss and recovery
        with PRE and ACT after an alert; row and column queue overflow behind a
-       long tRAS and tRC; on every channel, NOP words in front of a full row
+       long tRAS and tRC; on each channel, NOP words in front of a full row
        queue and then a full column queue of PC 0, some beside a command of
        the other kind; NOP words with each single field bit set; then test
-       mode (``test_mode`` 1, ``scan_en`` 0) with every ch_clk still running
-       and two bursts of bad parity on every channel
+       mode (``test_mode`` 1, ``scan_en`` 0) with the ch_clks still running
+       and two bursts of bad parity on each channel
      - Counters after each phase; the overflow accepts a contiguous run of
        words, 6 to 12, equal for both queues; no alert, count or loss for a
        NOP at PC 0's full queue, and one drop for the real word sent after
@@ -132,15 +132,15 @@ Runs
        ``phy{i}_alert`` moves only at ``scan_clk``'s rising edges, four times
        per channel
    * - ``powerdown``
-     - First, on every channel, PDE right behind an ACT to PC 1 bank 2, so
+     - First, on each channel, PDE right behind an ACT to PC 1 bank 2, so
        that the PDE still waits at the head of the row queue when bank 1's
        window of PC 1 starts. Then channel 3 enters with its queues full of
        random traffic, channel 5 sends PDX while still entering, the others
        carry random traffic; words sent in power-down; 1,600 cycles down; exit
-       right after a refresh. Last, every channel leaves power-down with an
+       right after a refresh. Last, each channel leaves power-down with an
        ACT right behind its PDX, at tXP 15 and again at tXP 6
-     - STATUS over AXI; the refresh goes ahead of the waiting PDE and every
-       channel then enters power-down; refreshes in every window while down;
+     - STATUS over AXI; the refresh goes ahead of the waiting PDE and all
+       channels then enter power-down; refreshes in all windows while down;
        the ACT to the just-refreshed bank issues within tRFC + 3 of its
        refresh; the ACT after each PDX is its PC's first command and issues
        exactly tXP after the PDX
@@ -148,20 +148,20 @@ Runs
      - Random traffic throughout. Each ``ch_rst_n{i}`` alone in turn, with a
        NOP word of bad parity at the second edge after the release and the
        first command at the third. ``core_rst_n`` alone, with a command on
-       every channel in every ch_clk cycle across the edge where refusal
+       each channel in each ch_clk cycle across the edge where refusal
        starts, an AXI write waiting through the reset, and after the release a
        command at the last refused edge and the next one at the first
        accepted edge. ``cfg_rst_n`` alone during a read, with a write waiting
        at the release
      - Ignored words give no alert and no count; refusal starts and ends at
-       exactly the edges of reading 4; ``cfg_clk_out`` stops in core reset;
+       the edges of reading 4; ``cfg_clk_out`` stops in core reset;
        AXI ready rises at the second cfg_clk edge after core reset and at the
        third after ``cfg_rst_n``; the abandoned read gets no response;
        register values and timers survive ``cfg_rst_n``
    * - ``axi``
-     - Every register: reset values, RW with unlisted bits set, byte strobes,
+     - All registers: reset values, RW with unlisted bits set, byte strobes,
        RO, unmapped and unaligned addresses, write and read in one cycle,
-       counter clear, timers written under random traffic. On every channel
+       counter clear, timers written under random traffic. On each channel
        and event register, a stream of one event a cycle (parity errors on
        both words, illegal words, or reads of closed banks on both PCs) met
        once by a clear and once by a read, presented at the same point of the
@@ -180,41 +180,41 @@ Runs
        bank's idle span behind 16 writes to another bank, so that it still
        waits in the column queue when the window starts. Last, REF_INT 64
        (tREFI 1,024 cycles, REF_WIN 48, tRFC 24): an ACT 8 cycles into the
-       window of every bank of every PC, and then threshold 3 with two ACTs
+       window of each bank of each PC, and then threshold 3 with two ACTs
        to one row of bank 10 in every tREFI, TRK_CLEAR 1 for two tREFI and 2
        for the next two. Then REF_INT 600, written in bank 15's interval of
        PC 0, and two intervals of 600 cycles
      - Windows from the first cycle after reset; RFM counts per tREFI; the
        queued read issues before the refresh closes its bank; the first mark
-       after the new REF_INT where reading 11 puts it; every ACT inside a
-       window issues exactly tRFC after its bank's refresh; RFM on every PC
+       after the new REF_INT where reading 11 puts it; each ACT inside a
+       window issues exactly tRFC after its bank's refresh; RFM on all PCs
        in the third of the four tREFI and in no other; at REF_INT 600 the
-       mark at once and every window in place, past position 511 of the
+       mark at once and all windows in place, past position 511 of the
        interval
    * - ``idle``
      - All channels in power-down for 4,000 cycles, then random traffic on
-       every bus. Then every channel in power-down again and each reset alone:
+       all buses. Then all channels in power-down again and each reset alone:
        ``cfg_rst_n`` with a write waiting, each ``ch_rst_n{i}`` with an ACT
        at the third edge after its release, and ``core_rst_n`` with the first
        command at the first accepted edge
      - ``FIGURE idle_start_ns`` and ``idle_end_ns`` around the window; no
        grant lost behind a bus clock gate after the exit. ``cfg_rst_n`` and
-       ``ch_rst_n{i}`` leave every channel in power-down, and the ACT is
-       dropped and counted; core reset brings every channel up, and its
+       ``ch_rst_n{i}`` leave the channels in power-down, and the ACT is
+       dropped and counted; core reset brings all channels up, and its
        first command issues
    * - ``order``
-     - On every channel and both PCs at once: after a parity error, column
-       commands to every open bank; ACT and a column command to its bank in
+     - On all channels and both PCs at once: after a parity error, column
+       commands to all open banks; ACT and a column command to its bank in
        one word, 16 pairs with spare row words that shift the stamps; with
-       tRC 90, ACT, PRE, ACT, PRE sent at once to every bank, and to the bank
+       tRC 90, ACT, PRE, ACT, PRE sent at once to each bank, and to the bank
        refreshed last as soon as its window ends; at tCCD 7, a PRE right
        behind a read that waits in a wrapped column queue, the read in each of
        the eight slots in turn
-     - Every column command after the loss discarded and counted until its
+     - Column commands after the loss discarded and counted until their
        bank is opened again; the core-die model's order, tRAS, tRC and tRP
-       checks with every row command waiting in the queue
+       checks with each row command waiting in the queue
 
-Every run ends with ``BENCH PASS`` only when no check failed, else with
+A run ends with ``BENCH PASS`` only when no check failed, else with
 ``BENCH FAIL`` and the first failure. A watchdog ends a run after 200 us of
 simulated time. ``+seed=N`` changes the random traffic and ``+trace_pc=N``
 prints the slot commands of one PC and the words of its channel.
@@ -222,11 +222,11 @@ prints the slot commands of one PC and the words of its channel.
 Case files
 ==========
 
-The contention run reads ``tests/cases/contention.list`` and runs every file
+The contention run reads ``tests/cases/contention.list`` and runs each file
 that it names, in the format of the directed cases described beside them. A
 name in the list whose file is missing fails the run, as does a line that
-cannot be read in full (a line is read only if it has exactly the fields of
-its kind). Every new case file, including each counterexample of the
+cannot be read in full (a line is read only if it has the fields of its kind
+and no others). A new case file, including each counterexample of the
 reservation protocol model, must be added to the list.
 
 Readings of the specification
@@ -259,16 +259,16 @@ below.
    still refused, one edge past the synchronizer, and the word at the third
    is the first one accepted. This is the earliest reading of the
    specification and lies inside its 5 ch_clk cycles after the release.
-   Each boundary is checked from both sides: every channel sends a command
-   in every cycle across the first, and a command at the last refused edge
+   Each boundary is checked from both sides: each channel sends a command
+   in each cycle across the first, and a command at the last refused edge
    and at the first accepted edge of the second.
 #. Words refused during core reset are checked by ``phy_alert``. The top's
    counters restart at 0 with core reset, and the specification does not say
    whether refused words reach them, so the bench clears the drop counters
    once the refused words have settled. Whether refused words reach the
    top's counters is not checked.
-#. PDE may issue only when every bank is closed and every constraint that an
-   ACT to any bank and a column command would meet holds. "Every timer has run
+#. PDE may issue only when all banks are closed and all constraints that an
+   ACT to any bank and a column command would meet hold. "Every timer has run
    out" is read as this, which also allows a tFAW counter that only holds the
    fifth ACT.
 #. A word sent between PDE and the moment the channel is in power-down, or
@@ -281,8 +281,8 @@ below.
    strobes. An unaligned address gives SLVERR before the map is looked up, so
    an unaligned unmapped address gives SLVERR. Read data of an error response
    is not checked.
-#. AXI ready after ``cfg_rst_n`` rises is launched exactly at the third
-   cfg_clk edge when valid is already waiting. After core reset, "AXI from
+#. AXI ready after ``cfg_rst_n`` rises is launched at the third cfg_clk
+   edge when valid is already waiting. After core reset, "AXI from
    the first cfg_clk edge" is read as the first edge capturing a waiting
    valid in the slave's input register, so ready rises at the second edge,
    one cycle after valid as in any transfer.
@@ -295,7 +295,7 @@ below.
    after one of them, and anchors the schedule on it. Until that mark the
    hosts send no traffic and refreshes are not checked, and for REF_WIN + 24
    cycles after it any refresh is accepted.
-#. The host keeps every bank idle from 32 cycles before its window start to 8
+#. The host keeps each bank idle from 32 cycles before its window start to 8
    cycles after its end, wider than the 24 cycles and window that the
    specification asks for. A row command that waits for a bank timer holds the
    whole row queue and the column commands behind it, so the host also keeps
@@ -303,7 +303,7 @@ below.
    column command to a bank that the same cycle precharges.
 #. The powerdown run breaks the idle window once, on purpose: the ACT that
    shows the bank is ready exactly tRFC after a refresh in power-down must come
-   inside the window. The refresh run does the same on every bank of every PC
+   inside the window. The refresh run does the same on each bank of each PC
    at REF_INT 64 with an ACT 8 cycles into each window, which must issue
    exactly tRFC after the bank's refresh.
    The specification's own order (a host row command waits only while the
@@ -315,9 +315,9 @@ below.
    fails if such a count could reach the threshold. A target raised less than
    20 cycles before a window may give REF or RFM.
 #. The specification names only the modes func and shift. The ``errors`` run
-   ends with ``test_mode`` at 1 and ``scan_en`` at 0, where every root mux
-   passes ``scan_clk`` (the clock mux wrapper's function) and every flop of a
-   netlist takes its functional input, so that the RTL and the netlists behave
+   ends with ``test_mode`` at 1 and ``scan_en`` at 0, where the root muxes
+   pass ``scan_clk`` (the clock mux wrapper's function) and the flops of a
+   netlist take their functional input, so that the RTL and the netlists behave
    alike there. Shift itself is left to the scan shift check, because the RTL
    has no chains.
 
@@ -328,7 +328,7 @@ What is not checked
   cycle, so reaching it needs at least 65,535 cycles (72.8 us) of errors on one
   channel. The counters cannot be preloaded, and any write clears them. That
   is three times the 24 us of the longest run, and the sign-off
-  bench check repeats every run for each netlist start and each mutant.
+  bench check repeats all runs for each netlist start and each mutant.
 * Whether refused words during core reset reach the top's counters (reading 5).
 * TRK_CLEAR at its reset value of 8,192 tREFI. Only the short values 1 and 2
   are run.
@@ -336,12 +336,25 @@ What is not checked
   exact window start at which the new value takes effect within the 8 cycles
   after the write response (reading 11).
 * Words in the transitions of power-down (reading 7).
+* An activate lost at a bus port gate. A copy of the RTL without the
+  ``act_vld`` term in the port gate's enable passes all runs, although
+  side-by-side simulation shows lost activates. The missing run has one PC
+  leave power-down a cycle before the other and checks that each ACT at a
+  partition port reaches its tracker. The miss stays open (*Design review
+  findings*, Review of the register-file gates).
+* The load of tXP at PDX when tXP is 0. The control mutant that inverts bit 1
+  of ``less_one``'s zero result in ``xp_wait`` of ``u_chan3.u_seq0`` acts
+  only at tXP 0, outside the legal range of 2 to 15, so no run that keeps to
+  the specification can show it. It survives in run ``mut_top4`` (run record
+  *Testbench and mutants*, Mutants after the new checks).
 
 Each check seen to fail
 =======================
 
-Each check was run once against a deliberately wrong expectation, in a copy of
-the bench outside the repository, and each run failed:
+Each check below was run once by hand against a deliberately wrong
+expectation, in a copy of the bench of commit bf6f623 outside the repository,
+and each run failed. The copies are not in the repository, so these runs
+cannot be repeated from a checkout, and they are not rows of the run table.
 
 .. list-table::
    :header-rows: 1
@@ -379,7 +392,7 @@ the bench outside the repository, and each run failed:
    * - Mark 8 cycles later
      - idle
      - phy_ref_mark out of place
-   * - Every older row command treated as the same bank
+   * - All older row commands treated as the same bank
      - random
      - column command passed an older row command to its bank
    * - PDE 5,000 cycles after the last ACT
@@ -410,10 +423,15 @@ the bench outside the repository, and each run failed:
      - axi
      - WR after 2 cycles, tCCD needs 3
 
-The later checks were each run once in the four-state simulator on a spoiled
-copy of the bench or of one RTL file, made in the build folder, and each run
-failed. The RTL copies of ``chan_bank_seq`` and ``top_ref_timebase`` are the
-files as they stood before the two fixes under *Faults found*.
+The later checks were each run once by hand in the four-state simulator on a
+spoiled copy of the bench or of one RTL file, made in the build folder, and
+each run failed. The bench and RTL were those of commit 5d30be9 (run
+``bench_top3``), and for the row on bit 9 of the position those of commit
+69f597e (run ``bench_top4``). The RTL copies of ``chan_bank_seq`` and
+``top_ref_timebase`` are the files as they stood before the two fixes under
+*Faults found*. These copies are not in the repository either, and the runs
+are not rows of the run table. Only the tRFC-load copy can be rerun from a
+checkout, by the make target below.
 
 .. list-table::
    :header-rows: 1
@@ -426,7 +444,7 @@ files as they stood before the two fixes under *Faults found*.
      - ACT to bank 0 issued 24 cycles after its refresh (256 checks)
    * - RTL: bank 5 of every sequencer does not load tRFC at its refresh
      - refresh
-     - PC0: ACT after 9 cycles, tRFC needs 24 (every PC). The bench before
+     - PC0: ACT after 9 cycles, tRFC needs 24 (all PCs). The bench before
        these checks passed ``refresh``, ``powerdown``, ``random`` and
        ``workload`` on this copy
    * - Bench: first command after PDX expected at tXP + 1
@@ -434,10 +452,10 @@ files as they stood before the two fixes under *Faults found*.
      - first command after PDX was 0 (ACT) after 15 cycles (16 checks)
    * - RTL: ``chan_bank_seq`` before the refresh went ahead of a PDE
      - powerdown
-     - PC1: no refresh of bank 1 in its window (every odd PC)
+     - PC1: no refresh of bank 1 in its window (all odd PCs)
    * - RTL: ``top_ref_timebase`` taking a new REF_INT at once
      - refresh
-     - PC1: no refresh of bank 0 in its window (every odd PC)
+     - PC1: no refresh of bank 0 in its window (all odd PCs)
    * - Bench: the first mark after a new REF_INT one window early, or with
        the old interval to the mark
      - refresh
@@ -448,16 +466,16 @@ files as they stood before the two fixes under *Faults found*.
      - ch0 EVT0 count 0: clear left 7 and the read then gave 15, expected 16
    * - RTL: the timebase's PC 0 tick ignores bit 9 of the position
      - refresh
-     - PC0: REF of bank 1 outside its refresh window (every even PC), at
+     - PC0: REF of bank 1 outside its refresh window (all even PCs), at
        REF_INT 600
    * - Bench: the tracker cleared every TRK_CLEAR + 1 tREFI
      - refresh
      - PC0: REF of bank 10, but target row 424 has been pending since cycle
-       15656 (every even PC)
+       15656 (all even PCs)
    * - Bench: refusal from one ch_clk edge earlier, then one edge later
      - resets
      - ch0: phy_alert 0, expected 1, then ch0: phy_alert 1, expected 0
-       (every channel)
+       (all channels)
    * - Bench: after core reset, the last refused word expected accepted, then
        the words one edge later
      - resets
@@ -473,7 +491,7 @@ files as they stood before the two fixes under *Faults found*.
      - AXI ready rose at cfg_clk edge 2 after core reset
    * - Bench: the ACT after ``ch_rst_n`` in power-down expected accepted
      - idle
-     - ch0: phy_alert 1, expected 0 (every channel)
+     - ch0: phy_alert 1, expected 0 (all channels)
 
 ``make bench-rfc-check`` repeats the tRFC load copy in the four-state
 simulator and requires the ``refresh`` run to fail on it, with the first
@@ -497,15 +515,18 @@ The NOP words at PC 0's full queues are judged by the reference model, which
 never expects an alert for a NOP. ``make bench-nop-check`` runs the ``errors``
 run in the four-state simulator on a copy of ``chan_phy_in`` whose full-queue
 drop conditions lack their NOP term, so that a NOP at a full queue of PC 0 is
-dropped, and requires the failure. In Verilator the same copy failed every
-channel (1,240 checks in all)::
+dropped, and requires the failure. In Verilator the same copy failed on all
+channels (1,240 checks in all). That run was made once by hand at commit
+288f352 (run record *Testbench and mutants*, NOP words at a full queue of PC
+0) and is not a row of the run table::
 
     BENCH FAIL: ch0: phy_alert 1, expected 0 (row 0000000000 par 0 reason 0, col 00000000 par 0 reason 0)
 
 In the four-state simulator a copy with only the row term removed failed at
 the row queue, and one with only the column term removed failed at the column
 queue, each with an alert for an all-zero word, so each queue's NOP words are
-checked on their own.
+checked on their own. These two copies were also run once by hand at that
+commit.
 
 The ``order`` run adds no check of its own. It feeds the core-die model and the
 reference model, whose checks above already failed once.
@@ -513,13 +534,16 @@ reference model, whose checks above already failed once.
 Results
 =======
 
-Measured on the RTL of the current checkout. Times are wall-clock seconds per
-run on the loaded build machine, Verilator from a binary built with sign-off's
-options and the four-state simulator of tools/ including its own compile, four
-runs at a time. The Verilator build takes 3.5 to 5 minutes at 4 jobs. In
-sign-off's own build (run ``bench_top3``) the translation took 41 s and the
-compile 173 s. Each run is a process of its own, which keeps every function
-of the generated code small enough to compile quickly.
+The table below was measured by hand and is not a row of the run table. Its
+rows were measured at commit 5d30be9, which holds the bench and RTL of run
+``bench_top3``, and the ``refresh`` row again at commit 69f597e, which holds
+those of run ``bench_top4``. Times are wall-clock seconds per run on the
+loaded build machine, Verilator from a binary built with sign-off's options
+and the four-state simulator of tools/ including its own compile, four runs at
+a time. The Verilator build took 3.5 to 5 minutes at 4 jobs. In sign-off's own
+build (run ``bench_top3``) the translation took 41 s and the compile 173 s.
+Each run is a process of its own, which keeps each function of the generated
+code small enough to compile quickly.
 
 .. list-table::
    :header-rows: 1
@@ -552,9 +576,9 @@ of the generated code small enough to compile quickly.
    * - powerdown
      - 1.5
      - 2.5
-     - pass, every channel in power-down after the refresh behind its
-       PDE; 15 refreshes in 1,600 cycles down; ACT exactly tRFC after its
-       refresh; every channel's ACT exactly tXP after PDX at tXP 15 and 6
+     - pass, all channels in power-down after the refresh behind their
+       PDE; 15 refreshes in 1,600 cycles down; ACT tRFC after its refresh;
+       each channel's ACT exactly tXP after PDX at tXP 15 and 6
    * - resets
      - 2.0
      - 3.5
@@ -566,7 +590,7 @@ of the generated code small enough to compile quickly.
    * - refresh
      - 5.0
      - 7.5
-     - pass, 3 RFM on PC 12 as predicted; 256 ACTs exactly tRFC 24 after
+     - pass, 3 RFM on PC 12 as predicted; 256 ACTs at tRFC 24 after
        their refresh; RFM in the third short tREFI only
    * - idle
      - 1.3
@@ -577,11 +601,12 @@ of the generated code small enough to compile quickly.
      - 2.0
      - pass
 
-The Verilator runs take about 19 seconds together, and simulate 1 to 24 us
-each (``refresh`` the longest). Sign-off's bench check passed 22 of 22 items
-with ``rtl_simulation_s`` 17.1 in ``bench_top3`` and 21.6 in ``bench_top4``
-(the REF_INT 600 phase added, on a busier machine), against its limit of 40
-and 15.8 before these checks. Each check took about 240 s with its own build.
+At commit 69f597e the Verilator runs took about 19 seconds together, and
+simulated 1 to 24 us each (``refresh`` the longest). Sign-off's bench check
+passed 22 of 22 items with ``rtl_simulation_s`` 17.1 in ``bench_top3`` and 21.6
+in ``bench_top4`` (the REF_INT 600 phase added, on a busier machine), against
+its limit of 40 and 15.8 before these checks. Each check took about 240 s with
+its own build.
 
 Faults found
 ============
@@ -601,14 +626,14 @@ window was served and the channel never entered power-down::
 The interface's conflict table already puts the refresh first. Commit 859fb01
 lets a refresh go ahead of a PDE at the head of the row queue, and the
 specification says so beside its visibility rule. The first phase of the
-``powerdown`` run sends this case on every channel.
+``powerdown`` run sends this case on each channel.
 
 A REF_INT written in the middle of a bank interval left PC 1 a bank off PC 0
 until core reset. The partitions count the bank of each PC on their own, one
 step per tick, and a new REF_INT taken at once skipped or repeated PC 1's tick
 of that interval (219 to 64 at position 70, or 219 to 230 at positions 102 to
-107). PC 1 then refreshed banks inside the host's published windows on every
-channel::
+107). PC 1 then refreshed banks inside the host's published windows on all
+channels::
 
     CHECK FAILED: PC1: no refresh of bank 0 in its window
 
@@ -620,15 +645,17 @@ the first mark after the write (reading 11).
 Known misses
 ============
 
-None at present. The ``axi`` run used to fail on the design's own assertion
-``read_at_head`` in ``chan_rsv_client`` after tCCD was raised from 2 to 3
-under random traffic. Two causes were found. The partition's bound for the next
-column command after a write was one cycle short whenever the write could issue
-at once, which only shows once writes are dispatched faster than tCCD lets them
-issue (tCCD 3 and more); with it fixed, a granted read can no longer land closer
-than tCCD to a write. And a new tCCD under traffic cannot be honored by reads
-that were granted with the old spacing, so the specification now lets tCCD
-change only with no column command in flight, like RL. The run drains the
-traffic around its tCCD changes, and keeps the tCCD 3 stretch to 60 cycles,
-because at tCCD 3 a PC drains column words more slowly than the random hosts
-send them.
+The activate lost at a bus port gate, under *What is not checked*, is open.
+No run sends that case yet.
+
+The ``axi`` run used to fail on the design's own assertion ``read_at_head`` in
+``chan_rsv_client`` after tCCD was raised from 2 to 3 under random traffic. Two
+causes were found. The partition's bound for the next column command after a
+write was one cycle short whenever the write could issue at once, which only
+shows once writes are dispatched faster than tCCD lets them issue (tCCD 3 and
+more). With it fixed, a granted read can no longer land closer than tCCD to a
+write. And a new tCCD under traffic cannot be honored by reads that were
+granted with the old spacing, so the specification now lets tCCD change only
+with no column command in flight, like RL. The run drains the traffic around
+its tCCD changes, and keeps the tCCD 3 stretch to 60 cycles, because at tCCD 3
+a PC drains column words more slowly than the random hosts send them.
