@@ -6,8 +6,9 @@ The plan was reviewed before any design work by reviewers who had no part in
 it, each working concrete cases through it. A second reading of the plan added
 four more cases. Each row gives the failing case, its severity, the change that
 answers it, and the test or run that covers it. Test names are the testbench's
-runs (``+test=NAME``) as listed in *Kythnos-CSEQ testbench*; a run named here
-that does not exist yet, or fails, is listed under open items in the README.
+runs (``+test=NAME``) as listed in *Kythnos-CSEQ testbench*. Other names, such
+as ``idle_power2``, are rows of the project's run table. A row without a
+passing cover is listed as an open item of the project.
 
 First review
 ============
@@ -34,14 +35,14 @@ First review
        the root gate, so an idle channel loses about 410 ticks per PC in
        100 us.
      - Serious
-     - The timebase and ``chan_pd_ctrl`` are never gated; the partition opens
+     - The timebase and ``chan_pd_ctrl`` are never gated. The partition opens
        its gate for each window.
      - ``powerdown`` (refreshes in every window of a long power-down)
    * - 3
      - A per-bank refresh blocks an in-order queue for tRP + tRFC, and eight
        entries fill in 16 cycles, so error-free traffic drops words.
      - Serious
-     - A published per-bank schedule that the host keeps idle; targeted
+     - A published per-bank schedule that the host keeps idle. Targeted
        refreshes wait for the bank's window.
      - ``workload`` and ``random`` (no drops with refresh running)
    * - 4
@@ -57,48 +58,51 @@ First review
      - Serious
      - ``space`` is tCCD for every column command from the previous read up to
        this one.
-     - ``contention``, model check of the grant pipeline
+     - ``contention``, and ``make model`` (run ``model2``)
    * - 6
      - Absolute issue cycles drift: after 13 cycles in power-down a
        partition's reads issue 13 cycles late, into another PC's return slot.
      - Serious
-     - Grants carry a delay relative to the grant register; one core reset
-       synchronizer for both levels.
-     - ``powerdown`` (reads right after exit), ``resets``
+     - Grants carry a delay relative to the grant register. One core reset
+       synchronizer serves both levels.
+     - ``idle`` (random reads on every bus after 4,000 cycles down),
+       ``powerdown`` (first command exactly tXP after PDX), ``resets``
    * - 7
      - ``cfg_rst_n`` alone reloads RL and the timers under traffic.
      - Serious
      - Registers and their copies sit in core_clk and change only by AXI
-       writes; ``cfg_rst_n`` resets the AXI slave alone.
+       writes. ``cfg_rst_n`` resets the AXI slave alone.
      - ``resets`` (cfg reset mid-traffic, core-die model sees no change)
    * - 8
      - The tracker reads SRAM words that the sweep has not cleared, so an
        activate soon after reset reads X or a stale count.
      - Serious
      - An index at or past the sweep pointer reads as 0.
-     - ``refresh`` (activates from the first cycle after reset), four-state
-       check
+     - ``refresh`` (ACTs before and after the sweep), four-state check (run
+       ``xcheck2``)
    * - 9
-     - Words during core reset vanish without ``phy_alert``; event pulses are
-       lost across clocks.
+     - Words during core reset vanish without ``phy_alert``, and event pulses
+       are lost across clocks.
      - Serious
-     - The partition refuses and counts words while its core side is in reset;
-       events cross as Gray counts.
+     - The partition refuses and counts words while its core side is in reset.
+       Events cross as Gray counts.
      - ``resets``, ``errors`` (counters exact)
    * - 10
      - Alternating 55 um bumps put each rail's bumps 78 um apart, so the top's
        2% share of the drop reads 2.4 to 5.1%.
      - Serious
      - Each rail on a 40 um grid, the two offset by 20 um, fed across each
-       pad; drop run at floorplan.
-     - Top floorplan IR estimate, sign-off ``ir`` at the top
+       pad. A drop analysis runs at floorplan.
+     - Floorplan drop estimate (``make top-ir`` at commit f449fac, not a row
+       of the run table), sign-off ``ir`` in ``top_signoff2`` (0.77%)
    * - 11
      - Hold delay for cfg_clk to core_clk bits (about 106 ps each at FF) and
        672 SRAM inputs spend the top's 10% hold-buffer budget before its ports.
      - Moderate
-     - Only the AXI slave is in cfg_clk; SRAM clock pins on the register
-       tree; HB cells allowed.
-     - Hold-buffer area figure at the top
+     - Only the AXI slave is in cfg_clk. SRAM clock pins hang on the register
+       tree. HB cells are allowed.
+     - ``idle_power2`` (hold buffers 7.48% of the top's cell area, against
+       10%)
 
 The review also proposed letting a write pass a read that waits for its return
 slot. It was not taken: the return selects name only the PC, and a write that
@@ -129,9 +133,9 @@ Second reading
        for an open row, and the resent ACT is younger than the RD and may not
        pass it.
      - Serious
-     - A dropped word sets a loss flag carried in queue order; banks become
-       lost, column commands to them are discarded and counted until PRE and
-       ACT recover them.
+     - A dropped word sets a loss flag carried in queue order. Banks become
+       lost, and column commands to them are discarded and counted until PRE
+       and ACT recover them.
      - ``errors`` (parity on an ACT, then recovery)
    * - 14
      - Clearing the activation table every tREFI caps any row at about 86
@@ -145,24 +149,24 @@ Second reading
        power-down, or freeze the refreshed bank's timers so an ACT after exit
        waits another window.
      - Serious
-     - The gate closes after REF; ``chan_pd_ctrl`` keeps an ungated copy of
+     - The gate closes after REF. ``chan_pd_ctrl`` keeps an ungated copy of
        tRFC per PC and reloads the bank's ACT timer at each wake-up.
-     - ``powerdown`` (exit right after a refresh, ACT at tRFC), idle power
-       figure
+     - ``powerdown`` (exit right after a refresh, ACT at tRFC),
+       ``idle_power2`` (partition 10.86%)
 
 Review of the register-file gates
 =================================
 
 The first layout left about 2,400 of the top's registers on the free core_clk
-in power-down (the register file with its event counters, and the
-configuration copies), and the top's own cells drew 33.8% of their full load
-there. The register file and the copies were then put behind two clock gates
-of ``top_clk_rst``. A reviewer who had no part in the change got the
-specification and the change, and worked these cases through the RTL cycle by
-cycle: refresh in power-down, wake-up after a write made while every channel
-was down, each reset alone in power-down (a one-cycle ``core_rst`` pulse, a
-long one and the first reset from unknown state, ``cfg_rst_n`` alone, one
-``ch_rst_n`` alone with its counts jumping), event counts that move every
+in power-down (the register file with its event counters, and the configuration
+copies), and the top's own cells drew 33.8% of their full load there (run
+``top_idle_groups1``). The register file and the copies were then put behind
+two clock gates of ``top_clk_rst``. A reviewer who had no part in the change
+got the specification and the change, and worked these cases through the RTL
+cycle by cycle: refresh in power-down, wake-up after a write made while every
+channel was down, each reset alone in power-down (a one-cycle ``core_rst``
+pulse, a long one and the first reset from unknown state, ``cfg_rst_n`` alone,
+one ``ch_rst_n`` alone with its counts jumping), event counts that move every
 cycle or once, a clear in the cycle of a step, saturation, and scan. The
 reviewer also ran the old and the new RTL side by side, cycle by cycle, under
 every run of the testbench and under random stimulus at module level, with no
@@ -184,17 +188,18 @@ difference in any port or register. No fault was found.
      - Moderate
      - The configuration registers and the event counters run on a clock
        gated by reset, a write, a port count that differs from the last one
-       taken, or a step not yet added; the copies on a clock gated for the two
-       edges after a write or a reset. Each register keeps the value it had on
-       the free clock.
-     - Every run of the testbench, unchanged; the idle power figure
+       taken, or a step not yet added. The copies run on a clock gated for the
+       two edges after a write or a reset. Each register keeps the value it
+       had on the free clock.
+     - Every run of the testbench, unchanged (``bench_top4``).
+       ``idle_power2`` (12.71%)
    * - 17
      - The register gate's enable is a 160-bit compare into a gate that sits
        early in the tree, so its setup at SS is shorter than a full cycle.
      - Minor
      - None needed in the RTL: the gate's setup is a timing check of sign-off
        at SS.
-     - Sign-off timing of the top (clock-gating setup)
+     - ``top_signoff2`` (slack check, clock-gating setup included)
    * - 18
      - With both channels of a pair in power-down, the scheduler's and the
        trackers' 660 port registers stay on the free core_clk, so that no
@@ -207,20 +212,23 @@ difference in any port or register. No fault was found.
        under every bench run, pair exits one cycle apart, resets in
        power-down and random starts, with no difference at any port or read
        register (the scheduler's ``in_spaced`` may hold an unread stale sum).
-     - Every run of the testbench, unchanged; the idle power figure
+     - Every run of the testbench, unchanged (``bench_top4``).
+       ``idle_power2`` (12.71%)
    * - 19
      - The partitions' ``act*_vld`` and ``rsv_req*_vld`` now also end at the
        port gates' enables, clocked ahead of the tree, so the even 555 ps
        split of the partition's budget does not hold for them.
      - Moderate
-     - The specification names the path; the top's sign-off times it whole
+     - The specification names the path. The top's sign-off times it whole
        as clock-gating setup at SS.
-     - Sign-off timing of the top (clock-gating setup)
+     - ``top_signoff2`` (slack check, clock-gating setup included)
    * - 20
      - No bench run opens a port gate by a raw valid: a copy of the RTL
        without the ``act_vld`` term in the enable passes the bench, while
        side-by-side simulation shows lost activates.
      - Minor
-     - Open: a run with one PC leaving power-down a cycle before the other,
-       and a check that every ACT at a partition port reaches its tracker.
-     - Listed as a weakness of the testbench
+     - Open. The planned run has one PC leave power-down a cycle before the
+       other and checks that every ACT at a partition port reaches its
+       tracker.
+     - None yet. The row stays open, and *Kythnos-CSEQ testbench* lists the
+       miss under What is not checked.
