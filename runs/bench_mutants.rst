@@ -64,6 +64,9 @@ Mutants at the top
      - 26 of 30, 86.7%
      - 18 of 20
 
+``so_top_mut``, ``so_top_mut2`` and the CI rehearsal are record-only runs,
+with no row in the run table.
+
 The second run caught the illegal-NOP decoder survivor on ``u_chan4`` and the
 reset-synchronizer survivor on ``u_chan6``. A check for a read that still waits
 in its column queue when its bank's refresh window starts was added after it,
@@ -119,9 +122,10 @@ With 26 of 30 the top meets its bar, and its row in the pending list is gone.
 Two survivors of the control draw (18 of 20, bar 14) were left unanswered by
 that run. They are answered under *The two control survivors* below.
 
-Each mutant run takes about 18 minutes at 10 threads, most of it the
-simulations of the caught mutants and the equivalence proofs of the others. At
-4 threads on a busy machine the top's run took 26 minutes.
+A mutant run of the top takes about 18 minutes, most of it the simulations of
+the caught mutants and the equivalence proofs of the others. ``so_top_mut``
+took 1,083 s and ``so_top_mut2`` 1,043 s, at a thread count that was not
+recorded. At 4 threads on a busy machine ``cov_top_mut1`` took 26 minutes.
 
 The two control survivors
 =========================
@@ -441,3 +445,32 @@ requires the failure.
 
 The netlist runs, coverage and the mutant draw were not repeated with the
 new phase. Both queues of PC 0 full at once is not sent.
+
+Final bench on the sign-off netlists
+====================================
+
+Run ``top_bench_final`` (commit d07193e) repeated the command's bench,
+coverage and gate-level checks with the final bench, the one of
+``bench_top4``, on the RTL and the sign-off netlists of ``top_signoff2``. The
+whole sign-off of ``top_signoff2`` had run its mutant check on the bench
+before the REF_INT 600 phase (25 of 30)::
+
+    PASS  coverage     6 of 6 items passed, 472 s
+    PASS  bench        22 of 22 items passed, 478 s
+    PASS  gatesim      22 of 22 items passed, 514 s
+    figures: bench_load_start_ns=1691 bench_load_end_ns=10801 bench_col_per_kcycle=8000 bench_col_latency_max=10 bench_idle_start_ns=185 bench_idle_end_ns=4633
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - ``top_bench_final``
+   * - Bench
+     - 22 of 22 items, ``rtl_simulation_s`` 20.7
+   * - Coverage
+     - lines 99.83%, branches 99.78%
+   * - Gate-level simulation
+     - 22 of 22 items
+   * - Mutants
+     - not run again. The final bench's mutant run is ``mut_top4``, 26 of 30
+       (bar 85%) and 18 of 20 control, on the same bench and RTL

@@ -2,10 +2,10 @@
 Placed cells by kind and by unit
 =================================
 
-The requirements estimate the partition at 27,000 cells and the top at 18,000
-cells of its own, about 234,000 placed cells in all. The top synthesized to
-twice its estimate, so we counted what was actually placed at both levels and
-where it comes from.
+The specification's first estimate puts the partition at 27,000 cells and the
+top at 18,000 cells of its own, about 234,000 placed cells in all. The top
+synthesized to twice its estimate, so we counted what was actually placed at
+both levels and where it comes from.
 
 Run ``cells1`` is ``make figures-cells`` at commit f5ee378. It reads the routed
 partition of ``chan_route4`` (``build/cseq_chan/9_post_route.def``) and the

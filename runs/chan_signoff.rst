@@ -1,11 +1,37 @@
-=================================
+===================================
 Partition sign-off: run chan_route4
-=================================
+===================================
 
 The fourth routed partition (commit ``0ac2be3``) is the first to pass the
 whole sign-off: ``SIGNOFF PASS cseq_chan: 26 passed``, with frozen, macros,
-antenna, rebuilt, levels, goals and faults not applicable. Its figures are
-recorded in ``runs/signoff.csv``.
+antenna, rebuilt, levels, goals, faults and record not applicable. Its figures
+are recorded in ``runs/signoff.csv``. The report gives the reason for each
+check that did not apply:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Why it did not apply
+   * - frozen
+     - The partition's configuration freezes nothing, since it is not an ECO.
+   * - macros
+     - The partition holds no macro.
+   * - antenna
+     - The kit has no antenna rules.
+   * - rebuilt
+     - The check compares committed views with fresh builds, and no view of
+       the partition is committed.
+   * - levels
+     - No block is hardened below the partition.
+   * - goals
+     - The configuration gives no goal a bound.
+   * - faults
+     - The configuration lists no planted fault for the command to find. The
+       project's own checks plant their faults themselves.
+   * - record
+     - The run wrote its 19 figures to ``runs/signoff.csv`` (``--record``)
+       instead of comparing them with the ones there.
 
 Two faults stood between the second run and this one.
 

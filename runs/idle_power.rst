@@ -430,7 +430,7 @@ judged in ``top_signoff2``. ``make figures-idle-power`` on those netlists
      - 0.0289
      - 4 of 660
    * - core_clk trunk shared by groups
-     - 1.6116
+     - 1.6111
      - 0.8181
      -
    * - Divider, cfg_clk and AXI slave
@@ -446,7 +446,7 @@ judged in ``top_signoff2``. ``make figures-idle-power`` on those netlists
      - 0.2680
      -
    * - Everything else
-     - 0.5429
+     - 0.5434
      - 0.3138
      -
    * - Top's own cells, idle / full load

@@ -2,12 +2,12 @@
 Queue depth against partition size
 =====================================
 
-The plan sizes the channel partition at about 27,000 placed cells and lets the
-queue depth move between 6 and 12 to get there. We synthesized and placed
-``cseq_chan`` at four depths with the same flow (commit 5a007ef, eight
+The specification sizes the channel partition at about 27,000 placed cells and
+lets the queue depth move between 6 and 12 to get there. We synthesized and
+placed ``cseq_chan`` at four depths with the same flow (commit 5a007ef, eight
 threads for synthesis, four for layout), with ``make BUILD=build/qdN
-CHAN_PARAMETERS=QUEUE_DEPTH=N chan-place``. Cells are counted in the placed
-DEF without tap cells, before the clock tree and before hold repair.
+CHAN_PARAMETERS=QUEUE_DEPTH=N chan-place``. Cells are counted in the placed DEF
+without tap cells, before the clock tree and before hold repair.
 
 .. list-table::
    :header-rows: 1
@@ -47,12 +47,13 @@ Each step of two entries adds about 2,700 placed cells: the entries
 themselves (two queues of 32 and 38 bits per PC) and the sequencer's
 row-against-column order check, which grows with the square of the depth.
 
-We keep the planned depth of 8. The 27,000 of the plan counts every placed
-cell of the finished partition, and the clock tree, hold buffers and timing
-repair are still to come. With about 4,900 flops those typically add 1,500 to
-2,500 cells, which brings depth 8 to about 26,000 to 27,000 and depth 10 to
-about 30,000. The figure is checked again on the routed partition, and the
-depth is revisited then if depth 8 ends more than 1,500 cells away.
+We keep the depth of 8 that the specification plans. The specification's 27,000
+counts every placed cell of the finished partition, and the clock tree, hold
+buffers and timing repair are still to come. With about 4,900 flops those
+typically add 1,500 to 2,500 cells, which brings depth 8 to about 26,000 to
+27,000 and depth 10 to about 30,000. The figure is checked again on the routed
+partition, and the depth is revisited then if depth 8 ends more than 1,500
+cells away.
 
 Depths 6, 10 and 12 were not taken further than detailed placement. Their
 slack is not comparable with depth 8's, because placement was seeded alike

@@ -4,8 +4,10 @@ Top closure: chains, gates at the root, root delay
 
 These runs took the top from the first full pass (``top_route8``, judged in
 ``top_signoff1``) toward its clock, idle power and scan targets, and rebuilt
-the partition twice on the way. Every run is at 4 to 6 threads from a clean
-placement of the netlist of its commit.
+the partition twice on the way. Every run starts from a clean placement of
+the netlist of its commit. The thread count of each run was not recorded, so
+a rerun at the stages' defaults (4 threads at the top, 8 in the partition) may
+differ from these figures in detail.
 
 What changed
 ============

@@ -24,12 +24,9 @@ both sides, so every net of those cells turned at the channel's top end:
        bbox = (527.8200, 112.2900) - (528.3900, 112.8600)
 
 Soft blockages over the channels (``top_route2``) kept global placement out,
-but legalization still put the AXI slave's logic into the east channel:
-
-.. code-block:: text
-
-   [WARNING GRT-1285] 336 nets must cross the edge of the area from (527.2, 0.0)
-   to (534.4, 111.7) um, but at these settings the router counts 251 tracks across it
+but legalization still put the AXI slave's logic into the east channel. The
+global router warned that 336 nets had to leave the channel (x from 527.2 to
+534.4 um, up to y = 111.7 um) across an edge where it counted only 251 tracks.
 
 Hard blockages (``top_route3``) cleared the channels, but the AXI guide region
 was then 60 um wide, over the whole band of the last partition. The placer

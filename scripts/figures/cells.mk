@@ -1,4 +1,4 @@
-# Placed cells by kind and by unit at both levels, and the whole block against the requirements' estimate
+# Placed cells by kind and unit at both levels, against the specification's first estimate
 
 CELLS_DIR ?= $(BUILD)/figures_cells
 CELLS_SCRIPTS := scripts/figures/cells
@@ -11,7 +11,7 @@ CELLS_TOP_NETLIST ?= $(TOP_NETLIST)
 CELLS_CHAN_LEF ?= $(CHAN_LEF)
 CELLS_INPUTS = $(CELLS_CHAN_DEF) $(CELLS_TOP_DEF) $(CELLS_CHAN_NETLIST) $(CELLS_TOP_NETLIST) $(CELLS_CHAN_LEF)
 
-# Estimates of the requirements
+# First estimates of the specification
 CELLS_CHAN_ESTIMATE := 27000
 CELLS_TOP_ESTIMATE := 18000
 CELLS_BLOCK_ESTIMATE := 234000

@@ -41,7 +41,7 @@ proc arrival {object} {
   return [expr {($early + $late) / 2.0}]
 }
 
-# Latency, spread and mean of a clock's own registers, as the constraints' helper counts them
+# Latency, spread and mean of a clock's own registers, as at_mean_arrival counts them
 # The divider flop is a source of cfg_clk rather than a sink of core_clk, and is left out. So are the lockup
 # latches that take core_clk's early edge ahead of the tree on purpose; they are reported apart.
 proc registers_of {clock} {
