@@ -345,3 +345,63 @@ are HB1 cells (1,407 of the placement's buffers, resized from the clock-tree
 stage on, and 15 added by the routed repair), so that figure (4.33%) is about
 1.1 points above the hold buffers that hold repair made (3,631 cells, 3.19%).
 Both are well under the 10% limit.
+
+Final layouts: run cells2
+=========================
+
+Run ``cells2`` is ``make figures-cells`` at commit ac829da on the final routed
+layouts, ``10_eco`` of ``chan_route6`` and ``7_eco`` of ``top_route10``. The
+count first failed on the top with 254 cells of unknown kind: the root, leaf
+and scan_clk delay buffers and the early-edge buffer that the clock-tree stage
+now adds, and the port buffers of the ECO stage. Their names were added to the
+script's list, and the count then passes with every cell sorted.
+
+.. list-table:: Placed cells, ``cells1`` against ``cells2``
+   :header-rows: 1
+
+   * - Kind
+     - Partition, cells1
+     - Partition, cells2
+     - Top, cells1
+     - Top, cells2
+   * - Logic from synthesis
+     - 23,567
+     - 23,303
+     - 35,938
+     - 35,862
+   * - Port buffers
+     - 217
+     - 216
+     - 0
+     - 2
+   * - Repair buffers and remapped gates
+     - 1,061
+     - 1,141
+     - 11,355
+     - 12,572
+   * - Clock-tree cells
+     - 288
+     - 255
+     - 422
+     - 904
+   * - Hold buffers
+     - 1,019
+     - 948
+     - 3,631
+     - 6,312
+   * - Lockup latches and scan_en buffers
+     - 232
+     - 246
+     - 1,112
+     - 1,230
+   * - Placed cells
+     - 26,386
+     - 26,111
+     - 52,460
+     - 56,884
+
+The whole block now places 265,772 cells, 13.6% over the first estimate of
+234,000, and 222,286 without the back end's cells (95.0%). The top's clock
+cells doubled with the root delay, the leaf balance and the early edge, and its
+hold buffers grew by 2,681, mostly on the scan links behind the lockup latches
+and on the cfg_clk to core_clk transfers once core_clk arrived 200 ps later.
