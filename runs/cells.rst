@@ -403,5 +403,7 @@ script's list, and the count then passes with every cell sorted.
 The whole block now places 265,772 cells, 13.6% over the first estimate of
 234,000, and 222,286 without the back end's cells (95.0%). The top's clock
 cells doubled with the root delay, the leaf balance and the early edge, and its
-hold buffers grew by 2,681, mostly on the scan links behind the lockup latches
-and on the cfg_clk to core_clk transfers once core_clk arrived 200 ps later.
+hold buffers grew by 2,681. The hold buffers by source of ``idle_power2``
+(*Kythnos-CSEQ implementation*, section Hold budget at FF) put the scan links
+between trees first at the top. No breakdown by source was made for
+``cells1``, so the growth is not split by source.
