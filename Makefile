@@ -263,10 +263,11 @@ clean-chan:
 # on its synthesized netlist
 SIGNOFF_OUT := $(BUILD)/signoff
 .PHONY: ci ci-bench ci-chan ci-top
+# The bench checks read only the RTL and the bench, so they run beside the layout steps
 ci: tools-check
-	$(MAKE) ci-bench
-	$(MAKE) ci-chan
-	$(MAKE) ci-top
+	@mkdir -p $(SIGNOFF_OUT); $(MAKE) ci-bench > $(SIGNOFF_OUT)/ci_bench.log 2>&1 & bench=$$!; \
+	$(MAKE) ci-chan && $(MAKE) ci-top; status=$$?; \
+	wait $$bench || status=1; cat $(SIGNOFF_OUT)/ci_bench.log; exit $$status
 
 ci-bench:
 	signoff run signoff/cseq_top.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_top_bench
