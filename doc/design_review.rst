@@ -232,3 +232,85 @@ difference in any port or register. No fault was found.
        tracker.
      - None yet. The row stays open, and *Kythnos-CSEQ testbench* lists the
        miss under What is not checked.
+
+Review of the later changes
+===========================
+
+Four later changes got the same review, by a reviewer who had no part in them:
+a refresh that goes ahead of a PDE at the head of the row queue, a new REF_INT
+taken at the start of a bank interval, the chain order with its lockup latches
+and the scan ports' functional false paths, and the early core_clk edge of the
+divider and of the latches that leave cfg_clk's tree. The reviewer worked each
+through the RTL, the flow and the runs, cycle by cycle where it is logic, and
+ran the failing cases on the whole top RTL with the project's bench. No fault
+was found in the early edge, whose cfg_clk to core_clk paths meet setup both
+ways at SS with the clock figures of ``clocks2``. The REF_INT change passed
+writes mid-interval, twice in an interval, in power-down and at reset, with
+PC 0 and PC 1 kept one window each per interval.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 21
+     - A PDE waits at the head of a PC's row queue while it closes an open
+       bank, and a column word to bank *k* follows it (a host error). When
+       bank *k*'s window opens, the refresh waits for the column word, the
+       column word waits behind the older PDE, and the PDE waits for the
+       refresh. The PC never refreshes again and its channel never enters
+       power-down.
+     - Moderate
+     - Open in release 1.0. The fix follows it on the main line: the refresh
+       waits only for column words to its bank that no older row word holds,
+       and for one cycle after a row word is discarded. A column word behind
+       a PDE is then discarded as a protocol error once the PDE has issued.
+       The fix is not yet laid out.
+     - ``powerdown`` (a read behind its PDE on each channel), added with the
+       fix. It fails on the RTL of release 1.0 (no refresh of bank 3 in its
+       window, and no channel enters power-down).
+   * - 22
+     - Bank *k* is open when its refresh window starts, and the host breaks
+       the window with ACT *k* and RD *k* in consecutive cycles. The ACT waits
+       for the refresh, the RD waits behind the ACT, and the refresh waits for
+       the RD. The PC hangs, with no refresh of any later bank. The fault is
+       older than the change under review and has the same cause as row 21.
+     - Moderate
+     - As row 21. The ACT then issues tRFC after the refresh and the RD
+       after the ACT, as the interface's conflict table states.
+     - ``refresh`` (ACT and RD in the broken window of an open bank), added
+       with the fix. It fails on the RTL of release 1.0 (no refresh of bank
+       4 in its window).
+   * - 23
+     - REF_INT 64 and REF_WIN 48 are rewritten to 219 and 180 in one write
+       early in a bank interval. REF_WIN reaches the partitions within a few
+       cycles while REF_INT waits for the next window start of PC 0, so PC 1's
+       lateness counter is reloaded before it runs out and a late refresh of
+       that bank is not counted. The specification did not say how close to a
+       window start a new REF_INT may be written.
+     - Minor
+     - The specification and the interface state the rule: a REF_INT held 3
+       cycles before a window start of PC 0 takes effect there, and REF_WIN,
+       applied at once, must also fit the running interval, so a host raises
+       REF_INT first and REF_WIN after the next window start of PC 0. No RTL
+       change.
+     - ``refresh`` (a refresh held past its window at REF_WIN 180 and 48),
+       added after release 1.0. It fails on a copy that takes REF_WIN late or
+       never counts a late refresh.
+   * - 24
+     - The floorplan document said each lockup latch behind a partition is
+       clocked from that partition's core_clk pin, ahead of its registers. The
+       tree builder balances these 64 latches as top registers (up to 685 ps
+       against 607 to 627 ps at the partitions), and in shift the partitions
+       take scan_clk through their own pins, so hold on these links rests on
+       hold repair.
+     - Minor
+     - The floorplan document now says so. Hanging each latch on its
+       partition's core_clk pin net after the tree would give about 250 ps of
+       hold in both modes. That is not done yet.
+     - Flat timing of ``release1`` (shift hold at every latch +41.9 ps at SS
+       and +13.4 ps at FF, functional hold +18.9 and +6.2 ps)
