@@ -53,3 +53,6 @@ top_idle_groups2,2026-12-21,bebbbe0,cseq_top,idle power by group,sign-off netlis
 model2,2026-12-21,6916b1d,protocol,model check,make model,,,,,,,,message model PASS (617230 states in 46 s) and wheel model PASS (438554 states in 96 s); each of the 8 faulty variants shows its error; 3 min 56 s
 xcheck2,2026-12-21,6916b1d,cseq_top,four-state check,make xcheck,,,,,,,,PASS: no control output unknown after reset; 8 ACT 8 RD and 248 REF or RFM seen on the slots
 cells2,2026-12-21,ac829da,both,placed cells by kind,make figures-cells on the routed DEFs of chan_route6 (10_eco) and top_route10 (7_eco),,,,,,56884,7645.0,partition 26111 placed (23303 logic 2808 back end); top 56884 (35862 logic 21022 back end: 12572 repair 6312 hold 904 clock 1230 scan); whole block 265772 placed (113.6% of 234000) and 222286 logic (95.0%); spoiled layout fails on its planted cell
+release1,2026-12-21,b312adb,cseq_chan,make signoff,clean checkout; THREADS 8; SIGNOFF_FLAGS=--record,128.7,0,9.1,0,0,26111,3936.3,SIGNOFF PASS (27 checks); routed DEF equal to chan_route6; mutants 28 of 30 and 19 of 20; drop 0.20%; utilization 60.38%; idle power 10.86%
+release1,2026-12-21,b312adb,cseq_top,make signoff,clean checkout; TOP_THREADS 4; SIGNOFF_FLAGS=--record,11.1,0,-262.2,0,0,56884,7645.0,SIGNOFF OPEN (26 pass; open only on the three tool rows); routed DEF equal to top_route10; mutants 26 of 30 and 18 of 20; own hold +41.9 / +13.4 ps; flat timing pass; figures-clocks fails (core_clk skew 106.0 ps); idle power 12.71% top cells and 11.22% block; 2 h 10 min with layouts
+ci_refresh_fix1,2026-12-21,45e3f99,both,CI,.ci/run on a clean clone of the refresh fix with an empty HOME; bench beside layout,,,,,,,,pass in 1194 s on a loaded machine; top bench 22 of 22; coverage lines 99.83% branches 99.78%; mutants 26 of 30 and 18 of 20; partition bench 15 of 15; early sign-off of both levels

@@ -11,53 +11,100 @@ one top level, `cseq_top`, holding eight copies of a hardened channel partition,
 
 ![Routed top level: eight partitions on the south edge, the SRAM band above](doc/images/cseq_top_routed_small.png)
 
-The partition `cseq_chan` passes the whole sign-off (SIGNOFF PASS, 27 checks,
-run `chan_route6`, layout of commit 91c3dca). The top `cseq_top` is routed to
-GDS, and its whole sign-off (run `top_signoff2`, layout `top_route10`) leaves
-open only the three rows that the sign-off command cannot judge on an abutted
-hardened partition, which start with "tool:" in `signoff/pending`; its mutant
-check failed in that run on the bench before the bench's last phase, and the
-final bench's mutant run (`mut_top4`) meets the bar. The design as a whole is
-**not signed off**: the top is not signed off while the "tool:" rows stand, and
-the project's own clock check still misses the skew target listed under Open
-items.
+Release 1.0 is described below. The partition `cseq_chan` passes the whole
+sign-off (SIGNOFF PASS, 27 checks). The top `cseq_top` is routed to GDS, and
+its whole sign-off gives SIGNOFF OPEN: 26 checks pass, and it is open only on
+the three rows that the sign-off command cannot judge on an abutted hardened
+partition, which start with "tool:" in `signoff/pending`. Both come from one
+`make signoff` on a clean checkout (run `release1`). The design as a whole is
+**not signed off**. The top is not signed off while the "tool:" rows stand,
+and the project's own clock check misses the core_clk skew target.
 
-The RTL was frozen at commit 861d5c2. Since then it changed four times, each
-for a report, a review or a failing test named in its commit: the register
-file and configuration copies on gated clocks (0321413) and the bus port
-registers on gated clocks (0b00a0a), both for the idle-power check and each
-after its own review; a refresh that waited for a PDE while the PDE waited for
-it (859fb01) and a REF_INT written mid-interval that left PC 1 a bank off
-PC 0 (dc86410), both found by the bench.
+The RTL was frozen at commit 861d5c2. Up to release 1.0 it changed four times,
+each for a report, a review or a failing test named in its commit: the
+register file and configuration copies on gated clocks (0321413) and the bus
+port registers on gated clocks (0b00a0a), both for the idle-power check and
+each after its own review, a refresh that waited for a PDE while the PDE
+waited for it (859fb01), and a REF_INT written mid-interval that left PC 1 a
+bank off PC 0 (dc86410). The last two were found by the testbench.
 
 ## Targets and results
 
+All figures are from run `release1` (commit b312adb, `make signoff` on a clean
+checkout at 8 threads for the partition and 4 for the top) unless the Run
+column names another run of `runs/runs.csv`.
+
 | Target | Limit | Partition | Top | Run |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS, 27 checks | FAIL: 25 pass; open on the three "tool:" rows; mutants 25 of 30 on the earlier bench | chan_route6, top_signoff2 |
-| Mutants, all and control | ≥ 85% and ≥ 70% | 28 of 30, 19 of 20 | 26 of 30, 18 of 20 with the final bench | chan_route6, mut_top4 |
-| Setup at SS, routed, both modes | ≥ 0 | +128.7 ps | +11.1 ps | sign-off slack check |
-| Hold at SS and FF, routed, both modes | ≥ 0 | +9.1 ps | own endpoints: +41.9 / +13.4 ps func, +40.5 / +13.4 ps shift; PHY inputs −262.2 / −146.3 ps ("tool:") | sign-off, `make top-own-hold` |
-| Flat timing across the hierarchy, SS and FF | ≥ 0 | | func: setup +3.6 ps, hold +18.9 / +6.2 ps; shift: hold +41.9 / +13.4 ps; 624 abutted nets bridged | flat_timing2, `make figures-flat-timing` |
-| Sustained column rate (`bench_col_per_kcycle`) | ≥ 7,996 | 8,000 | 8,000 | sign-off bench, workload run |
-| Uncontended latency (`bench_col_latency_max`) | ≤ 11 cycles | 10 | 10 | sign-off bench, latency run |
-| Outline | ≤ 6,770 um2, height/width 1.95 to 2.05; ≤ 96,000 um2 | 6,767.7 um2, 1.982 | 95,990 um2 | chan_route6, top_signoff2 |
-| Placed cells, whole block | about 234,000 (estimate) | 26,111 | 56,884; whole block 265,772 placed | chan_route6, top_route10 |
-| Partition utilization | 60% | 60.4% | | `make figures-utilization` |
-| Channels between partitions | ≤ 12 um | | 9.828 um | `make figures-utilization` |
-| SLVT share | ≤ 32% | 0% | 0% | `make figures-vt` |
-| Static IR drop per rail | 1.0% / 2.0% | 0.20% | 0.77% | sign-off ir check |
-| Insertion ch_clk / cfg_clk / core_clk | 350 / 420 / 595 ps | ch_clk 355.1 ps | cfg_clk 443.3 ps; core_clk 603.3 ps at the top's registers, 610 to 627 ps at the partitions', 613.2 ps over both levels | clocks2, `make figures-clocks` |
-| Skew per domain | ≤ 80 ps | ch_clk 16.4 ps, core_clk 6.5 ps | core_clk 106.0 ps (miss), cfg_clk 3.8 ps | clocks2 |
-| core_clk skew across levels | ≤ 100 ps | | 106.0 ps (miss); means 12.9 ps apart | clocks2 |
-| Hold-buffer area | < 8% / < 10% | 2.10% | 7.48% (every HB cell counted) | `make figures-hold-area` |
-| Idle power ratio, all channels in power-down | ≤ 15% | 10.86% (TT) | 12.71% of the top's own cells, 11.22% of the whole block (TT) | `make figures-idle-power` |
-| Scan shift through every chain | all pass | 8 chains | 8 chains through the top and all eight partitions | `make scan-sim-chan`, `scan-sim-top` |
+| Sign-off verdict | SIGNOFF PASS | PASS, 27 checks | OPEN: 26 pass, open on the three "tool:" rows | release1 |
+| Mutants, all and control | ≥ 85% and ≥ 70% | 28 of 30, 19 of 20 | 26 of 30, 18 of 20 | release1 |
+| Setup at SS, routed, both modes | ≥ 0 | +128.7 ps | +11.1 ps | release1 |
+| Hold at SS and FF, routed, both modes | ≥ 0 | +9.1 ps | own endpoints: +41.9 / +13.4 ps func, +40.5 / +13.4 ps shift; PHY inputs −262.2 / −146.3 ps ("tool:") | release1 (`make top-own-hold` for the top's own) |
+| Flat timing across the hierarchy, SS and FF | ≥ 0 | | func: setup +3.6 ps, hold +18.9 / +6.2 ps; shift: hold +41.9 / +13.4 ps; 624 abutted nets bridged | release1 |
+| Sustained column rate (`bench_col_per_kcycle`) | ≥ 7,996 | 8,000 | 8,000 | release1 |
+| Uncontended latency (`bench_col_latency_max`) | ≤ 11 cycles | 10 | 10 | release1 |
+| Outline | ≤ 6,770 um2, height/width 1.95 to 2.05; ≤ 96,000 um2 | 6,767.7 um2, 1.982 | 95,990 um2 | release1 |
+| Placed cells, whole block | about 234,000 (first estimate) | 26,111 | 56,884; whole block 265,772 placed, 222,286 from synthesis | cells2 |
+| Partition utilization | 60%, within 3 points | 60.38% | | release1 |
+| Channels between partitions | ≤ 12 um | | 9.828 um | release1 |
+| SLVT share | ≤ 32% | 0% | 0% | release1 |
+| Static IR drop per rail | 1.0% / 2.0% | 0.20% | 0.77% | release1 |
+| Insertion ch_clk / cfg_clk / core_clk, mean within 80 ps | 350 / 420 / 595 ps | ch_clk 355.1 ps | cfg_clk 443.3 ps; core_clk 603.3 ps at the top's registers, 607.1 to 626.5 ps at the partitions', 613.2 ps over both levels | release1 |
+| Skew per domain | ≤ 80 ps | ch_clk 16.4 ps, core_clk 6.5 ps | core_clk 106.0 ps (miss), cfg_clk 3.8 ps | release1 |
+| core_clk skew across levels | ≤ 100 ps | | 106.0 ps (miss); means 12.9 ps apart | release1 |
+| Hold-buffer area | < 8% / < 10% | 2.10% | 7.48% (every HB cell counted) | release1 |
+| Idle power ratio, all channels in power-down | ≤ 15% | 10.86% (TT) | 12.71% of the top's own cells, 11.22% of the whole block (TT) | release1 |
+| Scan shift through every chain | all pass | 8 chains | 8 chains through the top and all eight partitions | release1 |
+| Four-state check after reset | no unknown control output | | pass | xcheck2 |
 
 Figures of the top rest on the partition's Liberty abstract and on the SRAM's
-typical-only timing view, so they are estimates. Run names are rows of
-`runs/runs.csv`; the own checks ran on the sign-off runs' final netlists and
-parasitics. The placed-cell figures count no taps or fillers.
+typical-only timing view, so they are estimates. The own checks ran on the
+sign-off runs' final netlists and parasitics. The placed-cell figures count no
+taps or fillers. Sign-off's DRC samples the layout (198 of the top's 990
+windows, 36 of the partition's 72), and its LVS traces metal and vias to the
+cell pins, since the kit has no LVS deck.
+
+## Release 1.0
+
+Release 1.0 is the commit that gives this note. Its layouts, sign-off runs and own
+checks are those of run `release1`, which `make signoff SIGNOFF_FLAGS=--record`
+made from a clean checkout of commit b312adb. The commits between b312adb and
+the release change documents, run records, the hand-off target (the top's M9
+supply pins, the bump list and the manifest), figure scripts and the order of
+CI's steps, and no input of a layout stage or of sign-off, so the layouts
+rebuild unchanged (the routed DEFs of both levels equal those of `chan_route6`
+and `top_route10` byte for byte). The hand-off set in `build/handoff` was
+rebuilt at the release commit; `MANIFEST.sha256` names it.
+
+`make release` applies the sign-off command's release bars at each level:
+the run on the release layouts had not ended when this was written.
+
+Closed in 1.0: the partition's whole sign-off; every check of the top's
+sign-off that the command can judge, including the bench, coverage and
+mutants, equivalence, crossings, gate-level simulation, DRC, LVS, drop and
+setup; flat timing at SS and FF in both modes; scan shift through every chain;
+hold-buffer area, SLVT share, utilization, channels and idle power at both
+levels; the outline limits.
+
+Open in 1.0, each in `signoff/pending` or the review table:
+
+- The three "tool:" rows of the top (parasitics of 624 abutted nets, port
+  buffers at 616 ports, hold on 592 PHY inputs at −262.2 ps SS and −146.3 ps
+  FF). The cause is the command's view of an abutted hardened partition. Flat
+  timing stands in and meets every path.
+- core_clk skew, 106.0 ps at the top's registers and across levels (limits 80
+  and 100), and three SRAM clock pins more than 80 ps ahead of their
+  trackers' registers, after three attempts. The tree builder balances each
+  gated tree on its own.
+- Two refresh deadlocks found by the review of the later changes (*Design
+  review findings*, Review of the later changes). A column word that waits
+  behind an older row word (a PDE, or an ACT that the refresh holds) keeps
+  its bank's refresh waiting, and the PC stops refreshing. The second case
+  needs only an ACT and a read to a bank sent into its refresh window. The
+  fix and the bench steps that show it follow release 1.0 on the main line
+  and are not yet laid out or signed off.
+- The testbench cannot see an activate lost at a port gate, and the tXP-load
+  mutant acts only at tXP 0, outside the legal range.
 
 ## Building and testing
 
@@ -120,29 +167,8 @@ gives the team's working rules: build folder, thread counts, records and style.
 
 ## Open items
 
-Each miss stands in `signoff/pending` with its figure.
-
-- PHY feed-throughs at the top ("tool:" rows). Each PHY port touches its
-  partition's pin, as the floorplan has the PHY abut the partition. Sign-off
-  reads the partitions as abstracts, so it finds no wire to extract on 624
-  nets, no buffer at 616 ports, and a hold miss of −262.2 ps at SS on 592 PHY
-  inputs, because the port budget counts from the port when the top has no
-  ch_clk register. Flat timing, which bridges those nets at zero length and
-  counts the budget from the partitions' registers, meets every path; the
-  partition's own sign-off passes its port buffers. The top is not signed off
-  while these rows stand.
-- core_clk skew. The insertion target is met at both levels, but the top's
-  registers spread over 106.0 ps (limit 80) and all registers of both levels
-  over 106.0 ps (limit 100): the free-clock transfer registers of the register
-  file arrive about 50 ps before the gated scheduler trees, whose gates stand
-  at the root. The leaf balance of the clock-tree stage worked on placement
-  estimates. Three SRAM clock pins stand more than 80 ps ahead of their
-  trackers' registers (the SRAM level walk moved them too far up).
-- The whole sign-off of the top ran on the bench before its REF_INT 600 phase
-  and caught 25 of 30 mutants; the final bench catches 26 of 30 (`mut_top4`),
-  and its bench, coverage and gate-level checks were run again on the final
-  bench (run record *Testbench and mutants*).
-- The testbench cannot see an activate lost at a port gate (review row 20),
-  and the tXP-load mutant acts only at tXP 0, outside the legal range.
-- CI's mutant check at the top now takes most of CI's time; a CI rehearsal on
-  a clean clone passed, on a loaded machine.
+Each miss stands in `signoff/pending` with its figure, and each open review
+row in *Design review findings*. The release note above lists them. The top's
+clock-tree balance on extracted parasitics, and hanging the lockup latches
+behind the partitions on their partitions' core_clk pins, are the next
+layout steps.
