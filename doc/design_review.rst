@@ -170,7 +170,9 @@ one ``ch_rst_n`` alone with its counts jumping), event counts that move every
 cycle or once, a clear in the cycle of a step, saturation, and scan. The
 reviewer also ran the old and the new RTL side by side, cycle by cycle, under
 every run of the testbench and under random stimulus at module level, with no
-difference in any port or register. No fault was found.
+difference in any port or register. No fault was found. Those side-by-side
+simulations ran outside the repository and are not rows of the run table. The
+testbench ran on the new RTL in run ``bench_top4``.
 
 .. list-table::
    :header-rows: 1

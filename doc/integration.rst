@@ -21,8 +21,14 @@ stands in for each open item meanwhile.
 Every measured figure names the run that made it, by the names of the
 project's run tables. Figures of the top come from its latest routed run and
 will move when the top is routed again, so they sit in tables with a run
-column. The figures were read from the reports of the named runs. Nothing was
-rerun for these notes, and the views have not yet been read into a separate
+column. The figures were read from the reports of the named runs. Release
+1.0 rests on run ``release1``, one ``make signoff`` on a clean checkout. It
+rebuilt both layouts equal byte for byte to those of ``chan_route6`` and
+``top_route10``, and its sign-off runs and own checks gave the same figures as
+``top_signoff2``, ``clocks2``, ``flat_timing2`` and ``idle_power2``, which the
+tables below name. Its top sign-off passed the mutant check that
+``top_signoff2`` had failed on an earlier bench, so the top is open only on
+its three "tool:" rows. The views have not been read into a separate
 integration flow.
 
 Hand-off views
@@ -1153,12 +1159,6 @@ below. The first three stand in the project's pending list, as the three
      - Sign-off's timing of the SRAM pins (``top_signoff2``) and flat timing
        (``flat_timing2``) meet setup and hold, both on the typical-only view,
        so an estimate.
-   * - Mutants at the top
-     - Sign-off's mutant check caught 25 of 30 (83.3% against 85%) on the
-       bench as it stood then
-     - ``top_signoff2``
-     - ``mut_top4`` on the final bench catches 26 of 30 and 18 of 20 control
-       mutants (run record *Testbench and mutants*).
 
 Other open points:
 
@@ -1178,18 +1178,26 @@ Other open points:
 * An ECO stage now runs on each routed level and gives its final database
   (``10_eco`` in the partition, ``7_eco`` at the top). It buffers every data
   port of the top that meets logic directly.
-* The bench checks neither a counter clear in the same cycle as an increment,
-  counter saturation, the TRK_CLEAR period, nor the exact cycle at which
-  refusal starts after ``core_rst_n`` falls (*Kythnos-CSEQ testbench*, section
-  What is not checked). The two control survivors of ``mut_top4`` are the
+* The bench checks neither counter saturation, nor TRK_CLEAR at its reset
+  value of 8,192 tREFI, nor whether refused words reach the top's counters
+  (*Kythnos-CSEQ testbench*, section What is not checked). The two control survivors of ``mut_top4`` are the
   tXP-load mutant, which acts only at tXP 0, outside the legal 2 to 15, and an
   always-open port gate, which changes no output.
 * The partition's sign-off (``chan_route6``) passed its bench and mutant
   checks. After the bench's last change they were run again and pass
   (``bench_chan3`` 15 of 15 items, ``mut_chan4`` 28 of 30 and 19 of 20 control
   mutants).
-* The top's own logic is 36,487 cells against a plan of 18,000, inside the
-  sign-off size limit of 54,000.
+* The top's own logic is 36,491 synthesized cells (36,487 without buffers and
+  ties, as sign-off counts them) against a first estimate of 18,000, inside the
+  sign-off size limit of 54,000 (``release1``).
+* Release 1.0 holds two refresh deadlocks that a review found after the
+  layouts were made (*Design review findings*, Review of the later changes).
+  A column word that waits behind an older row word, a PDE or an ACT that the
+  refresh holds, keeps its bank's refresh waiting and the PC stops
+  refreshing. An ACT and a read sent to a bank inside its refresh window are
+  enough. Until the fix is laid out, the host must not send a row command and
+  a column command to the same bank inside that bank's refresh idle span,
+  and must send nothing but PDX after PDE, as the interface already requires.
 * Two behaviours that a host sees have changed since the previous notes. A
   PDE at the head of the row queue now waits for every pending refresh
   (*Kythnos-CSEQ interface*, section Conflicts), and a new ``REF_INT`` takes
