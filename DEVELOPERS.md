@@ -23,12 +23,37 @@ Judge a layout idea at placement or global route. Start detailed routing only
 with no overflow and timing nearly met, and mend the last misses in the ECO
 stage on the routed database rather than by rerunning the flow.
 
+## Release run
+
+A release is judged on a clean checkout of its commit, never on a working
+build folder:
+
+1. Clone the repository, link `build` to an empty folder on the cache disk
+   (about 20 GB is used), and keep the default thread counts.
+2. Run `make signoff SIGNOFF_FLAGS=--record`. It lays out both levels, writes
+   the hand-off set, runs the sign-off command on each level and then the own
+   checks. It takes two to three hours when the layout tool's results are not
+   already cached, and fails while any miss stands.
+3. Run `make release` on the same checkout. It applies the sign-off command's
+   release bars, which allow nothing open, so it fails while
+   `signoff/pending` has a row. Record both verdicts.
+4. Commit `runs/signoff.csv` if the run changed it, add the run to
+   `runs/runs.csv` with a record, and bring the README's table and release
+   note to it.
+
 ## Records
 
 Every run that decided something gets a row in `runs/runs.csv` and, when it
 changed the course, a short record in `runs/` with report lines, the cause, the
 fix and a before-and-after table. Failed runs are recorded too. A figure in a
 document names the run that made it.
+
+The columns of `runs/runs.csv` are the run's name, date and commit, the level
+and the last stage reached, the setting that the run tried, the worst setup
+slack and total negative slack in ps at SS, the worst hold slack in ps, the
+global route's overflow, the router's DRC count, the placed cells and their
+area in um2 without taps and fillers, and a short note. An empty field was not
+measured by that run.
 
 A miss that stands is written in `signoff/pending` with its figure and cause.
 A row whose reason starts with "tool:" marks a fault of the sign-off command's
