@@ -1325,7 +1325,7 @@ What is not done yet
   106.0 ps against 100 (``clocks2``). The next step is the same balance on
   extracted parasitics in the ECO stage, with the lockup latches at the
   partition boundaries left out of the balanced sinks.
-* SRAM clock pins. The level walk keeps the best of the levels it tries, but
+* SRAM clock pins. The search for each SRAM clock pin's tree level keeps the best level it tries, but
   three pins ended more than 80 ps ahead of their trackers' registers on the
   extracted layout (``u_track7``, ``u_track11`` and ``u_track12``, ``clocks2``).
 * The top is timed in shift mode against views of the partition written in

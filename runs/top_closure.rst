@@ -76,7 +76,7 @@ Trials on the way
        free-clock event registers (523.6 ps) to the gated slot and scheduler
        trees (652.5 ps); one SRAM 13.2 ps behind its tracker's registers; hold
        buffers 7.24%
-     - Leaf balance and the SRAM level walk
+     - Leaf balance and the SRAM clock pins moved up the tree
    * - Leaf balance counting the divider's leaf
      - cfg_clk at 765 ps, since the divider's leaf on the early edge was padded
      - The divider and the early latches are left out of the balance
@@ -148,7 +148,7 @@ partition's core_clk pin and which the tree builder balanced as registers.
 Without those latches the skew is 106 ps. The leaf balance worked on the
 placement estimates, which read the gated trees' long trunks about 25 ps
 short of the extracted wires, and it pads only leaves that are buffers. The
-SRAM level walk moved one SRAM's pin three levels up, to 132 ps ahead, and left
+search for the SRAM clock pins' tree levels moved one SRAM's pin three levels up, to 132 ps ahead, and left
 another 22 ps behind. Both remain as misses (see the pending list); the next
 step is a balance on extracted parasitics in the ECO stage, with the lockup
 latches taken off the balanced sinks.
