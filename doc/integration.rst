@@ -28,8 +28,10 @@ rebuilt both layouts equal byte for byte to those of ``chan_route6`` and
 ``top_signoff2``, ``clocks2``, ``flat_timing2`` and ``idle_power2``, which the
 tables below name. Its top sign-off passed the mutant check that
 ``top_signoff2`` had failed on an earlier bench, so the top is open only on
-its three "tool:" rows. The views have not been read into a separate
-integration flow.
+its three "tool:" rows. The release bars (run ``release1_bars``, on a new
+clean checkout whose layouts came out equal byte for byte) pass the partition
+and fail the top on those three rows alone. The views have not been read into
+a separate integration flow.
 
 Hand-off views
 ==============

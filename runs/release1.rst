@@ -148,8 +148,37 @@ attempt.
 Release bars
 ============
 
-``make release`` was started on the same checkout after ``make signoff``. Its
-verdicts are added here when it ends.
+``make release`` was started on the same checkout after ``make signoff``, and
+the partition's run passed (``SIGNOFF PASS cseq_chan: 28 passed``). The
+session's machine stopped during the top's run, so that checkout and its
+build folder were lost.
+
+Run ``release1_bars`` applied the release bars again, on a new machine with
+the sign-off command's version 1.6d, to a clean checkout of the release's
+layout commit af21d7c (``make handoff`` into an empty build folder, the
+partition at 8 threads and the top at 4). Both routed DEFs came out equal byte
+for byte to those above (``10_eco.def`` b7de3619..., ``7_eco.def``
+dcbf7eb1...), and ``build/handoff/MANIFEST.sha256`` names commit af21d7c. The
+partition's run went to ``build/signoff/cseq_chan``, where the top's levels
+check reads it, and the top's to ``build/signoff/release_cseq_top``, the
+commands that ``make release`` gives:
+
+.. code-block:: text
+
+   signoff run signoff/cseq_chan.toml --release --out build/signoff/cseq_chan
+   SIGNOFF PASS cseq_chan: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   signoff run signoff/cseq_top.toml --release --out build/signoff/release_cseq_top
+   SIGNOFF FAIL cseq_top (not signed off): 27 passed; failed: parasitics, slack, electrical; not applicable: frozen, antenna, rebuilt, faults
+
+The partition passes the release bars, its record check included: every
+figure that it records equals ``runs/signoff.csv``. The top fails the release bars on its three "tool:" rows alone, with the
+figures of ``release1`` (PHY hold -262.2 ps at SS, -190.3 ps at TT and -146.3
+ps at FF), and its record check finds every figure equal to
+``runs/signoff.csv``. Its other 27 checks pass, the mutant check among them
+(26 of 30, 18 of 20). The two sessions that audit the constraints at SS took
+48 minutes (func) and 58.8 minutes (shift) of the 60 that the command allows
+a session at its default patience of 3, so the shift session ended with
+little to spare.
 
 Not run in this record: the bench of the refresh fix that followed (run
 ``ci_refresh_fix1`` ran CI's checks on it), and a layout of that RTL.

@@ -56,3 +56,5 @@ cells2,2026-12-21,ac829da,both,placed cells by kind,make figures-cells on the ro
 release1,2026-12-21,b312adb,cseq_chan,make signoff,clean checkout; THREADS 8; SIGNOFF_FLAGS=--record,128.7,0,9.1,0,0,26111,3936.3,SIGNOFF PASS (27 checks); routed DEF equal to chan_route6; mutants 28 of 30 and 19 of 20; drop 0.20%; utilization 60.38%; idle power 10.86%
 release1,2026-12-21,b312adb,cseq_top,make signoff,clean checkout; TOP_THREADS 4; SIGNOFF_FLAGS=--record,11.1,0,-262.2,0,0,56884,7645.0,SIGNOFF OPEN (26 pass; open only on the three tool rows); routed DEF equal to top_route10; mutants 26 of 30 and 18 of 20; own hold +41.9 / +13.4 ps; flat timing pass; figures-clocks fails (core_clk skew 106.0 ps); idle power 12.71% top cells and 11.22% block; 2 h 10 min with layouts
 ci_refresh_fix1,2026-12-21,45e3f99,both,CI,.ci/run on a clean clone of the refresh fix with an empty HOME; bench beside layout,,,,,,,,pass in 1194 s on a loaded machine; top bench 22 of 22; coverage lines 99.83% branches 99.78%; mutants 26 of 30 and 18 of 20; partition bench 15 of 15; early sign-off of both levels
+release1_bars,2026-12-21,af21d7c,cseq_chan,release bars,clean checkout on a new machine; make handoff at THREADS 8; signoff 1.6d --release into build/signoff/cseq_chan,128.7,0,9.1,0,0,26111,3936.3,SIGNOFF PASS (28 checks; record check equal to runs/signoff.csv); routed DEF equal to chan_route6
+release1_bars,2026-12-21,af21d7c,cseq_top,release bars,same checkout; TOP_THREADS 4; signoff 1.6d --release into build/signoff/release_cseq_top,11.1,0,-262.2,0,0,56884,7645.0,SIGNOFF FAIL (27 pass; failed only parasitics, slack and electrical: the three tool rows, which the release bars do not allow open); record check equal to runs/signoff.csv; PHY hold -262.2 ps SS, -190.3 TT, -146.3 FF; shift SS audit 58.8 of its 60 minutes

@@ -148,3 +148,27 @@ scan links between the partitions and the top, because the partition's
 abstract has no scan_clk arcs. Flat timing times them and finds hold misses
 of up to -319.2 ps at the top's lockup latches (run record *Flat timing across
 the hierarchy: flat_timing1*, Shift mode).
+
+Tried again with version 1.6d
+=============================
+
+The sign-off command's version 1.6d came with a note to try every "tool:" row
+again. Run ``release1_bars`` judged the release's layout with it (the routed
+DEFs of ``release1``, equal byte for byte), and the three items fail as
+before, with the same counts (excerpt of its log, the net lists shortened):
+
+.. code-block:: text
+
+   FAIL  parasitics   0 of 3 items passed
+           fail SS: 624 of 60207 loaded nets have no or partial parasitics (unrouted or open?): ch_clk0, ch_clk1, ... and 619 more
+   FAIL  electrical   12 of 13 items passed
+           fail port_buffers: 616 ports meet logic with no buffer or pad between: ch_rst_n0, ch_rst_n1, ... and 611 more
+   FAIL  slack        39 of 42 items passed
+           fail hold/func/SS: -0.26222 ns (at least 0), phy0_col[2] to u_chan0/phy_col[2]; 592 of 20089 endpoints miss
+           fail hold/func/TT: -0.19028 ns (at least 0), phy0_col[2] to u_chan0/phy_col[2]; 592 of 20089 endpoints miss
+           fail hold/func/FF: -0.14632 ns (at least 0), phy0_col[2] to u_chan0/phy_col[2]; 592 of 20089 endpoints miss
+
+The figures equal those of ``release1`` to the picosecond at SS and FF. The
+command still times the partitions by their abstracts, finds no wire on the
+abutted nets and no top buffer at the PHY ports, and counts the PHY budget
+from the port, so the rows stand with their reasons unchanged.

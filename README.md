@@ -37,6 +37,7 @@ column names another run of `runs/runs.csv`.
 | Target | Limit | Partition | Top | Run |
 |---|---|---|---|---|
 | Sign-off verdict | SIGNOFF PASS | PASS, 27 checks | OPEN: 26 pass, open on the three "tool:" rows | release1 |
+| Release bars (`signoff run --release`) | nothing open | PASS, 28 checks | FAIL on the three "tool:" rows alone, 27 pass | release1_bars |
 | Mutants, all and control | ≥ 85% and ≥ 70% | 28 of 30, 19 of 20 | 26 of 30, 18 of 20 | release1 |
 | Setup at SS, routed, both modes | ≥ 0 | +128.7 ps | +11.1 ps | release1 |
 | Hold at SS and FF, routed, both modes | ≥ 0 | +9.1 ps | own endpoints: +41.9 / +13.4 ps func, +40.5 / +13.4 ps shift; PHY inputs −262.2 / −146.3 ps ("tool:") | release1 (`make top-own-hold` for the top's own) |
@@ -73,11 +74,22 @@ the release change documents, run records, the hand-off target (the top's M9
 supply pins, the bump list and the manifest), figure scripts and the order of
 CI's steps, and no input of a layout stage or of sign-off, so the layouts
 rebuild unchanged (the routed DEFs of both levels equal those of `chan_route6`
-and `top_route10` byte for byte). The hand-off set in `build/handoff` was
-rebuilt at the release commit; `MANIFEST.sha256` names it.
+and `top_route10` byte for byte).
 
-`make release` applies the sign-off command's release bars at each level:
-the run on the release layouts had not ended when this was written.
+`make release` applies the sign-off command's release bars at each level. Run
+`release1_bars` applied them on a new machine, with the sign-off command's
+version 1.6d, to a clean checkout of commit af21d7c, the last commit before
+this note, whose layouts again came out equal byte for byte. `cseq_chan`
+passes the release bars (SIGNOFF PASS, 28 checks, its recorded figures equal
+to `runs/signoff.csv`). `cseq_top` fails them on its three "tool:" rows alone
+(SIGNOFF FAIL: 27 passed; failed: parasitics, slack, electrical), as it must
+while pending rows stand, since the release bars allow nothing open; its
+record check finds every figure equal to `runs/signoff.csv`. The "tool:" rows were tried again with
+version 1.6d and read as before (run record *The top's 'tool:' rows in
+sign-off*, section Tried again with version 1.6d). The hand-off set of release
+1.0 is that checkout's `build/handoff`, whose `MANIFEST.sha256` names commit
+af21d7c; `make handoff` at this commit writes the same files, since no input
+of theirs changed, with this commit in the manifest.
 
 Closed in 1.0: the partition's whole sign-off; every check of the top's
 sign-off that the command can judge, including the bench, coverage and
