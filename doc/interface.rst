@@ -376,10 +376,13 @@ Conflicts
    * - Column commands of one PC
      - Host order.
    * - A refresh and a host command to one bank
-     - A host command already pending when the window starts goes first. A
-       host row command that arrives later waits for the refresh. A column
-       command to the bank after the refresh PRE finds it closed and is
-       discarded as a protocol error (the host broke the idle window).
+     - A host command already pending when the window starts goes first,
+       except a column command sent after a PDE (see below). A host row
+       command that arrives later waits for the refresh, and a column command
+       sent after that row command follows it. Any other column command to
+       the bank goes first if it arrives before the refresh closes the bank.
+       One that arrives later finds the bank closed and is discarded as a
+       protocol error (the host broke the idle window).
    * - A targeted refresh and a regular refresh of one bank
      - The bank's window issues RFM with the target row, which counts as its
        REF.
@@ -398,7 +401,9 @@ Conflicts
      - See the reset table of the specification. ch_clk reset: ignored.
        Core reset: rejected, alerted and counted.
    * - PDE while a refresh is pending
-     - The refresh issues first.
+     - The refresh issues first. A column command sent after the PDE does not
+       hold the refresh. It waits for the PDE and is then discarded as a
+       protocol error.
    * - PDX arriving while the channel is still entering power-down
      - PDE completes, then PDX issues; no word is lost.
 

@@ -893,12 +893,26 @@ dispatched, dispatch pauses one cycle while that bound is updated. Request
 fields are 0 when no request is valid.
 
 A refresh waits until the row words that were visible at its window start
-have issued, whatever their bank, and until no command to its bank is pending
-in the column queue or pipeline. A PDE at the head of the row queue is the
-exception: it waits for every pending refresh (*Kythnos-CSEQ interface*,
-section Conflicts), so the refresh does not wait for it. Later row words to the refreshed bank wait for
-it. A second target for a bank that has one pending is dropped and the first
-is kept (the tracker does not send one while the bank shows pending).
+have issued, whatever their bank. It also waits until no column command to its
+bank is pending in the column pipeline, or in the column queue unless an older
+row word holds it there (a row command to that bank, a PDE, a PDX or a
+barrier). Such a row word may itself wait for the refresh, so the refresh goes
+ahead of the column words behind it. A PDE at the head of the row queue is the
+exception to the first rule: it waits for every pending refresh
+(*Kythnos-CSEQ interface*, section Conflicts), so the refresh does not wait
+for it. Later row words to the refreshed bank wait for the refresh, and the
+column words behind them follow them. A column word behind a PDE is discarded and
+counted as a protocol error once the PDE has issued. A second target for a
+bank that has one pending is dropped and the first is kept (the tracker does
+not send one while the bank shows pending).
+
+The banks that the refresh waits for are kept in a register, one cycle behind
+the queues. An issued row word holds the refresh for longer than that (the
+bank's tRAS after ACT, its tRP after PRE, tXP after PDX, and no refresh is
+pending when PDE issues), but a discarded one does not, so the refresh waits
+one more cycle after a row word is discarded. A barrier does not hold the
+refresh for that cycle either, but the column words behind it go to lost banks
+and are discarded anyway.
 
 Power-down control
 ------------------
