@@ -134,16 +134,22 @@ Runs
    * - ``powerdown``
      - First, on every channel, PDE right behind an ACT to PC 1 bank 2, so
        that the PDE still waits at the head of the row queue when bank 1's
-       window of PC 1 starts. Then channel 3 enters with its queues full of
-       random traffic, channel 5 sends PDX while still entering, the others
-       carry random traffic; words sent in power-down; 1,600 cycles down; exit
-       right after a refresh. Last, every channel leaves power-down with an
-       ACT right behind its PDX, at tXP 15 and again at tXP 6
+       window of PC 1 starts. Then, on every channel, an ACT to PC 0 bank *k*
+       40 cycles before bank *k*'s window, PDE in the next cycle and a read
+       to bank *k* in the one after, so that the read waits behind the PDE
+       while the PDE closes bank *k* and the window starts; two more windows
+       down. Then channel 3 enters with its queues full of random traffic,
+       channel 5 sends PDX while still entering, the others carry random
+       traffic; words sent in power-down; 1,600 cycles down; exit right after
+       a refresh. Last, every channel leaves power-down with an ACT right
+       behind its PDX, at tXP 15 and again at tXP 6
      - STATUS over AXI; the refresh goes ahead of the waiting PDE and every
-       channel then enters power-down; refreshes in every window while down;
-       the ACT to the just-refreshed bank issues within tRFC + 3 of its
-       refresh; the ACT after each PDX is its PC's first command and issues
-       exactly tXP after the PDX
+       channel then enters power-down; the read behind a PDE holds neither
+       the refresh nor the PDE, never reaches the slot and counts one
+       protocol error; refreshes in every window while down; the ACT to the
+       just-refreshed bank issues within tRFC + 3 of its refresh; the ACT
+       after each PDX is its PC's first command and issues exactly tXP after
+       the PDX
    * - ``resets``
      - Random traffic throughout. Each ``ch_rst_n{i}`` alone in turn, with a
        NOP word of bad parity at the second edge after the release and the
@@ -178,19 +184,24 @@ Runs
        slower, following the marks; a lone target on channel 0; then, at tCCD
        7 on every channel and each PC in turn, a read sent just before its
        bank's idle span behind 16 writes to another bank, so that it still
-       waits in the column queue when the window starts. Last, REF_INT 64
+       waits in the column queue when the window starts. Then, on both PCs of
+       every channel, bank *k* opened 40 cycles before its window, and an ACT
+       and a read to bank *k* sent 2 and 3 cycles into the window, while the
+       refresh still waits for tRP after closing the bank. Last, REF_INT 64
        (tREFI 1,024 cycles, REF_WIN 48, tRFC 24): an ACT 8 cycles into the
        window of every bank of every PC, and then threshold 3 with two ACTs
        to one row of bank 10 in every tREFI, TRK_CLEAR 1 for two tREFI and 2
        for the next two. Then REF_INT 600, written in bank 15's interval of
        PC 0, and two intervals of 600 cycles
      - Windows from the first cycle after reset; RFM counts per tREFI; the
-       queued read issues before the refresh closes its bank; the first mark
-       after the new REF_INT where reading 11 puts it; every ACT inside a
-       window issues exactly tRFC after its bank's refresh; RFM on every PC
-       in the third of the four tREFI and in no other; at REF_INT 600 the
-       mark at once and every window in place, past position 511 of the
-       interval
+       queued read issues before the refresh closes its bank; in the window
+       of the open bank the ACT issues exactly tRFC after the refresh, the
+       read after the ACT, and the PC's later windows are all served; the
+       first mark after the new REF_INT where reading 11 puts it; every ACT
+       inside a window issues exactly tRFC after its bank's refresh; RFM on
+       every PC in the third of the four tREFI and in no other; at REF_INT
+       600 the mark at once and every window in place, past position 511 of
+       the interval
    * - ``idle``
      - All channels in power-down for 4,000 cycles, then random traffic on
        every bus. Then every channel in power-down again and each reset alone:
@@ -273,9 +284,13 @@ below.
    fifth ACT.
 #. A word sent between PDE and the moment the channel is in power-down, or
    between PDX and the moment it has left, has an undefined fate at the port.
-   The hosts send only NOPs then. The bench takes power-down as certain 16
-   cycles after both PCs have issued PDE, and left 16 cycles after both have
-   issued PDX.
+   The hosts send only NOPs then, with one exception. The ``powerdown`` run
+   sends a read in the cycle after a PDE that still has to close a bank and
+   wait for a refresh and tRFC, so the channel cannot be in power-down yet
+   and the port accepts the read. The sequencer must then discard and count
+   it, as the conflict table gives for a column command after a PDE. The
+   bench takes power-down as certain 16 cycles after both PCs have issued
+   PDE, and left 16 cycles after both have issued PDX.
 #. A refresh PRE or power-down PRE must close an open bank.
 #. Any accepted write to an event counter register clears it, whatever its
    strobes. An unaligned address gives SLVERR before the map is looked up, so
@@ -307,7 +322,14 @@ below.
    at REF_INT 64 with an ACT 8 cycles into each window, which must issue
    exactly tRFC after the bank's refresh.
    The specification's own order (a host row command waits only while the
-   refresh is pending) makes this well defined.
+   refresh is pending) makes this well defined. The refresh run also breaks
+   the window of a bank that is still open at the window start, with an ACT
+   and a read right behind it. The reference model puts a host row command
+   that arrives after a window start behind that bank's refresh, so the ACT
+   finds the bank closed while the refresh still waits for tRP, and the
+   refresh then leaves the bank open. A column command that arrives between
+   the window start and the refresh's PRE may go either way, so the hosts
+   never send one.
 #. The tracker model treats an ACT as lost if the sweep cannot yet have reached
    its word (fewer cycles since reset than the word's address less 24), and as
    counted if the sweep has surely passed (more than the address plus twice
@@ -335,7 +357,13 @@ What is not checked
 * The windows between a REF_INT write and the first mark after it, and the
   exact window start at which the new value takes effect within the 8 cycles
   after the write response (reading 11).
-* Words in the transitions of power-down (reading 7).
+* Words in the transitions of power-down (reading 7), other than a read sent
+  right behind a PDE that cannot issue yet.
+* A refresh that is still pending at the end of its window, and the protocol
+  error that counts it, because no run holds a refresh that long. The REF_WIN
+  that this count uses after REFRESH is written with a new REF_INT and REF_WIN
+  together is not checked either, and the specification does not yet say when
+  that REF_WIN applies.
 
 Each check seen to fail
 =======================
@@ -413,7 +441,7 @@ the bench outside the repository, and each run failed:
 The later checks were each run once in the four-state simulator on a spoiled
 copy of the bench or of one RTL file, made in the build folder, and each run
 failed. The RTL copies of ``chan_bank_seq`` and ``top_ref_timebase`` are the
-files as they stood before the two fixes under *Faults found*.
+files as they stood before the fixes under *Faults found*.
 
 .. list-table::
    :header-rows: 1
@@ -474,6 +502,24 @@ files as they stood before the two fixes under *Faults found*.
    * - Bench: the ACT after ``ch_rst_n`` in power-down expected accepted
      - idle
      - ch0: phy_alert 1, expected 0 (every channel)
+   * - RTL: ``chan_bank_seq`` as committed at cc86167, whose refresh waited
+       for column words that an older row word held
+     - powerdown
+     - PC0: no refresh of bank 3 in its window (every even PC, then every
+       later bank), then ch0: both PCs did not enter power-down within 600
+       cycles (every channel). The bench before the read behind a PDE passed
+       ``powerdown`` on this copy
+   * - The same copy
+     - refresh
+     - PC0: no refresh of bank 4 in its window (every PC, then every later
+       bank), then refresh: PC0: no ACT to bank 4 since its broken window
+       started (every PC). The bench before the broken window of an open bank
+       passed ``refresh`` on this copy
+   * - Bench: the ACT in the broken window of an open bank expected tRFC + 1
+       after the refresh
+     - refresh
+     - refresh: PC0: ACT to bank 4 issued 100 cycles after its refresh, tRFC
+       is 100 (every PC)
 
 ``make bench-rfc-check`` repeats the tRFC load copy in the four-state
 simulator and requires the ``refresh`` run to fail on it, with the first
@@ -553,7 +599,8 @@ of the generated code small enough to compile quickly.
      - 1.5
      - 2.5
      - pass, every channel in power-down after the refresh behind its
-       PDE; 15 refreshes in 1,600 cycles down; ACT exactly tRFC after its
+       PDE, and again with a read behind its PDE, counted once per channel;
+       15 refreshes in 1,600 cycles down; ACT exactly tRFC after its
        refresh; every channel's ACT exactly tXP after PDX at tXP 15 and 6
    * - resets
      - 2.0
@@ -566,8 +613,10 @@ of the generated code small enough to compile quickly.
    * - refresh
      - 5.0
      - 7.5
-     - pass, 3 RFM on PC 12 as predicted; 256 ACTs exactly tRFC 24 after
-       their refresh; RFM in the third short tREFI only
+     - pass, 3 RFM on PC 12 as predicted; on every PC the ACT in the
+       broken window of an open bank exactly tRFC 100 after its refresh;
+       256 ACTs exactly tRFC 24 after their refresh; RFM in the third short
+       tREFI only
    * - idle
      - 1.3
      - 1.8
@@ -582,6 +631,15 @@ each (``refresh`` the longest). Sign-off's bench check passed 22 of 22 items
 with ``rtl_simulation_s`` 17.1 in ``bench_top3`` and 21.6 in ``bench_top4``
 (the REF_INT 600 phase added, on a busier machine), against its limit of 40
 and 15.8 before these checks. Each check took about 240 s with its own build.
+
+The read behind a PDE and the broken window of an open bank came later and
+add 1.2 us of simulated time to ``powerdown`` (6.9 to 8.2 us) and 0.7 us to
+``refresh`` (23.6 to 24.2 us). The times in the table are from before them.
+``make bench-rtl`` runs every run of the list on the RTL in the four-state
+simulator, one run at a time at four threads. On the loaded machine the
+eleven runs took 21.5 s together before these phases and 22.5 s with them,
+``powerdown`` 2.1 and 2.6 s and ``refresh`` 3.3 and 4.2 s. Sign-off's bench
+check was not run again for them.
 
 Faults found
 ============
@@ -616,6 +674,29 @@ Commit dc86410 takes a new REF_INT at the start of a bank interval, and the
 specification now says when a new REF_INT takes effect. The ``refresh`` run
 writes REF_INT 64, which failed the same way on the old timebase, and checks
 the first mark after the write (reading 11).
+
+A related fault remained after the first of these fixes. The review of the
+later changes (*Design review findings*) found it, and two new phases
+reproduce it. A
+refresh waited for every column word to its bank in the column queue, also
+for one that an older row word held there. When that row word itself waited
+for the refresh, the PC hung. A PDE that was still closing bank *k* when bank
+*k*'s window started, with a read to bank *k* sent right behind it (a host
+error), did this. So did an ACT and a read to bank *k* sent at the start of
+the window while the bank was still open, because the ACT waits for the
+refresh. The second case was in the design before commit 859fb01 too. On the
+RTL of commit cc86167 the ``powerdown`` and ``refresh`` runs fail on every
+channel::
+
+    CHECK FAILED: PC0: no refresh of bank 3 in its window
+    CHECK FAILED: ch0: both PCs did not enter power-down within 600 cycles
+    CHECK FAILED: PC0: no refresh of bank 4 in its window
+    CHECK FAILED: refresh: PC0: no ACT to bank 4 since its broken window started
+
+The refresh now leaves out column words that an older row word holds, and the
+specification says so in its sequencer details. The read behind the PDE is
+discarded and counted once the PDE has issued. Both runs pass on the fixed
+RTL.
 
 Known misses
 ============

@@ -116,6 +116,7 @@ module tb_core_die (
           fail($sformatf("PC%0d: bank %0d window still open at the next one", PC, k));
         window_open[k] = 1;
         window_deadline[k] = next_window[k] + cfg_cur[F_REF_WIN] + 12;
+        refresh_window(PC, k);
         next_window[k] += 16 * ref_int;
       end
       if (window_open[k] && core_cyc > window_deadline[k]) begin
