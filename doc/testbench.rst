@@ -192,7 +192,10 @@ Runs
        window of each bank of each PC, and then threshold 3 with two ACTs
        to one row of bank 10 in every tREFI, TRK_CLEAR 1 for two tREFI and 2
        for the next two. Then REF_INT 600, written in bank 15's interval of
-       PC 0, and two intervals of 600 cycles
+       PC 0, and two intervals of 600 cycles. Last, REF_WIN is written right
+       after a window start of PC 0, once to 180 and once to 48, and an ACT,
+       PRE and ACT to another bank of PC 1 at tRC 127 hold PC 1's next
+       refresh about 100 cycles into its window
      - Windows from the first cycle after reset; RFM counts per tREFI; the
        queued read issues before the refresh closes its bank; in the window
        of the open bank the ACT issues exactly tRFC after the refresh, the
@@ -201,7 +204,9 @@ Runs
        inside a window issues exactly tRFC after its bank's refresh; RFM on
        all PCs in the third of the four tREFI and in no other; at REF_INT
        600 the mark at once and all windows in place, past position 511 of
-       the interval
+       the interval; the held refresh counts no protocol error at REF_WIN
+       180 and exactly one at REF_WIN 48, so the new REF_WIN applies at once
+       and a late refresh is counted
    * - ``idle``
      - All channels in power-down for 4,000 cycles, then random traffic on
        all buses. Then all channels in power-down again and each reset alone:
@@ -359,10 +364,9 @@ What is not checked
   after the write response (reading 11).
 * Words in the transitions of power-down (reading 7), other than a read sent
   right behind a PDE that cannot issue yet.
-* A refresh that is still pending at the end of its window, and the protocol
-  error that counts it, because no run holds a refresh that long. The REF_WIN
-  that this count uses after REFRESH is written with a new REF_INT and REF_WIN
-  together is not checked either.
+* The combined write of a larger REF_INT and REF_WIN, which the
+  specification forbids while the old interval runs. The held refresh above
+  changes REF_WIN alone.
 * An activate lost at a bus port gate. A copy of the RTL without the
   ``act_vld`` term in the port gate's enable passes all runs, although
   side-by-side simulation shows lost activates. The missing run has one PC
@@ -538,6 +542,12 @@ can be rerun from a checkout, by the make target below.
      - refresh
      - refresh: PC0: ACT to bank 4 issued 100 cycles after its refresh, tRFC
        is 100 (every PC)
+   * - RTL: ``chan_pd_ctrl`` taking REF_WIN only at PC 0's window start
+     - refresh
+     - AXI: 108 reads 00000001, expected 00000000
+   * - RTL: ``chan_pd_ctrl`` never counting a late refresh
+     - refresh
+     - AXI: 108 reads 00000000, expected 00000001
 
 ``make bench-rfc-check`` repeats the tRFC load copy in the four-state
 simulator and requires the ``refresh`` run to fail on it, with the first

@@ -2173,6 +2173,59 @@ module cseq_tb;
     if (waiting)
       fail("refresh: no refresh mark within 200 cycles of REF_INT 600");
     wait_core(2 * 600 + 40);
+    held_window(180, 0);
+    held_window(48, 1);
+    u_axi.set_field(F_TRC, 43);
+  endtask
+
+  // REF_WIN is written right after a window start of PC 0, so PC 1's next
+  // window comes before the next one of PC 0. Before that window, ACT, PRE
+  // and ACT to another bank of PC 1 at tRC 127 hold the row queue about 100
+  // cycles into the window, and the refresh waits for them. At REF_WIN 180
+  // it is on time, and at REF_WIN 48 it is late and counts a protocol error.
+  task automatic held_window(int ref_win, bit late);
+    longint start, first;
+    int bank, other, at;
+    first = 0;
+    for (int k = 0; k < 16; k++) begin
+      start = next_window_start(0, 0, k, 0);
+      if (start != 0 && (first == 0 || start < first))
+        first = start;
+    end
+    while (host_hc[0] < first + 2)
+      @(negedge core_clk);
+    u_axi.set_field(F_TRC, 127);
+    u_axi.set_field(F_REF_WIN, ref_win);
+    for (int c = 0; c < num_channels; c++) begin
+      first = 0;
+      bank = -1;
+      for (int k = 0; k < 16; k++) begin
+        start = next_window_start(c, 1, k, 60);
+        if (start != 0 && (first == 0 || start < first)) begin
+          first = start;
+          bank = k;
+        end
+      end
+      other = -1;
+      for (int k = 0; k < 16; k++)
+        if (other < 0 && k != bank && !model_open[2 * c + 1][k] && !busy(c, 1, k, host_hc[c], first + 200))
+          other = k;
+      if (bank < 0 || other < 0) begin
+        fail($sformatf("refresh: bench found no bank pair on channel %0d for the held window", c));
+        continue;
+      end
+      late_expected[2 * c + 1][bank] = late;
+      at = int'(first - host_hc[c]) - 1;
+      plan(c, at - 30, make_word(row_word(ROW_ACT, 1, other, 700 + c), '0));
+      plan(c, at - 29, make_word(row_word(ROW_PRE, 1, other, 0), '0));
+      plan(c, at - 28, make_word(row_word(ROW_ACT, 1, other, 710 + c), '0));
+      plan(c, at + 150, make_word(row_word(ROW_PRE, 1, other, 0), '0));
+    end
+    run_plans();
+    wait_core(100);
+    check_all_counters();
+    $display("refresh: a refresh held about 100 cycles into its window at REF_WIN %0d, %0s", ref_win,
+             late ? "counted late" : "on time");
   endtask
 
   // Order and row timers at their limits, on every channel at once
