@@ -13,6 +13,9 @@ HEAD = """\
 # Edit the script, not this file, and regenerate it whenever the outline or the bump field moves.
 include = "signoff/cseq_top.limits.toml"
 design = "design.json"
+# The audit of shift mode at SS ran 58.8 of the 60 minutes that the default patience of 3 gives a
+# session (run release1_bars), and over them on the refresh fix's layout (fix_signoff2)
+patience = 4
 
 [files]
 synth = "build/synth/cseq_top/cseq_top.v"
