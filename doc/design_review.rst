@@ -271,10 +271,13 @@ PC 0 and PC 1 kept one window each per interval.
        waits only for column words to its bank that no older row word holds,
        and for one cycle after a row word is discarded. A column word behind
        a PDE is then discarded as a protocol error once the PDE has issued.
-       The fix is not yet laid out.
+       The fix is laid out in run ``fix_signoff2``, whose partition passes
+       its sign-off; it is not released, since that run's top misses the
+       hold-buffer area and the clock figures.
      - ``powerdown`` (a read behind its PDE on each channel), added with the
-       fix (commit 5aac1e8) and passing in CI (``ci_refresh_fix1``). It fails
-       on the RTL of release 1.0 (no refresh of bank 3 in its
+       fix (commit 5aac1e8) and passing in CI (``ci_refresh_fix1``) and in the
+       top's sign-off bench of ``fix_signoff2``. It fails on the RTL of
+       release 1.0 (no refresh of bank 3 in its
        window, and no channel enters power-down).
    * - 22
      - Bank *k* is open when its refresh window starts, and the host breaks
@@ -286,7 +289,8 @@ PC 0 and PC 1 kept one window each per interval.
      - As row 21. The ACT then issues tRFC after the refresh and the RD
        after the ACT, as the interface's conflict table states.
      - ``refresh`` (ACT and RD in the broken window of an open bank), added
-       with the fix (commit 5aac1e8) and passing in CI (``ci_refresh_fix1``).
+       with the fix (commit 5aac1e8) and passing in CI (``ci_refresh_fix1``)
+       and in the top's sign-off bench of ``fix_signoff2``.
        It fails on the RTL of release 1.0 (no refresh of bank
        4 in its window).
    * - 23

@@ -1197,7 +1197,10 @@ Other open points:
   A column word that waits behind an older row word, a PDE or an ACT that the
   refresh holds, keeps its bank's refresh waiting and the PC stops
   refreshing. An ACT and a read sent to a bank inside its refresh window are
-  enough. Until the fix is laid out, the host must not send a row command and
+  enough. The fix follows release 1.0 on the main line and was laid out in
+  run ``fix_signoff2``, whose top is not yet fit to release (run record
+  *Refresh fix laid out: fix_signoff1, fix_signoff2*). Until a release
+  carries it, the host must not send a row command and
   a column command to the same bank inside that bank's refresh idle span,
   and must send nothing but PDX after PDE, as the interface already requires.
 * Two behaviours that a host sees have changed since the previous notes. A

@@ -181,4 +181,5 @@ a session at its default patience of 3, so the shift session ended with
 little to spare.
 
 Not run in this record: the bench of the refresh fix that followed (run
-``ci_refresh_fix1`` ran CI's checks on it), and a layout of that RTL.
+``ci_refresh_fix1`` ran CI's checks on it), and a layout of that RTL (run
+record *Refresh fix laid out: fix_signoff1, fix_signoff2*).

@@ -58,3 +58,7 @@ release1,2026-12-21,b312adb,cseq_top,make signoff,clean checkout; TOP_THREADS 4;
 ci_refresh_fix1,2026-12-21,45e3f99,both,CI,.ci/run on a clean clone of the refresh fix with an empty HOME; bench beside layout,,,,,,,,pass in 1194 s on a loaded machine; top bench 22 of 22; coverage lines 99.83% branches 99.78%; mutants 26 of 30 and 18 of 20; partition bench 15 of 15; early sign-off of both levels
 release1_bars,2026-12-21,af21d7c,cseq_chan,release bars,clean checkout on a new machine; make handoff at THREADS 8; signoff 1.6d --release into build/signoff/cseq_chan,128.7,0,9.1,0,0,26111,3936.3,SIGNOFF PASS (28 checks; record check equal to runs/signoff.csv); routed DEF equal to chan_route6
 release1_bars,2026-12-21,af21d7c,cseq_top,release bars,same checkout; TOP_THREADS 4; signoff 1.6d --release into build/signoff/release_cseq_top,11.1,0,-262.2,0,0,56884,7645.0,SIGNOFF FAIL (27 pass; failed only parasitics, slack and electrical: the three tool rows, which the release bars do not allow open); record check equal to runs/signoff.csv; PHY hold -262.2 ps SS, -190.3 TT, -146.3 FF; shift SS audit 58.8 of its 60 minutes
+fix_signoff1,2026-12-21,0c09b54,cseq_chan,make signoff,clean checkout; THREADS 8; SIGNOFF_FLAGS=--record; signoff 1.6d,99.3,0,10.4,0,0,26142,3928.6,SIGNOFF FAIL (26 pass): port_buffers on ch_rst_n; placement's repair buffer on the port was taken for a port buffer and removed by the tree stage's repair
+fix_signoff1,2026-12-21,0c09b54,cseq_top,make signoff,same checkout; TOP_THREADS 4; stopped after the timing checks,,,-257.6,0,0,58542,7734.2,the three tool rows as in release1 (PHY hold -257.6 ps SS; -187.4 TT; -145.9 FF); flow's hold buffers 7.52%; run stopped to free the machine for fix_signoff2
+fix_signoff2,2026-12-21,ee6b137,cseq_chan,make signoff,clean checkout; THREADS 8; SIGNOFF_FLAGS=--record; signoff 1.6d,67.6,0,9.0,0,0,26104,3921.0,SIGNOFF PASS (27 checks); mutants 28 of 30 and 19 of 20; utilization 60.21%; die 6761.5 um2; hold-buffer area 2.20%
+fix_signoff2,2026-12-21,ee6b137,cseq_top,make signoff,same checkout; TOP_THREADS 4,35.1,0,-257.5,0,0,61044,7941.9,SIGNOFF FAIL (22 pass): shift SS audit timed out after 60 min (clocks; sdc; constrained; exceptions) and the three tool rows; mutants 26 of 30 and 18 of 20; flat timing pass (+34.8; +38.0 / +13.2 ps); own hold +38.1 / +13.2 ps; hold-buffer area 11.59% (miss); core_clk skew 141.9 ps (miss); idle power not measured; not released

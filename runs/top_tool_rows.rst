@@ -171,4 +171,6 @@ before, with the same counts (excerpt of its log, the net lists shortened):
 The figures equal those of ``release1`` to the picosecond at SS and FF. The
 command still times the partitions by their abstracts, finds no wire on the
 abutted nets and no top buffer at the PHY ports, and counts the PHY budget
-from the port, so the rows stand with their reasons unchanged.
+from the port, so the rows stand with their reasons unchanged. The same three
+items, and no other item of those checks, failed on the two layouts of the
+refresh fix (run record *Refresh fix laid out: fix_signoff1, fix_signoff2*).

@@ -32,7 +32,9 @@ bank off PC 0 (dc86410). The last two were found by the testbench.
 
 All figures are from run `release1` (commit b312adb, `make signoff` on a clean
 checkout at 8 threads for the partition and 4 for the top) unless the Run
-column names another run of `runs/runs.csv`.
+column names another run of `runs/runs.csv`. They are the figures of release
+1.0; the main line after it carries the refresh fix, whose layout differs
+(section After release 1.0).
 
 | Target | Limit | Partition | Top | Run |
 |---|---|---|---|---|
@@ -67,10 +69,10 @@ cell pins, since the kit has no LVS deck.
 
 ## Release 1.0
 
-Release 1.0 is the commit that gives this note. Its layouts, sign-off runs and own
+Release 1.0 is commit cb2c852, the commit that first gave this note. Its layouts, sign-off runs and own
 checks are those of run `release1`, which `make signoff SIGNOFF_FLAGS=--record`
 made from a clean checkout of commit b312adb. The commits between b312adb and
-the release change documents, run records, the hand-off target (the top's M9
+the release (cb2c852) change documents, run records, the hand-off target (the top's M9
 supply pins, the bump list and the manifest), figure scripts and the order of
 CI's steps, and no input of a layout stage or of sign-off, so the layouts
 rebuild unchanged (the routed DEFs of both levels equal those of `chan_route6`
@@ -79,7 +81,7 @@ and `top_route10` byte for byte).
 `make release` applies the sign-off command's release bars at each level. Run
 `release1_bars` applied them on a new machine, with the sign-off command's
 version 1.6d, to a clean checkout of commit af21d7c, the last commit before
-this note, whose layouts again came out equal byte for byte. `cseq_chan`
+the release, whose layouts again came out equal byte for byte. `cseq_chan`
 passes the release bars (SIGNOFF PASS, 28 checks, its recorded figures equal
 to `runs/signoff.csv`). `cseq_top` fails them on its three "tool:" rows alone
 (SIGNOFF FAIL: 27 passed; failed: parasitics, slack, electrical), as it must
@@ -88,8 +90,8 @@ record check finds every figure equal to `runs/signoff.csv`. The "tool:" rows we
 version 1.6d and read as before (run record *The top's 'tool:' rows in
 sign-off*, section Tried again with version 1.6d). The hand-off set of release
 1.0 is that checkout's `build/handoff`, whose `MANIFEST.sha256` names commit
-af21d7c; `make handoff` at this commit writes the same files, since no input
-of theirs changed, with this commit in the manifest.
+af21d7c; `make handoff` at cb2c852 writes the same files, since no input
+of theirs changed, with that commit in the manifest.
 
 Closed in 1.0: the partition's whole sign-off; every check of the top's
 sign-off that the command can judge, including the bench, coverage and
@@ -113,10 +115,43 @@ Open in 1.0, each in `signoff/pending` or the review table:
   behind an older row word (a PDE, or an ACT that the refresh holds) keeps
   its bank's refresh waiting, and the PC stops refreshing. The second case
   needs only an ACT and a read to a bank sent into its refresh window. The
-  fix and the bench steps that show it follow release 1.0 on the main line
-  and are not yet laid out or signed off.
+  fix and the bench steps that show it follow release 1.0 on the main line;
+  their layout is not yet fit to release (section After release 1.0).
 - The testbench cannot see an activate lost at a port gate, and the tXP-load
   mutant acts only at tXP 0, outside the legal range.
+
+## After release 1.0
+
+Release 1.0 is commit cb2c852. The main line after it carries the refresh fix
+(commit d969e61) with its bench steps (5aac1e8, 45e3f99), and a flow change
+that the fix's layout called for (ee6b137: the partition's tree stage freezes a
+buffer that stands alone on an input, since its repair had removed one on
+`ch_rst_n` and left the port bare). `make signoff` at this line lays out the
+fixed RTL. Run `fix_signoff2` did so on a clean checkout of ee6b137 (run record
+*Refresh fix laid out: fix_signoff1, fix_signoff2*):
+
+- `cseq_chan` passes its whole sign-off (SIGNOFF PASS, 27 checks; setup
+  +67.6 ps, hold +9.0 ps, mutants 28 of 30 and 19 of 20).
+- `cseq_top` fails: its three "tool:" rows stand as in release 1.0, and the
+  sign-off session that audits shift mode at SS did not end within its 60
+  minutes, which fails the clocks, sdc, constrained and exceptions checks.
+  The cause of that time-out was not looked into. The top's sign-off
+  configuration now gives each session 80 minutes (patience 4), since the
+  same session took 58.8 of its 60 minutes in `release1_bars`; no run has
+  used that setting yet.
+- The own checks pass for scan shift, the four-state check, flat timing
+  (func setup +34.8 ps, hold +38.0 / +13.2 ps) and the top's own hold, and
+  miss the top's hold-buffer area (11.59% against 10%) and the clock figures
+  (core_clk skew 141.9 ps; four SRAM clock pins more than 80 ps ahead). Idle
+  power was not measured, since the area and power target stopped at the
+  hold-buffer area.
+
+The top's RTL is the same as in release 1.0, and only the partition's
+abstract changed, yet the top's tree stage ended its setup repair at -80.9 ps
+and doubled its hold repair. The fix is therefore not released. Until a
+release carries it, the host rule of *Kythnos-CSEQ integration notes*
+(section Estimates and open items) avoids the two deadlocks. The next steps
+are in that run record.
 
 ## Building and testing
 
@@ -128,7 +163,7 @@ the RTL, early sign-off and layout target check, and runs early sign-off on the
 top's synthesized netlist. `make model` runs the reservation protocol's model
 checks, `make xcheck` the four-state check, and `make bench-test-mode-check`,
 `make bench-nop-check` and `make bench-rfc-check` the bench's checks on spoiled
-RTL; they run outside CI.
+RTL, and `make bench-rtl` the whole bench on the RTL; they run outside CI.
 
 `make signoff` rebuilds both levels from the checkout to GDS with their
 hand-off views (`make handoff`), runs the sign-off command on the partition
@@ -183,4 +218,5 @@ Each miss stands in `signoff/pending` with its figure, and each open review
 row in *Design review findings*. The release note above lists them. The top's
 clock-tree balance on extracted parasitics, and hanging the lockup latches
 behind the partitions on their partitions' core_clk pins, are the next
-layout steps.
+layout steps, with a top layout of the refresh fix that meets the hold-buffer
+area again (section After release 1.0).
