@@ -63,3 +63,4 @@ fix_signoff1,2026-12-21,0c09b54,cseq_top,make signoff,same checkout; TOP_THREADS
 fix_signoff2,2026-12-21,ee6b137,cseq_chan,make signoff,clean checkout; THREADS 8; SIGNOFF_FLAGS=--record; signoff 1.6d,67.6,0,9.0,0,0,26104,3921.0,SIGNOFF PASS (27 checks); mutants 28 of 30 and 19 of 20; utilization 60.21%; die 6761.5 um2; hold-buffer area 2.20%
 fix_signoff2,2026-12-21,ee6b137,cseq_top,make signoff,same checkout; TOP_THREADS 4,35.1,0,-257.5,0,0,61044,7941.9,SIGNOFF FAIL (22 pass): shift SS audit timed out after 60 min (clocks; sdc; constrained; exceptions) and the three tool rows; mutants 26 of 30 and 18 of 20; flat timing pass (+34.8; +38.0 / +13.2 ps); own hold +38.1 / +13.2 ps; hold-buffer area 11.59% (miss); core_clk skew 141.9 ps (miss); idle power not measured; not released
 ci_main1,2026-12-21,ee6b137,both,CI,.ci/run on a clean clone of the main line after release 1.0 with an empty HOME (code equal to the landing head; only documents; run records and the top sign-off patience differ),,,,,,,,pass in 1234 s; the top release run was ending beside it
+ci_main2,2026-12-21,b09ed13,both,CI,.ci/run on a clean clone of the landing head with an empty HOME,,,,,,,,pass in 1206 s; top bench and mutants and the partition bench in parallel with the partition to placement
