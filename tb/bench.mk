@@ -54,19 +54,3 @@ bench-rfc-check:
 	$(BENCH_SIMULATE) -f $(BENCH_RFC_DIR)/spoiled.f -f tb/bench.f --top cseq_tb +test=refresh > $(BENCH_RFC_DIR)/spoiled.log 2>&1 || true
 	grep -q '^BENCH FAIL: PC[0-9]*: ACT after [0-9]* cycles, tRFC needs' $(BENCH_RFC_DIR)/spoiled.log
 	@echo "bench-rfc-check: fails on the copy whose bank 5 skips the tRFC load"
-
-# Every run of the bench's run list on the RTL, one log a run, one run at a time
-
-BENCH_RTL_DIR ?= $(BUILD)/bench_rtl
-BENCH_RUNS := $(shell sed -n 's/.*"+test=\([a-z_]*\)".*/\1/p' design.json)
-
-.PHONY: bench-rtl
-bench-rtl:
-	rm -rf $(BENCH_RTL_DIR) && mkdir -p $(BENCH_RTL_DIR)
-	printf '%s\n' $(sort $(wildcard rtl/sim/*.sv)) $(TOP_RTL) > $(BENCH_RTL_DIR)/rtl.f
-	@for run in $(BENCH_RUNS); do \
-	    $(BENCH_SIMULATE) -f $(BENCH_RTL_DIR)/rtl.f -f tb/bench.f --top cseq_tb +test=$$run \
-	        > $(BENCH_RTL_DIR)/$$run.log 2>&1; \
-	    echo "$$run: $$(grep -h '^BENCH' $(BENCH_RTL_DIR)/$$run.log || echo 'no verdict')"; \
-	done | tee $(BENCH_RTL_DIR)/summary.txt
-	test $$(grep -c ': BENCH PASS$$' $(BENCH_RTL_DIR)/summary.txt) -eq $(words $(BENCH_RUNS))

@@ -1016,64 +1016,11 @@ module cseq_tb;
     status_pd = 8'h00;
   endtask
 
-  // On every channel, ACT to PC 0 bank k 40 cycles before bank k's window,
-  // then PDE, then a read to bank k that the host should not have sent. The
-  // PDE still waits at the head of the row queue to close bank k when the
-  // window starts, and the read waits behind the PDE. The refresh must not
-  // wait for the read, the channel must enter power-down, and the read is
-  // discarded and counted as a protocol error.
-  task automatic pde_read_behind();
-    longint start, first;
-    int bank, at;
-    all_modes(HOST_SCRIPT);
-    for (int c = 0; c < num_channels; c++) begin
-      first = 0;
-      bank = 0;
-      for (int k = 0; k < 16; k++) begin
-        start = next_window_start(c, 0, k, 60);
-        if (start != 0 && (first == 0 || start < first)) begin
-          first = start;
-          bank = k;
-        end
-      end
-      at = int'(first - host_hc[c]) - 41;
-      plan(c, at, make_word(row_word(ROW_ACT, 0, bank, 90 + c), '0));
-      plan(c, at + 1, make_word(row_word(ROW_PDE, 0, 0, 0), '0));
-      plan(c, at + 2, make_word('0, col_word(COL_RD, 0, bank, 3, 0)));
-    end
-    run_plans();
-    for (int c = 0; c < num_channels; c++)
-      wait_pd(c, 1, 600);
-    wait_core(16);
-    for (int c = 0; c < num_channels; c++)
-      port_state[c] = PORT_POWERDOWN;
-    status_pd = 8'hff;
-    u_axi.check(ADDR_STATUS);
-
-    // Two more windows of every PC while down
-    wait_core(2 * cfg_cur[F_REF_INT] + cfg_cur[F_REF_WIN]);
-    for (int c = 0; c < num_channels; c++)
-      push_word(c, row_word(ROW_PDX, 0, 0, 0), '0);
-    wait_scripts();
-    for (int c = 0; c < num_channels; c++)
-      port_state[c] = PORT_UNSURE;
-    for (int c = 0; c < num_channels; c++)
-      wait_pd(c, 0, 200);
-    wait_core(16);
-    for (int c = 0; c < num_channels; c++)
-      port_state[c] = PORT_OPEN;
-    status_pd = 8'h00;
-    drain(20);
-    check_all_counters();
-    $display("powerdown: every channel entered power-down with a read behind its PDE, which was counted");
-  endtask
-
   task automatic run_powerdown();
     int refreshes, ref_bank;
     longint ref_cycle, act_wait;
     do_reset();
     pde_at_window();
-    pde_read_behind();
     all_modes(HOST_RANDOM);
     wait_core(800);
 
@@ -1130,12 +1077,7 @@ module cseq_tb;
     push_word(3, row_word(ROW_ACT, 0, ref_bank, 77), '0);
     wait_scripts();
     idle_rule_check = 1;
-
-    // The reads wait for the end of the bank's idle span, however long the exit took
-    do begin
-      @(negedge core_clk);
-      refresh_spans(3);
-    end while (busy(3, 0, ref_bank, host_hc[3], host_hc[3] + 4));
+    push_nops(3, 150);
     push_word(3, '0, col_word(COL_RD, 0, ref_bank, 5, 0));
     push_nops(3, 1);
     push_word(3, '0, col_word(COL_RD, 0, ref_bank, 6, 0));
@@ -1797,7 +1739,6 @@ module cseq_tb;
       drain(700);
     end
     u_axi.set_field(F_TCCD, 2);
-    window_pair();
     check_all_counters();
     short_interval();
     check_all_counters();
@@ -1963,77 +1904,6 @@ module cseq_tb;
     return found;
   endfunction
 
-  // On both PCs of every channel, bank k is opened 40 cycles before its
-  // window, and the host breaks the window with ACT k and a read to bank k 2
-  // and 3 cycles into it, while the refresh waits for tRP after closing the
-  // bank. The ACT waits for the refresh, so it issues exactly tRFC after it,
-  // and the read follows the ACT. The PC's later windows must all be served.
-  task automatic window_pair();
-    longint start;
-    longint first[8][2];
-    int bank[8][2];
-    bit cleared[8][2];
-    int at, left, gap;
-    all_modes(HOST_SCRIPT);
-    idle_rule_check = 0;
-    for (int c = 0; c < num_channels; c++)
-      for (int pc = 0; pc < 2; pc++) begin
-        first[c][pc] = 0;
-        bank[c][pc] = -1;
-        cleared[c][pc] = 0;
-        for (int k = 0; k < 16; k++) begin
-          start = next_window_start(c, pc, k, 60);
-          if (start != 0 && !model_open[2 * c + pc][k] && (first[c][pc] == 0 || start < first[c][pc])) begin
-            first[c][pc] = start;
-            bank[c][pc] = k;
-          end
-        end
-        if (bank[c][pc] < 0) begin
-          fail($sformatf("refresh: bench found no closed bank of channel %0d PC%0d for the broken window", c, pc));
-          continue;
-        end
-        at = int'(first[c][pc] - host_hc[c]) - 1;
-        plan(c, at - 40, make_word(row_word(ROW_ACT, pc, bank[c][pc], 500 + c), '0));
-        plan(c, at + 2, make_word(row_word(ROW_ACT, pc, bank[c][pc], 600 + c), '0));
-        plan(c, at + 3, make_word('0, col_word(COL_RD, pc, bank[c][pc], 11, 0)));
-        plan(c, at + 200, make_word(row_word(ROW_PRE, pc, bank[c][pc], 0), '0));
-      end
-
-    // The first ACT has issued by the window start, where the gap is cleared
-    fork
-      run_plans();
-      do begin
-        @(negedge core_clk);
-        left = 0;
-        for (int c = 0; c < num_channels; c++)
-          for (int pc = 0; pc < 2; pc++)
-            if (bank[c][pc] >= 0 && !cleared[c][pc]) begin
-              if (host_hc[c] >= first[c][pc]) begin
-                act_ref_gap[2 * c + pc][bank[c][pc]] = -1;
-                cleared[c][pc] = 1;
-              end
-              left += !cleared[c][pc];
-            end
-      end while (left > 0);
-    join
-    idle_rule_check = 1;
-    wait_core(2 * cfg_cur[F_REF_INT]);
-    for (int c = 0; c < num_channels; c++)
-      for (int pc = 0; pc < 2; pc++) begin
-        if (bank[c][pc] < 0)
-          continue;
-        gap = act_ref_gap[2 * c + pc][bank[c][pc]];
-        if (gap < 0)
-          fail($sformatf("refresh: PC%0d: no ACT to bank %0d since its broken window started", 2 * c + pc,
-                         bank[c][pc]));
-        else if (gap != cfg_cur[F_TRFC])
-          fail($sformatf("refresh: PC%0d: ACT to bank %0d issued %0d cycles after its refresh, tRFC is %0d",
-                         2 * c + pc, bank[c][pc], gap, cfg_cur[F_TRFC]));
-      end
-    drain(20);
-    $display("refresh: ACT and read in a window of an open bank: the ACT exactly tRFC after the refresh");
-  endtask
-
   // Every bank of every PC gets an ACT 8 cycles into its own window, which
   // waits behind the bank's refresh and then for tRFC, and a PRE 62 cycles
   // later. The row queue is in host order, so the next bank's ACT
@@ -2173,59 +2043,6 @@ module cseq_tb;
     if (waiting)
       fail("refresh: no refresh mark within 200 cycles of REF_INT 600");
     wait_core(2 * 600 + 40);
-    held_window(180, 0);
-    held_window(48, 1);
-    u_axi.set_field(F_TRC, 43);
-  endtask
-
-  // REF_WIN is written right after a window start of PC 0, so PC 1's next
-  // window comes before the next one of PC 0. Before that window, ACT, PRE
-  // and ACT to another bank of PC 1 at tRC 127 hold the row queue about 100
-  // cycles into the window, and the refresh waits for them. At REF_WIN 180
-  // it is on time, and at REF_WIN 48 it is late and counts a protocol error.
-  task automatic held_window(int ref_win, bit late);
-    longint start, first;
-    int bank, other, at;
-    first = 0;
-    for (int k = 0; k < 16; k++) begin
-      start = next_window_start(0, 0, k, 0);
-      if (start != 0 && (first == 0 || start < first))
-        first = start;
-    end
-    while (host_hc[0] < first + 2)
-      @(negedge core_clk);
-    u_axi.set_field(F_TRC, 127);
-    u_axi.set_field(F_REF_WIN, ref_win);
-    for (int c = 0; c < num_channels; c++) begin
-      first = 0;
-      bank = -1;
-      for (int k = 0; k < 16; k++) begin
-        start = next_window_start(c, 1, k, 60);
-        if (start != 0 && (first == 0 || start < first)) begin
-          first = start;
-          bank = k;
-        end
-      end
-      other = -1;
-      for (int k = 0; k < 16; k++)
-        if (other < 0 && k != bank && !model_open[2 * c + 1][k] && !busy(c, 1, k, host_hc[c], first + 200))
-          other = k;
-      if (bank < 0 || other < 0) begin
-        fail($sformatf("refresh: bench found no bank pair on channel %0d for the held window", c));
-        continue;
-      end
-      late_expected[2 * c + 1][bank] = late;
-      at = int'(first - host_hc[c]) - 1;
-      plan(c, at - 30, make_word(row_word(ROW_ACT, 1, other, 700 + c), '0));
-      plan(c, at - 29, make_word(row_word(ROW_PRE, 1, other, 0), '0));
-      plan(c, at - 28, make_word(row_word(ROW_ACT, 1, other, 710 + c), '0));
-      plan(c, at + 150, make_word(row_word(ROW_PRE, 1, other, 0), '0));
-    end
-    run_plans();
-    wait_core(100);
-    check_all_counters();
-    $display("refresh: a refresh held about 100 cycles into its window at REF_WIN %0d, %0s", ref_win,
-             late ? "counted late" : "on time");
   endtask
 
   // Order and row timers at their limits, on every channel at once

@@ -212,7 +212,6 @@ package cseq_tb_pkg;
   longint     pdx_next_gap[16];
   int         pdx_next_cmd[16];
   int         act_ref_gap[16][16];
-  bit         late_expected[16][16];
 
   // Words presented on consecutive ch_clk edges from the first edge at or
   // after a time, each applying its own port state
