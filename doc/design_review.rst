@@ -229,11 +229,15 @@ testbench ran on the new RTL in run ``bench_top4``.
        without the ``act_vld`` term in the enable passes the bench, while
        side-by-side simulation shows lost activates.
      - Minor
-     - Open. The planned run has one PC leave power-down a cycle before the
-       other and checks that every ACT at a partition port reaches its
-       tracker.
-     - None yet. The row stays open, and *Kythnos-CSEQ testbench* lists the
-       miss under What is not checked.
+     - None needed in the RTL. The ``powerdown`` run now has one channel of
+       each pair leave power-down while the other stays down, with one PC a
+       cycle or two ahead of the other and an ACT right behind each PDX at
+       tXP 2. At threshold 2 every such ACT must raise its target.
+     - ``powerdown`` (exits at tXP 2, one PC exactly one cycle ahead in at
+       least one exit of each channel). ``make bench-port-gate-check``
+       requires the run to pass on the RTL and to fail on a copy without the
+       ``act_vld`` term, where the ACT of the PC ahead is lost at 20 of the
+       28 exits.
 
 Review of the later changes
 ===========================

@@ -78,6 +78,17 @@ The core-die model checks each slot word as it leaves the pin:
   the window's start to its end plus 12 cycles, and RFM carries the row that
   the tracker model predicts.
 
+Every ACT at a partition's ``act*_vld`` port leaves its slot one cycle later,
+so the slots show the stream that each tracker must take in. The tracker model
+counts these ACTs and predicts each targeted refresh, and in every run a REF
+where a target is pending, or an RFM with no target or with another row,
+fails. The tracker's own input register cannot be seen at the pins, and the
+bench may not reach inside the design (sign-off rejects it, and the netlists
+have no such register names), so an ACT that the top loses on its way to a
+tracker shows only where it would have raised a target. At the default
+threshold of 1,000 no run raises one, so only ``refresh`` and the exits at
+tXP 2 of ``powerdown`` can show a lost ACT.
+
 Each read at pin cycle *S* reserves cycle *S* + RL of its bus for its PC. The
 return-bus check then requires ``vld`` and the PC's ``sel`` in that cycle,
 and ``vld`` 0 (with ``sel`` 0) in the cycles that no read owns. A second
@@ -141,15 +152,27 @@ Runs
        down. Then channel 3 enters with its queues full of random traffic,
        channel 5 sends PDX while still entering, the others carry random
        traffic; words sent in power-down; 1,600 cycles down; exit right after
-       a refresh. Last, each channel leaves power-down with an ACT right
-       behind its PDX, at tXP 15 and again at tXP 6
+       a refresh. Then each channel leaves power-down with an ACT right
+       behind its PDX, at tXP 15 and again at tXP 6. Last, at tXP 2 and
+       threshold 2, one channel of each pair (0, 3, 4 and 7) leaves
+       power-down seven times while the other channel of the pair stays
+       down. Each exit is placed from 3 cycles before to 3 cycles after a
+       window start of one of its PCs (PC 0 on channels 0 and 3, PC 1 on 4
+       and 7), whose gate the refresh has opened, so that this PC issues its
+       PDX one or two cycles ahead of the other. Each PC activates a row once
+       before the PDE and again right behind the PDX, so the ACT of the PC
+       ahead reaches the partition's port while the top still sees both
+       channels of the pair in power-down
      - STATUS over AXI; the refresh goes ahead of the waiting PDE and all
        channels then enter power-down; the read behind a PDE holds neither
        the refresh nor the PDE, never reaches the slot and counts one
        protocol error; refreshes in all windows while down; the ACT to the
        just-refreshed bank issues within tRFC + 3 of its refresh; the ACT
        after each PDX is its PC's first command and issues exactly tXP after
-       the PDX
+       the PDX. At tXP 2, the PC ahead is exactly one cycle ahead in at least
+       one exit of each channel, and each ACT behind a PDX completes a pair
+       on an unused tracker entry, so its bank's next window must carry RFM
+       with its row (56 RFM in all)
    * - ``resets``
      - Random traffic throughout. Each ``ch_rst_n{i}`` alone in turn, with a
        NOP word of bad parity at the second edge after the release and the
@@ -367,12 +390,16 @@ What is not checked
 * The combined write of a larger REF_INT and REF_WIN, which the
   specification forbids while the old interval runs. The held refresh above
   changes REF_WIN alone.
-* An activate lost at a bus port gate. A copy of the RTL without the
-  ``act_vld`` term in the port gate's enable passes all runs, although
-  side-by-side simulation shows lost activates. The missing run has one PC
-  leave power-down a cycle before the other and checks that each ACT at a
-  partition port reaches its tracker. The miss stays open (*Design review
-  findings*, Review of the register-file gates).
+* An ACT lost on its way to a tracker in runs at the default threshold. The
+  bench sees a tracker's input only through the targets that it raises (see
+  How the checks work).
+* A read request lost at a bus port gate. A copy of ``top_clk_rst`` without
+  the ``rsv_req_vld`` term in the port gates' enable passes every run. No run
+  places a request at a partition port while the top still sees both
+  channels of the pair in power-down. A read sent right behind the ACT of
+  the exits at tXP 2 lost no request on that copy, and it moved the two
+  PCs' PDX so that no exit left a PC exactly one cycle ahead, so it was not
+  kept.
 * The load of tXP at PDX when tXP is 0. The control mutant that inverts bit 1
   of ``less_one``'s zero result in ``xp_wait`` of ``u_chan3.u_seq0`` acts
   only at tXP 0, outside the legal range of 2 to 15, so no run that keeps to
@@ -584,6 +611,18 @@ queue, each with an alert for an all-zero word, so each queue's NOP words are
 checked on their own. These two copies were also run once by hand at that
 commit.
 
+An ACT at a partition port opens its bus's port gate through its own valid
+while the top still sees both channels of the pair in power-down, which is
+what the exits at tXP 2 of ``powerdown`` need. ``make bench-port-gate-check``
+runs ``powerdown`` in the four-state simulator on the RTL, where it must pass,
+and on a copy of ``top_clk_rst`` whose port gates' enable lacks the
+``act_vld`` term, where it must fail. On that copy the ACT of the PC ahead is
+lost at each of the 20 exits where one PC leads, and the first failure is::
+
+    BENCH FAIL: PC0: REF of bank 4, but target row 4040 has been pending since cycle 7686
+
+The bench from before these exits passes all eleven runs on that copy.
+
 The ``order`` run adds no check of its own. It feeds the core-die model and the
 reference model, whose checks above already failed once.
 
@@ -676,6 +715,11 @@ eleven runs took 21.5 s together before these phases and 22.5 s with them,
 ``powerdown`` 2.1 and 2.6 s and ``refresh`` 3.3 and 4.2 s. Sign-off's bench
 check was not run again for them.
 
+The exits at tXP 2 add 3.3 us of simulated time to ``powerdown`` (8.2 to
+11.5 us). With them, ``make bench-rtl`` took 27.9 s for the eleven runs on
+the loaded machine, and sign-off's bench check passed 22 of 22 items with
+``rtl_simulation_s`` 22.9 against its limit of 40.
+
 Faults found
 ============
 
@@ -735,9 +779,6 @@ RTL.
 
 Known misses
 ============
-
-The activate lost at a bus port gate, under *What is not checked*, is open.
-No run sends that case yet.
 
 The ``axi`` run used to fail on the design's own assertion ``read_at_head`` in
 ``chan_rsv_client`` after tCCD was raised from 2 to 3 under random traffic. Two
