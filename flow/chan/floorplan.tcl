@@ -7,9 +7,10 @@ link_design $::env(DESIGN)
 read_sdc $::env(SDC_FUNC)
 
 # Core size
-# The core holds the netlist as it will be after the scan swap and the back
-# end's buffers, plus the taps, at the target utilization. Taps stand at both
-# row ends and every tap_distance.
+# The core is release 1.0's, so that the top's floorplan holds. The netlist,
+# as it will be after the scan swap and the back end's buffers, plus the taps,
+# must fill it to within 3 points of the target utilization. Taps stand at
+# both row ends and every tap_distance.
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
@@ -32,15 +33,15 @@ set site_width [expr {double([$site_master getWidth]) / $dbu}]
 set row_height [expr {double([$site_master getHeight]) / $dbu}]
 set tap [$db findMaster $tap_cell]
 set tap_width [expr {double([$tap getWidth]) / $dbu}]
-set width [expr {sqrt($cell_area / $utilization / $aspect)}]
-for {set pass 0} {$pass < 3} {incr pass} {
-    set taps_per_row [expr {2 + floor($width / $tap_distance)}]
-    set tap_share [expr {$taps_per_row * $tap_width / $width}]
-    set width [expr {sqrt($cell_area / ($utilization - $tap_share) / $aspect)}]
+lassign $core_size width height
+set taps_per_row [expr {2 + floor($width / $tap_distance)}]
+set tap_share [expr {$taps_per_row * $tap_width / $width}]
+set filled [expr {$cell_area / $width / $height + $tap_share}]
+puts "Scan netlist [format %.1f $cell_area] um2, core [format %.3f $width] x [format %.3f $height] um,\
+    utilization [format %.1f [expr {100 * $filled}]] %"
+if {abs($filled - $utilization) > 0.03} {
+    error "the netlist fills [format %.1f [expr {100 * $filled}]] % of release 1.0's core"
 }
-set width [expr {ceil($width / $site_width) * $site_width}]
-set height [expr {ceil($aspect * $width / $row_height) * $row_height}]
-puts "Scan netlist [format %.1f $cell_area] um2, core [format %.3f $width] x [format %.3f $height] um"
 
 # Die and rows
 initialize_floorplan -site $site \
@@ -105,6 +106,25 @@ spread_pins $north north $pin_layer
 foreach bterm [$block getBTerms] {
     if {[$bterm getFirstPinPlacementStatus] eq "NONE"} { error "port [$bterm getName] has no pin" }
 }
+
+# Every pin where release 1.0 has it
+set pins [open $::env(FLOW_DIR)/chan/release1_pins.csv]
+set count 0
+foreach line [split [string trim [read $pins]] \n] {
+    if {[string match #* $line] || [string match edge,* $line]} continue
+    lassign [split $line ,] edge order name direction layer x y
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} { error "release 1.0's pin $name has no port" }
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set center_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set center_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    if {abs($center_x - $x) > 0.001 || abs($center_y - $y) > 0.001} {
+        error "pin $name at $center_x $center_y, release 1.0 has it at $x $y"
+    }
+    incr count
+}
+close $pins
+if {$count != [llength [$block getBTerms]]} { error "$count pins of release 1.0 for [llength [$block getBTerms]] ports" }
 
 # Taps
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell

@@ -2,6 +2,8 @@
 
 # Floorplan
 set utilization 0.60
+# Core of release 1.0's layout (run release1), which the top is built around
+set core_size {57.348 114.750}
 # Clock trees, port, repair and hold buffers grew the placed scan netlist by
 # 6% in the first routed run, so the core is sized for that much more.
 set back_end_growth 0.06
