@@ -4,7 +4,13 @@ SHELL := /bin/bash
 THREADS ?= 8
 BUILD := build
 SYNTH_DIR := $(BUILD)/synth
-CHAN_DIR := $(BUILD)/cseq_chan
+
+# Release 1.0's partition layout is rebuilt from its own RTL and scripts, and release 1.1 is the ECO on
+# it that eco/ describes. ECO= builds and hands off release 1.0 instead.
+ECO ?= 1
+CHAN_BASE := $(BUILD)/cseq_chan
+CHAN_ECO := $(BUILD)/cseq_chan_eco
+CHAN_DIR := $(if $(ECO),$(CHAN_ECO),$(CHAN_BASE))
 
 # Kit
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -92,30 +98,101 @@ synth-top: $(TOP_NETLIST)
 CHAN_TOP ?= cseq_chan
 CHAN_SDC_FUNC := constraints/cseq_chan.func.sdc
 CHAN_SDC_SHIFT := constraints/cseq_chan.shift.sdc
-CHAN_FLOW := flow/common/setup.tcl flow/chan/settings.tcl
 CHAN_ENV = FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" \
     LIBS="$(LIBS_SS)" LIBS_FAST="$(LIBS_FF)" MACRO_LIBS= DONT_USE="$(DONT_USE)" THREADS=$(THREADS) DESIGN=$(CHAN_TOP) \
     NETLIST=$(CHAN_NETLIST) SDC_FUNC=$(CHAN_SDC_FUNC) SDC_SHIFT=$(CHAN_SDC_SHIFT) RESULTS=$(CHAN_DIR) \
     FINAL_STAGE=$(CHAN_FINAL_STAGE)
 
-# $(1) stage, $(2) script, $(3) inputs
+# One stage: $(1) folder, $(2) stage, $(3) script under the flow folder, $(4) inputs, $(5) flow folder,
+# $(6) netlist
 define chan_stage
-$(CHAN_DIR)/$(1).stamp: $(3) $(2) $(CHAN_FLOW) FORCE
+$(1)/$(2).stamp: $(4) $(5)/$(3) $(5)/common/setup.tcl $(5)/chan/settings.tcl FORCE
 	$$(stamp)
-$(CHAN_DIR)/$(1).odb: $(CHAN_DIR)/$(1).stamp
-	@echo "layout $(1)"
-	@$$(CHAN_ENV) $$(LAYOUT) $(2) > $(CHAN_DIR)/$(1).log 2>&1 || { tail -30 $(CHAN_DIR)/$(1).log; exit 1; }
+$(1)/$(2).odb: $(1)/$(2).stamp
+	@echo "layout $(2)"
+	@$$(CHAN_ENV) FLOW_DIR=$(5) NETLIST=$(6) RESULTS=$(1) $$(LAYOUT) $(5)/$(3) > $(1)/$(2).log 2>&1 \
+	    || { tail -30 $(1)/$(2).log; exit 1; }
 endef
-$(eval $(call chan_stage,1_floorplan,flow/chan/floorplan.tcl,$(CHAN_NETLIST) $(CHAN_SDC_FUNC)))
-$(eval $(call chan_stage,2_power_grid,flow/chan/power_grid.tcl,$(CHAN_DIR)/1_floorplan.odb))
-$(eval $(call chan_stage,3_scan_swap,flow/common/scan_swap.tcl,$(CHAN_DIR)/2_power_grid.odb))
-$(eval $(call chan_stage,4_global_place,flow/chan/global_place.tcl,$(CHAN_DIR)/3_scan_swap.odb $(CHAN_SDC_FUNC)))
-$(eval $(call chan_stage,5_scan_stitch,flow/chan/scan_stitch.tcl,$(CHAN_DIR)/4_global_place.odb))
-$(eval $(call chan_stage,6_detail_place,flow/chan/detail_place.tcl,$(CHAN_DIR)/5_scan_stitch.odb $(CHAN_SDC_FUNC)))
-$(eval $(call chan_stage,7_cts,flow/chan/cts.tcl,$(CHAN_DIR)/6_detail_place.odb $(CHAN_SDC_FUNC) flow/chan/back_end.tcl))
-$(eval $(call chan_stage,8_route,flow/chan/route.tcl,$(CHAN_DIR)/7_cts.odb $(CHAN_SDC_FUNC) flow/chan/back_end.tcl))
-$(eval $(call chan_stage,9_post_route,flow/chan/post_route.tcl,$(CHAN_DIR)/8_route.odb $(CHAN_SDC_FUNC) flow/chan/back_end.tcl))
-$(eval $(call chan_stage,10_eco,flow/chan/eco.tcl,$(CHAN_DIR)/9_post_route.odb $(CHAN_SDC_FUNC) flow/chan/back_end.tcl flow/common/eco_misses.tcl))
+
+# Every stage of a partition layout: $(1) folder, $(2) flow folder, $(3) netlist
+define chan_layout
+$(call chan_stage,$(1),1_floorplan,chan/floorplan.tcl,$(3) $(CHAN_SDC_FUNC) $(2)/chan/release1_pins.csv,$(2),$(3))
+$(call chan_stage,$(1),2_power_grid,chan/power_grid.tcl,$(1)/1_floorplan.odb,$(2),$(3))
+$(call chan_stage,$(1),3_scan_swap,common/scan_swap.tcl,$(1)/2_power_grid.odb,$(2),$(3))
+$(call chan_stage,$(1),4_global_place,chan/global_place.tcl,$(1)/3_scan_swap.odb $(CHAN_SDC_FUNC),$(2),$(3))
+$(call chan_stage,$(1),5_scan_stitch,chan/scan_stitch.tcl,$(1)/4_global_place.odb,$(2),$(3))
+$(call chan_stage,$(1),6_detail_place,chan/detail_place.tcl,$(1)/5_scan_stitch.odb $(CHAN_SDC_FUNC),$(2),$(3))
+$(call chan_stage,$(1),7_cts,chan/cts.tcl,$(1)/6_detail_place.odb $(CHAN_SDC_FUNC) $(2)/chan/back_end.tcl,$(2),$(3))
+$(call chan_stage,$(1),8_route,chan/route.tcl,$(1)/7_cts.odb $(CHAN_SDC_FUNC) $(2)/chan/back_end.tcl,$(2),$(3))
+$(call chan_stage,$(1),9_post_route,chan/post_route.tcl,$(1)/8_route.odb $(CHAN_SDC_FUNC) $(2)/chan/back_end.tcl,$(2),$(3))
+$(call chan_stage,$(1),10_eco,chan/eco.tcl,$(1)/9_post_route.odb $(CHAN_SDC_FUNC) $(2)/chan/back_end.tcl $(2)/common/eco_misses.tcl,$(2),$(3))
+endef
+$(eval $(call chan_layout,$(CHAN_BASE),flow,$(CHAN_NETLIST)))
+
+# Release 1.1: the ECO on release 1.0's routed partition
+# The patches in eco/ are applied in order to a copy of the sources. The copy's bench targets run in it
+# (make eco-bench-checks), and its design files are rewritten to name its RTL and bench from here, for
+# the ECO's sign-off. The changed partition is synthesized from that copy as release 1.0 was, and the
+# patch of cells that turns release 1.0's routed netlist into the new one is made on its database.
+ECO_DIR := $(BUILD)/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_COPIED := rtl tb designs design.json Makefile tools model scripts constraints flow tests
+ECO_COPIED_FILES := $(sort $(shell find $(ECO_COPIED) -type f ! -path '*/__pycache__/*'))
+
+$(ECO_DIR)/src.stamp: $(ECO_COPIED_FILES) $(ECO_PATCHES) FORCE
+	$(stamp)
+$(ECO_SRC)/design.json: $(ECO_DIR)/src.stamp
+	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	@cp -r $(ECO_COPIED) $(ECO_SRC)/ && find $(ECO_SRC) -name __pycache__ -prune -exec rm -rf {} +
+	@for patch in $(ECO_PATCHES); do \
+	    patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch --quiet < $$patch || { echo "eco: $$patch does not apply"; exit 1; }; \
+	done
+	@sed -i 's|"\(rtl\|tb\)/|"$(ECO_SRC)/\1/|' $(ECO_SRC)/design.json $(ECO_SRC)/designs/*.json
+	@find $(ECO_SRC) -type f -exec touch -r $(ECO_SRC)/design.json {} +
+	@echo "eco: $(words $(ECO_PATCHES)) patches applied in $(ECO_SRC)"
+ECO_CHAN_RTL := $(addprefix $(ECO_SRC)/,$(CHAN_RTL))
+$(ECO_CHAN_RTL): $(ECO_SRC)/design.json ;
+
+.PHONY: eco-src eco-bench-checks
+eco-src: $(ECO_SRC)/design.json
+
+# The bench's own checks on the patched copy, each run on the copy's RTL and on a spoiled copy of it
+eco-bench-checks: $(ECO_SRC)/design.json
+	$(MAKE) -C $(ECO_SRC) bench-test-mode-check bench-nop-check bench-rfc-check bench-port-gate-check
+
+ECO_CHAN_NETLIST := $(ECO_DIR)/synth/cseq_chan/cseq_chan.v
+$(ECO_DIR)/synth/cseq_chan.stamp: STAMP_SETTINGS = $(LIBS_SS) $(DONT_USE) $(CHAN_PARAMETERS)
+$(ECO_DIR)/synth/cseq_chan.stamp: $(ECO_CHAN_RTL) constraints/cseq_chan.func.sdc tools/synth.tcl FORCE
+	$(stamp)
+$(ECO_CHAN_NETLIST): $(ECO_DIR)/synth/cseq_chan.stamp
+	@mkdir -p $(@D)
+	@printf '%s\n' $(ECO_CHAN_RTL) > $(ECO_DIR)/synth/cseq_chan.f
+	@echo "synthesis cseq_chan, release 1.1"
+	@SYNTH_TOP=cseq_chan SYNTH_OUT=$(@D) SYNTH_FILE_LIST=$(ECO_DIR)/synth/cseq_chan.f SYNTH_SDC=constraints/cseq_chan.func.sdc \
+	SYNTH_BLACKBOXES= SYNTH_PARAMETERS="$(CHAN_PARAMETERS)" LIBS_SS="$(LIBS_SS)" MACRO_LIBS_SS= \
+	TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" DONT_USE="$(DONT_USE)" THREADS=$(THREADS) \
+	    $(SYNTHESIZE) > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
+	@grep -h "^cells\|^registers\|^area\|^worst slack" $(@D)/synth.log
+
+# The fix changes the fan-in of 344 register inputs, whose cones hold a third of the new netlist's
+# gates, so the partition is laid out again from it inside release 1.0's floorplan, by the patched copy's
+# flow. Outline, pins and pin order stay release 1.0's, which the floorplan stage and sign-off check.
+$(eval $(call chan_layout,$(CHAN_ECO),$(ECO_SRC)/flow,$(ECO_CHAN_NETLIST)))
+$(ECO_SRC)/flow/%: $(ECO_SRC)/design.json ;
+
+# Size of the change, by function, for the record: the register inputs that it changes and the cells
+# that a patch of the routed database would need
+$(ECO_DIR)/compare.rpt: $(CHAN_BASE)/10_eco.def $(CHAN_BASE)/views/cseq_chan.v $(ECO_CHAN_NETLIST) scripts/eco/netlist_patch.py
+	@python3 scripts/eco/netlist_patch.py --old $(CHAN_BASE)/views/cseq_chan.v --new $(ECO_CHAN_NETLIST) \
+	    --def $(CHAN_BASE)/10_eco.def $(foreach lef,$(CELL_LEFS),--lef $(lef)) \
+	    $(foreach lib,$(filter %.gz,$(LIBS_SS)),--lib $(lib)) --ignore scan_out --report $@
+$(CHAN_BASE)/10_eco.def: $(CHAN_BASE)/10_eco.odb
+$(CHAN_BASE)/views/cseq_chan.v: $(CHAN_BASE)/reports/final_func_SS.rpt
+
+.PHONY: chan-eco eco-compare
+chan-eco: $(CHAN_ECO)/10_eco.odb
+eco-compare: $(ECO_DIR)/compare.rpt
 
 # The last stage of the partition's layout, whose database every view is written from
 CHAN_FINAL_STAGE := 10_eco
@@ -123,52 +200,68 @@ CHAN_FINAL := $(CHAN_DIR)/$(CHAN_FINAL_STAGE).odb
 CHAN_FINAL_DEF := $(CHAN_DIR)/$(CHAN_FINAL_STAGE).def
 $(CHAN_FINAL_DEF): $(CHAN_FINAL)
 
-CHAN_PLACED := $(CHAN_DIR)/6_detail_place.odb
-CHAN_DEF := $(CHAN_DIR)/6_detail_place.def
+CHAN_PLACED := $(CHAN_BASE)/6_detail_place.odb
+CHAN_DEF := $(CHAN_BASE)/6_detail_place.def
 $(CHAN_DEF): $(CHAN_PLACED)
 
 .PHONY: chan-floorplan chan-place
-chan-floorplan: $(CHAN_DIR)/2_power_grid.odb
+chan-floorplan: $(CHAN_BASE)/2_power_grid.odb
 chan-place: $(CHAN_PLACED)
 
 # Placed timing, both modes, at SS
-$(CHAN_DIR)/reports/timing_%.rpt: $(CHAN_PLACED) $(CHAN_SDC_FUNC) $(CHAN_SDC_SHIFT) flow/chan/report_timing.tcl
+$(CHAN_BASE)/reports/timing_%.rpt: $(CHAN_PLACED) $(CHAN_SDC_FUNC) $(CHAN_SDC_SHIFT) flow/chan/report_timing.tcl
 	@mkdir -p $(@D)
-	@$(CHAN_ENV) MODE=$* $(LAYOUT) flow/chan/report_timing.tcl > $(@D)/timing_$*.log 2>&1 || { tail -30 $(@D)/timing_$*.log; exit 1; }
+	@$(CHAN_ENV) RESULTS=$(CHAN_BASE) MODE=$* $(LAYOUT) flow/chan/report_timing.tcl > $(@D)/timing_$*.log 2>&1 || { tail -30 $(@D)/timing_$*.log; exit 1; }
 	@tail -1 $@
 
 .PHONY: chan-timing
-chan-timing: $(CHAN_DIR)/reports/timing_func.rpt $(CHAN_DIR)/reports/timing_shift.rpt
+chan-timing: $(CHAN_BASE)/reports/timing_func.rpt $(CHAN_BASE)/reports/timing_shift.rpt
 
-# Abstract for the top: LEF and one Liberty view per corner, each in its own session
+# Views of a routed partition, for release 1.0's layout and for the ECO's: the abstract for the top (LEF
+# and one Liberty view per corner, each in its own session), routed timing and parasitics (one corner and
+# mode a session), and the mean core_clk and ch_clk arrival at the registers, SS then FF, which the top's
+# trunk is built to
+# $(1) folder, $(2) stage
+define chan_views
+$(1)/abstract/cseq_chan_%.lib: $(1)/$(2).odb $(CHAN_SDC_FUNC) flow/chan/abstract.tcl
+	@mkdir -p $$(@D)
+	@$$(CHAN_ENV) RESULTS=$(1) FINAL_STAGE=$(2) LIBS="$$(LIBS_$$*)" CORNER=$$* ABSTRACT=$(1)/abstract \
+	    $$(LAYOUT) flow/chan/abstract.tcl > $(1)/abstract/$$*.log 2>&1 || { tail -30 $(1)/abstract/$$*.log; exit 1; }
+$(1)/abstract/cseq_chan.lef: $(1)/abstract/cseq_chan_SS.lib
+
+$(1)/reports/final_%.rpt: $(1)/$(2).odb $(CHAN_SDC_FUNC) $(CHAN_SDC_SHIFT) flow/chan/final_report.tcl
+	@mkdir -p $$(@D)
+	@corner=$$(lastword $$(subst _, ,$$*)); mode=$$(firstword $$(subst _, ,$$*)); \
+	$$(CHAN_ENV) RESULTS=$(1) FINAL_STAGE=$(2) LIBS="$$(LIBS_$$(lastword $$(subst _, ,$$*)))" CORNER=$$$$corner MODE=$$$$mode \
+	    $$(LAYOUT) flow/chan/final_report.tcl > $$(@D)/final_$$*.log 2>&1 || { tail -30 $$(@D)/final_$$*.log; exit 1; }
+	@grep -h "^final:" $$(@D)/final_$$*.log
+
+$(1)/reports/clock_latency.txt: $(1)/reports/final_func_SS.rpt $(1)/reports/final_func_FF.rpt
+	@for corner in SS FF; do sed "s/^/$$$$corner /" $$(@D)/clock_latency_$$$$corner.txt; done > $$@
+endef
+CHAN_BASE_VIEW_STAGE ?= 10_eco
+$(eval $(call chan_views,$(CHAN_BASE),$(CHAN_BASE_VIEW_STAGE)))
+$(eval $(call chan_views,$(CHAN_ECO),10_eco))
+
 CHAN_ABSTRACT := $(CHAN_DIR)/abstract
 CHAN_LEF := $(CHAN_ABSTRACT)/cseq_chan.lef
 CHAN_LIB_SS := $(CHAN_ABSTRACT)/cseq_chan_SS.lib
 CHAN_LIB_FF := $(CHAN_ABSTRACT)/cseq_chan_FF.lib
 CHAN_LIB_TT := $(CHAN_ABSTRACT)/cseq_chan_TT.lib
 
-$(CHAN_ABSTRACT)/cseq_chan_%.lib: $(CHAN_FINAL) $(CHAN_SDC_FUNC) flow/chan/abstract.tcl
-	@mkdir -p $(@D)
-	@$(CHAN_ENV) LIBS="$(LIBS_$*)" CORNER=$* ABSTRACT=$(CHAN_ABSTRACT) \
-	    $(LAYOUT) flow/chan/abstract.tcl > $(CHAN_ABSTRACT)/$*.log 2>&1 || { tail -30 $(CHAN_ABSTRACT)/$*.log; exit 1; }
-$(CHAN_LEF): $(CHAN_LIB_SS)
-
 .PHONY: chan-abstract
 chan-abstract: $(CHAN_LEF) $(CHAN_LIB_SS) $(CHAN_LIB_FF) $(CHAN_LIB_TT)
 
-# Routed timing and parasitics, one corner and mode a session, and the clock arrival that the top's tree is built to
 CHAN_REPORTS := $(foreach corner,SS FF,$(foreach mode,func shift,$(CHAN_DIR)/reports/final_$(mode)_$(corner).rpt))
-$(CHAN_DIR)/reports/final_%.rpt: $(CHAN_FINAL) $(CHAN_SDC_FUNC) $(CHAN_SDC_SHIFT) flow/chan/final_report.tcl
-	@mkdir -p $(@D)
-	@corner=$(lastword $(subst _, ,$*)); mode=$(firstword $(subst _, ,$*)); \
-	$(CHAN_ENV) LIBS="$(LIBS_$(lastword $(subst _, ,$*)))" CORNER=$$corner MODE=$$mode \
-	    $(LAYOUT) flow/chan/final_report.tcl > $(@D)/final_$*.log 2>&1 || { tail -30 $(@D)/final_$*.log; exit 1; }
-	@grep -h "^final:" $(@D)/final_$*.log
-
-# Mean core_clk and ch_clk arrival at the partition's registers, SS then FF, which the top's trunk is built to
 CHAN_CLOCK_LATENCY := $(CHAN_DIR)/reports/clock_latency.txt
-$(CHAN_CLOCK_LATENCY): $(CHAN_DIR)/reports/final_func_SS.rpt $(CHAN_DIR)/reports/final_func_FF.rpt
-	@for corner in SS FF; do sed "s/^/$$corner /" $(@D)/clock_latency_$$corner.txt; done > $@
+
+# Release 1.0's views, which the top's layout reads up to its own routed ECO, so that the partition's ECO
+# leaves the top's placement, trees and routing as released
+CHAN_BASE_LEF := $(CHAN_BASE)/abstract/cseq_chan.lef
+CHAN_BASE_LIB_SS := $(CHAN_BASE)/abstract/cseq_chan_SS.lib
+CHAN_BASE_LIB_FF := $(CHAN_BASE)/abstract/cseq_chan_FF.lib
+CHAN_BASE_LIB_TT := $(CHAN_BASE)/abstract/cseq_chan_TT.lib
+CHAN_BASE_CLOCK_LATENCY := $(CHAN_BASE)/reports/clock_latency.txt
 
 .PHONY: chan-report
 chan-report: $(CHAN_REPORTS) $(CHAN_CLOCK_LATENCY)
@@ -207,26 +300,26 @@ chan-handoff: $(CHAN_HANDOFF_FILES) $(CHAN_REPORTS)
 	@ls $(HANDOFF)/cseq_chan
 
 # CI pieces for the partition
-$(CHAN_DIR)/reports/flow_checks.pass: $(CHAN_PLACED) flow/chan/flow_checks.tcl scripts/check_flow_reports.sh
+$(CHAN_BASE)/reports/flow_checks.pass: $(CHAN_PLACED) flow/chan/flow_checks.tcl scripts/check_flow_reports.sh
 	@mkdir -p $(@D)
 	rm -f $@
 	rm -f $(@D)/*.rpt
 	@for mode in func shift; do \
-	    $(CHAN_ENV) MODE=$$mode $(LAYOUT) flow/chan/flow_checks.tcl > $(@D)/flow_checks_$$mode.log 2>&1 \
+	    $(CHAN_ENV) RESULTS=$(CHAN_BASE) MODE=$$mode $(LAYOUT) flow/chan/flow_checks.tcl > $(@D)/flow_checks_$$mode.log 2>&1 \
 	        || { tail -30 $(@D)/flow_checks_$$mode.log; exit 1; }; \
 	done
-	scripts/check_flow_reports.sh $(CHAN_DIR)/reports
+	scripts/check_flow_reports.sh $(CHAN_BASE)/reports
 	touch $@
 
-$(CHAN_DIR)/equivalence/pass: $(CHAN_PLACED) $(CHAN_NETLIST) tools/equivalence_job.yaml.in tools/equivalence_netlist.tcl
+$(CHAN_BASE)/equivalence/pass: $(CHAN_PLACED) $(CHAN_NETLIST) tools/equivalence_job.yaml.in tools/equivalence_netlist.tcl
 	rm -f $@
-	$(call equivalence,$(CHAN_DIR)/equivalence,cseq_chan,$(SYNTH_DIR)/cseq_chan.f,$(CHAN_PLACED),$(SYNTH_DIR)/cseq_chan,ch_clk core_clk scan_clk,)
+	$(call equivalence,$(CHAN_BASE)/equivalence,cseq_chan,$(SYNTH_DIR)/cseq_chan.f,$(CHAN_PLACED),$(SYNTH_DIR)/cseq_chan,ch_clk core_clk scan_clk,)
 	touch $@
 
 CHAN_CHECK_DEF ?= $(CHAN_DEF)
 .PHONY: chan-flow-checks chan-equivalence chan-early chan-layout-check chan-ci
-chan-flow-checks: $(CHAN_DIR)/reports/flow_checks.pass
-chan-equivalence: $(CHAN_DIR)/equivalence/pass
+chan-flow-checks: $(CHAN_BASE)/reports/flow_checks.pass
+chan-equivalence: $(CHAN_BASE)/equivalence/pass
 chan-early: $(CHAN_DEF)
 	signoff run signoff/cseq_chan.toml --early $(CHAN_DEF)
 chan-layout-check: $(CHAN_DEF)
@@ -247,7 +340,7 @@ doc/images/cseq_chan_placed.png: $(CHAN_DEF) scripts/picture.tcl
 
 .PHONY: clean-chan
 clean-chan:
-	rm -rf $(CHAN_DIR) $(SYNTH_DIR)/cseq_chan $(SYNTH_DIR)/cseq_chan.*
+	rm -rf $(CHAN_BASE) $(CHAN_ECO) $(SYNTH_DIR)/cseq_chan $(SYNTH_DIR)/cseq_chan.*
 
 -include flow/top/top.mk
 -include model/model.mk
@@ -257,11 +350,14 @@ clean-chan:
 -include scripts/figures/area_power.mk
 -include scripts/figures/cells.mk
 
-# Checks of every landing: sign-off's lock, design and bench at both levels
-# with coverage and mutants at the top, the partition through placement with
-# its own checks, equivalence and early sign-off, and the top's early sign-off
-# on its synthesized netlist
+# Checks of every landing: sign-off's lock, design and bench at both levels of
+# the ECO's sources with coverage and mutants at the top, and the bench's own
+# checks on them; release 1.0's partition through placement with its own
+# checks, equivalence and early sign-off, and the top's early sign-off on its
+# synthesized netlist
 SIGNOFF_OUT := $(BUILD)/signoff
+CHAN_SIGNOFF := $(if $(ECO),signoff/cseq_chan_eco.toml,signoff/cseq_chan.toml)
+TOP_RELEASE_SIGNOFF := $(if $(ECO),signoff/cseq_top_eco.toml,$(TOP_SIGNOFF))
 .PHONY: ci ci-bench ci-chan ci-top
 # The bench checks read only the RTL and the bench, so they run beside the layout steps
 ci: tools-check
@@ -269,15 +365,15 @@ ci: tools-check
 	$(MAKE) ci-chan && $(MAKE) ci-top; status=$$?; \
 	wait $$bench || status=1; cat $(SIGNOFF_OUT)/ci_bench.log; exit $$status
 
-ci-bench:
-	signoff run signoff/cseq_top.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_top_bench
-	signoff run signoff/cseq_chan.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_chan_bench
+ci-bench: $(if $(ECO),eco-bench-checks)
+	signoff run $(TOP_RELEASE_SIGNOFF) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_top_bench
+	signoff run $(CHAN_SIGNOFF) --only lock,design,bench --out $(SIGNOFF_OUT)/ci_chan_bench
 
 ci-chan: chan-ci
 
 # CI stops the partition at placement, so the top's early check reads abstracts of the placed partition
 ci-top: $(TOP_NETLIST)
-	$(MAKE) chan-abstract CHAN_FINAL_STAGE=6_detail_place
+	$(MAKE) $(CHAN_BASE_LEF) $(CHAN_BASE_LIB_SS) $(CHAN_BASE_LIB_FF) $(CHAN_BASE_LIB_TT) CHAN_BASE_VIEW_STAGE=6_detail_place
 	signoff run signoff/cseq_top.toml --early $(TOP_NETLIST) --out $(SIGNOFF_OUT)/ci_top_early
 
 # README picture, a reduced copy of the placed top's
@@ -339,11 +435,11 @@ SIGNOFF_FLAGS ?=
 signoff:
 	@failed=""; mkdir -p $(SIGNOFF_OUT); \
 	$(MAKE) chan-handoff doc/images/cseq_chan_routed.png || failed="$$failed chan-build"; \
-	( signoff run signoff/cseq_chan.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/cseq_chan > $(SIGNOFF_OUT)/cseq_chan.log 2>&1 ) & \
+	( signoff run $(CHAN_SIGNOFF) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/cseq_chan > $(SIGNOFF_OUT)/cseq_chan.log 2>&1 ) & \
 	chan_run=$$!; \
 	$(MAKE) handoff || failed="$$failed top-build"; \
 	wait $$chan_run || failed="$$failed cseq_chan"; tail -3 $(SIGNOFF_OUT)/cseq_chan.log; \
-	signoff run $(TOP_SIGNOFF) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/cseq_top || failed="$$failed cseq_top"; \
+	signoff run $(TOP_RELEASE_SIGNOFF) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/cseq_top || failed="$$failed cseq_top"; \
 	for check in $(OWN_CHECKS); do $(MAKE) $$check || failed="$$failed $$check"; done; \
 	for level in cseq_chan cseq_top; do \
 	    grep -q '"verdict": *"PASS"' $(SIGNOFF_OUT)/$$level/report.json 2>/dev/null || failed="$$failed $$level-not-signed-off"; \
@@ -356,8 +452,9 @@ signoff:
 .PHONY: release
 release:
 	@failed=""; \
-	for level in cseq_chan cseq_top; do \
-	    signoff run signoff/$$level.toml --release --out $(SIGNOFF_OUT)/release_$$level > $(SIGNOFF_OUT)/release_$$level.log 2>&1 \
+	for entry in cseq_chan:$(CHAN_SIGNOFF) cseq_top:$(TOP_RELEASE_SIGNOFF); do \
+	    level=$${entry%%:*}; \
+	    signoff run $${entry#*:} --release --out $(SIGNOFF_OUT)/release_$$level > $(SIGNOFF_OUT)/release_$$level.log 2>&1 \
 	        || failed="$$failed $$level"; \
 	    tail -1 $(SIGNOFF_OUT)/release_$$level.log; \
 	done; \

@@ -1,8 +1,9 @@
-# ECO on the routed top: what routing and its repair left, mended on the routed database
+# ECO on the routed top: what routing and its repair left, or what new views of the partition show, mended
+# on the routed database
 
 set flow_dir [file dirname [info script]]
 source $flow_dir/read_views.tcl
-read_db $::env(RESULTS)/6_final.odb
+read_db $::env(ECO_START)
 set ::clock_tree_built 1
 source $flow_dir/constraints.tcl
 source $flow_dir/summary.tcl
@@ -87,7 +88,7 @@ if {[dict get $before hold] > 0} {
 detailed_placement
 check_placement -verbose
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS)/7_eco_route_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS)
+detailed_route -output_drc $::env(REPORTS)/$::env(ECO_STAGE)_route_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS)
 extract_parasitics -ext_model_file $rules
 set after [eco_misses $phy_inputs]
 puts "eco: after: $after"
@@ -110,21 +111,21 @@ set_mode func
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
-set ::env(ROUTER_CHECK_REPORT) $::env(REPORTS)/7_eco_drc.rpt
+set ::env(ROUTER_CHECK_REPORT) $::env(REPORTS)/$::env(ECO_STAGE)_drc.rpt
 source $::env(ROUTER_CHECK_HOOK)
 puts "eco: $router_markers routing violations, [check_antennas] antenna violations, $wiring_faults wiring faults"
 if {$router_markers > 0 || $wiring_faults > 0} {
   error "eco: the routed layout has $router_markers routing violations and $wiring_faults wiring faults"
 }
 
-write_db $::env(RESULTS)/7_eco.odb
-write_def $::env(RESULTS)/7_eco.def
-write_verilog $::env(RESULTS)/7_eco.v
+write_db $::env(RESULTS)/$::env(ECO_STAGE).odb
+write_def $::env(RESULTS)/$::env(ECO_STAGE).def
+write_verilog $::env(RESULTS)/$::env(ECO_STAGE).v
 extract_parasitics -ext_model_file $rules
-write_spef $::env(RESULTS)/7_eco.spef
+write_spef $::env(RESULTS)/$::env(ECO_STAGE).spef
 stage_summary eco
 
-set report $::env(REPORTS)/7_eco_timing.rpt
+set report $::env(REPORTS)/$::env(ECO_STAGE)_timing.rpt
 report_worst_slack -max > $report
 report_worst_slack -min >> $report
 report_tns >> $report

@@ -1,7 +1,7 @@
 # Top layout: floorplan, drop estimate, placement, picture and checks
 
-TOP_DIR := $(BUILD)/cseq_top
-TOP_REPORTS := $(TOP_DIR)/reports
+TOP_BASE := $(BUILD)/cseq_top
+TOP_REPORTS := $(TOP_BASE)/reports
 TOP_THREADS ?= 4
 TOP_SDC_FUNC := constraints/cseq_top.func.sdc
 TOP_LIMITS := signoff/cseq_top.limits.toml
@@ -32,67 +32,69 @@ TOP_PLACE = MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 PLACE_DENSITY=0.60
 TOP_IR = SUPPLY_VOLTS=0.7 SRAM_MW=2.5 CHAN_MW=12 IR_ACTIVITY=0.2
 
 TOP_ENV = PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" LIBS="$(LIBS_SS)" \
-    SRAM_LEF=$(SRAM_LEF) SRAM_LIB=$(SRAM_LIB) CHAN_LEF=$(CHAN_LEF) CHAN_LIB=$(CHAN_LIB_SS) \
-    NETLIST=$(TOP_NETLIST) SDC=$(TOP_SDC_FUNC) RESULTS=$(TOP_DIR) REPORTS=$(TOP_REPORTS) \
+    SRAM_LEF=$(SRAM_LEF) SRAM_LIB=$(SRAM_LIB) CHAN_LEF=$(CHAN_BASE_LEF) CHAN_LIB=$(CHAN_BASE_LIB_SS) \
+    NETLIST=$(TOP_NETLIST) SDC=$(TOP_SDC_FUNC) RESULTS=$(TOP_BASE) REPORTS=$(TOP_REPORTS) \
     THREADS=$(TOP_THREADS) DONT_USE_CELLS="$(DONT_USE)" \
     $(TOP_FLOORPLAN) $(TOP_SCAN) $(TOP_GUIDES) $(TOP_PLACE)
 
-TOP_FLOW := flow/top/read_design.tcl flow/top/top.mk
+TOP_FLOW := flow/top/read_design.tcl
 
 # Floorplan with pins, grid and scan flops
-$(TOP_DIR)/2_floorplan.stamp: private STAMP_SETTINGS = $(TOP_FLOORPLAN) $(TOP_SCAN) $(TOP_GUIDES) $(LIBS_SS) $(DONT_USE)
-$(TOP_DIR)/2_floorplan.stamp: $(TOP_NETLIST) $(CHAN_LEF) $(CHAN_LIB_SS) $(TOP_SDC_FUNC) $(TOP_FLOW) \
+$(TOP_BASE)/2_floorplan.stamp: private STAMP_SETTINGS = $(TOP_FLOORPLAN) $(TOP_SCAN) $(TOP_GUIDES) $(LIBS_SS) $(DONT_USE)
+$(TOP_BASE)/2_floorplan.stamp: $(TOP_NETLIST) $(CHAN_BASE_LEF) $(CHAN_BASE_LIB_SS) $(TOP_SDC_FUNC) $(TOP_FLOW) \
     flow/top/floorplan.tcl flow/top/pins.tcl flow/top/pdn.tcl flow/top/scan_swap.tcl FORCE
 	$(stamp)
-$(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/2_floorplan.stamp
+$(TOP_BASE)/2_floorplan.odb: $(TOP_BASE)/2_floorplan.stamp
 	@mkdir -p $(TOP_REPORTS)
 	@echo "layout cseq_top floorplan"
-	@$(TOP_ENV) $(LAYOUT) flow/top/floorplan.tcl > $(TOP_DIR)/2_floorplan.log 2>&1 \
-	    || { tail -30 $(TOP_DIR)/2_floorplan.log; exit 1; }
-	@grep -h "^floorplan:\|^scan:" $(TOP_DIR)/2_floorplan.log
-$(TOP_DIR)/2_floorplan.def: $(TOP_DIR)/2_floorplan.odb
+	@$(TOP_ENV) $(LAYOUT) flow/top/floorplan.tcl > $(TOP_BASE)/2_floorplan.log 2>&1 \
+	    || { tail -30 $(TOP_BASE)/2_floorplan.log; exit 1; }
+	@grep -h "^floorplan:\|^scan:" $(TOP_BASE)/2_floorplan.log
+$(TOP_BASE)/2_floorplan.def: $(TOP_BASE)/2_floorplan.odb
 
 # Static drop at floorplan, fed at the bumps
-$(TOP_REPORTS)/ir_floorplan.rpt: $(TOP_DIR)/2_floorplan.def flow/top/ir.tcl scripts/top/bump_map.py
-	@mkdir -p $(TOP_DIR)/bumps
-	python3 scripts/top/bump_map.py $(TOP_DIR)/2_floorplan.def --vsrc $(TOP_DIR)/bumps \
-	    --csv $(TOP_DIR)/bumps/bumps.csv --volts 0.7
-	@$(TOP_ENV) LIBS="$(LIBS_TT)" IR_VSRC=$(TOP_DIR)/bumps $(TOP_IR) \
-	    $(LAYOUT) flow/top/ir.tcl > $(TOP_DIR)/ir.log 2>&1 || { tail -30 $(TOP_DIR)/ir.log; exit 1; }
+$(TOP_REPORTS)/ir_floorplan.rpt: $(TOP_BASE)/2_floorplan.def flow/top/ir.tcl scripts/top/bump_map.py
+	@mkdir -p $(TOP_BASE)/bumps
+	python3 scripts/top/bump_map.py $(TOP_BASE)/2_floorplan.def --vsrc $(TOP_BASE)/bumps \
+	    --csv $(TOP_BASE)/bumps/bumps.csv --volts 0.7
+	@$(TOP_ENV) LIBS="$(LIBS_TT)" IR_VSRC=$(TOP_BASE)/bumps $(TOP_IR) \
+	    $(LAYOUT) flow/top/ir.tcl > $(TOP_BASE)/ir.log 2>&1 || { tail -30 $(TOP_BASE)/ir.log; exit 1; }
 	@cat $@
 
 # Placement with scan stitching
-$(TOP_DIR)/3_place.stamp: private STAMP_SETTINGS = $(TOP_PLACE) $(TOP_SCAN) $(LIBS_SS) $(DONT_USE)
-$(TOP_DIR)/3_place.stamp: $(TOP_DIR)/2_floorplan.odb $(TOP_SDC_FUNC) $(TOP_FLOW) \
+$(TOP_BASE)/3_place.stamp: private STAMP_SETTINGS = $(TOP_PLACE) $(TOP_SCAN) $(LIBS_SS) $(DONT_USE)
+$(TOP_BASE)/3_place.stamp: $(TOP_BASE)/2_floorplan.odb $(TOP_SDC_FUNC) $(TOP_FLOW) \
     flow/top/place.tcl flow/top/scan_stitch.tcl FORCE
 	$(stamp)
-$(TOP_DIR)/3_5_place_dp.odb: $(TOP_DIR)/3_place.stamp
+$(TOP_BASE)/3_5_place_dp.odb: $(TOP_BASE)/3_place.stamp
 	@echo "layout cseq_top placement"
-	@$(TOP_ENV) $(LAYOUT) flow/top/place.tcl > $(TOP_DIR)/3_place.log 2>&1 \
-	    || { tail -30 $(TOP_DIR)/3_place.log; exit 1; }
-	@grep -h "^scan:\|^place:" $(TOP_DIR)/3_place.log
-$(TOP_DIR)/3_5_place_dp.def: $(TOP_DIR)/3_5_place_dp.odb
+	@$(TOP_ENV) $(LAYOUT) flow/top/place.tcl > $(TOP_BASE)/3_place.log 2>&1 \
+	    || { tail -30 $(TOP_BASE)/3_place.log; exit 1; }
+	@grep -h "^scan:\|^place:" $(TOP_BASE)/3_place.log
+$(TOP_BASE)/3_5_place_dp.def: $(TOP_BASE)/3_5_place_dp.odb
 
-TOP_PLACED_DEF := $(TOP_DIR)/3_5_place_dp.def
+TOP_PLACED_DEF := $(TOP_BASE)/3_5_place_dp.def
 
 .PHONY: top-floorplan top-ir top-place
-top-floorplan: $(TOP_DIR)/2_floorplan.odb
+top-floorplan: $(TOP_BASE)/2_floorplan.odb
 top-ir: $(TOP_REPORTS)/ir_floorplan.rpt
-top-place: $(TOP_DIR)/3_5_place_dp.odb
+top-place: $(TOP_BASE)/3_5_place_dp.odb
 
 # Sign-off configuration with the bump feed points of the present outline
 .PHONY: top-signoff-config
-top-signoff-config: $(TOP_DIR)/2_floorplan.def scripts/top/signoff_config.py scripts/top/bump_map.py
-	python3 scripts/top/signoff_config.py $(TOP_DIR)/2_floorplan.def -o $(TOP_SIGNOFF)
+top-signoff-config: $(TOP_BASE)/2_floorplan.def scripts/top/signoff_config.py scripts/top/bump_map.py
+	python3 scripts/top/signoff_config.py $(TOP_BASE)/2_floorplan.def -o $(TOP_SIGNOFF)
+	python3 scripts/top/signoff_config.py $(TOP_BASE)/2_floorplan.def --eco --layout $(TOP_ECO)/8_fix.def \
+	    --gds $(TOP_ECO)/cseq_top.gds -o signoff/cseq_top_eco.toml
 
 # Early sign-off on the placed layout
 .PHONY: top-early
-top-early: $(TOP_PLACED_DEF) $(CHAN_LEF) $(CHAN_LIB_SS) $(CHAN_LIB_FF) $(CHAN_ABSTRACT)/cseq_chan_TT.lib
+top-early: $(TOP_PLACED_DEF) $(CHAN_BASE_LEF) $(CHAN_BASE_LIB_SS) $(CHAN_BASE_LIB_FF) $(CHAN_BASE_LIB_TT)
 	signoff run $(TOP_SIGNOFF) --early $(TOP_PLACED_DEF)
 
 # Floorplan, grid and scan targets of the placed layout. The second run spoils a copy of the layout and
 # must fail, so that the check is seen to catch a fault.
-TOP_CHECK_ENV = TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" SRAM_LEF=$(SRAM_LEF) CHAN_LEF=$(CHAN_LEF) \
+TOP_CHECK_ENV = TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" SRAM_LEF=$(SRAM_LEF) CHAN_LEF=$(CHAN_BASE_LEF) \
     LIMITS=$(TOP_LIMITS) SIGNOFF_CONFIG=$(TOP_SIGNOFF) TOP_LAYER=$(patsubst MAX_ROUTING_LAYER=%,%,$(filter MAX_ROUTING_LAYER=%,$(TOP_PLACE))) \
     MAX_CHANNEL=12 KEEP_OUT=0.5 MAX_UTILIZATION=0.60 MAX_SCAN_EN_FANOUT=50
 TOP_CHECK_DEF ?= $(TOP_PLACED_DEF)
@@ -101,8 +103,8 @@ top-layout-check: $(TOP_CHECK_DEF)
 	@mkdir -p $(TOP_REPORTS)
 	$(TOP_CHECK_ENV) CHECK_DEF=$(TOP_CHECK_DEF) openroad -exit -no_init scripts/top/check_placed.tcl \
 	    > $(TOP_REPORTS)/layout_check.log 2>&1; status=$$?; grep -h "^pass\|^FAIL\|passed" $(TOP_REPORTS)/layout_check.log; exit $$status
-	python3 scripts/top/spoil_def.py $(TOP_CHECK_DEF) $(TOP_DIR)/spoiled.def
-	@if $(TOP_CHECK_ENV) CHECK_DEF=$(TOP_DIR)/spoiled.def openroad -exit -no_init scripts/top/check_placed.tcl \
+	python3 scripts/top/spoil_def.py $(TOP_CHECK_DEF) $(TOP_BASE)/spoiled.def
+	@if $(TOP_CHECK_ENV) CHECK_DEF=$(TOP_BASE)/spoiled.def openroad -exit -no_init scripts/top/check_placed.tcl \
 	    > $(TOP_REPORTS)/layout_check_spoiled.log 2>&1; then \
 	    echo "FAIL the layout check passed a spoiled layout"; exit 1; fi
 	@grep -q "^FAIL channels" $(TOP_REPORTS)/layout_check_spoiled.log && grep -q "^FAIL SRAM sides" $(TOP_REPORTS)/layout_check_spoiled.log \
@@ -113,11 +115,11 @@ top-layout-check: $(TOP_CHECK_DEF)
 # so the picture is drawn 2400 pixels wide.
 doc/images/cseq_top_placed.png: $(TOP_PLACED_DEF) flow/top/image.tcl
 	@mkdir -p $(@D)
-	@echo "source flow/top/image.tcl" > $(TOP_DIR)/image_driver.tcl
-	@echo "exit" >> $(TOP_DIR)/image_driver.tcl
-	TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" SRAM_LEF=$(SRAM_LEF) CHAN_LEF=$(CHAN_LEF) \
+	@echo "source flow/top/image.tcl" > $(TOP_BASE)/image_driver.tcl
+	@echo "exit" >> $(TOP_BASE)/image_driver.tcl
+	TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" SRAM_LEF=$(SRAM_LEF) CHAN_LEF=$(CHAN_BASE_LEF) \
 	    IMAGE_DEF=$(TOP_PLACED_DEF) IMAGE_PNG=$@ IMAGE_WIDTH=2400 QT_QPA_PLATFORM=offscreen \
-	    openroad -no_splash -gui $(TOP_DIR)/image_driver.tcl > $(TOP_DIR)/image.log 2>&1
+	    openroad -no_splash -gui $(TOP_BASE)/image_driver.tcl > $(TOP_BASE)/image.log 2>&1
 	@test -s $@
 
 .PHONY: top-image top-ci clean-top
@@ -125,7 +127,7 @@ top-image: doc/images/cseq_top_placed.png
 top-ci: top-place top-early top-layout-check
 
 clean-top:
-	rm -rf $(TOP_DIR)/*.odb $(TOP_DIR)/*.def $(TOP_DIR)/*.stamp $(TOP_DIR)/*.log $(TOP_REPORTS) $(TOP_DIR)/bumps
+	rm -rf $(TOP_BASE)/*.odb $(TOP_BASE)/*.def $(TOP_BASE)/*.stamp $(TOP_BASE)/*.log $(TOP_REPORTS) $(TOP_BASE)/bumps
 
 # Back end: clock trees, routing, finishing and GDS
 
@@ -151,74 +153,100 @@ TOP_CTS = CTS_BUFFERS="BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L" C
     HOLD_CELLS="HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R" \
     SETUP_MARGIN=10 HOLD_MARGIN=5
 
-TOP_BACK_ENV = $(TOP_ENV) LIBS_FF="$(LIBS_FF)" CHAN_LIB_FF=$(CHAN_LIB_FF) SDC_SHIFT=$(TOP_SDC_SHIFT) $(TOP_CTS) \
-    CHAN_CLOCK_LATENCY=$(CHAN_CLOCK_LATENCY) \
+TOP_BACK_ENV = $(TOP_ENV) LIBS_FF="$(LIBS_FF)" CHAN_LIB_FF=$(CHAN_BASE_LIB_FF) SDC_SHIFT=$(TOP_SDC_SHIFT) $(TOP_CTS) \
+    CHAN_CLOCK_LATENCY=$(CHAN_BASE_CLOCK_LATENCY) \
     ROUTED_REPAIR_HOOK=$(ROUTED_REPAIR_HOOK) ROUTER_CHECK_HOOK=$(ROUTER_CHECK_HOOK)
 TOP_BACK_FLOW := $(TOP_FLOW) flow/top/read_views.tcl flow/top/constraints.tcl flow/top/summary.tcl \
     $(ROUTED_REPAIR_HOOK) $(ROUTER_CHECK_HOOK)
 
 # Clock trees, setup and hold repair
-$(TOP_DIR)/4_cts.stamp: private STAMP_SETTINGS = $(TOP_CTS) $(TOP_PLACE) $(LIBS_SS) $(LIBS_FF) $(DONT_USE)
-$(TOP_DIR)/4_cts.stamp: $(TOP_DIR)/3_5_place_dp.odb $(CHAN_LIB_FF) $(CHAN_CLOCK_LATENCY) $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT) \
+$(TOP_BASE)/4_cts.stamp: private STAMP_SETTINGS = $(TOP_CTS) $(TOP_PLACE) $(LIBS_SS) $(LIBS_FF) $(DONT_USE)
+$(TOP_BASE)/4_cts.stamp: $(TOP_BASE)/3_5_place_dp.odb $(CHAN_BASE_LIB_FF) $(CHAN_BASE_CLOCK_LATENCY) $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT) \
     $(TOP_BACK_FLOW) \
     flow/top/cts.tcl FORCE
 	$(stamp)
-$(TOP_DIR)/4_cts.odb: $(TOP_DIR)/4_cts.stamp
+$(TOP_BASE)/4_cts.odb: $(TOP_BASE)/4_cts.stamp
 	@echo "layout cseq_top clock trees"
-	@$(TOP_BACK_ENV) $(LAYOUT) flow/top/cts.tcl > $(TOP_DIR)/4_cts.log 2>&1 \
-	    || { tail -30 $(TOP_DIR)/4_cts.log; exit 1; }
-	@grep -h "^cts:" $(TOP_DIR)/4_cts.log | grep -v " um from "
-$(TOP_DIR)/4_cts.def: $(TOP_DIR)/4_cts.odb
+	@$(TOP_BACK_ENV) $(LAYOUT) flow/top/cts.tcl > $(TOP_BASE)/4_cts.log 2>&1 \
+	    || { tail -30 $(TOP_BASE)/4_cts.log; exit 1; }
+	@grep -h "^cts:" $(TOP_BASE)/4_cts.log | grep -v " um from "
+$(TOP_BASE)/4_cts.def: $(TOP_BASE)/4_cts.odb
 
 .PHONY: top-cts
-top-cts: $(TOP_DIR)/4_cts.odb
+top-cts: $(TOP_BASE)/4_cts.odb
 
 # Routing: signals on M2 to M7, clock nets from M4 up, the kit's usual capacity adjustment
 TOP_ROUTE = CLOCK_LAYERS=M4-M7 ROUTING_ADJUSTMENT=0.25 ROUTE_ITERATIONS=64 ROUTED_HOLD_MARGIN=5 SCAN_ENABLE_PORT=scan_en
 
-$(TOP_DIR)/5_route.stamp: private STAMP_SETTINGS = $(TOP_ROUTE) $(TOP_CTS) $(TOP_PLACE)
-$(TOP_DIR)/5_route.stamp: $(TOP_DIR)/4_cts.odb $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT) $(TOP_BACK_FLOW) flow/top/route.tcl FORCE
+$(TOP_BASE)/5_route.stamp: private STAMP_SETTINGS = $(TOP_ROUTE) $(TOP_CTS) $(TOP_PLACE)
+$(TOP_BASE)/5_route.stamp: $(TOP_BASE)/4_cts.odb $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT) $(TOP_BACK_FLOW) flow/top/route.tcl FORCE
 	$(stamp)
-$(TOP_DIR)/5_route.odb: $(TOP_DIR)/5_route.stamp
+$(TOP_BASE)/5_route.odb: $(TOP_BASE)/5_route.stamp
 	@echo "layout cseq_top routing"
-	@$(TOP_BACK_ENV) $(TOP_ROUTE) $(LAYOUT) flow/top/route.tcl > $(TOP_DIR)/5_route.log 2>&1 \
-	    || { tail -30 $(TOP_DIR)/5_route.log; exit 1; }
-	@grep -h "^route:\|^global_route\|^detail_route\|^routed_repair" $(TOP_DIR)/5_route.log
-$(TOP_DIR)/5_route.def: $(TOP_DIR)/5_route.odb
+	@$(TOP_BACK_ENV) $(TOP_ROUTE) $(LAYOUT) flow/top/route.tcl > $(TOP_BASE)/5_route.log 2>&1 \
+	    || { tail -30 $(TOP_BASE)/5_route.log; exit 1; }
+	@grep -h "^route:\|^global_route\|^detail_route\|^routed_repair" $(TOP_BASE)/5_route.log
+$(TOP_BASE)/5_route.def: $(TOP_BASE)/5_route.odb
 
 # Fillers, final checks, parasitics and netlist
 TOP_FINISH = FILL_CELLS="$(foreach vt,$(VT),FILLER_ASAP7_75t_$(patsubst %VT,%,$(vt)) FILLERxp5_ASAP7_75t_$(patsubst %VT,%,$(vt)))"
 
-$(TOP_DIR)/6_final.stamp: private STAMP_SETTINGS = $(TOP_FINISH) $(TOP_ROUTE) $(TOP_CTS) $(TOP_PLACE)
-$(TOP_DIR)/6_final.stamp: $(TOP_DIR)/5_route.odb $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT) $(TOP_BACK_FLOW) flow/top/finish.tcl FORCE
+$(TOP_BASE)/6_final.stamp: private STAMP_SETTINGS = $(TOP_FINISH) $(TOP_ROUTE) $(TOP_CTS) $(TOP_PLACE)
+$(TOP_BASE)/6_final.stamp: $(TOP_BASE)/5_route.odb $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT) $(TOP_BACK_FLOW) flow/top/finish.tcl FORCE
 	$(stamp)
-$(TOP_DIR)/6_final.odb: $(TOP_DIR)/6_final.stamp
+$(TOP_BASE)/6_final.odb: $(TOP_BASE)/6_final.stamp
 	@echo "layout cseq_top finishing"
-	@$(TOP_BACK_ENV) $(TOP_ROUTE) $(TOP_FINISH) $(LAYOUT) flow/top/finish.tcl > $(TOP_DIR)/6_final.log 2>&1 \
-	    || { tail -30 $(TOP_DIR)/6_final.log; exit 1; }
-	@grep -h "^finish:\|^final" $(TOP_DIR)/6_final.log
-$(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.spef: $(TOP_DIR)/6_final.odb
+	@$(TOP_BACK_ENV) $(TOP_ROUTE) $(TOP_FINISH) $(LAYOUT) flow/top/finish.tcl > $(TOP_BASE)/6_final.log 2>&1 \
+	    || { tail -30 $(TOP_BASE)/6_final.log; exit 1; }
+	@grep -h "^finish:\|^final" $(TOP_BASE)/6_final.log
+$(TOP_BASE)/6_final.def $(TOP_BASE)/6_final.spef: $(TOP_BASE)/6_final.odb
 
 # ECO on the routed database: slew, load, fanout, setup and hold misses that routing left, with the scan
 # constants' case analysis lifted, since sign-off holds their pins to the kit's limits too. Slew and load are
 # repaired with a margin in percent of the limits.
-TOP_ECO = ECO_CONSTANT_PORTS="scan_en test_mode" ECO_SLEW_MARGIN=20 PORT_BUFFER=BUFx2_ASAP7_75t_R
+TOP_ECO_SETTINGS = ECO_CONSTANT_PORTS="scan_en test_mode" ECO_SLEW_MARGIN=20 PORT_BUFFER=BUFx2_ASAP7_75t_R
 
-$(TOP_DIR)/7_eco.stamp: private STAMP_SETTINGS = $(TOP_ECO) $(TOP_FINISH) $(TOP_ROUTE) $(TOP_CTS) $(TOP_PLACE)
-$(TOP_DIR)/7_eco.stamp: $(TOP_DIR)/6_final.odb $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT) $(TOP_BACK_FLOW) flow/top/eco.tcl FORCE
+$(TOP_BASE)/7_eco.stamp: private STAMP_SETTINGS = $(TOP_ECO_SETTINGS) $(TOP_FINISH) $(TOP_ROUTE) $(TOP_CTS) $(TOP_PLACE)
+$(TOP_BASE)/7_eco.stamp: $(TOP_BASE)/6_final.odb $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT) $(TOP_BACK_FLOW) flow/top/eco.tcl FORCE
 	$(stamp)
-$(TOP_DIR)/7_eco.odb: $(TOP_DIR)/7_eco.stamp
+$(TOP_BASE)/7_eco.odb: $(TOP_BASE)/7_eco.stamp
 	@echo "layout cseq_top ECO"
-	@$(TOP_BACK_ENV) $(TOP_ROUTE) $(TOP_FINISH) $(TOP_ECO) $(LAYOUT) flow/top/eco.tcl > $(TOP_DIR)/7_eco.log 2>&1 \
-	    || { tail -30 $(TOP_DIR)/7_eco.log; exit 1; }
-	@grep -h "^eco" $(TOP_DIR)/7_eco.log
-$(TOP_DIR)/7_eco.def $(TOP_DIR)/7_eco.spef $(TOP_DIR)/7_eco.v: $(TOP_DIR)/7_eco.odb
+	@$(TOP_BACK_ENV) $(TOP_ROUTE) $(TOP_FINISH) $(TOP_ECO_SETTINGS) ECO_START=$(TOP_BASE)/6_final.odb ECO_STAGE=7_eco \
+	    $(LAYOUT) flow/top/eco.tcl > $(TOP_BASE)/7_eco.log 2>&1 \
+	    || { tail -30 $(TOP_BASE)/7_eco.log; exit 1; }
+	@grep -h "^eco" $(TOP_BASE)/7_eco.log
+$(TOP_BASE)/7_eco.def $(TOP_BASE)/7_eco.spef $(TOP_BASE)/7_eco.v: $(TOP_BASE)/7_eco.odb
 
 .PHONY: top-eco
-top-eco: $(TOP_DIR)/7_eco.odb
+top-eco: $(TOP_BASE)/7_eco.odb
+
+# Release 1.1: release 1.0's routed top, timed again with the partition's ECO views and mended by the same
+# routed ECO. Outline, pins, trees and routing stay as released wherever nothing misses.
+TOP_ECO := $(BUILD)/cseq_top_eco
+CHAN_ECO_VIEWS := $(CHAN_ECO)/abstract/cseq_chan.lef $(CHAN_ECO)/abstract/cseq_chan_SS.lib \
+    $(CHAN_ECO)/abstract/cseq_chan_FF.lib $(CHAN_ECO)/reports/clock_latency.txt
+
+$(TOP_ECO)/8_fix.stamp: private STAMP_SETTINGS = $(TOP_ECO_SETTINGS) $(TOP_FINISH) $(TOP_ROUTE) $(TOP_CTS) $(TOP_PLACE)
+$(TOP_ECO)/8_fix.stamp: $(TOP_BASE)/7_eco.odb $(CHAN_ECO_VIEWS) $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT) $(TOP_BACK_FLOW) \
+    flow/top/eco.tcl FORCE
+	$(stamp)
+$(TOP_ECO)/8_fix.odb: $(TOP_ECO)/8_fix.stamp
+	@mkdir -p $(TOP_ECO)/reports
+	@echo "layout cseq_top ECO on release 1.0"
+	@$(TOP_BACK_ENV) $(TOP_ROUTE) $(TOP_FINISH) $(TOP_ECO_SETTINGS) RESULTS=$(TOP_ECO) REPORTS=$(TOP_ECO)/reports \
+	    CHAN_LEF=$(CHAN_ECO)/abstract/cseq_chan.lef CHAN_LIB=$(CHAN_ECO)/abstract/cseq_chan_SS.lib \
+	    CHAN_LIB_FF=$(CHAN_ECO)/abstract/cseq_chan_FF.lib CHAN_CLOCK_LATENCY=$(CHAN_ECO)/reports/clock_latency.txt \
+	    ECO_START=$(TOP_BASE)/7_eco.odb ECO_STAGE=8_fix $(LAYOUT) flow/top/eco.tcl > $(TOP_ECO)/8_fix.log 2>&1 \
+	    || { tail -30 $(TOP_ECO)/8_fix.log; exit 1; }
+	@grep -h "^eco" $(TOP_ECO)/8_fix.log
+$(TOP_ECO)/8_fix.def $(TOP_ECO)/8_fix.spef $(TOP_ECO)/8_fix.v: $(TOP_ECO)/8_fix.odb
+
+.PHONY: top-eco-fix
+top-eco-fix: $(TOP_ECO)/8_fix.odb
 
 # The last stage of the top's layout, whose database every view is written from
-TOP_FINAL_STAGE := 7_eco
+TOP_DIR := $(if $(ECO),$(TOP_ECO),$(TOP_BASE))
+TOP_FINAL_STAGE := $(if $(ECO),8_fix,7_eco)
 TOP_FINAL := $(TOP_DIR)/$(TOP_FINAL_STAGE).odb
 TOP_FINAL_DEF := $(TOP_DIR)/$(TOP_FINAL_STAGE).def
 TOP_FINAL_SPEF := $(TOP_DIR)/$(TOP_FINAL_STAGE).spef
@@ -232,8 +260,8 @@ $(TOP_GDS): $(TOP_FINAL) $(TOP_FINAL_DEF) $(CHAN_GDS) scripts/gds_merge.py
 	    $(foreach gds,$(CELL_GDS) $(CHAN_GDS),--gds $(gds)) --allow-empty fakeram7_256x32 --out $@
 
 .PHONY: top-route top-finish top-gds
-top-route: $(TOP_DIR)/5_route.odb
-top-finish: $(TOP_DIR)/6_final.odb
+top-route: $(TOP_BASE)/5_route.odb
+top-finish: $(TOP_BASE)/6_final.odb
 top-gds: $(TOP_GDS)
 
 # Insertion, skew, SRAM lead and forwarded clock of the trees. The second run takes the placed layout,

@@ -130,7 +130,11 @@ POWER_START_workload := load_start_ns
 POWER_START_idle := idle_start_ns
 POWER_DOWN_workload := none
 POWER_DOWN_idle := all
-POWER_BENCH := $(shell cat tb/bench.f)
+# The RTL and bench of the release: the ECO's patched copy, or with ECO= release 1.0's own
+POWER_SOURCES := $(if $(ECO),$(ECO_SRC)/)
+POWER_BENCH := $(addprefix $(POWER_SOURCES),$(shell cat tb/bench.f))
+POWER_RTL := $(addprefix $(POWER_SOURCES),$(sort $(wildcard rtl/sim/*.sv)) $(TOP_RTL))
+$(POWER_BENCH) $(POWER_RTL): $(if $(ECO),$(ECO_SRC)/design.json)
 POWER_CELLS := $(PLATFORM_DIR)/verilog/stdcell
 .SECONDARY: $(foreach run,idle workload,$(POWER_DIR)/rtl_$(run).log $(POWER_DIR)/$(run).vcd)
 
@@ -146,16 +150,16 @@ $(POWER_DIR)/cells/models.f: $(FIGURES_CELL_LEFS)
 	    | sed 's/^MACRO \(.*\)/module \1;\nendmodule/' > $(@D)/empty_cells.v
 	@ls $(@D)/*.v | sed 's|^|-v |' > $@
 
-$(POWER_DIR)/rtl.f: $(TOP_RTL) tb/bench.f
+$(POWER_DIR)/rtl.f: $(POWER_RTL) $(POWER_BENCH)
 	@mkdir -p $(@D)
-	@printf '%s\n' $(sort $(wildcard rtl/sim/*.sv)) $(TOP_RTL) $(POWER_BENCH) > $@
+	@printf '%s\n' $(POWER_RTL) $(POWER_BENCH) > $@
 
 $(POWER_DIR)/netlist.f: $(POWER_DIR)/cells/models.f $(FIGURES_TOP_NETLIST) $(FIGURES_CHAN_NETLIST) tb/bench.f
 	@printf '%s\n' "-f $<" rtl/macro/fakeram7_256x32.sv $(FIGURES_TOP_NETLIST) $(FIGURES_CHAN_NETLIST) \
 	    $(POWER_BENCH) $(FIGURES_SCRIPTS)/activity_dump.sv > $@
 
 # The bench on the RTL, for the window's start
-$(POWER_DIR)/rtl_%.log: $(POWER_DIR)/rtl.f $(TOP_RTL) $(POWER_BENCH)
+$(POWER_DIR)/rtl_%.log: $(POWER_DIR)/rtl.f $(POWER_RTL) $(POWER_BENCH)
 	@echo "simulation $* on the RTL"
 	@$(SIMULATE) $(call simulator_threads,$(FIGURES_THREADS)) -f $< --top cseq_tb +test=$* > $@.new 2>&1 \
 	    && grep -q "^BENCH PASS" $@.new && ! grep -q "^BENCH FAIL" $@.new \

@@ -44,4 +44,4 @@ $(SCAN_DIR)/placed/cseq_chan.v: FORCE
 
 scan-sim-placed: $(SCAN_DIR)/placed/cseq_chan.v
 	$(MAKE) scan-sim-chan scan-sim-top SCAN_CHAN_NETLIST=$(SCAN_DIR)/placed/cseq_chan.v \
-	    SCAN_TOP_NETLIST=$(TOP_DIR)/3_5_place_dp.v
+	    SCAN_TOP_NETLIST=$(TOP_BASE)/3_5_place_dp.v
