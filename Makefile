@@ -148,7 +148,7 @@ $(ECO_SRC)/design.json: $(ECO_DIR)/src.stamp
 	@for patch in $(ECO_PATCHES); do \
 	    patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch --quiet < $$patch || { echo "eco: $$patch does not apply"; exit 1; }; \
 	done
-	@sed -i 's|"\(rtl\|tb\)/|"$(ECO_SRC)/\1/|' $(ECO_SRC)/design.json $(ECO_SRC)/designs/*.json
+	@sed -i 's#"\(rtl\|tb\)/#"$(ECO_SRC)/\1/#' $(ECO_SRC)/design.json $(ECO_SRC)/designs/*.json
 	@find $(ECO_SRC) -type f -exec touch -r $(ECO_SRC)/design.json {} +
 	@echo "eco: $(words $(ECO_PATCHES)) patches applied in $(ECO_SRC)"
 ECO_CHAN_RTL := $(addprefix $(ECO_SRC)/,$(CHAN_RTL))
