@@ -183,11 +183,10 @@ $(ECO_SRC)/flow/%: $(ECO_SRC)/design.json ;
 
 # Size of the change, by function, for the record: the register inputs that it changes and the cells
 # that a patch of the routed database would need
-$(ECO_DIR)/compare.rpt: $(CHAN_BASE)/10_eco.def $(CHAN_BASE)/views/cseq_chan.v $(ECO_CHAN_NETLIST) scripts/eco/netlist_patch.py
+$(ECO_DIR)/compare.rpt: $(CHAN_BASE)/views/cseq_chan.v $(ECO_CHAN_NETLIST) scripts/eco/netlist_patch.py
 	@python3 scripts/eco/netlist_patch.py --old $(CHAN_BASE)/views/cseq_chan.v --new $(ECO_CHAN_NETLIST) \
-	    --def $(CHAN_BASE)/10_eco.def $(foreach lef,$(CELL_LEFS),--lef $(lef)) \
+	    $(foreach lef,$(CELL_LEFS),--lef $(lef)) \
 	    $(foreach lib,$(filter %.gz,$(LIBS_SS)),--lib $(lib)) --ignore scan_out --report $@
-$(CHAN_BASE)/10_eco.def: $(CHAN_BASE)/10_eco.odb
 $(CHAN_BASE)/views/cseq_chan.v: $(CHAN_BASE)/reports/final_func_SS.rpt
 
 .PHONY: chan-eco eco-compare

@@ -1,16 +1,18 @@
 #!/usr/bin/env python3
-"""Functional ECO patch: a change of cells that turns a routed layout into the logic of a netlist
-synthesized from changed RTL.
+"""Size of a functional change by function: the register inputs that a netlist synthesized from
+changed RTL changes against a routed layout's netlist, and the cells that a patch of the layout would
+need.
 
 Registers keep their names through synthesis and layout, while gates do not, so the two netlists
 are compared by function. Every net is simulated over the same random patterns, with registers and
 ports as free inputs, and a register input whose values differ has changed. Where the change
 enters through a new register, we look downstream of it for a signal that the layout already has
-once the register is held at the value that gives the old logic back, and move that signal's loads to one new gate of the
-old signal and the register. Whatever this leaves different is rebuilt from the new netlist's cone,
-taking every signal that the layout already has from the layout. The patched netlist is simulated
-again, with the new registers free and held at each value, before the patch is written as a Tcl
-script of database edits, each new cell placed at the middle of the pins that it connects to.
+once the register is held at the value that gives the old logic back, and move that signal's loads
+to one new gate of the old signal and the register. Whatever this leaves different is rebuilt from
+the new netlist's cone, taking every signal that the layout already has from the layout. The
+patched netlist is simulated again, with the new registers free and held at each value. Signals
+matched on random patterns are not proven equal, so the patch is a size estimate, and a patch that
+needs no proof copies the changed inputs' whole fan-in cones, which the report counts too.
 """
 
 import argparse
@@ -178,55 +180,6 @@ class Netlist:
             i += 2
 
 
-# Routed layout, from its DEF: placement and the pins of every net
-def def_unescape(name):
-    return re.sub(r"\\(.)", r"\1", name)
-
-
-class Layout:
-    def __init__(self, path):
-        self.place = {}
-        self.master = {}
-        self.pins = defaultdict(list)
-        section = None
-        net = None
-        in_pins = False
-        for line in Path(path).read_text().splitlines():
-            words = line.split()
-            if not words:
-                continue
-            if words[0] in ("COMPONENTS", "NETS", "PINS", "SPECIALNETS") and len(words) == 3:
-                section = words[0]
-                continue
-            if words[0] == "END":
-                section = None
-                continue
-            if section == "COMPONENTS" and words[0] == "-":
-                name = def_unescape(words[1])
-                self.master[name] = words[2]
-                if "(" in words:
-                    k = words.index("(")
-                    self.place[name] = (int(words[k + 1]), int(words[k + 2]))
-            elif section == "NETS":
-                if words[0] == "-":
-                    net = def_unescape(words[1])
-                    in_pins = True
-                    words = words[2:]
-                if in_pins:
-                    k = 0
-                    while k < len(words):
-                        if words[k] == "+" or words[k] == ";":
-                            in_pins = False
-                            break
-                        if words[k] == "(":
-                            inst, pin = def_unescape(words[k + 1]), words[k + 2]
-                            if inst != "PIN":
-                                self.pins[net].append((inst, pin))
-                            k += 4
-                        else:
-                            k += 1
-
-
 # Functional signatures: every net simulated over the same random patterns, with registers,
 # ports and clock gates as free inputs, so that equal signals of the two netlists match
 # however synthesis built them
@@ -316,12 +269,10 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--old", required=True, help="netlist of the routed layout")
     parser.add_argument("--new", required=True, help="netlist of the changed RTL")
-    parser.add_argument("--def", dest="layout", required=True, help="routed layout of the old netlist")
     parser.add_argument("--lef", action="append", required=True, help="cell LEF views")
     parser.add_argument("--lib", action="append", required=True, help="cell Liberty views, for the cells' functions")
     parser.add_argument("--prefix", default="eco")
     parser.add_argument("--ignore", action="append", default=[], help="output ports that scan rewired (prefix)")
-    parser.add_argument("--tcl", help="patch, as database edits")
     parser.add_argument("--report", required=True, help="summary of the patch")
     args = parser.parse_args()
 
@@ -329,7 +280,6 @@ def main():
     FUNCTIONS.update(liberty_functions(args.lib))
     old = Netlist(args.old, OUTPUTS)
     new = Netlist(args.new, OUTPUTS)
-    layout = Layout(args.layout)
     old_signature = Signatures(old)
     new_signature = Signatures(new)
 
@@ -605,119 +555,36 @@ def main():
     else:
         raise SystemExit("netlist_patch: the patched netlist still differs after four rounds")
 
-    # Placement: the middle of the placed pins of each new cell, new neighbors taken again
-    # after each pass
-    def old_places(old_net):
-        net = layout_net(old_net)
-        return [layout.place[i] for i, p in layout.pins.get(net, []) if i in layout.place]
-
-    members = defaultdict(list)
-    every = dict(new_cells)
-    every.update({inst: (master, connections) for inst, (master, cell, connections) in flops.items()})
-    for name, (cell, connections) in every.items():
-        for target in connections.values():
-            if target[0] == "new":
-                members[target[1]].append(name)
-    for (inst, pin), target in rewired.items():
-        if target[0] == "new":
-            members[target[1]].append(inst)
-    for old_net, target in moves.items():
-        if target[0] == "new":
-            for inst, pin in layout.pins.get(layout_net(old_net), []):
-                members[target[1]].append(inst)
-
-    position = {}
-    for _ in range(8):
-        for name, (cell, connections) in every.items():
-            places = []
-            for target in connections.values():
-                if target[0] == "old":
-                    places += old_places(target[1])
-                else:
-                    places += [position.get(m, layout.place.get(m)) for m in members[target[1]] if m != name]
-            places = [p for p in places if p is not None]
-            if places:
-                position[name] = (int(sum(p[0] for p in places) / len(places)), int(sum(p[1] for p in places) / len(places)))
-    for name in every:
-        if name not in position:
-            raise SystemExit(f"netlist_patch: no placed neighbor for {name}")
-
-    # Clock, scan enable and chain of each new flop from the nearest register of its clock
-    def distance(a, b):
-        return abs(a[0] - b[0]) + abs(a[1] - b[1])
-
-    beside = {}
-    for inst in flops:
-        clock = new_signature.of(new.insts[inst][1]["CLK"])
-        siblings = [name for name, (cell, pins) in old.insts.items()
-                    if SEQUENTIAL.match(cell) and not cell.startswith("ICG") and "CLK" in pins
-                    and name in layout.place and old_signature.of(pins["CLK"]) == clock]
-        if not siblings:
-            raise SystemExit(f"netlist_patch: no register shares the clock of {inst}")
-        beside[inst] = min(siblings, key=lambda s: distance(layout.place[s], position[inst]))
-
-    # Tcl
-    def tcl_net(target):
-        kind, name = target
-        if kind == "old":
-            return f"[$block findNet {{{layout_net(name)}}}]"
-        return f"$eco_net({name})"
-
-    out = ["# Generated by scripts/eco/netlist_patch.py: do not edit",
-           "set db [ord::get_db]",
-           "set block [ord::get_db_block]",
-           "set eco_cells {}",
-           "set eco_touched {}",
-           "proc eco_connect {iterm net} {",
-           "    if {$net eq \"NULL\"} { error \"eco: no net for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]\" }",
-           "    if {[$iterm getNet] ne \"NULL\"} { lappend ::eco_touched [$iterm getNet]; $iterm disconnect }",
-           "    $iterm connect $net",
-           "    lappend ::eco_touched $net",
-           "}"]
-    new_nets = sorted({t[1] for _, c in every.values() for t in c.values() if t[0] == "new"})
-    for name in new_nets:
-        out.append(f"set eco_net({name}) [odb::dbNet_create $block {{{name}}}]")
-    # Loads of each rectified signal, taken before the new cells join it
-    for index, old_net in enumerate(moves):
-        out.append(f"set moved({index}) [lmap iterm [[$block findNet {{{layout_net(old_net)}}}] getITerms] "
-                   "{ expr {[$iterm isInputSignal] ? $iterm : [continue]} }]")
-    for name, (cell, connections) in every.items():
-        x, y = position[name]
-        out.append(f"set inst [odb::dbInst_create $block [$db findMaster {cell}] {{{name}}}]")
-        out.append(f"$inst setLocation {x} {y}")
-        out.append("$inst setPlacementStatus PLACED")
-        out.append("lappend eco_cells $inst")
-        for pin, target in connections.items():
-            out.append(f"eco_connect [$inst findITerm {pin}] {tcl_net(target)}")
-    for inst in flops:
-        out.append(f"set flop [$block findInst {{{inst}}}]")
-        out.append(f"set sibling [$block findInst {{{beside[inst]}}}]")
-        out.append("eco_connect [$flop findITerm CLK] [[$sibling findITerm CLK] getNet]")
-        out.append("eco_connect [$flop findITerm SE] [[$sibling findITerm SE] getNet]")
-        out.append("eco_connect [$flop findITerm SI] [[$sibling findITerm SI] getNet]")
-        out.append("eco_connect [$sibling findITerm SI] [[$flop findITerm QN] getNet]")
-    for index, (old_net, target) in enumerate(moves.items()):
-        out.append(f"foreach iterm $moved({index}) {{ eco_connect $iterm {tcl_net(target)} }}")
-    for (inst, pin), target in rewired.items():
-        out.append(f"eco_connect [[$block findInst {{{inst}}}] findITerm {pin}] {tcl_net(target)}")
-    if args.tcl:
-        Path(args.tcl).write_text("\n".join(out) + "\n")
+    # Fan-in cones of the changed register inputs in the new netlist, down to registers and ports,
+    # which a patch that proves itself by construction would copy whole
+    cone = set()
+    stack = [net for key, net in changed] + [net for inst in flops for pin, net in new.insts[inst][1].items()
+                                              if pin not in ("CLK", "QN")]
+    while stack:
+        net = stack.pop()
+        driver = new.driver.get(net)
+        if driver is None or driver[0] == "port" or driver[0] in cone or is_register(new, driver[0]):
+            continue
+        cone.add(driver[0])
+        cell, pins = new.insts[driver[0]]
+        stack.extend(n for pin, n in pins.items() if pin not in OUTPUTS[cell] and n and not n.startswith("1'b"))
+    gates = sum(1 for cell, pins in new.insts.values() if not SEQUENTIAL.match(cell))
 
     shared = defaultdict(set)
     for net, old_net in frontier.items():
         shared[old_net].add(new_signature.of(net))
-    report = [f"endpoints changed: {len(changed)}",
+    report = [f"register inputs changed: {len(changed)} of {sum(1 for _ in endpoints(new))}",
+              f"gates in their fan-in cones: {len(cone)} of {gates}",
               f"old signals rectified two ways: {sum(1 for v in shared.values() if len(v) > 1)}",
               f"rectified by one gate: {sum(1 for n in frontier if n in cofactors and not (isinstance(cofactors[n][2], tuple) and cofactors[n][2][1] in tainted))}",
               f"cells for the rectified signals: {cells_for_moves}",
               f"rectified signals: {len(moves)}",
               f"endpoints rebuilt: {len(rewired)}",
               f"new registers: {len(flops)}",
-              f"new cells: {len(new_cells)}",
-              f"new nets: {len(new_nets)}"]
+              f"new cells of the patch: {len(new_cells)}"]
     report += [f"  rectified {layout_net(o)} ({len(old.loads.get(o, []))} loads)" for o in moves]
     report += [f"  rebuilt {inst}/{pin} ({rebuilt_cells[(inst, pin)]} cells)" for inst, pin in rewired]
-    report += [f"  new register {inst} ({flops[inst][0]}) clocked and chained beside {beside[inst]}" for inst in flops]
+    report += [f"  new register {inst} ({flops[inst][0]})" for inst in flops]
     Path(args.report).write_text("\n".join(report) + "\n")
     print("\n".join(line for line in report if not line.startswith("  ")))
 
