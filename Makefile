@@ -188,6 +188,7 @@ $(ECO_DIR)/compare.rpt: $(CHAN_BASE)/views/cseq_chan.v $(ECO_CHAN_NETLIST) scrip
 	    $(foreach lef,$(CELL_LEFS),--lef $(lef)) \
 	    $(foreach lib,$(filter %.gz,$(LIBS_SS)),--lib $(lib)) --ignore scan_out --report $@
 $(CHAN_BASE)/views/cseq_chan.v: $(CHAN_BASE)/reports/final_func_SS.rpt
+$(CHAN_BASE)/10_eco.def: $(CHAN_BASE)/10_eco.odb
 
 .PHONY: chan-eco eco-compare
 chan-eco: $(CHAN_ECO)/10_eco.odb
@@ -433,7 +434,7 @@ SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff:
 	@failed=""; mkdir -p $(SIGNOFF_OUT); \
-	$(MAKE) chan-handoff doc/images/cseq_chan_routed.png || failed="$$failed chan-build"; \
+	$(MAKE) chan-handoff doc/images/cseq_chan_routed.png $(if $(ECO),$(CHAN_BASE)/10_eco.def) || failed="$$failed chan-build"; \
 	( signoff run $(CHAN_SIGNOFF) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/cseq_chan > $(SIGNOFF_OUT)/cseq_chan.log 2>&1 ) & \
 	chan_run=$$!; \
 	$(MAKE) handoff || failed="$$failed top-build"; \
