@@ -271,18 +271,17 @@ PC 0 and PC 1 kept one window each per interval.
        refresh. The PC never refreshes again and its channel never enters
        power-down.
      - Moderate
-     - Open in release 1.0 and fixed after it (commit d969e61). The refresh
-       waits only for column words to its bank that no older row word holds,
-       and for one cycle after a row word is discarded. A column word behind
-       a PDE is then discarded as a protocol error once the PDE has issued.
-       The fix is laid out in run ``fix_signoff2``, whose partition passes
-       its sign-off; it is not released, since that run's top misses the
-       hold-buffer area and the clock figures.
+     - Open in release 1.0 and fixed in release 1.1 (the first patch in
+       ``eco/``). The refresh waits only for column words to its bank that no
+       older row word holds, and for one cycle after a row word is discarded.
+       A column word behind a PDE is then discarded as a protocol error once
+       the PDE has issued. Release 1.1 lays the fixed partition out again
+       inside release 1.0's floorplan and keeps release 1.0's top (run
+       ``release11``).
      - ``powerdown`` (a read behind its PDE on each channel), added with the
-       fix (commit 5aac1e8) and passing in CI (``ci_refresh_fix1``) and in the
-       top's sign-off bench of ``fix_signoff2``. It fails on the RTL of
-       release 1.0 (no refresh of bank 3 in its
-       window, and no channel enters power-down).
+       fix and passing in CI (``ci_eco1``) and in the sign-off benches of
+       ``release11``. It fails on the RTL of release 1.0 (no refresh of bank 3
+       in its window, and no channel enters power-down).
    * - 22
      - Bank *k* is open when its refresh window starts, and the host breaks
        the window with ACT *k* and RD *k* in consecutive cycles. The ACT waits
@@ -293,10 +292,9 @@ PC 0 and PC 1 kept one window each per interval.
      - As row 21. The ACT then issues tRFC after the refresh and the RD
        after the ACT, as the interface's conflict table states.
      - ``refresh`` (ACT and RD in the broken window of an open bank), added
-       with the fix (commit 5aac1e8) and passing in CI (``ci_refresh_fix1``)
-       and in the top's sign-off bench of ``fix_signoff2``.
-       It fails on the RTL of release 1.0 (no refresh of bank
-       4 in its window).
+       with the fix and passing in CI (``ci_eco1``) and in the sign-off
+       benches of ``release11``. It fails on the RTL of release 1.0 (no
+       refresh of bank 4 in its window).
    * - 23
      - REF_INT 64 and REF_WIN 48 are rewritten to 219 and 180 in one write
        early in a bank interval. REF_WIN reaches the partitions within a few
@@ -311,7 +309,7 @@ PC 0 and PC 1 kept one window each per interval.
        REF_INT first and REF_WIN after the next window start of PC 0. No RTL
        change.
      - ``refresh`` (a refresh held past its window at REF_WIN 180 and 48),
-       added after release 1.0 (commit 45e3f99, ``ci_refresh_fix1``). It fails on a copy that takes REF_WIN late or
+       added after release 1.0 and carried by release 1.1's first patch (``ci_eco1``). It fails on a copy that takes REF_WIN late or
        never counts a late refresh.
    * - 24
      - The floorplan document said each lockup latch behind a partition is

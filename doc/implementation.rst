@@ -12,9 +12,11 @@ Tcl script (``flow/chan/``, ``flow/top/``, with shared pieces in
 thing and saves a database and a DEF. The commands of the installed tools, and
 which tool runs each step, are kept in ``tools/`` (*Tools*, section Steps).
 
-The final layouts are run ``chan_route6`` for the partition and
+The final layouts of release 1.0 are run ``chan_route6`` for the partition and
 ``top_route10`` for the top, which sign-off judged in ``top_signoff2``. Every
-figure below comes from those runs unless another run is named. Figures of the
+figure below comes from those runs unless another run is named. Release 1.1
+keeps them and lays the partition out again with the refresh fix (section
+Release 1.1 on release 1.0's layouts, run ``release11``). Figures of the
 top rest on the partition's Liberty abstract and on the SRAM's typical-only
 timing view, so they are estimates.
 
@@ -901,6 +903,47 @@ timer fell from 106 to 1 while our worst own hold went from -17.2 to -40.0 ps
 and our setup WNS from +71.5 to +14.8 ps. Sign-off reads that layout at
 +11.1 ps of setup and +41.9 / +13.4 ps of own hold at SS and FF
 (``top_signoff2``).
+
+Release 1.1 on release 1.0's layouts
+=====================================
+
+Release 1.1 carries the refresh fix (*Design review findings*, rows 21 and
+22) on release 1.0's layouts. The RTL, the bench and the layout scripts that
+built release 1.0 stay as they were, so that make rebuilds its layouts exactly.
+The fix and its bench steps are patches in ``eco/``, which make applies in
+order to a copy of the sources in ``build/eco/src``. The copy's design files
+name its RTL and bench, and the ECO's sign-off configurations
+(``signoff/cseq_chan_eco.toml``, ``signoff/cseq_top_eco.toml``) read them.
+``make ... ECO=`` builds and hands off release 1.0 instead.
+
+The partition's floorplan is frozen at release 1.0's. Stage 1 takes the core
+size from the settings (57.348 x 114.750 um, release 1.0's), checks that the
+netlist fills it to within 3 points of 60%, and stops on any pin that is not
+where release 1.0's pin order (``flow/chan/release1_pins.csv``) has it. The
+power grid follows from the outline. So the partition's LEF keeps release
+1.0's outline, pins and obstructions, and the top's floorplan holds.
+
+The fix changes the function of 344 of the partition's 5,137 register inputs,
+and their fan-in cones hold 6,262 of the new netlist's 18,687 gates
+(``make eco-compare``). A patch of the routed database by signal matching
+needed about 1,500 cells and failed sign-off's equivalence proof, and a patch
+that needs no proof would copy those cones whole (run record *Release 1.1: the
+refresh fix on release 1.0's layouts*). The partition is therefore
+synthesized from the patched copy as release 1.0 was and laid out again by the
+copy's flow, inside the frozen floorplan (``build/cseq_chan_eco``). The third
+patch adds the tree stage's freeze of a buffer that stands alone on an input,
+which a new layout needs.
+
+The top's stages up to its routed ECO read release 1.0's partition views
+(``build/cseq_chan/abstract``), so they rebuild release 1.0's top exactly. A
+further routed ECO stage, ``8_fix`` (``build/cseq_top_eco``), reads release
+1.0's ``7_eco`` database with the new partition's views and runs the same
+repair as ``7_eco``: it counts the misses, inserts port buffers where a port
+meets logic, repairs slew, load, setup and hold where they miss, routes the
+changed nets and fails if any kind grew. Its sign-off configuration keeps
+release 1.0's outline, pins, pin order, clock tree, placement and logic
+(buffers may be added), and sets the ECO's own targets: no cell of release 1.0
+moved, removed or resized, and at most 100 cells added.
 
 Views, GDS and hand-off
 =======================

@@ -30,8 +30,13 @@ tables below name. Its top sign-off passed the mutant check that
 ``top_signoff2`` had failed on an earlier bench, so the top is open only on
 its three "tool:" rows. The release bars (run ``release1_bars``, on a new
 clean checkout whose layouts came out equal byte for byte) pass the partition
-and fail the top on those three rows alone. The views have not been read into
-a separate integration flow.
+and fail the top on those three rows alone. The release 1.1 candidate rests on
+run ``release11``: the partition laid out again with the refresh fix inside
+release 1.0's floorplan passes its whole sign-off, and release 1.0's top with
+eight more hold buffers is open on the same three rows. Its clock figures are
+release 1.0's at the top, and the partition's own change by a few ps (ch_clk
+356.4 ps, skew 13.1 ps). The views have not been read into a separate
+integration flow.
 
 Hand-off views
 ==============
@@ -40,9 +45,19 @@ Hand-off views
 ``build/handoff/cseq_chan`` (``make chan-handoff`` alone) and the top's to
 ``build/handoff/cseq_top``. ``make signoff`` builds both on its way, each
 before that level's sign-off. Every view is written from the level's last
-routed layout (``10_eco`` in the partition, ``7_eco`` at the top), the timing
-views and parasitics one corner and one mode per session. In the table,
+routed layout, the timing views and parasitics one corner and one mode per
+session. In release 1.1 these are the partition laid out again with the
+refresh fix (``build/cseq_chan_eco``, stage ``10_eco``) and release 1.0's
+routed top after its second routed ECO (``build/cseq_top_eco``, stage
+``8_fix``). ``make handoff ECO=`` writes release 1.0's set. In the table,
 ``<level>`` is ``cseq_chan`` or ``cseq_top``.
+
+Against release 1.0, the partition's outline, pins, pin order and LEF are
+unchanged (the LEF is equal byte for byte), and so are the top's outline,
+pins, pin order, clock trees and the place of every cell. The top gains a few
+hold buffers from its routed ECO. Every other view is new: both GDS files, the
+Liberty views, the netlists and the parasitics, since the partition's layout
+is new.
 
 .. list-table::
    :header-rows: 1
@@ -1197,12 +1212,10 @@ Other open points:
   A column word that waits behind an older row word, a PDE or an ACT that the
   refresh holds, keeps its bank's refresh waiting and the PC stops
   refreshing. An ACT and a read sent to a bank inside its refresh window are
-  enough. The fix follows release 1.0 on the main line and was laid out in
-  run ``fix_signoff2``, whose top is not yet fit to release (run record
-  *Refresh fix laid out: fix_signoff1, fix_signoff2*). Until a release
-  carries it, the host must not send a row command and
-  a column command to the same bank inside that bank's refresh idle span,
-  and must send nothing but PDX after PDE, as the interface already requires.
+  enough. Release 1.1 carries the fix. Only a host of release 1.0 must keep
+  to this rule: send no row command and column command to the same bank
+  inside that bank's refresh idle span, and nothing but PDX after PDE, as the
+  interface already requires.
 * Two behaviours that a host sees have changed since the previous notes. A
   PDE at the head of the row queue now waits for every pending refresh
   (*Kythnos-CSEQ interface*, section Conflicts), and a new ``REF_INT`` takes

@@ -8,6 +8,14 @@ design specification* and *Kythnos-CSEQ interface*. The hardened partition is
 tested where it stands: its eight copies are the ``u_chan0`` to ``u_chan7`` of
 the design, and ``dut.u_chan0`` gives the partition's power activity.
 
+The bench in ``tb/`` is release 1.0's. Release 1.1 applies its changes to a
+copy of the sources (``eco/``): the read behind a PDE and the broken window of
+an open bank, with the fix they show, and the exits at tXP 2 of
+``powerdown``. This document describes the bench of release 1.1.
+``make eco-bench-checks`` runs the bench's checks on spoiled RTL in the copy,
+and any other bench target, ``bench-rtl`` among them, runs there with
+``make -C build/eco/src`` after ``make eco-src``.
+
 Structure
 =========
 

@@ -23,6 +23,17 @@ Judge a layout idea at placement or global route. Start detailed routing only
 with no overflow and timing nearly met, and mend the last misses in the ECO
 stage on the routed database rather than by rerunning the flow.
 
+## Changes after a release
+
+A released design's RTL, bench and layout scripts stay as they were, so that
+make keeps rebuilding its layouts exactly. A later change goes into `eco/` as a
+patch (`git diff` of the files, with a first line that says what it does),
+numbered in the order in which make applies them to the copy in
+`build/eco/src`. The copy's RTL, bench and flow build the next release, and
+`signoff/*_eco.toml` judge it with a `[frozen]` table against the released
+layouts. Bench targets of the copy run with `make eco-bench-checks`, and
+`make ... ECO=` builds the released design alone.
+
 ## Release run
 
 A release is judged on a clean checkout of its commit, never on a working
