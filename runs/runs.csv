@@ -64,3 +64,10 @@ fix_signoff2,2026-12-21,ee6b137,cseq_chan,make signoff,clean checkout; THREADS 8
 fix_signoff2,2026-12-21,ee6b137,cseq_top,make signoff,same checkout; TOP_THREADS 4,35.1,0,-257.5,0,0,61044,7941.9,SIGNOFF FAIL (22 pass): shift SS audit timed out after 60 min (clocks; sdc; constrained; exceptions) and the three tool rows; mutants 26 of 30 and 18 of 20; flat timing pass (+34.8; +38.0 / +13.2 ps); own hold +38.1 / +13.2 ps; hold-buffer area 11.59% (miss); core_clk skew 141.9 ps (miss); idle power not measured; not released
 ci_main1,2026-12-21,ee6b137,both,CI,.ci/run on a clean clone of the main line after release 1.0 with an empty HOME (code equal to the landing head; only documents; run records and the top sign-off patience differ),,,,,,,,pass in 1234 s; the top release run was ending beside it
 ci_main2,2026-12-21,b09ed13,both,CI,.ci/run on a clean clone of the landing head with an empty HOME,,,,,,,,pass in 1206 s; top bench and mutants and the partition bench in parallel with the partition to placement
+eco_patch1,2026-12-21,4c4e2f7 (before),cseq_chan,ECO patch,patch made on release 1.0's synthesized netlist; development build,23.6,0,16.1,0,0,,,1252 cells added and 392 removed; met timing in the flow; sign-off equiv failed (729 registers differ) and gate simulation failed with bad slot parity; not used
+eco_patch2,2026-12-21,4c4e2f7 (before),cseq_chan,ECO patch,patch made on the netlist of release 1.0's routed partition; development build,22.3,0,16.8,0,0,,,1505 cells added and 455 removed; own simulation check passed on 5137 register inputs; sign-off equiv failed (913 registers differ); not used
+eco_layout1,2026-12-21,4c4e2f7,cseq_chan,route + ECO,fixed netlist laid out again inside release 1.0's floorplan; development build,97.5,0,14.2,0,0,,,LEF equal to release 1.0's; sign-off equiv passed; its rtl check read release 1.0's RTL through a fault in the ECO copy's design files (32 col_queue_banks registers differ; fixed in c1ab5a2)
+release11_try,2026-12-21,c1ab5a2,both,make signoff,clean checkout; stopped,,,,,,,,killed: out of memory (the top's tree stage and sign-off processes) with CI running beside it on the same machine
+ci_eco1,2026-12-21,ae2614a,both,CI,.ci/run on a clean clone with an empty HOME,,,,,,,,pass in 1299 s; the ECO copy's bench checks and the ECO configurations' top bench (22 of 22) coverage mutants and partition bench (15 of 15)
+release11,2026-12-21,2d79a81,cseq_chan,make signoff,clean checkout (first attempt on ae2614a stopped at the frozen check; layouts kept); THREADS 8; SIGNOFF_FLAGS=--record; signoff 1.6d,107.4,0,10.5,0,0,26208,3921.2,SIGNOFF PASS (28 checks; frozen outline pins and pin order pass; 1126 cells added 1029 removed 16831 resized 25082 moved); mutants 28 of 30 and 19 of 20; utilization 60.15%; die 6767.7 um2 as release 1.0; LEF equal to release 1.0's; hold-buffer area 2.19%
+release11,2026-12-21,2d79a81,cseq_top,make signoff,same checkout; TOP_THREADS 4; 8_fix on release 1.0's 7_eco,11.1,0,-257.1,0,0,56892,7645.5,SIGNOFF OPEN (27 pass; open only on the three tool rows; PHY hold -257.1 SS -188.1 TT -146.7 FF; frozen pass with 8 cells added and none moved; goals 7 of 7; levels pass); mutants 26 of 30 and 18 of 20; flat timing pass (+3.6; +18.1 / +6.4; shift +36.9 / +9.1); hold-buffer area 7.49%; core_clk skew 106.0 ps (miss as release1); release 1.0's 7_eco.def rebuilt equal byte for byte; own hold +41.9 / +13.4 ps func and +40.6 / +13.4 ps shift; idle power 10.84% / 12.71% / 11.21% (block); make signoff took 7794 s and failed only on figures-clocks and the top not signed off

@@ -11,14 +11,17 @@ one top level, `cseq_top`, holding eight copies of a hardened channel partition,
 
 ![Routed top level: eight partitions on the south edge, the SRAM band above](doc/images/cseq_top_routed_small.png)
 
-Release 1.0 is described below. The partition `cseq_chan` passes the whole
-sign-off (SIGNOFF PASS, 27 checks). The top `cseq_top` is routed to GDS, and
-its whole sign-off gives SIGNOFF OPEN: 26 checks pass, and it is open only on
-the three rows that the sign-off command cannot judge on an abutted hardened
-partition, which start with "tool:" in `signoff/pending`. Both come from one
-`make signoff` on a clean checkout (run `release1`). The design as a whole is
-**not signed off**. The top is not signed off while the "tool:" rows stand,
-and the project's own clock check misses the core_clk skew target.
+The release 1.1 candidate is described below. It carries the refresh fix of review rows 21
+and 22 on release 1.0's layouts: the partition `cseq_chan` is laid out again
+from the fixed RTL inside release 1.0's floorplan, and release 1.0's routed top
+`cseq_top` takes the new partition through a second routed ECO that only adds
+buffers. The partition passes the whole sign-off (SIGNOFF PASS, 28 checks,
+the frozen check among them). The top's whole sign-off gives SIGNOFF OPEN: 27 checks pass, the frozen check among them, and it is open only on the three rows that the sign-off command cannot judge on an abutted hardened partition, which start with "tool:" in `signoff/pending`.
+Both come from one `make signoff` on a clean checkout (run `release11`). The
+release bars (`make release`) have not yet been run on that checkout, so
+release 1.1 is not yet declared. The design as a whole is **not signed off**.
+The top is not signed off while the "tool:" rows stand, and the project's own
+clock check misses the core_clk skew target.
 
 The RTL was frozen at commit 861d5c2. Up to release 1.0 it changed four times,
 each for a report, a review or a failing test named in its commit: the
@@ -26,46 +29,112 @@ register file and configuration copies on gated clocks (0321413) and the bus
 port registers on gated clocks (0b00a0a), both for the idle-power check and
 each after its own review, a refresh that waited for a PDE while the PDE
 waited for it (859fb01), and a REF_INT written mid-interval that left PC 1 a
-bank off PC 0 (dc86410). The last two were found by the testbench.
+bank off PC 0 (dc86410). The last two were found by the testbench. Release 1.1
+changes it once more, by the refresh fix, which is a patch in `eco/` that make
+applies to a copy of the RTL, so that `rtl/` stays release 1.0's.
 
 ## Targets and results
 
-All figures are from run `release1` (commit b312adb, `make signoff` on a clean
+All figures are from run `release11` (commit 2d79a81, `make signoff` on a clean
 checkout at 8 threads for the partition and 4 for the top) unless the Run
-column names another run of `runs/runs.csv`. They are the figures of release
-1.0; the main line after it carries the refresh fix, whose layout differs
-(section After release 1.0).
+column names another run of `runs/runs.csv`. They are the figures of the
+release 1.1 candidate. Release 1.0's are in run record *Release run: release1*.
 
 | Target | Limit | Partition | Top | Run |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS, 27 checks | OPEN: 26 pass, open on the three "tool:" rows | release1 |
-| Release bars (`signoff run --release`) | nothing open | PASS, 28 checks | FAIL on the three "tool:" rows alone, 27 pass | release1_bars |
-| Mutants, all and control | ≥ 85% and ≥ 70% | 28 of 30, 19 of 20 | 26 of 30, 18 of 20 | release1 |
-| Setup at SS, routed, both modes | ≥ 0 | +128.7 ps | +11.1 ps | release1 |
-| Hold at SS and FF, routed, both modes | ≥ 0 | +9.1 ps | own endpoints: +41.9 / +13.4 ps func, +40.5 / +13.4 ps shift; PHY inputs −262.2 / −146.3 ps ("tool:") | release1 (`make top-own-hold` for the top's own) |
-| Flat timing across the hierarchy, SS and FF | ≥ 0 | | func: setup +3.6 ps, hold +18.9 / +6.2 ps; shift: hold +41.9 / +13.4 ps; 624 abutted nets bridged | release1 |
-| Sustained column rate (`bench_col_per_kcycle`) | ≥ 7,996 | 8,000 | 8,000 | release1 |
-| Uncontended latency (`bench_col_latency_max`) | ≤ 11 cycles | 10 | 10 | release1 |
-| Outline | ≤ 6,770 um2, height/width 1.95 to 2.05; ≤ 96,000 um2 | 6,767.7 um2, 1.982 | 95,990 um2 | release1 |
-| Placed cells, whole block | about 234,000 (first estimate) | 26,111 | 56,884; whole block 265,772 placed, 222,286 from synthesis | cells2 |
-| Partition utilization | 60%, within 3 points | 60.38% | | release1 |
-| Channels between partitions | ≤ 12 um | | 9.828 um | release1 |
-| SLVT share | ≤ 32% | 0% | 0% | release1 |
-| Static IR drop per rail | 1.0% / 2.0% | 0.20% | 0.77% | release1 |
-| Insertion ch_clk / cfg_clk / core_clk, mean within 80 ps | 350 / 420 / 595 ps | ch_clk 355.1 ps | cfg_clk 443.3 ps; core_clk 603.3 ps at the top's registers, 607.1 to 626.5 ps at the partitions', 613.2 ps over both levels | release1 |
-| Skew per domain | ≤ 80 ps | ch_clk 16.4 ps, core_clk 6.5 ps | core_clk 106.0 ps (miss), cfg_clk 3.8 ps | release1 |
-| core_clk skew across levels | ≤ 100 ps | | 106.0 ps (miss); means 12.9 ps apart | release1 |
-| Hold-buffer area | < 8% / < 10% | 2.10% | 7.48% (every HB cell counted) | release1 |
-| Idle power ratio, all channels in power-down | ≤ 15% | 10.86% (TT) | 12.71% of the top's own cells, 11.22% of the whole block (TT) | release1 |
-| Scan shift through every chain | all pass | 8 chains | 8 chains through the top and all eight partitions | release1 |
-| Four-state check after reset | no unknown control output | | pass | xcheck2 |
+| Sign-off verdict | SIGNOFF PASS | PASS, 28 checks | OPEN: 27 pass, open on the three "tool:" rows | release11 |
+| Frozen against release 1.0 (ECO) | kept items unchanged | outline, pins, pin order: pass | outline, pins, pin order, clock tree, placement, logic: pass | release11 |
+| ECO's own targets (top) | no cell of 1.0 moved, removed or resized; ≤ 100 added | | 0, 0, 0; 8 added | release11 |
+| Release bars (`signoff run --release`) | nothing open | not run for 1.1 | not run for 1.1 | |
+| Mutants, all and control | ≥ 85% and ≥ 70% | 28 of 30, 19 of 20 | 26 of 30, 18 of 20 | release11 |
+| Setup at SS, routed, both modes | ≥ 0 | +107.4 ps | +11.1 ps | release11 |
+| Hold at SS and FF, routed, both modes | ≥ 0 | +10.5 ps | own endpoints: +41.9 / +13.4 ps func, +40.6 / +13.4 ps shift; PHY inputs −257.1 / −146.7 ps ("tool:") | release11 (`make top-own-hold` for the top's own) |
+| Flat timing across the hierarchy, SS and FF | ≥ 0 | | func: setup +3.6 ps, hold +18.1 / +6.4 ps; shift: hold +36.9 / +9.1 ps; 624 abutted nets bridged | release11 |
+| Sustained column rate (`bench_col_per_kcycle`) | ≥ 7,996 | 8,000 | 8,000 | release11 |
+| Uncontended latency (`bench_col_latency_max`) | ≤ 11 cycles | 10 | 10 | release11 |
+| Outline | ≤ 6,770 um2, height/width 1.95 to 2.05; ≤ 96,000 um2 | 6,767.7 um2, 1.982 (release 1.0's) | 95,990 um2 (release 1.0's) | release11 |
+| Placed cells, whole block | about 234,000 (first estimate) | 26,208 | 56,892; whole block 266,556 placed | release11 |
+| Partition utilization | 60%, within 3 points | 60.15% | | release11 |
+| Channels between partitions | ≤ 12 um | | 9.828 um | release11 |
+| SLVT share | ≤ 32% | 0% | 0% | release11 |
+| Static IR drop per rail | 1.0% / 2.0% | 0.22% | 0.77% | release11 |
+| Insertion ch_clk / cfg_clk / core_clk, mean within 80 ps | 350 / 420 / 595 ps | ch_clk 356.4 ps | cfg_clk 443.3 ps; core_clk 603.3 ps at the top's registers, 607.3 to 626.8 ps at the partitions', 613.4 ps over both levels | release11 |
+| Skew per domain | ≤ 80 ps | ch_clk 13.1 ps, core_clk 8.1 ps | core_clk 106.0 ps (miss), cfg_clk 3.8 ps | release11 |
+| core_clk skew across levels | ≤ 100 ps | | 106.0 ps (miss); means 13.1 ps apart | release11 |
+| Hold-buffer area | < 8% / < 10% | 2.19% | 7.49% (every HB cell counted) | release11 |
+| Idle power ratio, all channels in power-down | ≤ 15% | 10.84% (TT) | 12.71% of the top's own cells, 11.21% of the whole block (TT) | release11 |
+| Scan shift through every chain | all pass | 8 chains | 8 chains through the top and all eight partitions | release11 |
+| Four-state check after reset | no unknown control output | | pass | release11 |
 
 Figures of the top rest on the partition's Liberty abstract and on the SRAM's
 typical-only timing view, so they are estimates. The own checks ran on the
 sign-off runs' final netlists and parasitics. The placed-cell figures count no
-taps or fillers. Sign-off's DRC samples the layout (198 of the top's 990
-windows, 36 of the partition's 72), and its LVS traces metal and vias to the
-cell pins, since the kit has no LVS deck.
+taps or fillers. Sign-off's DRC samples the layout, and its LVS traces metal
+and vias to the cell pins, since the kit has no LVS deck.
+
+## Release 1.1
+
+Release 1.1 is the refresh fix of review rows 21 and 22 on release 1.0's
+layouts, with the bench step that closes review row 20. Its layouts, sign-off
+runs and own checks are those of run `release11`, which `make signoff
+SIGNOFF_FLAGS=--record` made from a clean checkout of commit 2d79a81 (run
+record *Release 1.1: the refresh fix on release 1.0's layouts*). The commits
+after it change documents and run records only. `make release` was not run on
+that checkout within the session, so the release is not yet declared; the
+top would fail its bars on the three "tool:" rows, as release 1.0's did.
+
+What changed since 1.0, and why:
+
+- `rtl/`, `tb/` and the layout scripts stay release 1.0's, so that make
+  rebuilds release 1.0's layouts; `release11` rebuilt both equal byte for byte.
+  The fix and the bench steps are patches in `eco/`, applied to a copy of the
+  sources: the refresh fix with the bench steps that show it, the bench step
+  of review row 20 (`make eco-bench-checks` runs it on a copy without the
+  `act_vld` term, where it fails), and the tree stage's freeze of a buffer
+  alone on an input, which a new layout of the partition needs.
+- The partition's floorplan is frozen at release 1.0's: core size and pin
+  order are committed inputs, and the floorplan stage stops on any pin out of
+  place.
+- The fix changes the function of 344 of the partition's 5,137 register
+  inputs, whose fan-in cones hold 6,262 of the new netlist's 18,687 gates
+  (`make eco-compare`). A patch of the routed partition by signal matching
+  (1,505 cells) failed sign-off's equivalence proof, so the partition was laid
+  out again from the fixed netlist inside the frozen floorplan. Its LEF is
+  equal byte for byte to release 1.0's.
+- The top keeps release 1.0's layout up to its routed ECO, which reads release
+  1.0's partition views, and a second routed ECO (`8_fix`) times it with the
+  new views and adds 8 hold buffers.
+
+| Frozen check against release 1.0 | Kept, all passing | Cells added, removed, resized, moved | Nets rerouted |
+|---|---|---|---|
+| `cseq_chan` | outline, pins, pin order | 1,126, 1,029, 16,831, 25,082 (laid out again) | 27,333 |
+| `cseq_top` | outline, pins, pin order, clock tree, placement, logic | 8, 0, 0, 0 | 16 |
+
+Closed in 1.1: the two refresh deadlocks (the `powerdown` and `refresh` runs
+that fail on release 1.0's RTL pass at both levels' sign-off benches); review
+row 20, an activate lost at a port gate; the partition's whole sign-off with
+the frozen check; every check of the top's sign-off that the command can judge,
+with the frozen check and the ECO's own targets; flat timing, scan shift, the
+four-state check, hold-buffer area, SLVT share, utilization, channels and idle power at both levels. The
+host rule of release 1.0 is no longer needed.
+
+Open in 1.1, each in `signoff/pending` or the review table:
+
+- The three "tool:" rows of the top (parasitics of 624 abutted nets, port
+  buffers at 616 ports, hold on 592 PHY inputs at −257.1 ps SS and −146.7 ps
+  FF). Flat timing stands in and meets every path.
+- core_clk skew, 106.0 ps at the top's registers and across levels (limits 80
+  and 100), and three SRAM clock pins 88.7 to 135.1 ps ahead of their
+  trackers' registers, as in release 1.0, since the top's trees are release
+  1.0's.
+- The release bars have not been applied to release 1.1.
+- The bench cannot see a read request lost at a port gate (a copy without the
+  `rsv_req_vld` term passes every run), and the tXP-load mutant acts only at
+  tXP 0, outside the legal range.
+
+The hand-off set keeps release 1.0's outline, pins, pin order and partition
+LEF; both GDS files, the Liberty views, the netlists and the parasitics are
+new (*Kythnos-CSEQ integration notes*, section Hand-off views).
 
 ## Release 1.0
 
@@ -114,56 +183,33 @@ Open in 1.0, each in `signoff/pending` or the review table:
   review findings*, Review of the later changes). A column word that waits
   behind an older row word (a PDE, or an ACT that the refresh holds) keeps
   its bank's refresh waiting, and the PC stops refreshing. The second case
-  needs only an ACT and a read to a bank sent into its refresh window. The
-  fix and the bench steps that show it follow release 1.0 on the main line;
-  their layout is not yet fit to release (section After release 1.0).
+  needs only an ACT and a read to a bank sent into its refresh window.
+  Release 1.1 carries the fix; with release 1.0 the host rule of
+  *Kythnos-CSEQ integration notes* (section Estimates and open items) avoids
+  them. A layout of the fix from scratch (run `fix_signoff2`) moved the
+  partition's outline and doubled the top's hold repair, and was not
+  released (run record *Refresh fix laid out: fix_signoff1, fix_signoff2*).
 - The testbench cannot see an activate lost at a port gate, and the tXP-load
   mutant acts only at tXP 0, outside the legal range.
 
-## After release 1.0
-
-Release 1.0 is commit cb2c852. The main line after it carries the refresh fix
-(commit d969e61) with its bench steps (5aac1e8, 45e3f99), and a flow change
-that the fix's layout called for (ee6b137: the partition's tree stage freezes a
-buffer that stands alone on an input, since its repair had removed one on
-`ch_rst_n` and left the port bare). `make signoff` at this line lays out the
-fixed RTL. Run `fix_signoff2` did so on a clean checkout of ee6b137 (run record
-*Refresh fix laid out: fix_signoff1, fix_signoff2*):
-
-- `cseq_chan` passes its whole sign-off (SIGNOFF PASS, 27 checks; setup
-  +67.6 ps, hold +9.0 ps, mutants 28 of 30 and 19 of 20).
-- `cseq_top` fails: its three "tool:" rows stand as in release 1.0, and the
-  sign-off session that audits shift mode at SS did not end within its 60
-  minutes, which fails the clocks, sdc, constrained and exceptions checks.
-  The cause of that time-out was not looked into. The top's sign-off
-  configuration now gives each session 80 minutes (patience 4), since the
-  same session took 58.8 of its 60 minutes in `release1_bars`; no run has
-  used that setting yet.
-- The own checks pass for scan shift, the four-state check, flat timing
-  (func setup +34.8 ps, hold +38.0 / +13.2 ps) and the top's own hold, and
-  miss the top's hold-buffer area (11.59% against 10%) and the clock figures
-  (core_clk skew 141.9 ps; four SRAM clock pins more than 80 ps ahead). Idle
-  power was not measured, since the area and power target stopped at the
-  hold-buffer area.
-
-The top's RTL is the same as in release 1.0, and only the partition's
-abstract changed, yet the top's tree stage ended its setup repair at -80.9 ps
-and doubled its hold repair. The fix is therefore not released. Until a
-release carries it, the host rule of *Kythnos-CSEQ integration notes*
-(section Estimates and open items) avoids the two deadlocks. The next steps
-are in that run record.
-
 ## Building and testing
 
+The RTL, bench and layout scripts are release 1.0's, so that make rebuilds its
+layouts exactly. Release 1.1's changes are patches in `eco/`, which make
+applies in order to a copy of the sources in `build/eco/src`; the copy builds
+release 1.1 and its sign-off configurations are `signoff/*_eco.toml`. Every
+target builds release 1.1 unless `ECO=` is given, which builds release 1.0.
+
 The test command of every landing is `make ci` (run by `.ci/run`). It checks
-the installed tools, runs the sign-off command's lock, design and bench checks
-at both levels and its coverage and mutant checks at the top, takes the
-partition from RTL through placement with its flow checks, equivalence against
-the RTL, early sign-off and layout target check, and runs early sign-off on the
-top's synthesized netlist. `make model` runs the reservation protocol's model
-checks, `make xcheck` the four-state check, and `make bench-test-mode-check`,
-`make bench-nop-check` and `make bench-rfc-check` the bench's checks on spoiled
-RTL, and `make bench-rtl` the whole bench on the RTL; they run outside CI.
+the installed tools, runs the bench's checks on spoiled RTL in the patched
+copy (`make eco-bench-checks`), runs the sign-off command's lock, design and
+bench checks at both levels of release 1.1 and its coverage and mutant checks
+at the top, takes release 1.0's partition from RTL through placement with its
+flow checks, equivalence against the RTL, early sign-off and layout target
+check, and runs early sign-off on the top's synthesized netlist. `make model`
+runs the reservation protocol's model checks, `make xcheck` the four-state
+check, and `make eco-compare` measures release 1.1's change against release
+1.0's routed partition; they run outside CI.
 
 `make signoff` rebuilds both levels from the checkout to GDS with their
 hand-off views (`make handoff`), runs the sign-off command on the partition
@@ -188,8 +234,9 @@ SIGNOFF PASS from `signoff` counts as signed off.
 | Target | What it builds |
 |---|---|
 | `make synth-chan`, `make synth-top` | Netlists of both levels |
-| `make chan-place`, `make chan-gds`, `make chan-abstract` | The placed and the routed partition (through its ECO stage), its GDS, LEF and timing views |
-| `make top-place`, `make top-eco`, `make top-gds` | The placed top, the routed top after its ECO stage, and its GDS |
+| `make chan-place`, `make chan-gds`, `make chan-abstract` | Release 1.0's placed partition; the routed partition (through its ECO stage), its GDS, LEF and timing views |
+| `make eco-src`, `make chan-eco` | The patched copy of the sources; release 1.1's partition, laid out again inside release 1.0's floorplan |
+| `make top-place`, `make top-eco`, `make top-eco-fix`, `make top-gds` | The placed top, release 1.0's routed top after its ECO stage, release 1.1's top after the second routed ECO, and its GDS |
 | `make handoff` | The integrator's set of both levels in `build/handoff/cseq_chan` and `build/handoff/cseq_top`: GDS, LEF, Liberty at SS, TT and FF, netlists with and without supplies, SPEF at SS and FF, the constraints of both modes as committed and as resolved on the layout, the pin order, the top's bump list, and `build/handoff/MANIFEST.sha256` with the commit and a checksum of each file |
 | `make chan-ci`, `make top-ci` | Each level's own checks |
 | `make top-clock-check`, `make top-own-hold` | The top's trees against the clock targets; the top's own worst hold apart from the PHY inputs, from a sign-off run |
@@ -215,8 +262,8 @@ gives the team's working rules: build folder, thread counts, records and style.
 ## Open items
 
 Each miss stands in `signoff/pending` with its figure, and each open review
-row in *Design review findings*. The release note above lists them. The top's
-clock-tree balance on extracted parasitics, and hanging the lockup latches
-behind the partitions on their partitions' core_clk pins, are the next
-layout steps, with a top layout of the refresh fix that meets the hold-buffer
-area again (section After release 1.0).
+row in *Design review findings*. The release note above lists them. The next
+steps are the release bars on release 1.1's checkout, then the top's
+clock-tree balance on extracted parasitics, as an ECO on release 1.1's routed
+top, and hanging the lockup latches behind the partitions on their
+partitions' core_clk pins.
