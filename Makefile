@@ -8,6 +8,9 @@ SYNTH_DIR := $(BUILD)/synth
 # Release 1.0's partition layout is rebuilt from its own RTL and scripts, and release 1.1 is the ECO on
 # it that eco/ describes. ECO= builds and hands off release 1.0 instead.
 ECO ?= 1
+# Release 1.2 balances core_clk on release 1.1's routed top (flow/top/balance.tcl). BALANCE= with ECO=1
+# builds and hands off release 1.1's top instead.
+BALANCE ?= 1
 CHAN_BASE := $(BUILD)/cseq_chan
 CHAN_ECO := $(BUILD)/cseq_chan_eco
 CHAN_DIR := $(if $(ECO),$(CHAN_ECO),$(CHAN_BASE))
@@ -357,7 +360,7 @@ clean-chan:
 # synthesized netlist
 SIGNOFF_OUT := $(BUILD)/signoff
 CHAN_SIGNOFF := $(if $(ECO),signoff/cseq_chan_eco.toml,signoff/cseq_chan.toml)
-TOP_RELEASE_SIGNOFF := $(if $(ECO),signoff/cseq_top_eco.toml,$(TOP_SIGNOFF))
+TOP_RELEASE_SIGNOFF := $(if $(ECO),$(if $(BALANCE),signoff/cseq_top_balance.toml,signoff/cseq_top_eco.toml),$(TOP_SIGNOFF))
 .PHONY: ci ci-bench ci-chan ci-top
 # The bench checks read only the RTL and the bench, so they run beside the layout steps
 ci: tools-check

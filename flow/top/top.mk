@@ -86,6 +86,8 @@ top-signoff-config: $(TOP_BASE)/2_floorplan.def scripts/top/signoff_config.py sc
 	python3 scripts/top/signoff_config.py $(TOP_BASE)/2_floorplan.def -o $(TOP_SIGNOFF)
 	python3 scripts/top/signoff_config.py $(TOP_BASE)/2_floorplan.def --eco --layout $(TOP_ECO)/8_fix.def \
 	    --gds $(TOP_ECO)/cseq_top.gds -o signoff/cseq_top_eco.toml
+	python3 scripts/top/signoff_config.py $(TOP_BASE)/2_floorplan.def --balance --layout $(TOP_ECO)/10_mend.def \
+	    --gds $(TOP_ECO)/cseq_top_balanced.gds -o signoff/cseq_top_balance.toml
 
 # Early sign-off on the placed layout
 .PHONY: top-early
@@ -246,14 +248,14 @@ top-eco-fix: $(TOP_ECO)/8_fix.odb
 
 # The last stage of the top's layout, whose database every view is written from
 TOP_DIR := $(if $(ECO),$(TOP_ECO),$(TOP_BASE))
-TOP_FINAL_STAGE := $(if $(ECO),8_fix,7_eco)
+TOP_FINAL_STAGE := $(if $(ECO),$(if $(BALANCE),10_mend,8_fix),7_eco)
 TOP_FINAL := $(TOP_DIR)/$(TOP_FINAL_STAGE).odb
 TOP_FINAL_DEF := $(TOP_DIR)/$(TOP_FINAL_STAGE).def
 TOP_FINAL_SPEF := $(TOP_DIR)/$(TOP_FINAL_STAGE).spef
 
 # GDS: the routed top with the kit's cells and the routed partition. The kit has no layout of the SRAM, which
 # keeps its LEF outline and pins.
-TOP_GDS := $(TOP_DIR)/cseq_top.gds
+TOP_GDS := $(TOP_DIR)/$(if $(ECO),$(if $(BALANCE),cseq_top_balanced,cseq_top),cseq_top).gds
 $(TOP_GDS): $(TOP_FINAL) $(TOP_FINAL_DEF) $(CHAN_GDS) scripts/gds_merge.py
 	@$(PYTHON_EXE) scripts/gds_merge.py --def $(TOP_FINAL_DEF) --tech $(KLAYOUT_TECH) --top cseq_top \
 	    $(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) $(CHAN_LEF),--lef $(lef)) \
@@ -287,3 +289,66 @@ top-clock-check: $(TOP_CLOCK_CHECK_DEF) $(CHAN_CLOCK_LATENCY) scripts/top/check_
 	@grep -q "^FAIL core_clk insertion" $(TOP_REPORTS)/clock_check_spoiled.log \
 	    || { echo "FAIL the clock check missed the placed layout's missing tree"; exit 1; }
 	@echo "pass the clock check fails the placed layout on its core_clk insertion"
+
+# core_clk at every sink of the top on a stage's database and parasitics, one session a corner, with each
+# sink's tree, unit and leaf buffer; then the figures by tree and by unit. CLOCK_STAGE names the stage.
+CLOCK_STAGE ?= $(TOP_FINAL_STAGE)
+CLOCK_STAGE_DIR = $(if $(filter 2_% 3_% 4_% 5_% 6_% 7_%,$(CLOCK_STAGE)),$(TOP_BASE),$(TOP_ECO))
+CLOCK_REPORT_ENV = TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" SRAM_LEF=$(SRAM_LEF) SRAM_LIB=$(SRAM_LIB) \
+    CHAN_LEF=$(CHAN_LEF) SDC=$(TOP_SDC_FUNC) THREADS=$(TOP_THREADS) CORE_CLOCK=core_clk SRAM_MASTER=fakeram7_256x32 SRAM_CLOCK_PIN=clk \
+    DIVIDER_CLOCK_PIN=u_clk_rst/u_cfg_div/u_flop/CLK ROOT_MUX=u_clk_rst/u_core_mux/u_ao
+define clock_report
+$(CLOCK_STAGE_DIR)/reports/$(CLOCK_STAGE)_clocks_$(1).tsv: $(CLOCK_STAGE_DIR)/$(CLOCK_STAGE).odb \
+    $(CLOCK_STAGE_DIR)/$(CLOCK_STAGE).spef $(CHAN_LIB_$(1)) flow/top/clock_report.tcl flow/top/clock_trees.tcl
+	@mkdir -p $$(@D)
+	@$(CLOCK_REPORT_ENV) REPORT_LIBS="$(LIBS_$(1))" REPORT_CHAN_LIB=$(CHAN_LIB_$(1)) REPORT_CORNER=$(1) \
+	    REPORT_DB=$(CLOCK_STAGE_DIR)/$(CLOCK_STAGE).odb REPORT_SPEF=$(CLOCK_STAGE_DIR)/$(CLOCK_STAGE).spef REPORT_TABLE=$$@ \
+	    $(LAYOUT) flow/top/clock_report.tcl > $$(@D)/$(CLOCK_STAGE)_clocks_$(1).log 2>&1 \
+	    || { tail -20 $$(@D)/$(CLOCK_STAGE)_clocks_$(1).log; exit 1; }
+endef
+$(foreach corner,SS FF,$(eval $(call clock_report,$(corner))))
+.PHONY: top-clock-trees
+top-clock-trees: $(foreach corner,SS FF,$(CLOCK_STAGE_DIR)/reports/$(CLOCK_STAGE)_clocks_$(corner).tsv) scripts/top/clock_trees.py
+	$(PYTHON_EXE) scripts/top/clock_trees.py $(foreach corner,SS FF,$(corner)=$(CLOCK_STAGE_DIR)/reports/$(CLOCK_STAGE)_clocks_$(corner).tsv) \
+	    --out $(CLOCK_STAGE_DIR)/reports/$(CLOCK_STAGE)_clock_trees.rpt
+
+# Release 1.2: core_clk balanced on release 1.1's routed top (flow/top/balance.tcl), then mended in all four
+# scenes by the routed ECO. The window is the specification's 80 ps less a margin for the mend stage and
+# sign-off's own extraction; the derivation is in the implementation document.
+TOP_BALANCE = BALANCE_WINDOW=66 BALANCE_LATE=30 BALANCE_HEAVY_STAGE=45 BALANCE_STEP=25 BALANCE_MAX_PADS=6 \
+    BALANCE_BUFFER=BUFx4_ASAP7_75t_L BALANCE_SRAM_LEAD=20 BALANCE_ROUNDS=2 \
+    BALANCE_SIZES="BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L \
+        BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L" \
+    CORE_CLOCK=core_clk SRAM_MASTER=fakeram7_256x32 DIVIDER_CLOCK_PIN=u_clk_rst/u_cfg_div/u_flop/CLK \
+    ROOT_MUX=u_clk_rst/u_core_mux/u_ao
+TOP_ECO_VIEWS = CHAN_LEF=$(CHAN_ECO)/abstract/cseq_chan.lef CHAN_LIB=$(CHAN_ECO)/abstract/cseq_chan_SS.lib \
+    CHAN_LIB_FF=$(CHAN_ECO)/abstract/cseq_chan_FF.lib CHAN_CLOCK_LATENCY=$(CHAN_ECO)/reports/clock_latency.txt
+
+$(TOP_ECO)/9_balance.stamp: private STAMP_SETTINGS = $(TOP_BALANCE) $(TOP_ROUTE) $(TOP_CTS) $(TOP_PLACE)
+$(TOP_ECO)/9_balance.stamp: $(TOP_ECO)/8_fix.odb $(CHAN_ECO_VIEWS) $(TOP_SDC_FUNC) $(TOP_FLOW) flow/top/balance.tcl \
+    flow/top/clock_trees.tcl FORCE
+	$(stamp)
+$(TOP_ECO)/9_balance.odb: $(TOP_ECO)/9_balance.stamp
+	@mkdir -p $(TOP_ECO)/reports
+	@echo "layout cseq_top clock balance"
+	@$(TOP_BACK_ENV) $(TOP_ROUTE) $(TOP_BALANCE) $(TOP_ECO_VIEWS) RESULTS=$(TOP_ECO) REPORTS=$(TOP_ECO)/reports \
+	    BALANCE_START=$(TOP_ECO)/8_fix.odb BALANCE_STAGE=9_balance $(LAYOUT) flow/top/balance.tcl > $(TOP_ECO)/9_balance.log 2>&1 \
+	    || { tail -30 $(TOP_ECO)/9_balance.log; exit 1; }
+	@grep -h "^balance" $(TOP_ECO)/9_balance.log
+$(TOP_ECO)/9_balance.def $(TOP_ECO)/9_balance.spef: $(TOP_ECO)/9_balance.odb
+
+$(TOP_ECO)/10_mend.stamp: private STAMP_SETTINGS = $(TOP_ECO_SETTINGS) $(TOP_FINISH) $(TOP_ROUTE) $(TOP_CTS) $(TOP_PLACE)
+$(TOP_ECO)/10_mend.stamp: $(TOP_ECO)/9_balance.odb $(CHAN_ECO_VIEWS) $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT) $(TOP_BACK_FLOW) \
+    flow/top/eco.tcl FORCE
+	$(stamp)
+$(TOP_ECO)/10_mend.odb: $(TOP_ECO)/10_mend.stamp
+	@echo "layout cseq_top ECO after the clock balance"
+	@$(TOP_BACK_ENV) $(TOP_ROUTE) $(TOP_FINISH) $(TOP_ECO_SETTINGS) $(TOP_ECO_VIEWS) RESULTS=$(TOP_ECO) REPORTS=$(TOP_ECO)/reports \
+	    ECO_START=$(TOP_ECO)/9_balance.odb ECO_STAGE=10_mend $(LAYOUT) flow/top/eco.tcl > $(TOP_ECO)/10_mend.log 2>&1 \
+	    || { tail -30 $(TOP_ECO)/10_mend.log; exit 1; }
+	@grep -h "^eco" $(TOP_ECO)/10_mend.log
+$(TOP_ECO)/10_mend.def $(TOP_ECO)/10_mend.spef $(TOP_ECO)/10_mend.v: $(TOP_ECO)/10_mend.odb
+
+.PHONY: top-balance top-mend
+top-balance: $(TOP_ECO)/9_balance.odb
+top-mend: $(TOP_ECO)/10_mend.odb

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Writes signoff/cseq_top.toml, or with --eco signoff/cseq_top_eco.toml, with the bump feed points of the
+"""Writes signoff/cseq_top.toml, or with --eco signoff/cseq_top_eco.toml (--balance
+signoff/cseq_top_balance.toml), with the bump feed points of the
 top's outline as power sources."""
 
 import argparse
@@ -176,6 +177,25 @@ figure = "cells_added"
 max = 100
 """
 
+BALANCE = """
+# Release 1.2: release 1.1's routed top with core_clk balanced and the balance's hold mended. The balance
+# resizes clock buffers and adds delay buffers in the clock trees, and the mend adds hold buffers, so the
+# clock tree changes and legalization may move cells beside new ones.
+[frozen]
+start = "build/cseq_top_eco/8_fix.def"
+keep = {keep}
+reason = "the balance changes only the core_clk trees and the mend only adds and sizes buffers on data paths; the clock tree and placement change by design and are counted by the goals below"
+
+# The balance's own targets: no cell of release 1.1 removed, and at most a thousand cells added
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 1000
+"""
+
 POWER = """
 # Bumps on a {pitch:g} um grid per net, VSS shifted by {half:g} um in x and y, each modeled by
 # feed points on its own M9 straps across its {pad:g} um pad
@@ -184,6 +204,7 @@ POWER = """
 
 
 FROZEN_KEEP = '["outline", "pins", "pin_order", "clock_tree", "placement", "logic"]'
+BALANCE_KEEP = '["outline", "pins", "pin_order", "logic"]'
 
 
 def main():
@@ -193,8 +214,9 @@ def main():
     parser.add_argument("--gds", default="build/cseq_top/cseq_top.gds", help="GDS that sign-off judges")
     parser.add_argument("-o", "--output", default="signoff/cseq_top.toml")
     parser.add_argument("--eco", action="store_true", help="the configuration of release 1.1's ECO")
+    parser.add_argument("--balance", action="store_true", help="the configuration of release 1.2's clock balance")
     args = parser.parse_args()
-    if args.eco:
+    if args.eco or args.balance:
         head = dict(name='name = "cseq_top"\n', design="build/eco/src/design.json", chan="build/cseq_chan_eco")
     else:
         head = dict(name="", design="design.json", chan="build/cseq_chan")
@@ -209,6 +231,8 @@ def main():
         lines.append("]\n")
     if args.eco:
         lines.append(ECO.format(keep=FROZEN_KEEP))
+    if args.balance:
+        lines.append(BALANCE.format(keep=BALANCE_KEEP))
     with open(args.output, "w") as stream:
         stream.write("".join(lines))
     print(f"{args.output}: {len(table['VDD'])} VDD and {len(table['VSS'])} VSS feed points")

@@ -1,0 +1,322 @@
+# core_clk balance on the routed top
+#
+# One arrival window for every core_clk sink of the top (registers and SRAM clock pins), read at SS on the
+# routed layout's extracted parasitics. Late subtrees lose delay where a clock buffer drives more than it
+# can (the next larger buffer). Early subtrees gain delay at the input of the highest buffer whose whole
+# subtree is early and which has no clock gate and no partition below it: that buffer is always below a
+# gate or on the free tree below the root, never ahead of a gate, so power-down still stops each gated tree.
+# Each SRAM clock pin is then brought to its tracker's registers. The changed cells are legalized, their
+# nets routed again and the layout extracted, and the next round reads the result. The next stage times all
+# four scenes and mends what the balance moved. The window is derived in the implementation document.
+
+set flow_dir [file dirname [info script]]
+source $flow_dir/clock_trees.tcl
+set_thread_count $::env(THREADS)
+read_lef $::env(TECH_LEF)
+foreach lef $::env(CELL_LEFS) {
+  read_lef $lef
+}
+read_lef $::env(SRAM_LEF)
+read_lef $::env(CHAN_LEF)
+foreach lib [concat $::env(LIBS) $::env(SRAM_LIB) $::env(CHAN_LIB)] {
+  read_liberty $lib
+}
+read_db $::env(BALANCE_START)
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CLOCK_LAYERS)
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+set stage $::env(BALANCE_STAGE)
+set window $::env(BALANCE_WINDOW)
+set report [open $::env(REPORTS)/${stage}_moves.tsv w]
+puts $report "round\taction\tcell\tdetail"
+
+# Extracted wires for the timer
+proc extract_for_timing {} {
+  extract_parasitics -ext_model_file $::rules
+  write_spef $::env(RESULTS)/$::stage.timing.spef
+  read_spef $::env(RESULTS)/$::stage.timing.spef
+}
+
+remove_fillers
+extract_for_timing
+
+# Sinks and the trees above them
+# A sink's arrival is the midpoint of its early and late arrival, which takes out the derates, as the clock
+# check reads it. Every buffer above a register collects the register's arrival, so that each subtree's
+# earliest and latest register are known. SRAM pins are kept apart, for their own step.
+set sinks [core_sinks]
+proc measure {} {
+  global sinks subtree sink_mid parent
+  set subtree {}
+  set sink_mid {}
+  set parent {}
+  foreach sink $sinks {
+    lassign $sink kind name iterm
+    set mid [pin_mid $name]
+    dict set sink_mid $name $mid
+    if {$kind ne "register"} {
+      continue
+    }
+    set inst [net_driver [$iterm getNet]]
+    while {$inst ne "NULL" && [tree_cell $inst]} {
+      dict lappend subtree [$inst getName] $mid
+      set input [input_iterm $inst]
+      set up [expr {$input eq "NULL" ? "NULL" : [net_driver [$input getNet]]}]
+      dict set parent [$inst getName] [expr {$up eq "NULL" ? "" : [$up getName]}]
+      set inst $up
+    }
+  }
+}
+
+proc low_high {values} {
+  return [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+
+proc spread {kind} {
+  global sinks sink_mid
+  set values {}
+  foreach sink $sinks {
+    if {[lindex $sink 0] eq $kind} {
+      lappend values [dict get $sink_mid [lindex $sink 1]]
+    }
+  }
+  return [low_high $values]
+}
+
+proc say_spread {label} {
+  lassign [spread register] low high
+  lassign [spread macro] macro_low macro_high
+  set all_low [expr {min($low, $macro_low)}]
+  set all_high [expr {max($high, $macro_high)}]
+  puts [format "balance: %s: registers %.1f to %.1f ps (%.1f), SRAM clock pins %.1f to %.1f ps, all sinks %.1f" \
+    $label $low $high [expr {$high - $low}] $macro_low $macro_high [expr {$all_high - $all_low}]]
+}
+
+proc clean {name} {
+  return [string map {\\ {}} $name]
+}
+
+# A buffer's own stage: arrival at its output less that at its input
+proc stage_delay {name} {
+  return [expr {[pin_mid [clean $name]/Y] - [pin_mid [clean $name]/A]}]
+}
+
+# Whether a clock gate, a partition or a cell that no register stands behind lies below a buffer
+proc blocked_below {inst} {
+  foreach term [$inst getITerms] {
+    if {![$term isOutputSignal] || [$term getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$term getNet] getITerms] {
+      set cell [$load getInst]
+      if {$cell eq $inst || ![$load isInputSignal]} {
+        continue
+      }
+      set master [$cell getMaster]
+      if {[$master isBlock] || [string match ICG* [$master getName]]} {
+        return 1
+      }
+      if {[tree_cell $cell] && [blocked_below $cell]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+proc depth_of {name} {
+  global parent
+  set depth 0
+  while {[dict exists $parent $name] && [dict get $parent $name] ne ""} {
+    set name [dict get $parent $name]
+    incr depth
+  }
+  return $depth
+}
+
+# Cells changed by the balance, which are legalized, and nets whose wiring is redone
+set changed_cells {}
+set changed_nets {}
+proc touch {inst} {
+  global changed_cells changed_nets
+  dict set changed_cells [$inst getName] 1
+  foreach term [$inst getITerms] {
+    if {[$term getNet] ne "NULL" && [[$term getNet] getSigType] ni {POWER GROUND}} {
+      lappend changed_nets [$term getNet]
+    }
+  }
+}
+
+# Delay buffer at a pin, placed at the pin. Returns the new cell.
+proc pad_pin {pin_name} {
+  global block dbu
+  set pin [get_pins $pin_name]
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  if {!$found} {
+    error "no place for the pin $pin_name"
+  }
+  set pad [insert_buffer -buffer_cell $::env(BALANCE_BUFFER) -load_pins $pin \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name balance_delay -net_name balance_delay]
+  set pad [$::block findInst [get_full_name $pad]]
+  touch $pad
+  return $pad
+}
+
+set next_size {}
+foreach {from to} $::env(BALANCE_SIZES) {
+  dict set next_size $from $to
+}
+
+measure
+say_spread "start"
+set resized 0
+set pads 0
+for {set round 1} {$round <= $::env(BALANCE_ROUNDS)} {incr round} {
+  set changed_cells {}
+  set changed_nets {}
+  global_route -start_incremental
+
+  # Late subtrees: heavy stages on the way to the registers within BALANCE_LATE ps of the latest
+  lassign [spread register] low high
+  set candidates {}
+  dict for {name mids} $subtree {
+    lassign [low_high $mids] sub_low sub_high
+    set inst [$block findInst $name]
+    set master [[$inst getMaster] getName]
+    if {$sub_high < $high - $::env(BALANCE_LATE) || ![dict exists $next_size $master]} {
+      continue
+    }
+    set delay [stage_delay $name]
+    if {$delay > $::env(BALANCE_HEAVY_STAGE)} {
+      lappend candidates [list $inst [dict get $next_size $master] $delay]
+    }
+  }
+  foreach candidate $candidates {
+    lassign $candidate inst master delay
+    puts $report [format "%d\tresize\t%s\t%s to %s, stage %.1f ps" $round [$inst getName] [[$inst getMaster] getName] $master $delay]
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    touch $inst
+    incr resized
+  }
+  if {[llength $candidates]} {
+    measure
+  }
+  say_spread "round $round, after $resized resized"
+
+  # Early subtrees, from the top of each tree down. Only registers set the window's top edge.
+  lassign [spread register] low high
+  set top_edge $high
+  set floor [expr {$top_edge - $window}]
+  puts [format "balance: round %d window %.1f to %.1f ps" $round $floor $top_edge]
+  set by_depth {}
+  dict for {name mids} $subtree {
+    dict lappend by_depth [depth_of $name] $name
+  }
+  foreach depth [lsort -integer [dict keys $by_depth]] {
+    set padded_here 0
+    foreach name [dict get $by_depth $depth] {
+      lassign [low_high [dict get $subtree $name]] sub_low sub_high
+      set inst [$block findInst $name]
+      if {$sub_low >= $floor || [blocked_below $inst]} {
+        continue
+      }
+      # The subtree moves as one: its input's arrival tells by how much.
+      set input "[clean $name]/A"
+      set step $::env(BALANCE_STEP)
+      set added 0
+      while {$sub_low < $floor && $sub_high + $step <= $top_edge && $added < $::env(BALANCE_MAX_PADS)} {
+        set before [pin_mid $input]
+        pad_pin $input
+        set step [expr {[pin_mid $input] - $before}]
+        set sub_low [expr {$sub_low + $step}]
+        set sub_high [expr {$sub_high + $step}]
+        incr added
+      }
+      if {$added} {
+        puts $report [format "%d\tpad\t%s\t%d buffers, subtree now %.1f to %.1f ps" $round $name $added $sub_low $sub_high]
+        incr pads $added
+        incr padded_here
+      }
+    }
+    if {$padded_here} {
+      measure
+    }
+  }
+  say_spread "round $round, after $pads delay buffers"
+
+  # SRAM clock pins: each to its tracker's registers less BALANCE_SRAM_LEAD ps, within the window
+  foreach sink $sinks {
+    lassign $sink kind name iterm
+    if {$kind ne "macro"} {
+      continue
+    }
+    regexp {^(u_track\d+)/} $name -> tracker
+    set own {}
+    dict for {pin mid} $sink_mid {
+      if {[string match "$tracker/*" $pin] && $pin ne $name} {
+        lappend own $mid
+      }
+    }
+    set mean [expr {[tcl::mathop::+ {*}$own] / [llength $own]}]
+    set goal [expr {max($floor, min($top_edge, $mean - $::env(BALANCE_SRAM_LEAD)))}]
+    set arrival [dict get $sink_mid $name]
+    set step $::env(BALANCE_STEP)
+    set added 0
+    while {$arrival + $step / 2.0 < $goal && $added < $::env(BALANCE_MAX_PADS)} {
+      pad_pin $name
+      set now [pin_mid $name]
+      set step [expr {$now - $arrival}]
+      set arrival $now
+      incr added
+    }
+    puts $report [format "%d\tsram\t%s\t%d buffers, %.1f ps against registers %.1f ps, goal %.1f ps" \
+      $round $name $added $arrival $mean $goal]
+    incr pads $added
+  }
+
+  # Legalize the changed cells alone, route their nets again and extract
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed_cells [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  set nets [lsort -unique $changed_nets]
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS)/${stage}_route_drc_$round.rpt -droute_end_iter $::env(ROUTE_ITERATIONS)
+  set ::env(ROUTER_CHECK_REPORT) $::env(REPORTS)/${stage}_drc_$round.rpt
+  source $::env(ROUTER_CHECK_HOOK)
+  puts "balance: round $round: $router_markers routing violations, $wiring_faults wiring faults"
+  if {$router_markers > 0 || $wiring_faults > 0} {
+    error "balance: the routed layout has $router_markers routing violations and $wiring_faults wiring faults"
+  }
+  extract_for_timing
+  measure
+  say_spread "round $round routed ([dict size $changed_cells] cells, [llength $nets] nets)"
+}
+close $report
+
+# The next stage places the fillers again and checks the routing.
+write_db $::env(RESULTS)/$stage.odb
+write_def $::env(RESULTS)/$stage.def
+extract_parasitics -ext_model_file $rules
+write_spef $::env(RESULTS)/$stage.spef
+puts "balance: $resized buffers resized, $pads delay buffers added"
