@@ -41,6 +41,8 @@ TIMING_LIMITS = skew $(TIMING_SKEW) across 100 tolerance $(TIMING_SKEW) ch_clk 3
 TIMING_SPOIL_FACTOR ?= 200
 TIMING_SPOIL_PORT ?= phy3_col[5]
 TIMING_SPOIL_OFFSET ?= 0.5
+# and, for the clock check, one SRAM clock pin taken this many ps earlier in the top's functional SS sinks
+TIMING_SRAM_SPOIL ?= 150
 
 # A missing input stops the target with its name. Inputs that exist need no rule.
 TIMING_MISSING = $(filter-out $(wildcard $(TIMING_INPUTS)),$(TIMING_INPUTS))
@@ -240,5 +242,14 @@ figures-clocks: $(TIMING_INPUTS) $(TIMING_CHAN) $(subst .figures,.sinks,$(TIMING
 	awk -v real=$$real -v spoiled=$$spoiled 'BEGIN { exit !(spoiled > $(TIMING_SKEW) && spoiled > real + 10) }' \
 	    || { echo "FAIL the spoiled SPEF gives a partition skew of $$spoiled ps against $$real ps"; exit 1; }; \
 	echo "pass the clock check fails the spoiled SPEF: partition skew $$spoiled ps against $$real ps"; \
+	awk -F'\t' -v OFS='\t' '$$1 == "sink" && $$2 == "core_clk" && $$4 == "macro" && !done { $$6 -= $(TIMING_SRAM_SPOIL); \
+	    $$7 -= $(TIMING_SRAM_SPOIL); done = 1; name = $$5 } { print } END { if (!done) exit 1; print name > "/dev/stderr" }' \
+	    $(TIMING_DIR)/flat/func_SS.sinks > $(TIMING_DIR)/spoiled/sram_func_SS.sinks 2> $(TIMING_DIR)/spoiled/sram_pin.txt \
+	    || { echo "FAIL no SRAM clock pin in $(TIMING_DIR)/flat/func_SS.sinks"; exit 1; }; \
+	tclsh $(TIMING_SCRIPTS)/judge_clocks.tcl $(TIMING_DIR)/spoiled/sram_clocks.rpt "$(TIMING_LIMITS)" \
+	    top:func:SS=$(TIMING_DIR)/spoiled/sram_func_SS.sinks > /dev/null; \
+	grep -q "SS func top: core_clk, top registers and SRAM clock pins skew" $(TIMING_DIR)/spoiled/sram_clocks.rpt \
+	    || { echo "FAIL the clock check does not judge an SRAM clock pin $(TIMING_SRAM_SPOIL) ps early against the top's skew"; exit 1; }; \
+	echo "pass the clock check fails an SRAM clock pin $(TIMING_SRAM_SPOIL) ps early ($$(cat $(TIMING_DIR)/spoiled/sram_pin.txt))"; \
 	echo "report $(TIMING_DIR)/clocks.rpt"; \
 	exit $$status

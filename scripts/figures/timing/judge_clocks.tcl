@@ -179,8 +179,10 @@ foreach corner {SS FF} {
         continue
       }
 
-      # Top: its own domains, each partition copy, and core_clk across levels
-      set top_core [row "core_clk, top registers" [pick $latencies core_clk cseq_top register] $skew]
+      # Top: its own domains, each partition copy, and core_clk across levels. The SRAM clock pins are sinks
+      # of core_clk at the top and are held to the same skew as its registers.
+      set top_core [row "core_clk, top registers" [pick $latencies core_clk cseq_top register]]
+      row "core_clk, top registers and SRAM clock pins" [pick $latencies core_clk cseq_top {register macro}] $skew
       set alone {}
       if {[dict exists $found chan func $corner]} {
         set alone [pick [dict get $found chan func $corner] core_clk * register]
@@ -195,7 +197,8 @@ foreach corner {SS FF} {
         }
       }
       set all_core [row "core_clk, all registers, across levels" [pick $latencies core_clk * register] \
-        [dict get $limits across] [dict get $limits core_clk]]
+        "" [dict get $limits core_clk]]
+      row "core_clk, all sinks, across levels" [pick $latencies core_clk * {register macro}] [dict get $limits across]
       if {[llength $top_core] && [llength $partition_means]} {
         say [format "%-44s %7.1f ps" "  top mean less partition mean" \
           [expr {[lindex $top_core 2] - [lindex [stats $partition_means] 2]}]]
