@@ -1,7 +1,7 @@
 # core_clk balance on the routed top
 #
-# One arrival window for every core_clk sink of the top (registers and SRAM clock pins), read at SS on the
-# routed layout's extracted parasitics. Late subtrees lose delay where a clock buffer drives more than it
+# One arrival window for every core_clk sink of the top (registers and SRAM clock pins), centred on the
+# partitions' registers and read at SS on the routed layout's extracted parasitics. Late subtrees lose delay where a clock buffer drives more than it
 # can (the next larger buffer). Early subtrees gain delay at the input of the highest buffer whose whole
 # subtree is early and which has no clock gate and no partition below it: that buffer is always below a
 # gate or on the free tree below the root, never ahead of a gate, so power-down still stops each gated tree.
@@ -169,6 +169,37 @@ proc pad_pin {pin_name} {
   return $pad
 }
 
+# One target
+# The top's sinks aim at the partitions' registers, so that both sides of each partition port see the same
+# edge: BALANCE_TARGET ps at SS, the mean of the eight copies' registers in flat timing (derived in the
+# implementation document), within BALANCE_WINDOW ps centred on it. The balance touches no buffer with a
+# partition below it, so each round checks that the partitions' clock pins have not moved from the start.
+# The target must itself lie within the specification's tolerance of the 595 ps insertion.
+if {abs($::env(BALANCE_TARGET) - $::env(CORE_INSERTION)) > $::env(INSERTION_TOLERANCE)} {
+  error "the target $::env(BALANCE_TARGET) ps lies over $::env(INSERTION_TOLERANCE) ps from the insertion $::env(CORE_INSERTION) ps"
+}
+proc partition_pins {} {
+  set values {}
+  foreach pin [get_pins $::env(CHAN_CORE_CLOCK_PINS)] {
+    lappend values [format %.1f [pin_mid [get_full_name $pin]]]
+  }
+  if {[llength $values] != $::env(CHAN_COPIES)} {
+    error "[llength $values] partition clock pins found, $::env(CHAN_COPIES) expected"
+  }
+  return $values
+}
+set start_pins [partition_pins]
+proc target {} {
+  set pins [partition_pins]
+  foreach now $pins was $::start_pins {
+    if {abs($now - $was) > $::env(BALANCE_PIN_TOLERANCE)} {
+      error "a partition clock pin moved from $was ps to $now ps"
+    }
+  }
+  puts "balance: partition clock pins at [join $pins {, }] ps"
+  return $::env(BALANCE_TARGET)
+}
+
 set next_size {}
 foreach {from to} $::env(BALANCE_SIZES) {
   dict set next_size $from $to
@@ -183,14 +214,18 @@ for {set round 1} {$round <= $::env(BALANCE_ROUNDS)} {incr round} {
   set changed_nets {}
   global_route -start_incremental
 
-  # Late subtrees: heavy stages on the way to the registers within BALANCE_LATE ps of the latest
-  lassign [spread register] low high
+  set centre [target]
+  set top_edge [expr {$centre + $window / 2.0}]
+  set floor [expr {$centre - $window / 2.0}]
+  puts [format "balance: round %d window %.1f to %.1f ps" $round $floor $top_edge]
+
+  # Late subtrees: heavy stages on the way to registers beyond the window
   set candidates {}
   dict for {name mids} $subtree {
     lassign [low_high $mids] sub_low sub_high
     set inst [$block findInst $name]
     set master [[$inst getMaster] getName]
-    if {$sub_high < $high - $::env(BALANCE_LATE) || ![dict exists $next_size $master]} {
+    if {$sub_high <= $top_edge || ![dict exists $next_size $master]} {
       continue
     }
     set delay [stage_delay $name]
@@ -208,13 +243,9 @@ for {set round 1} {$round <= $::env(BALANCE_ROUNDS)} {incr round} {
   if {[llength $candidates]} {
     measure
   }
-  say_spread "round $round, after $resized resized"
+  say_spread "round $round, $resized buffers resized so far"
 
-  # Early subtrees, from the top of each tree down. Only registers set the window's top edge.
-  lassign [spread register] low high
-  set top_edge $high
-  set floor [expr {$top_edge - $window}]
-  puts [format "balance: round %d window %.1f to %.1f ps" $round $floor $top_edge]
+  # Early subtrees, from the top of each tree down
   set by_depth {}
   dict for {name mids} $subtree {
     dict lappend by_depth [depth_of $name] $name
@@ -249,7 +280,7 @@ for {set round 1} {$round <= $::env(BALANCE_ROUNDS)} {incr round} {
       measure
     }
   }
-  say_spread "round $round, after $pads delay buffers"
+  say_spread "round $round, $pads delay buffers so far"
 
   # SRAM clock pins: each to its tracker's registers less BALANCE_SRAM_LEAD ps, within the window
   foreach sink $sinks {
@@ -279,6 +310,12 @@ for {set round 1} {$round <= $::env(BALANCE_ROUNDS)} {incr round} {
     puts $report [format "%d\tsram\t%s\t%d buffers, %.1f ps against registers %.1f ps, goal %.1f ps" \
       $round $name $added $arrival $mean $goal]
     incr pads $added
+  }
+
+  if {![dict size $changed_cells]} {
+    puts "balance: round $round changes nothing"
+    global_route -end_incremental
+    break
   }
 
   # Legalize the changed cells alone, route their nets again and extract
