@@ -111,17 +111,19 @@ foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $::env(CHAN_MA
 judge [expr {abs($worst) <= $::env(MAX_LEVEL_SKEW)}] [format "core_clk across levels: partition registers %+.1f ps from the top's mean\
   (pin-to-register latency %.1f ps), at most %d ps" $worst $internal $::env(MAX_LEVEL_SKEW)]
 
-# SRAM clock pins a little ahead of the registers of their own tracker
-set leads {}
+# SRAM clock pins near the registers of their own tracker, ahead or behind: they are sinks of core_clk and
+# meet its skew limit against the registers that feed them and take their output
+set offsets {}
 foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $::env(SRAM_MASTER)"] -filter "name == clk"] {
   set tracker [lindex [split [get_full_name $pin] /] 0]
   set own [dict filter $core key "$tracker/*"]
   lassign [stats $own] count low high mean
-  lappend leads [expr {$mean - [arrival $pin]}]
+  lappend offsets [expr {[arrival $pin] - $mean}]
 }
-judge [expr {[llength $leads] > 0 && [tcl::mathfunc::min {*}$leads] >= 0 && [tcl::mathfunc::max {*}$leads] <= $::env(MAX_SRAM_LEAD)}] \
-  [format "SRAM clock pins %.1f to %.1f ps ahead of their trackers' registers, at most %d ps" \
-    [tcl::mathfunc::min 0 {*}$leads] [tcl::mathfunc::max 0 {*}$leads] $::env(MAX_SRAM_LEAD)]
+judge [expr {[llength $offsets] > 0 && abs([tcl::mathfunc::min {*}$offsets]) <= $::env(MAX_SRAM_OFFSET)
+             && abs([tcl::mathfunc::max {*}$offsets]) <= $::env(MAX_SRAM_OFFSET)}] \
+  [format "SRAM clock pins %+.1f to %+.1f ps from their trackers' registers, at most %d ps either way" \
+    [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $::env(MAX_SRAM_OFFSET)]
 
 # Forwarded clock at its pin against the registers that it stands for
 lassign [stats [registers_of $::env(FORWARD_CLOCK)]] count low high mean
