@@ -6,7 +6,8 @@ CELLS_SCRIPTS := scripts/figures/cells
 # Inputs: the routed layouts of both levels and the synthesized netlists that they were built from
 CELLS_CHAN_DEF ?= $(CHAN_FINAL_DEF)
 CELLS_TOP_DEF ?= $(TOP_FINAL_DEF)
-CELLS_CHAN_NETLIST ?= $(CHAN_NETLIST)
+# The partition of an ECO build was synthesized from the patched copy
+CELLS_CHAN_NETLIST ?= $(if $(ECO),$(ECO_CHAN_NETLIST),$(CHAN_NETLIST))
 CELLS_TOP_NETLIST ?= $(TOP_NETLIST)
 CELLS_CHAN_LEF ?= $(CHAN_LEF)
 CELLS_INPUTS = $(CELLS_CHAN_DEF) $(CELLS_TOP_DEF) $(CELLS_CHAN_NETLIST) $(CELLS_TOP_NETLIST) $(CELLS_CHAN_LEF)

@@ -65,7 +65,7 @@ set added_names {
   {^hold[0-9]+$} hold
   {^scan_lockup_} scan
   {^(clkbuf_|clkgate_enable[0-9]+$|ch_clk_insertion_|forward_delay[0-9]*$)} clock
-  {^((root|leaf|scan)_delay[0-9]*|core_clk_early_buffer)$} clock
+  {^((root|leaf|scan|balance)_delay[0-9]*|core_clk_early_buffer)$} clock
   {^(rebuffer|load_slew|max_length|wire|split)[0-9]+$} repair
   {^clone_[0-9]+_} clone
   {^remap[0-9]+$} remap
