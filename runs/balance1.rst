@@ -1,0 +1,128 @@
+=====================================================
+Clock balance on release 1.1's top: balance0, balance1
+=====================================================
+
+Release 1.1's top keeps release 1.0's trees, whose core_clk skew misses the
+specification's 80 ps at the top and 100 ps across levels (106.0 ps in
+``release11``). These runs built the balance stage ``9_balance`` and the mend
+``10_mend`` on release 1.1's ``8_fix`` in the development build, with the
+sign-off command's version 1.6d and the top's stages at 4 threads. Figures are
+from ``make top-clock-trees`` (our extraction, each corner in a session of its
+own) unless a line says otherwise. Sign-off's own figures come from the
+release run.
+
+Release 1.1's trees
+===================
+
+``make top-clock-trees CLOCK_STAGE=8_fix``, SS::
+
+   registers                            8648   550.0   603.0   656.2  106.2
+   SRAM clock pins                        16   504.1   566.0   624.6  120.5
+   all sinks                            8664   504.1   602.9   656.2  152.1
+   by tree (gate below the root, or the free tree)
+   bus0                                 1195   584.8   608.0   626.2   41.3
+   bus1                                 1195   583.9   608.3   640.0   56.1
+   bus2                                 1195   604.7   618.0   642.2   37.5
+   bus3                                 1195   637.0   647.1   656.2   19.2
+   copy                                 1020   582.2   595.6   610.7   28.5
+   free                                  331   550.0   563.8   582.8   32.8
+   port0                                 164   565.1   567.2   569.5    4.4
+   port1                                 164   590.5   592.3   594.7    4.2
+   port2                                 164   581.2   584.5   593.7   12.5
+   port3                                 164   569.7   572.4   578.2    8.5
+   regs                                 1093   573.2   577.0   584.7   11.4
+   slot gates                            768   559.8   578.8   585.4   25.6
+
+The same figures by sign-off's extraction (``release11``) are 551.7 to
+657.8 ps at the registers, so our extraction reads the clock sinks within
+1.7 ps of it. At FF the registers spread over 75.5 ps and all sinks over
+90.0 ps.
+
+Bus gate 3's tree is late as a whole. The clock path to its latest register
+(``u_track14/fifo_bank[2]``) shows the cause on its second and third levels::
+
+   fanout  cap(fF)  slew  delay  time
+        2    47.5   59.9   45.8  1541.4 ^ clkbuf_2_0_0__11096_/Y (BUFx12f_ASAP7_75t_L)
+        8    86.8  108.9   85.0  1626.4 ^ clkbuf_3_0_0__11096_/Y (BUFx12f_ASAP7_75t_L)
+        7    18.0   29.6   65.0  1691.4 ^ clkbuf_4_5__f__11096_/Y (BUFx12f_ASAP7_75t_L)
+
+The free tree (no gate) and the small gated trees (port, register-file and
+slot gates) are early. Only three SRAM clock pins missed the old rule of 80 ps
+from their registers, but all but one stand ahead of them, by up to 132.3 ps.
+
+Trials: balance0
+================
+
+Two forms of the stage were tried and not kept (development build, not
+committed as such):
+
+* The window's top edge at the latest register after the resizing, 66 ps wide.
+  Routed and mended: registers 580.3 to 630.1 ps, all sinks 69.1 ps at SS,
+  45.4 ps at FF. It met the limits but placed the window wherever the latest
+  register fell, with no reference to the partitions.
+* The target from the partitions' pins: each copy's ``core_clk`` pin arrival
+  in the top's session plus the partition's pin-to-register latency (253.7 ps
+  in its views). That read the partitions' registers at 629.2 to 645.4 ps,
+  about 17 ps later than flat timing does (602.6 to 630.2 ps), so the window
+  (603.9 to 669.9 ps) was too late: nothing was resized, and bus gate 3's tree
+  stayed at 656.2 ps (registers 583.6 to 656.2 ps, 72.6 ps).
+
+The stage therefore takes its target from flat timing, as a setting with its
+derivation (implementation document, section One target): 616.4 ps, the mean
+of the eight copies' registers in ``release11``. The stage checks each round
+that the partitions' clock pins have not moved.
+
+balance1
+========
+
+Commit 8dafbf5, ``make top-balance top-mend``. Rounds of ``9_balance``
+(its log)::
+
+   balance: start: registers 550.0 to 656.2 ps (106.3), SRAM clock pins 504.1 to 624.6 ps, all sinks 152.1
+   balance: round 1 window 583.4 to 649.4 ps
+   balance: round 1 routed (61 cells, 98 nets): registers 576.0 to 630.2 ps (54.2), SRAM clock pins 569.3 to 637.2 ps, all sinks 67.9
+   balance: round 2 routed (20 cells, 31 nets): registers 574.5 to 638.5 ps (64.1), SRAM clock pins 580.6 to 637.2 ps, all sinks 64.1
+   balance: round 3 routed (11 cells, 14 nets): registers 583.7 to 638.5 ps (54.8), SRAM clock pins 580.6 to 637.2 ps, all sinks 57.9
+   balance: round 4 changes nothing
+   balance: 2 buffers resized, 90 delay buffers added
+
+Each round: 0 routing violations, 0 wiring faults. The two resized buffers are
+``clkbuf_3_0_0__11096_`` and ``clkbuf_4_2__f__11096_`` of bus gate 3's tree
+(``BUFx12f`` to ``BUFx16f``). Routed again, the nets on the path above carry
+23.9 and 37.6 fF, with stages of 43.9, 62.4 and 39.2 ps. Delay buffers: 69 in
+the trees, at the first buffer below 20 gates (the register-file and copy
+gates, three port gates and 15 slot gates) and at branch and leaf buffers of
+the free tree and of bus gates 0 to 2, and 21 at SRAM clock pins
+(``reports/9_balance_moves.tsv`` lists each).
+
+``10_mend`` (its log)::
+
+   eco: before: slew 0 capacitance 0 fanout 0 setup 0 hold 330 hold_apart 592
+   eco: after: slew 0 capacitance 0 fanout 0 setup 0 hold 1 hold_apart 592
+   eco: 0 routing violations, 0 antenna violations, 0 wiring faults
+   eco: setup WNS 12.3 ps, TNS 0.0 ps, hold -35.4 ps, PHY feed-through hold -257.1 ps, 57290 cells, 7678.2 um2
+
+The one hold miss left is ``cfg_clk_out`` in shift, as at ``7_eco`` and
+``8_fix``, which sign-off times one corner at a time and finds met.
+
+``make top-clock-trees CLOCK_STAGE=10_mend``::
+
+   SS registers                            8648   583.6   602.7   638.6   55.0
+   SS SRAM clock pins                        16   580.6   601.4   637.2   56.6
+   SS all sinks                            8664   580.6   602.7   638.6   58.0
+   FF registers                            8648   344.2   358.5   376.2   32.0
+   FF SRAM clock pins                        16   336.6   355.5   384.0   47.4
+   FF all sinks                            8664   336.6   358.5   384.0   47.4
+
+By tree at SS: bus0 584.9 to 611.4, bus1 592.3 to 608.2, bus2 588.4 to 638.6,
+bus3 597.8 to 618.5, copy 601.7 to 630.1, free 583.9 to 630.1, port gates
+586.7 to 616.1, register file 594.1 to 605.5, slot gates 583.6 to 605.5. SRAM
+clock pins stand 31.9 ps ahead to 36.0 ps behind their trackers' registers.
+
+Other figures of this build: hold-buffer area 7.72% of the top's standard-cell
+area (7.49% at ``8_fix``, ``make figures-hold-area`` on the stage's DEF);
+``make top-clock-check`` passes its seven items; ``make figures-cells``: 57,290
+placed cells at the top, 266,954 in the block.
+
+What it decided: the balance as committed, with the target from flat timing;
+the release run judges it.
