@@ -263,10 +263,26 @@ added, none removed, resized or moved, 16 nets rerouted.
 only where release 1.0's run did: ``figures-clocks`` (the listed core_clk
 skew) and the top not signed off while its "tool:" rows stand.
 
-Not run
-=======
+Release bars: release11_bars
+============================
 
-``make release`` was not run on this checkout within the session, so release
-1.1 is not declared. The top would fail the release bars on its three "tool:"
-rows, as in ``release1_bars``. ``runs/signoff.csv`` holds this run's figures,
-which the release bars' record check will compare.
+``make release`` on the same checkout (commit 2d79a81, after ``make signoff``),
+in the next session, with the sign-off command's version 1.6d. Each level's
+bars (``signoff run --release``), last lines of each log::
+
+   SIGNOFF PASS cseq_chan: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL cseq_top (not signed off): 28 passed; failed: parasitics, slack, electrical; not applicable: antenna, rebuilt, faults
+   make release: not released: cseq_top
+
+The partition passes the bars with its frozen check (3 of 3) and its record
+check (22 of 22 figures equal to ``runs/signoff.csv`` within 2%). The top fails
+them on its three "tool:" rows alone, as ``release1_bars`` did, since the bars
+allow nothing open; its frozen check (6 of 6), goals (7 of 7), levels and
+record check (21 of 21) pass. The "tool:" rows were run again in these bars
+and read as in ``release11``. The top's run took 4,136 s, the partition's
+1,252 s.
+
+Release 1.1 is declared on this run: commit a29f057, the last commit before
+the clock balance of release 1.2, whose layouts, views and hand-off set are
+those of this checkout (``build/handoff``, whose ``MANIFEST.sha256`` names
+commit 2d79a81; the commits between change documents and run records only).

@@ -71,3 +71,7 @@ release11_try,2026-12-21,c1ab5a2,both,make signoff,clean checkout; stopped,,,,,,
 ci_eco1,2026-12-21,ae2614a,both,CI,.ci/run on a clean clone with an empty HOME,,,,,,,,pass in 1299 s; the ECO copy's bench checks and the ECO configurations' top bench (22 of 22) coverage mutants and partition bench (15 of 15)
 release11,2026-12-21,2d79a81,cseq_chan,make signoff,clean checkout (first attempt on ae2614a stopped at the frozen check; layouts kept); THREADS 8; SIGNOFF_FLAGS=--record; signoff 1.6d,107.4,0,10.5,0,0,26208,3921.2,SIGNOFF PASS (28 checks; frozen outline pins and pin order pass; 1126 cells added 1029 removed 16831 resized 25082 moved); mutants 28 of 30 and 19 of 20; utilization 60.15%; die 6767.7 um2 as release 1.0; LEF equal to release 1.0's; hold-buffer area 2.19%
 release11,2026-12-21,2d79a81,cseq_top,make signoff,same checkout; TOP_THREADS 4; 8_fix on release 1.0's 7_eco,11.1,0,-257.1,0,0,56892,7645.5,SIGNOFF OPEN (27 pass; open only on the three tool rows; PHY hold -257.1 SS -188.1 TT -146.7 FF; frozen pass with 8 cells added and none moved; goals 7 of 7; levels pass); mutants 26 of 30 and 18 of 20; flat timing pass (+3.6; +18.1 / +6.4; shift +36.9 / +9.1); hold-buffer area 7.49%; core_clk skew 106.0 ps (miss as release1); release 1.0's 7_eco.def rebuilt equal byte for byte; own hold +41.9 / +13.4 ps func and +40.6 / +13.4 ps shift; idle power 10.84% / 12.71% / 11.21% (block); make signoff took 7794 s and failed only on figures-clocks and the top not signed off
+release11_bars,2026-12-22,2d79a81,cseq_chan,make release,same checkout as release11; signoff 1.6d,,,,,,,,SIGNOFF PASS under the release bars (29 checks; frozen 3 of 3; record 22 of 22); 1252 s
+release11_bars,2026-12-22,2d79a81,cseq_top,make release,same checkout as release11; signoff 1.6d,,,,,,,,SIGNOFF FAIL under the release bars on the three tool rows alone (28 passed; failed parasitics slack electrical; frozen 6 of 6; goals 7 of 7; record 21 of 21); 4136 s; release 1.1 declared as a29f057
+balance0,2026-12-22,(development),cseq_top,9_balance + 10_mend,window at the latest register; then target from the partitions' pins; development build,,,,,0,,,first form: all sinks 69.1 ps SS; second: target read 17 ps late (636.9 ps) and nothing resized (registers 72.6 ps); neither kept
+balance1,2026-12-22,8dafbf5,cseq_top,9_balance + 10_mend,target 616.4 ps window 66 ps; TOP_THREADS 4; development build,12.3,0,-35.4,,0,57290,7678.2,our timer after 10_mend (hold -35.4 is cfg_clk_out in shift as in 7_eco); 2 buffers resized and 90 delay buffers; 330 hold misses mended; top sinks 58.0 ps SS 47.4 ps FF (152.1 and 90.0 at 8_fix); hold-buffer area 7.72%

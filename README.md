@@ -11,15 +11,16 @@ one top level, `cseq_top`, holding eight copies of a hardened channel partition,
 
 ![Routed top level: eight partitions on the south edge, the SRAM band above](doc/images/cseq_top_routed_small.png)
 
-The release 1.1 candidate is described below. It carries the refresh fix of review rows 21
+Release 1.1 is declared and described below (commit a29f057). It carries the refresh fix of review rows 21
 and 22 on release 1.0's layouts: the partition `cseq_chan` is laid out again
 from the fixed RTL inside release 1.0's floorplan, and release 1.0's routed top
 `cseq_top` takes the new partition through a second routed ECO that only adds
 buffers. The partition passes the whole sign-off (SIGNOFF PASS, 28 checks,
 the frozen check among them). The top's whole sign-off gives SIGNOFF OPEN: 27 checks pass, the frozen check among them, and it is open only on the three rows that the sign-off command cannot judge on an abutted hardened partition, which start with "tool:" in `signoff/pending`.
-Both come from one `make signoff` on a clean checkout (run `release11`). The
-release bars (`make release`) have not yet been run on that checkout, so
-release 1.1 is not yet declared. The design as a whole is **not signed off**.
+Both come from one `make signoff` on a clean checkout (run `release11`), and
+`make release` on the same checkout gave the partition the release bars' SIGNOFF
+PASS and failed the top on those three rows alone (run `release11_bars`), as
+for release 1.0. The design as a whole is **not signed off**.
 The top is not signed off while the "tool:" rows stand, and the project's own
 clock check misses the core_clk skew target.
 
@@ -45,7 +46,7 @@ release 1.1 candidate. Release 1.0's are in run record *Release run: release1*.
 | Sign-off verdict | SIGNOFF PASS | PASS, 28 checks | OPEN: 27 pass, open on the three "tool:" rows | release11 |
 | Frozen against release 1.0 (ECO) | kept items unchanged | outline, pins, pin order: pass | outline, pins, pin order, clock tree, placement, logic: pass | release11 |
 | ECO's own targets (top) | no cell of 1.0 moved, removed or resized; ≤ 100 added | | 0, 0, 0; 8 added | release11 |
-| Release bars (`signoff run --release`) | nothing open | not run for 1.1 | not run for 1.1 | |
+| Release bars (`signoff run --release`) | nothing open | PASS, 29 checks | FAIL on the three "tool:" rows alone (28 pass) | release11_bars |
 | Mutants, all and control | ≥ 85% and ≥ 70% | 28 of 30, 19 of 20 | 26 of 30, 18 of 20 | release11 |
 | Setup at SS, routed, both modes | ≥ 0 | +107.4 ps | +11.1 ps | release11 |
 | Hold at SS and FF, routed, both modes | ≥ 0 | +10.5 ps | own endpoints: +41.9 / +13.4 ps func, +40.6 / +13.4 ps shift; PHY inputs −257.1 / −146.7 ps ("tool:") | release11 (`make top-own-hold` for the top's own) |
@@ -75,13 +76,19 @@ and vias to the cell pins, since the kit has no LVS deck.
 ## Release 1.1
 
 Release 1.1 is the refresh fix of review rows 21 and 22 on release 1.0's
-layouts, with the bench step that closes review row 20. Its layouts, sign-off
-runs and own checks are those of run `release11`, which `make signoff
+layouts, with the bench step that closes review row 20. It is commit a29f057
+(tag `v1.1`), the last commit before release 1.2's clock balance; `make ...
+BALANCE=` builds it from later commits. Its layouts, sign-off runs and own
+checks are those of run `release11`, which `make signoff
 SIGNOFF_FLAGS=--record` made from a clean checkout of commit 2d79a81 (run
-record *Release 1.1: the refresh fix on release 1.0's layouts*). The commits
-after it change documents and run records only. `make release` was not run on
-that checkout within the session, so the release is not yet declared; the
-top would fail its bars on the three "tool:" rows, as release 1.0's did.
+record *Release 1.1: the refresh fix on release 1.0's layouts*); the commits
+from there to a29f057 change documents and run records only. `make release`
+on that checkout (run `release11_bars`, sign-off version 1.6d) passes
+`cseq_chan` (SIGNOFF PASS, 29 checks, its frozen and record checks among them)
+and fails `cseq_top` on its three "tool:" rows alone (SIGNOFF FAIL: 28 passed;
+failed: parasitics, slack, electrical), as release 1.0's bars did; the top's
+frozen check, goals and record check pass. The hand-off set of release 1.1 is
+that checkout's `build/handoff`, whose `MANIFEST.sha256` names commit 2d79a81.
 
 What changed since 1.0, and why:
 
@@ -127,7 +134,6 @@ Open in 1.1, each in `signoff/pending` or the review table:
   and 100), and three SRAM clock pins 88.7 to 135.1 ps ahead of their
   trackers' registers, as in release 1.0, since the top's trees are release
   1.0's.
-- The release bars have not been applied to release 1.1.
 - The bench cannot see a read request lost at a port gate (a copy without the
   `rsv_req_vld` term passes every run), and the tXP-load mutant acts only at
   tXP 0, outside the legal range.
