@@ -34,6 +34,11 @@ numbered in the order in which make applies them to the copy in
 layouts. Bench targets of the copy run with `make eco-bench-checks`, and
 `make ... ECO=` builds the released design alone.
 
+A change to a released layout that no RTL change asks for (release 1.2's clock
+balance) is a further stage on the last released database, with its own
+`[frozen]` configuration against it and a make switch (`BALANCE=`) that leaves
+it out, so that the earlier release still builds from the same commit.
+
 ## Release run
 
 A release is judged on a clean checkout of its commit, never on a working

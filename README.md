@@ -203,13 +203,16 @@ Open in 1.0, each in `signoff/pending` or the review table:
 The RTL, bench and layout scripts are release 1.0's, so that make rebuilds its
 layouts exactly. Release 1.1's changes are patches in `eco/`, which make
 applies in order to a copy of the sources in `build/eco/src`; the copy builds
-release 1.1 and its sign-off configurations are `signoff/*_eco.toml`. Every
-target builds release 1.1 unless `ECO=` is given, which builds release 1.0.
+release 1.1 and its sign-off configurations are `signoff/*_eco.toml`. Release
+1.2 adds two stages to release 1.1's routed top, the core_clk balance and its
+mend, judged by `signoff/cseq_top_balance.toml`. Every target builds release
+1.2 unless `BALANCE=` is given, which builds release 1.1, or `ECO=`, which
+builds release 1.0.
 
 The test command of every landing is `make ci` (run by `.ci/run`). It checks
 the installed tools, runs the bench's checks on spoiled RTL in the patched
 copy (`make eco-bench-checks`), runs the sign-off command's lock, design and
-bench checks at both levels of release 1.1 and its coverage and mutant checks
+bench checks at both levels of the current release and its coverage and mutant checks
 at the top, takes release 1.0's partition from RTL through placement with its
 flow checks, equivalence against the RTL, early sign-off and layout target
 check, and runs early sign-off on the top's synthesized netlist. `make model`
@@ -245,6 +248,8 @@ SIGNOFF PASS from `signoff` counts as signed off.
 | `make top-place`, `make top-eco`, `make top-eco-fix`, `make top-gds` | The placed top, release 1.0's routed top after its ECO stage, release 1.1's top after the second routed ECO, and its GDS |
 | `make handoff` | The integrator's set of both levels in `build/handoff/cseq_chan` and `build/handoff/cseq_top`: GDS, LEF, Liberty at SS, TT and FF, netlists with and without supplies, SPEF at SS and FF, the constraints of both modes as committed and as resolved on the layout, the pin order, the top's bump list, and `build/handoff/MANIFEST.sha256` with the commit and a checksum of each file |
 | `make chan-ci`, `make top-ci` | Each level's own checks |
+| `make top-balance`, `make top-mend` | Release 1.2's top: core_clk balanced on release 1.1's routed top, then its hold mended in all four scenes |
+| `make top-clock-trees CLOCK_STAGE=STAGE` | core_clk at every sink of the top by tree and unit, at SS and FF, on a stage's extraction |
 | `make top-clock-check`, `make top-own-hold` | The top's trees against the clock targets; the top's own worst hold apart from the PHY inputs, from a sign-off run |
 | `make signoff` | Both levels to GDS, the sign-off command at each, the own checks |
 | `make release` | The sign-off command's release bars at each level, after `make signoff` |
