@@ -420,7 +420,8 @@ $(TOP_VIEWS)/cseq_top.bumps.csv: $(TOP_FINAL_DEF) scripts/top/bump_map.py
 top-handoff: $(TOP_GDS) $(TOP_VIEW_SESSIONS) $(TOP_VIEWS)/cseq_top.pins.csv $(TOP_VIEWS)/cseq_top.supply.lef \
     $(TOP_VIEWS)/cseq_top.bumps.csv chan-handoff
 	@rm -rf $(HANDOFF)/cseq_top && mkdir -p $(HANDOFF)/cseq_top
-	cp $(TOP_GDS) $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT) $(TOP_VIEWS)/cseq_top.bumps.csv $(HANDOFF)/cseq_top/
+	cp $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT) $(TOP_VIEWS)/cseq_top.bumps.csv $(HANDOFF)/cseq_top/
+	cp $(TOP_GDS) $(HANDOFF)/cseq_top/cseq_top.gds
 	cp $(TOP_VIEWS)/cseq_top.supply.lef $(HANDOFF)/cseq_top/cseq_top.lef
 	cd $(TOP_VIEWS) && cp cseq_top_SS.lib cseq_top_TT.lib cseq_top_FF.lib cseq_top.v cseq_top.pg.v \
 	    cseq_top_SS.spef cseq_top_FF.spef cseq_top.func.resolved.sdc cseq_top.shift.resolved.sdc cseq_top.pins.csv \
