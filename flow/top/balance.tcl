@@ -219,6 +219,49 @@ for {set round 1} {$round <= $::env(BALANCE_ROUNDS)} {incr round} {
   set floor [expr {$centre - $window / 2.0}]
   puts [format "balance: round %d window %.1f to %.1f ps" $round $floor $top_edge]
 
+  # Lockup latches behind the partitions (review row 24)
+  # A latch that takes a partition's scan output is moved from its leaf of the free tree to the net on that
+  # partition's core_clk pin, ahead of the partition's registers in both modes, so that its hold no longer
+  # rests on the leaf's arrival, which the balance moves. Both nets are core_clk through buffers alone.
+  if {$round == 1} {
+    set rehung 0
+    set latches {}
+    foreach inst [$block getInsts] {
+      if {![string match $::env(LOCKUP_MASTERS) [[$inst getMaster] getName]]} {
+        continue
+      }
+      set driver [[[$inst findITerm D] getNet] getFirstOutput]
+      while {$driver ne "NULL" && [tree_cell [$driver getInst]]} {
+        set driver [[[input_iterm [$driver getInst]] getNet] getFirstOutput]
+      }
+      if {$driver eq "NULL" || ![[[$driver getInst] getMaster] isBlock]} {
+        continue
+      }
+      set pin_net [[[$driver getInst] findITerm $::env(CHAN_CLOCK_PIN)] getNet]
+      set clock [$inst findITerm $::env(LOCKUP_CLOCK_PIN)]
+      if {[$clock getNet] eq $pin_net} {
+        continue
+      }
+      lappend changed_nets [$clock getNet]
+      set from [[$clock getNet] getName]
+      $clock disconnect
+      $clock connect $pin_net
+      touch $inst
+      dict lappend latches [$pin_net getName] "[clean [$inst getName]]/$::env(LOCKUP_CLOCK_PIN)"
+      puts $report "$round\tlatch\t[$inst getName]\tfrom $from to [$pin_net getName] ([[$driver getInst] getName])"
+      incr rehung
+    }
+    # One buffer takes each partition's latches off its pin net, so that the pin's own load barely changes
+    dict for {net pins} $latches {
+      set names [lmap pin $pins {get_full_name [get_pins $pin]}]
+      set buffer [insert_buffer -buffer_cell $::env(BALANCE_BUFFER) -load_pins [get_pins $names] \
+        -buffer_name lockup_clock -net_name lockup_clock]
+      touch [$block findInst [get_full_name $buffer]]
+    }
+    puts "balance: $rehung lockup latches behind the partitions moved to their partitions' core_clk pin nets,\
+      behind [dict size $latches] buffers"
+  }
+
   # Late subtrees: heavy stages on the way to registers beyond the window
   set candidates {}
   dict for {name mids} $subtree {

@@ -315,13 +315,13 @@ top-clock-trees: $(foreach corner,SS FF,$(CLOCK_STAGE_DIR)/reports/$(CLOCK_STAGE
 # Release 1.2: core_clk balanced on release 1.1's routed top (flow/top/balance.tcl), then mended in all four
 # scenes by the routed ECO. The window is the specification's 80 ps less a margin for the mend stage and
 # sign-off's own extraction; the derivation is in the implementation document.
-TOP_BALANCE = BALANCE_TARGET=616.4 BALANCE_WINDOW=66 BALANCE_PIN_TOLERANCE=1 BALANCE_HEAVY_STAGE=45 BALANCE_STEP=25 \
+TOP_BALANCE = BALANCE_TARGET=616.4 BALANCE_WINDOW=66 BALANCE_PIN_TOLERANCE=10 BALANCE_HEAVY_STAGE=45 BALANCE_STEP=25 \
     BALANCE_MAX_PADS=6 BALANCE_BUFFER=BUFx4_ASAP7_75t_L BALANCE_SRAM_LEAD=20 BALANCE_ROUNDS=4 \
     BALANCE_SIZES="BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L \
         BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L" \
     CORE_CLOCK=core_clk SRAM_MASTER=fakeram7_256x32 DIVIDER_CLOCK_PIN=u_clk_rst/u_cfg_div/u_flop/CLK \
     ROOT_MUX=u_clk_rst/u_core_mux/u_ao CHAN_CORE_CLOCK_PINS=u_chan*/core_clk CHAN_COPIES=8 \
-    INSERTION_TOLERANCE=80
+    INSERTION_TOLERANCE=80 LOCKUP_MASTERS=DLL* LOCKUP_CLOCK_PIN=CLK CHAN_CLOCK_PIN=core_clk
 TOP_ECO_VIEWS = CHAN_LEF=$(CHAN_ECO)/abstract/cseq_chan.lef CHAN_LIB=$(CHAN_ECO)/abstract/cseq_chan_SS.lib \
     CHAN_LIB_FF=$(CHAN_ECO)/abstract/cseq_chan_FF.lib CHAN_CLOCK_LATENCY=$(CHAN_ECO)/reports/clock_latency.txt
 
