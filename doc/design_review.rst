@@ -319,8 +319,15 @@ PC 0 and PC 1 kept one window each per interval.
        take scan_clk through their own pins, so hold on these links rests on
        hold repair.
      - Minor
-     - The floorplan document now says so. Hanging each latch on its
-       partition's core_clk pin net after the tree would give about 250 ps of
-       hold in both modes. That is not done yet.
+     - The floorplan document now says so. In release 1.2 the clock balance
+       padded the free-tree leaves of these latches, and flat timing of the
+       first balanced top failed shift hold at them (-23.6 ps at FF at
+       ``scan_lockup_6_57``). The balance stage now hangs each latch that takes
+       a partition's scan output on that partition's core_clk pin net, behind
+       one buffer per partition (56 latches, 7 buffers), ahead of the
+       partition's registers in both modes.
      - Flat timing of ``release1`` (shift hold at every latch +41.9 ps at SS
-       and +13.4 ps at FF, functional hold +18.9 and +6.2 ps)
+       and +13.4 ps at FF, functional hold +18.9 and +6.2 ps); of the balanced
+       top before the fix (run ``release12_try``, -23.6 ps) and after it
+       (run ``balance2``, our extraction: shift hold +36.3 / +6.1 ps, no latch
+       behind a partition among the worst)

@@ -986,9 +986,10 @@ The trees before the balance
 ----------------------------
 
 Release 1.1's top (``8_fix``, run ``balance1``) clocked its sinks at SS from
-504.1 to 656.2 ps, by tree:
+504.1 to 656.2 ps, by tree, and the balanced top (``10_mend``, run
+``balance2``) as in the last column:
 
-.. list-table:: core_clk at the top's registers by tree, SS, ps (``make top-clock-trees``, run ``balance1``)
+.. list-table:: core_clk at the top's registers by tree, SS, ps (``make top-clock-trees``, runs ``balance1`` and ``balance2``)
    :header-rows: 1
 
    * - Tree
@@ -998,35 +999,35 @@ Release 1.1's top (``8_fix``, run ``balance1``) clocked its sinks at SS from
    * - Free tree below the root mux
      - 331
      - 550.0 to 582.8
-     - 583.9 to 630.1
+     - 583.9 to 629.7
    * - Register-file gate
      - 1,093
      - 573.2 to 584.7
-     - 594.1 to 605.5
+     - 593.8 to 605.2
    * - Copy gate
      - 1,020
      - 582.2 to 610.7
-     - 601.7 to 630.1
+     - 601.2 to 629.8
    * - Port gates 0 to 3
      - 164 each
      - 565.1 to 594.7
-     - 586.7 to 616.1
+     - 586.0 to 615.9
    * - Bus gates 0 to 2
      - 1,195 each
      - 583.9 to 642.2
-     - 584.9 to 638.6
+     - 584.4 to 638.1
    * - Bus gate 3
      - 1,195
      - 637.0 to 656.2
-     - 597.8 to 618.5
+     - 597.4 to 618.2
    * - Slot gates of the slot output unit
      - 768
      - 559.8 to 585.4
-     - 583.6 to 605.5
+     - 592.5 to 605.0
    * - SRAM clock pins
      - 16
      - 504.1 to 624.6
-     - 580.6 to 637.2
+     - 580.2 to 636.8
 
 The free tree, which has no gate, and the small gated trees came early. Bus
 gate 3's tree came late as a whole, and its cause was two nets on its third
@@ -1043,6 +1044,14 @@ midpoint of early and late, as the clock figures read it), and every buffer
 above a register collects that register's arrival, so that each subtree's
 earliest and latest register are known. Then:
 
+* Lockup latches behind the partitions, in the first round. Each latch that
+  takes a partition's scan output leaves its leaf of the free tree for the net
+  on that partition's ``core_clk`` pin, behind one ``BUFx4`` per partition, so
+  it closes well ahead of the partition's registers in both modes and its hold
+  no longer rests on a leaf that the balance pads (*Design review findings*,
+  row 24). Both nets carry core_clk through buffers alone. The balance checks
+  each round that the partitions' clock pins stay within 10 ps of where they
+  started; the rerouted pin nets moved them by up to 4.4 ps.
 * Late subtrees. A clock buffer whose own stage takes more than 45 ps, on the
   way to a register beyond the window, gets the next larger size (``BUFx12f``
   to ``BUFx16f`` and so on).
@@ -1063,9 +1072,9 @@ earliest and latest register are known. Then:
 
 Before routing, the new buffers' nets have no wires, and the first round read
 the padded subtrees up to 22 ps later than the routed layout then showed, so
-the rounds converge from below. In run ``balance1``:
+the rounds converge from below. In run ``balance2`` (commit 33968d1):
 
-.. list-table:: Rounds of ``9_balance``, SS, ps (run ``balance1``)
+.. list-table:: Rounds of ``9_balance``, SS, ps (run ``balance2``)
    :header-rows: 1
 
    * - Round
@@ -1077,16 +1086,17 @@ the rounds converge from below. In run ``balance1``:
      - 550.0 to 656.2
      - 152.1
    * - 1
-     - 2 buffers resized, 40 delay buffers in the trees, 19 at SRAM pins
-     - 576.0 to 630.2
-     - 67.9
+     - 56 lockup latches behind 7 buffers, 2 buffers resized, 40 delay
+       buffers in the trees, 19 at SRAM pins
+     - 575.6 to 629.7
+     - 67.8
    * - 2
-     - 18 delay buffers in the trees, 2 at SRAM pins
-     - 574.5 to 638.5
-     - 64.1
+     - 19 delay buffers in the trees, 2 at SRAM pins
+     - 574.1 to 638.1
+     - 64.0
    * - 3
-     - 11 delay buffers in the trees
-     - 583.7 to 638.5
+     - 10 delay buffers in the trees, 1 at an SRAM pin
+     - 583.9 to 638.1
      - 57.9
    * - 4
      - none
@@ -1095,15 +1105,18 @@ the rounds converge from below. In run ``balance1``:
 
 The two resized buffers were those of bus gate 3's tree. Resized and routed
 again, their nets carry 37.6 and 23.9 fF, their stages take 62.4 and 43.9 ps,
-and the tree came from 637.0 to 656.2 ps down to 597.8 to 618.5 ps.
+and the tree came from 637.0 to 656.2 ps down to 597.4 to 618.2 ps.
 
-``10_mend`` then found 330 hold misses in the four scenes, added hold buffers
+``10_mend`` then found 324 hold misses in the four scenes, added hold buffers
 and left one miss (``cfg_clk_out`` in shift, as at ``7_eco``, which sign-off
-finds met). After it our extraction reads the top's sinks at 580.6 to
-638.6 ps (58.0 ps) at SS and 336.6 to 384.0 ps (47.4 ps) at FF, the registers
-alone at 55.0 and 32.0 ps, with the SRAM pins 31.9 ps ahead to 36.0 ps behind
-their trackers' registers. The widest trees left are bus gate 2's (50.2 ps)
-and the free tree (46.2 ps), both inside the window.
+finds met). After it our extraction reads the top's sinks at 580.2 to
+638.1 ps (58.0 ps) at SS and 341.0 to 383.8 ps (42.7 ps) at FF, the registers
+alone at 54.3 and 31.4 ps, with the SRAM pins 30.8 ps ahead to 36.0 ps behind
+their trackers' registers. The widest trees left are bus gate 2's (50.1 ps)
+and the free tree (45.8 ps), both inside the window. The first release run of
+the balance, before the latch step, failed flat timing at those latches (run
+``release12_try``); with it, flat timing on our extraction passes (run
+``balance2``).
 
 Sign-off judges the balanced top against release 1.1's (``8_fix``) with the
 outline, pins, pin order and logic frozen

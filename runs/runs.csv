@@ -75,3 +75,6 @@ release11_bars,2026-12-22,2d79a81,cseq_chan,make release,same checkout as releas
 release11_bars,2026-12-22,2d79a81,cseq_top,make release,same checkout as release11; signoff 1.6d,,,,,,,,SIGNOFF FAIL under the release bars on the three tool rows alone (28 passed; failed parasitics slack electrical; frozen 6 of 6; goals 7 of 7; record 21 of 21); 4136 s; release 1.1 declared as a29f057
 balance0,2026-12-22,(development),cseq_top,9_balance + 10_mend,window at the latest register; then target from the partitions' pins; development build,,,,,0,,,first form: all sinks 69.1 ps SS; second: target read 17 ps late (636.9 ps) and nothing resized (registers 72.6 ps); neither kept
 balance1,2026-12-22,8dafbf5,cseq_top,9_balance + 10_mend,target 616.4 ps window 66 ps; TOP_THREADS 4; development build,12.3,0,-35.4,,0,57290,7678.2,our timer after 10_mend (hold -35.4 is cfg_clk_out in shift as in 7_eco); 2 buffers resized and 90 delay buffers; 330 hold misses mended; top sinks 58.0 ps SS 47.4 ps FF (152.1 and 90.0 at 8_fix); hold-buffer area 7.72%
+release12_try,2026-12-22,8dafbf5 (checkout pulled to 5e3ed9a),cseq_chan,make signoff,clean checkout; THREADS 8; SIGNOFF_FLAGS=--record; signoff 1.6d,107.4,0,10.5,0,0,26208,3921.2,SIGNOFF PASS (28 checks) as release11
+release12_try,2026-12-22,8dafbf5 (checkout pulled to 5e3ed9a),cseq_top,make signoff,same checkout; TOP_THREADS 4; 10_mend after 9_balance,23.0,0,-257.1,0,0,57290,,SIGNOFF OPEN (27 pass; open only on the three tool rows); frozen 4 of 4 against 8_fix (398 added 0 removed 1788 resized 65 moved); goals 5 of 5; figures-clocks PASS (top sinks 58.1 ps SS 48.0 ps FF); flat timing FAIL (shift FF hold -23.6 ps at scan_lockup_6_57 behind u_chan6); hold-buffer area 7.72%; not a release
+balance2,2026-12-22,33968d1,cseq_top,9_balance + 10_mend,lockup latches behind the partitions on their partitions' core_clk pin nets; development build,15.5,0,-35.4,,0,57278,7682.3,our timer after 10_mend; 56 latches behind 7 buffers; 2 resized and 91 delay buffers; 324 hold misses mended; top sinks 58.0 ps SS 42.7 ps FF; flat timing on our extraction PASS (func setup +14.0 hold +36.3 / +6.1; shift hold +36.3 / +6.1)

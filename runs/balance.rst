@@ -1,6 +1,6 @@
-=====================================================
-Clock balance on release 1.1's top: balance0, balance1
-=====================================================
+=========================================================================
+Clock balance on release 1.1's top: balance0, balance1, release12_try, balance2
+=========================================================================
 
 Release 1.1's top keeps release 1.0's trees, whose core_clk skew misses the
 specification's 80 ps at the top and 100 ps across levels (106.0 ps in
@@ -126,3 +126,66 @@ placed cells at the top, 266,954 in the block.
 
 What it decided: the balance as committed, with the target from flat timing;
 the release run judges it.
+
+release12_try
+=============
+
+``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of 8dafbf5 (the
+later commits up to 5e3ed9a, pulled before the sign-off, change a flow check,
+figure scripts and documents, no input of a layout stage). The layouts came
+out equal byte for byte to balance1's (``10_mend.def``), and the partition's
+to release11's.
+
+* ``cseq_chan``: SIGNOFF PASS, 28 checks (frozen 3 of 3), setup +107.4 ps,
+  hold +10.5 ps, as in ``release11``.
+* ``cseq_top``: SIGNOFF OPEN, 27 passed, open only on the three "tool:" rows
+  (PHY hold -257.1 ps SS, -188.1 ps TT, -146.7 ps FF); frozen 4 of 4 against
+  ``8_fix`` (398 cells added, 0 removed, 1,788 resized, 65 moved); goals 5 of 5;
+  setup +23.0 ps (+11.1 ps in ``release11``).
+* ``make figures-clocks``: CLOCKS PASS. The top's registers and SRAM clock
+  pins 581.4 to 639.6 ps (58.1 ps) at SS and 338.6 to 386.6 ps (48.0 ps) at
+  FF; every sink of both levels within 58.1 ps at SS.
+* ``make figures-flat-timing``: FLAT TIMING FAIL, one miss::
+
+     shift FF: hold slack -23.6 ps, u_chan6/u_pd/running[0]$_SDFFE_PP0P_/QN to scan_lockup_6_57/D
+
+  Seven latches that take a partition's scan output missed or nearly missed
+  hold in shift at FF (-23.6, -20.7 and +1.2 ps among them). In ``release11``
+  the worst was +9.1 ps at the same latch. They hang on leaves of the free tree,
+  which the balance padded, and the top's views of the partition are written
+  in functional mode, so neither the mend nor the top's sign-off sees these
+  shift paths; only flat timing does (*Design review findings*, row 24).
+* Hold-buffer area 2.19% and 7.72%; scan shift, four-state check, SLVT and
+  utilization pass.
+
+What it decided: the balance hangs those latches on their partitions' pins
+(commit 33968d1). The release run is to be made again on that commit.
+
+balance2
+========
+
+Commit 33968d1, ``make top-balance top-mend`` in the development build. The
+first round moves 56 latches behind 7 buffers (one per partition that feeds
+them), onto the nets on the partitions' ``core_clk`` pins; the rerouted pin
+nets moved those pins by up to 4.4 ps. Rounds (SS, routed): 575.6 to 629.7 ps
+(67.8 ps over all sinks), 574.1 to 638.1 ps (64.0), 583.9 to 638.1 ps (57.9),
+then nothing to change; 2 buffers resized, 91 delay buffers. ``10_mend``
+mended 324 hold misses and left the one of ``cfg_clk_out`` in shift; setup
+WNS +15.5 ps by our timer, 57,278 cells.
+
+``make top-clock-trees CLOCK_STAGE=10_mend``: all sinks 580.2 to 638.1 ps
+(58.0 ps) at SS and 341.0 to 383.8 ps (42.7 ps) at FF; registers 54.3 and
+31.4 ps; SRAM pins 30.8 ps ahead to 36.0 ps behind their registers.
+
+Flat timing on the stage's own netlist and extraction, with the partition of
+``release11`` (``figures-flat-timing``'s sessions with the ``TIMING_*``
+inputs pointed at ``10_mend``)::
+
+   func   SS    setup 14.0   hold 36.3
+   func   FF    setup 280.0  hold 6.1
+   shift  SS    setup 886.4  hold 36.3
+   shift  FF    setup 999.2  hold 6.1
+   FLAT TIMING PASS
+
+No latch behind a partition is among the worst holds. These figures rest on
+our extraction, not sign-off's; the release run gives sign-off's.
