@@ -21,8 +21,11 @@ Both come from one `make signoff` on a clean checkout (run `release11`), and
 `make release` on the same checkout gave the partition the release bars' SIGNOFF
 PASS and failed the top on those three rows alone (run `release11_bars`), as
 for release 1.0. The design as a whole is **not signed off**.
-The top is not signed off while the "tool:" rows stand, and the project's own
-clock check misses the core_clk skew target.
+The top is not signed off while the "tool:" rows stand, and release 1.1's
+top misses the core_clk skew target in the project's own clock check.
+Release 1.2, a candidate described below, balances core_clk on release 1.1's
+routed top: the clock check passes on its layout (58.1 ps at SS against
+80 ps), and its full release run is still to be made.
 
 The RTL was frozen at commit 861d5c2. Up to release 1.0 it changed four times,
 each for a report, a review or a failing test named in its commit: the
@@ -72,6 +75,46 @@ typical-only timing view, so they are estimates. The own checks ran on the
 sign-off runs' final netlists and parasitics. The placed-cell figures count no
 taps or fillers. Sign-off's DRC samples the layout, and its LVS traces metal
 and vias to the cell pins, since the kit has no LVS deck.
+
+## Release 1.2 (candidate)
+
+Release 1.2 balances core_clk on release 1.1's routed top, the one target of
+the specification that release 1.1 misses. Two stages follow release 1.1's
+`8_fix`: `9_balance` resizes the clock buffers that drive more than they can
+on the way to late registers, pads early subtrees below their gates or on the
+free tree (never ahead of a gate), brings each SRAM clock pin to its
+tracker's registers and hangs the lockup latches behind the partitions on
+their partitions' core_clk pins (review row 24), and `10_mend` mends the hold
+that this moves, in all four scenes. All sinks aim at one target, 616.4 ps at
+SS, the partitions' registers in flat timing, within a 66 ps window
+(*Kythnos-CSEQ implementation*, section Release 1.2: core_clk balanced on
+release 1.1's top). The partition is release 1.1's.
+
+| Figure | Limit | Release 1.1 (`release11`) | Release 1.2 | Run |
+|---|---|---|---|---|
+| core_clk skew, top registers and SRAM clock pins, SS / FF | ≤ 80 ps | 152.4 / 90.5 ps (106.0 / 75.6 ps at the registers alone) | 58.1 / 48.0 ps | release12_try |
+| core_clk skew over all sinks of both levels, SS / FF | ≤ 100 ps | 152.4 / 90.5 ps | 58.1 / 48.0 ps | release12_try |
+| SRAM clock pins against their trackers' registers, SS | within 80 ps | up to 135.1 ps ahead | 31.7 ps ahead to 33.5 ps behind | release12_try |
+| core_clk insertion, top registers, SS (mean) | 595 ps ± 80 | 603.3 ps | 602.9 ps | release12_try |
+| Top's sign-off | SIGNOFF PASS | OPEN on the three "tool:" rows | OPEN on the three "tool:" rows; frozen against 8_fix (outline, pins, pin order, logic) pass, 398 cells added, 0 removed | release12_try |
+| Setup at SS, top | ≥ 0 | +11.1 ps | +23.0 ps | release12_try |
+| Flat timing | ≥ 0 | pass | failed at the latches behind the partitions (shift hold −23.6 ps FF) before the latch step; pass on our extraction after it (func +14.0, hold +36.3 / +6.1 ps; shift hold +36.3 / +6.1 ps) | release12_try, balance2 |
+| Hold-buffer area, top | < 10% | 7.49% | 7.72% | release12_try |
+| Idle power ratio: partition, top's cells, block (TT) | ≤ 15% | 10.84%, 12.71%, 11.21% | 10.84%, 12.80%, 11.23% | release12_try |
+| Top's own hold, func SS / FF | ≥ 0 | +41.9 / +13.4 ps | +37.4 / +5.8 ps | release12_try |
+
+Run `release12_try` is `make signoff SIGNOFF_FLAGS=--record` on a clean
+checkout of the balance before its latch step (commit 8dafbf5): the partition
+passes (SIGNOFF PASS, 28 checks), the top is open only on its three "tool:"
+rows, `make figures-clocks` passes, and flat timing failed shift hold at FF at
+seven lockup latches that take a partition's scan output, which the balance
+had moved later and which neither the mend nor the top's sign-off can see
+(they read the partition's functional views). Commit 33968d1 hangs those
+latches on their partitions' core_clk pin nets, and run `balance2` (our
+extraction, development build) passes flat timing and keeps the top's sinks
+within 58.0 ps at SS and 42.7 ps at FF. `make signoff` and `make release` on a
+clean checkout of that commit are still to be run, so release 1.2 is not
+declared (run record *Clock balance on release 1.1's top*).
 
 ## Release 1.1
 
