@@ -1541,16 +1541,13 @@ What is not done yet
   ``top_signoff2``). Sign-off fails all three as "tool:" rows. Flat timing
   bridges those nets at zero length, counts the budget from the partitions'
   registers and meets hold at +18.9 ps (SS) and +6.2 ps (FF) (``flat_timing2``).
-* core_clk skew. With every gate at the root the gated trees hang off long
-  trunks. The leaf balance works on placement estimates, which read those
-  trunks about 25 ps short of the extracted wires, so the top's registers still
-  spread over 106.0 ps against 80, and the registers of both levels over
-  106.0 ps against 100 (``clocks2``). The next step is the same balance on
-  extracted parasitics in the ECO stage, with the lockup latches at the
-  partition boundaries left out of the balanced sinks.
-* SRAM clock pins. The search for each SRAM clock pin's tree level keeps the best level it tries, but
-  three pins ended more than 80 ps ahead of their trackers' registers on the
-  extracted layout (``u_track7``, ``u_track11`` and ``u_track12``, ``clocks2``).
+* core_clk skew in release 1.1. With every gate at the root the gated trees
+  hang off long trunks, and the leaf balance of the tree stage works on
+  placement estimates, so release 1.1's top spreads its registers over
+  106.0 ps and its sinks with the SRAM clock pins over 152.4 ps. Release 1.2's
+  balance on the routed top takes them to 58.1 ps (section Release 1.2:
+  core_clk balanced on release 1.1's top, run ``release12_try``); its full
+  release run with the latch step is still to be made.
 * The top is timed in shift mode against views of the partition written in
   functional mode, so sign-off at the top does not see the shift paths between
   the partitions and the top. Flat timing does, and meets their hold at
