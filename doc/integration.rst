@@ -526,6 +526,49 @@ against the 106.0 ps above without them.
 A ``ch_clk{i}`` pin of the top touches the partition's ``ch_clk`` pin, so the
 top adds nothing to ch_clk and its insertion is the partition's.
 
+Release 1.2, still a candidate, changes only the top's core_clk trees
+(*Kythnos-CSEQ implementation*, section Release 1.2: core_clk balanced on
+release 1.1's top). Its first release run (``release12_try``, before the
+step that moves the lockup latches behind the partitions, which no register
+or SRAM arrival below depends on) gives:
+
+.. list-table:: Top clocks of the release 1.2 candidate, ``release12_try`` (``make figures-clocks``, ps)
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - SS
+     - FF
+   * - core_clk at the top's registers (mean)
+     - 595
+     - 602.9
+     - 359.7
+   * - core_clk skew, top registers and SRAM clock pins
+     - at most 80
+     - 58.1
+     - 48.0
+   * - core_clk at the registers of both levels (mean)
+     - 595
+     - 613.3
+     - 356.0
+   * - core_clk skew over all sinks of both levels
+     - at most 100
+     - 58.1
+     - 48.0
+   * - core_clk at the SRAM clock pins
+     - within 80 of the tracker's registers
+     - 581.4 to 639.6 (31.7 ahead to 33.5 behind)
+     - 338.6 to 386.6
+   * - cfg_clk at the AXI registers; ch_clk{i}
+     - 420; 350
+     - 443.3; 356.4
+     - 271.4; 187.5
+
+The port budgets are unchanged: the top's core_clk mean stays at 602.9 ps
+against 603.3 ps in release 1.1, and the partitions' trunks are release 1.1's
+(the latch step moves the partitions' clock pins by up to 4.4 ps on our
+extraction, run ``balance2``).
+
 The forwarded cfg_clk and AXI
 -----------------------------
 
