@@ -189,3 +189,15 @@ inputs pointed at ``10_mend``)::
 
 No latch behind a partition is among the worst holds. These figures rest on
 our extraction, not sign-off's; the release run gives sign-off's.
+
+release12
+=========
+
+``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of e32040e (the
+latch step and the documents after it), started at the session's end. The
+layouts came out equal byte for byte to balance2's (``10_mend.def``).
+
+* ``cseq_chan``: SIGNOFF PASS, 28 checks.
+* ``cseq_top``: SIGNOFF OPEN, 27 passed, open only on the three "tool:" rows;
+  frozen 4 of 4 against ``8_fix`` (386 cells added, 0 removed, 2,009 resized,
+  124 moved); goals 5 of 5; setup +29.1 ps at SS; 57,278 placed cells.
