@@ -201,3 +201,12 @@ layouts came out equal byte for byte to balance2's (``10_mend.def``).
 * ``cseq_top``: SIGNOFF OPEN, 27 passed, open only on the three "tool:" rows;
   frozen 4 of 4 against ``8_fix`` (386 cells added, 0 removed, 2,009 resized,
   124 moved); goals 5 of 5; setup +29.1 ps at SS; 57,278 placed cells.
+* Own checks that finished before the session ended: scan shift through
+  every chain at both levels, four-state check, ``make figures-flat-timing``
+  FLAT TIMING PASS (func setup +24.7 ps SS, hold +32.8 / +5.7 ps; shift hold
+  +35.1 / +5.7 ps) and ``make figures-clocks`` CLOCKS PASS (top registers and
+  SRAM clock pins 58.0 ps at SS and 43.4 ps at FF, all sinks of both levels
+  58.0 / 43.4 ps). The area and power figures and the top's own hold were
+  still running when the session ended and are not recorded from this run
+  (release12_try gave 7.72%, 10.84 / 12.80 / 11.23% and +37.4 / +5.8 ps).
+* ``make release`` was not run. Release 1.2 is not declared.

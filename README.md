@@ -112,9 +112,15 @@ had moved later and which neither the mend nor the top's sign-off can see
 (they read the partition's functional views). Commit 33968d1 hangs those
 latches on their partitions' core_clk pin nets, and run `balance2` (our
 extraction, development build) passes flat timing and keeps the top's sinks
-within 58.0 ps at SS and 42.7 ps at FF. `make signoff` and `make release` on a
-clean checkout of that commit are still to be run, so release 1.2 is not
-declared (run record *Clock balance on release 1.1's top*).
+within 58.0 ps at SS and 42.7 ps at FF. Run `release12`, `make signoff` on a clean
+checkout of e32040e (with the latch step), gave the partition SIGNOFF PASS, the
+top SIGNOFF OPEN on its three "tool:" rows alone (frozen and goals passing,
+setup +29.1 ps), scan shift and the four-state check passing, flat timing
+passing (func setup +24.7 ps, hold +32.8 / +5.7 ps; shift hold +35.1 /
++5.7 ps) and the clock figures passing (58.0 ps at SS, 43.4 ps at FF). Its
+area and power checks had not ended when the session did, and `make release`
+has not been run, so release 1.2 is not declared (run record *Clock balance
+on release 1.1's top*).
 
 ## Release 1.1
 
