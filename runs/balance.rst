@@ -210,3 +210,22 @@ layouts came out equal byte for byte to balance2's (``10_mend.def``).
   still running when the session ended and are not recorded from this run
   (release12_try gave 7.72%, 10.84 / 12.80 / 11.23% and +37.4 / +5.8 ps).
 * ``make release`` was not run. Release 1.2 is not declared.
+
+release12_rebuild
+=================
+
+``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of 5adc4bc, on a
+new machine with an empty build folder. Its layouts give the same figures as
+release12, and ``runs/signoff.csv`` is the record that this run wrote.
+
+* ``cseq_chan``: SIGNOFF PASS, 28 checks (setup +107.4 ps, hold +10.5 ps).
+* ``cseq_top``: SIGNOFF OPEN, 27 passed, open only on the three "tool:" rows,
+  which were tried again and fail with the same figures (PHY hold
+  -257.1 ps at SS, -146.7 ps at FF); frozen against ``8_fix`` with 386 cells
+  added, 0 removed, 2,009 resized and 124 moved; setup +29.1 ps at SS; shift
+  hold +35.1 / +5.8 ps.
+* Own checks that ended: scan shift at both levels, four-state check, FLAT
+  TIMING PASS, CLOCKS PASS, top hold-buffer area 7.69%, partition 2.19%, Vt
+  shares. The run was stopped in the area checks to land within the session;
+  idle power and the top's own hold were not run.
+* ``make release`` was not run. Release 1.2 is not declared.

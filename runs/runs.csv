@@ -80,3 +80,4 @@ release12_try,2026-12-22,8dafbf5 (checkout pulled to 5e3ed9a),cseq_top,make sign
 balance2,2026-12-22,33968d1,cseq_top,9_balance + 10_mend,lockup latches behind the partitions on their partitions' core_clk pin nets; development build,15.5,0,-35.4,,0,57278,7682.3,our timer after 10_mend; 56 latches behind 7 buffers; 2 resized and 91 delay buffers; 324 hold misses mended; top sinks 58.0 ps SS 42.7 ps FF; flat timing on our extraction PASS (func setup +14.0 hold +36.3 / +6.1; shift hold +36.3 / +6.1)
 ci_bal1,2026-12-22,22c7535,both,CI,.ci/run on a clean clone with an empty HOME,,,,,,,,pass in 1294 s with nothing else running (a first try beside the partition's sign-off of release12_try was killed by the machine's out-of-memory handler in its Verilator and Yosys steps)
 release12,2026-12-22,e32040e,cseq_top,make signoff,clean checkout; TOP_THREADS 4; SIGNOFF_FLAGS=--record; signoff 1.6d,29.1,0,-257.1,0,0,57278,,SIGNOFF OPEN (27 pass; open only on the three tool rows); frozen 4 of 4 against 8_fix (386 added 0 removed 2009 resized 124 moved); goals 5 of 5; partition SIGNOFF PASS (28 checks); own checks see the run record
+release12_rebuild,2026-12-22,5adc4bc,both,make signoff,clean checkout on a new machine; THREADS 8; TOP_THREADS 4; SIGNOFF_FLAGS=--record; signoff 1.6d,29.1,0,-257.1,0,0,57278,7682.3,partition SIGNOFF PASS (28 checks); top SIGNOFF OPEN on the three tool rows alone (tried again; still failing with the same figures); frozen against 8_fix 386 added 0 removed 2009 resized 124 moved as release12; scan shift and xcheck pass; FLAT TIMING PASS; CLOCKS PASS; top hold-buffer area 7.69%; stopped during the area checks at the session's landing time; make release not run

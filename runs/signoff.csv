@@ -25,7 +25,7 @@ cseq_top,bench_idle_end_ns,4633
 cseq_top,bench_idle_start_ns,185
 cseq_top,bench_load_end_ns,10801
 cseq_top,bench_load_start_ns,1691
-cseq_top,cell_area_um2,7645.47
+cseq_top,cell_area_um2,7682.32
 cseq_top,core_area_um2,95990.1
 cseq_top,die_area_um2,95990.1
 cseq_top,excepted_endpoints,64
@@ -33,8 +33,8 @@ cseq_top,exceptions,12
 cseq_top,hold_slack_ns,-0.257062
 cseq_top,max_delays_ns,1.111
 cseq_top,period_ns,1.111
-cseq_top,power_mw,167.488
-cseq_top,setup_slack_ns,0.0111
+cseq_top,power_mw,167.701
+cseq_top,setup_slack_ns,0.029109
 cseq_top,synth_cells,36491
 cseq_top,timed_endpoints,41261
-cseq_top,wire_length_um,470211
+cseq_top,wire_length_um,470295

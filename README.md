@@ -122,6 +122,12 @@ area and power checks had not ended when the session did, and `make release`
 has not been run, so release 1.2 is not declared (run record *Clock balance
 on release 1.1's top*).
 
+Run `release12_rebuild`, the same `make signoff` on a clean checkout of
+5adc4bc on a new machine, gave the same figures: partition SIGNOFF PASS, top
+SIGNOFF OPEN on the three "tool:" rows alone (tried again, still failing),
+flat timing and the clock figures passing, top hold-buffer area 7.69%. It was
+stopped in the area checks, and `make release` is still to be run.
+
 ## Release 1.1
 
 Release 1.1 is the refresh fix of review rows 21 and 22 on release 1.0's
