@@ -229,3 +229,46 @@ release12, and ``runs/signoff.csv`` is the record that this run wrote.
   shares. The run was stopped in the area checks to land within the session;
   idle power and the top's own hold were not run.
 * ``make release`` was not run. Release 1.2 is not declared.
+
+release12_final and release12_bars
+==================================
+
+``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of 1e595c9, on a
+new machine with an empty build folder (THREADS 8, TOP_THREADS 4, sign-off
+version 1.6d), then ``make release`` on the same checkout. This is release
+1.2's run. It took 4,081 s for ``make signoff`` and 2,174 s for ``make
+release``, which started after both sign-off runs had ended, while the last
+two own checks (idle power and the top's own hold) were ending.
+
+* ``cseq_chan``: SIGNOFF PASS, 28 checks (setup +107.4 ps, hold +10.5 ps),
+  equal to ``release11``'s.
+* ``cseq_top``: SIGNOFF OPEN, 27 passed, open only on the three "tool:" rows,
+  which were tried again and fail with the same figures (PHY hold −257.1 ps
+  at SS, −188.1 ps at TT, −146.7 ps at FF); frozen against ``8_fix`` with 386
+  cells added, 0 removed, 2,009 resized, 124 moved and 3,228 nets rerouted;
+  goals 5 of 5; setup +29.1 ps at SS; shift hold +35.1 / +5.8 ps; mutants 26
+  of 30 and 18 of 20.
+* ``runs/signoff.csv`` was written equal to the committed file.
+* Own checks, all passing: scan shift through every chain at both levels, the
+  four-state check, FLAT TIMING PASS (func setup +24.7 ps, hold +32.8 /
+  +5.7 ps; shift hold +35.1 / +5.7 ps), CLOCKS PASS (top registers and SRAM
+  clock pins 581.7 to 639.7 ps, 58.0 ps, at SS and 343.2 to 386.6 ps,
+  43.4 ps, at FF; registers alone 53.0 and 31.5 ps; all sinks of both levels
+  58.0 / 43.4 ps; SRAM pins 29.8 ps ahead to 33.5 ps behind their trackers'
+  registers at SS), hold-buffer area 7.69% (top) and 2.19% (partition), SLVT
+  share 0%, utilization 60.15%, channels 9.828 um, idle power 10.84%
+  (partition), 12.86% (top's cells) and 11.24% (block), and the top's own
+  hold +35.1 ps at SS and +5.8 ps at FF in both modes. Each own check but
+  the four-state check also failed its spoiled input in this run; the
+  four-state check has no spoiled run in ``make signoff``. ``make signoff`` failed only because the top is
+  not signed off.
+* ``make release`` (``release12_bars``): ``cseq_chan`` SIGNOFF PASS, 29
+  checks, record check passing; ``cseq_top`` SIGNOFF FAIL on the three "tool:"
+  rows alone (28 passed; frozen 4 of 4, goals 5 of 5, record 21 of 21).
+* The hand-off set is that checkout's ``build/handoff`` (30 files in its
+  ``MANIFEST.sha256``, which names commit 1e595c9); its two GDS files carry
+  the checksums that the sign-off runs recorded for their inputs. The routed
+  top's picture was drawn again from that checkout's ``10_mend.def`` (``make
+  doc/images/cseq_top_routed_small.png``).
+
+Release 1.2 is declared on these two runs.
