@@ -330,4 +330,5 @@ PC 0 and PC 1 kept one window each per interval.
        and +13.4 ps at FF, functional hold +18.9 and +6.2 ps); of the balanced
        top before the fix (run ``release12_try``, -23.6 ps) and after it
        (run ``balance2``, our extraction: shift hold +36.3 / +6.1 ps, no latch
-       behind a partition among the worst)
+       behind a partition among the worst; release run ``release12_final``,
+       sign-off's extraction: shift hold +35.1 / +5.7 ps)

@@ -1116,7 +1116,11 @@ their trackers' registers. The widest trees left are bus gate 2's (50.1 ps)
 and the free tree (45.8 ps), both inside the window. The first release run of
 the balance, before the latch step, failed flat timing at those latches (run
 ``release12_try``); with it, flat timing on our extraction passes (run
-``balance2``).
+``balance2``). The release run (``release12_final``, ``make signoff`` on a
+clean checkout) reads the top's sinks on sign-off's extraction at 581.7 to
+639.7 ps (58.0 ps) at SS and 343.2 to 386.6 ps (43.4 ps) at FF, the registers
+alone at 53.0 and 31.5 ps, with the SRAM pins 29.8 ps ahead to 33.5 ps behind
+their trackers' registers, and passes flat timing in both modes.
 
 Sign-off judges the balanced top against release 1.1's (``8_fix``) with the
 outline, pins, pin order and logic frozen
@@ -1545,9 +1549,9 @@ What is not done yet
   hang off long trunks, and the leaf balance of the tree stage works on
   placement estimates, so release 1.1's top spreads its registers over
   106.0 ps and its sinks with the SRAM clock pins over 152.4 ps. Release 1.2's
-  balance on the routed top takes them to 58.1 ps (section Release 1.2:
-  core_clk balanced on release 1.1's top, run ``release12_try``); its full
-  release run with the latch step is still to be made.
+  balance on the routed top takes them to 58.0 ps at SS and 43.4 ps at FF
+  (section Release 1.2: core_clk balanced on release 1.1's top, run
+  ``release12_final``), so this item is closed in release 1.2.
 * The top is timed in shift mode against views of the partition written in
   functional mode, so sign-off at the top does not see the shift paths between
   the partitions and the top. Flat timing does, and meets their hold at

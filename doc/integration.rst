@@ -35,8 +35,14 @@ run ``release11``: the partition laid out again with the refresh fix inside
 release 1.0's floorplan passes its whole sign-off, and release 1.0's top with
 eight more hold buffers is open on the same three rows. Its clock figures are
 release 1.0's at the top, and the partition's own change by a few ps (ch_clk
-356.4 ps, skew 13.1 ps). The views have not been read into a separate
-integration flow.
+356.4 ps, skew 13.1 ps). Release 1.2, the release that we hand over, rests
+on run ``release12_final``, one ``make signoff`` on a clean checkout: release
+1.1's partition passes its whole sign-off again, and release 1.1's top with
+its core_clk trees balanced is open on the same three rows; the release bars
+(run ``release12_bars``, same checkout) pass the partition and fail the top on
+those rows alone. Release 1.2 changes the top's clock figures (section Clocks),
+its hold and setup figures and its hold buffers, and nothing at its pins. The
+views have not been read into a separate integration flow.
 
 Hand-off views
 ==============
@@ -46,10 +52,11 @@ Hand-off views
 ``build/handoff/cseq_top``. ``make signoff`` builds both on its way, each
 before that level's sign-off. Every view is written from the level's last
 routed layout, the timing views and parasitics one corner and one mode per
-session. In release 1.1 these are the partition laid out again with the
-refresh fix (``build/cseq_chan_eco``, stage ``10_eco``) and release 1.0's
-routed top after its second routed ECO (``build/cseq_top_eco``, stage
-``8_fix``). ``make handoff ECO=`` writes release 1.0's set. In the table,
+session. In release 1.2 these are the partition laid out again with the
+refresh fix (``build/cseq_chan_eco``, stage ``10_eco``, release 1.1's) and
+release 1.1's routed top after the core_clk balance and its hold mend
+(``build/cseq_top_eco``, stage ``10_mend``). ``make handoff BALANCE=`` writes
+release 1.1's set, and ``make handoff ECO=`` release 1.0's. In the table,
 ``<level>`` is ``cseq_chan`` or ``cseq_top``.
 
 Against release 1.0, the partition's outline, pins, pin order and LEF are
@@ -57,7 +64,10 @@ unchanged (the LEF is equal byte for byte), and so are the top's outline,
 pins, pin order, clock trees and the place of every cell. The top gains a few
 hold buffers from its routed ECO. Every other view is new: both GDS files, the
 Liberty views, the netlists and the parasitics, since the partition's layout
-is new.
+is new. Release 1.2 keeps release 1.1's partition set and the top's outline,
+pins and pin order (its frozen check against release 1.1's top passes); the
+top's GDS, Liberty views, netlists, parasitics and resolved constraints are
+new, since its clock trees and hold buffers changed.
 
 .. list-table::
    :header-rows: 1
@@ -110,7 +120,8 @@ is new.
        east run south to north.
 
 The set in ``build/handoff`` comes from these runs. Its two GDS files have the
-checksums that the two sign-off runs recorded for their inputs.
+checksums that the two sign-off runs recorded for their inputs (read for
+``release12_final``), and its ``MANIFEST.sha256`` names commit 1e595c9.
 
 .. list-table::
    :header-rows: 1
@@ -120,13 +131,14 @@ checksums that the two sign-off runs recorded for their inputs.
      - Judged in run
      - Verdict
    * - ``cseq_chan``
-     - ``chan_route6``
-     - ``chan_route6``
-     - SIGNOFF PASS, 27 checks
+     - ``release12_final`` (stage ``10_eco``, release 1.1's layout)
+     - ``release12_final``
+     - SIGNOFF PASS, 28 checks
    * - ``cseq_top``
-     - ``top_route10``
-     - ``top_signoff2``
-     - SIGNOFF FAIL, 25 checks pass (see open items)
+     - ``release12_final`` (stage ``10_mend``)
+     - ``release12_final``
+     - SIGNOFF OPEN, 27 checks pass, open on the three "tool:" rows (see
+       open items)
 
 Limits of the views
 -------------------
@@ -427,7 +439,8 @@ Arrival is the mean over the domain's registers of the midpoint of early and
 late arrival, from the clock's pin (from the ``core_clk`` pin for cfg_clk).
 Skew is the largest register latency less the smallest. The skew limits
 (80 ps per domain within a level, 100 ps for core_clk across the levels) apply
-at both corners, and the top misses them for core_clk at SS (open items). The
+at both corners. Release 1.0 and 1.1 missed them for core_clk at SS; release
+1.2 meets them (its table at the end of this section). The
 insertion targets apply at SS, and the FF arrivals are given for the
 neighbours' sums.
 
@@ -526,48 +539,75 @@ against the 106.0 ps above without them.
 A ``ch_clk{i}`` pin of the top touches the partition's ``ch_clk`` pin, so the
 top adds nothing to ch_clk and its insertion is the partition's.
 
-Release 1.2, still a candidate, changes only the top's core_clk trees
-(*Kythnos-CSEQ implementation*, section Release 1.2: core_clk balanced on
-release 1.1's top). Its first release run (``release12_try``, before the
-step that moves the lockup latches behind the partitions, which no register
-or SRAM arrival below depends on) gives:
+Release 1.2 changes only the top's core_clk trees (*Kythnos-CSEQ
+implementation*, section Release 1.2: core_clk balanced on release 1.1's top),
+and its figures below replace those of the table above for the block that we
+hand over. They come from ``make figures-clocks`` in its release run
+``release12_final``, on sign-off's extraction of the top with the eight
+partitions timed flat inside it. The SRAM clock pins are judged against the
+mean of their trackers' registers.
 
-.. list-table:: Top clocks of the release 1.2 candidate, ``release12_try`` (``make figures-clocks``, ps)
+.. list-table:: Clocks of release 1.2, ``release12_final`` (``make figures-clocks``, ps)
    :header-rows: 1
 
    * - Figure
      - Target
      - SS
      - FF
-   * - core_clk at the top's registers (mean)
+   * - core_clk at the top's registers (mean; range)
      - 595
-     - 602.9
-     - 359.7
+     - 603.2; 585.8 to 638.8
+     - 359.9; 346.5 to 377.9
    * - core_clk skew, top registers and SRAM clock pins
      - at most 80
-     - 58.1
-     - 48.0
+     - 58.0 (53.0 at the registers alone)
+     - 43.4 (31.5 at the registers alone)
+   * - core_clk at the partitions' registers (mean of each copy)
+     - 595
+     - 613.2 to 629.2
+     - 352.3 to 362.3
+   * - core_clk trunk, ``core_clk`` pin to the partition pins
+     - 350 planned
+     - 361.1 to 377.1
+     - 218.4 to 228.4
    * - core_clk at the registers of both levels (mean)
      - 595
-     - 613.3
-     - 356.0
+     - 617.4
+     - 358.0
+   * - Top's mean less the partitions' mean
+     - within 20 planned
+     - −18.5
+     - +2.4
    * - core_clk skew over all sinks of both levels
      - at most 100
-     - 58.1
-     - 48.0
+     - 58.0
+     - 43.4
    * - core_clk at the SRAM clock pins
      - within 80 of the tracker's registers
-     - 581.4 to 639.6 (31.7 ahead to 33.5 behind)
-     - 338.6 to 386.6
-   * - cfg_clk at the AXI registers; ch_clk{i}
-     - 420; 350
-     - 443.3; 356.4
-     - 271.4; 187.5
+     - 581.7 to 639.7 (29.8 ahead to 33.5 behind)
+     - 343.2 to 386.6 (21.8 ahead to 17.5 behind)
+   * - cfg_clk at the AXI registers; skew
+     - 420; at most 80
+     - 443.4; 3.8
+     - 271.5; 4.2
+   * - ch_clk{i} at the partition registers; skew
+     - 350; at most 80
+     - 356.4; 13.1
+     - 187.5; 9.0
+   * - core_clk inside the partition alone; skew
+     - 245 of the 595; at most 80
+     - 252.0; 8.1
+     - 133.9; 6.7
+   * - scan_clk, shift mode, partition alone; top's registers
+     - none
+     - 245.7; 970.5 (mean)
+     - 132.4; 558.8 (mean)
 
-The port budgets are unchanged: the top's core_clk mean stays at 602.9 ps
-against 603.3 ps in release 1.1, and the partitions' trunks are release 1.1's
-(the latch step moves the partitions' clock pins by up to 4.4 ps on our
-extraction, run ``balance2``).
+The port budgets are unchanged: the top's core_clk mean stays at 603.2 ps
+against 603.3 ps in release 1.1, and the latch step, which hangs 56 lockup
+latches on the partitions' core_clk pin nets, moves the partitions' clock pins
+by up to 4.4 ps (our extraction, run ``balance2``). The insertion at every domain's registers stays within 80 ps of its
+target at SS.
 
 The forwarded cfg_clk and AXI
 -----------------------------
@@ -1179,8 +1219,9 @@ them are estimates:
   and parasitics instead, and stand in where the abstract cannot see a path.
 
 The misses that sign-off or our own checks report for the final layouts are
-below. The first three stand in the project's pending list, as the three
-"tool:" rows of the top and ``clock_skew``.
+below. The first stands in the project's pending list as the three "tool:"
+rows of the top. The last two were misses of releases 1.0 and 1.1 and are met
+in release 1.2 (section Clocks).
 
 .. list-table:: Misses (ps unless noted)
    :header-rows: 1
@@ -1194,8 +1235,9 @@ below. The first three stand in the project's pending list, as the three
        pin, since the top has no ch_clk register. Sign-off lists these as its
        three "tool:" rows.
      - 624 nets without parasitics, 616 ports without a buffer, hold −262.2 at
-       SS and −146.3 at FF on 592 PHY inputs
-     - ``top_signoff2``
+       SS and −146.3 at FF on 592 PHY inputs; in release 1.2 −257.1 and
+       −146.7
+     - ``top_signoff2``; ``release12_final``
      - Flat timing, which bridges the 624 nets at zero length and counts the
        budget from the partitions' registers. It meets hold through every
        partition port (+70.3 at SS, +28.9 at FF) and at every functional end
@@ -1204,8 +1246,12 @@ below. The first three stand in the project's pending list, as the three
        (``chan_route6``). The top's layout check and the router's check for
        opens. The top's own hold apart from the PHY inputs (``make
        top-own-hold`` on ``top_signoff2``) is +41.9 at SS and +13.4 at FF in
-       ``func``, and +40.5 (``cfg_clk_out``) and +13.4 in ``shift``.
-   * - core_clk skew at the top's registers and across the levels
+       ``func``, and +40.5 (``cfg_clk_out``) and +13.4 in ``shift``. In
+       release 1.2 (``release12_final``) flat timing meets every functional
+       end pin at +32.8 at SS and +5.7 at FF, and the top's own hold is +35.1
+       at SS and +5.8 at FF in both modes.
+   * - core_clk skew at the top's registers and across the levels (met in
+       release 1.2: 58.0 at SS, 43.4 at FF, ``release12_final``)
      - 106.0 at SS against 80 and 100, from the register file's registers on
        the free clock (551.7) to the gated scheduler trees (657.8). 75.6 at FF.
      - ``clocks2``
@@ -1213,7 +1259,8 @@ below. The first three stand in the project's pending list, as the three
        registers at SS, limit 55.6, ``top_signoff2``) and so does its timing
        of every core_clk path in both modes. Flat timing meets setup and hold
        on every core_clk path across the levels (``flat_timing2``).
-   * - SRAM clock pins
+   * - SRAM clock pins (met in release 1.2: 29.8 ahead to 33.5 behind at
+       SS, ``release12_final``)
      - Three pins 88.7 to 135.1 ahead of their trackers' registers at SS
      - ``clocks2``
      - Sign-off's timing of the SRAM pins (``top_signoff2``) and flat timing

@@ -11,21 +11,21 @@ one top level, `cseq_top`, holding eight copies of a hardened channel partition,
 
 ![Routed top level: eight partitions on the south edge, the SRAM band above](doc/images/cseq_top_routed_small.png)
 
-Release 1.1 is declared and described below (commit a29f057). It carries the refresh fix of review rows 21
-and 22 on release 1.0's layouts: the partition `cseq_chan` is laid out again
-from the fixed RTL inside release 1.0's floorplan, and release 1.0's routed top
-`cseq_top` takes the new partition through a second routed ECO that only adds
-buffers. The partition passes the whole sign-off (SIGNOFF PASS, 28 checks,
-the frozen check among them). The top's whole sign-off gives SIGNOFF OPEN: 27 checks pass, the frozen check among them, and it is open only on the three rows that the sign-off command cannot judge on an abutted hardened partition, which start with "tool:" in `signoff/pending`.
-Both come from one `make signoff` on a clean checkout (run `release11`), and
-`make release` on the same checkout gave the partition the release bars' SIGNOFF
-PASS and failed the top on those three rows alone (run `release11_bars`), as
-for release 1.0. The design as a whole is **not signed off**.
-The top is not signed off while the "tool:" rows stand, and release 1.1's
-top misses the core_clk skew target in the project's own clock check.
-Release 1.2, a candidate described below, balances core_clk on release 1.1's
-routed top: the clock check passes on its layout (58.1 ps at SS against
-80 ps), and its full release run is still to be made.
+Release 1.2 is declared and described below: the commit that first gives its
+release note (tag `v1.2`). It balances core_clk on release 1.1's routed top,
+which met every target of the specification but core_clk skew, and keeps
+release 1.1's partition. The partition passes the whole sign-off (SIGNOFF
+PASS, 28 checks, the frozen check among them). The top's whole sign-off gives
+SIGNOFF OPEN: 27 checks pass, the frozen check against release 1.1's top among
+them, and it is open only on the three rows that the sign-off command cannot
+judge on an abutted hardened partition, which start with "tool:" in
+`signoff/pending`. Both come from one `make signoff` on a clean checkout (run
+`release12_final`), and `make release` on the same checkout gave the
+partition the release bars' SIGNOFF PASS and failed the top on those three
+rows alone (run `release12_bars`), as for releases 1.0 and 1.1. Every own
+check passes, the clock check among them (core_clk skew 58.0 ps at SS against
+80 ps). The design as a whole is **not signed off**: the top is not signed off
+while the "tool:" rows stand.
 
 The RTL was frozen at commit 861d5c2. Up to release 1.0 it changed four times,
 each for a report, a review or a failing test named in its commit: the
@@ -39,36 +39,37 @@ applies to a copy of the RTL, so that `rtl/` stays release 1.0's.
 
 ## Targets and results
 
-All figures are from run `release11` (commit 2d79a81, `make signoff` on a clean
-checkout at 8 threads for the partition and 4 for the top) unless the Run
-column names another run of `runs/runs.csv`. They are the figures of the
-release 1.1 candidate. Release 1.0's are in run record *Release run: release1*.
+All figures are from run `release12_final` (commit 1e595c9, `make signoff` on a
+clean checkout at 8 threads for the partition and 4 for the top) unless the
+Run column names another run of `runs/runs.csv`. They are the figures of
+release 1.2. Release 1.1's are in the release note below, and release 1.0's in
+run record *Release run: release1*.
 
 | Target | Limit | Partition | Top | Run |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS, 28 checks | OPEN: 27 pass, open on the three "tool:" rows | release11 |
-| Frozen against release 1.0 (ECO) | kept items unchanged | outline, pins, pin order: pass | outline, pins, pin order, clock tree, placement, logic: pass | release11 |
-| ECO's own targets (top) | no cell of 1.0 moved, removed or resized; ≤ 100 added | | 0, 0, 0; 8 added | release11 |
-| Release bars (`signoff run --release`) | nothing open | PASS, 29 checks | FAIL on the three "tool:" rows alone (28 pass) | release11_bars |
-| Mutants, all and control | ≥ 85% and ≥ 70% | 28 of 30, 19 of 20 | 26 of 30, 18 of 20 | release11 |
-| Setup at SS, routed, both modes | ≥ 0 | +107.4 ps | +11.1 ps | release11 |
-| Hold at SS and FF, routed, both modes | ≥ 0 | +10.5 ps | own endpoints: +41.9 / +13.4 ps func, +40.6 / +13.4 ps shift; PHY inputs −257.1 / −146.7 ps ("tool:") | release11 (`make top-own-hold` for the top's own) |
-| Flat timing across the hierarchy, SS and FF | ≥ 0 | | func: setup +3.6 ps, hold +18.1 / +6.4 ps; shift: hold +36.9 / +9.1 ps; 624 abutted nets bridged | release11 |
-| Sustained column rate (`bench_col_per_kcycle`) | ≥ 7,996 | 8,000 | 8,000 | release11 |
-| Uncontended latency (`bench_col_latency_max`) | ≤ 11 cycles | 10 | 10 | release11 |
-| Outline | ≤ 6,770 um2, height/width 1.95 to 2.05; ≤ 96,000 um2 | 6,767.7 um2, 1.982 (release 1.0's) | 95,990 um2 (release 1.0's) | release11 |
-| Placed cells, whole block | about 234,000 (first estimate) | 26,208 | 56,892; whole block 266,556 placed | release11 |
-| Partition utilization | 60%, within 3 points | 60.15% | | release11 |
-| Channels between partitions | ≤ 12 um | | 9.828 um | release11 |
-| SLVT share | ≤ 32% | 0% | 0% | release11 |
-| Static IR drop per rail | 1.0% / 2.0% | 0.22% | 0.77% | release11 |
-| Insertion ch_clk / cfg_clk / core_clk, mean within 80 ps | 350 / 420 / 595 ps | ch_clk 356.4 ps | cfg_clk 443.3 ps; core_clk 603.3 ps at the top's registers, 607.3 to 626.8 ps at the partitions', 613.4 ps over both levels | release11 |
-| Skew per domain | ≤ 80 ps | ch_clk 13.1 ps, core_clk 8.1 ps | core_clk 106.0 ps (miss), cfg_clk 3.8 ps | release11 |
-| core_clk skew across levels | ≤ 100 ps | | 106.0 ps (miss); means 13.1 ps apart | release11 |
-| Hold-buffer area | < 8% / < 10% | 2.19% | 7.49% (every HB cell counted) | release11 |
-| Idle power ratio, all channels in power-down | ≤ 15% | 10.84% (TT) | 12.71% of the top's own cells, 11.21% of the whole block (TT) | release11 |
-| Scan shift through every chain | all pass | 8 chains | 8 chains through the top and all eight partitions | release11 |
-| Four-state check after reset | no unknown control output | | pass | release11 |
+| Sign-off verdict | SIGNOFF PASS | PASS, 28 checks | OPEN: 27 pass, open on the three "tool:" rows | release12_final |
+| Frozen against the release before (partition: 1.0; top: 1.1's routed top) | kept items unchanged | outline, pins, pin order: pass | outline, pins, pin order, logic: pass | release12_final |
+| The balance's own targets (top) | no cell of 1.1 removed; ≤ 1,000 added | | 0 removed, 386 added (2,009 resized, 124 moved) | release12_final |
+| Release bars (`signoff run --release`) | nothing open | PASS, 29 checks | FAIL on the three "tool:" rows alone (28 pass) | release12_bars |
+| Mutants, all and control | ≥ 85% and ≥ 70% | 28 of 30, 19 of 20 | 26 of 30, 18 of 20 | release12_final |
+| Setup at SS, routed, both modes | ≥ 0 | +107.4 ps | +29.1 ps | release12_final |
+| Hold at SS and FF, routed, both modes | ≥ 0 | +10.5 ps | own endpoints: +35.1 / +5.8 ps in func and in shift; PHY inputs −257.1 / −146.7 ps ("tool:") | release12_final (`make top-own-hold` for the top's own) |
+| Flat timing across the hierarchy, SS and FF | ≥ 0 | | func: setup +24.7 ps, hold +32.8 / +5.7 ps; shift: hold +35.1 / +5.7 ps; 624 abutted nets bridged | release12_final |
+| Sustained column rate (`bench_col_per_kcycle`) | ≥ 7,996 | 8,000 | 8,000 | release12_final |
+| Uncontended latency (`bench_col_latency_max`) | ≤ 11 cycles | 10 | 10 | release12_final |
+| Outline | ≤ 6,770 um2, height/width 1.95 to 2.05; ≤ 96,000 um2 | 6,767.7 um2, 1.982 (release 1.0's) | 95,990 um2 (release 1.0's) | release12_final |
+| Placed cells, whole block | about 234,000 (first estimate) | 26,208 | 57,278; whole block 266,942 placed | release12_final |
+| Partition utilization | 60%, within 3 points | 60.15% | | release12_final |
+| Channels between partitions | ≤ 12 um | | 9.828 um | release12_final |
+| SLVT share | ≤ 32% | 0% | 0% | release12_final |
+| Static IR drop per rail | 1.0% / 2.0% | 0.22% | 0.77% | release12_final |
+| Insertion ch_clk / cfg_clk / core_clk, mean within 80 ps | 350 / 420 / 595 ps | ch_clk 356.4 ps | cfg_clk 443.4 ps; core_clk 603.2 ps at the top's registers, 613.2 to 629.2 ps at the partitions', 617.4 ps over both levels | release12_final |
+| Skew per domain | ≤ 80 ps | ch_clk 13.1 ps, core_clk 8.1 ps | core_clk 58.0 ps at the top's registers and SRAM clock pins (53.0 ps at the registers alone), cfg_clk 3.8 ps | release12_final |
+| core_clk skew across levels | ≤ 100 ps | | 58.0 ps; means 18.5 ps apart | release12_final |
+| Hold-buffer area | < 8% / < 10% | 2.19% | 7.69% (every HB cell counted) | release12_final |
+| Idle power ratio, all channels in power-down | ≤ 15% | 10.84% (TT) | 12.86% of the top's own cells, 11.24% of the whole block (TT) | release12_final |
+| Scan shift through every chain | all pass | 8 chains | 8 chains through the top and all eight partitions | release12_final |
+| Four-state check after reset | no unknown control output | | pass | release12_final |
 
 Figures of the top rest on the partition's Liberty abstract and on the SRAM's
 typical-only timing view, so they are estimates. The own checks ran on the
@@ -76,57 +77,93 @@ sign-off runs' final netlists and parasitics. The placed-cell figures count no
 taps or fillers. Sign-off's DRC samples the layout, and its LVS traces metal
 and vias to the cell pins, since the kit has no LVS deck.
 
-## Release 1.2 (candidate)
+## Release 1.2
 
 Release 1.2 balances core_clk on release 1.1's routed top, the one target of
-the specification that release 1.1 misses. Two stages follow release 1.1's
-`8_fix`: `9_balance` resizes the clock buffers that drive more than they can
-on the way to late registers, pads early subtrees below their gates or on the
-free tree (never ahead of a gate), brings each SRAM clock pin to its
-tracker's registers and hangs the lockup latches behind the partitions on
-their partitions' core_clk pins (review row 24), and `10_mend` mends the hold
-that this moves, in all four scenes. All sinks aim at one target, 616.4 ps at
-SS, the partitions' registers in flat timing, within a 66 ps window
-(*Kythnos-CSEQ implementation*, section Release 1.2: core_clk balanced on
-release 1.1's top). The partition is release 1.1's.
+the specification that release 1.1 missed. It is the commit that first gives
+this note (tag `v1.2`). Its layouts, sign-off runs and own checks are those of
+run `release12_final`, which `make signoff SIGNOFF_FLAGS=--record` made from a
+clean checkout of commit 1e595c9 on an empty build folder; the commits from
+there to the release change documents and run records only, and that run's
+`runs/signoff.csv` came out equal to the committed one. `make release` on the
+same checkout (run `release12_bars`, sign-off version 1.6d) passes `cseq_chan`
+(SIGNOFF PASS, 29 checks, its frozen and record checks among them) and fails
+`cseq_top` on its three "tool:" rows alone (SIGNOFF FAIL: 28 passed; failed:
+parasitics, slack, electrical), as release 1.1's bars did; the top's frozen
+check, goals and record check pass. The "tool:" rows were tried again in both
+runs and fail with release 1.1's figures. The hand-off set of release 1.2 is
+that checkout's `build/handoff`, whose `MANIFEST.sha256` names commit 1e595c9.
 
-| Figure | Limit | Release 1.1 (`release11`) | Release 1.2 | Run |
-|---|---|---|---|---|
-| core_clk skew, top registers and SRAM clock pins, SS / FF | ≤ 80 ps | 152.4 / 90.5 ps (106.0 / 75.6 ps at the registers alone) | 58.1 / 48.0 ps | release12_try |
-| core_clk skew over all sinks of both levels, SS / FF | ≤ 100 ps | 152.4 / 90.5 ps | 58.1 / 48.0 ps | release12_try |
-| SRAM clock pins against their trackers' registers, SS | within 80 ps | up to 135.1 ps ahead | 31.7 ps ahead to 33.5 ps behind | release12_try |
-| core_clk insertion, top registers, SS (mean) | 595 ps ± 80 | 603.3 ps | 602.9 ps | release12_try |
-| Top's sign-off | SIGNOFF PASS | OPEN on the three "tool:" rows | OPEN on the three "tool:" rows; frozen against 8_fix (outline, pins, pin order, logic) pass, 398 cells added, 0 removed | release12_try |
-| Setup at SS, top | ≥ 0 | +11.1 ps | +23.0 ps | release12_try |
-| Flat timing | ≥ 0 | pass | failed at the latches behind the partitions (shift hold −23.6 ps FF) before the latch step; pass on our extraction after it (func +14.0, hold +36.3 / +6.1 ps; shift hold +36.3 / +6.1 ps) | release12_try, balance2 |
-| Hold-buffer area, top | < 10% | 7.49% | 7.72% | release12_try |
-| Idle power ratio: partition, top's cells, block (TT) | ≤ 15% | 10.84%, 12.71%, 11.21% | 10.84%, 12.80%, 11.23% | release12_try |
-| Top's own hold, func SS / FF | ≥ 0 | +41.9 / +13.4 ps | +37.4 / +5.8 ps | release12_try |
+What changed since 1.1, and why:
 
-Run `release12_try` is `make signoff SIGNOFF_FLAGS=--record` on a clean
-checkout of the balance before its latch step (commit 8dafbf5): the partition
-passes (SIGNOFF PASS, 28 checks), the top is open only on its three "tool:"
-rows, `make figures-clocks` passes, and flat timing failed shift hold at FF at
-seven lockup latches that take a partition's scan output, which the balance
-had moved later and which neither the mend nor the top's sign-off can see
-(they read the partition's functional views). Commit 33968d1 hangs those
-latches on their partitions' core_clk pin nets, and run `balance2` (our
-extraction, development build) passes flat timing and keeps the top's sinks
-within 58.0 ps at SS and 42.7 ps at FF. Run `release12`, `make signoff` on a clean
-checkout of e32040e (with the latch step), gave the partition SIGNOFF PASS, the
-top SIGNOFF OPEN on its three "tool:" rows alone (frozen and goals passing,
-setup +29.1 ps), scan shift and the four-state check passing, flat timing
-passing (func setup +24.7 ps, hold +32.8 / +5.7 ps; shift hold +35.1 /
-+5.7 ps) and the clock figures passing (58.0 ps at SS, 43.4 ps at FF). Its
-area and power checks had not ended when the session did, and `make release`
-has not been run, so release 1.2 is not declared (run record *Clock balance
-on release 1.1's top*).
+- Two stages follow release 1.1's `8_fix` on the routed top. `9_balance`
+  resizes the clock buffers that drive more than they can on the way to late
+  registers, pads early subtrees below their gates or on the free tree (never
+  ahead of a gate, so that power-down still stops each gated tree), brings
+  each SRAM clock pin to its tracker's registers and hangs the lockup latches
+  behind the partitions on their partitions' core_clk pin nets (review row
+  24). `10_mend` mends the hold that this moves, in all four scenes.
+- All sinks aim at one target, 616.4 ps at SS, the mean of the partitions'
+  registers in flat timing, within a 66 ps window (*Kythnos-CSEQ
+  implementation*, section Release 1.2: core_clk balanced on release 1.1's
+  top). The tree builder had balanced each gated tree on its own below its
+  gate at the root, so the free-clock units came early and the gated trackers
+  and schedulers late.
+- The partition, the RTL, the outline, pins and pin order are release 1.1's.
+  `make ... BALANCE=` builds release 1.1 from later commits.
 
-Run `release12_rebuild`, the same `make signoff` on a clean checkout of
-5adc4bc on a new machine, gave the same figures: partition SIGNOFF PASS, top
-SIGNOFF OPEN on the three "tool:" rows alone (tried again, still failing),
-flat timing and the clock figures passing, top hold-buffer area 7.69%. It was
-stopped in the area checks, and `make release` is still to be run.
+| Figure | Limit | Release 1.1 (`release11`) | Release 1.2 (`release12_final`) |
+|---|---|---|---|
+| core_clk skew, top registers and SRAM clock pins, SS / FF | ≤ 80 ps | 152.4 / 90.5 ps (106.0 / 75.6 ps at the registers alone) | 58.0 / 43.4 ps (53.0 / 31.5 ps at the registers alone) |
+| core_clk skew over all sinks of both levels, SS / FF | ≤ 100 ps | 152.4 / 90.5 ps | 58.0 / 43.4 ps |
+| SRAM clock pins against their trackers' registers (mean), SS | within 80 ps | up to 135.1 ps ahead | 29.8 ps ahead to 33.5 ps behind |
+| core_clk insertion, top registers, SS (mean) | 595 ps ± 80 | 603.3 ps | 603.2 ps |
+| core_clk trunk to the partition pins, SS | 350 ps planned | not recorded (release 1.0's trees: 356.2 to 375.6 ps in `clocks2`) | 361.1 to 377.1 ps |
+| Setup at SS, top | ≥ 0 | +11.1 ps | +29.1 ps |
+| Top's own hold, SS / FF, func and shift | ≥ 0 | +41.9 / +13.4 ps, +40.6 / +13.4 ps | +35.1 / +5.8 ps in both modes |
+| Flat timing: func setup; func hold SS / FF; shift hold SS / FF | ≥ 0 | +3.6; +18.1 / +6.4; +36.9 / +9.1 ps | +24.7; +32.8 / +5.7; +35.1 / +5.7 ps |
+| Hold-buffer area, top | < 10% | 7.49% | 7.69% |
+| Idle power ratio: partition, top's cells, block (TT) | ≤ 15% | 10.84%, 12.71%, 11.21% | 10.84%, 12.86%, 11.24% |
+
+| Frozen check against release 1.1's top (`8_fix`) | Kept, all passing | Cells added, removed, resized, moved | Nets rerouted |
+|---|---|---|---|
+| `cseq_top` | outline, pins, pin order, logic | 386, 0, 2,009, 124 | 3,228 |
+
+The clock tree and placement are not kept, since the balance changes the
+trees and legalization moves the resized buffers; the balance's own targets
+(no cell of release 1.1 removed, at most 1,000 added) pass.
+
+Four release runs led here (run record *Clock balance on release 1.1's top*).
+The first, `release12_try`, on the balance before its latch step, failed flat
+timing in shift at FF (−23.6 ps) at seven lockup latches that take a
+partition's scan output, which the balance had moved later and which neither
+the mend nor the top's sign-off can see, since both read the partition's
+functional views; the latch step closed it. `release12` and
+`release12_rebuild` (the latter on a new machine) gave `release12_final`'s
+figures but were stopped in their last own checks at the end of a session.
+
+Closed in 1.2: core_clk skew at the top's sinks (limit 80 ps) and across
+levels (limit 100 ps) at SS and FF, with the SRAM clock pins within 80 ps of
+their trackers' registers; with it, every target of the specification that
+the project's own checks judge passes.
+
+Open in 1.2, each in `signoff/pending` or the review table:
+
+- The three "tool:" rows of the top (parasitics of 624 abutted nets, port
+  buffers at 616 ports, hold on 592 PHY inputs at −257.1 ps SS and −146.7 ps
+  FF). Flat timing stands in and meets every path. The "tool:" row of the PHY
+  hold cites the top's own hold of `release12_try` (+37.4 / +5.8 ps); this
+  release's is +35.1 / +5.8 ps (table above), still met.
+- The bench cannot see a read request lost at a port gate (a copy without the
+  `rsv_req_vld` term passes every run), and the tXP-load mutant acts only at
+  tXP 0, outside the legal range.
+- Hold margins at FF are thin: the top's own +5.8 ps, and +5.7 ps in flat
+  timing, which times the partitions inside the top, against +10.5 ps for the
+  partition alone.
+
+The hand-off set keeps release 1.1's outline, pins and pin order at both
+levels and the partition's whole set; the top's GDS, netlists, Liberty views,
+parasitics and resolved constraints are new (*Kythnos-CSEQ integration notes*, section Hand-off views).
 
 ## Release 1.1
 
@@ -283,7 +320,9 @@ on the final netlists: the scan shift through every chain (`scan-sim-chan`,
 (`figures-flat-timing`, `figures-clocks`), the hold-buffer area, SLVT share,
 utilization and channels, and idle power ratio (`figures-area-power`), and the
 top's own worst hold apart from the PHY inputs (`top-own-hold`). Each own check
-also runs on a spoiled input and must fail there. The target fails unless both
+but the four-state check also runs on a spoiled input and must fail there;
+the four-state check was seen to fail once on a spoiled copy of the RTL, by
+hand (*Four-state check*, section Failing inputs). The target fails unless both
 levels are signed off and every check passes. With `SIGNOFF_FLAGS=--record` the
 sign-off runs write their figures to `runs/signoff.csv`. `make release`, run
 after it on the same checkout, applies the sign-off command's release bars to
@@ -328,8 +367,8 @@ gives the team's working rules: build folder, thread counts, records and style.
 ## Open items
 
 Each miss stands in `signoff/pending` with its figure, and each open review
-row in *Design review findings*. The release note above lists them. The next
-steps are the release bars on release 1.1's checkout, then the top's
-clock-tree balance on extracted parasitics, as an ECO on release 1.1's routed
-top, and hanging the lockup latches behind the partitions on their
-partitions' core_clk pins.
+row in *Design review findings*. The release note above lists them. What stays open
+after release 1.2 is the top's three "tool:" rows, which the sign-off command
+cannot judge on an abutted hardened partition (flat timing stands in), and the
+bench's two blind spots listed in the release note. Every target of the
+specification that the project's own checks judge passes.
