@@ -64,7 +64,7 @@ unchanged (the LEF is equal byte for byte), and so are the top's outline,
 pins, pin order, clock trees and the place of every cell. The top gains a few
 hold buffers from its routed ECO. Every other view is new: both GDS files, the
 Liberty views, the netlists and the parasitics, since the partition's layout
-is new. Release 1.2 keeps release 1.1's partition set and the top's outline,
+is new. Release 1.2 keeps release 1.1's partition layout and the top's outline,
 pins and pin order (its frozen check against release 1.1's top passes); the
 top's GDS, Liberty views, netlists, parasitics and resolved constraints are
 new, since its clock trees and hold buffers changed.

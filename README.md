@@ -162,8 +162,9 @@ Open in 1.2, each in `signoff/pending` or the review table:
   partition alone.
 
 The hand-off set keeps release 1.1's outline, pins and pin order at both
-levels and the partition's whole set; the top's GDS, netlists, Liberty views,
-parasitics and resolved constraints are new (*Kythnos-CSEQ integration notes*, section Hand-off views).
+levels, and the partition is release 1.1's layout, rebuilt from the same
+inputs with the same figures in every check; the top's GDS, netlists, Liberty
+views, parasitics and resolved constraints are new (*Kythnos-CSEQ integration notes*, section Hand-off views).
 
 ## Release 1.1
 
