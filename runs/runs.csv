@@ -85,3 +85,4 @@ release12_final,2026-12-22,1e595c9,cseq_chan,make signoff,clean checkout on a ne
 release12_final,2026-12-22,1e595c9,cseq_top,make signoff,same checkout; TOP_THREADS 4; 9_balance and 10_mend on release 1.1's 8_fix,29.1,0,-257.1,0,0,57278,7682.3,SIGNOFF OPEN (27 pass; open only on the three tool rows; tried again with the same figures: PHY hold -257.1 SS -188.1 TT -146.7 FF); frozen 4 of 4 against 8_fix (386 added 0 removed 2009 resized 124 moved; 3228 nets rerouted); goals 5 of 5; mutants 26 of 30 and 18 of 20; scan shift and xcheck pass; FLAT TIMING PASS (+24.7; +32.8 / +5.7; shift +35.1 / +5.7); CLOCKS PASS (core_clk 58.0 ps SS 43.4 ps FF at the top's sinks and across levels); hold-buffer area 7.69%; SLVT 0%; idle power 10.84% / 12.86% / 11.24% (block); own hold +35.1 / +5.8 ps in both modes; make signoff took 4081 s and failed only on the top not signed off
 release12_bars,2026-12-22,1e595c9,cseq_chan,make release,same checkout as release12_final; signoff 1.6d,,,,,,,,SIGNOFF PASS under the release bars (29 checks; record pass)
 release12_bars,2026-12-22,1e595c9,cseq_top,make release,same checkout as release12_final; signoff 1.6d; started while the last own checks of make signoff (idle power and own hold) were ending and after both sign-off runs,,,,,,,,SIGNOFF FAIL under the release bars on the three tool rows alone (28 passed; failed parasitics slack electrical; frozen 4 of 4; goals 5 of 5; record 21 of 21); make release took 2174 s; release 1.2 declared
+ci_rel12,2026-12-22,fc073ca,both,CI,.ci/run on a clean clone with an empty HOME,,,,,,,,pass in 884 s with nothing else running
