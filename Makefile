@@ -11,9 +11,14 @@ ECO ?= 1
 # Release 1.2 balances core_clk on release 1.1's routed top (flow/top/balance.tcl). BALANCE= with ECO=1
 # builds and hands off release 1.1's top instead.
 BALANCE ?= 1
+# Release 1.3 places spare clusters on release 1.2's routed partition and top (flow/*/spares.tcl). SPARES=
+# with ECO=1 and BALANCE=1 builds and hands off release 1.2 instead.
+SPARES ?= 1
+WITH_SPARES := $(and $(ECO),$(BALANCE),$(SPARES))
 CHAN_BASE := $(BUILD)/cseq_chan
 CHAN_ECO := $(BUILD)/cseq_chan_eco
-CHAN_DIR := $(if $(ECO),$(CHAN_ECO),$(CHAN_BASE))
+CHAN_SPARES := $(BUILD)/cseq_chan_spares
+CHAN_DIR := $(if $(WITH_SPARES),$(CHAN_SPARES),$(if $(ECO),$(CHAN_ECO),$(CHAN_BASE)))
 
 # Kit
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -197,8 +202,31 @@ $(CHAN_BASE)/10_eco.def: $(CHAN_BASE)/10_eco.odb
 chan-eco: $(CHAN_ECO)/10_eco.odb
 eco-compare: $(ECO_DIR)/compare.rpt
 
+# Release 1.3: spare clusters on release 1.2's routed partition, inputs tied, outputs open. The kinds of a
+# cluster, its pitch and its reach are derived in the implementation document.
+SPARE_TIES = SPARE_TIE_HI=TIEHIx1_ASAP7_75t_R SPARE_TIE_LO=TIELOx1_ASAP7_75t_R
+SPARE_KINDS := inv INVx2_ASAP7_75t_R 3 lo buf BUFx2_ASAP7_75t_R 2 lo nand2_ NAND2x1_ASAP7_75t_R 2 hi \
+    nor2_ NOR2x1_ASAP7_75t_R 2 lo aoi22_ AOI22x1_ASAP7_75t_R 1 hi oai22_ OAI22x1_ASAP7_75t_R 1 hi \
+    ao22_ AO22x1_ASAP7_75t_R 1 lo xor2_ XOR2x1_ASAP7_75t_R 1 hi flop SDFHx1_ASAP7_75t_R 2 lo
+CHAN_SPARE_SETTINGS = $(SPARE_TIES) SPARE_KINDS="$(SPARE_KINDS)" SPARE_PITCH="15 16" SPARE_REACH=18
+
+$(CHAN_SPARES)/11_spares.stamp: STAMP_SETTINGS = $(CHAN_SPARE_SETTINGS) $(LIBS_SS) $(LIBS_FF)
+$(CHAN_SPARES)/11_spares.stamp: $(CHAN_ECO)/10_eco.odb $(CHAN_SDC_FUNC) flow/chan/spares.tcl flow/chan/settings.tcl flow/chan/back_end.tcl \
+    flow/common/spares.tcl flow/common/eco_misses.tcl $(ROUTER_CHECK_HOOK) FORCE
+	$(stamp)
+$(CHAN_SPARES)/11_spares.odb: $(CHAN_SPARES)/11_spares.stamp
+	@echo "layout cseq_chan spares"
+	@$(CHAN_ENV) $(CHAN_SPARE_SETTINGS) RESULTS=$(CHAN_SPARES) SPARES_START=$(CHAN_ECO)/10_eco.odb \
+	    ROUTER_CHECK_HOOK=$(ROUTER_CHECK_HOOK) $(LAYOUT) flow/chan/spares.tcl > $(CHAN_SPARES)/11_spares.log 2>&1 \
+	    || { tail -30 $(CHAN_SPARES)/11_spares.log; exit 1; }
+	@grep -h "^spares" $(CHAN_SPARES)/11_spares.log
+$(CHAN_SPARES)/11_spares.def: $(CHAN_SPARES)/11_spares.odb
+
+.PHONY: chan-spares
+chan-spares: $(CHAN_SPARES)/11_spares.odb
+
 # The last stage of the partition's layout, whose database every view is written from
-CHAN_FINAL_STAGE := 10_eco
+CHAN_FINAL_STAGE := $(if $(WITH_SPARES),11_spares,10_eco)
 CHAN_FINAL := $(CHAN_DIR)/$(CHAN_FINAL_STAGE).odb
 CHAN_FINAL_DEF := $(CHAN_DIR)/$(CHAN_FINAL_STAGE).def
 $(CHAN_FINAL_DEF): $(CHAN_FINAL)
@@ -245,6 +273,7 @@ endef
 CHAN_BASE_VIEW_STAGE ?= 10_eco
 $(eval $(call chan_views,$(CHAN_BASE),$(CHAN_BASE_VIEW_STAGE)))
 $(eval $(call chan_views,$(CHAN_ECO),10_eco))
+$(eval $(call chan_views,$(CHAN_SPARES),11_spares))
 
 CHAN_ABSTRACT := $(CHAN_DIR)/abstract
 CHAN_LEF := $(CHAN_ABSTRACT)/cseq_chan.lef
@@ -359,8 +388,8 @@ clean-chan:
 # checks, equivalence and early sign-off, and the top's early sign-off on its
 # synthesized netlist
 SIGNOFF_OUT := $(BUILD)/signoff
-CHAN_SIGNOFF := $(if $(ECO),signoff/cseq_chan_eco.toml,signoff/cseq_chan.toml)
-TOP_RELEASE_SIGNOFF := $(if $(ECO),$(if $(BALANCE),signoff/cseq_top_balance.toml,signoff/cseq_top_eco.toml),$(TOP_SIGNOFF))
+CHAN_SIGNOFF := $(if $(WITH_SPARES),signoff/cseq_chan_spares.toml,$(if $(ECO),signoff/cseq_chan_eco.toml,signoff/cseq_chan.toml))
+TOP_RELEASE_SIGNOFF := $(if $(WITH_SPARES),signoff/cseq_top_spares.toml,$(if $(ECO),$(if $(BALANCE),signoff/cseq_top_balance.toml,signoff/cseq_top_eco.toml),$(TOP_SIGNOFF)))
 .PHONY: ci ci-bench ci-chan ci-top
 # The bench checks read only the RTL and the bench, so they run beside the layout steps
 ci: tools-check
@@ -433,7 +462,7 @@ top-handoff: $(TOP_GDS) $(TOP_VIEW_SESSIONS) $(TOP_VIEWS)/cseq_top.pins.csv $(TO
 # out (one sign-off at a time; the top's layout reads only the partition's abstract). Every step runs, and
 # the target fails at the end if any step failed or a level is not signed off. SIGNOFF_FLAGS=--record
 # writes the run's figures to runs/signoff.csv.
-OWN_CHECKS := scan-sim-chan scan-sim-top xcheck figures-flat-timing figures-clocks figures-area-power top-own-hold
+OWN_CHECKS := scan-sim-chan scan-sim-top xcheck figures-flat-timing figures-clocks figures-area-power figures-cells top-own-hold
 SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff:

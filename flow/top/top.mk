@@ -88,6 +88,8 @@ top-signoff-config: $(TOP_BASE)/2_floorplan.def scripts/top/signoff_config.py sc
 	    --gds $(TOP_ECO)/cseq_top.gds -o signoff/cseq_top_eco.toml
 	python3 scripts/top/signoff_config.py $(TOP_BASE)/2_floorplan.def --balance --layout $(TOP_ECO)/10_mend.def \
 	    --gds $(TOP_ECO)/cseq_top_balanced.gds -o signoff/cseq_top_balance.toml
+	python3 scripts/top/signoff_config.py $(TOP_BASE)/2_floorplan.def --spares $(TOP_SPARE_CELLS) \
+	    --layout $(TOP_SPARES)/11_spares.def --gds $(TOP_SPARES)/cseq_top.gds -o signoff/cseq_top_spares.toml
 
 # Early sign-off on the placed layout
 .PHONY: top-early
@@ -247,15 +249,16 @@ $(TOP_ECO)/8_fix.def $(TOP_ECO)/8_fix.spef $(TOP_ECO)/8_fix.v: $(TOP_ECO)/8_fix.
 top-eco-fix: $(TOP_ECO)/8_fix.odb
 
 # The last stage of the top's layout, whose database every view is written from
-TOP_DIR := $(if $(ECO),$(TOP_ECO),$(TOP_BASE))
-TOP_FINAL_STAGE := $(if $(ECO),$(if $(BALANCE),10_mend,8_fix),7_eco)
+TOP_SPARES := $(BUILD)/cseq_top_spares
+TOP_DIR := $(if $(WITH_SPARES),$(TOP_SPARES),$(if $(ECO),$(TOP_ECO),$(TOP_BASE)))
+TOP_FINAL_STAGE := $(if $(WITH_SPARES),11_spares,$(if $(ECO),$(if $(BALANCE),10_mend,8_fix),7_eco))
 TOP_FINAL := $(TOP_DIR)/$(TOP_FINAL_STAGE).odb
 TOP_FINAL_DEF := $(TOP_DIR)/$(TOP_FINAL_STAGE).def
 TOP_FINAL_SPEF := $(TOP_DIR)/$(TOP_FINAL_STAGE).spef
 
 # GDS: the routed top with the kit's cells and the routed partition. The kit has no layout of the SRAM, which
 # keeps its LEF outline and pins.
-TOP_GDS := $(TOP_DIR)/$(if $(ECO),$(if $(BALANCE),cseq_top_balanced,cseq_top),cseq_top).gds
+TOP_GDS := $(TOP_DIR)/$(if $(WITH_SPARES),cseq_top,$(if $(ECO),$(if $(BALANCE),cseq_top_balanced,cseq_top),cseq_top)).gds
 $(TOP_GDS): $(TOP_FINAL) $(TOP_FINAL_DEF) $(CHAN_GDS) scripts/gds_merge.py
 	@$(PYTHON_EXE) scripts/gds_merge.py --def $(TOP_FINAL_DEF) --tech $(KLAYOUT_TECH) --top cseq_top \
 	    $(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) $(CHAN_LEF),--lef $(lef)) \
@@ -293,7 +296,7 @@ top-clock-check: $(TOP_CLOCK_CHECK_DEF) $(CHAN_CLOCK_LATENCY) scripts/top/check_
 # core_clk at every sink of the top on a stage's database and parasitics, one session a corner, with each
 # sink's tree, unit and leaf buffer; then the figures by tree and by unit. CLOCK_STAGE names the stage.
 CLOCK_STAGE ?= $(TOP_FINAL_STAGE)
-CLOCK_STAGE_DIR = $(if $(filter 2_% 3_% 4_% 5_% 6_% 7_%,$(CLOCK_STAGE)),$(TOP_BASE),$(TOP_ECO))
+CLOCK_STAGE_DIR = $(if $(filter 2_% 3_% 4_% 5_% 6_% 7_%,$(CLOCK_STAGE)),$(TOP_BASE),$(if $(filter 11_%,$(CLOCK_STAGE)),$(TOP_SPARES),$(TOP_ECO)))
 CLOCK_REPORT_ENV = TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" SRAM_LEF=$(SRAM_LEF) SRAM_LIB=$(SRAM_LIB) \
     CHAN_LEF=$(CHAN_LEF) SDC=$(TOP_SDC_FUNC) THREADS=$(TOP_THREADS) CORE_CLOCK=core_clk SRAM_MASTER=fakeram7_256x32 SRAM_CLOCK_PIN=clk \
     DIVIDER_CLOCK_PIN=u_clk_rst/u_cfg_div/u_flop/CLK ROOT_MUX=u_clk_rst/u_core_mux/u_ao
@@ -353,3 +356,33 @@ $(TOP_ECO)/10_mend.def $(TOP_ECO)/10_mend.spef $(TOP_ECO)/10_mend.v: $(TOP_ECO)/
 .PHONY: top-balance top-mend
 top-balance: $(TOP_ECO)/9_balance.odb
 top-mend: $(TOP_ECO)/10_mend.odb
+
+# Release 1.3: spare clusters on release 1.2's routed top, placed and tied as on the partition, timed with
+# the partition's new views. Three clusters with more flops and AND-OR gates sit at the centres of the
+# configuration registers, their distribution and the refresh timebase, for release 1.4's change.
+TOP_SPARE_SETTINGS = $(SPARE_TIES) SPARE_KINDS="$(SPARE_KINDS)" SPARE_PITCH="30 25" SPARE_REACH=30 \
+    SPARE_CFG_UNITS="u_regs u_dist u_timebase" \
+    SPARE_CFG_KINDS="inv INVx2_ASAP7_75t_R 2 lo nand2_ NAND2x1_ASAP7_75t_R 1 hi nor2_ NOR2x1_ASAP7_75t_R 1 lo \
+        ao22_ AO22x1_ASAP7_75t_R 6 lo flop SDFHx1_ASAP7_75t_R 6 lo"
+# Cells that the stage adds: 54 clusters of 15 spares and 2 tie cells, and 3 of 16 and 2
+TOP_SPARE_CELLS := 972
+TOP_SPARE_VIEWS = CHAN_LEF=$(CHAN_SPARES)/abstract/cseq_chan.lef CHAN_LIB=$(CHAN_SPARES)/abstract/cseq_chan_SS.lib \
+    CHAN_LIB_FF=$(CHAN_SPARES)/abstract/cseq_chan_FF.lib CHAN_CLOCK_LATENCY=$(CHAN_SPARES)/reports/clock_latency.txt
+CHAN_SPARE_VIEWS := $(CHAN_SPARES)/abstract/cseq_chan.lef $(CHAN_SPARES)/abstract/cseq_chan_SS.lib \
+    $(CHAN_SPARES)/abstract/cseq_chan_FF.lib $(CHAN_SPARES)/reports/clock_latency.txt
+
+$(TOP_SPARES)/11_spares.stamp: private STAMP_SETTINGS = $(TOP_SPARE_SETTINGS) $(TOP_FINISH) $(TOP_ROUTE) $(TOP_CTS) $(TOP_PLACE)
+$(TOP_SPARES)/11_spares.stamp: $(TOP_ECO)/10_mend.odb $(CHAN_SPARE_VIEWS) $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT) $(TOP_BACK_FLOW) \
+    flow/top/spares.tcl flow/common/spares.tcl flow/common/eco_misses.tcl FORCE
+	$(stamp)
+$(TOP_SPARES)/11_spares.odb: $(TOP_SPARES)/11_spares.stamp
+	@mkdir -p $(TOP_SPARES)/reports
+	@echo "layout cseq_top spares"
+	@$(TOP_BACK_ENV) $(TOP_ROUTE) $(TOP_FINISH) $(TOP_SPARE_SETTINGS) $(TOP_SPARE_VIEWS) RESULTS=$(TOP_SPARES) \
+	    REPORTS=$(TOP_SPARES)/reports SPARES_START=$(TOP_ECO)/10_mend.odb $(LAYOUT) flow/top/spares.tcl \
+	    > $(TOP_SPARES)/11_spares.log 2>&1 || { tail -30 $(TOP_SPARES)/11_spares.log; exit 1; }
+	@grep -h "^spares" $(TOP_SPARES)/11_spares.log
+$(TOP_SPARES)/11_spares.def $(TOP_SPARES)/11_spares.spef $(TOP_SPARES)/11_spares.v: $(TOP_SPARES)/11_spares.odb
+
+.PHONY: top-spares
+top-spares: $(TOP_SPARES)/11_spares.odb

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Writes signoff/cseq_top.toml, or with --eco signoff/cseq_top_eco.toml (--balance
-signoff/cseq_top_balance.toml), with the bump feed points of the
-top's outline as power sources."""
+signoff/cseq_top_balance.toml, --spares signoff/cseq_top_spares.toml), with the
+bump feed points of the top's outline as power sources."""
 
 import argparse
 import os
@@ -196,6 +196,35 @@ figure = "cells_added"
 max = 1000
 """
 
+SPARES = """
+# Release 1.3: release 1.2's routed top with spare clusters for metal-only ECOs, placed on the sites of
+# fillers and tied off, and timed with the partition's views of release 1.3
+[frozen]
+start = "build/cseq_top_eco/10_mend.def"
+keep = {keep}
+except = ["spare_*"]
+reason = "the spares take the sites of fillers, and only their tie nets are routed; every other cell, the clock trees and the logic stay release 1.2's. The spare flops are excepted from the logic and clock tree items, which count them as added registers, although every input of theirs is tied and no output is read"
+
+# The spare stage's own targets: no cell of release 1.2 removed, moved or resized, and the cells added
+# exactly the spare clusters and their tie cells
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+min = {added}
+max = {added}
+"""
+
 POWER = """
 # Bumps on a {pitch:g} um grid per net, VSS shifted by {half:g} um in x and y, each modeled by
 # feed points on its own M9 straps across its {pad:g} um pad
@@ -205,6 +234,7 @@ POWER = """
 
 FROZEN_KEEP = '["outline", "pins", "pin_order", "clock_tree", "placement", "logic"]'
 BALANCE_KEEP = '["outline", "pins", "pin_order", "logic"]'
+SPARES_KEEP = '["outline", "pins", "pin_order", "logic", "placement", "clock_tree"]'
 
 
 def main():
@@ -215,8 +245,12 @@ def main():
     parser.add_argument("-o", "--output", default="signoff/cseq_top.toml")
     parser.add_argument("--eco", action="store_true", help="the configuration of release 1.1's ECO")
     parser.add_argument("--balance", action="store_true", help="the configuration of release 1.2's clock balance")
+    parser.add_argument("--spares", type=int, metavar="CELLS",
+                        help="the configuration of release 1.3's spare clusters, which add CELLS cells")
     args = parser.parse_args()
-    if args.eco or args.balance:
+    if args.spares:
+        head = dict(name='name = "cseq_top"\n', design="build/eco/src/design.json", chan="build/cseq_chan_spares")
+    elif args.eco or args.balance:
         head = dict(name='name = "cseq_top"\n', design="build/eco/src/design.json", chan="build/cseq_chan_eco")
     else:
         head = dict(name="", design="design.json", chan="build/cseq_chan")
@@ -233,6 +267,8 @@ def main():
         lines.append(ECO.format(keep=FROZEN_KEEP))
     if args.balance:
         lines.append(BALANCE.format(keep=BALANCE_KEEP))
+    if args.spares:
+        lines.append(SPARES.format(keep=SPARES_KEEP, added=args.spares))
     with open(args.output, "w") as stream:
         stream.write("".join(lines))
     print(f"{args.output}: {len(table['VDD'])} VDD and {len(table['VSS'])} VSS feed points")

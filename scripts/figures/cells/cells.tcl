@@ -61,6 +61,8 @@ proc unit_of {name} {
 
 # Names that the flow gives the cells it adds
 set added_names {
+  {^spare_[a-z0-9_]+_tie(hi|lo)$} spare_tie
+  {^spare_[a-z0-9_]+$} spare
   {^port_buffer(_|[0-9]+$)} port
   {^hold[0-9]+$} hold
   {^scan_lockup_} scan
@@ -79,6 +81,8 @@ set kinds {
   hold      "hold buffers"
   scan      "lockup latches and scan_en buffers"
   tie       "tie cells split per load"
+  spare     "spare cells for metal-only ECOs"
+  spare_tie "tie cells of the spare cells"
 }
 set apart {
   tap       "tap and end cells"
@@ -243,6 +247,82 @@ say [format "estimate: %d placed cells are %.1f%% of the estimate of %d, %d from
 judge [expr {[llength $unknown] == 0}] "$level: every placed cell has a kind\
   ([llength $unknown] of unknown kind[expr {[llength $unknown] ? ": [join [lrange $unknown 0 9] {, }]" : ""}])"
 judge [expr {$placed > 0 && $logic > 0}] "$level: the layout holds placed cells and logic from synthesis"
+
+# Spares: every input on its own cluster's tie net, no output connected, and every logic cell within
+# SPARE_REACH um (along x plus y) of a cluster's centre
+set clusters {}
+set loose {}
+foreach inst [dict keys $kind_of] {
+  set kind [dict get $kind_of $inst]
+  if {$kind ni {spare spare_tie}} {
+    continue
+  }
+  set name [plain [$inst getName]]
+  regexp {^spare_(.+)_[a-z]+[0-9_]*$} $name -> cluster
+  if {$kind eq "spare_tie"} {
+    regexp {^spare_(.+)_tie(hi|lo)$} $name -> cluster
+  }
+  set box [$inst getBBox]
+  dict lappend clusters $cluster [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+    [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  if {$kind eq "spare_tie"} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL"} {
+      lappend loose "$name/[[$iterm getMTerm] getName] drives [$net getName]"
+    }
+    if {[$iterm isInputSignal] && ($net eq "NULL" || ![regexp "^spare_${cluster}_(hi|lo)\$" [plain [$net getName]]])} {
+      lappend loose "$name/[[$iterm getMTerm] getName] is not on its cluster's tie net"
+    }
+  }
+}
+set centres {}
+dict for {cluster points} $clusters {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach {x y} $points {
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set count [expr {[llength $points] / 2}]
+  lappend centres [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+}
+set reach 0.0
+set farthest ""
+if {[llength $centres]} {
+  dict for {inst kind} $kind_of {
+    if {$kind ni {logic port repair remap hold scan tie clock}} {
+      continue
+    }
+    set box [$inst getBBox]
+    set cx [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set cy [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set nearest 1e9
+    foreach {x y} $centres {
+      set nearest [expr {min($nearest, abs($cx - $x) + abs($cy - $y))}]
+    }
+    if {$nearest > $reach} {
+      set reach $nearest
+      set farthest [plain [$inst getName]]
+    }
+  }
+}
+say [format "spares: %d clusters, %d spare cells (%.1f um2, %.2f%% of the placed area) and %d tie cells,\
+  farthest cell %.1f um from a cluster (%s)" [dict size $clusters] [dict get $count spare] [dict get $area spare] \
+  [expr {100.0 * ([dict get $area spare] + [dict get $area spare_tie]) / max($placed_area, 1e-9)}] \
+  [dict get $count spare_tie] $reach $farthest]
+if {[info exists ::env(SPARE_REACH)] && $::env(SPARE_REACH) ne ""} {
+  judge [expr {[dict size $clusters] > 0}] "$level: the layout holds spare clusters"
+  judge [expr {[llength $loose] == 0}] "$level: every spare input is tied and every spare output open\
+    ([llength $loose] faults[expr {[llength $loose] ? ": [join [lrange $loose 0 9] {, }]" : ""}])"
+  judge [expr {$reach <= $::env(SPARE_REACH)}] "$level: every cell is within $::env(SPARE_REACH) um of a spare cluster\
+    (farthest [format %.1f $reach] um: $farthest)"
+}
 
 # Clock nets are driven only by clock-tree cells, logic (root muxes, gates, the divider), macros and ports
 set stray {}
