@@ -66,7 +66,7 @@ set added_names {
   {^port_buffer(_|[0-9]+$)} port
   {^hold[0-9]+$} hold
   {^scan_lockup_} scan
-  {^(clkbuf_|clkgate_enable[0-9]+$|ch_clk_insertion_|forward_delay[0-9]*$)} clock
+  {^(clkbuf_|clkgate_enable[0-9]+$|ch_clk_insertion_|forward_delay[0-9]*$|lockup_clock[0-9]+$)} clock
   {^((root|leaf|scan|balance)_delay[0-9]*|core_clk_early_buffer)$} clock
   {^(rebuffer|load_slew|max_length|wire|split)[0-9]+$} repair
   {^clone_[0-9]+_} clone
@@ -289,8 +289,8 @@ dict for {cluster points} $clusters {
     set sum_x [expr {$sum_x + $x}]
     set sum_y [expr {$sum_y + $y}]
   }
-  set count [expr {[llength $points] / 2}]
-  lappend centres [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+  set cells [expr {[llength $points] / 2}]
+  lappend centres [expr {$sum_x / $cells}] [expr {$sum_y / $cells}]
 }
 set reach 0.0
 set farthest ""
