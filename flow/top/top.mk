@@ -358,14 +358,14 @@ top-balance: $(TOP_ECO)/9_balance.odb
 top-mend: $(TOP_ECO)/10_mend.odb
 
 # Release 1.3: spare clusters on release 1.2's routed top, placed and tied as on the partition, timed with
-# the partition's new views. Three clusters with more flops and AND-OR gates sit at the centres of the
+# the partition's new views. Three clusters with more flops and OR-AND-inverters sit at the centres of the
 # configuration registers, their distribution and the refresh timebase, for release 1.4's change.
 TOP_SPARE_SETTINGS = $(SPARE_TIES) SPARE_KINDS="$(SPARE_KINDS)" SPARE_PITCH="30 25" SPARE_REACH=30 \
     SPARE_CFG_UNITS="u_regs u_dist u_timebase" \
     SPARE_CFG_KINDS="inv INVx2_ASAP7_75t_R 2 lo nand2_ NAND2x1_ASAP7_75t_R 1 hi nor2_ NOR2x1_ASAP7_75t_R 1 lo \
-        ao22_ AO22x1_ASAP7_75t_R 6 lo flop SDFHx1_ASAP7_75t_R 6 lo"
-# Cells that the stage adds: 54 clusters of 15 spares and 2 tie cells, and 3 of 16 and 2
-TOP_SPARE_CELLS := 972
+        oai22_ OAI22x1_ASAP7_75t_R 6 hi ao22_ AO22x1_ASAP7_75t_R 2 lo flop SDFHx1_ASAP7_75t_R 6 lo"
+# Cells that the stage adds: 54 clusters of 15 spares and 2 tie cells, and 3 of 18 and 2
+TOP_SPARE_CELLS := 978
 TOP_SPARE_VIEWS = CHAN_LEF=$(CHAN_SPARES)/abstract/cseq_chan.lef CHAN_LIB=$(CHAN_SPARES)/abstract/cseq_chan_SS.lib \
     CHAN_LIB_FF=$(CHAN_SPARES)/abstract/cseq_chan_FF.lib CHAN_CLOCK_LATENCY=$(CHAN_SPARES)/reports/clock_latency.txt
 CHAN_SPARE_VIEWS := $(CHAN_SPARES)/abstract/cseq_chan.lef $(CHAN_SPARES)/abstract/cseq_chan_SS.lib \
