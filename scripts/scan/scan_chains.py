@@ -284,7 +284,8 @@ def trace(module, library, inner):
         if model is None:
             missing.add(cell)
             continue
-        if "SI" in model.direction and "SE" in model.direction:
+        # Spare flops have every input tied and belong to no chain until an ECO uses them
+        if "SI" in model.direction and "SE" in model.direction and not name.lstrip("\\").startswith("spare_"):
             scan_flops.add(name)
         for pin, bits in pins.items():
             if model.direction.get(pin) != "output":
