@@ -34,7 +34,8 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
   if {$cell in $macro_names} {
     continue
   }
-  if {$cell in $tree_registers} {
+  # Spare flops have their clock tied low until an ECO uses them
+  if {$cell in $tree_registers || [regexp {(^|/)spare_[^/]+$} $cell]} {
     puts $sinks "skipped\t$name"
   } else {
     lappend registers $pin
