@@ -167,7 +167,8 @@ eco-src: $(ECO_SRC)/design.json
 
 # The bench's own checks on the patched copy, each run on the copy's RTL and on a spoiled copy of it
 eco-bench-checks: $(ECO_SRC)/design.json
-	$(MAKE) -C $(ECO_SRC) bench-test-mode-check bench-nop-check bench-rfc-check bench-port-gate-check
+	$(MAKE) -C $(ECO_SRC) bench-test-mode-check bench-nop-check bench-rfc-check bench-port-gate-check \
+	    bench-read-gate-check
 
 ECO_CHAN_NETLIST := $(ECO_DIR)/synth/cseq_chan/cseq_chan.v
 $(ECO_DIR)/synth/cseq_chan.stamp: STAMP_SETTINGS = $(LIBS_SS) $(DONT_USE) $(CHAN_PARAMETERS)

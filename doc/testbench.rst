@@ -11,7 +11,9 @@ the design, and ``dut.u_chan0`` gives the partition's power activity.
 The bench in ``tb/`` is release 1.0's. Release 1.1 applies its changes to a
 copy of the sources (``eco/``): the read behind a PDE and the broken window of
 an open bank, with the fix they show, and the exits at tXP 2 of
-``powerdown``. This document describes the bench of release 1.1.
+``powerdown``. A later patch adds the exits of ``powerdown`` in which a read
+reaches the partition's port ahead of the other PC's PDX. This document
+describes the bench of the patched copy.
 ``make eco-bench-checks`` runs the bench's checks on spoiled RTL in the copy,
 and any other bench target, ``bench-rtl`` among them, runs there with
 ``make -C build/eco/src`` after ``make eco-src``.
@@ -170,7 +172,13 @@ Runs
        PDX one or two cycles ahead of the other. Each PC activates a row once
        before the PDE and again right behind the PDX, so the ACT of the PC
        ahead reaches the partition's port while the top still sees both
-       channels of the pair in power-down
+       channels of the pair in power-down. Then the same channels leave
+       power-down three more times at tXP 2, clear of both PCs' windows, with
+       an ACT and a read to one PC (PC 0 on channels 0 and 3, PC 1 on 4 and
+       7) in the second word behind the PDX, and an ACT and a burst of four,
+       five or six writes to the other PC right after it, so that the read's
+       request reaches the partition's port while the top still sees the pair
+       in power-down
      - STATUS over AXI; the refresh goes ahead of the waiting PDE and all
        channels then enter power-down; the read behind a PDE holds neither
        the refresh nor the PDE, never reaches the slot and counts one
@@ -180,7 +188,9 @@ Runs
        the PDX. At tXP 2, the PC ahead is exactly one cycle ahead in at least
        one exit of each channel, and each ACT behind a PDX completes a pair
        on an unused tracker entry, so its bank's next window must carry RFM
-       with its row (56 RFM in all)
+       with its row (56 RFM in all). In the exits with a read, the reading
+       PC's ACT issues exactly tXP after its PDX, the other PC's PDX at least
+       3 cycles after that PDX, and all 12 reads reach their slots
    * - ``resets``
      - Random traffic throughout. Each ``ch_rst_n{i}`` alone in turn, with a
        NOP word of bad parity at the second edge after the release and the
@@ -320,13 +330,17 @@ below.
    fifth ACT.
 #. A word sent between PDE and the moment the channel is in power-down, or
    between PDX and the moment it has left, has an undefined fate at the port.
-   The hosts send only NOPs then, with one exception. The ``powerdown`` run
+   The hosts send only NOPs then, with two exceptions. The ``powerdown`` run
    sends a read in the cycle after a PDE that still has to close a bank and
    wait for a refresh and tRFC, so the channel cannot be in power-down yet
    and the port accepts the read. The sequencer must then discard and count
    it, as the conflict table gives for a column command after a PDE. The
-   bench takes power-down as certain 16 cycles after both PCs have issued
-   PDE, and left 16 cycles after both have issued PDX.
+   exits at tXP 2 of ``powerdown`` send ACTs, reads and writes from the
+   second word behind a PDX that the port accepts in power-down. The word
+   right after such a PDX is still judged as in power-down, and the port
+   accepts the later ones (*Kythnos-CSEQ design specification*, Power-down
+   control). The bench takes power-down as certain 16 cycles after both PCs
+   have issued PDE, and left 16 cycles after both have issued PDX.
 #. A refresh PRE or power-down PRE must close an open bank.
 #. Any accepted write to an event counter register clears it, whatever its
    strobes. An unaligned address gives SLVERR before the map is looked up, so
@@ -394,20 +408,14 @@ What is not checked
   exact window start at which the new value takes effect within the 8 cycles
   after the write response (reading 11).
 * Words in the transitions of power-down (reading 7), other than a read sent
-  right behind a PDE that cannot issue yet.
+  right behind a PDE that cannot issue yet and the words from the second on
+  behind a PDX accepted in power-down.
 * The combined write of a larger REF_INT and REF_WIN, which the
   specification forbids while the old interval runs. The held refresh above
   changes REF_WIN alone.
 * An ACT lost on its way to a tracker in runs at the default threshold. The
   bench sees a tracker's input only through the targets that it raises (see
   How the checks work).
-* A read request lost at a bus port gate. A copy of ``top_clk_rst`` without
-  the ``rsv_req_vld`` term in the port gates' enable passes every run. No run
-  places a request at a partition port while the top still sees both
-  channels of the pair in power-down. A read sent right behind the ACT of
-  the exits at tXP 2 lost no request on that copy, and it moved the two
-  PCs' PDX so that no exit left a PC exactly one cycle ahead, so it was not
-  kept.
 * The load of tXP at PDX when tXP is 0. The control mutant that inverts bit 1
   of ``less_one``'s zero result in ``xp_wait`` of ``u_chan3.u_seq0`` acts
   only at tXP 0, outside the legal range of 2 to 15, so no run that keeps to
@@ -630,6 +638,38 @@ lost at each of the 20 exits where one PC leads, and the first failure is::
     BENCH FAIL: PC0: REF of bank 4, but target row 4040 has been pending since cycle 7686
 
 The bench from before these exits passes all eleven runs on that copy.
+
+A read request opens the port gate in the same way, through its own valid, but
+in those exits it never has to. A request can only follow an ACT of its PC
+behind the PDX. While the tracker's port register still holds that ACT, the
+gate is open anyway, and one cycle later the top already sees the channel up
+when the other PC is at most two cycles behind. The exits with a read at the
+end of ``powerdown`` hold the other PC back further. The writes to the other
+PC reach its column queue in consecutive cycles, and each one holds its row
+queue for a cycle (*Kythnos-CSEQ design specification*, Data flow and
+latency), so its PDX issues 3 to 5 cycles after the reading PC's, and the top
+sees the pair in power-down until two cycles after that. The read travels in
+one word with its ACT, so it waits in the column queue until the ACT has left
+the row queue, and its request reaches the partition's port three cycles after
+the ACT issues, when the tracker's port register is empty again. The run fails
+unless the reading PC's ACT issues exactly tXP after its PDX, the other PC's
+PDX comes at least 3 cycles after that, and all 12 reads reach their slots. In
+a simulation of the patched copy, made once by hand with a probe on the port
+gates' enables, each of the 12 requests was the only term that held its gate
+open. A read lost there never reaches its slot, since the scheduler never
+grants it, and the column commands of its PC then wait behind it.
+
+``make bench-read-gate-check`` runs ``powerdown`` in the four-state simulator
+on the RTL, where it must pass, and on a copy of ``top_clk_rst`` whose port
+gates' enable lacks the ``rsv_req_vld`` term, where it must fail. It also
+requires that the copy differs from the RTL in exactly one line. On that copy
+the request is lost at the first exit with a read on all four buses, and
+the first failure is::
+
+    BENCH FAIL: PC0: column op 1 bank 4 (command 1426) never reached the slot
+
+With the bench from before these exits, ``powerdown`` passes on that copy and
+the target fails.
 
 The ``order`` run adds no check of its own. It feeds the core-die model and the
 reference model, whose checks above already failed once.
