@@ -318,8 +318,9 @@ $(CHAN_DIR)/views/cseq_chan.pins.csv: $(CHAN_FINAL_DEF) scripts/pin_order.tcl
 	@TECH_LEF=$(TECH_LEF) LEFS="$(CELL_LEFS)" DEF=$(CHAN_FINAL_DEF) PIN_ORDER=$@ \
 	    openroad -exit -no_init scripts/pin_order.tcl > $(@D)/pin_order.log 2>&1 || { tail -20 $(@D)/pin_order.log; exit 1; }
 
-# Hand-off views of the partition: GDS, abstract, Liberty per corner, netlists, SPEF per corner,
-# constraints of both modes as committed and as resolved on the routed layout, and the pin order
+# Hand-off views of the partition: GDS, routed DEF, abstract, Liberty per corner, netlists, SPEF per corner,
+# constraints of both modes as committed and as resolved on the routed layout, and the pin order. The DEF
+# gives a later metal-only ECO the place of every spare.
 HANDOFF := $(BUILD)/handoff
 CHAN_HANDOFF_FILES := $(CHAN_GDS) $(CHAN_LEF) $(CHAN_LIB_SS) $(CHAN_LIB_TT) $(CHAN_LIB_FF) \
     $(CHAN_DIR)/views/cseq_chan.pins.csv $(CHAN_SDC_FUNC) $(CHAN_SDC_SHIFT)
@@ -327,6 +328,7 @@ CHAN_HANDOFF_FILES := $(CHAN_GDS) $(CHAN_LEF) $(CHAN_LIB_SS) $(CHAN_LIB_TT) $(CH
 chan-handoff: $(CHAN_HANDOFF_FILES) $(CHAN_REPORTS)
 	@rm -rf $(HANDOFF)/cseq_chan && mkdir -p $(HANDOFF)/cseq_chan
 	cp $(CHAN_HANDOFF_FILES) $(HANDOFF)/cseq_chan/
+	cp $(CHAN_FINAL_DEF) $(HANDOFF)/cseq_chan/cseq_chan.def
 	cp $(CHAN_DIR)/views/cseq_chan.v $(CHAN_DIR)/views/cseq_chan.pg.v $(CHAN_DIR)/views/cseq_chan_SS.spef \
 	    $(CHAN_DIR)/views/cseq_chan_FF.spef $(HANDOFF)/cseq_chan/
 	for mode in func shift; do cp $(CHAN_DIR)/views/cseq_chan.$$mode.sdc $(HANDOFF)/cseq_chan/cseq_chan.$$mode.resolved.sdc; done
@@ -452,6 +454,7 @@ top-handoff: $(TOP_GDS) $(TOP_VIEW_SESSIONS) $(TOP_VIEWS)/cseq_top.pins.csv $(TO
 	@rm -rf $(HANDOFF)/cseq_top && mkdir -p $(HANDOFF)/cseq_top
 	cp $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT) $(TOP_VIEWS)/cseq_top.bumps.csv $(HANDOFF)/cseq_top/
 	cp $(TOP_GDS) $(HANDOFF)/cseq_top/cseq_top.gds
+	cp $(TOP_FINAL_DEF) $(HANDOFF)/cseq_top/cseq_top.def
 	cp $(TOP_VIEWS)/cseq_top.supply.lef $(HANDOFF)/cseq_top/cseq_top.lef
 	cd $(TOP_VIEWS) && cp cseq_top_SS.lib cseq_top_TT.lib cseq_top_FF.lib cseq_top.v cseq_top.pg.v \
 	    cseq_top_SS.spef cseq_top_FF.spef cseq_top.func.resolved.sdc cseq_top.shift.resolved.sdc cseq_top.pins.csv \
