@@ -1128,6 +1128,207 @@ outline, pins, pin order and logic frozen
 kept: the balance changes the trees, and legalization moves the resized
 buffers. Its own targets: no cell of release 1.1 removed, at most 1,000 added.
 
+Release 1.3: spare cells for metal-only ECOs
+============================================
+
+Release 1.3 adds spare cells to release 1.2's routed layouts, so that a
+functional change found later can be made in the metal layers alone. One stage
+at each level, ``11_spares``, reads the last routed database of release 1.2
+(the partition's ``10_eco`` in ``build/cseq_chan_eco``, the top's ``10_mend``),
+places clusters of spare cells on the sites of fillers and decaps, and routes
+their tie nets (``flow/chan/spares.tcl``, ``flow/top/spares.tcl``, with the
+placement in ``flow/common/spares.tcl``). Its results go to
+``build/cseq_chan_spares`` and ``build/cseq_top_spares``. The partition's views
+are written again from its new database, and the top's stage reads them.
+``SPARES=`` builds and hands off release 1.2 instead.
+
+The cluster
+-----------
+
+Every cluster holds the cells that a small change most often needs. The kit
+has no multiplexer, so a 2:1 mux is an AND-OR gate with an inverter on its
+select. The kit's scan flop (``SDFHx1``) has only a QN output, so a register
+with a load enable stores its value inverted, and its next state is one
+OR-AND-inverter of the load, its own QN and the new value. Spare flops are scan
+flops, so that a later change can also put them on a chain. All spares are
+RVT, the kit's lowest-leakage flavour on this design, because they draw
+leakage while they do nothing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - In a cluster
+     - In a configuration cluster
+     - Inputs tied
+   * - Inverter
+     - ``INVx2``
+     - 3
+     - 2
+     - low
+   * - Buffer
+     - ``BUFx2``
+     - 2
+     -
+     - low
+   * - NAND2
+     - ``NAND2x1``
+     - 2
+     - 1
+     - high
+   * - NOR2
+     - ``NOR2x1``
+     - 2
+     - 1
+     - low
+   * - AND-OR-inverter
+     - ``AOI22x1``
+     - 1
+     -
+     - high
+   * - OR-AND-inverter
+     - ``OAI22x1``
+     - 1
+     - 6
+     - high
+   * - AND-OR (mux)
+     - ``AO22x1``
+     - 1
+     - 2
+     - low
+   * - XOR2
+     - ``XOR2x1``
+     - 1
+     -
+     - high
+   * - Scan flop
+     - ``SDFHx1``
+     - 2
+     - 6
+     - low (clock, data, scan in, scan enable)
+   * - Tie cells
+     - ``TIEHIx1``, ``TIELOx1``
+     - 1 each
+     - 1 each
+     -
+   * - Area
+     -
+     - 2.09 um2 (7.72 um of row)
+     - 3.70 um2 (13.72 um of row)
+     -
+
+Every input of a spare goes to its own cluster's tie cell, and no output is
+connected. A flop's clock is tied too, so no clock tree gains a sink and the
+trees stay release 1.2's. The spares and their tie nets are dont_touch, so
+that no repair sizes or removes them.
+
+How many and how far
+--------------------
+
+A spare helps only if it is near the logic that it mends. Wired into a path
+behind a ``BUFx2`` at SS (3.2 ps per fF) on the kit's signal wire (0.17 fF per
+um), it adds about 0.56 ps for each um of wire on its way in and out, beside
+its own delay. We place the clusters on a grid and bound the distance from
+every logic cell to the nearest cluster's centre (along x plus y), the reach.
+
+In the partition, release 1.2's 3,921 um2 of placed cells fill 60% of a
+57.3 x 114.8 um core evenly. A budget of 1.5% of that area (59 um2) gives 28
+clusters, on a grid of 4 by 7 squares of 14.3 x 16.4 um, which puts every
+cell within about 15.4 um of its square's centre. We hold the stage to a reach
+of 18 um, which is about 20 ps of wire in and out at SS, well inside the
+partition's setup slack of about 100 ps.
+
+At the top the logic lies in the band above the partitions, between and beside
+the SRAMs, 116 to 175 um from the south edge. The channels between partitions
+hold no cells but taps (section Top outline and channels), so they get no
+clusters. A grid of 30 x 25 um squares (18 by 7 over the core) with one
+cluster in each square that holds a logic cell gives 54 clusters, for 1.6% of
+release 1.2's 7,682 um2 of placed cells, and a reach of 30 um, about 34 ps of
+wire in and out. That is more than the top's worst setup slack (+29 ps), so a
+change on one of the top's tightest paths uses the nearest cluster, and most
+cells are much nearer than the reach.
+
+Three configuration clusters sit at the centres of the configuration
+registers (``u_regs``), their distribution (``u_dist``) and the refresh
+timebase (``u_timebase``). They are sized for release 1.4's change, in which
+REF_WIN takes effect at the same window start of PC 0 as REF_INT. The timebase
+takes REF_INT into its interval register at that window start. The change adds
+a 12-bit register beside it, loaded by the same condition, and the
+distribution's bus copies of REF_WIN take that register instead of the
+configuration register. We expect 12 flops, 12 OR-AND-inverters for their
+load enables and one inverter for the load condition, 25 cells in all, and no
+new logic in the distribution, whose inputs only move. The three
+configuration clusters hold 18 flops and 18 OR-AND-inverters, and the
+timebase's cluster and the registers' lie 15 um apart.
+
+The stage
+---------
+
+The stage reads the routed database and the extracted parasitics and counts
+the misses of every kind (setup, hold, slew, load, fanout). It collects the
+fillers and decaps of each row as runs of free sites, places each cluster's
+cells, widest first, on the free run nearest the cluster's point, and removes
+the fillers and decaps under them. Only the new tie nets are then unrouted, so
+the incremental global route and the detailed route work on them. The fillers
+are placed again in the gaps left, and the stage fails on any router
+violation, antenna violation or open, on a cell beyond the reach, and on any
+kind of miss that grew. It writes the database, DEF, netlist and parasitics
+of ``11_spares``.
+
+A later ECO finds the spares by name. Every spare is
+``spare_<cluster>_<kind><n>`` (``spare_c07_nand2_1``, ``spare_cfg_u_timebase_flop3``),
+its tie cells ``spare_<cluster>_tiehi`` and ``spare_<cluster>_tielo`` and
+their nets ``spare_<cluster>_hi`` and ``spare_<cluster>_lo``. The partition's
+clusters are ``c00`` to ``c27``, row by row from the south-west corner, and the
+top's ``c000`` to ``c053`` and the three configuration clusters. To use one,
+the ECO disconnects the spare's inputs from the tie net, connects them and its
+output to the logic, and routes the changed nets.
+
+``make figures-cells`` counts the spares and their tie cells as kinds of their
+own, apart from logic. It also fails unless every spare input is on its own
+cluster's tie net, no spare output is connected and every cell lies within
+the reach of a cluster, which its spoiled run, without cluster ``c00`` and with
+one flop's clock taken off its tie, shows failing.
+
+Results of the spare stage
+--------------------------
+
+In run ``release13`` (a clean checkout) both stages came out equal byte for
+byte to those of the development build (runs ``spares_chan1`` and
+``spares_top3``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clusters
+     - Spares, tie cells
+     - Area, share of placed cells
+     - Farthest cell from a cluster
+     - Fillers and decaps removed
+   * - ``cseq_chan``
+     - 28
+     - 420, 56
+     - 58.3 um2, 1.47%
+     - 15.9 um (reach 18 um)
+     - 661
+   * - ``cseq_top``
+     - 54 and 3 for the configuration
+     - 864, 114
+     - 123.7 um2, 1.58%
+     - 28.7 um (reach 30 um)
+     - 4,480
+
+No kind of miss grew in either stage, and the router left no violation. It
+also rerouted existing nets next to the new tie wires, 60 in the partition and
+351 at the top, seven clock leaves among them. Sign-off's frozen checks keep
+the outline, pins, pin order, logic, placement and clock tree of release 1.2
+at both levels, and their goals pass: no cell removed, moved or resized, and
+the cells added exactly the spares and their tie cells (476 and 978). Every
+own figure of release 1.2 holds within 0.3 ps (run record *Spare cells on
+release 1.2's layouts*).
+
 Views, GDS and hand-off
 =======================
 
@@ -1489,6 +1690,12 @@ Make targets and variables
    * - ``figures-clocks``, ``figures-flat-timing``, ``figures-area-power``,
        ``top-own-hold``
      - the own checks that section Main sizes and margins quotes
+   * - ``chan-spares``, ``top-spares``
+     - release 1.3's spare stage ``11_spares`` of each level, in
+       ``build/cseq_chan_spares`` and ``build/cseq_top_spares``
+   * - ``figures-cells``
+     - placed cells by kind and unit at both levels, with the spares' ties
+       and reach
    * - ``signoff``
      - both levels to GDS with their hand-off sets, the sign-off command at
        each level, then the own checks
@@ -1525,6 +1732,10 @@ Makefile and the tools' make include set before it is read:
      - the layout command and the two hooks of ``tools/``
    * - ``BUILD``, ``stamp``
      - build folder, recipe that writes a content stamp of its prerequisites
+   * - ``ECO``, ``BALANCE``, ``SPARES``, ``WITH_SPARES``
+     - the release that make builds: every one set gives release 1.3,
+       ``SPARES=`` release 1.2, ``BALANCE=`` release 1.1 and ``ECO=`` release
+       1.0; ``WITH_SPARES`` is set where all three are
 
 A stage depends on a stamp file that holds the SHA-256 of its inputs (the
 previous database, its scripts, the constraints) and its settings. The stamp

@@ -35,14 +35,19 @@ run ``release11``: the partition laid out again with the refresh fix inside
 release 1.0's floorplan passes its whole sign-off, and release 1.0's top with
 eight more hold buffers is open on the same three rows. Its clock figures are
 release 1.0's at the top, and the partition's own change by a few ps (ch_clk
-356.4 ps, skew 13.1 ps). Release 1.2, the release that we hand over, rests
+356.4 ps, skew 13.1 ps). Release 1.2 rests
 on run ``release12_final``, one ``make signoff`` on a clean checkout: release
 1.1's partition passes its whole sign-off again, and release 1.1's top with
 its core_clk trees balanced is open on the same three rows; the release bars
 (run ``release12_bars``, same checkout) pass the partition and fail the top on
 those rows alone. Release 1.2 changes the top's clock figures (section Clocks),
-its hold and setup figures and its hold buffers, and nothing at its pins. The
-views have not been read into a separate integration flow.
+its hold and setup figures and its hold buffers, and nothing at its pins.
+Release 1.3, the release that we hand over, adds spare cells to release 1.2's
+layouts at both levels (section Spare cells) and rests on run ``release13``,
+one ``make signoff`` on a clean checkout, with the same verdicts. Its timing,
+clock and power figures equal release 1.2's within 0.3 ps and 0.01 points, so
+the tables below that name ``release12_final`` hold for it. The views have
+not been read into a separate integration flow.
 
 Hand-off views
 ==============
@@ -52,12 +57,13 @@ Hand-off views
 ``build/handoff/cseq_top``. ``make signoff`` builds both on its way, each
 before that level's sign-off. Every view is written from the level's last
 routed layout, the timing views and parasitics one corner and one mode per
-session. In release 1.2 these are the partition laid out again with the
-refresh fix (``build/cseq_chan_eco``, stage ``10_eco``, release 1.1's) and
-release 1.1's routed top after the core_clk balance and its hold mend
-(``build/cseq_top_eco``, stage ``10_mend``). ``make handoff BALANCE=`` writes
-release 1.1's set, and ``make handoff ECO=`` release 1.0's. In the table,
-``<level>`` is ``cseq_chan`` or ``cseq_top``.
+session. In release 1.3 these are the spare stages ``11_spares`` of both
+levels (``build/cseq_chan_spares``, ``build/cseq_top_spares``), on the
+partition laid out again with the refresh fix (release 1.1's ``10_eco``) and
+on release 1.1's routed top after the core_clk balance and its hold mend
+(release 1.2's ``10_mend``). ``make handoff SPARES=`` writes release 1.2's
+set, ``make handoff BALANCE=`` release 1.1's and ``make handoff ECO=`` release
+1.0's. In the table, ``<level>`` is ``cseq_chan`` or ``cseq_top``.
 
 Against release 1.0, the partition's outline, pins, pin order and LEF are
 unchanged (the LEF is equal byte for byte), and so are the top's outline,
@@ -67,7 +73,12 @@ Liberty views, the netlists and the parasitics, since the partition's layout
 is new. Release 1.2 keeps release 1.1's partition layout and the top's outline,
 pins and pin order (its frozen check against release 1.1's top passes); the
 top's GDS, Liberty views, netlists, parasitics and resolved constraints are
-new, since its clock trees and hold buffers changed.
+new, since its clock trees and hold buffers changed. Release 1.3 keeps
+release 1.2's outline, pins and pin order at both levels, and the partition's
+LEF is equal byte for byte. The GDS files, the netlists and the parasitics
+carry the spares, and each set gains its level's routed DEF. The timing views
+were written again from the new layouts, and the values that we compared
+differ from release 1.2's by fractions of a ps.
 
 .. list-table::
    :header-rows: 1
@@ -82,6 +93,11 @@ new, since its clock trees and hold buffers changed.
      - Routed layout with the kit's cell layouts. The top's file also holds the
        partition's GDS. The kit ships no layout of ``fakeram7_256x32``, so the
        16 SRAMs appear in the top's GDS as their LEF outline and pins only.
+   * - Routed DEF
+     - ``<level>.def``
+     - none
+     - The routed layout as placed cells and wires, with every spare cell by
+       name and place (section Spare cells)
    * - Abstract
      - ``<level>.lef``
      - written in the SS functional session
@@ -120,8 +136,10 @@ new, since its clock trees and hold buffers changed.
        east run south to north.
 
 The set in ``build/handoff`` comes from these runs. Its two GDS files have the
-checksums that the two sign-off runs recorded for their inputs (read for
-``release12_final``), and its ``MANIFEST.sha256`` names commit 1e595c9.
+checksums that the two sign-off runs recorded for their inputs, and its
+``MANIFEST.sha256`` names the commit of release 1.3's note (tag ``v1.3``),
+at which ``make handoff`` wrote the set again after the runs, with the routed
+DEFs.
 
 .. list-table::
    :header-rows: 1
@@ -131,12 +149,12 @@ checksums that the two sign-off runs recorded for their inputs (read for
      - Judged in run
      - Verdict
    * - ``cseq_chan``
-     - ``release12_final`` (stage ``10_eco``, release 1.1's layout)
-     - ``release12_final``
+     - ``release13`` (stage ``11_spares`` on release 1.1's layout)
+     - ``release13``
      - SIGNOFF PASS, 28 checks
    * - ``cseq_top``
-     - ``release12_final`` (stage ``10_mend``)
-     - ``release12_final``
+     - ``release13`` (stage ``11_spares`` on release 1.2's ``10_mend``)
+     - ``release13``
      - SIGNOFF OPEN, 27 checks pass, open on the three "tool:" rows (see
        open items)
 
@@ -1201,6 +1219,95 @@ Sign-off's own power check reports 167.35 mW for the top on the same workload
 (``top_signoff2``). It adds the partitions at their own sign-off figure
 (8.721 mW each, ``chan_route6``) and 2.5 mW per SRAM on top of the SRAMs'
 modelled power, so it does not compare with the table.
+
+Spare cells
+===========
+
+From release 1.3 both levels carry spare cells, so that a functional change
+found later can be made in the metal layers alone. They sit in clusters on a
+grid over the logic, each cluster with a tie-high and a tie-low cell that hold
+every spare input, and no spare output is connected. A spare flop's clock,
+data, scan-in and scan-enable inputs are tied low, so it is no sink of any
+clock tree and no member of a scan chain. The spares and their tie nets are
+marked dont_touch in the databases. How the clusters were sized and placed is
+in *Kythnos-CSEQ implementation*, section Release 1.3: spare cells for
+metal-only ECOs.
+
+.. list-table:: Spares per level
+   :header-rows: 1
+
+   * - Kind
+     - Cell (RVT)
+     - ``cseq_chan``, each copy
+     - ``cseq_top``
+   * - Inverter
+     - ``INVx2_ASAP7_75t_R``
+     - 84
+     - 168
+   * - Buffer
+     - ``BUFx2_ASAP7_75t_R``
+     - 56
+     - 108
+   * - NAND2
+     - ``NAND2x1_ASAP7_75t_R``
+     - 56
+     - 111
+   * - NOR2
+     - ``NOR2x1_ASAP7_75t_R``
+     - 56
+     - 111
+   * - AND-OR-inverter
+     - ``AOI22x1_ASAP7_75t_R``
+     - 28
+     - 54
+   * - OR-AND-inverter
+     - ``OAI22x1_ASAP7_75t_R``
+     - 28
+     - 72
+   * - AND-OR (a mux with an inverter)
+     - ``AO22x1_ASAP7_75t_R``
+     - 28
+     - 60
+   * - XOR2
+     - ``XOR2x1_ASAP7_75t_R``
+     - 28
+     - 54
+   * - Scan flop (QN only)
+     - ``SDFHx1_ASAP7_75t_R``
+     - 56
+     - 126
+   * - Spares in all
+     -
+     - 420 in 28 clusters
+     - 864 in 57 clusters
+   * - Tie cells
+     - ``TIEHIx1_ASAP7_75t_R``, ``TIELOx1_ASAP7_75t_R``
+     - 56
+     - 114
+
+In the partition every cell lies within 18 um (along x plus y) of a cluster's
+centre, and at the top within 30 um. The top has no clusters in the channels
+between the partitions, which hold no cells. Three of the top's clusters, with
+six flops and six OR-AND-inverters each, sit at the centres of the
+configuration registers (``u_regs``), their distribution (``u_dist``) and the
+refresh timebase (``u_timebase``).
+
+A later ECO finds the spares by name in the netlist, the DEF or the database.
+Each spare is ``spare_<cluster>_<kind><n>``, for example ``spare_c07_nand2_1``
+or ``spare_cfg_u_timebase_flop3``; the kinds are ``inv``, ``buf``,
+``nand2_``, ``nor2_``, ``aoi22_``, ``oai22_``, ``ao22_``, ``xor2_`` and
+``flop``. The tie cells of a cluster are ``spare_<cluster>_tiehi`` and
+``spare_<cluster>_tielo``, on the nets ``spare_<cluster>_hi`` and
+``spare_<cluster>_lo``. The partition's clusters are ``c00`` to ``c27``, row
+by row from the south-west corner of its core, and the top's ``c000`` to
+``c053`` and ``cfg_u_regs``, ``cfg_u_dist`` and ``cfg_u_timebase``. In
+OpenROAD, ``get_cells spare_*`` lists them, with their masters and places in
+the database. A spare that a change uses leaves its tie net, and its output
+is connected to the logic; only the changed nets are routed again.
+
+A change inside the partition uses the partition's own spares and changes
+its metal in all eight copies at once, since the copies are one master. A
+change at the top uses the top's spares and leaves the partition untouched.
 
 Estimates and open items
 ========================

@@ -86,3 +86,12 @@ release12_final,2026-12-22,1e595c9,cseq_top,make signoff,same checkout; TOP_THRE
 release12_bars,2026-12-22,1e595c9,cseq_chan,make release,same checkout as release12_final; signoff 1.6d,,,,,,,,SIGNOFF PASS under the release bars (29 checks; record pass)
 release12_bars,2026-12-22,1e595c9,cseq_top,make release,same checkout as release12_final; signoff 1.6d; started while the last own checks of make signoff (idle power and own hold) were ending and after both sign-off runs,,,,,,,,SIGNOFF FAIL under the release bars on the three tool rows alone (28 passed; failed parasitics slack electrical; frozen 4 of 4; goals 5 of 5; record 21 of 21); make release took 2174 s; release 1.2 declared
 ci_rel12,2026-12-22,fc073ca,both,CI,.ci/run on a clean clone with an empty HOME,,,,,,,,pass in 884 s with nothing else running
+spares_chan1,2026-12-22,5fd533a,cseq_chan,11_spares,28 clusters on a 4 by 7 grid over release 1.2's 10_eco; THREADS 8,97.5,0,10.5,,0,26684,3979.6,476 cells added (420 spares and 56 tie cells) on the sites of 661 fillers and decaps; farthest logic cell 15.9 um; router 111 violations to 0 in three rounds; no miss of any kind before or after; 60 nets of release 1.2 rerouted (2 clock leaves); figures from the flow's final reports
+spares_top1,2026-12-22,5fd533a,cseq_top,11_spares,first run on release 1.2's 10_mend,,,,,,,,stopped before placing: no cell of u_regs (the database escapes the divider in the top's cell names)
+spares_top2,2026-12-22,5fd533a,cseq_top,11_spares,54 grid clusters on 30 x 25 um squares and 3 configuration clusters of 6 flops and 6 AND-ORs; TOP_THREADS 4,91.1,0,-14.4,,0,58250,7805.0,972 cells added; superseded by spares_top3 (a load-enabled bit of the kit's QN-only scan flop takes an OR-AND-inverter); slack and hold by the stage's own timing with the scan constants held (sign-off's own hold of the same layout is met)
+spares_top3,2026-12-22,c910659,cseq_top,11_spares,configuration clusters of 6 flops 6 OAI22 and 2 AO22; TOP_THREADS 4,91.1,0,-14.4,,0,58256,7806.0,978 cells added (864 spares and 114 tie cells) on the sites of 4480 fillers; farthest logic cell 28.7 um; misses unchanged by the stage's count (92 hold and 592 PHY inputs as on 10_mend); 351 nets of release 1.2 rerouted (5 clock leaves)
+spares_trial,2026-12-22,c910659,both,make signoff,development build; THREADS 8; TOP_THREADS 4,,,,,,,,partition SIGNOFF PASS (29 checks); top sign-off killed by the out-of-memory handler at 296 s beside another sign-off run (lock size structure crossings placement design equiv frozen had passed); scan shift failed on 56 spare flops on no chain and the clock figures on 2520 unclocked spare flop pins; both checks set spares apart since (e8bcb71 bc6b7be)
+release13,2026-12-22,5fa6292,cseq_chan,make signoff,clean checkout on an empty build folder; THREADS 8; SIGNOFF_FLAGS=--record; signoff 1.6d,107.4,0,10.5,0,0,26684,3979.6,SIGNOFF PASS (28 checks); frozen 7 of 7 against release 1.2's 10_eco (476 added 0 removed 0 resized 0 moved; 116 nets rerouted with the 56 new tie nets); goals 8 of 8; mutants 28 of 30 and 19 of 20; utilization 61.04%; hold-buffer area 2.16%; idle power 10.84%
+release13,2026-12-22,5fa6292,cseq_top,make signoff,same checkout; TOP_THREADS 4; 11_spares on release 1.2's 10_mend,29.1,0,-257.1,0,0,58256,7806.0,SIGNOFF OPEN (27 pass; open only on the three tool rows; tried again with the same figures: PHY hold -257.1 SS -188.1 TT -146.7 FF); frozen 7 of 7 against 10_mend (978 added 0 removed 0 resized 0 moved; 464 nets rerouted with the 114 new tie nets); goals 8 of 8; mutants 27 of 30 and 18 of 20; every own check passes (see run record Spare cells on release 1.2's layouts)
+release13_bars,2026-12-23,5fa6292,cseq_chan,make release,same checkout as release13; signoff 1.6d,,,,,,,,SIGNOFF PASS under the release bars (29 checks; frozen 7 of 7; goals 8 of 8; record 22 of 22)
+release13_bars,2026-12-23,5fa6292,cseq_top,make release,same checkout as release13; signoff 1.6d; nothing else running,,,,,,,,SIGNOFF FAIL under the release bars on the three tool rows alone (28 passed; failed parasitics slack electrical; frozen 7 of 7; goals 8 of 8; record 21 of 21); make release fails while they stand

@@ -35,9 +35,10 @@ layouts. Bench targets of the copy run with `make eco-bench-checks`, and
 `make ... ECO=` builds the released design alone.
 
 A change to a released layout that no RTL change asks for (release 1.2's clock
-balance) is a further stage on the last released database, with its own
-`[frozen]` configuration against it and a make switch (`BALANCE=`) that leaves
-it out, so that the earlier release still builds from the same commit.
+balance, release 1.3's spare cells) is a further stage on the last released
+database, with its own `[frozen]` configuration against it and a make switch
+(`BALANCE=`, `SPARES=`) that leaves it out, so that the earlier release still
+builds from the same commit.
 
 ## Release run
 
@@ -54,8 +55,8 @@ build folder:
    release bars, which allow nothing open, so it fails while
    `signoff/pending` has a row. Record both verdicts.
 4. Commit `runs/signoff.csv` if the run changed it, add the run to
-   `runs/runs.csv` with a record, and bring the README's table and release
-   note to it.
+   `runs/runs.csv` with a record, and bring the README's table and the
+   release notes (*Kythnos-CSEQ release notes*) to it.
 
 ## Records
 
