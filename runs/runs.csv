@@ -95,3 +95,5 @@ release13,2026-12-22,5fa6292,cseq_chan,make signoff,clean checkout on an empty b
 release13,2026-12-22,5fa6292,cseq_top,make signoff,same checkout; TOP_THREADS 4; 11_spares on release 1.2's 10_mend,29.1,0,-257.1,0,0,58256,7806.0,SIGNOFF OPEN (27 pass; open only on the three tool rows; tried again with the same figures: PHY hold -257.1 SS -188.1 TT -146.7 FF); frozen 7 of 7 against 10_mend (978 added 0 removed 0 resized 0 moved; 464 nets rerouted with the 114 new tie nets); goals 8 of 8; mutants 27 of 30 and 18 of 20; every own check passes (see run record Spare cells on release 1.2's layouts)
 release13_bars,2026-12-23,5fa6292,cseq_chan,make release,same checkout as release13; signoff 1.6d,,,,,,,,SIGNOFF PASS under the release bars (29 checks; frozen 7 of 7; goals 8 of 8; record 22 of 22)
 release13_bars,2026-12-23,5fa6292,cseq_top,make release,same checkout as release13; signoff 1.6d; nothing else running,,,,,,,,SIGNOFF FAIL under the release bars on the three tool rows alone (28 passed; failed parasitics slack electrical; frozen 7 of 7; goals 8 of 8; record 21 of 21); make release fails while they stand
+handoff13,2026-12-23,fcf6f95,both,make handoff,release13's checkout brought to fcf6f95 after make release,,,,,,,,hand-off set written again with the routed DEFs; MANIFEST.sha256 names fcf6f95 with no local changes; both GDS files have the checksums that release13's sign-off runs recorded
+ci_rel13,2026-12-23,fcf6f95,both,CI,.ci/run on a clean clone with an empty HOME,,,,,,,,pass in 1015 s with nothing else running (bench-read-gate-check among the bench checks; top mutants pass in 781 s)
