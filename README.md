@@ -112,6 +112,11 @@ row in *Design review findings*.
 - While placing the spares, the router also rerouted 60 existing nets of the
   partition and 351 of the top next to the new tie wires, seven clock leaves
   among them. The clock and timing figures above are measured on the result.
+- The partition's timing views were written again from the layout with the
+  spares. Their LEF is equal byte for byte to release 1.2's, but of the
+  Liberty tables, whose breakpoints moved, only samples were compared (they
+  differ by fractions of a ps). The top's timing with the new views is in the
+  table above.
 
 ## Tools
 
