@@ -144,7 +144,7 @@ $(eval $(call chan_layout,$(CHAN_BASE),flow,$(CHAN_NETLIST)))
 # patch of cells that turns release 1.0's routed netlist into the new one is made on its database.
 ECO_DIR := $(BUILD)/eco
 ECO_SRC := $(ECO_DIR)/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_PATCHES :=
 ECO_COPIED := rtl tb designs design.json Makefile tools model scripts constraints flow tests
 ECO_COPIED_FILES := $(sort $(shell find $(ECO_COPIED) -type f ! -path '*/__pycache__/*'))
 

@@ -54,3 +54,57 @@ bench-rfc-check:
 	$(BENCH_SIMULATE) -f $(BENCH_RFC_DIR)/spoiled.f -f tb/bench.f --top cseq_tb +test=refresh > $(BENCH_RFC_DIR)/spoiled.log 2>&1 || true
 	grep -q '^BENCH FAIL: PC[0-9]*: ACT after [0-9]* cycles, tRFC needs' $(BENCH_RFC_DIR)/spoiled.log
 	@echo "bench-rfc-check: fails on the copy whose bank 5 skips the tRFC load"
+
+# Port-gate check of the bench: the powerdown run must pass on the RTL and fail
+# on a copy whose bus port gates do not open for an activate at a partition port
+
+BENCH_PORT_GATE_DIR ?= $(BUILD)/bench_port_gate_check
+
+.PHONY: bench-port-gate-check
+bench-port-gate-check:
+	rm -rf $(BENCH_PORT_GATE_DIR) && mkdir -p $(BENCH_PORT_GATE_DIR)
+	sed 's/ | (|act_vld\[4\*bus +: 4\])//' rtl/top/top_clk_rst.sv > $(BENCH_PORT_GATE_DIR)/top_clk_rst.sv
+	test $$(diff rtl/top/top_clk_rst.sv $(BENCH_PORT_GATE_DIR)/top_clk_rst.sv | grep -c '^>') -eq 1
+	printf '%s\n' $(sort $(wildcard rtl/sim/*.sv)) $(TOP_RTL) > $(BENCH_PORT_GATE_DIR)/rtl.f
+	sed 's|^rtl/top/top_clk_rst.sv$$|$(BENCH_PORT_GATE_DIR)/top_clk_rst.sv|' $(BENCH_PORT_GATE_DIR)/rtl.f > $(BENCH_PORT_GATE_DIR)/spoiled.f
+	grep -qx '$(BENCH_PORT_GATE_DIR)/top_clk_rst.sv' $(BENCH_PORT_GATE_DIR)/spoiled.f
+	$(BENCH_SIMULATE) -f $(BENCH_PORT_GATE_DIR)/rtl.f -f tb/bench.f --top cseq_tb +test=powerdown > $(BENCH_PORT_GATE_DIR)/rtl.log 2>&1 || true
+	grep -q '^BENCH PASS' $(BENCH_PORT_GATE_DIR)/rtl.log
+	$(BENCH_SIMULATE) -f $(BENCH_PORT_GATE_DIR)/spoiled.f -f tb/bench.f --top cseq_tb +test=powerdown > $(BENCH_PORT_GATE_DIR)/spoiled.log 2>&1 || true
+	grep -q '^BENCH FAIL: PC[0-9]*: REF of bank [0-9]*, but target row [0-9]* has been pending since cycle' $(BENCH_PORT_GATE_DIR)/spoiled.log
+	@echo "bench-port-gate-check: passes on the RTL, fails on the port gates without the activate term"
+
+# Read-gate check of the bench: the powerdown run must pass on the RTL and fail
+# on a copy whose bus port gates do not open for a read request at a partition port
+
+BENCH_READ_GATE_DIR ?= $(BUILD)/bench_read_gate_check
+
+.PHONY: bench-read-gate-check
+bench-read-gate-check:
+	rm -rf $(BENCH_READ_GATE_DIR) && mkdir -p $(BENCH_READ_GATE_DIR)
+	sed 's/ | (|rsv_req_vld\[4\*bus +: 4\])//' rtl/top/top_clk_rst.sv > $(BENCH_READ_GATE_DIR)/top_clk_rst.sv
+	test $$(diff rtl/top/top_clk_rst.sv $(BENCH_READ_GATE_DIR)/top_clk_rst.sv | grep -c '^>') -eq 1
+	printf '%s\n' $(sort $(wildcard rtl/sim/*.sv)) $(TOP_RTL) > $(BENCH_READ_GATE_DIR)/rtl.f
+	sed 's|^rtl/top/top_clk_rst.sv$$|$(BENCH_READ_GATE_DIR)/top_clk_rst.sv|' $(BENCH_READ_GATE_DIR)/rtl.f > $(BENCH_READ_GATE_DIR)/spoiled.f
+	grep -qx '$(BENCH_READ_GATE_DIR)/top_clk_rst.sv' $(BENCH_READ_GATE_DIR)/spoiled.f
+	$(BENCH_SIMULATE) -f $(BENCH_READ_GATE_DIR)/rtl.f -f tb/bench.f --top cseq_tb +test=powerdown > $(BENCH_READ_GATE_DIR)/rtl.log 2>&1 || true
+	grep -q '^BENCH PASS' $(BENCH_READ_GATE_DIR)/rtl.log
+	$(BENCH_SIMULATE) -f $(BENCH_READ_GATE_DIR)/spoiled.f -f tb/bench.f --top cseq_tb +test=powerdown > $(BENCH_READ_GATE_DIR)/spoiled.log 2>&1 || true
+	grep -q '^BENCH FAIL: PC[0-9]*: column op 1 bank [0-9]* (command [0-9]*) never reached the slot' $(BENCH_READ_GATE_DIR)/spoiled.log
+	@echo "bench-read-gate-check: passes on the RTL, fails on the port gates without the request term"
+
+# Every run of the bench's run list on the RTL, one log a run, one run at a time
+
+BENCH_RTL_DIR ?= $(BUILD)/bench_rtl
+BENCH_RUNS := $(shell sed -n 's/.*"+test=\([a-z_]*\)".*/\1/p' design.json)
+
+.PHONY: bench-rtl
+bench-rtl:
+	rm -rf $(BENCH_RTL_DIR) && mkdir -p $(BENCH_RTL_DIR)
+	printf '%s\n' $(sort $(wildcard rtl/sim/*.sv)) $(TOP_RTL) > $(BENCH_RTL_DIR)/rtl.f
+	@for run in $(BENCH_RUNS); do \
+	    $(BENCH_SIMULATE) -f $(BENCH_RTL_DIR)/rtl.f -f tb/bench.f --top cseq_tb +test=$$run \
+	        > $(BENCH_RTL_DIR)/$$run.log 2>&1; \
+	    echo "$$run: $$(grep -h '^BENCH' $(BENCH_RTL_DIR)/$$run.log || echo 'no verdict')"; \
+	done | tee $(BENCH_RTL_DIR)/summary.txt
+	test $$(grep -c ': BENCH PASS$$' $(BENCH_RTL_DIR)/summary.txt) -eq $(words $(BENCH_RUNS))

@@ -43,6 +43,25 @@ package cseq_ref_model;
     return WHY_NONE;
   endfunction
 
+  // A host row command that arrives after a window start waits for the
+  // refresh, so it finds the bank closed even while the refresh still waits
+  // for tRP, and the refresh then leaves the bank as that command set it
+  localparam int REF_NONE = 0;
+  localparam int REF_AHEAD = 1;
+  localparam int REF_PASSED = 2;
+  int refresh_state[16][16];
+
+  function automatic void refresh_window(int p, int bank);
+    refresh_state[p][bank] = REF_AHEAD;
+  endfunction
+
+  function automatic void refresh_before_row(int p, int bank);
+    if (refresh_state[p][bank] == REF_AHEAD) begin
+      model_open[p][bank] = 0;
+      refresh_state[p][bank] = REF_PASSED;
+    end
+  endfunction
+
   // Host-order processing of one accepted command of PC p
   function automatic void host_order(int p, bit is_col, int op, int bank, int row, int col, int mask, longint capture_ps);
     entry_t e;
@@ -78,6 +97,8 @@ package cseq_ref_model;
         count_event(channel, EVT_PERR);
       end
     end else begin
+      if (op == ROW_ACT || op == ROW_PRE)
+        refresh_before_row(p, bank);
       case (op)
         ROW_ACT: begin
           if (model_open[p][bank]) begin
@@ -297,7 +318,9 @@ package cseq_ref_model;
 
   // A refresh closes its bank in host order; the host keeps the bank idle around it
   function automatic void refresh_done(int p, int bank);
-    model_open[p][bank] = 0;
+    if (refresh_state[p][bank] != REF_PASSED)
+      model_open[p][bank] = 0;
+    refresh_state[p][bank] = REF_NONE;
   endfunction
 
   // The old interval runs on to the first window start of PC 0 after the
@@ -498,6 +521,7 @@ package cseq_ref_model;
       for (int k = 0; k < 16; k++) begin
         model_lost[2*channel+pc][k] = 1;
         model_open[2*channel+pc][k] = 0;
+        refresh_state[2*channel+pc][k] = REF_NONE;
       end
     end
   endfunction
@@ -517,6 +541,7 @@ package cseq_ref_model;
       for (int k = 0; k < 16; k++) begin
         model_open[p][k] = 0;
         model_lost[p][k] = 0;
+        refresh_state[p][k] = REF_NONE;
       end
     end
     for (int b = 0; b < 4; b++)

@@ -1016,11 +1016,64 @@ module cseq_tb;
     status_pd = 8'h00;
   endtask
 
+  // On every channel, ACT to PC 0 bank k 40 cycles before bank k's window,
+  // then PDE, then a read to bank k that the host should not have sent. The
+  // PDE still waits at the head of the row queue to close bank k when the
+  // window starts, and the read waits behind the PDE. The refresh must not
+  // wait for the read, the channel must enter power-down, and the read is
+  // discarded and counted as a protocol error.
+  task automatic pde_read_behind();
+    longint start, first;
+    int bank, at;
+    all_modes(HOST_SCRIPT);
+    for (int c = 0; c < num_channels; c++) begin
+      first = 0;
+      bank = 0;
+      for (int k = 0; k < 16; k++) begin
+        start = next_window_start(c, 0, k, 60);
+        if (start != 0 && (first == 0 || start < first)) begin
+          first = start;
+          bank = k;
+        end
+      end
+      at = int'(first - host_hc[c]) - 41;
+      plan(c, at, make_word(row_word(ROW_ACT, 0, bank, 90 + c), '0));
+      plan(c, at + 1, make_word(row_word(ROW_PDE, 0, 0, 0), '0));
+      plan(c, at + 2, make_word('0, col_word(COL_RD, 0, bank, 3, 0)));
+    end
+    run_plans();
+    for (int c = 0; c < num_channels; c++)
+      wait_pd(c, 1, 600);
+    wait_core(16);
+    for (int c = 0; c < num_channels; c++)
+      port_state[c] = PORT_POWERDOWN;
+    status_pd = 8'hff;
+    u_axi.check(ADDR_STATUS);
+
+    // Two more windows of every PC while down
+    wait_core(2 * cfg_cur[F_REF_INT] + cfg_cur[F_REF_WIN]);
+    for (int c = 0; c < num_channels; c++)
+      push_word(c, row_word(ROW_PDX, 0, 0, 0), '0);
+    wait_scripts();
+    for (int c = 0; c < num_channels; c++)
+      port_state[c] = PORT_UNSURE;
+    for (int c = 0; c < num_channels; c++)
+      wait_pd(c, 0, 200);
+    wait_core(16);
+    for (int c = 0; c < num_channels; c++)
+      port_state[c] = PORT_OPEN;
+    status_pd = 8'h00;
+    drain(20);
+    check_all_counters();
+    $display("powerdown: every channel entered power-down with a read behind its PDE, which was counted");
+  endtask
+
   task automatic run_powerdown();
     int refreshes, ref_bank;
     longint ref_cycle, act_wait;
     do_reset();
     pde_at_window();
+    pde_read_behind();
     all_modes(HOST_RANDOM);
     wait_core(800);
 
@@ -1077,7 +1130,12 @@ module cseq_tb;
     push_word(3, row_word(ROW_ACT, 0, ref_bank, 77), '0);
     wait_scripts();
     idle_rule_check = 1;
-    push_nops(3, 150);
+
+    // The reads wait for the end of the bank's idle span, however long the exit took
+    do begin
+      @(negedge core_clk);
+      refresh_spans(3);
+    end while (busy(3, 0, ref_bank, host_hc[3], host_hc[3] + 4));
     push_word(3, '0, col_word(COL_RD, 0, ref_bank, 5, 0));
     push_nops(3, 1);
     push_word(3, '0, col_word(COL_RD, 0, ref_bank, 6, 0));
@@ -1103,6 +1161,8 @@ module cseq_tb;
     u_axi.check(ADDR_STATUS);
     exit_at_txp(15);
     exit_at_txp(6);
+    exit_pc_ahead();
+    exit_read_ahead();
     u_axi.set_field(F_TXP, 8);
     check_all_counters();
   endtask
@@ -1165,6 +1225,269 @@ module cseq_tb;
     end
     $display("powerdown: every channel's ACT issued exactly tXP %0d after its PDX", txp);
     drain(100);
+  endtask
+
+  // An unused tracker entry of PC p, so that a pair of ACTs to the row gives
+  // exactly one target at threshold 2
+  function automatic int fresh_row(int p, int bank, int first);
+    int index;
+    for (int row = first; row < first + 512; row++) begin
+      index = trk_index(bank, row, cfg_cur[F_SEED]);
+      if (trk_count[p][index] == 0 && !trk_unsure[p][index])
+        return row;
+    end
+    fail($sformatf("powerdown: bench found no unused tracker entry of PC%0d bank %0d", p, bank));
+    return first;
+  endfunction
+
+  // One channel of each pair leaves power-down while the other stays down.
+  // The exit is placed around a window start of one of its PCs, whose gate
+  // the refresh has opened, so that PC issues its PDX one or two cycles ahead
+  // of the other. At tXP 2 its ACT then reaches the partition's port before
+  // the top sees the channel up, with the bus's port registers idle. At
+  // threshold 2 every ACT behind a PDX is the second to an unused tracker
+  // entry, so the bank's next window must carry RFM with that row, and an
+  // ACT that the top's port registers miss leaves REF there instead.
+  task automatic exit_pc_ahead();
+    int channel[4], early[4];
+    int bank[4][2], row[4][2];
+    int skew_count[4];
+    int at, p, skew, rfm_before, rfms;
+    longint start, first, exit_hc[4];
+    bit one_ahead[4];
+    u_axi.set_field(F_TXP, 2);
+    u_axi.set_field(F_THRESHOLD, 2);
+    wait_core(12);
+    all_modes(HOST_SCRIPT);
+
+    // Bus b wakes channel 2b or 2b + 1, ahead on PC 0 for buses 0 and 1
+    for (int b = 0; b < 4; b++) begin
+      channel[b] = 2 * b + b % 2;
+      early[b] = b / 2;
+      one_ahead[b] = 0;
+      push_word(channel[b] ^ 1, row_word(ROW_PDE, 0, 0, 0), '0);
+    end
+    wait_scripts();
+    for (int b = 0; b < 4; b++)
+      wait_pd(channel[b] ^ 1, 1, 400);
+    wait_core(16);
+    for (int b = 0; b < 4; b++)
+      port_state[channel[b] ^ 1] = PORT_POWERDOWN;
+    for (int i = 0; i < 4; i++)
+      skew_count[i] = 0;
+    rfm_before = 0;
+    for (int b = 0; b < 4; b++)
+      rfm_before += rfm_count[2 * channel[b]] + rfm_count[2 * channel[b] + 1];
+
+    for (int delta = -3; delta <= 3; delta++) begin
+      // First ACT of each pair, then PDE
+      for (int b = 0; b < 4; b++) begin
+        exit_hc[b] = 0;
+        for (int k = 0; k < 16; k++) begin
+          start = next_window_start(channel[b], early[b], k, 140);
+          if (start != 0 && (exit_hc[b] == 0 || start + delta < exit_hc[b]))
+            exit_hc[b] = start + delta;
+        end
+        for (int pc = 0; pc < 2; pc++) begin
+          p = 2 * channel[b] + pc;
+          bank[b][pc] = 0;
+          first = 0;
+          for (int k = 0; k < 16; k++) begin
+            start = next_window_start(channel[b], pc, k, int'(exit_hc[b] - host_hc[channel[b]]) + 40);
+            if (start != 0 && (first == 0 || start < first)) begin
+              first = start;
+              bank[b][pc] = k;
+            end
+          end
+          if (busy(channel[b], pc, bank[b][pc], host_hc[channel[b]], exit_hc[b] + 6) || trk_pend[p][bank[b][pc]])
+            fail($sformatf("powerdown: bench found PC%0d bank %0d not free for the exit at tXP 2", p, bank[b][pc]));
+          row[b][pc] = fresh_row(p, bank[b][pc], 4000 + 600 * pc + 40 * (delta + 3));
+          plan(channel[b], pc, make_word(row_word(ROW_ACT, pc, bank[b][pc], row[b][pc]), '0));
+        end
+        plan(channel[b], 3, make_word(row_word(ROW_PDE, 0, 0, 0), '0));
+      end
+      run_plans();
+      for (int b = 0; b < 4; b++)
+        wait_pd(channel[b], 1, 400);
+      wait_core(16);
+
+      // PDX, and the second ACT of each pair right behind it
+      for (int b = 0; b < 4; b++) begin
+        port_state[channel[b]] = PORT_POWERDOWN;
+        at = int'(exit_hc[b] - host_hc[channel[b]]) - 1;
+        if (at < 2) begin
+          fail($sformatf("powerdown: bench left no time for the exit of channel %0d", channel[b]));
+          continue;
+        end
+        plan(channel[b], at, make_word(row_word(ROW_PDX, 0, 0, 0), '0));
+        plan(channel[b], at + 2, with_state(make_word(row_word(ROW_ACT, early[b], bank[b][early[b]],
+                                                               row[b][early[b]]), '0), PORT_OPEN));
+        plan(channel[b], at + 3, make_word(row_word(ROW_ACT, 1 - early[b], bank[b][1 - early[b]],
+                                                    row[b][1 - early[b]]), '0));
+      end
+      run_plans();
+      for (int b = 0; b < 4; b++)
+        wait_pd(channel[b], 0, 200);
+      wait_core(4);
+
+      for (int b = 0; b < 4; b++) begin
+        p = 2 * channel[b] + early[b];
+        skew = int'(last_pdx_cyc[p ^ 1] - last_pdx_cyc[p]);
+        if (pdx_next_cmd[p] != SLOT_ACT || pdx_next_gap[p] != 2)
+          fail($sformatf("powerdown: PC%0d: first command after PDX was %0d after %0d cycles, expected the ACT at tXP 2",
+                         p, pdx_next_cmd[p], pdx_next_gap[p]));
+        skew_count[skew >= 0 && skew <= 2 ? skew : 3]++;
+        if (skew == 1)
+          one_ahead[b] = 1;
+      end
+    end
+
+    // The last targets meet their windows, then every channel comes up
+    wait_core(cfg_cur[F_REF_INT] + cfg_cur[F_REF_WIN] + 24);
+    for (int b = 0; b < 4; b++) begin
+      if (!one_ahead[b])
+        fail($sformatf("powerdown: no exit of channel %0d left PC%0d exactly one cycle ahead", channel[b],
+                       2 * channel[b] + early[b]));
+      push_word(channel[b] ^ 1, row_word(ROW_PDX, 0, 0, 0), '0);
+    end
+    wait_scripts();
+    for (int b = 0; b < 4; b++)
+      port_state[channel[b] ^ 1] = PORT_UNSURE;
+    for (int b = 0; b < 4; b++)
+      wait_pd(channel[b] ^ 1, 0, 200);
+    wait_core(16);
+    for (int b = 0; b < 4; b++)
+      port_state[channel[b] ^ 1] = PORT_OPEN;
+    rfms = -rfm_before;
+    for (int b = 0; b < 4; b++)
+      rfms += rfm_count[2 * channel[b]] + rfm_count[2 * channel[b] + 1];
+    if (rfms != 2 * 4 * 7)
+      fail($sformatf("powerdown: %0d RFM after the exits at tXP 2, expected %0d", rfms, 2 * 4 * 7));
+    $display("powerdown: 28 exits at tXP 2 beside a channel in power-down, one PC ahead by one cycle in %0d, by two in %0d, by none in %0d, otherwise in %0d; %0d RFM",
+             skew_count[1], skew_count[2], skew_count[0], skew_count[3], rfms);
+    drain(100);
+    u_axi.set_field(F_THRESHOLD, 1000);
+  endtask
+
+  // One channel of each pair leaves power-down while the other stays down,
+  // with an ACT and a read to one PC in the second word behind the PDX and an
+  // ACT and a burst of writes to the other PC right after. The writes reach
+  // the other PC's column queue in consecutive cycles, and each one holds its
+  // row queue for a cycle, so its PDX issues three or more cycles after the
+  // first PC's. The read waits for its ACT to leave the row queue, so its
+  // request reaches the partition's port three cycles after the ACT issues,
+  // when the tracker's port register is empty again. At tXP 2 the top then
+  // still sees both channels of the pair in power-down, and only the request
+  // itself can open the bus's port gate.
+  task automatic exit_read_ahead();
+    int channel[4], reader[4];
+    int bank[4][2];
+    int at, p, skew, found, writes, reads;
+    int skew_min, skew_max;
+    longint start, exit_hc[4];
+    u_axi.set_field(F_TXP, 2);
+    wait_core(12);
+    all_modes(HOST_SCRIPT);
+
+    // Bus b wakes channel 2b or 2b + 1, reading on PC 0 for buses 0 and 1
+    for (int b = 0; b < 4; b++) begin
+      channel[b] = 2 * b + b % 2;
+      reader[b] = b / 2;
+      push_word(channel[b] ^ 1, row_word(ROW_PDE, 0, 0, 0), '0);
+    end
+    wait_scripts();
+    for (int b = 0; b < 4; b++)
+      wait_pd(channel[b] ^ 1, 1, 400);
+    wait_core(16);
+    for (int b = 0; b < 4; b++)
+      port_state[channel[b] ^ 1] = PORT_POWERDOWN;
+    skew_min = 1000;
+    skew_max = 0;
+    reads = 0;
+    for (int b = 0; b < 4; b++)
+      reads -= rd_issued[2 * channel[b] + reader[b]];
+
+    for (writes = 4; writes <= 6; writes++) begin
+      for (int b = 0; b < 4; b++)
+        plan(channel[b], 0, make_word(row_word(ROW_PDE, 0, 0, 0), '0));
+      run_plans();
+      for (int b = 0; b < 4; b++)
+        wait_pd(channel[b], 1, 400);
+      wait_core(16);
+
+      // Exit 50 cycles after a window start of PC 0, with both gates closed
+      for (int b = 0; b < 4; b++) begin
+        port_state[channel[b]] = PORT_POWERDOWN;
+        exit_hc[b] = 0;
+        for (int k = 0; k < 16; k++) begin
+          start = next_window_start(channel[b], 0, k, 30);
+          if (start != 0 && (exit_hc[b] == 0 || start + 50 < exit_hc[b]))
+            exit_hc[b] = start + 50;
+        end
+        for (int pc = 0; pc < 2; pc++) begin
+          found = 0;
+          for (int k = 0; k < 16 && !found; k++)
+            if (!busy(channel[b], pc, (k + writes) % 16, host_hc[channel[b]], exit_hc[b] + 120)) begin
+              bank[b][pc] = (k + writes) % 16;
+              found = 1;
+            end
+          if (!found)
+            fail($sformatf("powerdown: bench found no free bank of PC%0d for the exit", 2 * channel[b] + pc));
+        end
+        at = int'(exit_hc[b] - host_hc[channel[b]]) - 1;
+        if (at < 2) begin
+          fail($sformatf("powerdown: bench left no time for the exit of channel %0d", channel[b]));
+          continue;
+        end
+
+        // PDX, then the read with its ACT, then the writes
+        plan(channel[b], at, make_word(row_word(ROW_PDX, 0, 0, 0), '0));
+        plan(channel[b], at + 2, with_state(make_word(row_word(ROW_ACT, reader[b], bank[b][reader[b]], 800 + writes),
+                                                      col_word(COL_RD, reader[b], bank[b][reader[b]], writes, 0)),
+                                            PORT_OPEN));
+        plan(channel[b], at + 3, make_word(row_word(ROW_ACT, 1 - reader[b], bank[b][1 - reader[b]], 900 + writes), '0));
+        for (int w = 0; w < writes; w++)
+          plan(channel[b], at + 3 + w, make_word('0, col_word(COL_WR, 1 - reader[b], bank[b][1 - reader[b]], w,
+                                                              16'h00ff << w)));
+      end
+      run_plans();
+      for (int b = 0; b < 4; b++)
+        wait_pd(channel[b], 0, 200);
+      wait_core(4);
+
+      for (int b = 0; b < 4; b++) begin
+        p = 2 * channel[b] + reader[b];
+        skew = int'(last_pdx_cyc[p ^ 1] - last_pdx_cyc[p]);
+        if (pdx_next_cmd[p] != SLOT_ACT || pdx_next_gap[p] != 2)
+          fail($sformatf("powerdown: PC%0d: first command after PDX was %0d after %0d cycles, expected the ACT at tXP 2",
+                         p, pdx_next_cmd[p], pdx_next_gap[p]));
+        if (skew < 3)
+          fail($sformatf("powerdown: PC%0d issued its PDX %0d cycles after PC%0d, expected 3 or more", p ^ 1, skew, p));
+        if (skew < skew_min)
+          skew_min = skew;
+        if (skew > skew_max)
+          skew_max = skew;
+      end
+      drain(100);
+    end
+
+    // The other channels come up
+    for (int b = 0; b < 4; b++)
+      push_word(channel[b] ^ 1, row_word(ROW_PDX, 0, 0, 0), '0);
+    wait_scripts();
+    for (int b = 0; b < 4; b++)
+      port_state[channel[b] ^ 1] = PORT_UNSURE;
+    for (int b = 0; b < 4; b++)
+      wait_pd(channel[b] ^ 1, 0, 200);
+    wait_core(16);
+    for (int b = 0; b < 4; b++)
+      port_state[channel[b] ^ 1] = PORT_OPEN;
+    for (int b = 0; b < 4; b++)
+      reads += rd_issued[2 * channel[b] + reader[b]];
+    if (reads != 12)
+      fail($sformatf("powerdown: %0d reads issued after the exits with a read ahead, expected 12", reads));
+    $display("powerdown: 12 exits at tXP 2 with a read behind the ACT of one PC, the other PC's PDX %0d to %0d cycles later; %0d reads issued",
+             skew_min, skew_max, reads);
   endtask
 
   // Resets
@@ -1739,6 +2062,7 @@ module cseq_tb;
       drain(700);
     end
     u_axi.set_field(F_TCCD, 2);
+    window_pair();
     check_all_counters();
     short_interval();
     check_all_counters();
@@ -1904,6 +2228,77 @@ module cseq_tb;
     return found;
   endfunction
 
+  // On both PCs of every channel, bank k is opened 40 cycles before its
+  // window, and the host breaks the window with ACT k and a read to bank k 2
+  // and 3 cycles into it, while the refresh waits for tRP after closing the
+  // bank. The ACT waits for the refresh, so it issues exactly tRFC after it,
+  // and the read follows the ACT. The PC's later windows must all be served.
+  task automatic window_pair();
+    longint start;
+    longint first[8][2];
+    int bank[8][2];
+    bit cleared[8][2];
+    int at, left, gap;
+    all_modes(HOST_SCRIPT);
+    idle_rule_check = 0;
+    for (int c = 0; c < num_channels; c++)
+      for (int pc = 0; pc < 2; pc++) begin
+        first[c][pc] = 0;
+        bank[c][pc] = -1;
+        cleared[c][pc] = 0;
+        for (int k = 0; k < 16; k++) begin
+          start = next_window_start(c, pc, k, 60);
+          if (start != 0 && !model_open[2 * c + pc][k] && (first[c][pc] == 0 || start < first[c][pc])) begin
+            first[c][pc] = start;
+            bank[c][pc] = k;
+          end
+        end
+        if (bank[c][pc] < 0) begin
+          fail($sformatf("refresh: bench found no closed bank of channel %0d PC%0d for the broken window", c, pc));
+          continue;
+        end
+        at = int'(first[c][pc] - host_hc[c]) - 1;
+        plan(c, at - 40, make_word(row_word(ROW_ACT, pc, bank[c][pc], 500 + c), '0));
+        plan(c, at + 2, make_word(row_word(ROW_ACT, pc, bank[c][pc], 600 + c), '0));
+        plan(c, at + 3, make_word('0, col_word(COL_RD, pc, bank[c][pc], 11, 0)));
+        plan(c, at + 200, make_word(row_word(ROW_PRE, pc, bank[c][pc], 0), '0));
+      end
+
+    // The first ACT has issued by the window start, where the gap is cleared
+    fork
+      run_plans();
+      do begin
+        @(negedge core_clk);
+        left = 0;
+        for (int c = 0; c < num_channels; c++)
+          for (int pc = 0; pc < 2; pc++)
+            if (bank[c][pc] >= 0 && !cleared[c][pc]) begin
+              if (host_hc[c] >= first[c][pc]) begin
+                act_ref_gap[2 * c + pc][bank[c][pc]] = -1;
+                cleared[c][pc] = 1;
+              end
+              left += !cleared[c][pc];
+            end
+      end while (left > 0);
+    join
+    idle_rule_check = 1;
+    wait_core(2 * cfg_cur[F_REF_INT]);
+    for (int c = 0; c < num_channels; c++)
+      for (int pc = 0; pc < 2; pc++) begin
+        if (bank[c][pc] < 0)
+          continue;
+        gap = act_ref_gap[2 * c + pc][bank[c][pc]];
+        if (gap < 0)
+          fail($sformatf("refresh: PC%0d: no ACT to bank %0d since its broken window started", 2 * c + pc,
+                         bank[c][pc]));
+        else if (gap != cfg_cur[F_TRFC])
+          fail($sformatf("refresh: PC%0d: ACT to bank %0d issued %0d cycles after its refresh, tRFC is %0d",
+                         2 * c + pc, bank[c][pc], gap, cfg_cur[F_TRFC]));
+      end
+    drain(20);
+    $display("refresh: ACT and read in a window of an open bank: the ACT exactly tRFC after the refresh");
+  endtask
+
   // Every bank of every PC gets an ACT 8 cycles into its own window, which
   // waits behind the bank's refresh and then for tRFC, and a PRE 62 cycles
   // later. The row queue is in host order, so the next bank's ACT
@@ -2043,6 +2438,59 @@ module cseq_tb;
     if (waiting)
       fail("refresh: no refresh mark within 200 cycles of REF_INT 600");
     wait_core(2 * 600 + 40);
+    held_window(180, 0);
+    held_window(48, 1);
+    u_axi.set_field(F_TRC, 43);
+  endtask
+
+  // REF_WIN is written right after a window start of PC 0, so PC 1's next
+  // window comes before the next one of PC 0. Before that window, ACT, PRE
+  // and ACT to another bank of PC 1 at tRC 127 hold the row queue about 100
+  // cycles into the window, and the refresh waits for them. At REF_WIN 180
+  // it is on time, and at REF_WIN 48 it is late and counts a protocol error.
+  task automatic held_window(int ref_win, bit late);
+    longint start, first;
+    int bank, other, at;
+    first = 0;
+    for (int k = 0; k < 16; k++) begin
+      start = next_window_start(0, 0, k, 0);
+      if (start != 0 && (first == 0 || start < first))
+        first = start;
+    end
+    while (host_hc[0] < first + 2)
+      @(negedge core_clk);
+    u_axi.set_field(F_TRC, 127);
+    u_axi.set_field(F_REF_WIN, ref_win);
+    for (int c = 0; c < num_channels; c++) begin
+      first = 0;
+      bank = -1;
+      for (int k = 0; k < 16; k++) begin
+        start = next_window_start(c, 1, k, 60);
+        if (start != 0 && (first == 0 || start < first)) begin
+          first = start;
+          bank = k;
+        end
+      end
+      other = -1;
+      for (int k = 0; k < 16; k++)
+        if (other < 0 && k != bank && !model_open[2 * c + 1][k] && !busy(c, 1, k, host_hc[c], first + 200))
+          other = k;
+      if (bank < 0 || other < 0) begin
+        fail($sformatf("refresh: bench found no bank pair on channel %0d for the held window", c));
+        continue;
+      end
+      late_expected[2 * c + 1][bank] = late;
+      at = int'(first - host_hc[c]) - 1;
+      plan(c, at - 30, make_word(row_word(ROW_ACT, 1, other, 700 + c), '0));
+      plan(c, at - 29, make_word(row_word(ROW_PRE, 1, other, 0), '0));
+      plan(c, at - 28, make_word(row_word(ROW_ACT, 1, other, 710 + c), '0));
+      plan(c, at + 150, make_word(row_word(ROW_PRE, 1, other, 0), '0));
+    end
+    run_plans();
+    wait_core(100);
+    check_all_counters();
+    $display("refresh: a refresh held about 100 cycles into its window at REF_WIN %0d, %0s", ref_win,
+             late ? "counted late" : "on time");
   endtask
 
   // Order and row timers at their limits, on every channel at once

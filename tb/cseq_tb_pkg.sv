@@ -209,9 +209,11 @@ package cseq_tb_pkg;
   int         wr_issued[16];
   bit         overflow_drop_seen;
   bit         pdx_follow[16];
+  longint     last_pdx_cyc[16];
   longint     pdx_next_gap[16];
   int         pdx_next_cmd[16];
   int         act_ref_gap[16][16];
+  bit         late_expected[16][16];
 
   // Words presented on consecutive ch_clk edges from the first edge at or
   // after a time, each applying its own port state

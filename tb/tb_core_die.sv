@@ -116,7 +116,15 @@ module tb_core_die (
           fail($sformatf("PC%0d: bank %0d window still open at the next one", PC, k));
         window_open[k] = 1;
         window_deadline[k] = next_window[k] + cfg_cur[F_REF_WIN] + 12;
+        refresh_window(PC, k);
         next_window[k] += 16 * ref_int;
+      end
+      // A refresh that a directed run holds past its window counts one
+      // protocol error and must still come within tRC
+      if (window_open[k] && core_cyc > window_deadline[k] && late_expected[PC][k]) begin
+        late_expected[PC][k] = 0;
+        count_event(PC / 2, EVT_PERR);
+        window_deadline[k] += cfg_cur[F_TRC];
       end
       if (window_open[k] && core_cyc > window_deadline[k]) begin
         fail($sformatf("PC%0d: no refresh of bank %0d in its window", PC, k));
@@ -267,6 +275,7 @@ module tb_core_die (
         in_pd = 0;
         pc_in_pd[PC] = 0;
         last_pdx = core_cyc;
+        last_pdx_cyc[PC] = core_cyc;
         pdx_follow[PC] = 1;
       end
     endcase

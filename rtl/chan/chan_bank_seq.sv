@@ -178,9 +178,6 @@ module chan_bank_seq #(
     col_queue_banks_next = '0;
     for (int i = 0; i < DEPTH; i++) begin
       col_wild = col_entries[i][0];
-      if (col_visible[i]) begin
-        col_queue_banks_next[col_entries[i][36:33]] = 1'b1;
-      end
       for (int j = 0; j < DEPTH; j++) begin
         row_wild  = row_entries[j][0] | row_entries[j][31];
         age       = col_entries[i][9:1] - row_entries[j][9:1];
@@ -192,6 +189,13 @@ module chan_bank_seq #(
         if (col_visible[i] && conflict && !row_older) begin
           row_blocked_next[j] = 1'b1;
         end
+      end
+
+      // A column word that an older row word holds is left out of the
+      // refresh's bank mask. That row word can be a PDE, or an ACT or PRE that
+      // waits for the refresh, so waiting for the column word would deadlock.
+      if (col_visible[i] && !col_blocked_next[i]) begin
+        col_queue_banks_next[col_entries[i][36:33]] = 1'b1;
       end
     end
   end
@@ -231,9 +235,13 @@ module chan_bank_seq #(
   logic ref_clear;
   logic ref_pre_go;
   logic ref_cmd_go;
+  logic row_discarded;
 
+  // The bank mask lags the queues by a cycle. An issued row word holds the
+  // refresh for longer through its bank's timers, but a discarded one does
+  // not, so we wait one cycle after a discard for the column words it held.
   assign ref_clear  = ref_active & ref_behind & ~col_queue_banks[ref_bank] &
-                      ~busy_banks[ref_bank] & (xp_wait == 4'd0);
+                      ~busy_banks[ref_bank] & (xp_wait == 4'd0) & ~row_discarded;
   assign ref_pre_go = ref_clear & bank_open[ref_bank] & pre_ready[ref_bank];
   assign ref_cmd_go = ref_clear & ~bank_open[ref_bank] & act_ready[ref_bank];
 
@@ -568,9 +576,11 @@ module chan_bank_seq #(
       ref_reached   <= 1'b0;
       ref_done      <= 1'b0;
       ref_done_bank <= '0;
+      row_discarded <= 1'b0;
     end else begin
       ref_done      <= issue_ref;
       ref_done_bank <= issue_ref ? ref_bank : 4'd0;
+      row_discarded <= row_discard;
       if (ref_start) begin
         ref_active  <= 1'b1;
         ref_bank    <= ref_select;
