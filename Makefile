@@ -5,20 +5,7 @@ THREADS ?= 8
 BUILD := build
 SYNTH_DIR := $(BUILD)/synth
 
-# Release 1.0's partition layout is rebuilt from its own RTL and scripts, and release 1.1 is the ECO on
-# it that eco/ describes. ECO= builds and hands off release 1.0 instead.
-ECO ?= 1
-# Release 1.2 balances core_clk on release 1.1's routed top (flow/top/balance.tcl). BALANCE= with ECO=1
-# builds and hands off release 1.1's top instead.
-BALANCE ?= 1
-# Release 1.3 places spare clusters on release 1.2's routed partition and top (flow/*/spares.tcl). SPARES=
-# with ECO=1 and BALANCE=1 builds and hands off release 1.2 instead.
-SPARES ?= 1
-WITH_SPARES := $(and $(ECO),$(BALANCE),$(SPARES))
-CHAN_BASE := $(BUILD)/cseq_chan
-CHAN_ECO := $(BUILD)/cseq_chan_eco
-CHAN_SPARES := $(BUILD)/cseq_chan_spares
-CHAN_DIR := $(if $(WITH_SPARES),$(CHAN_SPARES),$(if $(ECO),$(CHAN_ECO),$(CHAN_BASE)))
+CHAN_DIR := $(BUILD)/cseq_chan
 
 # Kit
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -135,123 +122,61 @@ $(call chan_stage,$(1),8_route,chan/route.tcl,$(1)/7_cts.odb $(CHAN_SDC_FUNC) $(
 $(call chan_stage,$(1),9_post_route,chan/post_route.tcl,$(1)/8_route.odb $(CHAN_SDC_FUNC) $(2)/chan/back_end.tcl,$(2),$(3))
 $(call chan_stage,$(1),10_eco,chan/eco.tcl,$(1)/9_post_route.odb $(CHAN_SDC_FUNC) $(2)/chan/back_end.tcl $(2)/common/eco_misses.tcl,$(2),$(3))
 endef
-$(eval $(call chan_layout,$(CHAN_BASE),flow,$(CHAN_NETLIST)))
+$(eval $(call chan_layout,$(CHAN_DIR),flow,$(CHAN_NETLIST)))
 
-# Release 1.1: the ECO on release 1.0's routed partition
-# The patches in eco/ are applied in order to a copy of the sources. The copy's bench targets run in it
-# (make eco-bench-checks), and its design files are rewritten to name its RTL and bench from here, for
-# the ECO's sign-off. The changed partition is synthesized from that copy as release 1.0 was, and the
-# patch of cells that turns release 1.0's routed netlist into the new one is made on its database.
-ECO_DIR := $(BUILD)/eco
-ECO_SRC := $(ECO_DIR)/src
-ECO_PATCHES :=
-ECO_COPIED := rtl tb designs design.json Makefile tools model scripts constraints flow tests
-ECO_COPIED_FILES := $(sort $(shell find $(ECO_COPIED) -type f ! -path '*/__pycache__/*'))
+# The bench's own checks, each run on the RTL and on a spoiled copy of it
+.PHONY: bench-checks
+bench-checks:
+	$(MAKE) bench-test-mode-check bench-nop-check bench-rfc-check bench-port-gate-check bench-read-gate-check
 
-$(ECO_DIR)/src.stamp: $(ECO_COPIED_FILES) $(ECO_PATCHES) FORCE
-	$(stamp)
-$(ECO_SRC)/design.json: $(ECO_DIR)/src.stamp
-	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
-	@cp -r $(ECO_COPIED) $(ECO_SRC)/ && find $(ECO_SRC) -name __pycache__ -prune -exec rm -rf {} +
-	@for patch in $(ECO_PATCHES); do \
-	    patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch --quiet < $$patch || { echo "eco: $$patch does not apply"; exit 1; }; \
-	done
-	@sed -i 's#"\(rtl\|tb\)/#"$(ECO_SRC)/\1/#' $(ECO_SRC)/design.json $(ECO_SRC)/designs/*.json
-	@find $(ECO_SRC) -type f -exec touch -r $(ECO_SRC)/design.json {} +
-	@echo "eco: $(words $(ECO_PATCHES)) patches applied in $(ECO_SRC)"
-ECO_CHAN_RTL := $(addprefix $(ECO_SRC)/,$(CHAN_RTL))
-$(ECO_CHAN_RTL): $(ECO_SRC)/design.json ;
-
-.PHONY: eco-src eco-bench-checks
-eco-src: $(ECO_SRC)/design.json
-
-# The bench's own checks on the patched copy, each run on the copy's RTL and on a spoiled copy of it
-eco-bench-checks: $(ECO_SRC)/design.json
-	$(MAKE) -C $(ECO_SRC) bench-test-mode-check bench-nop-check bench-rfc-check bench-port-gate-check \
-	    bench-read-gate-check
-
-ECO_CHAN_NETLIST := $(ECO_DIR)/synth/cseq_chan/cseq_chan.v
-$(ECO_DIR)/synth/cseq_chan.stamp: STAMP_SETTINGS = $(LIBS_SS) $(DONT_USE) $(CHAN_PARAMETERS)
-$(ECO_DIR)/synth/cseq_chan.stamp: $(ECO_CHAN_RTL) constraints/cseq_chan.func.sdc tools/synth.tcl FORCE
-	$(stamp)
-$(ECO_CHAN_NETLIST): $(ECO_DIR)/synth/cseq_chan.stamp
-	@mkdir -p $(@D)
-	@printf '%s\n' $(ECO_CHAN_RTL) > $(ECO_DIR)/synth/cseq_chan.f
-	@echo "synthesis cseq_chan, release 1.1"
-	@SYNTH_TOP=cseq_chan SYNTH_OUT=$(@D) SYNTH_FILE_LIST=$(ECO_DIR)/synth/cseq_chan.f SYNTH_SDC=constraints/cseq_chan.func.sdc \
-	SYNTH_BLACKBOXES= SYNTH_PARAMETERS="$(CHAN_PARAMETERS)" LIBS_SS="$(LIBS_SS)" MACRO_LIBS_SS= \
-	TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" DONT_USE="$(DONT_USE)" THREADS=$(THREADS) \
-	    $(SYNTHESIZE) > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
-	@grep -h "^cells\|^registers\|^area\|^worst slack" $(@D)/synth.log
-
-# The fix changes the fan-in of 344 register inputs, whose cones hold a third of the new netlist's
-# gates, so the partition is laid out again from it inside release 1.0's floorplan, by the patched copy's
-# flow. Outline, pins and pin order stay release 1.0's, which the floorplan stage and sign-off check.
-$(eval $(call chan_layout,$(CHAN_ECO),$(ECO_SRC)/flow,$(ECO_CHAN_NETLIST)))
-$(ECO_SRC)/flow/%: $(ECO_SRC)/design.json ;
-
-# Size of the change, by function, for the record: the register inputs that it changes and the cells
-# that a patch of the routed database would need
-$(ECO_DIR)/compare.rpt: $(CHAN_BASE)/views/cseq_chan.v $(ECO_CHAN_NETLIST) scripts/eco/netlist_patch.py
-	@python3 scripts/eco/netlist_patch.py --old $(CHAN_BASE)/views/cseq_chan.v --new $(ECO_CHAN_NETLIST) \
-	    $(foreach lef,$(CELL_LEFS),--lef $(lef)) \
-	    $(foreach lib,$(filter %.gz,$(LIBS_SS)),--lib $(lib)) --ignore scan_out --report $@
-$(CHAN_BASE)/views/cseq_chan.v: $(CHAN_BASE)/reports/final_func_SS.rpt
-$(CHAN_BASE)/10_eco.def: $(CHAN_BASE)/10_eco.odb
-
-.PHONY: chan-eco eco-compare
-chan-eco: $(CHAN_ECO)/10_eco.odb
-eco-compare: $(ECO_DIR)/compare.rpt
-
-# Release 1.3: spare clusters on release 1.2's routed partition, inputs tied, outputs open. The kinds of a
-# cluster, its pitch and its reach are derived in the implementation document.
+# Spare clusters on the routed partition, inputs tied, outputs open. The kinds of a cluster, its pitch and its
+# reach are derived in the implementation document.
 SPARE_TIES = SPARE_TIE_HI=TIEHIx1_ASAP7_75t_R SPARE_TIE_LO=TIELOx1_ASAP7_75t_R
 SPARE_KINDS := inv INVx2_ASAP7_75t_R 3 lo buf BUFx2_ASAP7_75t_R 2 lo nand2_ NAND2x1_ASAP7_75t_R 2 hi \
     nor2_ NOR2x1_ASAP7_75t_R 2 lo aoi22_ AOI22x1_ASAP7_75t_R 1 hi oai22_ OAI22x1_ASAP7_75t_R 1 hi \
     ao22_ AO22x1_ASAP7_75t_R 1 lo xor2_ XOR2x1_ASAP7_75t_R 1 hi flop SDFHx1_ASAP7_75t_R 2 lo
 CHAN_SPARE_SETTINGS = $(SPARE_TIES) SPARE_KINDS="$(SPARE_KINDS)" SPARE_PITCH="15 16" SPARE_REACH=18
 
-$(CHAN_SPARES)/11_spares.stamp: STAMP_SETTINGS = $(CHAN_SPARE_SETTINGS) $(LIBS_SS) $(LIBS_FF)
-$(CHAN_SPARES)/11_spares.stamp: $(CHAN_ECO)/10_eco.odb $(CHAN_SDC_FUNC) flow/chan/spares.tcl flow/chan/settings.tcl flow/chan/back_end.tcl \
+$(CHAN_DIR)/11_spares.stamp: STAMP_SETTINGS = $(CHAN_SPARE_SETTINGS) $(LIBS_SS) $(LIBS_FF)
+$(CHAN_DIR)/11_spares.stamp: $(CHAN_DIR)/10_eco.odb $(CHAN_SDC_FUNC) flow/chan/spares.tcl flow/chan/settings.tcl flow/chan/back_end.tcl \
     flow/common/spares.tcl flow/common/eco_misses.tcl $(ROUTER_CHECK_HOOK) FORCE
 	$(stamp)
-$(CHAN_SPARES)/11_spares.odb: $(CHAN_SPARES)/11_spares.stamp
+$(CHAN_DIR)/11_spares.odb: $(CHAN_DIR)/11_spares.stamp
 	@echo "layout cseq_chan spares"
-	@$(CHAN_ENV) $(CHAN_SPARE_SETTINGS) RESULTS=$(CHAN_SPARES) SPARES_START=$(CHAN_ECO)/10_eco.odb \
-	    ROUTER_CHECK_HOOK=$(ROUTER_CHECK_HOOK) $(LAYOUT) flow/chan/spares.tcl > $(CHAN_SPARES)/11_spares.log 2>&1 \
-	    || { tail -30 $(CHAN_SPARES)/11_spares.log; exit 1; }
-	@grep -h "^spares" $(CHAN_SPARES)/11_spares.log
-$(CHAN_SPARES)/11_spares.def: $(CHAN_SPARES)/11_spares.odb
+	@$(CHAN_ENV) $(CHAN_SPARE_SETTINGS) RESULTS=$(CHAN_DIR) SPARES_START=$(CHAN_DIR)/10_eco.odb \
+	    ROUTER_CHECK_HOOK=$(ROUTER_CHECK_HOOK) $(LAYOUT) flow/chan/spares.tcl > $(CHAN_DIR)/11_spares.log 2>&1 \
+	    || { tail -30 $(CHAN_DIR)/11_spares.log; exit 1; }
+	@grep -h "^spares" $(CHAN_DIR)/11_spares.log
+$(CHAN_DIR)/11_spares.def: $(CHAN_DIR)/11_spares.odb
 
 .PHONY: chan-spares
-chan-spares: $(CHAN_SPARES)/11_spares.odb
+chan-spares: $(CHAN_DIR)/11_spares.odb
 
 # The last stage of the partition's layout, whose database every view is written from
-CHAN_FINAL_STAGE := $(if $(WITH_SPARES),11_spares,10_eco)
+CHAN_FINAL_STAGE := 11_spares
 CHAN_FINAL := $(CHAN_DIR)/$(CHAN_FINAL_STAGE).odb
 CHAN_FINAL_DEF := $(CHAN_DIR)/$(CHAN_FINAL_STAGE).def
 $(CHAN_FINAL_DEF): $(CHAN_FINAL)
 
-CHAN_PLACED := $(CHAN_BASE)/6_detail_place.odb
-CHAN_DEF := $(CHAN_BASE)/6_detail_place.def
+CHAN_PLACED := $(CHAN_DIR)/6_detail_place.odb
+CHAN_DEF := $(CHAN_DIR)/6_detail_place.def
 $(CHAN_DEF): $(CHAN_PLACED)
 
 .PHONY: chan-floorplan chan-place
-chan-floorplan: $(CHAN_BASE)/2_power_grid.odb
+chan-floorplan: $(CHAN_DIR)/2_power_grid.odb
 chan-place: $(CHAN_PLACED)
 
 # Placed timing, both modes, at SS
-$(CHAN_BASE)/reports/timing_%.rpt: $(CHAN_PLACED) $(CHAN_SDC_FUNC) $(CHAN_SDC_SHIFT) flow/chan/report_timing.tcl
+$(CHAN_DIR)/reports/timing_%.rpt: $(CHAN_PLACED) $(CHAN_SDC_FUNC) $(CHAN_SDC_SHIFT) flow/chan/report_timing.tcl
 	@mkdir -p $(@D)
-	@$(CHAN_ENV) RESULTS=$(CHAN_BASE) MODE=$* $(LAYOUT) flow/chan/report_timing.tcl > $(@D)/timing_$*.log 2>&1 || { tail -30 $(@D)/timing_$*.log; exit 1; }
+	@$(CHAN_ENV) RESULTS=$(CHAN_DIR) MODE=$* $(LAYOUT) flow/chan/report_timing.tcl > $(@D)/timing_$*.log 2>&1 || { tail -30 $(@D)/timing_$*.log; exit 1; }
 	@tail -1 $@
 
 .PHONY: chan-timing
-chan-timing: $(CHAN_BASE)/reports/timing_func.rpt $(CHAN_BASE)/reports/timing_shift.rpt
+chan-timing: $(CHAN_DIR)/reports/timing_func.rpt $(CHAN_DIR)/reports/timing_shift.rpt
 
-# Views of a routed partition, for release 1.0's layout and for the ECO's: the abstract for the top (LEF
-# and one Liberty view per corner, each in its own session), routed timing and parasitics (one corner and
-# mode a session), and the mean core_clk and ch_clk arrival at the registers, SS then FF, which the top's
+# Views of the routed partition: the abstract for the top (LEF and one Liberty view per corner, each in its
+# own session), routed timing and parasitics (one corner and mode a session), and the mean core_clk and ch_clk arrival at the registers, SS then FF, which the top's
 # trunk is built to
 # $(1) folder, $(2) stage
 define chan_views
@@ -271,10 +196,9 @@ $(1)/reports/final_%.rpt: $(1)/$(2).odb $(CHAN_SDC_FUNC) $(CHAN_SDC_SHIFT) flow/
 $(1)/reports/clock_latency.txt: $(1)/reports/final_func_SS.rpt $(1)/reports/final_func_FF.rpt
 	@for corner in SS FF; do sed "s/^/$$$$corner /" $$(@D)/clock_latency_$$$$corner.txt; done > $$@
 endef
-CHAN_BASE_VIEW_STAGE ?= 10_eco
-$(eval $(call chan_views,$(CHAN_BASE),$(CHAN_BASE_VIEW_STAGE)))
-$(eval $(call chan_views,$(CHAN_ECO),10_eco))
-$(eval $(call chan_views,$(CHAN_SPARES),11_spares))
+# CI writes the views of the placed partition for the top's early check
+CHAN_VIEW_STAGE ?= $(CHAN_FINAL_STAGE)
+$(eval $(call chan_views,$(CHAN_DIR),$(CHAN_VIEW_STAGE)))
 
 CHAN_ABSTRACT := $(CHAN_DIR)/abstract
 CHAN_LEF := $(CHAN_ABSTRACT)/cseq_chan.lef
@@ -287,14 +211,6 @@ chan-abstract: $(CHAN_LEF) $(CHAN_LIB_SS) $(CHAN_LIB_FF) $(CHAN_LIB_TT)
 
 CHAN_REPORTS := $(foreach corner,SS FF,$(foreach mode,func shift,$(CHAN_DIR)/reports/final_$(mode)_$(corner).rpt))
 CHAN_CLOCK_LATENCY := $(CHAN_DIR)/reports/clock_latency.txt
-
-# Release 1.0's views, which the top's layout reads up to its own routed ECO, so that the partition's ECO
-# leaves the top's placement, trees and routing as released
-CHAN_BASE_LEF := $(CHAN_BASE)/abstract/cseq_chan.lef
-CHAN_BASE_LIB_SS := $(CHAN_BASE)/abstract/cseq_chan_SS.lib
-CHAN_BASE_LIB_FF := $(CHAN_BASE)/abstract/cseq_chan_FF.lib
-CHAN_BASE_LIB_TT := $(CHAN_BASE)/abstract/cseq_chan_TT.lib
-CHAN_BASE_CLOCK_LATENCY := $(CHAN_BASE)/reports/clock_latency.txt
 
 .PHONY: chan-report
 chan-report: $(CHAN_REPORTS) $(CHAN_CLOCK_LATENCY)
@@ -335,26 +251,26 @@ chan-handoff: $(CHAN_HANDOFF_FILES) $(CHAN_REPORTS)
 	@ls $(HANDOFF)/cseq_chan
 
 # CI pieces for the partition
-$(CHAN_BASE)/reports/flow_checks.pass: $(CHAN_PLACED) flow/chan/flow_checks.tcl scripts/check_flow_reports.sh
+$(CHAN_DIR)/reports/flow_checks.pass: $(CHAN_PLACED) flow/chan/flow_checks.tcl scripts/check_flow_reports.sh
 	@mkdir -p $(@D)
 	rm -f $@
 	rm -f $(@D)/*.rpt
 	@for mode in func shift; do \
-	    $(CHAN_ENV) RESULTS=$(CHAN_BASE) MODE=$$mode $(LAYOUT) flow/chan/flow_checks.tcl > $(@D)/flow_checks_$$mode.log 2>&1 \
+	    $(CHAN_ENV) RESULTS=$(CHAN_DIR) MODE=$$mode $(LAYOUT) flow/chan/flow_checks.tcl > $(@D)/flow_checks_$$mode.log 2>&1 \
 	        || { tail -30 $(@D)/flow_checks_$$mode.log; exit 1; }; \
 	done
-	scripts/check_flow_reports.sh $(CHAN_BASE)/reports
+	scripts/check_flow_reports.sh $(CHAN_DIR)/reports
 	touch $@
 
-$(CHAN_BASE)/equivalence/pass: $(CHAN_PLACED) $(CHAN_NETLIST) tools/equivalence_job.yaml.in tools/equivalence_netlist.tcl
+$(CHAN_DIR)/equivalence/pass: $(CHAN_PLACED) $(CHAN_NETLIST) tools/equivalence_job.yaml.in tools/equivalence_netlist.tcl
 	rm -f $@
-	$(call equivalence,$(CHAN_BASE)/equivalence,cseq_chan,$(SYNTH_DIR)/cseq_chan.f,$(CHAN_PLACED),$(SYNTH_DIR)/cseq_chan,ch_clk core_clk scan_clk,)
+	$(call equivalence,$(CHAN_DIR)/equivalence,cseq_chan,$(SYNTH_DIR)/cseq_chan.f,$(CHAN_PLACED),$(SYNTH_DIR)/cseq_chan,ch_clk core_clk scan_clk,)
 	touch $@
 
 CHAN_CHECK_DEF ?= $(CHAN_DEF)
 .PHONY: chan-flow-checks chan-equivalence chan-early chan-layout-check chan-ci
-chan-flow-checks: $(CHAN_BASE)/reports/flow_checks.pass
-chan-equivalence: $(CHAN_BASE)/equivalence/pass
+chan-flow-checks: $(CHAN_DIR)/reports/flow_checks.pass
+chan-equivalence: $(CHAN_DIR)/equivalence/pass
 chan-early: $(CHAN_DEF)
 	signoff run signoff/cseq_chan.toml --early $(CHAN_DEF)
 chan-layout-check: $(CHAN_DEF)
@@ -375,7 +291,7 @@ doc/images/cseq_chan_placed.png: $(CHAN_DEF) scripts/picture.tcl
 
 .PHONY: clean-chan
 clean-chan:
-	rm -rf $(CHAN_BASE) $(CHAN_ECO) $(SYNTH_DIR)/cseq_chan $(SYNTH_DIR)/cseq_chan.*
+	rm -rf $(CHAN_DIR) $(SYNTH_DIR)/cseq_chan $(SYNTH_DIR)/cseq_chan.*
 
 -include flow/top/top.mk
 -include model/model.mk
@@ -385,14 +301,11 @@ clean-chan:
 -include scripts/figures/area_power.mk
 -include scripts/figures/cells.mk
 
-# Checks of every landing: sign-off's lock, design and bench at both levels of
-# the ECO's sources with coverage and mutants at the top, and the bench's own
-# checks on them; release 1.0's partition through placement with its own
-# checks, equivalence and early sign-off, and the top's early sign-off on its
-# synthesized netlist
+# Checks of every landing: sign-off's lock, design and bench at both levels with coverage and mutants at the
+# top, and the bench's own checks; the partition through placement with its own checks, equivalence and
+# early sign-off, and the top's early sign-off on its synthesized netlist
 SIGNOFF_OUT := $(BUILD)/signoff
-CHAN_SIGNOFF := $(if $(WITH_SPARES),signoff/cseq_chan_spares.toml,$(if $(ECO),signoff/cseq_chan_eco.toml,signoff/cseq_chan.toml))
-TOP_RELEASE_SIGNOFF := $(if $(WITH_SPARES),signoff/cseq_top_spares.toml,$(if $(ECO),$(if $(BALANCE),signoff/cseq_top_balance.toml,signoff/cseq_top_eco.toml),$(TOP_SIGNOFF)))
+CHAN_SIGNOFF := signoff/cseq_chan.toml
 .PHONY: ci ci-bench ci-chan ci-top
 # The bench checks read only the RTL and the bench, so they run beside the layout steps
 ci: tools-check
@@ -400,15 +313,15 @@ ci: tools-check
 	$(MAKE) ci-chan && $(MAKE) ci-top; status=$$?; \
 	wait $$bench || status=1; cat $(SIGNOFF_OUT)/ci_bench.log; exit $$status
 
-ci-bench: $(if $(ECO),eco-bench-checks)
-	signoff run $(TOP_RELEASE_SIGNOFF) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_top_bench
+ci-bench: bench-checks
+	signoff run $(TOP_SIGNOFF) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_top_bench
 	signoff run $(CHAN_SIGNOFF) --only lock,design,bench --out $(SIGNOFF_OUT)/ci_chan_bench
 
 ci-chan: chan-ci
 
 # CI stops the partition at placement, so the top's early check reads abstracts of the placed partition
 ci-top: $(TOP_NETLIST)
-	$(MAKE) $(CHAN_BASE_LEF) $(CHAN_BASE_LIB_SS) $(CHAN_BASE_LIB_FF) $(CHAN_BASE_LIB_TT) CHAN_BASE_VIEW_STAGE=6_detail_place
+	$(MAKE) $(CHAN_LEF) $(CHAN_LIB_SS) $(CHAN_LIB_FF) $(CHAN_LIB_TT) CHAN_VIEW_STAGE=6_detail_place
 	signoff run signoff/cseq_top.toml --early $(TOP_NETLIST) --out $(SIGNOFF_OUT)/ci_top_early
 
 # README picture, a reduced copy of the placed top's
@@ -471,12 +384,12 @@ SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff:
 	@failed=""; mkdir -p $(SIGNOFF_OUT); \
-	$(MAKE) chan-handoff doc/images/cseq_chan_routed.png $(if $(ECO),$(CHAN_BASE)/10_eco.def) || failed="$$failed chan-build"; \
+	$(MAKE) chan-handoff doc/images/cseq_chan_routed.png || failed="$$failed chan-build"; \
 	( signoff run $(CHAN_SIGNOFF) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/cseq_chan > $(SIGNOFF_OUT)/cseq_chan.log 2>&1 ) & \
 	chan_run=$$!; \
 	$(MAKE) handoff || failed="$$failed top-build"; \
 	wait $$chan_run || failed="$$failed cseq_chan"; tail -3 $(SIGNOFF_OUT)/cseq_chan.log; \
-	signoff run $(TOP_RELEASE_SIGNOFF) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/cseq_top || failed="$$failed cseq_top"; \
+	signoff run $(TOP_SIGNOFF) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/cseq_top || failed="$$failed cseq_top"; \
 	for check in $(OWN_CHECKS); do $(MAKE) $$check || failed="$$failed $$check"; done; \
 	for level in cseq_chan cseq_top; do \
 	    grep -q '"verdict": *"PASS"' $(SIGNOFF_OUT)/$$level/report.json 2>/dev/null || failed="$$failed $$level-not-signed-off"; \
@@ -489,7 +402,7 @@ signoff:
 .PHONY: release
 release:
 	@failed=""; \
-	for entry in cseq_chan:$(CHAN_SIGNOFF) cseq_top:$(TOP_RELEASE_SIGNOFF); do \
+	for entry in cseq_chan:$(CHAN_SIGNOFF) cseq_top:$(TOP_SIGNOFF); do \
 	    level=$${entry%%:*}; \
 	    signoff run $${entry#*:} --release --out $(SIGNOFF_OUT)/release_$$level > $(SIGNOFF_OUT)/release_$$level.log 2>&1 \
 	        || failed="$$failed $$level"; \

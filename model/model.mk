@@ -25,5 +25,5 @@ model-wheel:
 
 # Four-state check of the top after reset. SIMULATE is the simulator command
 # from the tools make include.
-xcheck: $(if $(ECO),$(ECO_SRC)/design.json)
-	SIMULATE="$(SIMULATE)" $(if $(ECO),XCHECK_RTL=$(abspath $(ECO_SRC))/rtl) sh tests/xcheck/run.sh
+xcheck:
+	SIMULATE="$(SIMULATE)" sh tests/xcheck/run.sh

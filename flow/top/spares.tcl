@@ -88,13 +88,13 @@ if {$reach > $::env(SPARE_REACH)} {
 
 # Only the tie nets are new, so the router's work is theirs
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS)/11_spares_route_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS)
+detailed_route -output_drc $::env(REPORTS)/$::env(SPARES_STAGE)_route_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS)
 
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 set antennas [check_antennas]
-set ::env(ROUTER_CHECK_REPORT) $::env(REPORTS)/11_spares_drc.rpt
+set ::env(ROUTER_CHECK_REPORT) $::env(REPORTS)/$::env(SPARES_STAGE)_drc.rpt
 source $::env(ROUTER_CHECK_HOOK)
 puts "spares: $router_markers routing violations, $antennas antenna violations, $wiring_faults wiring faults"
 if {$router_markers > 0 || $antennas > 0 || $wiring_faults > 0} {
@@ -110,13 +110,13 @@ if {[llength $grown]} {
   error "spares: new misses: [join $grown {, }]"
 }
 
-write_db $::env(RESULTS)/11_spares.odb
-write_def $::env(RESULTS)/11_spares.def
-write_verilog $::env(RESULTS)/11_spares.v
-write_spef $::env(RESULTS)/11_spares.spef
+write_db $::env(RESULTS)/$::env(SPARES_STAGE).odb
+write_def $::env(RESULTS)/$::env(SPARES_STAGE).def
+write_verilog $::env(RESULTS)/$::env(SPARES_STAGE).v
+write_spef $::env(RESULTS)/$::env(SPARES_STAGE).spef
 stage_summary spares
 
-set report $::env(REPORTS)/11_spares_timing.rpt
+set report $::env(REPORTS)/$::env(SPARES_STAGE)_timing.rpt
 report_worst_slack -max > $report
 report_worst_slack -min >> $report
 report_tns >> $report

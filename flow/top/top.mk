@@ -32,7 +32,7 @@ TOP_PLACE = MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 PLACE_DENSITY=0.60
 TOP_IR = SUPPLY_VOLTS=0.7 SRAM_MW=2.5 CHAN_MW=12 IR_ACTIVITY=0.2
 
 TOP_ENV = PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" LIBS="$(LIBS_SS)" \
-    SRAM_LEF=$(SRAM_LEF) SRAM_LIB=$(SRAM_LIB) CHAN_LEF=$(CHAN_BASE_LEF) CHAN_LIB=$(CHAN_BASE_LIB_SS) \
+    SRAM_LEF=$(SRAM_LEF) SRAM_LIB=$(SRAM_LIB) CHAN_LEF=$(CHAN_LEF) CHAN_LIB=$(CHAN_LIB_SS) \
     NETLIST=$(TOP_NETLIST) SDC=$(TOP_SDC_FUNC) RESULTS=$(TOP_BASE) REPORTS=$(TOP_REPORTS) \
     THREADS=$(TOP_THREADS) DONT_USE_CELLS="$(DONT_USE)" \
     $(TOP_FLOORPLAN) $(TOP_SCAN) $(TOP_GUIDES) $(TOP_PLACE)
@@ -41,7 +41,7 @@ TOP_FLOW := flow/top/read_design.tcl
 
 # Floorplan with pins, grid and scan flops
 $(TOP_BASE)/2_floorplan.stamp: private STAMP_SETTINGS = $(TOP_FLOORPLAN) $(TOP_SCAN) $(TOP_GUIDES) $(LIBS_SS) $(DONT_USE)
-$(TOP_BASE)/2_floorplan.stamp: $(TOP_NETLIST) $(CHAN_BASE_LEF) $(CHAN_BASE_LIB_SS) $(TOP_SDC_FUNC) $(TOP_FLOW) \
+$(TOP_BASE)/2_floorplan.stamp: $(TOP_NETLIST) $(CHAN_LEF) $(CHAN_LIB_SS) $(TOP_SDC_FUNC) $(TOP_FLOW) \
     flow/top/floorplan.tcl flow/top/pins.tcl flow/top/pdn.tcl flow/top/scan_swap.tcl FORCE
 	$(stamp)
 $(TOP_BASE)/2_floorplan.odb: $(TOP_BASE)/2_floorplan.stamp
@@ -83,22 +83,17 @@ top-place: $(TOP_BASE)/3_5_place_dp.odb
 # Sign-off configuration with the bump feed points of the present outline
 .PHONY: top-signoff-config
 top-signoff-config: $(TOP_BASE)/2_floorplan.def scripts/top/signoff_config.py scripts/top/bump_map.py
-	python3 scripts/top/signoff_config.py $(TOP_BASE)/2_floorplan.def -o $(TOP_SIGNOFF)
-	python3 scripts/top/signoff_config.py $(TOP_BASE)/2_floorplan.def --eco --layout $(TOP_ECO)/8_fix.def \
-	    --gds $(TOP_ECO)/cseq_top.gds -o signoff/cseq_top_eco.toml
-	python3 scripts/top/signoff_config.py $(TOP_BASE)/2_floorplan.def --balance --layout $(TOP_ECO)/10_mend.def \
-	    --gds $(TOP_ECO)/cseq_top_balanced.gds -o signoff/cseq_top_balance.toml
-	python3 scripts/top/signoff_config.py $(TOP_BASE)/2_floorplan.def --spares $(TOP_SPARE_CELLS) \
-	    --layout $(TOP_SPARES)/11_spares.def --gds $(TOP_SPARES)/cseq_top.gds -o signoff/cseq_top_spares.toml
+	python3 scripts/top/signoff_config.py $(TOP_BASE)/2_floorplan.def --layout $(TOP_FINAL_DEF) --gds $(TOP_GDS) \
+	    -o $(TOP_SIGNOFF)
 
 # Early sign-off on the placed layout
 .PHONY: top-early
-top-early: $(TOP_PLACED_DEF) $(CHAN_BASE_LEF) $(CHAN_BASE_LIB_SS) $(CHAN_BASE_LIB_FF) $(CHAN_BASE_LIB_TT)
+top-early: $(TOP_PLACED_DEF) $(CHAN_LEF) $(CHAN_LIB_SS) $(CHAN_LIB_FF) $(CHAN_LIB_TT)
 	signoff run $(TOP_SIGNOFF) --early $(TOP_PLACED_DEF)
 
 # Floorplan, grid and scan targets of the placed layout. The second run spoils a copy of the layout and
 # must fail, so that the check is seen to catch a fault.
-TOP_CHECK_ENV = TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" SRAM_LEF=$(SRAM_LEF) CHAN_LEF=$(CHAN_BASE_LEF) \
+TOP_CHECK_ENV = TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" SRAM_LEF=$(SRAM_LEF) CHAN_LEF=$(CHAN_LEF) \
     LIMITS=$(TOP_LIMITS) SIGNOFF_CONFIG=$(TOP_SIGNOFF) TOP_LAYER=$(patsubst MAX_ROUTING_LAYER=%,%,$(filter MAX_ROUTING_LAYER=%,$(TOP_PLACE))) \
     MAX_CHANNEL=12 KEEP_OUT=0.5 MAX_UTILIZATION=0.60 MAX_SCAN_EN_FANOUT=50
 TOP_CHECK_DEF ?= $(TOP_PLACED_DEF)
@@ -121,7 +116,7 @@ doc/images/cseq_top_placed.png: $(TOP_PLACED_DEF) flow/top/image.tcl
 	@mkdir -p $(@D)
 	@echo "source flow/top/image.tcl" > $(TOP_BASE)/image_driver.tcl
 	@echo "exit" >> $(TOP_BASE)/image_driver.tcl
-	TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" SRAM_LEF=$(SRAM_LEF) CHAN_LEF=$(CHAN_BASE_LEF) \
+	TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" SRAM_LEF=$(SRAM_LEF) CHAN_LEF=$(CHAN_LEF) \
 	    IMAGE_DEF=$(TOP_PLACED_DEF) IMAGE_PNG=$@ IMAGE_WIDTH=2400 QT_QPA_PLATFORM=offscreen \
 	    openroad -no_splash -gui $(TOP_BASE)/image_driver.tcl > $(TOP_BASE)/image.log 2>&1
 	@test -s $@
@@ -157,15 +152,15 @@ TOP_CTS = CTS_BUFFERS="BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L" C
     HOLD_CELLS="HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R" \
     SETUP_MARGIN=10 HOLD_MARGIN=5
 
-TOP_BACK_ENV = $(TOP_ENV) LIBS_FF="$(LIBS_FF)" CHAN_LIB_FF=$(CHAN_BASE_LIB_FF) SDC_SHIFT=$(TOP_SDC_SHIFT) $(TOP_CTS) \
-    CHAN_CLOCK_LATENCY=$(CHAN_BASE_CLOCK_LATENCY) \
+TOP_BACK_ENV = $(TOP_ENV) LIBS_FF="$(LIBS_FF)" CHAN_LIB_FF=$(CHAN_LIB_FF) SDC_SHIFT=$(TOP_SDC_SHIFT) $(TOP_CTS) \
+    CHAN_CLOCK_LATENCY=$(CHAN_CLOCK_LATENCY) \
     ROUTED_REPAIR_HOOK=$(ROUTED_REPAIR_HOOK) ROUTER_CHECK_HOOK=$(ROUTER_CHECK_HOOK)
 TOP_BACK_FLOW := $(TOP_FLOW) flow/top/read_views.tcl flow/top/constraints.tcl flow/top/summary.tcl \
     $(ROUTED_REPAIR_HOOK) $(ROUTER_CHECK_HOOK)
 
 # Clock trees, setup and hold repair
 $(TOP_BASE)/4_cts.stamp: private STAMP_SETTINGS = $(TOP_CTS) $(TOP_PLACE) $(LIBS_SS) $(LIBS_FF) $(DONT_USE)
-$(TOP_BASE)/4_cts.stamp: $(TOP_BASE)/3_5_place_dp.odb $(CHAN_BASE_LIB_FF) $(CHAN_BASE_CLOCK_LATENCY) $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT) \
+$(TOP_BASE)/4_cts.stamp: $(TOP_BASE)/3_5_place_dp.odb $(CHAN_LIB_FF) $(CHAN_CLOCK_LATENCY) $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT) \
     $(TOP_BACK_FLOW) \
     flow/top/cts.tcl FORCE
 	$(stamp)
@@ -224,41 +219,16 @@ $(TOP_BASE)/7_eco.def $(TOP_BASE)/7_eco.spef $(TOP_BASE)/7_eco.v: $(TOP_BASE)/7_
 .PHONY: top-eco
 top-eco: $(TOP_BASE)/7_eco.odb
 
-# Release 1.1: release 1.0's routed top, timed again with the partition's ECO views and mended by the same
-# routed ECO. Outline, pins, trees and routing stay as released wherever nothing misses.
-TOP_ECO := $(BUILD)/cseq_top_eco
-CHAN_ECO_VIEWS := $(CHAN_ECO)/abstract/cseq_chan.lef $(CHAN_ECO)/abstract/cseq_chan_SS.lib \
-    $(CHAN_ECO)/abstract/cseq_chan_FF.lib $(CHAN_ECO)/reports/clock_latency.txt
-
-$(TOP_ECO)/8_fix.stamp: private STAMP_SETTINGS = $(TOP_ECO_SETTINGS) $(TOP_FINISH) $(TOP_ROUTE) $(TOP_CTS) $(TOP_PLACE)
-$(TOP_ECO)/8_fix.stamp: $(TOP_BASE)/7_eco.odb $(CHAN_ECO_VIEWS) $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT) $(TOP_BACK_FLOW) \
-    flow/top/eco.tcl FORCE
-	$(stamp)
-$(TOP_ECO)/8_fix.odb: $(TOP_ECO)/8_fix.stamp
-	@mkdir -p $(TOP_ECO)/reports
-	@echo "layout cseq_top ECO on release 1.0"
-	@$(TOP_BACK_ENV) $(TOP_ROUTE) $(TOP_FINISH) $(TOP_ECO_SETTINGS) RESULTS=$(TOP_ECO) REPORTS=$(TOP_ECO)/reports \
-	    CHAN_LEF=$(CHAN_ECO)/abstract/cseq_chan.lef CHAN_LIB=$(CHAN_ECO)/abstract/cseq_chan_SS.lib \
-	    CHAN_LIB_FF=$(CHAN_ECO)/abstract/cseq_chan_FF.lib CHAN_CLOCK_LATENCY=$(CHAN_ECO)/reports/clock_latency.txt \
-	    ECO_START=$(TOP_BASE)/7_eco.odb ECO_STAGE=8_fix $(LAYOUT) flow/top/eco.tcl > $(TOP_ECO)/8_fix.log 2>&1 \
-	    || { tail -30 $(TOP_ECO)/8_fix.log; exit 1; }
-	@grep -h "^eco" $(TOP_ECO)/8_fix.log
-$(TOP_ECO)/8_fix.def $(TOP_ECO)/8_fix.spef $(TOP_ECO)/8_fix.v: $(TOP_ECO)/8_fix.odb
-
-.PHONY: top-eco-fix
-top-eco-fix: $(TOP_ECO)/8_fix.odb
-
 # The last stage of the top's layout, whose database every view is written from
-TOP_SPARES := $(BUILD)/cseq_top_spares
-TOP_DIR := $(if $(WITH_SPARES),$(TOP_SPARES),$(if $(ECO),$(TOP_ECO),$(TOP_BASE)))
-TOP_FINAL_STAGE := $(if $(WITH_SPARES),11_spares,$(if $(ECO),$(if $(BALANCE),10_mend,8_fix),7_eco))
+TOP_DIR := $(TOP_BASE)
+TOP_FINAL_STAGE := 10_spares
 TOP_FINAL := $(TOP_DIR)/$(TOP_FINAL_STAGE).odb
 TOP_FINAL_DEF := $(TOP_DIR)/$(TOP_FINAL_STAGE).def
 TOP_FINAL_SPEF := $(TOP_DIR)/$(TOP_FINAL_STAGE).spef
 
 # GDS: the routed top with the kit's cells and the routed partition. The kit has no layout of the SRAM, which
 # keeps its LEF outline and pins.
-TOP_GDS := $(TOP_DIR)/$(if $(WITH_SPARES),cseq_top,$(if $(ECO),$(if $(BALANCE),cseq_top_balanced,cseq_top),cseq_top)).gds
+TOP_GDS := $(TOP_DIR)/cseq_top.gds
 $(TOP_GDS): $(TOP_FINAL) $(TOP_FINAL_DEF) $(CHAN_GDS) scripts/gds_merge.py
 	@$(PYTHON_EXE) scripts/gds_merge.py --def $(TOP_FINAL_DEF) --tech $(KLAYOUT_TECH) --top cseq_top \
 	    $(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) $(CHAN_LEF),--lef $(lef)) \
@@ -296,7 +266,7 @@ top-clock-check: $(TOP_CLOCK_CHECK_DEF) $(CHAN_CLOCK_LATENCY) scripts/top/check_
 # core_clk at every sink of the top on a stage's database and parasitics, one session a corner, with each
 # sink's tree, unit and leaf buffer; then the figures by tree and by unit. CLOCK_STAGE names the stage.
 CLOCK_STAGE ?= $(TOP_FINAL_STAGE)
-CLOCK_STAGE_DIR = $(if $(filter 2_% 3_% 4_% 5_% 6_% 7_%,$(CLOCK_STAGE)),$(TOP_BASE),$(if $(filter 11_%,$(CLOCK_STAGE)),$(TOP_SPARES),$(TOP_ECO)))
+CLOCK_STAGE_DIR = $(TOP_DIR)
 CLOCK_REPORT_ENV = TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" SRAM_LEF=$(SRAM_LEF) SRAM_LIB=$(SRAM_LIB) \
     CHAN_LEF=$(CHAN_LEF) SDC=$(TOP_SDC_FUNC) THREADS=$(TOP_THREADS) CORE_CLOCK=core_clk SRAM_MASTER=fakeram7_256x32 SRAM_CLOCK_PIN=clk \
     DIVIDER_CLOCK_PIN=u_clk_rst/u_cfg_div/u_flop/CLK ROOT_MUX=u_clk_rst/u_core_mux/u_ao
@@ -315,9 +285,9 @@ top-clock-trees: $(foreach corner,SS FF,$(CLOCK_STAGE_DIR)/reports/$(CLOCK_STAGE
 	$(PYTHON_EXE) scripts/top/clock_trees.py $(foreach corner,SS FF,$(corner)=$(CLOCK_STAGE_DIR)/reports/$(CLOCK_STAGE)_clocks_$(corner).tsv) \
 	    --out $(CLOCK_STAGE_DIR)/reports/$(CLOCK_STAGE)_clock_trees.rpt
 
-# Release 1.2: core_clk balanced on release 1.1's routed top (flow/top/balance.tcl), then mended in all four
-# scenes by the routed ECO. The window is the specification's 80 ps less a margin for the mend stage and
-# sign-off's own extraction; the derivation is in the implementation document.
+# core_clk balanced on the routed top (flow/top/balance.tcl), then mended in all four scenes by the routed ECO.
+# The window is the specification's 80 ps less a margin for the mend stage and sign-off's own extraction;
+# the derivation is in the implementation document.
 TOP_BALANCE = BALANCE_TARGET=616.4 BALANCE_WINDOW=66 BALANCE_PIN_TOLERANCE=10 BALANCE_HEAVY_STAGE=45 BALANCE_STEP=25 \
     BALANCE_MAX_PADS=6 BALANCE_BUFFER=BUFx4_ASAP7_75t_L BALANCE_SRAM_LEAD=20 BALANCE_ROUNDS=4 \
     BALANCE_SIZES="BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L \
@@ -325,64 +295,55 @@ TOP_BALANCE = BALANCE_TARGET=616.4 BALANCE_WINDOW=66 BALANCE_PIN_TOLERANCE=10 BA
     CORE_CLOCK=core_clk SRAM_MASTER=fakeram7_256x32 DIVIDER_CLOCK_PIN=u_clk_rst/u_cfg_div/u_flop/CLK \
     ROOT_MUX=u_clk_rst/u_core_mux/u_ao CHAN_CORE_CLOCK_PINS=u_chan*/core_clk CHAN_COPIES=8 \
     INSERTION_TOLERANCE=80 LOCKUP_MASTERS=DLL* LOCKUP_CLOCK_PIN=CLK CHAN_CLOCK_PIN=core_clk
-TOP_ECO_VIEWS = CHAN_LEF=$(CHAN_ECO)/abstract/cseq_chan.lef CHAN_LIB=$(CHAN_ECO)/abstract/cseq_chan_SS.lib \
-    CHAN_LIB_FF=$(CHAN_ECO)/abstract/cseq_chan_FF.lib CHAN_CLOCK_LATENCY=$(CHAN_ECO)/reports/clock_latency.txt
+CHAN_VIEWS := $(CHAN_LEF) $(CHAN_LIB_SS) $(CHAN_LIB_FF) $(CHAN_CLOCK_LATENCY)
 
-$(TOP_ECO)/9_balance.stamp: private STAMP_SETTINGS = $(TOP_BALANCE) $(TOP_ROUTE) $(TOP_CTS) $(TOP_PLACE)
-$(TOP_ECO)/9_balance.stamp: $(TOP_ECO)/8_fix.odb $(CHAN_ECO_VIEWS) $(TOP_SDC_FUNC) $(TOP_FLOW) flow/top/balance.tcl \
+$(TOP_BASE)/8_balance.stamp: private STAMP_SETTINGS = $(TOP_BALANCE) $(TOP_ROUTE) $(TOP_CTS) $(TOP_PLACE)
+$(TOP_BASE)/8_balance.stamp: $(TOP_BASE)/7_eco.odb $(CHAN_VIEWS) $(TOP_SDC_FUNC) $(TOP_FLOW) flow/top/balance.tcl \
     flow/top/clock_trees.tcl FORCE
 	$(stamp)
-$(TOP_ECO)/9_balance.odb: $(TOP_ECO)/9_balance.stamp
-	@mkdir -p $(TOP_ECO)/reports
+$(TOP_BASE)/8_balance.odb: $(TOP_BASE)/8_balance.stamp
 	@echo "layout cseq_top clock balance"
-	@$(TOP_BACK_ENV) $(TOP_ROUTE) $(TOP_BALANCE) $(TOP_ECO_VIEWS) RESULTS=$(TOP_ECO) REPORTS=$(TOP_ECO)/reports \
-	    BALANCE_START=$(TOP_ECO)/8_fix.odb BALANCE_STAGE=9_balance $(LAYOUT) flow/top/balance.tcl > $(TOP_ECO)/9_balance.log 2>&1 \
-	    || { tail -30 $(TOP_ECO)/9_balance.log; exit 1; }
-	@grep -h "^balance" $(TOP_ECO)/9_balance.log
-$(TOP_ECO)/9_balance.def $(TOP_ECO)/9_balance.spef: $(TOP_ECO)/9_balance.odb
+	@$(TOP_BACK_ENV) $(TOP_ROUTE) $(TOP_BALANCE) \
+	    BALANCE_START=$(TOP_BASE)/7_eco.odb BALANCE_STAGE=8_balance $(LAYOUT) flow/top/balance.tcl > $(TOP_BASE)/8_balance.log 2>&1 \
+	    || { tail -30 $(TOP_BASE)/8_balance.log; exit 1; }
+	@grep -h "^balance" $(TOP_BASE)/8_balance.log
+$(TOP_BASE)/8_balance.def $(TOP_BASE)/8_balance.spef: $(TOP_BASE)/8_balance.odb
 
-$(TOP_ECO)/10_mend.stamp: private STAMP_SETTINGS = $(TOP_ECO_SETTINGS) $(TOP_FINISH) $(TOP_ROUTE) $(TOP_CTS) $(TOP_PLACE)
-$(TOP_ECO)/10_mend.stamp: $(TOP_ECO)/9_balance.odb $(CHAN_ECO_VIEWS) $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT) $(TOP_BACK_FLOW) \
+$(TOP_BASE)/9_mend.stamp: private STAMP_SETTINGS = $(TOP_ECO_SETTINGS) $(TOP_FINISH) $(TOP_ROUTE) $(TOP_CTS) $(TOP_PLACE)
+$(TOP_BASE)/9_mend.stamp: $(TOP_BASE)/8_balance.odb $(CHAN_VIEWS) $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT) $(TOP_BACK_FLOW) \
     flow/top/eco.tcl FORCE
 	$(stamp)
-$(TOP_ECO)/10_mend.odb: $(TOP_ECO)/10_mend.stamp
+$(TOP_BASE)/9_mend.odb: $(TOP_BASE)/9_mend.stamp
 	@echo "layout cseq_top ECO after the clock balance"
-	@$(TOP_BACK_ENV) $(TOP_ROUTE) $(TOP_FINISH) $(TOP_ECO_SETTINGS) $(TOP_ECO_VIEWS) RESULTS=$(TOP_ECO) REPORTS=$(TOP_ECO)/reports \
-	    ECO_START=$(TOP_ECO)/9_balance.odb ECO_STAGE=10_mend $(LAYOUT) flow/top/eco.tcl > $(TOP_ECO)/10_mend.log 2>&1 \
-	    || { tail -30 $(TOP_ECO)/10_mend.log; exit 1; }
-	@grep -h "^eco" $(TOP_ECO)/10_mend.log
-$(TOP_ECO)/10_mend.def $(TOP_ECO)/10_mend.spef $(TOP_ECO)/10_mend.v: $(TOP_ECO)/10_mend.odb
+	@$(TOP_BACK_ENV) $(TOP_ROUTE) $(TOP_FINISH) $(TOP_ECO_SETTINGS) \
+	    ECO_START=$(TOP_BASE)/8_balance.odb ECO_STAGE=9_mend $(LAYOUT) flow/top/eco.tcl > $(TOP_BASE)/9_mend.log 2>&1 \
+	    || { tail -30 $(TOP_BASE)/9_mend.log; exit 1; }
+	@grep -h "^eco" $(TOP_BASE)/9_mend.log
+$(TOP_BASE)/9_mend.def $(TOP_BASE)/9_mend.spef $(TOP_BASE)/9_mend.v: $(TOP_BASE)/9_mend.odb
 
 .PHONY: top-balance top-mend
-top-balance: $(TOP_ECO)/9_balance.odb
-top-mend: $(TOP_ECO)/10_mend.odb
+top-balance: $(TOP_BASE)/8_balance.odb
+top-mend: $(TOP_BASE)/9_mend.odb
 
-# Release 1.3: spare clusters on release 1.2's routed top, placed and tied as on the partition, timed with
-# the partition's new views. Three clusters with more flops and OR-AND-inverters sit at the centres of the
-# configuration registers, their distribution and the refresh timebase, for release 1.4's change.
+# Spare clusters on the routed top, placed and tied as on the partition. Three clusters with more flops and
+# OR-AND-inverters sit at the centres of the configuration registers, their distribution and the refresh
+# timebase, where a register change would need them.
 TOP_SPARE_SETTINGS = $(SPARE_TIES) SPARE_KINDS="$(SPARE_KINDS)" SPARE_PITCH="30 25" SPARE_REACH=30 \
     SPARE_CFG_UNITS="u_regs u_dist u_timebase" \
     SPARE_CFG_KINDS="inv INVx2_ASAP7_75t_R 2 lo nand2_ NAND2x1_ASAP7_75t_R 1 hi nor2_ NOR2x1_ASAP7_75t_R 1 lo \
         oai22_ OAI22x1_ASAP7_75t_R 6 hi ao22_ AO22x1_ASAP7_75t_R 2 lo flop SDFHx1_ASAP7_75t_R 6 lo"
-# Cells that the stage adds: 54 clusters of 15 spares and 2 tie cells, and 3 of 18 and 2
-TOP_SPARE_CELLS := 978
-TOP_SPARE_VIEWS = CHAN_LEF=$(CHAN_SPARES)/abstract/cseq_chan.lef CHAN_LIB=$(CHAN_SPARES)/abstract/cseq_chan_SS.lib \
-    CHAN_LIB_FF=$(CHAN_SPARES)/abstract/cseq_chan_FF.lib CHAN_CLOCK_LATENCY=$(CHAN_SPARES)/reports/clock_latency.txt
-CHAN_SPARE_VIEWS := $(CHAN_SPARES)/abstract/cseq_chan.lef $(CHAN_SPARES)/abstract/cseq_chan_SS.lib \
-    $(CHAN_SPARES)/abstract/cseq_chan_FF.lib $(CHAN_SPARES)/reports/clock_latency.txt
 
-$(TOP_SPARES)/11_spares.stamp: private STAMP_SETTINGS = $(TOP_SPARE_SETTINGS) $(TOP_FINISH) $(TOP_ROUTE) $(TOP_CTS) $(TOP_PLACE)
-$(TOP_SPARES)/11_spares.stamp: $(TOP_ECO)/10_mend.odb $(CHAN_SPARE_VIEWS) $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT) $(TOP_BACK_FLOW) \
+$(TOP_BASE)/10_spares.stamp: private STAMP_SETTINGS = $(TOP_SPARE_SETTINGS) $(TOP_FINISH) $(TOP_ROUTE) $(TOP_CTS) $(TOP_PLACE)
+$(TOP_BASE)/10_spares.stamp: $(TOP_BASE)/9_mend.odb $(CHAN_VIEWS) $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT) $(TOP_BACK_FLOW) \
     flow/top/spares.tcl flow/common/spares.tcl flow/common/eco_misses.tcl FORCE
 	$(stamp)
-$(TOP_SPARES)/11_spares.odb: $(TOP_SPARES)/11_spares.stamp
-	@mkdir -p $(TOP_SPARES)/reports
+$(TOP_BASE)/10_spares.odb: $(TOP_BASE)/10_spares.stamp
 	@echo "layout cseq_top spares"
-	@$(TOP_BACK_ENV) $(TOP_ROUTE) $(TOP_FINISH) $(TOP_SPARE_SETTINGS) $(TOP_SPARE_VIEWS) RESULTS=$(TOP_SPARES) \
-	    REPORTS=$(TOP_SPARES)/reports SPARES_START=$(TOP_ECO)/10_mend.odb $(LAYOUT) flow/top/spares.tcl \
-	    > $(TOP_SPARES)/11_spares.log 2>&1 || { tail -30 $(TOP_SPARES)/11_spares.log; exit 1; }
-	@grep -h "^spares" $(TOP_SPARES)/11_spares.log
-$(TOP_SPARES)/11_spares.def $(TOP_SPARES)/11_spares.spef $(TOP_SPARES)/11_spares.v: $(TOP_SPARES)/11_spares.odb
+	@$(TOP_BACK_ENV) $(TOP_ROUTE) $(TOP_FINISH) $(TOP_SPARE_SETTINGS) \
+	    SPARES_START=$(TOP_BASE)/9_mend.odb SPARES_STAGE=10_spares $(LAYOUT) flow/top/spares.tcl \
+	    > $(TOP_BASE)/10_spares.log 2>&1 || { tail -30 $(TOP_BASE)/10_spares.log; exit 1; }
+	@grep -h "^spares" $(TOP_BASE)/10_spares.log
+$(TOP_BASE)/10_spares.def $(TOP_BASE)/10_spares.spef $(TOP_BASE)/10_spares.v: $(TOP_BASE)/10_spares.odb
 
 .PHONY: top-spares
-top-spares: $(TOP_SPARES)/11_spares.odb
+top-spares: $(TOP_BASE)/10_spares.odb

@@ -130,11 +130,8 @@ POWER_START_workload := load_start_ns
 POWER_START_idle := idle_start_ns
 POWER_DOWN_workload := none
 POWER_DOWN_idle := all
-# The RTL and bench of the release: the ECO's patched copy, or with ECO= release 1.0's own
-POWER_SOURCES := $(if $(ECO),$(ECO_SRC)/)
-POWER_BENCH := $(addprefix $(POWER_SOURCES),$(shell cat tb/bench.f))
-POWER_RTL := $(addprefix $(POWER_SOURCES),$(sort $(wildcard rtl/sim/*.sv)) $(TOP_RTL))
-$(POWER_BENCH) $(POWER_RTL): $(if $(ECO),$(ECO_SRC)/design.json)
+POWER_BENCH := $(shell cat tb/bench.f)
+POWER_RTL := $(sort $(wildcard rtl/sim/*.sv)) $(TOP_RTL)
 POWER_CELLS := $(PLATFORM_DIR)/verilog/stdcell
 .SECONDARY: $(foreach run,idle workload,$(POWER_DIR)/rtl_$(run).log $(POWER_DIR)/$(run).vcd)
 

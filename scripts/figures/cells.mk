@@ -6,8 +6,7 @@ CELLS_SCRIPTS := scripts/figures/cells
 # Inputs: the routed layouts of both levels and the synthesized netlists that they were built from
 CELLS_CHAN_DEF ?= $(CHAN_FINAL_DEF)
 CELLS_TOP_DEF ?= $(TOP_FINAL_DEF)
-# The partition of an ECO build was synthesized from the patched copy
-CELLS_CHAN_NETLIST ?= $(if $(ECO),$(ECO_CHAN_NETLIST),$(CHAN_NETLIST))
+CELLS_CHAN_NETLIST ?= $(CHAN_NETLIST)
 CELLS_TOP_NETLIST ?= $(TOP_NETLIST)
 CELLS_CHAN_LEF ?= $(CHAN_LEF)
 CELLS_INPUTS = $(CELLS_CHAN_DEF) $(CELLS_TOP_DEF) $(CELLS_CHAN_NETLIST) $(CELLS_TOP_NETLIST) $(CELLS_CHAN_LEF)
@@ -19,8 +18,8 @@ CELLS_BLOCK_ESTIMATE := 234000
 
 CELLS_LEFS := $(sort $(CELL_LEFS) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef)
 # Reach of the spare clusters at each level, in um along x plus y, as the spare stages place them
-CELLS_CHAN_SPARE_REACH ?= $(if $(WITH_SPARES),18)
-CELLS_TOP_SPARE_REACH ?= $(if $(WITH_SPARES),30)
+CELLS_CHAN_SPARE_REACH ?= 18
+CELLS_TOP_SPARE_REACH ?= 30
 CELLS_CHAN_ENV = TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELLS_LEFS)" LEVEL=partition SPARE_REACH=$(CELLS_CHAN_SPARE_REACH) \
     NETLIST=$(CELLS_CHAN_NETLIST) UNITS_RTL=rtl/cseq_chan.sv LEVEL_ESTIMATE=$(CELLS_CHAN_ESTIMATE)
 CELLS_TOP_ENV = TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELLS_LEFS)" MACRO_LEFS="$(SRAM_LEF) $(CELLS_CHAN_LEF)" LEVEL=top \

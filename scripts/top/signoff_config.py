@@ -240,7 +240,7 @@ SPARES_KEEP = '["outline", "pins", "pin_order", "logic", "placement", "clock_tre
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file", help="DEF of the top's floorplan or placement, for the die and the M9 straps")
-    parser.add_argument("--layout", default="build/cseq_top/7_eco.def", help="layout that sign-off judges")
+    parser.add_argument("--layout", default="build/cseq_top/10_spares.def", help="layout that sign-off judges")
     parser.add_argument("--gds", default="build/cseq_top/cseq_top.gds", help="GDS that sign-off judges")
     parser.add_argument("-o", "--output", default="signoff/cseq_top.toml")
     parser.add_argument("--eco", action="store_true", help="the configuration of release 1.1's ECO")

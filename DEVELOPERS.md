@@ -25,20 +25,18 @@ stage on the routed database rather than by rerunning the flow.
 
 ## Changes after a release
 
-A released design's RTL, bench and layout scripts stay as they were, so that
-make keeps rebuilding its layouts exactly. A later change goes into `eco/` as a
-patch (`git diff` of the files, with a first line that says what it does),
-numbered in the order in which make applies them to the copy in
-`build/eco/src`. The copy's RTL, bench and flow build the next release, and
-`signoff/*_eco.toml` judge it with a `[frozen]` table against the released
-layouts. Bench targets of the copy run with `make eco-bench-checks`, and
-`make ... ECO=` builds the released design alone.
+A released layout is changed in one of two ways. A change of function that
+reaches much of the logic goes into the sources themselves, and both levels are
+laid out again from them inside the frozen floorplan, as for release 1.4. A
+change that needs no new layout (a routed ECO, a clock balance or spare cells on
+the last released database) is a further stage on that database, with its own
+sign-off configuration whose `[frozen]` table names what it keeps.
 
-A change to a released layout that no RTL change asks for (release 1.2's clock
-balance, release 1.3's spare cells) is a further stage on the last released
-database, with its own `[frozen]` configuration against it and a make switch
-(`BALANCE=`, `SPARES=`) that leaves it out, so that the earlier release still
-builds from the same commit.
+Every release's design, bench and layout scripts are in its tagged commit, and
+make rebuilds its layouts exactly from there. Patches and stage scripts that
+the present layout no longer uses stay in the tree for reference (`eco/`,
+`signoff/*_eco.toml`, `signoff/*_balance.toml`, `signoff/*_spares.toml`), but
+make and CI no longer read them. They run at commit 0900f0f (release 1.3).
 
 ## Release run
 
