@@ -1511,7 +1511,7 @@ module cseq_tb;
       u_axi.write(ADDR_EVT_BASE + 12'(i * 16 + 4), 32'h0);
   endtask
 
-  // The last word that a ch_clk reset ignores, at the second edge after the
+  // The last word that a ch_clk reset ignores, at the third edge after the
   // release, carries bad parity on both words, so that it would raise an
   // alert if it were judged. The next edge takes the first word.
   task automatic ch_reset_access(int channel, realtime release_ns, logic [39:0] first_row);
@@ -1523,7 +1523,7 @@ module cseq_tb;
     ignored.col_flip = 1;
     words.push_back(ignored);
     words.push_back(with_state(make_word(first_row, '0), PORT_OPEN));
-    timed_words(channel, ch_edge_after(channel, release_ns, 2) - 0.05, words);
+    timed_words(channel, ch_edge_after(channel, release_ns, 3) - 0.05, words);
   endtask
 
   task automatic run_resets();
@@ -2164,7 +2164,7 @@ module cseq_tb;
       words.delete();
       words.push_back(ignored);
       words.push_back(with_state(make_word(row_word(ROW_ACT, ch % 2, 4, 12), '0), PORT_POWERDOWN));
-      timed_words(ch, ch_edge_after(ch, $realtime, 2) - 0.05, words);
+      timed_words(ch, ch_edge_after(ch, $realtime, 3) - 0.05, words);
       wait_accesses();
       wait_core(20);
       if (!pc_in_pd[2 * ch] || !pc_in_pd[2 * ch + 1])

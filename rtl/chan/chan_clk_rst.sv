@@ -58,19 +58,32 @@ module chan_clk_rst (
     .clk_out     (core_clk_gated[1])
   );
 
-  // channel reset in both clocks
+  // Channel reset in both clocks. Each synchronizer output is registered in
+  // its own clock before it fans out, because it is asserted asynchronously
+  // and a load could otherwise take it one edge before another.
+  logic ch_rst_released;
+  logic ch_rst_core_released;
+
   cseq_rst_sync u_ch_rst (
     .clk       (ch_clk_root),
     .rst_n_in  (ch_rst_n),
     .test_mode (test_mode),
-    .rst_out   (ch_rst)
+    .rst_out   (ch_rst_released)
   );
 
   cseq_rst_sync u_ch_rst_core (
     .clk       (core_clk_root),
     .rst_n_in  (ch_rst_n),
     .test_mode (test_mode),
-    .rst_out   (ch_rst_core)
+    .rst_out   (ch_rst_core_released)
   );
+
+  always_ff @(posedge ch_clk_root) begin
+    ch_rst <= ch_rst_released;
+  end
+
+  always_ff @(posedge core_clk_root) begin
+    ch_rst_core <= ch_rst_core_released;
+  end
 
 endmodule

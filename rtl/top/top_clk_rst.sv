@@ -74,12 +74,22 @@ module top_clk_rst (
     .Y (cfg_clk_out)
   );
 
+  // Configuration reset, registered before it fans out to the AXI slave, so
+  // that all its flops take an asynchronous assertion on one edge. The
+  // register runs on core_clk, because cfg_clk has no edge during core reset
+  // and the slave's first cfg_clk edge must already see the reset.
+  logic cfg_rst_released;
+
   cseq_rst_sync u_cfg_rst (
     .clk       (cfg_clk),
     .rst_n_in  (cfg_rst_n),
     .test_mode (test_mode),
-    .rst_out   (cfg_rst)
+    .rst_out   (cfg_rst_released)
   );
+
+  always_ff @(posedge core_clk_root) begin
+    cfg_rst <= cfg_rst_released;
+  end
 
   // Return-bus gates. A bus runs while either channel of its pair is up or any of its units
   // is busy. The idle flags are registered, so a request or activate that arrives in a port
