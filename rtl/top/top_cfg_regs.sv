@@ -55,7 +55,12 @@ module top_cfg_regs (
   localparam logic [1:0] SLVERR = 2'd2;
   localparam logic [1:0] DECERR = 2'd3;
 
-  // Core-side registers of the transfer
+  // The slave gets no cfg_clk edge during core reset, so at power-up its
+  // request still holds a random value at the first edge after core reset,
+  // which also gives cfg_clk its first edge and the slave its reset. We ignore
+  // the request at that edge. A request held by the slave across a core reset
+  // is taken one edge later.
+  logic        req_blocked;
   logic        req_core;
   logic        write_core;
   logic [11:0] addr_core;
@@ -64,10 +69,12 @@ module top_cfg_regs (
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      req_blocked <= 1'b1;
       req_core <= 1'b0;
       ack <= 1'b0;
     end else begin
-      req_core <= req;
+      req_blocked <= 1'b0;
+      req_core <= req & ~req_blocked;
       ack <= req_core;
     end
     write_core <= req_write;
