@@ -171,9 +171,10 @@ module chan_pd_ctrl (
     end
   end
 
-  // A toggle per tREFI for phy_ref_mark. Its reset waits two cycles, so
-  // that ch_clk sees the core reset before the toggle falls and does not
-  // take the fall for a mark.
+  // A toggle per tREFI for phy_ref_mark. Its reset acts only from the third
+  // cycle of a core reset, so that ch_clk sees the core reset before the
+  // toggle falls and does not take the fall for a mark. It ends with the core
+  // reset, so the tick of the first window toggles it.
   logic [1:0] core_rst_late;
 
   always_ff @(posedge clk) begin
@@ -181,7 +182,7 @@ module chan_pd_ctrl (
   end
 
   always_ff @(posedge clk) begin
-    if (core_rst_late[1]) begin
+    if (core_rst && core_rst_late[1]) begin
       ref_mark <= 1'b0;
     end else if (tick[0] && window_bank[0] == 4'd0 && !core_rst) begin
       ref_mark <= ~ref_mark;
