@@ -296,14 +296,18 @@ module chan_pd_ctrl (
     end
   end
 
-  // The baselines follow the counts during a core reset, and return to 0
-  // with the counts during a channel reset.
+  // The baselines return to 0 with the counts during a channel reset and its
+  // hold. During a core reset and its hold they follow the counts, so a
+  // count judged before the release that is still in the synchronizer is
+  // not added.
   always_ff @(posedge clk) begin
     if (core_rst) begin
       baseline <= count_seen;
       running  <= '0;
-    end else if (ch_rst_core || queue_hold) begin
+    end else if (ch_rst_core || channel_hold) begin
       baseline <= '0;
+    end else if (queue_hold) begin
+      baseline <= count_seen;
     end else begin
       baseline <= count_seen;
       for (int k = 0; k < 4; k++) begin
