@@ -50,10 +50,12 @@ set_output_delay {*}$core_arrival -min 0 $core_outputs
 # Clock domain crossings
 # ch_clk and core_clk are asynchronous. Every path between them ends in a
 # two-flop synchronizer (Gray queue pointers, Gray event counts, level and
-# toggle flags) or is queue entry data qualified by a synchronized pointer,
-# which is written at least one ch_clk cycle before its pointer moves. One
-# period bounds the skew between bits of a Gray word to less than one count,
-# and the crossing checks of sign-off cover the synchronizer structure.
+# toggle flags) or is queue entry data. An entry is written at the same edge
+# that moves the write pointer past it, and core_clk reads it only once that
+# pointer has passed both synchronizer stages, at least one core_clk cycle
+# after the bound below. One period bounds the skew between bits of a Gray
+# word to less than one count, and the crossing checks of sign-off cover the
+# synchronizer structure.
 set_max_delay 1111 -ignore_clock_latency -from [get_clocks ch_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks ch_clk] -to [get_clocks core_clk]
 set_max_delay 1111 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ch_clk]

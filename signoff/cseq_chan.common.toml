@@ -75,7 +75,7 @@ reason = "Gray-coded queue pointers and event counts, and the power-down state, 
 [[crossing]]
 scheme = "qualified"
 from = ["u_col_queue0.storage", "u_col_queue1.storage", "u_row_queue0.storage", "u_row_queue1.storage"]
-reason = "queue entries are written in ch_clk at least one cycle before the write pointer moves past them, and read in core_clk only below the synchronized write pointer"
+reason = "a queue entry is written at the ch_clk edge that moves the write pointer past it, and core_clk reads it only below the write pointer that has passed both synchronizer stages, so the entry has settled for at least one core_clk cycle beyond its 1111 ps bound"
 
 [[crossing]]
 scheme = "reset"
