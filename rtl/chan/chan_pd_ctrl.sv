@@ -171,9 +171,10 @@ module chan_pd_ctrl (
     end
   end
 
-  // A toggle per tREFI for phy_ref_mark. Its reset waits two cycles, so
-  // that ch_clk sees the core reset before the toggle falls and does not
-  // take the fall for a mark.
+  // A toggle per tREFI for phy_ref_mark. Its reset acts only from the third
+  // cycle of a core reset, so that ch_clk sees the core reset before the
+  // toggle falls and does not take the fall for a mark. It ends with the core
+  // reset, so the tick of the first window toggles it.
   logic [1:0] core_rst_late;
 
   always_ff @(posedge clk) begin
@@ -181,7 +182,7 @@ module chan_pd_ctrl (
   end
 
   always_ff @(posedge clk) begin
-    if (core_rst_late[1]) begin
+    if (core_rst && core_rst_late[1]) begin
       ref_mark <= 1'b0;
     end else if (tick[0] && window_bank[0] == 4'd0 && !core_rst) begin
       ref_mark <= ~ref_mark;
@@ -295,14 +296,18 @@ module chan_pd_ctrl (
     end
   end
 
-  // The baselines follow the counts during a core reset, and return to 0
-  // with the counts during a channel reset.
+  // The baselines return to 0 with the counts during a channel reset and its
+  // hold. During a core reset and its hold they follow the counts, so a
+  // count judged before the release that is still in the synchronizer is
+  // not added.
   always_ff @(posedge clk) begin
     if (core_rst) begin
       baseline <= count_seen;
       running  <= '0;
-    end else if (ch_rst_core || queue_hold) begin
+    end else if (ch_rst_core || channel_hold) begin
       baseline <= '0;
+    end else if (queue_hold) begin
+      baseline <= count_seen;
     end else begin
       baseline <= count_seen;
       for (int k = 0; k < 4; k++) begin
