@@ -72,8 +72,9 @@ module cseq_chan #(
   output logic [7:0]  scan_out
 );
 
-  localparam int ROW_WIDTH   = 32;
-  localparam int COL_WIDTH   = 38;
+  localparam int POINT_WIDTH = $clog2(2 * QUEUE_DEPTH);
+  localparam int ROW_WIDTH   = 23 + POINT_WIDTH;
+  localparam int COL_WIDTH   = 29 + POINT_WIDTH;
 
   // The chains are stitched into the netlist, so scan_in has no RTL load
   assign scan_out = '0;
@@ -128,17 +129,20 @@ module cseq_chan #(
   logic [3:0]       col_entry_bank;
   logic [6:0]       col_entry_col;
   logic [15:0]      col_entry_mask;
-  logic [1:0]       row_full;
-  logic [1:0]       col_full;
-  logic [1:0]       row_stage;
-  logic [1:0]       row_write;
-  logic             row_force_pdx;
-  logic [1:0][8:0]  row_stamp;
-  logic [1:0]       row_loss;
-  logic [1:0]       col_stage;
-  logic [1:0]       col_write;
-  logic [8:0]       col_stamp;
-  logic             col_loss;
+  logic [1:0]                   row_full;
+  logic [1:0]                   col_full;
+  logic [1:0][POINT_WIDTH-1:0]  row_write_point;
+  logic [1:0][POINT_WIDTH-1:0]  row_write_point_next;
+  logic [1:0][POINT_WIDTH-1:0]  col_write_point;
+  logic [1:0]                   row_stage;
+  logic [1:0]                   row_write;
+  logic                         row_force_pdx;
+  logic [1:0][POINT_WIDTH-1:0]  row_mark;
+  logic [1:0]                   row_loss;
+  logic [1:0]                   col_stage;
+  logic [1:0]                   col_write;
+  logic [POINT_WIDTH-1:0]       col_mark;
+  logic                         col_loss;
   logic             pdx_request;
   logic [3:0]       count_row_par;
   logic [3:0]       count_col_par;
@@ -146,7 +150,7 @@ module cseq_chan #(
   logic [3:0]       count_col_drop;
   logic             ref_mark;
 
-  chan_phy_in u_phy_in (
+  chan_phy_in #(.QUEUE_DEPTH(QUEUE_DEPTH)) u_phy_in (
     .clk             (ch_clk_root),
     .rst             (ch_rst),
     .phy_row         (phy_row),
@@ -167,14 +171,17 @@ module cseq_chan #(
     .col_illegal     (col_illegal),
     .row_full        (row_full),
     .col_full        (col_full),
+    .row_point       (row_write_point),
+    .row_point_next  (row_write_point_next),
+    .col_point       (col_write_point),
     .row_stage       (row_stage),
     .row_write       (row_write),
     .row_force_pdx   (row_force_pdx),
-    .row_stamp       (row_stamp),
+    .row_mark        (row_mark),
     .row_loss        (row_loss),
     .col_stage       (col_stage),
     .col_write       (col_write),
-    .col_stamp       (col_stamp),
+    .col_mark        (col_mark),
     .col_loss        (col_loss),
     .queue_write_rst (queue_write_rst),
     .gate_enable     (ch_gate_enable),
@@ -212,103 +219,106 @@ module cseq_chan #(
     .entry_mask (col_entry_mask)
   );
 
-  // queues; the sequencer needs the pointer codes of the row queues only
+  // queues
   logic [1:0]                                  row_pop;
   logic [1:0]                                  row_head_eligible;
   logic [1:0][QUEUE_DEPTH-1:0]                 row_head_select;
   logic [1:0][QUEUE_DEPTH-1:0]                 row_visible;
-  logic [1:0]                                  row_arriving;
-  logic [1:0][$clog2(QUEUE_DEPTH):0]           row_read_code;
-  logic [1:0][$clog2(QUEUE_DEPTH):0]           row_visible_code;
+  logic [1:0][POINT_WIDTH-1:0]                 row_read_point;
+  logic [1:0][POINT_WIDTH-1:0]                 row_visible_point;
   logic [1:0][QUEUE_DEPTH-1:0][ROW_WIDTH-1:0]  row_entries;
   logic [1:0]                                  col_pop;
   logic [1:0]                                  col_head_eligible;
   logic [1:0][QUEUE_DEPTH-1:0]                 col_head_select;
   logic [1:0][QUEUE_DEPTH-1:0]                 col_visible;
-  logic [1:0]                                  col_arriving;
+  logic [1:0][POINT_WIDTH-1:0]                 col_read_point;
   logic [1:0][QUEUE_DEPTH-1:0][COL_WIDTH-1:0]  col_entries;
 
   chan_cmd_queue #(.DEPTH(QUEUE_DEPTH), .WIDTH(ROW_WIDTH)) u_row_queue0 (
-    .wr_clk        (ch_clk_gated),
-    .wr_rst        (queue_write_rst),
-    .wr_stage      (row_stage[0]),
-    .wr_en         (row_write[0]),
-    .wr_data       ({row_entry_op, row_entry_bank, row_entry_row, row_stamp[0], row_loss[0]}),
-    .full          (row_full[0]),
-    .rd_clk        (core_clk_gated[0]),
-    .rd_rst        (queue_rst),
-    .rd_hold       (queue_hold),
-    .rd_pop        (row_pop[0]),
-    .head_eligible (row_head_eligible[0]),
-    .head_select   (row_head_select[0]),
-    .visible       (row_visible[0]),
-    .arriving      (row_arriving[0]),
-    .read_code     (row_read_code[0]),
-    .visible_code  (row_visible_code[0]),
-    .entries       (row_entries[0])
+    .wr_clk           (ch_clk_gated),
+    .wr_rst           (queue_write_rst),
+    .wr_stage         (row_stage[0]),
+    .wr_en            (row_write[0]),
+    .wr_data          ({row_entry_op, row_entry_bank, row_entry_row, row_mark[0], row_loss[0]}),
+    .full             (row_full[0]),
+    .write_point      (row_write_point[0]),
+    .write_point_next (row_write_point_next[0]),
+    .rd_clk           (core_clk_gated[0]),
+    .rd_rst           (queue_rst),
+    .rd_hold          (queue_hold),
+    .rd_pop           (row_pop[0]),
+    .head_eligible    (row_head_eligible[0]),
+    .head_select      (row_head_select[0]),
+    .visible          (row_visible[0]),
+    .read_point       (row_read_point[0]),
+    .visible_point    (row_visible_point[0]),
+    .entries          (row_entries[0])
   );
 
   chan_cmd_queue #(.DEPTH(QUEUE_DEPTH), .WIDTH(ROW_WIDTH)) u_row_queue1 (
-    .wr_clk        (ch_clk_gated),
-    .wr_rst        (queue_write_rst),
-    .wr_stage      (row_stage[1]),
-    .wr_en         (row_write[1]),
-    .wr_data       ({row_entry_op, row_entry_bank, row_entry_row, row_stamp[1], row_loss[1]}),
-    .full          (row_full[1]),
-    .rd_clk        (core_clk_gated[1]),
-    .rd_rst        (queue_rst),
-    .rd_hold       (queue_hold),
-    .rd_pop        (row_pop[1]),
-    .head_eligible (row_head_eligible[1]),
-    .head_select   (row_head_select[1]),
-    .visible       (row_visible[1]),
-    .arriving      (row_arriving[1]),
-    .read_code     (row_read_code[1]),
-    .visible_code  (row_visible_code[1]),
-    .entries       (row_entries[1])
+    .wr_clk           (ch_clk_gated),
+    .wr_rst           (queue_write_rst),
+    .wr_stage         (row_stage[1]),
+    .wr_en            (row_write[1]),
+    .wr_data          ({row_entry_op, row_entry_bank, row_entry_row, row_mark[1], row_loss[1]}),
+    .full             (row_full[1]),
+    .write_point      (row_write_point[1]),
+    .write_point_next (row_write_point_next[1]),
+    .rd_clk           (core_clk_gated[1]),
+    .rd_rst           (queue_rst),
+    .rd_hold          (queue_hold),
+    .rd_pop           (row_pop[1]),
+    .head_eligible    (row_head_eligible[1]),
+    .head_select      (row_head_select[1]),
+    .visible          (row_visible[1]),
+    .read_point       (row_read_point[1]),
+    .visible_point    (row_visible_point[1]),
+    .entries          (row_entries[1])
   );
 
   /* verilator lint_off PINCONNECTEMPTY */
   chan_cmd_queue #(.DEPTH(QUEUE_DEPTH), .WIDTH(COL_WIDTH)) u_col_queue0 (
-    .wr_clk        (ch_clk_gated),
-    .wr_rst        (queue_write_rst),
-    .wr_stage      (col_stage[0]),
-    .wr_en         (col_write[0]),
-    .wr_data       ({col_entry_wr, col_entry_bank, col_entry_col, col_entry_mask, col_stamp, col_loss}),
-    .full          (col_full[0]),
-    .rd_clk        (core_clk_gated[0]),
-    .rd_rst        (queue_rst),
-    .rd_hold       (queue_hold),
-    .rd_pop        (col_pop[0]),
-    .head_eligible (col_head_eligible[0]),
-    .head_select   (col_head_select[0]),
-    .visible       (col_visible[0]),
-    .arriving      (col_arriving[0]),
-    .read_code     (),
-    .visible_code  (),
-    .entries       (col_entries[0])
+    .wr_clk           (ch_clk_gated),
+    .wr_rst           (queue_write_rst),
+    .wr_stage         (col_stage[0]),
+    .wr_en            (col_write[0]),
+    .wr_data          ({col_entry_wr, col_entry_bank, col_entry_col, col_entry_mask, col_mark, col_loss}),
+    .full             (col_full[0]),
+    .write_point      (col_write_point[0]),
+    .write_point_next (),
+    .rd_clk           (core_clk_gated[0]),
+    .rd_rst           (queue_rst),
+    .rd_hold          (queue_hold),
+    .rd_pop           (col_pop[0]),
+    .head_eligible    (col_head_eligible[0]),
+    .head_select      (col_head_select[0]),
+    .visible          (col_visible[0]),
+    .read_point       (col_read_point[0]),
+    .visible_point    (),
+    .entries          (col_entries[0])
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
   /* verilator lint_off PINCONNECTEMPTY */
   chan_cmd_queue #(.DEPTH(QUEUE_DEPTH), .WIDTH(COL_WIDTH)) u_col_queue1 (
-    .wr_clk        (ch_clk_gated),
-    .wr_rst        (queue_write_rst),
-    .wr_stage      (col_stage[1]),
-    .wr_en         (col_write[1]),
-    .wr_data       ({col_entry_wr, col_entry_bank, col_entry_col, col_entry_mask, col_stamp, col_loss}),
-    .full          (col_full[1]),
-    .rd_clk        (core_clk_gated[1]),
-    .rd_rst        (queue_rst),
-    .rd_hold       (queue_hold),
-    .rd_pop        (col_pop[1]),
-    .head_eligible (col_head_eligible[1]),
-    .head_select   (col_head_select[1]),
-    .visible       (col_visible[1]),
-    .arriving      (col_arriving[1]),
-    .read_code     (),
-    .visible_code  (),
-    .entries       (col_entries[1])
+    .wr_clk           (ch_clk_gated),
+    .wr_rst           (queue_write_rst),
+    .wr_stage         (col_stage[1]),
+    .wr_en            (col_write[1]),
+    .wr_data          ({col_entry_wr, col_entry_bank, col_entry_col, col_entry_mask, col_mark, col_loss}),
+    .full             (col_full[1]),
+    .write_point      (col_write_point[1]),
+    .write_point_next (),
+    .rd_clk           (core_clk_gated[1]),
+    .rd_rst           (queue_rst),
+    .rd_hold          (queue_hold),
+    .rd_pop           (col_pop[1]),
+    .head_eligible    (col_head_eligible[1]),
+    .head_select      (col_head_select[1]),
+    .visible          (col_visible[1]),
+    .read_point       (col_read_point[1]),
+    .visible_point    (),
+    .entries          (col_entries[1])
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
@@ -419,15 +429,14 @@ module cseq_chan #(
     .row_head_eligible (row_head_eligible[0]),
     .row_head_select   (row_head_select[0]),
     .row_visible       (row_visible[0]),
-    .row_arriving      (row_arriving[0]),
-    .row_read_code     (row_read_code[0]),
-    .row_visible_code  (row_visible_code[0]),
+    .row_read_point    (row_read_point[0]),
+    .row_visible_point (row_visible_point[0]),
     .row_entries       (row_entries[0]),
     .row_pop           (row_pop[0]),
     .col_head_eligible (col_head_eligible[0]),
     .col_head_select   (col_head_select[0]),
     .col_visible       (col_visible[0]),
-    .col_arriving      (col_arriving[0]),
+    .col_read_point    (col_read_point[0]),
     .col_entries       (col_entries[0]),
     .col_pop           (col_pop[0]),
     .disp_vld          (disp_vld[0]),
@@ -485,15 +494,14 @@ module cseq_chan #(
     .row_head_eligible (row_head_eligible[1]),
     .row_head_select   (row_head_select[1]),
     .row_visible       (row_visible[1]),
-    .row_arriving      (row_arriving[1]),
-    .row_read_code     (row_read_code[1]),
-    .row_visible_code  (row_visible_code[1]),
+    .row_read_point    (row_read_point[1]),
+    .row_visible_point (row_visible_point[1]),
     .row_entries       (row_entries[1]),
     .row_pop           (row_pop[1]),
     .col_head_eligible (col_head_eligible[1]),
     .col_head_select   (col_head_select[1]),
     .col_visible       (col_visible[1]),
-    .col_arriving      (col_arriving[1]),
+    .col_read_point    (col_read_point[1]),
     .col_entries       (col_entries[1]),
     .col_pop           (col_pop[1]),
     .disp_vld          (disp_vld[1]),

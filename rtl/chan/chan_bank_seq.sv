@@ -1,8 +1,9 @@
 // Bank sequencer of one pseudo-channel.
 // It keeps the open row state and wait counters of 16 banks, takes row
 // commands from the head of the row queue and dispatches column commands from
-// the head of the column queue into the column pipeline. Stamps order the two
-// queues per bank, and a word that follows a drop is a barrier for both.
+// the head of the column queue into the column pipeline. Each word carries the
+// other queue's write pointer from its own write, which orders the two queues
+// per bank, and a word that follows a drop is a barrier for both.
 // Refreshes, power-down entry and exit and the slot register sit here too.
 
 module chan_bank_seq #(
@@ -27,22 +28,21 @@ module chan_bank_seq #(
   output logic [2:0]  tccd,
 
   // row queue
-  input  logic                                       row_head_eligible,
-  input  logic [QUEUE_DEPTH-1:0]                     row_head_select,
-  input  logic [QUEUE_DEPTH-1:0]                     row_visible,
-  input  logic                                       row_arriving,
-  input  logic [$clog2(QUEUE_DEPTH):0]               row_read_code,
-  input  logic [$clog2(QUEUE_DEPTH):0]               row_visible_code,
-  input  logic [QUEUE_DEPTH-1:0][31:0]               row_entries,
-  output logic                                       row_pop,
+  input  logic                                                 row_head_eligible,
+  input  logic [QUEUE_DEPTH-1:0]                               row_head_select,
+  input  logic [QUEUE_DEPTH-1:0]                               row_visible,
+  input  logic [$clog2(2*QUEUE_DEPTH)-1:0]                     row_read_point,
+  input  logic [$clog2(2*QUEUE_DEPTH)-1:0]                     row_visible_point,
+  input  logic [QUEUE_DEPTH-1:0][22+$clog2(2*QUEUE_DEPTH):0]   row_entries,
+  output logic                                                 row_pop,
 
   // column queue
-  input  logic                                       col_head_eligible,
-  input  logic [QUEUE_DEPTH-1:0]                     col_head_select,
-  input  logic [QUEUE_DEPTH-1:0]                     col_visible,
-  input  logic                                       col_arriving,
-  input  logic [QUEUE_DEPTH-1:0][37:0]               col_entries,
-  output logic                                       col_pop,
+  input  logic                                                 col_head_eligible,
+  input  logic [QUEUE_DEPTH-1:0]                               col_head_select,
+  input  logic [QUEUE_DEPTH-1:0]                               col_visible,
+  input  logic [$clog2(2*QUEUE_DEPTH)-1:0]                     col_read_point,
+  input  logic [QUEUE_DEPTH-1:0][28+$clog2(2*QUEUE_DEPTH):0]   col_entries,
+  output logic                                                 col_pop,
 
   // column pipeline
   output logic        disp_vld,
@@ -87,9 +87,20 @@ module chan_bank_seq #(
 
   localparam int DEPTH       = QUEUE_DEPTH;
   localparam int INDEX_WIDTH = $clog2(QUEUE_DEPTH);
-  localparam int ROW_WIDTH   = 32;
-  localparam int COL_WIDTH   = 38;
+  localparam int POINT_MOD   = 2 * QUEUE_DEPTH;
+  localparam int POINT_WIDTH = $clog2(POINT_MOD);
+  localparam int ROW_WIDTH   = 23 + POINT_WIDTH;
+  localparam int COL_WIDTH   = 29 + POINT_WIDTH;
   localparam int BANKS       = 16;
+
+  // entry fields above the loss flag (bit 0) and the mark (bits POINT_WIDTH:1)
+  localparam int ROW_ADDR_LSB = POINT_WIDTH + 1;
+  localparam int ROW_BANK_LSB = POINT_WIDTH + 17;
+  localparam int ROW_OP_LSB   = POINT_WIDTH + 21;
+  localparam int COL_MASK_LSB = POINT_WIDTH + 1;
+  localparam int COL_COL_LSB  = POINT_WIDTH + 17;
+  localparam int COL_BANK_LSB = POINT_WIDTH + 24;
+  localparam int COL_WR_BIT   = POINT_WIDTH + 28;
 
   localparam logic [1:0] ROW_ACT = 2'd0;
   localparam logic [1:0] ROW_PRE = 2'd1;
@@ -107,6 +118,27 @@ module chan_bank_seq #(
 
   function automatic logic [7:0] less_one(input logic [7:0] value);
     less_one = (value == 8'd0) ? 8'd0 : value - 8'd1;
+  endfunction
+
+  // Queue pointers count modulo 2 * DEPTH, a lap bit over an index
+  function automatic logic point_lap(input logic [POINT_WIDTH-1:0] point);
+    point_lap = (point >= POINT_WIDTH'(DEPTH));
+  endfunction
+
+  function automatic logic [INDEX_WIDTH-1:0] point_index(input logic [POINT_WIDTH-1:0] point);
+    point_index = point_lap(point) ? INDEX_WIDTH'(point - POINT_WIDTH'(DEPTH)) : INDEX_WIDTH'(point);
+  endfunction
+
+  // slots from the read pointer up to a mark, at most one lap ahead of it
+  function automatic logic [DEPTH-1:0] slots_before(input logic [POINT_WIDTH-1:0] mark,
+                                                    input logic [POINT_WIDTH-1:0] read_point);
+    logic from_read;
+    logic to_mark;
+    for (int k = 0; k < DEPTH; k++) begin
+      from_read       = (INDEX_WIDTH'(k) >= point_index(read_point));
+      to_mark         = (INDEX_WIDTH'(k) < point_index(mark));
+      slots_before[k] = (point_lap(mark) == point_lap(read_point)) ? (from_read & to_mark) : (from_read | to_mark);
+    end
   endfunction
 
   // configuration input registers
@@ -157,55 +189,95 @@ module chan_bank_seq #(
   logic            timers_idle;
 
 
-  // queue order: row entry j against column entry i
+  // Queue order. Each word carries as its mark the write pointer of the
+  // other queue of its PC at its own write, so the other queue's words from
+  // that queue's read pointer up to the mark are exactly the older ones. A
+  // word is judged only once the other queue's visible write pointer has
+  // reached its mark, so the order does not depend on when each pointer
+  // crosses. The read pointer can lap a mark while the word waits, so a flag
+  // per entry records that every older word of the other queue has left.
+  logic [DEPTH-1:0] col_rows_left;
+  logic [DEPTH-1:0] row_cols_left;
   logic [DEPTH-1:0] col_blocked;
   logic [DEPTH-1:0] row_blocked;
   logic [BANKS-1:0] col_queue_banks;
 
+  logic [DEPTH-1:0] col_rows_left_next;
+  logic [DEPTH-1:0] row_cols_left_next;
   logic [DEPTH-1:0] col_blocked_next;
   logic [DEPTH-1:0] row_blocked_next;
   logic [BANKS-1:0] col_queue_banks_next;
 
   always_comb begin
-    logic [8:0] age;
-    logic       row_older;
-    logic       conflict;
-    logic       row_wild;
-    logic       col_wild;
+    logic [DEPTH-1:0]            rows_left;
+    logic [DEPTH-1:0]            cols_left;
+    logic [DEPTH-1:0][DEPTH-1:0] rows_older;
+    logic [DEPTH-1:0][DEPTH-1:0] cols_older;
+    logic [DEPTH-1:0]            rows_seen;
+    logic [DEPTH-1:0]            cols_seen;
+    logic [DEPTH-1:0]            col_held;
+    logic [DEPTH-1:0]            row_held;
+    logic                        conflict;
+    logic                        row_wild;
+    logic                        col_wild;
 
-    col_blocked_next     = '0;
-    row_blocked_next     = '0;
-    col_queue_banks_next = '0;
+    // older words of the other queue: left, or still queued and all visible
+    for (int i = 0; i < DEPTH; i++) begin
+      rows_left[i]  = col_rows_left[i] | (col_entries[i][POINT_WIDTH:1] == row_read_point);
+      rows_older[i] = rows_left[i] ? '0 : slots_before(col_entries[i][POINT_WIDTH:1], row_read_point);
+      rows_seen[i]  = ((rows_older[i] & ~row_visible) == '0);
+    end
+    for (int j = 0; j < DEPTH; j++) begin
+      cols_left[j]  = row_cols_left[j] | (row_entries[j][POINT_WIDTH:1] == col_read_point);
+      cols_older[j] = cols_left[j] ? '0 : slots_before(row_entries[j][POINT_WIDTH:1], col_read_point);
+      cols_seen[j]  = ((cols_older[j] & ~col_visible) == '0);
+    end
+
+    // row entry j against column entry i
+    col_held = '0;
+    row_held = '0;
     for (int i = 0; i < DEPTH; i++) begin
       col_wild = col_entries[i][0];
       for (int j = 0; j < DEPTH; j++) begin
-        row_wild  = row_entries[j][0] | row_entries[j][31];
-        age       = col_entries[i][9:1] - row_entries[j][9:1];
-        row_older = (age < 9'd256);
-        conflict  = (col_entries[i][36:33] == row_entries[j][29:26]) | row_wild | col_wild;
-        if (row_visible[j] && conflict && row_older) begin
-          col_blocked_next[i] = 1'b1;
+        row_wild = row_entries[j][0] | row_entries[j][ROW_WIDTH-1];
+        conflict = (col_entries[i][COL_BANK_LSB +: 4] == row_entries[j][ROW_BANK_LSB +: 4]) |
+                   row_wild | col_wild;
+        if (row_visible[j] && conflict && rows_older[i][j]) begin
+          col_held[i] = 1'b1;
         end
-        if (col_visible[i] && conflict && !row_older) begin
-          row_blocked_next[j] = 1'b1;
+        if (col_visible[i] && conflict && cols_older[j][i]) begin
+          row_held[j] = 1'b1;
         end
       end
+    end
 
-      // A column word that an older row word holds is left out of the
-      // refresh's bank mask. That row word can be a PDE, or an ACT or PRE that
-      // waits for the refresh, so waiting for the column word would deadlock.
-      if (col_visible[i] && !col_blocked_next[i]) begin
-        col_queue_banks_next[col_entries[i][36:33]] = 1'b1;
+    col_rows_left_next = rows_left & col_visible;
+    row_cols_left_next = cols_left & row_visible;
+    col_blocked_next   = col_held | ~rows_seen;
+    row_blocked_next   = row_held | ~cols_seen;
+
+    // A column word that an older row word holds is left out of the
+    // refresh's bank mask. That row word can be a PDE, or an ACT or PRE that
+    // waits for the refresh, so waiting for the column word would deadlock.
+    // A column word whose older row words are not all visible yet stays in.
+    col_queue_banks_next = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (col_visible[i] && !col_held[i]) begin
+        col_queue_banks_next[col_entries[i][COL_BANK_LSB +: 4]] = 1'b1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      col_rows_left   <= '0;
+      row_cols_left   <= '0;
       col_blocked     <= '0;
       row_blocked     <= '0;
       col_queue_banks <= '0;
     end else begin
+      col_rows_left   <= col_rows_left_next;
+      row_cols_left   <= row_cols_left_next;
       col_blocked     <= col_blocked_next;
       row_blocked     <= row_blocked_next;
       col_queue_banks <= col_queue_banks_next;
@@ -215,7 +287,7 @@ module chan_bank_seq #(
   // refresh engine
   logic                   ref_active;
   logic [3:0]             ref_bank;
-  logic [INDEX_WIDTH:0]   ref_limit;
+  logic [POINT_WIDTH-1:0] ref_limit;
   logic                   ref_reached;
   logic                   ref_behind;
   logic [3:0]             ref_select;
@@ -269,21 +341,21 @@ module chan_bank_seq #(
     end
   end
 
-  assign row_op     = row_head[31:30];
-  assign row_bank   = row_head[29:26];
-  assign row_addr   = row_head[25:10];
+  assign row_op     = row_head[ROW_OP_LSB +: 2];
+  assign row_bank   = row_head[ROW_BANK_LSB +: 4];
+  assign row_addr   = row_head[ROW_ADDR_LSB +: 16];
   assign row_loss   = row_head[0];
   assign row_is_act = (row_op == ROW_ACT);
   assign row_is_pre = (row_op == ROW_PRE);
   assign row_is_pde = (row_op == ROW_PDE);
   assign row_is_pdx = (row_op == ROW_PDX);
-  assign row_ready  = row_head_eligible & ~row_head_blocked & ~col_arriving;
+  assign row_ready  = row_head_eligible & ~row_head_blocked;
 
   // Row words that were visible when the refresh started go ahead of it: the
   // refresh waits until the read pointer reaches the write pointer it saw.
   // A PDE at the head is the exception. It waits for every pending refresh,
   // so a refresh that waited for it in turn would never issue.
-  assign ref_behind = ref_reached | (row_read_code == ref_limit) | (row_head_eligible & row_is_pde);
+  assign ref_behind = ref_reached | (row_read_point == ref_limit) | (row_head_eligible & row_is_pde);
 
   assign refresh_holds_row = ref_active & (ref_bank == row_bank) & ref_behind;
 
@@ -336,16 +408,16 @@ module chan_bank_seq #(
     end
   end
 
-  assign col_wr         = col_head[37];
-  assign col_bank       = col_head[36:33];
+  assign col_wr         = col_head[COL_WR_BIT];
+  assign col_bank       = col_head[COL_BANK_LSB +: 4];
   assign col_loss       = col_head[0];
-  assign col_ready_head = col_head_eligible & ~col_head_blocked & ~row_arriving;
+  assign col_ready_head = col_head_eligible & ~col_head_blocked;
   assign col_discard    = col_ready_head & (seq_pd | col_loss | bank_lost[col_bank] | ~bank_open[col_bank]);
 
   assign disp_wr       = col_wr;
   assign disp_bank     = col_bank;
-  assign disp_col      = col_head[32:26];
-  assign disp_mask     = col_head[25:10];
+  assign disp_col      = col_head[COL_COL_LSB +: 7];
+  assign disp_mask     = col_head[COL_MASK_LSB +: 16];
   assign disp_rcd_wait = col_wait[col_bank];
   assign disp_vld      = col_ready_head & ~col_discard & (xp_wait == 4'd0) &
                          (col_wr ? can_write : (can_read & ~col_wait[col_bank][5]));
@@ -584,7 +656,7 @@ module chan_bank_seq #(
       if (ref_start) begin
         ref_active  <= 1'b1;
         ref_bank    <= ref_select;
-        ref_limit   <= row_visible_code;
+        ref_limit   <= row_visible_point;
         ref_reached <= 1'b0;
       end else begin
         if (issue_ref) begin

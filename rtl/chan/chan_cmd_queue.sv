@@ -3,8 +3,11 @@
 // Gray write pointer, the read side publishes a Gray read pointer. Pointers
 // count modulo 2*DEPTH and use a cyclic Gray code cut from the middle of the
 // reflected code, so any depth works, not only powers of two. The read side
-// shows every visible entry to the sequencer, which takes the head from them
-// and scans the other queue of its PC for order, and marks the head eligible one cycle after it is visible.
+// shows every visible entry and both binary pointers to the sequencer, which
+// takes the head from them and orders them against the other queue of its PC,
+// and marks the head eligible one cycle after it is visible. The write side
+// shows its binary pointer to the front end, which records it in the other
+// queue's words.
 
 module chan_cmd_queue #(
   parameter int DEPTH = 8,
@@ -17,6 +20,8 @@ module chan_cmd_queue #(
   input  logic                         wr_en,
   input  logic [WIDTH-1:0]             wr_data,
   output logic                         full,
+  output logic [$clog2(2*DEPTH)-1:0]   write_point,
+  output logic [$clog2(2*DEPTH)-1:0]   write_point_next,
 
   // read side (core_clk of the PC, gated)
   input  logic                         rd_clk,
@@ -26,9 +31,8 @@ module chan_cmd_queue #(
   output logic                         head_eligible,
   output logic [DEPTH-1:0]             head_select,
   output logic [DEPTH-1:0]             visible,
-  output logic                         arriving,
-  output logic [$clog2(2*DEPTH)-1:0]   read_code,
-  output logic [$clog2(2*DEPTH)-1:0]   visible_code,
+  output logic [$clog2(2*DEPTH)-1:0]   read_point,
+  output logic [$clog2(2*DEPTH)-1:0]   visible_point,
   output logic [DEPTH-1:0][WIDTH-1:0]  entries
 );
 
@@ -107,6 +111,8 @@ module chan_cmd_queue #(
   assign full_if_idle   = (write_fill >= (PTR_WIDTH+1)'(DEPTH));
   assign full_if_write  = (write_fill >= (PTR_WIDTH+1)'(DEPTH - 1));
   assign write_ptr_next = ptr_next(write_ptr);
+  assign write_point      = write_ptr;
+  assign write_point_next = write_ptr_next;
 
   always_ff @(posedge wr_clk) begin
     if (wr_rst) begin
@@ -188,9 +194,8 @@ module chan_cmd_queue #(
   end
 
   assign head_eligible = ~rd_hold & (write_gray_seen != read_gray);
-  assign arriving      = (write_gray_visible != write_gray_seen);
-  assign read_code     = read_gray;
-  assign visible_code  = write_gray_visible;
+  assign read_point    = read_ptr;
+  assign visible_point = write_ptr_visible;
   assign entries       = storage;
 
 endmodule

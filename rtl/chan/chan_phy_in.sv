@@ -2,11 +2,14 @@
 // Both words are captured at every ch_clk edge and judged in the next cycle:
 // refused while the core side is in reset, then parity, power-down, legality
 // and room in the target queues, in that order. An accepted word gets its
-// PC's stamp and loss flag and is written into its queues at the same edge
-// that raises phy_alert for a rejected one. A PDX taken in power-down opens
-// the gated ch_clk first and is written one cycle later.
+// PC's loss flag and the write pointer of the PC's other queue, and is written
+// into its queues at the same edge that raises phy_alert for a rejected one. A
+// PDX taken in power-down opens the gated ch_clk first and is written one
+// cycle later.
 
-module chan_phy_in (
+module chan_phy_in #(
+  parameter int QUEUE_DEPTH = 8
+) (
   input  logic        clk,
   input  logic        rst,
 
@@ -33,19 +36,22 @@ module chan_phy_in (
   input  logic        col_illegal,
 
   // queue writes
-  input  logic [1:0]      row_full,
-  input  logic [1:0]      col_full,
-  output logic [1:0]      row_stage,
-  output logic [1:0]      row_write,
-  output logic            row_force_pdx,
-  output logic [1:0][8:0] row_stamp,
-  output logic [1:0]      row_loss,
-  output logic [1:0]      col_stage,
-  output logic [1:0]      col_write,
-  output logic [8:0]      col_stamp,
-  output logic            col_loss,
-  output logic            queue_write_rst,
-  output logic            gate_enable,
+  input  logic [1:0]                               row_full,
+  input  logic [1:0]                               col_full,
+  input  logic [1:0][$clog2(2*QUEUE_DEPTH)-1:0]    row_point,
+  input  logic [1:0][$clog2(2*QUEUE_DEPTH)-1:0]    row_point_next,
+  input  logic [1:0][$clog2(2*QUEUE_DEPTH)-1:0]    col_point,
+  output logic [1:0]                               row_stage,
+  output logic [1:0]                               row_write,
+  output logic                                     row_force_pdx,
+  output logic [1:0][$clog2(2*QUEUE_DEPTH)-1:0]    row_mark,
+  output logic [1:0]                               row_loss,
+  output logic [1:0]                               col_stage,
+  output logic [1:0]                               col_write,
+  output logic [$clog2(2*QUEUE_DEPTH)-1:0]         col_mark,
+  output logic                                     col_loss,
+  output logic                                     queue_write_rst,
+  output logic                                     gate_enable,
 
   // crossings
   input  logic        core_rst_source,
@@ -165,15 +171,13 @@ module chan_phy_in (
   assign col_accepted     = port_live & ~col_nop & ~col_rejected;
   assign col_lost         = (col_refused | col_parity_error) ? 2'b11 : col_target;
 
-  // stamps and loss flags
-  logic [1:0][8:0] stamp;
-  logic [1:0]      loss;
-  logic [1:0][8:0] pdx_stamp;
-  logic [1:0]      pdx_loss;
-  logic [1:0]      row_takes;
-  logic [1:0]      col_takes;
-  logic [1:0]      loss_after_row;
-  logic            pdx_taken;
+  // loss flags
+  logic [1:0] loss;
+  logic [1:0] pdx_loss;
+  logic [1:0] row_takes;
+  logic [1:0] col_takes;
+  logic [1:0] loss_after_row;
+  logic       pdx_taken;
 
   assign row_takes      = {2{row_accepted}} & row_target;
   assign col_takes      = {2{col_accepted}} & col_target;
@@ -182,22 +186,28 @@ module chan_phy_in (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      stamp <= '0;
-      loss  <= '0;
+      loss <= '0;
     end else begin
-      for (int p = 0; p < 2; p++) begin
-        if (row_takes[p] || col_takes[p]) begin
-          stamp[p] <= stamp[p] + 9'd1;
-        end
-      end
       loss <= (loss_after_row & ~col_takes) | ({2{col_rejected}} & col_lost);
     end
   end
 
   always_ff @(posedge clk) begin
     if (pdx_taken) begin
-      pdx_stamp <= stamp;
-      pdx_loss  <= loss;
+      pdx_loss <= loss;
+    end
+  end
+
+  // Order marks. A column word takes the row write pointer after this cycle's
+  // row word, and a row word the column write pointer before this cycle's
+  // column word, so that of two words sent together the row word is older.
+  // No column word is accepted while a PDX waits, so a PDX written one cycle
+  // late takes the pointer it was judged with.
+  logic [1:0][$clog2(2*QUEUE_DEPTH)-1:0] row_point_after;
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      row_point_after[p] = row_write[p] ? row_point_next[p] : row_point[p];
     end
   end
 
@@ -205,11 +215,11 @@ module chan_phy_in (
   assign row_force_pdx = pdx_pending;
   assign row_stage     = pdx_pending ? 2'b11 : ({2{port_live & ~row_nop}} & row_target);
   assign row_write     = pdx_pending ? 2'b11 : (row_takes & {2{~pdx_taken}});
-  assign row_stamp     = pdx_pending ? pdx_stamp : stamp;
+  assign row_mark      = col_point;
   assign row_loss      = pdx_pending ? pdx_loss : loss;
   assign col_stage     = {2{port_live & ~col_nop}} & col_target;
   assign col_write     = col_takes;
-  assign col_stamp     = col_pc ? stamp[1] : stamp[0];
+  assign col_mark      = col_pc ? row_point_after[1] : row_point_after[0];
   assign col_loss      = col_pc ? loss_after_row[1] : loss_after_row[0];
 
   // power-down exit and the ch_clk gate
