@@ -359,6 +359,12 @@ module chan_bank_seq #(
 
   assign refresh_holds_row = ref_active & (ref_bank == row_bank) & ref_behind;
 
+  // An ACT to an open bank waits like one that would issue, because a
+  // refresh that holds the bank will close it first.
+  logic row_bank_held;
+
+  assign row_bank_held = busy_banks[row_bank] | refresh_holds_row;
+
   logic row_discard;
   logic row_act_go;
   logic row_pre_go;
@@ -377,12 +383,11 @@ module chan_bank_seq #(
     end
   end
 
-  assign row_discard = row_ready & (seq_pd ? ~row_is_pdx : (row_is_pdx | (row_is_act & bank_open[row_bank])));
+  assign row_discard = row_ready & (seq_pd ? ~row_is_pdx :
+                                   (row_is_pdx | (row_is_act & bank_open[row_bank] & ~row_bank_held)));
   assign row_act_go  = row_ready & ~seq_pd & row_is_act & ~bank_open[row_bank] & act_ready[row_bank] &
-                       (rrd_wait == 4'd0) & (faw_wait[faw_next] == 7'd0) & (xp_wait == 4'd0) &
-                       ~busy_banks[row_bank] & ~refresh_holds_row;
-  assign row_pre_go  = row_ready & ~seq_pd & row_is_pre & pre_ready[row_bank] & (xp_wait == 4'd0) &
-                       ~busy_banks[row_bank] & ~refresh_holds_row;
+                       (rrd_wait == 4'd0) & (faw_wait[faw_next] == 7'd0) & (xp_wait == 4'd0) & ~row_bank_held;
+  assign row_pre_go  = row_ready & ~seq_pd & row_is_pre & pre_ready[row_bank] & (xp_wait == 4'd0) & ~row_bank_held;
   assign pdx_go      = row_ready & seq_pd & row_is_pdx;
   assign pd_close    = row_ready & ~seq_pd & row_is_pde & pipe_empty & ~ref_active & ~ref_done &
                        (ref_pend == 16'd0);
