@@ -674,24 +674,30 @@ module chan_bank_seq #(
     end
   end
 
-  // targeted refresh rows, one per bank
+  // Targeted refresh rows, one per bank. A target that arrives as its bank's
+  // REF or RFM issues is kept for the next window, and the RFM that issues
+  // takes the target that was pending before it.
+  logic [BANKS-1:0] target_used;
+  logic [BANKS-1:0] target_taken;
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      target_used[b]  = issue_ref & (ref_bank == 4'(b));
+      target_taken[b] = trr_vld & (trr_bank == 4'(b)) & (~target_vld[b] | target_used[b]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       target_vld <= '0;
     end else begin
-      for (int b = 0; b < BANKS; b++) begin
-        if (issue_ref && ref_bank == 4'(b)) begin
-          target_vld[b] <= 1'b0;
-        end else if (trr_vld && trr_bank == 4'(b)) begin
-          target_vld[b] <= 1'b1;
-        end
-      end
+      target_vld <= (target_vld & ~target_used) | target_taken;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < BANKS; b++) begin
-      if (trr_vld && trr_bank == 4'(b) && !target_vld[b]) begin
+      if (target_taken[b]) begin
         target_row[b] <= trr_row;
       end
     end
