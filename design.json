@@ -152,7 +152,8 @@
       "+test=axi",
       "+test=refresh",
       "+test=idle",
-      "+test=order"
+      "+test=order",
+      "+test=sequencer"
     ],
     "timescale": "1ns/1ps"
   },

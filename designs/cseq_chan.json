@@ -77,7 +77,8 @@
       "+test=axi",
       "+test=refresh",
       "+test=idle",
-      "+test=order"
+      "+test=order",
+      "+test=sequencer"
     ]
   },
   "spec": "doc/spec.rst",

@@ -108,3 +108,19 @@ bench-rtl:
 	    echo "$$run: $$(grep -h '^BENCH' $(BENCH_RTL_DIR)/$$run.log || echo 'no verdict')"; \
 	done | tee $(BENCH_RTL_DIR)/summary.txt
 	test $$(grep -c ': BENCH PASS$$' $(BENCH_RTL_DIR)/summary.txt) -eq $(words $(BENCH_RUNS))
+
+# Forced run of the bench: targets at the partitions' trr ports and a row
+# queue pointer held in its synchronizer. It reaches inside the design, which
+# the sign-off bench may not, so it runs here on the RTL alone, with
+# tb/cseq_tb_force.sv as a second top.
+
+BENCH_FORCED_DIR ?= $(BUILD)/bench_forced
+
+.PHONY: bench-forced
+bench-forced:
+	rm -rf $(BENCH_FORCED_DIR) && mkdir -p $(BENCH_FORCED_DIR)
+	printf '%s\n' $(sort $(wildcard rtl/sim/*.sv)) $(TOP_RTL) > $(BENCH_FORCED_DIR)/rtl.f
+	$(BENCH_SIMULATE) -f $(BENCH_FORCED_DIR)/rtl.f -f tb/bench.f tb/cseq_tb_force.sv --top cseq_tb --top cseq_tb_force \
+	    +test=forced > $(BENCH_FORCED_DIR)/forced.log 2>&1 || true
+	grep -h '^BENCH' $(BENCH_FORCED_DIR)/forced.log || echo 'forced: no verdict'
+	grep -q '^BENCH PASS' $(BENCH_FORCED_DIR)/forced.log

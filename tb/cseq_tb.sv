@@ -2756,6 +2756,463 @@ module cseq_tb;
     check_all_counters();
   endtask
 
+  // Sequencer steps: long row waits, late refresh, row words among column
+  // words, and the partition-port steps that need forced inputs
+
+  string step_name;
+
+  function automatic bit step_on(string name);
+    return step_name == "" || step_name == name;
+  endfunction
+
+  // Words of a PC that may still sit in its queue. A discarded word counts
+  // until every older word has left, which can only overstate the fill.
+  function automatic int waiting_words(int p, bit is_col);
+    int n;
+    n = 0;
+    foreach (expect_q[p][i])
+      if (expect_q[p][i].is_col == is_col && int'(expect_q[p][i].status) != ST_OPTIONAL)
+        n++;
+    return n;
+  endfunction
+
+  // A new REF_INT written in bank 15's interval of PC 0 starts at the next
+  // tREFI start, so the mark follows at once
+  task automatic move_interval(int ref_int, int ref_win);
+    longint target;
+    bit waiting;
+    int waited;
+    target = ref_anchor + 15 * cfg_cur[F_REF_INT] + 8;
+    while (target < core_cyc + 4)
+      target += 16 * cfg_cur[F_REF_INT];
+    while (core_cyc < target)
+      @(negedge core_clk);
+    u_axi.write(ADDR_REFRESH, {4'b0, 12'(ref_win), 4'b0, 12'(ref_int)});
+    waited = 0;
+    do begin
+      @(negedge core_clk);
+      waited++;
+      waiting = 0;
+      for (int c = 0; c < num_channels; c++)
+        waiting |= !mark_valid[c];
+    end while (waiting && waited < 400);
+    if (waiting)
+      fail($sformatf("sequencer: no refresh mark within 400 cycles of REF_INT %0d", ref_int));
+    wait_core(8);
+  endtask
+
+  // One word a ch_clk cycle, handed to the host just before it drives it
+  task automatic next_word(int channel, host_word_t word);
+    @(posedge ch_clk[channel]);
+    script_q[channel].push_back(word);
+  endtask
+
+  // Case A of the stamp order. Channel 7 PC 0 writes bank 6 in every even
+  // cycle and sends PRE and ACT of bank 11 in odd cycles while the row queue
+  // has room, at tRAS and tRP 63, so row words wait hundreds of cycles. From
+  // cycle 600 every 200th write is a read of bank 11, which must follow every
+  // older PRE and ACT of bank 11. The host keeps three words of room in the
+  // column queue and one in the row queue, so no word is dropped.
+  task automatic slow_row_read();
+    localparam int CH = 7;
+    localparam int P = 14;
+    bit next_pre, read_due;
+    int row;
+    host_word_t w;
+    u_axi.write(ADDR_TIMING0, {1'b0, 7'd127, 2'b0, 6'd63, 2'b0, 6'd63, 2'b0, 6'd63});
+    wait_core(12);
+    host_mode[CH] = HOST_SCRIPT;
+    next_word(CH, make_word(row_word(ROW_ACT, 0, 6, 'h22), '0));
+    next_word(CH, make_word(row_word(ROW_ACT, 0, 11, 'h11), '0));
+    repeat (70)
+      next_word(CH, '0);
+    next_pre = 1;
+    read_due = 0;
+    row = 'h12;
+    for (int n = 0; n < 1900; n++) begin
+      w = '0;
+      if (n % 2 == 0) begin
+        if (n >= 600 && n % 200 == 0)
+          read_due = 1;
+        if (waiting_words(P, 1) < 5) begin
+          if (read_due) begin
+            w.col = col_word(COL_RD, 0, 11, n % 128, 0);
+            read_due = 0;
+          end else begin
+            w.col = col_word(COL_WR, 0, 6, n % 128, 16'hffff);
+          end
+        end
+      end else if (waiting_words(P, 0) < 7) begin
+        w.row = next_pre ? row_word(ROW_PRE, 0, 11, 0) : row_word(ROW_ACT, 0, 11, row++);
+        next_pre = !next_pre;
+      end
+      next_word(CH, w);
+    end
+    wait_scripts();
+    drain(1200);
+    for (int k = 0; k < 16; k++)
+      if (model_open[P][k])
+        push_word(CH, row_word(ROW_PRE, 0, k, 0), '0);
+    wait_scripts();
+    drain(200);
+    u_axi.write(ADDR_TIMING0, {1'b0, 7'd43, 2'b0, 6'd30, 2'b0, 6'd13, 2'b0, 6'd13});
+    wait_core(12);
+    check_all_counters();
+    $display("sequencer: reads of bank 11 behind slow PRE and ACT on PC%0d", P);
+  endtask
+
+  // Row words among column words at one every two cycles. Channel 6 PC 1
+  // opens bank 2 and writes it in every even cycle; bank 9 gets ACT, PRE,
+  // ACT and so on every 30 cycles in odd cycles. The slot is free in every
+  // other cycle, so each row word must reach the pin within 15 cycles of its
+  // capture (the 11 of an uncontended column word and 4 more for one lost
+  // slot and the order hold), or within 4 cycles of the cycle in which its
+  // bank's tRAS, tRP, tRC, tRRD and tFAW allow it, whichever is later.
+  // No word may be dropped.
+  localparam int ROW_BOUND = 15;
+  localparam int TIMER_BOUND = 4;
+
+  bit row_watch;
+  int row_late;
+
+  function automatic longint row_ready(entry_t e);
+    longint ready;
+    ready = 0;
+    if (int'(e.op) == ROW_PRE) begin
+      ready = g_core_die[13].u_core_die.last_act[e.bank] + cfg_cur[F_TRAS];
+    end else begin
+      ready = g_core_die[13].u_core_die.last_pre[e.bank] + cfg_cur[F_TRP];
+      if (g_core_die[13].u_core_die.last_act[e.bank] + cfg_cur[F_TRC] > ready)
+        ready = g_core_die[13].u_core_die.last_act[e.bank] + cfg_cur[F_TRC];
+      if (g_core_die[13].u_core_die.last_act_any + cfg_cur[F_TRRD] > ready)
+        ready = g_core_die[13].u_core_die.last_act_any + cfg_cur[F_TRRD];
+      if (g_core_die[13].u_core_die.act_history[3] + cfg_cur[F_TFAW] > ready)
+        ready = g_core_die[13].u_core_die.act_history[3] + cfg_cur[F_TFAW];
+    end
+    return ready;
+  endfunction
+
+  // The oldest row word of PC 13 against the bound, once per core cycle
+  always @(negedge core_clk) begin
+    real age;
+    if (row_watch && check_en) begin
+      foreach (expect_q[13][i]) begin
+        if (!expect_q[13][i].is_col && int'(expect_q[13][i].status) == ST_PENDING) begin
+          age = ($realtime - real'(expect_q[13][i].capture_ps) / 1000.0) / period;
+          if (age > real'(ROW_BOUND) && core_cyc > row_ready(expect_q[13][i]) + TIMER_BOUND) begin
+            if (row_late == 0)
+              fail($sformatf("PC13: row op %0d bank %0d (command %0d) still waits %0d cycles after its capture, bound %0d, and %0d cycles after its timers allow it, bound %0d",
+                             expect_q[13][i].op, expect_q[13][i].bank, expect_q[13][i].seq, int'(age), ROW_BOUND,
+                             core_cyc - row_ready(expect_q[13][i]), TIMER_BOUND));
+            row_late++;
+          end
+          break;
+        end
+      end
+    end
+  end
+
+  task automatic rows_among_writes(int lead);
+    localparam int CH = 6;
+    int drops;
+    host_word_t w;
+    drops = run_drops;
+    row_late = 0;
+    row_watch = 1;
+    host_mode[CH] = HOST_SCRIPT;
+    next_word(CH, make_word(row_word(ROW_ACT, 1, 2, 'h40), '0));
+    repeat (lead)
+      next_word(CH, '0);
+    for (int n = 0; n < 400; n++) begin
+      w = '0;
+      if (n % 2 == 0)
+        w.col = col_word(COL_WR, 1, 2, n % 128, 16'h0ff0);
+      else if (n % 30 == 15)
+        w.row = (n / 30) % 2 == 0 ? row_word(ROW_ACT, 1, 9, 'h50 + n / 30) : row_word(ROW_PRE, 1, 9, 0);
+      next_word(CH, w);
+    end
+    wait_scripts();
+    drain(300);
+    row_watch = 0;
+    if (run_drops != drops)
+      fail($sformatf("sequencer: %0d words dropped among writes at one every two cycles", run_drops - drops));
+    if (row_late > 0)
+      $display("sequencer: a row word of PC13 stayed past its bound in %0d cycles", row_late);
+    push_word(CH, row_word(ROW_PRE, 1, 2, 0), '0);
+    if (model_open[13][9])
+      push_word(CH, row_word(ROW_PRE, 1, 9, 0), '0);
+    wait_scripts();
+    drain(100);
+    check_all_counters();
+    $display("sequencer: row words of PC13 among writes within their bound");
+  endtask
+
+  // Case B of the stamp order: the writes of bank 2 go on for 2,000 cycles
+  // with an ACT or PRE of bank 9 every 150 cycles. A row word that may meet
+  // a full queue is left to the alert, so a drop and its loss barrier can
+  // happen, but the PC must go on: every accepted word reaches the slot and
+  // the refreshes keep coming. A drop in this traffic fails the step too.
+  task automatic long_write_stream(int lead);
+    localparam int CH = 6;
+    localparam int P = 13;
+    int drops, act_row;
+    bit next_act;
+    host_word_t w;
+    drops = run_drops;
+    overflow_accepts = 0;
+    overflow_drop_seen = 0;
+    host_mode[CH] = HOST_SCRIPT;
+    next_word(CH, make_word(row_word(ROW_ACT, 1, 2, 'h60), '0));
+    repeat (lead)
+      next_word(CH, '0);
+    next_act = 1;
+    act_row = 'h70;
+    for (int n = 0; n < 2000; n++) begin
+      w = '0;
+      if (n % 2 == 0) begin
+        if (waiting_words(P, 1) < 5)
+          w.col = col_word(COL_WR, 1, 2, n % 128, 16'hf00f);
+      end else if (n % 150 == 75 && (!overflow_drop_seen || waiting_words(P, 0) < 7)) begin
+        w.row = next_act ? row_word(ROW_ACT, 1, 9, act_row++) : row_word(ROW_PRE, 1, 9, 0);
+        w.row_full_unsure = waiting_words(P, 0) >= 7;
+        next_act = !next_act;
+      end
+      next_word(CH, w);
+    end
+    wait_scripts();
+    drain(600);
+    push_word(CH, row_word(ROW_PRE, 1, 2, 0), '0);
+    if (model_open[P][9])
+      push_word(CH, row_word(ROW_PRE, 1, 9, 0), '0);
+    wait_scripts();
+    drain(200);
+    check_all_counters();
+    if (run_drops != drops)
+      fail($sformatf("sequencer: %0d row words dropped in the long write stream", run_drops - drops));
+    overflow_accepts = 0;
+    overflow_drop_seen = 0;
+    $display("sequencer: PC%0d went on through 2,000 cycles of writes", P);
+  endtask
+
+  // A host ACT after a late refresh. At REF_INT 400, REF_WIN 150 and tRC
+  // 127, channel 5 PC 0 opens bank k 250 cycles before its window and sends
+  // ACT, PRE, ACT, PRE, ACT of bank k+8 60 cycles before it, so the refresh
+  // of k waits for them past the window's end. ACT k and a read of k follow
+  // 170 and 172 cycles into the window. The ACT must wait for the refresh
+  // and issue exactly tRFC after it, the read must follow, and only the
+  // lateness is counted.
+  task automatic act_after_late_refresh();
+    localparam int CH = 5;
+    localparam int P = 10;
+    longint first, start;
+    int bank, other, at;
+    u_axi.write(ADDR_TIMING0, {1'b0, 7'd127, 2'b0, 6'd63, 2'b0, 6'd63, 2'b0, 6'd13});
+    u_axi.set_field(F_TRFC, 8);
+    move_interval(400, 150);
+    host_mode[CH] = HOST_SCRIPT;
+    first = 0;
+    bank = -1;
+    for (int k = 0; k < 16; k++) begin
+      start = next_window_start(CH, 0, k, 300);
+      if (start != 0 && (first == 0 || start < first) && !busy(CH, 0, (k + 8) % 16, host_hc[CH], start + 600)) begin
+        first = start;
+        bank = k;
+      end
+    end
+    if (bank < 0) begin
+      fail("sequencer: bench found no bank for the late refresh");
+      return;
+    end
+    other = (bank + 8) % 16;
+    idle_rule_check = 0;
+    late_expected[P][bank] = 1;
+    at = int'(first - host_hc[CH]) - 1;
+    plan(CH, at - 250, make_word(row_word(ROW_ACT, 0, bank, 'h200), '0));
+    plan(CH, at - 60, make_word(row_word(ROW_ACT, 0, other, 'h210), '0));
+    plan(CH, at - 59, make_word(row_word(ROW_PRE, 0, other, 0), '0));
+    plan(CH, at - 58, make_word(row_word(ROW_ACT, 0, other, 'h211), '0));
+    plan(CH, at - 57, make_word(row_word(ROW_PRE, 0, other, 0), '0));
+    plan(CH, at - 56, make_word(row_word(ROW_ACT, 0, other, 'h212), '0));
+    plan(CH, at + 170, make_word(row_word(ROW_ACT, 0, bank, 'h201), '0));
+    plan(CH, at + 172, make_word('0, col_word(COL_RD, 0, bank, 7, 0)));
+    plan(CH, at + 420, '0);
+
+    // The first ACT to bank k has issued by the window start, where the gap is cleared
+    fork
+      run_plans();
+      begin
+        while (host_hc[CH] < first)
+          @(negedge core_clk);
+        act_ref_gap[P][bank] = -1;
+      end
+    join
+    idle_rule_check = 1;
+    if (act_ref_gap[P][bank] < 0)
+      fail($sformatf("sequencer: PC%0d: no ACT to bank %0d after its late refresh", P, bank));
+    else if (act_ref_gap[P][bank] != cfg_cur[F_TRFC])
+      fail($sformatf("sequencer: PC%0d: ACT to bank %0d issued %0d cycles after its late refresh, tRFC is %0d", P,
+                     bank, act_ref_gap[P][bank], cfg_cur[F_TRFC]));
+    if (late_expected[P][bank])
+      fail($sformatf("sequencer: PC%0d: the refresh of bank %0d was not late", P, bank));
+    push_word(CH, row_word(ROW_PRE, 0, bank, 0), '0);
+    push_word(CH, row_word(ROW_PRE, 0, other, 0), '0);
+    wait_scripts();
+    drain(150);
+    check_all_counters();
+    $display("sequencer: ACT after the late refresh of PC%0d bank %0d, %0d cycles after it", P, bank,
+             act_ref_gap[P][bank]);
+  endtask
+
+  task automatic run_sequencer();
+    do_reset();
+    all_modes(HOST_IDLE);
+    if (step_on("late_refresh")) begin
+      act_after_late_refresh();
+      do_reset();
+    end
+    if (step_on("among_writes") || step_on("long_stream") || step_on("slow_row")) begin
+      move_interval(4095, 300);
+      if (step_on("among_writes")) begin
+        for (int lead = 0; lead < 4; lead++)
+          rows_among_writes(lead);
+      end
+      if (step_on("long_stream"))
+        for (int lead = 0; lead < 4; lead++)
+          long_write_stream(lead);
+      if (step_on("slow_row"))
+        slow_row_read();
+    end
+  endtask
+
+  // The forced steps drive the partitions' trr ports and hold a row queue's
+  // pointer synchronizer, which the pins cannot do. The forces are in
+  // tb/cseq_tb_force.sv, a second top that answers these requests, so this
+  // run needs that file and stays out of the sign-off run list.
+  bit     force_present;
+  bit     trr_armed[16];
+  longint trr_cycle[16];
+  int     trr_bank[16];
+  int     trr_row[16];
+  bit     trr_seen[16];
+  bit     hold_armed[8];
+  int     hold_pc[8];
+  int     hold_cycles[8];
+  int     hold_done[8];
+
+  // A target at the trr port of each PC at a different cycle around its
+  // bank's window start, from 4 cycles before to 11 after, so that one of
+  // them meets the REF's issue cycle. Each target must show on trr{pc}_pend
+  // and be used as RFM of its row, in this window or the bank's next one.
+  task automatic target_at_refresh();
+    longint start;
+    int bank, left;
+    bit marked[16];
+    u_axi.set_field(F_TRTP, 4);
+    u_axi.set_field(F_TWR, 6);
+    u_axi.set_field(F_TRP, 6);
+    u_axi.set_field(F_TRFC, 24);
+    move_interval(64, 48);
+    start = 0;
+    bank = -1;
+    for (int k = 0; k < 16; k++)
+      if (next_window_start(0, 0, k, 40) != 0 && (start == 0 || next_window_start(0, 0, k, 40) < start)) begin
+        start = next_window_start(0, 0, k, 40);
+        bank = k;
+      end
+    if (bank < 0) begin
+      fail("forced: bench found no window for the targets");
+      return;
+    end
+    for (int p = 0; p < num_pcs; p++) begin
+      // Window start in core cycles, as the core-die model places it
+      start = ref_anchor + bank * cfg_cur[F_REF_INT] + (p % 2) * (cfg_cur[F_REF_INT] / 2);
+      while (start < core_cyc + 30)
+        start += 16 * cfg_cur[F_REF_INT];
+      trr_cycle[p] = start + p - 4;
+      trr_bank[p] = bank;
+      trr_row[p] = 'h3000 + 16 * p + bank;
+      trr_seen[p] = 0;
+      trr_armed[p] = 1;
+    end
+    // The tracker model learns each target in the cycle it is driven
+    for (int p = 0; p < num_pcs; p++)
+      marked[p] = 0;
+    do begin
+      @(negedge core_clk);
+      left = 0;
+      for (int p = 0; p < num_pcs; p++) begin
+        if (!marked[p] && core_cyc >= trr_cycle[p]) begin
+          trk_pend[p][bank] = 1;
+          trk_pend_row[p][bank] = trr_row[p];
+          trk_pend_since[p][bank] = core_cyc;
+          marked[p] = 1;
+        end
+        left += !marked[p];
+      end
+    end while (left > 0);
+    wait_core(16 * cfg_cur[F_REF_INT] + 100);
+    for (int p = 0; p < num_pcs; p++) begin
+      if (trr_armed[p])
+        fail($sformatf("forced: PC%0d: the target was never driven", p));
+      else if (!trr_seen[p])
+        fail($sformatf("forced: PC%0d: trr%0d_pend never showed bank %0d after its target %0d cycles from the window start",
+                       p, p % 2, bank, p - 4));
+      if (trk_pend[p][bank])
+        fail($sformatf("forced: PC%0d: no RFM of bank %0d row %0d after its target %0d cycles from the window start",
+                       p, bank, trr_row[p], p - 4));
+    end
+    $display("forced: targets at the trr ports from 4 cycles before to 11 after the window start of bank %0d", bank);
+  endtask
+
+  // ACT and read of one bank in one word, with the row queue's write pointer
+  // seen 1 cycle (channels 0 to 3) or 2 cycles (channels 4 to 7) after the
+  // column queue's. The read must follow the ACT and reach its slot.
+  task automatic pointer_skew();
+    int banks[8];
+    int pc;
+    for (int c = 0; c < num_channels; c++) begin
+      pc = c % 2;
+      find_free(c, pc, 200);
+      banks[c] = free_list.size() > 0 ? free_list[0] : -1;
+      if (banks[c] < 0) begin
+        fail($sformatf("forced: no bank of channel %0d PC%0d clear of refresh", c, pc));
+        continue;
+      end
+      hold_pc[c] = pc;
+      hold_cycles[c] = c < 4 ? 1 : 2;
+      hold_done[c] = 0;
+      hold_armed[c] = 1;
+      plan(c, 2, make_word(row_word(ROW_ACT, pc, banks[c], 'h700 + c), col_word(COL_RD, pc, banks[c], 40 + c, 0)));
+    end
+    run_plans();
+    drain(60);
+    for (int c = 0; c < num_channels; c++)
+      if (banks[c] >= 0)
+        push_word(c, row_word(ROW_PRE, c % 2, banks[c], 0), '0);
+    wait_scripts();
+    drain(40);
+    for (int c = 0; c < num_channels; c++)
+      if (banks[c] >= 0 && hold_done[c] != hold_cycles[c])
+        fail($sformatf("forced: ch%0d: the row pointer was held %0d cycles, asked for %0d", c, hold_done[c],
+                       hold_cycles[c]));
+    check_all_counters();
+    $display("forced: ACT and read in one word with the row pointer 1 or 2 cycles late");
+  endtask
+
+  task automatic run_forced();
+    do_reset();
+    all_modes(HOST_SCRIPT);
+    wait_core(4);
+    if (!force_present) begin
+      fail("forced: no force module answers; the run needs tb/cseq_tb_force.sv as a second top");
+      return;
+    end
+    if (step_on("pointer_skew"))
+      pointer_skew();
+    if (step_on("target_at_ref"))
+      target_at_refresh();
+  endtask
+
   // Verdict
 
   task automatic finish_run();
@@ -2785,7 +3242,8 @@ module cseq_tb;
     status_pd = '0;
     #0.1;
     run_started = 1;
-    if (!(test_name inside {"workload", "latency", "random", "contention", "errors", "powerdown", "resets", "axi", "refresh", "idle", "order"})) begin
+    if (!(test_name inside {"workload", "latency", "random", "contention", "errors", "powerdown", "resets", "axi", "refresh", "idle", "order",
+                         "sequencer", "forced"})) begin
       fail($sformatf("no test named %s", test_name));
       finish_run();
     end
@@ -2875,6 +3333,26 @@ module cseq_tb;
     wait (run_started);
     if (test_name == "order") begin
       run_order();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "sequencer") begin
+      if (!$value$plusargs("step=%s", step_name))
+        step_name = "";
+      run_sequencer();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "forced") begin
+      if (!$value$plusargs("step=%s", step_name))
+        step_name = "";
+      run_forced();
       finish_run();
     end
   end
