@@ -6,7 +6,8 @@ The top-level testbench ``cseq_tb`` drives ``cseq_top`` from its pins alone and
 checks its outputs against a reference model written from *Kythnos-CSEQ
 design specification* and *Kythnos-CSEQ interface*. The hardened partition is
 tested where it stands: its eight copies are the ``u_chan0`` to ``u_chan7`` of
-the design, and ``dut.u_chan0`` gives the partition's power activity.
+the design, and ``dut.u_chan0`` gives the partition's power activity. Only
+the ``forced`` run also drives ports inside the partitions (see Runs).
 
 The bench in ``tb/`` is release 1.0's. Release 1.1 applies its changes to a
 copy of the sources (``eco/``): the read behind a PDE and the broken window of
@@ -44,6 +45,10 @@ Structure
      - AXI4-Lite master on ``cfg_clk_out`` with protocol checks
    * - ``tb/cseq_tb.sv``
      - Clocks, resets, the design, and the runs
+   * - ``tb/cseq_tb_force.sv``
+     - Forces on the partitions' ``trr*`` ports and on the row queues'
+       write pointer synchronizers, compiled as a second top for the
+       ``forced`` run only
    * - ``tb/bench.f``
      - The bench files in compile order
    * - ``tests/cases/contention.list``
@@ -270,11 +275,65 @@ Runs
      - Column commands after the loss discarded and counted until their
        bank is opened again; the core-die model's order, tRAS, tRC and tRP
        checks with each row command waiting in the queue
+   * - ``sequencer``
+     - Four steps, one channel each. ``late_refresh``: at REF_INT 400,
+       REF_WIN 150, tRAS and tRP 63, tRC 127 and tRFC 8, channel 5 PC 0
+       opens bank *k* 250 cycles before its window and sends ACT, PRE, ACT,
+       PRE, ACT of bank *k* + 8 at once 60 cycles before it, so the refresh
+       of *k* waits for them past the window's end; ACT *k* and a read of
+       *k* follow 170 and 172 cycles into the window. Then at REF_INT 4095
+       and REF_WIN 300, on channel 6 PC 1 (``among_writes``), an ACT of bank
+       2 and 400 cycles of writes to it in every other cycle, with ACT or PRE
+       of bank 9 every 30 cycles in the cycles between, four times with the
+       writes starting 1 to 4 cycles after the ACT. ``long_stream``: the same
+       for 2,000 cycles with a row word every 150 cycles, again at four
+       starts. ``slow_row``: at tRCD, tRAS and tRP 63 and tRC 127, channel 7
+       PC 0 opens banks 6 and 11, and after 70 idle cycles writes bank 6 in
+       every even cycle for 1,900 cycles and sends PRE or ACT of bank 11 in
+       odd cycles while the row queue has room; from cycle 600 every 200th
+       write is a read of bank 11
+     - ``late_refresh``: the ACT issues exactly tRFC after the late refresh
+       and the read follows it; EVT2 counts only the lateness.
+       ``among_writes``: the bound on each row word's wait (reading 16) and
+       no drop. ``long_stream``: a word sent to a possibly full row queue is
+       left to the alert, but every accepted word reaches its slot, the PC's
+       refreshes go on, and no word is dropped. ``slow_row``: each read
+       follows every older PRE and ACT of its bank (the core-die model's
+       order check). In the last two steps the host sends a row word only
+       while the model holds at most six of the PC's row words, and a column
+       word while it holds at most four column words, so that a repaired
+       sequencer drops nothing
+   * - ``forced``
+     - Not in the run list (see below). On all channels, an ACT and a read of
+       one bank in one word while the row queue's write pointer synchronizer
+       output is held 1 cycle (channels 0 to 3) or 2 cycles (channels 4 to
+       7) longer than the column queue's (``pointer_skew``). Then at REF_INT
+       64 and REF_WIN 48, a targeted refresh driven for one cycle on each
+       PC's ``trr`` port of its partition, from 4 cycles before to 11 cycles
+       after the window start of one bank, a different cycle on each PC
+       (``target_at_ref``)
+     - Each read reaches its slot after its ACT. Each target shows on
+       ``trr{pc}_pend`` and is used as RFM of its row in that window or the
+       bank's next one, so a target lost as its bank's REF issues fails as a
+       REF with the target pending
 
 A run ends with ``BENCH PASS`` only when no check failed, else with
 ``BENCH FAIL`` and the first failure. A watchdog ends a run after 200 us of
 simulated time. ``+seed=N`` changes the random traffic and ``+trace_pc=N``
 prints the slot commands of one PC and the words of its channel.
+``+step=NAME`` runs one step of ``sequencer`` or ``forced`` alone.
+
+The ``forced`` run drives ports inside the design, which the pins cannot
+reach in a chosen cycle: the tracker raises a target a few cycles after its
+ACT, at least tRC before that bank's next REF, and both queue pointers of a
+PC cross in equal synchronizers. Sign-off rejects a bench that reaches inside
+the design, and the netlists have no such names, so these forces stand in
+``tb/cseq_tb_force.sv``, a second top that only ``make bench-forced``
+compiles, in the four-state simulator on the RTL. The run fails when that
+top is missing. The force on a synchronizer holds its output at the old
+value from the edge at which it would change, so that the row pointer
+arrives in the core domain one or two cycles after the column pointer that
+moved on the same ch_clk edge.
 
 Case files
 ==========
@@ -392,6 +451,19 @@ below.
    netlist take their functional input, so that the RTL and the netlists behave
    alike there. Shift itself is left to the scan shift check, because the RTL
    has no chains.
+#. A row word that waits only for the slot reaches the pin soon after it
+   becomes eligible, since column words of the traffic envelope leave the
+   slot free in every other cycle and a row command that loses the slot tries
+   again in the next one (*Kythnos-CSEQ design specification*, Slot
+   arbitration). The specification gives no figure for this wait, so the
+   ``sequencer`` run takes a bound: a row word must reach the slot pin within
+   15 cycles of its capture, or within 4 cycles of the cycle in which tRAS,
+   tRP, tRC, tRRD and tFAW of its bank allow it at the pin, whichever is
+   later. The 15 cycles are the 10 of an uncontended column word (Data flow
+   and latency), one slot lost to a column command, one cycle of the order
+   hold for an arriving column word, and three cycles of margin. The 4 cycles
+   are the same two cycles and two of margin. Only the PC's oldest waiting
+   row word is judged, once per cycle.
 
 What is not checked
 ===================
@@ -416,6 +488,13 @@ What is not checked
 * An ACT lost on its way to a tracker in runs at the default threshold. The
   bench sees a tracker's input only through the targets that it raises (see
   How the checks work).
+* The partition alone at QUEUE_DEPTH 12. The bench may not override the
+  design's parameters, and the top places every partition at its default
+  depth of 8, so only that depth is run.
+* A row pointer captured later than the column pointer of the same PC other
+  than in the ``forced`` run, which is not part of sign-off's bench check and
+  does not run on the netlists. The same holds for a target that meets its
+  bank's REF at the ``trr`` port.
 * The load of tXP at PDX when tXP is 0. The control mutant that inverts bit 1
   of ``less_one``'s zero result in ``xp_wait`` of ``u_chan3.u_seq0`` acts
   only at tXP 0, outside the legal range of 2 to 15, so no run that keeps to
@@ -674,6 +753,40 @@ the target fails.
 The ``order`` run adds no check of its own. It feeds the core-die model and the
 reference model, whose checks above already failed once.
 
+Each step of ``sequencer`` and ``forced`` fails on the RTL of commit d3dad10
+(release 1.3), run alone with ``+step`` in the four-state simulator, while the
+eleven other runs pass there. Every step shows a different fault of that
+RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - First failure on the RTL of commit d3dad10
+   * - ``late_refresh``
+     - sequencer: PC10: no ACT to bank 1 after its late refresh
+   * - ``among_writes``
+     - PC13: row op 1 bank 9 (command 441) still waits 16 cycles after its
+       capture, bound 15, and 24 cycles after its timers allow it, bound 4
+   * - ``long_stream``
+     - PC13: no refresh of bank 0 in its window
+   * - ``slow_row``
+     - PC14: column command to bank 11 passed an older row command (op 2) to
+       its bank
+   * - ``pointer_skew``
+     - PC8: column op 1 bank 2 (command 1) never reached the slot (channels 4
+       to 7, where the row pointer is held 2 cycles)
+   * - ``target_at_ref``
+     - PC5: REF of bank 1, but target row 12369 has been pending since cycle
+       3613 (the target driven 1 cycle after the window start)
+
+In ``among_writes`` the writes that start right behind the ACT, as in the
+fault's first report, leave the row words one free cycle in two at the phase
+of channel 6 in this bench, and only the start 3 cycles after the ACT shows
+the fault. This is why the step runs at four starts. In ``pointer_skew`` the
+channels with a 1-cycle hold pass on that RTL, whose sequencer holds a column
+dispatch for one cycle of row pointer arrival.
+
 Results
 =======
 
@@ -767,6 +880,14 @@ The exits at tXP 2 add 3.3 us of simulated time to ``powerdown`` (8.2 to
 11.5 us). With them, ``make bench-rtl`` took 27.9 s for the eleven runs on
 the loaded machine, and sign-off's bench check passed 22 of 22 items with
 ``rtl_simulation_s`` 22.9 against its limit of 40.
+
+The ``sequencer`` run was measured on the RTL of commit d3dad10, where it
+fails as listed under *Each check seen to fail*. ``make bench-rtl`` took
+14.3 s for the twelve runs at two threads, and sign-off's bench check passed
+22 of 23 items, all but ``sequencer``, with ``rtl_simulation_s`` 16.7. The
+``sequencer`` run alone took 4.1 s in Verilator, the longest of the twelve
+(``refresh`` 3.6 s). ``make bench-forced`` takes under a second in the
+four-state simulator.
 
 Faults found
 ============

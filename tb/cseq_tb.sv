@@ -2843,7 +2843,12 @@ module cseq_tb;
           end
         end
       end else if (waiting_words(P, 0) < 7) begin
-        w.row = next_pre ? row_word(ROW_PRE, 0, 11, 0) : row_word(ROW_ACT, 0, 11, row++);
+        if (next_pre) begin
+          w.row = row_word(ROW_PRE, 0, 11, 0);
+        end else begin
+          w.row = row_word(ROW_ACT, 0, 11, row);
+          row++;
+        end
         next_pre = !next_pre;
       end
       next_word(CH, w);
@@ -2944,7 +2949,9 @@ module cseq_tb;
     wait_scripts();
     drain(100);
     check_all_counters();
-    $display("sequencer: row words of PC13 among writes within their bound");
+    if (row_late == 0)
+      $display("sequencer: row words of PC13 among writes within their bound, writes from %0d cycles after the ACT",
+               lead + 1);
   endtask
 
   // Case B of the stamp order: the writes of bank 2 go on for 2,000 cycles
@@ -2973,7 +2980,12 @@ module cseq_tb;
         if (waiting_words(P, 1) < 5)
           w.col = col_word(COL_WR, 1, 2, n % 128, 16'hf00f);
       end else if (n % 150 == 75 && (!overflow_drop_seen || waiting_words(P, 0) < 7)) begin
-        w.row = next_act ? row_word(ROW_ACT, 1, 9, act_row++) : row_word(ROW_PRE, 1, 9, 0);
+        if (next_act) begin
+          w.row = row_word(ROW_ACT, 1, 9, act_row);
+          act_row++;
+        end else begin
+          w.row = row_word(ROW_PRE, 1, 9, 0);
+        end
         w.row_full_unsure = waiting_words(P, 0) >= 7;
         next_act = !next_act;
       end
