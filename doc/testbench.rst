@@ -780,10 +780,11 @@ RTL:
      - PC5: REF of bank 1, but target row 12369 has been pending since cycle
        3613 (the target driven 1 cycle after the window start)
 
-In ``among_writes`` the writes that start right behind the ACT, as in the
-fault's first report, leave the row words one free cycle in two at the phase
-of channel 6 in this bench, and only the start 3 cycles after the ACT shows
-the fault. This is why the step runs at four starts. In ``pointer_skew`` the
+On that RTL, writes that start right behind the ACT in ``among_writes``
+still leave the row words one free cycle in two, and only the start 3 cycles
+after the ACT shows the fault, because the cycles that the writes take
+depend on where their stream starts against the ACT's tRCD. This is why the
+step runs at four starts. In ``pointer_skew`` the
 channels with a 1-cycle hold pass on that RTL, whose sequencer holds a column
 dispatch for one cycle of row pointer arrival.
 

@@ -22,9 +22,9 @@ module cseq_tb_force;
         cseq_tb.trr_seen[2*CH+PC] = 1; \
     end
 
-  // Row queue write pointer as seen in core_clk: held at its old value from
-  // the cycle it would change, so that it arrives HOLD cycles after the
-  // column queue's pointer that moved on the same ch_clk edge
+  // Row queue write pointer as seen in core_clk, held at its old value from
+  // the edge at which it would change. It then arrives hold_cycles later
+  // than the column queue's pointer that moved on the same ch_clk edge.
   `define ROW_POINTER(CH, PC) \
     logic [$bits(cseq_tb.dut.u_chan``CH.u_row_queue``PC.u_write_ptr_sync.q)-1:0] held_pointer_``CH``_``PC; \
     always @(negedge cseq_tb.core_clk) begin \
