@@ -8,8 +8,9 @@ read_sdc $::env(SDC_FUNC)
 
 # Core size
 # The core is release 1.0's, so that the top's floorplan holds. The netlist,
-# as it will be after the scan swap and the back end's buffers, plus the taps,
-# must fill it to within 3 points of the target utilization. Taps stand at
+# as it will be after the scan swap, the back end's buffers and the spare
+# stage, plus the taps, must fill it to within 3 points of the target
+# utilization. Taps stand at
 # both row ends and every tap_distance.
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -24,7 +25,7 @@ foreach inst [$block getInsts] {
         set swap_growth [expr {$swap_growth + ([$scan getWidth] - [$master getWidth]) * [$master getHeight]}]
     }
 }
-set cell_area [expr {double($cell_area + $swap_growth) * (1 + $back_end_growth) / $dbu / $dbu}]
+set cell_area [expr {double($cell_area + $swap_growth) * (1 + $back_end_growth) / $dbu / $dbu + $spare_area}]
 foreach lib [$db getLibs] {
     set site_master [$lib findSite $site]
     if {$site_master ne "NULL"} break

@@ -7,6 +7,8 @@ set core_size {57.348 114.750}
 # Clock trees, port, repair and hold buffers grew the placed scan netlist by
 # 6% in the first routed run, so the core is sized for that much more.
 set back_end_growth 0.06
+# The spare stage adds 28 clusters of 2.08 um2 each after routing
+set spare_area 58.3
 set aspect 2.0
 set core_margin 0.54
 set site asap7sc7p5t
