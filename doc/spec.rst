@@ -55,7 +55,7 @@ The partition holds, in data-flow order:
      - Job
    * - ``chan_phy_in``
      - ch_clk, never gated
-     - Port registers, parity check, PC stamps, refusal during core reset,
+     - Port registers, parity check, loss flags, refusal during core reset,
        ``phy_alert``, power-down exit detection, ch_clk event counters,
        ``phy_ref_mark``
    * - ``chan_row_dec``, ``chan_col_dec``
@@ -216,27 +216,14 @@ Data flow and latency
 =====================
 
 A word is taken into the port register of ``chan_phy_in`` at a ch_clk edge.
-In the next cycle it is checked, decoded, stamped and written into its queue,
-together with the queue's Gray write pointer. Every PC counts the ch_clk cycles
-in which it receives at least one accepted word. That count, modulo 512, is the
-word's *stamp*. When a row word and a column word of one PC arrive in the same
-cycle they share a stamp and the row word is the older one. Stamps order the
-two queues of a PC against each other.
+In the next cycle it is checked, decoded and written into its queue, together
+with the queue's Gray write pointer. The entry also records the write pointer
+of the PC's other queue, which orders the two queues (section Order between the
+two queues).
 
 The core side reads each queue through its Gray write pointer, synchronized by
 two flops. A head entry becomes *eligible* one core_clk cycle after it first
-becomes visible. Both pointers of a PC change on the same ch_clk edge and pass
-through equal synchronizers, so one cycle later every older word of the other
-queue is visible too.
-
-Stamps are compared modulo 512: a word is older than another when the second
-stamp minus the first, modulo 512, is below 256. This is exact while no word
-waits more than 255 stamp cycles, which every legal timer value and a host that
-keeps refresh windows idle guarantee (the longest hold is tRFC, at most 255).
-The sequencer compares every visible row entry with every visible column entry
-of its PC and registers the result, so a column dispatch waits one cycle while
-new row words arrive, and the reverse. Loss-flagged entries, PDE and PDX match
-every bank in this check.
+becomes visible.
 
 The uncontended path of a read is:
 
@@ -251,7 +238,7 @@ The uncontended path of a read is:
      - Port register
    * - ch 1
      - ``chan_row_dec``, ``chan_col_dec``, ``chan_cmd_queue``
-     - Parity, decode, stamp, queue entry and Gray write pointer
+     - Parity, decode, queue entry and Gray write pointer
    * - 1, 2
      - ``chan_cmd_queue``
      - Pointer synchronizer (core_clk)
@@ -291,16 +278,28 @@ Order between the two queues
 ============================
 
 Row and column words of one PC sit in separate queues, so a row command can
-pass a column command and the reverse. The sequencer keeps per-bank order:
+pass a column command and the reverse. A word is older than another when the
+PHY presented it earlier, and of a row word and a column word presented in the
+same cycle the row word is the older. The sequencer keeps per-bank order:
 
-* A row command never issues while an older column command (smaller stamp) to
-  its bank is still in the column queue or in the column pipeline.
+* A row command never issues while an older column command to its bank is
+  still in the column queue or in the column pipeline.
 * A column command is never dispatched into the column pipeline while an older
   row command to its bank is still in the row queue.
 
 Commands to different banks pass each other freely. Within one queue, order
 is kept. Column commands of one PC reach the slot in host order, reads and
 writes alike.
+
+Each entry records, when it is written, the write pointer of the PC's other
+queue. A column word counts a row word written in the same ch_clk cycle and a
+row word does not count a column word of its cycle, so the older words of the
+other queue are exactly those between that queue's read pointer and the
+recorded one. The core side judges an entry only once the other queue's
+synchronized write pointer has reached the recorded pointer. The order is
+therefore exact however long a word waits and however far apart in time the
+two pointers cross. Loss-flagged entries, PDE and PDX match every bank in this
+check.
 
 A column command is checked against its bank's state when it is dispatched.
 Every older row command to that bank has issued by then, so the state is the
@@ -426,7 +425,10 @@ order:
 3. A power-down command (PRE of an open bank, then PDE or PDX).
 4. The row queue head.
 
-A row-type command that loses the slot tries again next cycle.
+A row-type command that loses the slot tries again next cycle. Column commands
+are at least tCCD (2 or more) cycles apart, and column words that arrive do not
+hold the row queue, so row commands keep issuing while column words arrive at
+one every two cycles.
 
 Column pipeline and read reservations
 =====================================
@@ -879,11 +881,11 @@ Partition front end
 
 The decoders are combinational between the port register and the queue write,
 so ``u_ch_gate`` gates the queue write sides. A row entry holds op, bank, row,
-stamp and loss flag, a column entry the write flag, bank, col, mask, stamp and
-loss flag. The queues' Gray pointers count modulo 2 × ``QUEUE_DEPTH``, with a
-cyclic code cut from the middle of the reflected code, so any depth from 6 to
-12 works. A queue is full as seen with the synchronized read pointer after the
-write of that cycle.
+loss flag and the column queue's write pointer, a column entry the write flag,
+bank, col, mask, loss flag and the row queue's write pointer. The queues' Gray
+pointers count modulo 2 × ``QUEUE_DEPTH``, with a cyclic code cut from the
+middle of the reflected code, so any depth from 6 to 12 works. A queue is full
+as seen with the synchronized read pointer after the write of that cycle.
 
 The read sides of the queues stay empty for 4 cycles after either reset, so
 that a write pointer from before the reset has left the synchronizers.
@@ -912,7 +914,9 @@ for it. Later row words to the refreshed bank wait for the refresh, and the
 column words behind them follow them. A column word behind a PDE is discarded and
 counted as a protocol error once the PDE has issued. A second target for a
 bank that has one pending is dropped and the first is kept (the tracker does
-not send one while the bank shows pending).
+not send one while the bank shows pending). A target that reaches the
+sequencer in the cycle in which its bank's REF or RFM issues is kept for the
+bank's next window.
 
 The banks that the refresh waits for are kept in a register, one cycle behind
 the queues. An issued row word holds the refresh for longer than that (the
