@@ -866,8 +866,8 @@ same edge.
 At power-up we start core_clk and every ch_clk, release ``core_rst_n``, and
 then release ``cfg_rst_n`` and the ``ch_rst_n{i}``. Any other order ends in the
 same state once every clock runs, but until a partition sees the core release
-it refuses every PHY word other than NOP, raises ``phy{i}_alert`` and counts a
-drop. The PHY should therefore send only NOPs until then.
+it refuses every PHY word other than NOP and raises ``phy{i}_alert``. The PHY
+should therefore send only NOPs until then.
 
 What a reset of one domain alone does at the ports (*Kythnos-CSEQ design
 specification*, section Resets):
@@ -889,10 +889,14 @@ specification*, section Resets):
      - From the third ``ch_clk{i}`` rising edge after the release
    * - ``core_rst_n``
      - Every core_clk register of both levels, and the cfg_clk divider
-     - Every queue is emptied. Each channel refuses every word but NOP,
-       raises ``phy{i}_alert`` and counts a drop, and ``phy{i}_ref_mark``
-       stops. No command leaves on ``tsv_slot{p}`` and every
-       ``tsv_ret{b}_vld`` is 0. ``cfg_clk_out`` stops and AXI takes nothing.
+     - Every queue is emptied. Each channel refuses every word but NOP and
+       raises ``phy{i}_alert``, and ``phy{i}_ref_mark`` stops
+       (*Kythnos-CSEQ interface*, section Behavior at the PHY port). From the
+       fourth core_clk edge after ``core_rst_n`` falls no command leaves on
+       ``tsv_slot{p}``, every ``tsv_ret{b}_vld`` is 0 and ``cfg_clk_out`` is
+       low, so AXI takes nothing. Before that edge commands and return
+       selects may still leave, and at power-up these pins show the power-up
+       contents of their registers.
      - PHY words from the third ch_clk edge after the partition sees the
        release, at most 5 ch_clk cycles after the release completes in the top.
        AXI from the first cfg_clk edge.

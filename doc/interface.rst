@@ -318,30 +318,35 @@ of:
      - Counted as
      - Lost flag
    * - Core side in reset, as seen in ch_clk (NOPs excepted)
-     - drop
+     - drop, if judged after the core side has left reset
      - both PCs
    * - Parity error (NOPs included)
      - parity
      - both PCs
    * - In power-down, any word but PDX or NOP
      - drop
-     - the word's PC (both for PDE)
+     - the word's PC
    * - Illegal word
      - drop
-     - the word's PC (both for PDE, PDX)
+     - the word's PC
    * - Queue full (PDE and PDX need room in both row queues)
      - drop
-     - the word's PC (both for PDE, PDX)
+     - the word's PC
 
-Row and column words are judged separately. A row word and a column word
-rejected in the same cycle give one alert cycle and count once each.
+The word's PC is its pc bit (bit 35 of a row word, bit 27 of a column word)
+whatever its op, and PDE and PDX name both PCs. Row and column words are judged
+separately. A row word and a column word rejected in the same cycle give one
+alert cycle and are counted separately.
 
 During ``ch_rst_n`` and for two ch_clk edges after its release, words are
 ignored and ``phy_alert`` and ``phy_ref_mark`` are 0.
 
-``phy_ref_mark`` is 1 for exactly one ch_clk cycle per tREFI, 4 to 7 ch_clk
-cycles after the start of the window of bank 0 of PC 0 in core time. It
-continues in power-down and stops while the core side is in reset.
+``phy_ref_mark`` is 1 for exactly one ch_clk cycle per tREFI, one core_clk
+cycle and 2 to 4 ch_clk cycles after the start of the window of bank 0 of PC 0
+(3 to 5 ch_clk cycles when ch_clk runs at core_clk's period). It continues in
+power-down. It stops while the core side is in reset and marks again from the
+first tREFI after core reset. A mark for a window that started before
+``core_rst_n`` fell may still appear in the 7 ch_clk cycles after it falls.
 
 Behavior at the slot and return pins
 ====================================
@@ -369,7 +374,8 @@ Conflicts
      - Round robin from the PC after the last one granted; the other waits in
        its queue in the scheduler.
    * - A row and a column command to one bank
-     - The older (smaller stamp, row first within a cycle) goes first.
+     - The older goes first, in the order of the PHY port and with the row
+       word first within a cycle.
    * - A row and a column command to different banks
      - Order is free. A column command that is due in the slot goes first.
    * - Column commands of one PC
@@ -391,14 +397,17 @@ Conflicts
    * - An activate and the tracker sweep on one SRAM word
      - The activate's read-modify-write goes first. An index at or past the
        sweep pointer reads as 0.
-   * - An AXI write and read in the same cycle
-     - The write goes first, and the read returns the written value.
+   * - An AXI write and read
+     - Of a write and a read sampled at the same cfg_clk edge, the write goes
+       first and the read returns the written value. A read that the slave
+       takes before the write's valid signals are sampled returns the old
+       value.
    * - AXI write data and a counter increment in the same cycle
      - The clear takes effect and that cycle's increment is kept, so the
        counter reads the increment.
    * - A word during a reset
      - See the reset table of the specification. ch_clk reset: ignored.
-       Core reset: rejected, alerted and counted.
+       Core reset: rejected and alerted.
    * - PDE while a refresh is pending
      - The refresh issues first. A column command sent after the PDE does not
        hold the refresh. It waits for the PDE and is then discarded as a
@@ -409,7 +418,8 @@ Conflicts
 AXI4-Lite register map
 ======================
 
-The slave takes one transfer at a time. It raises ``axi_awready`` and
+The slave takes one transfer at a time and decides on the valid signals that
+it sampled at the previous cfg_clk edge. It raises ``axi_awready`` and
 ``axi_wready`` together for one cycle once both ``axi_awvalid`` and
 ``axi_wvalid`` are 1, and ``axi_arready`` for one cycle on ``axi_arvalid``.
 Responses: OKAY (0), SLVERR (2) for an unaligned address or a write to a

@@ -366,7 +366,7 @@ may issue in cycle *t* only if every constraint below holds at *t*.
      - 2 to 63
    * - tRC
      - ACT
-     - ACT, same bank
+     - ACT, REF or RFM, same bank
      - 43
      - 16 to 127, at least tRAS + tRP
    * - tRRD
@@ -519,9 +519,11 @@ Traffic envelope
 No word is dropped when all of the following hold:
 
 * ch_clk is no faster than core_clk.
-* Each PC receives at most one column word every two ch_clk cycles, and at most
-  one row or column word per cycle in total over any 16 cycles, apart from
-  bursts that fit in its queues.
+* Each PC receives its column words no faster than one every max(2, tCCD)
+  ch_clk cycles and its row words no faster than the bank timers let them
+  issue, and at most one word per cycle in total over any 16 cycles, apart
+  from bursts that fit in its queues. Every partition of ``cseq_top`` is built
+  with ``QUEUE_DEPTH`` 8, so each queue holds 8 words.
 * Over any window of *W* ≥ 32 cycles, the four PCs of a bus receive at most
   *W* reads, and at most *W* + 4 reads since reset.
 * The host keeps every bank idle in its refresh windows (below).
@@ -559,20 +561,25 @@ start of each PC, and ``chan_pd_ctrl`` counts the bank. At a window start the
 sequencer waits until the bank has no pending command in either queue or the
 column pipeline, precharges it if it is open, and then issues REF, or RFM with
 the row that the tracker gave for that bank. The bank is then busy for tRFC.
-Host row commands to the bank wait while its refresh is pending.
+Host row commands to the bank wait while its refresh is pending, also once
+its window has ended.
 
 The host must keep bank *k* of PC *p* idle from *W*\ :sub:`start` − 24 to
 *W*\ :sub:`start` + REF_WIN, in ch_clk cycles at the PHY port, where
 *W*\ :sub:`start` is the window start seen by the host. The 24 cycles cover the
 queue and synchronizer delay and the crossing uncertainty. REF_WIN must be at
-least tRTP + tWR + tRP + tRFC + 8.
+least tRTP + tWR + tRP + tRFC + 8. It must also cover the time in which the PC
+issues the row words pending at the window start and the bank's column
+commands ahead of the refresh, because a refresh later than REF_WIN is counted
+as a protocol error even when the host kept the idle span.
 
-The host sees the schedule on ``phy_ref_mark``: a one-cycle ch_clk pulse at the
-start of every tREFI (bank 0 of PC 0), 4 to 7 ch_clk cycles after the window
-start in core time (the ``ref_tick`` port register, a toggle, a two-flop
-synchronizer and the output register). The host resynchronizes its window count on every mark, so
-a clock difference between ch_clk and core_clk never accumulates over more than
-one tREFI.
+The host sees the schedule on ``phy_ref_mark``, a one-cycle ch_clk pulse for
+the window of bank 0 of PC 0 in every tREFI. The window start is carried from
+core_clk as a toggle, through a two-flop synchronizer and the output register
+(*Kythnos-CSEQ interface*, section Behavior at the PHY port, gives the pulse's
+position). The host resynchronizes its window count on every mark, so a clock
+difference between ch_clk and core_clk never accumulates over more than one
+tREFI.
 
 .. list-table::
    :header-rows: 1
@@ -601,14 +608,14 @@ where the SRAM address is ``index[8:1]`` and ``index[0]`` selects the low
 next with the selected count plus one (saturating at 65535). Activates wait in
 a four-entry input FIFO.
 
-When the new count reaches ``TRK_THRESHOLD``, the tracker asks for a targeted
-refresh of the row on ``trr{pc}_vld``, ``trr{pc}_bank`` and ``trr{pc}_row``,
-and writes the count back as 0. The partition keeps one pending target per
-bank and shows which banks have one on ``trr{pc}_pend[15:0]``. If the bank
-already has a target pending, the tracker sends nothing and writes the count
-back as ``TRK_THRESHOLD`` − 1, so the next activate that maps to it tries again.
-A pending target is used at the bank's next refresh window (RFM in place of
-REF).
+When the new count reaches or passes ``TRK_THRESHOLD``, the tracker asks for a
+targeted refresh of the row on ``trr{pc}_vld``, ``trr{pc}_bank`` and
+``trr{pc}_row``, and writes the count back as 0. The partition keeps one
+pending target per bank and shows which banks have one on
+``trr{pc}_pend[15:0]``. If the bank already has a target pending, the tracker
+sends nothing and writes the count back as ``TRK_THRESHOLD`` − 1, so the next
+activate that maps to it tries again. A pending target is used at the bank's
+next refresh window (RFM in place of REF).
 
 The table is cleared after core reset and then once every ``TRK_CLEAR``
 refresh intervals (tREFI). A sweep writes zeros through the SRAM in cycles that
@@ -669,7 +676,9 @@ like PDE. ``chan_pd_ctrl`` sees the exit request through a synchronizer,
 opens the core_clk gates, and each sequencer issues PDX, then waits tXP. When
 both PCs have issued PDX, ``pd_state`` returns to 0. After PDE the next command
 to each PC must be PDX. Other words that reach a sequencer in power-down are
-discarded and counted as ``perr``.
+discarded and counted as ``perr``, and so is a PDX that reaches a PC that is
+not in power-down. That happens when a channel reset clears one PC's PDE while
+the other PC's has issued.
 
 Refresh continues in power-down. At each window start of PC *p*,
 ``chan_pd_ctrl`` opens PC *p*'s gate, the sequencer issues REF or RFM (every
@@ -814,9 +823,9 @@ What each reset alone does:
      - Channel *i*'s ch_clk logic: port registers, decoders, queue write
        pointers, event counts, ``phy_alert``
      - Channel *i*'s queues are cleared and both PCs' banks marked lost. Commands
-       already in the column pipeline and granted reads complete. The core
-       side's event baselines follow the counts to 0, so the top's counters
-       stay exact. Other channels are untouched.
+       already in the column pipeline and granted reads complete. Events
+       judged in the last four ch_clk cycles before ``ch_rst_n{i}`` falls may
+       be missed by the top's counters. Other channels are untouched.
      - From the third ch_clk rising edge after ``ch_rst_n{i}`` rises. Words
        before then are ignored and not counted.
    * - ``core_rst_n``
@@ -826,8 +835,10 @@ What each reset alone does:
        window starts again) and the divider, so cfg_clk stops
      - Every queue is cleared. While the core side is in reset, as seen in
        ch_clk through a synchronizer, each partition refuses every non-NOP
-       word, raises ``phy_alert`` and counts it as a drop. The ch_clk event
-       counts keep running. AXI accepts nothing while cfg_clk is stopped.
+       word and raises ``phy_alert``. The event counters restart at 0 when
+       core reset ends and count the drops judged after the core side has
+       left reset. Words refused while it is in reset are alerted but not
+       counted. AXI accepts nothing while cfg_clk is stopped.
      - PHY words from the third ch_clk edge after the partition's core reset
        ends as seen in ch_clk, at most 5 ch_clk cycles after the top's
        ``core_rst_n`` release completes. AXI from the first cfg_clk edge.
@@ -847,12 +858,12 @@ and is changed only by accepted AXI writes. ``top_cfg_dist`` carries copies to
 every partition through two pipeline registers, and the partition registers
 them at its port. The copies' clock runs for the two edges after each write or
 reset cycle, which are exactly the edges that carry a change down the two
-stages, so the copy depth and the rule below are unchanged.
-A new timer value applies to every constraint that starts 6 or more cycles
-after the write reaches the register file, and never to one that started
-before the write response. RL, tCCD and TRK_CLEAR are changed only while no
-column commands are in flight and the tracker sweep is idle, and the host sets
-the core dies' read latency to the same RL. A read keeps the spacing and return
+stages, so the copy depth and the rule below are unchanged. A new timer value
+applies to every constraint that starts 6 or more cycles after the write
+reaches the register file, and never to one that started before ``axi_bvalid``
+of the write rises. RL, tCCD and TRK_CLEAR are changed only while no column
+commands are in flight and the tracker sweep is idle, and the host sets the
+core dies' read latency to the same RL. A read keeps the spacing and return
 cycle that it was granted with, so a new RL or tCCD under traffic could break
 the order of the return bus or the tCCD after a write (the partition's
 assertion ``read_at_head`` fires on such a change).
@@ -934,9 +945,10 @@ have issued PDE and no exit request is pending, from SLEEP to WAKE on the exit
 request, and from WAKE to RUN when both PCs have issued PDX. The exit request
 is a ch_clk level, set by an accepted PDX and cleared by an accepted PDE. A
 PDX accepted in power-down is written into the queues one cycle later, and the
-word right after it is still judged as in power-down. The root gates also open
-for a pending refresh, a targeted refresh request, either reset, and while a
-sequencer's slot, protocol-error or refresh-done register is nonzero. The
+word right after it is still judged as in power-down. The word after that is
+judged as outside power-down. The root gates also open for a pending refresh,
+a targeted refresh request, either reset, and while a sequencer's slot,
+protocol-error or refresh-done register is nonzero. The
 tRFC copy is loaded one cycle after each refresh and handed back to the
 sequencer at the first edge after its gate reopens.
 
@@ -984,14 +996,17 @@ cycle after core reset reaches every partition.
 Register file
 -------------
 
-AW and W are taken together. AR is taken only when no write is ready, so a
-write in the same cycle goes first. The transfer to the register file is done
-in the cycle after the request is seen, and the acknowledge follows with data
-and response registered. Unaligned addresses are checked first, then unmapped
-ones. Unmapped reads return 0. A write to an EVT register sets both counters to
-that cycle's increment. A transfer caught by a core reset (cfg_clk stops while
-the request is held) is carried out again after the reset, and the master
-still sees one response.
+AW and W are taken together. The slave decides on the valid signals in its port
+registers, and a write wins over a read that sits there at the same time
+(*Kythnos-CSEQ interface*, section Conflicts). The transfer to the register
+file is done in the cycle after the request is seen, and the acknowledge
+follows with data and response registered. Unaligned addresses are checked
+first, then unmapped ones. Unmapped reads return 0. A write to an EVT register
+sets both counters to that cycle's increment. A write whose handshake comes
+before ``core_rst_n`` falls has already reached the register file, so after the
+reset its register holds either the written value or its reset value, and the
+master gets one OKAY either way. A transfer whose handshake waits for cfg_clk
+to start again is carried out after the reset.
 
 The configuration registers and the event counters take a clock that is
 enabled in reset, in the cycle of a write, while a port count differs from
