@@ -329,9 +329,10 @@ ACT, at least tRC before that bank's next REF, and both queue pointers of a
 PC cross in equal synchronizers. Sign-off rejects a bench that reaches inside
 the design, and the netlists have no such names, so these forces stand in
 ``tb/cseq_tb_force.sv``, a second top that only ``make bench-forced``
-compiles, in the four-state simulator on the RTL. The run fails when that
-top is missing. The force on a synchronizer holds its output at the old
-value from the edge at which it would change, so that the row pointer
+compiles, in the four-state simulator on the RTL. CI runs it on every landing
+as part of ``make bench-checks``. The run fails when that top is missing. The
+force on a synchronizer holds its output at the old value from the edge at
+which it would change, so that the row pointer
 arrives in the core domain one or two cycles after the column pointer that
 moved on the same ch_clk edge.
 
