@@ -1162,7 +1162,6 @@ module cseq_tb;
     exit_at_txp(15);
     exit_at_txp(6);
     exit_pc_ahead();
-    exit_read_ahead();
     u_axi.set_field(F_TXP, 8);
     check_all_counters();
   endtask
@@ -1367,127 +1366,6 @@ module cseq_tb;
              skew_count[1], skew_count[2], skew_count[0], skew_count[3], rfms);
     drain(100);
     u_axi.set_field(F_THRESHOLD, 1000);
-  endtask
-
-  // One channel of each pair leaves power-down while the other stays down,
-  // with an ACT and a read to one PC in the second word behind the PDX and an
-  // ACT and a burst of writes to the other PC right after. The writes reach
-  // the other PC's column queue in consecutive cycles, and each one holds its
-  // row queue for a cycle, so its PDX issues three or more cycles after the
-  // first PC's. The read waits for its ACT to leave the row queue, so its
-  // request reaches the partition's port three cycles after the ACT issues,
-  // when the tracker's port register is empty again. At tXP 2 the top then
-  // still sees both channels of the pair in power-down, and only the request
-  // itself can open the bus's port gate.
-  task automatic exit_read_ahead();
-    int channel[4], reader[4];
-    int bank[4][2];
-    int at, p, skew, found, writes, reads;
-    int skew_min, skew_max;
-    longint start, exit_hc[4];
-    u_axi.set_field(F_TXP, 2);
-    wait_core(12);
-    all_modes(HOST_SCRIPT);
-
-    // Bus b wakes channel 2b or 2b + 1, reading on PC 0 for buses 0 and 1
-    for (int b = 0; b < 4; b++) begin
-      channel[b] = 2 * b + b % 2;
-      reader[b] = b / 2;
-      push_word(channel[b] ^ 1, row_word(ROW_PDE, 0, 0, 0), '0);
-    end
-    wait_scripts();
-    for (int b = 0; b < 4; b++)
-      wait_pd(channel[b] ^ 1, 1, 400);
-    wait_core(16);
-    for (int b = 0; b < 4; b++)
-      port_state[channel[b] ^ 1] = PORT_POWERDOWN;
-    skew_min = 1000;
-    skew_max = 0;
-    reads = 0;
-    for (int b = 0; b < 4; b++)
-      reads -= rd_issued[2 * channel[b] + reader[b]];
-
-    for (writes = 4; writes <= 6; writes++) begin
-      for (int b = 0; b < 4; b++)
-        plan(channel[b], 0, make_word(row_word(ROW_PDE, 0, 0, 0), '0));
-      run_plans();
-      for (int b = 0; b < 4; b++)
-        wait_pd(channel[b], 1, 400);
-      wait_core(16);
-
-      // Exit 50 cycles after a window start of PC 0, with both gates closed
-      for (int b = 0; b < 4; b++) begin
-        port_state[channel[b]] = PORT_POWERDOWN;
-        exit_hc[b] = 0;
-        for (int k = 0; k < 16; k++) begin
-          start = next_window_start(channel[b], 0, k, 30);
-          if (start != 0 && (exit_hc[b] == 0 || start + 50 < exit_hc[b]))
-            exit_hc[b] = start + 50;
-        end
-        for (int pc = 0; pc < 2; pc++) begin
-          found = 0;
-          for (int k = 0; k < 16 && !found; k++)
-            if (!busy(channel[b], pc, (k + writes) % 16, host_hc[channel[b]], exit_hc[b] + 120)) begin
-              bank[b][pc] = (k + writes) % 16;
-              found = 1;
-            end
-          if (!found)
-            fail($sformatf("powerdown: bench found no free bank of PC%0d for the exit", 2 * channel[b] + pc));
-        end
-        at = int'(exit_hc[b] - host_hc[channel[b]]) - 1;
-        if (at < 2) begin
-          fail($sformatf("powerdown: bench left no time for the exit of channel %0d", channel[b]));
-          continue;
-        end
-
-        // PDX, then the read with its ACT, then the writes
-        plan(channel[b], at, make_word(row_word(ROW_PDX, 0, 0, 0), '0));
-        plan(channel[b], at + 2, with_state(make_word(row_word(ROW_ACT, reader[b], bank[b][reader[b]], 800 + writes),
-                                                      col_word(COL_RD, reader[b], bank[b][reader[b]], writes, 0)),
-                                            PORT_OPEN));
-        plan(channel[b], at + 3, make_word(row_word(ROW_ACT, 1 - reader[b], bank[b][1 - reader[b]], 900 + writes), '0));
-        for (int w = 0; w < writes; w++)
-          plan(channel[b], at + 3 + w, make_word('0, col_word(COL_WR, 1 - reader[b], bank[b][1 - reader[b]], w,
-                                                              16'h00ff << w)));
-      end
-      run_plans();
-      for (int b = 0; b < 4; b++)
-        wait_pd(channel[b], 0, 200);
-      wait_core(4);
-
-      for (int b = 0; b < 4; b++) begin
-        p = 2 * channel[b] + reader[b];
-        skew = int'(last_pdx_cyc[p ^ 1] - last_pdx_cyc[p]);
-        if (pdx_next_cmd[p] != SLOT_ACT || pdx_next_gap[p] != 2)
-          fail($sformatf("powerdown: PC%0d: first command after PDX was %0d after %0d cycles, expected the ACT at tXP 2",
-                         p, pdx_next_cmd[p], pdx_next_gap[p]));
-        if (skew < 3)
-          fail($sformatf("powerdown: PC%0d issued its PDX %0d cycles after PC%0d, expected 3 or more", p ^ 1, skew, p));
-        if (skew < skew_min)
-          skew_min = skew;
-        if (skew > skew_max)
-          skew_max = skew;
-      end
-      drain(100);
-    end
-
-    // The other channels come up
-    for (int b = 0; b < 4; b++)
-      push_word(channel[b] ^ 1, row_word(ROW_PDX, 0, 0, 0), '0);
-    wait_scripts();
-    for (int b = 0; b < 4; b++)
-      port_state[channel[b] ^ 1] = PORT_UNSURE;
-    for (int b = 0; b < 4; b++)
-      wait_pd(channel[b] ^ 1, 0, 200);
-    wait_core(16);
-    for (int b = 0; b < 4; b++)
-      port_state[channel[b] ^ 1] = PORT_OPEN;
-    for (int b = 0; b < 4; b++)
-      reads += rd_issued[2 * channel[b] + reader[b]];
-    if (reads != 12)
-      fail($sformatf("powerdown: %0d reads issued after the exits with a read ahead, expected 12", reads));
-    $display("powerdown: 12 exits at tXP 2 with a read behind the ACT of one PC, the other PC's PDX %0d to %0d cycles later; %0d reads issued",
-             skew_min, skew_max, reads);
   endtask
 
   // Resets
@@ -3211,6 +3089,132 @@ module cseq_tb;
     $display("forced: ACT and read in one word with the row pointer 1 or 2 cycles late");
   endtask
 
+  // One channel of each pair leaves power-down while the other stays down,
+  // with an ACT and a read to one PC in the second word behind the PDX and
+  // an ACT to the other PC right after. The exit is placed within a cycle of
+  // a window start of the reading PC, whose gate the refresh opens two cycles
+  // early, and the other PC's row pointer is held one cycle in its
+  // synchronizer, so that PC issues its PDX three cycles after the reading
+  // PC. The read's request then reaches the partition's port while the top
+  // still sees both channels of the pair in power-down, and only the request
+  // itself can open the bus's port gate.
+  task automatic exit_read_ahead();
+    int channel[4], reader[4];
+    int bank[4][2];
+    int at, p, skew, found, offset, reads;
+    int skew_min, skew_max;
+    longint start, exit_hc[4];
+    u_axi.set_field(F_TXP, 2);
+    wait_core(12);
+    all_modes(HOST_SCRIPT);
+
+    // Bus b wakes channel 2b or 2b + 1, reading on PC 0 for buses 0 and 1
+    for (int b = 0; b < 4; b++) begin
+      channel[b] = 2 * b + b % 2;
+      reader[b] = b / 2;
+      push_word(channel[b] ^ 1, row_word(ROW_PDE, 0, 0, 0), '0);
+    end
+    wait_scripts();
+    for (int b = 0; b < 4; b++)
+      wait_pd(channel[b] ^ 1, 1, 400);
+    wait_core(16);
+    for (int b = 0; b < 4; b++)
+      port_state[channel[b] ^ 1] = PORT_POWERDOWN;
+    skew_min = 1000;
+    skew_max = 0;
+    reads = 0;
+    for (int b = 0; b < 4; b++)
+      reads -= rd_issued[2 * channel[b] + reader[b]];
+
+    for (offset = -1; offset <= 1; offset++) begin
+      for (int b = 0; b < 4; b++)
+        plan(channel[b], 0, make_word(row_word(ROW_PDE, 0, 0, 0), '0));
+      run_plans();
+      for (int b = 0; b < 4; b++)
+        wait_pd(channel[b], 1, 400);
+      wait_core(16);
+
+      // Exit around a window start of the reading PC
+      for (int b = 0; b < 4; b++) begin
+        port_state[channel[b]] = PORT_POWERDOWN;
+        exit_hc[b] = 0;
+        for (int k = 0; k < 16; k++) begin
+          start = next_window_start(channel[b], reader[b], k, 30);
+          if (start != 0 && (exit_hc[b] == 0 || start + offset < exit_hc[b]))
+            exit_hc[b] = start + offset;
+        end
+        for (int pc = 0; pc < 2; pc++) begin
+          found = 0;
+          for (int k = 0; k < 16 && !found; k++)
+            if (!busy(channel[b], pc, (k + offset + 5) % 16, host_hc[channel[b]], exit_hc[b] + 120)) begin
+              bank[b][pc] = (k + offset + 5) % 16;
+              found = 1;
+            end
+          if (!found)
+            fail($sformatf("forced: bench found no free bank of PC%0d for the exit", 2 * channel[b] + pc));
+        end
+        at = int'(exit_hc[b] - host_hc[channel[b]]) - 1;
+        if (at < 2) begin
+          fail($sformatf("forced: bench left no time for the exit of channel %0d", channel[b]));
+          continue;
+        end
+
+        // PDX, then the read with its ACT, then the other PC's ACT
+        plan(channel[b], at, make_word(row_word(ROW_PDX, 0, 0, 0), '0));
+        plan(channel[b], at + 2, with_state(make_word(row_word(ROW_ACT, reader[b], bank[b][reader[b]], 805 + offset),
+                                                      col_word(COL_RD, reader[b], bank[b][reader[b]], 5 + offset, 0)),
+                                            PORT_OPEN));
+        plan(channel[b], at + 3, make_word(row_word(ROW_ACT, 1 - reader[b], bank[b][1 - reader[b]], 905 + offset), '0));
+        hold_pc[channel[b]] = 1 - reader[b];
+        hold_cycles[channel[b]] = 1;
+        hold_done[channel[b]] = 0;
+        hold_armed[channel[b]] = 1;
+      end
+      run_plans();
+      for (int b = 0; b < 4; b++)
+        wait_pd(channel[b], 0, 200);
+      wait_core(4);
+
+      for (int b = 0; b < 4; b++) begin
+        p = 2 * channel[b] + reader[b];
+        skew = int'(last_pdx_cyc[p ^ 1] - last_pdx_cyc[p]);
+        if (hold_done[channel[b]] != 1)
+          fail($sformatf("forced: ch%0d: the row pointer of PC%0d was held %0d cycles at the exit, asked for 1",
+                         channel[b], p ^ 1, hold_done[channel[b]]));
+        if (pdx_next_cmd[p] != SLOT_ACT || pdx_next_gap[p] != 2)
+          fail($sformatf("forced: PC%0d: first command after PDX was %0d after %0d cycles, expected the ACT at tXP 2",
+                         p, pdx_next_cmd[p], pdx_next_gap[p]));
+        if (skew < 3)
+          fail($sformatf("forced: PC%0d issued its PDX %0d cycles after PC%0d, expected 3 or more", p ^ 1, skew, p));
+        if (skew < skew_min)
+          skew_min = skew;
+        if (skew > skew_max)
+          skew_max = skew;
+      end
+      drain(100);
+    end
+
+    // The other channels come up
+    for (int b = 0; b < 4; b++)
+      push_word(channel[b] ^ 1, row_word(ROW_PDX, 0, 0, 0), '0);
+    wait_scripts();
+    for (int b = 0; b < 4; b++)
+      port_state[channel[b] ^ 1] = PORT_UNSURE;
+    for (int b = 0; b < 4; b++)
+      wait_pd(channel[b] ^ 1, 0, 200);
+    wait_core(16);
+    for (int b = 0; b < 4; b++)
+      port_state[channel[b] ^ 1] = PORT_OPEN;
+    for (int b = 0; b < 4; b++)
+      reads += rd_issued[2 * channel[b] + reader[b]];
+    if (reads != 12)
+      fail($sformatf("forced: %0d reads issued after the exits with a read ahead, expected 12", reads));
+    $display("forced: 12 exits at tXP 2 with a read behind the ACT of one PC, the other PC's PDX %0d to %0d cycles later; %0d reads issued",
+             skew_min, skew_max, reads);
+    u_axi.set_field(F_TXP, 8);
+    check_all_counters();
+  endtask
+
   task automatic run_forced();
     do_reset();
     all_modes(HOST_SCRIPT);
@@ -3221,6 +3225,8 @@ module cseq_tb;
     end
     if (step_on("pointer_skew"))
       pointer_skew();
+    if (step_on("read_ahead"))
+      exit_read_ahead();
     if (step_on("target_at_ref"))
       target_at_refresh();
   endtask
