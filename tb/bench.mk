@@ -74,8 +74,8 @@ bench-port-gate-check:
 	grep -q '^BENCH FAIL: PC[0-9]*: REF of bank [0-9]*, but target row [0-9]* has been pending since cycle' $(BENCH_PORT_GATE_DIR)/spoiled.log
 	@echo "bench-port-gate-check: passes on the RTL, fails on the port gates without the activate term"
 
-# Read-gate check of the bench: the powerdown run must pass on the RTL and fail
-# on a copy whose bus port gates do not open for a read request at a partition port
+# Read-gate check of the bench: the forced run must pass on the RTL and fail on
+# a copy whose bus port gates do not open for a read request at a partition port
 
 BENCH_READ_GATE_DIR ?= $(BUILD)/bench_read_gate_check
 
@@ -87,9 +87,11 @@ bench-read-gate-check:
 	printf '%s\n' $(sort $(wildcard rtl/sim/*.sv)) $(TOP_RTL) > $(BENCH_READ_GATE_DIR)/rtl.f
 	sed 's|^rtl/top/top_clk_rst.sv$$|$(BENCH_READ_GATE_DIR)/top_clk_rst.sv|' $(BENCH_READ_GATE_DIR)/rtl.f > $(BENCH_READ_GATE_DIR)/spoiled.f
 	grep -qx '$(BENCH_READ_GATE_DIR)/top_clk_rst.sv' $(BENCH_READ_GATE_DIR)/spoiled.f
-	$(BENCH_SIMULATE) -f $(BENCH_READ_GATE_DIR)/rtl.f -f tb/bench.f --top cseq_tb +test=powerdown > $(BENCH_READ_GATE_DIR)/rtl.log 2>&1 || true
+	$(BENCH_SIMULATE) -f $(BENCH_READ_GATE_DIR)/rtl.f -f tb/bench.f tb/cseq_tb_force.sv --top cseq_tb --top cseq_tb_force \
+	    +test=forced > $(BENCH_READ_GATE_DIR)/rtl.log 2>&1 || true
 	grep -q '^BENCH PASS' $(BENCH_READ_GATE_DIR)/rtl.log
-	$(BENCH_SIMULATE) -f $(BENCH_READ_GATE_DIR)/spoiled.f -f tb/bench.f --top cseq_tb +test=powerdown > $(BENCH_READ_GATE_DIR)/spoiled.log 2>&1 || true
+	$(BENCH_SIMULATE) -f $(BENCH_READ_GATE_DIR)/spoiled.f -f tb/bench.f tb/cseq_tb_force.sv --top cseq_tb --top cseq_tb_force \
+	    +test=forced > $(BENCH_READ_GATE_DIR)/spoiled.log 2>&1 || true
 	grep -q '^BENCH FAIL: PC[0-9]*: column op 1 bank [0-9]* (command [0-9]*) never reached the slot' $(BENCH_READ_GATE_DIR)/spoiled.log
 	@echo "bench-read-gate-check: passes on the RTL, fails on the port gates without the request term"
 
