@@ -237,11 +237,12 @@ testbench ran on the new RTL in run ``bench_top4``.
        least one exit of each channel). ``make bench-port-gate-check``
        requires the run to pass on the RTL and to fail on a copy without the
        ``act_vld`` term, where the ACT of the PC ahead is lost at 20 of the
-       28 exits. The same holds for a read request since release 1.3: a
-       burst of writes holds one PC's PDX 3 to 5 cycles back while the other
-       PC's read reaches its port, and ``make bench-read-gate-check`` requires
-       the run to fail on a copy without the ``rsv_req_vld`` term, where the
-       read never reaches its slot.
+       28 exits. The same holds for a read request: in the ``forced`` run a
+       row pointer synchronizer held one cycle puts one PC's PDX 3 cycles
+       behind the other's while that PC's read reaches its port, and
+       ``make bench-read-gate-check`` requires that run to fail on a copy
+       without the ``rsv_req_vld`` term, where the read never reaches its
+       slot.
 
 Review of the later changes
 ===========================

@@ -12,8 +12,8 @@ the ``forced`` run also drives ports inside the partitions (see Runs).
 The bench in ``tb/`` is release 1.0's. Release 1.1 applies its changes to a
 copy of the sources (``eco/``): the read behind a PDE and the broken window of
 an open bank, with the fix they show, and the exits at tXP 2 of
-``powerdown``. A later patch adds the exits of ``powerdown`` in which a read
-reaches the partition's port ahead of the other PC's PDX. This document
+``powerdown``. A later patch adds the exits in which a read reaches the
+partition's port ahead of the other PC's PDX. This document
 describes the bench of the patched copy.
 ``make eco-bench-checks`` runs the bench's checks on spoiled RTL in the copy,
 and any other bench target, ``bench-rtl`` among them, runs there with
@@ -177,13 +177,7 @@ Runs
        PDX one or two cycles ahead of the other. Each PC activates a row once
        before the PDE and again right behind the PDX, so the ACT of the PC
        ahead reaches the partition's port while the top still sees both
-       channels of the pair in power-down. Then the same channels leave
-       power-down three more times at tXP 2, clear of both PCs' windows, with
-       an ACT and a read to one PC (PC 0 on channels 0 and 3, PC 1 on 4 and
-       7) in the second word behind the PDX, and an ACT and a burst of four,
-       five or six writes to the other PC right after it, so that the read's
-       request reaches the partition's port while the top still sees the pair
-       in power-down
+       channels of the pair in power-down
      - STATUS over AXI; the refresh goes ahead of the waiting PDE and all
        channels then enter power-down; the read behind a PDE holds neither
        the refresh nor the PDE, never reaches the slot and counts one
@@ -193,9 +187,7 @@ Runs
        the PDX. At tXP 2, the PC ahead is exactly one cycle ahead in at least
        one exit of each channel, and each ACT behind a PDX completes a pair
        on an unused tracker entry, so its bank's next window must carry RFM
-       with its row (56 RFM in all). In the exits with a read, the reading
-       PC's ACT issues exactly tXP after its PDX, the other PC's PDX at least
-       3 cycles after that PDX, and all 12 reads reach their slots
+       with its row (56 RFM in all)
    * - ``resets``
      - Random traffic throughout. Each ``ch_rst_n{i}`` alone in turn, with a
        NOP word of bad parity at the second edge after the release and the
@@ -307,12 +299,21 @@ Runs
      - Not in the run list (see below). On all channels, an ACT and a read of
        one bank in one word while the row queue's write pointer synchronizer
        output is held 1 cycle (channels 0 to 3) or 2 cycles (channels 4 to
-       7) longer than the column queue's (``pointer_skew``). Then at REF_INT
-       64 and REF_WIN 48, a targeted refresh driven for one cycle on each
-       PC's ``trr`` port of its partition, from 4 cycles before to 11 cycles
+       7) longer than the column queue's (``pointer_skew``). Then at tXP 2,
+       one channel of each pair (0, 3, 4 and 7) leaves power-down three times
+       while the other channel stays down, from 1 cycle before to 1 cycle
+       after a window start of the reading PC (PC 0 on channels 0 and 3, PC 1
+       on 4 and 7), with an ACT and a read to that PC in the second word
+       behind the PDX and an ACT to the other PC right after, whose row
+       pointer synchronizer output is held 1 cycle (``read_ahead``). Then at
+       REF_INT 64 and REF_WIN 48, a targeted refresh driven for one cycle on
+       each PC's ``trr`` port of its partition, from 4 cycles before to 11 cycles
        after the window start of one bank, a different cycle on each PC
        (``target_at_ref``)
-     - Each read reaches its slot after its ACT. Each target shows on
+     - Each read reaches its slot after its ACT. In ``read_ahead``, the
+       reading PC's ACT issues exactly tXP after its PDX, the other PC's PDX
+       at least 3 cycles after that PDX, and all 12 reads reach their slots.
+       Each target shows on
        ``trr{pc}_pend`` and is used as RFM of its row in that window or the
        bank's next one, so a target lost as its bank's REF issues fails as a
        REF with the target pending
@@ -395,7 +396,7 @@ below.
    wait for a refresh and tRFC, so the channel cannot be in power-down yet
    and the port accepts the read. The sequencer must then discard and count
    it, as the conflict table gives for a column command after a PDE. The
-   exits at tXP 2 of ``powerdown`` send ACTs, reads and writes from the
+   exits at tXP 2 of ``powerdown`` and ``forced`` send ACTs and reads from the
    second word behind a PDX that the port accepts in power-down. The word
    right after such a PDX is still judged as in power-down, and the port
    accepts the later ones (*Kythnos-CSEQ design specification*, Power-down
@@ -723,41 +724,47 @@ A read request opens the port gate in the same way, through its own valid, but
 in those exits it never has to. A request can only follow an ACT of its PC
 behind the PDX. While the tracker's port register still holds that ACT, the
 gate is open anyway, and one cycle later the top already sees the channel up
-when the other PC is at most two cycles behind. The exits with a read at the
-end of ``powerdown`` hold the other PC back further. The writes to the other
-PC reach its column queue in consecutive cycles, and each one holds its row
-queue for a cycle (*Kythnos-CSEQ design specification*, Data flow and
-latency), so its PDX issues 3 to 5 cycles after the reading PC's, and the top
-sees the pair in power-down until two cycles after that. The read travels in
-one word with its ACT, so it waits in the column queue until the ACT has left
-the row queue, and its request reaches the partition's port three cycles after
-the ACT issues, when the tracker's port register is empty again. The run fails
-unless the reading PC's ACT issues exactly tXP after its PDX, the other PC's
-PDX comes at least 3 cycles after that, and all 12 reads reach their slots. In
-a simulation of the patched copy, made once by hand with a probe on the port
-gates' enables, each of the 12 requests was the only term that held its gate
-open. A read lost there never reaches its slot, since the scheduler never
-grants it, and the column commands of its PC then wait behind it.
+when the other PC is at most two cycles behind. The ``read_ahead`` step of
+the ``forced`` run needs the other PC three or more cycles behind. No legal
+traffic gives that on this design, because a PDX is written into both PCs'
+row queues on one ch_clk edge and a burst of column words to the other PC
+does not delay its PDX. The step therefore places the exit at a window start of
+the reading PC, whose gate the refresh opens two cycles early, and holds the
+other PC's row pointer synchronizer output for one cycle. The two pointers
+cross in separate synchronizers, so that spread can occur in silicon
+(*Kythnos-CSEQ design specification*, Order between the two queues). The
+other PC's PDX then issues exactly 3 cycles after the reading PC's for exits
+from 1 cycle before to 1 cycle after the window start, and the top sees the
+pair in power-down until two cycles after that. The read travels in one word
+with its ACT, so it waits in the column queue until the ACT has left the row
+queue, and its request reaches the partition's port three cycles after the
+ACT issues, when the tracker's port register is empty again. The step fails
+unless the hold took place, the reading PC's ACT issues exactly tXP after its
+PDX, the other PC's PDX comes at least 3 cycles after that, and all 12 reads
+reach their slots. A read lost at the gate never reaches its slot, since the
+scheduler never grants it, and the column commands of its PC then wait behind
+it. With the hold left out, every exit fails the skew check::
 
-``make bench-read-gate-check`` runs ``powerdown`` in the four-state simulator
-on the RTL, where it must pass, and on a copy of ``top_clk_rst`` whose port
+    BENCH FAIL: forced: PC1 issued its PDX 2 cycles after PC0, expected 3 or more
+
+``make bench-read-gate-check`` runs ``forced`` in the four-state simulator on
+the RTL, where it must pass, and on a copy of ``top_clk_rst`` whose port
 gates' enable lacks the ``rsv_req_vld`` term, where it must fail. It also
 requires that the copy differs from the RTL in exactly one line. On that copy
-the request is lost at the first exit with a read on all four buses, and
-the first failure is::
+the request is lost at the first exit on all four buses, and the first
+failure is::
 
-    BENCH FAIL: PC0: column op 1 bank 4 (command 1426) never reached the slot
+    BENCH FAIL: PC0: column op 1 bank 5 (command 6) never reached the slot
 
-With the bench from before these exits, ``powerdown`` passes on that copy and
-the target fails.
+Every other run, and every other step of ``forced``, passes on that copy.
 
 The ``order`` run adds no check of its own. It feeds the core-die model and the
 reference model, whose checks above already failed once.
 
 Each step of ``sequencer`` and ``forced`` fails on the RTL of commit d3dad10
 (release 1.3), run alone with ``+step`` in the four-state simulator, while the
-eleven other runs pass there. Every step shows a different fault of that
-RTL:
+eleven other runs pass there. Every step but ``read_ahead`` shows a different
+fault of that RTL:
 
 .. list-table::
    :header-rows: 1
@@ -787,7 +794,10 @@ after the ACT shows the fault, because the cycles that the writes take
 depend on where their stream starts against the ACT's tRCD. This is why the
 step runs at four starts. In ``pointer_skew`` the
 channels with a 1-cycle hold pass on that RTL, whose sequencer holds a column
-dispatch for one cycle of row pointer arrival.
+dispatch for one cycle of row pointer arrival. The ``read_ahead`` step is a
+check of the port gates. On that RTL the other PC's PDX issues only 2 cycles
+after the reading PC's with the hold in place, so the step fails its own skew
+check and judges nothing there.
 
 Results
 =======
@@ -890,6 +900,10 @@ fails as listed under *Each check seen to fail*. ``make bench-rtl`` took
 ``sequencer`` run alone took 4.1 s in Verilator, the longest of the twelve
 (``refresh`` 3.6 s). ``make bench-forced`` takes under a second in the
 four-state simulator.
+
+With the exits with a read ahead in ``forced``, ``make bench-rtl`` took
+15.2 s for the twelve runs at two threads, ``make bench-checks`` 9.2 s, and
+sign-off's bench check passed 23 of 23 items with ``rtl_simulation_s`` 16.5.
 
 Faults found
 ============
