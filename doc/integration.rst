@@ -886,7 +886,7 @@ specification*, section Resets):
        are emptied and its banks marked lost, but reads already granted and
        commands already in the column pipeline still reach ``tsv_slot``.
        Other channels go on as before.
-     - From the third ``ch_clk{i}`` rising edge after the release
+     - From the fourth ``ch_clk{i}`` rising edge after the release
    * - ``core_rst_n``
      - Every core_clk register of both levels, and the cfg_clk divider
      - Every queue is emptied. Each channel refuses every word but NOP and

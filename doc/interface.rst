@@ -338,7 +338,7 @@ whatever its op, and PDE and PDX name both PCs. Row and column words are judged
 separately. A row word and a column word rejected in the same cycle give one
 alert cycle and are counted separately.
 
-During ``ch_rst_n`` and for two ch_clk edges after its release, words are
+During ``ch_rst_n`` and for three ch_clk edges after its release, words are
 ignored and ``phy_alert`` and ``phy_ref_mark`` are 0.
 
 ``phy_ref_mark`` is 1 for exactly one ch_clk cycle per tREFI, one core_clk

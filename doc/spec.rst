@@ -826,7 +826,7 @@ What each reset alone does:
        already in the column pipeline and granted reads complete. Events
        judged in the last four ch_clk cycles before ``ch_rst_n{i}`` falls may
        be missed by the top's counters. Other channels are untouched.
-     - From the third ch_clk rising edge after ``ch_rst_n{i}`` rises. Words
+     - From the fourth ch_clk rising edge after ``ch_rst_n{i}`` rises. Words
        before then are ignored and not counted.
    * - ``core_rst_n``
      - Every core_clk register of the top and the partitions: registers to
