@@ -301,10 +301,18 @@ below.
    sees ``core_rst_n`` high (synchronizer, its register and the top's copy).
    Windows start 4 cycles early and may end 12 cycles late at the pin, to cover
    the tick, the partition's port register and the slot registers.
-#. ``phy{i}_ref_mark`` may come 1 to 8 core cycles after the window start of
-   bank 0 of PC 0. The stated 4 to 7 ch_clk cycles fit inside this. The range
-   is wider than they need because a mark that follows a new REF_INT anchors
-   the schedule itself (reading 11).
+#. Every ``phy{i}_ref_mark`` is compared with the window start of bank 0 of
+   PC 0 in the core-die model's schedule, which is the cycle in which that
+   window's tick sits in the partition's ``ref_tick`` port register. The mark
+   must rise one core_clk cycle and 2 to 4 ch_clk cycles after the start of
+   that cycle (3 to 5 ch_clk cycles at equal periods), with 10 ps of slack for
+   the simulator's rounding of the clock periods. Every tREFI must have
+   exactly one mark. A missing mark is found at the channel's next mark, when
+   ``core_rst_n`` falls, and at the end of the run. A tREFI whose mark would
+   come while the channel is in ch_clk reset or in the test-mode phase may
+   have none. A mark for a window that started before ``core_rst_n`` fell may
+   still come in the next 7 ch_clk cycles, and any other mark during core
+   reset fails.
 #. Core reset reaches the partitions' port registers at the second core_clk
    edge after ``core_rst_n`` falls (the synchronizer asserts at once, then
    ``core_rst_sync`` and the port register each take an edge). The
@@ -356,10 +364,11 @@ below.
    (*Kythnos-CSEQ design specification*, Refresh). The write reaches the
    timebase a few cycles after its response, so a window start up to 8
    cycles after the response may still see the old value. The bench places
-   the first mark after the write for both cases, requires it 1 to 8 cycles
-   after one of them, and anchors the schedule on it. Until that mark the
-   hosts send no traffic and refreshes are not checked, and for REF_WIN + 24
-   cycles after it any refresh is accepted.
+   the window start of bank 0 for both cases, requires the first mark after
+   the write to fit one of them as reading 3 gives, and takes that start as
+   the schedule's anchor. Until that mark the hosts send no traffic and
+   refreshes are not checked, and for REF_WIN + 24 cycles after it any
+   refresh is accepted.
 #. The host keeps each bank idle from 32 cycles before its window start to 8
    cycles after its end, wider than the 24 cycles and window that the
    specification asks for. A row command that waits for a bank timer holds the
@@ -670,6 +679,21 @@ the first failure is::
 
 With the bench from before these exits, ``powerdown`` passes on that copy and
 the target fails.
+
+``make bench-mark-check`` runs ``resets`` (equal periods) and ``refresh``
+(ch_clk 0.5% slower) on two copies of ``chan_phy_in`` whose mark synchronizer
+has one flop or four instead of two, so that the mark comes one ch_clk cycle
+early or two late. Each of the four runs must fail on the mark's position, and
+both runs must then pass on the RTL, which needs a mark for the first tREFI
+after every core reset. On release 1.3's RTL the spoiled runs fail with::
+
+    early copy, resets: BENCH FAIL: ch0: phy_ref_mark 2.398 ns after the window start at cycle 3517, expected 3.334 to 5.556 ns
+    early copy, refresh: BENCH FAIL: ch3: phy_ref_mark 2.334 ns after the window start at cycle 3517, expected 3.345 to 5.578 ns
+    late copy, resets: BENCH FAIL: ch0: phy_ref_mark 5.734 ns after the window start at cycle 3517, expected 3.334 to 5.556 ns
+    late copy, refresh: BENCH FAIL: ch3: phy_ref_mark 5.682 ns after the window start at cycle 3517, expected 3.345 to 5.578 ns
+
+and the RTL itself with ``BENCH FAIL: ch0: no phy_ref_mark for the tREFI that
+started at cycle 13`` in every run.
 
 The ``order`` run adds no check of its own. It feeds the core-die model and the
 reference model, whose checks above already failed once.

@@ -108,3 +108,49 @@ bench-rtl:
 	    echo "$$run: $$(grep -h '^BENCH' $(BENCH_RTL_DIR)/$$run.log || echo 'no verdict')"; \
 	done | tee $(BENCH_RTL_DIR)/summary.txt
 	test $$(grep -c ': BENCH PASS$$' $(BENCH_RTL_DIR)/summary.txt) -eq $(words $(BENCH_RUNS))
+
+# Mark position check of the bench: the resets run (equal periods) and the
+# refresh run (ch_clk slower) must fail on a copy whose phy_ref_mark comes one
+# ch_clk cycle early and on one whose mark comes two cycles late, and pass on
+# the RTL. The copies swap the mark's two-flop synchronizer for one of one or
+# four flops.
+
+BENCH_MARK_DIR ?= $(BUILD)/bench_mark_check
+BENCH_MARK_RUNS := resets refresh
+
+.PHONY: bench-mark-check
+bench-mark-check:
+	rm -rf $(BENCH_MARK_DIR) && mkdir -p $(BENCH_MARK_DIR)
+	printf '%s\n' $(sort $(wildcard rtl/sim/*.sv)) $(TOP_RTL) > $(BENCH_MARK_DIR)/rtl.f
+	@for copy in early:1 late:4; do \
+	    name=$${copy%:*}; stages=$${copy#*:}; \
+	    sed 's/^  cseq_sync #(.WIDTH(1)) u_mark_sync ($$/  mark_sync_stages #(.STAGES('$$stages')) u_mark_sync (/' \
+	        rtl/chan/chan_phy_in.sv > $(BENCH_MARK_DIR)/chan_phy_in_$$name.sv; \
+	    test $$(diff rtl/chan/chan_phy_in.sv $(BENCH_MARK_DIR)/chan_phy_in_$$name.sv | grep -c '^>') -eq 1 || exit 1; \
+	    printf '%s\n' '' 'module mark_sync_stages #(parameter int STAGES = 2) (' \
+	        '  input logic clk, input logic rst, input logic [0:0] d, output logic [0:0] q);' \
+	        '  logic [STAGES-1:0] stage;' \
+	        '  always_ff @(posedge clk) begin' \
+	        '    stage[0] <= d;' \
+	        '    for (int i = 1; i < STAGES; i++) stage[i] <= stage[i-1];' \
+	        '  end' \
+	        '  assign q = stage[STAGES-1];' \
+	        'endmodule' >> $(BENCH_MARK_DIR)/chan_phy_in_$$name.sv; \
+	    sed 's|^rtl/chan/chan_phy_in.sv$$|$(BENCH_MARK_DIR)/chan_phy_in_'$$name'.sv|' $(BENCH_MARK_DIR)/rtl.f \
+	        > $(BENCH_MARK_DIR)/$$name.f; \
+	    grep -qx '$(BENCH_MARK_DIR)/chan_phy_in_'$$name'.sv' $(BENCH_MARK_DIR)/$$name.f || exit 1; \
+	    for run in $(BENCH_MARK_RUNS); do \
+	        $(BENCH_SIMULATE) -f $(BENCH_MARK_DIR)/$$name.f -f tb/bench.f --top cseq_tb +test=$$run \
+	            > $(BENCH_MARK_DIR)/$$name-$$run.log 2>&1; \
+	        grep -a '^BENCH' $(BENCH_MARK_DIR)/$$name-$$run.log | sed "s/^/$$name copy, $$run: /"; \
+	        grep -aq '^BENCH FAIL: ch[0-7]: phy_ref_mark [0-9.]* ns after the window start at cycle [0-9]*, expected' \
+	            $(BENCH_MARK_DIR)/$$name-$$run.log || exit 1; \
+	    done; \
+	done
+	@for run in $(BENCH_MARK_RUNS); do \
+	    $(BENCH_SIMULATE) -f $(BENCH_MARK_DIR)/rtl.f -f tb/bench.f --top cseq_tb +test=$$run > $(BENCH_MARK_DIR)/rtl-$$run.log 2>&1; \
+	    grep -a '^BENCH' $(BENCH_MARK_DIR)/rtl-$$run.log | sed "s/^/RTL, $$run: /"; \
+	    grep -aq '^BENCH PASS' $(BENCH_MARK_DIR)/rtl-$$run.log || exit 1; \
+	done
+	@echo "bench-mark-check: fails on the marks one ch_clk cycle early and two late, passes on the RTL"
+

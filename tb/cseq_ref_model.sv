@@ -323,6 +323,106 @@ package cseq_ref_model;
     refresh_state[p][bank] = REF_NONE;
   endfunction
 
+  // Refresh marks. Each mark is judged against the window start of bank 0 of
+  // PC 0 in the core-die model's schedule, the cycle in which its tick sits in
+  // the partition's ref_tick port register: it must come one core_clk cycle and
+  // 2 to 4 ch_clk cycles after that start, and every tREFI has exactly one.
+  // Slack for the simulator's rounding of the clock periods
+  localparam real MARK_SLACK_NS = 0.01;
+
+  longint  mark_next[8];
+  longint  mark_next_anchor;
+  bit      mark_next_set;
+  realtime mark_reset_ns;
+  realtime mark_quiet_from_ns[8];
+  realtime mark_quiet_to_ns[8];
+  longint  edge_cyc;
+  realtime edge_ns;
+  real     edge_period_ns;
+
+  // Called at every core_clk rising edge with the cycle that it starts
+  function automatic void core_edge(longint cyc, realtime now_ns);
+    if (edge_ns > 0)
+      edge_period_ns = (now_ns - edge_ns) / real'(cyc - edge_cyc);
+    edge_cyc = cyc;
+    edge_ns = now_ns;
+    mark_sync();
+  endfunction
+
+  function automatic realtime cycle_start_ns(longint cyc);
+    return edge_ns - real'(edge_cyc - cyc) * edge_period_ns;
+  endfunction
+
+  function automatic realtime mark_earliest_ns(int channel, longint start);
+    return cycle_start_ns(start) + edge_period_ns + 2.0 * ch_period_ns[channel] - MARK_SLACK_NS;
+  endfunction
+
+  function automatic realtime mark_latest_ns(int channel, longint start);
+    return cycle_start_ns(start) + edge_period_ns + 4.0 * ch_period_ns[channel] + MARK_SLACK_NS;
+  endfunction
+
+  function automatic bit mark_fits(int channel, longint start, realtime mark_ns);
+    return mark_ns >= mark_earliest_ns(channel, start) && mark_ns <= mark_latest_ns(channel, start);
+  endfunction
+
+  // Channel resets and test mode suppress marks; a tREFI whose mark would
+  // fall in such a span may go unmarked
+  function automatic void mark_quiet(int channel, realtime now_ns);
+    if (now_ns > mark_quiet_to_ns[channel] + 2.0 * ch_period_ns[channel])
+      mark_quiet_from_ns[channel] = now_ns - 2.0 * ch_period_ns[channel];
+    mark_quiet_to_ns[channel] = now_ns + 2.0 * ch_period_ns[channel];
+  endfunction
+
+  function automatic bit mark_excused(int channel, longint start);
+    return mark_quiet_to_ns[channel] > 0 && mark_earliest_ns(channel, start) <= mark_quiet_to_ns[channel] &&
+           mark_latest_ns(channel, start) >= mark_quiet_from_ns[channel];
+  endfunction
+
+  function automatic void mark_missing(int channel, longint start);
+    fail($sformatf("ch%0d: no phy_ref_mark for the tREFI that started at cycle %0d", channel, start));
+  endfunction
+
+  // The tREFI that each channel marks next follows the core-die model's anchor
+  function automatic void mark_sync();
+    if (!ref_anchor_valid || (mark_next_set && mark_next_anchor == ref_anchor))
+      return;
+    for (int i = 0; i < 8; i++)
+      mark_next[i] = ref_anchor;
+    mark_next_anchor = ref_anchor;
+    mark_next_set = 1;
+  endfunction
+
+  // A tREFI whose mark was due before a time must have had it
+  function automatic void mark_due_before(realtime limit_ns);
+    if (!mark_next_set)
+      return;
+    for (int i = 0; i < 8; i++)
+      if (mark_latest_ns(i, mark_next[i]) < limit_ns && !mark_excused(i, mark_next[i]))
+        mark_missing(i, mark_next[i]);
+  endfunction
+
+  // Core reset asserted: a mark for a window that started before it may
+  // still come in the next 7 ch_clk cycles
+  function automatic void mark_core_reset();
+    mark_due_before($realtime);
+    mark_reset_ns = $realtime;
+  endfunction
+
+  // End of a run: every tREFI whose mark is due has had it
+  function automatic void mark_final();
+    if (core_in_reset && !ref_anchor_valid)
+      return;
+    mark_due_before($realtime);
+  endfunction
+
+  function automatic void mark_position(int channel, longint start, realtime mark_ns);
+    if (!mark_fits(channel, start, mark_ns))
+      fail($sformatf("ch%0d: phy_ref_mark %0.3f ns after the window start at cycle %0d, expected %0.3f to %0.3f ns",
+                     channel, mark_ns - cycle_start_ns(start), start,
+                     mark_earliest_ns(channel, start) - cycle_start_ns(start) + MARK_SLACK_NS,
+                     mark_latest_ns(channel, start) - cycle_start_ns(start) - MARK_SLACK_NS));
+  endfunction
+
   // The old interval runs on to the first window start of PC 0 after the
   // write, and the banks count on from there with the new one, so the next
   // mark comes at bank 0 of that count. The write reaches the timebase a few
@@ -335,36 +435,63 @@ package cseq_ref_model;
     return start + ((16 - windows % 16) % 16) * cfg_cur[F_REF_INT];
   endfunction
 
-  function automatic void check_moved_mark(int channel, longint cyc);
+  // The first mark after a new REF_INT gives the schedule the start that it fits
+  function automatic void moved_mark(int channel, longint cyc, realtime mark_ns);
     longint early, late;
     early = moved_tREFI_start(refint_when);
     late = moved_tREFI_start(refint_when + 8);
-    if (!(cyc - early inside {[1:8]}) && !(cyc - late inside {[1:8]}))
-      fail($sformatf("ch%0d: first phy_ref_mark after the new REF_INT at cycle %0d, expected 1 to 8 cycles after %0d or %0d",
+    mark_due_before(cycle_start_ns(refint_when));
+    if (mark_fits(channel, early, mark_ns)) begin
+      ref_anchor = early;
+    end else if (mark_fits(channel, late, mark_ns)) begin
+      ref_anchor = late;
+    end else begin
+      fail($sformatf("ch%0d: first phy_ref_mark after the new REF_INT at cycle %0d fits neither window start %0d nor %0d",
                      channel, cyc, early, late));
+      ref_anchor = early;
+    end
+    refint_moved = 0;
+    ref_anchor_valid = 1;
+    ref_grace_until = cyc + cfg_cur[F_REF_WIN] + 24;
   endfunction
 
-  // A tREFI mark seen by a host: the first one after a schedule change anchors
-  // the windows, every later one must agree with them
-  function automatic void mark_event(int channel, longint cyc);
-    longint interval, offset;
+  // A mark seen by a host, launched at mark_ns
+  function automatic void mark_event(int channel, longint cyc, realtime mark_ns);
+    longint interval, start, distance;
+    int tREFIs;
     mark_count[channel]++;
-    if (!ref_anchor_valid) begin
-      if (refint_moved)
-        check_moved_mark(channel, cyc);
-      refint_moved = 0;
-      ref_anchor = cyc - 4;
-      ref_anchor_valid = 1;
-      ref_grace_until = cyc + cfg_cur[F_REF_WIN] + 24;
+    if (core_in_reset && !ref_anchor_valid) begin
+      if (mark_next_set && mark_ns <= mark_reset_ns + 7.0 * ch_period_ns[channel] + MARK_SLACK_NS &&
+          mark_fits(channel, mark_next[channel], mark_ns)) begin
+        mark_next[channel] += 16 * cfg_cur[F_REF_INT];
+        return;
+      end
+      fail($sformatf("ch%0d: phy_ref_mark at cycle %0d while the core side is in reset", channel, cyc));
       return;
     end
+    if (!ref_anchor_valid) begin
+      if (!refint_moved) begin
+        fail($sformatf("ch%0d: phy_ref_mark at cycle %0d with no window schedule known", channel, cyc));
+        return;
+      end
+      moved_mark(channel, cyc, mark_ns);
+    end
+    mark_sync();
+
+    // The tREFI whose start lies nearest to 5 cycles before the mark
     interval = 16 * cfg_cur[F_REF_INT];
-    offset = (cyc - ref_anchor) % interval;
-    if (offset < 0)
-      offset += interval;
-    if (offset < 1 || offset > 8)
-      fail($sformatf("ch%0d: phy_ref_mark %0d cycles after the start of the tREFI, expected 1 to 8 core cycles",
-                     channel, offset));
+    distance = cyc - 5 - mark_next[channel];
+    tREFIs = distance >= 0 ? int'((distance + interval / 2) / interval) : -int'((interval / 2 - distance) / interval);
+    start = mark_next[channel] + tREFIs * interval;
+    mark_position(channel, start, mark_ns);
+    if (tREFIs < 0)
+      fail($sformatf("ch%0d: second phy_ref_mark for the tREFI that started at cycle %0d", channel, start));
+    for (int n = 0; n < tREFIs; n++)
+      if (!mark_excused(channel, mark_next[channel] + n * interval)) begin
+        mark_missing(channel, mark_next[channel] + n * interval);
+        break;
+      end
+    mark_next[channel] = start + interval;
   endfunction
 
   // Host view of the refresh schedule: a bank is busy from 24 cycles before its
@@ -528,6 +655,7 @@ package cseq_ref_model;
 
   // Core reset asserted: what is queued may or may not have issued already
   function automatic void core_reset_begin();
+    mark_core_reset();
     for (int p = 0; p < 16; p++)
       mark_optional(p);
   endfunction

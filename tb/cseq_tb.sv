@@ -195,6 +195,10 @@ module cseq_tb;
         bus_credit[b] <= bus_credit[b] + 1;
   end
 
+  // Cycle start times for the refresh mark check
+  always @(posedge core_clk)
+    core_edge(core_cyc + 1, $realtime);
+
   // cfg_clk edges, to see it stop in core reset
   int cfg_edges;
   always @(posedge cfg_clk_out)
@@ -2759,6 +2763,7 @@ module cseq_tb;
   // Verdict
 
   task automatic finish_run();
+    mark_final();
     if (fail_count == 0) begin
       $display("%s: %0d slot commands checked, %0d failures", test_name, columns_issued(), fail_count);
       $display("BENCH PASS");

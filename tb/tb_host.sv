@@ -208,9 +208,11 @@ module tb_host (
         fail($sformatf("ch%0d: phy_ref_mark during ch_rst_n", CH));
       host_mark_hc[CH] = hc;
       mark_valid[CH] = 1;
-      mark_event(CH, core_cyc);
+      mark_event(CH, core_cyc, $realtime - ch_period_ns[CH] / 2.0);
     end
     mark_last = phy_ref_mark === 1'b1;
+    if (port_state[CH] == PORT_IGNORE || port_state[CH] == PORT_START)
+      mark_quiet(CH, $realtime);
 
     // Banks entering their windows are closed by the refresh
     refresh_spans(CH);
