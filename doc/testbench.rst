@@ -42,6 +42,9 @@ Structure
        refresh windows, host order) and the return-bus owner check
    * - ``tb/tb_axi_master.sv``
      - AXI4-Lite master on ``cfg_clk_out`` with protocol checks
+   * - ``tb/powerup_request.sv``
+     - Power-up state of the AXI slave's request flops, for ``make
+       bench-powerup`` only
    * - ``tb/cseq_tb.sv``
      - Clocks, resets, the design, and the runs
    * - ``tb/bench.f``
@@ -199,14 +202,20 @@ Runs
        starts, an AXI write waiting through the reset, and after the release a
        command at the last refused edge and the next one at the first
        accepted edge. ``cfg_rst_n`` alone during a read, with a write waiting
-       at the release
+       at the release. Last, with all hosts idle, ``core_rst_n`` alone for 20
+       cycles, and then four rounds of one to four illegal row words on
+       channel 0, each followed by ``core_rst_n`` alone for 30 cycles
      - Ignored words give no alert and no count; refusal starts and ends at
        the edges of reading 4; ``cfg_clk_out`` stops in core reset;
        AXI ready rises at the second cfg_clk edge after core reset and at the
        third after ``cfg_rst_n``; the abandoned read gets no response;
-       register values and timers survive ``cfg_rst_n``
+       register values and timers survive ``cfg_rst_n``; every channel marks
+       the first tREFI within 13 cycles of the release; EVT1 of channel 0
+       reads 0 40 cycles after each release
    * - ``axi``
-     - All registers: reset values, RW with unlisted bits set, byte strobes,
+     - With ``make bench-powerup``, the AXI slave's request flops start as a
+       write of 0 to TIMING0. All registers: reset values, RW with unlisted
+       bits set, byte strobes,
        RO, unmapped and unaligned addresses, write and read in one cycle,
        counter clear, timers written under random traffic. On each channel
        and event register, a stream of one event a cycle (parity errors on
@@ -694,6 +703,23 @@ after every core reset. On release 1.3's RTL the spoiled runs fail with::
 
 and the RTL itself with ``BENCH FAIL: ch0: no phy_ref_mark for the tREFI that
 started at cycle 13`` in every run.
+
+The ``axi`` run reads every register right after core reset and requires its
+reset value. ``make bench-powerup`` runs it on the RTL with
+``tb/powerup_request.sv``, which forces the request flops of the AXI slave
+(``req``, ``req_write``, ``req_addr``, ``req_strb`` and ``req_wdata`` of
+``u_axi``) to a write of 0 to TIMING0 from time 0 until core reset has stopped
+cfg_clk, and requires ``BENCH PASS``. Sign-off rejects a bench that reaches
+inside the design, and the netlists have no such names, so this run is made
+by make on the RTL only. On release 1.3's RTL it fails with::
+
+    BENCH FAIL: axi: 010 reads 00000000 (response 0) after core reset with a request in the AXI slave at power-up, reset value 2b1e0d0d
+
+The two checks at the end of ``resets`` fail on release 1.3's RTL as
+well, each on its own line after the mark check's first failure::
+
+    CHECK FAILED: resets: ch0: no phy_ref_mark for the first tREFI after core reset (released at cycle 7727)
+    CHECK FAILED: resets: EVT1 of channel 0 reads 00040005 (response 0) 40 cycles after core reset, expected 0
 
 The ``order`` run adds no check of its own. It feeds the core-die model and the
 reference model, whose checks above already failed once.

@@ -154,3 +154,18 @@ bench-mark-check:
 	done
 	@echo "bench-mark-check: fails on the marks one ch_clk cycle early and two late, passes on the RTL"
 
+# Power-up request of the AXI slave: the axi run on the RTL with the slave's
+# request flops forced at power-up (tb/powerup_request.sv). The force names
+# flops inside the design, so this run stays out of the sign-off bench.
+
+BENCH_POWERUP_DIR ?= $(BUILD)/bench_powerup
+
+.PHONY: bench-powerup
+bench-powerup:
+	rm -rf $(BENCH_POWERUP_DIR) && mkdir -p $(BENCH_POWERUP_DIR)
+	printf '%s\n' $(sort $(wildcard rtl/sim/*.sv)) $(TOP_RTL) > $(BENCH_POWERUP_DIR)/rtl.f
+	$(BENCH_SIMULATE) -f $(BENCH_POWERUP_DIR)/rtl.f -f tb/bench.f tb/powerup_request.sv --top cseq_tb \
+	    --top powerup_request +test=axi > $(BENCH_POWERUP_DIR)/axi.log 2>&1 || true
+	grep -a '^BENCH' $(BENCH_POWERUP_DIR)/axi.log || echo "bench-powerup: no verdict"
+	grep -aq '^powerup_request: AXI slave request flops forced' $(BENCH_POWERUP_DIR)/axi.log
+	grep -aq '^BENCH PASS' $(BENCH_POWERUP_DIR)/axi.log

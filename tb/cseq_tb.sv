@@ -1696,6 +1696,8 @@ module cseq_tb;
     all_modes(HOST_IDLE);
     drain(400);
     check_all_counters();
+    first_mark_after_core_reset();
+    counters_after_core_reset();
   endtask
 
   // Register access
@@ -1803,6 +1805,7 @@ module cseq_tb;
     logic [11:0] unmapped [8] = '{12'h00c, 12'h01c, 12'h028, 12'h02c, 12'h034, 12'h0fc, 12'h10c, 12'h180};
     logic [11:0] unaligned [4] = '{12'h001, 12'h012, 12'h103, 12'h02b};
     do_reset();
+    powerup_request_check();
 
     // Reset values
     for (logic [11:0] a = 12'h000; a <= 12'h034; a += 4)
@@ -2758,6 +2761,93 @@ module cseq_tb;
     order_queued_read();
     order_loss();
     check_all_counters();
+  endtask
+
+  // Core reset steps
+
+  // Core reset alone with every host sending NOPs, the other resets high
+  task automatic quiet_core_reset(int cycles);
+    for (int i = 0; i < num_channels; i++) begin
+      host_quiet[i] = 1;
+      script_q[i].delete();
+    end
+    wait_core(2);
+    #(period * 0.2);
+    core_rst_n = 0;
+    core_reset_begin();
+    check_en = 0;
+    core_in_reset = 1;
+    ref_anchor_valid = 0;
+    for (int i = 0; i < num_channels; i++) begin
+      mark_valid[i] = 0;
+      port_state[i] = PORT_UNSURE;
+    end
+    wait_core(cycles);
+    release_core();
+  endtask
+
+  task automatic open_ports();
+    wait_core(8);
+    for (int i = 0; i < num_channels; i++) begin
+      port_state[i] = PORT_OPEN;
+      host_quiet[i] = 0;
+    end
+  endtask
+
+  // The first window starts in the first cycle after core reset, so every
+  // channel marks it within 13 cycles of the release
+  task automatic first_mark_after_core_reset();
+    int marks_before[8];
+    $display("resets: first mark after core_rst_n at cycle %0d", core_cyc);
+    all_modes(HOST_SCRIPT);
+    quiet_core_reset(20);
+    for (int i = 0; i < num_channels; i++)
+      marks_before[i] = mark_count[i];
+    wait_core(10);
+    for (int i = 0; i < num_channels; i++)
+      if (mark_count[i] == marks_before[i])
+        fail($sformatf("resets: ch%0d: no phy_ref_mark for the first tREFI after core reset (released at cycle %0d)",
+                       i, release_cyc));
+    open_ports();
+  endtask
+
+  // Row words dropped before a core reset must not reach EVT1 after it, four
+  // rounds of one to four illegal row words on channel 0
+  task automatic counters_after_core_reset();
+    int resp;
+    logic [31:0] data;
+    all_modes(HOST_SCRIPT);
+    for (int round = 1; round <= 4; round++) begin
+      $display("resets: %0d illegal row words and core_rst_n at cycle %0d", round, core_cyc);
+      for (int n = 0; n < round; n++) begin
+        push_word(0, row_word(9, 0, 0, 0), '0);
+        push_nops(0, 3);
+      end
+      wait_scripts();
+      wait_core(20);
+      quiet_core_reset(30);
+      wait_core(40);
+      u_axi.read(ADDR_EVT_BASE + 12'h004, data, resp);
+      if (resp != RESP_OKAY || data !== 32'h0)
+        fail($sformatf("resets: EVT1 of channel 0 reads %08h (response %0d) 40 cycles after core reset, expected 0",
+                       data, resp));
+      open_ports();
+    end
+  endtask
+
+  // Power-up request of the AXI slave. Run with tb/powerup_request.sv, the
+  // slave starts with a write of 0 to TIMING0 that it keeps through core
+  // reset; every register must still hold its reset value after the reset.
+  task automatic powerup_request_check();
+    int resp;
+    logic [31:0] data;
+    for (logic [11:0] a = 12'h000; a <= 12'h034; a += 4)
+      if (reg_kind(a) != 0) begin
+        u_axi.read(a, data, resp);
+        if (resp != RESP_OKAY || data !== reg_value(a, status_pd))
+          fail($sformatf("axi: %03h reads %08h (response %0d) after core reset with a request in the AXI slave at power-up, reset value %08h",
+                         a, data, resp, reg_value(a, status_pd)));
+      end
   endtask
 
   // Verdict
