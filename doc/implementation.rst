@@ -1622,6 +1622,28 @@ should. The early sign-off run failed on the
 port budgets until the partition's configuration gave every port its budget,
 driver and load.
 
+``make reset-use-check`` runs in CI beside the bench checks. It elaborates
+the RTL of both levels with Yosys (``scripts/checks/reset_use.py``) and
+follows every output of a ``cseq_rst_sync`` instance through buffers and
+inverters. Each output asserts asynchronously, so it may drive only
+asynchronous reset pins or the D input of exactly one register clocked by the
+synchronizer's own clock. Logic in front of any other register, or the D
+inputs of several registers, fails the check, and the output is named with
+the registers behind it, because flops that take such a reset through logic
+can see its asserting edge in different cycles. A level in which the script
+finds no instance, or a file that it cannot elaborate, fails too. The
+sign-off command's crossing check only follows the raw reset into the
+synchronizers, so it does not cover this. The target first runs the script on
+release 1.3's RTL, kept in ``tests/cases/reset_use_release13``, and requires
+it to fail there on ``ch_rst_core`` of the partition and ``cfg_rst`` of the
+top::
+
+   reset-use: cseq_chan: FAIL: u_clk_rst.u_ch_rst_core.rst_out (ch_rst_core) drives logic (10 cells) into 34 registers: col_head_select, core_gate_enable, evt_col_drop, evt_col_par, ...
+   reset-use: cseq_top: FAIL: u_clk_rst.u_cfg_rst.rst_out (cfg_rst) drives logic (25 cells) into 8 registers: axi_arready, axi_bresp, axi_bvalid, axi_rresp, ...
+
+Note that a register counts once whatever its width, so the eight bits of
+``core_rst_sync`` in ``top_clk_rst`` pass as one register.
+
 ``make top-ci`` (the top's placement, early sign-off on the placed DEF and the
 top's layout check with its spoiled copy) runs outside CI. The layout check is
 described in *Kythnos-CSEQ top floorplan*, section Checks.

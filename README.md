@@ -70,7 +70,7 @@ Link `build` to an empty folder on a large disk first (`ln -s
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command of every landing (run by `.ci/run`): the installed tools, the bench's checks on spoiled RTL, sign-off's lock, design and bench checks at both levels with coverage and mutants at the top, release 1.0's partition through placement with its flow checks, equivalence and early sign-off, and early sign-off of the top's netlist |
+| `make ci` | The test command of every landing (run by `.ci/run`): the installed tools, the bench's checks on spoiled RTL and its run with the AXI slave's power-up request, the reset synchronizer use check at both levels, sign-off's lock, design and bench checks at both levels with coverage and mutants at the top, release 1.0's partition through placement with its flow checks, equivalence and early sign-off, and early sign-off of the top's netlist |
 | `make signoff` | Both levels from the checkout to GDS with their hand-off views, the sign-off command at each level, then the own checks: scan shift through every chain, the four-state check, flat timing and the clock targets, area and power, placed cells and spares, and the top's own hold |
 | `make release` | The sign-off command's release bars at each level, after `make signoff` on the same checkout |
 | `make handoff` | The integrator's set of both levels in `build/handoff` (*Kythnos-CSEQ integration notes*, section Hand-off views) |
