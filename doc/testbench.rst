@@ -43,6 +43,9 @@ Structure
        refresh windows, host order) and the return-bus owner check
    * - ``tb/tb_axi_master.sv``
      - AXI4-Lite master on ``cfg_clk_out`` with protocol checks
+   * - ``tb/powerup_request.sv``
+     - Power-up state of the AXI slave's request flops, for ``make
+       bench-powerup`` only
    * - ``tb/cseq_tb.sv``
      - Clocks, resets, the design, and the runs
    * - ``tb/cseq_tb_force.sv``
@@ -196,14 +199,20 @@ Runs
        starts, an AXI write waiting through the reset, and after the release a
        command at the last refused edge and the next one at the first
        accepted edge. ``cfg_rst_n`` alone during a read, with a write waiting
-       at the release
+       at the release. Last, with all hosts idle, ``core_rst_n`` alone for 20
+       cycles, and then four rounds of one to four illegal row words on
+       channel 0, each followed by ``core_rst_n`` alone for 30 cycles
      - Ignored words give no alert and no count; refusal starts and ends at
        the edges of reading 4; ``cfg_clk_out`` stops in core reset;
        AXI ready rises at the second cfg_clk edge after core reset and at the
        third after ``cfg_rst_n``; the abandoned read gets no response;
-       register values and timers survive ``cfg_rst_n``
+       register values and timers survive ``cfg_rst_n``; every channel marks
+       the first tREFI within 13 cycles of the release; EVT1 of channel 0
+       reads 0 40 cycles after each release
    * - ``axi``
-     - All registers: reset values, RW with unlisted bits set, byte strobes,
+     - With ``make bench-powerup``, the AXI slave's request flops start as a
+       write of 0 to TIMING0. All registers: reset values, RW with unlisted
+       bits set, byte strobes,
        RO, unmapped and unaligned addresses, write and read in one cycle,
        counter clear, timers written under random traffic. On each channel
        and event register, a stream of one event a cycle (parity errors on
@@ -362,10 +371,18 @@ below.
    sees ``core_rst_n`` high (synchronizer, its register and the top's copy).
    Windows start 4 cycles early and may end 12 cycles late at the pin, to cover
    the tick, the partition's port register and the slot registers.
-#. ``phy{i}_ref_mark`` may come 1 to 8 core cycles after the window start of
-   bank 0 of PC 0. The stated 4 to 7 ch_clk cycles fit inside this. The range
-   is wider than they need because a mark that follows a new REF_INT anchors
-   the schedule itself (reading 11).
+#. Every ``phy{i}_ref_mark`` is compared with the window start of bank 0 of
+   PC 0 in the core-die model's schedule, which is the cycle in which that
+   window's tick sits in the partition's ``ref_tick`` port register. The mark
+   must rise one core_clk cycle and 2 to 4 ch_clk cycles after the start of
+   that cycle (3 to 5 ch_clk cycles at equal periods), with 10 ps of slack for
+   the simulator's rounding of the clock periods. Every tREFI must have
+   exactly one mark. A missing mark is found at the channel's next mark, when
+   ``core_rst_n`` falls, and at the end of the run. A tREFI whose mark would
+   come while the channel is in ch_clk reset or in the test-mode phase may
+   have none. A mark for a window that started before ``core_rst_n`` fell may
+   still come in the next 7 ch_clk cycles, and any other mark during core
+   reset fails.
 #. Core reset reaches the partitions' port registers at the second core_clk
    edge after ``core_rst_n`` falls (the synchronizer asserts at once, then
    ``core_rst_sync`` and the port register each take an edge). The
@@ -417,10 +434,11 @@ below.
    (*Kythnos-CSEQ design specification*, Refresh). The write reaches the
    timebase a few cycles after its response, so a window start up to 8
    cycles after the response may still see the old value. The bench places
-   the first mark after the write for both cases, requires it 1 to 8 cycles
-   after one of them, and anchors the schedule on it. Until that mark the
-   hosts send no traffic and refreshes are not checked, and for REF_WIN + 24
-   cycles after it any refresh is accepted.
+   the window start of bank 0 for both cases, requires the first mark after
+   the write to fit one of them as reading 3 gives, and takes that start as
+   the schedule's anchor. Until that mark the hosts send no traffic and
+   refreshes are not checked, and for REF_WIN + 24 cycles after it any
+   refresh is accepted.
 #. The host keeps each bank idle from 32 cycles before its window start to 8
    cycles after its end, wider than the 24 cycles and window that the
    specification asks for. A row command that waits for a bank timer holds the
@@ -757,6 +775,38 @@ failure is::
     BENCH FAIL: PC0: column op 1 bank 5 (command 6) never reached the slot
 
 Every other run, and every other step of ``forced``, passes on that copy.
+
+``make bench-mark-check`` runs ``resets`` (equal periods) and ``refresh``
+(ch_clk 0.5% slower) on two copies of ``chan_phy_in`` whose mark synchronizer
+has one flop or four instead of two, so that the mark comes one ch_clk cycle
+early or two late. Each of the four runs must fail on the mark's position, and
+both runs must then pass on the RTL, which needs a mark for the first tREFI
+after every core reset. On release 1.3's RTL the spoiled runs fail with::
+
+    early copy, resets: BENCH FAIL: ch0: phy_ref_mark 2.398 ns after the window start at cycle 3517, expected 3.334 to 5.556 ns
+    early copy, refresh: BENCH FAIL: ch3: phy_ref_mark 2.334 ns after the window start at cycle 3517, expected 3.345 to 5.578 ns
+    late copy, resets: BENCH FAIL: ch0: phy_ref_mark 5.734 ns after the window start at cycle 3517, expected 3.334 to 5.556 ns
+    late copy, refresh: BENCH FAIL: ch3: phy_ref_mark 5.682 ns after the window start at cycle 3517, expected 3.345 to 5.578 ns
+
+and the RTL itself with ``BENCH FAIL: ch0: no phy_ref_mark for the tREFI that
+started at cycle 13`` in every run.
+
+The ``axi`` run reads every register right after core reset and requires its
+reset value. ``make bench-powerup`` runs it on the RTL with
+``tb/powerup_request.sv``, which forces the request flops of the AXI slave
+(``req``, ``req_write``, ``req_addr``, ``req_strb`` and ``req_wdata`` of
+``u_axi``) to a write of 0 to TIMING0 from time 0 until core reset has stopped
+cfg_clk, and requires ``BENCH PASS``. Sign-off rejects a bench that reaches
+inside the design, and the netlists have no such names, so this run is made
+by make on the RTL only. On release 1.3's RTL it fails with::
+
+    BENCH FAIL: axi: 010 reads 00000000 (response 0) after core reset with a request in the AXI slave at power-up, reset value 2b1e0d0d
+
+The two checks at the end of ``resets`` fail on release 1.3's RTL as
+well, each on its own line after the mark check's first failure::
+
+    CHECK FAILED: resets: ch0: no phy_ref_mark for the first tREFI after core reset (released at cycle 7727)
+    CHECK FAILED: resets: EVT1 of channel 0 reads 00040005 (response 0) 40 cycles after core reset, expected 0
 
 The ``order`` run adds no check of its own. It feeds the core-die model and the
 reference model, whose checks above already failed once.

@@ -126,3 +126,64 @@ bench-forced:
 	    +test=forced > $(BENCH_FORCED_DIR)/forced.log 2>&1 || true
 	grep -h '^BENCH' $(BENCH_FORCED_DIR)/forced.log || echo 'forced: no verdict'
 	grep -q '^BENCH PASS' $(BENCH_FORCED_DIR)/forced.log
+
+# Mark position check of the bench: the resets run (equal periods) and the
+# refresh run (ch_clk slower) must fail on a copy whose phy_ref_mark comes one
+# ch_clk cycle early and on one whose mark comes two cycles late, and pass on
+# the RTL. The copies swap the mark's two-flop synchronizer for one of one or
+# four flops.
+
+BENCH_MARK_DIR ?= $(BUILD)/bench_mark_check
+BENCH_MARK_RUNS := resets refresh
+
+.PHONY: bench-mark-check
+bench-mark-check:
+	rm -rf $(BENCH_MARK_DIR) && mkdir -p $(BENCH_MARK_DIR)
+	printf '%s\n' $(sort $(wildcard rtl/sim/*.sv)) $(TOP_RTL) > $(BENCH_MARK_DIR)/rtl.f
+	@for copy in early:1 late:4; do \
+	    name=$${copy%:*}; stages=$${copy#*:}; \
+	    sed 's/^  cseq_sync #(.WIDTH(1)) u_mark_sync ($$/  mark_sync_stages #(.STAGES('$$stages')) u_mark_sync (/' \
+	        rtl/chan/chan_phy_in.sv > $(BENCH_MARK_DIR)/chan_phy_in_$$name.sv; \
+	    test $$(diff rtl/chan/chan_phy_in.sv $(BENCH_MARK_DIR)/chan_phy_in_$$name.sv | grep -c '^>') -eq 1 || exit 1; \
+	    printf '%s\n' '' 'module mark_sync_stages #(parameter int STAGES = 2) (' \
+	        '  input logic clk, input logic rst, input logic [0:0] d, output logic [0:0] q);' \
+	        '  logic [STAGES-1:0] stage;' \
+	        '  always_ff @(posedge clk) begin' \
+	        '    stage[0] <= d;' \
+	        '    for (int i = 1; i < STAGES; i++) stage[i] <= stage[i-1];' \
+	        '  end' \
+	        '  assign q = stage[STAGES-1];' \
+	        'endmodule' >> $(BENCH_MARK_DIR)/chan_phy_in_$$name.sv; \
+	    sed 's|^rtl/chan/chan_phy_in.sv$$|$(BENCH_MARK_DIR)/chan_phy_in_'$$name'.sv|' $(BENCH_MARK_DIR)/rtl.f \
+	        > $(BENCH_MARK_DIR)/$$name.f; \
+	    grep -qx '$(BENCH_MARK_DIR)/chan_phy_in_'$$name'.sv' $(BENCH_MARK_DIR)/$$name.f || exit 1; \
+	    for run in $(BENCH_MARK_RUNS); do \
+	        $(BENCH_SIMULATE) -f $(BENCH_MARK_DIR)/$$name.f -f tb/bench.f --top cseq_tb +test=$$run \
+	            > $(BENCH_MARK_DIR)/$$name-$$run.log 2>&1; \
+	        grep -a '^BENCH' $(BENCH_MARK_DIR)/$$name-$$run.log | sed "s/^/$$name copy, $$run: /"; \
+	        grep -aq '^BENCH FAIL: ch[0-7]: phy_ref_mark [0-9.]* ns after the window start at cycle [0-9]*, expected' \
+	            $(BENCH_MARK_DIR)/$$name-$$run.log || exit 1; \
+	    done; \
+	done
+	@for run in $(BENCH_MARK_RUNS); do \
+	    $(BENCH_SIMULATE) -f $(BENCH_MARK_DIR)/rtl.f -f tb/bench.f --top cseq_tb +test=$$run > $(BENCH_MARK_DIR)/rtl-$$run.log 2>&1; \
+	    grep -a '^BENCH' $(BENCH_MARK_DIR)/rtl-$$run.log | sed "s/^/RTL, $$run: /"; \
+	    grep -aq '^BENCH PASS' $(BENCH_MARK_DIR)/rtl-$$run.log || exit 1; \
+	done
+	@echo "bench-mark-check: fails on the marks one ch_clk cycle early and two late, passes on the RTL"
+
+# Power-up request of the AXI slave: the axi run on the RTL with the slave's
+# request flops forced at power-up (tb/powerup_request.sv). The force names
+# flops inside the design, so this run stays out of the sign-off bench.
+
+BENCH_POWERUP_DIR ?= $(BUILD)/bench_powerup
+
+.PHONY: bench-powerup
+bench-powerup:
+	rm -rf $(BENCH_POWERUP_DIR) && mkdir -p $(BENCH_POWERUP_DIR)
+	printf '%s\n' $(sort $(wildcard rtl/sim/*.sv)) $(TOP_RTL) > $(BENCH_POWERUP_DIR)/rtl.f
+	$(BENCH_SIMULATE) -f $(BENCH_POWERUP_DIR)/rtl.f -f tb/bench.f tb/powerup_request.sv --top cseq_tb \
+	    --top powerup_request +test=axi > $(BENCH_POWERUP_DIR)/axi.log 2>&1 || true
+	grep -a '^BENCH' $(BENCH_POWERUP_DIR)/axi.log || echo "bench-powerup: no verdict"
+	grep -aq '^powerup_request: AXI slave request flops forced' $(BENCH_POWERUP_DIR)/axi.log
+	grep -aq '^BENCH PASS' $(BENCH_POWERUP_DIR)/axi.log
