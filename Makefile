@@ -309,19 +309,22 @@ reset_use_files = $(sort $(wildcard $(1)/sim/*.sv)) $(call ordered_rtl,$(sort $(
 
 ci-bench: reset-use-check bench-mark-check bench-powerup
 
+# cfg_clk is divided from core_clk and stops during core reset, so the configuration reset is registered
+# on core_clk, whose edges cfg_clk's edges follow
+RESET_USE_SOURCES := --clock-source u_clk_rst.u_cfg_rst=u_clk_rst.core_clk_root
 .PHONY: reset-use-check
 reset-use-check:
 	rm -rf $(RESET_USE_DIR) && mkdir -p $(RESET_USE_DIR)
 	printf '%s\n' $(call reset_use_files,$(RESET_USE_SPOILED)) > $(RESET_USE_DIR)/spoiled.f
 	python3 scripts/checks/reset_use.py --files $(RESET_USE_DIR)/spoiled.f --level cseq_chan --level cseq_top \
-	    --work $(RESET_USE_DIR)/spoiled > $(RESET_USE_DIR)/spoiled.log 2>&1 || true
+	    $(RESET_USE_SOURCES) --work $(RESET_USE_DIR)/spoiled > $(RESET_USE_DIR)/spoiled.log 2>&1 || true
 	grep -q '^reset-use: cseq_chan: FAIL: u_clk_rst.u_ch_rst_core.rst_out (ch_rst_core) drives logic' $(RESET_USE_DIR)/spoiled.log
 	grep -q '^reset-use: cseq_top: FAIL: u_clk_rst.u_cfg_rst.rst_out (cfg_rst) drives logic' $(RESET_USE_DIR)/spoiled.log
 	grep -qx 'reset-use: FAIL' $(RESET_USE_DIR)/spoiled.log
 	@echo "reset-use-check: fails on release 1.3's RTL"
 	printf '%s\n' $(call reset_use_files,rtl) > $(RESET_USE_DIR)/rtl.f
 	set -o pipefail; python3 scripts/checks/reset_use.py --files $(RESET_USE_DIR)/rtl.f --level cseq_chan \
-	    --level cseq_top --work $(RESET_USE_DIR)/rtl | tee $(RESET_USE_DIR)/rtl.log
+	    --level cseq_top $(RESET_USE_SOURCES) --work $(RESET_USE_DIR)/rtl | tee $(RESET_USE_DIR)/rtl.log
 -include scripts/scan/scan.mk
 -include scripts/figures/timing.mk
 -include scripts/figures/area_power.mk

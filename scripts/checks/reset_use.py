@@ -44,8 +44,10 @@ def attribute_set(attributes, name):
 
 # A synchronizer output asserts asynchronously, so it may drive only asynchronous reset pins, or the
 # D input of exactly one register clocked by the synchronizer's own clock, through buffers and
-# inverters. Any other load lets flops of one domain take the reset on different edges.
-def check_level(level, module):
+# inverters. Any other load lets flops of one domain take the reset on different edges. Where the
+# synchronizer's clock is divided from another (cfg_clk from core_clk), --clock-source names that clock,
+# which may clock the register instead.
+def check_level(level, module, sources):
     sinks = {}
     for name, cell in module["cells"].items():
         for port, bits in cell["connections"].items():
@@ -153,8 +155,14 @@ def check_level(level, module):
             names = sorted({flop_name(f) for f in d_loads})
             problems.append(f"drives the D input of {len(d_loads)} registers: " + ", ".join(names[:4])
                             + (", ..." if len(names) > 4 else ""))
+        source = None
+        if instance in sources:
+            if sources[instance] not in module["netnames"]:
+                problems.append(f"clock source {sources[instance]} not found")
+            else:
+                source = module["netnames"][sources[instance]]["bits"]
         for cell_name, clock_bits in d_loads.items():
-            if clock is None or clock_bits != clock:
+            if clock is None or (clock_bits != clock and clock_bits != source):
                 problems.append(f"drives the D input of {flop_name(cell_name)}, which is not clocked by the "
                                 "synchronizer's clock")
         if not logic_cells and not d_loads and async_loads == 0:
@@ -173,7 +181,10 @@ def main():
     parser.add_argument("--files", required=True, help="RTL file list, one path a line")
     parser.add_argument("--level", action="append", required=True, help="top module of a level")
     parser.add_argument("--work", required=True, help="folder for netlists and logs")
+    parser.add_argument("--clock-source", action="append", default=[], metavar="INSTANCE=NET",
+                        help="a synchronizer whose clock is divided from NET, which may clock its register")
     args = parser.parse_args()
+    sources = dict(entry.split("=", 1) for entry in args.clock_source)
 
     work = Path(args.work)
     work.mkdir(parents=True, exist_ok=True)
@@ -181,7 +192,7 @@ def main():
     for level in args.level:
         try:
             module = elaborate(level, args.files, work)
-            count, failures = check_level(level, module)
+            count, failures = check_level(level, module, sources)
         except (RuntimeError, OSError, KeyError, ValueError) as error:
             print(f"reset-use: {level}: FAIL: {error}")
             total_failures += 1
