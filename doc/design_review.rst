@@ -27,7 +27,8 @@ First review
        slot and the row queue has no such stage, so PRE reaches the slot first
        and the read meets a closed bank.
      - Serious
-     - Stamps order the two queues per bank, and tRTP is a bank timer.
+     - The order between the two queues is kept per bank, and tRTP is a bank
+       timer.
      - ``random`` and ``contention`` (core-die model checks per-bank order and
        tRTP on every slot)
    * - 2
@@ -337,3 +338,108 @@ PC 0 and PC 1 kept one window each per interval.
        (run ``balance2``, our extraction: shift hold +36.3 / +6.1 ps, no latch
        behind a partition among the worst; release run ``release12_final``,
        sign-off's extraction: shift hold +35.1 / +5.7 ps)
+
+Faults found in release 1.3
+===========================
+
+Release 1.3 was found to have the faults below, seen in simulation of the whole
+top or of the partition alone, or, for rows 27, 28 and 33, read from the RTL
+and the constraints. Each is mended in the RTL or the constraints, and both
+levels are laid out again from the mended sources. Each row's cover fails on
+release 1.3's RTL and passes on the mended RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 25
+     - The order between the row and the column queue came from 9-bit stamps
+       compared modulo 512, which is exact only while no word waits 256 stamp
+       cycles. A row word can wait far longer (slow PRE and ACT at tRAS and
+       tRP 63, or row words held by a column stream, row 29), so a read
+       passed an older PRE and ACT of its bank, and a loss barrier and a row
+       head each waited for the other and hung the PC.
+     - Serious
+     - Each word records the other queue's write pointer at the edge that
+       writes it, and each entry keeps a flag for "every older word of the
+       other queue has left", so the order is exact whatever the wait. The
+       same relation serves the loss barrier and the refresh's bank mask.
+     - ``sequencer`` steps ``slow_row`` (the read passes an older row
+       command) and ``long_stream`` (no refresh in its window)
+   * - 26
+     - A host ACT that reaches the row head while its bank's late refresh is
+       pending and the bank still open was discarded as a protocol error,
+       and the read behind it with it.
+     - Serious
+     - A discard waits for what the matching issue waits for: the ACT to an
+       open bank waits for the refresh's hold on the bank and for column
+       commands of the bank in the pipeline.
+     - ``sequencer`` step ``late_refresh``
+   * - 27
+     - At power-up the AXI slave's request flops keep their power-up values
+       through core reset, since cfg_clk has no edge then, and the register
+       file took that request at the first edge after core reset: a register
+       write with no AXI transfer.
+     - Serious
+     - The register file ignores the slave's request at the first core edge
+       after core reset, the edge at which the slave takes its own reset.
+     - ``make bench-powerup`` (the ``axi`` run with the slave's request flops
+       set at time 0; every register reads its reset value after core reset)
+   * - 28
+     - Reset synchronizer outputs, asserted asynchronously, fanned out as
+       synchronous resets to many flops (the channel reset in both clocks,
+       the configuration reset), so one core edge could reset some of them
+       and not others.
+     - Serious
+     - Each such output is registered once in the receiving clock before it
+       fans out. The configuration reset's register runs on core_clk, from
+       which cfg_clk is divided, because cfg_clk stops during core reset.
+     - ``make reset-use-check`` (every synchronizer output drives only
+       asynchronous reset pins or one register)
+   * - 29
+     - Row words never issued while column words arrived one every two
+       cycles: the row head was held in every cycle in which a column word
+       arrived, and lost the slot to the column command in the others.
+     - Moderate
+     - With the exact order of row 25 the holds for a word arriving in the
+       other queue are gone. A word waits only for older words that conflict
+       with it.
+     - ``sequencer`` step ``among_writes`` (every row word reaches the slot
+       within its bound and none is dropped)
+   * - 30
+     - A targeted refresh request that reached the sequencer in the cycle in
+       which its bank's REF issued was lost.
+     - Moderate
+     - The target is kept for the bank's next window.
+     - ``forced`` step ``target_at_ref`` (``make bench-forced``)
+   * - 31
+     - No ``phy_ref_mark`` for the first tREFI after a core reset, because the
+       mark's reset outlasted core reset and won over the first tick.
+     - Moderate
+     - The mark's reset ends with core reset.
+     - ``resets`` step ``first_mark_after_core_reset``
+   * - 32
+     - After a core reset the event counters showed counts from before it:
+       the baselines meant for a channel reset were zeroed in the hold after
+       a core reset, and the next cycle added the whole ch_clk count.
+     - Moderate
+     - Only a channel reset and its hold zero the baselines. In a core reset
+       and its hold they follow the counts.
+     - ``resets`` step ``counters_after_core_reset``
+   * - 33
+     - The sequencer held a column word for one cycle of row-pointer arrival,
+       while a row pointer bit on a long path and a metastable first stage
+       can arrive two cycles after the column pointer of the same PC. The
+       queue crossing's constraint gave a false reason for the data crossing.
+     - Moderate
+     - The order of row 25 waits until the other queue's synchronized pointer
+       has reached the recorded one, so it does not depend on when each
+       pointer crosses. The constraint's reason now says that an entry is
+       read only through the pointer's two synchronizer stages.
+     - ``forced`` step ``pointer_skew`` (a row pointer held one and two
+       cycles in its synchronizer)

@@ -9,15 +9,10 @@ tested where it stands: its eight copies are the ``u_chan0`` to ``u_chan7`` of
 the design, and ``dut.u_chan0`` gives the partition's power activity. Only
 the ``forced`` run also drives ports inside the partitions (see Runs).
 
-The bench in ``tb/`` is release 1.0's. Release 1.1 applies its changes to a
-copy of the sources (``eco/``): the read behind a PDE and the broken window of
-an open bank, with the fix they show, and the exits at tXP 2 of
-``powerdown``. A later patch adds the exits in which a read reaches the
-partition's port ahead of the other PC's PDX. This document
-describes the bench of the patched copy.
-``make eco-bench-checks`` runs the bench's checks on spoiled RTL in the copy,
-and any other bench target, ``bench-rtl`` among them, runs there with
-``make -C build/eco/src`` after ``make eco-src``.
+``make bench-checks`` runs the bench's own checks, each on the RTL and on a
+spoiled copy of it, and the ``forced`` run. The bench of earlier releases
+stands at their commits (*Working on Kythnos-CSEQ*, section Changes after a
+release).
 
 Structure
 =========
@@ -268,7 +263,7 @@ Runs
    * - ``order``
      - On all channels and both PCs at once: after a parity error, column
        commands to all open banks; ACT and a column command to its bank in
-       one word, 16 pairs with spare row words that shift the stamps; with
+       one word, 16 pairs with spare row words that shift the queue positions; with
        tRC 90, ACT, PRE, ACT, PRE sent at once to each bank, and to the bank
        refreshed last as soon as its window ends; at tCCD 7, a PRE right
        behind a read that waits in a wrapped column queue, the read in each of
