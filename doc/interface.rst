@@ -339,7 +339,9 @@ separately. A row word and a column word rejected in the same cycle give one
 alert cycle and are counted separately.
 
 During ``ch_rst_n`` and for three ch_clk edges after its release, words are
-ignored and ``phy_alert`` and ``phy_ref_mark`` are 0.
+ignored and ``phy_alert`` and ``phy_ref_mark`` are 0, from the second ch_clk
+edge after ``ch_rst_n`` falls. Before that edge, and at power-up, they show
+their registers' contents.
 
 ``phy_ref_mark`` is 1 for exactly one ch_clk cycle per tREFI, one core_clk
 cycle and 2 to 4 ch_clk cycles after the start of the window of bank 0 of PC 0

@@ -303,7 +303,8 @@ module cseq_tb;
     check_en = 0;
     core_in_reset = 1;
     for (int i = 0; i < num_channels; i++) begin
-      port_state[i] = PORT_UNSURE;
+      if (port_state[i] != PORT_START)
+        port_state[i] = PORT_UNSURE;
       host_quiet[i] = 1;
       mark_valid[i] = 0;
       host_forget[i] = 1;
@@ -317,7 +318,14 @@ module cseq_tb;
     core_rst_n = 0;
     cfg_rst_n = 0;
     ch_rst_n = '0;
-    wait_core(8);
+    // At power-up the PHY outputs show their registers' power-up contents
+    // until the channel reset has passed its register, at the second ch_clk
+    // edge
+    wait_core(3);
+    for (int i = 0; i < num_channels; i++)
+      if (port_state[i] == PORT_START)
+        port_state[i] = PORT_UNSURE;
+    wait_core(5);
     #(period * 0.3);
     ch_rst_n = '1;
     cfg_rst_n = 1;
