@@ -97,3 +97,9 @@ release13_bars,2026-12-23,5fa6292,cseq_chan,make release,same checkout as releas
 release13_bars,2026-12-23,5fa6292,cseq_top,make release,same checkout as release13; signoff 1.6d; nothing else running,,,,,,,,SIGNOFF FAIL under the release bars on the three tool rows alone (28 passed; failed parasitics slack electrical; frozen 7 of 7; goals 8 of 8; record 21 of 21); make release fails while they stand
 handoff13,2026-12-23,fcf6f95,both,make handoff,release13's checkout brought to fcf6f95 after make release,,,,,,,,hand-off set written again with the routed DEFs; MANIFEST.sha256 names fcf6f95 with no local changes; both GDS files have the checksums that release13's sign-off runs recorded
 ci_rel13,2026-12-23,fcf6f95,both,CI,.ci/run on a clean clone with an empty HOME,,,,,,,,pass in 1015 s with nothing else running (bench-read-gate-check among the bench checks; top mutants pass in 781 s)
+trial14,2026-12-23,87892e9 (before),both,10_spares,release 1.3's RTL through the new single chain (partition 1 to 11_spares; top 2 to 10_spares on release 1.3's partition views); THREADS 8; TOP_THREADS 4; development build,12.6,0,4.6,,0,62052,8118.6,our timer after 9_mend; the chain runs end to end; the top's 10_spares counts 156 hold misses of our timer as its 9_mend input did
+r14_layout,2026-12-23,737d60d,both,10_spares,release 1.4's RTL (order by recorded write pointers; reset and crossing repairs); partition floorplan estimate with the spares' 58.3 um2 (56.6% without: the floorplan stopped); THREADS 8; TOP_THREADS 4; development build,-0.0,0,-35.5,,0,61514,8000.3,partition: floorplan 57.5%; final func SS +88.5 ps and FF hold +14.9 ps. top: global-route setup repair taken back by the tool (ended at -293 ps timed in full); 6063 hold buffers at global route; our timer after 9_mend setup -0.0 ps and hold -35.5 ps (cfg_clk_out in shift)
+try_chan14,2026-12-23,737d60d,cseq_chan,signoff --only slack electrical,r14_layout's partition,105.5,0,7.3,,,,,PASS slack 36 of 36 and electrical 13 of 13; worst hold shift FF +7.3 ps at the event-count synchronizer (release13: +10.5 ps)
+try_top14,2026-12-23,737d60d,cseq_top,signoff --only slack electrical,r14_layout's top,1.0,0,-265.3,,,,,OPEN only on the tool rows (PHY hold -265.3 SS -188.1 TT -148.8 FF; port buffers); worst setup a partition's scan_out into a lockup latch; make top-own-hold on it: own hold +32.2 / +4.3 ps (release13: +35.1 / +5.8); make figures-hold-area on the 10_spares DEF: top 11.19% against the limit of 10% (release13: 7.57%) and partition 2.18%
+views10,2026-12-23,ebc3b64 (before),cseq_top,6_final,r14_layout's top RTL and flow with release 1.0's partition views in place of release 1.4's; TOP_THREADS 4; development build,77.7,0,-23.7,,0,58181,7721.9,diagnosis only: global-route setup repair kept (+8.3 ps); hold-buffer area at 6_final 8.93% against 10.57% with release 1.4's views (other paths 317.6 against 503.0 um2); the partition views alone move the top's hold repair
+rel14_try,2026-12-23,a237785,both,make signoff,clean checkout; THREADS 8; TOP_THREADS 4; SIGNOFF_FLAGS=--record; signoff 1.6d,105.5,0,7.3,,,,,stopped during the top's sign-off. Layouts equal to r14_layout. Partition SIGNOFF FAIL (26 passed; failed gatesim): the bench judged phy_ref_mark at cycles 1 and 2 of power-up from random start states (seeds 2 and 3); fixed in the bench at b3d1230 (the channel reset now reaches the output registers at the second ch_clk edge); no whole sign-off ran after the fix

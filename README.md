@@ -24,6 +24,18 @@ signed off**. Every target of the specification that the project's own
 checks judge passes. *Kythnos-CSEQ release notes* give every release, what
 it changed and what it left open.
 
+The main line is release 1.4 in progress and is **not released**. Its RTL
+mends nine faults of release 1.3 in the sequencer, the resets and the queue
+crossing (*Design review findings*, section Faults found in release 1.3), each
+with a bench step or check that fails on release 1.3's RTL and passes on the
+mended one, and make lays both levels out again from it in one chain. The
+first layouts (run record *Release 1.4 repairs: the first layouts and
+sign-off*) meet the partition's slack and electrical checks, but the top's
+hold-buffer area is 11.19% against its limit of 10%, its own hold at FF is
++4.3 ps (release 1.3: +5.8 ps) and its setup +1.0 ps (+29.1 ps), and no whole
+sign-off has passed on them yet. The table below is release 1.3's, whose
+layouts build at commit 0900f0f.
+
 ## Targets and results
 
 All figures are from run `release13` (commit 5fa6292, `make signoff` on a
@@ -70,24 +82,52 @@ Link `build` to an empty folder on a large disk first (`ln -s
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command of every landing (run by `.ci/run`): the installed tools, the bench's checks on spoiled RTL and its run with the AXI slave's power-up request, the reset synchronizer use check at both levels, sign-off's lock, design and bench checks at both levels with coverage and mutants at the top, release 1.0's partition through placement with its flow checks, equivalence and early sign-off, and early sign-off of the top's netlist |
+| `make ci` | The test command of every landing (run by `.ci/run`): the installed tools, the bench's checks on spoiled RTL and its run with the AXI slave's power-up request, the reset synchronizer use check at both levels, sign-off's lock, design and bench checks at both levels with coverage and mutants at the top, the partition through placement with its flow checks, equivalence and early sign-off, and early sign-off of the top's netlist |
 | `make signoff` | Both levels from the checkout to GDS with their hand-off views, the sign-off command at each level, then the own checks: scan shift through every chain, the four-state check, flat timing and the clock targets, area and power, placed cells and spares, and the top's own hold |
 | `make release` | The sign-off command's release bars at each level, after `make signoff` on the same checkout |
 | `make handoff` | The integrator's set of both levels in `build/handoff` (*Kythnos-CSEQ integration notes*, section Hand-off views) |
-| `make chan-spares`, `make top-spares` | Release 1.3's spare stage on each level's routed database |
-| `make model`, `make xcheck`, `make eco-compare` | The reservation protocol's model checks, the four-state check, and the size of release 1.1's change |
+| `make chan-spares`, `make top-spares` | The spare stage on each level's routed database |
+| `make bench-checks` | The bench's own checks, each on the RTL and a spoiled copy, and the forced run |
+| `make model`, `make xcheck` | The reservation protocol's model checks and the four-state check |
 
-Every target builds release 1.3. `SPARES=` builds release 1.2, `BALANCE=`
-release 1.1 and `ECO=` release 1.0, from the same checkout. The RTL, bench and
-layout scripts of release 1.0 stay as they were, and each later change is a
-patch in `eco/` or a further stage on the last released database (*Working on
-Kythnos-CSEQ*, section Changes after a release). The stages and make targets
-are described in *Kythnos-CSEQ implementation*.
+Every target builds the main line: its RTL and bench, both levels laid out
+from synthesis through each level's spare stage, and the top's core_clk
+balance and mend. Release 1.3 and the earlier releases build at commit
+0900f0f (`SPARES=`, `BALANCE=` and `ECO=` there). The patches in `eco/` and
+the sign-off configurations of those releases stay in the tree, outside make
+and CI (*Working on Kythnos-CSEQ*, section Changes after a release). The
+stages and make targets are described in *Kythnos-CSEQ implementation*.
 
 ## Open items
 
 Each miss stands in `signoff/pending` with its figure, and each open review
 row in *Design review findings*.
+
+Release 1.4 in progress:
+
+- The top's hold-buffer area is 11.19% of its standard-cell area against the
+  specification's 10% (`make figures-hold-area` on run `r14_layout`; release
+  1.3: 7.57%). The tool took back its setup repair at the global route and
+  then inserted 6,063 hold buffers; with release 1.0's partition views the
+  same flow stays at 8.93% after finishing (run `views10`). No fix is known
+  yet, so the own checks of `make signoff` fail there.
+- The top's own hold at FF is +4.3 ps and its setup +1.0 ps (run
+  `try_top14`), under release 1.3's +5.8 and +29.1 ps. The partition's hold is
+  +7.3 ps (+10.5 ps), at the event-count synchronizer in shift mode.
+- No whole sign-off has passed on the new layouts. The partition's first run
+  (`rel14_try`) failed only gatesim, on a power-up reading of the bench that
+  has since been mended, and the top's run was stopped. The PHY-hold "tool:"
+  row reads -265.3 / -148.8 ps there.
+- The power-up request step (`make bench-powerup`), the forced run
+  (`make bench-forced`, with the target at its bank's refresh, the pointer
+  held in its synchronizer and the read-ahead exits of the port gates) and the
+  reset synchronizer use check reach inside the design, so they run on the RTL
+  in CI and never in sign-off's bench, coverage, mutants or gatesim.
+- The read-ahead exits hold a row pointer one cycle in its synchronizer,
+  because with the exact queue order no legal traffic puts one PC's PDX three
+  cycles behind the other's.
+
+Release 1.3:
 
 - The top's three "tool:" rows: 624 abutted nets without parasitics, 616
   ports without a buffer at the top, and hold on 592 PHY inputs at −257.1 ps
