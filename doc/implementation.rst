@@ -1329,6 +1329,25 @@ the cells added exactly the spares and their tie cells (476 and 978). Every
 own figure of release 1.2 holds within 0.3 ps (run record *Spare cells on
 release 1.2's layouts*).
 
+Release 1.4: the mended sources laid out again
+==============================================
+
+Release 1.4's RTL changes the partition's sequencer, resets and queue entries
+and two registers of the top, so both levels are laid out again from the
+sources in one chain, with no patch and no stage on an earlier database. The
+partition runs its stages 1 to ``10_eco`` inside release 1.0's frozen core and
+then ``11_spares``. The top runs stages 2 to ``7_eco`` on the new partition's
+views, then ``8_balance`` (the core_clk balance), ``9_mend`` (the routed ECO
+in all four scenes) and ``10_spares``, all in ``build/cseq_top``. The spare
+stages and the balance are those of releases 1.2 and 1.3.
+
+The order by recorded write pointers makes the partition's netlist 6%
+smaller, so the floorplan's fill estimate now counts the spare stage's
+58.3 um2 as well (57.5% against the band of 57 to 63%). The first layouts and
+what they miss are in the run record *Release 1.4 repairs: the first layouts
+and sign-off*. The figures elsewhere in this document are those of the
+releases they name.
+
 Views, GDS and hand-off
 =======================
 

@@ -18,6 +18,14 @@ partition passes its whole sign-off and the top does not yet, so the block as
 a whole is not signed off. Section Estimates and open items says which check
 stands in for each open item meanwhile.
 
+The pin behaviour in these notes and in the interface is that of the main
+line's RTL, which mends the faults of release 1.3 (*Design review findings*,
+section Faults found in release 1.3). Its layouts are not yet released. The
+layouts, views and figures below are release 1.3's, whose RTL differs at the
+pins where those rows say (the first accepted word after ``ch_rst_n``, the
+first mark after core reset, the event counts after core reset, and a write
+at power-up).
+
 Every measured figure names the run that made it, by the names of the
 project's run tables. Figures of the top come from its latest routed run and
 will move when the top is routed again, so they sit in tables with a run
