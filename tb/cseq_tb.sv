@@ -2987,6 +2987,42 @@ module cseq_tb;
       if (step_on("slow_row"))
         slow_row_read();
     end
+    if (step_on("read_after_write")) begin
+      do_reset();
+      read_after_waiting_write();
+    end
+  endtask
+
+  // A write that waits for its bank's tRCD, and right behind it a read of a
+  // bank that is ready. The read must still keep tCCD behind the write, at
+  // every tCCD and at four distances from the write's ACT, so that the
+  // write's ready cycle is odd and even against the read.
+  task automatic read_after_waiting_write();
+    localparam int CH = 1;
+    int at;
+    move_interval(4095, 300);
+    host_mode[CH] = HOST_SCRIPT;
+    for (int tccd = 3; tccd <= 7; tccd++) begin
+      u_axi.set_field(F_TCCD, tccd);
+      for (int gap = 0; gap < 4; gap++) begin
+        while (busy(CH, 0, 2, host_hc[CH], host_hc[CH] + 160) || busy(CH, 0, 5, host_hc[CH], host_hc[CH] + 160))
+          wait_core(20);
+        at = 4;
+        plan(CH, at, make_word(row_word(ROW_ACT, 0, 2, 'h30 + gap), '0));
+        plan(CH, at + 40, make_word(row_word(ROW_ACT, 0, 5, 'h40 + gap), '0));
+        plan(CH, at + 41 + gap, make_word('0, col_word(COL_WR, 0, 5, gap, 'hffff)));
+        plan(CH, at + 42 + gap, make_word('0, col_word(COL_RD, 0, 2, gap, 0)));
+        plan(CH, at + 90, make_word(row_word(ROW_PRE, 0, 5, 0), '0));
+        plan(CH, at + 91, make_word(row_word(ROW_PRE, 0, 2, 0), '0));
+        plan(CH, at + 130, '0);
+        run_plans();
+      end
+    end
+    u_axi.set_field(F_TCCD, 2);
+    wait_scripts();
+    drain(100);
+    check_all_counters();
+    $display("sequencer: reads behind waiting writes at tCCD 3 to 7");
   endtask
 
   // The forced steps drive the partitions' trr ports and hold a row queue's
