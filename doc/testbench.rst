@@ -272,7 +272,7 @@ Runs
        bank is opened again; the core-die model's order, tRAS, tRC and tRP
        checks with each row command waiting in the queue
    * - ``sequencer``
-     - Four steps, one channel each. ``late_refresh``: at REF_INT 400,
+     - Five steps, one channel each. ``late_refresh``: at REF_INT 400,
        REF_WIN 150, tRAS and tRP 63, tRC 127 and tRFC 8, channel 5 PC 0
        opens bank *k* 250 cycles before its window and sends ACT, PRE, ACT,
        PRE, ACT of bank *k* + 8 at once 60 cycles before it, so the refresh
@@ -287,7 +287,10 @@ Runs
        PC 0 opens banks 6 and 11, and after 70 idle cycles writes bank 6 in
        every even cycle for 1,900 cycles and sends PRE or ACT of bank 11 in
        odd cycles while the row queue has room; from cycle 600 every 200th
-       write is a read of bank 11
+       write is a read of bank 11. ``read_after_write``: at REF_INT 4095, on
+       channel 1 PC 0, ACT of bank 2, 40 cycles later ACT of bank 5, a write
+       of bank 5 0 to 3 cycles after it (so it waits for tRCD) and a read of
+       bank 2 in the next cycle, at tCCD 3 to 7
      - ``late_refresh``: the ACT issues exactly tRFC after the late refresh
        and the read follows it; EVT2 counts only the lateness.
        ``among_writes``: the bound on each row word's wait (reading 16) and
@@ -298,7 +301,11 @@ Runs
        order check). In the last two steps the host sends a row word only
        while the model holds at most six of the PC's row words, and a column
        word while it holds at most four column words, so that a repaired
-       sequencer drops nothing
+       sequencer drops nothing. ``read_after_write``: the core-die model's
+       tCCD check between the write and the read. It passes on release 1.3's
+       RTL too and was added for a copy of the reservation client whose bound
+       after a write loses its lowest bit, which it fails (PC2: RD after 2
+       cycles, tCCD needs 3)
    * - ``forced``
      - Not in the run list (see below). On all channels, an ACT and a read of
        one bank in one word while the row queue's write pointer synchronizer
@@ -806,8 +813,8 @@ well, each on its own line after the mark check's first failure::
 The ``order`` run adds no check of its own. It feeds the core-die model and the
 reference model, whose checks above already failed once.
 
-Each step of ``sequencer`` and ``forced`` fails on the RTL of commit d3dad10
-(release 1.3), run alone with ``+step`` in the four-state simulator, while the
+Each step of ``sequencer`` and ``forced`` but ``read_after_write`` fails on the
+RTL of commit d3dad10 (release 1.3), run alone with ``+step`` in the four-state simulator, while the
 eleven other runs pass there. Every step but ``read_ahead`` shows a different
 fault of that RTL:
 
