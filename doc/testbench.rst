@@ -302,10 +302,11 @@ Runs
        while the model holds at most six of the PC's row words, and a column
        word while it holds at most four column words, so that a repaired
        sequencer drops nothing. ``read_after_write``: the core-die model's
-       tCCD check between the write and the read. It passes on release 1.3's
-       RTL too and was added for a copy of the reservation client whose bound
-       after a write loses its lowest bit, which it fails (PC2: RD after 2
-       cycles, tCCD needs 3)
+       tCCD check between the write and the read. It was added for a copy of
+       the reservation client whose bound after a write loses its lowest bit,
+       which it fails (PC2: RD after 2 cycles, tCCD needs 3). On release 1.3's
+       RTL every run fails first at the missing mark after reset, so the step
+       was not judged there
    * - ``forced``
      - Not in the run list (see below). On all channels, an ACT and a read of
        one bank in one word while the row queue's write pointer synchronizer
