@@ -815,8 +815,9 @@ The ``order`` run adds no check of its own. It feeds the core-die model and the
 reference model, whose checks above already failed once.
 
 Each step of ``sequencer`` and ``forced`` but ``read_after_write`` fails on the
-RTL of commit d3dad10 (release 1.3), run alone with ``+step`` in the four-state simulator, while the
-eleven other runs pass there. Every step but ``read_ahead`` shows a different
+RTL of commit d3dad10 (release 1.3), run alone with ``+step`` in the four-state simulator, with the
+mark check of the reference model left as release 1.3's bench had it (the
+restored check fails every run of that RTL at its first missing mark). Every step but ``read_ahead`` shows a different
 fault of that RTL:
 
 .. list-table::
