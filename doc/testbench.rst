@@ -272,7 +272,7 @@ Runs
        bank is opened again; the core-die model's order, tRAS, tRC and tRP
        checks with each row command waiting in the queue
    * - ``sequencer``
-     - Five steps, one channel each. ``late_refresh``: at REF_INT 400,
+     - Five steps. ``late_refresh``: at REF_INT 400,
        REF_WIN 150, tRAS and tRP 63, tRC 127 and tRFC 8, channel 5 PC 0
        opens bank *k* 250 cycles before its window and sends ACT, PRE, ACT,
        PRE, ACT of bank *k* + 8 at once 60 cycles before it, so the refresh
@@ -288,8 +288,8 @@ Runs
        every even cycle for 1,900 cycles and sends PRE or ACT of bank 11 in
        odd cycles while the row queue has room; from cycle 600 every 200th
        write is a read of bank 11. ``read_after_write``: at REF_INT 4095, on
-       channel 1 PC 0, ACT of bank 2, 40 cycles later ACT of bank 5, a write
-       of bank 5 0 to 3 cycles after it (so it waits for tRCD) and a read of
+       every PC, ACT of bank 2, 40 cycles later ACT of bank 5, a write of
+       bank 5 0 to 3 cycles after it (so it waits for tRCD) and a read of
        bank 2 in the next cycle, at tCCD 3 to 7
      - ``late_refresh``: the ACT issues exactly tRFC after the late refresh
        and the read follows it; EVT2 counts only the lateness.

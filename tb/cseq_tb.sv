@@ -2993,28 +2993,39 @@ module cseq_tb;
     end
   endtask
 
-  // A write that waits for its bank's tRCD, and right behind it a read of a
-  // bank that is ready. The read must still keep tCCD behind the write, at
-  // every tCCD and at four distances from the write's ACT, so that the
-  // write's ready cycle is odd and even against the read.
+  // On every PC, a write that waits for its bank's tRCD, and right behind it
+  // a read of a bank that is ready. The read must still keep tCCD behind the
+  // write, at every tCCD and at four distances from the write's ACT, so that
+  // the write's ready cycle is odd and even against the read.
   task automatic read_after_waiting_write();
-    localparam int CH = 1;
     int at;
+    bit wait_window;
     move_interval(4095, 300);
-    host_mode[CH] = HOST_SCRIPT;
+    for (int ch = 0; ch < num_channels; ch++)
+      host_mode[ch] = HOST_SCRIPT;
     for (int tccd = 3; tccd <= 7; tccd++) begin
       u_axi.set_field(F_TCCD, tccd);
       for (int gap = 0; gap < 4; gap++) begin
-        while (busy(CH, 0, 2, host_hc[CH], host_hc[CH] + 160) || busy(CH, 0, 5, host_hc[CH], host_hc[CH] + 160))
-          wait_core(20);
-        at = 4;
-        plan(CH, at, make_word(row_word(ROW_ACT, 0, 2, 'h30 + gap), '0));
-        plan(CH, at + 40, make_word(row_word(ROW_ACT, 0, 5, 'h40 + gap), '0));
-        plan(CH, at + 41 + gap, make_word('0, col_word(COL_WR, 0, 5, gap, 'hffff)));
-        plan(CH, at + 42 + gap, make_word('0, col_word(COL_RD, 0, 2, gap, 0)));
-        plan(CH, at + 90, make_word(row_word(ROW_PRE, 0, 5, 0), '0));
-        plan(CH, at + 91, make_word(row_word(ROW_PRE, 0, 2, 0), '0));
-        plan(CH, at + 130, '0);
+        do begin
+          wait_window = 0;
+          for (int ch = 0; ch < num_channels; ch++)
+            for (int pc = 0; pc < 2; pc++)
+              if (busy(ch, pc, 2, host_hc[ch], host_hc[ch] + 160) || busy(ch, pc, 5, host_hc[ch], host_hc[ch] + 160))
+                wait_window = 1;
+          if (wait_window)
+            wait_core(20);
+        end while (wait_window);
+        for (int ch = 0; ch < num_channels; ch++)
+          for (int pc = 0; pc < 2; pc++) begin
+            at = 4 + 10 * pc;
+            plan(ch, at, make_word(row_word(ROW_ACT, pc, 2, 'h30 + gap), '0));
+            plan(ch, at + 40, make_word(row_word(ROW_ACT, pc, 5, 'h40 + gap), '0));
+            plan(ch, at + 41 + gap, make_word('0, col_word(COL_WR, pc, 5, gap, 'hffff)));
+            plan(ch, at + 42 + gap, make_word('0, col_word(COL_RD, pc, 2, gap, 0)));
+            plan(ch, at + 90, make_word(row_word(ROW_PRE, pc, 5, 0), '0));
+            plan(ch, at + 92, make_word(row_word(ROW_PRE, pc, 2, 0), '0));
+            plan(ch, at + 120, '0);
+          end
         run_plans();
       end
     end
@@ -3022,7 +3033,7 @@ module cseq_tb;
     wait_scripts();
     drain(100);
     check_all_counters();
-    $display("sequencer: reads behind waiting writes at tCCD 3 to 7");
+    $display("sequencer: reads behind waiting writes at tCCD 3 to 7 on every PC");
   endtask
 
   // The forced steps drive the partitions' trr ports and hold a row queue's
