@@ -103,3 +103,4 @@ try_chan14,2026-12-23,737d60d,cseq_chan,signoff --only slack electrical,r14_layo
 try_top14,2026-12-23,737d60d,cseq_top,signoff --only slack electrical,r14_layout's top,1.0,0,-265.3,,,,,OPEN only on the tool rows (PHY hold -265.3 SS -188.1 TT -148.8 FF; port buffers); worst setup a partition's scan_out into a lockup latch; make top-own-hold on it: own hold +32.2 / +4.3 ps (release13: +35.1 / +5.8); make figures-hold-area on the 10_spares DEF: top 11.19% against the limit of 10% (release13: 7.57%) and partition 2.18%
 views10,2026-12-23,ebc3b64 (before),cseq_top,6_final,r14_layout's top RTL and flow with release 1.0's partition views in place of release 1.4's; TOP_THREADS 4; development build,77.7,0,-23.7,,0,58181,7721.9,diagnosis only: global-route setup repair kept (+8.3 ps); hold-buffer area at 6_final 8.93% against 10.57% with release 1.4's views (other paths 317.6 against 503.0 um2); the partition views alone move the top's hold repair
 rel14_try,2026-12-23,a237785,both,make signoff,clean checkout; THREADS 8; TOP_THREADS 4; SIGNOFF_FLAGS=--record; signoff 1.6d,105.5,0,7.3,,,,,stopped during the top's sign-off. Layouts equal to r14_layout. Partition SIGNOFF FAIL (26 passed; failed gatesim): the bench judged phy_ref_mark at cycles 1 and 2 of power-up from random start states (seeds 2 and 3); fixed in the bench at b3d1230 (the channel reset now reaches the output registers at the second ch_clk edge); no whole sign-off ran after the fix
+mut14,2026-12-23,(this landing's bench),cseq_top,signoff --only mutants,the bench with read_after_write on every PC,,,,,,,,PASS mutants: all 26 of 30 (86.7%); control passes; a first draw on the bench without the step (and with it on one PC) caught 25 of 30 and failed, as did CI on a clean clone of b3d1230 (ci14_try)

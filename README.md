@@ -123,6 +123,11 @@ Release 1.4 in progress:
   held in its synchronizer and the read-ahead exits of the port gates) and the
   reset synchronizer use check reach inside the design, so they run on the RTL
   in CI and never in sign-off's bench, coverage, mutants or gatesim.
+- Mutants at the top on the main line (run `mut14`): 26 of 30. The
+  survivors are `u_sched3.wake` inverted (only the forced run's read-ahead
+  exits reach it), the tracker's `fifo_pop`, a partition's `scan_en` and its
+  TRR gate enable, as in release 1.3. A survivor in the reservation client's
+  bound after a write now fails the new `read_after_write` step.
 - The read-ahead exits hold a row pointer one cycle in its synchronizer,
   because with the exact queue order no legal traffic puts one PC's PDX three
   cycles behind the other's.
