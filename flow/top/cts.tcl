@@ -415,25 +415,13 @@ while {$arrival + $step / 2.0 < $target} {
 puts "cts: [get_full_name $forward_port] at [format %.1f $arrival] ps with $added buffers,\
   [get_name [get_clocks $::env(FORWARD_CLOCK)]] registers at [format %.1f $target] ps"
 
-# Setup, then hold with a margin, in both modes at both corners
-proc cell_area {} {
-  global block dbu
-  set area 0.0
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {![$master isBlock] && ![$master isFiller]} {
-      set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
-    }
-  }
-  return $area
-}
+# Setup in both modes at both corners. Hold waits for the routed, balanced trees (stage 9). On these
+# placement estimates the trees reach the top's registers at 350 to 470 ps at FF, against 240 to 280 ps once
+# routed and balanced, and not by the same amount everywhere: the slot output registers stood 113 ps ahead
+# of the port budgets' reference register here and 44 ps ahead at the end. Hold repair here and at global
+# route put 9,758 buffers in, five of them (92 ps) on the slot output tsv_slot0[0], which ended with 100 ps
+# of hold slack (run r14_layout).
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-set area_before_hold [cell_area]
-set count_before_hold [llength [$block getInsts]]
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-set hold_area [expr {[cell_area] - $area_before_hold}]
-puts "cts: hold repair added [expr {[llength [$block getInsts]] - $count_before_hold}] cells,\
-  [format %.1f $hold_area] um2, [format %.2f [expr {100.0 * $hold_area / [cell_area]}]] % of the standard-cell area"
 detailed_placement
 check_placement -verbose
 

@@ -13,7 +13,9 @@ set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 # The PHY feed-throughs' hold is counted apart, because it is judged against the partition's view with no
 # cell of the top on the wire.
 source $flow_dir/../common/eco_misses.tcl
+source $flow_dir/../common/extract_timing.tcl
 set phy_inputs u_chan*/phy_*
+set timing_spef $::env(RESULTS)/$::env(ECO_STAGE).timing.spef
 
 # test_mode and scan_en are constants in both modes, so repair leaves their buffer trees alone, while
 # sign-off still holds every pin on them to the kit's slew limit. Their case analysis is lifted for the
@@ -27,7 +29,7 @@ proc lift_scan_constants {} {
 }
 
 remove_fillers
-extract_parasitics -ext_model_file $rules
+extract_for_timing $rules $timing_spef
 lift_scan_constants
 set before [eco_misses $phy_inputs]
 puts "eco: before: $before"
@@ -82,19 +84,25 @@ repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 if {[dict get $before setup] > 0} {
   repair_timing -setup -setup_margin 0
 }
-if {[dict get $before hold] > 0} {
-  repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN)
+# Hold is repaired once, after the clock balance (ECO_HOLD 1): the balance moves whole subtrees, so hold
+# buffers placed before it would pad paths for skew that the balanced trees no longer have.
+if {$::env(ECO_HOLD) && [dict get $before hold] > 0} {
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 }
 detailed_placement
 check_placement -verbose
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS)/$::env(ECO_STAGE)_route_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS)
-extract_parasitics -ext_model_file $rules
+extract_for_timing $rules $timing_spef
 set after [eco_misses $phy_inputs]
 puts "eco: after: $after"
 
-# The stage fails on any kind that grew. What it could not mend is left in the report and the log.
+# The stage fails on any kind that grew, hold aside where it repairs none. What it could not mend is left
+# in the report and the log.
 set grown [eco_grown $before $after]
+if {!$::env(ECO_HOLD)} {
+  set grown [lsearch -all -inline -not $grown "hold *"]
+}
 if {[llength $grown]} {
   error "eco: new misses: [join $grown {, }]"
 }
@@ -121,8 +129,7 @@ if {$router_markers > 0 || $wiring_faults > 0} {
 write_db $::env(RESULTS)/$::env(ECO_STAGE).odb
 write_def $::env(RESULTS)/$::env(ECO_STAGE).def
 write_verilog $::env(RESULTS)/$::env(ECO_STAGE).v
-extract_parasitics -ext_model_file $rules
-write_spef $::env(RESULTS)/$::env(ECO_STAGE).spef
+extract_for_timing $rules $::env(RESULTS)/$::env(ECO_STAGE).spef
 stage_summary eco
 
 set report $::env(REPORTS)/$::env(ECO_STAGE)_timing.rpt

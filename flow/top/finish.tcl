@@ -6,6 +6,7 @@ read_db $::env(RESULTS)/5_route.odb
 set ::clock_tree_built 1
 source $flow_dir/constraints.tcl
 source $flow_dir/summary.tcl
+source $flow_dir/../common/extract_timing.tcl
 
 # Fillers close every row gap. They carry only the rails, so the routed wires stay as they are.
 filler_placement $::env(FILL_CELLS)
@@ -20,8 +21,7 @@ write_verilog $::env(RESULTS)/6_final.v
 set ::env(ROUTER_CHECK_REPORT) $::env(REPORTS)/6_final_drc.rpt
 source $::env(ROUTER_CHECK_HOOK)
 puts "finish: $router_markers routing violations, [check_antennas] antenna violations, $wiring_faults wiring faults"
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(RESULTS)/6_final.spef
+extract_for_timing $::env(PLATFORM_DIR)/rcx_patterns.rules $::env(RESULTS)/6_final.spef
 stage_summary final
 set report $::env(REPORTS)/6_final_timing.rpt
 report_worst_slack -max > $report

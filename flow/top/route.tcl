@@ -9,12 +9,12 @@ source $flow_dir/summary.tcl
 set_routing_layers -clock $::env(CLOCK_LAYERS)
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
 
-# Global route, then repair on its parasitics and route again where cells moved
+# Global route, then setup repair on its parasitics and route again where cells moved. Hold is repaired
+# after the clock balance (stage 9).
 global_route -congestion_report_file $::env(REPORTS)/5_1_congestion.rpt
 estimate_parasitics -global_routing
 stage_summary global_route
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 check_placement -verbose
 global_route -congestion_report_file $::env(REPORTS)/5_1_congestion.rpt
@@ -33,7 +33,8 @@ write_def $::env(RESULTS)/5_2_detail_route.def
 
 # Repair on extracted parasitics, routing again where it changed anything
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
-extract_parasitics -ext_model_file $rules
+source $flow_dir/../common/extract_timing.tcl
+extract_for_timing $rules $::env(RESULTS)/5_2_detail_route.timing.spef
 stage_summary detail_route
 # scan_en is a constant in both modes, so the repairs leave its buffer tree alone, while sign-off still holds
 # its slew to the kit's limit. Its case analysis is lifted for the repair on the routed layout, and the
@@ -48,7 +49,7 @@ source $::env(ROUTED_REPAIR_HOOK)
 read_sdc -mode func $::env(SDC)
 read_sdc -mode shift $::env(SDC_SHIFT)
 set_mode func
-extract_parasitics -ext_model_file $rules
+extract_for_timing $rules $::env(RESULTS)/5_route.timing.spef
 stage_summary routed_repair
 set ::env(ROUTER_CHECK_REPORT) $::env(REPORTS)/5_3_route_drc.rpt
 source $::env(ROUTER_CHECK_HOOK)

@@ -8,13 +8,14 @@ source $flow_dir/constraints.tcl
 source $flow_dir/summary.tcl
 source $flow_dir/../common/eco_misses.tcl
 source $flow_dir/../common/spares.tcl
+source $flow_dir/../common/extract_timing.tcl
 set_routing_layers -clock $::env(CLOCK_LAYERS)
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set phy_inputs u_chan*/phy_*
 
-extract_parasitics -ext_model_file $rules
+extract_for_timing $rules $::env(RESULTS)/$::env(SPARES_STAGE).timing.spef
 set before [eco_misses $phy_inputs]
 puts "spares: before: $before"
 stage_summary spares_before
@@ -102,7 +103,7 @@ if {$router_markers > 0 || $antennas > 0 || $wiring_faults > 0} {
     and $wiring_faults wiring faults"
 }
 
-extract_parasitics -ext_model_file $rules
+extract_for_timing $rules $::env(RESULTS)/$::env(SPARES_STAGE).spef
 set after [eco_misses $phy_inputs]
 puts "spares: after: $after"
 set grown [eco_grown $before $after]
@@ -113,7 +114,6 @@ if {[llength $grown]} {
 write_db $::env(RESULTS)/$::env(SPARES_STAGE).odb
 write_def $::env(RESULTS)/$::env(SPARES_STAGE).def
 write_verilog $::env(RESULTS)/$::env(SPARES_STAGE).v
-write_spef $::env(RESULTS)/$::env(SPARES_STAGE).spef
 stage_summary spares
 
 set report $::env(REPORTS)/$::env(SPARES_STAGE)_timing.rpt

@@ -150,13 +150,13 @@ TOP_CTS = CTS_BUFFERS="BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L" C
     SCAN_CLOCK=scan_clk CHAN_SCAN_CLOCK_PINS="u_chan*/scan_clk" SCAN_DELAY_BUFFER=BUFx4_ASAP7_75t_L \
     LEAF_SPREAD=50 SRAM_LEAD=10 \
     HOLD_CELLS="HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R" \
-    SETUP_MARGIN=10 HOLD_MARGIN=5
+    SETUP_MARGIN=10
 
 TOP_BACK_ENV = $(TOP_ENV) LIBS_FF="$(LIBS_FF)" CHAN_LIB_FF=$(CHAN_LIB_FF) SDC_SHIFT=$(TOP_SDC_SHIFT) $(TOP_CTS) \
     CHAN_CLOCK_LATENCY=$(CHAN_CLOCK_LATENCY) \
     ROUTED_REPAIR_HOOK=$(ROUTED_REPAIR_HOOK) ROUTER_CHECK_HOOK=$(ROUTER_CHECK_HOOK)
 TOP_BACK_FLOW := $(TOP_FLOW) flow/top/read_views.tcl flow/top/constraints.tcl flow/top/summary.tcl \
-    $(ROUTED_REPAIR_HOOK) $(ROUTER_CHECK_HOOK)
+    flow/common/extract_timing.tcl $(ROUTED_REPAIR_HOOK) $(ROUTER_CHECK_HOOK)
 
 # Clock trees, setup and hold repair
 $(TOP_BASE)/4_cts.stamp: private STAMP_SETTINGS = $(TOP_CTS) $(TOP_PLACE) $(LIBS_SS) $(LIBS_FF) $(DONT_USE)
@@ -175,7 +175,7 @@ $(TOP_BASE)/4_cts.def: $(TOP_BASE)/4_cts.odb
 top-cts: $(TOP_BASE)/4_cts.odb
 
 # Routing: signals on M2 to M7, clock nets from M4 up, the kit's usual capacity adjustment
-TOP_ROUTE = CLOCK_LAYERS=M4-M7 ROUTING_ADJUSTMENT=0.25 ROUTE_ITERATIONS=64 ROUTED_HOLD_MARGIN=5 SCAN_ENABLE_PORT=scan_en
+TOP_ROUTE = CLOCK_LAYERS=M4-M7 ROUTING_ADJUSTMENT=0.25 ROUTE_ITERATIONS=64 SCAN_ENABLE_PORT=scan_en
 
 $(TOP_BASE)/5_route.stamp: private STAMP_SETTINGS = $(TOP_ROUTE) $(TOP_CTS) $(TOP_PLACE)
 $(TOP_BASE)/5_route.stamp: $(TOP_BASE)/4_cts.odb $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT) $(TOP_BACK_FLOW) flow/top/route.tcl FORCE
@@ -200,17 +200,18 @@ $(TOP_BASE)/6_final.odb: $(TOP_BASE)/6_final.stamp
 	@grep -h "^finish:\|^final" $(TOP_BASE)/6_final.log
 $(TOP_BASE)/6_final.def $(TOP_BASE)/6_final.spef: $(TOP_BASE)/6_final.odb
 
-# ECO on the routed database: slew, load, fanout, setup and hold misses that routing left, with the scan
+# ECO on the routed database: slew, load, fanout and setup misses that routing left, with the scan
 # constants' case analysis lifted, since sign-off holds their pins to the kit's limits too. Slew and load are
-# repaired with a margin in percent of the limits.
-TOP_ECO_SETTINGS = ECO_CONSTANT_PORTS="scan_en test_mode" ECO_SLEW_MARGIN=20 PORT_BUFFER=BUFx2_ASAP7_75t_R
+# repaired with a margin in percent of the limits. Hold is repaired only in the ECO after the clock balance
+# (ECO_HOLD), with a 12 ps margin on extracted wires at SS and FF.
+TOP_ECO_SETTINGS = ECO_CONSTANT_PORTS="scan_en test_mode" ECO_SLEW_MARGIN=20 PORT_BUFFER=BUFx2_ASAP7_75t_R ECO_HOLD_MARGIN=12
 
-$(TOP_BASE)/7_eco.stamp: private STAMP_SETTINGS = $(TOP_ECO_SETTINGS) $(TOP_FINISH) $(TOP_ROUTE) $(TOP_CTS) $(TOP_PLACE)
+$(TOP_BASE)/7_eco.stamp: private STAMP_SETTINGS = ECO_HOLD=0 $(TOP_ECO_SETTINGS) $(TOP_FINISH) $(TOP_ROUTE) $(TOP_CTS) $(TOP_PLACE)
 $(TOP_BASE)/7_eco.stamp: $(TOP_BASE)/6_final.odb $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT) $(TOP_BACK_FLOW) flow/top/eco.tcl FORCE
 	$(stamp)
 $(TOP_BASE)/7_eco.odb: $(TOP_BASE)/7_eco.stamp
 	@echo "layout cseq_top ECO"
-	@$(TOP_BACK_ENV) $(TOP_ROUTE) $(TOP_FINISH) $(TOP_ECO_SETTINGS) ECO_START=$(TOP_BASE)/6_final.odb ECO_STAGE=7_eco \
+	@$(TOP_BACK_ENV) $(TOP_ROUTE) $(TOP_FINISH) $(TOP_ECO_SETTINGS) ECO_START=$(TOP_BASE)/6_final.odb ECO_STAGE=7_eco ECO_HOLD=0 \
 	    $(LAYOUT) flow/top/eco.tcl > $(TOP_BASE)/7_eco.log 2>&1 \
 	    || { tail -30 $(TOP_BASE)/7_eco.log; exit 1; }
 	@grep -h "^eco" $(TOP_BASE)/7_eco.log
@@ -309,14 +310,14 @@ $(TOP_BASE)/8_balance.odb: $(TOP_BASE)/8_balance.stamp
 	@grep -h "^balance" $(TOP_BASE)/8_balance.log
 $(TOP_BASE)/8_balance.def $(TOP_BASE)/8_balance.spef: $(TOP_BASE)/8_balance.odb
 
-$(TOP_BASE)/9_mend.stamp: private STAMP_SETTINGS = $(TOP_ECO_SETTINGS) $(TOP_FINISH) $(TOP_ROUTE) $(TOP_CTS) $(TOP_PLACE)
+$(TOP_BASE)/9_mend.stamp: private STAMP_SETTINGS = ECO_HOLD=1 $(TOP_ECO_SETTINGS) $(TOP_FINISH) $(TOP_ROUTE) $(TOP_CTS) $(TOP_PLACE)
 $(TOP_BASE)/9_mend.stamp: $(TOP_BASE)/8_balance.odb $(CHAN_VIEWS) $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT) $(TOP_BACK_FLOW) \
     flow/top/eco.tcl FORCE
 	$(stamp)
 $(TOP_BASE)/9_mend.odb: $(TOP_BASE)/9_mend.stamp
 	@echo "layout cseq_top ECO after the clock balance"
 	@$(TOP_BACK_ENV) $(TOP_ROUTE) $(TOP_FINISH) $(TOP_ECO_SETTINGS) \
-	    ECO_START=$(TOP_BASE)/8_balance.odb ECO_STAGE=9_mend $(LAYOUT) flow/top/eco.tcl > $(TOP_BASE)/9_mend.log 2>&1 \
+	    ECO_START=$(TOP_BASE)/8_balance.odb ECO_STAGE=9_mend ECO_HOLD=1 $(LAYOUT) flow/top/eco.tcl > $(TOP_BASE)/9_mend.log 2>&1 \
 	    || { tail -30 $(TOP_BASE)/9_mend.log; exit 1; }
 	@grep -h "^eco" $(TOP_BASE)/9_mend.log
 $(TOP_BASE)/9_mend.def $(TOP_BASE)/9_mend.spef $(TOP_BASE)/9_mend.v: $(TOP_BASE)/9_mend.odb
