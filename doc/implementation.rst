@@ -86,24 +86,29 @@ Stages
      - Slew and load repair with a 20% margin, setup and hold where they
        miss, incremental route, fillers again
      - Fails if any kind of miss grew (section ECO on the routed database)
+   * - ``11_spares`` (``spares.tcl``, ``flow/common/spares.tcl``)
+     - Stage 10
+     - Spare clusters on a grid, inputs tied, routed incrementally
+     - Fails on a router marker, an antenna, a wiring fault or a grown miss
    * - ``chan-report`` (``final_report.tcl``)
-     - Stage 10, both modes, SS and FF, one of each a session
+     - Stage 11, both modes, SS and FF, one of each a session
      - Nothing. Writes SPEF per corner, netlists, resolved constraints and the
        clock latency that the top's tree is built to
      - Timing reports per mode and corner
    * - ``chan-abstract`` (``abstract.tcl``)
-     - Stage 10, functional constraints less the port drivers
+     - Stage 11, functional constraints less the port drivers, one corner a
+       session
      - Nothing. Writes the LEF and Liberty at SS, TT and FF
      - Read by the top's flow and sign-off
    * - ``chan-gds``
-     - Stage 10 DEF, the kit's cell layouts
+     - Stage 11 DEF, the kit's cell layouts
      - Nothing. Writes the GDS
      - The merge fails on a master without a layout, sign-off's DRC and LVS
    * - Sign-off
-     - ``signoff/cseq_chan.toml``, which names the stage 10 DEF, the GDS, the
+     - ``signoff/cseq_chan.toml``, which names the stage 11 DEF, the GDS, the
        synthesized netlist and both modes
      - Nothing
-     - SIGNOFF PASS, 27 checks (``chan_route6``)
+     - SIGNOFF PASS, 27 checks (``chan_route6``, release 1.0)
 
 .. list-table:: Top stages, in order
    :header-rows: 1
@@ -145,41 +150,58 @@ Stages
      - Stage 3, both modes, SS and FF views of cells, SRAM and partition, the
        partition's clock latency
      - Gates at the root, clock trees, root delay, early edge, scan_clk pads,
-       leaf balance, SRAM clock pins, ``cfg_clk_out``, setup and hold repair
+       leaf balance, SRAM clock pins, ``cfg_clk_out``, setup repair
      - ``check_placement``, stage summary
    * - ``5_route`` (``route.tcl``)
      - Stage 4
-     - Global route, repair, second global route, detailed route, repair on
-       extracted wires
+     - Global route, setup repair, second global route, detailed route, setup,
+       slew and load repair on extracted wires
      - Router markers and antennas counted in its log
    * - ``6_final`` (``finish.tcl``)
      - Stage 5
      - Fillers, SPEF and netlist
      - Router markers, antennas, wiring faults and hold-buffer share in its log
    * - ``7_eco`` (``eco.tcl``, ``flow/common/eco_misses.tcl``)
-     - Stage 6
-     - Port buffers, slew and load repair with a 20% margin, setup and hold
-       where they miss, incremental route, fillers again
+     - Stage 6, extracted wires
+     - Port buffers, slew and load repair with a 20% margin, setup where it
+       misses, incremental route, fillers again
+     - Fails if any kind of miss but hold grew, or on a router marker or
+       wiring fault
+   * - ``8_balance`` (``balance.tcl``)
+     - Stage 7, extracted wires
+     - core_clk's registers, SRAM clock pins and partition pins brought into
+       one window by resizing and padding the trees, rerouted each round
+     - Window figures in its log, ``make figures-clocks``
+   * - ``9_mend`` (``eco.tcl``)
+     - Stage 8, extracted wires
+     - As stage 7, and hold repair at a 12 ps margin in both modes at SS and
+       FF: the only hold repair of the top
      - Fails if any kind of miss grew, or on a router marker or wiring fault
+   * - ``10_spares`` (``spares.tcl``, ``flow/common/spares.tcl``)
+     - Stage 9, extracted wires
+     - Spare clusters on a grid and three at the configuration units, routed
+       incrementally
+     - Fails if any kind of miss grew, or on a router marker, antenna or
+       wiring fault
    * - ``top-gds``
-     - Stage 7 DEF, the partition's GDS, the kit's cell layouts
+     - Stage 10 DEF, the partition's GDS, the kit's cell layouts
      - Nothing. Writes the GDS
      - The merge, sign-off's DRC and LVS
    * - Views (``views.tcl``)
-     - Stage 7, the partition's Liberty of the same corner
+     - Stage 10, the partition's Liberty of the same corner
      - Nothing. Writes SPEF, Liberty at SS, TT and FF, LEF, netlists and
        resolved constraints, one corner and mode a session
      - Read by ``top-handoff``
    * - ``top-clock-check``
-     - Stage 7 DEF and SPEF, the partition's clock latency
+     - Stage 10 DEF and SPEF, the partition's clock latency
      - Nothing
      - The clock targets, and a required failure on the placed layout
    * - Sign-off
-     - ``signoff/cseq_top.toml``, which names the stage 7 DEF, the GDS, the
+     - ``signoff/cseq_top.toml``, which names the stage 10 DEF, the GDS, the
        synthesized netlist and both modes
      - Nothing
-     - FAIL in ``top_signoff2``, with 25 checks passed and the three "tool:"
-       rows open
+     - Open only on its "tool:" rows (section Release 1.4: the mended sources
+       laid out again)
 
 Main sizes and margins
 ======================
@@ -1348,6 +1370,35 @@ what they miss are in the run record *Release 1.4 repairs: the first layouts
 and sign-off*. The figures elsewhere in this document are those of the
 releases they name.
 
+Hold at the top
+---------------
+
+The first layout of release 1.4 (run ``r14_layout``) spent 11.19% of the top's
+standard-cell area on hold buffers, over the specification's 10%. Two faults
+of the flow caused it.
+
+* Hold was repaired at the tree stage, at global route and on the routed
+  layout, each time before the core_clk balance moves whole subtrees. On the
+  placement estimates of the tree stage the registers stood at 350 to 470 ps
+  at FF, against 240 to 280 ps once routed and balanced, and the slot output
+  registers 113 ps ahead of the port budgets' reference register (44 ps at the
+  end). Those repairs added 9,758 buffers. One of them left ``tsv_slot0[0]``
+  with five buffers (92 ps) and 100 ps of hold slack at the end.
+* The ECO and spare stages called ``extract_parasitics``, which does not hand
+  its result to the timer. After ``read_db`` the timer then counted every wire
+  as zero. A scan link from ``u_regs`` to ``u_dist`` read +19.2 ps of hold at
+  FF there, -12.3 ps on the extracted wires and -12.8 ps in sign-off.
+
+The stages from ``5_route`` on now write each extraction and read it back
+(``flow/common/extract_timing.tcl``) before they count, repair or report.
+Hold is repaired once, in ``9_mend``, at a 12 ps margin in both modes at SS
+and FF. The tree stage, global route, the routed repair and ``7_eco`` repair
+setup, slew and load only. Run ``r15_layout`` has a hold-buffer area of
+7.09% (release 1.3: 7.57%). The top's own hold is +35.4 ps at SS and
++15.3 ps at FF (release 1.3: +35.1 and +5.8 ps). The trials that led to this
+are in the run record *Release 1.4 repairs: the first layouts and sign-off*,
+section Top hold buffers.
+
 Views, GDS and hand-off
 =======================
 
@@ -1717,8 +1768,7 @@ Make targets and variables
      - the placed top's checks
    * - ``top-cts``, ``top-route``, ``top-finish``, ``top-eco``
      - the top's back-end stages ``4_cts``, ``5_route``, ``6_final`` and
-       ``7_eco``, each with its database, DEF and netlist. The last is the
-       top's final database
+       ``7_eco``, each with its database, DEF and netlist
    * - ``top-gds``, ``top-handoff``
      - ``build/cseq_top/cseq_top.gds``, the top's views and hand-off set
    * - ``handoff``
@@ -1731,9 +1781,11 @@ Make targets and variables
    * - ``figures-clocks``, ``figures-flat-timing``, ``figures-area-power``,
        ``top-own-hold``
      - the own checks that section Main sizes and margins quotes
+   * - ``top-balance``, ``top-mend``
+     - the top's stages ``8_balance`` and ``9_mend``
    * - ``chan-spares``, ``top-spares``
-     - release 1.3's spare stage ``11_spares`` of each level, in
-       ``build/cseq_chan_spares`` and ``build/cseq_top_spares``
+     - each level's last stage, ``11_spares`` of the partition and
+       ``10_spares`` of the top, whose databases every view is written from
    * - ``figures-cells``
      - placed cells by kind and unit at both levels, with the spares' ties
        and reach
@@ -1773,10 +1825,6 @@ Makefile and the tools' make include set before it is read:
      - the layout command and the two hooks of ``tools/``
    * - ``BUILD``, ``stamp``
      - build folder, recipe that writes a content stamp of its prerequisites
-   * - ``ECO``, ``BALANCE``, ``SPARES``, ``WITH_SPARES``
-     - the release that make builds: every one set gives release 1.3,
-       ``SPARES=`` release 1.2, ``BALANCE=`` release 1.1 and ``ECO=`` release
-       1.0; ``WITH_SPARES`` is set where all three are
 
 A stage depends on a stamp file that holds the SHA-256 of its inputs (the
 previous database, its scripts, the constraints) and its settings. The stamp
@@ -1811,5 +1859,13 @@ What is not done yet
 * The ECO stages judge the number of misses, not their size, so a repair that
   makes the worst slack worse while it mends others passes. The partition's
   ECO stage does not stop on router violations, which only sign-off judges.
+* The partition's ECO stage (``10_eco``) counts and repairs on the timer's
+  parasitics after ``extract_parasitics`` alone, which the timer does not take
+  up, so it judges the partition as if its wires had no load or delay. The
+  top's stages were mended for this (section Hold at the top), the partition's
+  were not: the partition's layout of release 1.4 keeps this stage as it ran,
+  and its hold comes from the back-end stages before it. It repairs
+  functional mode only, and the partition's worst hold is +7.3 ps at FF in
+  shift mode (``try_chan14``; release 1.3: +10.5 ps).
 * The partition and top outlines have no room left under their area limits
   (section Main sizes and margins).

@@ -36,24 +36,29 @@ new one. No whole sign-off ran after that change.
 Top
 ===
 
-.. list-table:: Top, release 1.3 against the first layout of release 1.4
+.. list-table:: Top, release 1.3 against the layouts of release 1.4
    :header-rows: 1
 
    * - Figure
      - ``release13``
      - ``r14_layout`` (``try_top14``)
+     - ``r15_layout`` (section Top hold buffers)
    * - Setup at SS (sign-off)
      - +29.1 ps
      - +1.0 ps, a partition's ``scan_out`` into a lockup latch
+     - 0.0 ps, lockup latches behind partitions' ``scan_out`` that borrow
    * - Own hold, SS / FF (``make top-own-hold``)
      - +35.1 / +5.8 ps
      - +32.2 / +4.3 ps
+     - +35.4 / +15.3 ps
    * - PHY inputs' hold, SS / FF ("tool:" row)
      - -257.1 / -146.7 ps
+     - -265.3 / -148.8 ps
      - -265.3 / -148.8 ps
    * - Hold-buffer area (``make figures-hold-area``, limit 10%)
      - 7.57%
      - 11.19%, failing
+     - 7.09%
 
 The hold buffers grow at the global route. There the tool took back its setup
 repair (``RSZ-9930``: it ended at -293 ps timed in full) and then inserted
@@ -62,9 +67,82 @@ the same top RTL and flow: the setup repair held, and the top's hold-buffer
 area at ``6_final`` was 8.93% against 10.57%, most of the difference on
 paths inside the top (317.6 against 503.0 um2). The new partition's output
 arrivals moved by up to 135 ps against release 1.0's, and the top's
-placement, trees and repair follow them. No setting has yet been found that
-brings the top under its limit, so the top is not signed off for release 1.4
-and release 1.3 stays the current release.
+placement, trees and repair follow them. The section below finds the cause in
+the flow.
+
+Top hold buffers
+================
+
+The same commit built on a new machine (``r14_layout`` again) gave the same
+layout: 61,514 cells, 8,000.3 um2, hold-buffer area 11.19%. By source
+(``make figures-hold-area``), "rest" held 520.3 um2, and half of it (257.5 um2)
+sat between the slot output registers and the ``tsv_slot`` ports. In the
+final layout ``tsv_slot0[0]`` has five hold buffers (92 ps) and +100.3 ps of
+hold at FF. At the tree stage, on placement estimates, the slot output
+registers stood at 352 ps at FF and the port budgets' reference register at
+465.5 ps, so the repair there saw a 32 ps miss. The routed, balanced tree
+has them at 237.9 and 282.2 ps. The tree stage, global route and the routed
+repair added 3,695, 6,063 and 381 hold buffers, all before the core_clk
+balance moves whole subtrees.
+
+Three trials, each from the tree stage on, with release 1.4's partition and
+everything else as in ``r14_layout``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Hold repair at
+     - Hold-buffer area
+   * - ``hold_x1``
+     - global route, routed repair, ECOs (none at the tree stage)
+     - 11.82%
+   * - ``hold_x2``
+     - routed repair and ECOs
+     - 8.48%
+   * - ``hold_x3``
+     - ``9_mend`` only
+     - 4.05%
+
+Sign-off's slack check on ``hold_x3`` (run ``so_x3``) found what the flow had
+not: 54 own endpoints missing hold at FF in functional mode and 57 in shift
+mode, worst -12.8 ps, from ``u_regs/event_in[61]`` to the scan input of
+``u_dist/bus_trfc[20]``, and a setup miss of -5.0 ps at an SRAM input. Our
+timer read that hold path at +19.2 ps. The ECO stage calls
+``extract_parasitics`` and then times, but that command does not hand its
+result to the timer (the tool says so in its log), so after ``read_db`` every
+wire counted as zero. With the extraction written and read back the same path
+reads -12.3 ps, and both extractions hold 3.6 kohm and 34 fF on the clock net
+behind it.
+
+Run ``r15`` mended both: hold repaired in ``9_mend`` only, and every count,
+repair and summary from ``5_route`` on timed on the extraction. At an 8 ps
+margin it gave 6.40%, sign-off open only on the "tool:" rows, and own hold of
++35.7 ps at SS and +3.4 ps at FF, under release 1.3's +5.8 ps. At 12 ps
+(``r15_layout``) it gave 7.09% and +35.4 / +15.3 ps, and that margin is kept:
+
+.. code-block:: text
+
+   source                          buffers   area um2  % cells
+   partition ports                     717      42.63     0.54
+   SRAM inputs                         120       7.60     0.10
+   cfg_clk to core_clk boundary        276      22.92     0.29
+   scan links between trees           2610     170.41     2.16
+   rest                               4864     316.93     4.01
+   total                              8587     560.48     7.09
+
+   mode   corner  all ends    PHY       PHY   PHY       own    own
+                     worst  ports     worst  fail     worst   fail
+   func   SS        -265.3    608    -265.3   592      42.7      0
+   func   FF        -148.8    608    -148.8   592      15.3      0
+   shift  SS          35.4    608         -     0      35.4      0
+   shift  FF          15.3    608         -     0      15.3      0
+
+In ``r15_layout`` sign-off's slack and electrical checks are open only on the
+"tool:" rows (PHY inputs' hold -265.3 ps at SS, -193.3 ps at TT and
+-148.8 ps at FF; 616 ports without a buffer). Its worst setup is 0.0 ps at
+lockup latches behind the partitions' scan outputs, which borrow time from
+their transparent phase; the flop-to-flop paths are not in its report.
 
 Bench checks of the repairs
 ===========================

@@ -105,15 +105,19 @@ row in *Design review findings*.
 
 Release 1.4 in progress:
 
-- The top's hold-buffer area is 11.19% of its standard-cell area against the
-  specification's 10% (`make figures-hold-area` on run `r14_layout`; release
-  1.3: 7.57%). The tool took back its setup repair at the global route and
-  then inserted 6,063 hold buffers; with release 1.0's partition views the
-  same flow stays at 8.93% after finishing (run `views10`). No fix is known
-  yet, so the own checks of `make signoff` fail there.
-- The top's own hold at FF is +4.3 ps and its setup +1.0 ps (run
-  `try_top14`), under release 1.3's +5.8 and +29.1 ps. The partition's hold is
-  +7.3 ps (+10.5 ps), at the event-count synchronizer in shift mode.
+- The top's hold-buffer area was 11.19% of its standard-cell area (run
+  `r14_layout`) against the specification's 10%. Hold was repaired before
+  the core_clk balance, on clock arrivals the balance later moved, and the
+  routed stages timed without their extracted wires. Both are mended: hold is
+  repaired once after the balance, on extracted wires, and run `r15_layout`
+  has 7.09% (release 1.3: 7.57%) with the top's own hold at +35.4 ps (SS) and
+  +15.3 ps (FF).
+- The top's sign-off setup figure is 0.0 ps at lockup latches behind the
+  partitions' scan outputs, which borrow time (release 1.3: +29.1 ps). The
+  partition's hold is +7.3 ps (release 1.3: +10.5 ps), at the event-count
+  synchronizer in shift mode; the partition's ECO stage times without its
+  extracted wires and repairs functional mode only (*Kythnos-CSEQ
+  implementation*, section What is not done yet).
 - No whole sign-off has passed on the new layouts. The partition's first run
   (`rel14_try`) failed only gatesim, on a power-up reading of the bench that
   has since been mended, and the top's run was stopped. The PHY-hold "tool:"
