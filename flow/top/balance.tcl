@@ -325,10 +325,18 @@ for {set round 1} {$round <= $::env(BALANCE_ROUNDS)} {incr round} {
   }
   say_spread "round $round, $pads delay buffers so far"
 
-  # SRAM clock pins: each to its tracker's registers less BALANCE_SRAM_LEAD ps, within the window
+  # SRAM clock pins: each to its tracker's registers less BALANCE_SRAM_LEAD ps, within the window, once
+  # the registers have stopped moving. Padded in the same round as the registers' trees, on arrivals taken
+  # before those trees were routed again, the pins of u_track14 and u_track15 came out 29 and 35 ps behind
+  # their registers and the top's sinks spread over 89.4 ps (run r15_layout); a pad cannot be taken back.
+  # A pin ahead of the window's floor is padded until it reaches it. The last round pads them in any case.
+  set trees_moved [expr {$round < $::env(BALANCE_ROUNDS) ? [dict size $changed_cells] : 0}]
+  if {$trees_moved} {
+    puts $report "$round	sram	-	SRAM clock pins wait: $trees_moved cells of the trees changed in this round"
+  }
   foreach sink $sinks {
     lassign $sink kind name iterm
-    if {$kind ne "macro"} {
+    if {$kind ne "macro" || $trees_moved} {
       continue
     }
     regexp {^(u_track\d+)/} $name -> tracker
@@ -343,7 +351,7 @@ for {set round 1} {$round <= $::env(BALANCE_ROUNDS)} {incr round} {
     set arrival [dict get $sink_mid $name]
     set step $::env(BALANCE_STEP)
     set added 0
-    while {$arrival + $step / 2.0 < $goal && $added < $::env(BALANCE_MAX_PADS)} {
+    while {($arrival < $floor || $arrival + $step / 2.0 < $goal) && $added < $::env(BALANCE_MAX_PADS)} {
       pad_pin $name
       set now [pin_mid $name]
       set step [expr {$now - $arrival}]
