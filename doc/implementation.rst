@@ -1399,6 +1399,17 @@ setup, slew and load only. Run ``r15_layout`` has a hold-buffer area of
 are in the run record *Release 1.4 repairs: the first layouts and sign-off*,
 section Top hold buffers.
 
+The balance pads an SRAM clock pin toward its tracker's registers. It used to
+do so in the same round in which it resized and padded the registers' trees,
+on arrivals taken before those trees were routed again, and a pad is never
+taken back. In ``r15_layout`` the registers then came in earlier and two pins
+stood 29 and 35 ps behind them, so the top's registers and SRAM pins spread
+over 89.4 ps against the 80 ps of ``make figures-clocks``. The SRAM pins now
+wait for a round in which the trees do not change (the last round pads them
+in any case), and a pin under the window's floor is padded until it reaches
+it. Run ``r15_balance`` spreads them over 76.2 ps (release 1.3: 58.0 ps), with
+6.38% of hold-buffer area and own hold of +41.1 ps at SS and +14.7 ps at FF.
+
 Views, GDS and hand-off
 =======================
 

@@ -186,3 +186,42 @@ does it, so the step moved to the forced run and holds the other PC's row
 pointer one cycle in its synchronizer. ``make bench-read-gate-check`` still
 fails the copy without the read request in the port gates' enable
 (``PC0: column op 1 bank 5 (command 6) never reached the slot``).
+
+First whole sign-off and the SRAM clock pins
+============================================
+
+``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of d504996 (run
+``rel15``, 76 minutes) rebuilt ``r15_layout`` byte for byte. The partition
+passed sign-off (SIGNOFF PASS, 27 checks) and the top was open on its three
+"tool:" rows alone (26 passed; open: parasitics, slack, electrical). Every
+own check passed but one:
+
+.. code-block:: text
+
+   core_clk, top registers and SRAM clock pins    8666   575.6   615.0   665.1   89.4  FAIL skew over 80
+     u_track11/u_sram/u_macro   575.6 against 206 registers 598.0 to 635.9 (mean 603.3), -27.7 ps, early
+     u_track14/u_sram/u_macro   656.9 against 206 registers 613.2 to 635.8 (mean 628.1), +28.8 ps, late
+     u_track15/u_sram/u_macro   665.1 against 206 registers 613.2 to 633.0 (mean 630.1), +34.9 ps, late
+
+The balance had padded those pins in its first round, in which it also
+resized and padded the registers' trees, against register arrivals taken
+before those trees were routed again. Routed, the registers came in earlier
+(``u_track15``'s from 686.0 to about 630 ps), and a pad is never taken back.
+``u_track11`` stood 8.8 ps under the window's floor, within the half step
+that the padding rule allowed. The balance now pads SRAM pins only in a
+round in which the registers' trees did not change (and in its last round
+in any case), and pads a pin under the floor until it reaches it. Run
+``r15_balance`` (commit 4713997) padded them in round 3:
+
+.. code-block:: text
+
+   balance: round 3 routed (20 cells, 29 nets): registers 584.6 to 649.5 ps (64.9), SRAM clock pins 585.7 to 658.1 ps, all sinks 73.5
+
+``make figures-clocks`` on it, with sign-off's extraction of the top
+(``so_bal``) and ``rel15``'s of the partition, passes at 76.2 ps (release
+1.3: 58.0 ps). Its hold-buffer area is 6.38%, its own hold +41.1 ps at SS
+and +14.7 ps at FF, and sign-off's slack and electrical checks are open on
+the "tool:" rows alone. Its worst setup between flops is +17.9 ps, from
+``u_sched1/in_early[2]`` to ``u_sched1/head_spaced[6]`` (release 1.3:
++29.1 ps); sign-off's setup figure of 0.0 ps is at lockup latches behind the
+partitions' scan outputs, which borrow time while transparent.

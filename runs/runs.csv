@@ -103,7 +103,7 @@ try_chan14,2026-12-23,737d60d,cseq_chan,signoff --only slack electrical,r14_layo
 try_top14,2026-12-23,737d60d,cseq_top,signoff --only slack electrical,r14_layout's top,1.0,0,-265.3,,,,,OPEN only on the tool rows (PHY hold -265.3 SS -188.1 TT -148.8 FF; port buffers); worst setup a partition's scan_out into a lockup latch; make top-own-hold on it: own hold +32.2 / +4.3 ps (release13: +35.1 / +5.8); make figures-hold-area on the 10_spares DEF: top 11.19% against the limit of 10% (release13: 7.57%) and partition 2.18%
 views10,2026-12-23,ebc3b64 (before),cseq_top,6_final,r14_layout's top RTL and flow with release 1.0's partition views in place of release 1.4's; TOP_THREADS 4; development build,77.7,0,-23.7,,0,58181,7721.9,diagnosis only: global-route setup repair kept (+8.3 ps); hold-buffer area at 6_final 8.93% against 10.57% with release 1.4's views (other paths 317.6 against 503.0 um2); the partition views alone move the top's hold repair
 rel14_try,2026-12-23,a237785,both,make signoff,clean checkout; THREADS 8; TOP_THREADS 4; SIGNOFF_FLAGS=--record; signoff 1.6d,105.5,0,7.3,,,,,stopped during the top's sign-off. Layouts equal to r14_layout. Partition SIGNOFF FAIL (26 passed; failed gatesim): the bench judged phy_ref_mark at cycles 1 and 2 of power-up from random start states (seeds 2 and 3); fixed in the bench at b3d1230 (the channel reset now reaches the output registers at the second ch_clk edge); no whole sign-off ran after the fix
-mut14,2026-12-23,(this landing's bench),cseq_top,signoff --only mutants,the bench with read_after_write on every PC,,,,,,,,PASS mutants: all 26 of 30 (86.7%); control passes; a first draw on the bench without the step (and with it on one PC) caught 25 of 30 and failed, as did CI on a clean clone of b3d1230 (ci14_try)
+mut14,2026-12-23,c42e714,cseq_top,signoff --only mutants,the bench with read_after_write on every PC,,,,,,,PASS mutants: all 26 of 30 (86.7%); control passes; a first draw on the bench without the step (and with it on one PC) caught 25 of 30 and failed, as did CI on a clean clone of b3d1230 (ci14_try)
 r14_layout,2026-12-23,a509de9,both,10_spares,the same commit rebuilt on a new machine; THREADS 8; TOP_THREADS 4; development build,36.5,0,-9.3,,0,61514,8000.3,equal to the earlier r14_layout (hold-buffer area 11.19%); rest 520.3 um2 of which 257.5 between the slot output registers and the tsv_slot ports; tsv_slot0[0] with five hold buffers and +100.3 ps of hold at FF
 hold_x1,2026-12-23,a509de9 (changed),cseq_top,10_spares,no hold repair at the tree stage; TOP_THREADS 4; development build,18.2,0,-8.0,,0,63403,8168.8,diagnosis only: hold-buffer area 11.82%; global route then repaired hold alone
 hold_x2,2026-12-23,a509de9 (changed),cseq_top,10_spares,no hold repair at the tree stage or at global route; TOP_THREADS 4; development build,8.3,0,-8.0,,0,59201,7846.0,diagnosis only: hold-buffer area 8.48%; the routed repair added 6868 hold buffers on the pre-balance tree
@@ -111,3 +111,5 @@ hold_x3,2026-12-23,a509de9 (changed),cseq_top,10_spares,hold repair in 9_mend on
 so_x3,2026-12-23,a509de9 (changed),cseq_top,signoff --only slack electrical,hold_x3's top,-5.0,,-12.8,,,,,FAIL slack: own hold misses at FF (54 func and 57 shift; worst -12.8 ps u_regs/event_in[61] to u_dist/bus_trfc[20] SI) and setup -5.0 ps at an SRAM input; our timer read the hold path +19.2 ps because extract_parasitics had not reached the timer
 r15,2026-12-23,bb05a3f (margin 8),cseq_top,10_spares,hold repair in 9_mend only at 8 ps; every routed stage timed on its extraction read back; TOP_THREADS 4; development build,-0.0,0,-61.8,,0,58885,7843.4,hold-buffer area 6.40%; sign-off slack and electrical open only on the tool rows; own hold +35.7 / +3.4 ps (release13 +5.8 at FF)
 r15_layout,2026-12-23,bb05a3f,cseq_top,10_spares,as r15 with the 12 ps margin; TOP_THREADS 4; development build,-0.0,0,-62.2,,0,59734,7901.6,hold-buffer area 7.09% (release13 7.57%); sign-off slack and electrical open only on the tool rows (PHY hold -265.3 SS -193.3 TT -148.8 FF); make top-own-hold +35.4 / +15.3 ps; our timer's one own miss is cfg_clk_out in shift
+rel15,2026-12-23,d504996,both,make signoff,clean checkout; THREADS 8; TOP_THREADS 4; SIGNOFF_FLAGS=--record; signoff 1.6d,17.2,0,15.3,,,,,76 min; layouts equal to r15_layout; cseq_chan SIGNOFF PASS (27); cseq_top OPEN only on the three tool rows (26 passed); every own check passed but figures-clocks (top registers and SRAM clock pins 89.4 ps against 80; u_track14 and u_track15 late by 29 and 35 ps); hold area 2.18 / 7.09%; idle power 10.94 / 11.99 / 11.16%; setup and hold columns: the top's worst flop setup at SS and own hold at FF
+r15_balance,2026-12-23,4713997,cseq_top,10_spares,SRAM clock pins padded once the registers' trees stop moving and up to the window's floor; TOP_THREADS 4; development build,17.9,0,14.7,,0,58951,7841.5,balance all sinks 73.5 ps (our timer); make figures-clocks on sign-off's extraction (so_bal) PASS at 76.2 ps; hold-buffer area 6.38%; own hold +41.1 / +14.7 ps; sign-off slack and electrical open only on the tool rows; worst flop setup +17.9 ps (u_sched1)

@@ -109,19 +109,25 @@ Release 1.4 in progress:
   `r14_layout`) against the specification's 10%. Hold was repaired before
   the core_clk balance, on clock arrivals the balance later moved, and the
   routed stages timed without their extracted wires. Both are mended: hold is
-  repaired once after the balance, on extracted wires, and run `r15_layout`
-  has 7.09% (release 1.3: 7.57%) with the top's own hold at +35.4 ps (SS) and
-  +15.3 ps (FF).
-- The top's sign-off setup figure is 0.0 ps at lockup latches behind the
-  partitions' scan outputs, which borrow time (release 1.3: +29.1 ps). The
-  partition's hold is +7.3 ps (release 1.3: +10.5 ps), at the event-count
-  synchronizer in shift mode; the partition's ECO stage times without its
-  extracted wires and repairs functional mode only (*Kythnos-CSEQ
-  implementation*, section What is not done yet).
-- No whole sign-off has passed on the new layouts. The partition's first run
-  (`rel14_try`) failed only gatesim, on a power-up reading of the bench that
-  has since been mended, and the top's run was stopped. The PHY-hold "tool:"
-  row reads -265.3 / -148.8 ps there.
+  repaired once after the balance, on extracted wires (6.38% in run
+  `r15_balance`; release 1.3: 7.57%), and the top's own hold is +41.1 ps at SS
+  and +14.7 ps at FF (release 1.3: +35.1 and +5.8 ps).
+- The first whole sign-off of release 1.4 (run `rel15`) passed the partition
+  and left the top open on its three "tool:" rows alone, and failed one own
+  check: the top's registers and SRAM clock pins spread over 89.4 ps against
+  80 ps. The balance now pads the SRAM pins once the registers' trees stop
+  moving (76.2 ps in `r15_balance`). The sign-off run on that commit is
+  recorded in the run record *Release 1.4 repairs: the first layouts and
+  sign-off*.
+- Figures thinner than release 1.3's: the top's worst setup between flops is
+  +17.9 ps (+29.1 ps), and its core_clk sinks spread over 76.2 ps (58.0 ps);
+  sign-off's setup figure is 0.0 ps at lockup latches that borrow time
+  behind the partitions' scan outputs. The partition's hold is +7.3 ps
+  (+10.5 ps), at the event-count synchronizer in shift mode; the partition's
+  ECO stage times without its extracted wires and repairs functional mode
+  only (*Kythnos-CSEQ implementation*, section What is not done yet).
+- `make release` has not run on release 1.4, so release 1.3 stays the current
+  release.
 - The power-up request step (`make bench-powerup`), the forced run
   (`make bench-forced`, with the target at its bank's refresh, the pointer
   held in its synchronizer and the read-ahead exits of the port gates) and the
