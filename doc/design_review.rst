@@ -443,3 +443,57 @@ release 1.3's RTL and passes on the mended RTL.
        read only through the pointer's two synchronizer stages.
      - ``forced`` step ``pointer_skew`` (a row pointer held one and two
        cycles in its synchronizer)
+
+Faults found in the layout flow of release 1.4
+==============================================
+
+Laying release 1.4 out from the sources showed three faults of the top's flow
+and one of the partition's. Each fix is in the flow's scripts; the first
+three were judged by sign-off and the own checks on the layouts they made
+(run record *Release 1.4 repairs: the first layouts and sign-off*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 34
+     - The top's hold was repaired at the tree stage, at global route and
+       on the routed layout, each time before the core_clk balance moves
+       whole subtrees, and on estimates that put the trees up to twice
+       their routed delay at FF. The hold-buffer area reached 11.19% of the
+       cell area against the limit of 10%.
+     - Serious
+     - Hold is repaired once, in the ECO after the balance, at a 12 ps
+       margin on extracted wires.
+     - ``make figures-hold-area`` (6.38%), ``make top-own-hold``
+   * - 35
+     - The top's ECO, spare and finishing stages extracted the routed
+       layout but the timer never took the result up, so they counted,
+       repaired and reported with every wire at zero. A scan link that
+       sign-off read at -12.8 ps of hold read +19.2 ps there.
+     - Serious
+     - Each extraction is written and read back before the timer is used
+       (``flow/common/extract_timing.tcl``).
+     - Sign-off's slack check and ``make top-own-hold`` on the layouts
+   * - 36
+     - The top's clock balance padded SRAM clock pins in the round in which
+       it also moved the registers' trees, so pins came out up to 35 ps
+       behind their registers once those trees were routed, and the
+       clock check failed at 89.4 ps against 80 ps.
+     - Moderate
+     - SRAM pins are padded once the trees stop moving, and up to the
+       window's floor.
+     - ``make figures-clocks`` (76.2 ps)
+   * - 37
+     - The partition's ECO stage has the fault of row 35 and repairs
+       functional mode only; its hold in shift mode is +7.3 ps at FF against
+       release 1.3's +10.5 ps.
+     - Moderate
+     - Open: the partition's layout of release 1.4 keeps the stage as it
+       ran.
+     - Sign-off's slack check on the partition
