@@ -225,3 +225,69 @@ the "tool:" rows alone. Its worst setup between flops is +17.9 ps, from
 ``u_sched1/in_early[2]`` to ``u_sched1/head_spaced[6]`` (release 1.3:
 +29.1 ps); sign-off's setup figure of 0.0 ps is at lockup latches behind the
 partitions' scan outputs, which borrow time while transparent.
+
+Sign-off of release 1.4's layouts
+=================================
+
+``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of 4713997 (run
+``rel15b``, 75 minutes, sign-off 1.6d) rebuilt ``r15_balance`` (58,951 cells
+and 7,841.5 um2 at the top) and ended failing only on the top's verdict,
+which is open on its three "tool:" rows, as in release 1.3:
+
+.. code-block:: text
+
+   SIGNOFF PASS cseq_chan: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN cseq_top (not signed off): 26 passed; open: parasitics, slack, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+   FLAT TIMING PASS
+   CLOCKS PASS
+   OWN HOLD PASS
+   make signoff: failed: cseq_top-not-signed-off
+
+The "tool:" rows were run again and read as before: 624 abutted nets without
+parasitics, 616 ports without a buffer at the top, and hold on 592 PHY inputs
+at -265.3 ps (SS), -193.3 ps (TT) and -148.8 ps (FF).
+
+.. list-table:: Own checks and figures, release 1.3 against ``rel15b``
+   :header-rows: 1
+
+   * - Figure
+     - ``release13``
+     - ``rel15b``
+   * - Partition setup / hold (sign-off)
+     - +107.4 / +10.5 ps
+     - +105.5 / +7.3 ps (hold at the event-count synchronizer, shift FF)
+   * - Top's worst setup between flops, SS
+     - +29.1 ps
+     - +17.9 ps (``u_sched1``); 0.0 ps at lockup latches that borrow
+   * - Top's own hold, SS / FF, func and shift (``make top-own-hold``)
+     - +35.1 / +5.8 ps
+     - +41.1 / +14.7 ps
+   * - Flat timing: func hold SS / FF; shift hold SS / FF
+     - +32.5 / +5.7; +35.1 / +5.7 ps
+     - +24.3 / +3.2; +40.6 / +14.5 ps
+   * - Flat timing: func setup at SS
+     - +24.7 ps
+     - 0.0 ps at a lockup latch that borrows
+   * - core_clk, top registers and SRAM clock pins, SS (``make figures-clocks``)
+     - 58.0 ps
+     - 76.2 ps (limit 80 ps)
+   * - Hold-buffer area, partition / top
+     - 2.16% / 7.57%
+     - 2.18% / 6.38%
+   * - Idle power ratio: partition, top's cells, block (TT)
+     - 10.84%, 12.86%, 11.24%
+     - 10.94%, 12.03%, 11.17%
+   * - Partition utilization
+     - 61.04%
+     - 58.18%
+
+Every own check of ``make signoff`` passes. The top's own hold, the shift
+hold in flat timing and the hold-buffer area are better than release 1.3's;
+the top's setup between flops, the functional hold at FF in flat timing
+(+3.2 ps at ``tsv_slot1[41]``), the core_clk spread and the partition's hold
+are thinner. ``make release`` did not run on this checkout.
+
+A trial for the next layout (run ``setup25``, not committed) gave the routed
+repair a setup margin of 25 ps. Its top reached +31.1 ps between flops, with
+own hold +41.1 / +14.7 ps and 6.32% of hold-buffer area, and sign-off's slack
+check was open on the PHY-hold "tool:" row alone. Its clock check did not run.

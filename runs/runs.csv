@@ -113,3 +113,5 @@ r15,2026-12-23,bb05a3f (margin 8),cseq_top,10_spares,hold repair in 9_mend only 
 r15_layout,2026-12-23,bb05a3f,cseq_top,10_spares,as r15 with the 12 ps margin; TOP_THREADS 4; development build,-0.0,0,-62.2,,0,59734,7901.6,hold-buffer area 7.09% (release13 7.57%); sign-off slack and electrical open only on the tool rows (PHY hold -265.3 SS -193.3 TT -148.8 FF); make top-own-hold +35.4 / +15.3 ps; our timer's one own miss is cfg_clk_out in shift
 rel15,2026-12-23,d504996,both,make signoff,clean checkout; THREADS 8; TOP_THREADS 4; SIGNOFF_FLAGS=--record; signoff 1.6d,17.2,0,15.3,,,,,76 min; layouts equal to r15_layout; cseq_chan SIGNOFF PASS (27); cseq_top OPEN only on the three tool rows (26 passed); every own check passed but figures-clocks (top registers and SRAM clock pins 89.4 ps against 80; u_track14 and u_track15 late by 29 and 35 ps); hold area 2.18 / 7.09%; idle power 10.94 / 11.99 / 11.16%; setup and hold columns: the top's worst flop setup at SS and own hold at FF
 r15_balance,2026-12-23,4713997,cseq_top,10_spares,SRAM clock pins padded once the registers' trees stop moving and up to the window's floor; TOP_THREADS 4; development build,17.9,0,14.7,,0,58951,7841.5,balance all sinks 73.5 ps (our timer); make figures-clocks on sign-off's extraction (so_bal) PASS at 76.2 ps; hold-buffer area 6.38%; own hold +41.1 / +14.7 ps; sign-off slack and electrical open only on the tool rows; worst flop setup +17.9 ps (u_sched1)
+setup25,2026-12-23,4713997 (changed),cseq_top,10_spares,the routed repair at a 25 ps setup margin (tools/routed_repair.tcl); TOP_THREADS 4; development build,31.1,0,14.7,,0,58916,7839.6,trial for the next layout; not committed: routed repair +28.0 ps at 5_route; sign-off slack (so_x2s) open only on the PHY-hold tool row; worst flop setup +31.1 ps (release13 +29.1); own hold +41.1 / +14.7 ps; hold-buffer area 6.32%; balance all sinks 73.3 ps; figures-clocks not run
+rel15b,2026-12-23,4713997,both,make signoff,clean checkout; THREADS 8; TOP_THREADS 4; SIGNOFF_FLAGS=--record; signoff 1.6d,17.9,0,14.7,,,58951,7841.5,75 min; layouts equal to r15_balance; cseq_chan SIGNOFF PASS (27; setup +105.5 ps; hold +7.3 ps); cseq_top OPEN only on the three tool rows (26 passed; PHY hold -265.3 SS -193.3 TT -148.8 FF); every own check passes: flat timing (func hold +24.3 / +3.2; shift hold +40.6 / +14.5 ps); clocks 76.2 ps; own hold +41.1 / +14.7 ps; hold area 2.18 / 6.38%; idle 10.94 / 12.03 / 11.17%; partition utilization 58.18%; make signoff fails only on the top's open verdict; setup and hold columns: the top's worst flop setup at SS and own hold at FF

@@ -112,22 +112,24 @@ Release 1.4 in progress:
   repaired once after the balance, on extracted wires (6.38% in run
   `r15_balance`; release 1.3: 7.57%), and the top's own hold is +41.1 ps at SS
   and +14.7 ps at FF (release 1.3: +35.1 and +5.8 ps).
-- The first whole sign-off of release 1.4 (run `rel15`) passed the partition
-  and left the top open on its three "tool:" rows alone, and failed one own
-  check: the top's registers and SRAM clock pins spread over 89.4 ps against
-  80 ps. The balance now pads the SRAM pins once the registers' trees stop
-  moving (76.2 ps in `r15_balance`). The sign-off run on that commit is
-  recorded in the run record *Release 1.4 repairs: the first layouts and
-  sign-off*.
-- Figures thinner than release 1.3's: the top's worst setup between flops is
-  +17.9 ps (+29.1 ps), and its core_clk sinks spread over 76.2 ps (58.0 ps);
-  sign-off's setup figure is 0.0 ps at lockup latches that borrow time
+- Sign-off of release 1.4's layouts (run `rel15b`, `make signoff` on a clean
+  checkout of 4713997): the partition passes (SIGNOFF PASS, 27 checks), the
+  top is open on its three "tool:" rows alone (26 passed), and every own
+  check passes. The first such run (`rel15`) had failed the clock check on
+  two late SRAM clock pins (89.4 ps against 80 ps); the balance now pads
+  them once the registers' trees stop moving (76.2 ps).
+- Figures thinner than release 1.3's (`rel15b`): the top's worst setup
+  between flops is +17.9 ps (+29.1 ps), its core_clk sinks spread over
+  76.2 ps (58.0 ps), and flat timing's functional hold at FF is +3.2 ps
+  (+5.7 ps); sign-off's setup figure is 0.0 ps at lockup latches that borrow time
   behind the partitions' scan outputs. The partition's hold is +7.3 ps
   (+10.5 ps), at the event-count synchronizer in shift mode; the partition's
   ECO stage times without its extracted wires and repairs functional mode
   only (*Kythnos-CSEQ implementation*, section What is not done yet).
 - `make release` has not run on release 1.4, so release 1.3 stays the current
-  release.
+  release, and its release note, hand-off set and the targets table below are
+  release 1.3's. A trial with a 25 ps setup margin in the routed repair
+  (run `setup25`, not committed) reached +31.1 ps between flops.
 - The power-up request step (`make bench-powerup`), the forced run
   (`make bench-forced`, with the target at its bank's refresh, the pointer
   held in its synchronizer and the read-ahead exits of the port gates) and the
