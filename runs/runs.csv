@@ -115,3 +115,4 @@ rel15,2026-12-23,d504996,both,make signoff,clean checkout; THREADS 8; TOP_THREAD
 r15_balance,2026-12-23,4713997,cseq_top,10_spares,SRAM clock pins padded once the registers' trees stop moving and up to the window's floor; TOP_THREADS 4; development build,17.9,0,14.7,,0,58951,7841.5,balance all sinks 73.5 ps (our timer); make figures-clocks on sign-off's extraction (so_bal) PASS at 76.2 ps; hold-buffer area 6.38%; own hold +41.1 / +14.7 ps; sign-off slack and electrical open only on the tool rows; worst flop setup +17.9 ps (u_sched1)
 setup25,2026-12-23,4713997 (changed),cseq_top,10_spares,the routed repair at a 25 ps setup margin (tools/routed_repair.tcl); TOP_THREADS 4; development build,31.1,0,14.7,,0,58916,7839.6,trial for the next layout; not committed: routed repair +28.0 ps at 5_route; sign-off slack (so_x2s) open only on the PHY-hold tool row; worst flop setup +31.1 ps (release13 +29.1); own hold +41.1 / +14.7 ps; hold-buffer area 6.32%; balance all sinks 73.3 ps; figures-clocks not run
 rel15b,2026-12-23,4713997,both,make signoff,clean checkout; THREADS 8; TOP_THREADS 4; SIGNOFF_FLAGS=--record; signoff 1.6d,17.9,0,14.7,,,58951,7841.5,75 min; layouts equal to r15_balance; cseq_chan SIGNOFF PASS (27; setup +105.5 ps; hold +7.3 ps); cseq_top OPEN only on the three tool rows (26 passed; PHY hold -265.3 SS -193.3 TT -148.8 FF); every own check passes: flat timing (func hold +24.3 / +3.2; shift hold +40.6 / +14.5 ps); clocks 76.2 ps; own hold +41.1 / +14.7 ps; hold area 2.18 / 6.38%; idle 10.94 / 12.03 / 11.17%; partition utilization 58.18%; make signoff fails only on the top's open verdict; setup and hold columns: the top's worst flop setup at SS and own hold at FF
+ci15,2026-12-23,d4ce070,both,CI,.ci/run on a clean clone with an empty HOME,,,,,,,,pass in 1111 s with nothing else running (top mutants pass in 820 s)
