@@ -171,20 +171,14 @@ module chan_pd_ctrl (
     end
   end
 
-  // A toggle per tREFI for phy_ref_mark. Its reset acts only from the third
-  // cycle of a core reset, so that ch_clk sees the core reset before the
-  // toggle falls and does not take the fall for a mark. It ends with the core
-  // reset, so the tick of the first window toggles it.
-  logic [1:0] core_rst_late;
-
+  // A toggle per tREFI for phy_ref_mark. Core reset clears it from its first
+  // cycle, so that the clearing reaches ch_clk while the core reset masks the
+  // mark there, and chan_phy_in compares it with 0 until that mask ends. The
+  // tick of the first window after core reset toggles it.
   always_ff @(posedge clk) begin
-    core_rst_late <= {core_rst_late[0], core_rst};
-  end
-
-  always_ff @(posedge clk) begin
-    if (core_rst && core_rst_late[1]) begin
+    if (core_rst) begin
       ref_mark <= 1'b0;
-    end else if (tick[0] && window_bank[0] == 4'd0 && !core_rst) begin
+    end else if (tick[0] && window_bank[0] == 4'd0) begin
       ref_mark <= ~ref_mark;
     end
   end

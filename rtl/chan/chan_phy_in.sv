@@ -92,7 +92,7 @@ module chan_phy_in #(
   logic pd_seen;
   logic pd_seen_late;
   logic mark_seen;
-  logic mark_last;
+  logic mark_ref;
 
   cseq_sync #(.WIDTH(1)) u_core_rst_sync (
     .clk (clk),
@@ -118,7 +118,15 @@ module chan_phy_in #(
   always_ff @(posedge clk) begin
     core_rst_late <= core_rst_seen;
     pd_seen_late  <= pd_seen;
-    mark_last     <= mark_seen;
+  end
+
+  // The mark's toggle is compared with the value it had at the last edge, and
+  // with 0, its reset value, while the core reset is seen. Its clearing, which
+  // core reset makes in its own first cycle, is then no mark, whether its
+  // synchronizer shows it before the core reset's synchronizer releases or in
+  // the same edge.
+  always_ff @(posedge clk) begin
+    mark_ref <= mark_seen & ~core_rst_seen;
   end
 
   // Refusal lasts one edge past the synchronizer, so that the first word
@@ -248,7 +256,7 @@ module chan_phy_in #(
       phy_ref_mark <= 1'b0;
     end else begin
       phy_alert    <= row_rejected | col_rejected;
-      phy_ref_mark <= (mark_seen ^ mark_last) & ~core_rst_seen;
+      phy_ref_mark <= (mark_seen ^ mark_ref) & ~core_rst_seen;
     end
   end
 
