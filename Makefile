@@ -120,7 +120,7 @@ $(call chan_stage,$(1),6_detail_place,chan/detail_place.tcl,$(1)/5_scan_stitch.o
 $(call chan_stage,$(1),7_cts,chan/cts.tcl,$(1)/6_detail_place.odb $(CHAN_SDC_FUNC) $(2)/chan/back_end.tcl,$(2),$(3))
 $(call chan_stage,$(1),8_route,chan/route.tcl,$(1)/7_cts.odb $(CHAN_SDC_FUNC) $(2)/chan/back_end.tcl,$(2),$(3))
 $(call chan_stage,$(1),9_post_route,chan/post_route.tcl,$(1)/8_route.odb $(CHAN_SDC_FUNC) $(2)/chan/back_end.tcl,$(2),$(3))
-$(call chan_stage,$(1),10_eco,chan/eco.tcl,$(1)/9_post_route.odb $(CHAN_SDC_FUNC) $(2)/chan/back_end.tcl $(2)/common/eco_misses.tcl,$(2),$(3))
+$(call chan_stage,$(1),10_eco,chan/eco.tcl,$(1)/9_post_route.odb $(CHAN_SDC_FUNC) $(CHAN_SDC_SHIFT) $(2)/chan/back_end.tcl $(2)/chan/modes.tcl $(2)/common/eco_misses.tcl $(2)/common/extract_timing.tcl,$(2),$(3))
 endef
 $(eval $(call chan_layout,$(CHAN_DIR),flow,$(CHAN_NETLIST)))
 
@@ -140,8 +140,8 @@ SPARE_KINDS := inv INVx2_ASAP7_75t_R 3 lo buf BUFx2_ASAP7_75t_R 2 lo nand2_ NAND
 CHAN_SPARE_SETTINGS = $(SPARE_TIES) SPARE_KINDS="$(SPARE_KINDS)" SPARE_PITCH="15 16" SPARE_REACH=18
 
 $(CHAN_DIR)/11_spares.stamp: STAMP_SETTINGS = $(CHAN_SPARE_SETTINGS) $(LIBS_SS) $(LIBS_FF)
-$(CHAN_DIR)/11_spares.stamp: $(CHAN_DIR)/10_eco.odb $(CHAN_SDC_FUNC) flow/chan/spares.tcl flow/chan/settings.tcl flow/chan/back_end.tcl \
-    flow/common/spares.tcl flow/common/eco_misses.tcl $(ROUTER_CHECK_HOOK) FORCE
+$(CHAN_DIR)/11_spares.stamp: $(CHAN_DIR)/10_eco.odb $(CHAN_SDC_FUNC) $(CHAN_SDC_SHIFT) flow/chan/spares.tcl flow/chan/settings.tcl flow/chan/back_end.tcl \
+    flow/chan/modes.tcl flow/common/spares.tcl flow/common/eco_misses.tcl flow/common/extract_timing.tcl $(ROUTER_CHECK_HOOK) FORCE
 	$(stamp)
 $(CHAN_DIR)/11_spares.odb: $(CHAN_DIR)/11_spares.stamp
 	@echo "layout cseq_chan spares"

@@ -1,6 +1,7 @@
 source $::env(FLOW_DIR)/chan/settings.tcl
 source $::env(FLOW_DIR)/chan/back_end.tcl
 source $::env(FLOW_DIR)/common/eco_misses.tcl
+source $::env(FLOW_DIR)/common/extract_timing.tcl
 
 define_corners SS FF
 foreach lib $::env(LIBS) { read_liberty -corner SS $lib }
@@ -8,38 +9,36 @@ foreach lib $::env(LIBS_FAST) { read_liberty -corner FF $lib }
 set_thread_count $::env(THREADS)
 read_db $::env(RESULTS)/9_post_route.odb
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FUNC)
+source $::env(FLOW_DIR)/chan/modes.tcl
+read_mode_constraints
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE)
 set reports $::env(RESULTS)/reports
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+set timing_spef $reports/eco_timing.spef
 
-# Misses on extracted wires
-# test_mode and scan_en are constants here, so repair would pass over their nets, while sign-off holds every
-# pin on them to the kit's limits. Their case analysis is lifted for the count and the repair.
+# Misses on extracted wires, in both modes
 remove_fillers
-extract_parasitics -ext_model_file $rules
-unset_case_analysis [get_ports $eco_constant_ports]
+extract_for_timing $rules $timing_spef
+lift_scan_constants $eco_constant_ports
 set before [eco_misses]
 puts "eco: before: $before"
 
 # Repair, with slew and load held to a margin below the limits since sign-off extracts on its own, and
 # route the changed nets again
-# Setup and hold are repaired only where they miss: on a layout that meets setup, the repair would size
-# every cell again for area.
+# Setup is repaired only where it misses: on a layout that meets setup, the repair would size every cell
+# again for area. Hold is repaired up to its margin, which the earlier stages gave the functional mode alone.
 global_route -start_incremental
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 if {[dict get $before setup] > 0} {
     repair_timing -setup -setup_margin 0
 }
-if {[dict get $before hold] > 0} {
-    repair_timing -hold -hold_margin $hold_margin
-}
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
 global_route -end_incremental
 detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer $min_layer -top_routing_layer $max_layer
-extract_parasitics -ext_model_file $rules
+extract_for_timing $rules $timing_spef
 set after [eco_misses]
 puts "eco: after: $after"
 set grown [eco_grown $before $after]
@@ -51,7 +50,7 @@ dict for {kind count} $after {
         puts "eco: left: $count $kind misses"
     }
 }
-read_sdc $::env(SDC_FUNC)
+read_mode_constraints
 
 set fillers {}
 foreach flavor {R L} {
@@ -67,9 +66,7 @@ check_antennas -report_file $reports/antenna_eco.rpt
 write_db $::env(RESULTS)/10_eco.odb
 write_def $::env(RESULTS)/10_eco.def
 
-extract_parasitics -ext_model_file $rules
-write_spef $reports/eco.spef
-read_spef $reports/eco.spef
+extract_for_timing $rules $reports/eco.spef
 report_worst_slack -max
 report_worst_slack -min
 report_tns

@@ -2,6 +2,7 @@ source $::env(FLOW_DIR)/chan/settings.tcl
 source $::env(FLOW_DIR)/chan/back_end.tcl
 source $::env(FLOW_DIR)/common/eco_misses.tcl
 source $::env(FLOW_DIR)/common/spares.tcl
+source $::env(FLOW_DIR)/common/extract_timing.tcl
 
 define_corners SS FF
 foreach lib $::env(LIBS) { read_liberty -corner SS $lib }
@@ -9,15 +10,17 @@ foreach lib $::env(LIBS_FAST) { read_liberty -corner FF $lib }
 set_thread_count $::env(THREADS)
 read_db $::env(SPARES_START)
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FUNC)
+source $::env(FLOW_DIR)/chan/modes.tcl
+read_mode_constraints
 source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
 set reports $::env(RESULTS)/reports
 file mkdir $reports
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+set timing_spef $reports/spares_timing.spef
 
-extract_parasitics -ext_model_file $rules
-unset_case_analysis [get_ports $eco_constant_ports]
+extract_for_timing $rules $timing_spef
+lift_scan_constants $eco_constant_ports
 set before [eco_misses]
 puts "spares: before: $before"
 global_route -start_incremental
@@ -72,14 +75,14 @@ if {$router_markers > 0 || $antennas > 0 || $wiring_faults > 0} {
     and $wiring_faults wiring faults"
 }
 
-extract_parasitics -ext_model_file $rules
+extract_for_timing $rules $timing_spef
 set after [eco_misses]
 puts "spares: after: $after"
 set grown [eco_grown $before $after]
 if {[llength $grown]} {
   error "spares: new misses: [join $grown {, }]"
 }
-read_sdc $::env(SDC_FUNC)
+read_mode_constraints
 
 write_db $::env(RESULTS)/11_spares.odb
 write_def $::env(RESULTS)/11_spares.def
