@@ -889,8 +889,10 @@ specification*, section Resets):
      - Ports accept again
    * - ``ch_rst_n{i}``
      - The ch_clk logic of channel *i*
-     - Words on ``phy{i}_*`` are ignored and not counted, and
-       ``phy{i}_alert`` and ``phy{i}_ref_mark`` stay 0. Channel *i*'s queues
+     - Words on ``phy{i}_*`` are ignored and not counted.
+       ``phy{i}_alert`` and ``phy{i}_ref_mark`` are 0 from the second
+       ``ch_clk{i}`` edge after ``ch_rst_n{i}`` falls (*Kythnos-CSEQ
+       interface*, section Behavior at the PHY port). Channel *i*'s queues
        are emptied and its banks marked lost, but reads already granted and
        commands already in the column pipeline still reach ``tsv_slot``.
        Other channels go on as before.
