@@ -97,6 +97,20 @@ extract_for_timing $rules $timing_spef
 set after [eco_misses $phy_inputs]
 puts "eco: after: $after"
 
+# The buffers that repair_design puts on nets into and over the partitions can cost a long path its setup,
+# which shows only once those nets are routed and extracted. Such misses get one more round of setup repair.
+if {[dict get $after setup] > 0} {
+  global_route -start_incremental
+  repair_timing -setup -setup_margin 0
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS)/$::env(ECO_STAGE)_route_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS)
+  extract_for_timing $rules $timing_spef
+  set after [eco_misses $phy_inputs]
+  puts "eco: after the setup round: $after"
+}
+
 # The stage fails on any kind that grew, hold aside where it repairs none. What it could not mend is left
 # in the report and the log.
 set grown [eco_grown $before $after]
