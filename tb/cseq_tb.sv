@@ -274,11 +274,13 @@ module cseq_tb;
   longint release_cyc;
   realtime release_done_ns;
 
+  // Marks seen on each channel, in all and up to the last release
+  int mark_rises[8];
+  int rises_at_release[8];
+
   // Core reset released: the synchronizer, its register and the top's copy
   // take three edges, and the first window starts in the cycle after
-  task automatic release_core();
-    #(period * 0.3);
-    core_rst_n = 1;
+  task automatic core_released();
     @(posedge core_clk);
     @(negedge core_clk);
     release_cyc = core_cyc;
@@ -296,7 +298,14 @@ module cseq_tb;
     for (int i = 0; i < num_channels; i++) begin
       host_mark_hc[i] = host_hc[i] + 3;
       mark_valid[i] = 1;
+      rises_at_release[i] = mark_rises[i];
     end
+  endtask
+
+  task automatic release_core();
+    #(period * 0.3);
+    core_rst_n = 1;
+    core_released();
   endtask
 
   task automatic do_reset();
@@ -1584,6 +1593,7 @@ module cseq_tb;
     check_all_counters();
     first_mark_after_core_reset();
     counters_after_core_reset();
+    short_core_resets();
   endtask
 
   // Register access
@@ -3295,14 +3305,14 @@ module cseq_tb;
 
   // Core reset steps
 
-  // Core reset alone with every host sending NOPs, the other resets high
-  task automatic quiet_core_reset(int cycles);
+  function automatic void quiet_hosts();
     for (int i = 0; i < num_channels; i++) begin
       host_quiet[i] = 1;
       script_q[i].delete();
     end
-    wait_core(2);
-    #(period * 0.2);
+  endfunction
+
+  function automatic void quiet_core_fall();
     core_rst_n = 0;
     core_reset_begin();
     check_en = 0;
@@ -3312,6 +3322,14 @@ module cseq_tb;
       mark_valid[i] = 0;
       port_state[i] = PORT_UNSURE;
     end
+  endfunction
+
+  // Core reset alone with every host sending NOPs, the other resets high
+  task automatic quiet_core_reset(int cycles);
+    quiet_hosts();
+    wait_core(2);
+    #(period * 0.2);
+    quiet_core_fall();
     wait_core(cycles);
     release_core();
   endtask
@@ -3363,6 +3381,142 @@ module cseq_tb;
                        data, resp));
       open_ports();
     end
+  endtask
+
+  // Marks on each channel: the longest run of ch_clk cycles and the first two
+  // marks since the last short core reset fell
+  int      rises_at_fall[8];
+  int      watch_run[8];
+  int      watch_longest[8];
+  longint  watch_rise_cyc[8];
+  longint  watch_long_cyc[8];
+  longint  watch_second_cyc[8];
+  realtime watch_first_ns[8];
+  bit      watch_unknown[8];
+
+  for (genvar i = 0; i < 8; i++) begin : g_mark_watch
+    always @(negedge ch_clk[i]) begin
+      if ($isunknown(phy_ref_mark[i]))
+        watch_unknown[i] = 1;
+      if (phy_ref_mark[i] === 1'b1) begin
+        if (watch_run[i] == 0) begin
+          mark_rises[i]++;
+          watch_rise_cyc[i] = core_cyc;
+          if (mark_rises[i] - rises_at_fall[i] == 1)
+            watch_first_ns[i] = $realtime - ch_period_ns[i] / 2.0;
+          if (mark_rises[i] - rises_at_fall[i] == 2)
+            watch_second_cyc[i] = core_cyc;
+        end
+        watch_run[i]++;
+        if (watch_run[i] > watch_longest[i]) begin
+          watch_longest[i] = watch_run[i];
+          watch_long_cyc[i] = watch_rise_cyc[i];
+        end
+      end else begin
+        watch_run[i] = 0;
+      end
+    end
+  end
+
+  // Wait until every channel has marked the given number of tREFIs since the
+  // last core reset
+  task automatic wait_marks(int count);
+    bit waiting;
+    longint limit;
+    limit = ref_anchor + (count - 1) * 16 * cfg_cur[F_REF_INT] + 20;
+    do begin
+      @(negedge core_clk);
+      waiting = 0;
+      for (int i = 0; i < num_channels; i++)
+        waiting |= mark_rises[i] - rises_at_release[i] < count;
+    end while (waiting && core_cyc < limit);
+    for (int i = 0; i < num_channels; i++)
+      if (mark_rises[i] - rises_at_release[i] != count)
+        fail($sformatf("resets: ch%0d: %0d phy_ref_marks since core reset at cycle %0d, expected %0d",
+                       i, mark_rises[i] - rises_at_release[i], release_cyc, count));
+  endtask
+
+  function automatic string short_pulse(int edges, int marks);
+    return $sformatf("core_rst_n low across %0d core_clk edge%s after %0d mark%s", edges, edges == 1 ? "" : "s",
+                     marks, marks == 1 ? "" : "s");
+  endfunction
+
+  // core_rst_n falls a quarter period after a core_clk edge and rises a
+  // quarter period after the edge that lies the given number of edges later,
+  // or half a period after it fell when it meets no edge
+  task automatic short_core_reset(int edges, int marks);
+    $display("resets: %s at cycle %0d", short_pulse(edges, marks), core_cyc);
+    quiet_hosts();
+    wait_core(2);
+    @(posedge core_clk);
+    #(period * 0.25);
+    quiet_core_fall();
+    for (int i = 0; i < num_channels; i++) begin
+      rises_at_fall[i] = mark_rises[i];
+      watch_longest[i] = 0;
+      watch_unknown[i] = 0;
+    end
+    if (edges == 0) begin
+      #(period * 0.5);
+    end else begin
+      repeat (edges) @(posedge core_clk);
+      #(period * 0.25);
+    end
+    core_rst_n = 1;
+    core_released();
+  endtask
+
+  // Exactly one mark since the pulse fell, one ch_clk cycle long and in place
+  task automatic judge_first_tREFI(int edges, int marks_before);
+    string pulse;
+    longint start;
+    int marks;
+    start = ref_anchor;
+    pulse = $sformatf("%s (released at cycle %0d)", short_pulse(edges, marks_before), release_cyc);
+    for (int i = 0; i < num_channels; i++) begin
+      marks = mark_rises[i] - rises_at_fall[i];
+      if (watch_unknown[i])
+        fail($sformatf("resets: ch%0d: phy_ref_mark unknown after %s", i, pulse));
+      if (marks == 0) begin
+        fail($sformatf("resets: ch%0d: no phy_ref_mark for the tREFI that started at cycle %0d, after %s",
+                       i, start, pulse));
+        continue;
+      end
+      if (!mark_fits(i, start, watch_first_ns[i]))
+        fail($sformatf("resets: ch%0d: phy_ref_mark %0.3f ns after the window start at cycle %0d, expected %0.3f to %0.3f ns, after %s",
+                       i, watch_first_ns[i] - cycle_start_ns(start), start,
+                       mark_earliest_ns(i, start) - cycle_start_ns(start) + MARK_SLACK_NS,
+                       mark_latest_ns(i, start) - cycle_start_ns(start) - MARK_SLACK_NS, pulse));
+      if (watch_longest[i] > 1)
+        fail($sformatf("resets: ch%0d: phy_ref_mark %0d ch_clk cycles long from cycle %0d, after %s",
+                       i, watch_longest[i], watch_long_cyc[i], pulse));
+      if (marks > 1)
+        fail($sformatf("resets: ch%0d: %0d phy_ref_marks in the first tREFI, the second at cycle %0d, after %s",
+                       i, marks, watch_second_cyc[i], pulse));
+    end
+  endtask
+
+  // Short core resets of six lengths, each given after two marks since the
+  // last core reset (mark toggle at 0) and then after one (toggle at 1). The
+  // pulse after one mark is judged over its whole first tREFI, the pulse
+  // after two up to the next pulse. In this order the two pulses of a length
+  // are one mark apart, so they meet both toggle values even where a short
+  // pulse leaves the toggle as it was.
+  task automatic short_core_resets();
+    all_modes(HOST_SCRIPT);
+    for (int edges = 0; edges <= 5; edges++) begin
+      wait_marks(2);
+      wait_core(20);
+      short_core_reset(edges, 2);
+      wait_core(24);
+      judge_first_tREFI(edges, 2);
+      wait_marks(1);
+      short_core_reset(edges, 1);
+      while (core_cyc < ref_anchor + 16 * cfg_cur[F_REF_INT])
+        @(negedge core_clk);
+      judge_first_tREFI(edges, 1);
+    end
+    open_ports();
   endtask
 
   // Power-up request of the AXI slave. Run with tb/powerup_request.sv, the
