@@ -196,14 +196,17 @@ Runs
        accepted edge. ``cfg_rst_n`` alone during a read, with a write waiting
        at the release. Last, with all hosts idle, ``core_rst_n`` alone for 20
        cycles, and then four rounds of one to four illegal row words on
-       channel 0, each followed by ``core_rst_n`` alone for 30 cycles
+       channel 0, each followed by ``core_rst_n`` alone for 30 cycles. Then
+       twelve short pulses of ``core_rst_n`` alone, still with the hosts
+       idle (see Short core resets)
      - Ignored words give no alert and no count; refusal starts and ends at
        the edges of reading 4; ``cfg_clk_out`` stops in core reset;
        AXI ready rises at the second cfg_clk edge after core reset and at the
        third after ``cfg_rst_n``; the abandoned read gets no response;
        register values and timers survive ``cfg_rst_n``; every channel marks
        the first tREFI within 13 cycles of the release; EVT1 of channel 0
-       reads 0 40 cycles after each release
+       reads 0 40 cycles after each release; after each short pulse, exactly
+       one mark of one cycle on every channel, in place
    * - ``axi``
      - With ``make bench-powerup``, the AXI slave's request flops start as a
        write of 0 to TIMING0. All registers: reset values, RW with unlisted
@@ -348,6 +351,39 @@ force on a synchronizer holds its output at the old value from the edge at
 which it would change, so that the row pointer
 arrives in the core domain one or two cycles after the column pointer that
 moved on the same ch_clk edge.
+
+Short core resets
+=================
+
+Core reset is asserted asynchronously, so a pulse on ``core_rst_n`` restarts
+the core side whatever its length, even one that meets no core_clk edge. The
+``resets`` run ends with twelve such pulses, all hosts idle. ``core_rst_n``
+falls a quarter period after a core_clk rising edge and rises a quarter period
+after the first to fifth edge that follows, or half a period after it fell,
+so that it meets no edge at all. Each of these six lengths is given twice.
+The first pulse comes 20 cycles after the second mark since the previous core
+reset, and the second comes once the first pulse's own first mark has passed.
+The window start reaches ch_clk as a toggle (*Kythnos-CSEQ design
+specification*, Refresh), which is therefore 0 at the first pulse and 1 at
+the second.
+
+After each pulse every channel must mark the first tREFI exactly once, with a
+mark one ch_clk cycle long that sits where reading 3 puts it for the window
+starting 3 cycles after the first edge that sees ``core_rst_n`` high (reading
+2). The pulse after one mark is judged to the end of that tREFI, and the pulse
+after two marks up to the next pulse. A missing mark, a second mark, a mark of
+two cycles or one out of place fails with the channel, the pulse and the
+cycle, for example::
+
+    CHECK FAILED: resets: ch0: phy_ref_mark 2 ch_clk cycles long from cycle 15316, after core_rst_n low across 1 core_clk edge after 2 marks (released at cycle 15311)
+
+The reference model's own mark check runs alongside and fails on the same
+marks. The pulses after two marks come first because the two pulses of a
+length are then one mark apart, so they meet both values of the toggle even
+in a design whose short reset leaves the toggle as it was. In the other
+order, the RTL of commit 834f949 passed the whole run. The pulses add about
+25,000 cycles (28 us) to the run, nearly all of them in the six tREFIs that
+lead to the second marks.
 
 Case files
 ==========
@@ -494,9 +530,12 @@ What is not checked
 * Counter saturation at 65,535. A counter takes at most one event per ch_clk
   cycle, so reaching it needs at least 65,535 cycles (72.8 us) of errors on one
   channel. The counters cannot be preloaded, and any write clears them. That
-  is three times the 24 us of the longest run, and the sign-off
+  is twice the 37 us of the longest run (``resets``), and the sign-off
   bench check repeats all runs for each netlist start and each mutant.
 * Whether refused words during core reset reach the top's counters (reading 5).
+* Short core resets under traffic, in power-down or with ch_clk slower than
+  core_clk. The short pulses of ``resets`` are given with all hosts idle and
+  equal clock periods.
 * TRK_CLEAR at its reset value of 8,192 tREFI. Only the short values 1 and 2
   are run.
 * The windows between a REF_INT write and the first mark after it, and the
@@ -794,6 +833,22 @@ after every core reset. On release 1.3's RTL the spoiled runs fail with::
 and the RTL itself with ``BENCH FAIL: ch0: no phy_ref_mark for the tREFI that
 started at cycle 13`` in every run.
 
+The short core resets were run once by hand in the four-state simulator on a
+copy of the RTL with ``chan_pd_ctrl`` and ``chan_phy_in`` as they stood at
+commit 834f949, before core reset cleared the mark toggle in its first cycle.
+Both pulses across one core_clk edge fail on every channel, each with a mark
+that comes one ch_clk cycle early and lasts two cycles, and the other ten
+pulses pass. The first pulse gives, on channel 0::
+
+    CHECK FAILED: resets: ch0: phy_ref_mark 2.398 ns after the window start at cycle 15314, expected 3.334 to 5.556 ns, after core_rst_n low across 1 core_clk edge after 2 marks (released at cycle 15311)
+    CHECK FAILED: resets: ch0: phy_ref_mark 2 ch_clk cycles long from cycle 15316, after core_rst_n low across 1 core_clk edge after 2 marks (released at cycle 15311)
+
+The second pulse fails in the same way at cycle 15347, past the 60 lines that
+a run prints (seen with that limit raised). The reference model's mark check
+fails first, and the run ends with ``BENCH FAIL: ch0: phy_ref_mark 2.398 ns
+after the window start at cycle 15314, expected 3.334 to 5.556 ns``. The
+copy is not in the repository, and the run is not a row of the run table.
+
 The ``axi`` run reads every register right after core reset and requires its
 reset value. ``make bench-powerup`` runs it on the RTL with
 ``tb/powerup_request.sv``, which forces the request flops of the AXI slave
@@ -958,6 +1013,14 @@ four-state simulator.
 With the exits with a read ahead in ``forced``, ``make bench-rtl`` took
 15.2 s for the twelve runs at two threads, ``make bench-checks`` 9.2 s, and
 sign-off's bench check passed 23 of 23 items with ``rtl_simulation_s`` 16.5.
+
+The short core resets lengthen ``resets`` from 9 to 37 us of simulated time.
+In the four-state simulator the run then took 2.2 to 2.4 s with its build,
+against 1.6 s before, and ``make bench-rtl`` took 14.6 s for the twelve runs
+at four threads. Sign-off's bench check passed 23 of 23 items with
+``rtl_simulation_s`` 17.1 and 23.2 in two runs on the loaded machine, against
+14.3 without the pulses, and ``resets`` alone took 3.9 to 5.7 s in Verilator
+against 1.1 s.
 
 Faults found
 ============
