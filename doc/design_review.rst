@@ -419,10 +419,19 @@ release 1.3's RTL and passes on the mended RTL.
      - ``forced`` step ``target_at_ref`` (``make bench-forced``)
    * - 31
      - No ``phy_ref_mark`` for the first tREFI after a core reset, because the
-       mark's reset outlasted core reset and won over the first tick.
+       mark's reset outlasted core reset and won over the first tick. A reset
+       that ends with core reset still gave a mark of two ch_clk cycles after
+       a ``core_rst_n`` pulse across one core_clk edge, since the toggle's
+       fall then left its synchronizer at the edge at which the core reset's
+       did.
      - Moderate
-     - The mark's reset ends with core reset.
-     - ``resets`` step ``first_mark_after_core_reset``
+     - Core reset clears the mark's toggle in its first cycle, and the PHY
+       side compares the toggle with 0 while it sees the core reset. The
+       clearing is then no mark for any reset of two or more core cycles,
+       which every pulse gives, with one cycle of late resolution on either
+       synchronizer.
+     - ``resets`` steps ``first_mark_after_core_reset`` and the short core
+       resets (pulses that meet no edge and one to five edges)
    * - 32
      - After a core reset the event counters showed counts from before it:
        the baselines meant for a channel reset were zeroed in the hold after
