@@ -37,8 +37,9 @@ stage_summary eco_before
 
 # Repair on the global routes of the routed layout, then route the changed nets again. Sign-off extracts on
 # its own and read two test_mode pins 7% over the slew limit where our extraction read them under it, so slew
-# and load are repaired with a margin. Setup and hold are repaired only where they miss: on a layout that
-# meets setup, the repair would size every cell again for area.
+# and load are repaired with a margin. Setup is repaired where the worst path is under the routed repair's
+# margin, which the clock balance and the hold buffers draw on, and hold only where it misses: on a layout
+# that meets its margin, the repair would size every cell again for area.
 set slew_margin $::env(ECO_SLEW_MARGIN)
 global_route -start_incremental
 
@@ -81,8 +82,8 @@ foreach name $port_buffers {
 }
 puts "eco: [llength $port_buffers] port buffers: $port_buffers"
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
-if {[dict get $before setup] > 0} {
-  repair_timing -setup -setup_margin 0
+if {[sta::worst_slack_cmd max] * 1e12 < $::env(ECO_SETUP_MARGIN)} {
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 }
 # Hold is repaired once, after the clock balance (ECO_HOLD 1): the balance moves whole subtrees, so hold
 # buffers placed before it would pad paths for skew that the balanced trees no longer have.
@@ -101,7 +102,7 @@ puts "eco: after: $after"
 # which shows only once those nets are routed and extracted. Such misses get one more round of setup repair.
 if {[dict get $after setup] > 0} {
   global_route -start_incremental
-  repair_timing -setup -setup_margin 0
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
   detailed_placement
   check_placement -verbose
   global_route -end_incremental

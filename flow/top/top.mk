@@ -204,7 +204,8 @@ $(TOP_BASE)/6_final.def $(TOP_BASE)/6_final.spef: $(TOP_BASE)/6_final.odb
 # constants' case analysis lifted, since sign-off holds their pins to the kit's limits too. Slew and load are
 # repaired with a margin in percent of the limits. Hold is repaired only in the ECO after the clock balance
 # (ECO_HOLD), with a 12 ps margin on extracted wires at SS and FF.
-TOP_ECO_SETTINGS = ECO_CONSTANT_PORTS="scan_en test_mode" ECO_SLEW_MARGIN=20 PORT_BUFFER=BUFx2_ASAP7_75t_R ECO_HOLD_MARGIN=12
+TOP_ECO_SETTINGS = ECO_CONSTANT_PORTS="scan_en test_mode" ECO_SLEW_MARGIN=20 PORT_BUFFER=BUFx2_ASAP7_75t_R ECO_HOLD_MARGIN=12 \
+    ECO_SETUP_MARGIN=25
 
 $(TOP_BASE)/7_eco.stamp: private STAMP_SETTINGS = ECO_HOLD=0 $(TOP_ECO_SETTINGS) $(TOP_FINISH) $(TOP_ROUTE) $(TOP_CTS) $(TOP_PLACE)
 $(TOP_BASE)/7_eco.stamp: $(TOP_BASE)/6_final.odb $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT) $(TOP_BACK_FLOW) flow/top/eco.tcl FORCE
@@ -290,7 +291,7 @@ top-clock-trees: $(foreach corner,SS FF,$(CLOCK_STAGE_DIR)/reports/$(CLOCK_STAGE
 # The window is the specification's 80 ps less a margin for the mend stage and sign-off's own extraction;
 # the derivation is in the implementation document.
 TOP_BALANCE = BALANCE_TARGET=616.4 BALANCE_WINDOW=66 BALANCE_PIN_TOLERANCE=10 BALANCE_HEAVY_STAGE=45 BALANCE_STEP=25 \
-    BALANCE_MAX_PADS=6 BALANCE_BUFFER=BUFx4_ASAP7_75t_L BALANCE_SRAM_LEAD=20 BALANCE_ROUNDS=4 \
+    BALANCE_MAX_PADS=6 BALANCE_BUFFER=BUFx4_ASAP7_75t_L BALANCE_SRAM_LEAD=20 BALANCE_ROUNDS=6 \
     BALANCE_SIZES="BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L \
         BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L" \
     CORE_CLOCK=core_clk SRAM_MASTER=fakeram7_256x32 DIVIDER_CLOCK_PIN=u_clk_rst/u_cfg_div/u_flop/CLK \
