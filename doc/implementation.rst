@@ -81,13 +81,13 @@ Stages
      - Stage 8
      - Hold repair on extracted wires, incremental route, fillers again
      - Antenna check, router report, slack on a fresh extraction
-   * - ``10_eco`` (``eco.tcl``, ``flow/common/eco_misses.tcl``)
-     - Stage 9
-     - Slew and load repair with a 20% margin, setup and hold where they
-       miss, incremental route, fillers again
+   * - ``10_eco`` (``eco.tcl``, ``modes.tcl``, ``flow/common/eco_misses.tcl``)
+     - Stage 9, both modes, SS and FF, extracted wires
+     - Slew and load repair with a 20% margin, setup where it misses, hold
+       up to a 12 ps margin, incremental route, fillers again
      - Fails if any kind of miss grew (section ECO on the routed database)
    * - ``11_spares`` (``spares.tcl``, ``flow/common/spares.tcl``)
-     - Stage 10
+     - Stage 10, both modes, SS and FF, extracted wires
      - Spare clusters on a grid, inputs tied, routed incrementally
      - Fails on a router marker, an antenna, a wiring fault or a grown miss
    * - ``chan-report`` (``final_report.tcl``)
@@ -163,14 +163,16 @@ Stages
      - Router markers, antennas, wiring faults and hold-buffer share in its log
    * - ``7_eco`` (``eco.tcl``, ``flow/common/eco_misses.tcl``)
      - Stage 6, extracted wires
-     - Port buffers, slew and load repair with a 20% margin, setup where it
-       misses, incremental route, fillers again
+     - Port buffers, slew and load repair with a 20% margin, setup repair to
+       25 ps where the worst path is under it, incremental route, a second
+       setup round where the routed layout misses, fillers again
      - Fails if any kind of miss but hold grew, or on a router marker or
        wiring fault
    * - ``8_balance`` (``balance.tcl``)
      - Stage 7, extracted wires
      - core_clk's registers, SRAM clock pins and partition pins brought into
-       one window by resizing and padding the trees, rerouted each round
+       one window by resizing and padding the trees, rerouted each round, up
+       to six rounds
      - Window figures in its log, ``make figures-clocks``
    * - ``9_mend`` (``eco.tcl``)
      - Stage 8, extracted wires
@@ -857,16 +859,18 @@ The last layout stage of each level is an ECO on the routed database:
 so that a miss found late needs no new run of the flow. Their database is the
 level's final one, from which the GDS, the views and sign-off are made.
 
-Each reads the routed database with the SS and FF libraries. The partition's
-stage reads the functional constraints, the top's both modes as four scenes. It
-removes the fillers, extracts, and counts the misses by kind with
+Each reads the routed database with the SS and FF libraries and both modes as
+four scenes. It removes the fillers, extracts, reads the extraction back into
+the timer, and counts the misses by kind with
 ``eco_misses`` (``flow/common/eco_misses.tcl``): pins over their slew, load or
 fanout limits, and endpoints that miss setup or hold in any scene. At the top,
 hold misses at the partitions' PHY pins are counted apart, because they are
 judged against the partition's view with no cell of the top on the wire.
 ``test_mode`` and ``scan_en`` are constants in every mode, so repairs would
 pass over their nets, while sign-off holds every pin on them to the kit's
-limits. Their case analysis is lifted for the count and the repair.
+limits. Their case analysis is lifted for the count and the repair, at the top
+in both modes and in the partition in the functional mode, so that the
+partition's shift mode keeps the paths that shift uses.
 
 Inside an incremental global route the stage then changes the layout:
 
@@ -878,12 +882,19 @@ Inside an incremental global route the stage then changes the layout:
 * Slew and load are repaired with a 20% margin below the limits, because
   sign-off extracts on its own and read two ``test_mode`` pins of the top 7%
   over the limit where our extraction read them under it.
-* Setup (no margin) and hold (12 ps in the partition, 5 ps at the top) are
-  repaired only where they miss. On a layout that meets setup, the repair would
-  size every cell again for area.
+* In the partition setup is repaired where it misses, and hold up to its
+  12 ps margin in every scene, since the stages before it time the functional
+  mode alone. At the top setup is repaired to 25 ps where the worst path is
+  under it, because the clock balance and the hold buffers draw on that
+  margin, and hold only in ``9_mend`` (section Hold at the top). On a layout
+  that meets its margin, the setup repair would size every cell again for
+  area.
 
 The changed cells are legalized and checked, the changed nets routed again,
-and the misses counted a second time on a fresh extraction. The stage fails if
+and the misses counted a second time on a fresh extraction. At the top, a
+setup miss found then gets one more round of setup repair and routing, since
+the slew repair's buffers on nets into and over the partitions can cost a long
+path its setup that only the routed layout shows. The stage fails if
 any kind grew, the top's PHY hold included, and leaves what it could not mend
 in its log. The constraints are then read again and the fillers placed again.
 The top's stage also checks the routing and the wiring once more and fails on
@@ -893,7 +904,7 @@ and DRC checks judge that layout. Both write the database, the DEF and the SPEF,
 and the top's stage its netlist and a timing report with the slew, load and
 fanout violators, the constants lifted.
 
-.. list-table:: The ECO stages on the final layouts
+.. list-table:: The ECO stages on release 1.0's layouts
    :header-rows: 1
 
    * - Figure
@@ -1410,6 +1421,20 @@ in any case), and a pin under the window's floor is padded until it reaches
 it. Run ``r15_balance`` spreads them over 76.2 ps (release 1.3: 58.0 ps), with
 6.38% of hold-buffer area and own hold of +41.1 ps at SS and +14.7 ps at FF.
 
+A pad on an SRAM pin also takes that pin's wire off its leaf net, so the
+registers on the net come in earlier once it is routed. When the pins were
+padded in the last of four rounds, the registers of ``u_track13`` to
+``u_track15`` were left up to 47 ps above the window (run ``r16d``). The
+balance therefore runs up to six rounds and stops at the first that changes
+nothing. In run ``r16e`` the fifth round brought every sink within 64.3 ps and
+the sixth changed nothing.
+
+The top's setup is repaired to a 25 ps margin on the routed layout, by the
+router's rounds and by both ECO stages wherever the worst path is under it,
+because the clock balance and the hold buffers after it draw on that margin.
+With no margin the top ended at +17.9 ps between flops in sign-off (run
+``rel15b``, release 1.3: +29.1 ps).
+
 Views, GDS and hand-off
 =======================
 
@@ -1870,13 +1895,5 @@ What is not done yet
 * The ECO stages judge the number of misses, not their size, so a repair that
   makes the worst slack worse while it mends others passes. The partition's
   ECO stage does not stop on router violations, which only sign-off judges.
-* The partition's ECO stage (``10_eco``) counts and repairs on the timer's
-  parasitics after ``extract_parasitics`` alone, which the timer does not take
-  up, so it judges the partition as if its wires had no load or delay. The
-  top's stages were mended for this (section Hold at the top), the partition's
-  were not: the partition's layout of release 1.4 keeps this stage as it ran,
-  and its hold comes from the back-end stages before it. It repairs
-  functional mode only, and the partition's worst hold is +7.3 ps at FF in
-  shift mode (``try_chan14``; release 1.3: +10.5 ps).
 * The partition and top outlines have no room left under their area limits
   (section Main sizes and margins).

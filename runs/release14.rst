@@ -291,3 +291,100 @@ A trial for the next layout (run ``setup25``, not committed) gave the routed
 repair a setup margin of 25 ps. Its top reached +31.1 ps between flops, with
 own hold +41.1 / +14.7 ps and 6.32% of hold-buffer area, and sign-off's slack
 check was open on the PHY-hold "tool:" row alone. Its clock check did not run.
+
+Final layouts: the mark toggle, the partition's ECO and the top's margins
+=========================================================================
+
+The RTL change for the mark after a short core reset (*Design review
+findings*, row 31) touches ``chan_pd_ctrl`` and ``chan_phy_in``, so both levels
+were laid out again. Three changes of the flow went in with it, and two faults
+that the new layouts showed were mended on the way.
+
+The partition's ``10_eco`` now reads its extraction back into the timer, times
+both modes at SS and FF, and repairs hold up to its 12 ps margin (row 37). On
+the partition of run ``r16`` it found 9 endpoints under the margin, most of
+them the event-count synchronizer that only shift mode times, and added 148
+hold buffers. A quick sign-off of slack and electrical (``so_r16c``) read:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 60 s
+   figures: period_ns=1.111 setup_slack_ns=0.072369 hold_slack_ns=0.014266
+
+The routed repair at the top now keeps a 25 ps setup margin (the trial
+``setup25`` of the section above). In ``r16`` that gave +24.1 ps after
+routing, and then ``7_eco`` stopped:
+
+.. code-block:: text
+
+   eco: before: slew 0 capacitance 0 fanout 0 setup 0 hold 3030 hold_apart 592
+   eco: after: slew 0 capacitance 0 fanout 0 setup 2 hold 3030 hold_apart 592
+   Error: eco.tcl, 108 eco: new misses: setup 0 -> 2
+
+The slew and load repair had put buffers on nets into and over the
+partitions, two of them on the path from ``u_sched1/head_spaced[3]`` to
+``u_sched1/in_spaced[22]`` (-5.3 ps after routing), and the stage repaired
+setup only where it missed before it started. A second round of setup repair
+on the routed and extracted layout mended both (run ``r16b``, +3.1 ps after
+``7_eco``). The top then ended at +14.1 ps in our timer, and sign-off's slack
+check (``so_r16t``) read +23.9 ps between flops and +42.2 / +15.4 ps of own
+hold, with only the "tool:" rows open. The routed repair's margin had been
+spent by the slew repair and the clock balance.
+
+The ECO stages now repair setup to 25 ps whenever the worst path is under it
+(``ECO_SETUP_MARGIN``). In that layout (``r16d``) the balance padded the SRAM
+clock pins in its fourth and last round. A pad takes the SRAM pin's wire off
+its leaf net, so the registers of ``u_track13`` to ``u_track15`` on those
+nets moved, and no round was left to bring them into the window:
+
+.. code-block:: text
+
+   balance: round 4 routed (13 cells, 20 nets): registers 584.2 to 696.3 ps (112.1), SRAM clock pins 574.5 to 648.4 ps, all sinks 121.8
+
+With up to six rounds (``r16e``) the fifth brings them in and the sixth
+changes nothing:
+
+.. code-block:: text
+
+   balance: round 5 routed (5 cells, 8 nets): registers 584.2 to 642.1 ps (57.9), SRAM clock pins 584.2 to 648.4 ps, all sinks 64.3
+   balance: round 6 changes nothing
+
+.. list-table:: The top's development builds (our timer, SS; cells and area at 10_spares)
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Setup after 7_eco
+     - Balance, all sinks
+     - Setup at the end
+     - Cells, um2
+   * - ``r16``
+     - routed repair at 25 ps
+     - stopped on 2 new misses
+     -
+     -
+     -
+   * - ``r16b``
+     - second setup round in the ECO stages
+     - +3.1 ps
+     - 65.8 ps
+     - +14.1 ps
+     - 55,983, 7,615.3
+   * - ``r16c``
+     - 25 ps in the rounds that run on misses
+     - +23.9 ps
+     - 65.2 ps
+     - +13.3 ps
+     - 55,957, 7,613.5
+   * - ``r16d``
+     - 25 ps wherever the worst path is under it
+     - +22.1 ps
+     - 121.8 ps
+     - +27.4 ps
+     - 57,669, 7,727.9
+   * - ``r16e``
+     - up to six balance rounds
+     - +22.1 ps
+     - 64.3 ps
+     - +27.0 ps
+     - 56,060, 7,619.7
