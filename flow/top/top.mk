@@ -38,6 +38,8 @@ TOP_ENV = PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LE
     $(TOP_FLOORPLAN) $(TOP_SCAN) $(TOP_GUIDES) $(TOP_PLACE)
 
 TOP_FLOW := flow/top/read_design.tcl
+# Every stage from placement on times against the partition's views, so each lists them among its inputs
+CHAN_VIEWS := $(CHAN_LEF) $(CHAN_LIB_SS) $(CHAN_LIB_FF) $(CHAN_CLOCK_LATENCY)
 
 # Floorplan with pins, grid and scan flops
 $(TOP_BASE)/2_floorplan.stamp: private STAMP_SETTINGS = $(TOP_FLOORPLAN) $(TOP_SCAN) $(TOP_GUIDES) $(LIBS_SS) $(DONT_USE)
@@ -63,7 +65,7 @@ $(TOP_REPORTS)/ir_floorplan.rpt: $(TOP_BASE)/2_floorplan.def flow/top/ir.tcl scr
 
 # Placement with scan stitching
 $(TOP_BASE)/3_place.stamp: private STAMP_SETTINGS = $(TOP_PLACE) $(TOP_SCAN) $(LIBS_SS) $(DONT_USE)
-$(TOP_BASE)/3_place.stamp: $(TOP_BASE)/2_floorplan.odb $(TOP_SDC_FUNC) $(TOP_FLOW) \
+$(TOP_BASE)/3_place.stamp: $(TOP_BASE)/2_floorplan.odb $(CHAN_VIEWS) $(TOP_SDC_FUNC) $(TOP_FLOW) \
     flow/top/place.tcl flow/top/scan_stitch.tcl FORCE
 	$(stamp)
 $(TOP_BASE)/3_5_place_dp.odb: $(TOP_BASE)/3_place.stamp
@@ -160,7 +162,7 @@ TOP_BACK_FLOW := $(TOP_FLOW) flow/top/read_views.tcl flow/top/constraints.tcl fl
 
 # Clock trees, setup and hold repair
 $(TOP_BASE)/4_cts.stamp: private STAMP_SETTINGS = $(TOP_CTS) $(TOP_PLACE) $(LIBS_SS) $(LIBS_FF) $(DONT_USE)
-$(TOP_BASE)/4_cts.stamp: $(TOP_BASE)/3_5_place_dp.odb $(CHAN_LIB_FF) $(CHAN_CLOCK_LATENCY) $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT) \
+$(TOP_BASE)/4_cts.stamp: $(TOP_BASE)/3_5_place_dp.odb $(CHAN_VIEWS) $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT) \
     $(TOP_BACK_FLOW) \
     flow/top/cts.tcl FORCE
 	$(stamp)
@@ -178,7 +180,7 @@ top-cts: $(TOP_BASE)/4_cts.odb
 TOP_ROUTE = CLOCK_LAYERS=M4-M7 ROUTING_ADJUSTMENT=0.25 ROUTE_ITERATIONS=64 SCAN_ENABLE_PORT=scan_en
 
 $(TOP_BASE)/5_route.stamp: private STAMP_SETTINGS = $(TOP_ROUTE) $(TOP_CTS) $(TOP_PLACE)
-$(TOP_BASE)/5_route.stamp: $(TOP_BASE)/4_cts.odb $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT) $(TOP_BACK_FLOW) flow/top/route.tcl FORCE
+$(TOP_BASE)/5_route.stamp: $(TOP_BASE)/4_cts.odb $(CHAN_VIEWS) $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT) $(TOP_BACK_FLOW) flow/top/route.tcl FORCE
 	$(stamp)
 $(TOP_BASE)/5_route.odb: $(TOP_BASE)/5_route.stamp
 	@echo "layout cseq_top routing"
@@ -191,7 +193,7 @@ $(TOP_BASE)/5_route.def: $(TOP_BASE)/5_route.odb
 TOP_FINISH = FILL_CELLS="$(foreach vt,$(VT),FILLER_ASAP7_75t_$(patsubst %VT,%,$(vt)) FILLERxp5_ASAP7_75t_$(patsubst %VT,%,$(vt)))"
 
 $(TOP_BASE)/6_final.stamp: private STAMP_SETTINGS = $(TOP_FINISH) $(TOP_ROUTE) $(TOP_CTS) $(TOP_PLACE)
-$(TOP_BASE)/6_final.stamp: $(TOP_BASE)/5_route.odb $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT) $(TOP_BACK_FLOW) flow/top/finish.tcl FORCE
+$(TOP_BASE)/6_final.stamp: $(TOP_BASE)/5_route.odb $(CHAN_VIEWS) $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT) $(TOP_BACK_FLOW) flow/top/finish.tcl FORCE
 	$(stamp)
 $(TOP_BASE)/6_final.odb: $(TOP_BASE)/6_final.stamp
 	@echo "layout cseq_top finishing"
@@ -208,7 +210,7 @@ TOP_ECO_SETTINGS = ECO_CONSTANT_PORTS="scan_en test_mode" ECO_SLEW_MARGIN=20 POR
     ECO_SETUP_MARGIN=25
 
 $(TOP_BASE)/7_eco.stamp: private STAMP_SETTINGS = ECO_HOLD=0 $(TOP_ECO_SETTINGS) $(TOP_FINISH) $(TOP_ROUTE) $(TOP_CTS) $(TOP_PLACE)
-$(TOP_BASE)/7_eco.stamp: $(TOP_BASE)/6_final.odb $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT) $(TOP_BACK_FLOW) flow/top/eco.tcl FORCE
+$(TOP_BASE)/7_eco.stamp: $(TOP_BASE)/6_final.odb $(CHAN_VIEWS) $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT) $(TOP_BACK_FLOW) flow/top/eco.tcl FORCE
 	$(stamp)
 $(TOP_BASE)/7_eco.odb: $(TOP_BASE)/7_eco.stamp
 	@echo "layout cseq_top ECO"
@@ -297,7 +299,6 @@ TOP_BALANCE = BALANCE_TARGET=616.4 BALANCE_WINDOW=66 BALANCE_PIN_TOLERANCE=10 BA
     CORE_CLOCK=core_clk SRAM_MASTER=fakeram7_256x32 DIVIDER_CLOCK_PIN=u_clk_rst/u_cfg_div/u_flop/CLK \
     ROOT_MUX=u_clk_rst/u_core_mux/u_ao CHAN_CORE_CLOCK_PINS=u_chan*/core_clk CHAN_COPIES=8 \
     INSERTION_TOLERANCE=80 LOCKUP_MASTERS=DLL* LOCKUP_CLOCK_PIN=CLK CHAN_CLOCK_PIN=core_clk
-CHAN_VIEWS := $(CHAN_LEF) $(CHAN_LIB_SS) $(CHAN_LIB_FF) $(CHAN_CLOCK_LATENCY)
 
 $(TOP_BASE)/8_balance.stamp: private STAMP_SETTINGS = $(TOP_BALANCE) $(TOP_ROUTE) $(TOP_CTS) $(TOP_PLACE)
 $(TOP_BASE)/8_balance.stamp: $(TOP_BASE)/7_eco.odb $(CHAN_VIEWS) $(TOP_SDC_FUNC) $(TOP_FLOW) flow/top/balance.tcl \
