@@ -330,6 +330,9 @@ for {set round 1} {$round <= $::env(BALANCE_ROUNDS)} {incr round} {
   # before those trees were routed again, the pins of u_track14 and u_track15 came out 29 and 35 ps behind
   # their registers and the top's sinks spread over 89.4 ps (run r15_layout); a pad cannot be taken back.
   # A pin ahead of the window's floor is padded until it reaches it. The last round pads them in any case.
+  # A pin is padded no further than the window's centre: registers beyond the window are often late because
+  # of the SRAM pin's own wire on their leaf net, and come in once the pad takes it off (u_track3 in run
+  # rel16: its registers from 686.0 to 609.8 ps, its pin left at 658.6 ps).
   set trees_moved [expr {$round < $::env(BALANCE_ROUNDS) ? [dict size $changed_cells] : 0}]
   if {$trees_moved} {
     puts $report "$round	sram	-	SRAM clock pins wait: $trees_moved cells of the trees changed in this round"
@@ -347,7 +350,7 @@ for {set round 1} {$round <= $::env(BALANCE_ROUNDS)} {incr round} {
       }
     }
     set mean [expr {[tcl::mathop::+ {*}$own] / [llength $own]}]
-    set goal [expr {max($floor, min($top_edge, $mean - $::env(BALANCE_SRAM_LEAD)))}]
+    set goal [expr {max($floor, min($centre, $mean - $::env(BALANCE_SRAM_LEAD)))}]
     set arrival [dict get $sink_mid $name]
     set step $::env(BALANCE_STEP)
     set added 0
