@@ -1427,7 +1427,10 @@ padded in the last of four rounds, the registers of ``u_track13`` to
 ``u_track15`` were left up to 47 ps above the window (run ``r16d``). The
 balance therefore runs up to six rounds and stops at the first that changes
 nothing. In run ``r16e`` the fifth round brought every sink within 64.3 ps and
-the sixth changed nothing.
+the sixth changed nothing. A pin is also padded no further than the window's
+centre, since registers beyond the window are often late because of that
+pin's own wire and come in once it is padded (``u_track3`` in run ``rel16``:
+its registers from 686.0 to 609.8 ps, its pin left at 658.6 ps).
 
 The top's setup is repaired to a 25 ps margin on the routed layout, by the
 router's rounds and by both ECO stages wherever the worst path is under it,

@@ -349,6 +349,13 @@ changes nothing:
    balance: round 5 routed (5 cells, 8 nets): registers 584.2 to 642.1 ps (57.9), SRAM clock pins 584.2 to 648.4 ps, all sinks 64.3
    balance: round 6 changes nothing
 
+These development builds reused a top placement made against the
+partition's earlier views, because the top's placement listed the floorplan
+database but not the partition's views among its inputs, and the floorplan
+database came out equal. A clean checkout places against the new views, so
+their figures are not those of the release (section Sign-off of the final
+layouts).
+
 .. list-table:: The top's development builds (our timer, SS; cells and area at 10_spares)
    :header-rows: 1
 
@@ -388,3 +395,26 @@ changes nothing:
      - 64.3 ps
      - +27.0 ps
      - 56,060, 7,619.7
+
+Sign-off of the final layouts
+=============================
+
+``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of 317b4d2 (run
+``rel16``, 58 minutes) passed the partition (SIGNOFF PASS, 27 checks) and left
+the top open on its three "tool:" rows alone (26 passed). Every own check
+passed. Its top was placed against the new partition views, unlike the
+development builds: setup read -138.0 ps after the tree against -61.4 ps
+there. That exposed the stamp fault above, which is mended. Its balance
+padded ``u_track3``'s SRAM clock pin to 656.7 ps while that tracker's
+registers stood at 686.0 ps, late because of the pin's own wire on their leaf
+net. Once the pad took that wire off, they came in to 609.8 ps and left the
+pin 49 ps behind them:
+
+.. code-block:: text
+
+   core_clk, top registers and SRAM clock pins    8666   583.0   606.7   660.7   77.7  skew ok
+
+The balance now pads an SRAM pin no further than the window's centre. On the
+same placement (development build ``r17``) sign-off's extraction spreads the
+top's registers and SRAM pins over 70.6 ps, with +40.2 ps of setup between
+flops and +42.2 / +15.5 ps of own hold.
