@@ -116,3 +116,10 @@ r15_balance,2026-12-23,4713997,cseq_top,10_spares,SRAM clock pins padded once th
 setup25,2026-12-23,4713997 (changed),cseq_top,10_spares,the routed repair at a 25 ps setup margin (tools/routed_repair.tcl); TOP_THREADS 4; development build,31.1,0,14.7,,0,58916,7839.6,trial for the next layout; not committed: routed repair +28.0 ps at 5_route; sign-off slack (so_x2s) open only on the PHY-hold tool row; worst flop setup +31.1 ps (release13 +29.1); own hold +41.1 / +14.7 ps; hold-buffer area 6.32%; balance all sinks 73.3 ps; figures-clocks not run
 rel15b,2026-12-23,4713997,both,make signoff,clean checkout; THREADS 8; TOP_THREADS 4; SIGNOFF_FLAGS=--record; signoff 1.6d,17.9,0,14.7,,,58951,7841.5,75 min; layouts equal to r15_balance; cseq_chan SIGNOFF PASS (27; setup +105.5 ps; hold +7.3 ps); cseq_top OPEN only on the three tool rows (26 passed; PHY hold -265.3 SS -193.3 TT -148.8 FF); every own check passes: flat timing (func hold +24.3 / +3.2; shift hold +40.6 / +14.5 ps); clocks 76.2 ps; own hold +41.1 / +14.7 ps; hold area 2.18 / 6.38%; idle 10.94 / 12.03 / 11.17%; partition utilization 58.18%; make signoff fails only on the top's open verdict; setup and hold columns: the top's worst flop setup at SS and own hold at FF
 ci15,2026-12-23,d4ce070,both,CI,.ci/run on a clean clone with an empty HOME,,,,,,,,pass in 1111 s with nothing else running (top mutants pass in 820 s)
+r16,2026-12-24,39651a3,both,7_eco,mark toggle RTL; partition ECO in both modes on extracted wires; routed repair at 25 ps setup margin; THREADS 8; TOP_THREADS 4; development build,24.1,0,,,0,,,top 7_eco stopped on new setup misses 0 -> 2 (u_sched1 head_spaced[3] to in_spaced[22] -5.3 ps) after the slew repair's buffers; partition 10_eco added 148 hold buffers; partition sign-off slack (so_r16c) setup +72.4 hold +14.3 ps; top placed against the partition's earlier views (stale stamp)
+r16b,2026-12-24,6561753,cseq_top,10_spares,second setup round in the ECO stages; development build,14.1,0,-27.2,,0,55983,7615.3,7_eco +3.1 ps; balance all sinks 65.8 ps; sign-off slack (so_r16t) open only on the tool rows; worst flop setup +23.9 ps; own hold +42.2 / +15.4 ps; stale placement
+r16c,2026-12-24,6561753 (changed),cseq_top,10_spares,25 ps in the setup rounds that run on misses; development build,13.3,0,-27.2,,0,55957,7613.5,7_eco +23.9 ps; balance all sinks 65.2 ps; stale placement
+r16d,2026-12-24,6561753 (changed),cseq_top,10_spares,setup repaired to 25 ps wherever the worst path is under it; development build,27.4,0,-27.2,,0,57669,7727.9,balance padded the SRAM pins in its last round: registers 584.2 to 696.3 ps; all sinks 121.8 ps; hold-buffer area 6.64%; stale placement
+r16e,2026-12-24,317b4d2,cseq_top,10_spares,balance up to six rounds; development build,27.0,0,-27.0,,0,56060,7619.7,balance all sinks 64.3 ps; stale placement
+rel16,2026-12-24,317b4d2,both,make signoff,clean checkout; THREADS 8; TOP_THREADS 4; SIGNOFF_FLAGS=--record; signoff 1.6d,40.5,0,15.5,,,56149,7626.1,58 min; cseq_chan SIGNOFF PASS (27); cseq_top OPEN only on the three tool rows (26 passed); every own check passes; clocks 77.7 ps (u_track3's SRAM pin 49 ps behind its registers); flat func setup +27.7 hold +32.7 / +6.8; shift hold +39.3 / +14.3 ps; own hold +42.2 / +15.5 ps; partition hold-buffer area 2.51%; setup and hold columns: the top's worst flop setup at SS and own hold at FF
+r17,2026-12-24,4313a13,cseq_top,10_spares,SRAM pins padded no further than the window's centre; stamps list the partition's views; development build,20.2,0,-29.5,,0,56101,7622.7,placement equal to rel16's; balance all sinks 71.2 ps (our timer); sign-off slack (so_r17t) open only on the tool rows; worst flop setup +40.2 ps; own hold +42.2 / +15.5 ps; make figures-clocks on so_r17t 70.6 ps
