@@ -18,75 +18,54 @@ partition passes its whole sign-off and the top does not yet, so the block as
 a whole is not signed off. Section Estimates and open items says which check
 stands in for each open item meanwhile.
 
-The pin behaviour in these notes and in the interface is that of the main
-line's RTL, which mends the faults of release 1.3 (*Design review findings*,
-section Faults found in release 1.3). Its layouts are not yet released. The
-layouts, views and figures below are release 1.3's, whose RTL differs at the
-pins where those rows say (the first accepted word after ``ch_rst_n``, the
-first mark after core reset, the event counts after core reset, and a write
-at power-up).
+This is release 1.4. Its RTL mends the faults of release 1.3 listed in
+*Design review findings*, section Faults found in release 1.3, and both levels
+were laid out again from it inside release 1.3's floorplans, outlines and pin
+order. The layouts, views and figures below are those of run ``rel16``, one
+``make signoff`` on a clean checkout of commit 317b4d2 (sign-off version 1.6d).
+A figure that ``rel16`` did not measure names the earlier run and release that
+it comes from. *Kythnos-CSEQ release notes* give the earlier releases and what
+each of them changed.
 
 Every measured figure names the run that made it, by the names of the
-project's run tables. Figures of the top come from its latest routed run and
+project's run tables, and was read from that run's reports. Figures of the top
 will move when the top is routed again, so they sit in tables with a run
-column. The figures were read from the reports of the named runs. Release
-1.0 rests on run ``release1``, one ``make signoff`` on a clean checkout. It
-rebuilt both layouts equal byte for byte to those of ``chan_route6`` and
-``top_route10``, and its sign-off runs and own checks gave the same figures as
-``top_signoff2``, ``clocks2``, ``flat_timing2`` and ``idle_power2``, which the
-tables below name. Its top sign-off passed the mutant check that
-``top_signoff2`` had failed on an earlier bench, so the top is open only on
-its three "tool:" rows. The release bars (run ``release1_bars``, on a new
-clean checkout whose layouts came out equal byte for byte) pass the partition
-and fail the top on those three rows alone. The release 1.1 candidate rests on
-run ``release11``: the partition laid out again with the refresh fix inside
-release 1.0's floorplan passes its whole sign-off, and release 1.0's top with
-eight more hold buffers is open on the same three rows. Its clock figures are
-release 1.0's at the top, and the partition's own change by a few ps (ch_clk
-356.4 ps, skew 13.1 ps). Release 1.2 rests
-on run ``release12_final``, one ``make signoff`` on a clean checkout: release
-1.1's partition passes its whole sign-off again, and release 1.1's top with
-its core_clk trees balanced is open on the same three rows; the release bars
-(run ``release12_bars``, same checkout) pass the partition and fail the top on
-those rows alone. Release 1.2 changes the top's clock figures (section Clocks),
-its hold and setup figures and its hold buffers, and nothing at its pins.
-Release 1.3, the release that we hand over, adds spare cells to release 1.2's
-layouts at both levels (section Spare cells) and rests on run ``release13``,
-one ``make signoff`` on a clean checkout, with the same verdicts. Its timing,
-clock and power figures equal release 1.2's within 0.3 ps and 0.01 points, so
-the tables below that name ``release12_final`` hold for it. The views have
-not been read into a separate integration flow.
+column. The views have not been read into a separate integration flow.
 
 Hand-off views
 ==============
 
 ``make handoff`` writes both sets, the partition's to
 ``build/handoff/cseq_chan`` (``make chan-handoff`` alone) and the top's to
-``build/handoff/cseq_top``. ``make signoff`` builds both on its way, each
-before that level's sign-off. Every view is written from the level's last
-routed layout, the timing views and parasitics one corner and one mode per
-session. In release 1.3 these are the spare stages ``11_spares`` of both
-levels (``build/cseq_chan_spares``, ``build/cseq_top_spares``), on the
-partition laid out again with the refresh fix (release 1.1's ``10_eco``) and
-on release 1.1's routed top after the core_clk balance and its hold mend
-(release 1.2's ``10_mend``). ``make handoff SPARES=`` writes release 1.2's
-set, ``make handoff BALANCE=`` release 1.1's and ``make handoff ECO=`` release
-1.0's. In the table, ``<level>`` is ``cseq_chan`` or ``cseq_top``.
+``build/handoff/cseq_top`` (``make top-handoff``). ``make signoff`` builds
+both on its way, each before that level's sign-off. Every view is written from
+the level's last stage, the spare stage, which is ``11_spares`` of the
+partition in ``build/cseq_chan`` and ``10_spares`` of the top in
+``build/cseq_top``. The timing views and parasitics are written one corner and
+one mode per session. Make builds release 1.4 alone. Releases 1.0 to 1.3 build
+at commit 0900f0f, where the make variables ``SPARES=``, ``BALANCE=`` and
+``ECO=`` select them. In the table, ``<level>`` is ``cseq_chan`` or
+``cseq_top``.
 
-Against release 1.0, the partition's outline, pins, pin order and LEF are
-unchanged (the LEF is equal byte for byte), and so are the top's outline,
-pins, pin order, clock trees and the place of every cell. The top gains a few
-hold buffers from its routed ECO. Every other view is new: both GDS files, the
-Liberty views, the netlists and the parasitics, since the partition's layout
-is new. Release 1.2 keeps release 1.1's partition layout and the top's outline,
-pins and pin order (its frozen check against release 1.1's top passes); the
-top's GDS, Liberty views, netlists, parasitics and resolved constraints are
-new, since its clock trees and hold buffers changed. Release 1.3 keeps
-release 1.2's outline, pins and pin order at both levels, and the partition's
-LEF is equal byte for byte. The GDS files, the netlists and the parasitics
-carry the spares, and each set gains its level's routed DEF. The timing views
-were written again from the new layouts, and the values that we compared
-differ from release 1.2's by fractions of a ps.
+Release 1.4 is a new layout of both levels, so every file of both sets is new:
+the GDS files, the routed DEFs, the abstracts, the Liberty views, the
+netlists, the parasitics and the resolved constraints. The outlines, pins and
+pin order of release 1.3 are kept. On the files of ``rel16`` we checked the
+following:
+
+* The partition's pin order file is equal, row for row, to the pin order
+  that its floorplan reads (``flow/chan/release1_pins.csv``, written from
+  release 1.0 and kept by releases 1.1 to 1.3), and its die is
+  58.428 x 115.830 um.
+* The top's die, its pin counts and layers per edge, the places of
+  ``core_clk``, ``core_rst_n``, the east and west pins and the eight
+  partitions are those of section Outline, pins and layers. Each of its 624
+  south pins stands at the x of the partition pin that it touches.
+
+The top's pin order was not compared file to file with release 1.3's, of
+which the repository keeps no copy, and neither abstract was compared with
+release 1.3's. The sign-off configurations of release 1.4 have no frozen
+table, so sign-off's frozen check does not apply to them.
 
 .. list-table::
    :header-rows: 1
@@ -143,11 +122,12 @@ differ from release 1.2's by fractions of a ps.
        centre (``x_um``, ``y_um``). South and north run west to east, west and
        east run south to north.
 
-The set in ``build/handoff`` comes from these runs. Its two GDS files have the
-checksums that the two sign-off runs recorded for their inputs, and its
-``MANIFEST.sha256`` names the commit of release 1.3's note (tag ``v1.3``),
-at which ``make handoff`` wrote the set again after the runs, with the routed
-DEFs.
+The set in ``build/handoff`` comes from ``rel16``. Its two GDS files have the
+checksums that the two sign-off runs recorded for their inputs, and so have its
+two DEFs. Its ``MANIFEST.sha256`` names commit 317b4d2 "with local changes",
+because ``make signoff`` writes the partition's routed picture
+(``doc/images/cseq_chan_routed.png``) again before the set, and the new
+picture differs from the committed one.
 
 .. list-table::
    :header-rows: 1
@@ -157,19 +137,24 @@ DEFs.
      - Judged in run
      - Verdict
    * - ``cseq_chan``
-     - ``release13`` (stage ``11_spares`` on release 1.1's layout)
-     - ``release13``
-     - SIGNOFF PASS, 28 checks
+     - ``rel16`` (stage ``11_spares``)
+     - ``rel16``
+     - SIGNOFF PASS, 27 checks pass (7 do not apply)
    * - ``cseq_top``
-     - ``release13`` (stage ``11_spares`` on release 1.2's ``10_mend``)
-     - ``release13``
-     - SIGNOFF OPEN, 27 checks pass, open on the three "tool:" rows (see
-       open items)
+     - ``rel16`` (stage ``10_spares``)
+     - ``rel16``
+     - SIGNOFF OPEN, 26 checks pass (5 do not apply), open on parasitics,
+       slack and electrical, its three "tool:" rows (see open items)
+
+The release bars (``make release`` on the same checkout, run ``rel16_bars``)
+pass the partition and fail the top on its three "tool:" rows alone, as in
+release 1.3.
 
 Limits of the views
 -------------------
 
-Each of these was checked in the files of ``build/handoff`` and their logs.
+Each of these was checked in the hand-off files of ``rel16`` and the logs of the
+sessions that wrote them.
 
 * The top's timing views relate every AXI arc to core_clk (setup and hold on
   the 65 AXI inputs, clock to output on the 41 AXI outputs), because cfg_clk is
@@ -203,7 +188,7 @@ Each of these was checked in the files of ``build/handoff`` and their logs.
   only, so the top's SS and FF views carry its typical timing with the 10%
   derate. The reference register of each port delay in the resolved
   constraints was chosen as the one nearest the mean at SS, and at FF it stands
-  up to 4.7 ps away from the mean (table below).
+  up to 3.5 ps away from the mean (table below).
 * The timing views of both levels and the top's resolved constraints were
   written from the functional constraints without their ``set_driving_cell``
   lines, so that no library buffer is counted into the arcs. They keep the
@@ -218,11 +203,12 @@ Each of these was checked in the files of ``build/handoff`` and their logs.
   which also propagates the clocks. A tool without that command should read the
   resolved copies, in which every reference pin and delay is written out.
 * Extraction uses the kit's one set of rules at every corner, so the SS and FF
-  parasitics of a level hold the same extraction and differ in a few dozen
-  values only. For flat timing, each partition copy takes the partition's file
-  under its instance name, as our flat timing check does.
+  parasitics of a level hold the same extraction. In ``rel16`` they differ in
+  three values in the partition and one at the top. For flat timing, each
+  partition copy takes the partition's file under its instance name, as our
+  flat timing check does.
 
-.. list-table:: Reference registers of the resolved constraints, arrival less the mean over the level's registers (ps, ``clocks2``)
+.. list-table:: Reference registers of the resolved constraints, arrival less the mean over the level's registers (ps, ``rel16``, against ``make figures-clocks``)
    :header-rows: 1
 
    * - Level
@@ -232,29 +218,29 @@ Each of these was checked in the files of ``build/handoff`` and their logs.
      - FF
    * - ``cseq_chan``
      - ch_clk
-     - ``u_col_queue0/storage[202]``
+     - ``u_col_queue0/storage[64]``
+     - 0.0
      - −0.4
-     - −1.0
    * - ``cseq_chan``
      - core_clk
-     - ``u_rsv1/entry_mask[111]``
-     - +0.3
-     - +1.5
+     - ``u_seq1/wr_wait[42]``
+     - −0.1
+     - −0.2
    * - ``cseq_chan``
      - scan_clk
-     - ``u_pd/running[11]``
-     - +0.5
+     - ``u_seq1/trtp[2]``
+     - −0.4
      - −0.6
    * - ``cseq_top``
      - core_clk
-     - ``u_track4/fifo_row[19]``
-     - −0.8
-     - −4.7
+     - ``u_regs/event_in[27]``
+     - −1.4
+     - −3.5
    * - ``cseq_top``
      - scan_clk
-     - ``u_dist/cfg_trtp[33]``
-     - −1.9
-     - −1.6
+     - ``u_track12/pend_local[7]``
+     - +0.9
+     - +3.5
 
 At the top the PHY ports and ``ch_rst_n{i}`` count from the ``ch_clk{i}`` pin,
 because the top has no ch_clk register, and the AXI ports count from
@@ -450,10 +436,10 @@ Where the two differ at a corner by *d*, with the neighbour's registers *d*
 later than ours, every path through the port moves by *d*. On our outputs the
 neighbour gains *d* of setup slack and loses *d* of hold slack. On our inputs
 we lose *d* of setup slack and gain *d* of hold slack. For example, sign-off
-measures the partition's ch_clk at 355.4 ps at SS (``chan_route6``, the mean
-over its 76 port registers). A PHY built to 350 ps has *d* = −5.4 ps, so the
-PHY inputs keep 70.4 − 5.4 = 65.0 ps of hold slack at SS, and the PHY gains
-5.4 ps of hold on ``phy_alert`` and ``phy_ref_mark``. The port slacks for such
+measures the partition's ch_clk at 354.8 ps at SS (``rel16``, the mean over
+its 76 port registers). A PHY built to 350 ps has *d* = −4.8 ps, so the PHY
+inputs keep 70.2 − 4.8 = 65.4 ps of hold slack at SS, and the PHY gains
+4.8 ps of hold on ``phy_alert`` and ``phy_ref_mark``. The port slacks for such
 sums are in section Port budgets and constraints. The insertion targets are set
 at SS, so at FF the neighbour's FF insertion has to be set against ours (table
 below).
@@ -465,12 +451,14 @@ Arrival is the mean over the domain's registers of the midpoint of early and
 late arrival, from the clock's pin (from the ``core_clk`` pin for cfg_clk).
 Skew is the largest register latency less the smallest. The skew limits
 (80 ps per domain within a level, 100 ps for core_clk across the levels) apply
-at both corners. Release 1.0 and 1.1 missed them for core_clk at SS; release
-1.2 meets them (its table at the end of this section). The
-insertion targets apply at SS, and the FF arrivals are given for the
-neighbours' sums.
+at both corners, and release 1.4 meets them at both. The insertion targets
+apply at SS, and the FF arrivals are given for the neighbours' sums. The
+figures come from ``make figures-clocks`` in ``rel16``, on sign-off's
+extraction, the partition alone and the top with the eight partitions timed
+flat inside it. The SRAM clock pins are judged against the mean of their
+trackers' registers.
 
-.. list-table:: Partition clocks, ``clocks2`` (``make figures-clocks`` on the layout of ``chan_route6``, ps)
+.. list-table:: Partition clocks, ``rel16`` (``make figures-clocks``, partition alone, ps)
    :header-rows: 1
 
    * - Clock
@@ -481,99 +469,24 @@ neighbours' sums.
      - Skew FF
    * - ch_clk
      - 350
-     - 355.1
-     - 186.8
-     - 16.4
-     - 14.6
+     - 354.3
+     - 186.7
+     - 10.1
+     - 7.6
    * - core_clk, inside the partition
      - 245 of the 595
-     - 250.9
-     - 133.1
-     - 6.5
-     - 5.4
+     - 244.5
+     - 130.5
+     - 7.3
+     - 6.1
    * - scan_clk, shift mode
      - none
-     - 259.9
-     - 136.3
-     - 24.3
-     - 15.4
+     - 271.9
+     - 142.0
+     - 16.3
+     - 7.7
 
-.. list-table:: Top clocks, ``clocks2`` (``make figures-clocks`` on ``top_signoff2`` with the partitions of ``chan_route6``, ps)
-   :header-rows: 1
-
-   * - Figure
-     - Target
-     - SS
-     - FF
-   * - core_clk at the top's registers
-     - 595
-     - 603.3
-     - 358.9
-   * - core_clk skew at the top's registers
-     - at most 80
-     - 106.0 (miss)
-     - 75.6
-   * - core_clk at the registers of both levels
-     - 595
-     - 613.2
-     - 355.3
-   * - Top's mean less the partitions' mean
-     - within 20 planned
-     - −12.9
-     - +4.7
-   * - core_clk skew across the levels
-     - at most 100
-     - 106.0 (miss)
-     - 75.6
-   * - core_clk trunk, ``core_clk`` pin to the partition pins
-     - 350 planned
-     - 356.2 to 375.6
-     - 215.5 to 228.3
-   * - core_clk at the SRAM clock pins
-     - a little ahead of the tracker's registers
-     - 505.4 to 626.3
-     - 312.5 to 378.2
-   * - cfg_clk at the AXI registers
-     - 420
-     - 443.3
-     - 271.4
-   * - cfg_clk skew
-     - at most 80
-     - 3.8
-     - 4.2
-   * - ch_clk{i} at the partition registers
-     - 350
-     - 355.1
-     - 186.8
-   * - ch_clk{i} skew
-     - at most 80
-     - 16.4
-     - 14.6
-
-At SS, three SRAM clock pins stand more than 80 ps ahead of their trackers'
-registers (``u_track7``, ``u_track11`` and ``u_track12``, 88.7 to 135.1 ps),
-and one (``u_track5``) is 21.3 ps behind them. Sign-off's timing of
-``top_signoff2`` puts ``cfg_clk_out`` at its pin at 434.6 ps at SS and
-263.7 ps at FF, 8.7 and 7.7 ps ahead of the AXI registers.
-
-The flow's own clock check on the same layout (``make top-clock-check`` on
-``top_route10``) reads the partitions through their abstract and measures
-core_clk at 602.7 ps over the top's registers at SS. It counts the lockup
-latches at the partition boundaries in core_clk's skew and reports 135.1 ps,
-against the 106.0 ps above without them.
-
-A ``ch_clk{i}`` pin of the top touches the partition's ``ch_clk`` pin, so the
-top adds nothing to ch_clk and its insertion is the partition's.
-
-Release 1.2 changes only the top's core_clk trees (*Kythnos-CSEQ
-implementation*, section Release 1.2: core_clk balanced on release 1.1's top),
-and its figures below replace those of the table above for the block that we
-hand over. They come from ``make figures-clocks`` in its release run
-``release12_final``, on sign-off's extraction of the top with the eight
-partitions timed flat inside it. The SRAM clock pins are judged against the
-mean of their trackers' registers.
-
-.. list-table:: Clocks of release 1.2, ``release12_final`` (``make figures-clocks``, ps)
+.. list-table:: Top clocks, ``rel16`` (``make figures-clocks``, partitions flat inside the top, ps)
    :header-rows: 1
 
    * - Figure
@@ -582,58 +495,68 @@ mean of their trackers' registers.
      - FF
    * - core_clk at the top's registers (mean; range)
      - 595
-     - 603.2; 585.8 to 638.8
-     - 359.9; 346.5 to 377.9
+     - 606.7; 583.0 to 653.6
+     - 359.8; 339.8 to 391.1
    * - core_clk skew, top registers and SRAM clock pins
      - at most 80
-     - 58.0 (53.0 at the registers alone)
-     - 43.4 (31.5 at the registers alone)
+     - 77.7 (70.6 at the registers alone)
+     - 51.2 (51.2 at the registers alone)
    * - core_clk at the partitions' registers (mean of each copy)
      - 595
-     - 613.2 to 629.2
-     - 352.3 to 362.3
+     - 624.6 to 643.1
+     - 352.5 to 377.0
    * - core_clk trunk, ``core_clk`` pin to the partition pins
      - 350 planned
-     - 361.1 to 377.1
-     - 218.4 to 228.4
+     - 380.1 to 398.6
+     - 222.0 to 246.5
    * - core_clk at the registers of both levels (mean)
      - 595
-     - 617.4
-     - 358.0
+     - 629.6
+     - 364.8
    * - Top's mean less the partitions' mean
      - within 20 planned
-     - −18.5
-     - +2.4
+     - −29.8
+     - −6.5
    * - core_clk skew over all sinks of both levels
      - at most 100
-     - 58.0
-     - 43.4
+     - 77.7
+     - 51.2
    * - core_clk at the SRAM clock pins
      - within 80 of the tracker's registers
-     - 581.7 to 639.7 (29.8 ahead to 33.5 behind)
-     - 343.2 to 386.6 (21.8 ahead to 17.5 behind)
+     - 596.6 to 660.7 (27.9 ahead to 47.8 behind)
+     - 346.8 to 390.7 (10.0 ahead to 17.3 behind)
    * - cfg_clk at the AXI registers; skew
      - 420; at most 80
-     - 443.4; 3.8
-     - 271.5; 4.2
+     - 446.6; 9.3
+     - 274.2; 9.0
    * - ch_clk{i} at the partition registers; skew
      - 350; at most 80
-     - 356.4; 13.1
-     - 187.5; 9.0
-   * - core_clk inside the partition alone; skew
-     - 245 of the 595; at most 80
-     - 252.0; 8.1
-     - 133.9; 6.7
-   * - scan_clk, shift mode, partition alone; top's registers
+     - 354.3; 10.1
+     - 186.7; 7.6
+   * - scan_clk, shift mode, at the top's registers (mean)
      - none
-     - 245.7; 970.5 (mean)
-     - 132.4; 558.8 (mean)
+     - 998.9
+     - 569.0
 
-The port budgets are unchanged: the top's core_clk mean stays at 603.2 ps
-against 603.3 ps in release 1.1, and the latch step, which hangs 56 lockup
-latches on the partitions' core_clk pin nets, moves the partitions' clock pins
-by up to 4.4 ps (our extraction, run ``balance2``). The insertion at every domain's registers stays within 80 ps of its
-target at SS.
+The insertion at every domain's registers is within 80 ps of its target at
+SS. The top's registers stand 29.8 ps ahead of the partitions' at SS on
+average, more than the 20 ps planned. The skew over both levels stays within
+its limit, and flat timing meets every path across the levels (section
+Estimates and open items). At SS the SRAM clock pins range from 27.9 ps ahead
+of their trackers' registers (``u_track10``) to 47.8 ps behind them
+(``u_track3``). Sign-off's timing in ``rel16`` puts ``cfg_clk_out`` at its pin
+at 442.4 ps at SS and 269.7 ps at FF, 4.3 and 4.5 ps ahead of the AXI
+registers as sign-off measures them (446.7 and 274.2 ps).
+
+The flow's own clock check (``make top-clock-check``) did not run in
+``rel16``. It reads the partitions through their abstract and counts the
+lockup latches at the partition boundaries in core_clk's skew. On release
+1.0's top (``top_route10``) it read core_clk at 602.7 ps over the top's
+registers at SS and a skew of 135.1 ps, against 106.0 ps without the latches
+(``clocks2``).
+
+A ``ch_clk{i}`` pin of the top touches the partition's ``ch_clk`` pin, so the
+top adds nothing to ch_clk and its insertion is the partition's.
 
 The forwarded cfg_clk and AXI
 -----------------------------
@@ -790,48 +713,48 @@ ports through the partition's abstract.
      - Hold FF
      - Run
    * - PHY inputs
-     - +419.4
-     - +70.4
-     - +28.8
-     - ``chan_route6``
+     - +423.1
+     - +70.2
+     - +25.7
+     - ``rel16``
    * - PHY outputs
-     - +530.6
-     - +113.5
-     - +45.9
-     - ``chan_route6``
+     - +499.7
+     - +138.0
+     - +60.7
+     - ``rel16``
    * - TSV outputs
-     - +352.9
-     - +81.0
-     - +29.3
-     - ``top_signoff2``
+     - +393.1
+     - +99.6
+     - +38.0
+     - ``rel16``
    * - AXI inputs
-     - +682.3
-     - +61.5
-     - +16.6
-     - ``top_signoff2``
+     - +786.6
+     - +79.6
+     - +28.1
+     - ``rel16``
    * - AXI outputs
-     - +287.3
-     - +334.1
-     - +160.5
-     - ``top_signoff2``
+     - +200.6
+     - +421.7
+     - +198.3
+     - ``rel16``
    * - ``scan_in``, shift
-     - +5,371.9
-     - +120.7
-     - +46.0
-     - ``top_signoff2``
+     - +5,316.2
+     - +98.7
+     - +35.9
+     - ``rel16``
    * - ``scan_out``, shift
-     - +5,592.5
-     - +274.9
-     - +120.3
-     - ``top_signoff2``
+     - +5,592.2
+     - +284.6
+     - +129.1
+     - ``rel16``
 
-The TSV rows count from the top's registers, which sign-off finds at 602.7 ps
-at SS over the 780 core_clk port registers (603.3 ps over all of them in
-``clocks2``). A TSV driver built to 595 ps at SS is therefore about 7.7 ps ahead
-of them and has about 88.7 ps of hold at SS.
-At FF the +29.3 ps is what a TSV driver's registers may lag ours before hold
-fails. The figures were taken from every slack line of the sign-off timing
-tables (``sta.tsv``) of the named runs, grouped by port.
+The TSV rows count from the top's registers, which sign-off finds at 605.6 ps
+at SS over the 780 core_clk port registers (606.7 ps over all of them in
+``make figures-clocks``). A TSV driver built to 595 ps at SS is therefore about
+10.6 ps ahead of them and has about 110.2 ps of hold at SS. At FF the
++38.0 ps is what a TSV driver's registers may lag ours before hold fails. The
+figures were taken from every slack line of the sign-off timing tables
+(``sta.tsv``) of ``rel16``, grouped by port.
 
 Constraints as delivered
 ------------------------
@@ -939,9 +862,9 @@ tree for another. That makes 4 latches in each partition chain and 9 in the
 top's part (one at the change of tree and one at each partition boundary), 41
 per chain. The latch out of cfg_clk's tree takes core_clk's early edge. The
 latches add no cycle. The flops of the reset synchronizers are on no chain.
-The longest chain takes 6,013 scan_clk cycles, 60.1 us per load.
+The longest chain takes 5,861 scan_clk cycles, 58.6 us per load.
 
-.. list-table:: Chains, ``make scan-sim-chan`` and ``make scan-sim-top`` on the netlists of ``chan_route6`` and ``top_signoff2``
+.. list-table:: Chains, ``make scan-sim-chan`` and ``make scan-sim-top`` on the sign-off netlists of ``rel16``
    :header-rows: 1
 
    * - Chain
@@ -951,60 +874,60 @@ The longest chain takes 6,013 scan_clk cycles, 60.1 us per load.
      - Top polarity
      - Top's own flops
    * - 0
-     - 611
-     - inverting
-     - 5,987
-     - inverting
-     - 1,099
+     - 590
+     - non-inverting
+     - 5,820
+     - non-inverting
+     - 1,100
    * - 1
-     - 613
+     - 593
      - inverting
-     - 6,005
+     - 5,845
      - inverting
      - 1,101
    * - 2
-     - 612
+     - 592
      - non-inverting
-     - 5,996
+     - 5,836
      - non-inverting
      - 1,100
    * - 3
-     - 613
+     - 593
      - inverting
-     - 6,005
+     - 5,845
      - inverting
      - 1,101
    * - 4
-     - 612
+     - 590
      - non-inverting
-     - 5,995
-     - inverting
-     - 1,099
+     - 5,820
+     - non-inverting
+     - 1,100
    * - 5
-     - 613
+     - 593
      - inverting
-     - 6,005
+     - 5,845
      - inverting
      - 1,101
    * - 6
-     - 612
+     - 592
      - non-inverting
-     - 5,996
+     - 5,836
      - non-inverting
      - 1,100
    * - 7
-     - 614
-     - non-inverting
-     - 6,013
+     - 595
+     - inverting
+     - 5,861
      - inverting
      - 1,101
 
 Lengths are in flops, which is also the number of scan_clk cycles. A top
 chain holds its own flops and then eight partition chains, so chain 0 is
-1,099 + 8 x 611 = 5,987 flops. The top's own split comes from the chain list
-that the top's scan stitch writes (8,802 flops in all). Both shift checks
+1,100 + 8 x 590 = 5,820 flops. The top's own split comes from the chain list
+that the top's scan stitch writes (8,804 flops in all). Both shift checks
 passed on these netlists, each with the simulated length and polarity equal to
-the traced ones. The top's simulation shifted all eight chains in 24,308
+the traced ones. The top's simulation shifted all eight chains in 23,700
 scan_clk cycles.
 
 The scan ports take 4 ns each way of the 10 ns period, counted from the mean
@@ -1021,31 +944,30 @@ levels see one edge within a few tens of picoseconds.
      - FF
      - Run and check
    * - Arrival at the top's registers, mean
-     - 970.1
-     - 557.5
-     - ``clocks2``
+     - 998.9
+     - 569.0
+     - ``rel16``, ``make figures-clocks``
    * - Arrival at the partition copies, mean of ``u_chan0`` to ``u_chan7``
-     - 941.6 to 974.3
-     - 519.3 to 550.0
-     - ``clocks2``
+     - 981.9 to 1,017.8
+     - 537.4 to 575.3
+     - ``rel16``, ``make figures-clocks``
    * - Offset between the levels at the chain crossings, each copy's late
        mean at its scan flops less the top's
-     - −29.3 to −0.6
-     - −39.8 to −10.1
-     - ``flat_timing2``
+     - −16.5 to +15.6
+     - −32.5 to +4.9
+     - ``rel16``, ``make figures-flat-timing``
 
-Every copy is a little early, most of all ``u_chan5`` and ``u_chan6``. Flat
-timing (``flat_timing2``) meets hold on every scan link and lockup latch in
-shift, with the worst at +41.9 ps at SS and +13.4 ps at FF.
+``u_chan5`` and ``u_chan6`` are the earliest copies, and ``u_chan0`` is the
+latest. Flat timing (``rel16``) meets hold on every scan link and lockup latch
+in shift, with the worst at +39.3 ps at SS and +14.3 ps at FF.
 
 Capture is not a timed mode of this block. The constraints time shift
 (``scan_en`` 1) and the functional mode, and nothing times the functional D
 paths under scan_clk with ``scan_en`` at 0. In shift, the flat timing check
 lists the D pins of scan flops apart and does not judge them, because
-``scan_en`` keeps them from capturing. Their worst hold there is −10.6 ps at SS
-and −22.9 ps at FF (105 and 339 pins, the worst on the PHY inputs into the port
-registers, ``flat_timing2``), and those are paths that a capture cycle would
-use.
+``scan_en`` keeps them from capturing. Their worst hold there is −24.9 ps at SS
+and −35.3 ps at FF (310 and 825 pins, the worst on the PHY inputs into the port
+registers, ``rel16``), and those are paths that a capture cycle would use.
 
 The functional outputs toggle while the chains shift. The shift constraints
 give them their functional budgets against scan_clk, but the PLL and the PHYs
@@ -1080,11 +1002,11 @@ the three M9 straps of its net that the pad covers.
      - 780
 
 The counts are those of the power sources in the top's sign-off configuration
-of ``top_signoff2``. The VDD row at y = 170 um overhangs the north edge and
-keeps nine feed points a bump. The M9 straps run from y = 1.2 to 170.8 um
-(VDD, centred at x = 2 + 8 *k* um) and from 5.2 to 174.8 um (VSS, at
-x = 6 + 8 *k* um). The M8 straps
-stand at the same offsets in y.
+of ``rel16`` and of the bump map in its hand-off set. The VDD row at y = 170 um
+overhangs the north edge and keeps nine feed points a bump. The M9 straps run
+from y = 1.2 to 170.8 um (VDD, centred at x = 2 + 8 *k* um) and from 5.2 to
+174.8 um (VSS, at x = 6 + 8 *k* um). The M8 straps stand at the same offsets in
+y.
 
 The drop figures below hold for bumps at these positions on every copy. The
 outline is 548.64 by 174.96 um, no multiple of 40 um either way, so copies
@@ -1166,28 +1088,28 @@ SRAMs' share of the top's drop is therefore on the safe side.
      - Run
    * - Partition
      - VDD
-     - 1.28 mV
-     - 0.18%
+     - 1.53 mV
+     - 0.22%
      - 1.0%
-     - ``chan_route6``
+     - ``rel16``
    * - Partition
      - VSS
-     - 1.38 mV
-     - 0.20%
+     - 1.49 mV
+     - 0.21%
      - 1.0%
-     - ``chan_route6``
+     - ``rel16``
    * - Top
      - VDD
-     - 4.76 mV
-     - 0.68%
+     - 4.22 mV
+     - 0.60%
      - 2.0%
-     - ``top_signoff2``
+     - ``rel16``
    * - Top
      - VSS
-     - 5.36 mV
-     - 0.77%
+     - 5.18 mV
+     - 0.74%
      - 2.0%
-     - ``top_signoff2``
+     - ``rel16``
 
 Idle and full-load power
 ------------------------
@@ -1197,7 +1119,7 @@ pseudo-channel every two core_clk cycles), and idle is every channel in
 power-down with its refresh wake-ups. Both are at TT from netlist simulation
 activity on the routed netlists and parasitics.
 
-.. list-table:: ``idle_power2`` (``make figures-idle-power`` on ``top_signoff2`` with the partitions of ``chan_route6``, mW, TT)
+.. list-table:: ``rel16`` (``make figures-idle-power`` on the sign-off netlists and parasitics, mW, TT)
    :header-rows: 1
 
    * - Part
@@ -1205,49 +1127,48 @@ activity on the routed netlists and parasitics.
      - Full load
      - Idle share
    * - One partition, standard cells
-     - 0.978
-     - 9.006
-     - 10.86%
+     - 0.911
+     - 8.576
+     - 10.63%
    * - Top's own standard cells
-     - 2.216
-     - 17.435
-     - 12.71%
+     - 2.352
+     - 18.235
+     - 12.90%
    * - Whole block, standard cells
-     - 10.039
-     - 89.432
-     - 11.22%
+     - 9.642
+     - 86.781
+     - 11.11%
    * - 16 SRAMs (typical-only model)
      - 3.212
      - 40.762
      - 7.88%
    * - Whole block, sum of the two rows above
-     - 13.251
-     - 130.194
-     - 10.18%
+     - 12.854
+     - 127.543
+     - 10.08%
 
 The limit of 15% applies to standard-cell power at each level, and both levels
 meet it. In power-down the top's register file, configuration copies and each
 bus's port registers stand on gated clocks. Before they did, the top's own
-cells drew 6.47 mW in idle (``top_idle_groups1``, on ``top_signoff1``).
-Sign-off's own power check reports 167.35 mW for the top on the same workload
-(``top_signoff2``). It adds the partitions at their own sign-off figure
-(8.721 mW each, ``chan_route6``) and 2.5 mW per SRAM on top of the SRAMs'
-modelled power, so it does not compare with the table.
+cells drew 6.47 mW in idle on a development layout before release 1.0
+(``top_idle_groups1``, on ``top_signoff1``). Sign-off's own power check reports
+165.0 mW for the top on the same workload (``rel16``). It adds the partitions
+at their own sign-off figure (8.315 mW each, ``rel16``) and 2.5 mW per SRAM on
+top of the SRAMs' modelled power, so it does not compare with the table.
 
 Spare cells
 ===========
 
-From release 1.3 both levels carry spare cells, so that a functional change
-found later can be made in the metal layers alone. They sit in clusters on a
-grid over the logic, each cluster with a tie-high and a tie-low cell that hold
-every spare input, and no spare output is connected. A spare flop's clock,
-data, scan-in and scan-enable inputs are tied low, so it is no sink of any
-clock tree and no member of a scan chain. The spares and their tie nets are
-marked dont_touch in the databases. How the clusters were sized and placed is
-in *Kythnos-CSEQ implementation*, section Release 1.3: spare cells for
-metal-only ECOs.
+Both levels carry spare cells, so that a functional change found later can be
+made in the metal layers alone. They sit in clusters on a grid over the logic,
+each cluster with a tie-high and a tie-low cell that hold every spare input,
+and no spare output is connected. A spare flop's clock, data, scan-in and
+scan-enable inputs are tied low, so it is no sink of any clock tree and no
+member of a scan chain. The spares and their tie nets are marked dont_touch in
+the databases. How the clusters were sized and placed is in *Kythnos-CSEQ
+implementation*, section Release 1.3: spare cells for metal-only ECOs.
 
-.. list-table:: Spares per level
+.. list-table:: Spares per level, counted in the routed DEFs of ``rel16``
    :header-rows: 1
 
    * - Kind
@@ -1300,11 +1221,13 @@ metal-only ECOs.
      - 114
 
 In the partition every cell lies within 18 um (along x plus y) of a cluster's
-centre, and at the top within 30 um. The top has no clusters in the channels
-between the partitions, which hold no cells. Three of the top's clusters, with
-six flops and six OR-AND-inverters each, sit at the centres of the
-configuration registers (``u_regs``), their distribution (``u_dist``) and the
-refresh timebase (``u_timebase``).
+centre, and at the top within 30 um. The farthest cell is 15.4 um from a
+cluster in the partition and 28.8 um at the top (``make figures-cells``,
+``rel16``). The top has no clusters in the channels between the partitions,
+which hold no cells. Three of the top's clusters, with six flops and six
+OR-AND-inverters each, sit at the centres of the configuration registers
+(``u_regs``), their distribution (``u_dist``) and the refresh timebase
+(``u_timebase``).
 
 A later ECO finds the spares by name in the netlist, the DEF or the database.
 Each spare is ``spare_<cluster>_<kind><n>``, for example ``spare_c07_nand2_1``
@@ -1335,14 +1258,13 @@ them are estimates:
   power table, the top's static drop and sign-off's power figure are estimates
   too. The kit ships no layout of it, so the top's GDS has none either.
 * The top's sign-off reads the partitions as their abstract and timing views.
-  Flat timing (``make figures-flat-timing``, ``flat_timing2``) and the clock
-  figures (``make figures-clocks``, ``clocks2``) read the partitions' netlist
+  Flat timing (``make figures-flat-timing``) and the clock figures (``make
+  figures-clocks``), both in ``rel16``, read the partitions' netlist
   and parasitics instead, and stand in where the abstract cannot see a path.
 
-The misses that sign-off or our own checks report for the final layouts are
-below. The first stands in the project's pending list as the three "tool:"
-rows of the top. The last two were misses of releases 1.0 and 1.1 and are met
-in release 1.2 (section Clocks).
+One miss stands on the layouts of ``rel16``. It is the top's three "tool:"
+rows in the project's pending list. Every other target that sign-off or our
+own checks judge is met.
 
 .. list-table:: Misses (ps unless noted)
    :header-rows: 1
@@ -1355,38 +1277,18 @@ in release 1.2 (section Clocks).
        have no wire, meet no buffer at the top and are timed from the ch_clk
        pin, since the top has no ch_clk register. Sign-off lists these as its
        three "tool:" rows.
-     - 624 nets without parasitics, 616 ports without a buffer, hold −262.2 at
-       SS and −146.3 at FF on 592 PHY inputs; in release 1.2 −257.1 and
-       −146.7
-     - ``top_signoff2``; ``release12_final``
+     - 624 nets without parasitics, 616 ports without a buffer, hold −259.1 at
+       SS, −190.7 at TT and −148.2 at FF on 592 PHY inputs
+     - ``rel16``
      - Flat timing, which bridges the 624 nets at zero length and counts the
-       budget from the partitions' registers. It meets hold through every
-       partition port (+70.3 at SS, +28.9 at FF) and at every functional end
-       pin (+18.9 at SS, +6.2 at FF, both on a TSV output) in
-       ``flat_timing2``. The partition's own port buffer check
-       (``chan_route6``). The top's layout check and the router's check for
-       opens. The top's own hold apart from the PHY inputs (``make
-       top-own-hold`` on ``top_signoff2``) is +41.9 at SS and +13.4 at FF in
-       ``func``, and +40.5 (``cfg_clk_out``) and +13.4 in ``shift``. In
-       release 1.2 (``release12_final``) flat timing meets every functional
-       end pin at +32.8 at SS and +5.7 at FF, and the top's own hold is +35.1
-       at SS and +5.8 at FF in both modes.
-   * - core_clk skew at the top's registers and across the levels (met in
-       release 1.2: 58.0 at SS, 43.4 at FF, ``release12_final``)
-     - 106.0 at SS against 80 and 100, from the register file's registers on
-       the free clock (551.7) to the gated scheduler trees (657.8). 75.6 at FF.
-     - ``clocks2``
-     - Sign-off's port skew check passes (53.8 over the 780 core_clk port
-       registers at SS, limit 55.6, ``top_signoff2``) and so does its timing
-       of every core_clk path in both modes. Flat timing meets setup and hold
-       on every core_clk path across the levels (``flat_timing2``).
-   * - SRAM clock pins (met in release 1.2: 29.8 ahead to 33.5 behind at
-       SS, ``release12_final``)
-     - Three pins 88.7 to 135.1 ahead of their trackers' registers at SS
-     - ``clocks2``
-     - Sign-off's timing of the SRAM pins (``top_signoff2``) and flat timing
-       (``flat_timing2``) meet setup and hold, both on the typical-only view,
-       so an estimate.
+       budget from the partitions' registers. In ``rel16`` it meets hold
+       through every partition port (+70.0 at SS, +25.4 at FF), hold at every
+       functional end pin (+32.7 at SS, +6.8 at FF, both on a TSV output) and
+       setup on every functional path (+27.7 at SS). The partition's own port
+       buffer check (``rel16``). The top's layout check and the router's check
+       for opens. The top's own hold apart from the PHY inputs (``make
+       top-own-hold`` in ``rel16``) is +42.2 at SS and +15.5 at FF in both
+       ``func`` and ``shift``.
 
 Other open points:
 
@@ -1398,26 +1300,31 @@ Other open points:
   ``cfg_clk_out``, and each timing view holds one corner and no port drivers.
   The GDS, the netlist, the parasitics and the resolved constraints stand in.
 * Some of sign-off's layout checks are partial because of the kit. Its DRC ran
-  on 36 of the partition's 72 windows (``chan_route6``) and 198 of the top's
-  990 (``top_signoff2``). Its LVS traces metal and vias to the cells' pins,
-  because ASAP7 has no LVS deck, and takes the SRAMs as their LEF pins. The kit
+  on 36 of the partition's 72 windows and 198 of the top's 990 (``rel16``).
+  Its LVS traces metal and vias to the cells' pins, because ASAP7 has no LVS
+  deck, and takes the SRAMs as their LEF pins. The kit
   has no antenna rules, so no antenna check ran. The integrator's own DRC, LVS
   and antenna runs on the die are the full checks.
-* An ECO stage now runs on each routed level and gives its final database
-  (``10_eco`` in the partition, ``7_eco`` at the top). It buffers every data
-  port of the top that meets logic directly.
+* Each level's final database is its spare stage, which follows the routed
+  ECO stages (``10_eco`` in the partition, ``7_eco`` and, after the core_clk
+  balance, ``9_mend`` at the top). The top's ECO buffers every data port of
+  the top that meets logic directly.
 * The bench checks neither counter saturation, nor TRK_CLEAR at its reset
   value of 8,192 tREFI, nor whether refused words reach the top's counters
-  (*Kythnos-CSEQ testbench*, section What is not checked). The two control survivors of ``mut_top4`` are the
-  tXP-load mutant, which acts only at tXP 0, outside the legal 2 to 15, and an
-  always-open port gate, which changes no output.
-* The partition's sign-off (``chan_route6``) passed its bench and mutant
-  checks. After the bench's last change they were run again and pass
-  (``bench_chan3`` 15 of 15 items, ``mut_chan4`` 28 of 30 and 19 of 20 control
-  mutants).
-* The top's own logic is 36,491 synthesized cells (36,487 without buffers and
+  (*Kythnos-CSEQ testbench*, section What is not checked). At the top the
+  bench catches 26 of 30 mutants and 16 of 20 control mutants (``rel16``).
+  The survivors are ``u_sched3.wake`` inverted, a tracker's ``fifo_pop`` stuck
+  at 0 in its push condition, a partition's ``scan_en`` stuck at 1 in its
+  shift enable and a partition's TRR valid with its gate enable inverted, and
+  among the control mutants the port gate held open, a constant bit inverted
+  in the countdown of ``xp_wait`` and of ``rtp_wait`` in ``chan_bank_seq``,
+  and the write term of ``wr_load`` stuck at 0. The last three have not been
+  analysed yet.
+* The partition's sign-off (``rel16``) passed its bench and mutant checks,
+  with 26 of 30 mutants and 18 of 20 control mutants caught.
+* The top's own logic is 36,409 synthesized cells (36,405 without buffers and
   ties, as sign-off counts them) against a first estimate of 18,000, inside the
-  sign-off size limit of 54,000 (``release1``).
+  sign-off size limit of 54,000 (``rel16``).
 * Release 1.0 holds two refresh deadlocks that a review found after the
   layouts were made (*Design review findings*, Review of the later changes).
   A column word that waits behind an older row word, a PDE or an ACT that the
