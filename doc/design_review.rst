@@ -456,10 +456,10 @@ release 1.3's RTL and passes on the mended RTL.
 Faults found in the layout flow of release 1.4
 ==============================================
 
-Laying release 1.4 out from the sources showed three faults of the top's flow
-and one of the partition's. Each fix is in the flow's scripts; the first
-three were judged by sign-off and the own checks on the layouts they made
-(run record *Release 1.4 repairs: the first layouts and sign-off*).
+Laying release 1.4 out from the sources showed six faults of the top's flow
+and one of the partition's. Each fix is in the flow's scripts, and each was
+judged by sign-off and the own checks on the layouts it made (run record
+*Release 1.4 repairs: the first layouts and sign-off*).
 
 .. list-table::
    :header-rows: 1
@@ -499,10 +499,48 @@ three were judged by sign-off and the own checks on the layouts they made
        window's floor.
      - ``make figures-clocks`` (76.2 ps)
    * - 37
-     - The partition's ECO stage has the fault of row 35 and repairs
-       functional mode only; its hold in shift mode is +7.3 ps at FF against
-       release 1.3's +10.5 ps.
+     - The partition's ECO stage had the fault of row 35 and timed the
+       functional mode only, in which the crossings between ch_clk and
+       core_clk are untimed. Shift mode clocks both from scan_clk, and there
+       the event-count synchronizer's first stage met hold by +7.3 ps at FF
+       against release 1.3's +10.5 ps.
      - Moderate
-     - Open: the partition's layout of release 1.4 keeps the stage as it
-       ran.
-     - Sign-off's slack check on the partition
+     - The stage reads its extraction back, times both modes at SS and FF
+       and repairs hold up to its 12 ps margin, and the spare stage counts
+       its misses the same way.
+     - Sign-off's slack check on the partition (+14.3 ps of hold, run ``rel17``)
+   * - 38
+     - The top's ECO stage repaired setup only where it missed before it
+       started. Its slew and load repair put buffers on nets into and over
+       the partitions that cost a path in ``u_sched1`` 5.3 ps of setup once
+       routed, and the stage stopped on its new misses. With no margin, the
+       slew repair and the clock balance also spent what the routed repair
+       had gained (+17.9 ps between flops in sign-off).
+     - Minor
+     - Both ECO stages repair setup to 25 ps wherever the worst path is
+       under it, and once more after routing where a path misses.
+     - The stage's check on grown misses, sign-off's slack check
+       (+40.2 ps between flops, run ``rel17``)
+   * - 39
+     - The top's clock balance could pad the SRAM clock pins in its last
+       round. A pad takes the pin's wire off its leaf net, so the registers
+       on that net moved once routed and no round was left to balance them:
+       registers up to 696.3 ps against a window ending at 649.4 ps. A pin
+       padded toward registers beyond the window was left 49 ps behind them
+       once they came in (``u_track3``, 77.7 ps over the top's sinks).
+     - Moderate
+     - The balance runs up to six rounds and stops at the first that
+       changes nothing, and pads an SRAM pin no further than the window's
+       centre.
+     - ``make figures-clocks`` (70.6 ps, run ``rel17``)
+   * - 40
+     - The top's placement, routing and first ECO read the partition's views
+       but did not list them among their inputs. A new partition whose views
+       changed while the top's floorplan database came out equal left the
+       top's old placement in use in a working build folder, so development
+       builds differed from a clean checkout.
+     - Minor
+     - Every stage of the top from placement on lists the partition's LEF,
+       Liberty views and clock latency.
+     - A clean checkout (run ``rel16``) and the development build after the
+       fix (``r17``) placed alike.
