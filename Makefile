@@ -129,7 +129,7 @@ $(eval $(call chan_layout,$(CHAN_DIR),flow,$(CHAN_NETLIST)))
 .PHONY: bench-checks
 bench-checks:
 	$(MAKE) bench-test-mode-check bench-nop-check bench-rfc-check bench-port-gate-check bench-read-gate-check \
-	    bench-forced
+	    bench-precharge-check bench-forced
 
 # Spare clusters on the routed partition, inputs tied, outputs open. The kinds of a cluster, its pitch and its
 # reach are derived in the implementation document.

@@ -275,7 +275,7 @@ Runs
        bank is opened again; the core-die model's order, tRAS, tRC and tRP
        checks with each row command waiting in the queue
    * - ``sequencer``
-     - Five steps. ``late_refresh``: at REF_INT 400,
+     - Six steps. ``late_refresh``: at REF_INT 400,
        REF_WIN 150, tRAS and tRP 63, tRC 127 and tRFC 8, channel 5 PC 0
        opens bank *k* 250 cycles before its window and sends ACT, PRE, ACT,
        PRE, ACT of bank *k* + 8 at once 60 cycles before it, so the refresh
@@ -293,7 +293,11 @@ Runs
        write is a read of bank 11. ``read_after_write``: at REF_INT 4095, on
        every PC, ACT of bank 2, 40 cycles later ACT of bank 5, a write of
        bank 5 0 to 3 cycles after it (so it waits for tRCD) and a read of
-       bank 2 in the next cycle, at tCCD 3 to 7
+       bank 2 in the next cycle, at tCCD 3 to 7. ``precharge_wait``: at
+       REF_INT 4095, on every PC, banks 0 to 3, 4 to 7, 8 to 11 and 12 to 15
+       in turn, each bank 5 cycles after the previous one: ACT with a read
+       in one word and PRE 20 cycles later, then 70 cycles after the first
+       ACT a second ACT, a write 20 cycles after it and PRE in the next cycle
      - ``late_refresh``: the ACT issues exactly tRFC after the late refresh
        and the read follows it; EVT2 counts only the lateness.
        ``among_writes``: the bound on each row word's wait (reading 16) and
@@ -309,7 +313,10 @@ Runs
        the reservation client whose bound after a write loses its lowest bit,
        which it fails (PC2: RD after 2 cycles, tCCD needs 3). On release 1.3's
        RTL every run fails first at the missing mark after reset, so the step
-       was not judged there
+       was not judged there. ``precharge_wait``: the read and the write keep
+       tRCD after the ACT of their word, the second PRE keeps tWR, and every
+       row word of every PC keeps the bound on its wait. tRAS binds the first
+       PRE, well after the read's tRTP has run out, and tWR binds the second
    * - ``forced``
      - Not in the run list (see below). On all channels, an ACT and a read of
        one bank in one word while the row queue's write pointer synchronizer
@@ -516,13 +523,16 @@ below.
    again in the next one (*Kythnos-CSEQ design specification*, Slot
    arbitration). The specification gives no figure for this wait, so the
    ``sequencer`` run takes a bound: a row word must reach the slot pin within
-   15 cycles of its capture, or within 4 cycles of the cycle in which tRAS,
-   tRP, tRC, tRRD and tFAW of its bank allow it at the pin, whichever is
-   later. The 15 cycles are the 10 of an uncontended column word (Data flow
-   and latency), one slot lost to a column command, one cycle of the order
-   hold for an arriving column word, and three cycles of margin. The 4 cycles
-   are the same two cycles and two of margin. Only the PC's oldest waiting
-   row word is judged, once per cycle.
+   15 cycles of its capture, or within 4 cycles of the cycle in which the
+   timers allow it at the pin, whichever is later. These are tRAS, tRTP and
+   tWR for a PRE, and tRP, tRC, tRFC, tRRD and tFAW for an ACT. The 15 cycles
+   are the 10 of an uncontended column word (Data flow and latency), one slot
+   lost to a column command, one cycle of the order hold for an arriving
+   column word, and three cycles of margin. The 4 cycles are the same two
+   cycles and two of margin. Only the PC's oldest waiting row word is judged,
+   once per cycle, and not while an older column word to its bank is still
+   pending. The ``among_writes`` step judges PC 13, and ``precharge_wait``
+   every PC.
 
 What is not checked
 ===================
@@ -737,6 +747,47 @@ can be rerun from a checkout, by the make target below.
 simulator and requires the ``refresh`` run to fail on it, with the first
 failure ``PC4: ACT after 9 cycles, tRFC needs 24``. With the bench from before
 these checks the target itself fails, because the run passes on that copy.
+
+The ``precharge_wait`` step of ``sequencer`` was added for three control
+mutants of ``chan_bank_seq`` that survive run ``rel16``, each in one bank of
+one sequencer. Each was made by hand as a copy of ``chan_bank_seq`` that
+changes only that instance, run in the four-state simulator, and the step
+failed on each and passes on the RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spoiled copy
+     - Why the earlier runs passed
+     - First failure of ``precharge_wait``
+   * - ``rtp_wait`` of bank 14 in ``u_chan5.u_seq0`` goes from 0 to 32
+       instead of staying at 0
+     - A PRE of that bank waits up to 31 cycles longer than its timers,
+       which only the wait bound can see, and ``among_writes`` judged PC 13
+       alone. A PRE right behind a read still issues at tRTP, because the
+       read loads the count.
+     - PC10: row op 2 bank 14 (command 82) still waits 21 cycles after its
+       capture, bound 15, and 5 cycles after its timers allow it, bound 4
+   * - ``wr_load`` of bank 14 in ``u_chan2.u_seq1`` held at 0
+     - No run sent a PRE to that bank within tWR of a write whose tWR
+       outlasts its tRAS
+     - PC5: PRE after WR after 11 cycles, tWR needs 15
+   * - ``col_wait`` of bank 12 in ``u_chan0.u_seq1`` loaded with 0 at an
+       ACT (the zero test of ``less_one`` inverted)
+     - The ACT and column pairs of ``order`` use the first eight banks of
+       each PC that are clear of refresh, and no other run sends a column
+       command to that bank within tRCD of its ACT
+     - PC1: RD after 7 cycles, tRCD needs 13
+
+``make bench-precharge-check`` runs the step in the four-state simulator on
+the RTL, where it must pass, and on two copies of ``chan_bank_seq`` that
+change bank 14 of every sequencer, since a one-line copy cannot pick an
+instance: one whose expired tRTP count restarts at 32, and one whose writes
+do not load tWR. Each copy must differ from the RTL in one line, and the
+step must fail on each::
+
+    BENCH FAIL: PC0: row op 2 bank 14 (command 82) still waits 21 cycles after its capture, bound 15, and 5 cycles after its timers allow it, bound 4
+    BENCH FAIL: PC0: PRE after WR after 11 cycles, tWR needs 15
 
 A word asked for at a ch_clk edge that has already passed fails the run
 instead of going out late, so a directed word cannot slip to a later edge

@@ -95,6 +95,39 @@ bench-read-gate-check:
 	grep -q '^BENCH FAIL: PC[0-9]*: column op 1 bank [0-9]* (command [0-9]*) never reached the slot' $(BENCH_READ_GATE_DIR)/spoiled.log
 	@echo "bench-read-gate-check: passes on the RTL, fails on the port gates without the request term"
 
+# Precharge check of the bench: the precharge_wait step of the sequencer run
+# must pass on the RTL and fail on two copies of chan_bank_seq, one whose
+# bank 14 restarts an expired tRTP count at 32 and one whose bank 14 skips
+# the tWR load at a write
+
+BENCH_PRECHARGE_DIR ?= $(BUILD)/bench_precharge_check
+
+.PHONY: bench-precharge-check
+bench-precharge-check:
+	rm -rf $(BENCH_PRECHARGE_DIR) && mkdir -p $(BENCH_PRECHARGE_DIR)
+	sed 's/^        rtp_wait\[b\]   <= 6.(less_one(8.(rtp_wait\[b\])));$$/        rtp_wait[b]   <= (b == 14 \&\& rtp_wait[b] == 6'"'"'d0) ? 6'"'"'d32 : 6'"'"'(less_one(8'"'"'(rtp_wait[b])));/' \
+	    rtl/chan/chan_bank_seq.sv > $(BENCH_PRECHARGE_DIR)/chan_bank_seq_rtp.sv
+	sed 's/^      wr_load\[b\]  = col_issue & col_issue_wr & /      wr_load[b]  = (b == 14 ? 1'"'"'b0 : col_issue \& col_issue_wr) \& /' \
+	    rtl/chan/chan_bank_seq.sv > $(BENCH_PRECHARGE_DIR)/chan_bank_seq_wr.sv
+	printf '%s\n' $(sort $(wildcard rtl/sim/*.sv)) $(TOP_RTL) > $(BENCH_PRECHARGE_DIR)/rtl.f
+	@for copy in rtp wr; do \
+	    test $$(diff rtl/chan/chan_bank_seq.sv $(BENCH_PRECHARGE_DIR)/chan_bank_seq_$$copy.sv | grep -c '^>') -eq 1 || exit 1; \
+	    sed 's|^rtl/chan/chan_bank_seq.sv$$|$(BENCH_PRECHARGE_DIR)/chan_bank_seq_'$$copy'.sv|' $(BENCH_PRECHARGE_DIR)/rtl.f \
+	        > $(BENCH_PRECHARGE_DIR)/$$copy.f; \
+	    grep -qx '$(BENCH_PRECHARGE_DIR)/chan_bank_seq_'$$copy'.sv' $(BENCH_PRECHARGE_DIR)/$$copy.f || exit 1; \
+	done
+	$(BENCH_SIMULATE) -f $(BENCH_PRECHARGE_DIR)/rtl.f -f tb/bench.f --top cseq_tb +test=sequencer +step=precharge_wait \
+	    > $(BENCH_PRECHARGE_DIR)/rtl.log 2>&1 || true
+	grep -aq '^BENCH PASS' $(BENCH_PRECHARGE_DIR)/rtl.log
+	$(BENCH_SIMULATE) -f $(BENCH_PRECHARGE_DIR)/rtp.f -f tb/bench.f --top cseq_tb +test=sequencer +step=precharge_wait \
+	    > $(BENCH_PRECHARGE_DIR)/rtp.log 2>&1 || true
+	grep -aq '^BENCH FAIL: PC[0-9]*: row op 2 bank 14 (command [0-9]*) still waits [0-9]* cycles after its capture' \
+	    $(BENCH_PRECHARGE_DIR)/rtp.log
+	$(BENCH_SIMULATE) -f $(BENCH_PRECHARGE_DIR)/wr.f -f tb/bench.f --top cseq_tb +test=sequencer +step=precharge_wait \
+	    > $(BENCH_PRECHARGE_DIR)/wr.log 2>&1 || true
+	grep -aq '^BENCH FAIL: PC[0-9]*: PRE after WR after [0-9]* cycles, tWR needs' $(BENCH_PRECHARGE_DIR)/wr.log
+	@echo "bench-precharge-check: passes on the RTL, fails on the expired tRTP count and on the missing tWR load"
+
 # Every run of the bench's run list on the RTL, one log a run, one run at a time
 
 BENCH_RTL_DIR ?= $(BUILD)/bench_rtl

@@ -2775,46 +2775,38 @@ module cseq_tb;
   // other cycle, so each row word must reach the pin within 15 cycles of its
   // capture (the 11 of an uncontended column word and 4 more for one lost
   // slot and the order hold), or within 4 cycles of the cycle in which its
-  // bank's tRAS, tRP, tRC, tRRD and tFAW allow it, whichever is later.
+  // bank's timers allow it, whichever is later.
   // No word may be dropped.
   localparam int ROW_BOUND = 15;
   localparam int TIMER_BOUND = 4;
 
-  bit row_watch;
+  bit [15:0] row_watch;
   int row_late;
 
-  function automatic longint row_ready(entry_t e);
-    longint ready;
-    ready = 0;
-    if (int'(e.op) == ROW_PRE) begin
-      ready = g_core_die[13].u_core_die.last_act[e.bank] + cfg_cur[F_TRAS];
-    end else begin
-      ready = g_core_die[13].u_core_die.last_pre[e.bank] + cfg_cur[F_TRP];
-      if (g_core_die[13].u_core_die.last_act[e.bank] + cfg_cur[F_TRC] > ready)
-        ready = g_core_die[13].u_core_die.last_act[e.bank] + cfg_cur[F_TRC];
-      if (g_core_die[13].u_core_die.last_act_any + cfg_cur[F_TRRD] > ready)
-        ready = g_core_die[13].u_core_die.last_act_any + cfg_cur[F_TRRD];
-      if (g_core_die[13].u_core_die.act_history[3] + cfg_cur[F_TFAW] > ready)
-        ready = g_core_die[13].u_core_die.act_history[3] + cfg_cur[F_TFAW];
-    end
-    return ready;
-  endfunction
-
-  // The oldest row word of PC 13 against the bound, once per core cycle
-  always @(negedge core_clk) begin
-    real age;
-    if (row_watch && check_en) begin
-      foreach (expect_q[13][i]) begin
-        if (!expect_q[13][i].is_col && int'(expect_q[13][i].status) == ST_PENDING) begin
-          age = ($realtime - real'(expect_q[13][i].capture_ps) / 1000.0) / period;
-          if (age > real'(ROW_BOUND) && core_cyc > row_ready(expect_q[13][i]) + TIMER_BOUND) begin
-            if (row_late == 0)
-              fail($sformatf("PC13: row op %0d bank %0d (command %0d) still waits %0d cycles after its capture, bound %0d, and %0d cycles after its timers allow it, bound %0d",
-                             expect_q[13][i].op, expect_q[13][i].bank, expect_q[13][i].seq, int'(age), ROW_BOUND,
-                             core_cyc - row_ready(expect_q[13][i]), TIMER_BOUND));
-            row_late++;
+  // The oldest row word of each watched PC against the bound, once per core
+  // cycle. It is not judged while an older column word to its bank waits.
+  for (genvar p = 0; p < 16; p++) begin : g_row_watch
+    always @(negedge core_clk) begin
+      real age;
+      longint ready;
+      if (row_watch[p] && check_en) begin
+        foreach (expect_q[p][i]) begin
+          if (!expect_q[p][i].is_col && int'(expect_q[p][i].status) == ST_PENDING) begin
+            age = ($realtime - real'(expect_q[p][i].capture_ps) / 1000.0) / period;
+            ready = g_core_die[p].u_core_die.row_ready(int'(expect_q[p][i].op), int'(expect_q[p][i].bank));
+            for (int j = 0; j < i; j++)
+              if (expect_q[p][j].is_col && int'(expect_q[p][j].status) == ST_PENDING &&
+                  expect_q[p][j].bank == expect_q[p][i].bank)
+                ready = core_cyc;
+            if (age > real'(ROW_BOUND) && core_cyc > ready + TIMER_BOUND) begin
+              if (row_late == 0)
+                fail($sformatf("PC%0d: row op %0d bank %0d (command %0d) still waits %0d cycles after its capture, bound %0d, and %0d cycles after its timers allow it, bound %0d",
+                               p, expect_q[p][i].op, expect_q[p][i].bank, expect_q[p][i].seq, int'(age), ROW_BOUND,
+                               core_cyc - ready, TIMER_BOUND));
+              row_late++;
+            end
+            break;
           end
-          break;
         end
       end
     end
@@ -2826,7 +2818,7 @@ module cseq_tb;
     host_word_t w;
     drops = run_drops;
     row_late = 0;
-    row_watch = 1;
+    row_watch[13] = 1;
     host_mode[CH] = HOST_SCRIPT;
     next_word(CH, make_word(row_word(ROW_ACT, 1, 2, 'h40), '0));
     repeat (lead)
@@ -2841,7 +2833,7 @@ module cseq_tb;
     end
     wait_scripts();
     drain(300);
-    row_watch = 0;
+    row_watch = '0;
     if (run_drops != drops)
       fail($sformatf("sequencer: %0d words dropped among writes at one every two cycles", run_drops - drops));
     if (row_late > 0)
@@ -3001,6 +2993,62 @@ module cseq_tb;
       do_reset();
       read_after_waiting_write();
     end
+    if (step_on("precharge_wait")) begin
+      do_reset();
+      precharge_behind_columns();
+    end
+  endtask
+
+  // On every bank of every PC, four banks of a PC at a time: ACT with a read
+  // in one word and PRE 20 cycles later, then ACT, a write 20 cycles later
+  // and PRE right behind the write. tRAS binds the first PRE, well after the
+  // read's tRTP has run out, and tWR binds the second. The ACTs of a group
+  // go ahead of its PREs, so that no row word waits behind another. Every
+  // row word is held to the wait bound, and the core-die model checks tRCD
+  // and tWR.
+  task automatic precharge_behind_columns();
+    int at, bank;
+    bit wait_window;
+    move_interval(4095, 300);
+    for (int ch = 0; ch < num_channels; ch++)
+      host_mode[ch] = HOST_SCRIPT;
+    row_late = 0;
+    row_watch = '1;
+    for (int group = 0; group < 4; group++) begin
+      do begin
+        wait_window = 0;
+        for (int ch = 0; ch < num_channels; ch++) begin
+          refresh_spans(ch);
+          for (int pc = 0; pc < 2; pc++)
+            for (int i = 0; i < 4; i++)
+              if (busy(ch, pc, 4 * group + i, host_hc[ch], host_hc[ch] + 200))
+                wait_window = 1;
+        end
+        if (wait_window)
+          wait_core(20);
+      end while (wait_window);
+      for (int ch = 0; ch < num_channels; ch++)
+        for (int pc = 0; pc < 2; pc++)
+          for (int i = 0; i < 4; i++) begin
+            at = 4 + 2 * pc + 5 * i;
+            bank = 4 * group + i;
+            plan(ch, at, make_word(row_word(ROW_ACT, pc, bank, 'h60 + bank), col_word(COL_RD, pc, bank, i, 0)));
+            plan(ch, at + 20, make_word(row_word(ROW_PRE, pc, bank, 0), '0));
+            plan(ch, at + 70, make_word(row_word(ROW_ACT, pc, bank, 'h70 + bank), '0));
+            plan(ch, at + 90, make_word('0, col_word(COL_WR, pc, bank, i, 'h0ff0)));
+            plan(ch, at + 91, make_word(row_word(ROW_PRE, pc, bank, 0), '0));
+            plan(ch, at + 160, '0);
+          end
+      run_plans();
+    end
+    wait_scripts();
+    drain(100);
+    row_watch = '0;
+    check_all_counters();
+    if (row_late == 0)
+      $display("sequencer: PREs behind reads and writes on every bank of every PC within their bound");
+    else
+      $display("sequencer: a row word stayed past its bound in %0d cycles", row_late);
   endtask
 
   // On every PC, a write that waits for its bank's tRCD, and right behind it

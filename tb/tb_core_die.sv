@@ -81,6 +81,30 @@ module tb_core_die (
     need(act_history[3], F_TFAW, what);
   endfunction
 
+  // First pin cycle at which a row command to bank k meets the timers, for
+  // the wait bound of the sequencer run
+  function automatic longint row_ready(int op, int k);
+    longint ready;
+    if (op == ROW_PRE) begin
+      ready = last_act[k] + cfg_cur[F_TRAS];
+      if (last_rd[k] + cfg_cur[F_TRTP] > ready)
+        ready = last_rd[k] + cfg_cur[F_TRTP];
+      if (last_wr[k] + cfg_cur[F_TWR] > ready)
+        ready = last_wr[k] + cfg_cur[F_TWR];
+    end else begin
+      ready = last_pre[k] + cfg_cur[F_TRP];
+      if (last_act[k] + cfg_cur[F_TRC] > ready)
+        ready = last_act[k] + cfg_cur[F_TRC];
+      if (last_ref[k] + cfg_cur[F_TRFC] > ready)
+        ready = last_ref[k] + cfg_cur[F_TRFC];
+      if (last_act_any + cfg_cur[F_TRRD] > ready)
+        ready = last_act_any + cfg_cur[F_TRRD];
+      if (act_history[3] + cfg_cur[F_TFAW] > ready)
+        ready = act_history[3] + cfg_cur[F_TFAW];
+    end
+    return ready;
+  endfunction
+
   function automatic void field_zero(logic [47:0] w, logic [47:0] used, string name);
     if ((w & ~(used | 48'h7000_0000_0000) & 48'h7fff_ffff_fffe) != 0)
       fail($sformatf("PC%0d: %s slot word %012h has unused fields set", PC, name, w));
