@@ -570,8 +570,16 @@ What is not checked
 * The load of tXP at PDX when tXP is 0. The control mutant that inverts bit 1
   of ``less_one``'s zero result in ``xp_wait`` of ``u_chan3.u_seq0`` acts
   only at tXP 0, outside the legal range of 2 to 15, so no run that keeps to
-  the specification can show it. It survives in run ``mut_top4`` (run record
-  *Testbench and mutants*, Mutants after the new checks).
+  the specification can show it. ``less_one`` is expanded at each of its
+  uses, and this mutant sits in the use on the register value at PDX, not
+  in the count down, so an expired count still stays at 0. It survives in
+  runs ``mut_top4`` (run record *Testbench and mutants*, Mutants after the
+  new checks) and ``rel16``.
+* The load of tRRD at an ACT when tRRD is 0. The partition's control mutant
+  that inverts bit 3 of the same zero result in ``rrd_wait`` of ``u_seq1``
+  sits in the use on the register value as well. It makes an ACT wait 8
+  cycles for the next one only at tRRD 0, below the legal minimum of 2, and
+  survives in run ``rel16``.
 
 Each check seen to fail
 =======================
