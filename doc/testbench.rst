@@ -780,8 +780,9 @@ failed on each and passes on the RTL:
      - No run sent a PRE to that bank within tWR of a write whose tWR
        outlasts its tRAS
      - PC5: PRE after WR after 11 cycles, tWR needs 15
-   * - ``col_wait`` of bank 12 in ``u_chan0.u_seq1`` loaded with 0 at an
-       ACT (the zero test of ``less_one`` inverted)
+   * - ``col_wait`` of bank 12 in the partition's ``u_seq1`` loaded with 0
+       at an ACT (the zero test of ``less_one`` inverted), in the copy only
+       in ``u_chan0``
      - The ACT and column pairs of ``order`` use the first eight banks of
        each PC that are clear of refresh, and no other run sends a column
        command to that bank within tRCD of its ACT
@@ -1080,6 +1081,26 @@ at four threads. Sign-off's bench check passed 23 of 23 items with
 ``rtl_simulation_s`` 17.1 and 23.2 in two runs on the loaded machine, against
 14.3 without the pulses, and ``resets`` alone took 3.9 to 5.7 s in Verilator
 against 1.1 s.
+
+The ``precharge_wait`` step adds 5.5 us of simulated time to ``sequencer``
+(39.6 to 45.1 us). In the four-state simulator the run took 3.4 s with its
+build at two threads, against 2.6 s before, and ``make bench-rtl`` took 20.8 s
+for the twelve runs at three threads on a machine loaded by another sign-off.
+``make bench-precharge-check`` takes 3.5 s. In Verilator the step alone takes
+0.75 s and the whole run 4.5 s, and sign-off's bench check passed 23 of 23
+items with ``rtl_simulation_s`` 20.1.
+
+The step was also run in Verilator on sign-off's own builds of both levels
+with their mutants selectable, compiled again with this bench. With no mutant
+it passes, and it fails on the two survivors of the top and on the tRCD
+survivor of the partition, whose copy there replaces every partition::
+
+    top 106: BENCH FAIL: PC10: row op 2 bank 14 (command 212) still waits 21 cycles after its capture, bound 15, and 5 cycles after its timers allow it, bound 4
+    top 109: BENCH FAIL: PC5: PRE after WR after 11 cycles,  tWR needs 15
+    partition 94: BENCH FAIL: PC3: RD after 6 cycles, tRCD needs 13
+
+The tRRD survivor of the partition (93) passes, since it acts only at tRRD 0
+(see What is not checked).
 
 Faults found
 ============
