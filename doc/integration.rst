@@ -21,9 +21,9 @@ stands in for each open item meanwhile.
 This is release 1.4. Its RTL mends the faults of release 1.3 listed in
 *Design review findings*, section Faults found in release 1.3, and both levels
 were laid out again from it inside release 1.3's floorplans, outlines and pin
-order. The layouts, views and figures below are those of run ``rel16``, one
-``make signoff`` on a clean checkout of commit 317b4d2 (sign-off version 1.6d).
-A figure that ``rel16`` did not measure names the earlier run and release that
+order. The layouts, views and figures below are those of run ``rel17``, one
+``make signoff`` on a clean checkout of commit 4313a13 (sign-off version 1.6d).
+A figure that ``rel17`` did not measure names the earlier run and release that
 it comes from. *Kythnos-CSEQ release notes* give the earlier releases and what
 each of them changed.
 
@@ -50,7 +50,7 @@ at commit 0900f0f, where the make variables ``SPARES=``, ``BALANCE=`` and
 Release 1.4 is a new layout of both levels, so every file of both sets is new:
 the GDS files, the routed DEFs, the abstracts, the Liberty views, the
 netlists, the parasitics and the resolved constraints. The outlines, pins and
-pin order of release 1.3 are kept. On the files of ``rel16`` we checked the
+pin order of release 1.3 are kept. On the files of ``rel17`` we checked the
 following:
 
 * The partition's pin order file is equal, row for row, to the pin order
@@ -122,12 +122,13 @@ table, so sign-off's frozen check does not apply to them.
        centre (``x_um``, ``y_um``). South and north run west to east, west and
        east run south to north.
 
-The set in ``build/handoff`` comes from ``rel16``. Its two GDS files have the
+The set in ``build/handoff`` comes from ``rel17``. Its two GDS files have the
 checksums that the two sign-off runs recorded for their inputs, and so have its
-two DEFs. Its ``MANIFEST.sha256`` names commit 317b4d2 "with local changes",
-because ``make signoff`` writes the partition's routed picture
-(``doc/images/cseq_chan_routed.png``) again before the set, and the new
-picture differs from the committed one.
+two DEFs. Its ``MANIFEST.sha256`` names commit 4313a13 "with local changes".
+Before the set is written, ``make signoff`` draws the partition's routed
+picture (``doc/images/cseq_chan_routed.png``) again, and the partition's
+sign-off records its figures in ``runs/signoff.csv``. Both files then differ
+from the ones committed at 4313a13.
 
 .. list-table::
    :header-rows: 1
@@ -137,23 +138,26 @@ picture differs from the committed one.
      - Judged in run
      - Verdict
    * - ``cseq_chan``
-     - ``rel16`` (stage ``11_spares``)
-     - ``rel16``
+     - ``rel17`` (stage ``11_spares``)
+     - ``rel17``
      - SIGNOFF PASS, 27 checks pass (7 do not apply)
    * - ``cseq_top``
-     - ``rel16`` (stage ``10_spares``)
-     - ``rel16``
+     - ``rel17`` (stage ``10_spares``)
+     - ``rel17``
      - SIGNOFF OPEN, 26 checks pass (5 do not apply), open on parasitics,
        slack and electrical, its three "tool:" rows (see open items)
 
-The release bars (``make release`` on the same checkout, run ``rel16_bars``)
-pass the partition and fail the top on its three "tool:" rows alone, as in
-release 1.3.
+The release bars (``make release`` on the same checkout, run ``rel17_bars``)
+pass the partition (SIGNOFF PASS, 28 checks pass). The top's run had not
+finished when these notes were written, and its coverage check had already
+stopped on an error. The compiler of the coverage build was killed when the
+machine ran out of memory, so this run cannot show whether the top fails on
+its three "tool:" rows alone, as it did in release 1.3.
 
 Limits of the views
 -------------------
 
-Each of these was checked in the hand-off files of ``rel16`` and the logs of the
+Each of these was checked in the hand-off files of ``rel17`` and the logs of the
 sessions that wrote them.
 
 * The top's timing views relate every AXI arc to core_clk (setup and hold on
@@ -188,7 +192,7 @@ sessions that wrote them.
   only, so the top's SS and FF views carry its typical timing with the 10%
   derate. The reference register of each port delay in the resolved
   constraints was chosen as the one nearest the mean at SS, and at FF it stands
-  up to 3.5 ps away from the mean (table below).
+  up to 5.0 ps away from the mean (table below).
 * The timing views of both levels and the top's resolved constraints were
   written from the functional constraints without their ``set_driving_cell``
   lines, so that no library buffer is counted into the arcs. They keep the
@@ -203,12 +207,12 @@ sessions that wrote them.
   which also propagates the clocks. A tool without that command should read the
   resolved copies, in which every reference pin and delay is written out.
 * Extraction uses the kit's one set of rules at every corner, so the SS and FF
-  parasitics of a level hold the same extraction. In ``rel16`` they differ in
+  parasitics of a level hold the same extraction. In ``rel17`` they differ in
   three values in the partition and one at the top. For flat timing, each
   partition copy takes the partition's file under its instance name, as our
   flat timing check does.
 
-.. list-table:: Reference registers of the resolved constraints, arrival less the mean over the level's registers (ps, ``rel16``, against ``make figures-clocks``)
+.. list-table:: Reference registers of the resolved constraints, arrival less the mean over the level's registers (ps, ``rel17``, against ``make figures-clocks``)
    :header-rows: 1
 
    * - Level
@@ -233,14 +237,14 @@ sessions that wrote them.
      - −0.6
    * - ``cseq_top``
      - core_clk
-     - ``u_regs/event_in[27]``
-     - −1.4
-     - −3.5
+     - ``u_slot_out/g_slot[13].slot[45]``
+     - +1.5
+     - +5.0
    * - ``cseq_top``
      - scan_clk
-     - ``u_track12/pend_local[7]``
-     - +0.9
-     - +3.5
+     - ``u_slot_out/g_slot[11].slot[3]``
+     - −0.2
+     - −2.0
 
 At the top the PHY ports and ``ch_rst_n{i}`` count from the ``ch_clk{i}`` pin,
 because the top has no ch_clk register, and the AXI ports count from
@@ -436,7 +440,7 @@ Where the two differ at a corner by *d*, with the neighbour's registers *d*
 later than ours, every path through the port moves by *d*. On our outputs the
 neighbour gains *d* of setup slack and loses *d* of hold slack. On our inputs
 we lose *d* of setup slack and gain *d* of hold slack. For example, sign-off
-measures the partition's ch_clk at 354.8 ps at SS (``rel16``, the mean over
+measures the partition's ch_clk at 354.8 ps at SS (``rel17``, the mean over
 its 76 port registers). A PHY built to 350 ps has *d* = −4.8 ps, so the PHY
 inputs keep 70.2 − 4.8 = 65.4 ps of hold slack at SS, and the PHY gains
 4.8 ps of hold on ``phy_alert`` and ``phy_ref_mark``. The port slacks for such
@@ -453,12 +457,12 @@ Skew is the largest register latency less the smallest. The skew limits
 (80 ps per domain within a level, 100 ps for core_clk across the levels) apply
 at both corners, and release 1.4 meets them at both. The insertion targets
 apply at SS, and the FF arrivals are given for the neighbours' sums. The
-figures come from ``make figures-clocks`` in ``rel16``, on sign-off's
+figures come from ``make figures-clocks`` in ``rel17``, on sign-off's
 extraction, the partition alone and the top with the eight partitions timed
 flat inside it. The SRAM clock pins are judged against the mean of their
 trackers' registers.
 
-.. list-table:: Partition clocks, ``rel16`` (``make figures-clocks``, partition alone, ps)
+.. list-table:: Partition clocks, ``rel17`` (``make figures-clocks``, partition alone, ps)
    :header-rows: 1
 
    * - Clock
@@ -486,7 +490,7 @@ trackers' registers.
      - 16.3
      - 7.7
 
-.. list-table:: Top clocks, ``rel16`` (``make figures-clocks``, partitions flat inside the top, ps)
+.. list-table:: Top clocks, ``rel17`` (``make figures-clocks``, partitions flat inside the top, ps)
    :header-rows: 1
 
    * - Figure
@@ -499,57 +503,57 @@ trackers' registers.
      - 359.8; 339.8 to 391.1
    * - core_clk skew, top registers and SRAM clock pins
      - at most 80
-     - 77.7 (70.6 at the registers alone)
-     - 51.2 (51.2 at the registers alone)
+     - 70.6 (70.6 at the registers alone)
+     - 51.3 (51.3 at the registers alone)
    * - core_clk at the partitions' registers (mean of each copy)
      - 595
-     - 624.6 to 643.1
-     - 352.5 to 377.0
+     - 624.6 to 642.9
+     - 352.5 to 376.9
    * - core_clk trunk, ``core_clk`` pin to the partition pins
      - 350 planned
-     - 380.1 to 398.6
-     - 222.0 to 246.5
+     - 380.1 to 398.4
+     - 222.0 to 246.4
    * - core_clk at the registers of both levels (mean)
      - 595
      - 629.6
-     - 364.8
+     - 364.7
    * - Top's mean less the partitions' mean
      - within 20 planned
-     - −29.8
-     - −6.5
+     - −29.7
+     - −6.4
    * - core_clk skew over all sinks of both levels
      - at most 100
-     - 77.7
-     - 51.2
+     - 70.6
+     - 51.3
    * - core_clk at the SRAM clock pins
      - within 80 of the tracker's registers
-     - 596.6 to 660.7 (27.9 ahead to 47.8 behind)
-     - 346.8 to 390.7 (10.0 ahead to 17.3 behind)
+     - 595.4 to 633.9 (27.9 ahead to 29.6 behind)
+     - 346.9 to 381.4 (18.1 ahead to 14.4 behind)
    * - cfg_clk at the AXI registers; skew
      - 420; at most 80
-     - 446.6; 9.3
-     - 274.2; 9.0
+     - 446.5; 9.3
+     - 274.1; 9.0
    * - ch_clk{i} at the partition registers; skew
      - 350; at most 80
      - 354.3; 10.1
      - 186.7; 7.6
    * - scan_clk, shift mode, at the top's registers (mean)
      - none
-     - 998.9
-     - 569.0
+     - 999.0
+     - 569.1
 
 The insertion at every domain's registers is within 80 ps of its target at
-SS. The top's registers stand 29.8 ps ahead of the partitions' at SS on
+SS. The top's registers stand 29.7 ps ahead of the partitions' at SS on
 average, more than the 20 ps planned. The skew over both levels stays within
 its limit, and flat timing meets every path across the levels (section
 Estimates and open items). At SS the SRAM clock pins range from 27.9 ps ahead
-of their trackers' registers (``u_track10``) to 47.8 ps behind them
-(``u_track3``). Sign-off's timing in ``rel16`` puts ``cfg_clk_out`` at its pin
-at 442.4 ps at SS and 269.7 ps at FF, 4.3 and 4.5 ps ahead of the AXI
-registers as sign-off measures them (446.7 and 274.2 ps).
+of their trackers' registers (``u_track10``) to 29.6 ps behind them
+(``u_track6``). Sign-off's timing in ``rel17`` puts ``cfg_clk_out`` at its pin
+at 442.3 ps at SS and 269.6 ps at FF, 4.3 and 4.5 ps ahead of the AXI
+registers as sign-off measures them (446.6 and 274.1 ps).
 
 The flow's own clock check (``make top-clock-check``) did not run in
-``rel16``. It reads the partitions through their abstract and counts the
+``rel17``. It reads the partitions through their abstract and counts the
 lockup latches at the partition boundaries in core_clk's skew. On release
 1.0's top (``top_route10``) it read core_clk at 602.7 ps over the top's
 registers at SS and a skew of 135.1 ps, against 106.0 ps without the latches
@@ -716,45 +720,45 @@ ports through the partition's abstract.
      - +423.1
      - +70.2
      - +25.7
-     - ``rel16``
+     - ``rel17``
    * - PHY outputs
      - +499.7
      - +138.0
      - +60.7
-     - ``rel16``
+     - ``rel17``
    * - TSV outputs
-     - +393.1
-     - +99.6
-     - +38.0
-     - ``rel16``
+     - +391.3
+     - +98.5
+     - +37.9
+     - ``rel17``
    * - AXI inputs
      - +786.6
      - +79.6
-     - +28.1
-     - ``rel16``
+     - +28.7
+     - ``rel17``
    * - AXI outputs
-     - +200.6
+     - +201.2
      - +421.7
-     - +198.3
-     - ``rel16``
+     - +198.2
+     - ``rel17``
    * - ``scan_in``, shift
      - +5,316.2
-     - +98.7
+     - +98.6
      - +35.9
-     - ``rel16``
+     - ``rel17``
    * - ``scan_out``, shift
      - +5,592.2
-     - +284.6
-     - +129.1
-     - ``rel16``
+     - +284.5
+     - +129.0
+     - ``rel17``
 
-The TSV rows count from the top's registers, which sign-off finds at 605.6 ps
+The TSV rows count from the top's registers, which sign-off finds at 605.7 ps
 at SS over the 780 core_clk port registers (606.7 ps over all of them in
 ``make figures-clocks``). A TSV driver built to 595 ps at SS is therefore about
-10.6 ps ahead of them and has about 110.2 ps of hold at SS. At FF the
-+38.0 ps is what a TSV driver's registers may lag ours before hold fails. The
+10.7 ps ahead of them and has about 109.2 ps of hold at SS. At FF the
++37.9 ps is what a TSV driver's registers may lag ours before hold fails. The
 figures were taken from every slack line of the sign-off timing tables
-(``sta.tsv``) of ``rel16``, grouped by port.
+(``sta.tsv``) of ``rel17``, grouped by port.
 
 Constraints as delivered
 ------------------------
@@ -864,7 +868,7 @@ per chain. The latch out of cfg_clk's tree takes core_clk's early edge. The
 latches add no cycle. The flops of the reset synchronizers are on no chain.
 The longest chain takes 5,861 scan_clk cycles, 58.6 us per load.
 
-.. list-table:: Chains, ``make scan-sim-chan`` and ``make scan-sim-top`` on the sign-off netlists of ``rel16``
+.. list-table:: Chains, ``make scan-sim-chan`` and ``make scan-sim-top`` on the sign-off netlists of ``rel17``
    :header-rows: 1
 
    * - Chain
@@ -944,30 +948,30 @@ levels see one edge within a few tens of picoseconds.
      - FF
      - Run and check
    * - Arrival at the top's registers, mean
-     - 998.9
-     - 569.0
-     - ``rel16``, ``make figures-clocks``
+     - 999.0
+     - 569.1
+     - ``rel17``, ``make figures-clocks``
    * - Arrival at the partition copies, mean of ``u_chan0`` to ``u_chan7``
-     - 981.9 to 1,017.8
-     - 537.4 to 575.3
-     - ``rel16``, ``make figures-clocks``
+     - 981.3 to 1,017.8
+     - 537.0 to 575.4
+     - ``rel17``, ``make figures-clocks``
    * - Offset between the levels at the chain crossings, each copy's late
        mean at its scan flops less the top's
-     - −16.5 to +15.6
-     - −32.5 to +4.9
-     - ``rel16``, ``make figures-flat-timing``
+     - −17.1 to +15.7
+     - −33.0 to +4.8
+     - ``rel17``, ``make figures-flat-timing``
 
 ``u_chan5`` and ``u_chan6`` are the earliest copies, and ``u_chan0`` is the
-latest. Flat timing (``rel16``) meets hold on every scan link and lockup latch
+latest. Flat timing (``rel17``) meets hold on every scan link and lockup latch
 in shift, with the worst at +39.3 ps at SS and +14.3 ps at FF.
 
 Capture is not a timed mode of this block. The constraints time shift
 (``scan_en`` 1) and the functional mode, and nothing times the functional D
 paths under scan_clk with ``scan_en`` at 0. In shift, the flat timing check
 lists the D pins of scan flops apart and does not judge them, because
-``scan_en`` keeps them from capturing. Their worst hold there is −24.9 ps at SS
-and −35.3 ps at FF (310 and 825 pins, the worst on the PHY inputs into the port
-registers, ``rel16``), and those are paths that a capture cycle would use.
+``scan_en`` keeps them from capturing. Their worst hold there is −22.7 ps at SS
+and −35.5 ps at FF (261 and 823 pins, the worst on the PHY inputs into the port
+registers, ``rel17``), and those are paths that a capture cycle would use.
 
 The functional outputs toggle while the chains shift. The shift constraints
 give them their functional budgets against scan_clk, but the PLL and the PHYs
@@ -1002,7 +1006,7 @@ the three M9 straps of its net that the pad covers.
      - 780
 
 The counts are those of the power sources in the top's sign-off configuration
-of ``rel16`` and of the bump map in its hand-off set. The VDD row at y = 170 um
+of ``rel17`` and of the bump map in its hand-off set. The VDD row at y = 170 um
 overhangs the north edge and keeps nine feed points a bump. The M9 straps run
 from y = 1.2 to 170.8 um (VDD, centred at x = 2 + 8 *k* um) and from 5.2 to
 174.8 um (VSS, at x = 6 + 8 *k* um). The M8 straps stand at the same offsets in
@@ -1091,25 +1095,25 @@ SRAMs' share of the top's drop is therefore on the safe side.
      - 1.53 mV
      - 0.22%
      - 1.0%
-     - ``rel16``
+     - ``rel17``
    * - Partition
      - VSS
      - 1.49 mV
      - 0.21%
      - 1.0%
-     - ``rel16``
+     - ``rel17``
    * - Top
      - VDD
      - 4.22 mV
      - 0.60%
      - 2.0%
-     - ``rel16``
+     - ``rel17``
    * - Top
      - VSS
      - 5.18 mV
      - 0.74%
      - 2.0%
-     - ``rel16``
+     - ``rel17``
 
 Idle and full-load power
 ------------------------
@@ -1119,7 +1123,7 @@ pseudo-channel every two core_clk cycles), and idle is every channel in
 power-down with its refresh wake-ups. Both are at TT from netlist simulation
 activity on the routed netlists and parasitics.
 
-.. list-table:: ``rel16`` (``make figures-idle-power`` on the sign-off netlists and parasitics, mW, TT)
+.. list-table:: ``rel17`` (``make figures-idle-power`` on the sign-off netlists and parasitics, mW, TT)
    :header-rows: 1
 
    * - Part
@@ -1131,20 +1135,20 @@ activity on the routed netlists and parasitics.
      - 8.576
      - 10.63%
    * - Top's own standard cells
-     - 2.352
-     - 18.235
+     - 2.351
+     - 18.228
      - 12.90%
    * - Whole block, standard cells
-     - 9.642
-     - 86.781
+     - 9.641
+     - 86.774
      - 11.11%
    * - 16 SRAMs (typical-only model)
      - 3.212
      - 40.762
      - 7.88%
    * - Whole block, sum of the two rows above
-     - 12.854
-     - 127.543
+     - 12.853
+     - 127.536
      - 10.08%
 
 The limit of 15% applies to standard-cell power at each level, and both levels
@@ -1152,8 +1156,8 @@ meet it. In power-down the top's register file, configuration copies and each
 bus's port registers stand on gated clocks. Before they did, the top's own
 cells drew 6.47 mW in idle on a development layout before release 1.0
 (``top_idle_groups1``, on ``top_signoff1``). Sign-off's own power check reports
-165.0 mW for the top on the same workload (``rel16``). It adds the partitions
-at their own sign-off figure (8.315 mW each, ``rel16``) and 2.5 mW per SRAM on
+165.0 mW for the top on the same workload (``rel17``). It adds the partitions
+at their own sign-off figure (8.315 mW each, ``rel17``) and 2.5 mW per SRAM on
 top of the SRAMs' modelled power, so it does not compare with the table.
 
 Spare cells
@@ -1168,7 +1172,7 @@ member of a scan chain. The spares and their tie nets are marked dont_touch in
 the databases. How the clusters were sized and placed is in *Kythnos-CSEQ
 implementation*, section Release 1.3: spare cells for metal-only ECOs.
 
-.. list-table:: Spares per level, counted in the routed DEFs of ``rel16``
+.. list-table:: Spares per level, counted in the routed DEFs of ``rel17``
    :header-rows: 1
 
    * - Kind
@@ -1223,7 +1227,7 @@ implementation*, section Release 1.3: spare cells for metal-only ECOs.
 In the partition every cell lies within 18 um (along x plus y) of a cluster's
 centre, and at the top within 30 um. The farthest cell is 15.4 um from a
 cluster in the partition and 28.8 um at the top (``make figures-cells``,
-``rel16``). The top has no clusters in the channels between the partitions,
+``rel17``). The top has no clusters in the channels between the partitions,
 which hold no cells. Three of the top's clusters, with six flops and six
 OR-AND-inverters each, sit at the centres of the configuration registers
 (``u_regs``), their distribution (``u_dist``) and the refresh timebase
@@ -1259,10 +1263,10 @@ them are estimates:
   too. The kit ships no layout of it, so the top's GDS has none either.
 * The top's sign-off reads the partitions as their abstract and timing views.
   Flat timing (``make figures-flat-timing``) and the clock figures (``make
-  figures-clocks``), both in ``rel16``, read the partitions' netlist
+  figures-clocks``), both in ``rel17``, read the partitions' netlist
   and parasitics instead, and stand in where the abstract cannot see a path.
 
-One miss stands on the layouts of ``rel16``. It is the top's three "tool:"
+One miss stands on the layouts of ``rel17``. It is the top's three "tool:"
 rows in the project's pending list. Every other target that sign-off or our
 own checks judge is met.
 
@@ -1279,15 +1283,15 @@ own checks judge is met.
        three "tool:" rows.
      - 624 nets without parasitics, 616 ports without a buffer, hold −259.1 at
        SS, −190.7 at TT and −148.2 at FF on 592 PHY inputs
-     - ``rel16``
+     - ``rel17``
      - Flat timing, which bridges the 624 nets at zero length and counts the
-       budget from the partitions' registers. In ``rel16`` it meets hold
-       through every partition port (+70.0 at SS, +25.4 at FF), hold at every
-       functional end pin (+32.7 at SS, +6.8 at FF, both on a TSV output) and
-       setup on every functional path (+27.7 at SS). The partition's own port
-       buffer check (``rel16``). The top's layout check and the router's check
+       budget from the partitions' registers. In ``rel17`` it meets hold
+       through every partition port (+70.0 at SS, +25.7 at FF), hold at every
+       functional end pin (+32.6 at SS, +6.8 at FF, both on a TSV output) and
+       setup on every functional path (+30.8 at SS). The partition's own port
+       buffer check (``rel17``). The top's layout check and the router's check
        for opens. The top's own hold apart from the PHY inputs (``make
-       top-own-hold`` in ``rel16``) is +42.2 at SS and +15.5 at FF in both
+       top-own-hold`` in ``rel17``) is +42.2 at SS and +15.5 at FF in both
        ``func`` and ``shift``.
 
 Other open points:
@@ -1300,7 +1304,7 @@ Other open points:
   ``cfg_clk_out``, and each timing view holds one corner and no port drivers.
   The GDS, the netlist, the parasitics and the resolved constraints stand in.
 * Some of sign-off's layout checks are partial because of the kit. Its DRC ran
-  on 36 of the partition's 72 windows and 198 of the top's 990 (``rel16``).
+  on 36 of the partition's 72 windows and 198 of the top's 990 (``rel17``).
   Its LVS traces metal and vias to the cells' pins, because ASAP7 has no LVS
   deck, and takes the SRAMs as their LEF pins. The kit
   has no antenna rules, so no antenna check ran. The integrator's own DRC, LVS
@@ -1312,7 +1316,7 @@ Other open points:
 * The bench checks neither counter saturation, nor TRK_CLEAR at its reset
   value of 8,192 tREFI, nor whether refused words reach the top's counters
   (*Kythnos-CSEQ testbench*, section What is not checked). At the top the
-  bench catches 26 of 30 mutants and 16 of 20 control mutants (``rel16``).
+  bench catches 26 of 30 mutants and 16 of 20 control mutants (``rel17``).
   The survivors are ``u_sched3.wake`` inverted, a tracker's ``fifo_pop`` stuck
   at 0 in its push condition, a partition's ``scan_en`` stuck at 1 in its
   shift enable and a partition's TRR valid with its gate enable inverted, and
@@ -1320,11 +1324,11 @@ Other open points:
   in the countdown of ``xp_wait`` and of ``rtp_wait`` in ``chan_bank_seq``,
   and the write term of ``wr_load`` stuck at 0. The last three have not been
   analysed yet.
-* The partition's sign-off (``rel16``) passed its bench and mutant checks,
+* The partition's sign-off (``rel17``) passed its bench and mutant checks,
   with 26 of 30 mutants and 18 of 20 control mutants caught.
 * The top's own logic is 36,409 synthesized cells (36,405 without buffers and
   ties, as sign-off counts them) against a first estimate of 18,000, inside the
-  sign-off size limit of 54,000 (``rel16``).
+  sign-off size limit of 54,000 (``rel17``).
 * Release 1.0 holds two refresh deadlocks that a review found after the
   layouts were made (*Design review findings*, Review of the later changes).
   A column word that waits behind an older row word, a PDE or an ACT that the
