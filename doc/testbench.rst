@@ -385,6 +385,63 @@ order, the RTL of commit 834f949 passed the whole run. The pulses add about
 25,000 cycles (28 us) to the run, nearly all of them in the six tREFIs that
 lead to the second marks.
 
+Row words past a waiting read
+=============================
+
+The ``row_past_read`` step, which opens the ``sequencer`` run, checks that a
+row command passes an older column command to another bank (*Kythnos-CSEQ
+design specification*, Order between the two queues). The core-die model
+cannot see this, because a row word held too long breaks no timer and no
+order. At REF_INT 4095 and tRCD 63, every PC gets an ACT of bank A with a read
+of A in the same word, then 0, 5 or 6 writes of A, and then an ACT of bank B
+alone. The read may not be dispatched until its ``early`` fits in 31 cycles,
+so it sits at the head of the column queue for about 32 cycles after ACT A
+issues. ACT B must issue before the read, and at most 3 cycles later than
+tRRD after ACT A or than its own capture distance from ACT A, whichever is
+larger. On the RTL it issues exactly there, 4 cycles after ACT A behind a
+lone read and 12 or 14 cycles after it behind 5 or 6 writes.
+
+The step has seven rounds, each drained for 150 cycles. Spare PREs of a
+closed bank before ACT A put ACT B in row slot 4 in every round. The writes
+are chosen from the read's column slot, so that the read goes through slots
+0, 1, 8, 9, 15, 6 and 7. ACT B is then judged with the column read pointer and its own
+recorded pointer in one lap, with the read in the first slot of the second
+lap, and with the column queue wrapped behind a read in slot 7 or 15, whose
+writes fill slots 0 to 5 of the next lap. The step adds about 5 us to the
+run (half a second in Verilator), most of it spent waiting for the new
+REF_INT to take effect.
+
+Each copy of the RTL below passes every other run and fails this step, in
+the four-state simulator. Each change is made in the one instance named. The
+copies were made by hand outside the repository, so these failures cannot be
+repeated from a checkout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - First failure
+   * - ``u_col_queue0``: entry 4 of ``visible`` in the branch for pointers in
+       different laps, with ``i < write_index`` inverted
+     - PC0: ACT bank 1 issued 34 cycles after ACT bank 0, bound 17, behind a
+       read of bank 0 in column slot 15
+   * - ``u_seq1``: in ``slots_before`` for row entry 4 against the column read
+       pointer, the same-lap term of column slot 2 held at 1
+     - PC1: ACT bank 1 issued 34 cycles after ACT bank 0, bound 7, behind a
+       read of bank 0 in column slot 0
+   * - ``u_seq0``: in ``slots_before`` for row entry 4 against the column read
+       pointer, the read pointer counted in the second lap from 9 instead
+       of 8 for column slot 4
+     - PC0: ACT bank 1 issued 34 cycles after ACT bank 0, bound 7, behind a
+       read of bank 0 in column slot 8
+
+All three make the row word wait until the column read pointer reaches its
+recorded pointer, that is, until the read is dispatched. The first hides a
+written entry of the new lap from the order check while the read pointer is
+still in slots 5 to 7 of the old lap. The other two count a column slot as
+older when it is empty. In the other runs the column words ahead of a row
+word leave within a few cycles, which the bound of ``among_writes`` allows.
+
 Case files
 ==========
 
@@ -562,6 +619,15 @@ What is not checked
   only at tXP 0, outside the legal range of 2 to 15, so no run that keeps to
   the specification can show it. It survives in run ``mut_top4`` (run record
   *Testbench and mutants*, Mutants after the new checks).
+* The reset value of ``ccd_wait`` in the reservation client. The counter
+  holds a write for tCCD after a column command issues, and core reset clears
+  it. Core reset leaves the PC's clock gate open, so a wrong reset value
+  counts down at once, and a column command reaches the client no earlier
+  than 7 cycles after the release. The port still refuses the word at the
+  second ch_clk edge after the release (reading 4), and the queue adds its
+  write, two synchronizer flops and the cycle of visibility. A copy of the RTL
+  whose ``u_rsv1`` resets the counter to 2, as the mutant that survives the
+  partition's mutant check does, passes every run.
 
 Each check seen to fail
 =======================

@@ -2981,6 +2981,11 @@ module cseq_tb;
   task automatic run_sequencer();
     do_reset();
     all_modes(HOST_IDLE);
+    if (step_on("row_past_read")) begin
+      rows_past_waiting_read();
+      do_reset();
+      all_modes(HOST_IDLE);
+    end
     if (step_on("late_refresh")) begin
       act_after_late_refresh();
       do_reset();
@@ -3044,6 +3049,125 @@ module cseq_tb;
     drain(100);
     check_all_counters();
     $display("sequencer: reads behind waiting writes at tCCD 3 to 7 on every PC");
+  endtask
+
+  // Row words past a waiting read. At tRCD 63 a read sent with the ACT of its
+  // bank waits about 32 cycles in the column queue before its early fits, and
+  // an ACT of another bank sent behind it must not wait for it. Spare PREs of
+  // a closed bank put that ACT in row slot 4, and 0, 5 or 6 writes behind the
+  // read move the read through column slots 0, 1, 8, 9, 15, 6 and 7, so that
+  // the ACT is judged with both pointers in one lap, across a lap, and with
+  // the column queue wrapped behind a read in its last slot.
+  localparam int PASS_ROUNDS = 7;
+  localparam int PASS_SLACK = 3;
+
+  bit     pass_watch;
+  longint pass_acts[16][$];
+  longint pass_seen[16];
+  longint pass_read[16];
+  int     pass_reads[16];
+  int     pass_rows[16];
+
+  always @(negedge core_clk) begin
+    if (pass_watch) begin
+      for (int p = 0; p < 16; p++) begin
+        if (last_act_cyc[p] != pass_seen[p]) begin
+          pass_acts[p].push_back(last_act_cyc[p]);
+          pass_seen[p] = last_act_cyc[p];
+        end
+        if (rd_issued[p] != pass_reads[p] && pass_read[p] == 0)
+          pass_read[p] = core_cyc;
+        pass_reads[p] = rd_issued[p];
+      end
+    end
+  end
+
+  // Writes behind the read, from the read's column slot
+  function automatic int pass_writes(int read_point);
+    if (read_point == 1)
+      return 6;
+    if (read_point == 9)
+      return 5;
+    if (read_point % 8 == 7)
+      return 6;
+    return 0;
+  endfunction
+
+  task automatic rows_past_waiting_read();
+    int banks[16][$];
+    int writes[16];
+    int p, at, spares, drops, bound;
+    longint gap;
+    bit wait_window;
+    drops = run_drops;
+    move_interval(4095, 300);
+    u_axi.set_field(F_TRCD, 63);
+    wait_core(12);
+    for (int ch = 0; ch < num_channels; ch++)
+      host_mode[ch] = HOST_SCRIPT;
+    for (p = 0; p < 16; p++)
+      pass_rows[p] = 0;
+    for (int round = 0; round < PASS_ROUNDS; round++) begin
+      do begin
+        wait_window = 0;
+        for (int ch = 0; ch < num_channels; ch++)
+          for (int pc = 0; pc < 2; pc++) begin
+            find_free(ch, pc, 200);
+            banks[2 * ch + pc] = free_list;
+            if (free_list.size() < 3)
+              wait_window = 1;
+          end
+        if (wait_window)
+          wait_core(20);
+      end while (wait_window);
+      for (int ch = 0; ch < num_channels; ch++)
+        for (int pc = 0; pc < 2; pc++) begin
+          p = 2 * ch + pc;
+          writes[p] = pass_writes(col_words[p] % 16);
+          spares = ((3 - pass_rows[p]) % 8 + 8) % 8;
+          for (int s = 0; s < spares; s++)
+            plan(ch, 2 * s + pc, make_word(row_word(ROW_PRE, pc, banks[p][2], 0), '0));
+          at = 16 + pc;
+          plan(ch, at, make_word(row_word(ROW_ACT, pc, banks[p][0], 'h90 + round),
+                                 col_word(COL_RD, pc, banks[p][0], round, 0)));
+          for (int i = 1; i <= writes[p]; i++)
+            plan(ch, at + 2 * i, make_word('0, col_word(COL_WR, pc, banks[p][0], 8 * round + i, 16'h0101 << i)));
+          plan(ch, at + 2 * writes[p] + 2, make_word(row_word(ROW_ACT, pc, banks[p][1], 'ha0 + round), '0));
+          plan(ch, at + 2 * writes[p] + 4, make_word(row_word(ROW_PRE, pc, banks[p][0], 0), '0));
+          plan(ch, at + 2 * writes[p] + 6, make_word(row_word(ROW_PRE, pc, banks[p][1], 0), '0));
+          pass_rows[p] += spares + 4;
+          pass_acts[p].delete();
+          pass_seen[p] = last_act_cyc[p];
+          pass_read[p] = 0;
+          pass_reads[p] = rd_issued[p];
+        end
+      pass_watch = 1;
+      run_plans();
+      drain(150);
+      pass_watch = 0;
+
+      // The second ACT comes within its capture distance or tRRD of the first
+      for (p = 0; p < 16; p++) begin
+        if (pass_acts[p].size() != 2) begin
+          fail($sformatf("sequencer: PC%0d: %0d ACTs in round %0d of rows past a read, expected 2", p,
+                         pass_acts[p].size(), round));
+          continue;
+        end
+        gap = pass_acts[p][1] - pass_acts[p][0];
+        bound = 2 * writes[p] + 2 > cfg_cur[F_TRRD] ? 2 * writes[p] + 2 : cfg_cur[F_TRRD];
+        bound += PASS_SLACK;
+        if (gap > bound || pass_read[p] < pass_acts[p][1])
+          fail($sformatf("sequencer: PC%0d: ACT bank %0d issued %0d cycles after ACT bank %0d, bound %0d, behind a read of bank %0d in column slot %0d (read at cycle %0d)",
+                         p, banks[p][1], gap, banks[p][0], bound, banks[p][0], (col_words[p] - writes[p] - 1) % 16,
+                         pass_read[p]));
+      end
+    end
+    u_axi.set_field(F_TRCD, 13);
+    wait_core(12);
+    if (run_drops != drops)
+      fail($sformatf("sequencer: %0d words dropped in rows past a read", run_drops - drops));
+    check_all_counters();
+    $display("sequencer: ACTs past reads waiting for tRCD on every PC, %0d rounds", PASS_ROUNDS);
   endtask
 
   // The forced steps drive the partitions' trr ports and hold a row queue's
