@@ -275,7 +275,8 @@ Runs
        bank is opened again; the core-die model's order, tRAS, tRC and tRP
        checks with each row command waiting in the queue
    * - ``sequencer``
-     - Six steps. ``late_refresh``: at REF_INT 400,
+     - Seven steps. ``row_past_read`` first (section Row words past a
+       waiting read). ``late_refresh``: at REF_INT 400,
        REF_WIN 150, tRAS and tRP 63, tRC 127 and tRFC 8, channel 5 PC 0
        opens bank *k* 250 cycles before its window and sends ACT, PRE, ACT,
        PRE, ACT of bank *k* + 8 at once 60 cycles before it, so the refresh
@@ -391,6 +392,63 @@ in a design whose short reset leaves the toggle as it was. In the other
 order, the RTL of commit 834f949 passed the whole run. The pulses add about
 25,000 cycles (28 us) to the run, nearly all of them in the six tREFIs that
 lead to the second marks.
+
+Row words past a waiting read
+=============================
+
+The ``row_past_read`` step, which opens the ``sequencer`` run, checks that a
+row command passes an older column command to another bank (*Kythnos-CSEQ
+design specification*, Order between the two queues). The core-die model
+cannot see this, because a row word held too long breaks no timer and no
+order. At REF_INT 4095 and tRCD 63, every PC gets an ACT of bank A with a read
+of A in the same word, then 0, 5 or 6 writes of A, and then an ACT of bank B
+alone. The read may not be dispatched until its ``early`` fits in 31 cycles,
+so it sits at the head of the column queue for about 32 cycles after ACT A
+issues. ACT B must issue before the read, and at most 3 cycles later than
+tRRD after ACT A or than its own capture distance from ACT A, whichever is
+larger. On the RTL it issues exactly there, 4 cycles after ACT A behind a
+lone read and 12 or 14 cycles after it behind 5 or 6 writes.
+
+The step has seven rounds, each drained for 150 cycles. Spare PREs of a
+closed bank before ACT A put ACT B in row slot 4 in every round. The writes
+are chosen from the read's column slot, so that the read goes through slots
+0, 1, 8, 9, 15, 6 and 7. ACT B is then judged with the column read pointer and its own
+recorded pointer in one lap, with the read in the first slot of the second
+lap, and with the column queue wrapped behind a read in slot 7 or 15, whose
+writes fill slots 0 to 5 of the next lap. The step adds about 5 us to the
+run (half a second in Verilator), most of it spent waiting for the new
+REF_INT to take effect.
+
+Each copy of the RTL below passes every other run and fails this step, in
+the four-state simulator. Each change is made in the one instance named. The
+copies were made by hand outside the repository, so these failures cannot be
+repeated from a checkout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - First failure
+   * - ``u_col_queue0``: entry 4 of ``visible`` in the branch for pointers in
+       different laps, with ``i < write_index`` inverted
+     - PC0: ACT bank 1 issued 34 cycles after ACT bank 0, bound 17, behind a
+       read of bank 0 in column slot 15
+   * - ``u_seq1``: in ``slots_before`` for row entry 4 against the column read
+       pointer, the same-lap term of column slot 2 held at 1
+     - PC1: ACT bank 1 issued 34 cycles after ACT bank 0, bound 7, behind a
+       read of bank 0 in column slot 0
+   * - ``u_seq0``: in ``slots_before`` for row entry 4 against the column read
+       pointer, the read pointer counted in the second lap from 9 instead
+       of 8 for column slot 4
+     - PC0: ACT bank 1 issued 34 cycles after ACT bank 0, bound 7, behind a
+       read of bank 0 in column slot 8
+
+All three make the row word wait until the column read pointer reaches its
+recorded pointer, that is, until the read is dispatched. The first hides a
+written entry of the new lap from the order check while the read pointer is
+still in slots 5 to 7 of the old lap. The other two count a column slot as
+older when it is empty. In the other runs the column words ahead of a row
+word leave within a few cycles, which the bound of ``among_writes`` allows.
 
 Case files
 ==========
@@ -574,12 +632,21 @@ What is not checked
   uses, and this mutant sits in the use on the register value at PDX, not
   in the count down, so an expired count still stays at 0. It survives in
   runs ``mut_top4`` (run record *Testbench and mutants*, Mutants after the
-  new checks) and ``rel16``.
+  new checks), ``rel16`` and ``rel17``.
 * The load of tRRD at an ACT when tRRD is 0. The partition's control mutant
   that inverts bit 3 of the same zero result in ``rrd_wait`` of ``u_seq1``
   sits in the use on the register value as well. It makes an ACT wait 8
   cycles for the next one only at tRRD 0, below the legal minimum of 2, and
-  survives in run ``rel16``.
+  survives in runs ``rel16`` and ``rel17``.
+* The reset value of ``ccd_wait`` in the reservation client. The counter
+  holds a write for tCCD after a column command issues, and core reset clears
+  it. Core reset leaves the PC's clock gate open, so a wrong reset value
+  counts down at once, and a column command reaches the client no earlier
+  than 7 cycles after the release. The port still refuses the word at the
+  second ch_clk edge after the release (reading 4), and the queue adds its
+  write, two synchronizer flops and the cycle of visibility. A copy of the RTL
+  whose ``u_rsv1`` resets the counter to 2, as the mutant that survives the
+  partition's mutant check does, passes every run.
 
 Each check seen to fail
 =======================
