@@ -148,11 +148,10 @@ from the ones committed at 4313a13.
        slack and electrical, its three "tool:" rows (see open items)
 
 The release bars (``make release`` on the same checkout, run ``rel17_bars``)
-pass the partition (SIGNOFF PASS, 28 checks pass). The top's run had not
-finished when these notes were written, and its coverage check had already
-stopped on an error. The compiler of the coverage build was killed when the
-machine ran out of memory, so this run cannot show whether the top fails on
-its three "tool:" rows alone, as it did in release 1.3.
+pass the partition (SIGNOFF PASS, 28 checks pass) and fail the top on its
+three "tool:" rows alone (27 checks pass; failed: parasitics, slack and
+electrical), as in release 1.3. The top's part ran alone, after two attempts
+inside ``make release`` had run out of memory beside other simulations.
 
 Limits of the views
 -------------------

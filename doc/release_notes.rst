@@ -10,6 +10,157 @@ and what stayed open. The newest comes first. Every release is judged on a
 clean checkout by ``make signoff`` and ``make release`` (*Working on
 Kythnos-CSEQ*, section Release run).
 
+Release 1.4
+===========
+
+Release 1.4 mends the faults of release 1.3 in the sequencer, the resets and
+the queue crossing, and lays both levels out again from the sources. It is the
+commit that first gives this note. Its layouts, sign-off runs and own checks
+are those of run ``rel17``, which ``make signoff SIGNOFF_FLAGS=--record`` made
+from a clean checkout of commit 4313a13 on an empty build folder (62 minutes,
+sign-off version 1.6d). The commits from there to the release change
+documents, run records, the bench and the reason text of the PHY-hold row in
+``signoff/pending``, and no layout input. The partition passes its whole
+sign-off (SIGNOFF PASS, 27 checks). The top is open on its three "tool:" rows
+alone (26 passed; open: parasitics, slack, electrical), which were tried again
+and fail as in release 1.3. ``make release`` on the same checkout (run
+``rel17_bars``) passes ``cseq_chan`` (SIGNOFF PASS, 28 checks, its goals and
+record checks among them) and fails ``cseq_top`` on its three "tool:" rows
+alone (SIGNOFF FAIL: 27 passed; failed: parasitics, slack, electrical), as
+release 1.3's bars did. The top's part of that run was killed twice for want
+of memory while other simulations ran beside it, and was run again alone with
+the same command. Every own check of ``make signoff`` passes.
+
+What changed since 1.3, and why (*Design review findings*, sections Faults
+found in release 1.3 and Faults found in the layout flow of release 1.4):
+
+- The order between a PC's row and column queues is kept by the other
+  queue's write pointer, recorded with each word, instead of stamps compared
+  modulo 512, so it is exact however long a word waits, and the loss barrier
+  and the refresh's bank mask use the same relation (row 25).
+- A host ACT that finds its bank's refresh pending waits for it instead of
+  being discarded (row 26).
+- The register file ignores the AXI slave's request at the first core edge
+  after core reset, so no register is written at power-up (row 27). Every
+  reset synchronizer output is registered once in its receiving clock before
+  it fans out, so a channel reset is taken on one edge by every flop (row
+  28).
+- Row commands issue in the slot cycles that column commands leave free
+  (row 29). A targeted refresh request that arrives as its bank's REF issues
+  is kept for the next window (row 30).
+- ``phy_ref_mark`` marks the first tREFI after a core reset exactly once, for
+  one ch_clk cycle, for a ``core_rst_n`` pulse of any length: core reset
+  clears the mark's toggle in its first cycle and the PHY side compares it
+  with 0 while it sees the reset (row 31).
+- The event counters no longer show counts from before a core reset (row 32).
+  The queue order waits until the other queue's synchronized pointer has
+  reached the recorded one, so it does not depend on when each pointer
+  crosses, and the crossing constraint's reason is stated truly (row 33).
+- Both levels are laid out again from synthesis in one chain, with spare
+  cells at both levels, inside release 1.0's outlines, pins and pin order
+  rules. The top's hold is repaired once, after the core_clk balance, on
+  extracted wires; the partition's ECO repairs hold in both modes; the top
+  keeps a 25 ps setup margin through its ECO stages; the balance runs up to
+  six rounds and pads SRAM clock pins no further than the window's centre
+  (rows 34 to 40, *Kythnos-CSEQ implementation*, section Hold at the top).
+- Each RTL mend has a bench step that fails on release 1.3's RTL and passes
+  on release 1.4's (*Kythnos-CSEQ testbench*).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Release 1.3 (``release13``)
+     - Release 1.4 (``rel17``)
+   * - Setup at SS, partition / top's worst between flops
+     - ≥ 0
+     - +107.4 / +29.1 ps
+     - +72.4 / +40.2 ps (sign-off's top figure +37.3 ps)
+   * - Partition hold, SS and FF, both modes
+     - ≥ 0
+     - +10.5 ps
+     - +14.3 ps
+   * - Top's own hold, SS / FF, func and shift
+     - ≥ 0
+     - +35.1 / +5.8 ps
+     - +42.2 / +15.5 ps
+   * - PHY inputs' hold at the partitions' pins, SS / TT / FF ("tool:")
+     - ≥ 0
+     - −257.1 / − / −146.7 ps
+     - −259.1 / −190.7 / −148.2 ps
+   * - Flat timing: func setup; func hold SS / FF; shift hold SS / FF
+     - ≥ 0
+     - +24.7; +32.5 / +5.7; +35.1 / +5.7 ps
+     - +30.8; +32.6 / +6.8; +39.3 / +14.3 ps
+   * - core_clk skew, top sinks and across levels, SS / FF
+     - ≤ 80 and ≤ 100 ps
+     - 58.0 / 43.4 ps
+     - 70.6 / 51.3 ps
+   * - cfg_clk skew; ch_clk skew in the partition
+     - ≤ 80 ps
+     - 3.8; 13.1 ps
+     - 9.3; 10.1 ps
+   * - Hold-buffer area, partition / top
+     - < 8% / < 10%
+     - 2.16% / 7.57%
+     - 2.51% / 5.34%
+   * - Idle power ratio: partition, top's cells, block (TT)
+     - ≤ 15%
+     - 10.84%, 12.86%, 11.24%
+     - 10.63%, 12.90%, 11.11%
+   * - Static IR drop, partition / top
+     - 1.0% / 2.0%
+     - 0.22% / 0.77%
+     - 0.22% / 0.74%
+   * - Partition utilization
+     - 60%, within 3 points
+     - 61.04%
+     - 58.12%
+   * - Placed cells: partition / top / whole block
+     - about 234,000 for the block
+     - 26,684 / 58,256 / 271,728
+     - 25,343 / 56,101 / 258,845
+   * - Spare and tie cells, partition / top
+     - about 1 to 2% of the cell area
+     - 420 and 56 / 864 and 114 (58.3 / 123.7 um2)
+     - 420 and 56 / 864 and 114 (58.3 / 123.7 um2; spares 1.54% / 1.62% of
+       the placed area)
+   * - Mutants, partition all / control; top all / control
+     - ≥ 85% / ≥ 70%
+     - 28 of 30 / 19 of 20; 27 of 30 / 18 of 20
+     - 26 of 30 / 18 of 20; 26 of 30 / 16 of 20
+
+Every own check of ``make signoff`` passes on ``rel17``. Against release 1.3,
+the top's setup, every hold figure, the flat timing, the top's hold-buffer
+area, the block's idle power and the static drop are better. Thinner are the
+partition's setup (+72.4 against +107.4 ps, at a sequencer path of the new
+netlist), the core_clk spread at the top (70.6 against 58.0 ps: the balance
+aims at a 66 ps window of its own timer and left registers about 5 ps beyond
+it), the partition's hold-buffer area (2.51 against 2.16%, from the hold that
+its ECO now repairs in shift mode), the top's own cells' idle ratio (12.90
+against 12.86%), the partition's utilization (58.12%, from the smaller
+netlist), and the mutant counts, whose survivors are new mutants drawn from the
+new RTL (README, Open items).
+
+Open in 1.4, each in ``signoff/pending`` or the README:
+
+- The three "tool:" rows of the top (parasitics of 624 abutted nets, port
+  buffers at 616 ports, hold on 592 PHY inputs). Flat timing stands in and
+  meets every path.
+- Surviving mutants of both levels (README, Open items). The bench steps
+  ``precharge_wait`` and ``row_past_read``, added after run ``rel17``, fail
+  six of the new survivors on copies of the RTL; three more cannot break a
+  rule of the specification; the top's survivors of release 1.3 still
+  want better tests. Sign-off's mutant check has not run on the new bench.
+
+The hand-off set keeps release 1.0's outlines, pins and pin order at both
+levels. Every file of it is new, since both levels were laid out again
+(*Kythnos-CSEQ integration notes*, section Hand-off views). Its
+``MANIFEST.sha256`` names commit 4313a13 with local changes (the partition's
+routed picture, which ``make signoff`` draws again), at which it was written;
+its GDS files have the checksums that the sign-off runs recorded.
+
 Release 1.3
 ===========
 

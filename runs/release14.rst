@@ -418,3 +418,76 @@ The balance now pads an SRAM pin no further than the window's centre. On the
 same placement (development build ``r17``) sign-off's extraction spreads the
 top's registers and SRAM pins over 70.6 ps, with +40.2 ps of setup between
 flops and +42.2 / +15.5 ps of own hold.
+
+Release run
+===========
+
+``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of 4313a13 (run
+``rel17``, 62 minutes, sign-off 1.6d) laid both levels out equal by DEF
+checksum to the development build ``r17`` and ended failing only on the
+top's verdict:
+
+.. code-block:: text
+
+   SIGNOFF PASS cseq_chan: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN cseq_top (not signed off): 26 passed; open: parasitics, slack, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+   FLAT TIMING PASS
+   CLOCKS PASS
+   OWN HOLD PASS
+   make signoff: failed: cseq_top-not-signed-off
+
+.. list-table:: Own checks and figures, release 1.3 against ``rel17``
+   :header-rows: 1
+
+   * - Figure
+     - ``release13``
+     - ``rel17``
+   * - Partition setup / hold (sign-off)
+     - +107.4 / +10.5 ps
+     - +72.4 / +14.3 ps
+   * - Top's worst setup between flops, SS
+     - +29.1 ps
+     - +40.2 ps (``u_sched3``); sign-off's figure +37.3 ps
+   * - Top's own hold, SS / FF, func and shift
+     - +35.1 / +5.8 ps
+     - +42.2 / +15.5 ps
+   * - Flat timing: func setup; func hold SS / FF; shift hold SS / FF
+     - +24.7; +32.5 / +5.7; +35.1 / +5.7 ps
+     - +30.8; +32.6 / +6.8; +39.3 / +14.3 ps
+   * - core_clk, top registers and SRAM clock pins, SS / FF
+     - 58.0 / 43.4 ps
+     - 70.6 / 51.3 ps
+   * - Hold-buffer area, partition / top
+     - 2.16% / 7.57%
+     - 2.51% / 5.34%
+   * - Idle power ratio: partition, top's cells, block (TT)
+     - 10.84%, 12.86%, 11.24%
+     - 10.63%, 12.90%, 11.11%
+   * - Partition utilization
+     - 61.04%
+     - 58.12%
+   * - Mutants, partition all / control; top all / control
+     - 28 of 30 / 19 of 20; 27 of 30 / 18 of 20
+     - 26 of 30 / 18 of 20; 26 of 30 / 16 of 20
+
+``make release`` on the same checkout (run ``rel17_bars``) passed the
+partition:
+
+.. code-block:: text
+
+   SIGNOFF PASS cseq_chan: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+The top's sign-off inside it was killed by the kernel for want of memory
+after its placement check, while bench simulations of other work were being
+compiled beside it, and make reported ``not released: cseq_top``. The same
+command (``signoff run signoff/cseq_top.toml --release``) was run again on
+that checkout. Its second attempt lost its coverage and gate-level builds to
+the memory limit while bench simulations ran beside it (SIGNOFF FAIL with
+those two checks in error); the third ran alone:
+
+.. code-block:: text
+
+   SIGNOFF FAIL cseq_top (not signed off): 27 passed; failed: parasitics, slack, electrical; not applicable: frozen, antenna, rebuilt, faults
+
+That is release 1.3's verdict: the top fails its release bars on the three
+"tool:" rows alone, its goals check among the 27 that pass.
