@@ -152,7 +152,9 @@ Open in 1.4, each in ``signoff/pending`` or the README:
   ``precharge_wait`` and ``row_past_read``, added after run ``rel17``, fail
   six of the new survivors on copies of the RTL; three more cannot break a
   rule of the specification; the top's survivors of release 1.3 still
-  want better tests. Sign-off's mutant check has not run on the new bench.
+  want better tests. On the new bench sign-off's mutant check at the top
+  catches 26 of 30 and 18 of 20 (run ``ci17``); the partition's has not run
+  on it.
 
 The hand-off set keeps release 1.0's outlines, pins and pin order at both
 levels. Every file of it is new, since both levels were laid out again

@@ -125,3 +125,4 @@ rel16,2026-12-24,317b4d2,both,make signoff,clean checkout; THREADS 8; TOP_THREAD
 r17,2026-12-24,4313a13,cseq_top,10_spares,SRAM pins padded no further than the window's centre; stamps list the partition's views; development build,20.2,0,-29.5,,0,56101,7622.7,placement equal to rel16's; balance all sinks 71.2 ps (our timer); sign-off slack (so_r17t) open only on the tool rows; worst flop setup +40.2 ps; own hold +42.2 / +15.5 ps; make figures-clocks on so_r17t 70.6 ps
 rel17,2026-12-24,4313a13,both,make signoff,clean checkout; THREADS 8; TOP_THREADS 4; SIGNOFF_FLAGS=--record; signoff 1.6d,40.2,0,15.5,,,56101,7622.7,62 min; layouts equal to r17 by DEF checksum; cseq_chan SIGNOFF PASS (27; setup +72.4 hold +14.3 ps); cseq_top OPEN only on the three tool rows (26 passed; PHY hold -259.1 SS -190.7 TT -148.2 FF); every own check passes: flat func setup +30.8 hold +32.6 / +6.8; shift hold +39.3 / +14.3 ps; clocks 70.6 / 51.3 ps; own hold +42.2 / +15.5 ps; hold area 2.51 / 5.34%; idle 10.63 / 12.90 / 11.11%; utilization 58.12%; mutants chan 26/30 18/20 top 26/30 16/20; setup and hold columns: the top's worst flop setup at SS and own hold at FF
 rel17_bars,2026-12-24,4313a13,both,make release,same checkout as rel17; signoff 1.6d,,,,,,,,cseq_chan SIGNOFF PASS (28); cseq_top killed by the kernel for memory inside make release and again with coverage and gatesim in error (cc1plus killed) beside other simulations; third run alone: SIGNOFF FAIL only on parasitics slack electrical (the three tool rows; 27 passed)
+ci17,2026-12-24,3cc78bc,both,CI,.ci/run on a clean clone with an empty HOME,,,,,,,,pass in 1074 s with nothing else running; top mutants on the bench with precharge_wait and row_past_read: 26 of 30 and 18 of 20 (the tRTP and write-recovery control survivors of rel17 caught)

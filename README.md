@@ -120,9 +120,11 @@ row in *Design review findings*.
   and both slot-mask terms (*Kythnos-CSEQ testbench*). The tXP and tRRD loads
   act only at a register value of 0 and the tCCD wait's reset value is counted
   away before any column command can reach the client, so none of the three
-  can break a rule of the specification. The top's four survivors among all
-  mutants and the port-gate control mutant still want a better test, and
-  sign-off's mutant check has not run on the new bench.
+  can break a rule of the specification. With the new bench, sign-off's
+  mutant check at the top (run `ci17`, in CI) catches 26 of 30 and 18 of 20:
+  the tRTP and write-recovery mutants are caught, and the top's four
+  survivors among all mutants and the port-gate control mutant still want a
+  better test. The partition's mutant check has not run on the new bench.
 - The power-up request step (`make bench-powerup`), the forced run
   (`make bench-forced`, with the target at its bank's refresh, the pointer
   held in its synchronizer and the read-ahead exits of the port gates) and the
