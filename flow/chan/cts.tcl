@@ -76,7 +76,7 @@ report_worst_slack -min
 
 # Setup, then hold at both corners
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
 detailed_placement
 check_placement
 

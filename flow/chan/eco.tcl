@@ -33,7 +33,7 @@ repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 if {[dict get $before setup] > 0} {
     repair_timing -setup -setup_margin 0
 }
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
 detailed_placement
 check_placement
 global_route -end_incremental

@@ -24,7 +24,7 @@ report_worst_slack -max
 report_worst_slack -min
 remove_fillers
 global_route -start_incremental
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
 repair_timing -setup -setup_margin 0
 detailed_placement
 check_placement

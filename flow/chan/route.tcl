@@ -25,7 +25,7 @@ report_worst_slack -min
 
 # Repair on routed estimates
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
 detailed_placement
 check_placement
 global_route -congestion_report_file $reports/congestion_repaired.rpt
