@@ -1,13 +1,15 @@
 # core_clk balance on the routed top
 #
-# One arrival window for every core_clk sink of the top (registers and SRAM clock pins), centred on the
-# partitions' registers and read at SS on the routed layout's extracted parasitics. Late subtrees lose delay where a clock buffer drives more than it
-# can (the next larger buffer). Early subtrees gain delay at the input of the highest buffer whose whole
-# subtree is early and which has no clock gate and no partition below it: that buffer is always below a
-# gate or on the free tree below the root, never ahead of a gate, so power-down still stops each gated tree.
-# Each SRAM clock pin is then brought to its tracker's registers. The changed cells are legalized, their
-# nets routed again and the layout extracted, and the next round reads the result. The next stage times all
-# four scenes and mends what the balance moved. The window is derived in the implementation document.
+# One arrival window for every core_clk sink of the top (registers and SRAM clock pins), placed against the
+# partitions' registers and read at SS on the routed layout's extracted parasitics. Late subtrees lose a
+# delay buffer that the tree builder or an earlier round put ahead of them, or delay where a clock buffer
+# drives more than it can (the next larger buffer). Early subtrees gain delay at the input of the highest
+# buffer whose whole subtree is early and which has no clock gate and no partition below it: that buffer is
+# always below a gate or on the free tree below the root, never ahead of a gate, so power-down still stops
+# each gated tree. cfg_clk's leaf buffers are sized to narrow its spread, and each SRAM clock pin is brought
+# to its tracker's registers. The changed cells are legalized, their nets routed again and the layout
+# extracted, and the next round reads the result. The next stage times all four scenes and mends what the
+# balance moved. The window is derived in the implementation document.
 
 set flow_dir [file dirname [info script]]
 source $flow_dir/clock_trees.tcl
@@ -169,10 +171,48 @@ proc pad_pin {pin_name} {
   return $pad
 }
 
+# Takes a delay buffer out of the tree: its loads move to its input net, and that net is routed again.
+proc remove_delay {inst} {
+  global changed_cells changed_nets
+  set input_net [[input_iterm $inst] getNet]
+  set output_net [[$inst findITerm Y] getNet]
+  foreach term [$output_net getITerms] {
+    if {[$term getInst] ne $inst} {
+      $term disconnect
+      $term connect $input_net
+    }
+  }
+  set changed_nets [lsearch -all -inline -exact -not $changed_nets $output_net]
+  lappend changed_nets $input_net
+  dict set changed_cells [$inst getName] 1
+  if {[$output_net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$output_net getWire]
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output_net
+}
+
+# cfg_clk's leaf buffers with their registers
+proc cfg_leaves {} {
+  set leaves {}
+  foreach pin [all_registers -rise_clock $::env(CFG_CLOCK) -edge_triggered -clock_pins] {
+    set leaf [net_driver [[sta::sta_to_db_pin $pin] getNet]]
+    if {$leaf ne "NULL" && [tree_cell $leaf]} {
+      dict lappend leaves [$leaf getName] [get_full_name $pin]
+    }
+  }
+  return $leaves
+}
+
+proc cfg_spread {pins} {
+  lassign [low_high [lmap pin $pins {pin_mid $pin $::env(CFG_CLOCK)}]] low high
+  return [list $low $high [expr {$high - $low}]]
+}
+
 # One target
-# The top's sinks aim at the partitions' registers, so that both sides of each partition port see the same
-# edge: BALANCE_TARGET ps at SS, the mean of the eight copies' registers in flat timing (derived in the
-# implementation document), within BALANCE_WINDOW ps centred on it. The balance touches no buffer with a
+# The top's sinks aim at the partitions' registers, so that both sides of each partition port see nearly
+# the same edge: BALANCE_TARGET ps at SS, placed against the eight copies' registers in flat timing (derived
+# in the implementation document), within BALANCE_WINDOW ps centred on it. The balance touches no buffer with a
 # partition below it, so each round checks that the partitions' clock pins have not moved from the start.
 # The target must itself lie within the specification's tolerance of the 595 ps insertion.
 if {abs($::env(BALANCE_TARGET) - $::env(CORE_INSERTION)) > $::env(INSERTION_TOLERANCE)} {
@@ -209,6 +249,8 @@ measure
 say_spread "start"
 set resized 0
 set pads 0
+set taken_out 0
+set cfg_resized 0
 for {set round 1} {$round <= $::env(BALANCE_ROUNDS)} {incr round} {
   set changed_cells {}
   set changed_nets {}
@@ -260,6 +302,46 @@ for {set round 1} {$round <= $::env(BALANCE_ROUNDS)} {incr round} {
     }
     puts "balance: $rehung lockup latches behind the partitions moved to their partitions' core_clk pin nets,\
       behind [dict size $latches] buffers"
+  }
+
+  # Late subtrees behind a delay buffer of the tree builder or of an earlier round: the highest such buffer
+  # comes out where its whole subtree stays above the floor without it. Its stage is the most that the subtree
+  # gains, since the input net takes on the buffer's loads.
+  set removed {}
+  set late_delays {}
+  dict for {name mids} $subtree {
+    if {[regexp $::env(BALANCE_DELAY_NAMES) $name]} {
+      lappend late_delays [list [depth_of $name] $name]
+    }
+  }
+  foreach entry [lsort -integer -index 0 $late_delays] {
+    set name [lindex $entry 1]
+    lassign [low_high [dict get $subtree $name]] sub_low sub_high
+    if {$sub_high <= $top_edge} {
+      continue
+    }
+    set ancestor [dict get $parent $name]
+    set nested 0
+    while {$ancestor ne ""} {
+      if {[dict exists $removed $ancestor]} {
+        set nested 1
+      }
+      set ancestor [expr {[dict exists $parent $ancestor] ? [dict get $parent $ancestor] : ""}]
+    }
+    set delay [stage_delay $name]
+    if {$nested || $sub_low - $delay < $floor} {
+      continue
+    }
+    dict set removed $name [list $delay $sub_low $sub_high]
+  }
+  dict for {name detail} $removed {
+    lassign $detail delay sub_low sub_high
+    remove_delay [$block findInst $name]
+    puts $report [format "%d\tremove\t%s\tstage %.1f ps, subtree %.1f to %.1f ps" $round $name $delay $sub_low $sub_high]
+    incr taken_out
+  }
+  if {[dict size $removed]} {
+    measure
   }
 
   # Late subtrees: heavy stages on the way to registers beyond the window
@@ -325,6 +407,96 @@ for {set round 1} {$round <= $::env(BALANCE_ROUNDS)} {incr round} {
   }
   say_spread "round $round, $pads delay buffers so far"
 
+  # cfg_clk leaves: each leaf buffer in turn takes the size from BALANCE_CFG_SIZES that gives the narrowest
+  # spread over all cfg_clk registers, if it narrows it by more than BALANCE_CFG_GAIN ps. The leaves hang from
+  # one buffer and differ only by their wires and loads, by up to 10 ps, less than any delay buffer adds.
+  set cfg_changed 0
+  set leaves [cfg_leaves]
+  set cfg_pins [concat {*}[dict values $leaves]]
+  set spread_now [lindex [cfg_spread $cfg_pins] 2]
+  puts [format "balance: round %d, cfg_clk registers over %.1f ps" $round $spread_now]
+  for {set pass 0} {$pass < 3} {incr pass} {
+    set narrowed 0
+    foreach name [dict keys $leaves] {
+      set inst [$block findInst $name]
+      set was [[$inst getMaster] getName]
+      set best $was
+      set best_spread $spread_now
+      foreach size $::env(BALANCE_CFG_SIZES) {
+        if {$size eq $was} {
+          continue
+        }
+        $inst swapMaster [[ord::get_db] findMaster $size]
+        set spread [lindex [cfg_spread $cfg_pins] 2]
+        if {$spread < $best_spread - $::env(BALANCE_CFG_GAIN)} {
+          set best $size
+          set best_spread $spread
+        }
+      }
+      $inst swapMaster [[ord::get_db] findMaster $best]
+      if {$best ne $was} {
+        if {![dict exists $changed_cells $name]} {
+          incr cfg_changed
+        }
+        touch $inst
+        incr cfg_resized
+        puts $report [format "%d\tcfg\t%s\t%s to %s, cfg_clk registers over %.1f ps" $round $name $was $best \
+          $best_spread]
+        set spread_now $best_spread
+        set narrowed 1
+      }
+    }
+    if {$narrowed} {
+      continue
+    }
+    # No single leaf narrows it: each pair of leaves tries every pair of sizes
+    set names [dict keys $leaves]
+    set best_pair {}
+    set best_spread $spread_now
+    foreach first $names {
+      foreach second [lrange $names [expr {[lsearch -exact $names $first] + 1}] end] {
+        set first_inst [$block findInst $first]
+        set second_inst [$block findInst $second]
+        set first_was [[$first_inst getMaster] getName]
+        set second_was [[$second_inst getMaster] getName]
+        foreach first_size $::env(BALANCE_CFG_SIZES) {
+          foreach second_size $::env(BALANCE_CFG_SIZES) {
+            $first_inst swapMaster [[ord::get_db] findMaster $first_size]
+            $second_inst swapMaster [[ord::get_db] findMaster $second_size]
+            set spread [lindex [cfg_spread $cfg_pins] 2]
+            if {$spread < $best_spread - $::env(BALANCE_CFG_GAIN)} {
+              set best_pair [list $first $first_size $second $second_size]
+              set best_spread $spread
+            }
+          }
+        }
+        $first_inst swapMaster [[ord::get_db] findMaster $first_was]
+        $second_inst swapMaster [[ord::get_db] findMaster $second_was]
+      }
+    }
+    if {![llength $best_pair]} {
+      break
+    }
+    foreach {name size} $best_pair {
+      set inst [$block findInst $name]
+      set was [[$inst getMaster] getName]
+      if {$size eq $was} {
+        continue
+      }
+      $inst swapMaster [[ord::get_db] findMaster $size]
+      if {![dict exists $changed_cells $name]} {
+        incr cfg_changed
+      }
+      touch $inst
+      incr cfg_resized
+      puts $report [format "%d\tcfg\t%s\t%s to %s with another leaf, cfg_clk registers over %.1f ps" $round $name \
+        $was $size $best_spread]
+    }
+    set spread_now $best_spread
+  }
+  lassign [cfg_spread $cfg_pins] cfg_low cfg_high cfg_width
+  puts [format "balance: round %d, cfg_clk registers %.1f to %.1f ps (%.1f)" $round $cfg_low $cfg_high $cfg_width]
+
   # SRAM clock pins: each to its tracker's registers less BALANCE_SRAM_LEAD ps, within the window, once
   # the registers have stopped moving. Padded in the same round as the registers' trees, on arrivals taken
   # before those trees were routed again, the pins of u_track14 and u_track15 came out 29 and 35 ps behind
@@ -333,7 +505,7 @@ for {set round 1} {$round <= $::env(BALANCE_ROUNDS)} {incr round} {
   # A pin is padded no further than the window's centre: registers beyond the window are often late because
   # of the SRAM pin's own wire on their leaf net, and come in once the pad takes it off (u_track3 in run
   # rel16: its registers from 686.0 to 609.8 ps, its pin left at 658.6 ps).
-  set trees_moved [expr {$round < $::env(BALANCE_ROUNDS) ? [dict size $changed_cells] : 0}]
+  set trees_moved [expr {$round < $::env(BALANCE_ROUNDS) ? [dict size $changed_cells] - $cfg_changed : 0}]
   if {$trees_moved} {
     puts $report "$round	sram	-	SRAM clock pins wait: $trees_moved cells of the trees changed in this round"
   }
@@ -410,4 +582,5 @@ write_db $::env(RESULTS)/$stage.odb
 write_def $::env(RESULTS)/$stage.def
 extract_parasitics -ext_model_file $rules
 write_spef $::env(RESULTS)/$stage.spef
-puts "balance: $resized buffers resized, $pads delay buffers added"
+puts "balance: $resized buffers resized, $pads delay buffers added, $taken_out delay buffers taken out,\
+  $cfg_resized cfg_clk leaves resized"

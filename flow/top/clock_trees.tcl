@@ -95,9 +95,12 @@ proc core_sinks {} {
   return $sinks
 }
 
-# Early and late arrival of core_clk's rising edge at a pin, in ps, in the one scene of the session, from
-# the path tags as the clock check reads them
-proc pin_arrivals {pin_name} {
+# Early and late arrival of a clock's rising edge (core_clk unless named) at a pin, in ps, in the one scene
+# of the session, from the path tags as the clock check reads them
+proc pin_arrivals {pin_name {clock_name ""}} {
+  if {$clock_name eq ""} {
+    set clock_name $::env(CORE_CLOCK)
+  }
   set pin [get_pins $pin_name]
   set times {min {} max {}}
   foreach side {min max} {
@@ -107,7 +110,7 @@ proc pin_arrivals {pin_name} {
       if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) \(clock prop\)} [$path tag] -> clock edge]} {
         continue
       }
-      if {$clock ne $::env(CORE_CLOCK) || $edge ne "^"} {
+      if {$clock ne $clock_name || $edge ne "^"} {
         continue
       }
       dict lappend times $side [sta::time_sta_ui [expr {[$path arrival] - [[sta::find_clock $clock] time rise]}]]
@@ -115,12 +118,12 @@ proc pin_arrivals {pin_name} {
     $paths finish
   }
   if {![llength [dict get $times min]] || ![llength [dict get $times max]]} {
-    error "no propagated core_clk edge at $pin_name"
+    error "no propagated $clock_name edge at $pin_name"
   }
   return [list [tcl::mathfunc::min {*}[dict get $times min]] [tcl::mathfunc::max {*}[dict get $times max]]]
 }
 
-proc pin_mid {pin_name} {
-  lassign [pin_arrivals $pin_name] early late
+proc pin_mid {pin_name {clock_name ""}} {
+  lassign [pin_arrivals $pin_name $clock_name] early late
   return [expr {($early + $late) / 2.0}]
 }

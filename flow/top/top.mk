@@ -290,15 +290,17 @@ top-clock-trees: $(foreach corner,SS FF,$(CLOCK_STAGE_DIR)/reports/$(CLOCK_STAGE
 	    --out $(CLOCK_STAGE_DIR)/reports/$(CLOCK_STAGE)_clock_trees.rpt
 
 # core_clk balanced on the routed top (flow/top/balance.tcl), then mended in all four scenes by the routed ECO.
-# The window is the specification's 80 ps less a margin for the mend stage and sign-off's own extraction;
-# the derivation is in the implementation document.
-TOP_BALANCE = BALANCE_TARGET=616.4 BALANCE_WINDOW=66 BALANCE_PIN_TOLERANCE=10 BALANCE_HEAVY_STAGE=45 BALANCE_STEP=25 \
-    BALANCE_MAX_PADS=6 BALANCE_BUFFER=BUFx4_ASAP7_75t_L BALANCE_SRAM_LEAD=20 BALANCE_ROUNDS=6 \
+# The target and window keep every core_clk sink of both levels within release 1.3's spread, with a margin
+# for the mend stage and sign-off's own extraction; the derivation is in the implementation document.
+TOP_BALANCE = BALANCE_TARGET=629.2 BALANCE_WINDOW=40 BALANCE_PIN_TOLERANCE=10 BALANCE_HEAVY_STAGE=45 BALANCE_STEP=25 \
+    BALANCE_MAX_PADS=6 BALANCE_BUFFER=BUFx4_ASAP7_75t_L BALANCE_SRAM_LEAD=20 BALANCE_ROUNDS=10 \
     BALANCE_SIZES="BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L \
         BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L" \
     CORE_CLOCK=core_clk SRAM_MASTER=fakeram7_256x32 DIVIDER_CLOCK_PIN=u_clk_rst/u_cfg_div/u_flop/CLK \
     ROOT_MUX=u_clk_rst/u_core_mux/u_ao CHAN_CORE_CLOCK_PINS=u_chan*/core_clk CHAN_COPIES=8 \
-    INSERTION_TOLERANCE=80 LOCKUP_MASTERS=DLL* LOCKUP_CLOCK_PIN=CLK CHAN_CLOCK_PIN=core_clk
+    INSERTION_TOLERANCE=80 LOCKUP_MASTERS=DLL* LOCKUP_CLOCK_PIN=CLK CHAN_CLOCK_PIN=core_clk \
+    BALANCE_DELAY_NAMES="^(leaf_delay|balance_delay)" CFG_CLOCK=cfg_clk BALANCE_CFG_GAIN=0.3 \
+    BALANCE_CFG_SIZES="BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L"
 
 $(TOP_BASE)/8_balance.stamp: private STAMP_SETTINGS = $(TOP_BALANCE) $(TOP_ROUTE) $(TOP_CTS) $(TOP_PLACE)
 $(TOP_BASE)/8_balance.stamp: $(TOP_BASE)/7_eco.odb $(CHAN_VIEWS) $(TOP_SDC_FUNC) $(TOP_FLOW) flow/top/balance.tcl \
