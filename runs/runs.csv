@@ -126,3 +126,11 @@ r17,2026-12-24,4313a13,cseq_top,10_spares,SRAM pins padded no further than the w
 rel17,2026-12-24,4313a13,both,make signoff,clean checkout; THREADS 8; TOP_THREADS 4; SIGNOFF_FLAGS=--record; signoff 1.6d,40.2,0,15.5,,,56101,7622.7,62 min; layouts equal to r17 by DEF checksum; cseq_chan SIGNOFF PASS (27; setup +72.4 hold +14.3 ps); cseq_top OPEN only on the three tool rows (26 passed; PHY hold -259.1 SS -190.7 TT -148.2 FF); every own check passes: flat func setup +30.8 hold +32.6 / +6.8; shift hold +39.3 / +14.3 ps; clocks 70.6 / 51.3 ps; own hold +42.2 / +15.5 ps; hold area 2.51 / 5.34%; idle 10.63 / 12.90 / 11.11%; utilization 58.12%; mutants chan 26/30 18/20 top 26/30 16/20; setup and hold columns: the top's worst flop setup at SS and own hold at FF
 rel17_bars,2026-12-24,4313a13,both,make release,same checkout as rel17; signoff 1.6d,,,,,,,,cseq_chan SIGNOFF PASS (28); cseq_top killed by the kernel for memory inside make release and again with coverage and gatesim in error (cc1plus killed) beside other simulations; third run alone: SIGNOFF FAIL only on parasitics slack electrical (the three tool rows; 27 passed)
 ci17,2026-12-24,3cc78bc,both,CI,.ci/run on a clean clone with an empty HOME,,,,,,,,pass in 1074 s with nothing else running; top mutants on the bench with precharge_wait and row_past_read: 26 of 30 and 18 of 20 (the tRTP and write-recovery control survivors of rel17 caught)
+r18a,2026-12-24,2357956,cseq_chan,11_spares,hold repair may use HB1xp67 to HB4xp67 in every stage; development build,72.5,0,14.2,,0,25076,3748.2,838 hold buffers (580 HB1 107 HB3 83 HB4 62 HB2 6 BUFx2) against rel17's 1105 BUFx2 and BUFx4; hold-buffer area 1.51% (rel17 2.51%); utilization 57.52%; sign-off slack and electrical pass
+r18b,2026-12-24,b5d05ea,cseq_top,10_spares,balance takes out late delay buffers and sizes cfg_clk leaves one at a time; window 52 ps on rel17's partition and 7_eco; development build (uncommitted),36.7,0,-259.1,,0,,,15 delay buffers taken out; balance registers 590.6 to 643.7 ps; make figures-clocks top sinks 52.3 / 48.0 ps across levels 55.7 / 48.0 ps cfg_clk 4.6 / 6.2 ps (SS / FF)
+r18c,2026-12-24,b5d05ea,cseq_top,8_balance,r18a's partition; top placed again; window 44 ps; stages over 33 ps resized; development build (uncommitted),,,,,0,,,109 buffers resized; not converged after six rounds (registers 595.3 to 650.6 ps); not judged
+r18d,2026-12-24,b5d05ea,cseq_top,10_spares,as r18c with the 45 ps resize and up to ten rounds; development build (uncommitted),34.9,0,-258.2,,0,,,partitions' registers 625.7 to 657.2 ps at SS; make figures-clocks top sinks 51.2 / 45.7 ps across levels 62.4 / 45.7 ps cfg_clk 2.9 / 3.5 ps; own hold shift SS +33.5 ps
+r18e,2026-12-24,b5d05ea,cseq_top,8_balance,as r18d with a trial of each late buffer's next size kept where the estimate gained 1 ps; development build (uncommitted),,,,,0,,,a subtree routed at 682.8 ps against 647.0 ps in r18d; not judged; step dropped
+r18f,2026-12-24,b5d05ea,cseq_top,10_spares,as r18d with target 627.2 ps; development build (uncommitted),35.5,0,-258.2,,0,,,make figures-clocks top sinks 51.0 / 43.2 ps across levels 52.8 / 43.2 ps cfg_clk 4.2 / 4.7 ps; hold area 1.51 / 6.74%; idle 10.65 / 12.45 / 11.04%; own hold func +40.4 / +14.6 shift +28.3 / +14.6 ps
+r18g,2026-12-24,9da3cf1,cseq_top,10_spares,target 629.2 ps window 40 ps; cfg_clk leaves also sized in pairs; development build,30.9,0,-258.2,,0,,,make figures-clocks top sinks 48.8 / 41.2 ps across levels 49.4 / 41.2 ps cfg_clk 3.3 / 3.9 ps; hold area 1.51 / 6.59%; idle 10.65 / 12.44 / 11.04%; own hold func +37.1 / +12.4 shift +27.1 / +12.4 ps; rebuilt at 9da3cf1 equal by DEF checksum
+rel18,2026-12-24,9da3cf1,both,make signoff,clean checkout; THREADS 8; TOP_THREADS 4; SIGNOFF_FLAGS=--record; signoff 1.6d,44.0,0,12.4,,,57727,7736.4,56 min; layouts equal to r18a and r18g by DEF checksum; cseq_chan SIGNOFF PASS (27; setup +72.5 hold +14.2 ps); cseq_top OPEN only on the three tool rows (26 passed; PHY hold -258.2 SS -189.0 TT -147.8 FF); every own check passes: flat func setup +27.3 hold +37.1 / +12.3; shift hold +37.1 / +12.4 ps; clocks 49.4 / 41.2 ps; cfg_clk 3.3 ps; own hold func +37.1 / +12.4 shift +27.1 / +12.4 ps; hold area 1.51 / 6.59%; idle 10.65 / 12.44 / 11.04%; utilization 57.52%; mutants chan 29/30 19/20 top 26/30 18/20; setup and hold columns: the top's worst flop setup at SS and own hold at FF
