@@ -544,3 +544,54 @@ judged by sign-off and the own checks on the layouts it made (run record
        Liberty views and clock latency.
      - A clean checkout (run ``rel16``) and the development build after the
        fix (``r17``) placed alike.
+
+Figures of release 1.4 thinner than release 1.3's
+=================================================
+
+Release 1.4 met every limit, but four of its own figures came out thinner than
+release 1.3's. Each had a cause in the flow, and each fix is in the flow's
+scripts (run record *Release 1.5: the thin figures of release 1.4*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 41
+     - The top's clock balance aimed at 616.4 ps, the partitions' mean in
+       release 1.1's flat timing, with a 66 ps window. The tree that release
+       1.4's top built put the partitions' registers up to 30 ps later, and
+       the top's registers at the window's floor then set the spread across
+       levels. Its latest registers sat behind the tree builder's delay
+       buffers, 5 ps beyond the window, where no resize reached them. The
+       top's sinks spread over 70.6 ps at SS and 51.3 ps at FF, against
+       release 1.3's 58.0 and 43.4 ps.
+     - Minor
+     - The window is 40 ps wide and placed against the partitions' registers
+       in the current tree (target 629.2 ps). A delay buffer ahead of a late
+       subtree is taken out where the subtree stays above the floor without
+       it, and the balance runs up to ten rounds.
+     - ``make figures-clocks`` (49.4 ps at SS and 41.2 ps at FF over both
+       levels' sinks, run ``rel18``)
+   * - 42
+     - No stage balanced cfg_clk after the tree builder, whose seven leaves
+       differ by their wires and loads. cfg_clk's skew was 9.3 ps against
+       release 1.3's 3.8 ps.
+     - Minor
+     - The balance sizes cfg_clk's leaf buffers, alone or in pairs, to
+       narrow the spread over all its registers.
+     - ``make figures-clocks`` (3.3 ps, run ``rel18``)
+   * - 43
+     - The partition's hold repair could use only ``BUFx2`` and ``BUFx4``,
+       since the rule against the thinnest drives barred the kit's delay
+       cells, and the ECO's repair in shift mode added to it. Hold buffers
+       took 2.51% of the cell area against release 1.3's 2.16%.
+     - Minor
+     - Hold repair in every stage of the partition may use ``HB1xp67`` to
+       ``HB4xp67``, as the top's already may.
+     - ``make figures-hold-area`` (1.51%, run ``rel18``), sign-off's slack
+       check on the partition (+14.2 ps of hold)

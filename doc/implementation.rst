@@ -170,9 +170,10 @@ Stages
        wiring fault
    * - ``8_balance`` (``balance.tcl``)
      - Stage 7, extracted wires
-     - core_clk's registers, SRAM clock pins and partition pins brought into
-       one window by resizing and padding the trees, rerouted each round, up
-       to six rounds
+     - core_clk's registers and SRAM clock pins brought into one window by
+       taking out, resizing and adding buffers in the trees, and cfg_clk's
+       leaves sized to narrow its spread, rerouted each round, up to ten
+       rounds
      - Window figures in its log, ``make figures-clocks``
    * - ``9_mend`` (``eco.tcl``)
      - Stage 8, extracted wires
@@ -653,9 +654,14 @@ the target on the stage's estimates. Four were needed (370.9 ps estimated,
 costs no skew. core_clk needs no padding, since the top's trunk is built to
 whatever the partition measures. The constraints are then read again with the
 tree in place, so that the port budgets count from the mean arrival, and setup
-and hold are repaired at SS and FF with margins of 15 ps and 12 ps. The
-partition's stages repair the functional mode only. Shift mode is timed at
-``chan-report`` and by sign-off.
+and hold are repaired at SS and FF with margins of 15 ps and 12 ps. Hold repair
+here and in every later stage may use the kit's delay cells (``HB1xp67`` to
+``HB4xp67``), which the rule against the thinnest drives bars from every other
+repair. In the area of a ``BUFx4``, ``HB4xp67`` gives twice its delay at SS.
+Until release 1.4 the repair had only ``BUFx2`` and ``BUFx4`` and spent 2.51% of
+the cell area on hold (run ``rel17``), against 1.51% with the delay cells (run
+``r18a``). The stages before the ECO repair the functional mode only. Shift
+mode is timed at ``chan-report`` and by sign-off, and the ECO repairs both.
 
 Routing and the hold round
 --------------------------
@@ -1015,6 +1021,11 @@ against 657.8 ps at the latest). The SRAM clock pins are sinks of the domain,
 so the same window holds them, and the clock figures judge them with the
 registers (section Clock check).
 
+These are release 1.2's target and window. Since release 1.5 the target is
+629.2 ps and the window 40 ps wide, derived from the partitions' registers as
+the current tree places them (section Release 1.5: thin figures of release
+1.4).
+
 The trees before the balance
 ----------------------------
 
@@ -1085,6 +1096,13 @@ earliest and latest register are known. Then:
   row 24). Both nets carry core_clk through buffers alone. The balance checks
   each round that the partitions' clock pins stay within 10 ps of where they
   started; the rerouted pin nets moved them by up to 4.4 ps.
+* Late subtrees behind a delay buffer. The tree builder puts ``BUFx4`` delay
+  buffers ahead of leaves that came early on its own estimates
+  (``leaf_delay*``), and an earlier round may have padded a subtree
+  (``balance_delay*``). Where such a buffer stands above a subtree whose
+  latest register lies beyond the window, and the subtree's earliest register
+  stays above the floor without the buffer's own stage, the highest such
+  buffer is taken out and its loads join its input net.
 * Late subtrees. A clock buffer whose own stage takes more than 45 ps, on the
   way to a register beyond the window, gets the next larger size (``BUFx12f``
   to ``BUFx16f`` and so on).
@@ -1095,13 +1113,20 @@ earliest and latest register are known. Then:
   a gate or on the free tree below the root, never ahead of a gate, and
   power-down still stops each gated tree whole. A subtree that cannot take a
   whole buffer is left to its children.
+* cfg_clk leaves. cfg_clk's leaf buffers hang from one buffer and differ by
+  their wires and loads alone, by up to 10 ps, less than one delay buffer
+  adds. Each leaf in turn takes the size from ``BUFx8`` to ``BUFx24`` that
+  narrows the spread over all cfg_clk registers most, if by more than 0.3 ps.
+  Where no single leaf narrows it, each pair of leaves tries every pair of
+  sizes.
 * SRAM clock pins. Each pin gets delay buffers until it stands 20 ps ahead of
-  its tracker's registers, inside the window.
+  its tracker's registers, inside the window, in a round in which the
+  registers' trees did not change.
 * The changed cells are legalized with every other cell fixed, the wires of
   their nets are removed, and the nets routed again (incremental global route,
   then detailed route). The router's markers and the wiring are checked, the
   layout extracted, and the next round reads it. A round that changes nothing
-  ends the stage.
+  ends the stage, and there are at most ten.
 
 Before routing, the new buffers' nets have no wires, and the first round read
 the padded subtrees up to 22 ps later than the routed layout then showed, so
@@ -1425,8 +1450,8 @@ A pad on an SRAM pin also takes that pin's wire off its leaf net, so the
 registers on the net come in earlier once it is routed. When the pins were
 padded in the last of four rounds, the registers of ``u_track13`` to
 ``u_track15`` were left up to 47 ps above the window (run ``r16d``). The
-balance therefore runs up to six rounds and stops at the first that changes
-nothing. In run ``r16e`` the fifth round brought every sink within 64.3 ps and
+balance therefore ran up to six rounds (ten since release 1.5) and stops at
+the first that changes nothing. In run ``r16e`` the fifth round brought every sink within 64.3 ps and
 the sixth changed nothing. A pin is also padded no further than the window's
 centre, since registers beyond the window are often late because of that
 pin's own wire and come in once it is padded (``u_track3`` in run ``rel16``:
@@ -1437,6 +1462,45 @@ router's rounds and by both ECO stages wherever the worst path is under it,
 because the clock balance and the hold buffers after it draw on that margin.
 With no margin the top ended at +17.9 ps between flops in sign-off (run
 ``rel15b``, release 1.3: +29.1 ps).
+
+Release 1.5: thin figures of release 1.4
+========================================
+
+Release 1.5 lays both levels out again from release 1.4's sources with three
+changes to the flow, because some of release 1.4's own figures came out
+thinner than release 1.3's (run record *Release 1.5: the thin figures of
+release 1.4*). The partition's hold repair may use the kit's delay cells
+(section Clock trees, under Partition layout). The top's balance takes delay
+buffers out of late subtrees and sizes cfg_clk's leaves (section The
+balance), and its target and window are placed against the partitions'
+registers as below.
+
+The balance cannot move the partitions' registers: the top's tree stage
+builds the trunk to each copy's ``core_clk`` pin, and the balance touches no
+buffer with a partition below it. With release 1.4's partition and the tree
+that release 1.5's top builds, the copies' registers take core_clk at SS from
+625.7 to 657.2 ps (flat timing of run ``r18d``), later than the 616.4 ps that
+release 1.2 derived from release 1.1. Around the old target the top's
+registers at the window's floor set the spread across levels (62.4 ps).
+
+Release 1.3 held the top's sinks and those of both levels within 58.0 ps at
+SS and 43.4 ps at FF, and the top's sinks spread at FF over 84 to 89% of
+their spread at SS in these runs. The window is therefore 40 ps wide, from
+609.2 to 649.2 ps (target 629.2 ps). Its floor lies 48 ps below the
+partitions' latest register, so every core_clk sink of both levels lies
+within 48 ps at SS and, by that ratio, within 43 ps at FF. Its top holds the
+latest leaves of the top's tree (about 646 ps, ``u_track0``), which no step
+of the balance can make earlier. The target lies 34.2 ps from the 595 ps
+insertion target, within the specification's 80 ps. Run ``r18g`` reads the
+sinks of both levels over 49.4 ps at SS and 41.2 ps at FF, and cfg_clk over
+3.3 ps.
+
+The higher floor moves the top's registers later, and with them the mean
+scan_clk arrival from which ``cfg_clk_out``'s output hold in shift mode
+counts. The forwarded clock leaves the divider on the early core_clk branch,
+which the balance does not pad, so that hold falls from +42.2 ps (``rel17``)
+to +27.1 ps at SS. At FF, the corner that binds hold, the top's own hold is
++12.4 ps in both modes (release 1.3: +5.8 ps).
 
 Views, GDS and hand-off
 =======================

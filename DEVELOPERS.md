@@ -28,15 +28,16 @@ stage on the routed database rather than by rerunning the flow.
 A released layout is changed in one of two ways. A change of function that
 reaches much of the logic goes into the sources themselves, and both levels are
 laid out again from them inside the frozen floorplan, as for release 1.4. A
+change of the flow alone is laid out the same way, as for release 1.5. A
 change that needs no new layout (a routed ECO, a clock balance or spare cells on
 the last released database) is a further stage on that database, with its own
 sign-off configuration whose `[frozen]` table names what it keeps.
 
-Every release's design, bench and layout scripts are in its tagged commit, and
-make rebuilds its layouts exactly from there. Patches and stage scripts that
-the present layout no longer uses stay in the tree for reference (`eco/`,
-`signoff/*_eco.toml`, `signoff/*_balance.toml`, `signoff/*_spares.toml`), but
-make and CI no longer read them. They run at commit 0900f0f (release 1.3).
+Every release's design, bench and layout scripts are in the commit that its
+release note names, and make rebuilds its layouts exactly from there. Patches
+and stage scripts that the present layout no longer uses stay in the tree for
+reference (`eco/`, `signoff/*_eco.toml`, `signoff/*_balance.toml`,
+`signoff/*_spares.toml`), but make and CI no longer read them. They run at commit 0900f0f (release 1.3).
 
 ## Release run
 
