@@ -10,6 +10,142 @@ and what stayed open. The newest comes first. Every release is judged on a
 clean checkout by ``make signoff`` and ``make release`` (*Working on
 Kythnos-CSEQ*, section Release run).
 
+Release 1.5
+===========
+
+Release 1.5 lays both levels out again from release 1.4's RTL and bench, with
+three changes to the flow, so that the own figures in which release 1.4 fell
+behind release 1.3 come back. It is the commit that first gives this note.
+Its layouts, sign-off runs and own checks are those of run ``rel18``, which
+``make signoff SIGNOFF_FLAGS=--record`` made from a clean checkout of commit
+9da3cf1 on an empty build folder (56 minutes, sign-off version 1.6d). The
+commits from there to the release change documents, run records, the pictures
+and the reason text of the PHY-hold row in ``signoff/pending``, and no layout
+input. The partition passes its whole sign-off (SIGNOFF PASS, 27 checks). The
+top is open on its three "tool:" rows alone (26 passed; open: parasitics,
+slack, electrical), which were tried again and fail as before. ``make release`` on the same checkout (run ``rel18_bars``,
+alone on the machine) passes ``cseq_chan`` (SIGNOFF PASS, 28 checks) and
+fails ``cseq_top`` on its three "tool:" rows alone (SIGNOFF FAIL: 27 passed;
+failed: parasitics, slack, electrical), as the bars of releases 1.3 and 1.4
+did. Every own check of ``make signoff`` passes.
+
+What changed since 1.4, and why (*Design review findings*, section Figures of
+release 1.4 thinner than release 1.3's):
+
+- The partition's hold repair may use the kit's delay cells ``HB1xp67`` to
+  ``HB4xp67`` in every stage (row 43).
+- The top's core_clk balance aims at 629.2 ps in a 40 ps window, placed
+  against the partitions' registers in the current tree instead of release
+  1.1's, takes out a delay buffer that the tree builder or an earlier round
+  put ahead of a late subtree, and runs up to ten rounds (row 41).
+- The balance sizes cfg_clk's leaf buffers to narrow its spread (row 42).
+- The RTL, the bench, the outlines, pins and pin order are release 1.4's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Release 1.3 (``release13``)
+     - Release 1.4 (``rel17``)
+     - Release 1.5 (``rel18``)
+   * - core_clk skew, top sinks and across levels, SS / FF
+     - ≤ 80 and ≤ 100 ps
+     - 58.0 / 43.4 ps
+     - 70.6 / 51.3 ps
+     - 49.4 / 41.2 ps
+   * - cfg_clk skew
+     - ≤ 80 ps
+     - 3.8 ps
+     - 9.3 ps
+     - 3.3 ps
+   * - Hold-buffer area, partition / top
+     - < 8% / < 10%
+     - 2.16% / 7.57%
+     - 2.51% / 5.34%
+     - 1.51% / 6.59%
+   * - Idle power ratio: partition, top's cells, block (TT)
+     - ≤ 15%
+     - 10.84%, 12.86%, 11.24%
+     - 10.63%, 12.90%, 11.11%
+     - 10.65%, 12.44%, 11.04%
+   * - Setup at SS, partition / top's worst between flops
+     - ≥ 0
+     - +107.4 / +29.1 ps
+     - +72.4 / +40.2 ps
+     - +72.5 / +44.0 ps (sign-off's top figure +30.9 ps)
+   * - Partition hold, SS and FF, both modes
+     - ≥ 0
+     - +10.5 ps
+     - +14.3 ps
+     - +14.2 ps
+   * - Top's own hold, SS / FF; func and shift
+     - ≥ 0
+     - +35.1 / +5.8 ps
+     - +42.2 / +15.5 ps
+     - func +37.1 / +12.4 ps; shift +27.1 / +12.4 ps
+   * - PHY inputs' hold at the partitions' pins, SS / TT / FF ("tool:")
+     - ≥ 0
+     - −257.1 / − / −146.7 ps
+     - −259.1 / −190.7 / −148.2 ps
+     - −258.2 / −189.0 / −147.8 ps
+   * - Flat timing: func setup; func hold SS / FF; shift hold SS / FF
+     - ≥ 0
+     - +24.7; +32.5 / +5.7; +35.1 / +5.7 ps
+     - +30.8; +32.6 / +6.8; +39.3 / +14.3 ps
+     - +27.3; +37.1 / +12.3; +37.1 / +12.4 ps
+   * - Static IR drop, partition / top
+     - 1.0% / 2.0%
+     - 0.22% / 0.77%
+     - 0.22% / 0.74%
+     - 0.22% / 0.74%
+   * - Partition utilization
+     - 60%, within 3 points
+     - 61.04%
+     - 58.12%
+     - 57.52%
+   * - Placed cells: partition / top / whole block
+     - about 234,000 for the block
+     - 26,684 / 58,256 / 271,728
+     - 25,343 / 56,101 / 258,845
+     - 25,076 / 57,727 / 258,335
+   * - Mutants, partition all / control; top all / control
+     - ≥ 85% / ≥ 70%
+     - 28 of 30 / 19 of 20; 27 of 30 / 18 of 20
+     - 26 of 30 / 18 of 20; 26 of 30 / 16 of 20
+     - 29 of 30 / 19 of 20; 26 of 30 / 18 of 20
+
+Against release 1.3, every clock, hold-buffer, idle-power, flat-timing and
+drop figure is as good or better. Four figures stay thinner, each within its
+limit:
+
+- The partition's setup (+72.5 against +107.4 ps) is set by a sequencer path
+  of release 1.4's netlist, as in release 1.4 (+72.4 ps).
+- The partition's utilization (57.52 against 61.04%) falls with its cell
+  area: release 1.4's netlist is 6% smaller, and the delay cells take less
+  area than the buffers that they replace, inside release 1.0's fixed core.
+- The top's own hold at SS in shift mode (+27.1 against +35.1 ps) is
+  ``cfg_clk_out``'s output hold, which nothing samples in that mode. Its
+  budget counts from the mean scan_clk arrival at the top's registers, which
+  the balance's higher floor moves later. Every other own endpoint meets
+  hold at SS by +37.1 ps or more, and at FF, the corner that binds hold, the
+  top's own hold is +12.4 ps against +5.8 ps.
+- The top's mutants among all (26 against 27 of 30): the survivor
+  ``u_sched3.wake`` is reached only by the forced run's read-ahead exits
+  since release 1.4's exact queue order, and the other three survive as in
+  release 1.3 (README, Open items).
+
+Open in 1.5, each in ``signoff/pending`` or the README:
+
+- The three "tool:" rows of the top (parasitics of 624 abutted nets, port
+  buffers at 616 ports, hold on 592 PHY inputs). Flat timing stands in and
+  meets every path.
+- Surviving mutants of both levels (README, Open items).
+
+The hand-off set keeps release 1.0's outlines, pins and pin order at both
+levels. Every file of it is new, since both levels were laid out again
+(*Kythnos-CSEQ integration notes*, section Hand-off views).
+
 Release 1.4
 ===========
 

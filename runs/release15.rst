@@ -163,3 +163,12 @@ timing func setup +27.3 ps, hold +37.1 / +12.3 ps, shift hold +37.1 /
 and ``row_past_read`` catches 29 of 30 and 19 of 20 (survivors: the reset
 value of ``u_rsv1.ccd_wait`` and the tRRD load at 0); the top's catches 26 of
 30 and 18 of 20, with the survivors of ``ci17``.
+
+``make release`` on the same checkout (run ``rel18_bars``, 37 minutes, nothing
+else running) passes the partition and fails the top on its "tool:" rows
+alone:
+
+.. code-block:: text
+
+   SIGNOFF PASS cseq_chan: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL cseq_top (not signed off): 27 passed; failed: parasitics, slack, electrical; not applicable: frozen, antenna, rebuilt, faults
