@@ -18,12 +18,17 @@ partition passes its whole sign-off and the top does not yet, so the block as
 a whole is not signed off. Section Estimates and open items says which check
 stands in for each open item meanwhile.
 
-This is release 1.4. Its RTL mends the faults of release 1.3 listed in
-*Design review findings*, section Faults found in release 1.3, and both levels
-were laid out again from it inside release 1.3's floorplans, outlines and pin
-order. The layouts, views and figures below are those of run ``rel17``, one
-``make signoff`` on a clean checkout of commit 4313a13 (sign-off version 1.6d).
-A figure that ``rel17`` did not measure names the earlier run and release that
+This is release 1.5. Its RTL is that of release 1.4, which mends the faults of
+release 1.3 listed in *Design review findings*, section Faults found in release
+1.3. Both levels were laid out again from it inside release 1.3's floorplans,
+outlines and pin order, with two changes to the flow. The partition's hold
+repair may use the kit's delay cells (``HB1xp67`` to ``HB4xp67``), and the
+top's core_clk balance aims at 629.2 ps in a 40 ps window, takes delay buffers
+out of late subtrees and sizes cfg_clk's leaf buffers (*Kythnos-CSEQ
+implementation*, section Release 1.5: thin figures of release 1.4). The
+layouts, views and figures below are those of run ``rel18``, one
+``make signoff`` on a clean checkout of commit 9da3cf1 (sign-off version 1.6d).
+A figure that ``rel18`` did not measure names the earlier run and release that
 it comes from. *Kythnos-CSEQ release notes* give the earlier releases and what
 each of them changed.
 
@@ -42,16 +47,17 @@ both on its way, each before that level's sign-off. Every view is written from
 the level's last stage, the spare stage, which is ``11_spares`` of the
 partition in ``build/cseq_chan`` and ``10_spares`` of the top in
 ``build/cseq_top``. The timing views and parasitics are written one corner and
-one mode per session. Make builds release 1.4 alone. Releases 1.0 to 1.3 build
-at commit 0900f0f, where the make variables ``SPARES=``, ``BALANCE=`` and
-``ECO=`` select them. In the table, ``<level>`` is ``cseq_chan`` or
-``cseq_top``.
+one mode per session. Make builds release 1.5 alone. Release 1.4 builds at
+commit 4313a13, and releases 1.0 to 1.3 build at commit 0900f0f, where the make
+variables ``SPARES=``, ``BALANCE=`` and ``ECO=`` select them. In the table,
+``<level>`` is ``cseq_chan`` or ``cseq_top``.
 
-Release 1.4 is a new layout of both levels, so every file of both sets is new:
-the GDS files, the routed DEFs, the abstracts, the Liberty views, the
-netlists, the parasitics and the resolved constraints. The outlines, pins and
-pin order of release 1.3 are kept. On the files of ``rel17`` we checked the
-following:
+Release 1.5 is a new layout of both levels, so the GDS files, the routed DEFs,
+the Liberty views, the netlists, the parasitics and the resolved constraints of
+both sets are new. The outlines, pins and pin order of release 1.3 are kept.
+Both abstracts, both pin order files, the bump map and the committed
+constraints of ``rel18`` are equal, byte for byte, to those of ``rel17``
+(release 1.4). On the files of ``rel18`` we also checked the following:
 
 * The partition's pin order file is equal, row for row, to the pin order
   that its floorplan reads (``flow/chan/release1_pins.csv``, written from
@@ -64,7 +70,7 @@ following:
 
 The top's pin order was not compared file to file with release 1.3's, of
 which the repository keeps no copy, and neither abstract was compared with
-release 1.3's. The sign-off configurations of release 1.4 have no frozen
+release 1.3's. The sign-off configurations of release 1.5 have no frozen
 table, so sign-off's frozen check does not apply to them.
 
 .. list-table::
@@ -122,13 +128,13 @@ table, so sign-off's frozen check does not apply to them.
        centre (``x_um``, ``y_um``). South and north run west to east, west and
        east run south to north.
 
-The set in ``build/handoff`` comes from ``rel17``. Its two GDS files have the
+The set in ``build/handoff`` comes from ``rel18``. Its two GDS files have the
 checksums that the two sign-off runs recorded for their inputs, and so have its
-two DEFs. Its ``MANIFEST.sha256`` names commit 4313a13 "with local changes".
+two DEFs. Its ``MANIFEST.sha256`` names commit 9da3cf1 "with local changes".
 Before the set is written, ``make signoff`` draws the partition's routed
 picture (``doc/images/cseq_chan_routed.png``) again, and the partition's
 sign-off records its figures in ``runs/signoff.csv``. Both files then differ
-from the ones committed at 4313a13.
+from the ones committed at 9da3cf1.
 
 .. list-table::
    :header-rows: 1
@@ -138,25 +144,24 @@ from the ones committed at 4313a13.
      - Judged in run
      - Verdict
    * - ``cseq_chan``
-     - ``rel17`` (stage ``11_spares``)
-     - ``rel17``
+     - ``rel18`` (stage ``11_spares``)
+     - ``rel18``
      - SIGNOFF PASS, 27 checks pass (7 do not apply)
    * - ``cseq_top``
-     - ``rel17`` (stage ``10_spares``)
-     - ``rel17``
+     - ``rel18`` (stage ``10_spares``)
+     - ``rel18``
      - SIGNOFF OPEN, 26 checks pass (5 do not apply), open on parasitics,
        slack and electrical, its three "tool:" rows (see open items)
 
-The release bars (``make release`` on the same checkout, run ``rel17_bars``)
+The release bars (``make release`` on the same checkout, run ``rel18_bars``)
 pass the partition (SIGNOFF PASS, 28 checks pass) and fail the top on its
-three "tool:" rows alone (27 checks pass; failed: parasitics, slack and
-electrical), as in release 1.3. The top's part ran alone, after two attempts
-inside ``make release`` had run out of memory beside other simulations.
+three "tool:" rows alone (SIGNOFF FAIL, 27 checks pass; failed: parasitics,
+slack and electrical), as in releases 1.3 and 1.4.
 
 Limits of the views
 -------------------
 
-Each of these was checked in the hand-off files of ``rel17`` and the logs of the
+Each of these was checked in the hand-off files of ``rel18`` and the logs of the
 sessions that wrote them.
 
 * The top's timing views relate every AXI arc to core_clk (setup and hold on
@@ -191,7 +196,7 @@ sessions that wrote them.
   only, so the top's SS and FF views carry its typical timing with the 10%
   derate. The reference register of each port delay in the resolved
   constraints was chosen as the one nearest the mean at SS, and at FF it stands
-  up to 5.0 ps away from the mean (table below).
+  up to 4.3 ps away from the mean (table below).
 * The timing views of both levels and the top's resolved constraints were
   written from the functional constraints without their ``set_driving_cell``
   lines, so that no library buffer is counted into the arcs. They keep the
@@ -206,12 +211,12 @@ sessions that wrote them.
   which also propagates the clocks. A tool without that command should read the
   resolved copies, in which every reference pin and delay is written out.
 * Extraction uses the kit's one set of rules at every corner, so the SS and FF
-  parasitics of a level hold the same extraction. In ``rel17`` they differ in
-  three values in the partition and one at the top. For flat timing, each
-  partition copy takes the partition's file under its instance name, as our
-  flat timing check does.
+  parasitics of a level hold the same extraction. In ``rel18`` they differ in
+  21 values in the partition and 22 at the top, none by more than 0.5%. For
+  flat timing, each partition copy takes the partition's file under its
+  instance name, as our flat timing check does.
 
-.. list-table:: Reference registers of the resolved constraints, arrival less the mean over the level's registers (ps, ``rel17``, against ``make figures-clocks``)
+.. list-table:: Reference registers of the resolved constraints, arrival less the mean over the level's registers (ps, ``rel18``, against ``make figures-clocks``)
    :header-rows: 1
 
    * - Level
@@ -221,29 +226,29 @@ sessions that wrote them.
      - FF
    * - ``cseq_chan``
      - ch_clk
-     - ``u_col_queue0/storage[64]``
+     - ``u_col_queue1/storage[110]``
      - 0.0
-     - −0.4
+     - +0.9
    * - ``cseq_chan``
      - core_clk
-     - ``u_seq1/wr_wait[42]``
+     - ``u_rsv0/grant_delay[4]``
+     - +0.3
+     - −0.2
+   * - ``cseq_chan``
+     - scan_clk
+     - ``u_rsv1/due[35]``
+     - +0.1
      - −0.1
-     - −0.2
-   * - ``cseq_chan``
-     - scan_clk
-     - ``u_seq1/trtp[2]``
-     - −0.4
-     - −0.6
    * - ``cseq_top``
      - core_clk
-     - ``u_slot_out/g_slot[13].slot[45]``
-     - +1.5
-     - +5.0
+     - ``u_sched1/queue_space[62]``
+     - −1.2
+     - +1.7
    * - ``cseq_top``
      - scan_clk
-     - ``u_slot_out/g_slot[11].slot[3]``
-     - −0.2
-     - −2.0
+     - ``u_sched1/in_early[13]``
+     - 0.0
+     - −4.3
 
 At the top the PHY ports and ``ch_rst_n{i}`` count from the ``ch_clk{i}`` pin,
 because the top has no ch_clk register, and the AXI ports count from
@@ -418,31 +423,37 @@ Inside the top, every clock gate (the four bus gates, the four port gates, the
 register-file gate and the copy gate) stands beside the core_clk root mux, so
 each gated tree is built entirely below its gate and stops with it. After the
 mux, a chain of LVT buffers delays core_clk for the whole block, the partitions
-included, to bring its registers to the 595 ps that the TSV drivers and the
-partition ports assume. The divider and the lockup latches that leave
-cfg_clk's tree take an early core_clk edge ahead of that delay, which is why
-cfg_clk arrives about 160 ps before core_clk. In shift, each partition's
-``scan_clk`` pin has delay buffers so that its registers see scan_clk together
-with the top's.
+included, to bring its registers near the 595 ps that the TSV drivers and the
+partition ports assume. On the routed top the core_clk balance then aims every
+core_clk sink of the top (its registers and the SRAM clock pins) at 629.2 ps at
+SS, in a 40 ps window from 609.2 to 649.2 ps placed against the partitions'
+registers, so that both sides of a partition port see nearly the same edge
+(*Kythnos-CSEQ implementation*, section Release 1.5: thin figures of release
+1.4). The divider and the lockup latches that leave cfg_clk's tree take an
+early core_clk edge ahead of that delay, which is why cfg_clk arrives about
+170 ps before core_clk. In shift, each partition's ``scan_clk`` pin has delay
+buffers so that its registers see scan_clk together with the top's.
 
 What the port budgets assume
 ----------------------------
 
 A port budget counts from the mean arrival of its clock at the level's own
 registers, not from the clock pin. Our trees are built so that this arrival
-equals the insertion that the neighbour's registers are taken to have, counted
-from the clock pin at our edge: 350 ps for ch_clk, 595 ps for core_clk, and
-420 ps for cfg_clk from the ``core_clk`` pin. The budgets then hold as stated
-when the neighbour's registers see the same edge at the same moment as ours.
+comes close to the insertion that the neighbour's registers are taken to have,
+counted from the clock pin at our edge: 350 ps for ch_clk, 595 ps for
+core_clk, and 420 ps for cfg_clk from the ``core_clk`` pin. The top's core_clk
+registers stand later than 595 ps, because the balance aims them at 629.2 ps
+(section Clocks). The budgets hold as stated when the neighbour's registers
+see the same edge at the same moment as ours.
 
 Where the two differ at a corner by *d*, with the neighbour's registers *d*
 later than ours, every path through the port moves by *d*. On our outputs the
 neighbour gains *d* of setup slack and loses *d* of hold slack. On our inputs
 we lose *d* of setup slack and gain *d* of hold slack. For example, sign-off
-measures the partition's ch_clk at 354.8 ps at SS (``rel17``, the mean over
-its 76 port registers). A PHY built to 350 ps has *d* = −4.8 ps, so the PHY
-inputs keep 70.2 − 4.8 = 65.4 ps of hold slack at SS, and the PHY gains
-4.8 ps of hold on ``phy_alert`` and ``phy_ref_mark``. The port slacks for such
+measures the partition's ch_clk at 354.9 ps at SS (``rel18``, the mean over
+its 76 port registers). A PHY built to 350 ps has *d* = −4.9 ps, so the PHY
+inputs keep 69.9 − 4.9 = 65.0 ps of hold slack at SS, and the PHY gains
+4.9 ps of hold on ``phy_alert`` and ``phy_ref_mark``. The port slacks for such
 sums are in section Port budgets and constraints. The insertion targets are set
 at SS, so at FF the neighbour's FF insertion has to be set against ours (table
 below).
@@ -454,14 +465,14 @@ Arrival is the mean over the domain's registers of the midpoint of early and
 late arrival, from the clock's pin (from the ``core_clk`` pin for cfg_clk).
 Skew is the largest register latency less the smallest. The skew limits
 (80 ps per domain within a level, 100 ps for core_clk across the levels) apply
-at both corners, and release 1.4 meets them at both. The insertion targets
+at both corners, and release 1.5 meets them at both. The insertion targets
 apply at SS, and the FF arrivals are given for the neighbours' sums. The
-figures come from ``make figures-clocks`` in ``rel17``, on sign-off's
+figures come from ``make figures-clocks`` in ``rel18``, on sign-off's
 extraction, the partition alone and the top with the eight partitions timed
 flat inside it. The SRAM clock pins are judged against the mean of their
 trackers' registers.
 
-.. list-table:: Partition clocks, ``rel17`` (``make figures-clocks``, partition alone, ps)
+.. list-table:: Partition clocks, ``rel18`` (``make figures-clocks``, partition alone, ps)
    :header-rows: 1
 
    * - Clock
@@ -472,24 +483,24 @@ trackers' registers.
      - Skew FF
    * - ch_clk
      - 350
-     - 354.3
-     - 186.7
-     - 10.1
+     - 354.4
+     - 186.8
+     - 10.6
      - 7.6
    * - core_clk, inside the partition
      - 245 of the 595
-     - 244.5
-     - 130.5
-     - 7.3
-     - 6.1
+     - 247.0
+     - 131.8
+     - 7.5
+     - 6.5
    * - scan_clk, shift mode
      - none
-     - 271.9
-     - 142.0
-     - 16.3
-     - 7.7
+     - 261.4
+     - 138.9
+     - 23.2
+     - 13.9
 
-.. list-table:: Top clocks, ``rel17`` (``make figures-clocks``, partitions flat inside the top, ps)
+.. list-table:: Top clocks, ``rel18`` (``make figures-clocks``, partitions flat inside the top, ps)
    :header-rows: 1
 
    * - Figure
@@ -498,61 +509,61 @@ trackers' registers.
      - FF
    * - core_clk at the top's registers (mean; range)
      - 595
-     - 606.7; 583.0 to 653.6
-     - 359.8; 339.8 to 391.1
+     - 623.5; 608.6 to 646.7
+     - 374.5; 358.9 to 397.9
    * - core_clk skew, top registers and SRAM clock pins
      - at most 80
-     - 70.6 (70.6 at the registers alone)
-     - 51.3 (51.3 at the registers alone)
+     - 48.8 (38.1 at the registers alone)
+     - 41.2 (39.1 at the registers alone)
    * - core_clk at the partitions' registers (mean of each copy)
      - 595
-     - 624.6 to 642.9
-     - 352.5 to 376.9
+     - 629.7 to 653.5
+     - 361.6 to 381.6
    * - core_clk trunk, ``core_clk`` pin to the partition pins
      - 350 planned
-     - 380.1 to 398.4
-     - 222.0 to 246.4
+     - 382.7 to 406.5
+     - 229.8 to 249.7
    * - core_clk at the registers of both levels (mean)
      - 595
-     - 629.6
-     - 364.7
+     - 640.9
+     - 373.2
    * - Top's mean less the partitions' mean
      - within 20 planned
-     - −29.7
-     - −6.4
+     - −22.7
+     - +1.8
    * - core_clk skew over all sinks of both levels
      - at most 100
-     - 70.6
-     - 51.3
+     - 49.4
+     - 41.2
    * - core_clk at the SRAM clock pins
      - within 80 of the tracker's registers
-     - 595.4 to 633.9 (27.9 ahead to 29.6 behind)
-     - 346.9 to 381.4 (18.1 ahead to 14.4 behind)
+     - 608.2 to 657.0 (19.5 ahead to 37.8 behind)
+     - 356.7 to 394.1 (17.5 ahead to 19.2 behind)
    * - cfg_clk at the AXI registers; skew
      - 420; at most 80
-     - 446.5; 9.3
-     - 274.1; 9.0
+     - 451.6; 3.3
+     - 278.8; 3.9
    * - ch_clk{i} at the partition registers; skew
      - 350; at most 80
-     - 354.3; 10.1
-     - 186.7; 7.6
+     - 354.4; 10.6
+     - 186.8; 7.6
    * - scan_clk, shift mode, at the top's registers (mean)
      - none
-     - 999.0
-     - 569.1
+     - 1,029.4
+     - 592.2
 
 The insertion at every domain's registers is within 80 ps of its target at
-SS. The top's registers stand 29.7 ps ahead of the partitions' at SS on
+SS. The top's registers stand 22.7 ps ahead of the partitions' at SS on
 average, more than the 20 ps planned. The skew over both levels stays within
 its limit, and flat timing meets every path across the levels (section
-Estimates and open items). At SS the SRAM clock pins range from 27.9 ps ahead
-of their trackers' registers (``u_track10``) to 29.6 ps behind them
-(``u_track6``). Sign-off's timing in ``rel17`` puts ``cfg_clk_out`` at its pin
-at 442.3 ps at SS and 269.6 ps at FF, 4.3 and 4.5 ps ahead of the AXI
-registers as sign-off measures them (446.6 and 274.1 ps).
+Estimates and open items). At SS the SRAM clock pins range from 19.5 ps ahead
+of their trackers' registers (``u_track4``) to 37.8 ps behind them
+(``u_track11``). Sign-off's timing in ``rel18`` puts ``cfg_clk_out`` at its pin
+at 440.3 ps at SS and 268.2 ps at FF, 11.4 and 10.7 ps ahead of the AXI
+registers as sign-off measures them (451.7 and 278.8 ps).
 
 The flow's own clock check (``make top-clock-check``) did not run in
-``rel17``. It reads the partitions through their abstract and counts the
+``rel18``. It reads the partitions through their abstract and counts the
 lockup latches at the partition boundaries in core_clk's skew. On release
 1.0's top (``top_route10``) it read core_clk at 602.7 ps over the top's
 registers at SS and a skew of 135.1 ps, against 106.0 ps without the latches
@@ -716,48 +727,48 @@ ports through the partition's abstract.
      - Hold FF
      - Run
    * - PHY inputs
-     - +423.1
-     - +70.2
-     - +25.7
-     - ``rel17``
+     - +421.3
+     - +69.9
+     - +25.4
+     - ``rel18``
    * - PHY outputs
-     - +499.7
-     - +138.0
-     - +60.7
-     - ``rel17``
+     - +482.0
+     - +154.5
+     - +66.9
+     - ``rel18``
    * - TSV outputs
-     - +391.3
-     - +98.5
-     - +37.9
-     - ``rel17``
+     - +332.1
+     - +108.0
+     - +41.9
+     - ``rel18``
    * - AXI inputs
-     - +786.6
-     - +79.6
-     - +28.7
-     - ``rel17``
+     - +764.9
+     - +79.0
+     - +26.1
+     - ``rel18``
    * - AXI outputs
-     - +201.2
-     - +421.7
-     - +198.2
-     - ``rel17``
+     - +30.9
+     - +516.5
+     - +249.5
+     - ``rel18``
    * - ``scan_in``, shift
-     - +5,316.2
-     - +98.6
-     - +35.9
-     - ``rel17``
+     - +5,359.7
+     - +96.1
+     - +34.7
+     - ``rel18``
    * - ``scan_out``, shift
-     - +5,592.2
-     - +284.5
-     - +129.0
-     - ``rel17``
+     - +5,586.9
+     - +274.0
+     - +122.4
+     - ``rel18``
 
-The TSV rows count from the top's registers, which sign-off finds at 605.7 ps
-at SS over the 780 core_clk port registers (606.7 ps over all of them in
+The TSV rows count from the top's registers, which sign-off finds at 622.3 ps
+at SS over the 780 core_clk port registers (623.5 ps over all of them in
 ``make figures-clocks``). A TSV driver built to 595 ps at SS is therefore about
-10.7 ps ahead of them and has about 109.2 ps of hold at SS. At FF the
-+37.9 ps is what a TSV driver's registers may lag ours before hold fails. The
+27.3 ps ahead of them and has about 135.3 ps of hold at SS. At FF the
++41.9 ps is what a TSV driver's registers may lag ours before hold fails. The
 figures were taken from every slack line of the sign-off timing tables
-(``sta.tsv``) of ``rel17``, grouped by port.
+(``sta.tsv``) of ``rel18``, grouped by port.
 
 Constraints as delivered
 ------------------------
@@ -867,7 +878,7 @@ per chain. The latch out of cfg_clk's tree takes core_clk's early edge. The
 latches add no cycle. The flops of the reset synchronizers are on no chain.
 The longest chain takes 5,861 scan_clk cycles, 58.6 us per load.
 
-.. list-table:: Chains, ``make scan-sim-chan`` and ``make scan-sim-top`` on the sign-off netlists of ``rel17``
+.. list-table:: Chains, ``make scan-sim-chan`` and ``make scan-sim-top`` on the sign-off netlists of ``rel18``
    :header-rows: 1
 
    * - Chain
@@ -947,30 +958,33 @@ levels see one edge within a few tens of picoseconds.
      - FF
      - Run and check
    * - Arrival at the top's registers, mean
-     - 999.0
-     - 569.1
-     - ``rel17``, ``make figures-clocks``
+     - 1,029.4
+     - 592.2
+     - ``rel18``, ``make figures-clocks``
    * - Arrival at the partition copies, mean of ``u_chan0`` to ``u_chan7``
-     - 981.3 to 1,017.8
-     - 537.0 to 575.4
-     - ``rel17``, ``make figures-clocks``
+     - 993.8 to 1,027.7
+     - 546.3 to 583.7
+     - ``rel18``, ``make figures-clocks``
    * - Offset between the levels at the chain crossings, each copy's late
        mean at its scan flops less the top's
-     - −17.1 to +15.7
-     - −33.0 to +4.8
-     - ``rel17``, ``make figures-flat-timing``
+     - −35.4 to −4.7
+     - −48.1 to −11.4
+     - ``rel18``, ``make figures-flat-timing``
 
-``u_chan5`` and ``u_chan6`` are the earliest copies, and ``u_chan0`` is the
-latest. Flat timing (``rel17``) meets hold on every scan link and lockup latch
-in shift, with the worst at +39.3 ps at SS and +14.3 ps at FF.
+``u_chan4`` and ``u_chan6`` are the earliest copies, and ``u_chan0`` and
+``u_chan2`` the latest. Flat timing (``rel18``) meets hold on every scan link
+and lockup latch in shift, with the worst at +37.1 ps at SS and +12.4 ps at
+FF.
 
 Capture is not a timed mode of this block. The constraints time shift
 (``scan_en`` 1) and the functional mode, and nothing times the functional D
 paths under scan_clk with ``scan_en`` at 0. In shift, the flat timing check
 lists the D pins of scan flops apart and does not judge them, because
-``scan_en`` keeps them from capturing. Their worst hold there is −22.7 ps at SS
-and −35.5 ps at FF (261 and 823 pins, the worst on the PHY inputs into the port
-registers, ``rel17``), and those are paths that a capture cycle would use.
+``scan_en`` keeps them from capturing. Their worst hold there is −16.4 ps at SS
+and −39.3 ps at FF (219 and 707 pins failing, ``rel18``), and those are paths
+that a capture cycle would use. The worst at SS is a PHY input into its port
+register, and the worst at FF a partition's event count into the top's
+register file (``u_regs/event_in``).
 
 The functional outputs toggle while the chains shift. The shift constraints
 give them their functional budgets against scan_clk, but the PLL and the PHYs
@@ -1005,7 +1019,7 @@ the three M9 straps of its net that the pad covers.
      - 780
 
 The counts are those of the power sources in the top's sign-off configuration
-of ``rel17`` and of the bump map in its hand-off set. The VDD row at y = 170 um
+of ``rel18`` and of the bump map in its hand-off set. The VDD row at y = 170 um
 overhangs the north edge and keeps nine feed points a bump. The M9 straps run
 from y = 1.2 to 170.8 um (VDD, centred at x = 2 + 8 *k* um) and from 5.2 to
 174.8 um (VSS, at x = 6 + 8 *k* um). The M8 straps stand at the same offsets in
@@ -1094,25 +1108,25 @@ SRAMs' share of the top's drop is therefore on the safe side.
      - 1.53 mV
      - 0.22%
      - 1.0%
-     - ``rel17``
+     - ``rel18``
    * - Partition
      - VSS
      - 1.49 mV
      - 0.21%
      - 1.0%
-     - ``rel17``
+     - ``rel18``
    * - Top
      - VDD
-     - 4.22 mV
-     - 0.60%
+     - 5.00 mV
+     - 0.71%
      - 2.0%
-     - ``rel17``
+     - ``rel18``
    * - Top
      - VSS
      - 5.18 mV
      - 0.74%
      - 2.0%
-     - ``rel17``
+     - ``rel18``
 
 Idle and full-load power
 ------------------------
@@ -1122,7 +1136,7 @@ pseudo-channel every two core_clk cycles), and idle is every channel in
 power-down with its refresh wake-ups. Both are at TT from netlist simulation
 activity on the routed netlists and parasitics.
 
-.. list-table:: ``rel17`` (``make figures-idle-power`` on the sign-off netlists and parasitics, mW, TT)
+.. list-table:: ``rel18`` (``make figures-idle-power`` on the sign-off netlists and parasitics, mW, TT)
    :header-rows: 1
 
    * - Part
@@ -1131,32 +1145,32 @@ activity on the routed netlists and parasitics.
      - Idle share
    * - One partition, standard cells
      - 0.911
-     - 8.576
-     - 10.63%
+     - 8.553
+     - 10.65%
    * - Top's own standard cells
-     - 2.351
-     - 18.228
-     - 12.90%
+     - 2.275
+     - 18.296
+     - 12.44%
    * - Whole block, standard cells
-     - 9.641
-     - 86.774
-     - 11.11%
+     - 9.564
+     - 86.663
+     - 11.04%
    * - 16 SRAMs (typical-only model)
      - 3.212
      - 40.762
      - 7.88%
    * - Whole block, sum of the two rows above
-     - 12.853
-     - 127.536
-     - 10.08%
+     - 12.777
+     - 127.424
+     - 10.03%
 
 The limit of 15% applies to standard-cell power at each level, and both levels
 meet it. In power-down the top's register file, configuration copies and each
 bus's port registers stand on gated clocks. Before they did, the top's own
 cells drew 6.47 mW in idle on a development layout before release 1.0
 (``top_idle_groups1``, on ``top_signoff1``). Sign-off's own power check reports
-165.0 mW for the top on the same workload (``rel17``). It adds the partitions
-at their own sign-off figure (8.315 mW each, ``rel17``) and 2.5 mW per SRAM on
+164.9 mW for the top on the same workload (``rel18``). It adds the partitions
+at their own sign-off figure (8.294 mW each, ``rel18``) and 2.5 mW per SRAM on
 top of the SRAMs' modelled power, so it does not compare with the table.
 
 Spare cells
@@ -1171,7 +1185,7 @@ member of a scan chain. The spares and their tie nets are marked dont_touch in
 the databases. How the clusters were sized and placed is in *Kythnos-CSEQ
 implementation*, section Release 1.3: spare cells for metal-only ECOs.
 
-.. list-table:: Spares per level, counted in the routed DEFs of ``rel17``
+.. list-table:: Spares per level, counted in the routed DEFs of ``rel18``
    :header-rows: 1
 
    * - Kind
@@ -1224,9 +1238,9 @@ implementation*, section Release 1.3: spare cells for metal-only ECOs.
      - 114
 
 In the partition every cell lies within 18 um (along x plus y) of a cluster's
-centre, and at the top within 30 um. The farthest cell is 15.4 um from a
+centre, and at the top within 30 um. The farthest cell is 15.3 um from a
 cluster in the partition and 28.8 um at the top (``make figures-cells``,
-``rel17``). The top has no clusters in the channels between the partitions,
+``rel18``). The top has no clusters in the channels between the partitions,
 which hold no cells. Three of the top's clusters, with six flops and six
 OR-AND-inverters each, sit at the centres of the configuration registers
 (``u_regs``), their distribution (``u_dist``) and the refresh timebase
@@ -1262,10 +1276,10 @@ them are estimates:
   too. The kit ships no layout of it, so the top's GDS has none either.
 * The top's sign-off reads the partitions as their abstract and timing views.
   Flat timing (``make figures-flat-timing``) and the clock figures (``make
-  figures-clocks``), both in ``rel17``, read the partitions' netlist
+  figures-clocks``), both in ``rel18``, read the partitions' netlist
   and parasitics instead, and stand in where the abstract cannot see a path.
 
-One miss stands on the layouts of ``rel17``. It is the top's three "tool:"
+One miss stands on the layouts of ``rel18``. It is the top's three "tool:"
 rows in the project's pending list. Every other target that sign-off or our
 own checks judge is met.
 
@@ -1280,18 +1294,19 @@ own checks judge is met.
        have no wire, meet no buffer at the top and are timed from the ch_clk
        pin, since the top has no ch_clk register. Sign-off lists these as its
        three "tool:" rows.
-     - 624 nets without parasitics, 616 ports without a buffer, hold −259.1 at
-       SS, −190.7 at TT and −148.2 at FF on 592 PHY inputs
-     - ``rel17``
+     - 624 nets without parasitics, 616 ports without a buffer, hold −258.2 at
+       SS, −189.0 at TT and −147.8 at FF on 592 PHY inputs
+     - ``rel18``
      - Flat timing, which bridges the 624 nets at zero length and counts the
-       budget from the partitions' registers. In ``rel17`` it meets hold
-       through every partition port (+70.0 at SS, +25.7 at FF), hold at every
-       functional end pin (+32.6 at SS, +6.8 at FF, both on a TSV output) and
-       setup on every functional path (+30.8 at SS). The partition's own port
-       buffer check (``rel17``). The top's layout check and the router's check
-       for opens. The top's own hold apart from the PHY inputs (``make
-       top-own-hold`` in ``rel17``) is +42.2 at SS and +15.5 at FF in both
-       ``func`` and ``shift``.
+       budget from the partitions' registers. In ``rel18`` it meets hold
+       through every partition port (+69.7 at SS, +25.6 at FF), hold at every
+       functional end pin (+37.1 at SS on a scan link inside a tracker, +12.3
+       at FF on a TSV output) and setup on every functional path (+27.3 at
+       SS). The partition's own port buffer check (``rel18``). The top's
+       layout check and the router's check for opens. The top's own hold apart
+       from the PHY inputs (``make top-own-hold`` in ``rel18``) is +37.1 at SS
+       and +12.4 at FF in ``func``, and +27.1 at SS and +12.4 at FF in
+       ``shift``.
 
 Other open points:
 
@@ -1303,7 +1318,7 @@ Other open points:
   ``cfg_clk_out``, and each timing view holds one corner and no port drivers.
   The GDS, the netlist, the parasitics and the resolved constraints stand in.
 * Some of sign-off's layout checks are partial because of the kit. Its DRC ran
-  on 36 of the partition's 72 windows and 198 of the top's 990 (``rel17``).
+  on 36 of the partition's 72 windows and 198 of the top's 990 (``rel18``).
   Its LVS traces metal and vias to the cells' pins, because ASAP7 has no LVS
   deck, and takes the SRAMs as their LEF pins. The kit
   has no antenna rules, so no antenna check ran. The integrator's own DRC, LVS
@@ -1315,19 +1330,18 @@ Other open points:
 * The bench checks neither counter saturation, nor TRK_CLEAR at its reset
   value of 8,192 tREFI, nor whether refused words reach the top's counters
   (*Kythnos-CSEQ testbench*, section What is not checked). At the top the
-  bench catches 26 of 30 mutants and 16 of 20 control mutants (``rel17``).
+  bench catches 26 of 30 mutants and 18 of 20 control mutants (``rel18``).
   The survivors are ``u_sched3.wake`` inverted, a tracker's ``fifo_pop`` stuck
   at 0 in its push condition, a partition's ``scan_en`` stuck at 1 in its
   shift enable and a partition's TRR valid with its gate enable inverted, and
-  among the control mutants the port gate held open, a constant bit inverted
-  in the countdown of ``xp_wait`` and of ``rtp_wait`` in ``chan_bank_seq``,
-  and the write term of ``wr_load`` stuck at 0. The last three have not been
-  analysed yet.
-* The partition's sign-off (``rel17``) passed its bench and mutant checks,
-  with 26 of 30 mutants and 18 of 20 control mutants caught.
+  among the control mutants the port gate held open and a constant bit
+  inverted in the load of ``xp_wait`` at PDX in ``chan_bank_seq``. The last
+  acts only at a tXP of 0, outside the legal range (same section).
+* The partition's sign-off (``rel18``) passed its bench and mutant checks,
+  with 29 of 30 mutants and 19 of 20 control mutants caught.
 * The top's own logic is 36,409 synthesized cells (36,405 without buffers and
   ties, as sign-off counts them) against a first estimate of 18,000, inside the
-  sign-off size limit of 54,000 (``rel17``).
+  sign-off size limit of 54,000 (``rel18``).
 * Release 1.0 holds two refresh deadlocks that a review found after the
   layouts were made (*Design review findings*, Review of the later changes).
   A column word that waits behind an older row word, a PDE or an ACT that the
