@@ -143,7 +143,9 @@ Open in 1.5, each in ``signoff/pending`` or the README:
 - Surviving mutants of both levels (README, Open items).
 
 The hand-off set keeps release 1.0's outlines, pins and pin order at both
-levels. Every file of it is new, since both levels were laid out again
+levels. Its GDS files, routed DEFs, Liberty views, netlists, parasitics and
+resolved constraints are new. Both abstracts, both pin order files, the bump
+map and the committed constraints are release 1.4's, byte for byte
 (*Kythnos-CSEQ integration notes*, section Hand-off views).
 
 Release 1.4
