@@ -579,8 +579,9 @@ cfg_clk is divided from core_clk by a flop in ``top_clk_rst`` and taken from the
 buffer after it (``u_clk_rst/u_cfg_div/u_buf``). The same buffer drives
 ``cfg_clk_out`` through a short chain of buffers, which the clock tree stage
 adds until the edge reaches the east pin together with the mean arrival at the
-AXI registers (table above). The AXI budgets count from ``cfg_clk_out`` at that
-pin:
+AXI registers. The balance after it sizes cfg_clk's leaves, so in ``rel18`` the
+pin leads those registers by 11.4 ps at SS (table above). The AXI budgets count
+from ``cfg_clk_out`` at that pin:
 
 * Inputs from the controller may arrive up to 1.2 ns after the edge at our pin
   and may change from that edge on (minimum delay 0).
