@@ -27,7 +27,8 @@ slack, electrical), which were tried again and fail as before. ``make release`` 
 alone on the machine) passes ``cseq_chan`` (SIGNOFF PASS, 28 checks) and
 fails ``cseq_top`` on its three "tool:" rows alone (SIGNOFF FAIL: 27 passed;
 failed: parasitics, slack, electrical), as the bars of releases 1.3 and 1.4
-did. Every own check of ``make signoff`` passes.
+did. Every own check of ``make signoff`` passes. ``.ci/run`` passes on a clean
+clone of commit 1f64229 with an empty HOME in 1,201 s (run ``ci18``).
 
 What changed since 1.4, and why (*Design review findings*, section Figures of
 release 1.4 thinner than release 1.3's):
