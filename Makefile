@@ -124,12 +124,13 @@ $(call chan_stage,$(1),10_eco,chan/eco.tcl,$(1)/9_post_route.odb $(CHAN_SDC_FUNC
 endef
 $(eval $(call chan_layout,$(CHAN_DIR),flow,$(CHAN_NETLIST)))
 
-# The bench's own checks, each run on the RTL and on a spoiled copy of it, and the forced run, which
-# sign-off's bench cannot hold because it reaches inside the design
+# The bench's own checks, each run on the RTL and on a spoiled copy of it, the run list with the partitions
+# at QUEUE_DEPTH 12 and the forced run. Sign-off's bench cannot hold the last two: one overrides a parameter
+# and the other reaches inside the design.
 .PHONY: bench-checks
 bench-checks:
 	$(MAKE) bench-test-mode-check bench-nop-check bench-rfc-check bench-port-gate-check bench-read-gate-check \
-	    bench-precharge-check bench-forced
+	    bench-precharge-check bench-depth-check bench-forced
 
 # Spare clusters on the routed partition, inputs tied, outputs open. The kinds of a cluster, its pitch and its
 # reach are derived in the implementation document.

@@ -220,3 +220,37 @@ bench-powerup:
 	grep -a '^BENCH' $(BENCH_POWERUP_DIR)/axi.log || echo "bench-powerup: no verdict"
 	grep -aq '^powerup_request: AXI slave request flops forced' $(BENCH_POWERUP_DIR)/axi.log
 	grep -aq '^BENCH PASS' $(BENCH_POWERUP_DIR)/axi.log
+
+# Queue depth check of the bench: every run of the run list must pass with the
+# eight partitions at QUEUE_DEPTH 12 (tb/cseq_tb_depth.sv, a second top, since
+# sign-off's bench may not override a parameter), the errors run must find 12
+# words in both queues, and the workload run must fail on a copy of
+# chan_cmd_queue whose pointer decode ORs the offset's code into the Gray
+# pointer instead of XORing it. At depth 8 that code is 0, so the copy equals
+# the RTL there.
+
+BENCH_DEPTH_DIR ?= $(BUILD)/bench_depth_check
+
+.PHONY: bench-depth-check
+bench-depth-check:
+	rm -rf $(BENCH_DEPTH_DIR) && mkdir -p $(BENCH_DEPTH_DIR)
+	sed 's/^    code = gray ^ GRAY_ZERO;$$/    code = gray | GRAY_ZERO;/' rtl/chan/chan_cmd_queue.sv \
+	    > $(BENCH_DEPTH_DIR)/chan_cmd_queue.sv
+	test $$(diff rtl/chan/chan_cmd_queue.sv $(BENCH_DEPTH_DIR)/chan_cmd_queue.sv | grep -c '^>') -eq 1
+	printf '%s\n' $(sort $(wildcard rtl/sim/*.sv)) $(TOP_RTL) > $(BENCH_DEPTH_DIR)/rtl.f
+	sed 's|^rtl/chan/chan_cmd_queue.sv$$|$(BENCH_DEPTH_DIR)/chan_cmd_queue.sv|' $(BENCH_DEPTH_DIR)/rtl.f \
+	    > $(BENCH_DEPTH_DIR)/spoiled.f
+	grep -qx '$(BENCH_DEPTH_DIR)/chan_cmd_queue.sv' $(BENCH_DEPTH_DIR)/spoiled.f
+	@for run in $(BENCH_RUNS); do \
+	    $(BENCH_SIMULATE) -f $(BENCH_DEPTH_DIR)/rtl.f -f tb/bench.f tb/cseq_tb_depth.sv --top cseq_tb --top cseq_tb_depth \
+	        +test=$$run > $(BENCH_DEPTH_DIR)/rtl-$$run.log 2>&1; \
+	    echo "depth 12, $$run: $$(grep -ah '^BENCH' $(BENCH_DEPTH_DIR)/rtl-$$run.log || echo 'no verdict')"; \
+	done | tee $(BENCH_DEPTH_DIR)/summary.txt
+	test $$(grep -c ': BENCH PASS$$' $(BENCH_DEPTH_DIR)/summary.txt) -eq $(words $(BENCH_RUNS))
+	grep -aq '^errors: the row queue took 12 words before it overflowed$$' $(BENCH_DEPTH_DIR)/rtl-errors.log
+	grep -aq '^errors: the column queue took 12 words before it overflowed$$' $(BENCH_DEPTH_DIR)/rtl-errors.log
+	$(BENCH_SIMULATE) -f $(BENCH_DEPTH_DIR)/spoiled.f -f tb/bench.f tb/cseq_tb_depth.sv --top cseq_tb --top cseq_tb_depth \
+	    +test=workload > $(BENCH_DEPTH_DIR)/spoiled-workload.log 2>&1 || true
+	grep -a '^BENCH' $(BENCH_DEPTH_DIR)/spoiled-workload.log | sed 's/^/spoiled copy at depth 12, workload: /' || true
+	grep -aq '^BENCH FAIL: ch[0-7]: phy_alert 1, expected 0 ' $(BENCH_DEPTH_DIR)/spoiled-workload.log
+	@echo "bench-depth-check: every run passes at QUEUE_DEPTH 12, workload fails on the pointer decode that ORs the offset's code"
