@@ -595,3 +595,33 @@ scripts (run record *Release 1.5: the thin figures of release 1.4*).
        ``HB4xp67``, as the top's already may.
      - ``make figures-hold-area`` (1.51%, run ``rel18``), sign-off's slack
        check on the partition (+14.2 ps of hold)
+
+Gaps in the bench after release 1.5
+===================================
+
+A one-line fault in the queue's pointer decode passed every test in CI,
+because every run placed the partitions at their default queue depth.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 44
+     - ``chan_cmd_queue`` decoding its Gray pointers with ``gray |
+       GRAY_ZERO`` instead of ``gray ^ GRAY_ZERO``, seen at the ports of
+       ``cseq_chan`` at ``QUEUE_DEPTH`` 12. At depth 8 the offset's code is
+       0, so the fault equals the RTL there, and the bench ran only that
+       depth. At 12 it reads pointers 2 and 3 as 1 and 0, hides queued words
+       from the sequencer and drops words at a queue that is not full.
+     - Major
+     - A check of the bench runs every run with all eight partitions at depth
+       12, set by a second top with ``defparam``, since sign-off's bench may
+       not override a parameter. No RTL changed.
+     - ``make bench-depth-check``, part of ``make bench-checks`` in CI (run
+       ``depth12``: every run passes on the RTL, ``workload`` fails on the
+       fault)

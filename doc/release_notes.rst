@@ -10,6 +10,21 @@ and what stayed open. The newest comes first. Every release is judged on a
 clean checkout by ``make signoff`` and ``make release`` (*Working on
 Kythnos-CSEQ*, section Release run).
 
+Changes since release 1.5
+=========================
+
+These commits change the bench's own checks alone. No RTL, constraint,
+flow script or layout input changed, so release 1.5's layouts, sign-off runs
+and figures stand.
+
+- ``make bench-depth-check``, part of ``make bench-checks`` and so of CI,
+  runs the bench's twelve runs with all eight partitions at ``QUEUE_DEPTH``
+  12 and requires ``workload`` to fail on a copy of ``chan_cmd_queue`` whose
+  pointer decode ORs the offset's code where the RTL XORs it. Every earlier
+  run placed the partitions at depth 8, where that copy equals the RTL
+  (*Design review findings*, section Gaps in the bench after release 1.5,
+  row 44; run ``depth12``).
+
 Release 1.5
 ===========
 

@@ -7,10 +7,11 @@ checks its outputs against a reference model written from *Kythnos-CSEQ
 design specification* and *Kythnos-CSEQ interface*. The hardened partition is
 tested where it stands: its eight copies are the ``u_chan0`` to ``u_chan7`` of
 the design, and ``dut.u_chan0`` gives the partition's power activity. Only
-the ``forced`` run also drives ports inside the partitions (see Runs).
+the ``forced`` run also drives ports inside the partitions, and only the depth
+check sets the partitions' queue depth (see Runs).
 
 ``make bench-checks`` runs the bench's own checks, each on the RTL and on a
-spoiled copy of it, and the ``forced`` run. The bench of earlier releases
+spoiled copy of it, the depth check and the ``forced`` run. The bench of earlier releases
 stands at their commits (*Working on Kythnos-CSEQ*, section Changes after a
 release).
 
@@ -360,6 +361,24 @@ which it would change, so that the row pointer
 arrives in the core domain one or two cycles after the column pointer that
 moved on the same ch_clk edge.
 
+The depth check runs the whole run list with the partitions at
+``QUEUE_DEPTH`` 12, the largest depth that the specification allows. The top
+instantiates every partition at its default depth of 8, and sign-off rejects a
+bench that overrides a parameter, so ``tb/cseq_tb_depth.sv``, a second top that
+only ``make bench-depth-check`` compiles, sets the depth of ``u_chan0`` to
+``u_chan7`` with ``defparam``, in the four-state simulator on the RTL. CI runs
+it on every landing as part of ``make bench-checks``. At depth 8 the queues'
+pointers use the reflected Gray code itself. At depth 12 they count modulo 24
+and their code is cut from the middle of the 5-bit reflected code, at an
+offset of 4, and each code is XORed with the offset's own code (``00110``) so
+that pointer 0 is code 0. Only a depth other than a power of two runs that
+offset through the pointer encode, the decode on both sides of the crossing
+and the fill and visibility that they give. The bench learns the depth from
+the first overflow in ``errors`` and sizes its full-queue phases from it, so
+the runs need no other change. The check requires every run to pass and the
+``errors`` run to find 12 words in both queues, which also shows that the
+override took effect.
+
 Short core resets
 =================
 
@@ -618,9 +637,13 @@ What is not checked
 * An ACT lost on its way to a tracker in runs at the default threshold. The
   bench sees a tracker's input only through the targets that it raises (see
   How the checks work).
-* The partition alone at QUEUE_DEPTH 12. The bench may not override the
-  design's parameters, and the top places every partition at its default
-  depth of 8, so only that depth is run.
+* Queue depths other than 8 and 12. The depth check runs only the largest
+  depth that the specification allows, and depths 6, 7 and 9 to 11, which
+  have other offsets, are not run.
+* Depth 12 in sign-off's bench and mutant checks, in Verilator or on a
+  netlist. Sign-off's bench may not override a parameter, and both levels are
+  laid out at depth 8, so depth 12 runs only in ``make bench-depth-check``,
+  in the four-state simulator on the RTL.
 * A row pointer captured later than the column pointer of the same PC other
   than in the ``forced`` run, which is not part of sign-off's bench check and
   does not run on the netlists. The same holds for a target that meets its
@@ -1035,6 +1058,25 @@ check of the port gates. On that RTL the other PC's PDX issues only 2 cycles
 after the reading PC's with the hold in place, so the step fails its own skew
 check and judges nothing there.
 
+``make bench-depth-check`` runs ``workload`` at depth 12 on a copy of
+``chan_cmd_queue`` whose pointer decode ORs the offset's code into the Gray
+pointer where the RTL XORs it, and requires the failure. It also requires
+that the copy differs from the RTL in exactly one line. At depth 8 the
+offset's code is 0, so the copy equals the RTL there and every run of the
+bench passes on it. At depth 12 the decode reads pointers 2 and 3 as 1 and 0,
+so a queue that holds three words looks empty to the sequencer, and a read
+pointer that has moved looks behind the write pointer, so the queue reports
+full and drops a word that the host was free to send. The first failure is::
+
+    spoiled copy at depth 12, workload: BENCH FAIL: ch0: phy_alert 1, expected 0 (row 1ca8cb0000 par 1 reason 0, col 2e870033 par 0 reason 0)
+
+Run once by hand on that copy at depth 12, 11 of the 12 runs failed and
+``latency`` passed. Without the second top, the copy passed ``errors`` and
+``workload``, and ``errors`` reported 8 words in each queue, so the check's
+two depth lines fail when the override does not take effect (run ``depth12``
+of the run table, record *Queue depth against partition size*, section Bench
+at depth 12).
+
 Results
 =======
 
@@ -1168,6 +1210,10 @@ survivor of the partition, whose copy there replaces every partition::
 
 The tRRD survivor of the partition (93) passes, since it acts only at tRRD 0
 (see What is not checked).
+
+``make bench-depth-check`` took 21.8 s at four threads for the twelve runs at
+depth 12 and the spoiled ``workload`` run, with nothing else running (run
+``depth12``).
 
 Faults found
 ============

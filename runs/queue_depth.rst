@@ -58,3 +58,32 @@ cells away.
 Depths 6, 10 and 12 were not taken further than detailed placement. Their
 slack is not comparable with depth 8's, because placement was seeded alike
 but the netlists differ.
+
+Bench at depth 12
+=================
+
+Run ``depth12`` (commit eb57614, a clean checkout, four threads, nothing
+else running) made ``make bench-depth-check``: the bench's twelve runs in the
+four-state simulator on the RTL with all eight partitions at ``QUEUE_DEPTH``
+12, and ``workload`` at that depth on a copy of ``chan_cmd_queue`` whose
+pointer decode reads ``code = gray | GRAY_ZERO`` instead of ``gray ^
+GRAY_ZERO``. It took 25.7 s.
+
+- On the RTL every run passed, and ``errors`` found 12 words in the row
+  queue and 12 in the column queue before each overflowed.
+- On the copy, ``workload`` failed with ``BENCH FAIL: ch0: phy_alert 1,
+  expected 0 (row 1ca8cb0000 par 1 reason 0, col 2e870033 par 0 reason 0)``.
+
+The same checkout was then run by hand, outside make:
+
+- The copy at depth 12 failed 11 of the 12 runs. ``latency`` passed, and the
+  others failed on an alert for a word that the host was free to send
+  (``workload``, ``random``, ``contention``, ``resets``, ``axi``, ``idle``,
+  ``order``), a refresh missing from its window (``errors``, ``powerdown``,
+  ``refresh``) or a PRE that passed an older column command to its bank
+  (``sequencer``).
+- Without the second top, so at depth 8, the RTL and the copy both passed
+  ``errors`` and ``workload``, and ``errors`` found 8 words in each queue.
+  At depth 8 the offset's code ``GRAY_ZERO`` is 0 and the copy equals the
+  RTL, which is why no earlier run showed the fault, and the check's two
+  depth lines would fail if the override did not take effect.

@@ -136,3 +136,4 @@ r18g,2026-12-24,9da3cf1,cseq_top,10_spares,target 629.2 ps window 40 ps; cfg_clk
 rel18,2026-12-24,9da3cf1,both,make signoff,clean checkout; THREADS 8; TOP_THREADS 4; SIGNOFF_FLAGS=--record; signoff 1.6d,44.0,0,12.4,,,57727,7736.4,56 min; layouts equal to r18a and r18g by DEF checksum; cseq_chan SIGNOFF PASS (27; setup +72.5 hold +14.2 ps); cseq_top OPEN only on the three tool rows (26 passed; PHY hold -258.2 SS -189.0 TT -147.8 FF); every own check passes: flat func setup +27.3 hold +37.1 / +12.3; shift hold +37.1 / +12.4 ps; clocks 49.4 / 41.2 ps; cfg_clk 3.3 ps; own hold func +37.1 / +12.4 shift +27.1 / +12.4 ps; hold area 1.51 / 6.59%; idle 10.65 / 12.44 / 11.04%; utilization 57.52%; mutants chan 29/30 19/20 top 26/30 18/20; setup and hold columns: the top's worst flop setup at SS and own hold at FF
 rel18_bars,2026-12-24,9da3cf1,both,make release,same checkout as rel18 with nothing else running; signoff 1.6d,,,,,,,,37 min; cseq_chan SIGNOFF PASS (28); cseq_top SIGNOFF FAIL only on parasitics slack electrical (the three tool rows; 27 passed)
 ci18,2026-12-24,1f64229,both,CI,.ci/run on a clean clone with an empty HOME,,,,,,,,pass in 1201 s with nothing else running
+depth12,2026-12-25,eb57614,both,bench,make bench-depth-check on a clean checkout; QUEUE_DEPTH 12 on all eight partitions; 4 threads,,,,,,,,25.7 s; the twelve runs pass on the RTL and errors finds 12 words in both queues; workload fails on the copy whose pointer decode ORs GRAY_ZERO (11 of 12 runs fail on it by hand; at depth 8 it passes errors and workload)

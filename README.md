@@ -76,7 +76,7 @@ Link `build` to an empty folder on a large disk first (`ln -s
 | `make release` | The sign-off command's release bars at each level, after `make signoff` on the same checkout |
 | `make handoff` | The integrator's set of both levels in `build/handoff` (*Kythnos-CSEQ integration notes*, section Hand-off views) |
 | `make chan-spares`, `make top-spares` | The spare stage on each level's routed database |
-| `make bench-checks` | The bench's own checks, each on the RTL and a spoiled copy, and the forced run |
+| `make bench-checks` | The bench's own checks, each on the RTL and a spoiled copy, the run list with the partitions at QUEUE_DEPTH 12 (`make bench-depth-check`), and the forced run |
 | `make model`, `make xcheck` | The reservation protocol's model checks and the four-state check |
 
 Every target builds the main line: its RTL and bench, both levels laid out
@@ -125,6 +125,10 @@ row in *Design review findings*.
   held in its synchronizer and the read-ahead exits of the port gates) and the
   reset synchronizer use check reach inside the design, so they run on the RTL
   in CI and never in sign-off's bench, coverage, mutants or gatesim.
+- Queue depths other than 8 run only in `make bench-depth-check`, at
+  QUEUE_DEPTH 12, on the RTL in CI, since sign-off's bench may not override a
+  parameter and both levels are laid out at depth 8. Depths 6, 7 and 9 to 11
+  are not run.
 - The read-ahead exits hold a row pointer one cycle in its synchronizer,
   because with the exact queue order no legal traffic puts one PC's PDX three
   cycles behind the other's.
