@@ -25,6 +25,10 @@ and figures stand.
   (*Design review findings*, section Gaps in the bench after release 1.5,
   row 44; run ``depth12``).
 
+``.ci/run`` passes on a clean clone of commit eb57614 with an empty HOME in
+1,081 s (run ``ci37``). The later commits change documents and run records
+only.
+
 Release 1.5
 ===========
 

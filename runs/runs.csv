@@ -137,3 +137,4 @@ rel18,2026-12-24,9da3cf1,both,make signoff,clean checkout; THREADS 8; TOP_THREAD
 rel18_bars,2026-12-24,9da3cf1,both,make release,same checkout as rel18 with nothing else running; signoff 1.6d,,,,,,,,37 min; cseq_chan SIGNOFF PASS (28); cseq_top SIGNOFF FAIL only on parasitics slack electrical (the three tool rows; 27 passed)
 ci18,2026-12-24,1f64229,both,CI,.ci/run on a clean clone with an empty HOME,,,,,,,,pass in 1201 s with nothing else running
 depth12,2026-12-25,eb57614,both,bench,make bench-depth-check on a clean checkout; QUEUE_DEPTH 12 on all eight partitions; 4 threads,,,,,,,,25.7 s; the twelve runs pass on the RTL and errors finds 12 words in both queues; workload fails on the copy whose pointer decode ORs GRAY_ZERO (11 of 12 runs fail on it by hand; at depth 8 it passes errors and workload)
+ci37,2026-12-25,eb57614,both,CI,.ci/run on a clean clone with an empty HOME,,,,,,,,pass in 1081 s with nothing else running (bench-depth-check among the bench checks)
